@@ -58,6 +58,23 @@ package lp_pkg;
   localparam int TP_ACCEPTED_LO = 16;
   localparam int TP_FREED_LO = 64;
 
+  // SECDED CODE
+  // Hsiao columns of data bits 0..71: every weight-3 pattern, then 16 weight-5 patterns
+  // picked so that each check bit covers exactly 31 data bits.
+  localparam int SECDED_DATA_W = 72;
+  localparam int SECDED_CHECK_W = 8;
+  localparam logic [0:SECDED_DATA_W-1][SECDED_CHECK_W-1:0] SECDED_COLUMN = {
+    8'h07, 8'h0b, 8'h13, 8'h23, 8'h43, 8'h83, 8'h0d, 8'h15,
+    8'h25, 8'h45, 8'h85, 8'h19, 8'h29, 8'h49, 8'h89, 8'h31,
+    8'h51, 8'h91, 8'h61, 8'ha1, 8'hc1, 8'h0e, 8'h16, 8'h26,
+    8'h46, 8'h86, 8'h1a, 8'h2a, 8'h4a, 8'h8a, 8'h32, 8'h52,
+    8'h92, 8'h62, 8'ha2, 8'hc2, 8'h1c, 8'h2c, 8'h4c, 8'h8c,
+    8'h34, 8'h54, 8'h94, 8'h64, 8'ha4, 8'hc4, 8'h38, 8'h58,
+    8'h98, 8'h68, 8'ha8, 8'hc8, 8'h70, 8'hb0, 8'hd0, 8'he0,
+    8'hf4, 8'he9, 8'hd3, 8'ha7, 8'h4f, 8'h9e, 8'h3d, 8'h7a,
+    8'hf2, 8'he5, 8'hcb, 8'h97, 8'h2f, 8'h5e, 8'hbc, 8'h79
+  };
+
   // REGISTER RING
   localparam int RING_W = 46;
   localparam logic [1:0] RING_READ = 2'd0;
