@@ -1,0 +1,241 @@
+import zlib
+from dataclasses import dataclass, field
+
+# SIZES
+NUM_VC = 4
+MAX_VC = 6
+SLOTS = 4
+FRAME_WORDS = 5
+SEQ_MOD = 128
+COUNT_MOD = 128
+WINDOW = 64
+TXQ_DEPTH = 8
+VCQ_DEPTH = 128
+VCQ_RESERVED = 4
+BAD_CRC_LIMIT = 16
+TRAIN_MARK = 0xA5C
+
+WORD_MASK = (1 << 128) - 1
+PAYLOAD_MASK = (1 << 128) - 1
+
+
+# FLIT AND SIDEBAND
+def make_sideband(head, tail, vc, route, poison=0, spare=0):
+    return (head & 1) | (tail & 1) << 1 | (vc & 7) << 2 | (route & 3) << 5 | (poison & 1) << 7 | (spare & 0xFF) << 8
+
+
+def make_flit(payload, head, tail, vc, route, poison=0, spare=0):
+    return (make_sideband(head, tail, vc, route, poison, spare) << 128) | (payload & PAYLOAD_MASK)
+
+
+def flit_payload(flit):
+    return flit & PAYLOAD_MASK
+
+
+def flit_sideband(flit):
+    return flit >> 128
+
+
+def flit_head(flit):
+    return flit_sideband(flit) & 1
+
+
+def flit_tail(flit):
+    return flit_sideband(flit) >> 1 & 1
+
+
+def flit_vc(flit):
+    return flit_sideband(flit) >> 2 & 7
+
+
+def flit_route(flit):
+    return flit_sideband(flit) >> 5 & 3
+
+
+def flit_poison(flit):
+    return flit_sideband(flit) >> 7 & 1
+
+
+# CONTROL WORD
+@dataclass
+class Control:
+    sidebands: list = field(default_factory=lambda: [0] * SLOTS)
+    slot_valid: int = 0
+    seq: int = 0
+    ack: int = 0
+    nack: int = 0
+    credit_vc: int = 0
+    credit_count: int = 0
+    crc: int = 0
+
+
+def pack_control(control):
+    word = control.crc & 0xFFFFFFFF
+    for s in range(SLOTS):
+        word |= (control.sidebands[s] & 0xFFFF) << (32 + 16 * s)
+    word |= (control.slot_valid & 0xF) << 96
+    word |= (control.seq & 0x7F) << 100
+    word |= (control.ack & 0x7F) << 107
+    word |= (control.nack & 1) << 114
+    word |= (control.credit_vc & 7) << 115
+    word |= (control.credit_count & 0x7F) << 118
+    return word
+
+
+def unpack_control(word):
+    return Control(
+        sidebands=[word >> (32 + 16 * s) & 0xFFFF for s in range(SLOTS)],
+        slot_valid=word >> 96 & 0xF,
+        seq=word >> 100 & 0x7F,
+        ack=word >> 107 & 0x7F,
+        nack=word >> 114 & 1,
+        credit_vc=word >> 115 & 7,
+        credit_count=word >> 118 & 0x7F,
+        crc=word & 0xFFFFFFFF,
+    )
+
+
+# CRC
+def frame_crc(data_words, control_word):
+    message = b"".join((w & WORD_MASK).to_bytes(16, "little") for w in data_words)
+    message += (control_word >> 32 & ((1 << 96) - 1)).to_bytes(12, "little")
+    return zlib.crc32(message) & 0xFFFFFFFF
+
+
+def build_frame(slots, seq=0, ack=0, nack=0, credit_vc=0, credit_count=0):
+    """Return the five link words of a frame; slots holds a flit or None per slot."""
+    data_words = []
+    control = Control(seq=seq, ack=ack, nack=nack, credit_vc=credit_vc, credit_count=credit_count)
+    for s, flit in enumerate(slots):
+        if flit is None:
+            data_words.append(0)
+        else:
+            data_words.append(flit_payload(flit))
+            control.sidebands[s] = flit_sideband(flit)
+            control.slot_valid |= 1 << s
+    if control.slot_valid == 0:
+        control.seq = 0
+    word = pack_control(control)
+    control.crc = frame_crc(data_words, word)
+    return data_words + [word | control.crc]
+
+
+def check_frame(words):
+    """Return (crc good, control fields, flits of the valid slots in slot order)."""
+    control = unpack_control(words[4])
+    good = frame_crc(words[:4], words[4]) == control.crc
+    flits = []
+    for s in range(SLOTS):
+        if control.slot_valid >> s & 1:
+            flits.append(control.sidebands[s] << 128 | words[s])
+    return good, control, flits
+
+
+# TRAINING
+@dataclass
+class Training:
+    core_reset: int = 0
+    rx_aligned: int = 0
+    reset_seen: int = 0
+    expected: int = 0
+    accepted: list = field(default_factory=lambda: [0] * MAX_VC)
+    freed: list = field(default_factory=lambda: [0] * MAX_VC)
+
+
+def pack_training(block):
+    payload = (block.core_reset & 1) | (block.rx_aligned & 1) << 1 | (block.reset_seen & 1) << 2
+    payload |= (block.expected & 0x7F) << 8
+    for v in range(MAX_VC):
+        payload |= (block.accepted[v] & 0x7F) << (16 + 8 * v)
+        payload |= (block.freed[v] & 0x7F) << (64 + 8 * v)
+    return payload
+
+
+def unpack_training(payload):
+    return Training(
+        core_reset=payload & 1,
+        rx_aligned=payload >> 1 & 1,
+        reset_seen=payload >> 2 & 1,
+        expected=payload >> 8 & 0x7F,
+        accepted=[payload >> (16 + 8 * v) & 0x7F for v in range(MAX_VC)],
+        freed=[payload >> (64 + 8 * v) & 0x7F for v in range(MAX_VC)],
+    )
+
+
+def training_words(payload):
+    words = []
+    for index in range(4):
+        word = 0
+        for lane in range(4):
+            chunk = payload >> (64 * index + 16 * lane) & 0xFFFF
+            word |= (TRAIN_MARK << 20 | index << 18 | lane << 16 | chunk) << (32 * lane)
+        words.append(word)
+    return words
+
+
+def is_training_word(word):
+    return all((word >> (32 * lane + 20)) & 0xFFF == TRAIN_MARK for lane in range(4))
+
+
+def training_payload(words):
+    """Return the block payload of four training words, or None if they do not form a block."""
+    payload = 0
+    for index, word in enumerate(words):
+        for lane in range(4):
+            lane_word = word >> (32 * lane) & 0xFFFFFFFF
+            if lane_word >> 20 != TRAIN_MARK or lane_word >> 18 & 3 != index or lane_word >> 16 & 3 != lane:
+                return None
+            payload |= (lane_word & 0xFFFF) << (64 * index + 16 * lane)
+    return payload
+
+
+# SECDED
+# Data bits 0 to 55 take the weight-3 columns in increasing order, 56 to 63 the column 0x1F rotated
+# left by 0 to 7 and 64 to 71 the column 0x37 rotated the same way. Every row then covers 31 data bits.
+def _rotate(value, amount):
+    return ((value << amount) | (value >> (8 - amount))) & 0xFF
+
+
+SECDED_COLUMNS = [v for v in range(256) if bin(v).count("1") == 3]
+SECDED_COLUMNS += [_rotate(0x1F, i) for i in range(8)] + [_rotate(0x37, i) for i in range(8)]
+SECDED_ROWS = [sum(1 << j for j, column in enumerate(SECDED_COLUMNS) if column >> r & 1) for r in range(8)]
+_SYNDROME_BIT = {column: j for j, column in enumerate(SECDED_COLUMNS)}
+
+
+def _parity(value):
+    return bin(value).count("1") & 1
+
+
+def secded_encode(data):
+    return sum(_parity(data & SECDED_ROWS[r]) << r for r in range(8))
+
+
+def secded_decode(data, check):
+    """Return (corrected data, corrected, detected). Uncorrectable words pass through unchanged."""
+    syndrome = secded_encode(data) ^ check
+    if syndrome == 0:
+        return data, 0, 0
+    if syndrome in _SYNDROME_BIT:
+        return data ^ (1 << _SYNDROME_BIT[syndrome]), 1, 0
+    if bin(syndrome).count("1") == 1:
+        return data, 1, 0
+    return data, 0, 1
+
+
+def encode_flit(flit):
+    """Return the 160-bit stored word {check1, check0, flit}."""
+    low = flit & ((1 << 72) - 1)
+    high = flit >> 72
+    return secded_encode(high) << 152 | secded_encode(low) << 144 | flit
+
+
+def decode_stored(stored):
+    """Return (flit, corrected, detected) of a 160-bit stored word; a detected error sets poison."""
+    flit = stored & ((1 << 144) - 1)
+    low, corrected_low, detected_low = secded_decode(flit & ((1 << 72) - 1), stored >> 144 & 0xFF)
+    high, corrected_high, detected_high = secded_decode(flit >> 72, stored >> 152 & 0xFF)
+    flit = high << 72 | low
+    detected = detected_low | detected_high
+    if detected:
+        flit |= 1 << 135
+    return flit, corrected_low | corrected_high, detected
