@@ -8,24 +8,24 @@ Both SRAM wrappers protect a 144-bit flit as two 72-bit halves, each with eight 
 
 Every column of the parity-check matrix has odd weight. The 72 data columns are chosen as follows, where bit r of a column value is row r (check bit r):
 
-* data bits 0 to 55 take the 56 columns of weight 3 in increasing order of value (0x07, 0x0B, 0x0D, 0x0E, 0x13, ... 0xE0),
-* data bits 56 to 63 take 0x1F rotated left by 0 to 7 (0x1F, 0x3E, 0x7C, 0xF8, 0xF1, 0xE3, 0xC7, 0x8F),
-* data bits 64 to 71 take 0x37 rotated left by 0 to 7 (0x37, 0x6E, 0xDC, 0xB9, 0x73, 0xE6, 0xCD, 0x9B),
+* data bits 0 to 55 take the 56 columns of weight 3, with their row triples in lexicographic order ((0,1,2) = 0x07, (0,1,3) = 0x0B, (0,1,4) = 0x13, ... (5,6,7) = 0xE0),
+* data bits 56 to 63 take 0xF4 rotated left by 0 to 7 (0xF4, 0xE9, 0xD3, 0xA7, 0x4F, 0x9E, 0x3D, 0x7A),
+* data bits 64 to 71 take 0xF2 rotated left by 0 to 7 (0xF2, 0xE5, 0xCB, 0x97, 0x2F, 0x5E, 0xBC, 0x79),
 * check bit r has the column with only bit r set.
 
-Each check bit is then the parity of exactly 31 data bits, so all eight XOR trees have the same depth. ``check[r]`` is the XOR reduction of ``data & ROW[r]``:
+This is the column table ``SECDED_COLUMN`` of the RTL package. Each check bit is the parity of 31 data bits, so all eight XOR trees have the same depth. ``check[r]`` is the XOR reduction of ``data & ROW[r]``:
 
 ===== ========================
 r     ROW[r] (data bits 71..0)
 ===== ========================
-0     72'hD9_F104_225844_B12CB7
-1     72'hB3_E308_44A889_52555B
-2     72'h67_C710_893112_649A6D
-3     72'hCE_8F21_11C223_88E38E
-4     72'h9D_1F42_1E043C_0F03F0
-5     72'h3B_3E83_E007C0_0FFC00
-6     72'h76_7CFC_0007FF_F00000
-7     72'hEC_F8FF_FFF800_000000
+0     72'h9E_5E00_000000_1FFFFF
+1     72'h3D_BC00_000FFF_E0003F
+2     72'h7A_7900_3FF003_E007C1
+3     72'hF4_F20F_C0F03C_207842
+4     72'hE9_E571_C711C4_438884
+5     72'hD3_CBB6_592648_8C9108
+6     72'hA7_97DA_AA4A91_152210
+7     72'h4F_2FED_348D22_1A4420
 ===== ========================
 
 The decoder forms the syndrome ``check_in ^ encode(data_in)`` and acts on it as follows:

@@ -1,4 +1,5 @@
 import zlib
+from itertools import combinations
 from dataclasses import dataclass, field
 
 # SIZES
@@ -190,14 +191,15 @@ def training_payload(words):
 
 
 # SECDED
-# Data bits 0 to 55 take the weight-3 columns in increasing order, 56 to 63 the column 0x1F rotated
-# left by 0 to 7 and 64 to 71 the column 0x37 rotated the same way. Every row then covers 31 data bits.
+# Data bits 0 to 55 take the weight-3 columns in lexicographic order of their row triples, 56 to 63
+# the column 0xF4 rotated left by 0 to 7 and 64 to 71 the column 0xF2 rotated the same way. Every row
+# then covers 31 data bits.
 def _rotate(value, amount):
     return ((value << amount) | (value >> (8 - amount))) & 0xFF
 
 
-SECDED_COLUMNS = [v for v in range(256) if bin(v).count("1") == 3]
-SECDED_COLUMNS += [_rotate(0x1F, i) for i in range(8)] + [_rotate(0x37, i) for i in range(8)]
+SECDED_COLUMNS = [sum(1 << r for r in rows) for rows in combinations(range(8), 3)]
+SECDED_COLUMNS += [_rotate(0xF4, i) for i in range(8)] + [_rotate(0xF2, i) for i in range(8)]
 SECDED_ROWS = [sum(1 << j for j, column in enumerate(SECDED_COLUMNS) if column >> r & 1) for r in range(8)]
 _SYNDROME_BIT = {column: j for j, column in enumerate(SECDED_COLUMNS)}
 
