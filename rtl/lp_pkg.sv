@@ -2,6 +2,7 @@
 package lp_pkg;
 
   // SIZING
+  localparam int NUM_PORTS = 4;
   localparam int NUM_VC = 4;
   localparam int VC_W = 3;
   localparam int NUM_LANES = 4;
@@ -24,6 +25,7 @@ package lp_pkg;
   localparam int RX_FIFO_DEPTH = 8;
   localparam int TX_FIFO_DEPTH = 16;
   localparam int TX_FIFO_NORMAL = 8;
+  localparam int ROUTER_CREDIT_W = 7;  // router input buffer of up to 127 flits per VC
 
   // SIDEBAND BITS, RELATIVE TO FLIT[143:128]
   localparam int SB_HEAD = 0;
