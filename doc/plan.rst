@@ -1,0 +1,976 @@
+=============================
+Dione-LP design specification
+=============================
+
+Design
+======
+
+Dione-LP joins four serial-link PHYs to one side of the switch router. The
+top level, ``dione_lp``, holds four copies of the partition ``lp_port``
+(instances ``u_port0`` to ``u_port3``), one for each link. Around them the top
+keeps the receive queues, a 4x4 crossbar towards the router, the router credit
+logic and the head of the register ring. The kit is ASAP7 and the main clock is
+``core_clk`` at 1.0625 GHz, which the constraints give as 941 ps. We plan about
+24,000 cells for each partition and 16,000 for the top, with 20 SRAM macros.
+
+A flit on the receive side goes from the PHY through ``lp_rx_lane``,
+``lp_rx_cross`` and ``lp_rx_link`` into the top's ``lp_vc_queue`` of its port,
+and from there through ``lp_crossbar`` to router port R. On the transmit side,
+a flit from router port R passes two register stages at the top into partition
+R, waits in ``lp_tx_queue``, is framed by ``lp_tx_link`` and leaves through
+``lp_tx_cross`` and ``lp_tx_lane``. Each partition also holds a stop of the
+register ring, ``lp_ring_node``.
+
+Parameters
+----------
+
+The sizes below are fixed in the RTL package ``lp_pkg``. Only ``NUM_VC`` is
+meant to change. It is planned at 4, and 2 to 6 are accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - name
+     - value
+     - meaning
+   * - ``NUM_VC``
+     - 4
+     - virtual channels per port
+   * - ``VC_W``
+     - 3
+     - width of a VC field
+   * - ``FLIT_W``
+     - 144
+     - flit width, payload in [127:0] and sideband in [143:128]
+   * - ``WORD_W``
+     - 128
+     - link word, lane L in bits [32L+31:32L]
+   * - ``NUM_LANES``
+     - 4
+     - lanes per link
+   * - ``TXQ_DEPTH``
+     - 8
+     - flits per VC in ``lp_tx_queue``
+   * - ``VCQ_DEPTH``
+     - 128
+     - entries of one port's VC queue, shared by its VCs
+   * - ``VCQ_RESERVED``
+     - 4
+     - entries reserved for each VC, the other ``VCQ_DEPTH - NUM_VC*VCQ_RESERVED`` being shared
+   * - ``RETRY_FRAMES``
+     - 64
+     - retry window in frames, 256 slots
+   * - ``RING_W``
+     - 46
+     - register ring packet
+   * - ``PORT_SCAN_CHAINS``
+     - 8
+     - scan chains in each partition
+   * - ``TOP_SCAN_CHAINS``
+     - 4
+     - scan chains of the top's own logic
+   * - ``SCAN_CHAINS``
+     - 36
+     - width of the top's ``scan_in`` and ``scan_out``
+
+Flits
+-----
+
+A flit is 144 bits. Bits [127:0] are the payload and bits [143:128] the
+sideband ``sb[15:0]``. The router output in ``route`` is the output at the
+receiving unit, so it passes through this unit unchanged. A one-flit packet has
+head and tail both set.
+
+===========  ===============  ==============================================
+sideband     flit bits        field
+===========  ===============  ==============================================
+sb[0]        128              head
+sb[1]        129              tail
+sb[4:2]      132:130          VC
+sb[6:5]      134:133          route (router output at the receiving unit)
+sb[7]        135              poison
+sb[15:8]     143:136          carried unchanged
+===========  ===============  ==============================================
+
+The VC of a flit is kept from end to end. It selects the VC queue at the
+receiver, the router VC on the way out and the ``lp_tx_queue`` VC on the way
+in. The router and the link partner use VC values below ``NUM_VC`` only, and
+the unit does not check them.
+
+Link protocol
+=============
+
+The PHY moves four 32-bit lanes per link clock, so a link word is 128 bits and
+the link carries 781.25 M words/s. The transmitter drives all four lane valid
+bits alike. Lanes can arrive up to three whole words apart, which the receiver
+removes. Words with valid low are skipped by both ends.
+
+Frames
+------
+
+In data mode the link sends frames of five valid words: data slots 0 to 3 and
+then the control word. A data slot carries the payload (``flit[127:0]``) of its
+flit, or zeros when the slot is empty. The sidebands travel in the control
+word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - bits
+     - control word field
+   * - [31:0]
+     - CRC-32
+   * - [95:32]
+     - sideband of slot s in [32+16s +: 16], zero for an empty slot
+   * - [99:96]
+     - slot valid, bit s for slot s
+   * - [106:100]
+     - frame sequence, modulo 128, meaningful only when slot valid is not zero
+   * - [113:107]
+     - ack sequence: the next sequence that the sender's receiver expects, which acknowledges all before it
+   * - [114]
+     - nack flag: replay from the ack sequence
+   * - [117:115]
+     - credit VC
+   * - [124:118]
+     - credit count: entries of the credit VC freed at the sender of this control word, cumulative, modulo 128
+   * - [127:125]
+     - zero
+
+The CRC is the IEEE 802.3 CRC-32 (reflected, initial value and final XOR
+0xFFFFFFFF), which is ``zlib.crc32`` in Python. It covers a 76-byte message:
+data words 0, 1, 2 and 3 as 16 bytes each, then control word bits [127:32] as
+12 bytes. Bytes go least significant first, so byte k of a word is bits
+[8k+7:8k] and the control part starts with bits [39:32]. The CRC field holds
+the result as an unsigned 32-bit number.
+
+A frame whose slot valid is zero is an idle frame. It takes no sequence number,
+is not stored, and only its ack, nack and credit fields count. Since each
+slot's sideband takes 16 of the 96 control bits beside the CRC, a frame cannot
+hold more than four slots.
+
+Receiver rules
+--------------
+
+- A frame with a good CRC yields its ack, nack and credit fields, whatever its
+  sequence.
+- A data frame with a good CRC and the expected sequence has its valid slots
+  delivered to the VC queue in slot order, and the expected sequence advances.
+- A data frame with a bad CRC, or with a good CRC and another sequence, has its
+  data dropped. If no nack is outstanding, the receiver asks for one nack
+  carrying the expected sequence, which goes out in the next control word that
+  the local transmitter builds. No further nack is asked for until a frame with
+  the expected sequence has been accepted.
+- A frame with a bad CRC is ignored altogether.
+- After 16 frames in a row with a bad CRC the receiver has lost alignment, and
+  the local link drops to training.
+
+Transmitter rules
+-----------------
+
+Sequence numbers run modulo 128 and the window, ``next_seq - acked`` modulo
+128, holds at most 64 frames. The transmitter builds frames back to back while
+the link is up and the transmit FIFO holds fewer than 8 words. A frame takes
+flits only if the window is not full at its first slot. At each slot it takes
+one flit if ``lp_tx_queue`` offers one, and otherwise the slot goes out empty.
+
+Each flit taken is written to the retry buffer at address ``{seq[5:0],
+slot[1:0]}``. An empty slot writes nothing. At the control word a frame with
+any valid slot gets ``seq = next_seq``, ``next_seq`` advances, and its slot
+valid mask is stored in the 64 x 4 slot-valid table at ``seq[5:0]``.
+
+A good control word whose ack sequence A lies in ``[acked, next_seq]`` sets
+``acked = A``. If its nack flag is set and A is not ``next_seq``, the
+transmitter replays from A.
+
+The credit field of each control word names one VC. The transmitter goes round
+robin over the VCs whose freed count has changed since it was last sent. When
+none has changed it may name any VC, since the count is cumulative and
+repeating it does no harm.
+
+Replay
+------
+
+A replay never cuts a frame. On a replay request the transmitter:
+
+#. stops taking flits,
+#. closes the open frame, whose remaining slots go out empty and whose control
+   word is built as usual (with no valid slot it becomes an idle frame),
+#. sends again, from the retry buffer, every frame from the replay point to the
+   last one that has a sequence, the frame it has just closed included.
+
+A replayed frame goes out with the slots, slot valid, sidebands and sequence
+of its first transmission, but with a fresh ack, nack, credit and CRC. Only
+slots whose valid bit is set are taken from the retry buffer. An empty slot
+goes out as zeros, and the unwritten entry behind it raises no ECC event.
+
+A replay request that arrives while a replayed frame is going out closes that
+frame with slot valid zero, so the receiver treats it as an idle frame and
+ignores its slots. The replay then starts again from the new point, with whole
+frames only.
+
+The replay path is six core cycles long from the decoded nack or timer expiry
+to the FIFO write of the first replayed word. The closing words of the open
+frame enter the FIFO during stages 1 to 4.
+
+=====  =====================================================
+stage  work
+=====  =====================================================
+0      request registered
+1      new flits stopped, retry address and slot valid registered
+2      retry buffer read registered
+3      SECDED correction registered
+4      word formed, replay CRC advanced
+5      transmit FIFO write
+=====  =====================================================
+
+The first replayed frame does not wait for the FIFO level, so that the six
+cycles hold. Later replayed frames start under the same rule as new frames.
+The section Transmit FIFO depth shows that the FIFO cannot overflow this way.
+
+Replay timer
+------------
+
+The replay timer counts core cycles while ``acked`` differs from ``next_seq``.
+It restarts on every advance of ``acked`` and when it expires. On expiry the
+transmitter replays from ``acked``. Its limit is ``REPLAY_TIMEOUT`` in the
+port's CONTROL register, 1024 cycles after reset, and zero turns the timer off.
+The default is more than twice the time to send a full window (409.6 ns), so
+the timer acts only when acks have stopped.
+
+Credits and the shared queue pool
+---------------------------------
+
+The receive VC queue of a port is one pool of 128 entries. Each VC has 4
+entries reserved, and the other 112 (at ``NUM_VC`` = 4) are shared. The queue
+itself takes whatever arrives. The sender keeps to the pool's rules with
+cumulative counts modulo 128:
+
+- ``sent[v]`` counts the flits of VC v that it has taken for the link,
+- ``far_freed[v]`` is the last credit count received for VC v,
+- ``outstanding[v] = sent[v] - far_freed[v]`` modulo 128.
+
+A flit of VC v may be taken when ``outstanding[v] < VCQ_RESERVED``, or when
+the shared part in use, the sum over all VCs u of ``max(0, outstanding[u] -
+VCQ_RESERVED)``, is below ``VCQ_DEPTH - NUM_VC*VCQ_RESERVED``. The check counts
+a flit from the cycle it is taken, so it is never optimistic. A credit count
+that arrives in a control word is used from the next cycle.
+
+The reserved entries let every VC move even when another VC holds the whole
+shared part, which keeps the VCs independent of each other. The section VC
+queue pool shows why one VC needs the shared part to fill the link.
+
+Training
+--------
+
+After any reset, and on alignment loss, the transmitter sends training blocks
+back to back. A training word carries 32 bits on each lane L.
+
+=========  ==========================================
+lane bits  field
+=========  ==========================================
+[31:20]    marker 12'hA5C
+[19:18]    index of the word in its block, 0 to 3
+[17:16]    lane number L
+[15:0]     16 bits of the block payload
+=========  ==========================================
+
+A block is four training words with index 0, 1, 2 and 3. Word i on lane l
+carries payload bits ``P[64i+16l +: 16]`` of the 256-bit block payload.
+
+=====================  =============================================================
+payload bits           field
+=====================  =============================================================
+[0]                    core_reset: the sender's core_clk logic was reset and has not yet resynchronized
+[1]                    rx_aligned: the sender's receiver is aligned
+[2]                    reset_seen: the sender has processed the partner's core_reset flag
+[14:8]                 expected sequence of the sender's receiver
+[16+8v +: 7]           accepted[v], v = 0 to 5: flits of VC v that the sender's receiver has delivered to its queue, cumulative, modulo 128
+[64+8v +: 7]           freed[v], v = 0 to 5: entries of VC v freed in the sender's queue, cumulative, modulo 128
+all others             zero
+=====================  =============================================================
+
+``lp_rx_lane`` aligns the lanes on training words, when all four lanes carry
+the marker with the same index, and aligns again when they arrive with unequal
+indices. In data mode, a word whose four lanes all carry the marker is a
+training word. The receiver then drops its partial frame and returns to
+training reception, because the partner has gone back to training, and the
+local transmitter returns to training as well.
+
+An end goes up, and starts data frames at the end of the training block it is
+sending, when all of the following hold:
+
+- its receiver is aligned,
+- the last complete block from the partner has rx_aligned set and core_reset
+  clear,
+- if its own core_reset flag was set, the flag has been cleared and the block
+  it has just finished sending carried core_reset clear.
+
+The receiver takes the first valid word after a training block that is not a
+training word as slot 0 of a frame.
+
+The last two conditions go beyond a plain exchange of rx_aligned. Without
+them the partner of a reset end could go up as soon as it saw rx_aligned, so
+that it would send no block with reset_seen and the reset end would wait for
+one forever. Likewise, an end that went up straight after clearing its flag
+would leave the partner waiting for a block with core_reset clear.
+
+After an rx or tx reset, or a loss of alignment, no count changes. On link up
+the transmitter replays from the partner's announced expected sequence, which
+lies in its window.
+
+Core reset and cut packets
+--------------------------
+
+A core reset empties the queues and the retry state of the reset end, so the
+two ends have to agree again on sequences and credits. The reset end sets its
+core_reset flag, and the partner answers as follows when it receives the first
+block with core_reset set after the flag was last clear:
+
+- Its receiver closes the packets that the reset cut. For each VC with an open
+  packet (head delivered, tail not) it delivers a poisoned tail (payload zero,
+  head 0, tail 1, poison 1, VC v, route of the open packet's head, sideband
+  bits [15:8] zero), one at a time, whenever its queue has a free entry (the
+  sum over VCs of ``accepted - freed`` is below 128). The tails count in
+  ``accepted[v]``.
+- Its receiver then sets reset_seen in its blocks for as long as the partner's
+  flag stays set.
+- Its transmitter drops the whole retry window and counts the frames lost. It
+  sets ``next_seq`` and ``acked`` to the partner's announced expected sequence
+  and its ``sent`` and ``far_freed`` counts to zero.
+- Its ``lp_tx_queue`` discards the remaining flits of every packet that had
+  been partly sent, up to and including the tail, and returns router credits
+  for them. A tail that has not yet arrived from the router is discarded when
+  it arrives.
+
+The reset end clears its flag when it receives a block with reset_seen set, and
+takes from that block ``next_seq = acked =`` the expected sequence, ``sent[v] =
+accepted[v]`` and ``far_freed[v] = freed[v]``.
+
+Packets cut at a router port are not closed by the unit. When ``rtrR_ready_out``
+falls the router must end every packet open from the unit on that port.
+
+.. include:: protocol_models.rst
+
+Throughput
+==========
+
+The core moves at most one link word per core cycle, and a busy link delivers
+0.941/1.28 = 73.5% of that. Four of every five words carry flits, so a link at
+full rate carries 0.588 flits per core cycle (80 Gb/s of flits on a 100 Gb/s
+link).
+
+The figure ``flit_rate_pct`` counts valid slots per 100 core cycles over the
+steady window of a run. It is taken for every port, once for the flits it
+sends and once for the flits it accepts, and the least of these eight values is
+the figure. A link at full rate gives 58.8, and the goal is at least 58. The
+workload run drives all four links and all four router ports at full rate, with
+traffic spread over every VC and router output, and its figure is the sign-off
+figure ``bench_flit_rate_pct``. The single-VC run streams one VC from one
+router port and must reach the same goal. The workload also gives the activity
+for power.
+
+Partition lp_port
+=================
+
+The partition has four clock domains. Every ``core_clk`` port is registered at
+the partition boundary.
+
+=================  ===================  ====================================================
+unit               clock                work
+=================  ===================  ====================================================
+``lp_rx_lane``     rx_clk               capture flops, lane deskew and alignment, training detect
+``lp_rx_cross``    rx_clk to core_clk   asynchronous FIFO, 8 words of 129 bits
+``lp_rx_link``     core_clk             frame assembly, CRC and sequence check, acks, credits, training blocks, flits to the top
+``lp_tx_queue``    core_clk             VC input queues, router credits, VC choice against far-end credits
+``lp_tx_link``     core_clk             frame builder, CRC, retry buffer, replay, timer, training blocks, link state
+``lp_tx_cross``    core_clk to tx_clk   asynchronous FIFO, 16 words of 128 bits
+``lp_tx_lane``     tx_clk               launch flops, lane valid, forwarded clocks
+``lp_ring_node``   ring_clk             ring stop and the port registers
+=================  ===================  ====================================================
+
+lp_rx_lane
+----------
+
+Lane data and valid go straight into capture flops at the pins, with no logic
+ahead of them. Each lane then passes a deskew buffer that absorbs up to three
+words of skew against the other lanes. The unit finds the word boundary and
+the lane order on training words and marks a word as training when all four
+lanes carry the marker with one index. It writes the aligned word and its
+training flag into ``lp_rx_cross`` and drives an aligned level, which reaches
+``core_clk`` through ``lp_sync``.
+
+lp_rx_cross
+-----------
+
+The receive FIFO holds 8 words of 129 bits (word and training flag). Its
+pointers cross in Gray code through ``lp_sync``, and a word is read only under
+a synchronized pointer. The core reads a word per cycle whenever one is there,
+faster than the link writes, so the FIFO does not fill.
+
+lp_rx_link
+----------
+
+Frame assembly uses two frame buffers, so one frame can be checked and released
+while the next arrives. The CRC runs as the words arrive and is checked at the
+control word. The unit then checks the sequence, passes the ack, nack and
+credit fields on, and releases the valid slots of an accepted frame one per
+cycle through the boundary register ``rxf``. A frame arrives every five link
+words, or 6.8 core cycles, so four releases keep up. The unit also parses
+training blocks, keeps ``accepted[v]``, ``freed[v]`` and the expected sequence,
+asks for nacks, appends the tails of cut packets and counts bad frames for the
+alignment loss.
+
+lp_tx_queue
+-----------
+
+Each VC has a queue of 8 flits in flip-flops, written from ``txf``. In each
+cycle the unit chooses, round robin, one VC that has a flit and passes the
+credit rule of the shared pool, and offers its flit to ``lp_tx_link``. A flit
+taken in one cycle is followed by the next offer in the following cycle, so
+the link can take a flit every cycle. Each freed entry becomes a credit to the
+router, at most one per cycle, round robin over the VCs with unreported
+entries.
+
+lp_tx_link
+----------
+
+The frame builder writes one word per cycle into the transmit FIFO while the
+FIFO holds fewer than 8 words. Each data word enters the frame CRC as it
+leaves, and the control word closes the frame. Taken flits go to the retry
+buffer ``lp_retry_ram``, and slot valid goes to the 64 x 4 table in flops. A
+second CRC register serves the replay, whose path is given under Replay. The
+unit also generates the training blocks, which go through the transmit FIFO
+like data words, runs the link state and the replay timer, and keeps the
+core_reset flag.
+
+lp_tx_cross
+-----------
+
+The transmit FIFO holds 16 words of 128 bits, with Gray pointers through
+``lp_sync``. The write side counts its own writes at once and a read once the
+read pointer has returned through the synchronizer. Normal traffic fills 8
+words, and the other 8 take the words in flight when a replay starts.
+
+lp_tx_lane
+----------
+
+The unit reads one word per ``tx_clk`` cycle while the FIFO is not empty and
+drives it from launch flops at the pins, with all four valid bits high. When
+the FIFO is empty, valid goes low. Each lane has its own ``lp_clock_fwd``,
+which forwards ``tx_clk`` inverted on ``tx_fclk[L]``, so the forwarded rising
+edge sits in the middle of the data eye. The 33 launch flops of a lane (32
+data, one valid) are grouped so that the layout gives them one leaf buffer.
+
+lp_ring_node
+------------
+
+The ring stop registers the ring once per ``ring_clk`` cycle and serves the
+port's registers, which live in ``core_clk``. An access crosses with a 4-phase
+request and acknowledge through ``lp_sync`` in both directions, and the
+address and data stay stable while the request is high. The ring side issues a
+request only while its synchronized acknowledge is low.
+
+Top dione_lp
+============
+
+lp_vc_queue
+-----------
+
+Each port has a VC queue of 128 flits on three two-clock register-file macros.
+It is one pool shared by the port's VCs, kept as a linked list for each VC and
+a free list, with the next pointers in flops. Route, head and tail of every
+entry are also kept in flops beside the pool and written with the flit, because
+the allocator needs them before the SRAM is read. The queue takes one write
+from its partition and one read for the crossbar in each cycle. A written entry
+can be granted in the next cycle, and an entry returns to the free list only
+after its read, so the macros never read and write one address in the same
+cycle. Each freed entry goes back to the partition on ``rxf_free``.
+
+lp_crossbar
+-----------
+
+The crossbar has a separable allocator with round-robin arbiters for each
+input and each output. Allocation is per packet. A granted head holds its
+(router output, VC) pair for its (port, VC) until its tail is granted, so
+packets never interleave on a router VC. A request is a (port, VC) with a
+readable flit whose router output has a credit for that VC and whose pair is
+free or held by it. The router returns credits for each output and VC.
+
+The read pipeline is fixed at six core cycles, because the router's credit
+loop is sized to it.
+
+=====  ====================================================  ==================
+stage  work                                                  place
+=====  ====================================================  ==================
+0      allocation, grant registered                          strip centre
+1      head pointer, read address registered into macros     above partition N
+2      SRAM read registered                                  above partition N
+3      SECDED correction registered                          above partition N
+4      transport along the strip, 4:1 output mux registered  under router pins R
+5      output register at the pins                           north edge
+=====  ====================================================  ==================
+
+Router traffic and ready
+------------------------
+
+Flits from router port R pass two register stages to partition R, and the
+partition's credits come back the same way. Port R is up when ``link_up_R``,
+the registered AND of ``rtrR_ready_in`` and ``rtrR_ready_out``, is high.
+``rtrR_ready_out`` rises once the unit's core logic is out of reset.
+
+While ``link_up_R`` is low the unit's credit counters for router output R are
+zero, nothing is sent to output R, flits on ``rtrR_in`` are dropped, no credit
+goes out on ``rtrR_in_credit``, and ``lp_tx_queue`` in partition R counts every
+free entry as unreported. When ``link_up_R`` rises, the router returns one
+credit for each free entry of its input buffer and partition R returns one for
+each free entry of its ``lp_tx_queue``, one per cycle, so credits restart from
+zero on both sides.
+
+lp_ring_head
+------------
+
+The ring head takes the chip's ring, serves the top's registers at hop 0 and
+passes the ring through the four partitions in port order and back out. Its
+registers sit in ``core_clk`` behind the same 4-phase handshake as in a
+partition.
+
+Memories and wrappers
+=====================
+
+=====================  =====  ====================  ==================================================
+macro                  count  place                 use
+=====================  =====  ====================  ==================================================
+fakeram_256x128        4      one per partition     retry buffer, coded bits [127:0]
+fakeram7_256x32        4      one per partition     retry buffer, coded bits [159:128]
+fakeregfile_128x64     12     three per port, top   VC queue, coded bits [159:0] of 192, the rest written zero
+=====================  =====  ====================  ==================================================
+
+Every SRAM sits behind a transparent SECDED wrapper, as in "Methodology and
+Ecosystem for the Design of a Complex Network ASIC" (section 2.4.2, figure
+2.9). That design splits each word in two halves with their own check bits and
+hides encoding, checking and correction inside the RAM instance, so the logic
+sees a plain read and write port. We split the 144-bit flit into two 72-bit
+halves, each with eight check bits of a Hsiao (80,72) code, and store 160
+bits: ``{check1[7:0], check0[7:0], flit[143:0]}``, with half 0 in
+``flit[71:0]`` and half 1 in ``flit[143:72]``. Unlike the wrapper of that
+design, ours registers the raw read and corrects in a stage of its own, so the
+correction does not eat into the next stage.
+
+- ``lp_retry_ram`` is single ported. The retry buffer is never read and written
+  in one cycle, because writes come from new frames and reads from replays.
+- ``lp_vcq_ram`` has separate read and write addresses on ``rclk`` and
+  ``wclk``, both ``core_clk``, with the write mask all ones.
+- ``lp_secded_enc`` and ``lp_secded_dec`` are combinational. The wrappers report
+  a corrected or a detected error as the OR of the two halves, one event per
+  read.
+- A detected double error sets the poison bit (``flit[135]``) of the flit read.
+- An injection register flips one or two chosen stored bits on the next write,
+  and counters count corrected and detected errors ("Dione-LP interface",
+  section Error injection).
+
+The other wrappers keep the cells that the logic must not choose for itself:
+``lp_sync`` (two-flop synchronizer), ``lp_reset_sync`` (asynchronous assert,
+two-flop release, held released in test mode), ``lp_clock_gate`` (the kit's
+ICG with test enable, used on wide storage in place of an enable mux on each
+flop) and ``lp_clock_fwd`` (the forwarded lane clock, a delay cell and an
+inverter).
+
+All macros have typical-only views, so their timing takes a 10% derate and any
+figure that rests on them is an estimate. The simulation models of the three
+macros are the project's own, with a synchronous read that holds its data and a
+write that replaces the word.
+
+Clocks, resets and crossings
+============================
+
+Clocks
+------
+
+========================  ==========  =========  ===========  =====================
+clock                     func        shift      setup unc.   insertion, skew
+========================  ==========  =========  ===========  =====================
+core_clk                  941 ps      5 ns       30 ps        600 ps, 100 ps
+pN_rx_clk, pN_tx_clk      1.28 ns     5 ns       40 ps        350 ps, 80 ps
+pN_tx_fclkL (forwarded)   1.28 ns     5 ns       40 ps        with its lane
+ring_clk                  5 ns        5 ns       150 ps
+========================  ==========  =========  ===========  =====================
+
+Hold uncertainty is 10 ps for every clock. In shift every clock runs at 200 MHz
+and takes the ring's 150 ps, since the tester drives them all at that
+frequency. At the partition the clocks are ``core_clk``, ``rx_clk``,
+``tx_clk``, ``ring_clk`` and ``tx_fclk0`` to ``tx_fclk3``. The PHY clocks are
+asynchronous to ``core_clk``, and ``ring_clk`` is asynchronous to all.
+
+Resets
+------
+
+Each reset pin is active low and asynchronous. ``core_rst_n`` and
+``ring_rst_n`` are synchronized once at the top and reach the partitions and
+the top's logic through equal two-stage register pipelines. The PHY resets are
+synchronized inside the partition, and the core reset is synchronized there
+into ``rx_clk`` and ``tx_clk`` as well. Inside the logic every reset is
+synchronous, because ASAP7's scan flops have no asynchronous reset. Only
+``lp_reset_sync`` keeps an asynchronous reset.
+
+A reset of one domain alone does the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset
+     - effect
+   * - core
+     - Resets all ``core_clk`` logic of the unit: VC queues, crossbar holds and router credits, ``lp_tx_queue``, retry state, sequences and counts, and the port and top registers. It acts as an rx and tx reset of every port, so both FIFOs and the lanes are flushed and the links retrain with the core_reset flag set. ``rtrR_ready_out`` falls, so the router ports go down and their credits restart.
+   * - ring
+     - Resets the ring stops. The response of an access in progress is lost, and the 4-phase handshake with ``core_clk`` completes on its own. Registers keep their values, except that a write in progress may or may not take effect.
+   * - rx of port N
+     - Resets ``lp_rx_lane`` and the write side of ``lp_rx_cross``. The core side sees it through ``lp_reset_sync`` and flushes the read side of ``lp_rx_cross`` and the frame assembly of ``lp_rx_link``, but keeps the expected sequence and the counts. The aligned level falls, so the link retrains. Frames lost in flight are replayed after link up.
+   * - tx of port N
+     - Resets ``lp_tx_lane`` and the read side of ``lp_tx_cross``. The core side flushes the write side and puts ``lp_tx_link`` into training. The open frame is closed with its sequence and goes out again in the replay after link up, so no flit is lost or doubled.
+
+No port accepts a transfer while the logic behind it is in reset. Lane data is
+ignored while the rx domain is in reset, ``lp_tx_lane`` drives valid low while
+the tx domain is, ring packets are ignored while the ring is, and router flits
+and credits are ignored while ``link_up_R`` is low, which covers the core
+reset. A ring access that reaches a port while the core is in reset waits in
+the stop and is served once the reset ends.
+
+A reset of the router alone is outside what the unit repairs. Credits restart
+through ``link_up_R``, but a packet open in either direction on that port stays
+open, so the router may lower ``rtrR_ready_in`` only while no packet is open on
+that port.
+
+Crossings
+---------
+
+The crossings are the two FIFOs of each port, the ring handshake in each
+partition and at the top, the aligned level and the tx reset state into
+``core_clk``, and the reset synchronizers. All of them pass through ``lp_sync``
+or ``lp_reset_sync``, and the data that crosses beside a synchronized pointer
+or request is held stable until the other side has taken it. The constraints
+bound each crossing path to one core period and take no hold relation between
+the unrelated clocks.
+
+Modes
+-----
+
+The unit has two modes, ``func`` and ``shift``. In shift, ``scan_en`` and
+``test_mode`` are high, and every clock runs at 5 ns. ``test_mode`` holds the
+clock gates open and the reset synchronizers released.
+
+Scan
+----
+
+Scan uses the kit's SDFH flops. They have only an inverted output, so the
+chains invert, and a test pattern must allow for that. A chain never mixes
+clocks. Each partition has 8 chains: 0 to 4 on ``core_clk``, 5 on ``rx_clk``,
+6 on ``tx_clk`` and 7 on ``ring_clk``. At the top, chains 8N to 8N+7 are
+partition N's and chains 32 to 34 (``core_clk``) and 35 (``ring_clk``) are the
+top's own, each on its own ``scan_in`` and ``scan_out`` pair, 36 in all. Chains
+are stitched by location after a first placement. The reset synchronizers stay
+out of the chains, and no chain ends on the first stage of a synchronizer.
+``scan_out`` is tied low in the RTL and connected when the chains are inserted.
+
+Floorplan and clocking
+======================
+
+- The die is a rectangle of about 3:1. Partitions P0 to P3 sit west to east
+  along the south edge in PHY order, with 12 um channels between them. The PHY
+  pins of port N lie on the south edge under its partition.
+- In each partition the 256x128 macro stands on the east edge (R0, pins facing
+  west) beside the transmit logic, and the 256x32 macro on the west edge (MY,
+  pins facing east). Receive logic runs north through the west half of the
+  centre and transmit logic south through the east half. RX pins take the west
+  half of the south edge and TX pins the east half, lane 0 first. Capture and
+  launch flops sit in a row at the pins.
+- A strip about 39 um high along the north edge holds the top's logic. Above
+  partition N stand its three queue macros (R0 and MY, pins facing the queue
+  logic), its queue logic and the pins of router port N. The allocator sits at
+  the centre of the strip.
+- Router and ring pins are on the north edge, and scan pins on the west and east
+  edges.
+- Partitions route signals on M1 to M5 and have M5 supply straps as pins. The
+  top routes to M7 and carries supply on M6 to M9, fed from bumps on M9.
+- The four read buses run east to west on M6, over the strip and over the
+  northern 40 um of the partitions.
+
+``core_clk`` enters at the north-east corner, runs west along the strip to the
+centre of the die, and branches with matched delay to the four partition clock
+pins at the middle of their north edges, to the twelve queue macros and to the
+top's flops. The top's tree is balanced to the partitions' registers, not to
+their pins. Each partition's clock latency per corner comes from its built tree
+through its timing model, and the top's own flops and macros are placed at pin
+arrival plus that latency. Of the 600 ps insertion cap, 350 ps reach the
+partition pins and 250 ps lie inside, with 50 ps of skew in each level.
+
+The PHY clocks enter with their lanes. Each lane has its own leaf buffer,
+which drives the 33 launch flops and the forwarded-clock path, with a delay in
+the clock path sized to the launch flop's clock-to-output. Lane skew is held to
+10 ps at the launch flops and 20 ps at the capture flops, well inside the 80 ps
+allowed for each PHY clock.
+
+Sizes and margins
+=================
+
+Transmit FIFO depth
+-------------------
+
+A word leaves the core side's count only when the read pointer has come back.
+The write pointer takes 2 to 3 ``tx_clk`` periods to reach the reader and the
+read pointer 2 to 3 ``core_clk`` periods to return, so the round trip is 4.4
+to 6.7 ns, or 5.55 ns on average. At 0.781 words/ns the link then has 5.2
+words in flight, so the core side must be allowed 6. A limit of 4 would move
+only 4/5.55 = 0.72 words/ns and leave the link idle in about 8% of its cycles.
+We fill to 8, which covers a round trip of 10.2 ns.
+
+A new frame starts only below 8 words, so the FIFO reaches 12 once that frame
+is written. The first replayed frame does not wait for the level. It lands
+six cycles after the request, when at least four words have left at link rate,
+so the FIFO peaks at 13 words. Sixteen entries leave three spare.
+
+VC input queue depth
+--------------------
+
+One VC streamed from router port R has a credit loop of 9 core cycles:
+
+=====  ================================================================
+cycle  step
+=====  ================================================================
+1      flit taken from ``lp_tx_queue``, credit formed
+2      partition boundary register
+3      first top register stage
+4      second top register stage, credit at the ``rtrR_in_credit`` pins
+5      router turns the credit into a flit
+6      first top register stage of ``rtrR_in``
+7      second top register stage
+8      partition boundary register
+9      flit written into ``lp_tx_queue``, offered in the next cycle
+=====  ================================================================
+
+A full link takes 0.588 flits per cycle, so one VC needs 0.588 x 9 = 5.3, or 6
+entries. Four would carry only 0.44 flits per cycle. We plan 8, which cover a
+loop of 13 cycles, so the router may take up to four more cycles than assumed
+here before one VC falls below link rate.
+
+VC queue pool
+-------------
+
+A static split of the 128 entries gives each of 4 VCs 32. The link credit loop
+of one VC, counted from the design's own stages alone with no PHY or channel
+delay, shows that this is too few. The times are worst cases, with the FIFOs
+at their normal fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step
+     - cycles
+     - ns
+   * - VC choice and take in ``lp_tx_queue``
+     - 1 core
+     - 0.94
+   * - frame builder to transmit FIFO
+     - 2 core
+     - 1.88
+   * - transmit FIFO at 8 words, write to read
+     - 
+     - 7.90
+   * - read and launch flops
+     - 2 tx
+     - 2.56
+   * - capture, deskew and alignment
+     - 5 rx
+     - 6.40
+   * - receive FIFO crossing
+     - 1 rx, 3 core
+     - 4.10
+   * - slot 0 waits for its control word
+     - 4 rx
+     - 5.12
+   * - CRC and sequence check, release
+     - 3 core
+     - 2.82
+   * - boundary register, queue write
+     - 2 core
+     - 1.88
+   * - read of the entry, freed at stage 2
+     - 3 core
+     - 2.82
+   * - free to the partition
+     - 2 core
+     - 1.88
+   * - wait for the next control word
+     - 5 tx, 1 core
+     - 7.34
+   * - transmit FIFO, launch, capture, receive FIFO
+     - 
+     - 20.96
+   * - CRC check of the control word
+     - 3 core
+     - 2.82
+   * - ``far_freed`` update and VC choice
+     - 2 core
+     - 1.88
+   * - loop
+     - 
+     - 71.3
+
+The link carries 0.625 flits/ns, so one VC needs about 45 entries to fill it
+even before the PHYs add their latency. With 32 entries it reaches at most 72%
+of link rate, about 42 flits per 100 cycles against the goal of 58. In the
+shared pool one VC can hold its 4 reserved entries and all 112 shared ones,
+116 in all, which covers a loop of 185 ns. The PHYs and the channel may then
+add 114 ns of round trip before one VC falls below link rate. At ``NUM_VC`` =
+6 the figure is 108 entries, or 172 ns.
+
+The credit field carries one VC per frame. With several VCs busy each credit
+comes back up to ``NUM_VC`` frames later, but each VC then needs only its share
+of the link, so the pool covers that case too. The credits and single-VC runs
+measure the loop in the RTL.
+
+Retry window
+------------
+
+The retry buffer holds 64 frames of 4 slots, which is the 256 entries of
+``fakeram_256x128`` at address ``{seq[5:0], slot[1:0]}``. Sequences run modulo
+128, twice the window, so an ack can always be placed against the window. The
+ack loop of a frame, from its first slot through the partner's check and back
+in the partner's next control word, comes to about 63 ns from the design's own
+stages, or 10 frames of 6.4 ns. The window of 64 frames lasts 409.6 ns, which
+leaves about 345 ns for the PHYs and the channel before the window stalls the
+link.
+
+Lane timing
+-----------
+
+Receive data changes 300 to 550 ps after ``rx_clk`` at the pins. Setup has
+more than 600 ps to spare, so hold at the capture flops sets the limit. The
+capture clock must arrive before the earliest data change, less the flop's
+hold and the 10 ps hold uncertainty. With about 25 ps of port buffer and wire
+on the data, 15 ps of hold and 5% derate on the clock path, ``rx_clk`` must
+reach the capture flops within about 285 ps at SS. We plan 250 ps, which
+leaves 35 ps for the 20 ps of capture skew in a lane and for error in these
+figures. The requirement on arrival spread at the capture flops, 40 ps net of
+clock, is met by the same row of flops at the pins.
+
+On transmit, the PHY needs 220 ps of setup and 180 ps of hold at the rising
+edge of the forwarded clock, which comes half a period after the launch edge.
+The timing itself has more than 350 ps to spare, and the binding limit is the
+data-to-clock skew at the pins, at most 60 ps either way. Without correction,
+the launch flop's clock-to-output (104 ps for SDFHx1 at SS) against a 24 ps
+inverter leaves the data 80 ps late. The delay in the forwarded-clock path
+takes out that difference, and the 60 ps are shared as follows.
+
+===============================================  ======
+term                                             ps
+===============================================  ======
+launch skew within the lane                      10
+clock-to-output against the delay cell, corners  20
+port buffers and wires, data against clock       15
+5% derate on about 135 ps of unshared path       15
+total                                            60
+===============================================  ======
+
+The lane skew script measures all 16 lanes at SS and FF.
+
+Area and outline
+----------------
+
+The area is estimated from the register inventory, since flip-flops make up
+most of it. This is an estimate, to be redone from the first synthesis once
+``NUM_VC`` is set. At ``NUM_VC`` = 4 a partition holds about 12,000 flops.
+
+==============================================  =======
+storage                                         flops
+==============================================  =======
+``lp_tx_queue``, 4 VCs x 8 flits x 144          4,610
+transmit FIFO, 16 x 128                         2,050
+receive FIFO, 8 x 129                           1,030
+frame buffers, 2 x 4 x 128                      1,020
+``lp_tx_link`` (slot valid, replay, builder)    1,180
+lane capture, deskew, alignment and launch      790
+``lp_rx_link`` (CRC, release, counts)           400
+boundary registers                              300
+``lp_ring_node`` and control                    660
+total                                           12,040
+==============================================  =======
+
+At 0.365 um2 for an SDFHx1, the flops take 4,390 um2. About 12,000 other
+cells at 0.08 um2 and 10% for the tree and repair bring the partition's cells
+to about 5,890 um2, and its two macros add 1,760 um2. The top holds about
+10,500 flops, mostly the read pipeline, the router register stages and the
+queue's next pointers and side flops. With about 10,000 other cells it comes to
+some 20,500 cells, above the 16,000 planned, and 5,100 um2, with 3,370 um2 of
+queue macros beside them.
+
+The plan's outline has partitions of about 92 x 98 um with 12 um channels, a
+39 um strip, and a die of about 411 x 137 um. That outline assumed 9,500 flops
+and 5,860 um2 for a partition with its macros, which is 65% of its area and 53%
+blended over the die. With the inventory above the partition comes to 7,650
+um2, or 85% of 92 x 98 um, which will not route, and the blend rises to 69%.
+If the first synthesis confirms the inventory, the partitions grow to about
+109 x 114 um and the die to about 480 x 153 um, which keeps 53% and the 3:1
+shape.
+
+The 53% is a blended figure: the cells and macros of both levels over the die
+area. No sign-off run reports it, so the floorplan check computes it.
+Partitions run denser than the strip, which must be as tall as the queue
+macros (33.6 um).
+
+Partition port budgets
+----------------------
+
+Each budget counts from the mean clock arrival at the partition's registers.
+Router traffic passes two register stages at the top, so the router budgets
+(380 ps in, 420 ps out) end at the top's own registers, and every ``core_clk``
+port of the partition lies on a path from a register in one level to a
+register in the other. Such a path has 941 - 30 = 911 ps. The top's side needs
+a clock-to-output, a wire through the strip to the partition's north edge and
+the 50 ps of skew between the levels, so it gets 500 ps, and the partition,
+whose register stands at the pin, keeps 411 ps.
+
+==============================  =============  ==============  ===================
+ports                           input max/min  output max/min  against
+==============================  =============  ==============  ===================
+``txf_*``, ``rxf_free_*``       500 / 0 ps                     core_clk mean
+``rxf_*``, ``txf_credit_*``                    500 / -20 ps    core_clk mean
+``ring_*``                      2,250 / 0 ps   2,250 / 0 ps    ring_clk mean
+``rx_data``, ``rx_valid``       560 / 290 ps                   rx_clk pin
+``tx_data``, ``tx_valid``                      230 / -190 ps   tx_fclkL pin
+==============================  =============  ==============  ===================
+
+The partition holds each ``core_clk`` output for 20 ps after its mean clock
+arrival, and the top must not change a ``core_clk`` input before it. The ring
+ports take 45% of the ring period, as at the top. The PHY windows are 10 ps
+wider on each side than the top's, which leaves 10 ps for the top's wires
+between the die pins and the partition pins. The top must match those wires,
+data against clock, within 10 ps in each lane.
+
+IR drop
+-------
+
+The limit is 2.5% per rail for the two levels together, since their drops add.
+We give 1.0% to the partition and 1.5% to the top. The top carries the current
+of all four partitions down from the bumps on M9 through M6, while each
+partition spreads its own over short M5 straps. The analysis takes 3 mW for
+each 256x128 macro and 1.5 mW for each other macro.
+
+Read buses and tracks
+---------------------
+
+Each port's read bus carries 145 wires (flit and valid) from its queue to the
+four output muxes, so above partition 1 or 2 all four buses cross each macro
+column, 580 wires. The queue macros block M1 to M4, and over the strip alone
+M6 has about 524 free tracks after the supply straps, so the buses would take
+91% of them before the ring and allocator wires. We therefore route the buses
+on M6 over the strip and over the northern 40 um of the partitions, which
+route only to M5. At the 64 nm pitch of M6 that is 79 um, or about 1,060 free
+tracks at the same share of supply. The buses, the ring and the allocator's
+requests, grants and router credits come to about 700 wires, 66% of the free
+tracks, under the limit of 70% at every macro column. The global route of the
+top checks this.
