@@ -1,0 +1,157 @@
+# CLOCKS
+create_clock -name core_clk -period 941 [get_ports core_clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+foreach port {0 1 2 3} {
+    create_clock -name p${port}_rx_clk -period 1280 [get_ports p${port}_rx_clk]
+    create_clock -name p${port}_tx_clk -period 1280 [get_ports p${port}_tx_clk]
+}
+
+# Forwarded lane clocks
+foreach port {0 1 2 3} {
+    foreach lane {0 1 2 3} {
+        create_generated_clock -name p${port}_tx_fclk$lane -source [get_ports p${port}_tx_clk] -divide_by 1 -invert [get_ports "p${port}_tx_fclk\[$lane\]"]
+    }
+}
+
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -setup 40 [get_clocks {p*_rx_clk p*_tx_clk p*_tx_fclk*}]
+set_clock_uncertainty -setup 150 [get_clocks ring_clk]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The VC queue macros have a typical view only, so their arcs take 10% either way.
+set queue_macros [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_delay 0.90 $queue_macros
+set_timing_derate -late -cell_delay 1.10 $queue_macros
+
+# The partition's timing view is typical-only until its corner views are
+# written, so it takes the same 10%. Synthesis and early checks see no view.
+set partition_views [get_lib_cells -quiet */lp_port]
+if {[llength $partition_views]} {
+    set_timing_derate -early -cell_delay 0.90 $partition_views
+    set_timing_derate -late -cell_delay 1.10 $partition_views
+}
+
+# MODE
+# The layout flow sets scan_mode_free to time shift paths beside the mission
+# paths, so that hold repair covers the chains. Sign-off holds both pins.
+if {![info exists ::scan_mode_free] || !$::scan_mode_free} {
+    # Mission mode: no shift.
+    set_case_analysis 0 [get_ports scan_en]
+    # Mission mode: clock gates and reset synchronizers in normal operation.
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ROUTER PORTS
+set core_outside [at_mean_arrival core_clk]
+set router_inputs [get_ports -filter "direction == input" rtr*]
+set_input_delay {*}$core_outside -max 380 $router_inputs
+set_input_delay {*}$core_outside -min 0 $router_inputs
+
+set router_outputs [get_ports -filter "direction == output" rtr*]
+set_output_delay {*}$core_outside -max 420 $router_outputs
+set_output_delay {*}$core_outside -min 0 $router_outputs
+
+# RING PORTS
+set ring_outside [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
+set_input_delay {*}$ring_outside -max 2250 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+
+set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+set_output_delay {*}$ring_outside -max 2250 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# PHY RECEIVE
+# Lane data and valid change 300 to 550 ps after the lane clock at the pins.
+foreach port {0 1 2 3} {
+    set lane_inputs [get_ports "p${port}_rx_data* p${port}_rx_valid*"]
+    set_input_delay -clock p${port}_rx_clk -max 550 $lane_inputs
+    set_input_delay -clock p${port}_rx_clk -min 300 $lane_inputs
+}
+
+# PHY TRANSMIT
+# Each lane is timed against its own forwarded clock: PHY setup 220 ps, hold 180 ps.
+foreach port {0 1 2 3} {
+    foreach lane {0 1 2 3} {
+        set lane_bits [list "p${port}_tx_valid\[$lane\]"]
+        for {set bit [expr {32 * $lane}]} {$bit < 32 * $lane + 32} {incr bit} {
+            lappend lane_bits "p${port}_tx_data\[$bit\]"
+        }
+        set_output_delay -clock p${port}_tx_fclk$lane -max 220 [get_ports $lane_bits]
+        set_output_delay -clock p${port}_tx_fclk$lane -min -180 [get_ports $lane_bits]
+    }
+}
+
+# TEST PORTS
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max 424 $test_inputs
+set_input_delay {*}$core_outside -min 0 $test_inputs
+
+# Chains 8N to 8N+7 are partition N's (core_clk, then rx, tx and ring clocks,
+# as inside the partition). Chains 32 to 34 hold the top's core_clk
+# registers and chain 35 its ring_clk registers.
+set partition_chain_clocks {core_clk core_clk core_clk core_clk core_clk rx_clk tx_clk ring_clk}
+set chain_clocks {}
+foreach port {0 1 2 3} {
+    foreach clock $partition_chain_clocks {
+        if {$clock in {rx_clk tx_clk}} {
+            set clock p${port}_$clock
+        }
+        lappend chain_clocks $clock
+    }
+}
+lappend chain_clocks core_clk core_clk core_clk ring_clk
+
+set chain 0
+foreach clock $chain_clocks {
+    set chain_budget [expr {ceil(0.45 * [get_property [get_clocks $clock] period])}]
+    set chain_outside [at_mean_arrival $clock]
+    set_input_delay {*}$chain_outside -max $chain_budget [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$chain_outside -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$chain_outside -max $chain_budget [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_outside -min 0 [get_ports "scan_out\[$chain\]"]
+    incr chain
+}
+
+# ASYNCHRONOUS RESET PINS
+# core_rst_n and ring_rst_n reach only the top's reset synchronizers, the PHY
+# resets only those inside the partitions. Each bound keeps the release inside
+# one period of the synchronizer's clock.
+set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n]
+# The synchronizer retimes the release, so the pin takes no removal check.
+set_false_path -hold -from [get_ports core_rst_n]
+
+# Ring reset: bounded by one ring period.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
+# Ring reset: no removal check, as above.
+set_false_path -hold -from [get_ports ring_rst_n]
+
+set phy_resets [get_ports {p*_rx_rst_n p*_tx_rst_n}]
+# PHY resets: bounded by one lane clock period.
+set_max_delay 1280 -ignore_clock_latency -from $phy_resets
+# PHY resets: no removal check, as above.
+set_false_path -hold -from $phy_resets
+
+# CLOCK DOMAIN CROSSINGS
+# At the top only the ring head crosses between core_clk and ring_clk, by a
+# four-phase request and acknowledge through synchronizers with address and
+# data held stable. One core period bounds it.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Ring handshake, core to ring: as above.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Ring handshake: synchronizers take no hold relation between unrelated clocks.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Ring handshake, core to ring: as above.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

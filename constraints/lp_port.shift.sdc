@@ -1,0 +1,118 @@
+# CLOCKS
+# The tester drives every clock at 200 MHz during shift.
+create_clock -name core_clk -period 5000 [get_ports core_clk]
+create_clock -name rx_clk -period 5000 [get_ports rx_clk]
+create_clock -name tx_clk -period 5000 [get_ports tx_clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+
+# Forwarded lane clocks
+foreach lane {0 1 2 3} {
+    create_generated_clock -name tx_fclk$lane -source [get_ports tx_clk] -divide_by 1 -invert [get_ports "tx_fclk\[$lane\]"]
+}
+
+set_clock_uncertainty -setup 150 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The retry buffer macros have a typical view only, so their arcs take 10% either way.
+set retry_macros [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -early -cell_delay 0.90 $retry_macros
+set_timing_derate -late -cell_delay 1.10 $retry_macros
+
+# MODE
+# Shift mode: every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode: clock gates open and reset synchronizers released.
+set_case_analysis 1 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# CORE PORTS
+set core_outside [at_mean_arrival core_clk]
+set core_inputs [get_ports {core_rst_n rxf_free_* txf_valid txf_flit* txf_ready scan_en test_mode}]
+set_input_delay {*}$core_outside -max 2250 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+
+set core_outputs [get_ports {rxf_valid rxf_flit* txf_credit_*}]
+set_output_delay {*}$core_outside -max 2250 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# RING PORTS
+set ring_outside [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data*}]
+set_input_delay {*}$ring_outside -max 2250 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+
+set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+set_output_delay {*}$ring_outside -max 2250 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# PHY PORTS
+set rx_outside [at_mean_arrival rx_clk]
+set lane_inputs [get_ports {rx_data* rx_valid*}]
+set_input_delay {*}$rx_outside -max 2250 $lane_inputs
+set_input_delay {*}$rx_outside -min 0 $lane_inputs
+
+set tx_outside [at_mean_arrival tx_clk]
+set lane_outputs [get_ports {tx_data* tx_valid*}]
+set_output_delay {*}$tx_outside -max 2250 $lane_outputs
+set_output_delay {*}$tx_outside -min 0 $lane_outputs
+
+# SCAN CHAINS
+# Chains never mix clocks: chains 0 to 4 hold core_clk registers, 5 rx_clk,
+# 6 tx_clk and 7 ring_clk.
+set chain_clocks {core_clk core_clk core_clk core_clk core_clk rx_clk tx_clk ring_clk}
+foreach chain {0 1 2 3 4 5 6 7} clock $chain_clocks {
+    set chain_outside [at_mean_arrival $clock]
+    set_input_delay {*}$chain_outside -max 2250 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$chain_outside -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$chain_outside -max 2250 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_outside -min 0 [get_ports "scan_out\[$chain\]"]
+}
+
+# ASYNCHRONOUS RESET PINS
+set phy_resets [get_ports {rx_rst_n tx_rst_n}]
+# rx_rst_n and tx_rst_n reach only reset synchronizers, which test_mode holds
+# released. One shift period bounds what remains.
+set_max_delay 5000 -ignore_clock_latency -from $phy_resets
+# The synchronizer retimes the release, so the pins take no removal check.
+set_false_path -hold -from $phy_resets
+
+# CLOCK DOMAIN CROSSINGS
+# The lane clocks and ring_clk stay asynchronous to core_clk during shift, and
+# no chain crosses between them. Their mission crossings (FIFOs, status and
+# reset synchronizers, ring handshake) are bounded by one shift period.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
+# Receive crossing, core to rx: as above.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
+# Receive crossing: synchronizers take no hold relation between unrelated clocks.
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
+# Receive crossing, core to rx: as above.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+
+# Transmit crossing, core to tx: bounded as the receive side.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk]
+# Transmit crossing, tx to core: as above.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks tx_clk] -to [get_clocks core_clk]
+# Transmit crossing: synchronizers take no hold relation between unrelated clocks.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
+# Transmit crossing, tx to core: as above.
+set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks core_clk]
+
+# Ring handshake, ring to core: bounded as the receive side.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Ring handshake, core to ring: as above.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Ring handshake: synchronizers take no hold relation between unrelated clocks.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Ring handshake, core to ring: as above.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
