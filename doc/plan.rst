@@ -349,8 +349,8 @@ The reset end clears its flag when it receives a block with reset_seen set, and
 takes from that block ``next_seq = acked =`` the expected sequence, ``sent[v] =
 accepted[v]`` and ``far_freed[v] = freed[v]``.
 
-Packets cut at a router port are not closed by the unit. When ``rtrR_ready_out``
-falls the router must end every packet open from the unit on that port.
+Packets cut at a router port are not closed by the unit. The router ends
+them, as "Dione-LP interface" gives in section Ready and credit restart.
 
 .. include:: protocol_models.rst
 
@@ -521,13 +521,13 @@ partition's credits come back the same way. Port R is up when ``link_up_R``,
 the registered AND of ``rtrR_ready_in`` and ``rtrR_ready_out``, is high.
 ``rtrR_ready_out`` rises once the unit's core logic is out of reset.
 
-While ``link_up_R`` is low the unit's credit counters for router output R are
-zero, nothing is sent to output R, flits on ``rtrR_in`` are dropped, no credit
-goes out on ``rtrR_in_credit``, and ``lp_tx_queue`` in partition R counts every
-free entry as unreported. When ``link_up_R`` rises, the router returns one
-credit for each free entry of its input buffer and partition R returns one for
-each free entry of its ``lp_tx_queue``, one per cycle, so credits restart from
-zero on both sides.
+While ``link_up_R`` is low the port carries no flits or credits in either
+direction, the unit's credit counters for output R stay at zero, and
+``lp_tx_queue`` in partition R counts every free entry as unreported. When
+``link_up_R`` rises, each side returns one credit for each free entry of its
+buffer, so credits restart from zero on both sides after a reset of either.
+The rules seen at the pins are in "Dione-LP interface", section Ready and
+credit restart.
 
 lp_ring_head
 ------------
