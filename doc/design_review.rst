@@ -1,0 +1,123 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, by working
+concrete cases through it. The first review found R1 to R12. A second review,
+of the plan with the shared queue pool and the reset changes, found S1 to S5.
+Every finding was accepted and the plan changed. The last column gives the
+test or run that is to cover each one. It shows what is planned until those
+runs land, so every row stands as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 27 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - The core side let only 4 words into the transmit FIFO. The pointer round trip takes up to 6.7 ns, so 4 words moved 0.72 words/ns against the link's 0.781 and the link idled in about 8% of its cycles.
+     - high
+     - 16 words, of which normal traffic fills 8 and the rest take the closing frame and the replay.
+     - workload at ``NUM_VC`` 2, 4 and 6
+     - planned
+   * - R2
+     - A nack decoded inside frame 45 put frame 37's first word after two words of frame 45. Every later frame then straddled two and failed its CRC, with the lanes still aligned. A partly filled frame could not be replayed as sent.
+     - high
+     - The open frame is closed with empty slots during replay stages 1 to 4. A 64 x 4 slot-valid table and a replay CRC register.
+     - nack_pos (a nack at each of the five word positions, a frame with one valid slot), pipeline model
+     - planned
+   * - R3
+     - Ports 0 and 1 each held a three-flit packet on VC 1 for output 2. Grants per flit sent A.head, B.head, A.body, B.body on router VC 1.
+     - high
+     - Allocation per packet, holding the (output, VC) pair from head to tail. Route, head and tail of each entry in flops.
+     - hotspot, with the check that packets stay whole on every router VC
+     - planned
+   * - R4
+     - One VC streamed from router port 0 has a credit loop of 9 cycles, so 4 flits per VC in ``lp_tx_queue`` carried 0.44 flits per cycle against 0.588.
+     - high
+     - 8 flits per VC, at least 6 needed.
+     - single_vc
+     - planned
+   * - R5
+     - The throughput figure counted words of data frames, so a builder that sent one valid slot per frame read as full rate.
+     - medium
+     - ``flit_rate_pct`` counts valid slots per 100 core cycles, 58.8 at full rate, goal 58.
+     - workload, single_vc
+     - planned
+   * - R6
+     - B sent only idle frames. One of them had a CRC error, after which A ignored all later frames from B, so B's acks and credits never reached A.
+     - high
+     - Every frame with a good CRC yields its ack, nack and credit fields. Only the data of an unexpected frame is dropped.
+     - idle_crc, lane_errors, message model
+     - planned
+   * - R7
+     - core_rst_n held for 100 ns mid-traffic reset only core_clk. The rx side filled its FIFO against a stuck pointer, and the tx side read three stale words.
+     - high
+     - core_rst_n is also synchronized into each port's rx_clk and tx_clk, where it acts as an rx and tx reset.
+     - reset_core with an access in the first cycle after it, sign-off crossing check
+     - planned
+   * - R8
+     - After one end's core reset the cumulative credit counts of the two ends disagreed, and an announced sequence 0 could fall inside the partner's wrapped window.
+     - high
+     - Training carries the core_reset flag, the expected sequence and the accepted counts. The partner drops its window, and the reset end takes its counts from the partner.
+     - reset_core, reset_phy (rx reset with a full queue), training (wrapped window), message model
+     - planned
+   * - R9
+     - The top was balanced to the partition clock pins, while a partition adds about 200 ps behind its pin. Skew over both levels was at least 200 ps against the 100 ps cap.
+     - high
+     - The top is balanced to pin arrival plus the partition's latency, with 350 ps to the pins, 250 ps inside and 50 ps of skew in each level.
+     - flat skew and insertion script at SS and FF
+     - planned
+   * - R10
+     - SDFHx1 clock-to-output (104 ps at SS) against a 24 ps inverter left the data 80 ps behind its forwarded clock, against a limit of 60 ps.
+     - high
+     - One leaf buffer per lane for its 33 launch flops and the forwarded clock, with a delay in the clock path. Lane skew 10 ps at launch, 20 ps at capture.
+     - lane skew script, 16 lanes at SS and FF
+     - planned
+   * - R11
+     - Above partition 1 the four read buses (580 wires) crossed each queue macro column through about 524 free M6 tracks, 91% before the other wires.
+     - high
+     - The buses run on M6 over the strip and the northern 40 um of the partitions, under 70% of the free tracks.
+     - global route of the top, track budget in the specification
+     - planned
+   * - R12
+     - About 6,200 flops per partition took 63% of the area budgeted, and the 53% was a blended figure that no run reports.
+     - high
+     - Area from the register inventory, 53% defined over both levels and computed by the floorplan check, outline set again at first synthesis.
+     - first synthesis, floorplan check
+     - planned
+   * - S1
+     - One end's core reset cut packets that the partner had half delivered. The partner's crossbar held their (output, VC) pairs for tails that never came, and those router VCs blocked.
+     - high
+     - The partner's receiver appends a poisoned tail for each open packet. Its transmitter discards the rest of packets it had partly sent.
+     - reset_core, message model
+     - planned
+   * - S2
+     - A second replay request arrived while a replayed frame was going out and cut it short, so the receiver lost framing.
+     - high
+     - The replayed frame is closed with slot valid zero, so it counts as idle, and the replay restarts with whole frames.
+     - nack_pos, pipeline model
+     - planned
+   * - S3
+     - After a core reset of the unit alone, the router still held its old credit counts while the unit restarted from zero, and the credits never matched again.
+     - high
+     - Router ready in both directions. Credits restart from zero on both sides when the port comes up.
+     - credits, reset_core
+     - planned
+   * - S4
+     - After a core reset the reset end knew how many flits the partner had accepted but not how many entries it had freed, so it could not tell its outstanding credits.
+     - high
+     - Training also carries the freed count of each VC, which the reset end loads as its far-freed count.
+     - reset_core, credits
+     - planned
+   * - S5
+     - A static region gives one VC 32 entries, which cover a credit loop of 51 ns. The design's own link credit loop is about 71 ns before any PHY delay, so one VC alone reached at most 72% of link rate.
+     - high
+     - One pool of 128 entries with 4 reserved per VC and the rest shared, kept by the sender's credit rule.
+     - single_vc, credits
+     - planned
