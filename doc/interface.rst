@@ -320,9 +320,9 @@ registers), then through ports 0, 1, 2 and 3 (hops 1 to 4) and back through
 ``lp_ring_head`` to ``ring_out``. Each stop registers the ring, one
 ``ring_clk`` cycle per stop.
 
-- A stop consumes a request with hop 0. After the access it puts the response
-  in its place with op 2 or 3, hop 0, the same address and, in [31:0], the
-  read data for a read or the request's data for a write.
+- A stop consumes a request with hop 0. After the access it sends the
+  response in the next idle slot, with op 2 or 3, hop 0, the same address, and
+  in [31:0] the read data of a read or zero for a write.
 - A request with a hop other than 0 is passed on with its hop reduced by one.
   One with hop above 4 comes out at ``ring_out`` still a request.
 - Responses and idle slots pass unchanged. The return pass through
@@ -531,9 +531,10 @@ out in a later cycle.
 Link credits
 ------------
 
-A flit taken in cycle t counts in ``sent[v]`` from cycle t, so a flit offered
-in cycle t+1 sees it. A credit count decoded in cycle t is used from cycle
-t+1. When both happen in one cycle, the check in the next cycle sees both.
+A flit taken in cycle t counts in ``sent[v]`` from cycle t, so the offer in
+cycle t+1 already sees it. A credit count from a control word is registered
+before it is used, so a take and a credit in one cycle never let a flit through
+early, and the credit only counts a cycle or two later.
 
 Ring accesses
 -------------

@@ -158,12 +158,13 @@ Receiver rules
   sequence.
 - A data frame with a good CRC and the expected sequence has its valid slots
   delivered to the VC queue in slot order, and the expected sequence advances.
-- A data frame with a bad CRC, or with a good CRC and another sequence, has its
-  data dropped. If no nack is outstanding, the receiver asks for one nack
-  carrying the expected sequence, which goes out in the next control word that
-  the local transmitter builds. No further nack is asked for until a frame with
-  the expected sequence has been accepted.
-- A frame with a bad CRC is ignored altogether.
+- A frame with a bad CRC, which may have been a data frame, and a data frame
+  with a good CRC and another sequence have their data dropped. If no nack is
+  outstanding, the receiver asks for one nack carrying the expected sequence,
+  which goes out in the next control word that the local transmitter builds. No
+  further nack is asked for until a frame with the expected sequence has been
+  accepted.
+- The ack, nack and credit fields of a frame with a bad CRC are ignored.
 - After 16 frames in a row with a bad CRC the receiver has lost alignment, and
   the local link drops to training.
 
@@ -177,7 +178,8 @@ flits only if the window is not full at its first slot. At each slot it takes
 one flit if ``lp_tx_queue`` offers one, and otherwise the slot goes out empty.
 
 Each flit taken is written to the retry buffer at address ``{seq[5:0],
-slot[1:0]}``. An empty slot writes nothing. At the control word a frame with
+slot[1:0]}``, where seq is the sequence that its frame will take. An empty slot
+writes nothing. At the control word a frame with
 any valid slot gets ``seq = next_seq``, ``next_seq`` advances, and its slot
 valid mask is stored in the 64 x 4 slot-valid table at ``seq[5:0]``.
 
@@ -256,7 +258,7 @@ A flit of VC v may be taken when ``outstanding[v] < VCQ_RESERVED``, or when
 the shared part in use, the sum over all VCs u of ``max(0, outstanding[u] -
 VCQ_RESERVED)``, is below ``VCQ_DEPTH - NUM_VC*VCQ_RESERVED``. The check counts
 a flit from the cycle it is taken, so it is never optimistic. A credit count
-that arrives in a control word is used from the next cycle.
+that arrives in a control word is registered before it is used.
 
 The reserved entries let every VC move even when another VC holds the whole
 shared part, which keeps the VCs independent of each other. The section VC
@@ -308,8 +310,8 @@ sending, when all of the following hold:
 - if its own core_reset flag was set, the flag has been cleared and the block
   it has just finished sending carried core_reset clear.
 
-The receiver takes the first valid word after a training block that is not a
-training word as slot 0 of a frame.
+After training, the first valid word that is not a training word is slot 0
+of the first frame.
 
 The last two conditions go beyond a plain exchange of rx_aligned. Without
 them the partner of a reset end could go up as soon as it saw rx_aligned, so
@@ -327,7 +329,7 @@ Core reset and cut packets
 A core reset empties the queues and the retry state of the reset end, so the
 two ends have to agree again on sequences and credits. The reset end sets its
 core_reset flag, and the partner answers as follows when it receives the first
-block with core_reset set after the flag was last clear:
+block with core_reset set since it last saw the flag clear:
 
 - Its receiver closes the packets that the reset cut. For each VC with an open
   packet (head delivered, tail not) it delivers a poisoned tail (payload zero,
@@ -396,9 +398,8 @@ lp_rx_lane
 
 Lane data and valid go straight into capture flops at the pins, with no logic
 ahead of them. Each lane then passes a deskew buffer that absorbs up to three
-words of skew against the other lanes. The unit finds the word boundary and
-the lane order on training words and marks a word as training when all four
-lanes carry the marker with one index. It writes the aligned word and its
+words of skew against the other lanes. The unit aligns the lanes on training words and marks
+a word as training when all four lanes carry the marker with one index. It writes the aligned word and its
 training flag into ``lp_rx_cross`` and drives an aligned level, which reaches
 ``core_clk`` through ``lp_sync``.
 
@@ -480,8 +481,8 @@ lp_vc_queue
 -----------
 
 Each port has a VC queue of 128 flits on three two-clock register-file macros.
-It is one pool shared by the port's VCs, kept as a linked list for each VC and
-a free list, with the next pointers in flops. Route, head and tail of every
+It is one pool shared by the port's VCs, kept as a linked list for each VC,
+with the next pointers in flops, and a map of free entries. Route, head and tail of every
 entry are also kept in flops beside the pool and written with the flit, because
 the allocator needs them before the SRAM is read. The queue takes one write
 from its partition and one read for the crossbar in each cycle. A written entry
@@ -727,10 +728,11 @@ words in flight, so the core side must be allowed 6. A limit of 4 would move
 only 4/5.55 = 0.72 words/ns and leave the link idle in about 8% of its cycles.
 We fill to 8, which covers a round trip of 10.2 ns.
 
-A new frame starts only below 8 words, so the FIFO reaches 12 once that frame
-is written. The first replayed frame does not wait for the level. It lands
-six cycles after the request, when at least four words have left at link rate,
-so the FIFO peaks at 13 words. Sixteen entries leave three spare.
+Normal writes stop at 8 words. When a replay starts, the rest of the open frame
+(at most four words) still goes in, so the FIFO can hold 12 words. The first
+replayed frame does not wait for the level. It lands six cycles after the
+request, when at least four words have left at link rate, so the FIFO peaks at
+13 words. Sixteen entries leave three spare.
 
 VC input queue depth
 --------------------
