@@ -279,7 +279,10 @@ rises once the unit's core logic has left reset. While port R is down:
 
 When the port comes up, the router returns one credit for each free entry of
 its input buffer, and the unit one for each free entry of partition R's
-``lp_tx_queue``.
+``lp_tx_queue``. A credit on ``rtrR_out_credit`` counts if both ready signals
+were high in the cycle in which it arrives, so the router may start returning
+credits in the first cycle in which it sees both high. A flit on ``rtrR_in``
+is taken if both were high in the cycle before it.
 
 Packets cut at a router port are not closed by the unit. When
 ``rtrR_ready_out`` falls, the router must end every packet that the unit had
@@ -488,7 +491,7 @@ entry is read only in a replay, so a test must cause one. Each read counts
 once in the corrected or detected counter, as the OR over the word's two
 halves: a single error in each half is one corrected read, and two errors in
 one half are one detected read, which also sets the poison bit of the flit.
-A read that has both counts in both counters.
+A read with a corrected half and a detected half counts in both counters.
 
 Where requests meet
 ===================
@@ -497,10 +500,10 @@ VC queue entry
 --------------
 
 An entry written in cycle t can be granted from cycle t+1, and its SRAM read
-comes later still. An entry returns to the free list only after its SRAM read,
-so no write reaches an entry whose read is pending, and the macros never read
-and write one address in one cycle. The free goes to the partition on
-``rxf_free`` after the read.
+comes later still. An entry is marked free only after its SRAM read, so no
+write reaches an entry whose read is pending, and the macros never read and
+write one address in one cycle. The freed entry is reported to the partition
+on ``rxf_free`` after the read.
 
 Crossbar allocation
 -------------------
@@ -585,5 +588,5 @@ No port accepts a transfer while the logic behind it is in reset. After a
 core reset the links train again, and the router ports come up once
 ``rtrR_ready_in`` and ``rtrR_ready_out`` are both high. A transfer in the first
 cycle after each reset ends is accepted: a ring request in the first
-``ring_clk`` cycle, router flits and credits in the first cycle of
-``link_up_R``, and lane words once the receiver has aligned again.
+``ring_clk`` cycle, router credits and flits from the cycles given in section
+Ready and credit restart, and lane words once the receiver has aligned again.

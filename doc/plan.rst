@@ -554,9 +554,8 @@ Ecosystem for the Design of a Complex Network ASIC" (section 2.4.2, figure
 2.9). That design splits each word in two halves with their own check bits and
 hides encoding, checking and correction inside the RAM instance, so the logic
 sees a plain read and write port. We split the 144-bit flit into two 72-bit
-halves, each with eight check bits of a Hsiao (80,72) code, and store 160
-bits: ``{check1[7:0], check0[7:0], flit[143:0]}``, with half 0 in
-``flit[71:0]`` and half 1 in ``flit[143:72]``. Unlike the wrapper of that
+halves, each with eight check bits of a Hsiao (80,72) code, and store 160 bits
+as given in section SECDED code. Unlike the wrapper of that
 design, ours registers the raw read and corrects in a stage of its own, so the
 correction does not eat into the next stage.
 
