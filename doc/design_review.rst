@@ -88,7 +88,7 @@ runs land, so every row stands as planned.
    * - R12
      - About 6,200 flops per partition took 63% of the area budgeted, and the 53% was a blended figure that no run reports.
      - high
-     - Area from the register inventory, 53% defined over both levels and computed by the floorplan check, outline set again at first synthesis.
+     - Area from the register inventory, 53% defined over both levels and computed by the floorplan check, outline set again at first synthesis. The recount in the specification already points to partitions of about 109 x 114 um.
      - first synthesis, floorplan check
      - planned
    * - S1

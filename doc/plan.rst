@@ -918,7 +918,7 @@ If the first synthesis confirms the inventory, the partitions grow to about
 109 x 114 um and the die to about 480 x 153 um, which keeps 53% and the 3:1
 shape.
 
-The 53% is a blended figure: the cells and macros of both levels over the die
+The 53% is a blended figure, the cells and macros of both levels over the die
 area. No sign-off run reports it, so the floorplan check computes it.
 Partitions run denser than the strip, which must be as tall as the queue
 macros (33.6 um).
@@ -947,8 +947,8 @@ ports                           input max/min  output max/min  against
 
 The partition holds each ``core_clk`` output for 20 ps after its mean clock
 arrival, and the top must not change a ``core_clk`` input before it. The ring
-ports take 45% of the ring period, as at the top. The PHY windows are 10 ps
-wider on each side than the top's, which leaves 10 ps for the top's wires
+ports take 45% of the ring period, as at the top. The PHY budgets are 10 ps
+harder on each side than the top's, which leaves 10 ps for the top's wires
 between the die pins and the partition pins. The top must match those wires,
 data against clock, within 10 ps in each lane.
 
