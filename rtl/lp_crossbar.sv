@@ -305,7 +305,8 @@ module lp_crossbar
 
     // A grant registered in stage 0 leaves the pins exactly five cycles later.
     a_six_stages: assert property (@(posedge clk) disable iff (!rst_n)
-      out_valid[o] == ($past(stage_valid[o][0], 5) && $past(link_up[o])));
+      (&{$past(rst_n, 1), $past(rst_n, 2), $past(rst_n, 3), $past(rst_n, 4), $past(rst_n, 5)})
+      |-> out_valid[o] == ($past(stage_valid[o][0], 5) && $past(link_up[o])));
   end
 
   for (genvar o = 0; o < NUM_PORTS; o++) begin : g_pair_check
