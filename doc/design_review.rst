@@ -5,9 +5,9 @@ Design review
 The plan was reviewed before design work against the requirements, by working
 concrete cases through it. The first review found R1 to R12. A second review,
 of the plan with the shared queue pool and the reset changes, found S1 to S5.
-Every finding was accepted and the plan changed. The last column gives the
+All findings were accepted and the plan changed. The last column gives the
 test or run that is to cover each one. It shows what is planned until those
-runs land, so every row stands as planned.
+runs land, so all rows stand as planned.
 
 .. list-table::
    :header-rows: 1

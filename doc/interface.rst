@@ -152,8 +152,8 @@ Timing is checked at the slow and fast corners with 5% OCV.
 Partition ports
 ===============
 
-The partition keeps the PHY names without the ``pN_`` prefix. Every
-``core_clk`` port is registered at the boundary. The budgets of these ports
+The partition keeps the PHY names without the ``pN_`` prefix. All
+``core_clk`` ports are registered at the boundary. The budgets of these ports
 are derived in "Dione-LP design specification", section Partition port
 budgets.
 
@@ -346,7 +346,7 @@ clocks.
   and any write clears the count whatever its data.
 - Unknown addresses read as zero and ignore writes, and still give a response.
 - Counters are 16 bits, saturate at 0xFFFF and read zero-extended.
-- A core reset resets every register. A ring reset changes none.
+- A core reset resets all registers. A ring reset changes none.
 
 Port registers
 --------------
@@ -525,8 +525,8 @@ Router credits
 --------------
 
 A credit that arrives in the same cycle as a grant on the same output and VC
-counts as well, so the counter changes by the sum of both. The unit never
-grants against a credit that it has not yet counted. The same holds for
+counts as well, so the counter changes by the sum of both. The unit does not
+grant against a credit that it has not yet counted. The same holds for
 ``lp_tx_queue``: a flit that arrives and a flit that leaves in one cycle on one
 VC leave the free count unchanged, and the credit for the leaving flit goes
 out in a later cycle.

@@ -236,7 +236,7 @@ Replay timer
 ------------
 
 The replay timer counts core cycles while ``acked`` differs from ``next_seq``.
-It restarts on every advance of ``acked`` and when it expires. On expiry the
+It restarts whenever ``acked`` advances and when it expires. On expiry the
 transmitter replays from ``acked``. Its limit is ``REPLAY_TIMEOUT`` in the
 port's CONTROL register, 1024 cycles after reset, and zero turns the timer off.
 The default is more than twice the time to send a full window (409.6 ns), so
@@ -260,7 +260,7 @@ VCQ_RESERVED)``, is below ``VCQ_DEPTH - NUM_VC*VCQ_RESERVED``. The check counts
 a flit from the cycle it is taken, so it is never optimistic. A credit count
 that arrives in a control word is registered before it is used.
 
-The reserved entries let every VC move even when another VC holds the whole
+The reserved entries let each VC move even when another VC holds the whole
 shared part, which keeps the VCs independent of each other. The section VC
 queue pool shows why one VC needs the shared part to fill the link.
 
@@ -365,11 +365,11 @@ full rate carries 0.588 flits per core cycle (80 Gb/s of flits on a 100 Gb/s
 link).
 
 The figure ``flit_rate_pct`` counts valid slots per 100 core cycles over the
-steady window of a run. It is taken for every port, once for the flits it
+steady window of a run. It is taken for each port, once for the flits it
 sends and once for the flits it accepts, and the least of these eight values is
 the figure. A link at full rate gives 58.8, and the goal is at least 58. The
 workload run drives all four links and all four router ports at full rate, with
-traffic spread over every VC and router output, and its figure is the sign-off
+traffic spread over all VCs and router outputs, and its figure is the sign-off
 figure ``bench_flit_rate_pct``. The single-VC run streams one VC from one
 router port and must reach the same goal. The workload also gives the activity
 for power.
@@ -377,7 +377,7 @@ for power.
 Partition lp_port
 =================
 
-The partition has four clock domains. Every ``core_clk`` port is registered at
+The partition has four clock domains. All ``core_clk`` ports are registered at
 the partition boundary.
 
 =================  ===================  ====================================================
@@ -460,7 +460,7 @@ lp_tx_lane
 
 The unit reads one word per ``tx_clk`` cycle while the FIFO is not empty and
 drives it from launch flops at the pins, with all four valid bits high. When
-the FIFO is empty, valid goes low. Each lane has its own ``lp_clock_fwd``,
+the FIFO is empty, valid goes low. Each lane has an ``lp_clock_fwd``,
 which forwards ``tx_clk`` inverted on ``tx_fclk[L]``, so the forwarded rising
 edge sits in the middle of the data eye. The 33 launch flops of a lane (32
 data, one valid) are grouped so that the layout gives them one leaf buffer.
@@ -482,13 +482,13 @@ lp_vc_queue
 
 Each port has a VC queue of 128 flits on three two-clock register-file macros.
 It is one pool shared by the port's VCs, kept as a linked list for each VC,
-with the next pointers in flops, and a map of free entries. Route, head and tail of every
-entry are also kept in flops beside the pool and written with the flit, because
-the allocator needs them before the SRAM is read. The queue takes one write
-from its partition and one read for the crossbar in each cycle. A written entry
-can be granted in the next cycle, and an entry returns to the free list only
-after its read, so the macros never read and write one address in the same
-cycle. Each freed entry goes back to the partition on ``rxf_free``.
+with the next pointers in flops, and a map of free entries. Route, head and
+tail of each entry are also kept in flops beside the pool and written with the
+flit, because the allocator needs them before the SRAM is read. The queue takes
+one write from its partition and one read for the crossbar in each cycle. A
+written entry can be granted in the next cycle, and an entry is marked free
+only after its read, so the macros do not read and write one address
+in the same cycle. Each freed entry goes back to the partition on ``rxf_free``.
 
 lp_crossbar
 -----------
@@ -524,7 +524,7 @@ the registered AND of ``rtrR_ready_in`` and ``rtrR_ready_out``, is high.
 
 While ``link_up_R`` is low the port carries no flits or credits in either
 direction, the unit's credit counters for output R stay at zero, and
-``lp_tx_queue`` in partition R counts every free entry as unreported. When
+``lp_tx_queue`` in partition R counts all its free entries as unreported. When
 ``link_up_R`` rises, each side returns one credit for each free entry of its
 buffer, so credits restart from zero on both sides after a reset of either.
 The rules seen at the pins are in "Dione-LP interface", section Ready and
@@ -549,17 +549,17 @@ fakeram7_256x32        4      one per partition     retry buffer, coded bits [15
 fakeregfile_128x64     12     three per port, top   VC queue, coded bits [159:0] of 192, the rest written zero
 =====================  =====  ====================  ==================================================
 
-Every SRAM sits behind a transparent SECDED wrapper, as in "Methodology and
+Each SRAM sits behind a transparent SECDED wrapper, as in "Methodology and
 Ecosystem for the Design of a Complex Network ASIC" (section 2.4.2, figure
-2.9). That design splits each word in two halves with their own check bits and
+2.9). That design splits each word in two halves, each with check bits, and
 hides encoding, checking and correction inside the RAM instance, so the logic
 sees a plain read and write port. We split the 144-bit flit into two 72-bit
 halves, each with eight check bits of a Hsiao (80,72) code, and store 160 bits
 as given in section SECDED code. Unlike the wrapper of that
-design, ours registers the raw read and corrects in a stage of its own, so the
+design, ours registers the raw read and corrects in a separate stage, so the
 correction does not eat into the next stage.
 
-- ``lp_retry_ram`` is single ported. The retry buffer is never read and written
+- ``lp_retry_ram`` is single ported. The retry buffer is not read and written
   in one cycle, because writes come from new frames and reads from replays.
 - ``lp_vcq_ram`` has separate read and write addresses on ``rclk`` and
   ``wclk``, both ``core_clk``, with the write mask all ones.
@@ -598,7 +598,7 @@ pN_tx_fclkL (forwarded)   1.28 ns     5 ns       40 ps        with its lane
 ring_clk                  5 ns        5 ns       150 ps
 ========================  ==========  =========  ===========  =====================
 
-Hold uncertainty is 10 ps for every clock. In shift every clock runs at 200 MHz
+Hold uncertainty is 10 ps for all clocks. In shift all clocks run at 200 MHz
 and takes the ring's 150 ps, since the tester drives them all at that
 frequency. At the partition the clocks are ``core_clk``, ``rx_clk``,
 ``tx_clk``, ``ring_clk`` and ``tx_fclk0`` to ``tx_fclk3``. The PHY clocks are
@@ -611,7 +611,7 @@ Each reset pin is active low and asynchronous. ``core_rst_n`` and
 ``ring_rst_n`` are synchronized once at the top and reach the partitions and
 the top's logic through equal two-stage register pipelines. The PHY resets are
 synchronized inside the partition, and the core reset is synchronized there
-into ``rx_clk`` and ``tx_clk`` as well. Inside the logic every reset is
+into ``rx_clk`` and ``tx_clk`` as well. Inside the logic all resets are
 synchronous, because ASAP7's scan flops have no asynchronous reset. Only
 ``lp_reset_sync`` keeps an asynchronous reset.
 
@@ -624,7 +624,7 @@ A reset of one domain alone does the following.
    * - reset
      - effect
    * - core
-     - Resets all ``core_clk`` logic of the unit: VC queues, crossbar holds and router credits, ``lp_tx_queue``, retry state, sequences and counts, and the port and top registers. It acts as an rx and tx reset of every port, so both FIFOs and the lanes are flushed and the links retrain with the core_reset flag set. ``rtrR_ready_out`` falls, so the router ports go down and their credits restart.
+     - Resets all ``core_clk`` logic of the unit: VC queues, crossbar holds and router credits, ``lp_tx_queue``, retry state, sequences and counts, and the port and top registers. It acts as an rx and tx reset of all four ports, so both FIFOs and the lanes are flushed and the links retrain with the core_reset flag set. ``rtrR_ready_out`` falls, so the router ports go down and their credits restart.
    * - ring
      - Resets the ring stops. The response of an access in progress is lost, and the 4-phase handshake with ``core_clk`` completes on its own. Registers keep their values, except that a write in progress may or may not take effect.
    * - rx of port N
@@ -659,7 +659,7 @@ Modes
 -----
 
 The unit has two modes, ``func`` and ``shift``. In shift, ``scan_en`` and
-``test_mode`` are high, and every clock runs at 5 ns. ``test_mode`` holds the
+``test_mode`` are high, and all clocks run at 5 ns. ``test_mode`` holds the
 clock gates open and the reset synchronizers released.
 
 Scan
@@ -670,7 +670,7 @@ chains invert, and a test pattern must allow for that. A chain never mixes
 clocks. Each partition has 8 chains: 0 to 4 on ``core_clk``, 5 on ``rx_clk``,
 6 on ``tx_clk`` and 7 on ``ring_clk``. At the top, chains 8N to 8N+7 are
 partition N's and chains 32 to 34 (``core_clk``) and 35 (``ring_clk``) are the
-top's own, each on its own ``scan_in`` and ``scan_out`` pair, 36 in all. Chains
+top's, each on a separate ``scan_in`` and ``scan_out`` pair, 36 in all. Chains
 are stitched by location after a first placement. The reset synchronizers stay
 out of the chains, and no chain ends on the first stage of a synchronizer.
 ``scan_out`` is tied low in the RTL and connected when the chains are inserted.
@@ -703,11 +703,11 @@ centre of the die, and branches with matched delay to the four partition clock
 pins at the middle of their north edges, to the twelve queue macros and to the
 top's flops. The top's tree is balanced to the partitions' registers, not to
 their pins. Each partition's clock latency per corner comes from its built tree
-through its timing model, and the top's own flops and macros are placed at pin
+through its timing model, and the top's flops and macros are placed at pin
 arrival plus that latency. Of the 600 ps insertion cap, 350 ps reach the
 partition pins and 250 ps lie inside, with 50 ps of skew in each level.
 
-The PHY clocks enter with their lanes. Each lane has its own leaf buffer,
+The PHY clocks enter with their lanes. Each lane has a leaf buffer of its own,
 which drives the 33 launch flops and the forwarded-clock path, with a delay in
 the clock path sized to the launch flop's clock-to-output. Lane skew is held to
 10 ps at the launch flops and 20 ps at the capture flops, well inside the 80 ps
@@ -761,7 +761,7 @@ VC queue pool
 -------------
 
 A static split of the 128 entries gives each of 4 VCs 32. The link credit loop
-of one VC, counted from the design's own stages alone with no PHY or channel
+of one VC, counted from the stages of the design alone with no PHY or channel
 delay, shows that this is too few. The times are worst cases, with the FIFOs
 at their normal fill.
 
@@ -841,8 +841,8 @@ The retry buffer holds 64 frames of 4 slots, which is the 256 entries of
 ``fakeram_256x128`` at address ``{seq[5:0], slot[1:0]}``. Sequences run modulo
 128, twice the window, so an ack can always be placed against the window. The
 ack loop of a frame, from its first slot through the partner's check and back
-in the partner's next control word, comes to about 63 ns from the design's own
-stages, or 10 frames of 6.4 ns. The window of 64 frames lasts 409.6 ns, which
+in the partner's next control word, comes to about 63 ns from the stages of the
+design, or 10 frames of 6.4 ns. The window of 64 frames lasts 409.6 ns, which
 leaves about 345 ns for the PHYs and the channel before the window stalls the
 link.
 
@@ -928,7 +928,7 @@ Partition port budgets
 
 Each budget counts from the mean clock arrival at the partition's registers.
 Router traffic passes two register stages at the top, so the router budgets
-(380 ps in, 420 ps out) end at the top's own registers, and every ``core_clk``
+(380 ps in, 420 ps out) end at registers of the top, and each ``core_clk``
 port of the partition lies on a path from a register in one level to a
 register in the other. Such a path has 941 - 30 = 911 ps. The top's side needs
 a clock-to-output, a wire through the strip to the partition's north edge and
@@ -958,7 +958,7 @@ IR drop
 The limit is 2.5% per rail for the two levels together, since their drops add.
 We give 1.0% to the partition and 1.5% to the top. The top carries the current
 of all four partitions down from the bumps on M9 through M6, while each
-partition spreads its own over short M5 straps. The analysis takes 3 mW for
+partition spreads its current over short M5 straps. The analysis takes 3 mW for
 each 256x128 macro and 1.5 mW for each other macro.
 
 Read buses and tracks
