@@ -99,10 +99,10 @@ set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -max 424 $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
 
-# Chains 8N to 8N+7 are partition N's (core_clk, then ring, rx and tx clocks,
+# Chains 8N to 8N+7 are partition N's (core_clk, then rx, tx and ring clocks,
 # as inside the partition). Chains 32 to 34 hold the top's core_clk
 # registers and chain 35 its ring_clk registers.
-set partition_chain_clocks {core_clk core_clk core_clk core_clk core_clk ring_clk rx_clk tx_clk}
+set partition_chain_clocks {core_clk core_clk core_clk core_clk core_clk rx_clk tx_clk ring_clk}
 set chain_clocks {}
 foreach port {0 1 2 3} {
     foreach clock $partition_chain_clocks {

@@ -87,9 +87,9 @@ set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -max 424 $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
 
-# Chains never mix clocks: chains 0 to 4 hold core_clk registers, 5 ring_clk,
-# 6 rx_clk and 7 tx_clk.
-set chain_clocks {core_clk core_clk core_clk core_clk core_clk ring_clk rx_clk tx_clk}
+# Chains never mix clocks: chains 0 to 4 hold core_clk registers, 5 rx_clk,
+# 6 tx_clk and 7 ring_clk.
+set chain_clocks {core_clk core_clk core_clk core_clk core_clk rx_clk tx_clk ring_clk}
 foreach chain {0 1 2 3 4 5 6 7} clock $chain_clocks {
     set chain_budget [expr {ceil(0.45 * [get_property [get_clocks $clock] period])}]
     set chain_outside [at_mean_arrival $clock]

@@ -68,9 +68,9 @@ set_output_delay {*}$tx_outside -max 2250 $lane_outputs
 set_output_delay {*}$tx_outside -min 0 $lane_outputs
 
 # SCAN CHAINS
-# Chains never mix clocks: chains 0 to 4 hold core_clk registers, 5 ring_clk,
-# 6 rx_clk and 7 tx_clk.
-set chain_clocks {core_clk core_clk core_clk core_clk core_clk ring_clk rx_clk tx_clk}
+# Chains never mix clocks: chains 0 to 4 hold core_clk registers, 5 rx_clk,
+# 6 tx_clk and 7 ring_clk.
+set chain_clocks {core_clk core_clk core_clk core_clk core_clk rx_clk tx_clk ring_clk}
 foreach chain {0 1 2 3 4 5 6 7} clock $chain_clocks {
     set chain_outside [at_mean_arrival $clock]
     set_input_delay {*}$chain_outside -max 2250 [get_ports "scan_in\[$chain\]"]
