@@ -123,8 +123,8 @@ module lp_ring_head
       hold_write <= in_op == RING_WRITE;
       hold_addr <= ring_in_data[39:32];
       hold_data <= ring_in_data[31:0];
-    end else if ((state == STOP_WAIT) && request && ack_seen && !hold_write) begin
-      hold_data <= reply_data;
+    end else if ((state == STOP_WAIT) && request && ack_seen) begin
+      hold_data <= hold_write ? 32'h0 : reply_data;
     end
   end
 
