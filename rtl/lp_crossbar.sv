@@ -300,25 +300,25 @@ module lp_crossbar
     assign out_flit[o] = pin_flit;
 
     // CHECKS
-    a_read_aligned: assert property (@(posedge clk) disable iff (!rst_n)
+    a_read_aligned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       stage_valid[o][READ_STAGES-1] |-> rd_valid[stage_port[o][READ_STAGES-1]]);
 
     // A grant registered in stage 0 leaves the pins exactly five cycles later.
-    a_six_stages: assert property (@(posedge clk) disable iff (!rst_n)
+    a_six_stages: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       (&{$past(rst_n, 1), $past(rst_n, 2), $past(rst_n, 3), $past(rst_n, 4), $past(rst_n, 5)})
       |-> out_valid[o] == ($past(stage_valid[o][0], 5) && $past(link_up[o])));
   end
 
   for (genvar o = 0; o < NUM_PORTS; o++) begin : g_pair_check
     for (genvar v = 0; v < NUM_VC; v++) begin : g_vc
-      a_packet_whole: assert property (@(posedge clk) disable iff (!rst_n)
+      a_packet_whole: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         pair_grant[o][v] && held[o][v] |-> (owner[o][v] == grant_port[o])
                                             && !vc_head[grant_port[o]][v]);
 
-      a_packet_starts: assert property (@(posedge clk) disable iff (!rst_n)
+      a_packet_starts: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         pair_grant[o][v] && !held[o][v] |-> vc_head[grant_port[o]][v]);
 
-      a_credit_room: assert property (@(posedge clk) disable iff (!rst_n)
+      a_credit_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !(credit_valid[o] && (credit_vc[o] == VC_W'(v)) && !pair_grant[o][v]
           && (&credit_count[o][v])));
     end

@@ -363,16 +363,16 @@ module lp_vc_queue
   );
 
   // CHECKS
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     in_valid |-> spare_valid);
 
-  a_vc_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  a_vc_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     in_valid |-> in_vc_ok);
 
-  a_single_pop: assert property (@(posedge clk) disable iff (!rst_n)
+  a_single_pop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0(pop));
 
-  a_pop_ready: assert property (@(posedge clk) disable iff (!rst_n)
+  a_pop_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (pop & ~ready) == '0);
 
 endmodule

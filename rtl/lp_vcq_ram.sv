@@ -154,7 +154,7 @@ module lp_vcq_ram
   end
 
   // CHECKS
-  a_no_collision: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     wr_valid && rd_valid |-> wr_index != rd_index);
 
 endmodule
