@@ -1,0 +1,453 @@
+// Receive side of the link protocol: frames, CRC, sequence, training blocks, flit release.
+module lp_rx_link
+  import lp_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      rx_flush,
+
+  input  logic                      word_valid,
+  input  logic                      word_train,
+  input  logic [WORD_W-1:0]         word_data,
+  input  logic                      rx_up,
+
+  output logic                      rxf_valid,
+  output logic [FLIT_W-1:0]         rxf_flit,
+  input  logic                      free_valid,
+  input  logic [VC_W-1:0]           free_vc,
+
+  output logic                      far_credit_valid,
+  output logic [VC_W-1:0]           far_credit_vc,
+  output logic [COUNT_W-1:0]        far_credit_count,
+
+  output logic                      crc_error,
+  output logic                      seq_error,
+  output logic                      flit_rx,
+  output logic                      rx_aligned_status,
+  output logic                      partner_reset_seen,
+
+  // LINK TO TRANSMITTER
+  input  logic                      core_reset_pending,
+  output logic                      receiver_up,
+  output logic                      ack_valid,
+  output logic [SEQ_W-1:0]          ack_seq,
+  output logic                      ack_nack,
+  output logic                      nack_request,
+  output logic [SEQ_W-1:0]          expected_seq,
+  output logic [NUM_VC*COUNT_W-1:0] accepted_counts,
+  output logic [NUM_VC*COUNT_W-1:0] freed_counts,
+  output logic                      frame_good,
+  output logic                      training_seen,
+  output logic                      align_loss,
+  output logic                      block_valid,
+  output logic                      block_core_reset,
+  output logic                      block_rx_aligned,
+  output logic                      block_reset_seen,
+  output logic [SEQ_W-1:0]          block_expected,
+  output logic [NUM_VC*COUNT_W-1:0] block_accepted,
+  output logic [NUM_VC*COUNT_W-1:0] block_freed,
+  output logic                      partner_reset,
+  output logic                      reset_seen
+);
+
+  localparam int SLOTS = 4;
+  localparam int BAD_FRAMES_MAX = 16;
+
+  logic                  up_q;
+  logic                  in_valid;
+  logic                  in_train;
+  logic [WORD_W-1:0]     in_data;
+
+  logic [2:0]            position;
+  logic                  write_buffer;
+  logic [WORD_W-1:0]     frame_buffer [2][SLOTS];
+  logic [31:0]           crc_state;
+  logic [31:0]           crc_start;
+  logic [31:0]           crc_next;
+  logic                  data_word;
+  logic                  control_word_in;
+
+  logic                  control_valid;
+  logic                  control_crc_ok;
+  logic                  control_buffer;
+  logic [WORD_W-1:0]     control_word;
+  logic [SLOTS-1:0]      control_slots;
+  logic [SEQ_W-1:0]      control_seq;
+  logic [VC_W-1:0]       control_credit_vc;
+
+  logic [3:0]            bad_frames;
+  logic                  nack_outstanding;
+  logic                  accept_frame;
+
+  logic [SLOTS-1:0]      release_mask;
+  logic                  release_buffer;
+  logic [SB_W-1:0]       release_sideband [SLOTS];
+  logic [1:0]            release_slot;
+  logic                  release_now;
+  logic [FLIT_W-1:0]     release_flit;
+
+  logic [NUM_VC-1:0]     packet_open;
+  logic [1:0]            packet_route [NUM_VC];
+  logic                  tail_mode;
+  logic                  tail_now;
+  logic [VC_W-1:0]       tail_vc;
+  logic [FLIT_W-1:0]     tail_flit;
+  logic [7:0]            occupancy;
+  logic                  deliver;
+  logic [FLIT_W-1:0]     deliver_flit;
+  logic [VC_W-1:0]       deliver_vc;
+
+  logic [COUNT_W-1:0]    accepted [NUM_VC];
+  logic [COUNT_W-1:0]    freed [NUM_VC];
+
+  logic [1:0]            train_next;
+  logic [1:0]            train_index;
+  logic [63:0]           train_payload;
+  logic [63:0]           block_low;
+  logic [63:0]           block_high;
+  logic                  block_done;
+  logic                  partner_flag;
+
+  // INPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      up_q <= 1'b0;
+    end else begin
+      up_q <= rx_up;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || rx_flush) begin
+      in_valid <= 1'b0;
+      in_train <= 1'b0;
+    end else begin
+      in_valid <= word_valid && up_q;
+      in_train <= word_valid && word_train && up_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= word_data;
+  end
+
+  assign receiver_up = up_q;
+  assign rx_aligned_status = up_q;
+
+  // FRAME ASSEMBLY
+  assign data_word = in_valid && !in_train && (position != 3'd4);
+  assign control_word_in = in_valid && !in_train && (position == 3'd4);
+  assign crc_start = (position == 3'd0) ? 32'hFFFF_FFFF : crc_state;
+
+  lp_crc32 u_crc (
+    .state      (crc_start),
+    .data       (in_data),
+    .control    (control_word_in),
+    .next_state (crc_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      position <= 3'd0;
+      write_buffer <= 1'b0;
+    end else if (rx_flush || !up_q || in_train) begin
+      position <= 3'd0;
+    end else if (control_word_in) begin
+      position <= 3'd0;
+      write_buffer <= !write_buffer;
+    end else if (data_word) begin
+      position <= position + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_word) begin
+      crc_state <= crc_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (data_word && (write_buffer == b[0]) && (position[1:0] == s[1:0])) begin
+          frame_buffer[b][s] <= in_data;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || rx_flush) begin
+      control_valid <= 1'b0;
+    end else begin
+      control_valid <= control_word_in && up_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (control_word_in) begin
+      control_word <= in_data;
+      control_crc_ok <= (~crc_next == in_data[31:0]);
+      control_buffer <= write_buffer;
+    end
+  end
+
+  // FRAME CHECK
+  assign control_slots = control_word[CW_SLOTS_LO +: SLOTS];
+  assign control_seq = control_word[CW_SEQ_LO +: SEQ_W];
+  assign control_credit_vc = control_word[CW_CVC_LO +: VC_W];
+  assign accept_frame = control_valid && control_crc_ok && (control_slots != '0) && !core_reset_pending
+                        && (control_seq == expected_seq);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expected_seq <= '0;
+      nack_outstanding <= 1'b0;
+      bad_frames <= '0;
+      ack_valid <= 1'b0;
+      nack_request <= 1'b0;
+      far_credit_valid <= 1'b0;
+      crc_error <= 1'b0;
+      seq_error <= 1'b0;
+      frame_good <= 1'b0;
+      align_loss <= 1'b0;
+    end else begin
+      ack_valid <= control_valid && control_crc_ok && !core_reset_pending;
+      far_credit_valid <= control_valid && control_crc_ok && !core_reset_pending && (32'(control_credit_vc) < NUM_VC);
+      frame_good <= control_valid && control_crc_ok;
+      crc_error <= control_valid && !control_crc_ok;
+      seq_error <= 1'b0;
+      nack_request <= 1'b0;
+      align_loss <= 1'b0;
+
+      if (accept_frame) begin
+        expected_seq <= expected_seq + 1'b1;
+        nack_outstanding <= 1'b0;
+      end else if (control_valid && !core_reset_pending && (!control_crc_ok || (control_slots != '0))) begin
+        seq_error <= control_crc_ok;
+        if (!nack_outstanding) begin
+          nack_request <= 1'b1;
+          nack_outstanding <= 1'b1;
+        end
+      end
+
+      if (in_train || rx_flush || !up_q) begin
+        bad_frames <= '0;
+      end else if (control_valid && control_crc_ok) begin
+        bad_frames <= '0;
+      end else if (control_valid) begin
+        if (bad_frames == 4'(BAD_FRAMES_MAX - 1)) begin
+          bad_frames <= '0;
+          align_loss <= 1'b1;
+        end else begin
+          bad_frames <= bad_frames + 4'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (control_valid && control_crc_ok) begin
+      ack_seq <= control_word[CW_ACK_LO +: SEQ_W];
+      ack_nack <= control_word[CW_NACK];
+      far_credit_vc <= control_credit_vc;
+      far_credit_count <= control_word[CW_CCOUNT_LO +: COUNT_W];
+    end
+  end
+
+  // RELEASE
+  always_comb begin
+    release_slot = 2'd0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (release_mask[s]) begin
+        release_slot = s[1:0];
+      end
+    end
+  end
+
+  assign release_now = (release_mask != '0);
+  assign release_flit = {release_sideband[release_slot], frame_buffer[release_buffer][release_slot][PAYLOAD_W-1:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_mask <= '0;
+    end else if (accept_frame) begin
+      release_mask <= control_slots;
+    end else if (release_now) begin
+      release_mask[release_slot] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept_frame) begin
+      release_buffer <= control_buffer;
+      for (int s = 0; s < SLOTS; s++) begin
+        release_sideband[s] <= control_word[CW_SB_LO + SB_W * s +: SB_W];
+      end
+    end
+  end
+
+  // POISONED TAILS
+  always_comb begin
+    tail_vc = '0;
+    for (int v = NUM_VC - 1; v >= 0; v--) begin
+      if (packet_open[v]) begin
+        tail_vc = v[VC_W-1:0];
+      end
+    end
+  end
+
+  assign tail_now = tail_mode && !release_now && (packet_open != '0) && (occupancy < 8'(VCQ_DEPTH));
+
+  always_comb begin
+    tail_flit = '0;
+    tail_flit[F_TAIL] = 1'b1;
+    tail_flit[F_POISON] = 1'b1;
+    tail_flit[F_VC_LO +: VC_W] = tail_vc;
+    tail_flit[F_ROUTE_LO +: 2] = packet_route[tail_vc];
+  end
+
+  // DELIVERY
+  assign deliver = release_now || tail_now;
+  assign deliver_flit = release_now ? release_flit : tail_flit;
+  assign deliver_vc = deliver_flit[F_VC_LO +: VC_W];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rxf_valid <= 1'b0;
+      flit_rx <= 1'b0;
+    end else begin
+      rxf_valid <= deliver;
+      flit_rx <= release_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (deliver) begin
+      rxf_flit <= deliver_flit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_open <= '0;
+      occupancy <= '0;
+      for (int v = 0; v < NUM_VC; v++) begin
+        accepted[v] <= '0;
+        freed[v] <= '0;
+        packet_route[v] <= '0;
+      end
+    end else begin
+      occupancy <= occupancy + 8'(deliver) - 8'(free_valid);
+      for (int v = 0; v < NUM_VC; v++) begin
+        if (deliver && (deliver_vc == v[VC_W-1:0])) begin
+          accepted[v] <= accepted[v] + 1'b1;
+          if (deliver_flit[F_TAIL]) begin
+            packet_open[v] <= 1'b0;
+          end else if (deliver_flit[F_HEAD]) begin
+            packet_open[v] <= 1'b1;
+            packet_route[v] <= deliver_flit[F_ROUTE_LO +: 2];
+          end
+        end
+        if (free_valid && (free_vc == v[VC_W-1:0])) begin
+          freed[v] <= freed[v] + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      accepted_counts[COUNT_W*v +: COUNT_W] = accepted[v];
+      freed_counts[COUNT_W*v +: COUNT_W] = freed[v];
+    end
+  end
+
+  // TRAINING BLOCKS
+  assign train_index = in_data[19:18];
+  assign block_done = in_train && (train_index == 2'd3) && (train_next == 2'd3);
+
+  always_comb begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      train_payload[16*lane +: 16] = in_data[LANE_W*lane +: 16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || rx_flush || !up_q) begin
+      train_next <= 2'd0;
+    end else if (in_train) begin
+      if (train_index == train_next) begin
+        train_next <= train_next + 2'd1;
+      end else begin
+        train_next <= 2'd0;
+      end
+    end else if (in_valid) begin
+      train_next <= 2'd0;
+    end
+  end
+
+  // Only words 0 and 1 of a block carry fields, so word 1 is kept until word 3 completes it.
+  always_ff @(posedge clk) begin
+    if (in_train && (train_index == train_next)) begin
+      if (train_index == 2'd0) begin
+        block_low <= train_payload;
+      end
+      if (train_index == 2'd1) begin
+        block_high <= train_payload;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_valid <= 1'b0;
+      training_seen <= 1'b0;
+      partner_reset <= 1'b0;
+      partner_flag <= 1'b0;
+      block_core_reset <= 1'b0;
+      block_rx_aligned <= 1'b0;
+      block_reset_seen <= 1'b0;
+      block_expected <= '0;
+      block_accepted <= '0;
+      block_freed <= '0;
+    end else begin
+      block_valid <= block_done;
+      training_seen <= in_train;
+      partner_reset <= block_done && block_low[TP_CORE_RESET] && !partner_flag;
+      if (block_done) begin
+        partner_flag <= block_low[TP_CORE_RESET];
+        block_core_reset <= block_low[TP_CORE_RESET];
+        block_rx_aligned <= block_low[TP_RX_ALIGNED];
+        block_reset_seen <= block_low[TP_RESET_SEEN];
+        block_expected <= block_low[TP_EXPECTED_LO +: SEQ_W];
+        for (int v = 0; v < NUM_VC; v++) begin
+          block_accepted[COUNT_W*v +: COUNT_W] <= block_low[TP_ACCEPTED_LO + 8*v +: COUNT_W];
+          block_freed[COUNT_W*v +: COUNT_W] <= block_high[TP_FREED_LO - 64 + 8*v +: COUNT_W];
+        end
+      end
+    end
+  end
+
+  assign partner_reset_seen = partner_flag;
+
+  // RESET ECHO
+  // Tails wait until the frame being released is out, because it can still open a packet.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_mode <= 1'b0;
+      reset_seen <= 1'b0;
+    end else begin
+      if (partner_reset) begin
+        tail_mode <= 1'b1;
+      end else if (!release_now && !control_valid && (packet_open == '0)) begin
+        tail_mode <= 1'b0;
+      end
+      reset_seen <= partner_flag && !tail_mode && !partner_reset;
+    end
+  end
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n) accept_frame |-> (release_mask == '0));
+
+endmodule
