@@ -31,8 +31,14 @@ module lp_crossbar
   // ROUTER CREDITS AND PAIR HOLDS
   logic [NUM_PORTS-1:0][NUM_VC-1:0][ROUTER_CREDIT_W-1:0] credit_count;
   logic [NUM_PORTS-1:0][NUM_VC-1:0]                      credit_ok;
+  logic [NUM_PORTS-1:0][NUM_VC-1:0]                      pair_granted;
   logic [NUM_PORTS-1:0][NUM_VC-1:0]                      held;
   logic [NUM_PORTS-1:0][NUM_VC-1:0][PORT_W-1:0]          owner;
+  logic [NUM_PORTS-1:0][NUM_VC-1:0][NUM_PORTS-1:0]       avail;  // credit and pair allow this port
+  logic [NUM_PORTS-1:0][NUM_VC-1:0]                      credit_ok_next;
+  logic [NUM_PORTS-1:0][NUM_VC-1:0]                      held_next;
+  logic [NUM_PORTS-1:0][NUM_VC-1:0][PORT_W-1:0]          owner_next;
+  logic [NUM_PORTS-1:0][NUM_VC-1:0][NUM_PORTS-1:0]       avail_next;
 
   // ALLOCATION
   logic [NUM_PORTS-1:0][NUM_VC-1:0][NUM_PORTS-1:0] route_onehot;
@@ -108,18 +114,15 @@ module lp_crossbar
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int v = 0; v < NUM_VC; v++) begin
-        logic credit_here;
-        logic pair_here;
-        credit_here = 1'b0;
-        pair_here = 1'b0;
+        logic avail_here;
+        avail_here = 1'b0;
         for (int o = 0; o < NUM_PORTS; o++) begin
           route_onehot[p][v][o] = vc_route[p][v] == PORT_W'(o);
           if (route_onehot[p][v][o]) begin
-            credit_here = credit_ok[o][v];
-            pair_here = !held[o][v] || (owner[o][v] == PORT_W'(p));
+            avail_here = avail[o][v][p];
           end
         end
-        eligible[p][v] = vc_ready[p][v] && credit_here && pair_here;
+        eligible[p][v] = vc_ready[p][v] && avail_here;
       end
     end
   end
@@ -194,45 +197,64 @@ module lp_crossbar
     end
   end
 
-  // PAIR HOLDS
+  // PAIR HOLDS AND ROUTER CREDITS
   // A granted flit that is not a tail keeps its router (output, VC) pair for its own
-  // (port, VC), so a packet's flits reach the router in one piece.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      held <= '0;
-      owner <= '0;
-    end else begin
-      for (int o = 0; o < NUM_PORTS; o++) begin
-        for (int v = 0; v < NUM_VC; v++) begin
+  // (port, VC), so a packet's flits reach the router in one piece. Credit and pair
+  // state are folded into one flag per port ahead of time, so allocation starts from it.
+  always_comb begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        logic returned;
+        logic spendable_ge2;
+        returned = credit_valid[o] && (credit_vc[o] == VC_W'(v));
+        spendable_ge2 = credit_count[o][v] > (pair_granted[o][v] ? ROUTER_CREDIT_W'(2) : ROUTER_CREDIT_W'(1));
+        held_next[o][v] = pair_grant[o][v] ? !pair_grant_tail[o][v] : held[o][v];
+        owner_next[o][v] = pair_grant[o][v] ? grant_port[o] : owner[o][v];
+        credit_ok_next[o][v] = link_up[o]
+                               && (returned || (pair_grant[o][v] ? spendable_ge2 : credit_ok[o][v]));
+        for (int p = 0; p < NUM_PORTS; p++) begin
           if (pair_grant[o][v]) begin
-            held[o][v] <= !pair_grant_tail[o][v];
-            owner[o][v] <= grant_port[o];
+            avail_next[o][v][p] = link_up[o] && (returned || spendable_ge2)
+                                  && (pair_grant_tail[o][v] || output_grant[o][p]);
+          end else begin
+            avail_next[o][v][p] = link_up[o] && (returned || credit_ok[o][v])
+                                  && (!held[o][v] || (owner[o][v] == PORT_W'(p)));
           end
         end
       end
     end
   end
 
-  // ROUTER CREDITS
-  // The nonzero flag is kept beside each counter so that allocation starts from a flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= '0;
+      owner <= '0;
+      credit_ok <= '0;
+      avail <= '0;
+    end else begin
+      held <= held_next;
+      owner <= owner_next;
+      credit_ok <= credit_ok_next;
+      avail <= avail_next;
+    end
+  end
+
+  // The counter takes each grant one cycle late, from a register, so no adder sits
+  // behind the allocation. The flag above counts the grant at once.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_count <= '0;
-      credit_ok <= '0;
+      pair_granted <= '0;
     end else begin
       for (int o = 0; o < NUM_PORTS; o++) begin
         for (int v = 0; v < NUM_VC; v++) begin
-          logic returned;
-          returned = credit_valid[o] && (credit_vc[o] == VC_W'(v));
+          pair_granted[o][v] <= pair_grant[o][v] && link_up[o];
           if (!link_up[o]) begin
             credit_count[o][v] <= '0;
-            credit_ok[o][v] <= 1'b0;
           end else begin
-            credit_count[o][v] <= credit_count[o][v] + ROUTER_CREDIT_W'(returned)
-                                  - ROUTER_CREDIT_W'(pair_grant[o][v]);
-            credit_ok[o][v] <= returned
-                               || (pair_grant[o][v] ? (credit_count[o][v] > ROUTER_CREDIT_W'(1))
-                                                    : credit_ok[o][v]);
+            credit_count[o][v] <= credit_count[o][v]
+                                  + ROUTER_CREDIT_W'(credit_valid[o] && (credit_vc[o] == VC_W'(v)))
+                                  - ROUTER_CREDIT_W'(pair_granted[o][v]);
           end
         end
       end
@@ -319,7 +341,7 @@ module lp_crossbar
         pair_grant[o][v] && !held[o][v] |-> vc_head[grant_port[o]][v]);
 
       a_credit_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        !(credit_valid[o] && (credit_vc[o] == VC_W'(v)) && !pair_grant[o][v]
+        !(credit_valid[o] && (credit_vc[o] == VC_W'(v)) && !pair_granted[o][v]
           && (&credit_count[o][v])));
     end
   end

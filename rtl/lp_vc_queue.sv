@@ -72,7 +72,7 @@ module lp_vc_queue
   logic [VCQ_DEPTH-1:0]  release_onehot;
 
   // LISTS
-  logic [NUM_VC-1:0][LEVEL_W-1:0] level;
+  logic [NUM_VC-1:0][LEVEL_W-1:0] level;        // counts last cycle's pop one cycle late
   logic [NUM_VC-1:0]              ready;
   logic [NUM_VC-1:0]              level_ge2;
   logic [NUM_VC-1:0][INDEX_W-1:0] first_index;
@@ -250,7 +250,7 @@ module lp_vc_queue
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      level_ge2[v] = level[v] >= LEVEL_W'(2);
+      level_ge2[v] = level[v] >= (refill_vc[v] ? LEVEL_W'(3) : LEVEL_W'(2));
       next_second_index[v] = refill_vc[v] ? refill_index : second_index[v];
       next_second_info[v] = refill_vc[v] ? refill_info : second_info[v];
     end
@@ -264,7 +264,7 @@ module lp_vc_queue
         ready[v] <= 1'b0;
         refill_vc[v] <= 1'b0;
       end else begin
-        level[v] <= level[v] + LEVEL_W'(append[v]) - LEVEL_W'(pop[v]);
+        level[v] <= level[v] + LEVEL_W'(append[v]) - LEVEL_W'(refill_vc[v]);
         ready[v] <= append[v] || (pop[v] ? level_ge2[v] : ready[v]);
         refill_vc[v] <= pop[v];
       end
