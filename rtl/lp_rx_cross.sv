@@ -106,6 +106,6 @@ module lp_rx_cross
 
   // CHECKS
   // The core drains a word every cycle, so the rx side never finds the FIFO full.
-  assert property (@(posedge wr_clk) disable iff (!wr_rst_n) !(wr_valid && full));
+  a_no_overflow: assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1) !(wr_valid && full));
 
 endmodule

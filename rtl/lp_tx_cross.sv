@@ -99,6 +99,6 @@ module lp_tx_cross
   end
 
   // CHECKS
-  assert property (@(posedge wr_clk) disable iff (!wr_rst_n) !(wr_valid && wr_count == 5'(DEPTH)));
+  a_no_overflow: assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1) !(wr_valid && wr_count == 5'(DEPTH)));
 
 endmodule

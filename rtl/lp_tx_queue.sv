@@ -362,9 +362,9 @@ module lp_tx_queue
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) txf_valid |-> txf_ready);
-  assert property (@(posedge clk) disable iff (!rst_n) txf_valid |-> int'(arrival_vc) < NUM_VC);
-  assert property (@(posedge clk) disable iff (!rst_n) !(|(write_vc & full)));
-  assert property (@(posedge clk) disable iff (!rst_n) flit_take |-> !(load_counts || drop_window));
+  a_ready_for_flits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) txf_valid |-> txf_ready);
+  a_vc_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) txf_valid |-> int'(arrival_vc) < NUM_VC);
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(|(write_vc & full)));
+  a_take_apart_from_loads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) flit_take |-> !(load_counts || drop_window));
 
 endmodule
