@@ -49,10 +49,11 @@ module lp_ring_head
   logic         request;
   logic         ack_seen;
   logic         issue;
-  logic         xfer_write;
-  logic [7:0]   xfer_addr;
-  logic [31:0]  xfer_wdata;
+  logic         request_write;
+  logic [7:0]   request_addr;
+  logic [31:0]  request_wdata;
   logic         request_seen;
+  logic         capture;
   logic         ack;
   logic [31:0]  reply_data;
 
@@ -145,9 +146,9 @@ module lp_ring_head
 
   always_ff @(posedge ring_clk) begin
     if (issue) begin
-      xfer_write <= hold_write;
-      xfer_addr <= hold_addr;
-      xfer_wdata <= hold_data;
+      request_write <= hold_write;
+      request_addr <= hold_addr;
+      request_wdata <= hold_data;
     end
   end
 
@@ -159,6 +160,8 @@ module lp_ring_head
   );
 
   // CORE SIDE OF THE HANDSHAKE
+  // The fields are taken into core_clk flops first, so every flop that they reach is
+  // enabled by the synchronized request alone.
   lp_sync u_request_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
@@ -166,18 +169,27 @@ module lp_ring_head
     .q     (request_seen)
   );
 
-  assign access_valid = request_seen && !ack;
-  assign access_write = xfer_write;
-  assign access_addr = xfer_addr;
-  assign access_wdata = xfer_wdata;
+  assign capture = request_seen && !ack && !access_valid;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      access_valid <= 1'b0;
       ack <= 1'b0;
-    end else if (access_valid) begin
-      ack <= 1'b1;
-    end else if (!request_seen) begin
-      ack <= 1'b0;
+    end else begin
+      access_valid <= capture;
+      if (access_valid) begin
+        ack <= 1'b1;
+      end else if (!request_seen) begin
+        ack <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (capture) begin
+      access_write <= request_write;
+      access_addr <= request_addr;
+      access_wdata <= request_wdata;
     end
   end
 
