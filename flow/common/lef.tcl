@@ -1,0 +1,11 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# MACROS
+foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64} {
+  read_lef $platform/lef/$macro.lef
+}

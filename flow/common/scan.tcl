@@ -1,0 +1,242 @@
+proc net_of_port {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "port $name is missing"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Each plain flop becomes the scan flop of the same drive and edge. The scan flops
+# have QN alone, as the plain ones here do, so the data path keeps its polarity.
+proc swap_scan_flops {scan_enable} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable_net [net_of_port $block $scan_enable]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(R|L|SL)$} $master -> edge drive vt]} {
+      continue
+    }
+    set scan_master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+    set name [$inst getName]
+    set connections {}
+    foreach pin {CLK D QN} {
+      lappend connections $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    foreach {pin net} $connections {
+      if {$net ne "NULL"} {
+        [$scan_inst findITerm $pin] connect $net
+      }
+    }
+    [$scan_inst findITerm SE] connect $enable_net
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped to scan flops"
+}
+
+# The port or pin that a clock net comes from, through clock gates, buffers and
+# inverters, and whether it arrives inverted.
+proc clock_source {net} {
+  set inverted 0
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inverted]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [list [$net getName] $inverted]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|CKBUF)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+      set inverted [expr {!$inverted}]
+    } else {
+      return [list "[$inst getName]/[[$driver getMTerm] getName]" $inverted]
+    }
+  }
+}
+
+# The flop or port that drives a net, through buffers and inverters.
+proc data_source {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc scan_domain {inst} {
+  set source [clock_source [[$inst findITerm CLK] getNet]]
+  set edge [string index [[$inst getMaster] getName] 3]
+  if {[lindex $source 1]} {
+    set edge [expr {$edge eq "H" ? "L" : "H"}]
+  }
+  return "[lindex $source 0]:$edge"
+}
+
+# Removes a net that drives nothing, and the buffers and tie cells that fed only it.
+proc remove_unloaded_net {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    if {![regexp {^(BUF|TIE|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_unloaded_net $input
+    }
+  }
+}
+
+# Orders flops in a snake through horizontal bands, west to east in even bands.
+proc snake_order {insts band} {
+  set keyed {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set row [expr {int([ord::dbu_to_microns [$box yMin]] / $band)}]
+    set x [ord::dbu_to_microns [$box xMin]]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  set result {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend result [lindex $item 2]
+  }
+  return $result
+}
+
+# Stitches the scan flops into the chains on the ports scan_in[i] and scan_out[i].
+# The table gives the clock of each chain; a clock with several chains splits its
+# flops into vertical strips of equal count, one chain each.
+proc stitch_scan_chains {chain_clocks} {
+  set block [ord::get_db_block]
+
+  set domains [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      dict lappend domains [scan_domain $inst] $inst
+    }
+  }
+  set chains [dict create]
+  dict for {index clock} $chain_clocks {
+    dict lappend chains "$clock:H" $index
+  }
+  foreach name [dict keys $domains] {
+    if {![dict exists $chains $name]} {
+      utl::error FLW 20 "scan: [llength [dict get $domains $name]] flops of $name have no chain"
+    }
+  }
+
+  # First stages of synchronizers, which no chain may end on
+  set first_stages [dict create]
+  dict for {name flops} $domains {
+    foreach inst $flops {
+      set source [data_source [[$inst findITerm D] getNet]]
+      if {$source ne "" && [string match SDF* [[$source getMaster] getName]]
+          && [scan_domain $source] ne $name} {
+        dict set first_stages [$inst getName] 1
+      }
+    }
+  }
+
+  dict for {name indices} $chains {
+    if {![dict exists $domains $name]} {
+      utl::error FLW 22 "scan: chains $indices of $name find no flops"
+    }
+    set by_x {}
+    foreach inst [dict get $domains $name] {
+      lappend by_x [list [[$inst getBBox] xMin] $inst]
+    }
+    set by_x [lsort -integer -index 0 $by_x]
+    set total [llength $by_x]
+    set count [llength $indices]
+
+    for {set chain 0} {$chain < $count} {incr chain} {
+      set index [lindex $indices $chain]
+      set strip {}
+      foreach item [lrange $by_x [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]] {
+        lappend strip [lindex $item 1]
+      }
+      set order [snake_order $strip 2.7]
+
+      # A synchronizer's first stage never ends a chain
+      if {[dict exists $first_stages [[lindex $order end] getName]]} {
+        for {set i [expr {[llength $order] - 2}]} {$i >= 0} {incr i -1} {
+          if {![dict exists $first_stages [[lindex $order $i] getName]]} {
+            set last [lindex $order $i]
+            set order [lreplace $order $i $i [lindex $order end]]
+            set order [lreplace $order end end $last]
+            break
+          }
+        }
+        if {[dict exists $first_stages [[lindex $order end] getName]]} {
+          utl::error FLW 21 "scan: chain $index holds only synchronizer first stages"
+        }
+      }
+
+      set net [net_of_port $block "scan_in\[$index\]"]
+      foreach inst $order {
+        [$inst findITerm SI] connect $net
+        set output [$inst findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+          set net [odb::dbNet_create $block "scan_chain_${index}_[$inst getId]"]
+          $output connect $net
+        }
+      }
+      set out_port [$block findBTerm "scan_out\[$index\]"]
+      set tie [$out_port getNet]
+      $out_port disconnect
+      remove_unloaded_net $tie
+      $out_port connect $net
+      puts "scan: chain $index of $name holds [llength $order] flops"
+    }
+  }
+}

@@ -1,0 +1,39 @@
+set level $::env(LEVEL)
+set stage $::env(STAGE)
+set build_dir build/$level
+set stages {floorplan pins pdn place clock route eco}
+
+set_thread_count 4
+
+# DESIGN
+source flow/common/liberty.tcl
+source flow/$level/setup.tcl
+
+if {$stage eq "floorplan"} {
+  source flow/common/lef.tcl
+  foreach lef $block_lefs {
+    read_lef $lef
+  }
+  read_verilog $netlist
+  link_design $level
+} else {
+  set previous [lindex $stages [expr {[lsearch -exact $stages $stage] - 1}]]
+  read_db $build_dir/$previous.odb
+}
+
+source flow/common/checks.tcl
+# Shift paths are timed beside the mission paths, so that hold repair covers the
+# chains; the sign-off modes hold scan_en and test_mode.
+set scan_mode_free 1
+read_constraints $sdc
+if {$stage eq "floorplan"} {
+  check_constraints
+}
+source flow/common/rc.tcl
+source flow/common/dont_use.tcl
+
+# STAGE
+source flow/$level/$stage.tcl
+
+write_db $build_dir/$stage.odb
+write_def $build_dir/$stage.def
