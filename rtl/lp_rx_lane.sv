@@ -7,6 +7,7 @@ module lp_rx_lane
   input  logic                 test_mode,
   input  logic [WORD_W-1:0]    rx_data,
   input  logic [NUM_LANES-1:0] rx_valid,
+  input  logic                 realign_toggle,
   output logic                 word_valid,
   output logic                 word_train,
   output logic [WORD_W-1:0]    word_data,
@@ -131,6 +132,23 @@ module lp_rx_lane
 
   assign overflow = |(in_valid & lane_full);
 
+  // REALIGN REQUEST
+  // The link side toggles this after a run of bad frames. A lock that took the
+  // wrong block in a continuous training stream is dropped, and the next search
+  // starts in data mode, where the partner's next training opens with anchors.
+  logic realign_last;
+  logic flush;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      realign_last <= 1'b0;
+    end else begin
+      realign_last <= realign_toggle;
+    end
+  end
+
+  assign flush = overflow || realign_toggle != realign_last;
+
   // HEAD CLASSIFICATION
   logic [NUM_LANES-1:0]      ready;
   logic [NUM_LANES-1:0]      head_marker;
@@ -187,7 +205,7 @@ module lp_rx_lane
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || overflow) begin
+    if (!rst_n || flush) begin
       locked <= 1'b0;
       skip <= '0;
     end else if (locked) begin
@@ -208,7 +226,7 @@ module lp_rx_lane
 
   // FIFO POINTERS
   always_ff @(posedge clk) begin
-    if (!rst_n || overflow) begin
+    if (!rst_n || flush) begin
       write_ptr <= '0;
       read_ptr <= '0;
       fill <= '0;
@@ -234,7 +252,7 @@ module lp_rx_lane
     end else begin
       word_valid <= emit;
       word_train <= emit && all_marker && same_index;
-      aligned <= locked && !misaligned && !overflow;
+      aligned <= locked && !misaligned && !flush;
     end
   end
 
