@@ -52,7 +52,7 @@ module lp_crossbar
   logic [NUM_PORTS-1:0]                            port_granted;
   logic [NUM_PORTS-1:0]                            pick_tail;
   logic [NUM_PORTS-1:0][NUM_VC-1:0]                pair_grant;
-  logic [NUM_PORTS-1:0][NUM_VC-1:0]                pair_grant_tail;
+  logic [NUM_PORTS-1:0]                            grant_tail;
   logic [NUM_PORTS-1:0][PORT_W-1:0]                grant_port;
 
   // READ PIPELINE
@@ -159,20 +159,17 @@ module lp_crossbar
     end
   end
 
+  // GRANTED PAIRS
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
       grant_port[o] = '0;
-      for (int v = 0; v < NUM_VC; v++) begin
-        pair_grant[o][v] = 1'b0;
-        pair_grant_tail[o][v] = 1'b0;
-      end
+      grant_tail[o] = 1'b0;
+      pair_grant[o] = '0;
       for (int p = 0; p < NUM_PORTS; p++) begin
         if (output_grant[o][p]) begin
           grant_port[o] = grant_port[o] | PORT_W'(p);
-        end
-        for (int v = 0; v < NUM_VC; v++) begin
-          pair_grant[o][v] = pair_grant[o][v] || (output_grant[o][p] && vc_pick[p][v]);
-          pair_grant_tail[o][v] = pair_grant_tail[o][v] || (output_grant[o][p] && pick_tail[p]);
+          grant_tail[o] = grant_tail[o] || pick_tail[p];
+          pair_grant[o] = pair_grant[o] | vc_pick[p];
         end
       end
     end
@@ -207,15 +204,16 @@ module lp_crossbar
         logic returned;
         logic spendable_ge2;
         returned = credit_valid[o] && (credit_vc[o] == VC_W'(v));
-        spendable_ge2 = credit_count[o][v] > (pair_granted[o][v] ? ROUTER_CREDIT_W'(2) : ROUTER_CREDIT_W'(1));
-        held_next[o][v] = pair_grant[o][v] ? !pair_grant_tail[o][v] : held[o][v];
+        spendable_ge2 = credit_count[o][v] > (pair_granted[o][v] ? ROUTER_CREDIT_W'(2)
+                                                                 : ROUTER_CREDIT_W'(1));
+        held_next[o][v] = pair_grant[o][v] ? !grant_tail[o] : held[o][v];
         owner_next[o][v] = pair_grant[o][v] ? grant_port[o] : owner[o][v];
         credit_ok_next[o][v] = link_up[o]
                                && (returned || (pair_grant[o][v] ? spendable_ge2 : credit_ok[o][v]));
         for (int p = 0; p < NUM_PORTS; p++) begin
           if (pair_grant[o][v]) begin
             avail_next[o][v][p] = link_up[o] && (returned || spendable_ge2)
-                                  && (pair_grant_tail[o][v] || output_grant[o][p]);
+                                  && (grant_tail[o] || output_grant[o][p]);
           end else begin
             avail_next[o][v][p] = link_up[o] && (returned || credit_ok[o][v])
                                   && (!held[o][v] || (owner[o][v] == PORT_W'(p)));
