@@ -8,7 +8,7 @@ module lp_clock_fwd (
 
   // The delay cell stands in for the launch flop's clock-to-output, so the
   // forwarded edge leaves with the data. Placement resizes it per lane.
-  HB1xp67_ASAP7_75t_R u_delay (
+  BUFx2_ASAP7_75t_R u_delay (
     .Y (delayed),
     .A (clk)
   );

@@ -45,16 +45,23 @@ module lp_port
   assign scan_out = '0;
 
   // RESETS
-  // The rx and tx domains also reset with the core, and the core side of each
+  // The core reset is registered here like every other core port, so the
+  // partition leaves reset one core cycle after the logic that drives it. The
+  // rx and tx domains also reset with the core, and the core side of each
   // crossing is released only after its PHY side.
+  logic core_reset_n;
   logic rx_reset_n;
   logic rx_reset_core_n;
   logic tx_reset_n;
   logic tx_reset_core_n;
 
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_rst_n;
+  end
+
   lp_reset_sync u_rx_reset (
     .clk       (rx_clk),
-    .rst_n_in  (rx_rst_n & core_rst_n),
+    .rst_n_in  (rx_rst_n & core_reset_n),
     .test_mode (test_mode),
     .rst_n_out (rx_reset_n)
   );
@@ -68,7 +75,7 @@ module lp_port
 
   lp_reset_sync u_tx_reset (
     .clk       (tx_clk),
-    .rst_n_in  (tx_rst_n & core_rst_n),
+    .rst_n_in  (tx_rst_n & core_reset_n),
     .test_mode (test_mode),
     .rst_n_out (tx_reset_n)
   );
@@ -92,7 +99,7 @@ module lp_port
   logic [VC_W-1:0]   credit_vc;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_reset_n) begin
       rxf_valid <= 1'b0;
       free_valid <= 1'b0;
       router_valid <= 1'b0;
@@ -194,7 +201,7 @@ module lp_port
 
   lp_rx_link u_rx_link (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_reset_n),
     .rx_flush           (!rx_reset_core_n),
     .word_valid         (word_valid),
     .word_train         (word_train),
@@ -266,7 +273,7 @@ module lp_port
 
   lp_tx_queue u_tx_queue (
     .clk              (core_clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (core_reset_n),
     .test_mode        (test_mode),
     .txf_valid        (router_valid),
     .txf_flit         (router_flit),
@@ -307,14 +314,14 @@ module lp_port
 
   lp_sync u_tx_up_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (core_reset_n),
     .d     (tx_reset_core_n),
     .q     (tx_up)
   );
 
   lp_tx_link u_tx_link (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_reset_n),
     .tx_up              (tx_up),
     .flit_valid         (flit_valid),
     .flit               (flit),
@@ -408,7 +415,7 @@ module lp_port
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (core_reset_n),
     .test_mode      (test_mode),
     .access         (access),
     .access_write   (access_write),
@@ -419,7 +426,7 @@ module lp_port
 
   lp_port_regs u_port_regs (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_reset_n),
     .access             (access),
     .access_write       (access_write),
     .access_addr        (access_addr),

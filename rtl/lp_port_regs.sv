@@ -94,8 +94,10 @@ module lp_port_regs
   end
 
   // EVENT COUNTERS
-  // A write clears the counter before the increment of the same cycle is
-  // added, so an event that meets the clearing write is still counted.
+  // A write clears the counter and keeps the increment of the same cycle, so
+  // an event that meets the clearing write is still counted. The low seven
+  // bits take the increment and their carry selects the upper bits plus one,
+  // which is ready early from the register.
   logic [NUM_COUNTERS-1:0][15:0] counter;
 
   always_ff @(posedge clk) begin
@@ -103,11 +105,19 @@ module lp_port_regs
       counter <= '0;
     end else begin
       for (int index = 0; index < NUM_COUNTERS; index++) begin
-        logic [15:0] base;
-        logic [16:0] sum;
-        base = (access && access_write && access_addr == ADDR_FIRST_COUNTER + 8'(index)) ? 16'd0 : counter[index];
-        sum = {1'b0, base} + 17'(increment[index]);
-        counter[index] <= sum[16] ? 16'hFFFF : sum[15:0];
+        logic [COUNT_W:0] low;
+        logic [8:0]       high_next;
+        low = {1'b0, counter[index][COUNT_W-1:0]} + {1'b0, increment[index]};
+        high_next = counter[index][15:COUNT_W] + 9'd1;
+        if (access && access_write && access_addr == ADDR_FIRST_COUNTER + 8'(index)) begin
+          counter[index] <= 16'(increment[index]);
+        end else if (low[COUNT_W] && &counter[index][15:COUNT_W]) begin
+          counter[index] <= 16'hFFFF;
+        end else if (low[COUNT_W]) begin
+          counter[index] <= {high_next, low[COUNT_W-1:0]};
+        end else begin
+          counter[index] <= {counter[index][15:COUNT_W], low[COUNT_W-1:0]};
+        end
       end
     end
   end

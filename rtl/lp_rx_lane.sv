@@ -127,7 +127,14 @@ module lp_rx_lane
       assign entry[slot] = stored;
     end
 
-    assign head[lane] = entry[read_ptr[lane]];
+    always_comb begin
+      head[lane] = entry[0];
+      for (int slot = 1; slot < DEPTH; slot++) begin
+        if (read_ptr[lane] == PTR_W'(slot)) begin
+          head[lane] = entry[slot];
+        end
+      end
+    end
   end
 
   assign overflow = |(in_valid & lane_full);

@@ -30,9 +30,15 @@ module lp_tx_cross
   logic                         write;
 
   // WRITE SIDE
-  // The count takes own writes at once and reads only after the read pointer
-  // has come back through the synchronizer and one more register, so it never
-  // shows fewer words than the FIFO holds.
+  // Words are registered once before they enter the storage, so the deep
+  // word-forming logic of the link ends at a plain flop and the storage clock
+  // gates see registered enables. The count takes own writes at once and reads
+  // only after the read pointer has come back through the synchronizer and one
+  // more register, so it never shows fewer words than the FIFO holds.
+  logic              staged_valid;
+  logic [WORD_W-1:0] staged_data;
+  logic [PTR_W-1:0]  staged_slot;
+
   assign write = wr_valid && wr_count != 5'(DEPTH);
   assign wr_count = write_bin - read_bin_at_write;
 
@@ -40,15 +46,24 @@ module lp_tx_cross
     if (!wr_rst_n) begin
       write_bin <= '0;
       write_gray <= '0;
+      staged_valid <= 1'b0;
       read_bin_at_write <= '0;
     end else begin
+      staged_valid <= write;
       if (write) begin
         write_bin <= write_bin + (PTR_W+1)'(1);
-        write_gray <= (write_bin + (PTR_W+1)'(1)) ^ ((write_bin + (PTR_W+1)'(1)) >> 1);
       end
+      write_gray <= write_bin ^ (write_bin >> 1);
       for (int bit_index = 0; bit_index <= PTR_W; bit_index++) begin
         read_bin_at_write[bit_index] <= ^(read_gray_at_write >> bit_index);
       end
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (write) begin
+      staged_data <= wr_data;
+      staged_slot <= write_bin[PTR_W-1:0];
     end
   end
 
@@ -58,13 +73,13 @@ module lp_tx_cross
 
     lp_clock_gate u_gate (
       .clk         (wr_clk),
-      .enable      (write && write_bin[PTR_W-1:0] == PTR_W'(slot)),
+      .enable      (staged_valid && staged_slot == PTR_W'(slot)),
       .test_enable (test_mode),
       .gclk        (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      stored <= wr_data;
+      stored <= staged_data;
     end
 
     assign entry[slot] = stored;

@@ -30,6 +30,16 @@ module lp_tx_queue
   localparam int FILL_W = PTR_W + 1;
   localparam int SHARED_W = 9;
 
+  // Steps from the VC after last to vc, going round.
+  function automatic int distance_after(logic [VC_W-1:0] last, int vc);
+    int distance;
+    distance = vc - int'(last) - 1;
+    if (distance < 0) begin
+      distance = distance + NUM_VC;
+    end
+    return distance;
+  endfunction
+
   // QUEUE STATE
   logic [NUM_VC-1:0][PTR_W-1:0]  head_ptr;
   logic [NUM_VC-1:0][PTR_W-1:0]  tail_ptr;
@@ -82,7 +92,7 @@ module lp_tx_queue
         if (dequeue[vc]) begin
           head_ptr[vc] <= head_ptr[vc] + PTR_W'(1);
         end
-        fill[vc] <= fill[vc] + FILL_W'(write_vc[vc]) - FILL_W'(dequeue[vc]);
+        fill[vc] <= dequeue[vc] ? fill[vc] + FILL_W'(write_vc[vc]) - FILL_W'(1) : fill[vc] + FILL_W'(write_vc[vc]);
       end
     end
   end
@@ -141,39 +151,48 @@ module lp_tx_queue
   end
 
   // OUTSTANDING FLITS
-  // The occupancy of the far queue is registered one cycle behind the counts.
-  // The selection adds back the flit taken last cycle and the one on offer,
-  // and a load of the counts holds the selection until the sums have caught up.
+  // The far queue's occupancy per VC is registered one cycle behind the
+  // counts, and the shared-pool sum two cycles behind. The credit check adds
+  // back every flit taken since then and the one on offer. A load of the
+  // counts holds the choice until both sums have caught up.
   logic [NUM_VC-1:0][COUNT_W-1:0] outstanding;
   logic [NUM_VC-1:0][COUNT_W-1:0] outstanding_q;
+  logic [NUM_VC-1:0][COUNT_W-1:0] excess_q;
   logic [SHARED_W-1:0]            shared_sum;
   logic [SHARED_W-1:0]            shared_q;
   logic [NUM_VC-1:0]              last_take;
-  logic                           settle;
+  logic                           earlier_take;
+  logic [1:0]                     settle;
 
   always_comb begin
     shared_sum = '0;
     for (int vc = 0; vc < NUM_VC; vc++) begin
       outstanding[vc] = sent_count[vc] - freed_count[vc];
-      if (outstanding[vc] >= COUNT_W'(VCQ_RESERVED)) begin
-        shared_sum = shared_sum + SHARED_W'(outstanding[vc] - COUNT_W'(VCQ_RESERVED));
-      end
+      shared_sum = shared_sum + SHARED_W'(excess_q[vc]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding_q <= '0;
+      excess_q <= '0;
       shared_q <= '0;
       last_take <= '0;
-      settle <= 1'b0;
+      earlier_take <= 1'b0;
+      settle <= '0;
     end else begin
       outstanding_q <= outstanding;
-      shared_q <= shared_sum;
       for (int vc = 0; vc < NUM_VC; vc++) begin
+        excess_q[vc] <= outstanding[vc] >= COUNT_W'(VCQ_RESERVED) ? outstanding[vc] - COUNT_W'(VCQ_RESERVED) : '0;
         last_take[vc] <= take && offer_vc == VC_W'(vc);
       end
-      settle <= load_counts;
+      shared_q <= shared_sum;
+      earlier_take <= |last_take;
+      if (load_counts) begin
+        settle <= 2'd2;
+      end else if (settle != '0) begin
+        settle <= settle - 2'd1;
+      end
     end
   end
 
@@ -181,16 +200,14 @@ module lp_tx_queue
   logic [NUM_VC-1:0]   pending;
   logic [NUM_VC-1:0]   room_reserved;
   logic [NUM_VC-1:0]   room_held;
-  logic [1:0]          pending_total;
-  logic [SHARED_W-1:0] shared_bound;
+  logic [1:0]          recent_takes;
   logic                room_shared;
   logic                room_shared_held;
 
   always_comb begin
-    pending_total = 2'(|last_take) + 2'(offer_full);
-    shared_bound = shared_q + SHARED_W'(pending_total);
-    room_shared = shared_bound < SHARED_W'(VCQ_SHARED);
-    room_shared_held = shared_q + SHARED_W'(|last_take) < SHARED_W'(VCQ_SHARED);
+    recent_takes = 2'(|last_take) + 2'(earlier_take);
+    room_shared = shared_q + SHARED_W'(recent_takes) + SHARED_W'(offer_full) < SHARED_W'(VCQ_SHARED);
+    room_shared_held = shared_q + SHARED_W'(recent_takes) < SHARED_W'(VCQ_SHARED);
     for (int vc = 0; vc < NUM_VC; vc++) begin
       pending[vc] = offer_full && offer_vc == VC_W'(vc);
       room_reserved[vc] = COUNT_W'(outstanding_q[vc] + COUNT_W'(last_take[vc]) + COUNT_W'(pending[vc]))
@@ -214,19 +231,17 @@ module lp_tx_queue
     assign eligible[vc] = fill[vc] != '0 && !discard[vc] && (room_reserved[vc] || room_shared);
   end
 
+  // Round robin: the eligible VC nearest after the last grant wins.
   always_comb begin
     grant = '0;
     grant_vc = '0;
-    for (int step = NUM_VC; step >= 1; step--) begin
-      int candidate;
-      candidate = int'(last_grant) + step;
-      if (candidate >= NUM_VC) begin
-        candidate = candidate - NUM_VC;
-      end
-      if (eligible[candidate]) begin
-        grant = '0;
-        grant[candidate] = 1'b1;
-        grant_vc = VC_W'(candidate);
+    for (int distance = NUM_VC - 1; distance >= 0; distance--) begin
+      for (int vc = 0; vc < NUM_VC; vc++) begin
+        if (eligible[vc] && distance_after(last_grant, vc) == distance) begin
+          grant = '0;
+          grant[vc] = 1'b1;
+          grant_vc = VC_W'(vc);
+        end
       end
     end
   end
@@ -238,7 +253,7 @@ module lp_tx_queue
     end
   end
 
-  assign refill = (!offer_full || take) && !settle && !load_counts && !drop_window && |eligible;
+  assign refill = (!offer_full || take) && settle == '0 && !load_counts && !drop_window && |eligible;
 
   // OFFER REGISTER
   logic offer_gclk;
@@ -271,7 +286,7 @@ module lp_tx_queue
       offer_full <= 1'b0;
     end else if (load_counts) begin
       offer_ok <= 1'b0;
-    end else if (offer_full && !offer_ok && !settle) begin
+    end else if (offer_full && !offer_ok && settle == '0) begin
       offer_ok <= |(room_held & pending);
     end
   end
@@ -315,7 +330,8 @@ module lp_tx_queue
 
   // ROUTER CREDITS
   // While the router side is down every free entry counts as unreported, so
-  // the router gets one credit per free entry when it comes up.
+  // the router gets one credit per free entry when it comes up. The entry
+  // freed this cycle comes in last, because the dequeue is decided late.
   logic [NUM_VC-1:0][FILL_W-1:0] unreported;
   logic [NUM_VC-1:0]             credit_grant;
   logic [VC_W-1:0]               credit_vc;
@@ -325,16 +341,13 @@ module lp_tx_queue
   always_comb begin
     credit_grant = '0;
     credit_vc = '0;
-    for (int step = NUM_VC; step >= 1; step--) begin
-      int candidate;
-      candidate = int'(last_credit_vc) + step;
-      if (candidate >= NUM_VC) begin
-        candidate = candidate - NUM_VC;
-      end
-      if (unreported[candidate] != '0) begin
-        credit_grant = '0;
-        credit_grant[candidate] = 1'b1;
-        credit_vc = VC_W'(candidate);
+    for (int distance = NUM_VC - 1; distance >= 0; distance--) begin
+      for (int vc = 0; vc < NUM_VC; vc++) begin
+        if (unreported[vc] != '0 && distance_after(last_credit_vc, vc) == distance) begin
+          credit_grant = '0;
+          credit_grant[vc] = 1'b1;
+          credit_vc = VC_W'(vc);
+        end
       end
     end
   end
@@ -345,18 +358,16 @@ module lp_tx_queue
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      unreported <= '0;
+      unreported <= {NUM_VC{FILL_W'(DEPTH)}};
       last_credit_vc <= VC_W'(NUM_VC - 1);
     end else begin
       if (credit_send) begin
         last_credit_vc <= credit_vc;
       end
       for (int vc = 0; vc < NUM_VC; vc++) begin
-        if (!txf_ready) begin
-          unreported[vc] <= FILL_W'(DEPTH) - (fill[vc] - FILL_W'(dequeue[vc]));
-        end else begin
-          unreported[vc] <= unreported[vc] + FILL_W'(dequeue[vc]) - FILL_W'(credit_send && credit_grant[vc]);
-        end
+        logic [FILL_W-1:0] kept;
+        kept = txf_ready ? unreported[vc] - FILL_W'(credit_send && credit_grant[vc]) : FILL_W'(DEPTH) - fill[vc];
+        unreported[vc] <= dequeue[vc] ? kept + FILL_W'(1) : kept;
       end
     end
   end
