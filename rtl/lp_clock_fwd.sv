@@ -6,8 +6,9 @@ module lp_clock_fwd (
 
   logic delayed;
 
-  // The delay cell stands in for the launch flop's clock-to-output, so the
-  // forwarded edge leaves with the data. Placement resizes it per lane.
+  // The buffer gives the clock path a delay like the launch flop's
+  // clock-to-output, so the forwarded edge leaves with the data. The layout
+  // sizes it per lane.
   BUFx2_ASAP7_75t_R u_delay (
     .Y (delayed),
     .A (clk)
