@@ -3,7 +3,7 @@ package lp_pkg;
 
   // SIZING
   localparam int NUM_PORTS = 4;
-  localparam int NUM_VC = 4;
+  localparam int NUM_VC = 2;
   localparam int VC_W = 3;
   localparam int NUM_LANES = 4;
   localparam int LANE_W = 32;
