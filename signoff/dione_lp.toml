@@ -1,0 +1,61 @@
+include = "signoff/dione_lp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/dione_lp/synth/dione_lp.v"
+def = "build/dione_lp/out/dione_lp.def"
+gds = "build/dione_lp/out/dione_lp.gds"
+
+# MACROS
+# The kit's fakeregfile model has other ports than its LEF and the fakeram
+# model ORs a write into the old word, so the project's own models stand in.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "lp_port"
+lef = "build/lp_port/lp_port.lef"
+gds = "build/lp_port/out/lp_port.gds"
+lib = { slow = "build/lp_port/out/lp_port_ss.lib", typical = "build/lp_port/out/lp_port_tt.lib", fast = "build/lp_port/out/lp_port_ff.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/dione_lp.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dione_lp.shift.sdc"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_head.request_write*", "u_ring_head.request_addr*", "u_ring_head.request_wdata*", "u_ring_head.reply_data*"]
+reason = "ring access fields and read data, held stable from before the request rises until the acknowledge falls, and taken only under the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_head.request*", "u_ring_head.ack*"]
+reason = "four-phase request and acknowledge between ring_clk and core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "reset pins, each through lp_reset_sync into core_clk and ring_clk; the PHY resets go straight to the partitions' own synchronizers"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps the top's flops for scan flops and stitches chains 32 to 35, and joins each partition's chains to their pins"
