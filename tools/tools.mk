@@ -5,17 +5,18 @@ design_json = $(if $(filter dione_lp,$(1)),design.json,designs/$(1).json)
 design_files = $(if $(wildcard $(call design_json,$(1))),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_json,$(1))))
 
 # The top takes the partition's slow timing view once the layout has written
-# it, and keeps the partition as a black box until then.
+# it, and keeps the partition as a black box until then. The view is read as
+# it stands and is no prerequisite, so that synthesis never starts a layout.
 PARTITION_SLOW_VIEW ?= build/lp_port/out/lp_port_ss.lib
 synth_views = $(if $(filter dione_lp,$(1)),$(wildcard $(PARTITION_SLOW_VIEW)))
 
 define synth_level
-build/$(1)/synth/$(1).v: $(call design_json,$(1)) $(call design_files,$(1)) constraints/$(1).func.sdc tools/synth.tcl tools/inputs.tcl $(call synth_views,$(1))
+build/$(1)/synth/$(1).v: $(call design_json,$(1)) $(call design_files,$(1)) constraints/$(1).func.sdc tools/synth.tcl tools/inputs.tcl
 	rm -rf build/$(1)/synth
 	mkdir -p build/$(1)/synth
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(call design_json,$(1)) > build/$(1)/synth/files.txt
 	gatesyn --run-record build/$(1)/synth/run.json tools/synth.tcl $(1) build/$(1)/synth build/$(1)/synth/files.txt $(call synth_views,$(1)) > build/$(1)/synth/synth.log 2>&1 || (tail -20 build/$(1)/synth/synth.log; exit 1)
-	grep -h 'FLOW-040' build/$(1)/synth/synth.log
+	python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["native"])' build/$(1)/synth/run.json
 	python3 scripts/cell_count.py build/$(1)/synth/$(1).v > build/$(1)/synth/cell_count.txt
 
 .PHONY: synth-$(1)
