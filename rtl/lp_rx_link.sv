@@ -74,6 +74,8 @@ module lp_rx_link
   logic [SLOTS-1:0]      control_slots;
   logic [SEQ_W-1:0]      control_seq;
   logic [VC_W-1:0]       control_credit_vc;
+  logic [SEQ_W-1:0]      control_seq_distance;
+  logic                  frame_ahead;
 
   logic [3:0]            bad_frames;
   logic                  nack_outstanding;
@@ -196,6 +198,11 @@ module lp_rx_link
   assign control_slots = control_word[CW_SLOTS_LO +: SLOTS];
   assign control_seq = control_word[CW_SEQ_LO +: SEQ_W];
   assign control_credit_vc = control_word[CW_CVC_LO +: VC_W];
+  // A frame behind the expected sequence is a copy sent again by a replay and is dropped
+  // without a nack. The frame that is missing is already on its way, and a nack here would
+  // start one more replay of frames that are still in flight.
+  assign control_seq_distance = control_seq - expected_seq;
+  assign frame_ahead = !control_seq_distance[SEQ_W-1];
   assign accept_frame = control_valid && control_crc_ok && (control_slots != '0) && !core_reset_pending
                         && (control_seq == expected_seq);
 
@@ -225,7 +232,7 @@ module lp_rx_link
         nack_outstanding <= 1'b0;
       end else if (control_valid && !core_reset_pending && (!control_crc_ok || (control_slots != '0))) begin
         seq_error <= control_crc_ok;
-        if (!nack_outstanding) begin
+        if (!nack_outstanding && (!control_crc_ok || frame_ahead)) begin
           nack_request <= 1'b1;
           nack_outstanding <= 1'b1;
         end

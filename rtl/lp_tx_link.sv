@@ -79,7 +79,6 @@ module lp_tx_link
 
   logic                  partner_block_seen;
   logic                  partner_frame_after_block;
-  logic                  partner_up_seen;
   logic [7:0]            grace_count;
 
   logic [1:0]            train_index;
@@ -172,13 +171,16 @@ module lp_tx_link
     end
   end
 
-  // Training from the partner right after link up is the tail of its own training, so it
-  // is taken as a retrain only after a good frame from it or after the grace period.
+  // Training words that arrive in the first 255 cycles after link up are ignored. They are
+  // most likely the end of the partner's own training, and if both ends dropped back on
+  // them, two ends going up at nearly the same time would keep retraining each other.
   assign down_event = (link_state == LINK_UP)
                       && (!tx_up_q || !receiver_up || align_loss || partner_reset
                           || (block_valid && (!block_rx_aligned || block_core_reset))
-                          || (training_seen && (partner_up_seen || (grace_count == 8'hFF))));
+                          || (training_seen && (grace_count == 8'hFF)));
 
+  // A good frame after a block that still carried core_reset means the partner has cleared
+  // its flag and gone up, so it counts as that flag being clear.
   assign up_ready = tx_up_q && receiver_up && !core_reset_pending && partner_block_seen && block_rx_aligned
                     && (!block_core_reset || partner_frame_after_block);
 
@@ -223,8 +225,11 @@ module lp_tx_link
   assign link_up = (link_state == LINK_UP);
 
   // PARTNER STATE
+  // The partner's expected sequence is taken only from a block sent after this end left
+  // data mode. An older block can hold a sequence from many frames back that aliases into
+  // the window and sets acked past the partner's real expected sequence.
   always_ff @(posedge clk) begin
-    if (!rst_n || enter_train) begin
+    if (!rst_n || down_event) begin
       partner_block_seen <= 1'b0;
       partner_frame_after_block <= 1'b0;
     end else if (block_valid) begin
@@ -237,12 +242,8 @@ module lp_tx_link
 
   always_ff @(posedge clk) begin
     if (!rst_n || enter_up) begin
-      partner_up_seen <= 1'b0;
       grace_count <= '0;
     end else if (link_state == LINK_UP) begin
-      if (frame_good) begin
-        partner_up_seen <= 1'b1;
-      end
       if (grace_count != 8'hFF) begin
         grace_count <= grace_count + 8'd1;
       end

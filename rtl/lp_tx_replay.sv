@@ -43,6 +43,7 @@ module lp_tx_replay
 
   localparam int SLOTS = 4;
   localparam int FIFO_WORDS = TX_FIFO_DEPTH;
+  localparam int STEADY_WORDS = TX_FIFO_NORMAL + SLOTS;
 
   // Token of the pipeline: one per link word, slot or control.
   typedef struct packed {
@@ -85,6 +86,8 @@ module lp_tx_replay
   logic              issue_ready;
   logic [5:0]        committed_words;
   logic              budget_ok;
+  logic              burst;
+  logic [2:0]        burst_left;
   logic              issue_now;
   token_t            token;
 
@@ -166,11 +169,24 @@ module lp_tx_replay
   end
 
   // Words promised to the FIFO: its count, every token in flight, and the rest of the
-  // frame the builder is closing. A token is issued only if its word fits as well.
+  // frame the builder is closing. The first four tokens of a replay may fill the FIFO.
+  // Later ones keep it at 12 words, so that the next request again finds room for its
+  // first four words and its six-cycle path holds.
   assign committed_words = 6'(fifo_count) + 6'(stage1.valid) + 6'(stage2.valid) + 6'(stage3.valid)
                            + 6'(stage4_valid) + 6'(builder_remaining);
-  assign budget_ok = (committed_words < 6'(FIFO_WORDS));
+  assign burst = start || (burst_left != 3'd0);
+  assign budget_ok = burst ? (committed_words < 6'(FIFO_WORDS)) : (committed_words < 6'(STEADY_WORDS));
   assign issue_now = issue_ready && budget_ok && !abort;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      burst_left <= '0;
+    end else if (start) begin
+      burst_left <= issue_now ? 3'd3 : 3'd4;
+    end else if (issue_now && (burst_left != 3'd0)) begin
+      burst_left <= burst_left - 3'd1;
+    end
+  end
 
   always_comb begin
     token.valid = issue_now;
