@@ -412,16 +412,21 @@ def scan_loads(layout, net, depth=0):
     return loads
 
 
-def reaches_port(layout, net, port, depth=0):
-    for component, pin in layout.design["nets"].get(net, []):
-        if component == "PIN" and pin == port:
+def reaches(layout, net, target, depth=0):
+    for member in layout.design["nets"].get(net, []):
+        if (member[0], member[1].replace("\\", "")) == target:
             return True
+        component, pin = member
         if (component != "PIN" and depth < 16 and pin == "A"
                 and PASS_CELLS.match(layout.design["components"][component]["master"])):
             output = next((p for p, d in layout.master(component)["pins"].items() if d == "OUTPUT"), None)
-            if reaches_port(layout, layout.pin_net.get((component, output)), port, depth + 1):
+            if reaches(layout, layout.pin_net.get((component, output)), target, depth + 1):
                 return True
     return False
+
+
+def reaches_port(layout, net, port):
+    return reaches(layout, net, ("PIN", port))
 
 
 def trace_chain(layout, start_net, end_port, limit):
@@ -599,12 +604,11 @@ def check_top(report, layout, settings, partition):
     for n in range(4):
         for k in range(PORT_CHAINS_MAX):
             top_in = layout.design["pins"].get(f"scan_in[{8 * n + k}]")
-            top_out = layout.design["pins"].get(f"scan_out[{8 * n + k}]")
-            if (top_in is None or (f"u_port{n}", f"scan_in[{k}]") not in
-                    [(c, p.replace("\\", "")) for c, p in layout.design["nets"].get(top_in["net"], [])]):
+            if top_in is None or not reaches(layout, top_in["net"], (f"u_port{n}", f"scan_in[{k}]")):
                 broken.append(f"scan_in[{8 * n + k}]")
-            if (top_out is None or (f"u_port{n}", f"scan_out[{k}]") not in
-                    [(c, p.replace("\\", "")) for c, p in layout.design["nets"].get(top_out["net"], [])]):
+            block_out = layout.pin_net.get((f"u_port{n}", escaped(f"scan_out[{k}]")),
+                                           layout.pin_net.get((f"u_port{n}", f"scan_out[{k}]")))
+            if block_out is None or not reaches_port(layout, block_out, f"scan_out[{8 * n + k}]"):
                 broken.append(f"scan_out[{8 * n + k}]")
     report.result("partition chains", not broken,
                   "scan pairs 8N..8N+7 reach partition N" + (f", unconnected {broken[:4]}" if broken else ""))

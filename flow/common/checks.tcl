@@ -1,7 +1,24 @@
+# The constraints run as Tcl at the top level and use names of their own, such as
+# queue_macros, so every variable that the flow had before is put back after them.
 proc read_constraints {file} {
+  set saved {}
+  foreach name [info globals] {
+    if {[array exists ::$name]} {
+      lappend saved $name array [array get ::$name]
+    } elseif {[info exists ::$name]} {
+      lappend saved $name scalar [set ::$name]
+    }
+  }
   utl::teeStringBegin
   read_sdc $file
   set messages [utl::teeStringEnd]
+  foreach {name kind value} $saved {
+    if {$kind eq "array"} {
+      array set ::$name $value
+    } else {
+      set ::$name $value
+    }
+  }
   set faults [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-\d+\].*$} $messages]
   if {[llength $faults] > 0} {
     utl::error FLW 1 "constraints: [llength $faults] commands of $file match nothing or do nothing"

@@ -1,19 +1,17 @@
-# An error would leave the viewer waiting, so every error ends the session.
-if {[catch {
-  source flow/common/lef.tcl
-  foreach lef [split [expr {[info exists ::env(PICTURE_LEFS)] ? $::env(PICTURE_LEFS) : ""}]] {
-    read_lef $lef
-  }
-  read_def $::env(PICTURE_DEF)
-
-  # The M1 and M2 rails would cover the cells, so the picture leaves out the
-  # lower layers and shows cells, macros, pins and the straps from M5 up.
-  foreach layer {M1 M2 M3 M4 V1 V2 V3 V4} {
-    gui::set_display_controls "Layers/$layer" visible false
-  }
-  save_image -width 1600 $::env(PICTURE_PNG)
-} message]} {
-  puts stderr "picture: $message"
-  exit 1
+source flow/common/lef.tcl
+foreach lef [split [expr {[info exists ::env(PICTURE_LEFS)] ? $::env(PICTURE_LEFS) : ""}]] {
+  read_lef $lef
 }
-exit 0
+read_def $::env(PICTURE_DEF)
+
+# Rails and straps would cover the cells, so the picture shows cells, macros and
+# pins alone.
+set hidden {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+file delete $::env(PICTURE_PNG)
+save_image -width 2400 {*}$hidden $::env(PICTURE_PNG)
+if {![file exists $::env(PICTURE_PNG)]} {
+  error "picture: $::env(PICTURE_PNG) was not written"
+}

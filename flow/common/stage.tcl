@@ -8,6 +8,9 @@ set_thread_count 4
 # DESIGN
 source flow/common/liberty.tcl
 source flow/$level/setup.tcl
+dict for {corner view} $block_views {
+  read_liberty -corner $corner $view
+}
 
 if {$stage eq "floorplan"} {
   source flow/common/lef.tcl
@@ -25,7 +28,13 @@ source flow/common/checks.tcl
 # Shift paths are timed beside the mission paths, so that hold repair covers the
 # chains; the sign-off modes hold scan_en and test_mode.
 set scan_mode_free 1
+if {[lsearch -exact $stages $stage] > [lsearch -exact $stages clock]} {
+  set clock_tree_built 1
+}
 read_constraints $sdc
+if {[info exists clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+}
 if {$stage eq "floorplan"} {
   check_constraints
 }

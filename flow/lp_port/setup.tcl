@@ -4,10 +4,11 @@ set sdc constraints/lp_port.func.sdc
 if {[info exists ::env(LAYOUT_NETLIST)]} { set netlist $::env(LAYOUT_NETLIST) }
 if {[info exists ::env(LAYOUT_SDC)]} { set sdc $::env(LAYOUT_SDC) }
 set block_lefs {}
+set block_views {}
 
 # FLOORPLAN
-set die_width 92.016
-set die_height 98.010
+set die_width 118.368
+set die_height 126.090
 set core_margin_x 0.864
 set core_margin_y 0.810
 set macro_halo_x 2.160

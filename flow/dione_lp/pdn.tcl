@@ -1,0 +1,40 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# Rails in the strip rise to M5 straps as in the partitions, and M6 straps join
+# those and the partitions' M5 pins. M7 to M9 spread the supply from the M9
+# straps, which are the top's supply pins and lie under the bumps.
+define_pdn_grid -name core -pins M9 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
+  -pitch $strap_m5_pitch -offset $strap_m5_offset
+add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -pitch $strap_m7_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width $strap_m8_width -pitch $strap_m8_pitch -offset 6.0
+add_pdn_stripe -grid core -layer M9 -width $strap_m9_width -pitch $strap_m9_pitch -offset 8.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Cut pitches keep the V6 and V8 arrays at the deck's spacing, which the default
+# arrays break.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# The M6 straps land on the partitions' M5 supply pins.
+define_pdn_grid -name partitions -macro -cells {lp_port} -grid_over_boundary
+add_pdn_connect -grid partitions -layers {M5 M6}
+
+# QUEUE MACROS
+# The core's M5 straps run on over the macros and drop onto their M4 supply pins.
+define_pdn_grid -name queue_macros -macro -cells {fakeregfile_128x64} -grid_over_boundary
+add_pdn_connect -grid queue_macros -layers {M4 M5}
+
+pdngen
+check_supplies

@@ -1,0 +1,60 @@
+# DESIGN
+set netlist build/dione_lp/synth/dione_lp.v
+set sdc constraints/dione_lp.func.sdc
+if {[info exists ::env(LAYOUT_NETLIST)]} { set netlist $::env(LAYOUT_NETLIST) }
+if {[info exists ::env(LAYOUT_SDC)]} { set sdc $::env(LAYOUT_SDC) }
+set block_lefs build/lp_port/lp_port.lef
+set block_views {ss build/lp_port/out/lp_port_ss.lib ff build/lp_port/out/lp_port_ff.lib}
+
+# FLOORPLAN
+# Four partitions of 118.368 um with channels of 11.988 um leave 13.122 um at
+# each side; the strip above them is about 50 um high.
+set die_width 535.680
+set die_height 178.470
+set core_margin_x 2.160
+set core_margin_y 1.350
+set partition_left 13.122
+set partition_channel 11.988
+set macro_halo_x 2.160
+set macro_halo_y 1.080
+set tap_distance 20
+
+# Queue macros above each partition, by offset from its west edge and
+# orientation: one faces east and two face west, so that each of the two logic
+# bays between them has pins on its side.
+set queue_macros {
+  0 4.104 MY
+  1 44.172 R0
+  2 84.240 R0
+}
+
+# PINS
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# POWER GRID
+set strap_m5_width 0.312
+set strap_m5_spacing 0.408
+set strap_m5_pitch 10.800
+set strap_m5_offset 2.160
+set strap_m6_width 0.288
+set strap_m6_pitch 10.800
+set strap_m7_width 0.544
+set strap_m7_pitch 25.600
+set strap_m8_width 1.600
+set strap_m8_pitch 32.000
+set strap_m9_width 1.600
+set strap_m9_pitch 32.000
+
+# PLACEMENT
+set place_density 0.65
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+
+# SCAN
+# The top's own chains; chains 8N to 8N+7 belong to partition N.
+set scan_chain_clocks {
+  32 core_clk 33 core_clk 34 core_clk 35 ring_clk
+}
