@@ -121,3 +121,80 @@ runs land, so all rows stand as planned.
      - One pool of 128 entries with 4 reserved per VC and the rest shared, kept by the sender's credit rule.
      - single_vc, credits
      - planned
+
+Review of the changed plan
+==========================
+
+The plan as changed after the first two reviews (link-up rule, poisoned tails,
+router ready, shared pool) was reviewed again in the same way, from the
+requirements and the plan alone. It found T1 to T9, and all were accepted. T3
+needs no change to the unit, and the row gives the reason. The fixes stand in
+the specification and the interface, and the tests and runs are planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 27 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - T1
+     - The queue of B held 116, 4, 4 and 3 entries of VCs 0 to 3, with a packet open on VC 1. After a core reset of A, B appended the VC 1 tail because the queue was below 128. A then took its sent counts from B's accepted counts, found the shared part at 113 of 112 but VC 3 under its reservation, and sent a VC 3 flit into the full queue.
+     - high
+     - A tail is appended only when the sender's pool rule, computed from accepted minus freed, would admit a flit of its VC.
+     - reset_core with the queue filled as in the case, message model
+     - planned
+   * - T2
+     - Training blocks had no check. A flipped core_reset bit made B drop its window, discard packets whose heads A had already queued, and zero its counts, so B could overfill A's queue by 12. A flipped reset_seen bit let the reset end A clear its flag early, B kept its window at sequences 70 to 77, and A's nack for sequence 0 fell outside it, so the link never carried data again.
+     - high
+     - Training blocks carry a CRC-32 over P[223:0] in P[255:224], and a failing block is ignored. A change of core_reset or reset_seen is acted on only when two consecutive good blocks agree.
+     - training with single blocks that carry a flipped core_reset or reset_seen bit or a bad check, message model
+     - planned
+   * - T3
+     - A head granted one cycle before the router lowered ready_in reached the pins after link_up fell and was dropped, although its entry was freed and its pair stayed held. After the port came back up, body and tail went out without a head.
+     - high
+     - No change to the unit, because its own state stays consistent. The dropped flits' entries are freed, and the held pair is released by the tail. The router discards flits that arrive while its side is down and a packet body that arrives without its head.
+     - router_down, with ready_in lowered while a head is in the read pipeline
+     - planned
+   * - T4
+     - A double error at stored bits 129 and 130 (both in half 1) of a VC queue entry changed tail and VC of the flit sent to the router, so the router buffered it in another VC without a credit while the unit released the pair. The retry buffer had the same exposure, where a changed VC corrupted the partner's accepted count.
+     - medium
+     - The VC queue output takes head, tail, VC and route from its side flops and the grant, and poison from the decoder. The retry buffer keeps head, tail and VC of each slot in a 256 x 5 table of flops, from which a replay takes them. The route of a replayed flit still comes from the retry buffer, so a double error there can send a poisoned flit to the wrong router output at the partner.
+     - ecc, double errors at bits 129 and 130 in a VC queue entry and in a retry buffer slot
+     - planned
+   * - T5
+     - The interface promised 8 credits per VC at port up, while the specification returned one per free entry. With two packets queued in VC 0, 8 credits would overflow its queue.
+     - medium
+     - One credit per free entry at port up, in both documents, with no fixed count per VC.
+     - credits, port up with flits queued in VC 0
+     - planned
+   * - T6
+     - A tx reset flushed the last credit count of VC 0. Round robin over the VCs whose count had changed never named VC 0 again while the others stayed busy, so 16 shared entries stayed charged, and with three idle VCs the active VC was left about 47 entries against the 71 ns loop.
+     - medium
+     - The credit field goes round all VCs, one per frame, whatever has changed. At every link up far_freed is also taken from the partner's training block.
+     - credits and reset_phy, with a tx reset in mid-traffic and one VC idle after it
+     - planned
+   * - T7
+     - Both ends left a core reset together with their flags set. With the state "partner flag seen clear" reset to not seen, neither end answered the other's flag, and both stayed in training.
+     - medium
+     - The state resets to seen clear, so an end answers the first block with core_reset set after its own reset.
+     - reset_core with the partner reset in the same cycle, message model
+     - planned
+   * - T8
+     - A tx reset was held for 3 us with frames unacknowledged. The replay timer kept expiring and wrote replayed frames into the flushed FIFO (20 words into 16 entries) and into the training stream.
+     - medium
+     - The replay timer is held at zero and nacks are ignored while the link is not up.
+     - reset_phy with a tx reset held for 3 us, pipeline model
+     - planned
+   * - T9
+     - With REPLAY_TIMEOUT at 6 and a silent partner, a replay restarted every 5 or 6 cycles wrote 0.83 words per cycle against the 0.735 drained, and the transmit FIFO passed 16 words within about 80 cycles.
+     - low
+     - REPLAY_TIMEOUT values 1 to 63 act as 64, which keeps replays far enough apart for the FIFO to drain to its normal level.
+     - timer_floor, REPLAY_TIMEOUT at 6 with a silent partner
+     - planned
+
+At commit 3a48d3c the RTL already follows T5, T7 and T8. T1, T2, T4, T6 and
+T9 are not yet in the RTL, so their tests are expected to fail until they are.

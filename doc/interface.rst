@@ -258,9 +258,10 @@ Flits and credits
   Packets on different VCs of one port can interleave.
 - Flits of one (port, VC) leave in the order in which they arrived on the link.
 - The router sends a flit on ``rtrR_in`` only against a credit from
-  ``rtrR_in_credit``. After the port comes up, the unit returns ``TXQ_DEPTH``
-  credits (8) for each VC, one per cycle, and then one for each flit that
-  leaves ``lp_tx_queue``.
+  ``rtrR_in_credit``. After the port comes up, the unit returns one credit for
+  each entry of partition R's ``lp_tx_queue`` that is free, one per cycle, and
+  then one for each flit that leaves the queue. Flits can still be queued when
+  the port comes up, so the number of credits is not fixed per VC.
 - Flits from router port R go out on link R. Their VC field picks the
   ``lp_tx_queue`` VC, and their route field passes through unchanged.
 
@@ -284,10 +285,18 @@ were high in the cycle in which it arrives, so the router may start returning
 credits in the first cycle in which it sees both high. A flit on ``rtrR_in``
 is taken if both were high in the cycle before it.
 
-Packets cut at a router port are not closed by the unit. When
-``rtrR_ready_out`` falls, the router must end every packet that the unit had
-left open on that port. The router may lower ``rtrR_ready_in`` alone only
-while no packet is open on port R in either direction.
+Packets cut at a router port are not closed by the unit.
+
+- When ``rtrR_ready_out`` falls, the router must end every packet that the
+  unit had left open on that port.
+- The router may lower ``rtrR_ready_in`` while a packet towards it is open.
+  Flits that the unit has already granted for output R are then dropped at the
+  pins, and the rest of the cut packet (body and tail, without its head) goes
+  out once the port is up again. The router must discard the flits that arrive
+  while its side is down, and a packet body that arrives without its head
+  after it comes back up.
+- The router must not lower ``rtrR_ready_in`` inside a packet that it is
+  sending on ``rtrR_in``.
 
 PHY ports
 =========
@@ -298,11 +307,13 @@ the receiver accepts lanes up to three words apart. A word with valid low is
 skipped. Training, frames and the control word are given in "Dione-LP design
 specification", section Link protocol.
 
-- While port N's tx domain is in reset, ``pN_tx_valid`` is low. The forwarded
+- While port N's tx domain is in reset, ``pN_tx_valid`` is low, and section
+  Resets gives the edges at which it falls and rises again. The forwarded
   clocks follow ``pN_tx_clk`` whatever the reset.
 - While port N's rx domain is in reset, ``pN_rx_data`` and ``pN_rx_valid`` are
   ignored.
 - After any reset the transmitter sends training blocks until the link is up.
+  Each block carries a CRC-32, and a block that fails it is ignored.
 
 Register ring
 =============
@@ -365,13 +376,13 @@ Port N's registers are at hop N+1.
    * - 0x00
      - ID
      - RO
-     - 0x4C50_0004
+     - 0x4C50_0002
      - 0x4C50_0000 + ``NUM_VC``
    * - 0x01
      - CONTROL
      - RW
      - 0x0000_0400
-     - [15:0] ``REPLAY_TIMEOUT`` in core cycles, 0 turns the replay timer off
+     - [15:0] ``REPLAY_TIMEOUT`` in core cycles, 0 turns the replay timer off, 1 to 63 act as 64
    * - 0x02
      - STATUS
      - RO
@@ -428,7 +439,7 @@ Port N's registers are at hop N+1.
      - 0
      - flits accepted from data frames
 
-The reset values of ID assume ``NUM_VC`` = 4. FRAMES_LOST grows by the number
+The reset values of ID are those at ``NUM_VC`` = 2. FRAMES_LOST grows by the number
 of frames in the window when it is dropped. A replay that a second request
 restarts counts again in REPLAYS. The poisoned tails that the receiver appends
 after a partner's core reset count in ``accepted[v]`` but not in FLITS_RX.
@@ -450,7 +461,7 @@ The top's registers are at hop 0.
    * - 0x00
      - ID
      - RO
-     - 0x4C50_1004
+     - 0x4C50_1002
      - 0x4C50_1000 + ``NUM_VC``
    * - 0x01
      - ECC_INJECT
@@ -487,7 +498,12 @@ Then arm clears, and the other fields keep their values.
 - Writing arm as 0 while armed withdraws the injection.
 
 The inverted bits stay in the entry and show when it is read. A retry buffer
-entry is read only in a replay, so a test must cause one. Each read counts
+entry is read only in a replay, so a test must cause one. A flit takes part
+of its sideband from flops, so the stored copies of those bits never reach the
+output. They are bits 128 to 134 (head, tail, VC and route) of a VC queue
+entry at ``rtrR_out``, and bits 128 to 132 (head, tail and VC) of a retry
+buffer entry on the link. An error in those bits is still corrected or
+detected and counted, and a detected one still poisons the flit. Each read counts
 once in the corrected or detected counter, as the OR over the word's two
 halves: a single error in each half is one corrected read, and two errors in
 one half are one detected read, which also sets the poison bit of the flit.
@@ -548,8 +564,8 @@ Ring accesses
   dropped. It gives no access and no response.
 - A ring reset during an access loses the response. The handshake with
   ``core_clk`` completes on its own, and a write in progress may or may not
-  take effect, so the master repeats it after the reset. A request in the
-  first ``ring_clk`` cycle after the reset is served as usual.
+  take effect, so the master repeats it after the reset. Section Resets gives
+  the first edge at which a request is taken again.
 - A core reset during an access delays it. The request waits in the stop and
   is served once the core logic has left reset, against the reset values. A
   write then takes effect after the reset.
@@ -574,6 +590,8 @@ Counters
 Replay requests
 ---------------
 
+- While the link is not up (STATUS bit 0 low), the replay timer is held at
+  zero and a nack starts no replay.
 - A nack and a timer expiry in one cycle start one replay, from the nack's
   sequence. It counts as a nack replay, so TIMER_REPLAYS does not change.
 - A replay request during a replay closes the replayed frame in progress with
@@ -586,7 +604,79 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset. After a
 core reset the links train again, and the router ports come up once
-``rtrR_ready_in`` and ``rtrR_ready_out`` are both high. A transfer in the first
-cycle after each reset ends is accepted: a ring request in the first
-``ring_clk`` cycle, router credits and flits from the cycles given in section
-Ready and credit restart, and lane words once the receiver has aligned again.
+``rtrR_ready_in`` and ``rtrR_ready_out`` are both high.
+
+A reset reaches the logic a few edges after its pin falls, because the
+register pipelines behind the synchronizers have no asynchronous reset. The
+clocks must therefore run while a reset is held.
+
+- When ``core_rst_n`` falls, the top's core logic is reset from the third
+  ``core_clk`` edge after it, so ``rtrR_ready_out`` falls after that edge, and
+  the partitions' core logic is reset from the fourth.
+- When ``ring_rst_n`` falls, the ring stops are reset from the third
+  ``ring_clk`` edge after it.
+- When ``pN_rx_rst_n`` falls, the lane words taken at the last ``pN_rx_clk``
+  edge before it, and all later ones, are dropped.
+- When ``pN_tx_rst_n`` falls, ``pN_tx_valid`` is low from the second
+  ``pN_tx_clk`` edge after it.
+
+The table gives the first transfer after each reset. Edges are rising edges,
+counted from the first one at which the reset synchronizer samples the pin
+high (edge 1). A transfer at edge N is one that the pins hold when edge N
+samples them, and an output named at edge N changes just after it. Where the
+path crosses into another clock, the count starts again at the first edge of
+that clock that samples the new level, so "2 tx, 8 core" means the eighth
+``core_clk`` edge after the second ``pN_tx_clk`` edge. The counts assume that
+``rtrR_ready_in`` is high from edge 6 of ``core_clk`` on. The simulator gives
+them exactly, while in silicon each synchronizer can take one edge more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - reset pin
+     - edges
+     - first transfer
+   * - ``core_rst_n``
+     - 5 core
+     - ``rtrR_ready_out`` rises.
+   * - ``core_rst_n``
+     - 6 core
+     - A credit on ``rtrR_out_credit`` is counted.
+   * - ``core_rst_n``
+     - 7 core
+     - A flit on ``rtrR_in`` is taken. The router sends it only against a credit, and the first credit on ``rtrR_in_credit`` is driven after edge 12.
+   * - ``core_rst_n``
+     - 5 core, 2 rx
+     - A lane word on ``pN_rx_data`` is taken.
+   * - ``core_rst_n``
+     - 5 core, 2 tx, 8 core, 4 tx
+     - ``pN_tx_valid`` rises with the first training word.
+   * - ``ring_rst_n``
+     - 5 ring
+     - A ring packet on ``ring_in`` is taken, and every stop handles it as usual.
+   * - ``pN_rx_rst_n``
+     - 2 rx
+     - A lane word on ``pN_rx_data`` is taken.
+   * - ``pN_tx_rst_n``
+     - 2 tx, 8 core, 4 tx
+     - ``pN_tx_valid`` rises with the first training word.
+
+The stages behind these counts are the following. ``lp_reset_sync`` releases
+its output after edge 2 of its clock. At the top, two more register stages
+release ``core_clk`` and ``ring_clk`` logic after edge 4, so that logic acts
+from edge 5, and the partition's boundary register adds one ``core_clk``
+edge. The lane capture flops have no reset, so the word that they take at rx
+edge 2 reaches the first reset stage of ``lp_rx_lane`` at edge 3, just after
+it leaves reset. On the transmit side the core side of the FIFO leaves reset
+after core edge 2. ``lp_tx_link`` sees the tx domain up through ``lp_sync`` and
+one register after edge 5 and writes the first training word at edge 7. The
+write pointer, registered at edge 8, takes two ``pN_tx_clk`` edges through
+``lp_sync``, and ``lp_tx_lane`` reads the word and launches it at the next two.
+
+A test of the first access after a reset presents the transfer at the edge in
+the table, where it must be taken, and at the edge before it, where it must be
+ignored. A flit on ``rtrR_in`` is the exception, because the router may send
+it only against a credit, so the test sends it in the first cycle that the
+first credit allows. A ring request that reaches a stop while its core logic is
+in reset waits there, as section Ring accesses gives.

@@ -10,8 +10,10 @@ top level, ``dione_lp``, holds four copies of the partition ``lp_port``
 (instances ``u_port0`` to ``u_port3``), one for each link. Around them the top
 keeps the receive queues, a 4x4 crossbar towards the router, the router credit
 logic and the head of the register ring. The kit is ASAP7 and the main clock is
-``core_clk`` at 1.0625 GHz, which the constraints give as 941 ps. We plan about
-24,000 cells for each partition and 16,000 for the top, with 20 SRAM macros.
+``core_clk`` at 1.0625 GHz, which the constraints give as 941 ps. The plan
+was about 24,000 cells for each partition and 16,000 for the top, with 20 SRAM
+macros. The first synthesis gave 33,868 and 31,451 cells, and the die outline
+is derived from it in section Area and outline.
 
 A flit on the receive side goes from the PHY through ``lp_rx_lane``,
 ``lp_rx_cross`` and ``lp_rx_link`` into the top's ``lp_vc_queue`` of its port,
@@ -25,7 +27,8 @@ Parameters
 ----------
 
 The sizes below are fixed in the RTL package ``lp_pkg``. Only ``NUM_VC`` is
-meant to change. It is planned at 4, and 2 to 6 are accepted.
+meant to change. It was set to 2 after the first synthesis (section Area and
+outline), and the RTL accepts any value from 2 to 6.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +38,7 @@ meant to change. It is planned at 4, and 2 to 6 are accepted.
      - value
      - meaning
    * - ``NUM_VC``
-     - 4
+     - 2
      - virtual channels per port
    * - ``VC_W``
      - 3
@@ -179,18 +182,21 @@ one flit if ``lp_tx_queue`` offers one, and otherwise the slot goes out empty.
 
 Each flit taken is written to the retry buffer at address ``{seq[5:0],
 slot[1:0]}``, where seq is the sequence that its frame will take. An empty slot
-writes nothing. At the control word a frame with
-any valid slot gets ``seq = next_seq``, ``next_seq`` advances, and its slot
-valid mask is stored in the 64 x 4 slot-valid table at ``seq[5:0]``.
+writes nothing. At the control word a frame with any valid slot gets ``seq =
+next_seq``, ``next_seq`` advances, and its slot valid mask is stored in the 64
+x 4 slot-valid table at ``seq[5:0]``. Head, tail and VC of each flit taken are
+also kept in flops, in a 256 x 5 table beside the slot-valid table at the
+flit's retry address.
 
 A good control word whose ack sequence A lies in ``[acked, next_seq]`` sets
 ``acked = A``. If its nack flag is set and A is not ``next_seq``, the
 transmitter replays from A.
 
-The credit field of each control word names one VC. The transmitter goes round
-robin over the VCs whose freed count has changed since it was last sent. When
-none has changed it may name any VC, since the count is cumulative and
-repeating it does no harm.
+The credit field of each control word names one VC, in plain round robin over
+all ``NUM_VC`` VCs, one VC per frame, whether its count has changed or not.
+The count is cumulative, so repeating it does no harm, and a count that a lost
+or flushed control word did not deliver goes out again within ``NUM_VC``
+frames.
 
 Replay
 ------
@@ -207,6 +213,10 @@ A replayed frame goes out with the slots, slot valid, sidebands and sequence
 of its first transmission, but with a fresh ack, nack, credit and CRC. Only
 slots whose valid bit is set are taken from the retry buffer. An empty slot
 goes out as zeros, and the unwritten entry behind it raises no ECC event.
+Head, tail and VC of a replayed flit come from the 256 x 5 table, and only the
+payload and the other sideband bits from the retry buffer. A double error in
+a stored sideband then poisons the flit but cannot change the partner's count
+of accepted flits for a VC or its view of where packets start and end.
 
 A replay request that arrives while a replayed frame is going out closes that
 frame with slot valid zero, so the receiver treats it as an idle frame and
@@ -235,18 +245,28 @@ The section Transmit FIFO depth shows that the FIFO cannot overflow this way.
 Replay timer
 ------------
 
-The replay timer counts core cycles while ``acked`` differs from ``next_seq``.
-It restarts whenever ``acked`` advances and when it expires. On expiry the
-transmitter replays from ``acked``. Its limit is ``REPLAY_TIMEOUT`` in the
-port's CONTROL register, 1024 cycles after reset, and zero turns the timer off.
-The default is more than twice the time to send a full window (409.6 ns), so
-the timer acts only when acks have stopped.
+The replay timer counts core cycles while the link is up and ``acked``
+differs from ``next_seq``. It restarts whenever ``acked`` advances and when it
+expires. On expiry the transmitter replays from ``acked``. While the link is
+not up, the timer is held at zero and nacks are ignored. No replay can then
+write into a flushed transmit FIFO or between training words. The replay at
+link up, from the partner's announced sequence, sends again whatever was lost.
+
+The limit is ``REPLAY_TIMEOUT`` in the port's CONTROL register, 1024 cycles
+after reset. Zero turns the timer off, and the values 1 to 63 act as 64. The
+default is more than twice the time to send a full window (409.6 ns), so the
+timer acts only when acks have stopped. The floor protects the transmit FIFO.
+A replay leaves it at up to 13 words, and the link takes it back to its
+normal 8 words within about 7 cycles, so replays at least 64 cycles apart
+cannot build it up. Restarted every 6 cycles against a silent partner, the
+replays would write 0.83 words per cycle against the 0.735 that the link
+drains, and overflow the 16 entries within about 80 cycles.
 
 Credits and the shared queue pool
 ---------------------------------
 
 The receive VC queue of a port is one pool of 128 entries. Each VC has 4
-entries reserved, and the other 112 (at ``NUM_VC`` = 4) are shared. The queue
+entries reserved, and the other 120 (at ``NUM_VC`` = 2) are shared. The queue
 itself takes whatever arrives. The sender keeps to the pool's rules with
 cumulative counts modulo 128:
 
@@ -291,8 +311,17 @@ payload bits           field
 [14:8]                 expected sequence of the sender's receiver
 [16+8v +: 7]           accepted[v], v = 0 to 5: flits of VC v that the sender's receiver has delivered to its queue, cumulative, modulo 128
 [64+8v +: 7]           freed[v], v = 0 to 5: entries of VC v freed in the sender's queue, cumulative, modulo 128
+[255:224]              check: CRC-32 over P[223:0]
 all others             zero
 =====================  =============================================================
+
+The check is the frame CRC (``zlib.crc32``) over ``P[223:0]`` taken as 28
+bytes, least significant byte first, so byte k is ``P[8k+7:8k]``. A block that
+fails the check is ignored as a whole. A change of core_reset or reset_seen is
+acted on only when two consecutive good blocks agree on the new value, so a
+single corrupted block can neither start the answer to a core reset nor clear
+a core_reset flag. The rules below use these agreed values, and take the other
+fields from the last good block.
 
 ``lp_rx_lane`` aligns the lanes on training words, when all four lanes carry
 the marker with the same index, and aligns again when they arrive with unequal
@@ -319,9 +348,11 @@ that it would send no block with reset_seen and the reset end would wait for
 one forever. Likewise, an end that went up straight after clearing its flag
 would leave the partner waiting for a block with core_reset clear.
 
-After an rx or tx reset, or a loss of alignment, no count changes. On link up
-the transmitter replays from the partner's announced expected sequence, which
-lies in its window.
+After an rx or tx reset, or a loss of alignment, no sequence or sent count
+changes. On link up the transmitter replays from the partner's announced
+expected sequence, which lies in its window. At every link up it also takes
+``far_freed[v]`` from ``freed[v]`` of the partner's last block, so that a
+credit count lost with a flushed control word stops holding queue entries.
 
 Core reset and cut packets
 --------------------------
@@ -329,14 +360,22 @@ Core reset and cut packets
 A core reset empties the queues and the retry state of the reset end, so the
 two ends have to agree again on sequences and credits. The reset end sets its
 core_reset flag, and the partner answers as follows when it receives the first
-block with core_reset set since it last saw the flag clear:
+block with core_reset set since it last saw the flag clear. An end leaves its
+own reset in the state of having seen the flag clear, so it answers the first
+such block even when both ends were reset together:
 
 - Its receiver closes the packets that the reset cut. For each VC with an open
   packet (head delivered, tail not) it delivers a poisoned tail (payload zero,
   head 0, tail 1, poison 1, VC v, route of the open packet's head, sideband
-  bits [15:8] zero), one at a time, whenever its queue has a free entry (the
-  sum over VCs of ``accepted - freed`` is below 128). The tails count in
-  ``accepted[v]``.
+  bits [15:8] zero), one at a time. The tail of VC v goes in only when the
+  sender's pool rule (section Credits and the shared queue pool) would admit a
+  flit of v, computed with ``accepted[u] - freed[u]`` in place of
+  ``outstanding[u]``. That is, ``accepted[v] - freed[v] < VCQ_RESERVED``, or
+  the sum over all VCs u of ``max(0, accepted[u] - freed[u] - VCQ_RESERVED)``
+  is below ``VCQ_DEPTH - NUM_VC*VCQ_RESERVED``. The tails count in
+  ``accepted[v]``. A tail admitted against any free entry could overfill the
+  shared part, and the reset end, which takes its sent counts from these
+  accepted counts, could then send a flit into a full queue.
 - Its receiver then sets reset_seen in its blocks for as long as the partner's
   flag stays set.
 - Its transmitter drops the whole retry window and counts the frames lost. It
@@ -351,8 +390,9 @@ The reset end clears its flag when it receives a block with reset_seen set, and
 takes from that block ``next_seq = acked =`` the expected sequence, ``sent[v] =
 accepted[v]`` and ``far_freed[v] = freed[v]``.
 
-Packets cut at a router port are not closed by the unit. The router ends
-them, as "Dione-LP interface" gives in section Ready and credit restart.
+Packets cut at a router port are not closed by the unit. The router ends or
+discards them, as "Dione-LP interface" gives in section Ready and credit
+restart.
 
 .. include:: protocol_models.rst
 
@@ -419,10 +459,10 @@ while the next arrives. The CRC runs as the words arrive and is checked at the
 control word. The unit then checks the sequence, passes the ack, nack and
 credit fields on, and releases the valid slots of an accepted frame one per
 cycle through the boundary register ``rxf``. A frame arrives every five link
-words, or 6.8 core cycles, so four releases keep up. The unit also parses
-training blocks, keeps ``accepted[v]``, ``freed[v]`` and the expected sequence,
-asks for nacks, appends the tails of cut packets and counts bad frames for the
-alignment loss.
+words, or 6.8 core cycles, so four releases keep up. The unit also checks and
+parses training blocks, keeps ``accepted[v]``, ``freed[v]`` and the expected
+sequence, asks for nacks, appends the tails of cut packets and counts bad
+frames for the alignment loss.
 
 lp_tx_queue
 -----------
@@ -433,7 +473,9 @@ credit rule of the shared pool, and offers its flit to ``lp_tx_link``. A flit
 taken in one cycle is followed by the next offer in the following cycle, so
 the link can take a flit every cycle. Each freed entry becomes a credit to the
 router, at most one per cycle, round robin over the VCs with unreported
-entries.
+entries. While port R is down every free entry counts as unreported, so when
+the port comes up the router gets one credit for each entry that is free at
+that time, and none for the flits still queued.
 
 lp_tx_link
 ----------
@@ -441,7 +483,8 @@ lp_tx_link
 The frame builder writes one word per cycle into the transmit FIFO while the
 FIFO holds fewer than 8 words. Each data word enters the frame CRC as it
 leaves, and the control word closes the frame. Taken flits go to the retry
-buffer ``lp_retry_ram``, and slot valid goes to the 64 x 4 table in flops. A
+buffer ``lp_retry_ram``. Slot valid goes to the 64 x 4 table in flops, and
+head, tail and VC of each flit to the 256 x 5 table beside it. A
 second CRC register serves the replay, whose path is given under Replay. The
 unit also generates the training blocks, which go through the transmit FIFO
 like data words, runs the link state and the replay timer, and keeps the
@@ -484,7 +527,11 @@ Each port has a VC queue of 128 flits on three two-clock register-file macros.
 It is one pool shared by the port's VCs, kept as a linked list for each VC,
 with the next pointers in flops, and a map of free entries. Route, head and
 tail of each entry are also kept in flops beside the pool and written with the
-flit, because the allocator needs them before the SRAM is read. The queue takes
+flit, because the allocator needs them before the SRAM is read. A flit sent to
+the router takes ``sb[6:0]`` (head, tail, VC and route) from these flops and
+the grant, not from the SRAM, and its poison bit from the decoder. A double
+error in a stored sideband therefore poisons the flit but cannot make it
+disagree with the allocator about its VC or its packet. The queue takes
 one write from its partition and one read for the crossbar in each cycle. A
 written entry can be granted in the next cycle, and an entry is marked free
 only after its read, so the macros do not read and write one address
@@ -529,6 +576,15 @@ direction, the unit's credit counters for output R stay at zero, and
 buffer, so credits restart from zero on both sides after a reset of either.
 The rules seen at the pins are in "Dione-LP interface", section Ready and
 credit restart.
+
+The router may lower ``rtrR_ready_in`` while a packet to it is open, and the
+unit then changes nothing in its own state. Flits for output R that are in the
+read pipeline when ``link_up_R`` falls are dropped at the pins, although their
+queue entries have already been freed. No grant is made while the port is
+down, so a pair held by a cut packet stays held. Once the port is up again the
+rest of that packet goes out without its head, and its tail releases the pair.
+The router discards the flits that arrive while its side is down and a packet
+body that arrives without its head.
 
 lp_ring_head
 ------------
@@ -608,12 +664,23 @@ Resets
 ------
 
 Each reset pin is active low and asynchronous. ``core_rst_n`` and
-``ring_rst_n`` are synchronized once at the top and reach the partitions and
-the top's logic through equal two-stage register pipelines. The PHY resets are
-synchronized inside the partition, and the core reset is synchronized there
-into ``rx_clk`` and ``tx_clk`` as well. Inside the logic all resets are
+``ring_rst_n`` are synchronized once at the top by ``lp_reset_sync`` (two
+flops) and reach the partitions and the top's logic through equal two-stage
+register pipelines. Each partition registers its core reset once more at the
+boundary, like every other core port, so its core logic leaves reset one cycle
+after the top's. The PHY resets are synchronized inside the partition into
+``rx_clk`` and ``tx_clk``, together with the partition's core reset, and each
+of them is synchronized back into ``core_clk`` for the core side of its FIFO.
+The tx reset reaches ``lp_tx_link`` through one more ``lp_sync``. The ring
+stops take their core-side handshake reset from ``core_rst_n`` through an
+``lp_reset_sync`` in ``ring_clk``. Inside the logic all resets are
 synchronous, because ASAP7's scan flops have no asynchronous reset. Only
 ``lp_reset_sync`` keeps an asynchronous reset.
+
+The pipelines behind the synchronizers are plain registers, so the clocks must
+run while a reset is held, and a reset reaches the logic a few edges after its
+pin falls. "Dione-LP interface", section Resets, counts these stages into the
+edge at which each port stops and starts taking transfers.
 
 A reset of one domain alone does the following.
 
@@ -639,10 +706,11 @@ and credits are ignored while ``link_up_R`` is low, which covers the core
 reset. A ring access that reaches a port while the core is in reset waits in
 the stop and is served once the reset ends.
 
-A reset of the router alone is outside what the unit repairs. Credits restart
-through ``link_up_R``, but a packet open in either direction on that port stays
-open, so the router may lower ``rtrR_ready_in`` only while no packet is open on
-that port.
+A reset of the router alone lowers ``rtrR_ready_in``. Credits restart through
+``link_up_R``, and section Router traffic and ready gives what becomes of a
+packet cut on its way to the router. The router must not lower
+``rtrR_ready_in`` inside a packet that it is sending on ``rtrR_in``, because
+the unit would pass the cut packet on to the link.
 
 Crossings
 ---------
@@ -678,16 +746,17 @@ out of the chains, and no chain ends on the first stage of a synchronizer.
 Floorplan and clocking
 ======================
 
-- The die is a rectangle of about 3:1. Partitions P0 to P3 sit west to east
-  along the south edge in PHY order, with 12 um channels between them. The PHY
-  pins of port N lie on the south edge under its partition.
+- The die is a rectangle of 517 x 173 um, about 3:1, as derived in section
+  Area and outline. Partitions P0 to P3, 118.4 x 126.1 um each, sit west to
+  east along the south edge in PHY order, with 12 um channels between them.
+  The PHY pins of port N lie on the south edge under its partition.
 - In each partition the 256x128 macro stands on the east edge (R0, pins facing
   west) beside the transmit logic, and the 256x32 macro on the west edge (MY,
   pins facing east). Receive logic runs north through the west half of the
   centre and transmit logic south through the east half. RX pins take the west
   half of the south edge and TX pins the east half, lane 0 first. Capture and
   launch flops sit in a row at the pins.
-- A strip about 39 um high along the north edge holds the top's logic. Above
+- A strip about 47 um high along the north edge holds the top's logic. Above
   partition N stand its three queue macros (R0 and MY, pins facing the queue
   logic), its queue logic and the pins of router port N. The allocator sits at
   the centre of the strip.
@@ -760,7 +829,8 @@ here before one VC falls below link rate.
 VC queue pool
 -------------
 
-A static split of the 128 entries gives each of 4 VCs 32. The link credit loop
+A static split of the 128 entries gives each VC ``128/NUM_VC`` entries, which
+was 32 at the planned 4 VCs. The link credit loop
 of one VC, counted from the stages of the design alone with no PHY or channel
 delay, shows that this is too few. The times are worst cases, with the FIFOs
 at their normal fill.
@@ -823,16 +893,19 @@ at their normal fill.
 
 The link carries 0.625 flits/ns, so one VC needs about 45 entries to fill it
 even before the PHYs add their latency. With 32 entries it reaches at most 72%
-of link rate, about 42 flits per 100 cycles against the goal of 58. In the
-shared pool one VC can hold its 4 reserved entries and all 112 shared ones,
-116 in all, which covers a loop of 185 ns. The PHYs and the channel may then
-add 114 ns of round trip before one VC falls below link rate. At ``NUM_VC`` =
-6 the figure is 108 entries, or 172 ns.
+of link rate, about 42 flits per 100 cycles against the goal of 58, and even
+the 64 entries of a split at 2 VCs would leave only 31 ns for the PHYs. In the
+shared pool at ``NUM_VC`` = 2 one VC can hold its 4 reserved entries and all
+120 shared ones, 124 in all, which covers a loop of 198 ns. At ``NUM_VC`` = 6
+the figure is 108 entries, or 172 ns.
 
-The credit field carries one VC per frame. With several VCs busy each credit
-comes back up to ``NUM_VC`` frames later, but each VC then needs only its share
-of the link, so the pool covers that case too. The credits and single-VC runs
-measure the loop in the RTL.
+The credit field goes round all ``NUM_VC`` VCs, one per frame, so the count of
+a VC that streams alone goes out only every ``NUM_VC`` frames. That adds up to
+``NUM_VC - 1`` frames of 6.4 ns to the loop, which becomes 77.7 ns at 2 VCs and
+103.3 ns at 6. The PHYs and the channel may then add 121 ns and 69 ns of round
+trip before one VC falls below link rate. With several VCs busy, each VC needs
+only its share of the link, so the pool covers that case too. The credits and
+single-VC runs measure the loop in the RTL.
 
 Retry window
 ------------
@@ -882,46 +955,67 @@ The lane skew script measures all 16 lanes at SS and FF.
 Area and outline
 ----------------
 
-The area is estimated from the register inventory, since flip-flops make up
-most of it. This is an estimate, to be redone from the first synthesis once
-``NUM_VC`` is set. At ``NUM_VC`` = 4 a partition holds about 12,000 flops.
+``NUM_VC`` was chosen from the first synthesis of the partition (commit
+e176a5d), run at 2, 4 and 6 VCs at the slow corner, before scan and layout,
+with every register kept. The cell counts are standard cells. The area
+includes the two retry macros, which take 1,720 um2 in their library views.
 
-==============================================  =======
-storage                                         flops
-==============================================  =======
-``lp_tx_queue``, 4 VCs x 8 flits x 144          4,610
-transmit FIFO, 16 x 128                         2,050
-receive FIFO, 8 x 129                           1,030
-frame buffers, 2 x 4 x 128                      1,020
-``lp_tx_link`` (slot valid, replay, builder)    1,180
-lane capture, deskew, alignment and launch      790
-``lp_rx_link`` (CRC, release, counts)           400
-boundary registers                              300
-``lp_ring_node`` and control                    660
-total                                           12,040
-==============================================  =======
+==========  ========  ========  ==========
+``NUM_VC``  cells     flops     area (um2)
+==========  ========  ========  ==========
+2           33,868    11,936    7,689
+4           38,448    14,462    8,681
+6           43,033    16,988    9,675
+==========  ========  ========  ==========
 
-At 0.365 um2 for an SDFHx1, the flops take 4,390 um2. About 12,000 other
-cells at 0.08 um2 and 10% for the tree and repair bring the partition's cells
-to about 5,890 um2, and its two macros add 1,760 um2. The top holds about
-10,500 flops, mostly the read pipeline, the router register stages and the
-queue's next pointers and side flops. With about 10,000 other cells it comes to
-some 20,500 cells, above the 16,000 planned, and 5,100 um2, with 3,370 um2 of
-queue macros beside them.
+Each VC adds about 2,290 cells and 1,263 flops, of which 1,152 hold its 8
+flits of 144 bits in ``lp_tx_queue``. Even at 2 VCs the partition is 41%
+above the planned 24,000 cells, but 2 comes nearest, so ``NUM_VC`` is 2. The
+register inventory of the plan had 12,040 flops at 4 VCs, 17% fewer than
+synthesis kept.
 
-The plan's outline has partitions of about 92 x 98 um with 12 um channels, a
-39 um strip, and a die of about 411 x 137 um. That outline assumed 9,500 flops
-and 5,860 um2 for a partition with its macros, which is 65% of its area and 53%
-blended over the die. With the inventory above the partition comes to 7,650
-um2, or 85% of 92 x 98 um, which will not route, and the blend rises to 69%.
-If the first synthesis confirms the inventory, the partitions grow to about
-109 x 114 um and the die to about 480 x 153 um, which keeps 53% and the 3:1
-shape.
+The top, synthesized from the same commit at ``NUM_VC`` = 2 with the
+partitions as black boxes, has 31,451 cells (10,868 flops) against the 16,000 planned. Most
+of its flops are the read pipeline, the router register stages and the queues'
+next pointers and side flops. Synthesis reports 48,335 um2 for it, which
+includes the four partition views at 9,907 um2 each and the twelve queue
+macros at 3,302 um2 in their library views, so its own standard cells take
+5,406 um2.
+
+The outline follows from these figures, in um2.
+
+=================================  =========  ======
+item                               partition  top
+=================================  =========  ======
+standard cells from synthesis      5,969      5,406
+scan flops                         870        792
+clock tree and repair, 10%         684        620
+macros at their outline            1,755      3,371
+total                              9,278      10,189
+=================================  =========  ======
+
+- Every flop except those of the reset synchronizers becomes an SDFHx1 (0.3645
+  um2) in place of a DFFHQNx1 (0.2916 um2), which adds 25% to the flop area.
+- Both levels together take 4 x 9,278 + 10,189 = 47,301 um2. At 53% blended
+  utilization the die needs 89,250 um2, which at 3:1 is 517 x 172.5 um. We take
+  517 x 173 um (89,441 um2, 52.9%).
+- The layout's partition outline, 118.4 x 126.1 um (14,925 um2), is 62% used,
+  and its cells fill 57% of the area beside its macros.
+- The four partitions and three 12 um channels span 509.5 um, which leaves
+  about 3.8 um at each end of the die.
+- The strip above them is 173 - 126.1 = 46.9 um high, taller than the queue
+  macros (33.6 um). The top's 10,189 um2 use 34% of the 29,740 um2 outside the
+  partitions.
+
+The plan's first outline, a die of about 411 x 137 um with partitions of 92 x
+98 um, assumed 9,500 flops per partition and is replaced by this one. The
+outline of 517 x 173 um joins the sign-off limits at RTL freeze as the goal on
+``die_area_um2``.
 
 The 53% is a blended figure, the cells and macros of both levels over the die
 area. No sign-off run reports it, so the floorplan check computes it.
 Partitions run denser than the strip, which must be as tall as the queue
-macros (33.6 um).
+macros.
 
 Partition port budgets
 ----------------------
@@ -966,12 +1060,12 @@ Read buses and tracks
 
 Each port's read bus carries 145 wires (flit and valid) from its queue to the
 four output muxes, so above partition 1 or 2 all four buses cross each macro
-column, 580 wires. The queue macros block M1 to M4, and over the strip alone
-M6 has about 524 free tracks after the supply straps, so the buses would take
-91% of them before the ring and allocator wires. We therefore route the buses
-on M6 over the strip and over the northern 40 um of the partitions, which
-route only to M5. At the 64 nm pitch of M6 that is 79 um, or about 1,060 free
+column, 580 wires. The queue macros block M1 to M4. Over the 46.9 um strip
+alone M6 has about 630 free tracks at its 64 nm pitch after the supply straps,
+so the buses would take 92% of them before the ring and allocator wires. We
+therefore route the buses on M6 over the strip and over the northern 40 um of
+the partitions, which route only to M5. That is 87 um, or about 1,170 free
 tracks at the same share of supply. The buses, the ring and the allocator's
-requests, grants and router credits come to about 700 wires, 66% of the free
+requests, grants and router credits come to about 700 wires, 60% of the free
 tracks, under the limit of 70% at every macro column. The global route of the
 top checks this.
