@@ -27,6 +27,7 @@ set strap_offset 2.160
 
 # PLACEMENT
 set place_density 0.72
+set edge_rows 5
 
 # ROUTING
 set min_routing_layer M2
