@@ -3,7 +3,7 @@
 # the first stage whose script or input changed. laypnr runs the stage scripts
 # of flow/; openroad draws the pictures, since laypnr draws none.
 LAYOUT_TIMEOUT := 3600
-LAYOUT_COMMON := $(wildcard flow/common/*.tcl)
+LAYOUT_COMMON := $(addprefix flow/common/,stage.tcl lef.tcl liberty.tcl rc.tcl dont_use.tcl checks.tcl scan.tcl pins.tcl edge_cells.tcl)
 
 layout_netlist = $(or $(LAYOUT_NETLIST),build/$(1)/synth/$(1).v)
 layout_sdc = $(or $(LAYOUT_SDC),constraints/$(1).func.sdc)
@@ -27,6 +27,9 @@ $(eval $(call layout_stage,lp_port,floorplan,$(call layout_netlist,lp_port) $(ca
 $(eval $(call layout_stage,lp_port,pins,build/lp_port/floorplan.odb))
 $(eval $(call layout_stage,lp_port,pdn,build/lp_port/pins.odb))
 $(eval $(call layout_stage,lp_port,place,build/lp_port/pdn.odb))
+$(eval $(call layout_stage,lp_port,clock,build/lp_port/place.odb))
+$(eval $(call layout_stage,lp_port,route,build/lp_port/clock.odb))
+$(eval $(call layout_stage,lp_port,eco,build/lp_port/route.odb))
 
 # The top places the partition by an abstract of its pins, supply straps and
 # blocked layers, written from the partition's database.
@@ -34,11 +37,20 @@ build/lp_port/lp_port.lef: build/lp_port/pdn.odb flow/common/abstract.tcl
 	LEVEL=lp_port STAGE=pdn timeout $(LAYOUT_TIMEOUT) laypnr -exit flow/common/abstract.tcl \
 		> build/lp_port/logs/abstract.log 2>&1 || (tail -5 build/lp_port/logs/abstract.log; exit 1)
 
+# The partition's timing views, one session a corner.
+build/lp_port/out/lp_port_%.lib: build/lp_port/place.odb flow/common/views.tcl
+	LEVEL=lp_port STAGE=place CORNER=$* timeout $(LAYOUT_TIMEOUT) laypnr -exit flow/common/views.tcl \
+		> build/lp_port/logs/view_$*.log 2>&1 || (tail -5 build/lp_port/logs/view_$*.log; exit 1)
+
 # TOP
-$(eval $(call layout_stage,dione_lp,floorplan,$(call layout_netlist,dione_lp) $(call layout_sdc,dione_lp) build/lp_port/lp_port.lef))
+$(eval $(call layout_stage,dione_lp,floorplan,$(call layout_netlist,dione_lp) $(call layout_sdc,dione_lp) \
+	build/lp_port/lp_port.lef build/lp_port/out/lp_port_ss.lib build/lp_port/out/lp_port_ff.lib))
 $(eval $(call layout_stage,dione_lp,pins,build/dione_lp/floorplan.odb))
 $(eval $(call layout_stage,dione_lp,pdn,build/dione_lp/pins.odb))
 $(eval $(call layout_stage,dione_lp,place,build/dione_lp/pdn.odb))
+$(eval $(call layout_stage,dione_lp,clock,build/dione_lp/place.odb))
+$(eval $(call layout_stage,dione_lp,route,build/dione_lp/clock.odb))
+$(eval $(call layout_stage,dione_lp,eco,build/dione_lp/route.odb))
 
 # PICTURES
 build/%/place.png: build/%/place.odb flow/common/picture.tcl
@@ -64,3 +76,10 @@ floorplan-check-case:
 floorplan-check: floorplan-check-case build/lp_port/place.odb
 	python3 scripts/floorplan_check.py --level lp_port --def build/lp_port/place.def \
 		--settings flow/lp_port/setup.tcl
+
+# The top counts the partition's cells, from its placed DEF, into the blended
+# utilization.
+.PHONY: floorplan-check-dione_lp
+floorplan-check-dione_lp: build/dione_lp/place.odb build/lp_port/place.odb
+	python3 scripts/floorplan_check.py --level dione_lp --def build/dione_lp/place.def \
+		--settings flow/dione_lp/setup.tcl --lef build/lp_port/lp_port.lef --partition-def build/lp_port/place.def
