@@ -402,7 +402,7 @@ def check_keepouts(report, layout, halo_x, halo_y):
 def scan_loads(layout, net, depth=0):
     loads = []
     for component, pin in layout.design["nets"].get(net, []):
-        if component == "PIN" or depth > 16:
+        if component == "PIN" or depth > 256:
             continue
         if pin == "SI":
             loads.append(component)
@@ -417,7 +417,7 @@ def reaches(layout, net, target, depth=0):
         if (member[0], member[1].replace("\\", "")) == target:
             return True
         component, pin = member
-        if (component != "PIN" and depth < 16 and pin == "A"
+        if (component != "PIN" and depth < 256 and pin == "A"
                 and PASS_CELLS.match(layout.design["components"][component]["master"])):
             output = next((p for p, d in layout.master(component)["pins"].items() if d == "OUTPUT"), None)
             if reaches(layout, layout.pin_net.get((component, output)), target, depth + 1):

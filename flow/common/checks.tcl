@@ -31,7 +31,9 @@ proc check_constraints {} {
   set messages [utl::redirectStringEnd]
   set faults 0
   foreach line [split $messages "\n"] {
-    if {$line eq "" || [regexp {^\[WARNING STA-1122\]} $line]} {
+    # Notes on library arcs and on block views that the timer prints as it
+    # builds its graph, which say nothing of the constraints.
+    if {$line eq "" || [regexp {^\[WARNING STA-(1122|3792)\]} $line]} {
       continue
     }
     puts $line

@@ -7,13 +7,13 @@ set block_lefs build/lp_port/lp_port.lef
 set block_views {ss build/lp_port/out/lp_port_ss.lib ff build/lp_port/out/lp_port_ff.lib}
 
 # FLOORPLAN
-# Four partitions of 118.368 um with channels of 11.988 um leave 13.122 um at
-# each side; the strip above them is about 50 um high.
-set die_width 535.680
-set die_height 178.470
+# Four partitions of 118.368 um with channels of 11.988 um leave 3.78 um at the
+# west end; the strip above them is 44 um high.
+set die_width 517.000
+set die_height 173.000
 set core_margin_x 2.160
 set core_margin_y 1.350
-set partition_left 13.122
+set partition_left 3.780
 set partition_channel 11.988
 set macro_halo_x 2.160
 set macro_halo_y 1.080
