@@ -5,8 +5,9 @@
 LAYOUT_TIMEOUT := 3600
 LAYOUT_COMMON := $(addprefix flow/common/,stage.tcl lef.tcl liberty.tcl rc.tcl dont_use.tcl checks.tcl scan.tcl pins.tcl edge_cells.tcl)
 
-layout_netlist = $(or $(LAYOUT_NETLIST),build/$(1)/synth/$(1).v)
-layout_sdc = $(or $(LAYOUT_SDC),constraints/$(1).func.sdc)
+# LAYOUT_SYNTH_<level> and LAYOUT_SDC_<level> may name other inputs for a trial.
+layout_netlist = $(or $(LAYOUT_SYNTH_$(1)),build/$(1)/synth/$(1).v)
+layout_sdc = $(or $(LAYOUT_SDC_$(1)),constraints/$(1).func.sdc)
 
 # level, stage, inputs
 define layout_stage
@@ -34,12 +35,14 @@ $(eval $(call layout_stage,lp_port,eco,build/lp_port/route.odb))
 # The top places the partition by an abstract of its pins, supply straps and
 # blocked layers, written from the partition's database.
 build/lp_port/lp_port.lef: build/lp_port/pdn.odb flow/common/abstract.tcl
-	LEVEL=lp_port STAGE=pdn timeout $(LAYOUT_TIMEOUT) laypnr -exit flow/common/abstract.tcl \
+	LEVEL=lp_port STAGE=pdn LAYOUT_NETLIST=$(call layout_netlist,lp_port) LAYOUT_SDC=$(call layout_sdc,lp_port) \
+		timeout $(LAYOUT_TIMEOUT) laypnr -exit flow/common/abstract.tcl \
 		> build/lp_port/logs/abstract.log 2>&1 || (tail -5 build/lp_port/logs/abstract.log; exit 1)
 
 # The partition's timing views, one session a corner.
 build/lp_port/out/lp_port_%.lib: build/lp_port/place.odb flow/common/views.tcl
-	LEVEL=lp_port STAGE=place CORNER=$* timeout $(LAYOUT_TIMEOUT) laypnr -exit flow/common/views.tcl \
+	LEVEL=lp_port STAGE=place CORNER=$* LAYOUT_NETLIST=$(call layout_netlist,lp_port) LAYOUT_SDC=$(call layout_sdc,lp_port) \
+		timeout $(LAYOUT_TIMEOUT) laypnr -exit flow/common/views.tcl \
 		> build/lp_port/logs/view_$*.log 2>&1 || (tail -5 build/lp_port/logs/view_$*.log; exit 1)
 
 # TOP
