@@ -63,7 +63,10 @@ module lp_rx_link
   logic [WORD_W-1:0]     frame_buffer [2][SLOTS];
   logic [31:0]           crc_state;
   logic [31:0]           crc_start;
+  logic [WORD_W-1:0]     crc_data;
   logic [31:0]           crc_next;
+  logic                  block_step;
+  logic                  block_last;
   logic                  data_word;
   logic                  control_word_in;
 
@@ -94,7 +97,9 @@ module lp_rx_link
   logic                  tail_now;
   logic [VC_W-1:0]       tail_vc;
   logic [FLIT_W-1:0]     tail_flit;
-  logic [7:0]            occupancy;
+  logic [COUNT_W-1:0]    queued [NUM_VC];
+  logic [9:0]            shared_used;
+  logic [NUM_VC-1:0]     tail_admit;
   logic                  deliver;
   logic [FLIT_W-1:0]     deliver_flit;
   logic [VC_W-1:0]       deliver_vc;
@@ -107,7 +112,10 @@ module lp_rx_link
   logic [63:0]           train_payload;
   logic [63:0]           block_low;
   logic [63:0]           block_high;
+  logic [63:0]           block_third;
   logic                  block_done;
+  logic                  last_core_reset;
+  logic                  last_reset_seen;
   logic                  partner_flag;
 
   // INPUT REGISTER
@@ -139,12 +147,20 @@ module lp_rx_link
   // FRAME ASSEMBLY
   assign data_word = in_valid && !in_train && (position != 3'd4);
   assign control_word_in = in_valid && !in_train && (position == 3'd4);
-  assign crc_start = (position == 3'd0) ? 32'hFFFF_FFFF : crc_state;
+
+  // The frame CRC also checks training blocks, since no frame is assembled while they
+  // arrive: P[127:0] goes in as one word at word 1, and P[223:128] with the check at word 3.
+  assign block_step = in_train && (train_index == train_next) && (train_index == 2'd1);
+  assign block_last = in_train && (train_index == 2'd3);
+  assign crc_start = ((position == 3'd0) && !block_last) ? 32'hFFFF_FFFF : crc_state;
+  assign crc_data = !in_train ? in_data
+                  : block_last ? {train_payload[31:0], block_third, 32'd0}
+                  : {train_payload, block_low};
 
   lp_crc32 u_crc (
     .state      (crc_start),
-    .data       (in_data),
-    .control    (control_word_in),
+    .data       (crc_data),
+    .control    (control_word_in || block_last),
     .next_state (crc_next)
   );
 
@@ -163,7 +179,7 @@ module lp_rx_link
   end
 
   always_ff @(posedge clk) begin
-    if (data_word) begin
+    if (data_word || block_step) begin
       crc_state <= crc_next;
     end
   end
@@ -304,7 +320,27 @@ module lp_rx_link
     end
   end
 
-  assign tail_now = tail_mode && !release_now && (packet_open != '0) && (occupancy < 8'(VCQ_DEPTH));
+  // A tail goes in only where the sender's pool rule would admit a flit of its VC, with
+  // accepted minus freed in place of outstanding. Any free entry is not enough, because the
+  // reset end takes its sent counts from these accepted counts. The rule is registered, so
+  // a tail waits one cycle after any delivery.
+  always_comb begin
+    shared_used = '0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      queued[v] = accepted[v] - freed[v];
+      if (queued[v] > COUNT_W'(VCQ_RESERVED)) begin
+        shared_used = shared_used + 10'(queued[v] - COUNT_W'(VCQ_RESERVED));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      tail_admit[v] <= (queued[v] < COUNT_W'(VCQ_RESERVED)) || (shared_used < 10'(VCQ_SHARED));
+    end
+  end
+
+  assign tail_now = tail_mode && !release_now && !rxf_valid && (packet_open != '0) && tail_admit[tail_vc];
 
   always_comb begin
     tail_flit = '0;
@@ -338,14 +374,12 @@ module lp_rx_link
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       packet_open <= '0;
-      occupancy <= '0;
       for (int v = 0; v < NUM_VC; v++) begin
         accepted[v] <= '0;
         freed[v] <= '0;
         packet_route[v] <= '0;
       end
     end else begin
-      occupancy <= occupancy + 8'(deliver) - 8'(free_valid);
       for (int v = 0; v < NUM_VC; v++) begin
         if (deliver && (deliver_vc == v[VC_W-1:0])) begin
           accepted[v] <= accepted[v] + 1'b1;
@@ -372,7 +406,7 @@ module lp_rx_link
 
   // TRAINING BLOCKS
   assign train_index = in_data[19:18];
-  assign block_done = in_train && (train_index == 2'd3) && (train_next == 2'd3);
+  assign block_done = block_last && (train_next == 2'd3) && (~crc_next == train_payload[63:32]);
 
   always_comb begin
     for (int lane = 0; lane < NUM_LANES; lane++) begin
@@ -394,7 +428,6 @@ module lp_rx_link
     end
   end
 
-  // Only words 0 and 1 of a block carry fields, so word 1 is kept until word 3 completes it.
   always_ff @(posedge clk) begin
     if (in_train && (train_index == train_next)) begin
       if (train_index == 2'd0) begin
@@ -402,6 +435,9 @@ module lp_rx_link
       end
       if (train_index == 2'd1) begin
         block_high <= train_payload;
+      end
+      if (train_index == 2'd2) begin
+        block_third <= train_payload;
       end
     end
   end
@@ -411,7 +447,8 @@ module lp_rx_link
       block_valid <= 1'b0;
       training_seen <= 1'b0;
       partner_reset <= 1'b0;
-      partner_flag <= 1'b0;
+      last_core_reset <= 1'b0;
+      last_reset_seen <= 1'b0;
       block_core_reset <= 1'b0;
       block_rx_aligned <= 1'b0;
       block_reset_seen <= 1'b0;
@@ -421,21 +458,34 @@ module lp_rx_link
     end else begin
       block_valid <= block_done;
       training_seen <= in_train;
-      partner_reset <= block_done && block_low[TP_CORE_RESET] && !partner_flag;
+      partner_reset <= block_done && block_low[TP_CORE_RESET] && last_core_reset && !block_core_reset;
       if (block_done) begin
-        partner_flag <= block_low[TP_CORE_RESET];
-        block_core_reset <= block_low[TP_CORE_RESET];
+        last_core_reset <= block_low[TP_CORE_RESET];
+        last_reset_seen <= block_low[TP_RESET_SEEN];
+        if (block_low[TP_CORE_RESET] == last_core_reset) begin
+          block_core_reset <= block_low[TP_CORE_RESET];
+        end
+        if (block_low[TP_RESET_SEEN] == last_reset_seen) begin
+          block_reset_seen <= block_low[TP_RESET_SEEN];
+        end
         block_rx_aligned <= block_low[TP_RX_ALIGNED];
-        block_reset_seen <= block_low[TP_RESET_SEEN];
         block_expected <= block_low[TP_EXPECTED_LO +: SEQ_W];
         for (int v = 0; v < NUM_VC; v++) begin
           block_accepted[COUNT_W*v +: COUNT_W] <= block_low[TP_ACCEPTED_LO + 8*v +: COUNT_W];
           block_freed[COUNT_W*v +: COUNT_W] <= block_high[TP_FREED_LO - 64 + 8*v +: COUNT_W];
         end
+      end else if (control_valid && control_crc_ok) begin
+        last_core_reset <= 1'b0;
+        block_core_reset <= 1'b0;
       end
     end
   end
 
+  // A flag counts only when two good blocks in a row agree on it, so that one corrupted
+  // block can neither start the answer to a core reset nor clear the flag. A good frame
+  // also clears core_reset, since an end still in its core reset sends none, and it may go
+  // up after a single block with the flag clear.
+  assign partner_flag = block_core_reset;
   assign partner_reset_seen = partner_flag;
 
   // RESET ECHO

@@ -15,6 +15,7 @@ module lp_tx_link
   input  logic [4:0]                fifo_count,
 
   output logic                      load_counts,
+  output logic                      load_freed,
   output logic [NUM_VC*COUNT_W-1:0] far_accepted,
   output logic [NUM_VC*COUNT_W-1:0] far_freed,
   output logic                      drop_window,
@@ -85,9 +86,11 @@ module lp_tx_link
   logic                  train_fire;
   logic                  train_fire_next;
   logic                  block_ok;
-  logic                  block_sent_ok;
+  logic [1:0]            blocks_ok;       // whole blocks in a row that announced us ready
   logic [63:0]           train_low;
-  logic [63:0]           train_high;
+  logic [127:0]          train_block;
+  logic                  train_step_first;
+  logic                  train_step_last;
   logic [63:0]           freed_snapshot;
   logic [63:0]           train_payload;
   logic [WORD_W-1:0]     train_word;
@@ -127,6 +130,7 @@ module lp_tx_link
   logic [SB_W-1:0]       slot_sideband [SLOTS];
   logic [31:0]           crc_state;
   logic [31:0]           crc_start;
+  logic [WORD_W-1:0]     crc_data;
   logic [31:0]           crc_next;
   logic                  slot_fire;
   logic                  control_fire;
@@ -152,10 +156,6 @@ module lp_tx_link
   logic                  replay_control_formed;
 
   logic [COUNT_W-1:0]    freed [NUM_VC];
-  logic [COUNT_W-1:0]    sent_count [NUM_VC];
-  logic [NUM_VC-1:0]     dirty;
-  logic [VC_W-1:0]       last_vc;
-  logic [VC_W-1:0]       pick_vc;
   logic [VC_W-1:0]       credit_vc;
   logic [COUNT_W-1:0]    credit_count;
   logic                  nack_pending;
@@ -184,11 +184,12 @@ module lp_tx_link
   assign up_ready = tx_up_q && receiver_up && !core_reset_pending && partner_block_seen && block_rx_aligned
                     && (!block_core_reset || partner_frame_after_block);
 
-  // The link goes up on a block boundary, and only after a whole block that already
-  // announced our receiver aligned and our core_reset flag clear.
+  // The link goes up on a block boundary, and only after two whole blocks in a row that
+  // announced our receiver aligned and our core_reset flag clear. The partner acts on a
+  // flag only when two blocks agree, so one such block would leave it waiting.
   assign up_go = (link_state == LINK_TRAIN) && up_ready
-                 && ((train_fire && (train_index == 2'd3) && block_ok)
-                     || (!train_fire && (train_index == 2'd0) && block_sent_ok));
+                 && ((train_fire && (train_index == 2'd3) && block_ok && (blocks_ok != 2'd0))
+                     || (!train_fire && (train_index == 2'd0) && (blocks_ok == 2'd2)));
 
   always_comb begin
     link_state_next = link_state;
@@ -264,13 +265,16 @@ module lp_tx_link
     end
   end
 
-  // Word 0 is sent from live counts and word 1 from a copy taken at word 0, so that the
-  // block never shows more freed entries than accepted flits.
+  // Word 0 is sent from live counts and the rest of the block from a copy taken at word 0,
+  // so that the block never shows more freed entries than accepted flits. The check in
+  // word 3 is built with the frame CRC, which has nothing else to do in training: P[127:0]
+  // goes in at word 1 and the 96 zero bits of P[223:128] at word 2.
   always_comb begin
     case (train_index)
       2'd0: train_payload = train_low;
-      2'd1: train_payload = train_high;
-      default: train_payload = '0;
+      2'd1: train_payload = train_block[127:64];
+      2'd2: train_payload = '0;
+      default: train_payload = {~crc_state, 32'd0};
     endcase
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       train_word[LANE_W*lane +: LANE_W] = {TRAIN_MARK, train_index, lane[1:0], train_payload[16*lane +: 16]};
@@ -284,19 +288,23 @@ module lp_tx_link
       train_fire <= 1'b0;
       train_index <= '0;
       block_ok <= 1'b0;
-      block_sent_ok <= 1'b0;
+      blocks_ok <= '0;
     end else begin
       train_fire <= train_fire_next;
       if (enter_train || !tx_up_q) begin
         train_index <= '0;
-        block_sent_ok <= 1'b0;
+        blocks_ok <= '0;
       end else if (train_fire) begin
         train_index <= train_index + 2'd1;
         if (train_index == 2'd0) begin
           block_ok <= !core_reset_pending && receiver_up;
         end
         if (train_index == 2'd3) begin
-          block_sent_ok <= block_ok;
+          if (!block_ok) begin
+            blocks_ok <= '0;
+          end else if (blocks_ok != 2'd2) begin
+            blocks_ok <= blocks_ok + 2'd1;
+          end
         end
       end
     end
@@ -304,9 +312,12 @@ module lp_tx_link
 
   always_ff @(posedge clk) begin
     if (train_fire && (train_index == 2'd0)) begin
-      train_high <= freed_snapshot;
+      train_block <= {freed_snapshot, train_low};
     end
   end
+
+  assign train_step_first = train_fire && (train_index == 2'd1);
+  assign train_step_last = train_fire && (train_index == 2'd2);
 
   // WINDOW AND ACKS
   assign window = next_seq - acked;
@@ -352,13 +363,21 @@ module lp_tx_link
     end
   end
 
+  // At every link up far_freed is taken again from the partner's block, so that a credit
+  // count lost with a flushed control word stops holding queue entries.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       far_accepted <= '0;
       far_freed <= '0;
-    end else if (flag_clear) begin
-      far_accepted <= block_accepted;
-      far_freed <= block_freed;
+      load_freed <= 1'b0;
+    end else begin
+      load_freed <= up_go;
+      if (flag_clear) begin
+        far_accepted <= block_accepted;
+      end
+      if (flag_clear || up_go) begin
+        far_freed <= block_freed;
+      end
     end
   end
 
@@ -386,8 +405,9 @@ module lp_tx_link
   end
 
   // REPLAY TIMER
-  assign timer_running = (link_state == LINK_UP) && (acked != next_seq) && (replay_timeout != 16'd0)
-                         && !replay_active && !request_q;
+  // Limits of 1 to 63 act as 64, so that timer replays come far enough apart for the
+  // transmit FIFO to drain back to its normal level in between.
+  assign timer_running = (link_state == LINK_UP) && (acked != next_seq) && (replay_timeout != 16'd0);
   assign timer_expired = timer_running && (timer_count == timeout_last);
 
   always_ff @(posedge clk) begin
@@ -395,8 +415,8 @@ module lp_tx_link
       timeout_last <= '0;
       timer_count <= '0;
     end else begin
-      timeout_last <= replay_timeout - 16'd1;
-      if (!timer_running || ack_advance || request) begin
+      timeout_last <= (replay_timeout < 16'd64) ? 16'd63 : replay_timeout - 16'd1;
+      if (!timer_running || ack_advance || timer_expired) begin
         timer_count <= '0;
       end else begin
         timer_count <= timer_count + 16'd1;
@@ -448,12 +468,13 @@ module lp_tx_link
     end
   end
 
-  assign crc_start = (position == 3'd0) ? 32'hFFFF_FFFF : crc_state;
+  assign crc_start = ((position == 3'd0) && !train_step_last) ? 32'hFFFF_FFFF : crc_state;
+  assign crc_data = ({WORD_W{control_fire}} & control_word) | ({WORD_W{train_step_first}} & train_block) | slot_word;
 
   lp_crc32 u_crc (
     .state      (crc_start),
-    .data       (control_fire ? control_word : slot_word),
-    .control    (control_fire),
+    .data       (crc_data),
+    .control    (control_fire || train_step_last),
     .next_state (crc_next)
   );
 
@@ -478,8 +499,13 @@ module lp_tx_link
   end
 
   always_ff @(posedge clk) begin
-    if (slot_fire) begin
+    if (slot_fire || train_step_first || train_step_last) begin
       crc_state <= crc_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_fire) begin
       slot_sideband[position[1:0]] <= take ? flit[FLIT_W-1:PAYLOAD_W] : '0;
     end
   end
@@ -490,7 +516,7 @@ module lp_tx_link
   // cycle adds, which can only be pessimistic.
   assign position_next = fire ? ((position == 3'd4) ? 3'd0 : position + 3'd1) : position;
   assign frame_allow_next = (fire && (position == 3'd0)) ? window_ok : frame_allow;
-  assign may_take_next = (link_state_next == LINK_UP) && !request && !request_q && !replay_active;
+  assign may_take_next = (link_state_next == LINK_UP) && !up_go && !request && !request_q && !replay_active;
   assign closing_next = (position_next != 3'd0) && !may_take_next;
   assign new_frame_next = may_take_next;
   assign room_next = ({1'b0, fifo_count} + 6'(fifo_wr_valid)) < 6'(TX_FIFO_NORMAL);
@@ -514,25 +540,11 @@ module lp_tx_link
   assign builder_remaining = (position == 3'd0) ? 3'd0 : 3'd5 - position;
 
   // CREDIT FIELD
+  // Plain round robin over all VCs, one per frame, so that a count lost with a flushed
+  // control word goes out again within NUM_VC frames.
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
       freed[v] = freed_counts[COUNT_W*v +: COUNT_W];
-      dirty[v] = (freed[v] != sent_count[v]);
-    end
-  end
-
-  always_comb begin
-    logic [VC_W-1:0] candidate;
-    logic            found;
-    candidate = last_vc;
-    found = 1'b0;
-    pick_vc = (last_vc == VC_W'(NUM_VC - 1)) ? '0 : last_vc + 1'b1;
-    for (int i = 0; i < NUM_VC; i++) begin
-      candidate = (candidate == VC_W'(NUM_VC - 1)) ? '0 : candidate + 1'b1;
-      if (!found && dirty[candidate]) begin
-        pick_vc = candidate;
-        found = 1'b1;
-      end
     end
   end
 
@@ -542,16 +554,10 @@ module lp_tx_link
     if (!rst_n) begin
       credit_vc <= '0;
       credit_count <= '0;
-      last_vc <= VC_W'(NUM_VC - 1);
-      for (int v = 0; v < NUM_VC; v++) begin
-        sent_count[v] <= '0;
-      end
     end else begin
-      credit_vc <= pick_vc;
-      credit_count <= freed[pick_vc];
+      credit_count <= freed[credit_vc];
       if (credit_consume) begin
-        last_vc <= credit_vc;
-        sent_count[credit_vc] <= credit_count;
+        credit_vc <= (credit_vc == VC_W'(NUM_VC - 1)) ? '0 : credit_vc + 1'b1;
       end
     end
   end

@@ -44,6 +44,7 @@ module lp_tx_replay
   localparam int SLOTS = 4;
   localparam int FIFO_WORDS = TX_FIFO_DEPTH;
   localparam int STEADY_WORDS = TX_FIFO_NORMAL + SLOTS;
+  localparam int SIDE_W = SB_VC_LO + VC_W;   // head, tail and VC
 
   // Token of the pipeline: one per link word, slot or control.
   typedef struct packed {
@@ -58,6 +59,9 @@ module lp_tx_replay
   } token_t;
 
   logic [3:0]        slot_table [RETRY_FRAMES];
+  logic [SIDE_W-1:0] side_table [RETRY_SLOTS];
+  logic [SIDE_W-1:0] stage2_side;
+  logic [SIDE_W-1:0] stage3_side;
 
   logic              write_valid;
   logic [7:0]        write_address;
@@ -135,6 +139,16 @@ module lp_tx_replay
       end
     end else if (table_write) begin
       slot_table[table_index] <= table_mask;
+    end
+  end
+
+  // HEAD, TAIL AND VC TABLE
+  // A replayed flit takes head, tail and VC from these flops and not from the retry
+  // buffer, so a double error in a stored sideband poisons the flit but cannot move it to
+  // another VC or packet at the partner.
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      side_table[write_address] <= write_flit[PAYLOAD_W +: SIDE_W];
     end
   end
 
@@ -246,6 +260,11 @@ module lp_tx_replay
 
   // STAGES 1 TO 3
   always_ff @(posedge clk) begin
+    stage2_side <= side_table[{stage1.seq[5:0], stage1.slot}];
+    stage3_side <= stage2_side;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       stage1 <= '0;
       stage2 <= '0;
@@ -285,7 +304,7 @@ module lp_tx_replay
 
   // STAGE 4: WORD AND REPLAY CRC
   assign form_now = stage3.valid && !(start && !keep3) && !abort;
-  assign formed_sideband = stage3.read ? read_flit[FLIT_W-1:PAYLOAD_W] : '0;
+  assign formed_sideband = stage3.read ? {read_flit[FLIT_W-1:PAYLOAD_W+SIDE_W], stage3_side} : '0;
 
   always_comb begin
     formed_word = '0;
