@@ -83,15 +83,18 @@ foreach lane {0 1 2 3} {
 }
 
 # TEST PORTS
+# The test and scan pins pass straight through the top to its die pins, where
+# they get 45% of the period. We take 60% here, which leaves 15% for the top's
+# wires between the die edge and our pins.
 set test_inputs [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_outside -max 424 $test_inputs
+set_input_delay {*}$core_outside -max 565 $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
 
 # Chains never mix clocks: chains 0 to 4 hold core_clk registers, 5 rx_clk,
 # 6 tx_clk and 7 ring_clk.
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk rx_clk tx_clk ring_clk}
 foreach chain {0 1 2 3 4 5 6 7} clock $chain_clocks {
-    set chain_budget [expr {ceil(0.45 * [get_property [get_clocks $clock] period])}]
+    set chain_budget [expr {ceil(0.60 * [get_property [get_clocks $clock] period])}]
     set chain_outside [at_mean_arrival $clock]
     set_input_delay {*}$chain_outside -max $chain_budget [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$chain_outside -min 0 [get_ports "scan_in\[$chain\]"]

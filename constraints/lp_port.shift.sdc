@@ -38,7 +38,7 @@ source /opt/signoff/sdc.tcl
 
 # CORE PORTS
 set core_outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {core_rst_n rxf_free_* txf_valid txf_flit* txf_ready scan_en test_mode}]
+set core_inputs [get_ports {core_rst_n rxf_free_* txf_valid txf_flit* txf_ready}]
 set_input_delay {*}$core_outside -max 2250 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 
@@ -67,15 +67,22 @@ set lane_outputs [get_ports {tx_data* tx_valid*}]
 set_output_delay {*}$tx_outside -max 2250 $lane_outputs
 set_output_delay {*}$tx_outside -min 0 $lane_outputs
 
-# SCAN CHAINS
+# TEST PORTS
+# The test and scan pins pass straight through the top to its die pins, where
+# they get 2,250 ps. We take 2,750 ps here, which leaves 500 ps for the top's
+# wires between the die edge and our pins.
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max 2750 $test_inputs
+set_input_delay {*}$core_outside -min 0 $test_inputs
+
 # Chains never mix clocks: chains 0 to 4 hold core_clk registers, 5 rx_clk,
 # 6 tx_clk and 7 ring_clk.
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk rx_clk tx_clk ring_clk}
 foreach chain {0 1 2 3 4 5 6 7} clock $chain_clocks {
     set chain_outside [at_mean_arrival $clock]
-    set_input_delay {*}$chain_outside -max 2250 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$chain_outside -max 2750 [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$chain_outside -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$chain_outside -max 2250 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_outside -max 2750 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$chain_outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 

@@ -59,11 +59,16 @@ against the lane clock, and the 33 outputs of each transmit lane against that
 lane's forwarded clock. The forwarded clock rises in the middle of the data
 eye, so the PHY's setup and hold need no multicycle path.
 
-Each scan port takes the budget of its chain's clock, 45% of the period in
-``func`` and 2,250 ps in ``shift``. Chains 0 to 4 of a partition are on
-``core_clk``, 5 on ``rx_clk``, 6 on ``tx_clk`` and 7 on ``ring_clk``. At the top
-chain 8N+k is chain k of partition N, chains 32 to 34 are on ``core_clk`` and
-35 on ``ring_clk``. The stitcher must keep this order.
+Each scan port is timed against its chain's clock. At the top it takes 45%
+of the period in ``func`` and 2,250 ps in ``shift``. The partition's scan and
+test pins pass straight through the top to the die pins, so the partition
+takes 60% and 2,750 ps, which leaves the top 15% and 500 ps for the wires
+between its die edge and the partition pins.
+
+Chains 0 to 4 of a partition are on ``core_clk``, 5 on ``rx_clk``, 6 on
+``tx_clk`` and 7 on ``ring_clk``. At the top chain 8N+k is chain k of partition
+N, chains 32 to 34 are on ``core_clk`` and 35 on ``ring_clk``. The stitcher must
+keep this order.
 
 Exceptions
 ==========

@@ -58,17 +58,25 @@ modes = ["func"]
 output_ns = [-0.19, 0.23]
 against = "pin"
 
+# Test and scan pins pass straight to the top's die pins, whose wires keep
+# 15% of the period in func and 10% in shift.
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["func"]
-input_pct = [0.0, 45.0]
-output_pct = [0.0, 45.0]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_pct = [0.0, 45.0]
 output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["shift"]
+input_pct = [0.0, 55.0]
+output_pct = [0.0, 55.0]
 
 # CROSSINGS
 [[crossing]]
