@@ -1,3 +1,7 @@
+# Notes on library arcs and on block views that the timer prints whenever it
+# builds its graph, which say nothing of the constraints.
+set timer_notes {^\[WARNING STA-(1122|3792)\]}
+
 # The constraints run as Tcl at the top level and use names of their own, such as
 # queue_macros, so every variable that the flow had before is put back after them.
 proc read_constraints {file} {
@@ -19,28 +23,57 @@ proc read_constraints {file} {
       set ::$name $value
     }
   }
-  set faults [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-\d+\].*$} $messages]
+  set faults {}
+  foreach line [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-\d+\].*$} $messages] {
+    if {![regexp $::timer_notes $line]} {
+      lappend faults $line
+    }
+  }
   if {[llength $faults] > 0} {
     utl::error FLW 1 "constraints: [llength $faults] commands of $file match nothing or do nothing"
   }
 }
 
+# Output ports that carry a generated clock, such as the forwarded lane clocks,
+# are the sources of their clocks and take no output delay.
+proc clock_ports {} {
+  set ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend ports [get_full_name $source]
+    }
+  }
+  return $ports
+}
+
 proc check_constraints {} {
   utl::redirectStringBegin
-  check_setup
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
   set messages [utl::redirectStringEnd]
-  set faults 0
+  set sources [clock_ports]
+  set faults {}
+  set kind ""
   foreach line [split $messages "\n"] {
-    # Notes on library arcs and on block views that the timer prints as it
-    # builds its graph, which say nothing of the constraints.
-    if {$line eq "" || [regexp {^\[WARNING STA-(1122|3792)\]} $line]} {
+    if {$line eq "" || [regexp $::timer_notes $line]} {
       continue
     }
-    puts $line
-    incr faults
+    if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> kind]} {
+      continue
+    }
+    if {$kind ne "" && [regexp {^\s+(\S+)$} $line -> item]} {
+      if {$kind eq "unconstrained endpoints" && $item in $sources} {
+        continue
+      }
+      lappend faults "$kind: $item"
+      continue
+    }
+    lappend faults "unread line: $line"
   }
-  if {$faults > 0} {
-    utl::error FLW 2 "constraints: check_setup found $faults kinds of unconstrained or unclocked pins"
+  foreach fault [lrange $faults 0 19] {
+    puts "constraints: $fault"
+  }
+  if {[llength $faults] > 0} {
+    utl::error FLW 2 "constraints: check_setup found [llength $faults] unconstrained or unclocked pins"
   }
 }
 
