@@ -76,7 +76,19 @@ floorplan-check-case:
 		--settings flow/lp_port/setup.tcl > build/floorplan_check_case.log 2>&1
 	grep -q 'FAIL' build/floorplan_check_case.log
 
-floorplan-check: floorplan-check-case build/lp_port/place.odb
+# The flow's constraints check must first reject a constraint that matches
+# nothing and an output left without a delay.
+.PHONY: constraints-check-case
+constraints-check-case: $(call layout_netlist,lp_port)
+	mkdir -p build/lp_port/logs
+	! LEVEL=lp_port LAYOUT_NETLIST=$(call layout_netlist,lp_port) LAYOUT_SDC=tests/cases/constraints_bad/no_match.sdc \
+		laypnr -exit flow/common/constraints.tcl > build/lp_port/logs/constraints_no_match.log 2>&1
+	grep -q 'FLW-0001' build/lp_port/logs/constraints_no_match.log
+	! LEVEL=lp_port LAYOUT_NETLIST=$(call layout_netlist,lp_port) LAYOUT_SDC=tests/cases/constraints_bad/clocks_only.sdc \
+		laypnr -exit flow/common/constraints.tcl > build/lp_port/logs/constraints_clocks_only.log 2>&1
+	grep -q 'FLW-0002' build/lp_port/logs/constraints_clocks_only.log
+
+floorplan-check: floorplan-check-case constraints-check-case build/lp_port/place.odb
 	python3 scripts/floorplan_check.py --level lp_port --def build/lp_port/place.def \
 		--settings flow/lp_port/setup.tcl
 
