@@ -1,0 +1,512 @@
+// Runs of the Dione-LP testbench, included in module dione_lp_tb.
+
+  // SETTINGS BEFORE RESET
+  function automatic void prepare_run(string name);
+    case (name)
+      "single_vc": begin
+        channel_cfg[TO_UNIT][0].latency = 16;
+        channel_cfg[FROM_UNIT][0].latency = 16;
+        partner_cfg[0].free_delay = 30.0;
+      end
+      "training": begin
+        int skews [PORTS][NUM_LANES] = '{'{0, 1, 2, 3}, '{3, 2, 1, 0}, '{1, 3, 0, 2}, '{0, 0, 3, 1}};
+        for (int p = 0; p < PORTS; p++) begin
+          for (int lane = 0; lane < NUM_LANES; lane++) channel_cfg[TO_UNIT][p].skew[lane] = skews[p][lane];
+          partner_cfg[p].gap_percent = 10;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // HELPERS
+  task automatic clear_port_counter(int port, int address);
+    write_port(port, address, '1);
+  endtask
+
+  function automatic int flits_owed_to(int output_port);
+    int count = 0;
+    for (int p = 0; p < PORTS; p++)
+      for (int vc = 0; vc < NUM_VC; vc++)
+        foreach (expected[UP + p][vc][i]) if (flit_route(expected[UP + p][vc][i].flit) == output_port) count++;
+    return count;
+  endfunction
+
+  function automatic void all_routes(int mask);
+    for (int p = 0; p < PORTS; p++) partner_cfg[p].route_mask = mask;
+  endfunction
+
+  function automatic int total_closing(int position);
+    int count = 0;
+    for (int p = 0; p < PORTS; p++) count += partner_status[p].closing[position];
+    return count;
+  endfunction
+
+  // WORKLOAD
+  task automatic run_workload();
+    real least;
+    expect_top(TOP_REG_ID, TOP_ID, "ID");
+    expect_top(TOP_REG_STATUS, 32'h0000_000F, "STATUS");
+    traffic('1, '1);
+    wait_core(400);
+    measure(2000);
+    least = 1.0e9;
+    for (int p = 0; p < PORTS; p++) begin
+      note($sformatf("port %0d: %0.2f flits sent, %0.2f accepted per 100 core cycles", p,
+                     window_rate[0][p], window_rate[1][p]));
+      if (window_rate[0][p] < least) least = window_rate[0][p];
+      if (window_rate[1][p] < least) least = window_rate[1][p];
+    end
+    $display("FIGURE flit_rate_pct %0.2f", least);
+    drain("after the workload");
+    for (int p = 0; p < PORTS; p++) begin
+      expect_port(p, REG_FLITS_TX, saturated(partner_status[p].delivered), "FLITS_TX");
+      expect_port(p, REG_FLITS_RX, saturated(partner_status[p].first_sent), "FLITS_RX");
+      if (delivered[DOWN + p] == 0 || delivered[UP + p] == 0)
+        fail($sformatf("port %0d carried no traffic in one direction", p));
+    end
+    expect_port(2, REG_ID, PORT_ID, "ID");
+    expect_port(3, REG_STATUS, 32'h0000_0003, "STATUS");
+    expect_port(1, 8'h7F, '0, "unknown address");
+  endtask
+
+  // ONE VC FROM ONE ROUTER PORT
+  task automatic run_single_vc();
+    real rate;
+    router_cfg[0].vc_mask = 1 << (NUM_VC - 1);
+    router_cfg[0].length_max = 8;
+    traffic(0, 4'b0001);
+    wait_core(500);
+    measure(2000);
+    rate = window_rate[0][0];
+    note($sformatf("single VC stream on port 0: %0.2f flits per 100 core cycles", rate));
+    if (rate < 58.0) fail($sformatf("one VC alone reaches %0.2f flits per 100 core cycles, below 58", rate));
+    drain("after the single VC stream");
+  endtask
+
+  // ALL PORTS INTO ONE ROUTER OUTPUT AND VC
+  task automatic run_hotspot();
+    for (int p = 0; p < PORTS; p++) begin
+      partner_cfg[p].route_mask = 1 << 2;
+      partner_cfg[p].vc_mask = 1 << 1;
+      partner_cfg[p].length_min = 3;
+      partner_cfg[p].length_max = 6;
+    end
+    traffic(4'b1111, 0);
+    wait_core(1500);
+    drain("after the hotspot");
+    for (int p = 0; p < PORTS; p++)
+      if (delivered[UP + p] < 20) fail($sformatf("hotspot: port %0d delivered only %0d flits", p, delivered[UP + p]));
+    note($sformatf("hotspot: router 2 took %0d flits", router_status[2].received));
+  endtask
+
+  // NACK AT EACH WORD OF THE OPEN FRAME, ONE-SLOT AND NESTED REPLAYS
+  task automatic run_nack_pos();
+    bit covered;
+    string histogram;
+
+    // POSITIONS
+    // The frame that closes before a replay shows where the nack met the open frame: slots 0 to
+    // s-1 valid for a nack at slot s, all four for one at the control word. A nack before slot 0
+    // finds no open frame and shows as the control word case.
+    // Both directions of a link run on one period, so a nack would meet the same word of the
+    // open frame each time. Gap words on the partners' side move the frame phase.
+    for (int p = 0; p < PORTS; p++) partner_cfg[p].gap_percent = 3;
+    traffic('1, '1);
+    wait_core(200);
+    covered = 0;
+    for (int round = 0; round < 8 && !covered; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        channel_cfg[FROM_UNIT][p].corrupt = 4;
+        channel_cfg[FROM_UNIT][p].corrupt_spacing = 41 + 7 * p + 3 * round;
+      end
+      wait_core(900);
+      covered = 1;
+      for (int position = 1; position < 5; position++) if (total_closing(position) == 0) covered = 0;
+    end
+    histogram = "";
+    for (int position = 0; position < 6; position++)
+      histogram = {histogram, $sformatf(" %0d", total_closing(position))};
+    note($sformatf("frames closed by a replay with slot valid 0000, 0001, 0011, 0111, 1111, other:%s", histogram));
+    if (!covered) fail($sformatf("nacks did not meet every word of the open frame:%s", histogram));
+    drain("after the nacks");
+    for (int p = 0; p < PORTS; p++) partner_cfg[p].gap_percent = 0;
+
+    // A FRAME WITH ONE VALID SLOT
+    write_port(0, REG_CONTROL, 64);
+    router_cfg[0].length_max = 1;
+    router_cfg[0].send_percent = 4;
+    traffic(0, 4'b0001);
+    wait_core(150);
+    reject_request[0] = 2;
+    wait_core(150);
+    partner_cfg[0].ack_freeze = 1;
+    wait_core(400);
+    partner_cfg[0].ack_freeze = 0;
+    drain("after the one-slot replays");
+    if (partner_status[0].single_slot_compares == 0)
+      fail("no frame with one valid slot was replayed");
+
+    // A SECOND REQUEST DURING A REPLAY
+    write_port(0, REG_CONTROL, 100);
+    router_cfg[0].length_max = 4;
+    router_cfg[0].send_percent = 100;
+    traffic(0, 4'b0001);
+    wait_core(200);
+    partner_cfg[0].ack_freeze = 1;
+    wait_core(800);
+    partner_cfg[0].ack_freeze = 0;
+    drain("after the nested replays");
+    if (partner_status[0].nested_replays == 0) fail("no replay was restarted during a replayed frame");
+    note($sformatf("port 0: %0d frames compared with their first transmission, %0d with one slot, %0d restarts",
+                   partner_status[0].replay_compares, partner_status[0].single_slot_compares,
+                   partner_status[0].nested_replays));
+    expect_port_range(0, REG_TIMER_REPLAYS, 2, 16'hFFFF, "TIMER_REPLAYS");
+  endtask
+
+  // CORRUPTED IDLE FRAMES WITH THE REVERSE DIRECTION QUIET
+  task automatic run_idle_crc();
+    traffic(0, '1);
+    wait_core(300);
+    for (int round = 0; round < 3; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        corrupt_request[p].idle = 1;
+        corrupt_request[p].position = (p + 2 * round) % 5;
+        corrupt_request[p].spacing = 0;
+        corrupt_request[p].count = 1;
+      end
+      wait_core(150);
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (partner_status[p].corrupted_frames != 3)
+        fail($sformatf("partner %0d corrupted %0d idle frames", p, partner_status[p].corrupted_frames));
+    measure(1000);
+    for (int p = 0; p < PORTS; p++)
+      if (window_rate[0][p] < 50.0)
+        fail($sformatf("port %0d sends %0.2f flits per 100 cycles after a corrupted idle frame", p,
+                       window_rate[0][p]));
+    drain("after the corrupted idle frames");
+    for (int p = 0; p < PORTS; p++) expect_port(p, REG_CRC_ERRORS, 3, "CRC_ERRORS");
+  endtask
+
+  // WORD ERRORS, LOST ACKS AND THE REPLAY TIMER
+  task automatic run_lane_errors();
+    write_port(2, REG_CONTROL, 200);
+    expect_port(2, REG_CONTROL, 200, "CONTROL");
+    traffic('1, '1);
+    wait_core(200);
+    channel_cfg[TO_UNIT][0].corrupt = 5;
+    channel_cfg[TO_UNIT][0].corrupt_spacing = 60;
+    channel_cfg[TO_UNIT][1].drop = 1;
+    partner_cfg[2].ack_freeze = 1;
+    channel_cfg[FROM_UNIT][3].corrupt = 5;
+    channel_cfg[FROM_UNIT][3].corrupt_spacing = 60;
+    wait_core(800);
+    partner_cfg[2].ack_freeze = 0;
+    channel_cfg[FROM_UNIT][3].drop = 1;
+    wait_core(800);
+    wait_links_up("after the lane errors");
+    drain("after the lane errors");
+    expect_port(0, REG_CRC_ERRORS, 5, "CRC_ERRORS");
+    expect_port_range(1, REG_CRC_ERRORS, 16, 16'hFFFF, "CRC_ERRORS");
+    expect_port_range(2, REG_TIMER_REPLAYS, 1, 16'hFFFF, "TIMER_REPLAYS");
+    expect_port_range(3, REG_REPLAYS, 1, 16'hFFFF, "REPLAYS");
+    if (partner_status[1].training_in_data == 0) fail("port 1 did not retrain after its partner lost framing");
+    if (partner_status[3].alignment_losses == 0) fail("partner 3 never lost alignment on dropped words");
+    if (partner_status[3].nacks_sent == 0) fail("partner 3 sent no nack on corrupted words");
+    write_port(2, REG_CONTROL, REPLAY_TIMEOUT_RESET);
+  endtask
+
+  // LANE SKEW AND RETRAINING
+  task automatic run_training();
+    traffic('1, '1);
+    wait_core(600);
+    for (int p = 0; p < PORTS; p++) expect_port(p, REG_STATUS, 32'h0000_0003, "STATUS");
+
+    // PARTNER RESETS WITH NEW SKEW
+    partner_cfg[1].hold_reset = 1;
+    partner_cfg[3].hold_reset = 1;
+    #40;
+    channel_cfg[TO_UNIT][1].skew = '{2, 0, 3, 1};
+    channel_cfg[TO_UNIT][3].skew = '{3, 3, 0, 0};
+    #40;
+    partner_cfg[1].hold_reset = 0;
+    partner_cfg[3].hold_reset = 0;
+    wait_links_up("after the partners' core resets");
+    wait_core(600);
+
+    // SKEW CHANGE WITHOUT A RESET
+    channel_cfg[TO_UNIT][0].skew = '{1, 3, 2, 0};
+    wait_core(300);
+    wait_links_up("after a skew change");
+    wait_core(400);
+    drain("after training");
+    if (partner_status[0].link_ups < 2) fail("port 0 did not retrain after its lane skew changed");
+    for (int p = 0; p < PORTS; p++) expect_port(p, REG_STATUS, 32'h0000_0003, "STATUS");
+  endtask
+
+  // ECC INJECTION INTO THE RETRY BUFFER AND THE VC QUEUE
+  task automatic inject_retry(int port, bit double, int bit_a, int bit_b);
+    logic [31:0] arm;
+    arm = {8'd0, bit_b[7:0], bit_a[7:0], 6'd0, double, 1'b1};
+    write_port(port, REG_ECC_INJECT, arm);
+    reject_request[port] = 1;
+    if (double) poison_allowed[DOWN + port] = 1;
+    router_cfg[port].length_max = 1;
+    router_cfg[port].budget = 1;
+    router_cfg[port].traffic = 1;
+    wait_core(30);
+    settle($sformatf("after a retry buffer injection on port %0d", port));
+    if (partner_status[port].rejected_frames == 0) fail($sformatf("port %0d: no frame was rejected", port));
+    expect_port(port, REG_ECC_INJECT, arm & ~32'h1, "ECC_INJECT");
+    expect_port(port, REG_ECC_CORRECTED, !double, "ECC_CORRECTED");
+    expect_port(port, REG_ECC_DETECTED, double, "ECC_DETECTED");
+    if (double && poison_seen[DOWN + port] != 1)
+      fail($sformatf("port %0d: double error in the retry buffer gave %0d poisoned flits", port,
+                     poison_seen[DOWN + port]));
+    clear_port_counter(port, REG_ECC_CORRECTED);
+    clear_port_counter(port, REG_ECC_DETECTED);
+    partner_status[port].rejected_frames = 0;
+  endtask
+
+  task automatic inject_queue(int port, bit double, int bit_a, int bit_b);
+    logic [31:0] arm;
+    arm = {8'd0, bit_b[7:0], bit_a[7:0], 4'd0, port[1:0], double, 1'b1};
+    ring.write(0, TOP_REG_ECC_INJECT, arm);
+    if (double) poison_allowed[UP + port] = 1;
+    partner_cfg[port].length_max = 1;
+    partner_cfg[port].budget = 1;
+    partner_cfg[port].traffic = 1;
+    wait_core(30);
+    settle($sformatf("after a VC queue injection on port %0d", port));
+    expect_top(TOP_REG_ECC_INJECT, arm & ~32'h1, "ECC_INJECT");
+    expect_top(TOP_REG_VCQ_CORRECTED + port, !double, "VCQ_CORRECTED");
+    expect_top(TOP_REG_VCQ_DETECTED + port, double, "VCQ_DETECTED");
+    if (double && poison_seen[UP + port] != 1)
+      fail($sformatf("port %0d: double error in the VC queue gave %0d poisoned flits", port,
+                     poison_seen[UP + port]));
+    ring.write(0, TOP_REG_VCQ_CORRECTED + port, '0);
+    ring.write(0, TOP_REG_VCQ_DETECTED + port, '0);
+  endtask
+
+  task automatic run_ecc();
+    inject_retry(0, 0, 37, 0);
+    inject_retry(0, 1, 145, 150);
+    inject_retry(3, 0, 100, 0);
+    inject_retry(3, 1, 153, 158);
+    inject_queue(1, 0, 37, 0);
+    inject_queue(1, 1, 145, 150);
+    inject_queue(2, 0, 100, 0);
+    inject_queue(2, 1, 153, 158);
+  endtask
+
+  // CREDIT EXHAUSTION AND ROUTER READY
+  // The clean case: ready falls once nothing is owed to the port.
+  task automatic lower_router_ready(int port, int cycles);
+    int mask;
+    int waited;
+    mask = partner_cfg[0].route_mask;
+    all_routes(mask & ~(1 << port));
+    waited = 0;
+    while (flits_owed_to(port) != 0 || rtr_ready_in[port] !== 1'b0) begin
+      if (flits_owed_to(port) == 0) router_cfg[port].ready = 0;
+      wait_core(5);
+      waited += 5;
+      if (waited > SETTLE_LIMIT) begin
+        fail($sformatf("router %0d: ready could not be lowered", port));
+        return;
+      end
+    end
+    all_routes(mask);
+    wait_core(cycles);
+    expect_top(TOP_REG_STATUS, 32'h0000_000F & ~(1 << port), "STATUS");
+    router_cfg[port].ready = 1;
+  endtask
+
+  task automatic run_credits();
+    // STALLED FAR QUEUE
+    partner_cfg[1].free_stall = 1;
+    router_cfg[1].vc_mask = 1;
+    traffic(0, 4'b0010);
+    wait_core(700);
+    if (partner_status[1].queue_now[0] != VCQ_RESERVED + POOL_SHARED)
+      fail($sformatf("VC 0 alone filled %0d entries of the stalled far queue, not %0d",
+                     partner_status[1].queue_now[0], VCQ_RESERVED + POOL_SHARED));
+    router_cfg[1].vc_mask = 1 | (1 << (NUM_VC - 1));
+    wait_core(300);
+    if (partner_status[1].queue_now[NUM_VC - 1] != VCQ_RESERVED)
+      fail($sformatf("VC %0d got %0d entries of a full far queue, not its %0d reserved", NUM_VC - 1,
+                     partner_status[1].queue_now[NUM_VC - 1], VCQ_RESERVED));
+    partner_cfg[1].free_stall = 0;
+    drain("after the stalled far queue");
+    router_cfg[1].vc_mask = (1 << NUM_VC) - 1;
+
+    // STALLED ROUTER OUTPUT
+    router_cfg[2].drain_stall = 1;
+    all_routes(1 << 2);
+    traffic(4'b1011, 0);
+    wait_core(800);
+    for (int vc = 0; vc < NUM_VC; vc++)
+      if (router_status[2].occupancy[vc] != ROUTER_BUFFER)
+        fail($sformatf("router 2 VC %0d holds %0d flits while stalled, not %0d", vc,
+                       router_status[2].occupancy[vc], ROUTER_BUFFER));
+    router_cfg[2].drain_stall = 0;
+    drain("after the stalled router output");
+    all_routes(4'hF);
+
+    // ROUTER READY DROPPED AND RAISED
+    traffic('1, '1);
+    wait_core(300);
+    lower_router_ready(0, 250);
+    wait_core(300);
+    lower_router_ready(3, 150);
+    wait_core(300);
+    expect_top(TOP_REG_STATUS, 32'h0000_000F, "STATUS");
+    drain("after router ready changes");
+
+    // READY LOWERED WITH PACKETS OPEN TOWARDS THE ROUTER
+    for (int p = 0; p < PORTS; p++) begin
+      partner_cfg[p].length_min = 4;
+      partner_cfg[p].length_max = 8;
+    end
+    traffic('1, '1);
+    wait_core(300);
+    router_cfg[2].ready = 0;
+    wait_core(200);
+    router_cfg[2].ready = 1;
+    wait_core(300);
+    drain("after router 2 dropped ready inside packets");
+    note($sformatf("router 2: %0d flits discarded after its ready fell inside packets", router_status[2].discarded));
+    if (router_status[2].discarded == 0) fail("lowering ready on router 2 cut no packet");
+  endtask
+
+  // CORE RESETS OF THE UNIT AND OF A PARTNER
+  task automatic run_reset_core();
+    logic [31:0] value;
+    write_port(1, REG_CONTROL, 700);
+    for (int p = 0; p < PORTS; p++) begin
+      partner_cfg[p].length_min = 2;
+      partner_cfg[p].length_max = 6;
+      router_cfg[p].length_min = 2;
+      router_cfg[p].length_max = 6;
+      router_cfg[p].probe = 1;
+    end
+    traffic('1, '1);
+    wait_core(500);
+
+    // UNIT CORE RESET IN MID-TRAFFIC, A RING ACCESS WAITING ACROSS IT
+    for (int p = 0; p < PORTS; p++) router_cfg[p].credit_check = 1;
+    #0.3;
+    core_rst_n = 1'b0;
+    unit_core_reset($realtime);
+    ring.issue(RING_READ, 2, REG_CONTROL, '0);
+    #100;
+    @(posedge ring_clk);
+    #1.0;
+    core_rst_n = 1'b1;
+    ring.finish(RING_READ, 2, REG_CONTROL, value);
+    if (value !== REPLAY_TIMEOUT_RESET)
+      fail($sformatf("CONTROL read across a core reset gave %0d", value));
+    wait_links_up("after the unit's core reset");
+    wait_core(500);
+
+    // A RING ACCESS AS A SECOND CORE RESET ENDS
+    #0.3;
+    core_rst_n = 1'b0;
+    unit_core_reset($realtime);
+    #60;
+    @(posedge ring_clk);
+    #1.0;
+    core_rst_n = 1'b1;
+    ring.read(1, REG_ID, value, 1);
+    if (value !== PORT_ID) fail($sformatf("ID read right after a core reset gave %h", value));
+    wait_links_up("after the second core reset");
+    wait_core(400);
+
+    // PARTNER CORE RESET IN MID-PACKET
+    for (int p = 0; p < PORTS; p++) begin
+      partner_cfg[p].length_min = 4;
+      partner_cfg[p].length_max = 8;
+    end
+    wait_core(200);
+    partner_cfg[1].hold_reset = 1;
+    #50;
+    partner_cfg[1].hold_reset = 0;
+    wait_links_up("after the partner's core reset");
+    wait_core(500);
+    drain("after the core resets");
+    if (cut_packets[UP + 1] == 0) fail("no packet from port 1 was closed by a poisoned tail");
+    expect_port_range(1, REG_FRAMES_LOST, 1, 2 * RETRY_FRAMES, "FRAMES_LOST");
+    note($sformatf("poisoned tails: %0d made by partners, %0d seen by routers",
+                   partner_status[0].poisoned_tails_made + partner_status[1].poisoned_tails_made
+                   + partner_status[2].poisoned_tails_made + partner_status[3].poisoned_tails_made,
+                   router_status[0].poisoned_tails + router_status[1].poisoned_tails
+                   + router_status[2].poisoned_tails + router_status[3].poisoned_tails));
+  endtask
+
+  // RX AND TX RESETS ALONE
+  task automatic run_reset_phy();
+    traffic('1, '1);
+    wait_core(300);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int side = 0; side < 2; side++) begin
+        int ups;
+        ups = partner_status[p].link_ups;
+        #0.2;
+        if (side == 0) rx_rst_n[p] = 1'b0;
+        else tx_rst_n[p] = 1'b0;
+        #40;
+        if (side == 0) @(posedge rx_clk[p]);
+        else @(posedge tx_clk[p]);
+        #0.1;
+        if (side == 0) rx_rst_n[p] = 1'b1;
+        else tx_rst_n[p] = 1'b1;
+        wait_core(100);
+        wait_links_up($sformatf("after the %s reset of port %0d", side == 0 ? "rx" : "tx", p));
+        if (partner_status[p].link_ups == ups)
+          fail($sformatf("port %0d did not retrain after its %s reset", p, side == 0 ? "rx" : "tx"));
+        wait_core(150);
+      end
+    end
+    drain("after the PHY resets");
+  endtask
+
+  // RING RESET IN MID-ACCESS
+  task automatic run_reset_ring();
+    logic [31:0] value;
+    bit seen;
+    traffic('1, '1);
+    write_port(2, REG_CONTROL, 300);
+    expect_port(2, REG_CONTROL, 300, "CONTROL");
+
+    // RESET DURING A WRITE, AND A REQUEST INSIDE THE RESET
+    ring.issue(RING_WRITE, 3, REG_CONTROL, 500);
+    repeat (3) @(posedge ring_clk);
+    #1.3;
+    ring_rst_n = 1'b0;
+    ring.await(seen, 2);
+    ring.issue(RING_WRITE, 4, REG_CONTROL, 32'h155);
+    ring.await(seen, 8);
+    if (seen) fail("ring answered a request made during the ring reset");
+    @(posedge ring_clk);
+    #1.0;
+    ring_rst_n = 1'b1;
+
+    // FIRST REQUEST AFTER THE RESET
+    // Edge 1 is the first ring edge to sample the pin high. A request held at edge 4 must be
+    // ignored and the one held at edge 5 served.
+    repeat (3) @(posedge ring_clk);
+    #1.0;
+    ring.issue_pair({RING_READ, 4'd4, 8'(REG_ID), 32'd0}, RING_READ, 3, REG_CONTROL);
+    ring.finish(RING_READ, 3, REG_CONTROL, value);
+    if (value !== 300 && value !== 500) fail($sformatf("CONTROL after an aborted write reads %0d", value));
+    write_port(2, REG_CONTROL, 500);
+    expect_port(2, REG_CONTROL, 500, "CONTROL");
+    expect_port(3, REG_CONTROL, REPLAY_TIMEOUT_RESET, "CONTROL");
+    expect_top(TOP_REG_ID, TOP_ID, "ID");
+    for (int p = 0; p < PORTS; p++) expect_port(p, REG_ID, PORT_ID, "ID");
+    ring.pass_through(6);
+    wait_core(300);
+    drain("after the ring reset");
+    write_port(2, REG_CONTROL, REPLAY_TIMEOUT_RESET);
+  endtask

@@ -1,0 +1,493 @@
+// Shared state of the Dione-LP testbench.
+`timescale 1ns/1ps
+
+package dione_tb_pkg;
+  import lp_pkg::*;
+
+  // SIZES
+  localparam int PORTS = 4;
+  localparam int SEQ_SPACE = 128;
+  localparam int ROUTER_BUFFER = 8;
+  localparam int POOL_SHARED = VCQ_DEPTH - NUM_VC * VCQ_RESERVED;
+  localparam real LINK_PERIOD = 1.28;
+
+  typedef logic [FLIT_W-1:0] flit_t;
+  typedef logic [WORD_W-1:0] word_t;
+
+  // SOURCE TAGS IN THE PAYLOAD
+  localparam logic [3:0] FROM_ROUTER = 4'h1;
+  localparam logic [3:0] FROM_PARTNER = 4'h2;
+  localparam logic [3:0] FROM_PROBE = 4'h3;
+
+  // STREAMS
+  // Flits from router R to partner R form stream DOWN + R, flits from partner P to the routers
+  // form stream UP + P. Each stream keeps one queue per VC.
+  localparam int DOWN = 0;
+  localparam int UP = PORTS;
+  localparam int STREAMS = 2 * PORTS;
+
+  // CHANNEL DIRECTIONS
+  localparam int TO_UNIT = 0;
+  localparam int FROM_UNIT = 1;
+
+  // ERRORS
+  int errors;
+  int error_limit = 1;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("%0t ERROR %s", $realtime, message);
+    if (errors >= error_limit) begin
+      $display("BENCH FAIL %s", message);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0t %s", $realtime, message);
+  endfunction
+
+  // RANDOM NUMBERS
+  // Each model draws from its own generator, so runs repeat in every simulator for one seed.
+  int unsigned run_seed = 1;
+
+  function automatic longint unsigned random_step(ref longint unsigned state);
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    return state;
+  endfunction
+
+  function automatic longint unsigned random_start(int salt);
+    longint unsigned state;
+    state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(run_seed) << 20) ^ longint'(salt * 7919 + 1);
+    for (int i = 0; i < 4; i++) void'(random_step(state));
+    return state;
+  endfunction
+
+  function automatic int random_below(ref longint unsigned state, input int limit);
+    if (limit <= 1) return 0;
+    return int'(random_step(state) % longint'(limit));
+  endfunction
+
+  function automatic int random_range(ref longint unsigned state, input int low, input int high);
+    return low + random_below(state, high - low + 1);
+  endfunction
+
+  function automatic int pick_bit(ref longint unsigned state, input int mask);
+    int choices[$];
+    for (int i = 0; i < 32; i++) if (mask[i]) choices.push_back(i);
+    if (choices.size() == 0) return 0;
+    return choices[random_below(state, choices.size())];
+  endfunction
+
+  // SEQUENCE ARITHMETIC
+  function automatic int seq_distance(int from, int to);
+    return (to - from) & (SEQ_SPACE - 1);
+  endfunction
+
+  function automatic int count_distance(int from, int to);
+    return (to - from) & ((1 << COUNT_W) - 1);
+  endfunction
+
+  // FLITS
+  function automatic logic [63:0] fill_pattern(logic [3:0] kind, int port, int vc, int serial);
+    logic [63:0] x;
+    x = {kind, port[3:0], vc[3:0], 20'h9E377, serial};
+    x ^= x << 13;
+    x ^= x >> 7;
+    x ^= x << 17;
+    return x ^ {serial * 32'h2545_F491, ~serial};
+  endfunction
+
+  function automatic flit_t make_flit(logic [3:0] kind, int port, int vc, int route, int packet,
+                                      int serial, bit head, bit tail);
+    flit_t flit = '0;
+    flit[127:124] = kind;
+    flit[123:122] = port[1:0];
+    flit[121:119] = vc[2:0];
+    flit[118:96] = packet[22:0];
+    flit[95:64] = serial;
+    flit[63:0] = fill_pattern(kind, port, vc, serial);
+    flit[F_HEAD] = head;
+    flit[F_TAIL] = tail;
+    flit[F_VC_LO +: VC_W] = vc[VC_W-1:0];
+    flit[F_ROUTE_LO +: 2] = route[1:0];
+    flit[PAYLOAD_W + 8 +: 8] = serial[7:0] ^ 8'hA6;
+    return flit;
+  endfunction
+
+  function automatic logic [3:0] flit_kind(flit_t flit);
+    return flit[127:124];
+  endfunction
+
+  function automatic int flit_source(flit_t flit);
+    return int'(flit[123:122]);
+  endfunction
+
+  function automatic int flit_packet(flit_t flit);
+    return int'(flit[118:96]);
+  endfunction
+
+  function automatic int flit_vc(flit_t flit);
+    return int'(flit[F_VC_LO +: VC_W]);
+  endfunction
+
+  function automatic int flit_route(flit_t flit);
+    return int'(flit[F_ROUTE_LO +: 2]);
+  endfunction
+
+  function automatic bit is_poisoned_tail(flit_t flit);
+    return flit[PAYLOAD_W-1:0] == '0 && flit[F_POISON] && flit[F_TAIL] && !flit[F_HEAD];
+  endfunction
+
+  function automatic string flit_text(flit_t flit);
+    return $sformatf("kind %0h src %0d vc %0d pkt %0d serial %0d h%0b t%0b p%0b route %0d",
+                     flit_kind(flit), flit_source(flit), flit_vc(flit), flit_packet(flit),
+                     flit[95:64], flit[F_HEAD], flit[F_TAIL], flit[F_POISON], flit_route(flit));
+  endfunction
+
+  // FRAME CRC
+  logic [31:0] crc_table [256];
+  bit crc_table_ready;
+
+  function automatic void crc_table_fill();
+    for (int n = 0; n < 256; n++) begin
+      logic [31:0] c;
+      c = n;
+      for (int k = 0; k < 8; k++) c = c[0] ? (c >> 1) ^ 32'hEDB8_8320 : c >> 1;
+      crc_table[n] = c;
+    end
+    crc_table_ready = 1;
+  endfunction
+
+  // The message is slot words 0 to 3 and control bits [127:32], least significant byte first.
+  function automatic logic [31:0] frame_crc(word_t slot0, word_t slot1, word_t slot2, word_t slot3,
+                                            word_t control);
+    logic [607:0] message;
+    logic [31:0] c;
+    if (!crc_table_ready) crc_table_fill();
+    message = {control[127:32], slot3, slot2, slot1, slot0};
+    c = '1;
+    for (int k = 0; k < 76; k++) c = crc_table[c[7:0] ^ message[8*k +: 8]] ^ (c >> 8);
+    return ~c;
+  endfunction
+
+  // A training block checks P[223:0] as 28 bytes, least significant byte first.
+  function automatic logic [31:0] block_crc(logic [255:0] payload);
+    logic [31:0] c;
+    if (!crc_table_ready) crc_table_fill();
+    c = '1;
+    for (int k = 0; k < 28; k++) c = crc_table[c[7:0] ^ payload[8*k +: 8]] ^ (c >> 8);
+    return ~c;
+  endfunction
+
+  // TRAINING WORDS
+  function automatic bit lane_marked(word_t word, int lane);
+    return word[32*lane + 20 +: 12] == TRAIN_MARK;
+  endfunction
+
+  function automatic bit training_word(word_t word);
+    for (int lane = 0; lane < NUM_LANES; lane++) if (!lane_marked(word, lane)) return 0;
+    return 1;
+  endfunction
+
+  // SCOREBOARD
+  typedef struct {
+    flit_t flit;
+    int packet;
+    bit lossable;
+    int epoch;
+    int seq;
+    realtime pin_time;
+  } expect_t;
+
+  expect_t expected [STREAMS][NUM_VC][$];
+  bit stream_window [STREAMS];       // flits pushed now may be cut by a core reset
+  bit stream_blocked [STREAMS];      // flits pushed now must never arrive
+  int stream_epoch [STREAMS];
+  int stream_reset_acked [STREAMS];
+  int poison_allowed [STREAMS];
+  int poison_seen [STREAMS];
+  int delivered [STREAMS];
+  int discarded [STREAMS];
+  int lost [STREAMS];
+  int cut_packets [STREAMS];
+
+  function automatic void expect_flit(int stream, flit_t flit, bit lossable, int seq);
+    expect_t entry;
+    if (stream_blocked[stream]) return;
+    entry.flit = flit;
+    entry.packet = flit_packet(flit);
+    entry.lossable = lossable || stream_window[stream];
+    entry.epoch = stream_epoch[stream];
+    entry.seq = seq;
+    entry.pin_time = 1.0e12;
+    expected[stream][flit_vc(flit)].push_back(entry);
+  endfunction
+
+  function automatic bit flit_matches(int stream, flit_t seen, flit_t wanted);
+    flit_t masked;
+    if (seen === wanted) return 1;
+    masked = seen;
+    masked[F_POISON] = 1'b0;
+    return poison_allowed[stream] > 0 && seen[F_POISON] && !wanted[F_POISON] && masked === wanted;
+  endfunction
+
+  // A discarded flit still has to come in its place, so it is matched like one that arrives.
+  function automatic void arrive(int stream, flit_t flit, string where, bit discard = 0);
+    int vc;
+    int lost_packet;
+    vc = flit_vc(flit);
+    if (vc >= NUM_VC) begin
+      fail($sformatf("%s: flit on VC %0d (%s)", where, vc, flit_text(flit)));
+      return;
+    end
+
+    // LOSSES BEFORE IT
+    lost_packet = -1;
+    while (expected[stream][vc].size() != 0 && expected[stream][vc][0].lossable
+           && !flit_matches(stream, flit, expected[stream][vc][0].flit)) begin
+      lost_packet = expected[stream][vc][0].packet;
+      void'(expected[stream][vc].pop_front());
+      lost[stream]++;
+    end
+
+    // THE FLIT ITSELF
+    if (expected[stream][vc].size() == 0) begin
+      fail($sformatf("%s: unexpected flit, nothing outstanding on stream %0d VC %0d (%s)",
+                     where, stream, vc, flit_text(flit)));
+      return;
+    end
+    if (!flit_matches(stream, flit, expected[stream][vc][0].flit)) begin
+      fail($sformatf("%s: stream %0d VC %0d got %s, expected %s", where, stream, vc,
+                     flit_text(flit), flit_text(expected[stream][vc][0].flit)));
+      return;
+    end
+    if (flit !== expected[stream][vc][0].flit) begin
+      poison_allowed[stream]--;
+      poison_seen[stream]++;
+    end
+    if (!discard && lost_packet >= 0 && lost_packet == expected[stream][vc][0].packet)
+      fail($sformatf("%s: packet %0d resumed after losing flits", where, lost_packet));
+    void'(expected[stream][vc].pop_front());
+    if (discard) discarded[stream]++;
+    else delivered[stream]++;
+  endfunction
+
+  function automatic void mark_route_lossable(int route);
+    for (int stream = UP; stream < UP + PORTS; stream++)
+      for (int vc = 0; vc < NUM_VC; vc++)
+        foreach (expected[stream][vc][i])
+          if (flit_route(expected[stream][vc][i].flit) == route) expected[stream][vc][i].lossable = 1;
+  endfunction
+
+  // A receiving side closed the open packet: its flits still outstanding were cut legitimately.
+  function automatic void cut_packet(int stream, int vc, int packet, string where);
+    while (expected[stream][vc].size() != 0 && expected[stream][vc][0].packet == packet) begin
+      if (!expected[stream][vc][0].lossable)
+        fail($sformatf("%s: packet %0d cut, but flit %s had to arrive", where, packet,
+                       flit_text(expected[stream][vc][0].flit)));
+      void'(expected[stream][vc].pop_front());
+      lost[stream]++;
+    end
+    cut_packets[stream]++;
+  endfunction
+
+  function automatic void mark_lossable(int stream);
+    for (int vc = 0; vc < NUM_VC; vc++)
+      foreach (expected[stream][vc][i]) expected[stream][vc][i].lossable = 1;
+  endfunction
+
+  function automatic void set_pin_time(int stream, int seq, realtime when);
+    for (int vc = 0; vc < NUM_VC; vc++)
+      for (int i = expected[stream][vc].size() - 1; i >= 0; i--)
+        if (expected[stream][vc][i].seq == seq && expected[stream][vc][i].epoch == stream_epoch[stream]
+            && expected[stream][vc][i].pin_time > when)
+          expected[stream][vc][i].pin_time = when;
+  endfunction
+
+  // The sender of a stream was core reset: what it had sent may be lost, decided later by the
+  // expected sequence that the far end announces.
+  function automatic void sender_reset(int stream, int acked);
+    mark_lossable(stream);
+    stream_reset_acked[stream] = acked;
+    stream_epoch[stream]++;
+  endfunction
+
+  function automatic void sender_resync(int stream, int far_expected);
+    int old_epoch;
+    int limit;
+    old_epoch = stream_epoch[stream] - 1;
+    limit = seq_distance(stream_reset_acked[stream], far_expected);
+    for (int vc = 0; vc < NUM_VC; vc++) begin
+      expect_t kept [$];
+      foreach (expected[stream][vc][i]) begin
+        expect_t entry;
+        entry = expected[stream][vc][i];
+        if (entry.epoch == old_epoch) begin
+          if (seq_distance(stream_reset_acked[stream], entry.seq) < limit) begin
+            entry.lossable = 0;
+            kept.push_back(entry);
+          end else begin
+            lost[stream]++;
+          end
+        end else begin
+          kept.push_back(entry);
+        end
+      end
+      expected[stream][vc] = kept;
+    end
+  endfunction
+
+  // The unit's core logic was reset at time now: frames that reached its pins later can never
+  // be accepted.
+  function automatic void unit_core_reset(realtime now);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      for (int vc = 0; vc < NUM_VC; vc++) begin
+        expect_t kept [$];
+        foreach (expected[stream][vc][i]) begin
+          expect_t entry;
+          entry = expected[stream][vc][i];
+          if (stream >= UP && entry.pin_time > now) begin
+            lost[stream]++;
+          end else begin
+            entry.lossable = 1;
+            kept.push_back(entry);
+          end
+        end
+        expected[stream][vc] = kept;
+      end
+      stream_window[stream] = 1;
+      if (stream >= UP) stream_blocked[stream] = 1;
+    end
+  endfunction
+
+  function automatic int outstanding(int stream, bit required_only);
+    int count = 0;
+    for (int vc = 0; vc < NUM_VC; vc++)
+      foreach (expected[stream][vc][i]) if (!required_only || !expected[stream][vc][i].lossable) count++;
+    return count;
+  endfunction
+
+  function automatic void forget_lossable();
+    for (int stream = 0; stream < STREAMS; stream++)
+      for (int vc = 0; vc < NUM_VC; vc++) begin
+        expect_t kept [$];
+        foreach (expected[stream][vc][i])
+          if (!expected[stream][vc][i].lossable) kept.push_back(expected[stream][vc][i]);
+          else lost[stream]++;
+        expected[stream][vc] = kept;
+      end
+  endfunction
+
+  // RUN SETTINGS
+  typedef struct {
+    bit traffic;
+    int vc_mask;
+    int route_mask;
+    int length_min;
+    int length_max;
+    real free_delay;
+    bit free_stall;
+    bit ack_freeze;
+    int replay_timeout;
+    int gap_percent;
+    bit hold_reset;
+    int budget;            // packets still to start, or -1 for no limit
+  } partner_cfg_t;
+
+  typedef struct {
+    int count;
+    bit idle;
+    int position;
+    int spacing;
+  } corrupt_request_t;
+
+  typedef struct {
+    int latency;
+    int skew [NUM_LANES];
+    int corrupt;
+    int corrupt_spacing;
+    int drop;
+  } channel_cfg_t;
+
+  typedef struct {
+    bit traffic;
+    int vc_mask;
+    int route_mask;
+    int length_min;
+    int length_max;
+    int send_percent;
+    bit drain_stall;
+    int drain_delay;
+    bit ready;
+    bit probe;
+    bit credit_check;      // probe the first credit edges after the next core reset
+    int budget;
+  } router_cfg_t;
+
+  partner_cfg_t partner_cfg [PORTS];
+  corrupt_request_t corrupt_request [PORTS];
+  int reject_request [PORTS];        // good data frames the partner is to treat as corrupted
+  channel_cfg_t channel_cfg [2][PORTS];
+  router_cfg_t router_cfg [PORTS];
+
+  function automatic real channel_delay(int port);
+    int skew = 0;
+    foreach (channel_cfg[TO_UNIT][port].skew[lane])
+      if (channel_cfg[TO_UNIT][port].skew[lane] > skew) skew = channel_cfg[TO_UNIT][port].skew[lane];
+    return (channel_cfg[TO_UNIT][port].latency + skew + 2) * LINK_PERIOD;
+  endfunction
+
+  // MODEL STATUS AND COUNTS
+  typedef struct {
+    bit up;
+    bit idle;
+    int link_ups;
+    int frames_received;
+    int training_words;
+    int bad_blocks;
+    int training_in_data;
+    int crc_errors;
+    int seq_errors;
+    int alignment_losses;
+    int nacks_sent;
+    int replays_started;
+    int timer_replays;
+    int frames_lost;
+    int corrupted_frames;
+    int rejected_frames;
+    int first_sent;
+    int delivered;
+    int poisoned_tails_made;
+    int replay_compares;
+    int single_slot_compares;
+    int nested_replays;
+    int closing [6];
+    int queue_peak [NUM_VC];
+    int queue_now [NUM_VC];
+  } partner_status_t;
+
+  typedef struct {
+    bit idle;
+    int sent;
+    int received;
+    int discarded;
+    int poisoned_tails;
+    int ready_drops;
+    int occupancy [NUM_VC];
+  } router_status_t;
+
+  partner_status_t partner_status [PORTS];
+  router_status_t router_status [PORTS];
+
+  // Outputs are judged only once the reset has acted.
+  bit outputs_checked;
+
+  // THROUGHPUT WINDOW
+  bit measuring;
+  int window_sent [PORTS];       // valid slots the unit sent on link P
+  int window_accepted [PORTS];   // valid slots partner P sent for the first time
+
+endpackage

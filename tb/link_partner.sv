@@ -1,0 +1,828 @@
+// Behavioural far end of one Dione-LP link.
+`timescale 1ns/1ps
+
+module link_partner
+  import lp_pkg::*;
+  import dione_tb_pkg::*;
+#(
+  parameter int PORT = 0,
+  parameter int SEND_STREAM = UP + PORT,
+  parameter int RECEIVE_STREAM = DOWN + PORT
+) (
+  input  logic              send_clk,
+  output logic [WORD_W-1:0] send_data,
+  output logic [3:0]        send_valid,
+  input  logic              receive_clk,
+  input  logic [WORD_W-1:0] receive_data,
+  input  logic [3:0]        receive_valid
+);
+
+  localparam int TIMER_DEFAULT = 600;
+
+  longint unsigned random_state;
+  bit in_reset;
+  bit core_reset_flag;
+
+  // TRANSMIT STATE
+  word_t out_words [$];
+  int out_tags [$];
+  bit tx_up;
+  int clean_blocks;
+  int next_seq;
+  int acked;
+  bit replay_active;
+  int replay_pointer;
+  int timer;
+  flit_t retry_flits [SEQ_SPACE][4];
+  logic [3:0] retry_mask [SEQ_SPACE];
+  int sent [NUM_VC];
+  int far_freed [NUM_VC];
+  int credit_turn;
+  bit ack_frozen;
+  int frozen_ack;
+  int corrupt_wait;
+
+  // PACKETS WAITING TO GO OUT
+  flit_t source [NUM_VC][$];
+  bit packet_open [NUM_VC];
+  bit packet_lossable [NUM_VC];
+  int vc_turn;
+  int serial [NUM_VC];
+  int packet_count;
+
+  // RECEIVE STATE
+  bit aligned;
+  bit data_mode;
+  word_t frame [5];
+  int frame_words;
+  logic [255:0] block;
+  int block_index;
+  int bad_run;
+  int expected_seq;
+  bit nack_request;
+  bit nack_outstanding;
+  int accepted [NUM_VC];
+  int freed [NUM_VC];
+  int open_route [NUM_VC];
+  int open_packet [NUM_VC];
+  realtime free_time [NUM_VC][$];
+  int occupancy [NUM_VC];
+
+  // FAR END AS ANNOUNCED IN TRAINING
+  bit far_block_valid;
+  bit far_rx_aligned;
+  bit far_core_reset;
+  bit far_reset_seen;
+  bit last_core_reset;
+  bit last_reset_seen;
+  bit far_reset_event;
+  bit reset_seen_out;
+  bit tails_pending [NUM_VC];
+  int far_expected;
+
+  // FIRST TRANSMISSIONS SEEN, TO COMPARE REPLAYS
+  bit record_valid [SEQ_SPACE];
+  logic [3:0] record_mask [SEQ_SPACE];
+  flit_t record_flits [SEQ_SPACE][4];
+  int high_seq;
+  bit high_valid;
+  int previous_seq;
+  bit previous_replayed;
+  int last_mask;
+
+  initial begin
+    random_state = random_start(PORT + 1);
+    send_data = '0;
+    send_valid = '0;
+    reset_all();
+  end
+
+  // CREDIT CHECK AGAINST THE FAR QUEUE
+  function automatic bit credit_ok(int vc);
+    int shared;
+    if (count_distance(far_freed[vc], sent[vc]) < VCQ_RESERVED) return 1;
+    shared = 0;
+    for (int u = 0; u < NUM_VC; u++) begin
+      int held;
+      held = count_distance(far_freed[u], sent[u]);
+      if (held > VCQ_RESERVED) shared += held - VCQ_RESERVED;
+    end
+    return shared < POOL_SHARED;
+  endfunction
+
+  // TRAFFIC SOURCE
+  function automatic void refill(int vc);
+    int length;
+    int route;
+    if (!partner_cfg[PORT].traffic || !partner_cfg[PORT].vc_mask[vc] || partner_cfg[PORT].budget == 0) return;
+    if (partner_cfg[PORT].budget > 0) partner_cfg[PORT].budget--;
+    length = random_range(random_state, partner_cfg[PORT].length_min, partner_cfg[PORT].length_max);
+    route = pick_bit(random_state, partner_cfg[PORT].route_mask);
+    packet_count++;
+    for (int i = 0; i < length; i++) begin
+      source[vc].push_back(make_flit(FROM_PARTNER, PORT, vc, route, packet_count, serial[vc],
+                                     i == 0, i == length - 1));
+      serial[vc]++;
+    end
+  endfunction
+
+  function automatic bit take_flit(output flit_t flit);
+    flit = '0;
+    for (int i = 1; i <= NUM_VC; i++) begin
+      int vc;
+      vc = (vc_turn + i) % NUM_VC;
+      if (source[vc].size() == 0) refill(vc);
+      if (source[vc].size() != 0 && credit_ok(vc)) begin
+        flit = source[vc].pop_front();
+        if (flit[F_HEAD]) packet_lossable[vc] = 0;
+        if (stream_window[SEND_STREAM]) packet_lossable[vc] = 1;
+        packet_open[vc] = !flit[F_TAIL];
+        sent[vc] = count_distance(0, sent[vc] + 1);
+        vc_turn = vc;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void drop_open_packets();
+    for (int vc = 0; vc < NUM_VC; vc++) begin
+      if (packet_open[vc]) source[vc].delete();
+      packet_open[vc] = 0;
+    end
+  endfunction
+
+  // RESET
+  function automatic void reset_all();
+    out_words.delete();
+    out_tags.delete();
+    tx_up = 0;
+    clean_blocks = 0;
+    next_seq = 0;
+    acked = 0;
+    replay_active = 0;
+    timer = 0;
+    credit_turn = 0;
+    ack_frozen = 0;
+    corrupt_wait = 0;
+    vc_turn = 0;
+    aligned = 0;
+    data_mode = 0;
+    frame_words = 0;
+    block_index = 0;
+    bad_run = 0;
+    expected_seq = 0;
+    nack_request = 0;
+    nack_outstanding = 0;
+    far_block_valid = 0;
+    far_rx_aligned = 0;
+    far_core_reset = 0;
+    far_reset_seen = 0;
+    last_core_reset = 0;
+    last_reset_seen = 0;
+    far_reset_event = 0;
+    reset_seen_out = 0;
+    far_expected = 0;
+    for (int vc = 0; vc < NUM_VC; vc++) begin
+      sent[vc] = 0;
+      far_freed[vc] = 0;
+      source[vc].delete();
+      packet_open[vc] = 0;
+      packet_lossable[vc] = 0;
+      accepted[vc] = 0;
+      freed[vc] = 0;
+      open_route[vc] = -1;
+      open_packet[vc] = -1;
+      tails_pending[vc] = 0;
+      free_time[vc].delete();
+      occupancy[vc] = 0;
+    end
+    forget_records();
+  endfunction
+
+  function automatic void forget_records();
+    for (int seq = 0; seq < SEQ_SPACE; seq++) record_valid[seq] = 0;
+    high_valid = 0;
+    previous_replayed = 0;
+    previous_seq = 0;
+    last_mask = 0;
+  endfunction
+
+  function automatic void core_reset();
+    sender_reset(SEND_STREAM, acked);
+    stream_window[RECEIVE_STREAM] = 1;
+    mark_lossable(RECEIVE_STREAM);
+    reset_all();
+    core_reset_flag = 1;
+    partner_status[PORT].up = 0;
+  endfunction
+
+  // LINK STATE
+  function automatic void link_down();
+    tx_up = 0;
+    clean_blocks = 0;
+    far_block_valid = 0;
+    replay_active = 0;
+    out_words.delete();
+    out_tags.delete();
+    partner_status[PORT].up = 0;
+  endfunction
+
+  function automatic void start_replay(int from);
+    replay_active = 1;
+    replay_pointer = from;
+    timer = 0;
+    partner_status[PORT].replays_started++;
+  endfunction
+
+  function automatic void go_up();
+    tx_up = 1;
+    partner_status[PORT].link_ups++;
+    if (seq_distance(acked, far_expected) > seq_distance(acked, next_seq)) begin
+      fail($sformatf("partner %0d: announced expected %0d outside window %0d..%0d", PORT,
+                     far_expected, acked, next_seq));
+      return;
+    end
+    acked = far_expected;
+    timer = 0;
+    if (acked != next_seq) start_replay(acked);
+  endfunction
+
+  // TRAINING BLOCK
+  function automatic void build_block();
+    logic [255:0] payload;
+    payload = '0;
+    payload[TP_CORE_RESET] = core_reset_flag;
+    clean_blocks = aligned && !core_reset_flag ? clean_blocks + 1 : 0;
+    payload[TP_RX_ALIGNED] = aligned;
+    payload[TP_RESET_SEEN] = reset_seen_out;
+    payload[TP_EXPECTED_LO +: SEQ_W] = expected_seq[SEQ_W-1:0];
+    for (int vc = 0; vc < NUM_VC; vc++) begin
+      payload[TP_ACCEPTED_LO + 8*vc +: COUNT_W] = accepted[vc][COUNT_W-1:0];
+      payload[TP_FREED_LO + 8*vc +: COUNT_W] = freed[vc][COUNT_W-1:0];
+    end
+    payload[255:224] = block_crc(payload);
+    for (int index = 0; index < 4; index++) begin
+      word_t word;
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        word[32*lane +: 32] = {TRAIN_MARK, index[1:0], lane[1:0], payload[64*index + 16*lane +: 16]};
+      out_words.push_back(word);
+      out_tags.push_back(0);
+    end
+  endfunction
+
+  // DATA FRAME
+  function automatic void build_frame();
+    flit_t flits [4];
+    logic [3:0] mask;
+    int seq;
+    bit replayed;
+    word_t words [5];
+    word_t control;
+    int credit_vc;
+
+    mask = '0;
+    seq = 0;
+    replayed = 0;
+    for (int slot = 0; slot < 4; slot++) flits[slot] = '0;
+
+    // SLOTS
+    if (replay_active) begin
+      seq = replay_pointer;
+      mask = retry_mask[seq];
+      for (int slot = 0; slot < 4; slot++) flits[slot] = retry_flits[seq][slot];
+      replayed = 1;
+      replay_pointer = (replay_pointer + 1) % SEQ_SPACE;
+      if (replay_pointer == next_seq) replay_active = 0;
+    end else if (seq_distance(acked, next_seq) < RETRY_FRAMES) begin
+      for (int slot = 0; slot < 4; slot++) if (take_flit(flits[slot])) mask[slot] = 1'b1;
+      if (mask != '0) begin
+        seq = next_seq;
+        retry_mask[seq] = mask;
+        for (int slot = 0; slot < 4; slot++) begin
+          retry_flits[seq][slot] = flits[slot];
+          if (mask[slot]) begin
+            expect_flit(SEND_STREAM, flits[slot], packet_lossable[flit_vc(flits[slot])], seq);
+            partner_status[PORT].first_sent++;
+            if (measuring) window_accepted[PORT]++;
+          end
+        end
+        next_seq = (next_seq + 1) % SEQ_SPACE;
+      end
+    end
+
+    // CONTROL WORD
+    control = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      words[slot] = mask[slot] ? flits[slot][WORD_W-1:0] : '0;
+      if (mask[slot]) control[CW_SB_LO + 16*slot +: 16] = flits[slot][FLIT_W-1:PAYLOAD_W];
+    end
+    control[CW_SLOTS_LO +: 4] = mask;
+    control[CW_SEQ_LO +: SEQ_W] = seq[SEQ_W-1:0];
+    if (partner_cfg[PORT].ack_freeze) begin
+      if (!ack_frozen) frozen_ack = expected_seq;
+      ack_frozen = 1;
+      control[CW_ACK_LO +: SEQ_W] = frozen_ack[SEQ_W-1:0];
+    end else begin
+      ack_frozen = 0;
+      control[CW_ACK_LO +: SEQ_W] = expected_seq[SEQ_W-1:0];
+      if (nack_request) begin
+        control[CW_NACK] = 1'b1;
+        nack_request = 0;
+        partner_status[PORT].nacks_sent++;
+      end
+    end
+    credit_vc = credit_turn;
+    credit_turn = (credit_turn + 1) % NUM_VC;
+    control[CW_CVC_LO +: VC_W] = credit_vc[VC_W-1:0];
+    control[CW_CCOUNT_LO +: COUNT_W] = freed[credit_vc][COUNT_W-1:0];
+    control[CW_CRC_LO +: 32] = frame_crc(words[0], words[1], words[2], words[3], control);
+    words[4] = control;
+
+    // PLANNED ERRORS
+    if (corrupt_wait > 0) corrupt_wait--;
+    else if (corrupt_request[PORT].count > 0
+             && (corrupt_request[PORT].idle ? mask == '0 : mask != '0 && !replayed)) begin
+      int position;
+      int flip;
+      position = corrupt_request[PORT].position;
+      if (position < 0 || position > 4) position = random_below(random_state, 5);
+      flip = random_below(random_state, WORD_W);
+      words[position][flip] = ~words[position][flip];
+      corrupt_request[PORT].count--;
+      corrupt_wait = corrupt_request[PORT].spacing;
+      partner_status[PORT].corrupted_frames++;
+    end
+
+    for (int index = 0; index < 5; index++) begin
+      out_words.push_back(words[index]);
+      out_tags.push_back(index == 4 && mask != '0 && !replayed ? seq + 1 : 0);
+    end
+  endfunction
+
+  // The link goes up at the end of a block, once the far end's last block of this training
+  // shows it aligned and out of its own core reset, and our last two blocks went out aligned
+  // with the flag clear. With fewer, an end that realigns in mid-block could go up before its
+  // partner learns that it is aligned, or before the partner has two blocks that agree on a
+  // cleared flag, and the partner would wait for ever.
+  function automatic void build_next();
+    if (!tx_up) begin
+      if (!(aligned && far_block_valid && far_rx_aligned && !far_core_reset && !core_reset_flag
+            && clean_blocks >= 2)) begin
+        build_block();
+        return;
+      end
+      go_up();
+    end
+    build_frame();
+  endfunction
+
+  // QUEUE FREES AND REPLAY TIMER
+  function automatic void run_frees();
+    if (partner_cfg[PORT].free_stall) return;
+    for (int vc = 0; vc < NUM_VC; vc++)
+      while (free_time[vc].size() != 0 && free_time[vc][0] <= $realtime) begin
+        void'(free_time[vc].pop_front());
+        occupancy[vc]--;
+        freed[vc] = count_distance(0, freed[vc] + 1);
+        partner_status[PORT].queue_now[vc] = occupancy[vc];
+      end
+  endfunction
+
+  function automatic void run_timer();
+    int limit;
+    limit = partner_cfg[PORT].replay_timeout > 0 ? partner_cfg[PORT].replay_timeout : TIMER_DEFAULT;
+    if (!tx_up || acked == next_seq) begin
+      timer = 0;
+      return;
+    end
+    timer++;
+    if (timer >= limit) begin
+      partner_status[PORT].timer_replays++;
+      start_replay(acked);
+    end
+  endfunction
+
+  // TRANSMIT SIDE
+  always @(posedge send_clk) begin
+    if (partner_cfg[PORT].hold_reset) begin
+      if (!in_reset) core_reset();
+      in_reset = 1;
+      send_valid <= '0;
+      send_data <= '0;
+    end else begin
+      in_reset = 0;
+      run_frees();
+      admit_tails();
+      run_timer();
+      if (out_words.size() == 0) build_next();
+      if (random_below(random_state, 100) < partner_cfg[PORT].gap_percent) begin
+        send_valid <= '0;
+        send_data <= '0;
+      end else begin
+        int tag;
+        send_data <= out_words.pop_front();
+        send_valid <= '1;
+        tag = out_tags.pop_front();
+        if (tag != 0) set_pin_time(SEND_STREAM, tag - 1, $realtime + channel_delay(PORT));
+      end
+    end
+    partner_status[PORT].idle = tx_up && !replay_active && acked == next_seq && !in_reset;
+    for (int vc = 0; vc < NUM_VC; vc++)
+      if (source[vc].size() != 0 || packet_open[vc]) partner_status[PORT].idle = 0;
+  end
+
+  // RECEIVED ACKS AND CREDITS
+  function automatic void take_ack(int ack, bit nack);
+    if (seq_distance(acked, ack) > seq_distance(acked, next_seq)) begin
+      fail($sformatf("partner %0d: ack %0d outside window %0d..%0d", PORT, ack, acked, next_seq));
+      return;
+    end
+    if (ack != acked) begin
+      acked = ack;
+      timer = 0;
+    end
+    if (replay_active && seq_distance(acked, replay_pointer) > seq_distance(acked, next_seq))
+      replay_pointer = acked;
+    if (replay_active && replay_pointer == next_seq) replay_active = 0;
+    if (nack && ack != next_seq) start_replay(ack);
+  endfunction
+
+  function automatic void take_credit(int vc, int count);
+    if (vc >= NUM_VC) begin
+      fail($sformatf("partner %0d: credit for VC %0d", PORT, vc));
+      return;
+    end
+    if (count_distance(far_freed[vc], count) > count_distance(far_freed[vc], sent[vc])) begin
+      fail($sformatf("partner %0d: VC %0d freed count %0d beyond %0d flits sent", PORT, vc, count,
+                     sent[vc]));
+      return;
+    end
+    far_freed[vc] = count;
+  endfunction
+
+  // DELIVERY TO THE QUEUE
+  function automatic void enqueue(int vc);
+    int shared;
+    int total;
+    accepted[vc] = count_distance(0, accepted[vc] + 1);
+    occupancy[vc]++;
+    shared = 0;
+    total = 0;
+    for (int u = 0; u < NUM_VC; u++) begin
+      total += occupancy[u];
+      if (occupancy[u] > VCQ_RESERVED) shared += occupancy[u] - VCQ_RESERVED;
+    end
+    if (shared > POOL_SHARED || total > VCQ_DEPTH)
+      fail($sformatf("partner %0d: receive queue overrun on VC %0d (shared %0d, total %0d)", PORT, vc,
+                     shared, total));
+    begin
+      realtime when;
+      when = $realtime + partner_cfg[PORT].free_delay;
+      if (free_time[vc].size() != 0 && free_time[vc][$] > when) when = free_time[vc][$];
+      free_time[vc].push_back(when);
+    end
+    partner_status[PORT].queue_now[vc] = occupancy[vc];
+    if (occupancy[vc] > partner_status[PORT].queue_peak[vc]) partner_status[PORT].queue_peak[vc] = occupancy[vc];
+  endfunction
+
+  function automatic void deliver(flit_t flit);
+    int vc;
+    string where;
+    vc = flit_vc(flit);
+    where = $sformatf("partner %0d", PORT);
+    if (vc >= NUM_VC) begin
+      fail($sformatf("%s: flit on VC %0d", where, vc));
+      return;
+    end
+
+    // PACKETS WHOLE PER VC
+    if (flit[F_HEAD]) begin
+      if (open_route[vc] >= 0) fail($sformatf("%s: head inside an open packet on VC %0d", where, vc));
+      open_route[vc] = flit_route(flit);
+      open_packet[vc] = flit_packet(flit);
+    end else if (open_route[vc] < 0) begin
+      fail($sformatf("%s: flit without a head on VC %0d (%s)", where, vc, flit_text(flit)));
+    end else if (flit_packet(flit) != open_packet[vc]) begin
+      fail($sformatf("%s: packets interleaved on VC %0d", where, vc));
+    end
+    if (flit[F_TAIL]) open_route[vc] = -1;
+
+    arrive(RECEIVE_STREAM, flit, where);
+    enqueue(vc);
+    partner_status[PORT].delivered++;
+    if (measuring) window_sent[PORT]++;
+  endfunction
+
+  // POISONED TAILS FOR PACKETS THE FAR END'S CORE RESET CUT
+  // A tail enters the queue only when the pool rule, applied to accepted minus freed, would
+  // admit a flit of its VC.
+  function automatic bit tail_admitted(int vc);
+    int shared;
+    if (count_distance(freed[vc], accepted[vc]) < VCQ_RESERVED) return 1;
+    shared = 0;
+    for (int u = 0; u < NUM_VC; u++) begin
+      int held;
+      held = count_distance(freed[u], accepted[u]);
+      if (held > VCQ_RESERVED) shared += held - VCQ_RESERVED;
+    end
+    return shared < POOL_SHARED;
+  endfunction
+
+  function automatic void admit_tails();
+    bit waiting;
+    waiting = 0;
+    for (int vc = 0; vc < NUM_VC; vc++)
+      if (tails_pending[vc]) begin
+        if (!waiting && tail_admitted(vc)) begin
+          tails_pending[vc] = 0;
+          enqueue(vc);
+          partner_status[PORT].poisoned_tails_made++;
+        end
+        waiting |= tails_pending[vc];
+      end
+    if (far_reset_event && !waiting) reset_seen_out = 1;
+  endfunction
+
+  function automatic void close_cut_packets();
+    for (int vc = 0; vc < NUM_VC; vc++)
+      if (open_route[vc] >= 0) begin
+        cut_packet(RECEIVE_STREAM, vc, open_packet[vc], $sformatf("partner %0d", PORT));
+        open_route[vc] = -1;
+        tails_pending[vc] = 1;
+      end
+    admit_tails();
+  endfunction
+
+  // TRAINING BLOCK RECEIVED
+  function automatic void take_block();
+    bit core_reset_now;
+    bit reset_seen_now;
+    int far_accepted [NUM_VC];
+    int far_freed_count [NUM_VC];
+    logic [255:0] defined;
+
+    if (block_crc(block) != block[255:224]) begin
+      partner_status[PORT].bad_blocks++;
+      return;
+    end
+    defined = '0;
+    defined[TP_CORE_RESET] = 1'b1;
+    defined[TP_RX_ALIGNED] = 1'b1;
+    defined[TP_RESET_SEEN] = 1'b1;
+    defined[TP_EXPECTED_LO +: SEQ_W] = '1;
+    for (int vc = 0; vc < NUM_VC; vc++) begin
+      defined[TP_ACCEPTED_LO + 8*vc +: COUNT_W] = '1;
+      defined[TP_FREED_LO + 8*vc +: COUNT_W] = '1;
+    end
+    defined[255:224] = '1;
+    if ((block & ~defined) != '0)
+      fail($sformatf("partner %0d: training block has bits set outside its fields: %h", PORT, block));
+
+    // A CHANGE OF EITHER FLAG NEEDS TWO GOOD BLOCKS
+    core_reset_now = block[TP_CORE_RESET];
+    reset_seen_now = block[TP_RESET_SEEN];
+    if (core_reset_now == last_core_reset) far_core_reset = core_reset_now;
+    if (reset_seen_now == last_reset_seen) far_reset_seen = reset_seen_now;
+    last_core_reset = core_reset_now;
+    last_reset_seen = reset_seen_now;
+
+    far_rx_aligned = block[TP_RX_ALIGNED];
+    far_expected = int'(block[TP_EXPECTED_LO +: SEQ_W]);
+    for (int vc = 0; vc < NUM_VC; vc++) begin
+      far_accepted[vc] = int'(block[TP_ACCEPTED_LO + 8*vc +: COUNT_W]);
+      far_freed_count[vc] = int'(block[TP_FREED_LO + 8*vc +: COUNT_W]);
+    end
+    far_block_valid = 1;
+
+    // ACCEPTED COUNTS AGREE WITH THE FLITS SENT
+    // The block may trail the announced sequence by the slots of one frame still on their way to
+    // the far queue, but never lead it.
+    if (!core_reset_flag && !far_core_reset && !core_reset_now
+        && seq_distance(acked, far_expected) <= seq_distance(acked, next_seq)) begin
+      int trail;
+      string counts;
+      trail = 0;
+      counts = "";
+      for (int vc = 0; vc < NUM_VC; vc++) begin
+        int pending;
+        pending = 0;
+        for (int seq = far_expected; seq != next_seq; seq = (seq + 1) % SEQ_SPACE)
+          for (int slot = 0; slot < 4; slot++)
+            if (retry_mask[seq][slot] && flit_vc(retry_flits[seq][slot]) == vc) pending++;
+        trail += count_distance(far_accepted[vc], count_distance(pending, sent[vc]));
+        counts = {counts, $sformatf(" VC %0d %0d of %0d", vc, far_accepted[vc], count_distance(pending, sent[vc]))};
+      end
+      if (trail > 4)
+        fail($sformatf("partner %0d: far end announces flits accepted:%s", PORT, counts));
+    end
+
+    // FAR END CORE RESET
+    if (far_core_reset) begin
+      if (!far_reset_event) begin
+        far_reset_event = 1;
+        partner_status[PORT].frames_lost += seq_distance(acked, next_seq);
+        next_seq = far_expected;
+        acked = far_expected;
+        replay_active = 0;
+        timer = 0;
+        for (int vc = 0; vc < NUM_VC; vc++) begin
+          sent[vc] = 0;
+          far_freed[vc] = 0;
+        end
+        drop_open_packets();
+        forget_records();
+        stream_blocked[SEND_STREAM] = 0;
+        stream_window[SEND_STREAM] = 0;
+        close_cut_packets();
+      end
+    end else begin
+      far_reset_event = 0;
+      reset_seen_out = 0;
+    end
+
+    // OWN CORE RESET ANSWERED
+    if (core_reset_flag && far_reset_seen) begin
+      core_reset_flag = 0;
+      next_seq = far_expected;
+      acked = far_expected;
+      for (int vc = 0; vc < NUM_VC; vc++) begin
+        sent[vc] = far_accepted[vc];
+        far_freed[vc] = far_freed_count[vc];
+      end
+      sender_resync(SEND_STREAM, far_expected);
+      stream_window[RECEIVE_STREAM] = 0;
+    end
+
+    if (!core_reset_flag && !far_core_reset && !core_reset_now)
+      for (int vc = 0; vc < NUM_VC; vc++) begin
+        if (count_distance(far_freed[vc], far_freed_count[vc]) <= count_distance(far_freed[vc], sent[vc]))
+          far_freed[vc] = far_freed_count[vc];
+        else
+          fail($sformatf("partner %0d: block frees %0d on VC %0d, beyond %0d sent", PORT,
+                         far_freed_count[vc], vc, sent[vc]));
+      end
+  endfunction
+
+  // DATA FRAME RECEIVED
+  function automatic int closing_position(logic [3:0] mask);
+    case (mask)
+      4'b0000: return 0;
+      4'b0001: return 1;
+      4'b0011: return 2;
+      4'b0111: return 3;
+      4'b1111: return 4;
+      default: return 5;
+    endcase
+  endfunction
+
+  function automatic void take_frame();
+    word_t control;
+    logic [3:0] mask;
+    int seq;
+    bit good;
+    flit_t flits [4];
+
+    control = frame[4];
+    mask = control[CW_SLOTS_LO +: 4];
+    seq = int'(control[CW_SEQ_LO +: SEQ_W]);
+    good = frame_crc(frame[0], frame[1], frame[2], frame[3], control) == control[CW_CRC_LO +: 32];
+    partner_status[PORT].frames_received++;
+    if (good && mask != '0 && seq == expected_seq && reject_request[PORT] > 0) begin
+      reject_request[PORT]--;
+      partner_status[PORT].rejected_frames++;
+      good = 0;
+    end
+    if (!good) begin
+      partner_status[PORT].crc_errors++;
+      bad_run++;
+      if (!nack_outstanding) begin
+        nack_request = 1;
+        nack_outstanding = 1;
+      end
+      if (bad_run >= 16) begin
+        partner_status[PORT].alignment_losses++;
+        aligned = 0;
+        data_mode = 0;
+        bad_run = 0;
+        link_down();
+      end
+      return;
+    end
+    bad_run = 0;
+
+    // FORMAT
+    if (control[127:125] != '0)
+      fail($sformatf("partner %0d: spare control bits set: %h", PORT, control));
+    // A replayed frame closed by a second request goes out with slot valid zero over the slots
+    // it had already sent, so only data frames must carry zeros in their empty slots.
+    for (int slot = 0; slot < 4; slot++) begin
+      flits[slot] = {control[CW_SB_LO + 16*slot +: 16], frame[slot]};
+      if (mask != '0 && !mask[slot] && flits[slot] != '0)
+        fail($sformatf("partner %0d: empty slot %0d carries data or sideband", PORT, slot));
+    end
+
+    // ACK, NACK AND CREDIT
+    if (!core_reset_flag) begin
+      take_ack(int'(control[CW_ACK_LO +: SEQ_W]), control[CW_NACK]);
+      take_credit(int'(control[CW_CVC_LO +: VC_W]), int'(control[CW_CCOUNT_LO +: COUNT_W]));
+    end
+
+    // SLOTS
+    if (mask != '0) begin
+      bit replayed;
+      if (!high_valid || (seq_distance(high_seq, seq) > 0 && seq_distance(high_seq, seq) < RETRY_FRAMES)) begin
+        high_seq = seq;
+        high_valid = 1;
+      end
+      replayed = seq != high_seq;
+      if (replayed && previous_replayed
+          && seq_distance(seq, previous_seq) < RETRY_FRAMES && seq != (previous_seq + 1) % SEQ_SPACE)
+        partner_status[PORT].nested_replays++;
+
+      if (seq == expected_seq) begin
+        if (nack_outstanding) partner_status[PORT].closing[closing_position(last_mask[3:0])]++;
+        for (int slot = 0; slot < 4; slot++) if (mask[slot]) deliver(flits[slot]);
+        record_valid[seq] = 1;
+        record_mask[seq] = mask;
+        for (int slot = 0; slot < 4; slot++) record_flits[seq][slot] = flits[slot];
+        record_valid[(seq + RETRY_FRAMES) % SEQ_SPACE] = 0;
+        expected_seq = (expected_seq + 1) % SEQ_SPACE;
+        nack_outstanding = 0;
+      end else begin
+        partner_status[PORT].seq_errors++;
+        if (record_valid[seq] && seq_distance(seq, expected_seq) <= RETRY_FRAMES) begin
+          partner_status[PORT].replay_compares++;
+          if ($countones(mask) == 1) partner_status[PORT].single_slot_compares++;
+          if (mask != record_mask[seq])
+            fail($sformatf("partner %0d: frame %0d replayed with slots %b, first sent with %b", PORT, seq,
+                           mask, record_mask[seq]));
+          for (int slot = 0; slot < 4; slot++)
+            if (mask[slot] && flits[slot] !== record_flits[seq][slot])
+              fail($sformatf("partner %0d: frame %0d slot %0d replayed as %s, first sent as %s", PORT, seq,
+                             slot, flit_text(flits[slot]), flit_text(record_flits[seq][slot])));
+        end
+        if (!nack_outstanding) begin
+          nack_request = 1;
+          nack_outstanding = 1;
+        end
+      end
+      previous_seq = seq;
+      previous_replayed = replayed;
+    end
+    last_mask = mask;
+  endfunction
+
+  // RECEIVE SIDE
+  function automatic void take_word(word_t word);
+    bit marked;
+    int index;
+
+    marked = training_word(word);
+    if (marked) begin
+      index = int'(word[19:18]);
+      partner_status[PORT].training_words++;
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        if (int'(word[32*lane + 18 +: 2]) != index || int'(word[32*lane + 16 +: 2]) != lane)
+          fail($sformatf("partner %0d: training word lanes out of step: %h", PORT, word));
+      if (data_mode) begin
+        partner_status[PORT].training_in_data++;
+        data_mode = 0;
+        frame_words = 0;
+        link_down();
+      end
+      if (index == 0) block_index = 0;
+      if (index == block_index) begin
+        for (int lane = 0; lane < NUM_LANES; lane++) block[64*index + 16*lane +: 16] = word[32*lane +: 16];
+        block_index++;
+        if (block_index == 4) begin
+          block_index = 0;
+          aligned = 1;
+          take_block();
+        end
+      end else begin
+        block_index = 0;
+      end
+      return;
+    end
+
+    block_index = 0;
+    if (!aligned) return;
+    if (!data_mode) begin
+      data_mode = 1;
+      frame_words = 0;
+    end
+    frame[frame_words] = word;
+    frame_words++;
+    if (frame_words == 5) begin
+      frame_words = 0;
+      take_frame();
+    end
+    partner_status[PORT].up = tx_up && data_mode;
+  endfunction
+
+  always @(posedge receive_clk) begin
+    if (!in_reset && receive_valid != '0) take_word(receive_data);
+  end
+
+endmodule

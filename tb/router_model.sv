@@ -1,0 +1,393 @@
+// Router side of one unit port: flits under credits in, per-VC input buffers out.
+`timescale 1ns/1ps
+
+module router_model
+  import lp_pkg::*;
+  import dione_tb_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic              clk,
+  input  logic              core_rst_n,
+  output logic              send_valid,
+  output logic [FLIT_W-1:0] send_flit,
+  input  logic              send_credit_valid,
+  input  logic [VC_W-1:0]   send_credit_vc,
+  input  logic              receive_valid,
+  input  logic [FLIT_W-1:0] receive_flit,
+  output logic              receive_credit_valid,
+  output logic [VC_W-1:0]   receive_credit_vc,
+  output logic              ready,
+  input  logic              unit_ready
+);
+
+  localparam int GRACE = 12;              // cycles a flit or credit may still arrive after the link fell
+  localparam int READY_FALL_EDGE = 3;     // core edges from core_rst_n low to ready_out low
+  localparam int READY_RISE_EDGE = 5;     // core edges from core_rst_n high to ready_out high
+  localparam int FIRST_CREDIT_EDGE = 13;  // first edge that samples a credit from the unit
+
+  longint unsigned random_state;
+
+  // LINK
+  bit ready_pin;
+  bit last_unit_ready;
+  int up_cycles;
+  int down_cycles;
+  int release_edges;
+  int fall_edges;
+  bit ready_before_fall;
+  bit released_once;
+  bit first_credit_seen;
+  bit probe_armed;
+  bit probe_hold;
+  int probe_held;
+
+  // SENDING TO THE UNIT
+  int credit [NUM_VC];
+  flit_t source [NUM_VC][$];
+  bit packet_open [NUM_VC];
+  bit packet_lossable [NUM_VC];
+  int vc_turn;
+  int serial [NUM_VC];
+  int packet_count;
+  int probe_serial;
+
+  // RECEIVING FROM THE UNIT
+  int occupancy [NUM_VC];
+  int granted [NUM_VC];
+  int late [NUM_VC];
+  int pending [NUM_VC];
+  longint cycle;
+  longint release_cycle [NUM_VC][$];
+  int open_source [NUM_VC];
+  int open_packet [NUM_VC];
+  bit headless_ok [NUM_VC];
+  int discard_source [NUM_VC];
+  int discard_packet [NUM_VC];
+  int return_turn;
+
+  initial begin
+    random_state = random_start(50 + PORT);
+    send_valid = 1'b0;
+    send_flit = '0;
+    receive_credit_valid = 1'b0;
+    receive_credit_vc = '0;
+    ready = 1'b1;
+    ready_pin = 1'b1;
+    for (int vc = 0; vc < NUM_VC; vc++) begin
+      open_source[vc] = -1;
+      open_packet[vc] = -1;
+      discard_source[vc] = -1;
+      discard_packet[vc] = -1;
+    end
+  end
+
+  // TRAFFIC SOURCE
+  function automatic void refill(int vc);
+    int length;
+    int route;
+    if (!router_cfg[PORT].traffic || !router_cfg[PORT].vc_mask[vc] || router_cfg[PORT].budget == 0) return;
+    if (router_cfg[PORT].budget > 0) router_cfg[PORT].budget--;
+    length = random_range(random_state, router_cfg[PORT].length_min, router_cfg[PORT].length_max);
+    route = pick_bit(random_state, router_cfg[PORT].route_mask);
+    packet_count++;
+    for (int i = 0; i < length; i++) begin
+      source[vc].push_back(make_flit(FROM_ROUTER, PORT, vc, route, packet_count, serial[vc],
+                                     i == 0, i == length - 1));
+      serial[vc]++;
+    end
+  endfunction
+
+  function automatic bit sending_packet();
+    for (int vc = 0; vc < NUM_VC; vc++) if (packet_open[vc]) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit pick_send(output flit_t flit);
+    flit = '0;
+    if (random_below(random_state, 100) >= router_cfg[PORT].send_percent) return 0;
+    for (int i = 1; i <= NUM_VC; i++) begin
+      int vc;
+      vc = (vc_turn + i) % NUM_VC;
+      if (source[vc].size() == 0 && router_cfg[PORT].ready) refill(vc);
+      if (source[vc].size() != 0 && credit[vc] > 0) begin
+        flit = source[vc].pop_front();
+        credit[vc]--;
+        if (flit[F_HEAD]) packet_lossable[vc] = 0;
+        if (stream_window[DOWN + PORT]) packet_lossable[vc] = 1;
+        packet_open[vc] = !flit[F_TAIL];
+        expect_flit(DOWN + PORT, flit, packet_lossable[vc], -1);
+        router_status[PORT].sent++;
+        vc_turn = vc;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // FLITS FROM THE UNIT
+  // While ready is low, and for the headless rest of a packet cut by lowering it, flits are
+  // discarded as the router must. They still have to come in order.
+  function automatic void take_flit(flit_t flit);
+    int vc;
+    int source_port;
+    string where;
+    vc = flit_vc(flit);
+    where = $sformatf("router %0d", PORT);
+    if (vc >= NUM_VC) begin
+      fail($sformatf("%s: flit on VC %0d", where, vc));
+      return;
+    end
+
+    // CREDIT
+    if (late[vc] > 0) late[vc]--;
+    else if (granted[vc] > 0) granted[vc]--;
+    else fail($sformatf("%s: flit on VC %0d without a credit (%s)", where, vc, flit_text(flit)));
+    if (up_cycles == 0 && down_cycles > GRACE)
+      fail($sformatf("%s: flit while the router link is down", where));
+    occupancy[vc]++;
+    release_cycle[vc].push_back(cycle + router_cfg[PORT].drain_delay);
+    router_status[PORT].received++;
+    router_status[PORT].occupancy[vc] = occupancy[vc];
+    if (probe_hold && vc == 0) begin
+      pending[0] += probe_held;
+      probe_hold = 0;
+    end
+
+    // POISONED TAIL OF A CUT PACKET
+    if (is_poisoned_tail(flit)) begin
+      if (open_source[vc] < 0) begin
+        fail($sformatf("%s: poisoned tail on VC %0d with no packet open", where, vc));
+      end else begin
+        if (flit_route(flit) != PORT) fail($sformatf("%s: poisoned tail routed to %0d", where, flit_route(flit)));
+        cut_packet(UP + open_source[vc], vc, open_packet[vc], where);
+        open_source[vc] = -1;
+        router_status[PORT].poisoned_tails++;
+      end
+      return;
+    end
+
+    // SOURCE AND ROUTE
+    if (flit_kind(flit) != FROM_PARTNER) begin
+      fail($sformatf("%s: flit that no partner sent (%s)", where, flit_text(flit)));
+      return;
+    end
+    source_port = flit_source(flit);
+    if (flit_route(flit) != PORT) fail($sformatf("%s: flit for output %0d (%s)", where, flit_route(flit), flit_text(flit)));
+
+    // DISCARDED FLITS
+    if (!ready_pin || (discard_source[vc] == source_port && discard_packet[vc] == flit_packet(flit))
+        || (!flit[F_HEAD] && open_source[vc] < 0 && headless_ok[vc])) begin
+      arrive(UP + source_port, flit, where, 1);
+      router_status[PORT].discarded++;
+      discard_source[vc] = flit[F_TAIL] ? -1 : source_port;
+      discard_packet[vc] = flit_packet(flit);
+      return;
+    end
+
+    // PACKETS WHOLE PER VC
+    if (flit[F_HEAD]) begin
+      headless_ok[vc] = 0;
+      if (open_source[vc] >= 0)
+        fail($sformatf("%s: VC %0d head from port %0d inside the open packet of port %0d", where, vc,
+                       source_port, open_source[vc]));
+      if (!flit[F_TAIL]) begin
+        open_source[vc] = source_port;
+        open_packet[vc] = flit_packet(flit);
+      end
+    end else begin
+      if (open_source[vc] != source_port || open_packet[vc] != flit_packet(flit))
+        fail($sformatf("%s: VC %0d packets interleaved, port %0d flit inside packet of port %0d (%s)",
+                       where, vc, source_port, open_source[vc], flit_text(flit)));
+      if (flit[F_TAIL]) open_source[vc] = -1;
+    end
+
+    arrive(UP + source_port, flit, where);
+  endfunction
+
+  // CYCLE
+  always @(posedge clk) begin
+    bit unit_up;
+    bit active;
+    bit next_send_valid;
+    flit_t next_send_flit;
+    bit next_credit_valid;
+    int next_credit_vc;
+    bit credit_in;
+    int credit_vc_in;
+    bit flit_in;
+    flit_t flit_value;
+
+    cycle++;
+    unit_up = unit_ready === 1'b1;
+    credit_in = send_credit_valid === 1'b1;
+    credit_vc_in = int'(send_credit_vc);
+    flit_in = receive_valid === 1'b1;
+    flit_value = receive_flit;
+    if (outputs_checked && ($isunknown(unit_ready) || $isunknown(send_credit_valid) || $isunknown(receive_valid)))
+      fail($sformatf("router %0d: unknown value on a control output of the unit", PORT));
+
+    // EDGES AFTER THE CORE RESET PIN MOVES
+    if (core_rst_n === 1'b1) begin
+      release_edges++;
+      fall_edges = 0;
+      released_once = 1;
+    end else begin
+      if (fall_edges == 0) ready_before_fall = last_unit_ready;
+      fall_edges++;
+      release_edges = 0;
+      first_credit_seen = 0;
+    end
+    if (released_once && fall_edges == READY_FALL_EDGE && unit_up != ready_before_fall)
+      fail($sformatf("router %0d: ready_out changed before core edge %0d after the reset fell", PORT,
+                     READY_FALL_EDGE));
+    if (released_once && fall_edges == READY_FALL_EDGE + 1 && unit_up)
+      fail($sformatf("router %0d: ready_out still high at core edge %0d after the reset fell", PORT,
+                     READY_FALL_EDGE + 1));
+    if (release_edges >= 1 && release_edges <= READY_RISE_EDGE && unit_up)
+      fail($sformatf("router %0d: ready_out high at core edge %0d after the reset rose", PORT, release_edges));
+    if (release_edges == READY_RISE_EDGE + 1 && ready_pin && !unit_up)
+      fail($sformatf("router %0d: ready_out still low at core edge %0d after the reset rose", PORT, release_edges));
+    if (credit_in && !first_credit_seen && release_edges != 0) begin
+      first_credit_seen = 1;
+      if (release_edges != FIRST_CREDIT_EDGE)
+        fail($sformatf("router %0d: first credit after the core reset at edge %0d, not %0d", PORT,
+                       release_edges, FIRST_CREDIT_EDGE));
+    end
+
+    // LINK STATE
+    active = unit_up && ready_pin;
+    if (active) begin
+      up_cycles++;
+      down_cycles = 0;
+    end else begin
+      if (down_cycles == 0)
+        for (int vc = 0; vc < NUM_VC; vc++) begin
+          late[vc] += granted[vc];
+          granted[vc] = 0;
+          credit[vc] = 0;
+          pending[vc] = 0;
+        end
+      down_cycles++;
+      up_cycles = 0;
+      if (down_cycles == GRACE)
+        for (int vc = 0; vc < NUM_VC; vc++) late[vc] = 0;
+    end
+
+    // UNIT CORE RESET
+    if (last_unit_ready && !unit_up) begin
+      for (int vc = 0; vc < NUM_VC; vc++) begin
+        if (packet_open[vc]) source[vc].delete();
+        packet_open[vc] = 0;
+        if (open_source[vc] >= 0) cut_packet(UP + open_source[vc], vc, open_packet[vc],
+                                              $sformatf("router %0d", PORT));
+        open_source[vc] = -1;
+      end
+    end
+    if (!last_unit_ready && unit_up) stream_window[DOWN + PORT] = 0;
+    last_unit_ready = unit_up;
+
+    // CREDITS FROM THE UNIT
+    if (credit_in) begin
+      if (credit_vc_in >= NUM_VC) begin
+        fail($sformatf("router %0d: credit for VC %0d", PORT, credit_vc_in));
+      end else if (active) begin
+        credit[credit_vc_in]++;
+        if (credit[credit_vc_in] > TXQ_DEPTH)
+          fail($sformatf("router %0d: %0d credits held on VC %0d, more than the %0d queue entries", PORT,
+                         credit[credit_vc_in], credit_vc_in, TXQ_DEPTH));
+      end else if (down_cycles > GRACE) begin
+        fail($sformatf("router %0d: credit while the router link is down", PORT));
+      end
+    end
+
+    // FLITS FROM THE UNIT
+    if (flit_in) take_flit(flit_value);
+
+    // BUFFER DRAIN
+    if (!router_cfg[PORT].drain_stall)
+      for (int vc = 0; vc < NUM_VC; vc++)
+        if (release_cycle[vc].size() != 0 && release_cycle[vc][0] <= cycle) begin
+          void'(release_cycle[vc].pop_front());
+          occupancy[vc]--;
+          router_status[PORT].occupancy[vc] = occupancy[vc];
+          if (active && up_cycles > 1) pending[vc]++;
+        end
+
+    // CREDITS TO THE UNIT
+    // Credits restart in the first cycle both ready signals are seen high, one per free entry.
+    // The credit probe puts one VC 0 credit at the edge before the first that counts and one at
+    // that edge, and holds back the rest of VC 0 until its one flit arrives.
+    if (active && up_cycles == 1)
+      for (int vc = 0; vc < NUM_VC; vc++) pending[vc] = ROUTER_BUFFER - occupancy[vc] - late[vc] - granted[vc];
+    if (active && up_cycles == 1 && probe_hold) begin
+      probe_held = pending[0];
+      pending[0] = 0;
+    end
+    next_credit_valid = 0;
+    next_credit_vc = 0;
+    if (router_cfg[PORT].credit_check && core_rst_n !== 1'b1) begin
+      probe_armed = 1;
+      router_cfg[PORT].credit_check = 0;
+    end
+    if (probe_armed && (release_edges == READY_RISE_EDGE - 1 || release_edges == READY_RISE_EDGE)) begin
+      next_credit_valid = 1;
+      if (release_edges == READY_RISE_EDGE) begin
+        granted[0]++;
+        probe_armed = 0;
+        probe_hold = 1;
+      end
+    end else if (active) begin
+      for (int i = 1; i <= NUM_VC; i++) begin
+        int vc;
+        vc = (return_turn + i) % NUM_VC;
+        if (pending[vc] > 0) begin
+          pending[vc]--;
+          granted[vc]++;
+          next_credit_valid = 1;
+          next_credit_vc = vc;
+          return_turn = vc;
+          break;
+        end
+      end
+    end
+
+    // FLITS TO THE UNIT
+    // Ready falls only between the packets that the router sends.
+    next_send_valid = 0;
+    next_send_flit = '0;
+    if (router_cfg[PORT].probe && !unit_up) begin
+      probe_serial++;
+      next_send_valid = 1;
+      next_send_flit = make_flit(FROM_PROBE, PORT, probe_serial % NUM_VC, 0, 0, probe_serial, 1, 1);
+    end else if (active && (router_cfg[PORT].ready || sending_packet())) begin
+      next_send_valid = pick_send(next_send_flit);
+    end
+    if (router_cfg[PORT].ready) begin
+      ready_pin = 1;
+    end else if (ready_pin && !next_send_valid && !sending_packet()) begin
+      ready_pin = 0;
+      router_status[PORT].ready_drops++;
+      mark_route_lossable(PORT);
+      for (int vc = 0; vc < NUM_VC; vc++) begin
+        headless_ok[vc] = 1;
+        if (open_source[vc] >= 0) begin
+          discard_source[vc] = open_source[vc];
+          discard_packet[vc] = open_packet[vc];
+        end
+        open_source[vc] = -1;
+      end
+    end
+
+    router_status[PORT].idle = 1;
+    for (int vc = 0; vc < NUM_VC; vc++)
+      if (source[vc].size() != 0 || packet_open[vc] || open_source[vc] >= 0) router_status[PORT].idle = 0;
+
+    send_valid <= next_send_valid;
+    send_flit <= next_send_flit;
+    receive_credit_valid <= next_credit_valid;
+    receive_credit_vc <= next_credit_vc[VC_W-1:0];
+    ready <= ready_pin;
+  end
+
+endmodule
