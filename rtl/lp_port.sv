@@ -267,6 +267,7 @@ module lp_port
   logic [FLIT_W-1:0]         flit;
   logic                      flit_take;
   logic                      load_counts;
+  logic                      load_freed;
   logic [NUM_VC*COUNT_W-1:0] far_accepted;
   logic [NUM_VC*COUNT_W-1:0] far_freed;
   logic                      drop_window;
@@ -287,6 +288,7 @@ module lp_port
     .far_credit_vc    (far_credit_vc),
     .far_credit_count (far_credit_count),
     .load_counts      (load_counts),
+    .load_freed       (load_freed),
     .far_accepted     (far_accepted),
     .far_freed        (far_freed),
     .drop_window      (drop_window)
@@ -330,6 +332,7 @@ module lp_port
     .fifo_wr_data       (fifo_wr_data),
     .fifo_count         (fifo_count),
     .load_counts        (load_counts),
+    .load_freed         (load_freed),
     .far_accepted       (far_accepted),
     .far_freed          (far_freed),
     .drop_window        (drop_window),

@@ -20,6 +20,7 @@ module lp_tx_queue
   input  logic [VC_W-1:0]           far_credit_vc,
   input  logic [COUNT_W-1:0]        far_credit_count,
   input  logic                      load_counts,
+  input  logic                      load_freed,
   input  logic [NUM_VC*COUNT_W-1:0] far_accepted,
   input  logic [NUM_VC*COUNT_W-1:0] far_freed,
   input  logic                      drop_window
@@ -138,6 +139,11 @@ module lp_tx_queue
         end else if (load_counts) begin
           sent_count[vc] <= far_accepted[COUNT_W*vc +: COUNT_W];
           freed_count[vc] <= far_freed[COUNT_W*vc +: COUNT_W];
+        end else if (load_freed) begin
+          freed_count[vc] <= far_freed[COUNT_W*vc +: COUNT_W];
+          if (take && offer_vc == VC_W'(vc)) begin
+            sent_count[vc] <= sent_count[vc] + COUNT_W'(1);
+          end
         end else begin
           if (take && offer_vc == VC_W'(vc)) begin
             sent_count[vc] <= sent_count[vc] + COUNT_W'(1);
@@ -188,7 +194,7 @@ module lp_tx_queue
       end
       shared_q <= shared_sum;
       earlier_take <= |last_take;
-      if (load_counts) begin
+      if (load_counts || load_freed) begin
         settle <= 2'd2;
       end else if (settle != '0) begin
         settle <= settle - 2'd1;
@@ -253,7 +259,7 @@ module lp_tx_queue
     end
   end
 
-  assign refill = (!offer_full || take) && settle == '0 && !load_counts && !drop_window && |eligible;
+  assign refill = (!offer_full || take) && settle == '0 && !load_counts && !load_freed && !drop_window && |eligible;
 
   // OFFER REGISTER
   logic offer_gclk;
