@@ -17,9 +17,15 @@ module dione_lp_tb;
   logic [PORTS-1:0] tx_clk = '0;
   longint core_cycle;
 
+  // The halves are rounded to the 1 ps step apart, so that the period stays exact.
   initial begin
+    real high;
     void'($value$plusargs("period_ns=%f", core_period));
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    high = $floor(core_period * 500.0) / 1000.0;
+    forever begin
+      #(core_period - high) core_clk = 1'b1;
+      #(high) core_clk = 1'b0;
+    end
   end
 
   initial forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
@@ -306,6 +312,8 @@ module dione_lp_tb;
       partner_cfg[p].replay_timeout = 600;
       partner_cfg[p].gap_percent = 0;
       partner_cfg[p].hold_reset = 0;
+      partner_cfg[p].silent = 0;
+      partner_cfg[p].block_fault = 0;
       partner_cfg[p].budget = -1;
       corrupt_request[p].count = 0;
       reject_request[p] = 0;
@@ -389,8 +397,35 @@ module dione_lp_tb;
       end
     end
     forget_lossable();
+
+    // EVERY CREDIT COMES HOME
+    // Once at rest each partner must see every far queue entry freed again, and each router hold
+    // a credit for every entry of the unit's transmit queues.
+    waited = 0;
+    while (!credits_home()) begin
+      wait_core(10);
+      waited += 10;
+      if (waited > 400) begin
+        string left;
+        left = "";
+        for (int p = 0; p < PORTS; p++)
+          for (int vc = 0; vc < NUM_VC; vc++)
+            left = {left, $sformatf(" p%0d/vc%0d %0d,%0d", p, vc, partner_status[p].outstanding[vc],
+                                    router_status[p].credits[vc])};
+        fail($sformatf("credits not all returned %s; link outstanding and router credits:%s", why, left));
+        return;
+      end
+    end
     wait_core(50);
   endtask
+
+  function automatic bit credits_home();
+    for (int p = 0; p < PORTS; p++)
+      for (int vc = 0; vc < NUM_VC; vc++)
+        if (partner_status[p].outstanding[vc] != 0
+            || (rtr_ready_in[p] === 1'b1 && router_status[p].credits[vc] != TXQ_DEPTH)) return 0;
+    return 1;
+  endfunction
 
   // Traffic stops after the packets in progress.
   task automatic drain(string why);
@@ -459,7 +494,6 @@ module dione_lp_tb;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    void'($value$plusargs("seed=%d", run_seed));
     void'($value$plusargs("errors=%d", error_limit));
     note($sformatf("run %s, seed %0d, core period %0.3f ns", test_name, run_seed, core_period));
     default_settings();

@@ -215,6 +215,20 @@
     if (partner_status[3].alignment_losses == 0) fail("partner 3 never lost alignment on dropped words");
     if (partner_status[3].nacks_sent == 0) fail("partner 3 sent no nack on corrupted words");
     write_port(2, REG_CONTROL, REPLAY_TIMEOUT_RESET);
+
+    // SILENT PARTNER WITH A TIMEOUT BELOW THE FLOOR
+    // A timeout of 6 acts as 64, so 1000 silent cycles allow about 15 timer replays.
+    write_port(3, REG_CONTROL, 6);
+    clear_port_counter(3, REG_TIMER_REPLAYS);
+    traffic(0, 4'b1000);
+    wait_core(100);
+    partner_cfg[3].silent = 1;
+    wait_core(1000);
+    partner_cfg[3].silent = 0;
+    expect_port_range(3, REG_TIMER_REPLAYS, 10, 1000 / 64 + 3, "TIMER_REPLAYS");
+    wait_links_up("after the silent partner");
+    drain("after the silent partner");
+    write_port(3, REG_CONTROL, REPLAY_TIMEOUT_RESET);
   endtask
 
   // LANE SKEW AND RETRAINING
@@ -236,18 +250,27 @@
     wait_core(600);
 
     // SKEW CHANGE WITHOUT A RESET
+    // The first block of the retraining flips core_reset under a good check, the next one
+    // carries a bad check. Neither may start the answer to a core reset.
+    partner_cfg[0].block_fault = 1;
     channel_cfg[TO_UNIT][0].skew = '{1, 3, 2, 0};
+    while (partner_cfg[0].block_fault != 0 && partner_status[0].link_ups < 3) wait_core(5);
+    partner_cfg[0].block_fault = 3;
     wait_core(300);
     wait_links_up("after a skew change");
     wait_core(400);
     drain("after training");
     if (partner_status[0].link_ups < 2) fail("port 0 did not retrain after its lane skew changed");
+    if (partner_status[0].corrupted_frames < 2) fail("partner 0 sent no faulty training block");
+    expect_port(0, REG_FRAMES_LOST, 0, "FRAMES_LOST");
     for (int p = 0; p < PORTS; p++) expect_port(p, REG_STATUS, 32'h0000_0003, "STATUS");
   endtask
 
   // ECC INJECTION INTO THE RETRY BUFFER AND THE VC QUEUE
   task automatic inject_retry(int port, bit double, int bit_a, int bit_b);
     logic [31:0] arm;
+    int poisoned;
+    poisoned = poison_seen[DOWN + port];
     arm = {8'd0, bit_b[7:0], bit_a[7:0], 6'd0, double, 1'b1};
     write_port(port, REG_ECC_INJECT, arm);
     reject_request[port] = 1;
@@ -261,9 +284,9 @@
     expect_port(port, REG_ECC_INJECT, arm & ~32'h1, "ECC_INJECT");
     expect_port(port, REG_ECC_CORRECTED, !double, "ECC_CORRECTED");
     expect_port(port, REG_ECC_DETECTED, double, "ECC_DETECTED");
-    if (double && poison_seen[DOWN + port] != 1)
-      fail($sformatf("port %0d: double error in the retry buffer gave %0d poisoned flits", port,
-                     poison_seen[DOWN + port]));
+    if (poison_seen[DOWN + port] - poisoned != double)
+      fail($sformatf("port %0d: %0s error in the retry buffer gave %0d poisoned flits", port,
+                     double ? "double" : "single", poison_seen[DOWN + port] - poisoned));
     clear_port_counter(port, REG_ECC_CORRECTED);
     clear_port_counter(port, REG_ECC_DETECTED);
     partner_status[port].rejected_frames = 0;
@@ -271,6 +294,8 @@
 
   task automatic inject_queue(int port, bit double, int bit_a, int bit_b);
     logic [31:0] arm;
+    int poisoned;
+    poisoned = poison_seen[UP + port];
     arm = {8'd0, bit_b[7:0], bit_a[7:0], 4'd0, port[1:0], double, 1'b1};
     ring.write(0, TOP_REG_ECC_INJECT, arm);
     if (double) poison_allowed[UP + port] = 1;
@@ -282,9 +307,9 @@
     expect_top(TOP_REG_ECC_INJECT, arm & ~32'h1, "ECC_INJECT");
     expect_top(TOP_REG_VCQ_CORRECTED + port, !double, "VCQ_CORRECTED");
     expect_top(TOP_REG_VCQ_DETECTED + port, double, "VCQ_DETECTED");
-    if (double && poison_seen[UP + port] != 1)
-      fail($sformatf("port %0d: double error in the VC queue gave %0d poisoned flits", port,
-                     poison_seen[UP + port]));
+    if (poison_seen[UP + port] - poisoned != double)
+      fail($sformatf("port %0d: %0s error in the VC queue gave %0d poisoned flits", port,
+                     double ? "double" : "single", poison_seen[UP + port] - poisoned));
     ring.write(0, TOP_REG_VCQ_CORRECTED + port, '0);
     ring.write(0, TOP_REG_VCQ_DETECTED + port, '0);
   endtask
@@ -298,6 +323,10 @@
     inject_queue(1, 1, 145, 150);
     inject_queue(2, 0, 100, 0);
     inject_queue(2, 1, 153, 158);
+
+    // Head, tail and VC leave from flops, so a double error there only poisons the flit.
+    inject_retry(0, 1, 129, 130);
+    inject_queue(2, 1, 129, 130);
   endtask
 
   // CREDIT EXHAUSTION AND ROUTER READY
@@ -325,8 +354,10 @@
 
   task automatic run_credits();
     // STALLED FAR QUEUE
+    // One-flit packets, so that the router is never inside a packet when it lowers ready.
     partner_cfg[1].free_stall = 1;
     router_cfg[1].vc_mask = 1;
+    router_cfg[1].length_max = 1;
     traffic(0, 4'b0010);
     wait_core(700);
     if (partner_status[1].queue_now[0] != VCQ_RESERVED + POOL_SHARED)
@@ -337,9 +368,15 @@
     if (partner_status[1].queue_now[NUM_VC - 1] != VCQ_RESERVED)
       fail($sformatf("VC %0d got %0d entries of a full far queue, not its %0d reserved", NUM_VC - 1,
                      partner_status[1].queue_now[NUM_VC - 1], VCQ_RESERVED));
+
+    // The port comes up again with the transmit queue still holding flits, so only its free
+    // entries may come back as credits.
+    lower_router_ready(1, 100);
+    wait_core(100);
     partner_cfg[1].free_stall = 0;
     drain("after the stalled far queue");
     router_cfg[1].vc_mask = (1 << NUM_VC) - 1;
+    router_cfg[1].length_max = 4;
 
     // STALLED ROUTER OUTPUT
     router_cfg[2].drain_stall = 1;
@@ -383,6 +420,8 @@
   // CORE RESETS OF THE UNIT AND OF A PARTNER
   task automatic run_reset_core();
     logic [31:0] value;
+    int held;
+    int cut;
     write_port(1, REG_CONTROL, 700);
     for (int p = 0; p < PORTS; p++) begin
       partner_cfg[p].length_min = 2;
@@ -395,7 +434,9 @@
     wait_core(500);
 
     // UNIT CORE RESET IN MID-TRAFFIC, A RING ACCESS WAITING ACROSS IT
+    // Partner 0 answers with one block that claims reset_seen too early.
     for (int p = 0; p < PORTS; p++) router_cfg[p].credit_check = 1;
+    partner_cfg[0].block_fault = 2;
     #0.3;
     core_rst_n = 1'b0;
     unit_core_reset($realtime);
@@ -434,9 +475,42 @@
     partner_cfg[1].hold_reset = 0;
     wait_links_up("after the partner's core reset");
     wait_core(500);
-    drain("after the core resets");
     if (cut_packets[UP + 1] == 0) fail("no packet from port 1 was closed by a poisoned tail");
     expect_port_range(1, REG_FRAMES_LOST, 1, 2 * RETRY_FRAMES, "FRAMES_LOST");
+
+    // UNIT AND ALL PARTNERS RESET TOGETHER
+    #0.3;
+    core_rst_n = 1'b0;
+    unit_core_reset($realtime);
+    for (int p = 0; p < PORTS; p++) partner_cfg[p].hold_reset = 1;
+    #60;
+    for (int p = 0; p < PORTS; p++) partner_cfg[p].hold_reset = 0;
+    core_rst_n = 1'b1;
+    wait_links_up("after the unit and its partners were reset together");
+    wait_core(300);
+    drain("after the core resets");
+
+    // PARTNER CORE RESET WITH THE UNIT'S QUEUE FULL
+    // With the routers stalled, port 2's queue fills to the pool limit with a packet open. The
+    // unit may close it with a poisoned tail only once the pool rule admits one.
+    for (int p = 0; p < PORTS; p++) router_cfg[p].drain_stall = 1;
+    partner_cfg[2].length_min = 12;
+    partner_cfg[2].length_max = 16;
+    traffic(4'b0100, 0);
+    wait_core(600);
+    for (int i = 0; i < 20 && !partner_status[2].inside_packet; i++) wait_core(20);
+    held = 0;
+    for (int vc = 0; vc < NUM_VC; vc++) held += partner_status[2].outstanding[vc];
+    if (held != VCQ_DEPTH) fail($sformatf("port 2 queue holds %0d flits against the stalled routers", held));
+    cut = cut_packets[UP + 2];
+    partner_cfg[2].hold_reset = 1;
+    #50;
+    partner_cfg[2].hold_reset = 0;
+    wait_core(300);
+    for (int p = 0; p < PORTS; p++) router_cfg[p].drain_stall = 0;
+    wait_links_up("after the partner's reset with the unit's queue full");
+    drain("after the partner's reset with the unit's queue full");
+    if (cut_packets[UP + 2] == cut) fail("the packet cut on port 2 was not closed by a poisoned tail");
     note($sformatf("poisoned tails: %0d made by partners, %0d seen by routers",
                    partner_status[0].poisoned_tails_made + partner_status[1].poisoned_tails_made
                    + partner_status[2].poisoned_tails_made + partner_status[3].poisoned_tails_made,
@@ -468,6 +542,34 @@
         wait_core(150);
       end
     end
+    // A LONG TX RESET UNDER A SHORT REPLAY TIMEOUT
+    // The timer must stay at zero while the link is down, so no replay counts during the hold.
+    write_port(1, REG_CONTROL, 64);
+    clear_port_counter(1, REG_TIMER_REPLAYS);
+    #0.2;
+    tx_rst_n[1] = 1'b0;
+    #600;
+    @(posedge tx_clk[1]);
+    #0.1;
+    tx_rst_n[1] = 1'b1;
+    wait_links_up("after the long tx reset of port 1");
+    expect_port(1, REG_TIMER_REPLAYS, 0, "TIMER_REPLAYS");
+    write_port(1, REG_CONTROL, REPLAY_TIMEOUT_RESET);
+
+    // ONE VC IDLE AFTER A TX RESET
+    // The credit field goes round every VC, so the count of the idle one must still come home.
+    for (int p = 0; p < PORTS; p++) begin
+      partner_cfg[p].vc_mask = 1 << (NUM_VC - 1);
+      router_cfg[p].vc_mask = 1 << (NUM_VC - 1);
+    end
+    #0.2;
+    tx_rst_n[2] = 1'b0;
+    #40;
+    @(posedge tx_clk[2]);
+    #0.1;
+    tx_rst_n[2] = 1'b1;
+    wait_links_up("after the tx reset of port 2");
+    wait_core(300);
     drain("after the PHY resets");
   endtask
 

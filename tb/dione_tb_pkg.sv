@@ -60,6 +60,7 @@ package dione_tb_pkg;
 
   function automatic longint unsigned random_start(int salt);
     longint unsigned state;
+    void'($value$plusargs("seed=%d", run_seed));
     state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(run_seed) << 20) ^ longint'(salt * 7919 + 1);
     for (int i = 0; i < 4; i++) void'(random_step(state));
     return state;
@@ -197,6 +198,7 @@ package dione_tb_pkg;
     flit_t flit;
     int packet;
     bit lossable;
+    bit unit_cut;          // made lossable by a core reset of the unit itself
     int epoch;
     int seq;
     realtime pin_time;
@@ -207,6 +209,7 @@ package dione_tb_pkg;
   bit stream_blocked [STREAMS];      // flits pushed now must never arrive
   int stream_epoch [STREAMS];
   int stream_reset_acked [STREAMS];
+  int stream_reset_window [STREAMS];
   int poison_allowed [STREAMS];
   int poison_seen [STREAMS];
   int delivered [STREAMS];
@@ -220,6 +223,7 @@ package dione_tb_pkg;
     entry.flit = flit;
     entry.packet = flit_packet(flit);
     entry.lossable = lossable || stream_window[stream];
+    entry.unit_cut = 0;
     entry.epoch = stream_epoch[stream];
     entry.seq = seq;
     entry.pin_time = 1.0e12;
@@ -308,10 +312,12 @@ package dione_tb_pkg;
   endfunction
 
   // The sender of a stream was core reset: what it had sent may be lost, decided later by the
-  // expected sequence that the far end announces.
-  function automatic void sender_reset(int stream, int acked);
+  // expected sequence that the far end announces. Frames acked before the reset had all been
+  // accepted, though their flits may still wait in the far queue.
+  function automatic void sender_reset(int stream, int acked, int next_seq);
     mark_lossable(stream);
     stream_reset_acked[stream] = acked;
+    stream_reset_window[stream] = seq_distance(acked, next_seq);
     stream_epoch[stream]++;
   endfunction
 
@@ -325,8 +331,9 @@ package dione_tb_pkg;
       foreach (expected[stream][vc][i]) begin
         expect_t entry;
         entry = expected[stream][vc][i];
-        if (entry.epoch == old_epoch) begin
-          if (seq_distance(stream_reset_acked[stream], entry.seq) < limit) begin
+        if (entry.epoch == old_epoch && !entry.unit_cut) begin
+          if (seq_distance(stream_reset_acked[stream], entry.seq) < limit
+              || seq_distance(stream_reset_acked[stream], entry.seq) >= stream_reset_window[stream]) begin
             entry.lossable = 0;
             kept.push_back(entry);
           end else begin
@@ -353,6 +360,7 @@ package dione_tb_pkg;
             lost[stream]++;
           end else begin
             entry.lossable = 1;
+            entry.unit_cut = 1;
             kept.push_back(entry);
           end
         end
@@ -394,6 +402,8 @@ package dione_tb_pkg;
     int replay_timeout;
     int gap_percent;
     bit hold_reset;
+    bit silent;            // send nothing at all, not even idle frames
+    int block_fault;       // next training block: 1 core_reset flipped, 2 reset_seen flipped, 3 bad check
     int budget;            // packets still to start, or -1 for no limit
   } partner_cfg_t;
 
@@ -444,6 +454,7 @@ package dione_tb_pkg;
   typedef struct {
     bit up;
     bit idle;
+    bit inside_packet;
     int link_ups;
     int frames_received;
     int training_words;
@@ -467,6 +478,7 @@ package dione_tb_pkg;
     int closing [6];
     int queue_peak [NUM_VC];
     int queue_now [NUM_VC];
+    int outstanding [NUM_VC];
   } partner_status_t;
 
   typedef struct {
@@ -476,6 +488,7 @@ package dione_tb_pkg;
     int discarded;
     int poisoned_tails;
     int ready_drops;
+    int credits [NUM_VC];
     int occupancy [NUM_VC];
   } router_status_t;
 

@@ -209,7 +209,7 @@ module link_partner
   endfunction
 
   function automatic void core_reset();
-    sender_reset(SEND_STREAM, acked);
+    sender_reset(SEND_STREAM, acked, next_seq);
     stream_window[RECEIVE_STREAM] = 1;
     mark_lossable(RECEIVE_STREAM);
     reset_all();
@@ -261,7 +261,15 @@ module link_partner
       payload[TP_ACCEPTED_LO + 8*vc +: COUNT_W] = accepted[vc][COUNT_W-1:0];
       payload[TP_FREED_LO + 8*vc +: COUNT_W] = freed[vc][COUNT_W-1:0];
     end
+    case (partner_cfg[PORT].block_fault)
+      1: payload[TP_CORE_RESET] = ~payload[TP_CORE_RESET];
+      2: payload[TP_RESET_SEEN] = ~payload[TP_RESET_SEEN];
+      default: ;
+    endcase
     payload[255:224] = block_crc(payload);
+    if (partner_cfg[PORT].block_fault == 3) payload[TP_EXPECTED_LO] = ~payload[TP_EXPECTED_LO];
+    if (partner_cfg[PORT].block_fault != 0) partner_status[PORT].corrupted_frames++;
+    partner_cfg[PORT].block_fault = 0;
     for (int index = 0; index < 4; index++) begin
       word_t word;
       for (int lane = 0; lane < NUM_LANES; lane++)
@@ -410,6 +418,10 @@ module link_partner
       in_reset = 1;
       send_valid <= '0;
       send_data <= '0;
+    end else if (partner_cfg[PORT].silent) begin
+      in_reset = 0;
+      send_valid <= '0;
+      send_data <= '0;
     end else begin
       in_reset = 0;
       run_frees();
@@ -428,6 +440,10 @@ module link_partner
       end
     end
     partner_status[PORT].idle = tx_up && !replay_active && acked == next_seq && !in_reset;
+    partner_status[PORT].inside_packet = 0;
+    for (int vc = 0; vc < NUM_VC; vc++) partner_status[PORT].inside_packet |= packet_open[vc];
+    for (int vc = 0; vc < NUM_VC; vc++)
+      partner_status[PORT].outstanding[vc] = core_reset_flag ? 0 : count_distance(far_freed[vc], sent[vc]);
     for (int vc = 0; vc < NUM_VC; vc++)
       if (source[vc].size() != 0 || packet_open[vc]) partner_status[PORT].idle = 0;
   end

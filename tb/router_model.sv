@@ -380,6 +380,7 @@ module router_model
     end
 
     router_status[PORT].idle = 1;
+    for (int vc = 0; vc < NUM_VC; vc++) router_status[PORT].credits[vc] = credit[vc];
     for (int vc = 0; vc < NUM_VC; vc++)
       if (source[vc].size() != 0 || packet_open[vc] || open_source[vc] >= 0) router_status[PORT].idle = 0;
 
