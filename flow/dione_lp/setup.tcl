@@ -35,7 +35,7 @@ set pin_layer_horizontal M4
 # POWER GRID
 set strap_m5_width 0.312
 set strap_m5_spacing 0.408
-set strap_m5_pitch 10.800
+set strap_m5_pitch 7.200
 set strap_m5_offset 2.160
 set strap_m6_width 0.288
 set strap_m6_pitch 10.800

@@ -32,6 +32,9 @@ foreach inst [$block getInsts] {
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
+    if {![$inst isPlaced]} {
+      utl::error FLW 31 "floorplan: [$inst getName] has no place in the floorplan"
+    }
     $inst setPlacementStatus FIRM
   }
 }

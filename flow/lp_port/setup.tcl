@@ -22,7 +22,7 @@ set pin_layer_horizontal M4
 # POWER GRID
 set strap_width 0.312
 set strap_spacing 0.408
-set strap_pitch 10.800
+set strap_pitch 7.200
 set strap_offset 2.160
 
 # PLACEMENT
