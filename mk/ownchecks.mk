@@ -1,0 +1,72 @@
+# OWN CHECKS ON THE LAYOUT
+# Each script times the latest layout stage of its level, or the one named in
+# OWN_STAGE, and says which stage and parasitics it used. The netlist and
+# parasitics of a stage are written once from its DEF into
+# build/ownchecks/views. Each bad case must fail before its check counts.
+OWN_CHECK_DIR := build/ownchecks
+OWN_STAGE ?=
+own_stage = $(if $(OWN_STAGE),--stage $(OWN_STAGE))
+
+# LANE SKEW
+.PHONY: lane-skew lane-skew-lp_port lane-skew-dione_lp lane-skew-case
+lane-skew: lane-skew-case lane-skew-dione_lp
+
+lane-skew-lp_port lane-skew-dione_lp: lane-skew-%:
+	mkdir -p $(OWN_CHECK_DIR)/lane_skew_$*
+	python3 scripts/lane_skew.py --level $* $(own_stage) --log-dir $(OWN_CHECK_DIR)/lane_skew_$* \
+		> $(OWN_CHECK_DIR)/lane_skew_$*/result.txt; status=$$?; cat $(OWN_CHECK_DIR)/lane_skew_$*/result.txt; exit $$status
+
+# The partition's netlist with a chain of four buffers between the pin
+# rx_data[5] and all it drives: lane 0 must miss its receive spread, the
+# last column.
+lane-skew-case:
+	mkdir -p $(OWN_CHECK_DIR)/lane_skew_case
+	python3 scripts/layout_views.py --level lp_port $(own_stage) > $(OWN_CHECK_DIR)/lane_skew_case/views.txt
+	netlist=`sed -n 's/^netlist: //p' $(OWN_CHECK_DIR)/lane_skew_case/views.txt`; \
+	test -n "$$netlist" && \
+	sed -e 's/\.\([A-Z]*\)(rx_data\[5\])/.\1(lane_case_delay_4)/' \
+		-e '/^endmodule/i BUFx2_ASAP7_75t_R lane_case_buffer_1 (.A(rx_data[5]), .Y(lane_case_delay_1));' \
+		-e '/^endmodule/i BUFx2_ASAP7_75t_R lane_case_buffer_2 (.A(lane_case_delay_1), .Y(lane_case_delay_2));' \
+		-e '/^endmodule/i BUFx2_ASAP7_75t_R lane_case_buffer_3 (.A(lane_case_delay_2), .Y(lane_case_delay_3));' \
+		-e '/^endmodule/i BUFx2_ASAP7_75t_R lane_case_buffer_4 (.A(lane_case_delay_3), .Y(lane_case_delay_4));' \
+		$$netlist > $(OWN_CHECK_DIR)/lane_skew_case/lp_port.v
+	test `grep -c '(lane_case_delay_4)' $(OWN_CHECK_DIR)/lane_skew_case/lp_port.v` -ge 2
+	! python3 scripts/lane_skew.py --level lp_port $(own_stage) --netlist $(OWN_CHECK_DIR)/lane_skew_case/lp_port.v \
+		--log-dir $(OWN_CHECK_DIR)/lane_skew_case > $(OWN_CHECK_DIR)/lane_skew_case/result.txt
+	cat $(OWN_CHECK_DIR)/lane_skew_case/result.txt
+	grep -Eq '^ +- +0 +ss .* MISS$$' $(OWN_CHECK_DIR)/lane_skew_case/result.txt
+
+# CLOCK TREES AND FLAT TIMING
+.PHONY: flat-timing flat-timing-lp_port flat-timing-dione_lp flat-timing-case
+flat-timing: flat-timing-case flat-timing-dione_lp
+
+flat-timing-lp_port flat-timing-dione_lp: flat-timing-%:
+	mkdir -p $(OWN_CHECK_DIR)/flat_timing_$*
+	python3 scripts/flat_timing.py --level $* $(own_stage) --log-dir $(OWN_CHECK_DIR)/flat_timing_$* \
+		> $(OWN_CHECK_DIR)/flat_timing_$*/result.txt; status=$$?; cat $(OWN_CHECK_DIR)/flat_timing_$*/result.txt; exit $$status
+
+# The partition's netlist with one of the four second-level buffers of its
+# rx_clk tree swapped for the weakest delay cell: rx_clk must miss its skew.
+flat-timing-case:
+	mkdir -p $(OWN_CHECK_DIR)/flat_timing_case
+	python3 scripts/layout_views.py --level lp_port $(own_stage) > $(OWN_CHECK_DIR)/flat_timing_case/views.txt
+	netlist=`sed -n 's/^netlist: //p' $(OWN_CHECK_DIR)/flat_timing_case/views.txt`; \
+	test -n "$$netlist" && \
+	sed -E 's/^( *)BUF[A-Za-z0-9]+_ASAP7_75t_R clkbuf_2_0__f_rx_clk /\1HB1xp67_ASAP7_75t_R clkbuf_2_0__f_rx_clk /' \
+		$$netlist > $(OWN_CHECK_DIR)/flat_timing_case/lp_port.v
+	grep -q 'HB1xp67_ASAP7_75t_R clkbuf_2_0__f_rx_clk ' $(OWN_CHECK_DIR)/flat_timing_case/lp_port.v
+	! python3 scripts/flat_timing.py --level lp_port $(own_stage) --netlist $(OWN_CHECK_DIR)/flat_timing_case/lp_port.v \
+		--log-dir $(OWN_CHECK_DIR)/flat_timing_case > $(OWN_CHECK_DIR)/flat_timing_case/result.txt
+	cat $(OWN_CHECK_DIR)/flat_timing_case/result.txt
+	grep -Eq '^ +rx_clk +ss .* MISS$$' $(OWN_CHECK_DIR)/flat_timing_case/result.txt
+
+# PHY VIEWS
+# The LEF abstract takes its pin positions from the partition's abstract as the
+# layout last wrote it.
+.PHONY: phy-views
+phy-views:
+	@test -f build/lp_port/lp_port.lef || (echo "build/lp_port/lp_port.lef is missing"; exit 1)
+	python3 scripts/phy_views.py --partition-lef build/lp_port/lp_port.lef --output views/phy
+
+.PHONY: own-layout-checks
+own-layout-checks: lane-skew flat-timing
