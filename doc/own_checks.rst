@@ -1,0 +1,297 @@
+==========
+Own checks
+==========
+
+Sign-off judges timing, layout and the testbench of each level on its own.
+Five targets of the specification lie outside what it measures: the reset
+state of the control outputs, the scan chains, the skew of every PHY lane,
+the clock trees and timing across both levels, and the PHY's side of the
+interface. We cover them with short scripts of our own, run by make. Each
+check has a bad case that must fail before its pass counts, and a check that
+cannot find its input, crashes or times out fails.
+
+The Python scripts need only the standard library. The layout scripts drive
+OpenROAD in batch with 4 threads, one session per corner and mode, at most two
+at a time.
+
+==============================  =======================  ===========================================
+check                           make target              limit
+==============================  =======================  ===========================================
+reset from unknown state        ``reset-check``          no control output unknown once reset acts
+scan shift                      ``scan-shift``           every chain gives back its pattern
+lane skew                       ``lane-skew``            transmit within +-60 ps, receive 40 ps
+clock trees                     ``flat-timing``          core_clk 600/100 ps, rx and tx 350/80 ps
+flat timing                     ``flat-timing``          no negative setup or hold slack
+PHY model                       ``phy-model``            lanes loop back, PHY pin timing holds
+==============================  =======================  ===========================================
+
+The limits are the specification's ("Targets" in the statement of work, and
+the Dione-LP design specification, sections "Clocks" and "Floorplan and
+clocking"). ``make own-sim-checks`` runs the three simulator checks and
+``make own-layout-checks`` the two layout ones, each bad case first. The
+layout checks take the latest stage of each level, or the one named in
+``OWN_STAGE``, and take 5 to 12 minutes each.
+
+Reset from unknown state
+========================
+
+A small testbench of its own starts ``dione_lp`` with every register
+unknown, asserts all resets from time zero with every clock running, and
+releases them after 400 ns: ring first, then core, then the PHY resets. The
+PHY receive lanes stay idle and both router sides report ready, so the links
+train and the router credit returns start. From 160 ns (32 ring cycles, the
+slowest clock) to 3.4 us every control output is sampled each 50 ps and must
+be 0 or 1.
+
+The control outputs are the valid and credit strobes, the ready outputs and
+the forwarded clocks at the top's pins, and the partition-level pins that
+qualify the core-side buses of each partition:
+
+==============================  ======================================
+outputs                         where
+==============================  ======================================
+``ring_out_valid``              top pin
+``pN_tx_valid[3:0]``            top pins, per port
+``pN_tx_fclk[3:0]``             top pins, per port
+``rtrR_out_valid``              top pins, per router port
+``rtrR_in_credit_valid``        top pins, per router port
+``rtrR_ready_out``              top pins, per router port
+``rxf_valid``                   pin of each partition ``u_portN``
+``txf_credit_valid``            pin of each partition ``u_portN``
+``ring_out_valid``              pin of each partition ``u_portN``
+==============================  ======================================
+
+Data buses (``*_data``, ``*_flit``, ``*_vc``) are qualified by these and may
+stay unknown while their strobe is low. ``scan_out`` is left out, since the
+chains drive it from data flops after layout.
+
+- The run must see at least one control output unknown at the start, or it
+  fails, because a run that starts known proves nothing.
+- The design's own assertions are held off until 160 ns. Their disable
+  condition is the synchronized reset, which is itself unknown for the first
+  cycles, and they fire on that alone.
+- Netlist runs use the kit's cell models, written at run time for all three
+  threshold voltages into ``build/ownchecks/cells``, with 10 ps from clock to
+  output on each flop. Without it a flop behind a deeper zero-delay clock
+  gate or buffer chain sees its neighbour's new value at the same edge.
+- The bad case (``tests/cases/reset_check_bad.patch``, applied to a copy of
+  the RTL in ``build/``) removes the reset of the ring stop's answered flag.
+  The check then reports ``u_port0.ring_out_valid`` and the top's
+  ``ring_out_valid`` unknown once the ring reset is released.
+
+Scan shift
+==========
+
+``scripts/scan_chains.py`` traces each chain in the layout's netlist from
+``scan_in[i]`` to ``scan_out[i]``, through buffers, inverters and partition
+instances. It counts the flops and inversions of every chain and fails on a
+chain that stops, forks or ends on another output, and on a scan flop that
+lies on no chain. The simulation then holds ``scan_en`` and ``test_mode`` at 1,
+runs every clock at the 5 ns shift period in phase, and shifts a separate
+pseudo-random pattern into all chains at once for the longest chain's length
+plus 256 cycles. Each output must equal its input of one chain length before,
+inverted when the chain holds an odd number of inverting stages (every SDFH
+inverts). Inputs change and outputs are sampled on the falling edge.
+
+The bad case cuts chain 3 of the partition in its middle (the scan input of
+its middle flop tied low). The trace rejects it, and the shift, run with the
+intact netlist's chain table, fails on chain 3 alone.
+
+Lane skew
+=========
+
+``scripts/lane_skew.py`` times every lane of every instance at SS and FF with
+the constraints' 5% derates, on the latest layout stage of the level. It
+writes the stage's netlist and parasitics from its DEF once (extracted when
+routed, else estimated from placement), and prints which stage, parasitics
+and clock tree it used. At the top it links both levels' netlists and reads
+each partition copy's parasitics under its instance.
+
+- Transmit: for each lane, the arrival of its 32 data bits and valid at the
+  pins, from the rising ``tx_clk`` edge, against the arrival of the lane's
+  forwarded clock at its pin. The forwarded clock's falling edge comes from
+  the same ``tx_clk`` edge, and its rising edge, where the PHY samples, from
+  the next falling one; both are compared. The figure is the latest data
+  against the earliest clock and the earliest data against the latest clock,
+  and must lie within +-60 ps.
+- Receive: for each lane, the arrival at each capture flop's data pin, less
+  the pin's input delay and less the capture flop's clock arrival. The spread
+  is the latest such value against the earliest, and must be at most 40 ps.
+- In both, the clock path that all compared paths share is credited with its
+  late-against-early difference, as the timer's reconvergence credit does. The
+  credit of the rising edge serves both transmit comparisons.
+
+Without a clock tree the clock nets are unbuffered and the figures do not
+show the design's skew; the script says so and still judges them.
+
+The bad case puts four buffers between the pin ``rx_data[5]`` of the partition
+and all it drives, in a copy of the netlist: lane 0 must miss its receive
+spread.
+
+Clock trees and flat timing
+===========================
+
+``scripts/flat_timing.py`` links the top's netlist with the partition's, reads
+each level's parasitics (``read_spef -path u_portN`` for each copy), and runs
+one session for each mode and corner. The top's constraints are read with
+``constraints/dione_lp.flat.sdc``, which adds what each partition's own
+constraints state inside it: the crossings between its lane clocks and
+``core_clk``, and the 10% derate of its retry macros.
+
+- Clocks, in ``func`` at SS and FF: the rising-edge arrival at every register
+  and macro clock pin of ``core_clk`` and of each port's ``pN_rx_clk`` and
+  ``pN_tx_clk``. Insertion is the latest arrival. Skew is the spread of the
+  late arrivals over all sinks of the clock in both levels. The spread of the
+  late against the early arrivals is printed beside it, and flat timing
+  covers that pessimism with reconvergence credit.
+- Slack: worst and total negative setup and hold slack in ``func`` and
+  ``shift`` at SS and FF.
+
+Without a tree at every level the clock figures cannot be measured, so the
+check fails, and the slack is then timed with ideal clocks.
+
+The bad case swaps one of the four second-level buffers of the partition's
+``rx_clk`` tree for the kit's weakest delay cell in a copy of the netlist:
+``rx_clk`` must miss its skew.
+
+PHY views
+=========
+
+``views/phy`` holds the PHY's side of the interface for one port, as a black
+box:
+
+- ``lp_phy.sv``: a behavioural model. It generates ``rx_clk`` and ``tx_clk``
+  at 1.28 ns and the PHY resets, samples each transmit lane on the rising
+  edge of its forwarded clock, checks the lane's 220 ps setup and 180 ps hold
+  there, and drives the samples back onto the receive lanes 400 ps after
+  ``rx_clk``, inside the 300 to 550 ps window.
+- ``lp_phy.lef``: the abstract, one partition wide with a nominal depth of
+  20 um, its pins on M5 along the north edge under the partition's PHY pins.
+- ``lp_phy_early.lib`` and ``lp_phy_late.lib``: the interface timing, read
+  with ``read_liberty -min`` and ``-max``. Receive data and valid leave 300 ps
+  (early) or 550 ps (late) after ``rx_clk``. Transmit data and valid of lane L
+  have 220 ps setup and 180 ps hold against ``tx_fclk[L]``. Inputs load 10 fF
+  and outputs switch in 18 ps (early) or 38 ps (late), as the kit's x4 buffer
+  into 10 fF, which is the driver and load the constraints assume.
+
+The LEF and both Liberty files are generated by ``scripts/phy_views.py`` from
+the partition's abstract (``make phy-views``) and say so in their first line;
+the model is written by hand. The timer reads the receive arcs with a warning
+that they start at an output pin, and uses them.
+
+``make phy-model`` loops a partition's RTL through the model and needs 1,000
+valid words on all four lanes in 3 us with no pin-timing error. Its bad case
+sets the model's setup to 700 ps, more than the half period, and the check
+must fire.
+
+Results
+=======
+The last runs were made while the layout was still being iterated, on the
+databases that existed then: the partition routed with its ECO round
+(``eco``, extracted parasitics, 866 clock buffers) and the top placed without
+a clock tree (``place``, parasitics estimated from placement). A figure taken
+on the top's placement is not the design's.
+
+Reset from unknown state, 33 control outputs, none unknown after 160 ns in
+each passing run:
+
+====================================================  ==========================================
+design                                                result
+====================================================  ==========================================
+RTL of both levels                                    pass
+both synthesized netlists                             pass
+the partition's routed netlist inside the top's RTL   pass
+the top's placed and the partition's routed netlist   pass
+bad case (answered flag without reset)                fails as required: the four partitions'
+                                                      ``ring_out_valid`` and the top's unknown
+                                                      from 422.6 ns
+====================================================  ==========================================
+
+Scan shift:
+
+====================================================  ==========================================
+netlist                                               result
+====================================================  ==========================================
+partition, routed                                     pass, 8 chains of 1,965 to 1,966 (core),
+                                                      3,103 (rx), 281 (tx) and 151 (ring) flops
+top placed with four routed partitions                pass, 36 chains, the top's own of 3,561
+                                                      (core, three) and 179 (ring) flops, 64,306
+                                                      flops in all
+bad case (chain 3 cut)                                fails as required: the trace stops on chain
+                                                      3, the shift gets 686 of 1,394 bits wrong
+                                                      on chain 3 alone
+====================================================  ==========================================
+
+Lane skew, in ps. The partition alone and the flat top (four identical
+partitions) give the same figures within 1 ps; the table is the partition's:
+
+====  ======  =================  =======  =========  =======
+lane  corner  transmit skew      result   rx spread  result
+====  ======  =================  =======  =========  =======
+0     SS      +47.2 to +130.4    miss     22.5       pass
+1     SS      +42.9 to +137.5    miss     23.6       pass
+2     SS      +47.8 to +134.6    miss     34.3       pass
+3     SS      +46.9 to +133.4    miss     36.4       pass
+0     FF      +24.9 to +55.2     pass     11.9       pass
+1     FF      +22.9 to +58.7     pass     12.6       pass
+2     FF      +25.6 to +56.3     pass     17.2       pass
+3     FF      +24.5 to +55.9     pass     18.7       pass
+====  ======  =================  =======  =========  =======
+
+Every transmit lane misses at SS, with data late. At SS the data reaches the
+pins 240 to 300 ps after ``tx_clk`` and the forwarded clock 150 to 195 ps
+after it, about 105 ps apart between the middles of the two windows. At FF
+the two are about 45 ps apart, which leaves the FF figures just inside the
+limit. The delay in the forwarded clock's path is short of the launch flop's
+clock-to-output and output path by about that much. The bad case (four
+buffers on ``rx_data[5]``) fails as required, with a lane 0 receive spread of
+131.7 ps at SS and 60.6 ps at FF.
+
+Clock trees of the partition alone, measured from its pins (``func``):
+
+==========  ======  =====  =========  ====  ==========
+clock       corner  sinks  insertion  skew  OCV spread
+==========  ======  =====  =========  ====  ==========
+core_clk    SS      9833   312.5      26.7  70.3
+rx_clk      SS      3105   234.8      17.5  50.3
+tx_clk      SS      283    114.3      3.6   22.0
+core_clk    FF      9833   172.2      18.4  40.0
+rx_clk      FF      3105   122.7      8.3   26.6
+tx_clk      FF      283    61.7       2.5   11.5
+==========  ======  =====  =========  ====  ==========
+
+These show the mechanics and the partition's share only. The limits hold over
+both levels, which needs the top's tree. The bad case (a slowed second-level
+``rx_clk`` buffer) fails as required, with 234.0 ps of ``rx_clk`` skew at SS.
+
+Flat timing, worst and total negative slack in ps:
+
+==============================  =====  ======  =========  =========  ========  ========
+design                          mode   corner  setup WNS  setup TNS  hold WNS  hold TNS
+==============================  =====  ======  =========  =========  ========  ========
+partition, routed               func   SS      2.0        0          23.6      0
+partition, routed               func   FF      199.9      0          6.4       0
+partition, routed               shift  SS      1754.5     0          -56.2     -6893.3
+partition, routed               shift  FF      1945.7     0          -35.3     -4210.4
+top placed, ideal clocks        func   SS      -416.7     -5381.2    -8.5      -2924.8
+top placed, ideal clocks        func   FF      -85.6      -188.2     -8.4      -2947.3
+top placed, ideal clocks        shift  SS      1696.3     0          12.9      0
+top placed, ideal clocks        shift  FF      2027.4     0          -1.8      -1.8
+==============================  =====  ======  =========  =========  ========  ========
+
+The partition's shift hold misses lie at the receive lane pins: in shift
+their minimum input delay is 0 against the mean clock arrival, while the
+capture flops are clocked up to 40 ps later, and the layout repairs hold in
+the mission constraints only.
+
+The PHY model loop passes with 2,292 words on all four lanes in 3 us, and its
+bad case reports a 640 ps setup against the 700 ps asked.
+
+Not run yet
+===========
+
+- Clock insertion and skew over both levels, lane skew with the top's own
+  tree and flat timing with propagated clocks: the top has no clock tree yet.
+  The flat check fails for that reason until it has one.
+- The reset check and scan shift on the top's routed netlist: the top's
+  layout has written its placed netlist only.
