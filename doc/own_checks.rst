@@ -222,8 +222,9 @@ bad case (chain 3 cut)                                fails as required: the tra
                                                       on chain 3 alone
 ====================================================  ==========================================
 
-Lane skew, in ps. The partition alone and the flat top (four identical
-partitions) give the same figures within 1 ps; the table is the partition's:
+Lane skew, in ps, of the partition alone. On the partition's previous routed
+database the flat top (four identical partitions under the placed top) gave
+the partition's figures within 1 ps on all 16 lanes:
 
 ====  ======  =================  =======  =========  =======
 lane  corner  transmit skew      result   rx spread  result
