@@ -13,6 +13,10 @@ MACROS = {
     "lp_port": ["fakeram_256x128", "fakeram7_256x32"],
     "dione_lp": ["fakeregfile_128x64"],
 }
+# Taps, fill and decaps of a layout netlist have no function and no timing view.
+PHYSICAL_CELLS = [f"{cell}_ASAP7_75t_{vt}" for vt in ("R", "L", "SL")
+                  for cell in ("TAPCELL", "TAPCELL_WITH_FILLER", "FILLER", "FILLERxp5", "DECAPx1", "DECAPx2",
+                               "DECAPx2b", "DECAPx4", "DECAPx6", "DECAPx10")]
 CELL_LIBRARIES = [
     "asap7sc7p5t_INVBUF_{vt}_SS_nldm_220122.lib.gz",
     "asap7sc7p5t_SIMPLE_{vt}_SS_nldm_211120.lib.gz",
@@ -41,8 +45,10 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(CLOCKS))
     parser.add_argument("--reference", required=True, help="reference written from the RTL, with its .boxes file beside it")
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--findings", required=True, help="what the reference's writer found in the RTL")
     parser.add_argument("--hints", help="the stages folder of the synthesis run")
     parser.add_argument("--strip-port", action="append", default=[], help="an output that the reference lacks")
+    parser.add_argument("--layout", action="store_true", help="the netlist holds taps, fill and decaps")
     parser.add_argument("--extra-lib", action="append", default=[], help="the timing view of a hardened block")
     parser.add_argument("--dir", required=True, help="run folder, not through a symbolic link")
     args = parser.parse_args()
@@ -68,6 +74,13 @@ def main():
     libraries += [os.path.join(library_folder, f"{macro}.lib") for macro in MACROS[args.level]]
     libraries += [os.path.realpath(view) for view in args.extra_lib]
 
+    # Where the RTL leaves a value open (an x, an undriven net, a case without
+    # a match), any value of the netlist passes there.
+    with open(args.findings) as findings:
+        kinds = {line.split(maxsplit=1)[0] for line in findings if line.strip() and not line.startswith("#")}
+    open_values = kinds & {"x", "z", "undriven", "full_case", "parallel_case"}
+    golden_x = "dont_care" if open_values else "free"
+
     def quoted(items):
         return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -79,7 +92,7 @@ def main():
         f"verilog_design2_top: '{args.level}'",
         f"liberty_files: {quoted(libraries)}",
         "mode: replace",
-        "golden_x: free",
+        f"golden_x: {golden_x}",
         "coarse_cells: true",
         f"clock: {quoted(CLOCKS[args.level])}",
         "control_rule: off",
@@ -91,6 +104,8 @@ def main():
     ]
     if args.hints:
         lines.append("hints: ['in/stages']")
+    if args.layout:
+        lines.append(f"ignored_cells: {quoted(PHYSICAL_CELLS)}")
     with open(os.path.join(run, "job.yaml"), "w") as job:
         job.write("\n".join(lines) + "\n")
     return 0

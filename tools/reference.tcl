@@ -6,4 +6,4 @@ source tools/inputs.tcl
 
 # The stitched chains drive the scan outputs, which the RTL ties low.
 remove_ports scan_out
-write_reference $out_file
+write_reference -findings [file rootname $out_file].findings $out_file

@@ -37,7 +37,7 @@ synthesize -stages $out_dir/stages
 
 # RESULTS
 write_netlist $out_dir/$top.v
-write_reference $out_dir/$top.ref.v
+write_reference -findings $out_dir/$top.ref.findings $out_dir/$top.ref.v
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cell_usage.txt
 report_estimate > $out_dir/estimate.txt
