@@ -151,6 +151,6 @@ module lp_retry_ram
   end
 
   // The macro has one address port, so a read and a write never share a cycle.
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && read_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_valid && read_valid));
 
 endmodule

@@ -505,6 +505,6 @@ module lp_rx_link
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) accept_frame |-> (release_mask == '0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept_frame |-> (release_mask == '0));
 
 endmodule

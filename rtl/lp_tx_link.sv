@@ -631,13 +631,13 @@ module lp_tx_link
 
   assign replay_clear = !request && (link_state == LINK_UP) && tx_up;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(replay_out_valid && fire));
-  assert property (@(posedge clk) disable iff (!rst_n) !(train_fire && (fire || replay_out_valid)));
-  assert property (@(posedge clk) disable iff (!rst_n) flit_take |-> flit_valid && slot_fire);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(replay_out_valid && fire));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(train_fire && (fire || replay_out_valid)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) flit_take |-> flit_valid && slot_fire);
 
   // Six core cycles from the decoded request to the FIFO write of the first replayed word,
   // whenever no newer request or retrain comes in between.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ($past(request && !replay_active, 5) && $past(replay_clear, 4) && $past(replay_clear, 3)
      && $past(replay_clear, 2) && $past(replay_clear, 1) && replay_clear)
     |-> (fifo_wr_valid && replay_out_valid && replay_out_first));

@@ -387,15 +387,15 @@ module lp_tx_replay
 
   // The first word of a replay that is issued in its request cycle reaches the FIFO four
   // cycles later, unless a newer request or a retrain cuts it.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ($past(issue_now && current_first, 4) && $past(uncut, 3) && $past(uncut, 2) && $past(uncut, 1) && uncut)
     |-> (out_valid && stage4_first));
 
   // A request on an idle pipeline is never held back.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (start && !active && !abort) |-> (issue_now && current_first));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (start && closing_needed) |-> (issuing && (issue_pos != 3'd0)));
 
 endmodule
