@@ -1,0 +1,316 @@
+========================
+Dione-LP top-level tests
+========================
+
+The testbench drives ``dione_lp`` at its pins only, as the sign-off harness
+requires: the design stands once as ``dut``, with no parameter override,
+hierarchical reference, DPI or file write. It was written from "Dione-LP design
+specification" and "Dione-LP interface", not from the RTL. Each run is chosen
+with ``+test=NAME``, takes ``+seed=N`` and the core period from ``+period_ns``,
+and ends with ``BENCH PASS`` or ``BENCH FAIL`` and the first error. A watchdog
+ends a run that is still going after 60 us.
+
+Testbench
+=========
+
+Every run applies the clocks of the specification: ``core_clk`` at the period
+given (0.941 ns, split into 0.470 and 0.471 ns halves), each PHY clock at
+1.28 ns and ``ring_clk`` at 5 ns. The eight PHY clocks have eight different
+phases, a quarter period apart on each side. Port 0 and port 2 then share edge
+times, which halves the number of distinct time steps. Verilator evaluates the
+design's thousand or so gated clocks at every time step, so this keeps the
+twelve runs inside their time budget.
+
+The models are the following.
+
+- A link partner on each port is a full far end of the link protocol. It
+  trains with the core_reset flag, rx_aligned, reset_seen, expected sequence
+  and accepted and freed counts, and checks the block CRC. It sends frames with
+  CRC, sequence, ack and nack, keeps a retry window of 64 frames, replays on a
+  nack or its own replay timer, and sends under the shared-pool credit rule
+  against the unit's queue. Its receiver keeps a queue of 128 entries with 4
+  reserved per VC, frees entries after a set delay, and appends poisoned tails
+  under the pool rule after the unit's core reset. It can itself be core reset,
+  go silent, freeze its acks, corrupt a chosen word of a frame, treat a good
+  frame as bad, and send one faulty training block.
+- A channel in each direction adds a latency in words and a skew of 0 to 3
+  words per lane towards the unit, and can corrupt or drop words.
+- A router model on each router port sends packets of 1 to N flits under the
+  unit's credits and takes flits into an 8-entry buffer per VC, which it drains
+  after a set delay and returns as credits. It follows the ready rules of the
+  interface. It restarts credits when both ready signals are high, ends
+  packets cut by the unit's core reset, lowers ``rtrR_ready_in`` only between
+  the packets it sends, and discards what arrives while it is down and the
+  headless rest of a cut packet.
+- A ring master keeps one request outstanding and checks op, hop and address
+  of every response.
+
+Flits carry their source, VC, packet and serial number in the payload, with a
+fill pattern, so every bit of a flit is compared. Flits from router R to
+partner R form one stream and flits from partner P another, each kept in order
+per VC. Flits sent into a core reset become lossable by the rules of the
+specification, and a flit lost from a packet may only be followed by the next
+packet's head.
+
+Checks
+======
+
+- Each flit comes out exactly once, whole, in order per (source, VC), and at
+  the router output of its route.
+- Packets never interleave on a router (output, VC) or on a link VC.
+- A replayed frame has the slots, slot valid, sidebands and sequence of its
+  first transmission.
+- The unit's credit rule never overfills the partner's queue, and its accepted
+  counts in training agree with what it was sent.
+- No flit reaches a router without a credit, a router never holds more credits
+  than ``TXQ_DEPTH``, and at rest every link and router credit has come home.
+- At the transmit pins, the four lane valid bits are equal, data moves only
+  with ``pN_tx_clk``, and each forwarded clock is ``pN_tx_clk`` inverted.
+- Nothing leaves a domain in reset, and no probe flit offered on ``rtrR_in``
+  during a core reset ever arrives.
+- After each reset the first transfer comes at the edges of "Dione-LP
+  interface", section Resets. ``rtrR_ready_out`` falls after core edge 3 and
+  rises after edge 5. A router credit held at edge 5 is ignored and one held
+  at edge 6 counts. The first ``rtrR_in_credit`` is taken at edge 13. A ring
+  request held at ring edge 4 is ignored and one at edge 5 served. The first
+  training word goes out at the edges given for each reset.
+- Control outputs are never unknown once the reset has acted.
+- Register values and counters read over the ring match what the models saw.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 63 24
+
+   * - run
+     - traffic and checks
+     - review findings
+   * - workload
+     - All four links and router ports at full rate over every VC and route. Measures ``flit_rate_pct`` and compares FLITS_TX and FLITS_RX with the partners' counts.
+     - R1, R5
+   * - single_vc
+     - One VC alone from router port 0 to a partner 16 words away with queue frees 30 ns late, which must reach 58 flits per 100 cycles.
+     - R4, R5, S5
+   * - hotspot
+     - All four partners send packets of 3 to 6 flits to router output 2 on one VC.
+     - R3
+   * - nack_pos
+     - Corrupted words from the unit make the partners nack until the frames closed by a replay show slot valid 0001, 0011, 0111 and 1111. Then frames with one valid slot are replayed by the timer and compared, and a timeout of 100 cycles against frozen acks restarts replays inside replayed frames.
+     - R2, S2
+   * - idle_crc
+     - Routers stream to the links while the partners send only idle frames, three of them corrupted at different words. The unit must keep sending at more than 50 flits per 100 cycles, and CRC_ERRORS reads 3.
+     - R6
+   * - lane_errors
+     - Corrupted and dropped words in both directions, acks frozen under REPLAY_TIMEOUT 200, and a silent partner under REPLAY_TIMEOUT 6, which must act as 64. Checks CRC_ERRORS, REPLAYS and TIMER_REPLAYS.
+     - R6, T9
+   * - training
+     - Lane skews of 0 to 3 words and idle gaps from power-on, partner core resets with new skews, and a live skew change that forces alignment loss. During that retraining one block flips core_reset under a good check and one carries a bad check. FRAMES_LOST stays 0.
+     - R8, T2
+   * - ecc
+     - Single and double errors injected over the ring into the retry buffer (with a replay forced) and the VC queue, including double errors at stored bits 129 and 130. Checks the counters, the arm bit clearing and the poison bit.
+     - T4
+   * - credits
+     - A stalled far queue filled by one VC to 4 + 120 entries and by a second VC to its 4 reserved ones. A stalled router output. Router ready lowered and raised, with nothing owed, with the transmit queue full, and with packets open towards the router.
+     - S3, S5, T3, T5
+   * - reset_core
+     - The unit's core reset in mid-traffic with a ring access waiting across it, the credit edge probe and a partner answering with an early reset_seen. A ring read as a second reset ends. A partner reset in mid-packet, the unit and all partners reset together, and a partner reset against a full queue.
+     - R7, R8, S1, S3, S4, T1, T2, T7
+   * - reset_phy
+     - Each rx and tx reset alone in mid-traffic, a tx reset held for 600 ns under REPLAY_TIMEOUT 64 with no timer replay, and a tx reset followed by traffic on one VC only. No flit may be lost or doubled.
+     - R8, T6, T8
+   * - reset_ring
+     - A ring reset during a write, a request during the reset, the request pair at edges 4 and 5 after it, and a hop beyond the last stop.
+     - ring reset rule
+
+Throughput figure
+=================
+
+``FIGURE flit_rate_pct`` comes from the workload. After 400 cycles of warm-up,
+a window of 2000 core cycles counts, for each port, the valid slots that its
+partner accepts from the unit and the valid slots that the partner sends for
+the first time. Each count per 100 core cycles is a rate, and the figure is the
+least of the eight. The single_vc run takes the same rate for port 0 alone. A
+window edge can split a frame, so a rate may read up to about 0.2 above 58.8.
+
+Results
+=======
+
+These runs are on the RTL of commit 131735a with ``NUM_VC`` at 2.
+``bench_flit_rate_pct`` is 58.8, and single_vc reaches 58.8. The times are for
+one run each in Verilator (``--binary --timing``, seed 1) on this machine. The
+sign-off harness took 13.5 s for all twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 16 54
+
+   * - run
+     - Verilator
+     - the simulator
+     - result
+   * - workload
+     - 1.3 s
+     - pass
+     - 58.8 sent and 58.8 accepted on every port
+   * - single_vc
+     - 0.9 s
+     - pass
+     - 58.8
+   * - hotspot
+     - 0.8 s
+     - pass
+     -
+   * - nack_pos
+     - 1.2 s
+     - pass
+     - closing frames 0001, 0011, 0111, 1111 seen 1, 2, 5 and 8 times, seven replays restarted
+   * - idle_crc
+     - 0.8 s
+     - pass
+     -
+   * - lane_errors
+     - 1.3 s
+     - pass
+     -
+   * - training
+     - 1.2 s
+     - pass
+     -
+   * - ecc
+     - 1.5 s
+     - fail
+     - double error at bits 129 and 130 of a VC queue entry changes tail and VC at the router pins
+   * - credits
+     - 1.9 s
+     - pass
+     -
+   * - reset_core
+     - 1.7 s
+     - pass
+     -
+   * - reset_phy
+     - 1.5 s
+     - pass
+     -
+   * - reset_ring
+     - 0.6 s
+     - pass
+     -
+
+Every run was also repeated with seeds 2 to 6, with the same results. In the
+simulator, which runs four-state, every run that passes in Verilator ends with
+``BENCH PASS``, but the simulator exits with status 1. Three of the design's
+own assertions fail at the first two ``core_clk`` edges (471 and 1412 ps),
+while the reset is still unknown. They are at lines 634 and 635 of the
+transmit link unit and line 154 of the retry buffer wrapper.
+
+With ``NUM_VC`` at 4, in a copy of the RTL package outside the repository,
+the workload and single_vc both reach 58.8. With ``NUM_VC`` at 6 both fail as
+the ports come up, because the unit returns a ninth credit for VC 0 on
+``rtr0_in_credit`` against its eight queue entries.
+
+Each check was seen to fail on bad input. A broken copy of the testbench,
+outside the repository, planted one fault at a time between the design's pins
+and the models, or in the partner model, and every one of these runs failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 42
+
+   * - planted fault
+     - run
+     - check that failed
+   * - one payload bit of a flit to router 1 inverted
+     - workload
+     - stream compare
+   * - the tail of a packet to router 1 dropped
+     - workload
+     - packets whole on a router VC
+   * - a body flit to router 1 dropped
+     - workload
+     - packets whole on a router VC
+   * - a tail to router 1 held back until after the next head on its VC
+     - workload
+     - packets whole on a router VC
+   * - the poison bit set on a flit to router 2
+     - workload
+     - stream compare
+   * - one extra credit to router 0 while it holds all eight
+     - workload
+     - credits above ``TXQ_DEPTH``
+   * - lane 2 valid low for one word on port 1
+     - workload
+     - lane valid bits equal
+   * - port 2 transmit data 0.3 ns after the clock edge
+     - workload
+     - data moves only with ``pN_tx_clk``
+   * - forwarded clock of port 0 lane 3 not inverted
+     - workload
+     - forwarded clock
+   * - ring response with another address
+     - workload
+     - ring response
+   * - transmit lanes of port 0 one word late
+     - workload
+     - first training word edge
+   * - ``rtr1_ready_out`` one cycle late
+     - workload
+     - ready edge after reset
+   * - ``rtr2_in_credit_valid`` one cycle late
+     - workload
+     - first credit edge
+   * - ``rtr3_ready_out`` held high in a core reset
+     - reset_core
+     - ready edge after the reset falls
+   * - partner announces 20 more freed entries than it has
+     - credits
+     - far queue fill
+   * - partner's record of a first transmission altered
+     - nack_pos
+     - replay compare
+   * - partner's sent count off by one
+     - lane_errors
+     - accepted counts in training
+   * - poison bits removed at the router pins
+     - ecc
+     - poisoned flit count
+   * - ``p3_tx_valid`` held high in a tx reset
+     - reset_phy
+     - nothing sent in reset
+   * - a third of the credits to router 0 dropped
+     - single_vc
+     - single VC rate below 58
+
+Open items
+==========
+
+- ecc fails, and is listed as open. The VC queue does not yet take head, tail
+  and VC from its side flops, which "Dione-LP interface", section Error
+  injection, requires.
+- The simulator's exit status is 1 because of the design assertions above,
+  though every passing run ends with ``BENCH PASS``.
+- At ``NUM_VC`` = 6 the unit returns one credit too many for VC 0 when a port
+  comes up. The bench runs only at the package's own ``NUM_VC``, so this shows
+  only in the copy with 6.
+- Writing the partner from the specification showed two gaps in the link-up
+  rule of "Dione-LP design specification", section Training. An end that
+  aligns in the middle of a block could go up without ever sending rx_aligned,
+  and an end that clears its core_reset flag sends only one block with the
+  flag clear while the partner needs two that agree. Either leaves the partner
+  training for ever. The partner model goes up only after two blocks that carry
+  rx_aligned with the flag clear, which the RTL also does.
+- The specification asks for a nack on any data frame with another sequence,
+  replayed copies included. The partner model does so, and the unit sends no
+  nack for replayed copies. After a replay that starts behind the receiver,
+  a nack for the copies starts a further replay, which repeats while traffic
+  flows. This costs throughput but loses nothing, and only the error runs meet
+  it.
+- Some first transfers after a reset cannot be seen at the pins: the first
+  lane word taken after an rx reset or a core reset is not checked.
+- A nack that meets the open frame before slot 0 shows at the pins like one at
+  the control word, so that position is not told apart.
+- Inputs change at the clock edge with non-blocking assignments, not 300 to
+  550 ps after it. The input windows are left to the constraints.
+- Scan and test mode are held low in every run.
