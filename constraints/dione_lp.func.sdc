@@ -139,6 +139,13 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 set phy_resets [get_ports {p*_rx_rst_n p*_tx_rst_n}]
+# Each PHY reset is asynchronous, but the partition's view checks it against
+# its lane clock, so the pin takes that clock with no delay of its own. The
+# bound below, which ignores clock latency, decides the path.
+foreach port {0 1 2 3} {
+    set_input_delay -clock p${port}_rx_clk 0 [get_ports p${port}_rx_rst_n]
+    set_input_delay -clock p${port}_tx_clk 0 [get_ports p${port}_tx_rst_n]
+}
 # PHY resets: bounded by one lane clock period.
 set_max_delay 1280 -ignore_clock_latency -from $phy_resets
 # PHY resets: no removal check, as above.

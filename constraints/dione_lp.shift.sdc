@@ -111,6 +111,12 @@ foreach clock $chain_clocks {
 # Every reset pin reaches only reset synchronizers, which test_mode holds
 # released. One shift period bounds what remains.
 set reset_pins [get_ports {core_rst_n ring_rst_n p*_rx_rst_n p*_tx_rst_n}]
+# The partition's view checks each PHY reset against its lane clock, so the
+# pin takes that clock with no delay of its own, and the bound below decides.
+foreach port {0 1 2 3} {
+    set_input_delay -clock p${port}_rx_clk 0 [get_ports p${port}_rx_rst_n]
+    set_input_delay -clock p${port}_tx_clk 0 [get_ports p${port}_tx_rst_n]
+}
 set_max_delay 5000 -ignore_clock_latency -from $reset_pins
 # The synchronizers retime the release, so the pins take no removal check.
 set_false_path -hold -from $reset_pins
