@@ -56,10 +56,10 @@ ci:
 	test $$failed -eq 0
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the whole sign-off of each,
-# the partition first.
+# Every level from a clean checkout through its last layout stage, then the
+# whole sign-off of each, the partition first.
 .PHONY: signoff
-signoff: synth layout
+signoff: synth eco-lp_port eco-dione_lp
 	signoff run signoff/lp_port.toml
 	signoff run signoff/dione_lp.toml
 

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/dione_lp/synth/dione_lp.v"
-def = "build/dione_lp/out/dione_lp.def"
+def = "build/dione_lp/eco.def"
 gds = "build/dione_lp/out/dione_lp.gds"
 
 # MACROS

@@ -3,7 +3,7 @@ design = "designs/lp_port.json"
 
 [files]
 synth = "build/lp_port/synth/lp_port.v"
-def = "build/lp_port/out/lp_port.def"
+def = "build/lp_port/eco.def"
 gds = "build/lp_port/out/lp_port.gds"
 
 # MACROS
