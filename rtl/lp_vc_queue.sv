@@ -308,13 +308,17 @@ module lp_vc_queue
   assign vc_ready = ready;
 
   // STAGE 0 READ REGISTER
+  entry_info_t pop_info;
+
   always_comb begin
     pop_index = '0;
     pop_vc = '0;
+    pop_info = '0;
     for (int v = 0; v < NUM_VC; v++) begin
       if (pop[v]) begin
         pop_index = pop_index | first_index[v];
         pop_vc = pop_vc | VC_W'(v);
+        pop_info = pop_info | first_info[v];
       end
     end
   end
@@ -341,6 +345,33 @@ module lp_vc_queue
     end
   end
 
+  // SIDEBAND BESIDE THE READ
+  // Head, tail, VC and route of the flit sent to the router come from the
+  // side flops that the allocator used, not from the SRAM, so that a double
+  // error can only poison the flit and never change its packet framing.
+  entry_info_t [3:0]             read_info;
+  logic        [3:0][VC_W-1:0]   read_vc_line;
+  logic        [FLIT_W-1:0]      ram_flit;
+
+  always_ff @(posedge clk) begin
+    read_info[0] <= pop_info;
+    read_vc_line[0] <= pop_vc;
+    read_info[1] <= read_info[0];
+    read_vc_line[1] <= read_vc_line[0];
+    read_info[2] <= read_info[1];
+    read_vc_line[2] <= read_vc_line[1];
+    read_info[3] <= read_info[2];
+    read_vc_line[3] <= read_vc_line[2];
+  end
+
+  always_comb begin
+    rd_flit = ram_flit;
+    rd_flit[F_HEAD] = read_info[3].head;
+    rd_flit[F_TAIL] = read_info[3].tail;
+    rd_flit[F_VC_LO +: VC_W] = read_vc_line[3];
+    rd_flit[F_ROUTE_LO +: 2] = read_info[3].route;
+  end
+
   // STORAGE
   lp_vcq_ram u_ram (
     .clk           (clk),
@@ -352,7 +383,7 @@ module lp_vc_queue
     .rd_valid      (read_valid),
     .rd_index      (read_index),
     .out_valid     (rd_valid),
-    .out_flit      (rd_flit),
+    .out_flit      (ram_flit),
     .inj_arm       (inj_arm),
     .inj_double    (inj_double),
     .inj_bit_a     (inj_bit_a),
