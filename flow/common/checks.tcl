@@ -97,3 +97,23 @@ proc check_supplies {} {
 proc check_legal {} {
   check_placement -verbose
 }
+
+# test_mode and scan_en are static in both sign-off modes, so the flow holds
+# test_mode at its mission value. scan_en stays free, so that the shift paths
+# get hold repair beside the mission paths, while its own paths get the five
+# core cycles of one tester cycle, since no sign-off mode times them at the
+# core period. A bound from the port outranks the bounds between clocks, which
+# a multicycle path would not.
+proc hold_test_pins {} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_max_delay [expr {5 * [get_property [get_clocks core_clk] period]}] -from [get_ports scan_en]
+}
+
+# In shift the named inputs may change right at the mean arrival of their
+# clock, while the mission constraints give them a later minimum. The flow adds
+# the shift minimum beside the mission one, so that hold repair covers both.
+proc hold_shift_inputs {inputs} {
+  dict for {clock ports} $inputs {
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 -add_delay [get_ports $ports]
+  }
+}

@@ -240,3 +240,81 @@ proc stitch_scan_chains {chain_clocks} {
     }
   }
 }
+
+# The scan flop whose SI a net feeds, directly or through buffers and
+# inverter pairs.
+proc scan_load {net} {
+  while {$net ne "NULL"} {
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        set buffer $inst
+      }
+    }
+    if {$buffer eq ""} {
+      return ""
+    }
+    set net [[$buffer findITerm Y] getNet]
+  }
+  return ""
+}
+
+# Orders the flops of each chain by the leaf of the clock tree that clocks
+# them, once the tree is built. Neighbours on one leaf net share the whole clock
+# path, so a shift path between them sees no skew. The leaves follow each other
+# in the order in which the placed chain first met them, and the chain keeps its
+# last flop, which is never a synchronizer's first stage.
+proc order_chains_by_leaf {indices} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach index $indices {
+    set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set flops {}
+    set net $scan_in
+    while {[set inst [scan_load $net]] ne ""} {
+      lappend flops $inst
+      set net [[$inst findITerm QN] getNet]
+      if {[llength $flops] > 100000} {
+        utl::error FLW 23 "scan: chain $index does not end"
+      }
+    }
+    if {[llength $flops] == 0} {
+      utl::error FLW 24 "scan: chain $index holds no flops"
+    }
+
+    set last [lindex $flops end]
+    set leaves [dict create]
+    foreach inst [lrange $flops 0 end-1] {
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set order [concat {*}[dict values $leaves] [list $last]]
+
+    set old_nets {}
+    foreach inst $order {
+      set pin [$inst findITerm SI]
+      lappend old_nets [[$pin getNet] getName]
+      $pin disconnect
+    }
+    set net $scan_in
+    foreach inst $order {
+      [$inst findITerm SI] connect $net
+      set net [[$inst findITerm QN] getNet]
+    }
+    foreach name [lsort -unique $old_nets] {
+      set old [$block findNet $name]
+      if {$old ne "NULL"} {
+        remove_unloaded_net $old
+      }
+    }
+    incr moved [llength $order]
+    puts "scan: chain $index ordered over [dict size $leaves] clock leaves"
+  }
+  return $moved
+}

@@ -38,6 +38,8 @@ if {[info exists clock_tree_built]} {
 if {$stage eq "floorplan"} {
   check_constraints
 }
+hold_test_pins
+hold_shift_inputs $shift_inputs
 source flow/common/rc.tcl
 source flow/common/dont_use.tcl
 

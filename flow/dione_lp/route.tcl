@@ -16,7 +16,7 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_rou
   -top_routing_layer $max_routing_layer
 
 # REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_checks -path_delay max -corner ss -group_path_count 20 > $reports/route_setup_ss.rpt
 report_checks -path_delay min -corner ff -group_path_count 20 > $reports/route_hold_ff.rpt
 report_check_types -max_delay -min_delay -max_slew -max_capacitance -max_fanout > $reports/route_checks.rpt

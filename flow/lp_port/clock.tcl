@@ -1,29 +1,84 @@
+source flow/common/clock_tree.tcl
+source flow/common/scan.tcl
 set reports $build_dir/reports
+set block [ord::get_db_block]
 
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock M4-${max_routing_layer}
 
 # CLOCK TREES
 # Each level keeps 50 ps of the 100 ps of core_clk skew over both levels.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -max_skew 50
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew 50
+
+# TRANSMIT CLOCK
+# tx_clk gets a two-level tree of its own in place of the builder's. A root
+# buffer at the pin drives one leaf per lane, which clocks the lane's 33 launch
+# flops and its forwarded-clock path, and leaves for the other tx_clk
+# registers. Launch flops and forwarded clock then share every cell up to the
+# lane's leaf, and the four lane leaves hang on one net.
+set groups {}
+set other_sinks {}
+foreach iterm [remove_tree [[$block findBTerm tx_clk] getNet]] {
+  set name [string map {\\ ""} [[$iterm getInst] getName]]
+  if {[regexp {^u_tx_lane\.g_lane\[(\d)\]\.(launch_|u_clock_fwd\.u_delay)} $name -> lane]} {
+    dict lappend groups lane$lane $iterm
+  } else {
+    lappend other_sinks $iterm
+  }
+}
+dict for {lane sinks} $groups {
+  if {[llength $sinks] != 34} {
+    utl::error FLW 50 "clock: $lane has [llength $sinks] transmit clock sinks, expected 33 flops and its forwarded clock"
+  }
+}
+set leaf 0
+foreach group [sink_groups $other_sinks 34] {
+  dict set groups leaf$leaf $group
+  incr leaf
+}
+pin_clock_tree tx_clk tx_clock $clock_root_buffer $lane_leaf_buffer $lane_root_height $groups
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# FORWARDED CLOCK DELAY
+# The data of a lane leaves one clock-to-output after the leaf, so the
+# forwarded clock is delayed by as much. Each lane takes the delay cell behind
+# u_delay whose total comes nearest the launch flops at both corners.
+source flow/common/lane_delay.tcl
+for {set lane 0} {$lane < 4} {incr lane} {
+  size_lane_delay $lane $lane_delay_cells
+}
+global_connect
+
+# SCAN CHAINS IN TREE ORDER
+order_chains_by_leaf [dict keys $scan_chain_clocks]
+
+# Repair leaves the launch flops as they are, so that the sizing holds.
+for {set lane 0} {$lane < 4} {incr lane} {
+  set_dont_touch [get_cells "u_tx_lane.g_lane\\\[$lane\\\].launch_*"]
+}
 
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets count from the mean clock arrival, which the constraints take from
 # the built tree.
 set clock_tree_built 1
 read_constraints $sdc
+set_propagated_clock [all_clocks]
+hold_test_pins
+hold_shift_inputs $shift_inputs
 
 # REPAIR
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
 # REPORTS
 report_clock_skew > $reports/clock_skew.rpt
 report_clock_latency > $reports/clock_latency.rpt
+report_lane_skew $reports/clock_lane_skew.rpt
 report_checks -path_delay max -corner ss -group_path_count 20 > $reports/clock_setup_ss.rpt
 report_checks -path_delay min -corner ff -group_path_count 20 > $reports/clock_hold_ff.rpt
 report_check_types -max_delay -min_delay -max_slew -max_capacitance -max_fanout > $reports/clock_checks.rpt

@@ -29,6 +29,23 @@ set strap_offset 2.160
 set place_density 0.72
 set edge_rows 5
 
+# CLOCK TREES
+# LVT clock buffers take about a fifth off the insertion delay of RVT ones,
+# which keeps the partition tree inside its 250 ps.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set lane_leaf_buffer BUFx8_ASAP7_75t_L
+set lane_root_height 3.0
+set hold_margin 10
+# Cells tried behind each forwarded clock's u_delay, from fast to slow. The HB
+# cells are barred from repair but serve here as fixed delays.
+set lane_delay_cells {
+  BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+}
+
+# Inputs whose shift budget starts earlier than their mission one, by clock.
+set shift_inputs {rx_clk {rx_data* rx_valid*}}
+
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M5
