@@ -42,7 +42,10 @@ mode        ``scan_en``  ``test_mode``  clocks
 The layout flow sets the Tcl variable ``scan_mode_free`` to 1 before it reads
 the ``func`` file. The mode pins are then left free, so that the shift paths
 from one scan flop to the next are timed at the mission clock and get hold
-repair with the rest. Sign-off never sets it, and holds both pins in each mode.
+repair with the rest. The same variable gives the receive lanes the 0 ps
+minimum input delay of ``shift`` in place of the mission mode's 290 ps (300 ps
+at the top), so that the capture flops beside the pins are repaired for both
+modes at once. Sign-off never sets it, and holds both pins in each mode.
 
 Port budgets
 ============
