@@ -17,6 +17,12 @@ model = ["tb/macros/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.sv"]
 
+# The partition is tested where it stands in the top's bench, which needs the
+# top's queue macro too.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
 # MODES
 [[mode]]
 name = "func"
@@ -112,10 +118,10 @@ reason = "PHY reset pins into their lane domains, and each lane domain's reset i
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n"]
+from = ["core_reset_n"]
 to = ["u_rx_reset.release_stage*", "u_tx_reset.release_stage*", "u_ring_node.u_handshake_reset.release_stage*"]
 modes = ["func"]
-reason = "the core reset, synchronous to core_clk at the boundary, also resets the rx, tx and ring handshake domains through their own lp_reset_sync"
+reason = "the core reset, registered at the boundary in core_clk, also resets the rx, tx and ring handshake domains through their own lp_reset_sync"
 
 # SCAN
 [[inserted]]
