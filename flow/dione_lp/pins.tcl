@@ -71,5 +71,23 @@ place_port_row [list core_rst_n core_clk] north $pin_layer_vertical \
   [expr {$die_width - 4.0}] [expr {$die_width - 1.0}] $north_blocked
 
 # SCAN, WEST AND EAST EDGES
-place_port_row [list test_mode scan_en {*}[bus_ports scan_in 0 35]] west $pin_layer_horizontal 20.0 110.0
-place_port_row [bus_ports scan_out 0 35] east $pin_layer_horizontal 20.0 110.0
+# The chains of ports 0 and 1 use the west edge and those of ports 2 and 3 the
+# east edge, so that no chain crosses the die. Outputs come first from the
+# south, level with the partitions' scan outputs; the top's own chains enter on
+# the west and leave on the east.
+set west_scan {}
+set east_scan {}
+foreach direction {out in} {
+  for {set port 0} {$port < 4} {incr port} {
+    set ports [bus_ports scan_$direction [expr {8 * $port}] [expr {8 * $port + 7}]]
+    if {$port < 2} {
+      lappend west_scan {*}$ports
+    } else {
+      lappend east_scan {*}$ports
+    }
+  }
+}
+lappend west_scan {*}[bus_ports scan_in 32 35] test_mode scan_en
+lappend east_scan {*}[bus_ports scan_out 32 35]
+place_port_row $west_scan west $pin_layer_horizontal 5.0 120.0
+place_port_row $east_scan east $pin_layer_horizontal 5.0 120.0

@@ -7,13 +7,15 @@ set block_lefs build/lp_port/lp_port.lef
 set block_views {ss build/lp_port/out/lp_port_ss.lib ff build/lp_port/out/lp_port_ff.lib}
 
 # FLOORPLAN
-# Four partitions of 118.368 um with channels of 11.988 um leave 3.78 um at the
-# west end; the strip above them is 44 um high.
-set die_width 517.000
-set die_height 173.000
+# The die holds the placed cells and macros of both levels, 49,900 um2, at 53%,
+# about 94,200 um2, as a 3:1 rectangle. The row of four partitions of 118.368
+# um with channels of 11.988 um is 509.436 um long and stands in the middle,
+# and the strip above it is 48.6 um high.
+set die_width 532.000
+set die_height 177.500
 set core_margin_x 2.160
 set core_margin_y 1.350
-set partition_left 3.780
+set partition_left 11.286
 set partition_channel 11.988
 set macro_halo_x 2.160
 set macro_halo_y 1.080
@@ -48,6 +50,20 @@ set strap_m9_pitch 32.000
 
 # PLACEMENT
 set place_density 0.65
+
+# CLOCK TREES
+# The trunk runs 7.6 um above the partitions, below the queue macros.
+# LVT clock buffers take about a fifth off the insertion delay of RVT ones,
+# which keeps the partition tree inside its 250 ps.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_height 135.0
+set trunk_step 70.0
+set hold_margin 10
+
+# Inputs whose shift budget starts earlier than their mission one, by clock.
+set shift_inputs {}
 
 # ROUTING
 set min_routing_layer M2
