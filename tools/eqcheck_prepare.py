@@ -51,6 +51,7 @@ def main():
     parser.add_argument("--layout", action="store_true", help="the netlist holds taps, fill and decaps")
     parser.add_argument("--extra-lib", action="append", default=[], help="the timing view of a hardened block")
     parser.add_argument("--dir", required=True, help="run folder, not through a symbolic link")
+    parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget in seconds")
     args = parser.parse_args()
 
     run = os.path.realpath(args.dir)
@@ -98,7 +99,7 @@ def main():
         "control_rule: off",
         "constants: {scan_en: 0}",
         "threads: 4",
-        "budget_wall_s: 3600",
+        f"budget_wall_s: {args.budget}",
         "report_json: report.json",
         "log_file: eqcheck.log",
     ]

@@ -29,11 +29,14 @@ synth: $(addprefix synth-,$(SYNTH_LEVELS))
 
 # EQUIVALENCE
 # eqcheck refuses paths through the build link, so each job runs in the real
-# folder with its inputs one folder below.
+# folder with its inputs one folder below. A job that runs out of its budget
+# fails like one that finds a difference.
+EQUIVALENCE_BUDGET_S ?= 3600
+
 define eqcheck_level
 .PHONY: eqcheck-$(1)
 eqcheck-$(1): build/$(1)/synth/$(1).v
-	python3 tools/eqcheck_prepare.py --level $(1) --reference build/$(1)/synth/$(1).ref.v --findings build/$(1)/synth/$(1).ref.findings --netlist build/$(1)/synth/$(1).v --hints build/$(1)/synth/stages $(addprefix --extra-lib ,$(call synth_views,$(1))) --dir build/$(1)/eqcheck/synth
+	python3 tools/eqcheck_prepare.py --level $(1) --reference build/$(1)/synth/$(1).ref.v --findings build/$(1)/synth/$(1).ref.findings --netlist build/$(1)/synth/$(1).v --hints build/$(1)/synth/stages $(addprefix --extra-lib ,$(call synth_views,$(1))) --dir build/$(1)/eqcheck/synth --budget $$(EQUIVALENCE_BUDGET_S)
 	cd build/$(1)/eqcheck/synth && cd "`pwd -P`" && (eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -5 eqcheck.out; exit 1))
 	tail -1 build/$(1)/eqcheck/synth/eqcheck.out
 endef
@@ -52,7 +55,7 @@ eqcheck-layout-$(1): build/$(1)/synth/$(1).v
 	@test -f "$$(LAYOUT_NETLIST_$(1))" || (echo "$$(LAYOUT_NETLIST_$(1)) is missing"; exit 1)
 	mkdir -p build/$(1)/eqcheck
 	gatesyn tools/reference.tcl $(1) build/$(1)/eqcheck/reference_unscanned.v build/$(1)/synth/files.txt $(call synth_views,$(1)) > build/$(1)/eqcheck/reference.log 2>&1 || (tail -20 build/$(1)/eqcheck/reference.log; exit 1)
-	python3 tools/eqcheck_prepare.py --level $(1) --reference build/$(1)/eqcheck/reference_unscanned.v --findings build/$(1)/eqcheck/reference_unscanned.findings --netlist $$(LAYOUT_NETLIST_$(1)) --layout --strip-port scan_out --hints build/$(1)/synth/stages $(addprefix --extra-lib ,$(call synth_views,$(1))) --dir build/$(1)/eqcheck/layout
+	python3 tools/eqcheck_prepare.py --level $(1) --reference build/$(1)/eqcheck/reference_unscanned.v --findings build/$(1)/eqcheck/reference_unscanned.findings --netlist $$(LAYOUT_NETLIST_$(1)) --layout --strip-port scan_out --hints build/$(1)/synth/stages $(addprefix --extra-lib ,$(call synth_views,$(1))) --dir build/$(1)/eqcheck/layout --budget $$(EQUIVALENCE_BUDGET_S)
 	cd build/$(1)/eqcheck/layout && cd "`pwd -P`" && (eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -5 eqcheck.out; exit 1))
 	tail -1 build/$(1)/eqcheck/layout/eqcheck.out
 equivalence-layout-$(1): eqcheck-layout-$(1)
