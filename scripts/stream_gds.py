@@ -10,6 +10,12 @@ import pya
 PLATFORM = "/opt/orfs/flow/platforms/asap7"
 
 
+def fail(message):
+    # KLayout ends with status 0 on sys.exit with a message, so the status is given as a number.
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
+
 def stream(layout_file, out_file, lefs, gds_files, allowed_empty):
     tech = pya.Technology()
     tech.load(f"{PLATFORM}/KLayout/asap7.lyt")
@@ -33,7 +39,7 @@ def stream(layout_file, out_file, lefs, gds_files, allowed_empty):
     empty = [layout.cell(i).name for i in used if layout.cell(i).is_empty() or layout.cell(i).is_ghost_cell()]
     missing = [name for name in empty if not any(p.fullmatch(name) for p in allowed_empty)]
     if missing:
-        sys.exit(f"stream: {len(missing)} cells have no layout, such as {sorted(missing)[:5]}")
+        fail(f"stream: {len(missing)} cells have no layout, such as {sorted(missing)[:5]}")
 
     for cell in list(layout.each_cell()):
         if cell.cell_index() != top.cell_index() and cell.cell_index() not in used:
@@ -44,6 +50,6 @@ def stream(layout_file, out_file, lefs, gds_files, allowed_empty):
 
 arguments = globals()
 if not arguments.get("layout") or not arguments.get("out"):
-    sys.exit("stream: layout and out are required")
+    fail("stream: layout and out are required")
 stream(arguments["layout"], arguments["out"], arguments.get("lefs", "").split(),
        arguments.get("gds", "").split(), [re.compile(p) for p in arguments.get("empty", "").split()])
