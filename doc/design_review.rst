@@ -5,13 +5,17 @@ Design review
 The plan was reviewed before design work against the requirements, by working
 concrete cases through it. The first review found R1 to R12. A second review,
 of the plan with the shared queue pool and the reset changes, found S1 to S5.
-All findings were accepted and the plan changed. The last column gives the
-test or run that is to cover each one. It shows what is planned until those
-runs land, so all rows stand as planned.
+All findings were accepted and the plan changed. Each row names the test or
+run that covers it, and its status at commit 657fce6. At that commit all
+twelve testbench runs pass, in Verilator under the project's sign-off (bench
+check 24 of 24 items, ``bench_flit_rate_pct`` 58.8) and in the simulator, with
+seed 1. "Dione-LP top-level tests" gives what each run does. The message and
+pipeline models are not in the repository at that commit, so no row is covered
+by them yet. Rows that need the layout stay planned or open.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 7 27 20 8
+   :widths: 5 28 7 23 17 20
 
    * - id
      - failing case
@@ -24,103 +28,103 @@ runs land, so all rows stand as planned.
      - high
      - 16 words, of which normal traffic fills 8 and the rest take the closing frame and the replay.
      - workload at ``NUM_VC`` 2, 4 and 6
-     - planned
+     - Passing at ``NUM_VC`` 2, and at 4 in a copy of the package outside the repository (Verilator only), 58.8 each. Open at 6, where each router is given a ninth credit for VC 0 against its 8 queue entries as the ports come up. The cause is not yet found.
    * - R2
      - A nack decoded inside frame 45 put frame 37's first word after two words of frame 45. Every later frame then straddled two and failed its CRC, with the lanes still aligned. A partly filled frame could not be replayed as sent.
      - high
      - The open frame is closed with empty slots during replay stages 1 to 4. A 64 x 4 slot-valid table and a replay CRC register.
      - nack_pos (a nack at each of the five word positions, a frame with one valid slot), pipeline model
-     - planned
+     - Passing in nack_pos, where a nack just before slot 0 cannot be told apart from one at the control word. Pipeline model not yet run.
    * - R3
      - Ports 0 and 1 each held a three-flit packet on VC 1 for output 2. Grants per flit sent A.head, B.head, A.body, B.body on router VC 1.
      - high
      - Allocation per packet, holding the (output, VC) pair from head to tail. Route, head and tail of each entry in flops.
      - hotspot, with the check that packets stay whole on every router VC
-     - planned
+     - Passing.
    * - R4
      - One VC streamed from router port 0 has a credit loop of 9 cycles, so 4 flits per VC in ``lp_tx_queue`` carried 0.44 flits per cycle against 0.588.
      - high
      - 8 flits per VC, at least 6 needed.
      - single_vc
-     - planned
+     - Passing, 58.8.
    * - R5
      - The throughput figure counted words of data frames, so a builder that sent one valid slot per frame read as full rate.
      - medium
      - ``flit_rate_pct`` counts valid slots per 100 core cycles, 58.8 at full rate, goal 58.
      - workload, single_vc
-     - planned
+     - Passing, 58.8 in both.
    * - R6
      - B sent only idle frames. One of them had a CRC error, after which A ignored all later frames from B, so B's acks and credits never reached A.
      - high
      - Every frame with a good CRC yields its ack, nack and credit fields. Only the data of an unexpected frame is dropped.
      - idle_crc, lane_errors, message model
-     - planned
+     - Passing in idle_crc and lane_errors. Message model not yet run.
    * - R7
      - core_rst_n held for 100 ns mid-traffic reset only core_clk. The rx side filled its FIFO against a stuck pointer, and the tx side read three stale words.
      - high
      - core_rst_n is also synchronized into each port's rx_clk and tx_clk, where it acts as an rx and tx reset.
      - reset_core with an access in the first cycle after it, sign-off crossing check
-     - planned
+     - Passing in reset_core. The crossing check is planned on the final netlists of both levels.
    * - R8
      - After one end's core reset the cumulative credit counts of the two ends disagreed, and an announced sequence 0 could fall inside the partner's wrapped window.
      - high
      - Training carries the core_reset flag, the expected sequence and the accepted counts. The partner drops its window, and the reset end takes its counts from the partner.
      - reset_core, reset_phy (rx reset with a full queue), training (wrapped window), message model
-     - planned
+     - Passing in all three runs. Message model not yet run.
    * - R9
      - The top was balanced to the partition clock pins, while a partition adds about 200 ps behind its pin. Skew over both levels was at least 200 ps against the 100 ps cap.
      - high
      - The top is balanced to pin arrival plus the partition's latency, with 350 ps to the pins, 250 ps inside and 50 ps of skew in each level.
      - flat skew and insertion script at SS and FF
-     - planned
+     - Planned. The top has no clock tree yet. The routed partition alone already has 312.5 ps of core_clk insertion at SS against its 250 ps share ("Own checks", section Results).
    * - R10
      - SDFHx1 clock-to-output (104 ps at SS) against a 24 ps inverter left the data 80 ps behind its forwarded clock, against a limit of 60 ps.
      - high
      - One leaf buffer per lane for its 33 launch flops and the forwarded clock, with a delay in the clock path. Lane skew 10 ps at launch, 20 ps at capture.
      - lane skew script, 16 lanes at SS and FF
-     - planned
+     - Open. On the routed partition the script gives +130 to +138 ps at SS against +-60 ps (FF passes), until the delay in the forwarded-clock path is sized.
    * - R11
      - Above partition 1 the four read buses (580 wires) crossed each queue macro column through about 524 free M6 tracks, 91% before the other wires.
      - high
      - The buses run on M6 over the strip and the northern 40 um of the partitions, under 70% of the free tracks.
      - global route of the top, track budget in the specification
-     - planned
+     - Planned. The top is placed but not routed, so its global route has not run.
    * - R12
      - About 6,200 flops per partition took 63% of the area budgeted, and the 53% was a blended figure that no run reports.
      - high
-     - Area from the register inventory, 53% defined over both levels and computed by the floorplan check, outline set again at first synthesis. The recount in the specification already points to partitions of about 109 x 114 um.
+     - Area from the register inventory, 53% defined over both levels and computed by the floorplan check, outline set again at first synthesis (now a die of 517 x 173 um with partitions of 118.4 x 126.1 um).
      - first synthesis, floorplan check
-     - planned
+     - Planned. The first synthesis ran at commit e176a5d and set the outline. The blended utilization waits for the floorplan check on the top's finished layout.
    * - S1
      - One end's core reset cut packets that the partner had half delivered. The partner's crossbar held their (output, VC) pairs for tails that never came, and those router VCs blocked.
      - high
      - The partner's receiver appends a poisoned tail for each open packet. Its transmitter discards the rest of packets it had partly sent.
      - reset_core, message model
-     - planned
+     - Passing in reset_core. Message model not yet run.
    * - S2
      - A second replay request arrived while a replayed frame was going out and cut it short, so the receiver lost framing.
      - high
-     - The replayed frame is closed with slot valid zero, so it counts as idle, and the replay restarts with whole frames.
+     - A replayed frame already whole in the replay pipeline goes out as first sent. One cut short is closed with slot valid zero, so it counts as idle. The replay then restarts with whole frames.
      - nack_pos, pipeline model
-     - planned
+     - Passing in nack_pos. Pipeline model not yet run.
    * - S3
      - After a core reset of the unit alone, the router still held its old credit counts while the unit restarted from zero, and the credits never matched again.
      - high
      - Router ready in both directions. Credits restart from zero on both sides when the port comes up.
      - credits, reset_core
-     - planned
+     - Passing.
    * - S4
      - After a core reset the reset end knew how many flits the partner had accepted but not how many entries it had freed, so it could not tell its outstanding credits.
      - high
      - Training also carries the freed count of each VC, which the reset end loads as its far-freed count.
      - reset_core, credits
-     - planned
+     - Passing.
    * - S5
      - A static region gives one VC 32 entries, which cover a credit loop of 51 ns. The design's own link credit loop is about 71 ns before any PHY delay, so one VC alone reached at most 72% of link rate.
      - high
      - One pool of 128 entries with 4 reserved per VC and the rest shared, kept by the sender's credit rule.
      - single_vc, credits
-     - planned
+     - Passing.
 
 Review of the changed plan
 ==========================
@@ -129,11 +133,12 @@ The plan as changed after the first two reviews (link-up rule, poisoned tails,
 router ready, shared pool) was reviewed again in the same way, from the
 requirements and the plan alone. It found T1 to T9, and all were accepted. T3
 needs no change to the unit, and the row gives the reason. The fixes stand in
-the specification and the interface, and the tests and runs are planned.
+the specification and the interface, and the RTL at commit 657fce6 follows all
+of them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 7 27 20 8
+   :widths: 5 28 7 23 17 20
 
    * - id
      - failing case
@@ -146,55 +151,53 @@ the specification and the interface, and the tests and runs are planned.
      - high
      - A tail is appended only when the sender's pool rule, computed from accepted minus freed, would admit a flit of its VC.
      - reset_core with the queue filled as in the case, message model
-     - planned
+     - Passing in reset_core. Message model not yet run.
    * - T2
      - Training blocks had no check. A flipped core_reset bit made B drop its window, discard packets whose heads A had already queued, and zero its counts, so B could overfill A's queue by 12. A flipped reset_seen bit let the reset end A clear its flag early, B kept its window at sequences 70 to 77, and A's nack for sequence 0 fell outside it, so the link never carried data again.
      - high
      - Training blocks carry a CRC-32 over P[223:0] in P[255:224], and a failing block is ignored. A change of core_reset or reset_seen is acted on only when two consecutive good blocks agree.
      - training with single blocks that carry a flipped core_reset or reset_seen bit or a bad check, message model
-     - planned
+     - Passing in training. Message model not yet run.
    * - T3
      - A head granted one cycle before the router lowered ready_in reached the pins after link_up fell and was dropped, although its entry was freed and its pair stayed held. After the port came back up, body and tail went out without a head.
      - high
      - No change to the unit, because its own state stays consistent. The dropped flits' entries are freed, and the held pair is released by the tail. The router discards flits that arrive while its side is down and a packet body that arrives without its head.
-     - router_down, with ready_in lowered while a head is in the read pipeline
-     - planned
+     - credits, with router ready lowered inside packets under full traffic
+     - Passing.
    * - T4
      - A double error at stored bits 129 and 130 (both in half 1) of a VC queue entry changed tail and VC of the flit sent to the router, so the router buffered it in another VC without a credit while the unit released the pair. The retry buffer had the same exposure, where a changed VC corrupted the partner's accepted count.
      - medium
      - The VC queue output takes head, tail, VC and route from its side flops and the grant, and poison from the decoder. The retry buffer keeps head, tail and VC of each slot in a 256 x 5 table of flops, from which a replay takes them. The route of a replayed flit still comes from the retry buffer, so a double error there can send a poisoned flit to the wrong router output at the partner.
      - ecc, double errors at bits 129 and 130 in a VC queue entry and in a retry buffer slot
-     - planned
+     - Passing. The route of a replayed flit stays a known limit ("Dione-LP design specification", section Replay).
    * - T5
      - The interface promised 8 credits per VC at port up, while the specification returned one per free entry. With two packets queued in VC 0, 8 credits would overflow its queue.
      - medium
      - One credit per free entry at port up, in both documents, with no fixed count per VC.
      - credits, port up with flits queued in VC 0
-     - planned
+     - Passing.
    * - T6
      - A tx reset flushed the last credit count of VC 0. Round robin over the VCs whose count had changed never named VC 0 again while the others stayed busy, so 16 shared entries stayed charged, and with three idle VCs the active VC was left about 47 entries against the 71 ns loop.
      - medium
      - The credit field goes round all VCs, one per frame, whatever has changed. At every link up far_freed is also taken from the partner's training block.
      - credits and reset_phy, with a tx reset in mid-traffic and one VC idle after it
-     - planned
+     - Passing.
    * - T7
      - Both ends left a core reset together with their flags set. With the state "partner flag seen clear" reset to not seen, neither end answered the other's flag, and both stayed in training.
      - medium
-     - The state resets to seen clear, so an end answers the first block with core_reset set after its own reset.
+     - The state resets to seen clear, so an end answers the partner's core_reset flag after its own reset.
      - reset_core with the partner reset in the same cycle, message model
-     - planned
+     - Passing in reset_core. Message model not yet run.
    * - T8
      - A tx reset was held for 3 us with frames unacknowledged. The replay timer kept expiring and wrote replayed frames into the flushed FIFO (20 words into 16 entries) and into the training stream.
      - medium
      - The replay timer is held at zero and nacks are ignored while the link is not up.
-     - reset_phy with a tx reset held for 3 us, pipeline model
-     - planned
+     - reset_phy with a tx reset held for 600 ns under REPLAY_TIMEOUT 64, pipeline model
+     - Passing in reset_phy. Pipeline model not yet run.
    * - T9
      - With REPLAY_TIMEOUT at 6 and a silent partner, a replay restarted every 5 or 6 cycles wrote 0.83 words per cycle against the 0.735 drained, and the transmit FIFO passed 16 words within about 80 cycles.
      - low
      - REPLAY_TIMEOUT values 1 to 63 act as 64, which keeps replays far enough apart for the FIFO to drain to its normal level.
-     - timer_floor, REPLAY_TIMEOUT at 6 with a silent partner
-     - planned
+     - lane_errors, REPLAY_TIMEOUT at 6 with a silent partner
+     - Passing.
 
-At commit 3a48d3c the RTL already follows T5, T7 and T8. T1, T2, T4, T6 and
-T9 are not yet in the RTL, so their tests are expected to fail until they are.

@@ -387,7 +387,7 @@ Port N's registers are at hop N+1.
      - STATUS
      - RO
      - 
-     - [0] link up, [1] receiver aligned, [2] own core_reset flag set, [3] partner's core_reset flag set and processed (reset_seen sent)
+     - [0] link up, [1] receiver aligned, [2] own core_reset flag set, [3] partner's core_reset flag set, as agreed from its training blocks
    * - 0x03
      - ECC_INJECT
      - RW
@@ -412,12 +412,12 @@ Port N's registers are at hop N+1.
      - SEQ_ERRORS
      - RC
      - 0
-     - data frames with a good CRC dropped for their sequence
+     - data frames with a good CRC dropped for their sequence, replayed copies behind the expected sequence included
    * - 0x08
      - REPLAYS
      - RC
      - 0
-     - replays started, by a nack or by the timer
+     - replays started by a nack or by the timer, not the replay at link up
    * - 0x09
      - TIMER_REPLAYS
      - RC
@@ -594,8 +594,9 @@ Replay requests
   zero and a nack starts no replay.
 - A nack and a timer expiry in one cycle start one replay, from the nack's
   sequence. It counts as a nack replay, so TIMER_REPLAYS does not change.
-- A replay request during a replay closes the replayed frame in progress with
-  slot valid zero and starts again from the new point.
+- A replay request during a replay finishes the replayed frame that has
+  started to go out, as "Dione-LP design specification", section Replay,
+  gives, and starts again from the new point.
 - A write to CONTROL takes effect in the next cycle. A running timer that has
   already reached the new limit expires at once.
 

@@ -149,10 +149,10 @@ data words 0, 1, 2 and 3 as 16 bytes each, then control word bits [127:32] as
 [8k+7:8k] and the control part starts with bits [39:32]. The CRC field holds
 the result as an unsigned 32-bit number.
 
-A frame whose slot valid is zero is an idle frame. It takes no sequence number,
-is not stored, and only its ack, nack and credit fields count. Since each
-slot's sideband takes 16 of the 96 control bits beside the CRC, a frame cannot
-hold more than four slots.
+A frame whose slot valid is zero is an idle frame. It takes no sequence
+number, carries zero in its sequence field and is not stored. Only its ack,
+nack and credit fields count. Since each slot's sideband takes 16 of the 96
+control bits beside the CRC, a frame cannot hold more than four slots.
 
 Receiver rules
 --------------
@@ -162,11 +162,18 @@ Receiver rules
 - A data frame with a good CRC and the expected sequence has its valid slots
   delivered to the VC queue in slot order, and the expected sequence advances.
 - A frame with a bad CRC, which may have been a data frame, and a data frame
-  with a good CRC and another sequence have their data dropped. If no nack is
-  outstanding, the receiver asks for one nack carrying the expected sequence,
-  which goes out in the next control word that the local transmitter builds. No
+  with a good CRC and another sequence have their data dropped.
+- A frame with a bad CRC and a data frame ahead of the expected sequence ask
+  for a nack carrying the expected sequence, if no nack is outstanding. The
+  nack goes out in the next control word that the local transmitter builds. No
   further nack is asked for until a frame with the expected sequence has been
   accepted.
+- A data frame behind the expected sequence asks for no nack. It is a copy
+  sent again by a replay that started before the receiver's point, and the
+  missing frame is already on its way behind it, so a nack would only start
+  one more replay of frames that are still in flight. A frame is ahead when
+  its sequence minus the expected one, modulo 128, is 1 to 63, and behind when
+  it is 64 or more.
 - The ack, nack and credit fields of a frame with a bad CRC are ignored.
 - After 16 frames in a row with a bad CRC the receiver has lost alignment, and
   the local link drops to training.
@@ -216,12 +223,20 @@ goes out as zeros, and the unwritten entry behind it raises no ECC event.
 Head, tail and VC of a replayed flit come from the 256 x 5 table, and only the
 payload and the other sideband bits from the retry buffer. A double error in
 a stored sideband then poisons the flit but cannot change the partner's count
-of accepted flits for a VC or its view of where packets start and end.
+of accepted flits for a VC or its view of where packets start and end. The
+route is not kept in the table. A double error in the stored route bits
+therefore poisons the flit and can also send it to another router output at
+the partner, away from the rest of its packet. This is a known limit of the
+retry buffer.
 
-A replay request that arrives while a replayed frame is going out closes that
-frame with slot valid zero, so the receiver treats it as an idle frame and
-ignores its slots. The replay then starts again from the new point, with whole
-frames only.
+A replay request that arrives during a replay does not cut a frame either.
+The replayed frame whose words have started to enter the FIFO is finished, and
+the replayed frames behind it in the pipeline are dropped. If the control word
+of that frame is already in the pipeline, the frame goes out whole, with its
+own slot valid, sequence and sidebands. Otherwise its remaining slots go out
+empty and its control word carries slot valid zero, so the receiver treats it
+as an idle frame and ignores the slots it has already received. The replay
+then starts again from the new point, with whole frames only.
 
 The replay path is six core cycles long from the decoded nack or timer expiry
 to the FIFO write of the first replayed word. The closing words of the open
@@ -238,9 +253,14 @@ stage  work
 5      transmit FIFO write
 =====  =====================================================
 
-The first replayed frame does not wait for the FIFO level, so that the six
-cycles hold. Later replayed frames start under the same rule as new frames.
-The section Transmit FIFO depth shows that the FIFO cannot overflow this way.
+A replayed word enters the pipeline only when the transmit FIFO has room for
+it. The replay counts as promised the words in the FIFO, the words in stages
+1 to 4 and the rest of the frame that the builder is closing. The first four
+words after a request may bring this count up to 16, the depth of the FIFO,
+so they do not wait at the normal level and the six cycles hold. Every later
+word waits until fewer than 12 words are promised, which keeps room for the
+first four words of the next request. The section Transmit FIFO depth derives
+these levels.
 
 Replay timer
 ------------
@@ -250,17 +270,16 @@ differs from ``next_seq``. It restarts whenever ``acked`` advances and when it
 expires. On expiry the transmitter replays from ``acked``. While the link is
 not up, the timer is held at zero and nacks are ignored. No replay can then
 write into a flushed transmit FIFO or between training words. The replay at
-link up, from the partner's announced sequence, sends again whatever was lost.
+link up, from the partner's announced sequence (section Training), sends
+again whatever was lost.
 
 The limit is ``REPLAY_TIMEOUT`` in the port's CONTROL register, 1024 cycles
 after reset. Zero turns the timer off, and the values 1 to 63 act as 64. The
 default is more than twice the time to send a full window (409.6 ns), so the
-timer acts only when acks have stopped. The floor protects the transmit FIFO.
-A replay leaves it at up to 13 words, and the link takes it back to its
-normal 8 words within about 7 cycles, so replays at least 64 cycles apart
-cannot build it up. Restarted every 6 cycles against a silent partner, the
-replays would write 0.83 words per cycle against the 0.735 that the link
-drains, and overflow the 16 entries within about 80 cycles.
+timer acts only when acks have stopped. The floor keeps timer replays far
+enough apart for the transmit FIFO to drain back to its normal level in
+between, so that each replay finds room for its first four words and reaches
+the FIFO in six cycles.
 
 Credits and the shared queue pool
 ---------------------------------
@@ -320,49 +339,76 @@ bytes, least significant byte first, so byte k is ``P[8k+7:8k]``. A block that
 fails the check is ignored as a whole. A change of core_reset or reset_seen is
 acted on only when two consecutive good blocks agree on the new value, so a
 single corrupted block can neither start the answer to a core reset nor clear
-a core_reset flag. The rules below use these agreed values, and take the other
-fields from the last good block.
+a core_reset flag. A good frame from the partner also clears the partner's
+agreed core_reset. An end sends frames only with its flag clear, and one of
+the two blocks in which it announced the cleared flag may have been lost. The
+rules below use these agreed values, and take the other fields from the last
+good block.
 
 ``lp_rx_lane`` aligns the lanes on training words, when all four lanes carry
 the marker with the same index, and aligns again when they arrive with unequal
-indices. In data mode, a word whose four lanes all carry the marker is a
-training word. The receiver then drops its partial frame and returns to
-training reception, because the partner has gone back to training, and the
-local transmitter returns to training as well.
+indices.
 
-An end goes up, and starts data frames at the end of the training block it is
-sending, when all of the following hold:
+An end goes up, and starts data frames, at a block boundary of its training,
+normally at the end of the block that it is sending, when all of the
+following hold:
 
-- its receiver is aligned,
-- the last complete block from the partner has rx_aligned set and core_reset
-  clear,
-- if its own core_reset flag was set, the flag has been cleared and the block
-  it has just finished sending carried core_reset clear.
+- its receiver is aligned and its own core_reset flag is clear,
+- the last two blocks that it has sent in this training, the one just
+  finished included, both carried rx_aligned set and core_reset clear,
+- a good block has arrived from the partner since reset or since this end
+  last left data mode, and the last one has rx_aligned set,
+- the partner's agreed core_reset is clear.
 
 After training, the first valid word that is not a training word is slot 0
 of the first frame.
 
-The last two conditions go beyond a plain exchange of rx_aligned. Without
-them the partner of a reset end could go up as soon as it saw rx_aligned, so
-that it would send no block with reset_seen and the reset end would wait for
-one forever. Likewise, an end that went up straight after clearing its flag
-would leave the partner waiting for a block with core_reset clear.
+These conditions go beyond a plain exchange of rx_aligned, because each
+missing one can leave an end in training for ever:
 
-After an rx or tx reset, or a loss of alignment, no sequence or sent count
-changes. On link up the transmitter replays from the partner's announced
-expected sequence, which lies in its window. At every link up it also takes
-``far_freed[v]`` from ``freed[v]`` of the partner's last block, so that a
-credit count lost with a flushed control word stops holding queue entries.
+- An end whose partner still has its core_reset flag set must answer with
+  reset_seen in its blocks. Were it to go up as soon as it saw rx_aligned, it
+  would send no such block and the reset end would wait for one.
+- The partner acts on a changed flag only when two blocks agree, so an end
+  that has just cleared its flag must send two blocks with the flag clear.
+- An end that aligns in the middle of a block has announced rx_aligned clear
+  in that block. Going up at its end, it would never have told the partner
+  that it is aligned.
+- An older block from the partner can hold an expected sequence from many
+  frames back, which can alias into the window and set ``acked`` past the
+  partner's real expected sequence.
+
+On link up the transmitter sets ``acked`` to the partner's announced expected
+sequence and, unless that equals ``next_seq``, replays from it. After an rx or
+tx reset or a loss of alignment no sequence or sent count changes, and the
+announced sequence lies in the window. One outside the window leaves
+``acked`` as it is. At every link up the transmitter also takes
+``far_freed[v]`` from ``freed[v]`` of the partner's last block and keeps
+``sent[v]``, so that a credit count lost with a flushed control word stops
+holding queue entries.
+
+In data mode, a word whose four lanes all carry the marker is a training
+word. The receiver then drops its partial frame, because the partner has gone
+back to training, and the local transmitter returns to training as well. In
+the first 255 core cycles after link up, however, training words do not send
+the transmitter back. They are most likely the last words of the partner's
+own training, which can still be arriving when this end goes up first, and
+if both ends dropped back on them, two ends going up at nearly the same time
+would keep retraining each other. A good block from the partner with
+rx_aligned clear, or one that sets the partner's agreed core_reset, takes the
+link down at once, in those 255 cycles too. A partner that retrains for
+another reason keeps sending blocks, because it cannot go up while this end
+sends none, and the link drops when the 255 cycles are over.
 
 Core reset and cut packets
 --------------------------
 
 A core reset empties the queues and the retry state of the reset end, so the
 two ends have to agree again on sequences and credits. The reset end sets its
-core_reset flag, and the partner answers as follows when it receives the first
-block with core_reset set since it last saw the flag clear. An end leaves its
-own reset in the state of having seen the flag clear, so it answers the first
-such block even when both ends were reset together:
+core_reset flag, and the partner answers as follows when its agreed value of
+that flag turns from clear to set. An end leaves its own reset with the
+partner's agreed flag clear, so it answers even when both ends were reset
+together:
 
 - Its receiver closes the packets that the reset cut. For each VC with an open
   packet (head delivered, tail not) it delivers a poisoned tail (payload zero,
@@ -386,9 +432,12 @@ such block even when both ends were reset together:
   for them. A tail that has not yet arrived from the router is discarded when
   it arrives.
 
-The reset end clears its flag when it receives a block with reset_seen set, and
-takes from that block ``next_seq = acked =`` the expected sequence, ``sent[v] =
-accepted[v]`` and ``far_freed[v] = freed[v]``.
+The reset end clears its flag when the partner's agreed reset_seen is set, and
+takes from the last block ``next_seq = acked =`` the expected sequence,
+``sent[v] = accepted[v]`` and ``far_freed[v] = freed[v]``. Until then its
+receiver checks the CRC of arriving frames but takes no data, ack, nack or
+credit from them and asks for no nack, because they were sent against the
+state that the reset has lost.
 
 Packets cut at a router port are not closed by the unit. The router ends or
 discards them, as "Dione-LP interface" gives in section Ready and credit
@@ -797,10 +846,12 @@ only 4/5.55 = 0.72 words/ns and leave the link idle in about 8% of its cycles.
 We fill to 8, which covers a round trip of 10.2 ns.
 
 Normal writes stop at 8 words. When a replay starts, the rest of the open frame
-(at most four words) still goes in, so the FIFO can hold 12 words. The first
-replayed frame does not wait for the level. It lands six cycles after the
-request, when at least four words have left at link rate, so the FIFO peaks at
-13 words. Sixteen entries leave three spare.
+(at most four words) still goes in, so at most 12 words are promised when the
+replay issues its first word, and its first four words fit under the limit of
+16 without waiting. The limit of 12 on later words restores that margin for
+the next request. The count takes in every word in the replay pipeline and
+the closing frame, and the FIFO never holds more words than the count, so the
+16 entries cannot overflow.
 
 VC input queue depth
 --------------------
