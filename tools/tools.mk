@@ -34,7 +34,8 @@ synth: $(addprefix synth-,$(SYNTH_LEVELS))
 EQUIVALENCE_BUDGET_S ?= 3600
 
 define eqcheck_level
-.PHONY: eqcheck-$(1)
+.PHONY: eqcheck-$(1) equivalence-$(1)
+equivalence-$(1): eqcheck-$(1)
 eqcheck-$(1): build/$(1)/synth/$(1).v
 	python3 tools/eqcheck_prepare.py --level $(1) --reference build/$(1)/synth/$(1).ref.v --findings build/$(1)/synth/$(1).ref.findings --netlist build/$(1)/synth/$(1).v --hints build/$(1)/synth/stages $(addprefix --extra-lib ,$(call synth_views,$(1))) --dir build/$(1)/eqcheck/synth --budget $$(EQUIVALENCE_BUDGET_S)
 	cd build/$(1)/eqcheck/synth && cd "`pwd -P`" && (eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -5 eqcheck.out; exit 1))
