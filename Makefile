@@ -41,8 +41,8 @@ check-slvt:
 # CONTINUOUS INTEGRATION
 # The equivalence step gets ten minutes of the twenty that CI aims at.
 ci: export EQUIVALENCE_BUDGET_S = 600
-CI_STEPS := function-dione_lp function-lp_port synth place-lp_port equivalence-layout-lp_port \
-	check-slvt early-lp_port early-dione_lp floorplan-check check-cases
+CI_STEPS := function-dione_lp function-lp_port synth equivalence-dione_lp place-lp_port \
+	equivalence-layout-lp_port check-slvt early-lp_port early-dione_lp floorplan-check check-cases
 
 .PHONY: ci
 ci:
