@@ -155,7 +155,7 @@ module lp_tx_link
   logic [WORD_W-1:0]     replay_out_word;
   logic                  replay_control_formed;
 
-  logic [COUNT_W-1:0]    freed [NUM_VC];
+  logic [COUNT_W-1:0]    credit_pick;
   logic [VC_W-1:0]       credit_vc;
   logic [COUNT_W-1:0]    credit_count;
   logic                  nack_pending;
@@ -543,8 +543,11 @@ module lp_tx_link
   // Plain round robin over all VCs, one per frame, so that a count lost with a flushed
   // control word goes out again within NUM_VC frames.
   always_comb begin
+    credit_pick = '0;
     for (int v = 0; v < NUM_VC; v++) begin
-      freed[v] = freed_counts[COUNT_W*v +: COUNT_W];
+      if (credit_vc == VC_W'(v)) begin
+        credit_pick = freed_counts[COUNT_W*v +: COUNT_W];
+      end
     end
   end
 
@@ -555,7 +558,7 @@ module lp_tx_link
       credit_vc <= '0;
       credit_count <= '0;
     end else begin
-      credit_count <= freed[credit_vc];
+      credit_count <= credit_pick;
       if (credit_consume) begin
         credit_vc <= (credit_vc == VC_W'(NUM_VC - 1)) ? '0 : credit_vc + 1'b1;
       end
