@@ -94,24 +94,69 @@ proc sink_groups {iterms size} {
   return $groups
 }
 
-# Early and late arrival of a clock's rising edge at each pin, per corner, as
-# the partitions' clock pins see it.
+# Early and late arrival of a clock's rising edge at a pin in one corner.
+proc clock_arrival {pin clock scene} {
+  utl::redirectStringBegin
+  report_arrival -scene $scene -digits 2 [get_pins $pin]
+  set text [utl::redirectStringEnd]
+  if {![regexp "\\($clock \\^\\) r (-?\[\\d.\]+):(-?\[\\d.\]+)" $text -> early late]} {
+    utl::error FLW 53 "clock arrival: no arrival of $clock at $pin in $scene"
+  }
+  return [list $early $late]
+}
+
+# Mean of early and late arrival over pins, in one corner.
+proc mean_arrival {pins clock scene} {
+  set total 0.0
+  foreach pin $pins {
+    lassign [clock_arrival $pin $clock $scene] early late
+    set total [expr {$total + ($early + $late) / 2.0}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
 proc report_clock_pins {pins clock file} {
   set report [open $file w]
   puts $report "pin corner early_ps late_ps"
   foreach pin $pins {
     foreach scene {ss ff} {
-      utl::redirectStringBegin
-      report_arrival -scene $scene -digits 2 [get_pins $pin]
-      set text [utl::redirectStringEnd]
-      if {![regexp "\\($clock \\^\\) r (-?\[\\d.\]+):(-?\[\\d.\]+)" $text -> early late]} {
-        close $report
-        utl::error FLW 53 "clock pins: no arrival of $clock at $pin in $scene"
-      }
-      puts $report "$pin $scene $early $late"
+      puts $report "$pin $scene [clock_arrival $pin $clock $scene]"
     }
   }
   close $report
+}
+
+# Latency of a block's clock tree from its timing view: the mean of the
+# shortest and the longest clock tree path of the pin, at a given input slew.
+proc view_tree_latency {view pin slew} {
+  set file [open $view]
+  set text [read $file]
+  close $file
+  if {![regexp "pin\\(\"$pin\"\\) \\x7b(.*?)\n    \\x7d" $text -> group]} {
+    utl::error FLW 55 "view: no pin $pin in $view"
+  }
+  set latency {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $kind;\\s*cell_rise\\((\\w+)\\) \\x7b\\s*values\\(\"(\[^\"\]*)\"" $group -> template values]} {
+      utl::error FLW 56 "view: no $kind at $pin in $view"
+    }
+    regexp "lu_table_template\\($template\\) \\x7b\[^\\x7d\]*index_1\\(\"(\[^\"\]*)\"" $text -> index
+    set index [split $index ,]
+    set values [split $values ,]
+    set value [lindex $values end]
+    for {set i 1} {$i < [llength $index]} {incr i} {
+      if {$slew <= [lindex $index $i]} {
+        set x0 [lindex $index [expr {$i - 1}]]
+        set x1 [lindex $index $i]
+        set y0 [lindex $values [expr {$i - 1}]]
+        set y1 [lindex $values $i]
+        set value [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+        break
+      }
+    }
+    lappend latency $value
+  }
+  return [expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}]
 }
 
 # Gives groups of sink pins leaves of their own under one root buffer at a

@@ -2,10 +2,16 @@ set reports $build_dir/reports
 
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock M4-${max_routing_layer}
 
-# REPAIR ON EXTRACTED WIRES
+# EXTRACTED WIRES
 remove_fillers
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 global_route -start_incremental
+
+# PORT BUFFERS
+source flow/common/ports.tcl
+buffer_logic_inputs $port_buffer
+
+# REPAIR
 repair_timing -setup
 repair_timing -hold
 detailed_placement
@@ -18,9 +24,15 @@ filler_placement {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 global_connect
 
 # REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_checks -path_delay max -corner ss -group_path_count 20 > $reports/eco_setup_ss.rpt
 report_checks -path_delay min -corner ff -group_path_count 20 > $reports/eco_hold_ff.rpt
+report_checks -path_delay max -corner ff -group_path_count 20 > $reports/eco_setup_ff.rpt
+report_checks -path_delay min -corner ss -group_path_count 20 > $reports/eco_hold_ss.rpt
+report_clock_skew > $reports/eco_clock_skew.rpt
+report_clock_latency > $reports/eco_clock_latency.rpt
+source flow/common/clock_tree.tcl
+report_clock_pins [lmap port {0 1 2 3} {string cat u_port $port /core_clk}] core_clk $reports/eco_partition_pins.rpt
 report_check_types -max_delay -min_delay -max_slew -max_capacitance -max_fanout > $reports/eco_checks.rpt
 report_design_area > $reports/eco_area.rpt
 write_verilog $build_dir/eco.v

@@ -58,12 +58,21 @@ set place_density 0.65
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set trunk_buffer BUFx12f_ASAP7_75t_L
+set partition_clock_buffer BUFx8_ASAP7_75t_L
 set trunk_height 135.0
 set trunk_step 70.0
+# The top's registers are balanced on every twentieth flop, to 10 ps, with at
+# most twelve buffers.
+set balance_sample 20
+set balance_tolerance 10.0
+set balance_limit 12
 set hold_margin 10
 
 # Inputs whose shift budget starts earlier than their mission one, by clock.
 set shift_inputs {}
+
+# ECO
+set port_buffer BUFx4_ASAP7_75t_R
 
 # ROUTING
 set min_routing_layer M2

@@ -2,10 +2,16 @@ set reports $build_dir/reports
 
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock M4-${max_routing_layer}
 
-# REPAIR ON EXTRACTED WIRES
+# EXTRACTED WIRES
 remove_fillers
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 global_route -start_incremental
+
+# PORT BUFFERS
+source flow/common/ports.tcl
+buffer_logic_inputs $port_buffer
+
+# REPAIR
 repair_timing -setup
 repair_timing -hold
 

@@ -46,6 +46,9 @@ set lane_delay_cells {
 # Inputs whose shift budget starts earlier than their mission one, by clock.
 set shift_inputs {rx_clk {rx_data* rx_valid*}}
 
+# ECO
+set port_buffer BUFx4_ASAP7_75t_R
+
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M5
