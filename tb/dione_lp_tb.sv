@@ -453,6 +453,16 @@ module dione_lp_tb;
     end
   endtask
 
+  // FRAMES FROM THE UNIT ARRIVE WHOLE
+  // Resets and retraining may cut a frame short before training words, which the partner drops
+  // without a CRC check. A bad CRC over a channel that damaged nothing is the unit's.
+  function automatic void check_frames_whole();
+    for (int p = 0; p < PORTS; p++)
+      if (words_damaged[FROM_UNIT][p] == 0 && partner_status[p].crc_failures != 0)
+        fail($sformatf("partner %0d got %0d frames with a bad CRC over a clean channel", p,
+                       partner_status[p].crc_failures));
+  endfunction
+
   // SUMMARY
   function automatic void report();
     for (int p = 0; p < PORTS; p++) begin
@@ -514,6 +524,7 @@ module dione_lp_tb;
       "reset_ring":  run_reset_ring();
       default:       fail($sformatf("no run named %s", test_name));
     endcase
+    check_frames_whole();
     report();
     if (errors != 0) begin
       $display("BENCH FAIL %0d errors", errors);

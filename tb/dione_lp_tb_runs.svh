@@ -58,10 +58,14 @@
       if (window_rate[1][p] < least) least = window_rate[1][p];
     end
     $display("FIGURE flit_rate_pct %0.2f", least);
+    if (least < 58.0) fail($sformatf("a link moves %0.2f flits per 100 core cycles, below 58", least));
     drain("after the workload");
     for (int p = 0; p < PORTS; p++) begin
       expect_port(p, REG_FLITS_TX, saturated(partner_status[p].delivered), "FLITS_TX");
       expect_port(p, REG_FLITS_RX, saturated(partner_status[p].first_sent), "FLITS_RX");
+      expect_port(p, REG_CRC_ERRORS, 0, "CRC_ERRORS");
+      expect_port(p, REG_SEQ_ERRORS, 0, "SEQ_ERRORS");
+      expect_port(p, REG_TIMER_REPLAYS, 0, "TIMER_REPLAYS");
       if (delivered[DOWN + p] == 0 || delivered[UP + p] == 0)
         fail($sformatf("port %0d carried no traffic in one direction", p));
     end
@@ -86,6 +90,9 @@
 
   // ALL PORTS INTO ONE ROUTER OUTPUT AND VC
   task automatic run_hotspot();
+    int taken;
+    real rate;
+    int received [PORTS];
     for (int p = 0; p < PORTS; p++) begin
       partner_cfg[p].route_mask = 1 << 2;
       partner_cfg[p].vc_mask = 1 << 1;
@@ -93,17 +100,48 @@
       partner_cfg[p].length_max = 6;
     end
     traffic(4'b1111, 0);
-    wait_core(1500);
+    wait_core(500);
+    taken = router_status[2].received;
+    wait_core(1000);
+    rate = (router_status[2].received - taken) / 10.0;
+    note($sformatf("hotspot: router 2 takes %0.1f flits per 100 core cycles on one VC", rate));
+    if (rate < 65.0) fail($sformatf("router 2 takes only %0.1f flits per 100 core cycles on one VC, below 65", rate));
     drain("after the hotspot");
     for (int p = 0; p < PORTS; p++)
       if (delivered[UP + p] < 20) fail($sformatf("hotspot: port %0d delivered only %0d flits", p, delivered[UP + p]));
     note($sformatf("hotspot: router 2 took %0d flits", router_status[2].received));
+
+    // ONE PORT AND ONE VC PER ROUTER OUTPUT
+    // Each output takes one VC from one port at the full link rate, so every flit must be
+    // granted in the cycle after the one before. Two rounds use both ends of the VC range and
+    // two mappings of port to output.
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        partner_cfg[p].route_mask = 1 << ((p + round) % PORTS);
+        partner_cfg[p].vc_mask = 1 << (round == 0 ? NUM_VC - 1 : 0);
+        partner_cfg[p].length_min = 4;
+        partner_cfg[p].length_max = 8;
+      end
+      traffic(4'b1111, 0);
+      wait_core(200);
+      for (int p = 0; p < PORTS; p++) received[p] = router_status[p].received;
+      wait_core(600);
+      for (int p = 0; p < PORTS; p++) begin
+        rate = (router_status[p].received - received[p]) / 6.0;
+        if (rate < 56.0)
+          fail($sformatf("router %0d takes %0.1f flits per 100 core cycles from one port on one VC, below 56",
+                         p, rate));
+      end
+      drain("after the single streams");
+    end
   endtask
 
   // NACK AT EACH WORD OF THE OPEN FRAME, ONE-SLOT AND NESTED REPLAYS
   task automatic run_nack_pos();
     bit covered;
     string histogram;
+    int damaged;
+    int failures;
 
     // POSITIONS
     // The frame that closes before a replay shows where the nack met the open frame: slots 0 to
@@ -131,6 +169,8 @@
     if (!covered) fail($sformatf("nacks did not meet every word of the open frame:%s", histogram));
     drain("after the nacks");
     for (int p = 0; p < PORTS; p++) partner_cfg[p].gap_percent = 0;
+    damaged = words_damaged[FROM_UNIT][0];
+    failures = partner_status[0].crc_failures;
 
     // A FRAME WITH ONE VALID SLOT
     write_port(0, REG_CONTROL, 64);
@@ -162,6 +202,20 @@
                    partner_status[0].replay_compares, partner_status[0].single_slot_compares,
                    partner_status[0].nested_replays));
     expect_port_range(0, REG_TIMER_REPLAYS, 2, 16'hFFFF, "TIMER_REPLAYS");
+
+    // Nothing damaged the words since the first part, so every replayed or restarted frame
+    // must have reached partner 0 whole.
+    if (words_damaged[FROM_UNIT][0] != damaged)
+      fail("channel from port 0 damaged words during the one-slot and nested replays");
+    if (partner_status[0].crc_failures != failures)
+      fail($sformatf("partner 0 got %0d frames with a bad CRC over a clean channel",
+                     partner_status[0].crc_failures - failures));
+
+    // No retry buffer read may report an error that was never injected.
+    for (int p = 0; p < PORTS; p++) begin
+      expect_port(p, REG_ECC_CORRECTED, 0, "ECC_CORRECTED");
+      expect_port(p, REG_ECC_DETECTED, 0, "ECC_DETECTED");
+    end
   endtask
 
   // CORRUPTED IDLE FRAMES WITH THE REVERSE DIRECTION QUIET
@@ -229,10 +283,28 @@
     wait_links_up("after the silent partner");
     drain("after the silent partner");
     write_port(3, REG_CONTROL, REPLAY_TIMEOUT_RESET);
+
+    // WINDOW FULL ON EVERY PORT
+    // With acks frozen for less than the replay timeout, each port must fill its window of 64
+    // frames and then stop. The partners fail any new frame beyond it.
+    traffic(0, '1);
+    wait_core(100);
+    for (int p = 0; p < PORTS; p++) begin
+      partner_status[p].window_peak = 0;
+      partner_cfg[p].ack_freeze = 1;
+    end
+    wait_core(700);
+    for (int p = 0; p < PORTS; p++) partner_cfg[p].ack_freeze = 0;
+    for (int p = 0; p < PORTS; p++)
+      if (partner_status[p].window_peak != RETRY_FRAMES)
+        fail($sformatf("port %0d filled %0d frames of its window with acks frozen", p,
+                       partner_status[p].window_peak));
+    drain("after the full windows");
   endtask
 
   // LANE SKEW AND RETRAINING
   task automatic run_training();
+    int ups [PORTS];
     traffic('1, '1);
     wait_core(600);
     for (int p = 0; p < PORTS; p++) expect_port(p, REG_STATUS, 32'h0000_0003, "STATUS");
@@ -259,11 +331,33 @@
     wait_core(300);
     wait_links_up("after a skew change");
     wait_core(400);
+
+    // PARTNERS RETRAIN WITH THEIR RECEIVERS ALIGNED
+    // Each partner's transmitter drops to training alone, as after a tx reset at the far end,
+    // and its first block flips core_reset under a good check. The unit must leave data mode on
+    // the training words and must not take the block for a partner core reset. Four rounds
+    // let the block arrive at varied times after the last good frame.
+    clear_port_counter(1, REG_FRAMES_LOST);
+    clear_port_counter(3, REG_FRAMES_LOST);
+    for (int p = 0; p < PORTS; p++) ups[p] = partner_status[p].link_ups;
+    for (int round = 0; round < 4; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        partner_cfg[p].block_fault = 1;
+        partner_cfg[p].retrain = 1;
+      end
+      wait_core(100);
+      wait_links_up("after the partners retrained");
+      wait_core(300);
+    end
     drain("after training");
     if (partner_status[0].link_ups < 2) fail("port 0 did not retrain after its lane skew changed");
     if (partner_status[0].corrupted_frames < 2) fail("partner 0 sent no faulty training block");
-    expect_port(0, REG_FRAMES_LOST, 0, "FRAMES_LOST");
-    for (int p = 0; p < PORTS; p++) expect_port(p, REG_STATUS, 32'h0000_0003, "STATUS");
+    for (int p = 0; p < PORTS; p++) begin
+      if (partner_status[p].retrains < 4 || partner_status[p].link_ups < ups[p] + 4)
+        fail($sformatf("partner %0d did not retrain on its own", p));
+      expect_port(p, REG_FRAMES_LOST, 0, "FRAMES_LOST");
+      expect_port(p, REG_STATUS, 32'h0000_0003, "STATUS");
+    end
   endtask
 
   // ECC INJECTION INTO THE RETRY BUFFER AND THE VC QUEUE
@@ -327,9 +421,23 @@
     // Head, tail and VC leave from flops, so a double error there only poisons the flit.
     inject_retry(0, 1, 129, 130);
     inject_queue(2, 1, 129, 130);
+
+    // The ports not yet hit take one single error each, in the other half or a check byte.
+    inject_retry(1, 0, 80, 0);
+    inject_retry(2, 0, 150, 0);
+    inject_queue(0, 0, 80, 0);
+    inject_queue(3, 0, 150, 0);
   endtask
 
   // CREDIT EXHAUSTION AND ROUTER READY
+  function automatic int first_vc(int port);
+    return (port + 1) % NUM_VC;
+  endfunction
+
+  function automatic int second_vc(int port);
+    return (port + NUM_VC) % NUM_VC;
+  endfunction
+
   // The clean case: ready falls once nothing is owed to the port.
   task automatic lower_router_ready(int port, int cycles);
     int mask;
@@ -353,30 +461,39 @@
   endtask
 
   task automatic run_credits();
-    // STALLED FAR QUEUE
-    // One-flit packets, so that the router is never inside a packet when it lowers ready.
-    partner_cfg[1].free_stall = 1;
-    router_cfg[1].vc_mask = 1;
-    router_cfg[1].length_max = 1;
-    traffic(0, 4'b0010);
+    // STALLED FAR QUEUES
+    // Every port fills its stalled far queue from one VC and then offers a second. The VCs
+    // differ between ports, so each port's count of outstanding flits on each VC passes 32.
+    // One-flit packets, so that router 1 is never inside a packet when it lowers ready.
+    for (int p = 0; p < PORTS; p++) begin
+      partner_cfg[p].free_stall = 1;
+      router_cfg[p].vc_mask = 1 << first_vc(p);
+      router_cfg[p].length_max = 1;
+    end
+    traffic(0, '1);
     wait_core(700);
-    if (partner_status[1].queue_now[0] != VCQ_RESERVED + POOL_SHARED)
-      fail($sformatf("VC 0 alone filled %0d entries of the stalled far queue, not %0d",
-                     partner_status[1].queue_now[0], VCQ_RESERVED + POOL_SHARED));
-    router_cfg[1].vc_mask = 1 | (1 << (NUM_VC - 1));
+    for (int p = 0; p < PORTS; p++)
+      if (partner_status[p].queue_now[first_vc(p)] != VCQ_RESERVED + POOL_SHARED)
+        fail($sformatf("VC %0d alone filled %0d entries of port %0d's stalled far queue, not %0d",
+                       first_vc(p), partner_status[p].queue_now[first_vc(p)], p,
+                       VCQ_RESERVED + POOL_SHARED));
+    for (int p = 0; p < PORTS; p++) router_cfg[p].vc_mask = (1 << first_vc(p)) | (1 << second_vc(p));
     wait_core(300);
-    if (partner_status[1].queue_now[NUM_VC - 1] != VCQ_RESERVED)
-      fail($sformatf("VC %0d got %0d entries of a full far queue, not its %0d reserved", NUM_VC - 1,
-                     partner_status[1].queue_now[NUM_VC - 1], VCQ_RESERVED));
+    for (int p = 0; p < PORTS; p++)
+      if (partner_status[p].queue_now[second_vc(p)] != VCQ_RESERVED)
+        fail($sformatf("VC %0d got %0d entries of port %0d's full far queue, not its %0d reserved",
+                       second_vc(p), partner_status[p].queue_now[second_vc(p)], p, VCQ_RESERVED));
 
     // The port comes up again with the transmit queue still holding flits, so only its free
     // entries may come back as credits.
     lower_router_ready(1, 100);
     wait_core(100);
-    partner_cfg[1].free_stall = 0;
-    drain("after the stalled far queue");
-    router_cfg[1].vc_mask = (1 << NUM_VC) - 1;
-    router_cfg[1].length_max = 4;
+    for (int p = 0; p < PORTS; p++) partner_cfg[p].free_stall = 0;
+    drain("after the stalled far queues");
+    for (int p = 0; p < PORTS; p++) begin
+      router_cfg[p].vc_mask = (1 << NUM_VC) - 1;
+      router_cfg[p].length_max = 4;
+    end
 
     // STALLED ROUTER OUTPUT
     router_cfg[2].drain_stall = 1;
@@ -571,6 +688,11 @@
     wait_links_up("after the tx reset of port 2");
     wait_core(300);
     drain("after the PHY resets");
+
+    // A reset cuts a frame only before training words, so no port may count a bad CRC. Frames
+    // behind the expected sequence are legal here, because a partner replays from the sequence
+    // in the unit's last block, which can trail the frames that were still arriving.
+    for (int p = 0; p < PORTS; p++) expect_port(p, REG_CRC_ERRORS, 0, "CRC_ERRORS");
   endtask
 
   // RING RESET IN MID-ACCESS

@@ -101,15 +101,24 @@ package dione_tb_pkg;
     return x ^ {serial * 32'h2545_F491, ~serial};
   endfunction
 
+  // The tag fields (kind, source, VC, packet, serial) are masked with the fill, so that every
+  // payload bit toggles on every path. Small packet and serial numbers would otherwise leave
+  // their upper bits at zero.
+  function automatic logic [63:0] tag_mask(logic [63:0] fill);
+    return {fill[31:0], fill[63:32]};
+  endfunction
+
+  function automatic logic [63:0] flit_tag(flit_t flit);
+    return flit[127:64] ^ tag_mask(flit[63:0]);
+  endfunction
+
   function automatic flit_t make_flit(logic [3:0] kind, int port, int vc, int route, int packet,
                                       int serial, bit head, bit tail);
     flit_t flit = '0;
-    flit[127:124] = kind;
-    flit[123:122] = port[1:0];
-    flit[121:119] = vc[2:0];
-    flit[118:96] = packet[22:0];
-    flit[95:64] = serial;
+    logic [63:0] tag;
+    tag = {kind, port[1:0], vc[2:0], packet[22:0], serial};
     flit[63:0] = fill_pattern(kind, port, vc, serial);
+    flit[127:64] = tag ^ tag_mask(flit[63:0]);
     flit[F_HEAD] = head;
     flit[F_TAIL] = tail;
     flit[F_VC_LO +: VC_W] = vc[VC_W-1:0];
@@ -119,15 +128,27 @@ package dione_tb_pkg;
   endfunction
 
   function automatic logic [3:0] flit_kind(flit_t flit);
-    return flit[127:124];
+    logic [63:0] tag;
+    tag = flit_tag(flit);
+    return tag[63:60];
   endfunction
 
   function automatic int flit_source(flit_t flit);
-    return int'(flit[123:122]);
+    logic [63:0] tag;
+    tag = flit_tag(flit);
+    return int'(tag[59:58]);
   endfunction
 
   function automatic int flit_packet(flit_t flit);
-    return int'(flit[118:96]);
+    logic [63:0] tag;
+    tag = flit_tag(flit);
+    return int'(tag[54:32]);
+  endfunction
+
+  function automatic int flit_serial(flit_t flit);
+    logic [63:0] tag;
+    tag = flit_tag(flit);
+    return int'(tag[31:0]);
   endfunction
 
   function automatic int flit_vc(flit_t flit);
@@ -145,7 +166,7 @@ package dione_tb_pkg;
   function automatic string flit_text(flit_t flit);
     return $sformatf("kind %0h src %0d vc %0d pkt %0d serial %0d h%0b t%0b p%0b route %0d",
                      flit_kind(flit), flit_source(flit), flit_vc(flit), flit_packet(flit),
-                     flit[95:64], flit[F_HEAD], flit[F_TAIL], flit[F_POISON], flit_route(flit));
+                     flit_serial(flit), flit[F_HEAD], flit[F_TAIL], flit[F_POISON], flit_route(flit));
   endfunction
 
   // FRAME CRC
@@ -405,6 +426,7 @@ package dione_tb_pkg;
     bit silent;            // send nothing at all, not even idle frames
     int block_fault;       // next training block: 1 core_reset flipped, 2 reset_seen flipped, 3 bad check
     int budget;            // packets still to start, or -1 for no limit
+    bit retrain;           // transmitter drops to training once, receiver stays aligned
   } partner_cfg_t;
 
   typedef struct {
@@ -441,6 +463,7 @@ package dione_tb_pkg;
   corrupt_request_t corrupt_request [PORTS];
   int reject_request [PORTS];        // good data frames the partner is to treat as corrupted
   channel_cfg_t channel_cfg [2][PORTS];
+  int words_damaged [2][PORTS];      // words the channel corrupted or dropped
   router_cfg_t router_cfg [PORTS];
 
   function automatic real channel_delay(int port);
@@ -461,6 +484,7 @@ package dione_tb_pkg;
     int bad_blocks;
     int training_in_data;
     int crc_errors;
+    int crc_failures;      // CRC errors not asked for by reject_request
     int seq_errors;
     int alignment_losses;
     int nacks_sent;
@@ -475,6 +499,8 @@ package dione_tb_pkg;
     int replay_compares;
     int single_slot_compares;
     int nested_replays;
+    int window_peak;
+    int retrains;
     int closing [6];
     int queue_peak [NUM_VC];
     int queue_now [NUM_VC];

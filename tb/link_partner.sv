@@ -40,6 +40,7 @@ module link_partner
   int credit_turn;
   bit ack_frozen;
   int frozen_ack;
+  int announced;
   int corrupt_wait;
 
   // PACKETS WAITING TO GO OUT
@@ -164,6 +165,7 @@ module link_partner
     timer = 0;
     credit_turn = 0;
     ack_frozen = 0;
+    announced = 0;
     corrupt_wait = 0;
     vc_turn = 0;
     aligned = 0;
@@ -257,6 +259,7 @@ module link_partner
     payload[TP_RX_ALIGNED] = aligned;
     payload[TP_RESET_SEEN] = reset_seen_out;
     payload[TP_EXPECTED_LO +: SEQ_W] = expected_seq[SEQ_W-1:0];
+    announced = expected_seq;
     for (int vc = 0; vc < NUM_VC; vc++) begin
       payload[TP_ACCEPTED_LO + 8*vc +: COUNT_W] = accepted[vc][COUNT_W-1:0];
       payload[TP_FREED_LO + 8*vc +: COUNT_W] = freed[vc][COUNT_W-1:0];
@@ -331,9 +334,11 @@ module link_partner
       if (!ack_frozen) frozen_ack = expected_seq;
       ack_frozen = 1;
       control[CW_ACK_LO +: SEQ_W] = frozen_ack[SEQ_W-1:0];
+      announced = frozen_ack;
     end else begin
       ack_frozen = 0;
       control[CW_ACK_LO +: SEQ_W] = expected_seq[SEQ_W-1:0];
+      announced = expected_seq;
       if (nack_request) begin
         control[CW_NACK] = 1'b1;
         nack_request = 0;
@@ -424,6 +429,11 @@ module link_partner
       send_data <= '0;
     end else begin
       in_reset = 0;
+      if (partner_cfg[PORT].retrain && tx_up) begin
+        partner_cfg[PORT].retrain = 0;
+        partner_status[PORT].retrains++;
+        link_down();
+      end
       run_frees();
       admit_tails();
       run_timer();
@@ -704,6 +714,7 @@ module link_partner
     seq = int'(control[CW_SEQ_LO +: SEQ_W]);
     good = frame_crc(frame[0], frame[1], frame[2], frame[3], control) == control[CW_CRC_LO +: 32];
     partner_status[PORT].frames_received++;
+    if (!good) partner_status[PORT].crc_failures++;
     if (good && mask != '0 && seq == expected_seq && reject_request[PORT] > 0) begin
       reject_request[PORT]--;
       partner_status[PORT].rejected_frames++;
@@ -757,6 +768,14 @@ module link_partner
         partner_status[PORT].nested_replays++;
 
       if (seq == expected_seq) begin
+        // WINDOW
+        // The unit's acked sequence can be no later than the last one announced here, so a new
+        // frame 64 or more beyond it was built with the window full.
+        if (seq_distance(announced, seq) >= RETRY_FRAMES)
+          fail($sformatf("partner %0d: frame %0d sent with only up to %0d acked, beyond the window of %0d",
+                         PORT, seq, announced, RETRY_FRAMES));
+        if (seq_distance(announced, seq) + 1 > partner_status[PORT].window_peak)
+          partner_status[PORT].window_peak = seq_distance(announced, seq) + 1;
         if (nack_outstanding) partner_status[PORT].closing[closing_position(last_mask[3:0])]++;
         for (int slot = 0; slot < 4; slot++) if (mask[slot]) deliver(flits[slot]);
         record_valid[seq] = 1;

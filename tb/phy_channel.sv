@@ -48,6 +48,7 @@ module phy_channel
       if (channel_cfg[DIRECTION][PORT].drop > 0) begin
         valid = '0;
         channel_cfg[DIRECTION][PORT].drop--;
+        words_damaged[DIRECTION][PORT]++;
       end else if (quiet_words > 0) begin
         quiet_words--;
       end else if (channel_cfg[DIRECTION][PORT].corrupt > 0) begin
@@ -55,6 +56,7 @@ module phy_channel
         position = random_below(random_state, WORD_W);
         data[position] = ~data[position];
         channel_cfg[DIRECTION][PORT].corrupt--;
+        words_damaged[DIRECTION][PORT]++;
         quiet_words = channel_cfg[DIRECTION][PORT].corrupt_spacing;
       end
     end

@@ -69,7 +69,16 @@ module port_monitor
   int clock_edges;
   int forwarded_edges [NUM_LANES];
 
-  always @(posedge tx_clk) clock_edges++;
+  // A forwarded clock stuck at either level has no edges to check, so its edge count is also
+  // compared at every tx_clk edge.
+  always @(posedge tx_clk) begin
+    clock_edges++;
+    if (outputs_checked)
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        if (clock_edges - forwarded_edges[lane] > 2 || forwarded_edges[lane] - clock_edges > 2)
+          fail($sformatf("port %0d: tx_fclk[%0d] gave %0d edges against %0d of tx_clk", PORT, lane,
+                         forwarded_edges[lane], clock_edges));
+  end
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     always @(posedge tx_fclk[lane]) begin
