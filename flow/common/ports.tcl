@@ -1,6 +1,6 @@
-# Input ports that reach a gate other than a register, a buffer or a block get
-# a buffer of their own, so that the driver outside sees one known load. Clock
-# inputs keep their trees.
+# Input ports that reach any cell but a buffer or a block get a buffer of their
+# own, so that the driver outside sees one known load. Clock inputs keep their
+# trees.
 proc buffer_logic_inputs {buffer} {
   set block [ord::get_db_block]
   set clocks [clock_ports]
@@ -13,7 +13,7 @@ proc buffer_logic_inputs {buffer} {
     set logic 0
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {![$master isBlock] && ![regexp {^(BUF|SDF|DFF)} [$master getName]]} {
+      if {![$master isBlock] && ![regexp {^BUF} [$master getName]]} {
         set logic 1
       }
     }
