@@ -12,14 +12,20 @@ set core_top [ord::dbu_to_microns [$core yMax]]
 
 # PARTITIONS
 # Port N sits in PHY order from the west, on the core's south edge, so that its
-# PHY pins drop straight onto the die's south edge below it.
+# PHY pins drop straight onto the die's south edge below it. Its corner stands
+# on the grid of the M4 and M5 tracks, which the partition's own pins share, or
+# the router finds no access to them.
 set partition_x {}
+set partition_y [expr {ceil($core_bottom / $track_grid - 1e-6) * $track_grid}]
 foreach inst [$block getInsts] {
   if {[regexp {^u_port(\d+)$} [$inst getName] -> port]} {
     set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
     set x [expr {$partition_left + $port * ($width + $partition_channel)}]
+    if {abs($x / $track_grid - round($x / $track_grid)) > 1e-6} {
+      utl::error FLW 32 "floorplan: partition $port at x $x is off the track grid"
+    }
     dict set partition_x $port $x
-    place_macro -macro_name [$inst getName] -orientation R0 -location [list $x $core_bottom] -exact
+    place_macro -macro_name [$inst getName] -orientation R0 -location [list $x $partition_y] -exact
   }
 }
 if {[dict size $partition_x] != 4} {
@@ -28,7 +34,7 @@ if {[dict size $partition_x] != 4} {
 
 # QUEUE MACROS
 # Each port's three macros stand in the strip above its own partition, flush with
-# the core's north edge.
+# the core's north edge. The placer moves each onto the tracks of its pins.
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
   if {[[$inst getMaster] getName] eq "fakeregfile_128x64"
@@ -37,7 +43,7 @@ foreach inst [$block getInsts] {
     set offset [lindex $queue_macros [expr {3 * $macro + 1}]]
     set orientation [lindex $queue_macros [expr {3 * $macro + 2}]]
     place_macro -macro_name [$inst getName] -orientation $orientation \
-      -location [list [expr {[dict get $partition_x $port] + $offset}] [expr {$core_top - $height}]] -exact
+      -location [list [expr {[dict get $partition_x $port] + $offset}] [expr {$core_top - $height}]]
   }
 }
 foreach inst [$block getInsts] {

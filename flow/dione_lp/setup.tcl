@@ -9,14 +9,16 @@ set block_views {ss build/lp_port/out/lp_port_ss.lib ff build/lp_port/out/lp_por
 # FLOORPLAN
 # The die holds the placed cells and macros of both levels, 49,900 um2, at 53%,
 # about 94,200 um2, as a 3:1 rectangle. The row of four partitions of 118.368
-# um with channels of 11.988 um is 509.436 um long and stands in the middle,
-# and the strip above it is 48.6 um high.
+# um with channels of 11.952 um is 509.328 um long and stands in the middle,
+# and the strip above it is 48.6 um high. Partition corners and channels are
+# whole steps of the 0.048 um track grid.
 set die_width 532.000
 set die_height 177.500
 set core_margin_x 2.160
 set core_margin_y 1.350
-set partition_left 11.286
-set partition_channel 11.988
+set partition_left 11.328
+set partition_channel 11.952
+set track_grid 0.048
 set macro_halo_x 2.160
 set macro_halo_y 1.080
 set tap_distance 20
@@ -75,6 +77,11 @@ set shift_inputs {}
 set port_buffer BUFx4_ASAP7_75t_R
 
 # ROUTING
+# At global route the hold repair padded endpoints that met hold as well: 4,612
+# buffers for 9 endpoints that missed by 0.1 ps, which left 8,154 tracks of
+# overflow. The top keeps no margin there and pads only the endpoints that miss.
+set route_hold_margin 0
+set strip_m6_adjustment 0.3
 set min_routing_layer M2
 set max_routing_layer M7
 
