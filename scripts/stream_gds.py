@@ -2,6 +2,7 @@
 
 klayout -zz -r scripts/stream_gds.py -rd layout=DEF -rd out=GDS -rd lefs="LEF ..." -rd gds="GDS ..." -rd empty="REGEX ..."
 """
+import os
 import re
 import sys
 
@@ -21,7 +22,8 @@ def stream(layout_file, out_file, lefs, gds_files, allowed_empty):
     tech.load(f"{PLATFORM}/KLayout/asap7.lyt")
     options = tech.load_layout_options
     config = options.lefdef_config
-    config.lef_files = lefs
+    # KLayout takes relative LEF paths from the DEF's folder, so every path is made absolute.
+    config.lef_files = [os.path.abspath(path) for path in lefs]
     config.read_lef_with_def = False
     # Masters become empty cells under their LEF names, which the GDS files fill.
     config.macro_resolution_mode = 2
