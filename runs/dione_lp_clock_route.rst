@@ -1,0 +1,116 @@
+Top clock tree and route
+========================
+
+Runs ``dione_lp-2`` to ``dione_lp-8``, on the outline of the record of the die
+outline and the partition views of ``lp_port-6``.
+
+Clock tree
+----------
+
+With the tree builder alone (``dione_lp-3``) the partition clock pins came at
+394 to 416 ps at SS, the queue macros at 749 ps, and the top's registers some
+250 ps behind the pins, since the builder put the partitions deep in its tree.
+With about 222 ps inside the partition, its registers then sit near 630 ps,
+over the specification's 600.
+
+The clock stage now builds the structure of the floorplan:
+
+* A trunk of LVT buffers runs from the core_clk pin at the north-east corner
+  west to the die centre, in the band between the partitions and the queue
+  macros.
+* From the centre one branch goes west and one east, each through a buffer
+  halfway to a fork between two partitions, and a driver above each
+  partition's clock pin. The four pins see the same cells and wire lengths.
+* The builder makes the tree of the top's own registers and gates with the
+  partitions and the macros taken off the clock. That tree stays on the pin
+  behind a chain of buffers, which is grown until the mean arrival of the
+  top's registers at SS reaches that of the partitions' registers: the pins'
+  arrival plus the mean of the shortest and longest clock tree path in the
+  partition's view (221.7 ps at SS, 130.6 ps at FF).
+* Each queue macro's two clock pins then join the nearest register leaf.
+
+In ``dione_lp-4`` the chain hung behind the centre and the top's registers
+came at 645 ps, since the builder's own tree already runs from the corner. On
+the pin (``dione_lp-5`` onwards) eight buffers bring them to 517.9 ps against
+513.8 ps for the partitions' registers::
+
+    clock: 8 balance buffers, top registers 517.9 ps against partition registers 513.8 ps at SS
+
+==================== ============ ============
+partition clock pin  SS, ps       FF, ps
+==================== ============ ============
+u_port0/core_clk     274.4-311.8  168.4-191.0
+u_port1/core_clk     274.2-311.7  168.3-190.9
+u_port2/core_clk     274.0-311.4  168.1-190.6
+u_port3/core_clk     273.6-311.0  167.7-190.3
+==================== ============ ============
+
+Over both levels the partitions' registers come at about 312 + 246 = 558 ps at
+SS, inside the 600 ps. A sample of every tenth top register at FF lay between
+305 and 340 ps, but the router-side registers reach 362 ps. The stage still
+added 7,648 hold buffers, most on router inputs (``rtrR_in_flit`` into
+``in_flit_first``, ``rtrR_out_credit_vc``), which take their minimum input
+delay from a register near the mean arrival, 288 ps at FF, so the late ones
+miss by up to 138 ps before repair.
+
+Route
+-----
+
+* ``dione_lp-5``: the detailed route stopped at once, 5,061 pins of the
+  partitions and queue macros had no access point. The partitions stood at
+  x = 11.286 um and y = 1.35 um, off the 0.048 um grid of the M4 and M5 tracks
+  that their own pins follow, and the queue macros were placed exactly, off
+  their tracks too. The partitions now stand on that grid (x = 11.328 um,
+  channels of 11.952 um, y = 1.392 um) and the placer snaps the macros.
+* ``dione_lp-6`` and ``dione_lp-7``: the route stage repaired on global routes
+  but started the incremental route only after the repair, so no repaired net
+  was routed again (``Incremental routing of 0 nets left an overflow of 1965``
+  in the log of ``dione_lp-5``). The hold repair at global route also padded
+  endpoints that met hold: 4,370 buffers for 419 endpoints with the 5 ps
+  margin, and still 4,612 for 9 endpoints that missed by 0.1 ps with none. The
+  detailed route went 16,930, 14,684, 14,720 and 10,846 violations, most of
+  them shorts on M6 over the queue macros at y = 140 to 180 um, and we stopped
+  it.
+* ``dione_lp-8``: incremental route around the repair, hold padding only where
+  hold misses (84 buffers), and 70% of the M6 tracks over the strip for global
+  routing, the share that review finding R11 gives. The detailed route went
+  from 5,111 to 1,267 violations in 110 s and stopped there::
+
+      [INFO DRT-0199]   Number of violations = 1267.
+
+  They lie at the queue macros' pins (470 M4 spacing, 210 M4 shorts, 166 M6
+  shorts, 150 end-of-line keep-outs on M4), at x = 50 to 400 um and y = 140 to
+  180 um.
+
+ECO
+---
+
+The ECO of ``dione_lp-8`` buffered 61 inputs that met logic, found no setup
+violation and 14 hold endpoints, for which the hold repair put in 1,393
+buffers, since it pads endpoints that meet hold too. Its detailed route went
+from 1,110 to 1,133 violations and stopped.
+
+Flow reports on extracted wires, ``dione_lp-8``:
+
+====== ====== ============= ============= ========
+mode   corner setup WNS, ps setup TNS, ps hold, ps
+====== ====== ============= ============= ========
+func   SS     +22.3         0             +14.1
+func   FF     +209.6        0             +8.5
+shift  SS     +1707.5       0             +14.1
+shift  FF     +2169.6       0             +8.5
+====== ====== ============= ============= ========
+
+* Partition clock pins after extraction: 287.8 to 293.7 ps at SS and 174.4 to
+  178.1 ps at FF (late), within 6 ps of each other.
+* Cell area of the top with its macros and partitions 71,321 um2; the floorplan
+  check on the ECO's DEF passes every item, blended utilization 53.9%.
+* Router violations left: 1,133, at the queue macros' pin edges. The top is not
+  clean and its sign-off was not run.
+* Not run: sign-off of the top, the flat timing and clock skew over both
+  levels, and the lane skew script.
+
+.. image:: pictures/dione_lp_eco.png
+
+The top after the ECO (``dione_lp-8``): four partitions along the south edge
+and three queue macros above each.

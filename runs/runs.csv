@@ -1,0 +1,16 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+lp_port-1,353d5a1,lp_port,clock,-221.3,-545695.1,10.0,,,10714,flow as received; scan_en and test_mode timed at the core period; 5687 hold buffers
+lp_port-2,40235a7,lp_port,route,35.9,0.0,10.0,0,,,test pins held and chains in leaf order; 1535 hold buffers; RVT tree 287-304 ps; stopped in detailed route
+lp_port-3,40235a7,lp_port,eco,,,,0,0,10111,LVT tree 229-246 ps; 1071 hold buffers at the clock stage; route and ECO timed on placement estimates
+lp_port-4,,lp_port,route,,,,,,,own leaves for the rx capture flops; 470 more hold buffers behind them; stopped and dropped
+lp_port-5,40235a7,lp_port,eco,39.0,0.0,5.2,0,0,10165,extracted wires timed; shift input minimum; sign-off slack pass; electrical fails 32 port buffers
+lp_port-6,550f0fb,lp_port,eco,39.0,0.0,8.3,0,0,10262,34 input buffers; sign-off electrical fails scan_in[7]
+lp_port-7,93ed153,lp_port,eco,46.4,0.0,8.4,0,0,10262,35 input buffers; sign-off slack and electrical pass (figures from sign-off)
+dione_lp-1,353d5a1,dione_lp,place,,,,,,,flow as received on 517 x 173 um; blended utilization 56.2%
+dione_lp-2,48837df,dione_lp,place,-360.0,-3976.8,,,,,532 x 177.5 um; blended 52.6%; scan pins of every port on one edge
+dione_lp-3,48837df,dione_lp,clock,-23.5,,-136.0,,,70813,scan pins by port side; builder's tree: partition pins 394-416 ps and macros 749 ps at SS; 9384 hold buffers
+dione_lp-4,550f0fb,dione_lp,clock,,,,,,,own trunk and partition branches; builder's tree behind the centre put the top's registers at 645 ps; stopped
+dione_lp-5,550f0fb,dione_lp,route,-36.2,,,,,,balance chain on the pin: 517 against 514 ps; 7648 hold buffers; detailed route stopped on 5061 pins off the track grid
+dione_lp-6,550f0fb,dione_lp,route,,,,8168,16656,,partitions on the track grid; 4370 hold buffers at global route; incremental overflow; detailed route not converging; stopped
+dione_lp-7,550f0fb,dione_lp,route,,,,8154,14720,,incremental route around the repair; 4612 hold buffers for 9 endpoints; M6 shorts over the queue macros; stopped
+dione_lp-8,d208b61,dione_lp,eco,22.3,0.0,8.5,0,1133,71321,70% of M6 over the strip; hold padding where it misses at route; ECO added 1393 hold buffers; 1133 router violations at the macro pin edges
