@@ -45,7 +45,6 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(CLOCKS))
     parser.add_argument("--reference", required=True, help="reference written from the RTL, with its .boxes file beside it")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--findings", required=True, help="what the reference's writer found in the RTL")
     parser.add_argument("--hints", help="the stages folder of the synthesis run")
     parser.add_argument("--strip-port", action="append", default=[], help="an output that the reference lacks")
     parser.add_argument("--layout", action="store_true", help="the netlist holds taps, fill and decaps")
@@ -75,13 +74,6 @@ def main():
     libraries += [os.path.join(library_folder, f"{macro}.lib") for macro in MACROS[args.level]]
     libraries += [os.path.realpath(view) for view in args.extra_lib]
 
-    # Where the RTL leaves a value open (an x, an undriven net, a case without
-    # a match), any value of the netlist passes there.
-    with open(args.findings) as findings:
-        kinds = {line.split(maxsplit=1)[0] for line in findings if line.strip() and not line.startswith("#")}
-    open_values = kinds & {"x", "z", "undriven", "full_case", "parallel_case"}
-    golden_x = "dont_care" if open_values else "free"
-
     def quoted(items):
         return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -93,7 +85,9 @@ def main():
         f"verilog_design2_top: '{args.level}'",
         f"liberty_files: {quoted(libraries)}",
         "mode: replace",
-        f"golden_x: {golden_x}",
+        # Where the RTL leaves an x, the netlist must agree whatever it holds,
+        # so no open value of the RTL can hide a difference.
+        "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(CLOCKS[args.level])}",
         "control_rule: off",

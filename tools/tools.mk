@@ -1,3 +1,12 @@
+# TOOLS
+# A missing tool fails here, before the steps that need it fail less plainly.
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+		command -v $$tool > /dev/null || { echo "$$tool is missing"; exit 1; }; \
+		echo "$$tool: `command -v $$tool`"; \
+	done
+
 # SYNTHESIS
 SYNTH_LEVELS := lp_port dione_lp
 
@@ -37,7 +46,7 @@ define eqcheck_level
 .PHONY: eqcheck-$(1) equivalence-$(1)
 equivalence-$(1): eqcheck-$(1)
 eqcheck-$(1): build/$(1)/synth/$(1).v
-	python3 tools/eqcheck_prepare.py --level $(1) --reference build/$(1)/synth/$(1).ref.v --findings build/$(1)/synth/$(1).ref.findings --netlist build/$(1)/synth/$(1).v --hints build/$(1)/synth/stages $(addprefix --extra-lib ,$(call synth_views,$(1))) --dir build/$(1)/eqcheck/synth --budget $$(EQUIVALENCE_BUDGET_S)
+	python3 tools/eqcheck_prepare.py --level $(1) --reference build/$(1)/synth/$(1).ref.v --netlist build/$(1)/synth/$(1).v --hints build/$(1)/synth/stages $(addprefix --extra-lib ,$(call synth_views,$(1))) --dir build/$(1)/eqcheck/synth --budget $$(EQUIVALENCE_BUDGET_S)
 	cd build/$(1)/eqcheck/synth && cd "`pwd -P`" && (eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -5 eqcheck.out; exit 1))
 	tail -1 build/$(1)/eqcheck/synth/eqcheck.out
 endef
@@ -56,7 +65,7 @@ eqcheck-layout-$(1): build/$(1)/synth/$(1).v
 	@test -f "$$(LAYOUT_NETLIST_$(1))" || (echo "$$(LAYOUT_NETLIST_$(1)) is missing"; exit 1)
 	mkdir -p build/$(1)/eqcheck
 	gatesyn tools/reference.tcl $(1) build/$(1)/eqcheck/reference_unscanned.v build/$(1)/synth/files.txt $(call synth_views,$(1)) > build/$(1)/eqcheck/reference.log 2>&1 || (tail -20 build/$(1)/eqcheck/reference.log; exit 1)
-	python3 tools/eqcheck_prepare.py --level $(1) --reference build/$(1)/eqcheck/reference_unscanned.v --findings build/$(1)/eqcheck/reference_unscanned.findings --netlist $$(LAYOUT_NETLIST_$(1)) --layout --strip-port scan_out --hints build/$(1)/synth/stages $(addprefix --extra-lib ,$(call synth_views,$(1))) --dir build/$(1)/eqcheck/layout --budget $$(EQUIVALENCE_BUDGET_S)
+	python3 tools/eqcheck_prepare.py --level $(1) --reference build/$(1)/eqcheck/reference_unscanned.v --netlist $$(LAYOUT_NETLIST_$(1)) --layout --strip-port scan_out --hints build/$(1)/synth/stages $(addprefix --extra-lib ,$(call synth_views,$(1))) --dir build/$(1)/eqcheck/layout --budget $$(EQUIVALENCE_BUDGET_S)
 	cd build/$(1)/eqcheck/layout && cd "`pwd -P`" && (eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -5 eqcheck.out; exit 1))
 	tail -1 build/$(1)/eqcheck/layout/eqcheck.out
 equivalence-layout-$(1): eqcheck-layout-$(1)
