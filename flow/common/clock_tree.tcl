@@ -43,7 +43,8 @@ proc remove_tree {net} {
 }
 
 # A clock buffer at a point, driven by one net and driving a new one, which
-# takes the given sink pins.
+# takes the given sink pins. The new net is named apart from the buffer,
+# because a netlist reader refuses a cell and a wire of one name.
 proc clock_buffer {name master x y input sinks} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -53,7 +54,7 @@ proc clock_buffer {name master x y input sinks} {
   $inst setLocation [expr {[ord::microns_to_dbu $x] - $width / 2}] [expr {[ord::microns_to_dbu $y] - $height / 2}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   foreach iterm $sinks {

@@ -73,7 +73,7 @@ proc size_lane_delay {lane cells {extracted 0}} {
     set middle [[$delay findITerm Y] getNet]
     [$invert findITerm A] disconnect
     [$cell findITerm A] connect $middle
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     [$cell findITerm Y] connect $output
     [$invert findITerm A] connect $output
   }
