@@ -12,8 +12,10 @@ source flow/common/ports.tcl
 buffer_logic_inputs $port_buffer
 
 # REPAIR
+# Hold repair pads only the endpoints that miss, since it otherwise pads those
+# that meet hold as well (1,393 buffers for 14 endpoints).
 repair_timing -setup
-repair_timing -hold
+repair_timing -hold -hold_missed_only
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
