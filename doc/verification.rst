@@ -32,7 +32,9 @@ The models are the following.
   reserved per VC, frees entries after a set delay, and appends poisoned tails
   under the pool rule after the unit's core reset. It can itself be core reset,
   go silent, freeze its acks, corrupt a chosen word of a frame, treat a good
-  frame as bad, and send one faulty training block.
+  frame as bad, send one faulty training block, and send its transmitter
+  alone back to training while its receiver stays aligned, as a far end does
+  after its own tx reset.
 - A channel in each direction adds a latency in words and a skew of 0 to 3
   words per lane towards the unit, and can corrupt or drop words.
 - A router model on each router port sends packets of 1 to N flits under the
@@ -45,8 +47,10 @@ The models are the following.
 - A ring master keeps one request outstanding and checks op, hop and address
   of every response.
 
-Flits carry their source, VC, packet and serial number in the payload, with a
-fill pattern, so every bit of a flit is compared. Flits from router R to
+Flits carry their source, VC, packet and serial number in the payload, beside
+a fill pattern, and every bit of a flit is compared. The fields are masked
+with the fill of the same flit, because small packet and serial numbers would
+otherwise leave their upper bits at zero on every path. Flits from router R to
 partner R form one stream and flits from partner P another, each kept in order
 per VC. Flits sent into a core reset become lossable by the rules of the
 specification, and a flit lost from a packet may only be followed by the next
@@ -60,12 +64,20 @@ Checks
 - Packets never interleave on a router (output, VC) or on a link VC.
 - A replayed frame has the slots, slot valid, sidebands and sequence of its
   first transmission.
+- Every new frame that a partner accepts lies less than 64 frames beyond the
+  last ack that the partner sent, since the unit's acked sequence cannot be
+  later than that one.
+- A partner whose channel from the unit damaged no word sees no frame with a
+  bad CRC. Resets and retraining cut frames only before training words, which
+  the partner drops without a check.
 - The unit's credit rule never overfills the partner's queue, and its accepted
   counts in training agree with what it was sent.
 - No flit reaches a router without a credit, a router never holds more credits
   than ``TXQ_DEPTH``, and at rest every link and router credit has come home.
 - At the transmit pins, the four lane valid bits are equal, data moves only
-  with ``pN_tx_clk``, and each forwarded clock is ``pN_tx_clk`` inverted.
+  with ``pN_tx_clk``, and each forwarded clock is ``pN_tx_clk`` inverted. The
+  edges of each forwarded clock are also counted at every ``pN_tx_clk`` edge,
+  so a clock stuck at either level fails.
 - Nothing leaves a domain in reset, and no probe flit offered on ``rtrR_in``
   during a core reset ever arrives.
 - After each reset the first transfer comes at the edges of "Dione-LP
@@ -75,7 +87,8 @@ Checks
   request held at ring edge 4 is ignored and one at edge 5 served. The first
   training word goes out at the edges given for each reset.
 - Control outputs are never unknown once the reset has acted.
-- Register values and counters read over the ring match what the models saw.
+- Register values and counters read over the ring match what the models saw,
+  and error counters that a run does not provoke read zero.
 
 Runs
 ====
@@ -88,37 +101,37 @@ Runs
      - traffic and checks
      - review findings
    * - workload
-     - All four links and router ports at full rate over every VC and route. Measures ``flit_rate_pct`` and compares FLITS_TX and FLITS_RX with the partners' counts.
+     - All four links and router ports at full rate over every VC and route. Measures ``flit_rate_pct``, which must reach 58 on every link, and compares FLITS_TX and FLITS_RX with the partners' counts. CRC_ERRORS, SEQ_ERRORS and TIMER_REPLAYS read 0.
      - R1, R5
    * - single_vc
      - One VC alone from router port 0 to a partner 16 words away with queue frees 30 ns late, which must reach 58 flits per 100 cycles.
      - R4, R5, S5
    * - hotspot
-     - All four partners send packets of 3 to 6 flits to router output 2 on one VC.
+     - All four partners send packets of 3 to 6 flits to router output 2 on one VC, which must take at least 65 flits per 100 cycles. Then, in two rounds, each partner streams one VC to a router output of its own, and every output must take 56.
      - R3
    * - nack_pos
-     - Corrupted words from the unit make the partners nack until the frames closed by a replay show slot valid 0001, 0011, 0111 and 1111. Then frames with one valid slot are replayed by the timer and compared, and a timeout of 100 cycles against frozen acks restarts replays inside replayed frames.
+     - Corrupted words from the unit make the partners nack until the frames closed by a replay show slot valid 0001, 0011, 0111 and 1111. Then frames with one valid slot are replayed by the timer and compared, and a timeout of 100 cycles against frozen acks restarts replays inside replayed frames. Partner 0 must get these frames whole, and ECC_CORRECTED and ECC_DETECTED read 0 on every port.
      - R2, S2
    * - idle_crc
      - Routers stream to the links while the partners send only idle frames, three of them corrupted at different words. The unit must keep sending at more than 50 flits per 100 cycles, and CRC_ERRORS reads 3.
      - R6
    * - lane_errors
-     - Corrupted and dropped words in both directions, acks frozen under REPLAY_TIMEOUT 200, and a silent partner under REPLAY_TIMEOUT 6, which must act as 64. Checks CRC_ERRORS, REPLAYS and TIMER_REPLAYS.
+     - Corrupted and dropped words in both directions, acks frozen under REPLAY_TIMEOUT 200, and a silent partner under REPLAY_TIMEOUT 6, which must act as 64. Checks CRC_ERRORS, REPLAYS and TIMER_REPLAYS. Last, acks are frozen on every port for 700 cycles, and each port must fill its window to exactly 64 frames.
      - R6, T9
    * - training
-     - Lane skews of 0 to 3 words and idle gaps from power-on, partner core resets with new skews, and a live skew change that forces alignment loss. During that retraining one block flips core_reset under a good check and one carries a bad check. FRAMES_LOST stays 0.
+     - Lane skews of 0 to 3 words and idle gaps from power-on, partner core resets with new skews, and a live skew change that forces alignment loss. During that retraining one block flips core_reset under a good check and one carries a bad check. Then every partner sends its transmitter back to training four times, each time with a first block that flips core_reset. FRAMES_LOST stays 0 on every port.
      - R8, T2
    * - ecc
-     - Single and double errors injected over the ring into the retry buffer (with a replay forced) and the VC queue, including double errors at stored bits 129 and 130. Checks the counters, the arm bit clearing and the poison bit.
+     - Single and double errors injected over the ring into the retry buffer (with a replay forced) and the VC queue of every port, including double errors at stored bits 129 and 130. Checks the counters, the arm bit clearing and the poison bit.
      - T4
    * - credits
-     - A stalled far queue filled by one VC to 4 + 120 entries and by a second VC to its 4 reserved ones. A stalled router output. Router ready lowered and raised, with nothing owed, with the transmit queue full, and with packets open towards the router.
+     - A stalled far queue on every port, filled by one VC to 4 + 120 entries and by a second VC to its 4 reserved ones, with the VCs in the other order on alternate ports. A stalled router output. Router ready lowered and raised, with nothing owed, with the transmit queue full, and with packets open towards the router.
      - S3, S5, T3, T5
    * - reset_core
      - The unit's core reset in mid-traffic with a ring access waiting across it, the credit edge probe and a partner answering with an early reset_seen. A ring read as a second reset ends. A partner reset in mid-packet, the unit and all partners reset together, and a partner reset against a full queue.
      - R7, R8, S1, S3, S4, T1, T2, T7
    * - reset_phy
-     - Each rx and tx reset alone in mid-traffic, a tx reset held for 600 ns under REPLAY_TIMEOUT 64 with no timer replay, and a tx reset followed by traffic on one VC only. No flit may be lost or doubled.
+     - Each rx and tx reset alone in mid-traffic, a tx reset held for 600 ns under REPLAY_TIMEOUT 64 with no timer replay, and a tx reset followed by traffic on one VC only. No flit may be lost or doubled, and CRC_ERRORS reads 0.
      - R8, T6, T8
    * - reset_ring
      - A ring reset during a write, a request during the reset, the request pair at edges 4 and 5 after it, and a hop beyond the last stop.
@@ -137,10 +150,11 @@ window edge can split a frame, so a rate may read up to about 0.2 above 58.8.
 Results
 =======
 
-These runs are on the RTL of commit 131735a with ``NUM_VC`` at 2.
-``bench_flit_rate_pct`` is 58.8, and single_vc reaches 58.8. The times are for
-one run each in Verilator (``--binary --timing``, seed 1) on this machine. The
-sign-off harness took 13.5 s for all twelve.
+These runs are on the RTL of commit 001a469 with ``NUM_VC`` at 2 and the
+testbench of commit e519d6b. ``bench_flit_rate_pct`` is 58.8, and single_vc
+reaches 58.8. The times are for one run each in Verilator (``--binary
+--timing``, seed 1) under the sign-off harness, which took 17.4 s for all
+twelve.
 
 .. list-table::
    :header-rows: 1
@@ -155,61 +169,60 @@ sign-off harness took 13.5 s for all twelve.
      - pass
      - 58.8 sent and 58.8 accepted on every port
    * - single_vc
-     - 0.9 s
+     - 1.3 s
      - pass
      - 58.8
    * - hotspot
-     - 0.8 s
+     - 1.6 s
      - pass
-     -
+     - router 2 takes 72.7 flits per 100 cycles on one VC
    * - nack_pos
-     - 1.2 s
+     - 1.6 s
      - pass
-     - closing frames 0001, 0011, 0111, 1111 seen 1, 2, 5 and 8 times, seven replays restarted
+     - closing frames 0001, 0011, 0111, 1111 seen 1, 2, 7 and 6 times, seven replays restarted
    * - idle_crc
-     - 0.8 s
+     - 1.6 s
      - pass
      -
    * - lane_errors
-     - 1.3 s
+     - 1.9 s
      - pass
-     -
+     - every window filled to 64
    * - training
-     - 1.2 s
+     - 2.8 s
      - pass
      -
    * - ecc
-     - 1.5 s
-     - fail
-     - double error at bits 129 and 130 of a VC queue entry changes tail and VC at the router pins
+     - 3.2 s
+     - pass
+     -
    * - credits
-     - 1.9 s
+     - 2.6 s
      - pass
      -
    * - reset_core
-     - 1.7 s
+     - 1.8 s
      - pass
      -
    * - reset_phy
-     - 1.5 s
+     - 2.5 s
      - pass
      -
    * - reset_ring
-     - 0.6 s
+     - 1.0 s
      - pass
      -
 
 Every run was also repeated with seeds 2 to 6, with the same results. In the
-simulator, which runs four-state, every run that passes in Verilator ends with
-``BENCH PASS``, but the simulator exits with status 1. Three of the design's
-own assertions fail at the first two ``core_clk`` edges (471 and 1412 ps),
-while the reset is still unknown. They are at lines 634 and 635 of the
-transmit link unit and line 154 of the retry buffer wrapper.
+simulator, which runs four-state, all twelve runs end with ``BENCH PASS`` and
+the simulator exits with status 0.
 
 With ``NUM_VC`` at 4, in a copy of the RTL package outside the repository,
-the workload and single_vc both reach 58.8. With ``NUM_VC`` at 6 both fail as
-the ports come up, because the unit returns a ninth credit for VC 0 on
-``rtr0_in_credit`` against its eight queue entries.
+all twelve runs pass, and the workload and single_vc both reach 58.8. With
+``NUM_VC`` at 6 eleven runs fail as the ports come up, because the unit
+returns a ninth credit for VC 0 on ``rtrR_in_credit`` against its eight queue
+entries. The hotspot run stops earlier, at 147 ns, on the crossbar's own
+assertion ``a_packet_starts``.
 
 Each check was seen to fail on bad input. A broken copy of the testbench,
 outside the repository, planted one fault at a time between the design's pins
@@ -282,18 +295,185 @@ and the models, or in the partner model, and every one of these runs failed.
    * - a third of the credits to router 0 dropped
      - single_vc
      - single VC rate below 58
+   * - partner 0 corrupts one frame after the measurement
+     - workload
+     - CRC_ERRORS reads 0
+   * - partner 1 corrupts one frame, CRC_ERRORS cleared after it
+     - workload
+     - SEQ_ERRORS reads 0
+   * - partner 2 freezes its acks for 1300 cycles
+     - workload
+     - TIMER_REPLAYS reads 0
+   * - a word from port 3 corrupted without being counted as damage
+     - workload
+     - no bad CRC over a clean channel
+   * - partner 1 keeps acking while the others freeze
+     - lane_errors
+     - window filled to 64
+   * - router 2 drains its buffer 4 cycles later
+     - hotspot
+     - router 2 rate of 65 on one VC
+   * - partner 1 corrupts one frame at the end
+     - reset_phy
+     - CRC_ERRORS reads 0
+   * - partner 3 left out of the retraining
+     - training
+     - every partner retrained on its own
+
+Mutants
+=======
+
+The sign-off harness draws 30 mutants over all modules and 20 more in control
+logic, and needs 26 and 14 of them caught. With the testbench and RTL of
+commit 657fce6 it caught 21 and 13. The tests below answer the sixteen
+survivors. With the testbench of commit e519d6b and the RTL of commit 001a469
+the harness catches 29 of 30 and 17 of 20, in 589 s. The draw was the same for
+both results, and the numbers below are those of the harness's list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - mutant
+     - change
+     - answered by
+   * - 4
+     - bit 115 of the flits that port 2's VC queue corrects held at 0
+     - payload fields masked with the fill, stream compare
+   * - 5
+     - bit 5 of port 0's outstanding count for VC 1 held at 0
+     - stalled far queue on every port, filled by VC 1 on port 0
+   * - 8
+     - one recomputed check bit of port 0's retry buffer decoder held at 1
+     - ECC_CORRECTED and ECC_DETECTED read 0 after nack_pos
+   * - 10
+     - port 3 takes flits whatever its window
+     - window check in the partner, full windows on every port
+   * - 13
+     - port 1's receive FIFO read pointer reset to 8
+     - survives
+   * - 16
+     - forwarded clock of port 0 lane 1 stuck
+     - forwarded clock edges counted at every ``pN_tx_clk`` edge
+   * - 17
+     - one port's VCQ_CORRECTED never counts
+     - single errors in the VC queue of every port
+   * - 21
+     - bit 1 of port 3's transmit FIFO write pointer held at 0
+     - workload rate of 58 on every link
+   * - 25
+     - router output 1 VC 1 not offered to port 1 in the cycle after a grant
+     - one-VC streams to each router output in hotspot
+   * - 91
+     - second flop of port 0's ring request synchronizer not reset
+     - equivalent
+   * - 92
+     - port 0's count of cycles after link up never reaches 255
+     - partners retrain with their receivers aligned
+   * - 93
+     - port 0's replay cut keeps the wrong tokens when a request meets a replayed frame
+     - no bad CRC at partner 0 over its clean channel
+   * - 94
+     - port 0's receive FIFO write pointer reset to 1
+     - survives
+   * - 97
+     - port 3's ring stop loads its write data in every cycle except the capture cycle
+     - equivalent
+   * - 101
+     - port 2's last core_reset flag toggles between blocks
+     - four retrains with a flipped first block on every port
+   * - 102
+     - port 2's replay timer never restarts on an ack
+     - workload rate of 58, TIMER_REPLAYS read 0
+
+We judge mutants 91 and 97 equivalent, though the harness did not prove them
+so.
+
+- Mutant 91 takes the reset off the second flop of the request synchronizer
+  in port 0's ring stop. The partition's core reset is low for at least two
+  ``core_clk`` edges, because ``lp_reset_sync`` releases after its second edge
+  and the stages behind it are plain registers. The first flop is cleared at
+  the first of these edges, so the second one is clear after the next, as in
+  the design. Until then the synchronizer drives only ``access`` and ``ack``,
+  which are held in reset themselves.
+- Mutant 97 inverts the load condition of ``access_wdata`` in port 3's ring
+  stop, so the register loads the request data in every cycle except the one
+  in which the design loads it. The request data changes only at a launch,
+  together with the request line. The core side sees the request at least two
+  ``core_clk`` edges later, and the mutant register has taken the new data at
+  the edge before the capture edge. It holds the same value in the cycle of
+  the access, the only one in which the port registers read it.
+
+Mutants 13 and 94 are not equivalent, but no run tells them apart. After each
+reset of the rx domain they make the read side of the receive FIFO run ahead
+once, by eight words or by one, so that it reads words again or reads a word
+left from before the reset. The receive lane writes the FIFO only once it is
+aligned, and always starts with the first word of a training block. The extra
+words therefore fall before or among the first training blocks, with at most
+the first four words of a frame, which the repeated block cuts off. We expect
+no change at the pins except a link up one or two blocks later, and the
+specification does not bound that time.
+
+The checks added for the mutants were each seen to fail on the mutant that
+they answer, in a build of the testbench against the harness's mutated
+netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - mutant
+     - run
+     - first failure
+   * - 4
+     - hotspot
+     - stream compare at router 2, packet 524289 in place of 1
+   * - 5
+     - credits
+     - partner 0 receive queue overrun on VC 1 (121 shared entries)
+   * - 8
+     - nack_pos
+     - port 0 ECC_CORRECTED reads 171
+   * - 10
+     - lane_errors
+     - partner 3 takes frame 57 with only up to 121 acked
+   * - 16
+     - every run
+     - ``p0_tx_fclk[1]`` gave 1 edge against 25 of ``p0_tx_clk``
+   * - 17
+     - ecc
+     - VCQ_CORRECTED reads 0 after a single error
+   * - 21
+     - workload
+     - a link moves 55.4 flits per 100 core cycles
+   * - 25
+     - hotspot
+     - router 1 takes 50.0 flits per 100 core cycles from one port on one VC
+   * - 92
+     - training
+     - links not up after the partners retrained
+   * - 93
+     - nack_pos
+     - partner 0 got 48 frames with a bad CRC over a clean channel
+   * - 101
+     - training
+     - partner 2 sees one more flit accepted per VC than it sent
+   * - 102
+     - workload
+     - a link moves 55.9 flits per 100 core cycles
 
 Open items
 ==========
 
-- ecc fails, and is listed as open. The VC queue does not yet take head, tail
-  and VC from its side flops, which "Dione-LP interface", section Error
-  injection, requires.
-- The simulator's exit status is 1 because of the design assertions above,
-  though every passing run ends with ``BENCH PASS``.
-- At ``NUM_VC`` = 6 the unit returns one credit too many for VC 0 when a port
-  comes up. The bench runs only at the package's own ``NUM_VC``, so this shows
-  only in the copy with 6.
+- At ``NUM_VC`` = 6 the unit returns one credit too many for VC 0 when a
+  port comes up, and the crossbar's assertion ``a_packet_starts`` fails in
+  hotspot. The bench runs only at the package's own ``NUM_VC``, so this shows
+  only in a copy with 6.
+- Mutants 13 and 94 survive, as given in section Mutants. The time from an rx
+  reset to link up is not checked.
+- The one-VC streams in hotspot cover 8 of the 32 combinations of router
+  output, VC and port, so a bubble after a grant on another combination would
+  pass.
 - Writing the partner from the specification showed two gaps in the link-up
   rule of "Dione-LP design specification", section Training. An end that
   aligns in the middle of a block could go up without ever sending rx_aligned,
