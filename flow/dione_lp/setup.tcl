@@ -26,10 +26,13 @@ set tap_distance 20
 # Queue macros above each partition, by offset from its west edge and
 # orientation: one faces east and two face west, so that each of the two logic
 # bays between them has pins on its side.
+# The west edge of an R0 macro, where its pins are, stands on an M5 track,
+# 0.012 um past a step of the 0.048 um grid. At 84.240 um it stood between two
+# tracks, and the router left some 110 end-of-line and spacing faults there.
 set queue_macros {
   0 4.104 MY
   1 44.172 R0
-  2 84.240 R0
+  2 84.252 R0
 }
 
 # PINS
