@@ -110,7 +110,57 @@ shift  FF     +2169.6       0             +8.5
 * Not run: sign-off of the top, the flat timing and clock skew over both
   levels, and the lane skew script.
 
+Macro pin edges
+---------------
+
+In ``dione_lp-9`` we widened the halo of the macros from 2.16 to 4.32 um, to
+clear rows from their pin edges, and let the ECO pad only hold endpoints that
+miss. The ECO then added 5 hold buffers for 8 endpoints, but the route left
+1,370 violations and the ECO 1,146, so the halo was not the cause and went
+back to 2.16 um.
+
+Of the violations that name an object, 600 name VSS or VDD and 111 each the
+third macro (``g_macro[2]``) of queues 0, 1 and 2. They stand in a column at
+x = 95.568 um, the pin edge of queue 0's third macro, mostly end-of-line
+keep-outs on M5 between neighbouring nets::
+
+    Lef58EolKeepOut | srcs: net:_11007_ net:_11008_ | bbox = (95.5680, 144.0430) - (95.5680, 144.0850) on Layer M5
+
+That edge lies on a step of the 0.048 um grid, between two M5 tracks, while the
+pin edge of the second macro (x = 55.500 um) lies on a track and is clean. The
+third macro now stands at 84.252 um from its partition's west edge, and in
+``dione_lp-10`` the route leaves 200 violations and the ECO 259::
+
+    [INFO DRT-0199]   Number of violations = 259.
+
+Of the 200 after the route, 136 are shorts on M6 against VSS, spread along
+the strip and near the PHY pins of port 2 on the south edge. We have not
+looked into them further.
+
+Results
+-------
+
+Flow reports on extracted wires, ``dione_lp-10`` (the final database):
+
+====== ====== ============= ============= ========
+mode   corner setup WNS, ps setup TNS, ps hold, ps
+====== ====== ============= ============= ========
+func   SS     +43.3         0             +18.1
+func   FF     +225.3        0             +1.5
+shift  SS     +1715.2       0             +18.1
+shift  FF     +2164.9       0             +1.5
+====== ====== ============= ============= ========
+
+* Balance chain of seven buffers: top registers at 505.5 ps against the
+  partitions' registers at 514.0 ps (SS, clock stage). Partition clock pins
+  after the ECO: 291.7 to 294.1 ps at SS, 176.7 to 178.4 ps at FF (late).
+* The clock stage still adds 7,092 hold buffers (margin 10 ps, endpoints that
+  meet hold padded too); the ECO adds none. ECO port buffers: 49 inputs.
+* Cell area with macros and partitions 71,244 um2; router violations 259.
+* Hold at FF is +1.5 ps in the block-level view; flat timing over both levels
+  was not run, and the notes on this kit put block hold 4 to 6 ps worse flat.
+
 .. image:: pictures/dione_lp_eco.png
 
-The top after the ECO (``dione_lp-8``): four partitions along the south edge
+The top after the ECO (``dione_lp-10``): four partitions along the south edge
 and three queue macros above each.

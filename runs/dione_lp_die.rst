@@ -1,8 +1,8 @@
 Top die outline from the placed areas
 =====================================
 
-Runs ``lp_port-4`` (placement) and ``dione_lp-1`` (floorplan through
-placement on the old outline, the flow as it stood).
+Runs ``dione_lp-1`` (the flow as it stood, on the old outline), the placement
+shared by ``lp_port-3`` to ``lp_port-7``, and ``dione_lp-2`` (the new outline).
 
 Cause
 -----
@@ -22,9 +22,10 @@ Derivation
 * At 53%: 49,925 / 0.53 = 94,200 um2.
 * As a 3:1 rectangle: 531.6 x 177.2 um, taken as 532.0 x 177.5 um (94,430 um2,
   52.9%).
-* The row of partitions is 4 x 118.368 + 3 x 11.988 = 509.436 um long. It is
-  centred, 11.286 um from the west edge (a whole number of sites), which leaves
-  11.28 um at each end for the scan pins and their logic.
+* The row of partitions is 4 x 118.368 + 3 x 11.952 = 509.328 um long. It is
+  centred, 11.328 um from the west edge. Corner and channels are whole steps
+  of the 0.048 um grid of the M4 and M5 tracks, which the partitions' pins
+  follow (``dione_lp-5`` found the pins unreachable off that grid).
 * The strip above the partitions grows from 44 to 48.6 um. The queue macros
   (33.6 um) stay flush with the north edge, so the band between them and the
   partitions, which carries the core_clk trunk, is 15 um high.
@@ -32,5 +33,13 @@ Derivation
 Results
 -------
 
-The figures after the top's placement on the new outline are in the record of
-the top's layout run.
+========================== =========== ================
+floorplan check            517 x 173   532 x 177.5
+========================== =========== ================
+blended utilization        56.2%       52.6% (placed), 53.9% (after ECO)
+outline aspect             2.99        3.00
+========================== =========== ================
+
+The figures of 532 x 177.5 um come from ``dione_lp-2`` and ``dione_lp-10``.
+The specification's outline still gives 517 x 173 um and is to be brought up
+to date.
