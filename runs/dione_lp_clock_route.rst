@@ -160,6 +160,34 @@ shift  FF     +2164.9       0             +1.5
 * Hold at FF is +1.5 ps in the block-level view; flat timing over both levels
   was not run, and the notes on this kit put block hold 4 to 6 ps worse flat.
 
+Sign-off ``--only slack,electrical`` on ``dione_lp-10`` fails both::
+
+    FAIL  slack        37 of 39 items passed, 677 s
+            fail hold/func/FF: -0.001821 ns (at least 0), rtr3_in_flit[95] to g_router[3].in_flit_first[95]$_DFF_P_/D; 3 of 24447 endpoints miss, by 0.002375 ns in all
+    FAIL  electrical   6 of 13 items passed, 675 s
+            fail slew/func/SS: 140 pins over; worst u_crossbar.g_output[0].pin_flit[66]$_DFF_P_/D 0.4737 ns (at most 0.32), u_port1/ring_in_data[23] 0.459 ns (at most 0.3183)
+            fail port_buffers: 801 ports meet logic with no buffer or pad between: p0_rx_data[0], ...
+
+====== ====== ========= ========
+mode   corner setup, ps hold, ps
+====== ====== ========= ========
+func   SS     +55.9     +16.6
+func   TT     +201.9    +7.8
+func   FF     +255.9    -1.8
+shift  SS     +1731.9   +16.6
+shift  TT     +2014.4   +7.8
+shift  FF     +2171.7   -1.8
+====== ====== ========= ========
+
+* The three hold misses are router inputs into ``in_flit_first``, 1.8 ps at
+  FF, where the flow's own report read +1.5 ps.
+* The slew misses are long wires at the top: the ring between the partitions
+  (``ring_in_data`` of port 1 at 0.459 ns) and the crossbar's output flits.
+  The ECO runs no design repair on extracted wires.
+* The PHY pins run straight into the partitions' pins, and sign-off wants a
+  buffer at each. The ECO buffers only inputs that meet cells other than
+  blocks. These three are the next work on the top.
+
 .. image:: pictures/dione_lp_eco.png
 
 The top after the ECO (``dione_lp-10``): four partitions along the south edge

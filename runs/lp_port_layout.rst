@@ -1,7 +1,7 @@
 Partition from placement to GDS
 ===============================
 
-Runs ``lp_port-3`` to ``lp_port-7`` on the netlist of ``lp_port-1``. Each
+Runs ``lp_port-3`` to ``lp_port-8`` on the netlist of ``lp_port-1``. Each
 record below gives the run that made its figures.
 
 Clock trees
@@ -101,6 +101,24 @@ lane SS, ps       FF, ps
 * Not run: the other sign-off checks (drc, lvs, ir, antenna and the rest), the
   lane skew script over the four instances, and the flat timing over both
   levels.
+
+Net names
+---------
+
+The flow's own clock and delay buffers had nets of their own names, which
+sign-off's netlist reader refuses, so its power and drop checks could not run
+on ``lp_port-7``. The nets now carry an ``_out`` suffix. ``lp_port-8`` is the
+same flow from the clock stage on: +36.2 ps setup and +25.6 ps hold at SS,
++208.9 ps and +9.2 ps at FF in both modes (flow reports), router DRC 0, 36
+input buffers, 10,240 um2, and the same lane skew within 3 ps. It is the
+final database. Sign-off ``--only slack,electrical`` on it::
+
+    PASS  electrical   13 of 13 items passed, 324 s
+    PASS  slack        39 of 39 items passed, 327 s
+    figures: period_ns=0.941 setup_slack_ns=0.045087 hold_slack_ns=0.008757
+
+with +45.1 / +23.8 ps (setup / hold) at SS, +190.1 / +17.5 ps at TT and
++222.1 / +8.8 ps at FF in func, and the same holds in shift.
 
 .. image:: pictures/lp_port_eco.png
 

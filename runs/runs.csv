@@ -15,4 +15,5 @@ dione_lp-6,550f0fb,dione_lp,route,,,,8168,16656,,partitions on the track grid; 4
 dione_lp-7,550f0fb,dione_lp,route,,,,8154,14720,,incremental route around the repair; 4612 hold buffers for 9 endpoints; M6 shorts over the queue macros; stopped
 dione_lp-8,d208b61,dione_lp,eco,22.3,0.0,8.5,0,1133,71321,70% of M6 over the strip; hold padding where it misses at route; ECO added 1393 hold buffers; 1133 router violations at the macro pin edges
 dione_lp-9,28bd500,dione_lp,eco,,,,0,1146,,macro halo 4.32 um; ECO pads only missed hold endpoints (5 buffers); 1370 violations after route; halo dropped
-dione_lp-10,dba6465,dione_lp,eco,43.3,0.0,1.5,0,259,71244,third queue macro pin edge on an M5 track; 200 violations after route and 259 after the ECO
+dione_lp-10,dba6465,dione_lp,eco,55.9,0.0,-1.8,0,259,71244,third queue macro pin edge on an M5 track; 259 router violations; sign-off slack fails 3 hold endpoints by 1.8 ps and electrical fails slew and 801 PHY port buffers (figures from sign-off)
+lp_port-8,26438c3,lp_port,eco,45.1,0.0,8.8,0,0,10240,clock and delay buffer nets named apart from their cells; 36 input buffers; sign-off slack and electrical pass (figures from sign-off)
