@@ -6,12 +6,13 @@ The plan was reviewed before design work against the requirements, by working
 concrete cases through it. The first review found R1 to R12. A second review,
 of the plan with the shared queue pool and the reset changes, found S1 to S5.
 All findings were accepted and the plan changed. Each row names the test or
-run that covers it, and its status at commit 657fce6. At that commit all
-twelve testbench runs pass, in Verilator under the project's sign-off (bench
-check 24 of 24 items, ``bench_flit_rate_pct`` 58.8) and in the simulator, with
-seed 1. "Dione-LP top-level tests" gives what each run does. The message and
-pipeline models are not in the repository at that commit, so no row is covered
-by them yet. Rows that need the layout stay planned or open.
+run that covers it, and its status. Testbench statuses are at commit 657fce6,
+where all twelve testbench runs pass, in Verilator under the project's
+sign-off (bench check 24 of 24 items, ``bench_flit_rate_pct`` 58.8) and in the
+simulator, with seed 1. "Dione-LP top-level tests" gives what each run does.
+The message and pipeline models are not in the repository at that commit, so
+no row is covered by them yet. Layout statuses (R9 to R12) are on the final
+layouts of both levels, runs ``lp_port-8`` and ``dione_lp-10``.
 
 .. list-table::
    :header-rows: 1
@@ -76,25 +77,25 @@ by them yet. Rows that need the layout stay planned or open.
      - high
      - The top is balanced to pin arrival plus the partition's latency, with 350 ps to the pins, 250 ps inside and 50 ps of skew in each level.
      - flat skew and insertion script at SS and FF
-     - Planned. The top has no clock tree yet. The routed partition alone already has 312.5 ps of core_clk insertion at SS against its 250 ps share ("Own checks", section Results).
+     - Partly met. At SS the top's registers come at 505.5 ps against the partitions' registers at 514.0 ps, and insertion over both levels is about 540 ps (run ``dione_lp-10``). The flat skew and insertion script over both levels has not run yet, so the 100 ps skew cap is not measured.
    * - R10
      - SDFHx1 clock-to-output (104 ps at SS) against a 24 ps inverter left the data 80 ps behind its forwarded clock, against a limit of 60 ps.
      - high
      - One leaf buffer per lane for its 33 launch flops and the forwarded clock, with a delay in the clock path. Lane skew 10 ps at launch, 20 ps at capture.
      - lane skew script, 16 lanes at SS and FF
-     - Open. On the routed partition the script gives +130 to +138 ps at SS against +-60 ps (FF passes), until the delay in the forwarded-clock path is sized.
+     - Passing on the partition. With the delay cell chosen per lane, data-to-clock skew is -37.5 to +23.2 ps at SS and -12.0 to +8.4 ps at FF (run ``lp_port-8``, the flow's lane report). The script over the 16 lanes at the top has not run on the final layouts.
    * - R11
      - Above partition 1 the four read buses (580 wires) crossed each queue macro column through about 524 free M6 tracks, 91% before the other wires.
      - high
      - The buses run on M6 over the strip and the northern 40 um of the partitions, under 70% of the free tracks.
      - global route of the top, track budget in the specification
-     - Planned. The top is placed but not routed, so its global route has not run.
+     - Passing in global route, open in detailed route. The top's global route ends with no overflow with 70% of the M6 tracks over the strip (runs ``dione_lp-8`` to ``dione_lp-10``). After the ECO of ``dione_lp-10`` 259 router violations remain. Of the 200 after its route, 136 are M6 shorts against VSS along the strip and near the PHY pins of port 2.
    * - R12
      - About 6,200 flops per partition took 63% of the area budgeted, and the 53% was a blended figure that no run reports.
      - high
-     - Area from the register inventory, 53% defined over both levels and computed by the floorplan check, outline set again at first synthesis (now a die of 517 x 173 um with partitions of 118.4 x 126.1 um).
-     - first synthesis, floorplan check
-     - Planned. The first synthesis ran at commit e176a5d and set the outline. The blended utilization waits for the floorplan check on the top's finished layout.
+     - Area from the register inventory, 53% defined over both levels and computed by the floorplan check, outline set again from the placed areas of both levels (now a die of 532 x 177.5 um with partitions of 118.368 x 126.09 um).
+     - placed areas of both levels, floorplan check
+     - Passing. Blended utilization is 52.9% from the placed areas ("Dione-LP design specification", section Area and outline) and 53.9% after route and ECO (run ``dione_lp-10``, floorplan check). The make target of the floorplan check was not run, because it would first rebuild both levels from synthesis. The check's script, run on the ECO DEF of ``dione_lp-10`` and the partition's latest placed DEF, passes every item at 54.3%, since that placement holds 9,923 um2 against the 9,829 um2 of the derivation.
    * - S1
      - One end's core reset cut packets that the partner had half delivered. The partner's crossbar held their (output, VC) pairs for tails that never came, and those router VCs blocked.
      - high

@@ -13,7 +13,7 @@ logic and the head of the register ring. The kit is ASAP7 and the main clock is
 ``core_clk`` at 1.0625 GHz, which the constraints give as 941 ps. The plan
 was about 24,000 cells for each partition and 16,000 for the top, with 20 SRAM
 macros. The first synthesis gave 33,868 and 31,451 cells, and the die outline
-is derived from it in section Area and outline.
+is derived from the placed areas of both levels in section Area and outline.
 
 A flit on the receive side goes from the PHY through ``lp_rx_lane``,
 ``lp_rx_cross`` and ``lp_rx_link`` into the top's ``lp_vc_queue`` of its port,
@@ -795,9 +795,9 @@ out of the chains, and no chain ends on the first stage of a synchronizer.
 Floorplan and clocking
 ======================
 
-- The die is a rectangle of 517 x 173 um, about 3:1, as derived in section
-  Area and outline. Partitions P0 to P3, 118.4 x 126.1 um each, sit west to
-  east along the south edge in PHY order, with 12 um channels between them.
+- The die is a rectangle of 532 x 177.5 um, 3:1, as derived in section Area
+  and outline. Partitions P0 to P3, 118.368 x 126.09 um each, sit west to east
+  along the south edge in PHY order, with channels of 11.952 um between them.
   The PHY pins of port N lie on the south edge under its partition.
 - In each partition the 256x128 macro stands on the east edge (R0, pins facing
   west) beside the transmit logic, and the 256x32 macro on the west edge (MY,
@@ -805,7 +805,7 @@ Floorplan and clocking
   centre and transmit logic south through the east half. RX pins take the west
   half of the south edge and TX pins the east half, lane 0 first. Capture and
   launch flops sit in a row at the pins.
-- A strip about 47 um high along the north edge holds the top's logic. Above
+- A strip 48.6 um high along the north edge holds the top's logic. Above
   partition N stand its three queue macros (R0 and MY, pins facing the queue
   logic), its queue logic and the pins of router port N. The allocator sits at
   the centre of the strip.
@@ -825,11 +825,58 @@ through its timing model, and the top's flops and macros are placed at pin
 arrival plus that latency. Of the 600 ps insertion cap, 350 ps reach the
 partition pins and 250 ps lie inside, with 50 ps of skew in each level.
 
+The top's tree is built in this way (run ``dione_lp-10``):
+
+- A trunk of LVT buffers runs from the ``core_clk`` pin at the north-east
+  corner west to the die centre, in the 15 um band between the partitions and
+  the queue macros.
+- From the centre one branch goes west and one east, each through a buffer
+  halfway to a fork between two partitions, and then to a driver above each
+  partition's clock pin. The four pins see the same cells and wire lengths.
+- The tree builder makes the tree of the top's own registers, which hangs on
+  the clock pin behind a chain of balance buffers. The chain is grown until
+  the mean arrival at the top's registers at SS reaches that of the
+  partitions' registers, taken as the pin arrival plus the mean of the
+  shortest and longest clock path in the partition's timing view.
+- The two clock pins of each queue macro join the nearest register leaf.
+
+Inside the partition the tree builder uses LVT buffers for ``core_clk`` and
+``rx_clk``. With RVT buffers ``core_clk`` took 287 to 304 ps (run
+``lp_port-2``), over its 250 ps share.
+
+==============================================  ==============  ==============  ===============
+``core_clk`` arrival                            SS, ps          FF, ps          run
+==============================================  ==============  ==============  ===============
+partition clock pins, after the ECO             291.7 to 294.1  176.7 to 178.4  ``dione_lp-10``
+top registers, mean, behind 7 balance buffers   505.5                           ``dione_lp-10``
+partition registers, mean                       514.0                           ``dione_lp-10``
+inside the partition, from its pin              229 to 246                      ``lp_port-7``
+==============================================  ==============  ==============  ===============
+
+Over both levels the partitions' registers come at about 294 + 246 = 540 ps at
+SS, inside the 600 ps cap. The two register means are taken at the clock
+stage. The latest sink of the top is a queue macro clock pin at 584.7 ps at
+SS, in the clock latency report of the ECO of ``dione_lp-10``, so the macros rather
+than the partitions set the insertion. ``rx_clk`` reaches its registers 164 to 175 ps after the partition pin
+at SS (run ``lp_port-7``), inside the 250 ps planned for receive hold in
+section Lane timing. The skew and insertion over both levels have not yet been
+measured by the flat timing script.
+
 The PHY clocks enter with their lanes. Each lane has a leaf buffer of its own,
 which drives the 33 launch flops and the forwarded-clock path, with a delay in
 the clock path sized to the launch flop's clock-to-output. Lane skew is held to
 10 ps at the launch flops and 20 ps at the capture flops, well inside the 80 ps
 allowed for each PHY clock.
+
+``tx_clk`` has a tree of its own in the partition: a root at the pin, one leaf
+per lane and six more leaves for the other 155 ``tx_clk`` registers. The delay
+cell behind ``u_delay`` in each lane's ``lp_clock_fwd`` is chosen per lane at
+both corners, as the cell whose delay comes nearest the lane's launch flops.
+On extracted wires that is HB3xp67 (chosen in the ECO). The launch flops are
+kept out of repair, so the choice holds. The transmit data-to-clock skew at
+the pins then lies between -37.5 and +23.2 ps at SS and between -12.0 and
++8.4 ps at FF over the four lanes (run ``lp_port-8``, the flow's lane report
+on the partition), inside the limit given in section Lane timing.
 
 Sizes and margins
 =================
@@ -1033,40 +1080,43 @@ includes the four partition views at 9,907 um2 each and the twelve queue
 macros at 3,302 um2 in their library views, so its own standard cells take
 5,406 um2.
 
-The outline follows from these figures, in um2.
+The first outline, 517 x 173 um, was derived from these synthesis figures,
+with scan flops and 10% for clock tree and repair added. Once both levels were
+placed, their cells and macros took 56.2% of it in the floorplan check (run
+``dione_lp-1``), so the outline is now derived from the placed areas.
 
-=================================  =========  ======
-item                               partition  top
-=================================  =========  ======
-standard cells from synthesis      5,969      5,406
-scan flops                         870        792
-clock tree and repair, 10%         684        620
-macros at their outline            1,755      3,371
-total                              9,278      10,189
-=================================  =========  ======
+- The partition places 9,829 um2 of cells and macros (the placement under runs
+  ``lp_port-3`` to ``lp_port-7``) and the top 10,610 um2 (``dione_lp-1``). Both
+  levels together take 10,610 + 4 x 9,829 = 49,925 um2.
+- At 53% blended utilization the die needs 49,925 / 0.53 = 94,200 um2, which at
+  3:1 is 531.6 x 177.2 um. We take 532 x 177.5 um (94,430 um2), of which the
+  placed cells and macros fill 52.9%.
+- A partition is 118.368 x 126.09 um (14,925 um2), and its placed cells and
+  macros use 66% of it.
+- The row of four partitions and three channels of 11.952 um is 4 x 118.368 +
+  3 x 11.952 = 509.328 um long. It is centred, starting at x = 11.328 um, and
+  stands at y = 1.392 um. Corners and channels are whole steps of the 0.048 um
+  grid of the M4 and M5 tracks, which the partitions' pins follow, because the
+  router found no access to pins off that grid (run ``dione_lp-5``).
+- The strip above the partitions is 48.6 um high inside the core. The queue
+  macros (33.6 um) stand flush with its north edge and leave a band of 15 um
+  above the partitions for the ``core_clk`` trunk. The top's 10,610 um2 take
+  31% of the 34,730 um2 outside the partitions.
 
-- Every flop except those of the reset synchronizers becomes an SDFHx1 (0.3645
-  um2) in place of a DFFHQNx1 (0.2916 um2), which adds 25% to the flop area.
-- Both levels together take 4 x 9,278 + 10,189 = 47,301 um2. At 53% blended
-  utilization the die needs 89,250 um2, which at 3:1 is 517 x 172.5 um. We take
-  517 x 173 um (89,441 um2, 52.9%).
-- The layout's partition outline, 118.4 x 126.1 um (14,925 um2), is 62% used,
-  and its cells fill 57% of the area beside its macros.
-- The four partitions and three 12 um channels span 509.5 um, which leaves
-  about 3.8 um at each end of the die.
-- The strip above them is 173 - 126.1 = 46.9 um high, taller than the queue
-  macros (33.6 um). The top's 10,189 um2 use 34% of the 29,740 um2 outside the
-  partitions.
-
-The plan's first outline, a die of about 411 x 137 um with partitions of 92 x
-98 um, assumed 9,500 flops per partition and is replaced by this one. The
-outline of 517 x 173 um joins the sign-off limits at RTL freeze as the goal on
-``die_area_um2``.
+After the clock trees, route and ECO the floorplan check gives 53.9% (run
+``dione_lp-10``). It takes the top's cells from its own DEF and counts each
+partition at its placed area. At the routed area of the partition (10,240 um2,
+run ``lp_port-8``) the figure would be 55.6%.
 
 The 53% is a blended figure, the cells and macros of both levels over the die
-area. No sign-off run reports it, so the floorplan check computes it.
-Partitions run denser than the strip, which must be as tall as the queue
-macros.
+area. No sign-off run reports it, so the floorplan check computes it and allows
+2 points either way. Partitions run denser than the strip, which must be as
+tall as the queue macros.
+
+The outline of 532 x 177.5 um (94,430 um2) joins the sign-off limits at RTL
+freeze as the goal on ``die_area_um2``. It replaces both the 517 x 173 um
+outline and the plan's first one, about 411 x 137 um, which assumed 9,500
+flops per partition.
 
 Partition port budgets
 ----------------------
@@ -1111,12 +1161,12 @@ Read buses and tracks
 
 Each port's read bus carries 145 wires (flit and valid) from its queue to the
 four output muxes, so above partition 1 or 2 all four buses cross each macro
-column, 580 wires. The queue macros block M1 to M4. Over the 46.9 um strip
-alone M6 has about 630 free tracks at its 64 nm pitch after the supply straps,
-so the buses would take 92% of them before the ring and allocator wires. We
+column, 580 wires. The queue macros block M1 to M4. Over the 48.6 um strip
+alone M6 has about 650 free tracks at its 64 nm pitch after the supply straps,
+so the buses would take 89% of them before the ring and allocator wires. We
 therefore route the buses on M6 over the strip and over the northern 40 um of
-the partitions, which route only to M5. That is 87 um, or about 1,170 free
+the partitions, which route only to M5. That is 88.6 um, or about 1,190 free
 tracks at the same share of supply. The buses, the ring and the allocator's
-requests, grants and router credits come to about 700 wires, 60% of the free
+requests, grants and router credits come to about 700 wires, 59% of the free
 tracks, under the limit of 70% at every macro column. The global route of the
-top checks this.
+top checks this with 70% of the M6 tracks over the strip open to it.
