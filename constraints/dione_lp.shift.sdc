@@ -132,10 +132,3 @@ set_max_delay 5000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Ring handshake, core to ring: as above.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-
-# The partitions' core reset pins also feed their rx and tx reset
-# synchronizers, which the partition views time against the lane clocks.
-# One shift period bounds it.
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks {p*_rx_clk p*_tx_clk}]
-# Partition reset synchronizers: no hold relation between unrelated clocks.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {p*_rx_clk p*_tx_clk}]
