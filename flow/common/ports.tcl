@@ -1,6 +1,7 @@
-# Input ports that reach any cell but a buffer or a block get a buffer of their
-# own, so that the driver outside sees one known load. Clock inputs keep their
-# trees.
+# Input ports that reach any cell but a buffer get a buffer of their own, so
+# that the driver outside sees one known load. A partition's pin counts as
+# logic, since sign-off times the partition by its view and sees none of its
+# own port buffers. Clock inputs keep their trees.
 proc buffer_logic_inputs {buffer} {
   set block [ord::get_db_block]
   set clocks [clock_ports]
@@ -12,8 +13,7 @@ proc buffer_logic_inputs {buffer} {
     }
     set logic 0
     foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {![$master isBlock] && ![regexp {^BUF} [$master getName]]} {
+      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
         set logic 1
       }
     }
@@ -23,4 +23,30 @@ proc buffer_logic_inputs {buffer} {
     }
   }
   puts "ports: $count inputs buffered"
+}
+
+# Ports wired straight to a partition's pin, inputs and outputs, get a buffer
+# of their own. Clock inputs keep their trees.
+proc buffer_block_ports {buffer} {
+  set block [ord::get_db_block]
+  set clocks [clock_ports]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ni {INPUT OUTPUT} || $net eq "NULL" || [$bterm getName] in $clocks} {
+      continue
+    }
+    set to_block 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set to_block 1
+      }
+    }
+    if {$to_block} {
+      insert_buffer -buffer_cell $buffer -net [$net getName] -buffer_name block_port_buffer \
+        -net_name block_port_net
+      incr count
+    }
+  }
+  puts "ports: $count ports of partitions buffered"
 }

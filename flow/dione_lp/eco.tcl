@@ -9,13 +9,19 @@ global_route -start_incremental
 
 # PORT BUFFERS
 source flow/common/ports.tcl
+buffer_block_ports $port_buffer
 buffer_logic_inputs $port_buffer
 
 # REPAIR
-# Hold repair pads only the endpoints that miss, since it otherwise pads those
-# that meet hold as well (1,393 buffers for 14 endpoints).
+# Slew is repaired once more on the extracted wires, since the long ones between
+# the partitions and across the strip came out slower than their global routes.
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup
-repair_timing -hold -hold_missed_only
+
+# Hold repair pads only the endpoints under the margin, since it otherwise pads
+# those that meet it as well (1,393 buffers for 14 endpoints). The margin covers
+# the flow's extraction, which read hold 3.3 ps better than sign-off.
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \

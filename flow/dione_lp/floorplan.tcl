@@ -11,12 +11,12 @@ set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 
 # PARTITIONS
-# Port N sits in PHY order from the west, on the core's south edge, so that its
-# PHY pins drop straight onto the die's south edge below it. Its corner stands
-# on the grid of the M4 and M5 tracks, which the partition's own pins share, or
-# the router finds no access to them.
+# Port N sits in PHY order from the west, above the band of port buffers on the
+# core's south edge, so that its PHY pins drop straight onto the die's south
+# edge below it. Its corner stands on the grid of the M4 and M5 tracks, which
+# the partition's own pins share, or the router finds no access to them.
 set partition_x {}
-set partition_y [expr {ceil($core_bottom / $track_grid - 1e-6) * $track_grid}]
+set partition_y [expr {ceil(($core_bottom + $buffer_band) / $track_grid - 1e-6) * $track_grid}]
 foreach inst [$block getInsts] {
   if {[regexp {^u_port(\d+)$} [$inst getName] -> port]} {
     set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]

@@ -13,7 +13,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
   -pitch $strap_m5_pitch -offset $strap_m5_offset
-add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch -offset 2.0
+# The partitions' north edge, where their pins lie, falls halfway between a
+# VDD and a VSS strap on M6. With a strap on that edge the router shorted 123
+# wires into those pins against it.
+set core_bottom [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
+set partition_top [ord::dbu_to_microns [[[[ord::get_db_block] findInst u_port0] getBBox] yMax]]
+set strap_m6_offset [format %.3f [expr {fmod($partition_top - $core_bottom - $strap_m6_pitch / 4, $strap_m6_pitch)}]]
+add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch -offset $strap_m6_offset
 add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -pitch $strap_m7_pitch -offset 4.0
 add_pdn_stripe -grid core -layer M8 -width $strap_m8_width -pitch $strap_m8_pitch -offset 6.0
 add_pdn_stripe -grid core -layer M9 -width $strap_m9_width -pitch $strap_m9_pitch -offset 8.0

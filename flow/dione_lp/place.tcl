@@ -8,6 +8,12 @@ set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
 # FIRST PLACEMENT AND SCAN CHAINS
 global_placement -timing_driven -density $place_density
 stitch_scan_chains $scan_chain_clocks
+
+# PORT BUFFERS
+# Each PHY pin and the partition pin above it get a buffer between them, in the
+# band of rows below the partitions.
+source flow/common/ports.tcl
+buffer_block_ports $port_buffer
 global_placement -incremental -timing_driven -density $place_density
 
 # REPAIR AND LEGALIZATION

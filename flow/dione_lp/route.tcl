@@ -16,8 +16,11 @@ global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 
 # REPAIR ON GLOBAL ROUTES
-# The incremental route takes in every net that the repair changes.
+# The incremental route takes in every net that the repair changes. Routes
+# between partitions and across the strip run longer than placement foresees,
+# and broke the slew limit once extracted, so slew is repaired again here.
 global_route -start_incremental
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
 detailed_placement

@@ -12,8 +12,12 @@ set block_views {ss build/lp_port/out/lp_port_ss.lib ff build/lp_port/out/lp_por
 # um with channels of 11.952 um is 509.328 um long and stands in the middle,
 # and the strip above it is 48.6 um high. Partition corners and channels are
 # whole steps of the 0.048 um track grid.
+# Below the partitions a band of eight rows takes the buffers between the PHY
+# pins and the partition pins. It is a whole step of both the row and the track
+# grid, so that everything above it moves by whole tracks.
 set die_width 532.000
-set die_height 177.500
+set die_height 179.660
+set buffer_band 2.160
 set core_margin_x 2.160
 set core_margin_y 1.350
 set partition_left 11.328
@@ -78,12 +82,15 @@ set shift_inputs {}
 
 # ECO
 set port_buffer BUFx4_ASAP7_75t_R
+set eco_slew_margin 10
+set eco_hold_margin 5
 
 # ROUTING
 # At global route the hold repair padded endpoints that met hold as well: 4,612
 # buffers for 9 endpoints that missed by 0.1 ps, which left 8,154 tracks of
 # overflow. The top keeps no margin there and pads only the endpoints that miss.
 set route_hold_margin 0
+set route_slew_margin 10
 set strip_m6_adjustment 0.3
 set min_routing_layer M2
 set max_routing_layer M7
