@@ -441,6 +441,7 @@ module dione_lp_tb;
     for (int p = 0; p < PORTS; p++) begin
       window_sent[p] = 0;
       window_accepted[p] = 0;
+      window_repeats[p] = 0;
     end
     @(posedge core_clk);
     start = core_cycle;

@@ -52,13 +52,20 @@
     measure(2000);
     least = 1.0e9;
     for (int p = 0; p < PORTS; p++) begin
-      note($sformatf("port %0d: %0.2f flits sent, %0.2f accepted per 100 core cycles", p,
-                     window_rate[0][p], window_rate[1][p]));
+      note($sformatf("port %0d: %0.2f flits sent, %0.2f accepted per 100 core cycles, %0d on the VC before", p,
+                     window_rate[0][p], window_rate[1][p], window_repeats[p]));
       if (window_rate[0][p] < least) least = window_rate[0][p];
       if (window_rate[1][p] < least) least = window_rate[1][p];
     end
     $display("FIGURE flit_rate_pct %0.2f", least);
     if (least < 58.0) fail($sformatf("a link moves %0.2f flits per 100 core cycles, below 58", least));
+
+    // The transmit queues of every VC stay full here, so round robin must take the VCs in
+    // turn. A few flits in a row on one VC are allowed for a queue that runs dry.
+    for (int p = 0; p < PORTS; p++)
+      if (window_repeats[p] * 20 > window_sent[p])
+        fail($sformatf("port %0d: %0d of %0d flits on the link followed one of their own VC", p,
+                       window_repeats[p], window_sent[p]));
     drain("after the workload");
     for (int p = 0; p < PORTS; p++) begin
       expect_port(p, REG_FLITS_TX, saturated(partner_status[p].delivered), "FLITS_TX");
@@ -193,11 +200,26 @@
     router_cfg[0].send_percent = 100;
     traffic(0, 4'b0001);
     wait_core(200);
+    partner_status[0].frozen_replays = 0;
     partner_cfg[0].ack_freeze = 1;
-    wait_core(800);
+    wait_core(2900);
     partner_cfg[0].ack_freeze = 0;
     drain("after the nested replays");
     if (partner_status[0].nested_replays == 0) fail("no replay was restarted during a replayed frame");
+
+    // Timer replays against frozen acks start exactly 100 core cycles apart. The first one
+    // leaves from ordinary frames and is not timed. Over 25 more, a cycle more or less per
+    // replay stands well clear of the frame phase at either end.
+    if (partner_status[0].frozen_replays < 27) begin
+      fail($sformatf("port 0: only %0d timer replays against frozen acks", partner_status[0].frozen_replays));
+    end else begin
+      real spacing;
+      spacing = (partner_status[0].last_frozen_replay - partner_status[0].first_frozen_replay)
+                / (partner_status[0].frozen_replays - 2);
+      note($sformatf("port 0: %0d timer replays, %0.3f ns apart", partner_status[0].frozen_replays, spacing));
+      if (spacing < 99.5 * core_period || spacing > 100.5 * core_period)
+        fail($sformatf("port 0: timer replays %0.3f ns apart, not 100 core cycles", spacing));
+    end
     note($sformatf("port 0: %0d frames compared with their first transmission, %0d with one slot, %0d restarts",
                    partner_status[0].replay_compares, partner_status[0].single_slot_compares,
                    partner_status[0].nested_replays));
@@ -211,8 +233,10 @@
       fail($sformatf("partner 0 got %0d frames with a bad CRC over a clean channel",
                      partner_status[0].crc_failures - failures));
 
-    // No retry buffer read may report an error that was never injected.
+    // No retry buffer read may report an error that was never injected. The channels towards
+    // the unit damaged no word, and gap words must not cost a frame either.
     for (int p = 0; p < PORTS; p++) begin
+      expect_port(p, REG_CRC_ERRORS, 0, "CRC_ERRORS");
       expect_port(p, REG_ECC_CORRECTED, 0, "ECC_CORRECTED");
       expect_port(p, REG_ECC_DETECTED, 0, "ECC_DETECTED");
     end
@@ -421,6 +445,10 @@
     // Head, tail and VC leave from flops, so a double error there only poisons the flit.
     inject_retry(0, 1, 129, 130);
     inject_queue(2, 1, 129, 130);
+
+    // Port 0 also takes single errors in the upper half, one in its data and one in its check byte.
+    inject_retry(0, 0, 118, 0);
+    inject_retry(0, 0, 155, 0);
 
     // The ports not yet hit take one single error each, in the other half or a check byte.
     inject_retry(1, 0, 80, 0);

@@ -499,6 +499,9 @@ package dione_tb_pkg;
     int replay_compares;
     int single_slot_compares;
     int nested_replays;
+    int frozen_replays;            // replays from the frozen ack
+    realtime first_frozen_replay;
+    realtime last_frozen_replay;
     int window_peak;
     int retrains;
     int closing [6];
@@ -528,5 +531,6 @@ package dione_tb_pkg;
   bit measuring;
   int window_sent [PORTS];       // valid slots the unit sent on link P
   int window_accepted [PORTS];   // valid slots partner P sent for the first time
+  int window_repeats [PORTS];    // flits on link P on the VC of the flit before
 
 endpackage

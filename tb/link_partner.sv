@@ -40,6 +40,7 @@ module link_partner
   int credit_turn;
   bit ack_frozen;
   int frozen_ack;
+  int last_vc;
   int announced;
   int corrupt_wait;
 
@@ -538,6 +539,8 @@ module link_partner
     enqueue(vc);
     partner_status[PORT].delivered++;
     if (measuring) window_sent[PORT]++;
+    if (measuring && vc == last_vc) window_repeats[PORT]++;
+    last_vc = vc;
   endfunction
 
   // POISONED TAILS FOR PACKETS THE FAR END'S CORE RESET CUT
@@ -763,6 +766,11 @@ module link_partner
         high_valid = 1;
       end
       replayed = seq != high_seq;
+      if (ack_frozen && replayed && seq == frozen_ack) begin
+        if (partner_status[PORT].frozen_replays == 1) partner_status[PORT].first_frozen_replay = $realtime;
+        partner_status[PORT].last_frozen_replay = $realtime;
+        partner_status[PORT].frozen_replays++;
+      end
       if (replayed && previous_replayed
           && seq_distance(seq, previous_seq) < RETRY_FRAMES && seq != (previous_seq + 1) % SEQ_SPACE)
         partner_status[PORT].nested_replays++;
