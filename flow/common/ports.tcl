@@ -26,14 +26,17 @@ proc buffer_logic_inputs {buffer} {
 }
 
 # Ports wired straight to a partition's pin, inputs and outputs, get a buffer
-# of their own. Clock inputs keep their trees.
+# of their own. Clock inputs keep their trees, and forwarded clocks get their
+# buffer as the data beside them do.
 proc buffer_block_ports {buffer} {
   set block [ord::get_db_block]
   set clocks [clock_ports]
   set count 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ni {INPUT OUTPUT} || $net eq "NULL" || [$bterm getName] in $clocks} {
+    set direction [$bterm getIoType]
+    if {$direction ni {INPUT OUTPUT} || $net eq "NULL"
+        || ($direction eq "INPUT" && [$bterm getName] in $clocks)} {
       continue
     }
     set to_block 0
