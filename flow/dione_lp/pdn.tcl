@@ -14,7 +14,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
   -pitch $strap_m5_pitch -offset $strap_m5_offset
 # The partitions' north edge, where their pins lie, falls halfway between a
-# VDD and a VSS strap on M6. With a strap on that edge the router shorted 123
+# VDD and a VSS strap on M6. With a strap on that edge the router shorted 121
 # wires into those pins against it.
 set core_bottom [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
 set partition_top [ord::dbu_to_microns [[[[ord::get_db_block] findInst u_port0] getBBox] yMax]]
