@@ -101,7 +101,7 @@ Runs
      - traffic and checks
      - review findings
    * - workload
-     - All four links and router ports at full rate over every VC and route. Measures ``flit_rate_pct``, which must reach 58 on every link, and compares FLITS_TX and FLITS_RX with the partners' counts. CRC_ERRORS, SEQ_ERRORS and TIMER_REPLAYS read 0.
+     - All four links and router ports at full rate over every VC and route. Measures ``flit_rate_pct``, which must reach 58 on every link, and compares FLITS_TX and FLITS_RX with the partners' counts. Every VC's transmit queue stays full, so at most one flit in 20 may follow a flit of its own VC on a link. CRC_ERRORS, SEQ_ERRORS and TIMER_REPLAYS read 0.
      - R1, R5
    * - single_vc
      - One VC alone from router port 0 to a partner 16 words away with queue frees 30 ns late, which must reach 58 flits per 100 cycles.
@@ -110,7 +110,7 @@ Runs
      - All four partners send packets of 3 to 6 flits to router output 2 on one VC, which must take at least 65 flits per 100 cycles. Then, in two rounds, each partner streams one VC to a router output of its own, and every output must take 56.
      - R3
    * - nack_pos
-     - Corrupted words from the unit make the partners nack until the frames closed by a replay show slot valid 0001, 0011, 0111 and 1111. Then frames with one valid slot are replayed by the timer and compared, and a timeout of 100 cycles against frozen acks restarts replays inside replayed frames. Partner 0 must get these frames whole, and ECC_CORRECTED and ECC_DETECTED read 0 on every port.
+     - Corrupted words from the unit make the partners nack until the frames closed by a replay show slot valid 0001, 0011, 0111 and 1111, while the partners send 3% gap words. Then frames with one valid slot are replayed by the timer and compared, and a timeout of 100 cycles against 2,900 cycles of frozen acks restarts replays inside replayed frames. These replays must start 100 core cycles apart, within half a cycle on average from the second to the last. Partner 0 must get these frames whole, and CRC_ERRORS, ECC_CORRECTED and ECC_DETECTED read 0 on every port.
      - R2, S2
    * - idle_crc
      - Routers stream to the links while the partners send only idle frames, three of them corrupted at different words. The unit must keep sending at more than 50 flits per 100 cycles, and CRC_ERRORS reads 3.
@@ -122,7 +122,7 @@ Runs
      - Lane skews of 0 to 3 words and idle gaps from power-on, partner core resets with new skews, and a live skew change that forces alignment loss. During that retraining one block flips core_reset under a good check and one carries a bad check. Then every partner sends its transmitter back to training four times, each time with a first block that flips core_reset. FRAMES_LOST stays 0 on every port.
      - R8, T2
    * - ecc
-     - Single and double errors injected over the ring into the retry buffer (with a replay forced) and the VC queue of every port, including double errors at stored bits 129 and 130. Checks the counters, the arm bit clearing and the poison bit.
+     - Single and double errors injected over the ring into the retry buffer (with a replay forced) and the VC queue of every port, including double errors at stored bits 129 and 130, and single errors at bits 118 and 155 of port 0's retry buffer. Checks the counters, the arm bit clearing and the poison bit.
      - T4
    * - credits
      - A stalled far queue on every port, filled by one VC to 4 + 120 entries and by a second VC to its 4 reserved ones, with the VCs in the other order on alternate ports. A stalled router output. Router ready lowered and raised, with nothing owed, with the transmit queue full, and with packets open towards the router.
@@ -151,9 +151,9 @@ Results
 =======
 
 These runs are on the RTL of commit 001a469 with ``NUM_VC`` at 2 and the
-testbench of commit e519d6b. ``bench_flit_rate_pct`` is 58.8, and single_vc
+testbench of commit a5fd426. ``bench_flit_rate_pct`` is 58.8, and single_vc
 reaches 58.8. The times are for one run each in Verilator (``--binary
---timing``, seed 1) under the sign-off harness, which took 17.4 s for all
+--timing``, seed 1) under the sign-off harness, which took 19.6 s for all
 twelve.
 
 .. list-table::
@@ -165,39 +165,39 @@ twelve.
      - the simulator
      - result
    * - workload
-     - 1.3 s
+     - 1.1 s
      - pass
-     - 58.8 sent and 58.8 accepted on every port
+     - 58.8 sent and 58.8 accepted on every port, no flit after one of its own VC
    * - single_vc
-     - 1.3 s
+     - 1.4 s
      - pass
      - 58.8
    * - hotspot
-     - 1.6 s
+     - 1.5 s
      - pass
      - router 2 takes 72.7 flits per 100 cycles on one VC
    * - nack_pos
-     - 1.6 s
+     - 2.6 s
      - pass
-     - closing frames 0001, 0011, 0111, 1111 seen 1, 2, 7 and 6 times, seven replays restarted
+     - closing frames 0001, 0011, 0111, 1111 seen 1, 2, 7 and 6 times, 27 replays restarted, timer replays 94.277 ns apart
    * - idle_crc
-     - 1.6 s
+     - 0.8 s
      - pass
      -
    * - lane_errors
-     - 1.9 s
+     - 1.6 s
      - pass
      - every window filled to 64
    * - training
-     - 2.8 s
+     - 1.5 s
      - pass
      -
    * - ecc
-     - 3.2 s
+     - 2.8 s
      - pass
      -
    * - credits
-     - 2.6 s
+     - 2.3 s
      - pass
      -
    * - reset_core
@@ -205,17 +205,19 @@ twelve.
      - pass
      -
    * - reset_phy
-     - 2.5 s
+     - 1.6 s
      - pass
      -
    * - reset_ring
-     - 1.0 s
+     - 0.5 s
      - pass
      -
 
-Every run was also repeated with seeds 2 to 6, with the same results. In the
-simulator, which runs four-state, all twelve runs end with ``BENCH PASS`` and
-the simulator exits with status 0.
+Every run was also repeated with seeds 2 to 6, with the same results. The
+twelve ran so on the testbench of commit e519d6b, and workload, nack_pos and
+ecc, which commit a5fd426 changed, ran so on that commit. In the simulator,
+which runs four-state, all twelve runs of commit a5fd426 end with ``BENCH
+PASS`` and the simulator exits with status 0.
 
 With ``NUM_VC`` at 4, in a copy of the RTL package outside the repository,
 all twelve runs pass, and the workload and single_vc both reach 58.8. With
@@ -327,8 +329,10 @@ The sign-off harness draws 30 mutants over all modules and 20 more in control
 logic, and needs 26 and 14 of them caught. With the testbench and RTL of
 commit 657fce6 it caught 21 and 13. The tests below answer the sixteen
 survivors. With the testbench of commit e519d6b and the RTL of commit 001a469
-the harness catches 29 of 30 and 17 of 20, in 589 s. The draw was the same for
-both results, and the numbers below are those of the harness's list.
+the harness catches 29 of 30 and 17 of 20, in 589 s. With the testbench of
+commit a5fd426 it still catches 29 of 30 and 17 of 20, with the same four
+survivors, in 800 s. The draw was the same for every result, and the numbers
+below are those of the harness's list.
 
 .. list-table::
    :header-rows: 1
@@ -462,6 +466,157 @@ netlist.
      - workload
      - a link moves 55.9 flits per 100 core cycles
 
+Mutants in the partition
+========================
+
+The partition's own check draws its mutants in the RTL of ``lp_port`` and
+runs them in the top's testbench, in which all four ports then carry the
+mutant, with the same twelve runs and the same bars of 26 of 30 and 14 of 20.
+With the testbench of commit e519d6b it caught 24 and 12. The numbers below
+are those of the partition's list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - mutant
+     - change
+     - answered by
+   * - 2
+     - the replay timer expires one cycle late for limits of 64 and more
+     - spacing of timer replays in nack_pos
+   * - 5
+     - the retry buffer's upper decoder does not correct data bit 46 of its half (flit bit 118)
+     - single error at bit 118 of port 0's retry buffer
+   * - 8
+     - a saturating counter stops at FF7F instead of FFFF
+     - not reached
+   * - 15
+     - the clock gate of entry 0 of lane 3's deskew FIFO runs on the inverted clock
+     - equivalent
+   * - 26
+     - the injection logic flips retry buffer bit 155 for a request at bit 159, not at 155
+     - single error at bit 155 of port 0's retry buffer
+   * - 30
+     - the far credit is applied in every cycle without a new one, and a new one a cycle late
+     - not reached
+   * - 90
+     - a lane lock stays on when the heads are misaligned
+     - not reached
+   * - 91
+     - the receive lanes load the output word in every cycle
+     - equivalent
+   * - 95
+     - lane 1's deskew FIFO never reads as full
+     - not reached
+   * - 100
+     - the receive crossing's empty flag inverted
+     - CRC_ERRORS read 0 after the gap words of nack_pos
+   * - 101
+     - the replay burst count wraps instead of stopping at 0
+     - not reached
+   * - 103
+     - the transmit queue's round robin pointer moves in every cycle
+     - VCs taken in turn on the links in workload
+   * - 107
+     - the transmit queue chooses a flit while its counts settle after a load
+     - not reached
+   * - 109
+     - the deskew FIFOs write while full
+     - equivalent
+
+The new checks were each seen to fail on the mutant that they answer, and to
+pass without it, in a build of the testbench against the check's mutated
+netlist of the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - mutant
+     - run
+     - first failure
+   * - 2
+     - nack_pos
+     - port 0: timer replays 95.015 ns apart, not 100 core cycles
+   * - 5
+     - ecc
+     - partner 0 stream compare, packet 4194308 (poison set) in place of 4
+   * - 26
+     - ecc
+     - port 0 ECC_CORRECTED reads 0
+   * - 100
+     - nack_pos
+     - port 0 CRC_ERRORS reads 21
+   * - 103
+     - workload
+     - port 0: 406 of 1176 flits on the link followed one of their own VC
+
+Without a mutant the timer replays of nack_pos come 94.031 to 94.277 ns apart
+over seeds 1 to 6, against 94.100 ns and a limit of 0.47 ns either way, and no
+flit in workload follows one of its own VC.
+
+We judge mutants 15, 91 and 109 equivalent, though the check did not prove
+them so.
+
+- Mutant 15 makes entry 0 of lane 3 take its word at the falling edge before
+  the rising edge at which the design takes it, with the same enable and data.
+  A rising edge that writes the entry can only see it read when the lane FIFO
+  is empty or full, and then the read is not used or the write does not
+  happen.
+- Mutant 91 loads ``word_data`` of the receive lanes when no word is emitted.
+  The receive crossing takes that data only with ``word_valid``, which is the
+  registered emit.
+- Mutant 109 writes a full lane FIFO. Such a write is an overflow, which
+  flushes the pointers at the same edge, so the entry is written again before
+  it is read.
+
+Six survivors change the pins in cases that no run reaches.
+
+- Mutant 8 needs 65,535 events on one counter, over 100 us of traffic for the
+  fastest one, against runs of 4 to 9 us.
+- Mutant 30 applies a credit a cycle late, and applies the last count again in
+  every other cycle. A count held from before a reset lasts only until the
+  partner's next credit for that VC, a few frames later.
+- Mutant 90 keeps a lane lock that meets misaligned training words. The FIFOs
+  then stop, overflow about twelve words later and flush, and the lanes align
+  again a little later than in the design. The specification does not bound
+  the time to align.
+- Mutant 95 loses lane 1's overflow. Lane 1 would need twelve words more than
+  the other lanes, and a transmitter drives the four valid bits together.
+- Mutant 101 lets a replay fill the transmit FIFO to 16 words instead of 12
+  after its first four. A request that meets such a replay starts about four
+  words later at the pins, which the round trip of a nack, varying with the
+  frame phase by more than that, does not show.
+- Mutant 107 lets the queue choose a flit in the two cycles after a load of
+  the counts, on the occupancy from before the load. After the unit's core
+  reset the offer is already full when the counts load, and at a later link
+  up the loaded freed count is never below the old one, so in the runs the
+  choice is never looser than the design's.
+
+With the testbench of commit a5fd426 and the RTL of commit 001a469 the
+partition's check catches 27 of 30 and 14 of 20 (90% and 70%, with 85% and
+70% needed), in 589 s, on the same draw. Both bars pass, the control one
+with no margin. The check still reports one failure, because the pending
+list keeps a row for the partition's mutants that no longer fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - testbench
+     - all modules
+     - control logic
+     - survivors
+   * - e519d6b
+     - 24 of 30
+     - 12 of 20
+     - 14
+   * - a5fd426
+     - 27 of 30
+     - 14 of 20
+     - 9
+
 Open items
 ==========
 
@@ -471,6 +626,8 @@ Open items
   only in a copy with 6.
 - Mutants 13 and 94 survive, as given in section Mutants. The time from an rx
   reset to link up is not checked.
+- Nine mutants survive the partition's check, as given in section Mutants in
+  the partition. Its control bar passes with no margin.
 - The one-VC streams in hotspot cover 8 of the 32 combinations of router
   output, VC and port, so a bubble after a grant on another combination would
   pass.
