@@ -225,7 +225,7 @@ package dione_tb_pkg;
     realtime pin_time;
   } expect_t;
 
-  expect_t expected [STREAMS][NUM_VC][$];
+  expect_t expected [STREAMS][1 << VC_W][$];
   bit stream_window [STREAMS];       // flits pushed now may be cut by a core reset
   bit stream_blocked [STREAMS];      // flits pushed now must never arrive
   int stream_epoch [STREAMS];

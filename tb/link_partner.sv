@@ -45,7 +45,7 @@ module link_partner
   int corrupt_wait;
 
   // PACKETS WAITING TO GO OUT
-  flit_t source [NUM_VC][$];
+  flit_t source [1 << VC_W][$];        // power-of-two size steps round a simulator fault with queue arrays
   bit packet_open [NUM_VC];
   bit packet_lossable [NUM_VC];
   int vc_turn;
@@ -67,7 +67,7 @@ module link_partner
   int freed [NUM_VC];
   int open_route [NUM_VC];
   int open_packet [NUM_VC];
-  realtime free_time [NUM_VC][$];
+  realtime free_time [1 << VC_W][$];
   int occupancy [NUM_VC];
 
   // FAR END AS ANNOUNCED IN TRAINING

@@ -44,7 +44,7 @@ module router_model
 
   // SENDING TO THE UNIT
   int credit [NUM_VC];
-  flit_t source [NUM_VC][$];
+  flit_t source [1 << VC_W][$];       // power-of-two size steps round a simulator fault with queue arrays
   bit packet_open [NUM_VC];
   bit packet_lossable [NUM_VC];
   int vc_turn;
@@ -58,7 +58,7 @@ module router_model
   int late [NUM_VC];
   int pending [NUM_VC];
   longint cycle;
-  longint release_cycle [NUM_VC][$];
+  longint release_cycle [1 << VC_W][$];
   int open_source [NUM_VC];
   int open_packet [NUM_VC];
   bit headless_ok [NUM_VC];
@@ -288,7 +288,9 @@ module router_model
     last_unit_ready = unit_up;
 
     // CREDITS FROM THE UNIT
-    if (credit_in) begin
+    // Credits count only once the first reset has been released, because the
+    // unit's outputs hold any value until that reset has acted.
+    if (credit_in && released_once) begin
       if (credit_vc_in >= NUM_VC) begin
         fail($sformatf("router %0d: credit for VC %0d", PORT, credit_vc_in));
       end else if (active) begin
