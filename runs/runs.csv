@@ -17,3 +17,8 @@ dione_lp-8,d208b61,dione_lp,eco,22.3,0.0,8.5,0,1133,71321,70% of M6 over the str
 dione_lp-9,28bd500,dione_lp,eco,,,,0,1146,,macro halo 4.32 um; ECO pads only missed hold endpoints (5 buffers); 1370 violations after route; halo dropped
 dione_lp-10,dba6465,dione_lp,eco,55.9,0.0,-1.8,0,259,71244,third queue macro pin edge on an M5 track; 259 router violations; sign-off slack fails 3 hold endpoints by 1.8 ps and electrical fails slew and 801 PHY port buffers (figures from sign-off)
 lp_port-8,26438c3,lp_port,eco,45.1,0.0,8.8,0,0,10240,clock and delay buffer nets named apart from their cells; 36 input buffers; sign-off slack and electrical pass (figures from sign-off)
+dione_lp-11,,dione_lp,eco,,,5.8,,5527,71445,ECO on the route of dione_lp-10: 850 port buffers in the channels; slew repair on extracted wires; 5 ps hold margin; 5070 router violations below y = 10 um; dropped
+dione_lp-12,,dione_lp,route,,,-0.9,,63,71087,M6 straps off the partitions' north edge (offset 4.16 um) on the outline of dione_lp-10; route stage 63 violations against 200; ECO stopped
+dione_lp-13,52afa07,dione_lp,eco,34.1,0.0,4.1,,2,71954,band of rows below the partitions (die 179.66 um) with 1073 port buffers; M6 straps from the partition edge; slew repair on global routes; sign-off slack passes every timing item and electrical fails only 16 tx_fclk port buffers (figures from sign-off)
+dione_lp-14,,dione_lp,route,,,,,115,,dione_lp-13 without slew repair on global routes; ECO had 1213 slew buffers to add and its route ran on at 3 to 18 violations; stopped
+dione_lp-15,90be347,dione_lp,eco,,,5.2,,4,71956,ECO of dione_lp-13 with the 16 tx_fclk outputs buffered; 4 router violations; flow figures; sign-off not finished
