@@ -795,7 +795,7 @@ out of the chains, and no chain ends on the first stage of a synchronizer.
 Floorplan and clocking
 ======================
 
-- The die is a rectangle of 532 x 177.5 um, 3:1, as derived in section Area
+- The die is a rectangle of 532 x 179.66 um, 3:1, as derived in section Area
   and outline. Partitions P0 to P3, 118.368 x 126.09 um each, sit west to east
   along the south edge in PHY order, with channels of 11.952 um between them.
   The PHY pins of port N lie on the south edge under its partition.
@@ -1113,7 +1113,13 @@ area. No sign-off run reports it, so the floorplan check computes it and allows
 2 points either way. Partitions run denser than the strip, which must be as
 tall as the queue macros.
 
-The outline of 532 x 177.5 um (94,430 um2) joins the sign-off limits at RTL
+A band of eight rows (2.16 um) below the partitions was added in run
+``dione_lp-13`` to hold a buffer at every PHY and scan pin of a partition,
+which sign-off's electrical check asks for. The die grows to 532 x 179.66 um
+(95,577 um2, aspect 2.96), and the floorplan check gives 52.8% blended
+utilization on it.
+
+The outline of 532 x 179.66 um (95,577 um2) joins the sign-off limits at RTL
 freeze as the goal on ``die_area_um2``. It replaces both the 517 x 173 um
 outline and the plan's first one, about 411 x 137 um, which assumed 9,500
 flops per partition.
