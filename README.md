@@ -36,7 +36,7 @@ rebuild of both levels from commit 7cd3bbc with the RTL of commit 001a469.
 | rx_clk, tx_clk insertion, skew | 350 ps, 80 ps | rx 164 to 175 ps, 10.2 ps skew in the partition | `lp_port-7` |
 | transmit data-to-clock skew per lane | +-60 ps | partition alone -37.5 to +23.2 ps (SS); at the top up to +98.3 ps, **missed** | `lp_port-8`; `dione_lp-13` |
 | receive arrival spread per lane | 40 ps | partition alone 12 to 36 ps; at the top 162 to 204 ps (SS), **missed** | own check on an earlier partition; `dione_lp-13` |
-| static IR drop | 1.0% partition, 1.5% top | not yet reported by sign-off | |
+| static IR drop | 1.0% partition, 1.5% top | partition 0.64% VDD, 0.73% VSS; top not yet reported | release run |
 | router DRC, top | 0 | 2 (router's count) | `dione_lp-13` |
 | mutants caught, top / partition | 85% of 30, 70% of 20 | 29/30, 17/20 / 27/30, 14/20 | harness at a5fd426 |
 | coverage, lines and branches | 90% | passes | CI |
@@ -44,9 +44,11 @@ rebuild of both levels from commit 7cd3bbc with the RTL of commit 001a469.
 
 The whole sign-off of the partition ran on the release run: lock, design,
 size, structure, equiv, placement, grid, macros, parasitics, corners, clocks,
-sdc, constrained, exceptions, power, lvs, electrical and slack pass (the last
-three failed only on stale rows of the pending list), and crossings stays open
-on a scan chain that ends on a synchronizer's first stage. The top's whole
+sdc, constrained, exceptions, power, ir (0.64% and 0.73%), routing, rtl, bench,
+coverage, drc, lvs, electrical and slack pass (the last four failed only on
+stale rows of the pending list). Crossings stays open on a scan chain that ends
+on a synchronizer's first stage, and gatesim fails on a crossbar assertion that
+judges state before the reset has acted. The top's whole
 sign-off has not been run. `runs/signoff_release.rst` has the report lines.
 
 RTL freeze: the RTL is frozen at commit 001a469 (NUM_VC = 2). From here an RTL
