@@ -70,7 +70,6 @@ OpenROAD, Yosys, Verilator and KLayout, as installed on the team's machines.
 | `make bench` | the twelve testbench runs under the sign-off harness |
 | `make sim` | the same runs in the simulator |
 | `make place-lp_port` and so on | one layout stage of one level, restarting from the stage that changed |
-| `make model` | the Murphi models of the link protocol (outside CI; needs the `rumur` package) |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, and the project's own checks |
 
 `build/` holds every result and is never committed.
@@ -86,7 +85,7 @@ OpenROAD, Yosys, Verilator and KLayout, as installed on the team's machines.
 | `tools/` | everything that names the four tools, with their versions and steps |
 | `scripts/` | measurement scripts: floorplan and scan check, lane skew, flat timing, cell counts |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
-| `model/` | Murphi models and the Python reference model |
+| `model/` | the Python reference model of frames, CRC, training blocks and SECDED; the Murphi models of the protocol are not in the repository yet |
 | `views/phy/` | the PHY's black-box views |
 | `doc/` | specification (`plan.rst`), interface, review table, verification, constraints, own checks |
 | `runs/` | the run table `runs.csv`, a record of each run that decided something, and pictures |
