@@ -37,7 +37,7 @@ rebuild of both levels from commit 7cd3bbc with the RTL of commit 001a469.
 | transmit data-to-clock skew per lane | +-60 ps | partition alone -37.5 to +23.2 ps (SS); at the top up to +98.3 ps, **missed** | `lp_port-8`; `dione_lp-13` |
 | receive arrival spread per lane | 40 ps | partition alone 12 to 36 ps; at the top 162 to 204 ps (SS), **missed** | own check on an earlier partition; `dione_lp-13` |
 | static IR drop | 1.0% partition, 1.5% top | partition 0.64% VDD, 0.73% VSS; top not yet reported | release run |
-| router DRC, top | 0 | 2 (router's count) | `dione_lp-13` |
+| router DRC, top | 0 | 2 (router's count); 4 after the forwarded-clock port buffers | `dione_lp-13`, `dione_lp-15` |
 | mutants caught, top / partition | 85% of 30, 70% of 20 | 29/30, 17/20 / 27/30, 14/20 | harness at a5fd426 |
 | coverage, lines and branches | 90% | passes | CI |
 | sign-off | SIGNOFF PASS at both levels | **not reached**: see `signoff/pending` | release run |
