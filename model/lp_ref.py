@@ -241,3 +241,197 @@ def decode_stored(stored):
     if detected:
         flit |= 1 << 135
     return flit, corrected_low | corrected_high, detected
+
+
+# LINK END
+class LinkEnd:
+    """Frame-level rules of one link end in data mode: sender, receiver and their credits."""
+
+    def __init__(self, num_vc=NUM_VC, window=WINDOW, depth=VCQ_DEPTH, reserved=VCQ_RESERVED):
+        self.num_vc = num_vc
+        self.window = window
+        self.depth = depth
+        self.reserved = reserved
+        self.tx_queue = [[] for _ in range(num_vc)]
+        self.next_seq = 0
+        self.acked = 0
+        self.retry = {}
+        self.replay = []
+        self.sent = [0] * num_vc
+        self.far_freed = [0] * num_vc
+        self.reported = [0] * num_vc
+        self.credit_pointer = 0
+        self.expected = 0
+        self.nack_outstanding = False
+        self.nack_request = False
+        self.accepted = [0] * num_vc
+        self.freed = [0] * num_vc
+        self.queue = [[] for _ in range(num_vc)]
+        self.crc_errors = 0
+        self.seq_errors = 0
+        self.replays = 0
+
+    # sender
+    def outstanding(self, v):
+        return (self.sent[v] - self.far_freed[v]) % COUNT_MOD
+
+    def credit_ok(self, v):
+        shared = sum(max(0, self.outstanding(u) - self.reserved) for u in range(self.num_vc))
+        return self.outstanding(v) < self.reserved or shared < self.depth - self.num_vc * self.reserved
+
+    def window_open(self):
+        return (self.next_seq - self.acked) % SEQ_MOD < self.window
+
+    def take_flit(self, slot):
+        for i in range(self.num_vc):
+            v = (slot + i) % self.num_vc
+            if self.tx_queue[v] and self.credit_ok(v):
+                self.sent[v] = (self.sent[v] + 1) % COUNT_MOD
+                return self.tx_queue[v].pop(0)
+        return None
+
+    def credit_field(self):
+        changed = [v for v in range(self.num_vc) if self.freed[v] != self.reported[v]]
+        for i in range(self.num_vc):
+            v = (self.credit_pointer + i) % self.num_vc
+            if not changed or v in changed:
+                break
+        self.credit_pointer = (v + 1) % self.num_vc
+        self.reported[v] = self.freed[v]
+        return v, self.freed[v]
+
+    def next_frame(self):
+        """Return the five words of the next frame this end sends."""
+        credit_vc, credit_count = self.credit_field()
+        nack = int(self.nack_request)
+        self.nack_request = False
+        if self.replay:
+            seq = self.replay.pop(0)
+            slots = self.retry[seq]
+        else:
+            slots = [None] * SLOTS
+            if self.window_open():
+                slots = [self.take_flit(s) for s in range(SLOTS)]
+            seq = self.next_seq
+            if any(flit is not None for flit in slots):
+                self.retry[seq] = slots
+                self.next_seq = (self.next_seq + 1) % SEQ_MOD
+        return build_frame(slots, seq, self.expected, nack, credit_vc, credit_count)
+
+    def start_replay(self, start):
+        self.replays += 1
+        self.replay = []
+        seq = start
+        while seq != self.next_seq:
+            self.replay.append(seq)
+            seq = (seq + 1) % SEQ_MOD
+
+    def timer_expired(self):
+        if self.acked != self.next_seq:
+            self.start_replay(self.acked)
+
+    # receiver
+    def receive_frame(self, words):
+        """Apply one received frame; return the flits delivered to the VC queue."""
+        good, control, flits = check_frame(words)
+        if not good:
+            self.crc_errors += 1
+            self.request_nack()
+            return []
+
+        if (control.ack - self.acked) % SEQ_MOD <= (self.next_seq - self.acked) % SEQ_MOD:
+            while self.acked != control.ack:
+                self.retry.pop(self.acked, None)
+                self.acked = (self.acked + 1) % SEQ_MOD
+            self.replay = [seq for seq in self.replay if seq in self.retry]
+            if control.nack and control.ack != self.next_seq:
+                self.start_replay(control.ack)
+        if control.credit_vc < self.num_vc:
+            self.far_freed[control.credit_vc] = control.credit_count
+
+        if control.slot_valid == 0:
+            return []
+        if control.seq != self.expected:
+            self.seq_errors += 1
+            self.request_nack()
+            return []
+        for flit in flits:
+            v = flit_vc(flit)
+            assert sum(len(q) for q in self.queue) < self.depth, "VC queue overflow"
+            self.queue[v].append(flit)
+            self.accepted[v] = (self.accepted[v] + 1) % COUNT_MOD
+        self.expected = (self.expected + 1) % SEQ_MOD
+        self.nack_outstanding = False
+        return flits
+
+    def request_nack(self):
+        if not self.nack_outstanding:
+            self.nack_outstanding = True
+            self.nack_request = True
+
+    def free(self, v):
+        flit = self.queue[v].pop(0)
+        self.freed[v] = (self.freed[v] + 1) % COUNT_MOD
+        return flit
+
+
+def run_link(seed, flits=400, error_rate=0.05, drop_rate=0.02, timeout=40):
+    """Two ends over a channel that corrupts and drops frames; A sends, B frees at random.
+    Return a list of faults found (empty on success)."""
+    import random
+    rng = random.Random(seed)
+    a, b = LinkEnd(), LinkEnd()
+    offered = []
+    for n in range(flits):
+        v = rng.randrange(NUM_VC)
+        offered.append(make_flit(rng.getrandbits(128), 1, 1, v, rng.randrange(4), spare=n & 0xFF))
+    pending = list(offered)
+    delivered = [[] for _ in range(NUM_VC)]
+    idle_a = idle_b = 0
+    faults = []
+    for cycle in range(flits * 20):
+        while pending and len(a.tx_queue[flit_vc(pending[0])]) < TXQ_DEPTH:
+            flit = pending.pop(0)
+            a.tx_queue[flit_vc(flit)].append(flit)
+
+        for sender, receiver in ((a, b), (b, a)):
+            words = sender.next_frame()
+            if rng.random() < drop_rate:
+                continue
+            if rng.random() < error_rate:
+                words[rng.randrange(FRAME_WORDS)] ^= 1 << rng.randrange(128)
+            for flit in receiver.receive_frame(words):
+                if receiver is b:
+                    delivered[flit_vc(flit)].append(flit)
+
+        for v in range(NUM_VC):
+            if b.queue[v] and rng.random() < 0.6:
+                b.free(v)
+        idle_a = 0 if a.acked == a.next_seq else idle_a + 1
+        if idle_a >= timeout:
+            a.timer_expired()
+            idle_a = 0
+        if not pending and all(not q for q in a.tx_queue) and a.acked == a.next_seq \
+                and all(not q for q in b.queue) and a.sent == a.far_freed:
+            break
+
+    expected = [[f for f in offered if flit_vc(f) == v] for v in range(NUM_VC)]
+    if delivered != expected:
+        faults.append("delivered flits differ from those offered")
+    if a.sent != a.far_freed:
+        faults.append("credits not all returned")
+    if a.acked != a.next_seq:
+        faults.append("window not empty at the end")
+    return faults
+
+
+if __name__ == "__main__":
+    import sys
+    failed = 0
+    for seed in range(20):
+        faults = run_link(seed)
+        if faults:
+            failed += 1
+            print("seed %d: %s" % (seed, "; ".join(faults)))
+    print("%d passed, %d failed" % (20 - failed, failed))
+    sys.exit(1 if failed else 0)
