@@ -1,6 +1,204 @@
 Protocol models
 ===============
 
+The link protocol is checked in two Murphi models before its rules are fixed in RTL. The message
+model has two link ends exchanging frames and training blocks over a faulty channel. The pipeline
+model follows the transmit side of one port cycle by cycle, from the frame builder to the
+transmit FIFO. ``make model`` runs both with the model checker (``rumur``, C compiled with
+``-O2 -mcx16``, four threads) and the self-check of the Python reference model, and fails on any
+error, time-out or crash. ``make model-faults`` runs copies with one rule put back as it stood
+before the models, or one check weakened, and each copy must report an error.
+
+Message model
+-------------
+
+Each end has a sender (sequence, window, retry buffer, replay, far-end credits, credit field), a
+receiver (expected sequence, nack state, accepted and freed counts, VC queue with reserved and
+shared entries, open packets, poisoned tails) and the training rules with the core-reset flag and
+its echo. End 0 carries router traffic, end 1 sends only idle frames and blocks, so acks, nacks and
+credits flow back over the same rules. Each channel is a FIFO of whole frames and blocks.
+
+=================================== ======================= =====================
+size                                ``link_messages``       ``link_messages_pool``
+=================================== ======================= =====================
+VCs, queue entries, reserved each   1, 2, 1                 2, 3, 1
+slots per frame                     2                       1
+sequence modulus, window            4, 2 frames             4, 2 frames
+count modulus                       4                       4
+messages in flight each way         2                       1
+faults and resets per run           1 of any kind           1 core reset
+packets                             1 or 2 flits            1 or 2 flits
+=================================== ======================= =====================
+
+The channel can corrupt a frame (CRC error), lose a frame or block, or lose a word, after which
+every frame fails its CRC until the receiver retrains. Any end can take an rx reset, a tx reset or
+a core reset. The replay timer may expire at any time while frames are unacknowledged.
+
+The model checks:
+
+* every flit is delivered once, in order per VC, and only a core reset may lose flits, and then
+  only those in the window, the router queue and the rest of a cut packet,
+* packets stay whole at the receiver (a head only outside a packet, a body or tail only inside),
+* the VC queue never overflows,
+* a good control word never carries an ack outside the sender's window, and the expected
+  sequence announced at link up lies in the window,
+* where both ends are up, the receiver's expected sequence lies in the sender's window,
+* a state with no rule enabled is an error (deadlock).
+
+Transmit pipeline model
+-----------------------
+
+One rule is one core cycle. Its inputs are whether lp_tx_queue offers a flit, whether the link side
+reads a FIFO word, whether an ack frees the oldest frame, and whether a nack or timer replay request
+arrives with its start sequence. The model holds the frame builder (word position, slot valid of the
+open frame, window test at the first slot), the retry buffer with the slot-valid table, the replay
+request register (stage 0), the replay engine and its four pipeline registers (stages 1 to 4), and
+the transmit FIFO count with the frame that it is taking. Sizes are four slots, sequence modulo 4,
+a window of 2 frames, a FIFO of 16 words with a normal fill of 8, and two replay requests per run.
+
+The model checks:
+
+* the FIFO takes whole frames, so no replayed word lands inside a frame that is being closed and no
+  frame starts inside another (finding R2 of the design review),
+* the first replayed word reaches the FIFO in stage 5, six cycles after the request,
+* a replayed slot reads the retry entry written by that same frame,
+* the FIFO never overflows and the window never exceeds the retry buffer.
+
+Results
+-------
+
+=========================== ============ ======== =========
+run                         states       time     result
+=========================== ============ ======== =========
+``link_messages``           4,368,226    105 s    no error
+``link_messages_pool``      6,081,348    213 s    no error
+``tx_pipeline``             4,486,919    49 s     no error
+=========================== ============ ======== =========
+
+Times are for four threads and exclude the C compile, which takes up to four minutes for the
+message model. The pool run is close to the five-minute limit that ``make model`` enforces.
+
+Findings and decisions
+----------------------
+
+Every counterexample was first checked against the model. Those that came from the model itself
+were fixed there and are listed under modelling choices. The others changed a rule, and the rules
+below are part of the specification.
+
+#. **Stale echo after a core reset.** End A is reset while blocks from end B, sent during the
+   previous handshake, are still in flight. They carry ``reset_seen = 1`` for A's earlier event, A
+   clears its flag on them and takes old counts and sequence. The partner's "first block of an
+   event" state also never ends if the reset end goes up without sending a block with
+   ``core_reset = 0``, so a second event is missed. Decision: every block carries an epoch bit
+   (payload bit 3) that a core reset toggles and that no reset clears, and the echo carries the
+   epoch of the block it answers (payload bit 4). A reset end clears its flag only on an echo of
+   its own epoch. The receiver of a block with ``core_reset = 1`` applies the partner-reset
+   actions on every such block, which changes nothing after the first because neither end sends
+   data frames while the flag is set, and ``reset_seen`` echoes the last block received.
+#. **Frames sent before a core reset.** A reset end can receive frames that the partner sent before
+   it saw the reset. One carried an ack outside the new window, another was accepted as data and
+   left the partner's window and credits wrong. Decision: an end whose core-reset flag is set takes
+   nothing from frames (ack, nack, credit or data).
+#. **Blocks from before the partner's reset bring the link up.** An end that had a block with
+   ``rx_aligned = 1`` from the partner, and then a block with ``core_reset = 1``, went up with the
+   earlier block's expected sequence, which lay outside its new window. Decision: the partner-reset
+   actions put the end back into training and forget earlier blocks.
+#. **Blocks before the echo bring the link up.** A reset end took an old block with
+   ``rx_aligned = 1`` as the block for link up and replayed from its expected sequence. Decision:
+   until its echo arrives, a reset end counts no block for link up. The echo block itself counts.
+#. **Poisoned tail takes another VC's reserved entry.** VC 1 holds its reserved and the shared
+   entry when the sending end is reset. The receiver appends the poisoned tail of VC 1 because the
+   queue has a free entry, the reset end then counts three entries on VC 1 and still sends on VC 0
+   under its reserved credit, and the queue overflows. Decision: a poisoned tail of VC v waits
+   until the credit rule of the far end would grant VC v one more entry (fewer than the reserved
+   entries in use by v, or a shared entry free).
+#. **Retry entry read after its ack.** An ack arriving during a replay passed the replay pointer.
+   Decision: a replay skips the frames acknowledged while it runs.
+#. **Timer replay in the cycle of an ack** (pipeline). The timer registered the old acked as its
+   start while the ack freed that frame and the builder began a new frame at the same retry address.
+   The replay read the new frame's flits. Decision: stage 1 takes the start no lower than the
+   current acked, and drops a request that has nothing left to replay.
+#. **First replayed word late** (pipeline). After one replay had filled the FIFO beyond 8 words, a
+   second request found no room and its first word missed stage 5. Decision: the first word of a
+   replay is issued in stage 1 without a test, and every later replay word keeps to the normal fill
+   of 8 words, counting the words in the replay pipe. The reserve of 8 then takes a frame being
+   closed and the first words of the next request.
+
+Two rules of training were also decided, because the literal rules deadlock:
+
+* An end that is up and receives a block with ``rx_aligned = 0`` or ``core_reset = 1`` drops to
+  training, since the partner needs training words. Other blocks only realign the receiver. They
+  are the partner's last blocks before it went up, and dropping on them makes both ends drop in
+  turn.
+* An end in training whose receiver is aligned and whose flag is clear goes up on a good control
+  word, with its ack sequence as the announced expected sequence. A partner that took only a tx
+  reset otherwise waits for a block that an end in data mode never sends.
+
+Modelling choices
+-----------------
+
+* Sequence, count and flit serial values are shifted after every rule so that the receiver's own
+  read zero. Only differences matter, so this merges states that differ by an offset.
+* The retry buffer is kept in window order, and acknowledged entries are cleared. The window
+  invariant covers the addressing at ``seq[5:0]``.
+* Idle frames are modelled only when they tell the partner something new, and only into an empty
+  channel. The design sends them back to back, and the others change no state.
+* The credit field may name any VC when no count changed. The design must rotate over all VCs in
+  that case, or a credit lost with a corrupted frame never returns.
+* Router flits are made when the frame builder takes them. A partly sent packet's remaining flit
+  is dropped at once when the partner is reset.
+* A core reset is assumed not to come while the handshake of the previous one is still running.
+  With a one-bit epoch, a second reset in that time can take an echo of the first. This is a
+  weakness of the chosen rule.
+* In the pipeline model, the link side reads at least one word in any two core cycles. The real
+  rate is 0.74 words per cycle, and a read side that stops altogether overflows any FIFO.
+* In the pipeline model, acks arrive only when no replay runs or waits.
+
+What the models leave out
+-------------------------
+
+* More than one fault or reset per run in the message model, and more than two replay requests
+  per run in the pipeline model. Larger budgets ran past five minutes.
+* Two VCs together with channel faults, rx and tx resets and two slots per frame. The pool run has
+  two VCs with a core reset only.
+* Traffic in both directions at once (end 1 sends no flits).
+* Lane skew, word alignment, the 16-bad-CRC threshold (two frames in the model) and the clock
+  crossings. Words within a frame are not modelled in the message model.
+* The router interface (ready, router credits, two register stages) and lp_tx_queue's router
+  credit return. Router credits through ready are not model-checked.
+* The CRC and SECDED arithmetic, and the zero word of an empty replayed slot (the pipeline model
+  only checks which retry entry a valid slot reads).
+* Liveness. A livelock in which rules stay enabled but the link never settles is not detected,
+  only states with no rule enabled. Liveness over the message model ran for more than half an
+  hour and was dropped.
+
+Test cases from the models
+--------------------------
+
+Each counterexample and each case of the design review that the models express becomes a
+testbench case:
+
+================================================================================================== ===========
+case                                                                                               run
+================================================================================================== ===========
+core reset of one end while the partner's blocks of the previous handshake are still in flight     reset_core
+frames sent before a core reset arrive after it and change no ack, credit or data                  reset_core
+two core resets of one end separated by a link-up with traffic                                     reset_core
+rx reset of one end, tx reset of the other, then a core reset before link up                       reset_core
+sending end reset while a cut packet on VC 1 fills the shared entry and VC 0 has traffic waiting   reset_core
+partner takes a tx reset alone and goes up on the first good control word                          reset_phy
+rx reset with a full VC queue, no count changes (R8)                                               reset_phy
+sequence wrapped so that 0 lies inside the partner's window at a core reset (R8)                   reset_core
+ack arriving during a timer replay that covers the acknowledged frames                             nack_pos
+timer expiry in the cycle of an ack that frees the oldest frame                                    nack_pos
+second replay request while replay words fill the FIFO beyond 8                                    nack_pos
+nack at each of the five word positions, and replay of a frame with one valid slot (R2)            nack_pos
+second replay request inside a replayed frame, which goes out as an idle frame                     nack_pos
+CRC error on an idle frame with traffic in one direction only (R6)                                 idle_crc
+lost word, so frames fail their CRC until the link retrains                                        lane_errors
+credit field lost with a corrupted frame while no freed count changes afterwards                   credits
+================================================================================================== ===========
+
 SECDED code
 -----------
 
@@ -41,3 +239,26 @@ any other value                             data_in          0         1
 =========================================== ================ ========= ========
 
 The last row covers every even nonzero syndrome (double errors) and the odd syndromes that match no column (some triple errors). A wrapper reports ``corrected`` and ``detected`` as the OR of its two halves, one event per read, and a detected error sets the poison bit (``flit[135]``) of the flit it returns.
+
+Reference model and vectors
+---------------------------
+
+``model/lp_ref.py`` (Python 3, standard library only) holds the frame format, the CRC-32 over the
+76-byte message, the training block packing, the SECDED code and a frame-level model of one link end
+in data mode. Run alone, it sends 400 flits over a channel that corrupts 5% and drops 2% of frames,
+for 20 seeds, and checks that every flit arrives once and in order and that every credit returns.
+With the sequence check or the replay timer removed, most seeds fail.
+
+``model/gen_vectors.py`` writes the vectors into ``tests/cases`` (``make vectors``):
+
+==================== ======= ========================================================================
+file                 vectors line layout (most significant first)
+==================== ======= ========================================================================
+crc_vectors.hex      64      control word, data words 3 to 0, CRC in control bits [31:0]
+secded_vectors.hex   840     detected, corrected, check of data_out, data_out, check in, data in
+training_vectors.hex 16      block payload P[255:0], training words 3 to 0
+==================== ======= ========================================================================
+
+The SECDED vectors cover, for eight data words, the clean word, every single flipped bit of the 80
+and 24 random double errors. All 840 pass through the RTL encoder and decoder in the simulator,
+and the 64 CRC vectors match five steps of the RTL CRC block.

@@ -275,12 +275,6 @@ begin
   channel[e].count := channel[e].count - 1;
 end;
 
-procedure drop_last(e: Side);
-begin
-  undefine channel[e].entry[channel[e].count - 1];
-  channel[e].count := channel[e].count - 1;
-end;
-
 
 -- VC QUEUE
 
