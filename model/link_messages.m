@@ -335,9 +335,9 @@ begin
   port[e].replay_seq := from;
 end;
 
--- The retry buffer is kept in window order rather than at seq[1:0], and acknowledged entries are
--- cleared, so that old contents stay out of the state. The window invariant covers the addressing.
--- A replay skips the frames acknowledged while it runs.
+-- The retry buffer is kept in window order rather than at its sequence address, and acknowledged
+-- entries are cleared, so that old contents stay out of the state. The window invariant covers the
+-- addressing. A replay skips the frames acknowledged while it runs.
 procedure release(e: Side; upto: Seq);
 begin
   while port[e].acked != upto do
@@ -384,6 +384,7 @@ end;
 -- changes nothing after the first.
 procedure handle_partner_reset(e: Side; b: Block);
 begin
+  -- training again, and blocks from before the partner's reset no longer count
   enter_training(e);
   for v: Vc do
     port[e].poison_pending[v] := port[e].open_packet[v];

@@ -104,7 +104,7 @@ def frame_crc(data_words, control_word):
 
 
 def build_frame(slots, seq=0, ack=0, nack=0, credit_vc=0, credit_count=0):
-    """Return the five link words of a frame; slots holds a flit or None per slot."""
+    """Return the five link words of a frame. Slots hold a flit or None."""
     data_words = []
     control = Control(seq=seq, ack=ack, nack=nack, credit_vc=credit_vc, credit_count=credit_count)
     for s, flit in enumerate(slots):
@@ -232,7 +232,7 @@ def encode_flit(flit):
 
 
 def decode_stored(stored):
-    """Return (flit, corrected, detected) of a 160-bit stored word; a detected error sets poison."""
+    """Return (flit, corrected, detected) of a 160-bit stored word. A detected error sets poison."""
     flit = stored & ((1 << 144) - 1)
     low, corrected_low, detected_low = secded_decode(flit & ((1 << 72) - 1), stored >> 144 & 0xFF)
     high, corrected_high, detected_high = secded_decode(flit >> 72, stored >> 152 & 0xFF)
@@ -332,7 +332,7 @@ class LinkEnd:
 
     # receiver
     def receive_frame(self, words):
-        """Apply one received frame; return the flits delivered to the VC queue."""
+        """Apply one received frame and return the flits delivered to the VC queue."""
         good, control, flits = check_frame(words)
         if not good:
             self.crc_errors += 1
@@ -376,8 +376,8 @@ class LinkEnd:
 
 
 def run_link(seed, flits=400, error_rate=0.05, drop_rate=0.02, timeout=40):
-    """Two ends over a channel that corrupts and drops frames; A sends, B frees at random.
-    Return a list of faults found (empty on success)."""
+    """Run two ends over a channel that corrupts and drops frames, A sending and B freeing at
+    random, and return the faults found."""
     import random
     rng = random.Random(seed)
     a, b = LinkEnd(), LinkEnd()

@@ -289,7 +289,7 @@ ruleset offer: boolean; drain: boolean; ack: boolean; request: boolean; from: Se
 
     -- ACK
     -- A freed entry is cleared in the model, which the design need not do, so that old contents
-    -- stay out of the state; reading it would then be an error.
+    -- stay out of the state. Reading it would then be an error.
     if ack then
       for s: Slot do
         slot_table[acked % WINDOW][s] := false;
