@@ -54,7 +54,7 @@ arrives with its start sequence. The model holds the frame builder (word positio
 open frame, window test at the first slot), the retry buffer with the slot-valid table, the replay
 request register (stage 0), the replay engine and its four pipeline registers (stages 1 to 4), and
 the transmit FIFO count with the frame that it is taking. Sizes are four slots, sequence modulo 4,
-a window of 2 frames, a FIFO of 16 words with a normal fill of 8, and two replay requests per run.
+a window of 2 frames, a FIFO of 16 words with a normal fill of 8, and three replay requests per run.
 
 The model checks:
 
@@ -72,11 +72,34 @@ run                         states       time     result
 =========================== ============ ======== =========
 ``link_messages``           4,368,226    105 s    no error
 ``link_messages_pool``      6,081,348    213 s    no error
-``tx_pipeline``             4,486,919    49 s     no error
+``tx_pipeline``             10,830,591   101 s    no error
 =========================== ============ ======== =========
 
 Times are for four threads and exclude the C compile, which takes up to four minutes for the
 message model. The pool run is close to the five-minute limit that ``make model`` enforces.
+
+Checks seen to fail
+-------------------
+
+``make model-faults`` runs each model copy below, with one rule put back as it stood before the
+models or one check weakened, and passes only when the copy reports an error.
+
+============== ============================================================ ==========================================
+copy           change                                                       error reported
+============== ============================================================ ==========================================
+pool_tail      poisoned tail on any free queue entry (pool run)             VC queue overflow
+stale_echo     echo taken without its epoch                                 expected sequence outside the window
+partner_block  partner-reset actions keep earlier blocks                    announced sequence outside the window
+any_training   reset end counts blocks before its echo (two faults)         announced sequence outside the window
+credit_check   far-end credit test one entry optimistic (pool run)          VC queue overflow
+window         frame takes flits with the window full (pool run)            retry buffer index out of range
+replay_start   replay starts at the registered point after an ack freed it  replayed flit differs from the first
+replay_reserve replay words keep only to the FIFO depth                     transmit FIFO overflow
+replay_stop    builder starts new frames during a replay                    replayed word inside a frame being closed
+============== ============================================================ ==========================================
+
+In the one-VC run the two queue entries bind before the window of two frames, so the window limit
+is exercised only in the pool run.
 
 Findings and decisions
 ----------------------
@@ -157,7 +180,7 @@ Modelling choices
 What the models leave out
 -------------------------
 
-* More than one fault or reset per run in the message model, and more than two replay requests
+* More than one fault or reset per run in the message model, and more than three replay requests
   per run in the pipeline model. Larger budgets ran past five minutes.
 * Two VCs together with channel faults, rx and tx resets and two slots per frame. The pool run has
   two VCs with a core reset only.

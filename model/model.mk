@@ -56,7 +56,7 @@ MODEL_FAULT_stale_echo := -e 's/b.reset_seen & b.echo_epoch = port\[e\].epoch th
 MODEL_FAULT_partner_block := -e '/^procedure handle_partner_reset/,/^end;/s/^  enter_training(e);$$/  port[e].link_up := false;/'
 MODEL_FAULT_any_training := -e 's/!b.core_reset & !port\[e\].link_up & !port\[e\].core_reset_flag then/!b.core_reset \& !port[e].link_up then/' -e 's/^  FAULTS: 1;/  FAULTS: 2;/'
 MODEL_FAULT_credit_check := -e 's/return used < VCQ_RESERVED | shared < VCQ_SHARED;/return used <= VCQ_RESERVED | shared < VCQ_SHARED;/' $(MODEL_POOL_EDITS)
-MODEL_FAULT_window := -e 's/if seq_distance(port\[e\].next_seq, port\[e\].acked) >= WINDOW then/if seq_distance(port[e].next_seq, port[e].acked) > WINDOW then/'
+MODEL_FAULT_window := -e 's/if seq_distance(port\[e\].next_seq, port\[e\].acked) >= WINDOW then/if seq_distance(port[e].next_seq, port[e].acked) > WINDOW then/' $(MODEL_POOL_EDITS)
 
 MODEL_PIPE_FAULTS := replay_start replay_reserve replay_stop
 MODEL_FAULT_replay_start := -e 's/^  start := (seq_distance(from, acked) < seq_distance(next_seq, acked) ? from : acked);/  start := from;/'

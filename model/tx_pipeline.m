@@ -6,7 +6,7 @@ const
   FIFO_NORMAL: 8;
   PIPE: 4;                                  -- replay stages 1 to 4
   LATENCY: 6;                               -- request to first replayed FIFO write, in cycles
-  REQUESTS: 2;                              -- replay requests in one run
+  REQUESTS: 3;                              -- replay requests in one run
 
 type
   Seq: 0..SEQ_MOD-1;
