@@ -1,11 +1,11 @@
 Protocol models
 ===============
 
-The link protocol is checked in two Murphi models before its rules are fixed in RTL. The message
+The link protocol is checked in two Murphi models. The message
 model has two link ends exchanging frames and training blocks over a faulty channel. The pipeline
 model follows the transmit side of one port cycle by cycle, from the frame builder to the
-transmit FIFO. ``make model`` runs both with the model checker (``rumur``, C compiled with
-``-O2 -mcx16``, four threads) and the self-check of the Python reference model, and fails on any
+transmit FIFO. ``make model`` runs both with the model checker (``rumur`` from the Debian package of that name,
+C compiled with ``-O2 -mcx16``, four threads) and the self-check of the Python reference model, and fails on any
 error, time-out or crash. ``make model-faults`` runs copies with one rule put back as it stood
 before the models, or one check weakened, and each copy must report an error.
 
@@ -15,8 +15,8 @@ Message model
 Each end has a sender (sequence, window, retry buffer, replay, far-end credits, credit field), a
 receiver (expected sequence, nack state, accepted and freed counts, VC queue with reserved and
 shared entries, open packets, poisoned tails) and the training rules with the core-reset flag and
-its echo. End 0 carries router traffic, end 1 sends only idle frames and blocks, so acks, nacks and
-credits flow back over the same rules. Each channel is a FIFO of whole frames and blocks.
+its echo. End 0 carries router traffic. End 1 sends only idle frames and blocks, which carry the acks,
+nacks and credits back under the same rules. Each channel is a FIFO of whole frames and blocks.
 
 =================================== ======================= =====================
 size                                ``link_messages``       ``link_messages_pool``
@@ -147,15 +147,16 @@ below are part of the specification.
    of 8 words, counting the words in the replay pipe. The reserve of 8 then takes a frame being
    closed and the first words of the next request.
 
-Two rules of training were also decided, because the literal rules deadlock:
+Two rules of training had to be decided before the model could be written. They come from
+working the cases by hand, not from a counterexample:
 
 * An end that is up and receives a block with ``rx_aligned = 0`` or ``core_reset = 1`` drops to
   training, since the partner needs training words. Other blocks only realign the receiver. They
-  are the partner's last blocks before it went up, and dropping on them makes both ends drop in
-  turn.
+  are the partner's last blocks before it went up, and dropping on them would make both ends drop
+  in turn.
 * An end in training whose receiver is aligned and whose flag is clear goes up on a good control
   word, with its ack sequence as the announced expected sequence. A partner that took only a tx
-  reset otherwise waits for a block that an end in data mode never sends.
+  reset would otherwise wait for a block that an end in data mode never sends.
 
 Modelling choices
 -----------------

@@ -44,7 +44,7 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier
 
 $(MODEL_BUILD)/lp_ref.pass: model/lp_ref.py
 	mkdir -p $(MODEL_BUILD)
-	python3 model/lp_ref.py | tee $(MODEL_BUILD)/lp_ref.log
+	python3 model/lp_ref.py > $(MODEL_BUILD)/lp_ref.log || (cat $(MODEL_BUILD)/lp_ref.log; exit 1)
 	cp $(MODEL_BUILD)/lp_ref.log $@
 
 # SEEN TO FAIL
