@@ -193,8 +193,9 @@ What the models leave out
 * The CRC and SECDED arithmetic, and the zero word of an empty replayed slot (the pipeline model
   only checks which retry entry a valid slot reads).
 * Liveness. A livelock in which rules stay enabled but the link never settles is not detected,
-  only states with no rule enabled. Liveness over the message model ran for more than half an
-  hour and was dropped.
+  only states with no rule enabled. A liveness property (traffic drains and every credit returns)
+  was tried on the one-VC model, and its progress after five minutes put the run at more than
+  twenty minutes, so it was dropped.
 
 Test cases from the models
 --------------------------
