@@ -69,6 +69,7 @@ OpenROAD, Yosys, Verilator and KLayout, as installed on the team's machines.
 | `make synth` | synthesis of both levels into `build/<level>/synth/` |
 | `make bench` | the twelve testbench runs under the sign-off harness |
 | `make sim` | the same runs in the simulator |
+| `make model` | the Murphi models of the protocol and the reference model's self-check (outside CI; needs `rumur`) |
 | `make place-lp_port` and so on | one layout stage of one level, restarting from the stage that changed |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, and the project's own checks |
 
@@ -85,7 +86,7 @@ OpenROAD, Yosys, Verilator and KLayout, as installed on the team's machines.
 | `tools/` | everything that names the four tools, with their versions and steps |
 | `scripts/` | measurement scripts: floorplan and scan check, lane skew, flat timing, cell counts |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
-| `model/` | the Python reference model of frames, CRC, training blocks and SECDED; the Murphi models of the protocol are not in the repository yet |
+| `model/` | the Murphi models of the link messages and the transmit pipeline (`make model`, outside CI, needs the `rumur` package) and the Python reference model |
 | `views/phy/` | the PHY's black-box views |
 | `doc/` | specification (`plan.rst`), interface, review table, verification, constraints, own checks |
 | `runs/` | the run table `runs.csv`, a record of each run that decided something, and pictures |
