@@ -97,6 +97,39 @@ proc data_source {net} {
   return ""
 }
 
+# The flops whose outputs reach a net through at most depth combinational
+# cells, buffers and inverters not counted.
+proc cone_flops {net depth} {
+  set found {}
+  set driver ""
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    return $found
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[$inst findITerm CLK] ne "NULL" && ![string match ICG* $master]} {
+    return [list $inst]
+  }
+  set buffer [regexp {^(BUF|HB|INV)} $master]
+  if {!$buffer && $depth == 0} {
+    return $found
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend found {*}[cone_flops [$iterm getNet] [expr {$buffer ? $depth : $depth - 1}]]
+    }
+  }
+  return $found
+}
+
 proc scan_domain {inst} {
   set source [clock_source [[$inst findITerm CLK] getNet]]
   set edge [string index [[$inst getMaster] getName] 3]
@@ -174,17 +207,22 @@ proc stitch_scan_chains {chain_clocks} {
     }
   }
 
-  # First stages of synchronizers, which no chain may end on
+  # First stages of synchronizers, which no chain may end on: every flop whose
+  # data input is reached from a flop of another clock within a few gates (a
+  # synchronizer with a synchronous reset has a gate ahead of its first stage)
   set first_stages [dict create]
   dict for {name flops} $domains {
     foreach inst $flops {
-      set source [data_source [[$inst findITerm D] getNet]]
-      if {$source ne "" && [string match SDF* [[$source getMaster] getName]]
-          && [scan_domain $source] ne $name} {
-        dict set first_stages [$inst getName] 1
+      set clock [lindex [clock_source [[$inst findITerm CLK] getNet]] 0]
+      foreach source [cone_flops [[$inst findITerm D] getNet] 3] {
+        if {[lindex [clock_source [[$source findITerm CLK] getNet]] 0] ne $clock} {
+          dict set first_stages [$inst getName] 1
+          break
+        }
       }
     }
   }
+  puts "scan: [dict size $first_stages] synchronizer first stages kept off chain ends"
 
   dict for {name indices} $chains {
     if {![dict exists $domains $name]} {
