@@ -482,7 +482,12 @@ module dione_lp_tb;
   endfunction
 
   // START OF EVERY RUN
+  // The design's reset pipelines have no reset of their own, so from a random
+  // start the resets they deliver read released for a few cycles before the
+  // reset pins reach them. The design's assertions judge no state until every
+  // reset has been held long enough to pass its pipeline.
   task automatic power_on();
+    $assertoff;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     rx_rst_n = '0;
@@ -492,6 +497,7 @@ module dione_lp_tb;
     rx_rst_n = '1;
     tx_rst_n = '1;
     #4.1;
+    $asserton;
     core_rst_n = 1'b1;
     wait_core(8);
     outputs_checked = 1;
