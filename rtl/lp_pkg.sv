@@ -56,6 +56,8 @@ package lp_pkg;
   localparam int TP_CORE_RESET = 0;
   localparam int TP_RX_ALIGNED = 1;
   localparam int TP_RESET_SEEN = 2;
+  localparam int TP_EPOCH = 3;
+  localparam int TP_ECHO_EPOCH = 4;
   localparam int TP_EXPECTED_LO = 8;
   localparam int TP_ACCEPTED_LO = 16;
   localparam int TP_FREED_LO = 64;

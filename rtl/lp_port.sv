@@ -183,11 +183,13 @@ module lp_port
   logic                      block_core_reset;
   logic                      block_rx_aligned;
   logic                      block_reset_seen;
+  logic                      block_echo_epoch;
   logic [SEQ_W-1:0]          block_expected;
   logic [NUM_VC*COUNT_W-1:0] block_accepted;
   logic [NUM_VC*COUNT_W-1:0] block_freed;
   logic                      partner_reset;
   logic                      reset_seen;
+  logic                      reset_seen_epoch;
 
   // RECEIVE LINK
   logic               far_credit_valid;
@@ -235,11 +237,13 @@ module lp_port
     .block_core_reset   (block_core_reset),
     .block_rx_aligned   (block_rx_aligned),
     .block_reset_seen   (block_reset_seen),
+    .block_echo_epoch   (block_echo_epoch),
     .block_expected     (block_expected),
     .block_accepted     (block_accepted),
     .block_freed        (block_freed),
     .partner_reset      (partner_reset),
-    .reset_seen         (reset_seen)
+    .reset_seen         (reset_seen),
+    .reset_seen_epoch   (reset_seen_epoch)
   );
 
   // REALIGN REQUEST
@@ -366,11 +370,13 @@ module lp_port
     .block_core_reset   (block_core_reset),
     .block_rx_aligned   (block_rx_aligned),
     .block_reset_seen   (block_reset_seen),
+    .block_echo_epoch   (block_echo_epoch),
     .block_expected     (block_expected),
     .block_accepted     (block_accepted),
     .block_freed        (block_freed),
     .partner_reset      (partner_reset),
-    .reset_seen         (reset_seen)
+    .reset_seen         (reset_seen),
+    .reset_seen_epoch   (reset_seen_epoch)
   );
 
   // TRANSMIT PATH

@@ -43,11 +43,13 @@ module lp_rx_link
   output logic                      block_core_reset,
   output logic                      block_rx_aligned,
   output logic                      block_reset_seen,
+  output logic                      block_echo_epoch,
   output logic [SEQ_W-1:0]          block_expected,
   output logic [NUM_VC*COUNT_W-1:0] block_accepted,
   output logic [NUM_VC*COUNT_W-1:0] block_freed,
   output logic                      partner_reset,
-  output logic                      reset_seen
+  output logic                      reset_seen,
+  output logic                      reset_seen_epoch
 );
 
   localparam int SLOTS = 4;
@@ -94,6 +96,7 @@ module lp_rx_link
   logic [NUM_VC-1:0]     packet_open;
   logic [1:0]            packet_route [NUM_VC];
   logic                  tail_mode;
+  logic                  tail_due;
   logic                  tail_now;
   logic [VC_W-1:0]       tail_vc;
   logic [FLIT_W-1:0]     tail_flit;
@@ -115,7 +118,8 @@ module lp_rx_link
   logic [63:0]           block_third;
   logic                  block_done;
   logic                  last_core_reset;
-  logic                  last_reset_seen;
+  logic [1:0]            block_echo;
+  logic [1:0]            last_echo;
   logic                  partner_flag;
 
   // INPUT REGISTER
@@ -442,31 +446,42 @@ module lp_rx_link
     end
   end
 
+  assign block_echo = {block_low[TP_ECHO_EPOCH], block_low[TP_RESET_SEEN]};
+
+  // The partner-reset actions repeat on every block that keeps the agreed core_reset set.
+  // They change nothing after the first, and a second reset of the partner is not missed
+  // when none of its blocks in between carried the flag clear.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       block_valid <= 1'b0;
       training_seen <= 1'b0;
       partner_reset <= 1'b0;
       last_core_reset <= 1'b0;
-      last_reset_seen <= 1'b0;
+      last_echo <= '0;
       block_core_reset <= 1'b0;
       block_rx_aligned <= 1'b0;
       block_reset_seen <= 1'b0;
+      block_echo_epoch <= 1'b0;
+      reset_seen_epoch <= 1'b0;
       block_expected <= '0;
       block_accepted <= '0;
       block_freed <= '0;
     end else begin
       block_valid <= block_done;
       training_seen <= in_train;
-      partner_reset <= block_done && block_low[TP_CORE_RESET] && last_core_reset && !block_core_reset;
+      partner_reset <= block_done && block_low[TP_CORE_RESET] && last_core_reset;
       if (block_done) begin
         last_core_reset <= block_low[TP_CORE_RESET];
-        last_reset_seen <= block_low[TP_RESET_SEEN];
+        last_echo <= block_echo;
         if (block_low[TP_CORE_RESET] == last_core_reset) begin
           block_core_reset <= block_low[TP_CORE_RESET];
         end
-        if (block_low[TP_RESET_SEEN] == last_reset_seen) begin
-          block_reset_seen <= block_low[TP_RESET_SEEN];
+        if (block_echo == last_echo) begin
+          block_reset_seen <= block_echo[0];
+          block_echo_epoch <= block_echo[1];
+        end
+        if (block_low[TP_CORE_RESET]) begin
+          reset_seen_epoch <= block_low[TP_EPOCH];
         end
         block_rx_aligned <= block_low[TP_RX_ALIGNED];
         block_expected <= block_low[TP_EXPECTED_LO +: SEQ_W];
@@ -482,25 +497,30 @@ module lp_rx_link
   end
 
   // A flag counts only when two good blocks in a row agree on it, so that one corrupted
-  // block can neither start the answer to a core reset nor clear the flag. A good frame
-  // also clears core_reset, since an end still in its core reset sends none, and it may go
-  // up after a single block with the flag clear.
+  // block can neither start the answer to a core reset nor clear the flag. reset_seen
+  // agrees only together with its epoch. A good frame also clears core_reset, since an end
+  // still in its core reset sends none, and it may go up after a single block with the
+  // flag clear.
   assign partner_flag = block_core_reset;
   assign partner_reset_seen = partner_flag;
 
   // RESET ECHO
   // Tails wait until the frame being released is out, because it can still open a packet.
+  // A repeated partner reset with nothing left to close keeps reset_seen set, since a gap
+  // in it could fall on the word of every block sent.
+  assign tail_due = release_now || control_valid || (packet_open != '0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail_mode <= 1'b0;
       reset_seen <= 1'b0;
     end else begin
-      if (partner_reset) begin
+      if (partner_reset && tail_due) begin
         tail_mode <= 1'b1;
-      end else if (!release_now && !control_valid && (packet_open == '0)) begin
+      end else if (!tail_due) begin
         tail_mode <= 1'b0;
       end
-      reset_seen <= partner_flag && !tail_mode && !partner_reset;
+      reset_seen <= partner_flag && !tail_mode && !(partner_reset && tail_due);
     end
   end
 

@@ -53,11 +53,13 @@ module lp_tx_link
   input  logic                      block_core_reset,
   input  logic                      block_rx_aligned,
   input  logic                      block_reset_seen,
+  input  logic                      block_echo_epoch,
   input  logic [SEQ_W-1:0]          block_expected,
   input  logic [NUM_VC*COUNT_W-1:0] block_accepted,
   input  logic [NUM_VC*COUNT_W-1:0] block_freed,
   input  logic                      partner_reset,
-  input  logic                      reset_seen
+  input  logic                      reset_seen,
+  input  logic                      reset_seen_epoch
 );
 
   localparam int SLOTS = 4;
@@ -103,6 +105,8 @@ module lp_tx_link
   logic [SEQ_W-1:0]      uplink_from;
   logic                  uplink_in_window;
   logic                  flag_clear;
+  logic                  released;
+  logic                  epoch;
   logic                  drop_pending;
   logic [SEQ_W-1:0]      drop_expected;
   logic                  drop_now;
@@ -257,6 +261,8 @@ module lp_tx_link
     train_low[TP_CORE_RESET] = core_reset_pending;
     train_low[TP_RX_ALIGNED] = receiver_up;
     train_low[TP_RESET_SEEN] = reset_seen;
+    train_low[TP_EPOCH] = epoch;
+    train_low[TP_ECHO_EPOCH] = reset_seen && reset_seen_epoch;
     train_low[TP_EXPECTED_LO +: SEQ_W] = expected_seq;
     freed_snapshot = '0;
     for (int v = 0; v < NUM_VC; v++) begin
@@ -325,7 +331,8 @@ module lp_tx_link
   assign ack_advance = ack_in_window && (ack_seq != acked);
   assign uplink_in_window = ((block_expected - acked) <= window);
   assign uplink_from = uplink_in_window ? block_expected : acked;
-  assign flag_clear = (link_state == LINK_TRAIN) && core_reset_pending && block_valid && block_reset_seen;
+  assign flag_clear = (link_state == LINK_TRAIN) && core_reset_pending && block_valid && block_reset_seen
+                      && (block_echo_epoch == epoch);
   assign drop_now = (link_state == LINK_TRAIN) && drop_pending;
 
   always_ff @(posedge clk) begin
@@ -351,6 +358,27 @@ module lp_tx_link
   end
 
   // CORE RESET FLAG
+  // The epoch has no reset and toggles once as each core reset ends, so that an echo sent
+  // for an earlier reset cannot clear the flag. The toggle is written as a branch so that
+  // a simulation from an unknown start takes a value at the first reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released <= 1'b0;
+    end else begin
+      released <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !released) begin
+      if (epoch) begin
+        epoch <= 1'b0;
+      end else begin
+        epoch <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_reset_pending <= 1'b1;
