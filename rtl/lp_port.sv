@@ -184,6 +184,7 @@ module lp_port
   logic                      block_rx_aligned;
   logic                      block_reset_seen;
   logic                      block_echo_epoch;
+  logic                      last_core_reset;
   logic [SEQ_W-1:0]          block_expected;
   logic [NUM_VC*COUNT_W-1:0] block_accepted;
   logic [NUM_VC*COUNT_W-1:0] block_freed;
@@ -238,6 +239,7 @@ module lp_port
     .block_rx_aligned   (block_rx_aligned),
     .block_reset_seen   (block_reset_seen),
     .block_echo_epoch   (block_echo_epoch),
+    .last_core_reset    (last_core_reset),
     .block_expected     (block_expected),
     .block_accepted     (block_accepted),
     .block_freed        (block_freed),
@@ -371,6 +373,7 @@ module lp_port
     .block_rx_aligned   (block_rx_aligned),
     .block_reset_seen   (block_reset_seen),
     .block_echo_epoch   (block_echo_epoch),
+    .last_core_reset    (last_core_reset),
     .block_expected     (block_expected),
     .block_accepted     (block_accepted),
     .block_freed        (block_freed),

@@ -44,6 +44,7 @@ module lp_rx_link
   output logic                      block_rx_aligned,
   output logic                      block_reset_seen,
   output logic                      block_echo_epoch,
+  output logic                      last_core_reset,
   output logic [SEQ_W-1:0]          block_expected,
   output logic [NUM_VC*COUNT_W-1:0] block_accepted,
   output logic [NUM_VC*COUNT_W-1:0] block_freed,
@@ -117,7 +118,6 @@ module lp_rx_link
   logic [63:0]           block_high;
   logic [63:0]           block_third;
   logic                  block_done;
-  logic                  last_core_reset;
   logic [1:0]            block_echo;
   logic [1:0]            last_echo;
   logic                  partner_flag;

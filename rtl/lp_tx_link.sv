@@ -54,6 +54,7 @@ module lp_tx_link
   input  logic                      block_rx_aligned,
   input  logic                      block_reset_seen,
   input  logic                      block_echo_epoch,
+  input  logic                      last_core_reset,
   input  logic [SEQ_W-1:0]          block_expected,
   input  logic [NUM_VC*COUNT_W-1:0] block_accepted,
   input  logic [NUM_VC*COUNT_W-1:0] block_freed,
@@ -180,13 +181,14 @@ module lp_tx_link
   // them, two ends going up at nearly the same time would keep retraining each other.
   assign down_event = (link_state == LINK_UP)
                       && (!tx_up_q || !receiver_up || align_loss || partner_reset
-                          || (block_valid && (!block_rx_aligned || block_core_reset))
+                          || (block_valid && (!block_rx_aligned || last_core_reset))
                           || (training_seen && (grace_count == 8'hFF)));
 
   // A good frame after a block that still carried core_reset means the partner has cleared
-  // its flag and gone up, so it counts as that flag being clear.
+  // its flag and gone up, so it counts as that flag being clear. A block whose own
+  // core_reset is set never counts, even before a second block agrees on it.
   assign up_ready = tx_up_q && receiver_up && !core_reset_pending && partner_block_seen && block_rx_aligned
-                    && (!block_core_reset || partner_frame_after_block);
+                    && !last_core_reset && (!block_core_reset || partner_frame_after_block);
 
   // The link goes up on a block boundary, and only after two whole blocks in a row that
   // announced our receiver aligned and our core_reset flag clear. The partner acts on a
@@ -231,10 +233,11 @@ module lp_tx_link
 
   // PARTNER STATE
   // The partner's expected sequence is taken only from a block sent after this end left
-  // data mode. An older block can hold a sequence from many frames back that aliases into
-  // the window and sets acked past the partner's real expected sequence.
+  // data mode or after the partner's last reset. An older block can hold a sequence from
+  // many frames back that aliases into the window and sets acked past the partner's real
+  // expected sequence.
   always_ff @(posedge clk) begin
-    if (!rst_n || down_event) begin
+    if (!rst_n || down_event || partner_reset) begin
       partner_block_seen <= 1'b0;
       partner_frame_after_block <= 1'b0;
     end else if (block_valid) begin
