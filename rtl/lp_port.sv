@@ -177,7 +177,6 @@ module lp_port
   logic [NUM_VC*COUNT_W-1:0] accepted_counts;
   logic [NUM_VC*COUNT_W-1:0] freed_counts;
   logic                      frame_good;
-  logic                      training_seen;
   logic                      align_loss;
   logic                      block_valid;
   logic                      block_core_reset;
@@ -232,7 +231,6 @@ module lp_port
     .accepted_counts    (accepted_counts),
     .freed_counts       (freed_counts),
     .frame_good         (frame_good),
-    .training_seen      (training_seen),
     .align_loss         (align_loss),
     .block_valid        (block_valid),
     .block_core_reset   (block_core_reset),
@@ -366,7 +364,6 @@ module lp_port
     .accepted_counts    (accepted_counts),
     .freed_counts       (freed_counts),
     .frame_good         (frame_good),
-    .training_seen      (training_seen),
     .align_loss         (align_loss),
     .block_valid        (block_valid),
     .block_core_reset   (block_core_reset),

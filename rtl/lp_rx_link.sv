@@ -37,7 +37,6 @@ module lp_rx_link
   output logic [NUM_VC*COUNT_W-1:0] accepted_counts,
   output logic [NUM_VC*COUNT_W-1:0] freed_counts,
   output logic                      frame_good,
-  output logic                      training_seen,
   output logic                      align_loss,
   output logic                      block_valid,
   output logic                      block_core_reset,
@@ -454,7 +453,6 @@ module lp_rx_link
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       block_valid <= 1'b0;
-      training_seen <= 1'b0;
       partner_reset <= 1'b0;
       last_core_reset <= 1'b0;
       last_echo <= '0;
@@ -468,7 +466,6 @@ module lp_rx_link
       block_freed <= '0;
     end else begin
       block_valid <= block_done;
-      training_seen <= in_train;
       partner_reset <= block_done && block_low[TP_CORE_RESET] && last_core_reset;
       if (block_done) begin
         last_core_reset <= block_low[TP_CORE_RESET];

@@ -47,7 +47,6 @@ module lp_tx_link
   input  logic [NUM_VC*COUNT_W-1:0] accepted_counts,
   input  logic [NUM_VC*COUNT_W-1:0] freed_counts,
   input  logic                      frame_good,
-  input  logic                      training_seen,
   input  logic                      align_loss,
   input  logic                      block_valid,
   input  logic                      block_core_reset,
@@ -78,12 +77,13 @@ module lp_tx_link
   logic                  down_event;
   logic                  up_go;
   logic                  up_ready;
+  logic                  block_ready;
+  logic                  block_end;
+  logic                  block_gap;
   logic                  enter_train;
-  logic                  enter_up;
 
   logic                  partner_block_seen;
   logic                  partner_frame_after_block;
-  logic [7:0]            grace_count;
 
   logic [1:0]            train_index;
   logic                  train_fire;
@@ -103,6 +103,7 @@ module lp_tx_link
   logic [SEQ_W-1:0]      window;
   logic                  ack_in_window;
   logic                  ack_advance;
+  logic [SEQ_W-1:0]      uplink_expected;
   logic [SEQ_W-1:0]      uplink_from;
   logic                  uplink_in_window;
   logic                  flag_clear;
@@ -176,26 +177,30 @@ module lp_tx_link
     end
   end
 
-  // Training words that arrive in the first 255 cycles after link up are ignored. They are
-  // most likely the end of the partner's own training, and if both ends dropped back on
-  // them, two ends going up at nearly the same time would keep retraining each other.
+  // Of the partner's blocks, only one with rx_aligned clear or core_reset set takes the link
+  // down. Any other block is one of the partner's last before it went up. It only realigns
+  // the receiver, since dropping on it would make the two ends drop in turn.
   assign down_event = (link_state == LINK_UP)
                       && (!tx_up_q || !receiver_up || align_loss || partner_reset
-                          || (block_valid && (!block_rx_aligned || last_core_reset))
-                          || (training_seen && (grace_count == 8'hFF)));
+                          || (block_valid && (!block_rx_aligned || last_core_reset)));
 
-  // A good frame after a block that still carried core_reset means the partner has cleared
-  // its flag and gone up, so it counts as that flag being clear. A block whose own
-  // core_reset is set never counts, even before a second block agrees on it.
-  assign up_ready = tx_up_q && receiver_up && !core_reset_pending && partner_block_seen && block_rx_aligned
-                    && !last_core_reset && (!block_core_reset || partner_frame_after_block);
+  // A block counts for link up only with its own core_reset clear and the partner's agreed
+  // flag clear. A good control word since the last block brings the link up by itself,
+  // because the partner is then in data mode and sends no more blocks.
+  assign up_ready = tx_up_q && receiver_up && !core_reset_pending;
+  assign block_ready = partner_block_seen && block_rx_aligned && !last_core_reset && !block_core_reset;
 
-  // The link goes up on a block boundary, and only after two whole blocks in a row that
-  // announced our receiver aligned and our core_reset flag clear. The partner acts on a
-  // flag only when two blocks agree, so one such block would leave it waiting.
+  // The link goes up on a block boundary. On blocks it waits for two whole blocks in a row
+  // that announced our receiver aligned and our core_reset flag clear. The partner acts on
+  // a flag only when two blocks agree, so one such block would leave it waiting. On a
+  // control word it goes up at the end of a block it sends, so that every training starts
+  // with a whole block.
+  assign block_end = train_fire && (train_index == 2'd3);
+  assign block_gap = !train_fire && (train_index == 2'd0);
   assign up_go = (link_state == LINK_TRAIN) && up_ready
-                 && ((train_fire && (train_index == 2'd3) && block_ok && (blocks_ok != 2'd0))
-                     || (!train_fire && (train_index == 2'd0) && (blocks_ok == 2'd2)));
+                 && ((partner_frame_after_block && block_end)
+                     || (block_ready && block_end && block_ok && (blocks_ok != 2'd0))
+                     || (block_ready && block_gap && (blocks_ok == 2'd2)));
 
   always_comb begin
     link_state_next = link_state;
@@ -219,7 +224,6 @@ module lp_tx_link
   end
 
   assign enter_train = (link_state == LINK_CLOSE) && (link_state_next == LINK_TRAIN);
-  assign enter_up = up_go;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -245,16 +249,6 @@ module lp_tx_link
       partner_frame_after_block <= 1'b0;
     end else if (frame_good) begin
       partner_frame_after_block <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || enter_up) begin
-      grace_count <= '0;
-    end else if (link_state == LINK_UP) begin
-      if (grace_count != 8'hFF) begin
-        grace_count <= grace_count + 8'd1;
-      end
     end
   end
 
@@ -332,8 +326,9 @@ module lp_tx_link
   assign window = next_seq - acked;
   assign ack_in_window = ack_valid && ((ack_seq - acked) <= window);
   assign ack_advance = ack_in_window && (ack_seq != acked);
-  assign uplink_in_window = ((block_expected - acked) <= window);
-  assign uplink_from = uplink_in_window ? block_expected : acked;
+  assign uplink_expected = partner_frame_after_block ? ack_seq : block_expected;
+  assign uplink_in_window = ((uplink_expected - acked) <= window);
+  assign uplink_from = uplink_in_window ? uplink_expected : acked;
   assign flag_clear = (link_state == LINK_TRAIN) && core_reset_pending && block_valid && block_reset_seen
                       && (block_echo_epoch == epoch);
   assign drop_now = (link_state == LINK_TRAIN) && drop_pending;
@@ -394,19 +389,20 @@ module lp_tx_link
     end
   end
 
-  // At every link up far_freed is taken again from the partner's block, so that a credit
-  // count lost with a flushed control word stops holding queue entries.
+  // At every link up on blocks far_freed is taken again from the partner's last block, so
+  // that a credit count lost with a flushed control word stops holding queue entries. A link
+  // up on a control word keeps the counts, which the credit fields then bring up to date.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       far_accepted <= '0;
       far_freed <= '0;
       load_freed <= 1'b0;
     end else begin
-      load_freed <= up_go;
+      load_freed <= up_go && !partner_frame_after_block;
       if (flag_clear) begin
         far_accepted <= block_accepted;
       end
-      if (flag_clear || up_go) begin
+      if (flag_clear || (up_go && !partner_frame_after_block)) begin
         far_freed <= block_freed;
       end
     end
