@@ -184,7 +184,7 @@ module lp_port
   logic                      block_reset_seen;
   logic                      block_echo_epoch;
   logic                      last_core_reset;
-  logic [SEQ_W-1:0]          block_expected;
+  logic [SEQ_W-1:0]          partner_expected;
   logic [NUM_VC*COUNT_W-1:0] block_accepted;
   logic [NUM_VC*COUNT_W-1:0] block_freed;
   logic                      partner_reset;
@@ -238,7 +238,7 @@ module lp_port
     .block_reset_seen   (block_reset_seen),
     .block_echo_epoch   (block_echo_epoch),
     .last_core_reset    (last_core_reset),
-    .block_expected     (block_expected),
+    .partner_expected   (partner_expected),
     .block_accepted     (block_accepted),
     .block_freed        (block_freed),
     .partner_reset      (partner_reset),
@@ -371,7 +371,7 @@ module lp_port
     .block_reset_seen   (block_reset_seen),
     .block_echo_epoch   (block_echo_epoch),
     .last_core_reset    (last_core_reset),
-    .block_expected     (block_expected),
+    .partner_expected   (partner_expected),
     .block_accepted     (block_accepted),
     .block_freed        (block_freed),
     .partner_reset      (partner_reset),

@@ -44,7 +44,7 @@ module lp_rx_link
   output logic                      block_reset_seen,
   output logic                      block_echo_epoch,
   output logic                      last_core_reset,
-  output logic [SEQ_W-1:0]          block_expected,
+  output logic [SEQ_W-1:0]          partner_expected,   // of the last block, or the ack of a later frame
   output logic [NUM_VC*COUNT_W-1:0] block_accepted,
   output logic [NUM_VC*COUNT_W-1:0] block_freed,
   output logic                      partner_reset,
@@ -461,7 +461,7 @@ module lp_rx_link
       block_reset_seen <= 1'b0;
       block_echo_epoch <= 1'b0;
       reset_seen_epoch <= 1'b0;
-      block_expected <= '0;
+      partner_expected <= '0;
       block_accepted <= '0;
       block_freed <= '0;
     end else begin
@@ -481,7 +481,7 @@ module lp_rx_link
           reset_seen_epoch <= block_low[TP_EPOCH];
         end
         block_rx_aligned <= block_low[TP_RX_ALIGNED];
-        block_expected <= block_low[TP_EXPECTED_LO +: SEQ_W];
+        partner_expected <= block_low[TP_EXPECTED_LO +: SEQ_W];
         for (int v = 0; v < NUM_VC; v++) begin
           block_accepted[COUNT_W*v +: COUNT_W] <= block_low[TP_ACCEPTED_LO + 8*v +: COUNT_W];
           block_freed[COUNT_W*v +: COUNT_W] <= block_high[TP_FREED_LO - 64 + 8*v +: COUNT_W];
@@ -489,6 +489,7 @@ module lp_rx_link
       end else if (control_valid && control_crc_ok) begin
         last_core_reset <= 1'b0;
         block_core_reset <= 1'b0;
+        partner_expected <= control_word[CW_ACK_LO +: SEQ_W];
       end
     end
   end

@@ -54,7 +54,7 @@ module lp_tx_link
   input  logic                      block_reset_seen,
   input  logic                      block_echo_epoch,
   input  logic                      last_core_reset,
-  input  logic [SEQ_W-1:0]          block_expected,
+  input  logic [SEQ_W-1:0]          partner_expected,
   input  logic [NUM_VC*COUNT_W-1:0] block_accepted,
   input  logic [NUM_VC*COUNT_W-1:0] block_freed,
   input  logic                      partner_reset,
@@ -103,7 +103,6 @@ module lp_tx_link
   logic [SEQ_W-1:0]      window;
   logic                  ack_in_window;
   logic                  ack_advance;
-  logic [SEQ_W-1:0]      uplink_expected;
   logic [SEQ_W-1:0]      uplink_from;
   logic                  uplink_in_window;
   logic                  flag_clear;
@@ -326,9 +325,8 @@ module lp_tx_link
   assign window = next_seq - acked;
   assign ack_in_window = ack_valid && ((ack_seq - acked) <= window);
   assign ack_advance = ack_in_window && (ack_seq != acked);
-  assign uplink_expected = partner_frame_after_block ? ack_seq : block_expected;
-  assign uplink_in_window = ((uplink_expected - acked) <= window);
-  assign uplink_from = uplink_in_window ? uplink_expected : acked;
+  assign uplink_in_window = ((partner_expected - acked) <= window);
+  assign uplink_from = uplink_in_window ? partner_expected : acked;
   assign flag_clear = (link_state == LINK_TRAIN) && core_reset_pending && block_valid && block_reset_seen
                       && (block_echo_epoch == epoch);
   assign drop_now = (link_state == LINK_TRAIN) && drop_pending;
@@ -338,8 +336,8 @@ module lp_tx_link
       next_seq <= '0;
       acked <= '0;
     end else if (flag_clear) begin
-      next_seq <= block_expected;
-      acked <= block_expected;
+      next_seq <= partner_expected;
+      acked <= partner_expected;
     end else if (drop_now) begin
       next_seq <= drop_expected;
       acked <= drop_expected;
@@ -421,7 +419,7 @@ module lp_tx_link
       frames_lost_valid <= drop_now;
       if (partner_reset) begin
         drop_pending <= 1'b1;
-        drop_expected <= block_expected;
+        drop_expected <= partner_expected;
       end else if (drop_now) begin
         drop_pending <= 1'b0;
       end
