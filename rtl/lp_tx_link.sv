@@ -616,6 +616,7 @@ module lp_tx_link
     .start_seq         (request_seq_q),
     .abort             (link_state != LINK_UP),
     .next_seq          (next_seq),
+    .acked             (acked),
     .fifo_count        (fifo_count),
     .builder_remaining (builder_remaining),
     .active            (replay_active),

@@ -18,6 +18,7 @@ module lp_tx_replay
   input  logic [SEQ_W-1:0]  start_seq,
   input  logic              abort,
   input  logic [SEQ_W-1:0]  next_seq,
+  input  logic [SEQ_W-1:0]  acked,
   input  logic [4:0]        fifo_count,
   input  logic [2:0]        builder_remaining,
   output logic              active,
@@ -74,6 +75,9 @@ module lp_tx_replay
   logic              closing;
   logic              restart_pending;
   logic [SEQ_W-1:0]  restart_seq;
+  logic [SEQ_W-1:0]  restart_from;
+  logic [SEQ_W-1:0]  following_seq;
+  logic [SEQ_W-1:0]  following_from;
 
   logic              out_open;
   logic              keep1;
@@ -151,6 +155,14 @@ module lp_tx_replay
       side_table[write_address] <= write_flit[PAYLOAD_W +: SIDE_W];
     end
   end
+
+  // ACKED FRAMES
+  // A frame that an ack frees while the replay runs is skipped at the next frame boundary,
+  // and the replay ends once acked reaches next_seq. The end test compares the registers
+  // alone, which gives the same result as comparing the chosen sequence.
+  assign following_seq = issue_seq + 1'b1;
+  assign following_from = ((acked - following_seq) <= (next_seq - following_seq)) ? acked : following_seq;
+  assign restart_from = ((acked - restart_seq) <= (next_seq - restart_seq)) ? acked : restart_seq;
 
   // PIPELINE CUT
   // A new request keeps only the rest of the frame already on the output. Tokens behind
@@ -237,15 +249,21 @@ module lp_tx_replay
           issue_seq <= current_seq;
           issue_pos <= current_pos + 3'd1;
           closing <= current_closing;
-        end else if (restart_pending || (start && closing_needed)) begin
+        end else if (start && closing_needed) begin
           issuing <= 1'b1;
-          issue_seq <= (start && closing_needed) ? start_seq : restart_seq;
+          issue_seq <= start_seq;
+          issue_pos <= 3'd0;
+          closing <= 1'b0;
+          restart_pending <= 1'b0;
+        end else if (restart_pending) begin
+          issuing <= (restart_seq != next_seq) && (acked != next_seq);
+          issue_seq <= restart_from;
           issue_pos <= 3'd0;
           closing <= 1'b0;
           restart_pending <= 1'b0;
         end else begin
-          issuing <= (current_seq + 1'b1) != next_seq;
-          issue_seq <= current_seq + 1'b1;
+          issuing <= (following_seq != next_seq) && (acked != next_seq);
+          issue_seq <= following_from;
           issue_pos <= 3'd0;
           closing <= 1'b0;
         end
