@@ -43,8 +43,6 @@ module lp_tx_replay
 );
 
   localparam int SLOTS = 4;
-  localparam int FIFO_WORDS = TX_FIFO_DEPTH;
-  localparam int STEADY_WORDS = TX_FIFO_NORMAL + SLOTS;
   localparam int SIDE_W = SB_VC_LO + VC_W;   // head, tail and VC
 
   // Token of the pipeline: one per link word, slot or control.
@@ -94,8 +92,6 @@ module lp_tx_replay
   logic              issue_ready;
   logic [5:0]        committed_words;
   logic              budget_ok;
-  logic              burst;
-  logic [2:0]        burst_left;
   logic              issue_now;
   token_t            token;
 
@@ -195,24 +191,14 @@ module lp_tx_replay
   end
 
   // Words promised to the FIFO: its count, every token in flight, and the rest of the
-  // frame the builder is closing. The first four tokens of a replay may fill the FIFO.
-  // Later ones keep it at 12 words, so that the next request again finds room for its
-  // first four words and its six-cycle path holds.
+  // frame the builder is closing. The first token of a request goes in without a test, so
+  // that its six-cycle path holds. Every later one waits until fewer than the normal fill
+  // of 8 words are promised, which keeps the rest of the FIFO for a frame being closed and
+  // the first word of the next request.
   assign committed_words = 6'(fifo_count) + 6'(stage1.valid) + 6'(stage2.valid) + 6'(stage3.valid)
                            + 6'(stage4_valid) + 6'(builder_remaining);
-  assign burst = start || (burst_left != 3'd0);
-  assign budget_ok = burst ? (committed_words < 6'(FIFO_WORDS)) : (committed_words < 6'(STEADY_WORDS));
+  assign budget_ok = start || (committed_words < 6'(TX_FIFO_NORMAL));
   assign issue_now = issue_ready && budget_ok && !abort;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
-      burst_left <= '0;
-    end else if (start) begin
-      burst_left <= issue_now ? 3'd3 : 3'd4;
-    end else if (issue_now && (burst_left != 3'd0)) begin
-      burst_left <= burst_left - 3'd1;
-    end
-  end
 
   always_comb begin
     token.valid = issue_now;
