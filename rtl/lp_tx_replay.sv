@@ -73,6 +73,7 @@ module lp_tx_replay
   logic              closing;
   logic              restart_pending;
   logic [SEQ_W-1:0]  restart_seq;
+  logic [SEQ_W-1:0]  unacked;
   logic [SEQ_W-1:0]  restart_from;
   logic [SEQ_W-1:0]  following_seq;
   logic [SEQ_W-1:0]  following_from;
@@ -156,9 +157,10 @@ module lp_tx_replay
   // A frame that an ack frees while the replay runs is skipped at the next frame boundary,
   // and the replay ends once acked reaches next_seq. The end test compares the registers
   // alone, which gives the same result as comparing the chosen sequence.
+  assign unacked = next_seq - acked;
   assign following_seq = issue_seq + 1'b1;
-  assign following_from = ((acked - following_seq) <= (next_seq - following_seq)) ? acked : following_seq;
-  assign restart_from = ((acked - restart_seq) <= (next_seq - restart_seq)) ? acked : restart_seq;
+  assign following_from = ((following_seq - acked) <= unacked) ? following_seq : acked;
+  assign restart_from = ((restart_seq - acked) <= unacked) ? restart_seq : acked;
 
   // PIPELINE CUT
   // A new request keeps only the rest of the frame already on the output. Tokens behind
