@@ -314,6 +314,8 @@ specification", section Link protocol.
   ignored.
 - After any reset the transmitter sends training blocks until the link is up.
   Each block carries a CRC-32, and a block that fails it is ignored.
+- The epoch bit of port N's blocks (payload bit 3) changes when a core reset
+  ends and at no other time. Its value after power-up is not defined.
 
 Register ring
 =============

@@ -238,6 +238,14 @@ empty and its control word carries slot valid zero, so the receiver treats it
 as an idle frame and ignores the slots it has already received. The replay
 then starts again from the new point, with whole frames only.
 
+Every replay starts at ``acked`` or later. A nack replays from its own ack,
+which becomes ``acked`` in the same cycle, and the timer does not expire in a
+cycle in which an ack advances ``acked``, so in stage 1 a request starts at
+the current ``acked`` and always has a frame to send. Acks are taken while a
+replay runs. At each frame boundary the replay moves on to ``acked`` if that
+has passed the next frame, and it ends when ``acked`` reaches ``next_seq``,
+so no frame that the partner has acknowledged is read again.
+
 The replay path is six core cycles long from the decoded nack or timer expiry
 to the FIFO write of the first replayed word. The closing words of the open
 frame enter the FIFO during stages 1 to 4.
@@ -253,14 +261,13 @@ stage  work
 5      transmit FIFO write
 =====  =====================================================
 
-A replayed word enters the pipeline only when the transmit FIFO has room for
-it. The replay counts as promised the words in the FIFO, the words in stages
-1 to 4 and the rest of the frame that the builder is closing. The first four
-words after a request may bring this count up to 16, the depth of the FIFO,
-so they do not wait at the normal level and the six cycles hold. Every later
-word waits until fewer than 12 words are promised, which keeps room for the
-first four words of the next request. The section Transmit FIFO depth derives
-these levels.
+The first word after a request enters stage 1 in the cycle of the request
+without a test, so the six cycles hold. Every later replayed word enters the
+pipeline only while fewer than 8 words, the normal fill of the FIFO, are
+promised: the words in the FIFO, the words in stages 1 to 4 and the rest of
+the frame that the builder is closing. The upper half of the FIFO is left for
+a frame being closed and the first word of the next request. The section
+Transmit FIFO depth derives these levels.
 
 Replay timer
 ------------
@@ -278,8 +285,7 @@ after reset. Zero turns the timer off, and the values 1 to 63 act as 64. The
 default is more than twice the time to send a full window (409.6 ns), so the
 timer acts only when acks have stopped. The floor keeps timer replays far
 enough apart for the transmit FIFO to drain back to its normal level in
-between, so that each replay finds room for its first four words and reaches
-the FIFO in six cycles.
+between.
 
 Credits and the shared queue pool
 ---------------------------------
@@ -327,6 +333,8 @@ payload bits           field
 [0]                    core_reset: the sender's core_clk logic was reset and has not yet resynchronized
 [1]                    rx_aligned: the sender's receiver is aligned
 [2]                    reset_seen: the sender has processed the partner's core_reset flag
+[3]                    epoch: toggles as each core reset of the sender ends, cleared by no reset
+[4]                    echo epoch: with reset_seen set, the epoch of the partner's last block with core_reset set, else zero
 [14:8]                 expected sequence of the sender's receiver
 [16+8v +: 7]           accepted[v], v = 0 to 5: flits of VC v that the sender's receiver has delivered to its queue, cumulative, modulo 128
 [64+8v +: 7]           freed[v], v = 0 to 5: entries of VC v freed in the sender's queue, cumulative, modulo 128
@@ -339,11 +347,11 @@ bytes, least significant byte first, so byte k is ``P[8k+7:8k]``. A block that
 fails the check is ignored as a whole. A change of core_reset or reset_seen is
 acted on only when two consecutive good blocks agree on the new value, so a
 single corrupted block can neither start the answer to a core reset nor clear
-a core_reset flag. A good frame from the partner also clears the partner's
-agreed core_reset. An end sends frames only with its flag clear, and one of
-the two blocks in which it announced the cleared flag may have been lost. The
-rules below use these agreed values, and take the other fields from the last
-good block.
+a core_reset flag. reset_seen and the echo epoch are agreed as a pair. A good
+frame from the partner also clears the partner's agreed core_reset. An end
+sends frames only with its flag clear, and one of the two blocks in which it
+announced the cleared flag may have been lost. The rules below use these
+agreed values, and take the other fields from the last good block.
 
 ``lp_rx_lane`` aligns the lanes on training words, when all four lanes carry
 the marker with the same index, and aligns again when they arrive with unequal
@@ -356,9 +364,17 @@ following hold:
 - its receiver is aligned and its own core_reset flag is clear,
 - the last two blocks that it has sent in this training, the one just
   finished included, both carried rx_aligned set and core_reset clear,
-- a good block has arrived from the partner since reset or since this end
-  last left data mode, and the last one has rx_aligned set,
+- a good block has arrived from the partner since reset, since this end
+  last left data mode or since the partner's last core reset, and the last
+  one has rx_aligned set and core_reset clear,
 - the partner's agreed core_reset is clear.
+
+An end whose receiver is aligned and whose own flag is clear also goes up at
+the end of the block that it is sending when a good control word has arrived
+since the partner's last block. It takes that word's ack as the partner's
+announced expected sequence. The partner is then in data mode and sends no
+blocks, so an end that took only a tx reset would otherwise wait for ever.
+Every training still starts with a whole block.
 
 After training, the first valid word that is not a training word is slot 0
 of the first frame.
@@ -382,32 +398,32 @@ On link up the transmitter sets ``acked`` to the partner's announced expected
 sequence and, unless that equals ``next_seq``, replays from it. After an rx or
 tx reset or a loss of alignment no sequence or sent count changes, and the
 announced sequence lies in the window. One outside the window leaves
-``acked`` as it is. At every link up the transmitter also takes
+``acked`` as it is. At every link up on blocks the transmitter also takes
 ``far_freed[v]`` from ``freed[v]`` of the partner's last block and keeps
 ``sent[v]``, so that a credit count lost with a flushed control word stops
-holding queue entries.
+holding queue entries. A link up on a control word keeps both counts, and the
+credit fields bring ``far_freed`` up to date within ``NUM_VC`` frames.
 
 In data mode, a word whose four lanes all carry the marker is a training
-word. The receiver then drops its partial frame, because the partner has gone
-back to training, and the local transmitter returns to training as well. In
-the first 255 core cycles after link up, however, training words do not send
-the transmitter back. They are most likely the last words of the partner's
-own training, which can still be arriving when this end goes up first, and
-if both ends dropped back on them, two ends going up at nearly the same time
-would keep retraining each other. A good block from the partner with
-rx_aligned clear, or one that sets the partner's agreed core_reset, takes the
-link down at once, in those 255 cycles too. A partner that retrains for
-another reason keeps sending blocks, because it cannot go up while this end
-sends none, and the link drops when the 255 cycles are over.
+word. The receiver then drops its partial frame and parses the block. The
+transmitter returns to training only on a good block with rx_aligned clear or
+core_reset set. Any other block is one of the partner's last blocks before it
+went up, and if both ends dropped back on such blocks, two ends going up at
+nearly the same time would keep retraining each other. A partner that
+retrains for another reason either announces rx_aligned clear or goes up on
+this end's control words.
 
 Core reset and cut packets
 --------------------------
 
 A core reset empties the queues and the retry state of the reset end, so the
 two ends have to agree again on sequences and credits. The reset end sets its
-core_reset flag, and the partner answers as follows when its agreed value of
-that flag turns from clear to set. An end leaves its own reset with the
-partner's agreed flag clear, so it answers even when both ends were reset
+core_reset flag and toggles its epoch. The partner answers as follows on
+every good block that keeps its agreed value of that flag set. After the first
+such block the answer changes nothing, because neither end sends frames while
+the flag is set, and a second reset of the partner is not missed when none of
+its blocks in between carried the flag clear. An end leaves its own reset with
+the partner's agreed flag clear, so it answers even when both ends were reset
 together:
 
 - Its receiver closes the packets that the reset cut. For each VC with an open
@@ -423,7 +439,11 @@ together:
   shared part, and the reset end, which takes its sent counts from these
   accepted counts, could then send a flit into a full queue.
 - Its receiver then sets reset_seen in its blocks for as long as the partner's
-  flag stays set.
+  flag stays set, with the epoch of the partner's last block that carried the
+  flag as echo epoch. A repeated answer with no tail left to deliver keeps
+  reset_seen set.
+- Its transmitter returns to training and forgets the partner's earlier
+  blocks, so that only a block sent after the reset can bring the link up.
 - Its transmitter drops the whole retry window and counts the frames lost. It
   sets ``next_seq`` and ``acked`` to the partner's announced expected sequence
   and its ``sent`` and ``far_freed`` counts to zero.
@@ -432,7 +452,9 @@ together:
   for them. A tail that has not yet arrived from the router is discarded when
   it arrives.
 
-The reset end clears its flag when the partner's agreed reset_seen is set, and
+The reset end clears its flag when the partner's agreed reset_seen is set with
+an echo epoch equal to its own epoch. Blocks of an earlier handshake can still
+be in flight after a reset, and their echo carries the earlier epoch. The end
 takes from the last block ``next_seq = acked =`` the expected sequence,
 ``sent[v] = accepted[v]`` and ``far_freed[v] = freed[v]``. Until then its
 receiver checks the CRC of arriving frames but takes no data, ack, nack or
@@ -894,11 +916,14 @@ We fill to 8, which covers a round trip of 10.2 ns.
 
 Normal writes stop at 8 words. When a replay starts, the rest of the open frame
 (at most four words) still goes in, so at most 12 words are promised when the
-replay issues its first word, and its first four words fit under the limit of
-16 without waiting. The limit of 12 on later words restores that margin for
-the next request. The count takes in every word in the replay pipeline and
-the closing frame, and the FIFO never holds more words than the count, so the
-16 entries cannot overflow.
+replay issues its first word, which needs no room. Later replay words wait
+until fewer than 8 are promised, so a request during a replay finds fewer
+than 8 promised words before its first. The count takes in every word in
+the replay pipeline and the closing frame, and the FIFO never holds more words
+than the count. Only the first word of a request goes in without a test.
+Nacks ride on control words, which come at least five cycles apart, and the
+timer cannot expire again within 64 cycles, so at most two such words meet the
+12 words of a closing frame, and the 16 entries cannot overflow.
 
 VC input queue depth
 --------------------

@@ -158,6 +158,48 @@ working the cases by hand, not from a counterexample:
   word, with its ack sequence as the announced expected sequence. A partner that took only a tx
   reset would otherwise wait for a block that an end in data mode never sends.
 
+Rules in the RTL
+----------------
+
+We checked each rule against the RTL after the models were written. Four already held, and the
+others were built in at the commits below.
+
+================ ========================= ===================================================================
+rule             status                    where in the RTL
+================ ========================= ===================================================================
+1 stale echo     built in at 22f2e53       ``lp_tx_link`` epoch flop and ``flag_clear``, ``lp_rx_link``
+                                           ``partner_reset``, ``reset_seen_epoch`` and the agreed echo pair
+2 flagged end    held                      ``lp_rx_link`` gates ``accept_frame``, ``ack_valid``,
+                                           ``far_credit_valid`` and the nack with ``core_reset_pending``
+3 partner reset  built in at 6d5c94e       ``lp_tx_link`` partner state, cleared by ``partner_reset``, and
+                                           ``last_core_reset`` in the link-up and drop tests
+4 echo first     held                      ``lp_tx_link`` ``up_ready`` needs the flag clear, and the flag
+                                           clears only on a block, so the echo block is the last block
+5 poisoned tail  held                      ``lp_rx_link`` ``tail_admit``, the pool rule on accepted minus
+                                           freed
+6 ack in replay  built in at e576e63       ``lp_tx_replay`` ``following_from`` and ``restart_from``
+                 and a676972
+7 replay start   held                      ``lp_tx_link`` ``request_seq`` takes an ack of the same cycle and
+                                           the timer waits out an advancing ack, so stage 1 starts at the
+                                           current ``acked``
+8 first word     built in at 0e2eede       ``lp_tx_replay`` ``budget_ok``
+training, drop   built in at d18f386       ``lp_tx_link`` ``down_event``, without the grace count
+training, up     built in at d18f386       ``lp_tx_link`` ``up_go`` and ``partner_frame_after_block``,
+                 and 5f6c60c               ``lp_rx_link`` ``partner_expected``
+================ ========================= ===================================================================
+
+The RTL keeps its agreement of two blocks on a changed flag. The partner-reset actions therefore
+repeat on every block that keeps the agreed flag set, from the second block of a reset on, rather
+than on every block with ``core_reset = 1``. A single block with ``core_reset = 1`` already takes
+an up link down and never counts for link up. In rule 7, an ack is taken in the RTL at the clock
+edge after the cycle in which it arrives, and the frame builder sees the freed entry only from
+then, so the ``acked`` register in stage 1 is the model's current ``acked``. A link up on a control
+word waits for the end of the block being sent, so that every training starts with a whole block.
+
+The epoch flop has no reset, as the rule asks. Its toggle is written as a branch, so that a
+simulation from an unknown start takes a value at the first reset. A four-state netlist
+simulation from an unknown start keeps it unknown, and the check bits of every block with it.
+
 Modelling choices
 -----------------
 
