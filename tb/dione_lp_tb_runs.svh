@@ -1,5 +1,16 @@
 // Runs of the Dione-LP testbench, included in module dione_lp_tb.
 
+`define WAIT_CORE_UNTIL(CONDITION, WHY) \
+  begin \
+    int waited; \
+    waited = 0; \
+    while (!(CONDITION) && waited <= SETTLE_LIMIT) begin \
+      wait_core(1); \
+      waited++; \
+    end \
+    if (!(CONDITION)) fail($sformatf("timed out waiting %s", WHY)); \
+  end
+
   // SETTINGS BEFORE RESET
   function automatic void prepare_run(string name);
     case (name)
@@ -8,6 +19,7 @@
         channel_cfg[FROM_UNIT][0].latency = 16;
         partner_cfg[0].free_delay = 30.0;
       end
+      "reset_core": channel_cfg[TO_UNIT][3].latency = 40;
       "training": begin
         int skews [PORTS][NUM_LANES] = '{'{0, 1, 2, 3}, '{3, 2, 1, 0}, '{1, 3, 0, 2}, '{0, 0, 3, 1}};
         for (int p = 0; p < PORTS; p++) begin
@@ -23,6 +35,21 @@
   task automatic clear_port_counter(int port, int address);
     write_port(port, address, '1);
   endtask
+
+  function automatic int partner_outstanding(int port);
+    int count = 0;
+    for (int vc = 0; vc < NUM_VC; vc++) count += partner_status[port].outstanding[vc];
+    return count;
+  endfunction
+
+  task automatic pulse_core_reset(real hold);
+    #0.3;
+    core_rst_n = 1'b0;
+    unit_core_reset($realtime);
+    #(hold);
+    core_rst_n = 1'b1;
+  endtask
+
 
   function automatic int flits_owed_to(int output_port);
     int count = 0;
@@ -149,6 +176,11 @@
     string histogram;
     int damaged;
     int failures;
+    int replays;
+    int compares;
+
+    // Every replay must skip the frames that acks have covered in the meantime.
+    for (int p = 0; p < PORTS; p++) partner_cfg[p].replay_check = 1;
 
     // POSITIONS
     // The frame that closes before a replay shows where the nack met the open frame: slots 0 to
@@ -224,6 +256,65 @@
                    partner_status[0].replay_compares, partner_status[0].single_slot_compares,
                    partner_status[0].nested_replays));
     expect_port_range(0, REG_TIMER_REPLAYS, 2, 16'hFFFF, "TIMER_REPLAYS");
+
+    // ACKS DURING A TIMER REPLAY
+    // Partner 0 holds its acks until a timer replay of the full window comes back. Its ack then
+    // moves on by 48 frames while the replay runs, and later by the rest. The replay must skip
+    // every frame that they acknowledge.
+    write_port(0, REG_CONTROL, 500);
+    traffic(0, 4'b0001);
+    wait_core(200);
+    for (int round = 0; round < 4; round++) begin
+      replays = partner_status[0].frozen_replays;
+      partner_cfg[0].ack_freeze = 1;
+      `WAIT_CORE_UNTIL(partner_status[0].frozen_replays != replays, "for a timer replay against frozen acks")
+      wait_core(4 * round);
+      partner_cfg[0].ack_step = 48;
+      wait_core(200);
+      partner_cfg[0].ack_freeze = 0;
+      wait_core(400);
+    end
+    drain("after acks during timer replays");
+
+    // TIMER EXPIRY IN THE CYCLE OF AN ACK
+    // With the window full and a timeout of 64 cycles, the frozen ack moves on by one frame
+    // every 58 to 64 cycles. Now and then the timer expires in the cycle in which an ack frees
+    // the oldest frame and the builder reuses its retry entry. A replay from the freed frame
+    // would send the new frame's flits under the old sequence.
+    write_port(0, REG_CONTROL, 64);
+    compares = partner_status[0].replay_compares;
+    traffic(0, 4'b0001);
+    wait_core(100);
+    partner_cfg[0].ack_freeze = 1;
+    wait_core(500);
+    for (int step = 0; step < 64; step++) begin
+      partner_cfg[0].ack_step = 1;
+      wait_core(58 + step % 7);
+    end
+    partner_cfg[0].ack_freeze = 0;
+    drain("after acks at the timer's expiry");
+    note($sformatf("port 0: %0d replayed frames compared while the ack moved in steps",
+                   partner_status[0].replay_compares - compares));
+
+    // NACK RIGHT AFTER A TIMER REPLAY STARTS
+    // Acks stop for about the 64-cycle timeout, and the control word that lets them through
+    // again carries a nack. The nack then arrives up to a few cycles after the timer's request,
+    // while its first words fill the transmit FIFO beyond the normal level of 8.
+    traffic(0, 4'b0001);
+    for (int round = 0; round < 16; round++) begin
+      wait_core(200);
+      partner_cfg[0].ack_freeze = 1;
+      wait_core(60 + round);
+      partner_cfg[0].ack_freeze = 0;
+      partner_cfg[0].nack_now = 1;
+    end
+    drain("after nacks behind timer replays");
+    write_port(0, REG_CONTROL, REPLAY_TIMEOUT_RESET);
+
+    // A request that finds a replayed frame's control word not yet issued closes that frame
+    // as an idle frame.
+    note($sformatf("port 0: %0d replayed frames closed as idle frames", partner_status[0].idle_closes));
+    if (partner_status[0].idle_closes == 0) fail("no replayed frame was closed as an idle frame");
 
     // Nothing damaged the words since the first part, so every replayed or restarted frame
     // must have reached partner 0 whole.
@@ -358,9 +449,9 @@
 
     // PARTNERS RETRAIN WITH THEIR RECEIVERS ALIGNED
     // Each partner's transmitter drops to training alone, as after a tx reset at the far end,
-    // and its first block flips core_reset under a good check. The unit must leave data mode on
-    // the training words and must not take the block for a partner core reset. Four rounds
-    // let the block arrive at varied times after the last good frame.
+    // and its first block flips core_reset under a good check. The unit may drop to training on
+    // that block, but must not take it for a partner core reset, which needs two blocks. Four
+    // rounds let the block arrive at varied times after the last good frame.
     clear_port_counter(1, REG_FRAMES_LOST);
     clear_port_counter(3, REG_FRAMES_LOST);
     for (int p = 0; p < PORTS; p++) ups[p] = partner_status[p].link_ups;
@@ -560,6 +651,31 @@
     drain("after router 2 dropped ready inside packets");
     note($sformatf("router 2: %0d flits discarded after its ready fell inside packets", router_status[2].discarded));
     if (router_status[2].discarded == 0) fail("lowering ready on router 2 cut no packet");
+
+    // CREDIT FIELD LOST, NO FREED COUNT CHANGES AFTER
+    // Partner 1's flits wait in port 1's queue behind stalled routers. The routers then drain
+    // them while every frame from port 1 is damaged, so each credit count sent in that time is
+    // lost, and no count changes afterwards. Only a credit field that goes round every VC can
+    // bring the counts home.
+    for (int p = 0; p < PORTS; p++) router_cfg[p].drain_stall = 1;
+    partner_cfg[1].length_min = 1;
+    partner_cfg[1].length_max = 4;
+    partner_cfg[1].budget = 12;
+    traffic(4'b0010, 0);
+    `WAIT_CORE_UNTIL(partner_cfg[1].budget == 0 && partner_status[1].idle, "for partner 1's burst")
+    traffic(0, 0);
+    begin
+      int damaged;
+      damaged = words_damaged[FROM_UNIT][1];
+      channel_cfg[FROM_UNIT][1].corrupt = 16;
+      channel_cfg[FROM_UNIT][1].corrupt_spacing = 4;
+      for (int p = 0; p < PORTS; p++) router_cfg[p].drain_stall = 0;
+      `WAIT_CORE_UNTIL(channel_cfg[FROM_UNIT][1].corrupt == 0, "for the damaged frames")
+      note($sformatf("port 1: %0d words damaged while the queue drained, %0d flits still held by partner 1",
+                     words_damaged[FROM_UNIT][1] - damaged, partner_outstanding(1)));
+    end
+    partner_cfg[1].budget = -1;
+    settle("after credit fields lost with the last frees");
   endtask
 
   // CORE RESETS OF THE UNIT AND OF A PARTNER
@@ -567,6 +683,9 @@
     logic [31:0] value;
     int held;
     int cut;
+    int echoes;
+    int ups;
+    int lost;
     write_port(1, REG_CONTROL, 700);
     for (int p = 0; p < PORTS; p++) begin
       partner_cfg[p].length_min = 2;
@@ -609,6 +728,47 @@
     wait_links_up("after the second core reset");
     wait_core(400);
 
+    // UNIT RESET WHILE THE ECHOES OF THE LAST ONE ARE ON THEIR WAY
+    // The first echo from partner 3 starts a second reset. Its channel is 40 words long, so
+    // echoes of the first event reach the unit after the second and must not end it.
+    echoes = partner_status[3].echo_blocks;
+    pulse_core_reset(60.0);
+    `WAIT_CORE_UNTIL(partner_status[3].echo_blocks != echoes, "for the first echo of partner 3")
+    pulse_core_reset(12.0);
+    wait_links_up("after a core reset during the previous handshake");
+    wait_core(300);
+
+    // UNIT RESET AS PARTNER 3 GOES UP
+    // Partner 3 goes up on the unit's blocks from before the second reset and sends frames from
+    // sequence 0. The unit, aligned again on the blocks ahead of them, must take nothing from
+    // them, so a flit that reaches a router fails the scoreboard.
+    ups = partner_status[3].link_ups;
+    lost = partner_status[3].frames_lost;
+    pulse_core_reset(60.0);
+    `WAIT_CORE_UNTIL(partner_status[3].link_ups != ups, "for partner 3 to go up")
+    pulse_core_reset(12.0);
+    wait_links_up("after a core reset as partner 3 went up");
+    wait_core(300);
+    if (partner_status[3].frames_lost == lost) fail("partner 3 sent no frame across the unit's core reset");
+
+    // WRAPPED WINDOWS AT A CORE RESET
+    // The unit is reset while partner 3's window holds sequence 0, then partner 0 while the
+    // unit's window towards it does.
+    `WAIT_CORE_UNTIL(partner_status[3].next_seq >= 1 && partner_status[3].next_seq <= 4
+                     && partner_status[3].acked > partner_status[3].next_seq, "for partner 3's window to wrap")
+    note($sformatf("unit reset with partner 3's window at %0d..%0d", partner_status[3].acked,
+                   partner_status[3].next_seq));
+    pulse_core_reset(60.0);
+    wait_links_up("after a core reset with a wrapped window");
+    wait_core(300);
+    `WAIT_CORE_UNTIL(partner_status[0].expected_seq >= 1 && partner_status[0].expected_seq <= 3,
+                     "for partner 0's expected sequence to wrap")
+    partner_cfg[0].hold_reset = 1;
+    #50;
+    partner_cfg[0].hold_reset = 0;
+    wait_links_up("after partner 0's reset with the unit's window wrapped");
+    wait_core(300);
+
     // PARTNER CORE RESET IN MID-PACKET
     for (int p = 0; p < PORTS; p++) begin
       partner_cfg[p].length_min = 4;
@@ -623,6 +783,32 @@
     if (cut_packets[UP + 1] == 0) fail("no packet from port 1 was closed by a poisoned tail");
     expect_port_range(1, REG_FRAMES_LOST, 1, 2 * RETRY_FRAMES, "FRAMES_LOST");
 
+    // SECOND CORE RESET OF PARTNER 1 AFTER TRAFFIC
+    // Its epoch returns to the value it had before the first.
+    partner_cfg[1].hold_reset = 1;
+    #50;
+    partner_cfg[1].hold_reset = 0;
+    wait_links_up("after partner 1's second core reset");
+    wait_core(300);
+
+    // RX RESET, PARTNER TX RESET, PARTNER CORE RESET BEFORE LINK UP
+    // The unit's receiver needs the partner's training words again after its rx reset, so the
+    // link cannot be up 20 cycles after it, even where the partner went up on a control word
+    // that the unit sent before the reset.
+    #0.2;
+    rx_rst_n[2] = 1'b0;
+    partner_cfg[2].retrain = 1;
+    #40;
+    @(posedge rx_clk[2]);
+    #0.1;
+    rx_rst_n[2] = 1'b1;
+    wait_core(20);
+    partner_cfg[2].hold_reset = 1;
+    #50;
+    partner_cfg[2].hold_reset = 0;
+    wait_links_up("after an rx reset, a partner tx reset and a partner core reset");
+    wait_core(300);
+
     // UNIT AND ALL PARTNERS RESET TOGETHER
     #0.3;
     core_rst_n = 1'b0;
@@ -635,20 +821,25 @@
     wait_core(300);
     drain("after the core resets");
 
-    // PARTNER CORE RESET WITH THE UNIT'S QUEUE FULL
-    // With the routers stalled, port 2's queue fills to the pool limit with a packet open. The
-    // unit may close it with a poisoned tail only once the pool rule admits one.
+    // PARTNER CORE RESET WITH VC 1 FILLING THE SHARED ENTRIES
+    // With the routers stalled, VC 1 of port 2's queue takes its reserved and every shared entry
+    // with a packet open, and VC 0 traffic waits at the partner. The unit may close the packet
+    // with a poisoned tail only once the pool rule admits one. A tail placed in VC 0's reserved
+    // entries shows in the unit's accepted counts, and the VC 0 flits sent after the reset
+    // would then overflow the queue.
     for (int p = 0; p < PORTS; p++) router_cfg[p].drain_stall = 1;
     partner_cfg[2].length_min = 12;
     partner_cfg[2].length_max = 16;
+    partner_cfg[2].vc_mask = 2'b10;
     traffic(4'b0100, 0);
     wait_core(600);
     for (int i = 0; i < 20 && !partner_status[2].inside_packet; i++) wait_core(20);
-    held = 0;
-    for (int vc = 0; vc < NUM_VC; vc++) held += partner_status[2].outstanding[vc];
-    if (held != VCQ_DEPTH) fail($sformatf("port 2 queue holds %0d flits against the stalled routers", held));
+    held = partner_status[2].outstanding[1];
+    if (held != VCQ_RESERVED + POOL_SHARED || !partner_status[2].inside_packet)
+      fail($sformatf("port 2 VC 1 holds %0d flits against the stalled routers", held));
     cut = cut_packets[UP + 2];
     partner_cfg[2].hold_reset = 1;
+    partner_cfg[2].vc_mask = (1 << NUM_VC) - 1;
     #50;
     partner_cfg[2].hold_reset = 0;
     wait_core(300);
@@ -665,12 +856,20 @@
 
   // RX AND TX RESETS ALONE
   task automatic run_reset_phy();
+    int held;
+    int held_before [NUM_VC];
     traffic('1, '1);
     wait_core(300);
+
+    // An rx reset takes the unit's receiver out of alignment, so its blocks bring the partner
+    // down. After a tx reset alone the unit's receiver stays aligned, the partner stays in data
+    // mode, and the unit must go up on the partner's next control word.
     for (int p = 0; p < PORTS; p++) begin
       for (int side = 0; side < 2; side++) begin
         int ups;
+        int training;
         ups = partner_status[p].link_ups;
+        training = partner_status[p].training_in_data;
         #0.2;
         if (side == 0) rx_rst_n[p] = 1'b0;
         else tx_rst_n[p] = 1'b0;
@@ -682,11 +881,69 @@
         else tx_rst_n[p] = 1'b1;
         wait_core(100);
         wait_links_up($sformatf("after the %s reset of port %0d", side == 0 ? "rx" : "tx", p));
-        if (partner_status[p].link_ups == ups)
-          fail($sformatf("port %0d did not retrain after its %s reset", p, side == 0 ? "rx" : "tx"));
+        if (side == 0 && partner_status[p].link_ups == ups)
+          fail($sformatf("partner %0d did not retrain after the unit's rx reset", p));
+        if (side == 1 && partner_status[p].link_ups != ups)
+          fail($sformatf("partner %0d left data mode after the unit's tx reset", p));
+        if (partner_status[p].training_in_data == training)
+          fail($sformatf("port %0d sent no training after its %s reset", p, side == 0 ? "rx" : "tx"));
         wait_core(150);
       end
     end
+
+    // PARTNER TX RESET ALONE
+    // The partner's transmitter drops to training with its receiver aligned. The unit stays in
+    // data mode, and the partner goes up on its first good control word.
+    for (int p = 0; p < PORTS; p++) begin
+      int ups;
+      int training;
+      ups = partner_status[p].control_ups;
+      training = partner_status[p].training_in_data;
+      partner_cfg[p].retrain = 1;
+      wait_core(100);
+      wait_links_up($sformatf("after partner %0d's tx reset", p));
+      if (partner_status[p].control_ups != ups + 1)
+        fail($sformatf("partner %0d did not go up on a control word after its tx reset", p));
+      if (partner_status[p].training_in_data != training)
+        fail($sformatf("port %0d went back to training on its partner's aligned blocks", p));
+      wait_core(100);
+    end
+
+    // RX RESET WITH A FULL VC QUEUE
+    // With the routers stalled, partner 3 fills port 3's queue, and no freed count changes
+    // across the rx reset. The partner keeps its sent counts and takes the freed counts of the
+    // unit's blocks, so what it holds outstanding must not change, and every entry must come
+    // back once the routers drain.
+    drain("before the rx reset with a full queue");
+    for (int p = 0; p < PORTS; p++) router_cfg[p].drain_stall = 1;
+    traffic(4'b1000, 0);
+    `WAIT_CORE_UNTIL(partner_outstanding(3) >= VCQ_DEPTH - NUM_VC,
+                     "for port 3's queue to fill")
+    wait_core(100);
+    traffic(0, 0);
+    wait_core(100);
+    held = 0;
+    for (int vc = 0; vc < NUM_VC; vc++) begin
+      held_before[vc] = partner_status[3].outstanding[vc];
+      held += held_before[vc];
+    end
+    #0.2;
+    rx_rst_n[3] = 1'b0;
+    #40;
+    @(posedge rx_clk[3]);
+    #0.1;
+    rx_rst_n[3] = 1'b1;
+    wait_core(100);
+    wait_links_up("after the rx reset of port 3 with its queue full");
+    wait_core(100);
+    for (int vc = 0; vc < NUM_VC; vc++)
+      if (partner_status[3].outstanding[vc] != held_before[vc])
+        fail($sformatf("partner 3 holds %0d flits of VC %0d outstanding after the rx reset, %0d before", 
+                       partner_status[3].outstanding[vc], vc, held_before[vc]));
+    note($sformatf("port 3 queue held %0d flits across its rx reset", held));
+    for (int p = 0; p < PORTS; p++) router_cfg[p].drain_stall = 0;
+    drain("after the rx reset with a full queue");
+    traffic('1, '1);
     // A LONG TX RESET UNDER A SHORT REPLAY TIMEOUT
     // The timer must stay at zero while the link is down, so no replay counts during the hold.
     write_port(1, REG_CONTROL, 64);

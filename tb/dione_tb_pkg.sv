@@ -11,6 +11,10 @@ package dione_tb_pkg;
   localparam int POOL_SHARED = VCQ_DEPTH - NUM_VC * VCQ_RESERVED;
   localparam real LINK_PERIOD = 1.28;
 
+  // TRAINING BLOCK BITS BEYOND THE RTL PACKAGE
+  localparam int BLOCK_EPOCH = 3;
+  localparam int BLOCK_ECHO = 4;
+
   typedef logic [FLIT_W-1:0] flit_t;
   typedef logic [WORD_W-1:0] word_t;
 
@@ -237,6 +241,8 @@ package dione_tb_pkg;
   int discarded [STREAMS];
   int lost [STREAMS];
   int cut_packets [STREAMS];
+  int unit_core_resets;
+  realtime unit_reset_time;
 
   function automatic void expect_flit(int stream, flit_t flit, bit lossable, int seq);
     expect_t entry;
@@ -371,6 +377,8 @@ package dione_tb_pkg;
   // The unit's core logic was reset at time now: frames that reached its pins later can never
   // be accepted.
   function automatic void unit_core_reset(realtime now);
+    unit_core_resets++;
+    unit_reset_time = now;
     for (int stream = 0; stream < STREAMS; stream++) begin
       for (int vc = 0; vc < NUM_VC; vc++) begin
         expect_t kept [$];
@@ -427,6 +435,9 @@ package dione_tb_pkg;
     int block_fault;       // next training block: 1 core_reset flipped, 2 reset_seen flipped, 3 bad check
     int budget;            // packets still to start, or -1 for no limit
     bit retrain;           // transmitter drops to training once, receiver stays aligned
+    bit replay_check;      // no replay of a frame whose ack went out long before
+    int ack_step;          // frozen ack moves on by this many frames once
+    bit nack_now;          // next control word with acks free carries a nack
   } partner_cfg_t;
 
   typedef struct {
@@ -504,6 +515,16 @@ package dione_tb_pkg;
     realtime last_frozen_replay;
     int window_peak;
     int retrains;
+    int echo_blocks;               // blocks sent with reset_seen set
+    int control_ups;               // link ups on a good control word
+    int block_drops;               // link downs on a block from the unit
+    int frames_ignored;            // good frames taken for nothing while the flag was set
+    int idle_closes;               // replayed frames closed as idle frames
+    int far_resets;
+    int next_seq;
+    int acked;
+    int expected_seq;
+    bit core_reset_flag;
     int closing [6];
     int queue_peak [NUM_VC];
     int queue_now [NUM_VC];

@@ -18,10 +18,20 @@ module link_partner
 );
 
   localparam int TIMER_DEFAULT = 600;
+  localparam real ECHO_SETTLE = 300.0;   // ns for a flag or echo change to come round the link
+  localparam real ACK_SETTLE = 100.0;    // ns for an ack to stop the replay of the frames it covers
+
+  typedef struct {
+    realtime time_sent;
+    int ack;
+  } ack_record_t;
 
   longint unsigned random_state;
   bit in_reset;
   bit core_reset_flag;
+  bit epoch;                 // toggled by our own core reset and cleared by none
+  realtime epoch_start;
+  realtime flag_clear_time;
 
   // TRANSMIT STATE
   word_t out_words [$];
@@ -81,6 +91,22 @@ module link_partner
   bit reset_seen_out;
   bit tails_pending [NUM_VC];
   int far_expected;
+  bit far_epoch;             // epoch of the last core_reset block, which the echo carries
+  bit far_event_epoch;
+  bit control_seen;          // good control word while in training
+
+  // THE UNIT'S OWN RESET HANDSHAKE, AS SEEN HERE
+  bit unit_epoch_known;
+  bit unit_epoch_base;
+  bit unit_flag;
+  bit unit_flag_epoch;
+  int echoes_sent [2];
+  realtime first_echo [2];
+
+  // ACKS SENT, TO JUDGE REPLAYS
+  ack_record_t ack_history [$];
+  int settled_ack;
+  bit settled_valid;
 
   // FIRST TRANSMISSIONS SEEN, TO COMPARE REPLAYS
   bit record_valid [SEQ_SPACE];
@@ -186,6 +212,10 @@ module link_partner
     far_reset_event = 0;
     reset_seen_out = 0;
     far_expected = 0;
+    far_epoch = 0;
+    control_seen = 0;
+    ack_history.delete();
+    settled_valid = 0;
     for (int vc = 0; vc < NUM_VC; vc++) begin
       sent[vc] = 0;
       far_freed[vc] = 0;
@@ -217,6 +247,7 @@ module link_partner
     mark_lossable(RECEIVE_STREAM);
     reset_all();
     core_reset_flag = 1;
+    epoch = !epoch;
     partner_status[PORT].up = 0;
   endfunction
 
@@ -225,6 +256,7 @@ module link_partner
     tx_up = 0;
     clean_blocks = 0;
     far_block_valid = 0;
+    control_seen = 0;
     replay_active = 0;
     out_words.delete();
     out_tags.delete();
@@ -259,6 +291,13 @@ module link_partner
     clean_blocks = aligned && !core_reset_flag ? clean_blocks + 1 : 0;
     payload[TP_RX_ALIGNED] = aligned;
     payload[TP_RESET_SEEN] = reset_seen_out;
+    payload[BLOCK_EPOCH] = epoch;
+    payload[BLOCK_ECHO] = reset_seen_out && far_epoch;
+    if (reset_seen_out) begin
+      if (echoes_sent[far_epoch] == 0) first_echo[far_epoch] = $realtime;
+      echoes_sent[far_epoch]++;
+      partner_status[PORT].echo_blocks++;
+    end
     payload[TP_EXPECTED_LO +: SEQ_W] = expected_seq[SEQ_W-1:0];
     announced = expected_seq;
     for (int vc = 0; vc < NUM_VC; vc++) begin
@@ -334,15 +373,21 @@ module link_partner
     if (partner_cfg[PORT].ack_freeze) begin
       if (!ack_frozen) frozen_ack = expected_seq;
       ack_frozen = 1;
+      if (partner_cfg[PORT].ack_step > 0) begin
+        if (seq_distance(frozen_ack, expected_seq) < partner_cfg[PORT].ack_step) frozen_ack = expected_seq;
+        else frozen_ack = (frozen_ack + partner_cfg[PORT].ack_step) % SEQ_SPACE;
+        partner_cfg[PORT].ack_step = 0;
+      end
       control[CW_ACK_LO +: SEQ_W] = frozen_ack[SEQ_W-1:0];
       announced = frozen_ack;
     end else begin
       ack_frozen = 0;
       control[CW_ACK_LO +: SEQ_W] = expected_seq[SEQ_W-1:0];
       announced = expected_seq;
-      if (nack_request) begin
+      if (nack_request || partner_cfg[PORT].nack_now) begin
         control[CW_NACK] = 1'b1;
         nack_request = 0;
+        partner_cfg[PORT].nack_now = 0;
         partner_status[PORT].nacks_sent++;
       end
     end
@@ -352,6 +397,17 @@ module link_partner
     control[CW_CCOUNT_LO +: COUNT_W] = freed[credit_vc][COUNT_W-1:0];
     control[CW_CRC_LO +: 32] = frame_crc(words[0], words[1], words[2], words[3], control);
     words[4] = control;
+    begin
+      ack_record_t record;
+      record.time_sent = $realtime;
+      record.ack = int'(control[CW_ACK_LO +: SEQ_W]);
+      ack_history.push_back(record);
+      while (ack_history[0].time_sent <= $realtime - ACK_SETTLE) begin
+        settled_ack = ack_history[0].ack;
+        settled_valid = 1;
+        void'(ack_history.pop_front());
+      end
+    end
 
     // PLANNED ERRORS
     if (corrupt_wait > 0) corrupt_wait--;
@@ -379,14 +435,22 @@ module link_partner
   // with the flag clear. With fewer, an end that realigns in mid-block could go up before its
   // partner learns that it is aligned, or before the partner has two blocks that agree on a
   // cleared flag, and the partner would wait for ever.
+  //
+  // An end in training whose receiver is aligned also goes up on a good control word, with its
+  // ack as the announced sequence, because a partner in data mode sends no blocks.
   function automatic void build_next();
     if (!tx_up) begin
-      if (!(aligned && far_block_valid && far_rx_aligned && !far_core_reset && !core_reset_flag
-            && clean_blocks >= 2)) begin
+      if (control_seen && aligned && !core_reset_flag) begin
+        partner_status[PORT].control_ups++;
+        far_expected = acked;
+        go_up();
+      end else if (aligned && far_block_valid && far_rx_aligned && !far_core_reset && !last_core_reset
+                   && !core_reset_flag && clean_blocks >= 2) begin
+        go_up();
+      end else begin
         build_block();
         return;
       end
-      go_up();
     end
     build_frame();
   endfunction
@@ -425,10 +489,12 @@ module link_partner
       send_valid <= '0;
       send_data <= '0;
     end else if (partner_cfg[PORT].silent) begin
+      if (in_reset) epoch_start = $realtime;
       in_reset = 0;
       send_valid <= '0;
       send_data <= '0;
     end else begin
+      if (in_reset) epoch_start = $realtime;
       in_reset = 0;
       if (partner_cfg[PORT].retrain && tx_up) begin
         partner_cfg[PORT].retrain = 0;
@@ -451,6 +517,10 @@ module link_partner
       end
     end
     partner_status[PORT].idle = tx_up && !replay_active && acked == next_seq && !in_reset;
+    partner_status[PORT].next_seq = next_seq;
+    partner_status[PORT].acked = acked;
+    partner_status[PORT].expected_seq = expected_seq;
+    partner_status[PORT].core_reset_flag = core_reset_flag;
     partner_status[PORT].inside_packet = 0;
     for (int vc = 0; vc < NUM_VC; vc++) partner_status[PORT].inside_packet |= packet_open[vc];
     for (int vc = 0; vc < NUM_VC; vc++)
@@ -570,7 +640,7 @@ module link_partner
         end
         waiting |= tails_pending[vc];
       end
-    if (far_reset_event && !waiting) reset_seen_out = 1;
+    reset_seen_out = far_reset_event && !waiting;
   endfunction
 
   function automatic void close_cut_packets();
@@ -586,7 +656,8 @@ module link_partner
   // TRAINING BLOCK RECEIVED
   function automatic void take_block();
     bit core_reset_now;
-    bit reset_seen_now;
+    bit echo_now;
+    bit epoch_now;
     int far_accepted [NUM_VC];
     int far_freed_count [NUM_VC];
     logic [255:0] defined;
@@ -599,30 +670,89 @@ module link_partner
     defined[TP_CORE_RESET] = 1'b1;
     defined[TP_RX_ALIGNED] = 1'b1;
     defined[TP_RESET_SEEN] = 1'b1;
+    defined[BLOCK_EPOCH] = 1'b1;
+    defined[BLOCK_ECHO] = 1'b1;
     defined[TP_EXPECTED_LO +: SEQ_W] = '1;
     for (int vc = 0; vc < NUM_VC; vc++) begin
       defined[TP_ACCEPTED_LO + 8*vc +: COUNT_W] = '1;
       defined[TP_FREED_LO + 8*vc +: COUNT_W] = '1;
     end
     defined[255:224] = '1;
-    if ((block & ~defined) != '0)
+    if ((block & ~defined) != '0 || (block[BLOCK_ECHO] && !block[TP_RESET_SEEN]))
       fail($sformatf("partner %0d: training block has bits set outside its fields: %h", PORT, block));
 
-    // A CHANGE OF EITHER FLAG NEEDS TWO GOOD BLOCKS
     core_reset_now = block[TP_CORE_RESET];
-    reset_seen_now = block[TP_RESET_SEEN];
-    if (core_reset_now == last_core_reset) far_core_reset = core_reset_now;
-    if (reset_seen_now == last_reset_seen) far_reset_seen = reset_seen_now;
-    last_core_reset = core_reset_now;
-    last_reset_seen = reset_seen_now;
-
+    epoch_now = block[BLOCK_EPOCH];
+    control_seen = 0;
     far_rx_aligned = block[TP_RX_ALIGNED];
     far_expected = int'(block[TP_EXPECTED_LO +: SEQ_W]);
     for (int vc = 0; vc < NUM_VC; vc++) begin
       far_accepted[vc] = int'(block[TP_ACCEPTED_LO + 8*vc +: COUNT_W]);
       far_freed_count[vc] = int'(block[TP_FREED_LO + 8*vc +: COUNT_W]);
     end
-    far_block_valid = 1;
+
+    // UNIT'S EPOCH
+    // It must change with every core reset of the unit and with nothing else. Blocks that
+    // left the unit before a reset may still be in the channel.
+    if (!unit_epoch_known) begin
+      unit_epoch_known = 1;
+      unit_epoch_base = epoch_now ^ unit_core_resets[0];
+    end else if ($realtime - unit_reset_time > (channel_cfg[FROM_UNIT][PORT].latency + 8) * LINK_PERIOD
+                 && epoch_now != (unit_epoch_base ^ unit_core_resets[0])) begin
+      fail($sformatf("partner %0d: unit's block carries epoch %0d after %0d core resets of the unit", PORT,
+                     epoch_now, unit_core_resets));
+    end
+
+    // UNIT'S ECHO
+    if (block[TP_RESET_SEEN] && core_reset_flag && $realtime - epoch_start > ECHO_SETTLE
+        && block[BLOCK_ECHO] != epoch)
+      fail($sformatf("partner %0d: unit echoes epoch %0d, though every block since %0.1f ns carried %0d", PORT,
+                     block[BLOCK_ECHO], epoch_start, epoch));
+    if (block[TP_RESET_SEEN] && !core_reset_flag && $realtime - flag_clear_time > ECHO_SETTLE)
+      fail($sformatf("partner %0d: unit sets reset_seen with no core reset of the partner to answer", PORT));
+
+    // UNIT'S OWN FLAG
+    // The unit may clear its flag only on two echoes of its own epoch, so the block that shows
+    // it cleared cannot come back sooner than the first of them takes round the channels.
+    if (core_reset_now) begin
+      if (!unit_flag || epoch_now != unit_flag_epoch) echoes_sent[epoch_now] = 0;
+      unit_flag = 1;
+      unit_flag_epoch = epoch_now;
+    end else begin
+      if (unit_flag && epoch_now == unit_flag_epoch
+          && (echoes_sent[epoch_now] == 0
+              || $realtime < first_echo[epoch_now] + channel_delay(PORT)
+                             + (channel_cfg[FROM_UNIT][PORT].latency + 8) * LINK_PERIOD))
+        fail($sformatf("partner %0d: unit cleared its core_reset flag of epoch %0d before an echo of it could arrive",
+                       PORT, epoch_now));
+      unit_flag = 0;
+    end
+
+    // UNIT'S QUEUE WITHIN THE POOL
+    begin
+      int shared;
+      int total;
+      shared = 0;
+      total = 0;
+      for (int vc = 0; vc < NUM_VC; vc++) begin
+        int held;
+        held = count_distance(far_freed_count[vc], far_accepted[vc]);
+        total += held;
+        if (held > VCQ_RESERVED) shared += held - VCQ_RESERVED;
+      end
+      if (shared > POOL_SHARED || total > VCQ_DEPTH)
+        fail($sformatf("partner %0d: unit announces %0d flits queued, %0d of them shared", PORT, total, shared));
+    end
+
+    // A CHANGE OF EITHER FLAG NEEDS TWO GOOD BLOCKS
+    // Only an echo of our own epoch counts, because blocks of an earlier handshake can still be
+    // on their way.
+    echo_now = block[TP_RESET_SEEN] && block[BLOCK_ECHO] == epoch;
+    if (core_reset_now == last_core_reset) far_core_reset = core_reset_now;
+    if (echo_now == last_reset_seen) far_reset_seen = echo_now;
+    last_core_reset = core_reset_now;
+    last_reset_seen = echo_now;
+    if (core_reset_now) far_epoch = epoch_now;
 
     // ACCEPTED COUNTS AGREE WITH THE FLITS SENT
     // The block may trail the announced sequence by the slots of one frame still on their way to
@@ -646,25 +776,38 @@ module link_partner
         fail($sformatf("partner %0d: far end announces flits accepted:%s", PORT, counts));
     end
 
+    // DOWN ON A BLOCK THAT NEEDS TRAINING
+    // Other blocks are the unit's last ones before it went up and only realign the receiver.
+    // One block with core_reset set is enough to go down, though not to act on the reset.
+    if (tx_up && (!far_rx_aligned || core_reset_now)) begin
+      partner_status[PORT].block_drops++;
+      link_down();
+    end
+
     // FAR END CORE RESET
+    // The actions repeat on every block of the event and change nothing after the first,
+    // because no frames pass while the flag is set. Earlier blocks no longer count.
     if (far_core_reset) begin
-      if (!far_reset_event) begin
+      if (!far_reset_event || far_epoch != far_event_epoch) begin
         far_reset_event = 1;
+        far_event_epoch = far_epoch;
+        partner_status[PORT].far_resets++;
         partner_status[PORT].frames_lost += seq_distance(acked, next_seq);
-        next_seq = far_expected;
-        acked = far_expected;
-        replay_active = 0;
-        timer = 0;
-        for (int vc = 0; vc < NUM_VC; vc++) begin
-          sent[vc] = 0;
-          far_freed[vc] = 0;
-        end
-        drop_open_packets();
-        forget_records();
         stream_blocked[SEND_STREAM] = 0;
         stream_window[SEND_STREAM] = 0;
-        close_cut_packets();
       end
+      far_block_valid = 0;
+      next_seq = far_expected;
+      acked = far_expected;
+      replay_active = 0;
+      timer = 0;
+      for (int vc = 0; vc < NUM_VC; vc++) begin
+        sent[vc] = 0;
+        far_freed[vc] = 0;
+      end
+      drop_open_packets();
+      forget_records();
+      close_cut_packets();
     end else begin
       far_reset_event = 0;
       reset_seen_out = 0;
@@ -673,6 +816,7 @@ module link_partner
     // OWN CORE RESET ANSWERED
     if (core_reset_flag && far_reset_seen) begin
       core_reset_flag = 0;
+      flag_clear_time = $realtime;
       next_seq = far_expected;
       acked = far_expected;
       for (int vc = 0; vc < NUM_VC; vc++) begin
@@ -682,6 +826,9 @@ module link_partner
       sender_resync(SEND_STREAM, far_expected);
       stream_window[RECEIVE_STREAM] = 0;
     end
+
+    // Until the echo arrives no block counts for link up. The echo itself does.
+    if (!core_reset_flag) far_block_valid = 1;
 
     if (!core_reset_flag && !far_core_reset && !core_reset_now)
       for (int vc = 0; vc < NUM_VC; vc++) begin
@@ -726,7 +873,7 @@ module link_partner
     if (!good) begin
       partner_status[PORT].crc_errors++;
       bad_run++;
-      if (!nack_outstanding) begin
+      if (!nack_outstanding && !core_reset_flag) begin
         nack_request = 1;
         nack_outstanding = 1;
       end
@@ -752,11 +899,27 @@ module link_partner
         fail($sformatf("partner %0d: empty slot %0d carries data or sideband", PORT, slot));
     end
 
-    // ACK, NACK AND CREDIT
-    if (!core_reset_flag) begin
-      take_ack(int'(control[CW_ACK_LO +: SEQ_W]), control[CW_NACK]);
-      take_credit(int'(control[CW_CVC_LO +: VC_W]), int'(control[CW_CCOUNT_LO +: COUNT_W]));
+    // THE UNIT SENDS FRAMES ONLY WITH ITS FLAG CLEAR
+    if (unit_flag)
+      fail($sformatf("partner %0d: frame from the unit after a block with its core_reset flag set", PORT));
+    far_core_reset = 0;
+    last_core_reset = 0;
+
+    // NOTHING TAKEN WHILE OUR FLAG IS SET
+    // Every frame that arrives now was sent before the unit saw our reset.
+    if (core_reset_flag) begin
+      partner_status[PORT].frames_ignored++;
+      return;
     end
+    if (!tx_up && aligned) control_seen = 1;
+
+    // ACK, NACK AND CREDIT
+    take_ack(int'(control[CW_ACK_LO +: SEQ_W]), control[CW_NACK]);
+    take_credit(int'(control[CW_CVC_LO +: VC_W]), int'(control[CW_CCOUNT_LO +: COUNT_W]));
+
+    // REPLAY CLOSED BY A SECOND REQUEST
+    if (mask == '0 && (frame[0] != '0 || frame[1] != '0 || frame[2] != '0 || frame[3] != '0 || control[CW_SB_LO +: 64] != '0))
+      partner_status[PORT].idle_closes++;
 
     // SLOTS
     if (mask != '0) begin
@@ -794,6 +957,20 @@ module link_partner
         nack_outstanding = 0;
       end else begin
         partner_status[PORT].seq_errors++;
+
+        // FRAMES BEHIND EVERY WINDOW
+        // A frame neither new nor at most a window behind can only be a replay of a frame
+        // that the unit had already freed.
+        if (high_valid && seq_distance(expected_seq, seq) > seq_distance(expected_seq, high_seq) + 1
+            && seq_distance(seq, expected_seq) > RETRY_FRAMES)
+          fail($sformatf("partner %0d: frame %0d arrives %0d behind the expected %0d, outside the window", PORT,
+                         seq, seq_distance(seq, expected_seq), expected_seq));
+        if (partner_cfg[PORT].replay_check && replayed) begin
+          if (settled_valid && seq_distance(seq, settled_ack) > 0 && seq_distance(seq, settled_ack) <= RETRY_FRAMES)
+            fail($sformatf("partner %0d: frame %0d replayed though ack %0d went out %0.0f ns before", PORT, seq,
+                           settled_ack, ACK_SETTLE));
+        end
+
         if (record_valid[seq] && seq_distance(seq, expected_seq) <= RETRY_FRAMES) begin
           partner_status[PORT].replay_compares++;
           if ($countones(mask) == 1) partner_status[PORT].single_slot_compares++;
@@ -830,9 +1007,9 @@ module link_partner
           fail($sformatf("partner %0d: training word lanes out of step: %h", PORT, word));
       if (data_mode) begin
         partner_status[PORT].training_in_data++;
+        partner_status[PORT].up = 0;
         data_mode = 0;
         frame_words = 0;
-        link_down();
       end
       if (index == 0) block_index = 0;
       if (index == block_index) begin
