@@ -239,9 +239,10 @@ as an idle frame and ignores the slots it has already received. The replay
 then starts again from the new point, with whole frames only.
 
 Every replay starts at ``acked`` or later. A nack replays from its own ack,
-which becomes ``acked`` in the same cycle, and the timer does not expire in a
-cycle in which an ack advances ``acked``, so in stage 1 a request starts at
-the current ``acked`` and always has a frame to send. Acks are taken while a
+which becomes ``acked`` in the same cycle, and a timer expiry in a cycle in
+which an ack advances ``acked`` is dropped, because the ack restarts the
+timer. In stage 1 a request therefore starts at the current ``acked`` and
+always has a frame to send. Acks are taken while a
 replay runs. At each frame boundary the replay moves on to ``acked`` if that
 has passed the next frame, and it ends when ``acked`` reaches ``next_seq``,
 so no frame that the partner has acknowledged is read again.
