@@ -316,7 +316,7 @@ module dione_lp_tb;
       partner_cfg[p].block_fault = 0;
       partner_cfg[p].budget = -1;
       partner_cfg[p].retrain = 0;
-      partner_cfg[p].replay_check = 0;
+      partner_cfg[p].replay_check = 1;
       partner_cfg[p].ack_step = 0;
       partner_cfg[p].nack_now = 0;
       corrupt_request[p].count = 0;

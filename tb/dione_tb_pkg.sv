@@ -516,6 +516,7 @@ package dione_tb_pkg;
     int window_peak;
     int retrains;
     int echo_blocks;               // blocks sent with reset_seen set
+    int echoes_received;           // blocks that echoed our epoch while our flag was set
     int control_ups;               // link ups on a good control word
     int block_drops;               // link downs on a block from the unit
     int frames_ignored;            // good frames taken for nothing while the flag was set

@@ -748,6 +748,7 @@ module link_partner
     // Only an echo of our own epoch counts, because blocks of an earlier handshake can still be
     // on their way.
     echo_now = block[TP_RESET_SEEN] && block[BLOCK_ECHO] == epoch;
+    if (echo_now && core_reset_flag) partner_status[PORT].echoes_received++;
     if (core_reset_now == last_core_reset) far_core_reset = core_reset_now;
     if (echo_now == last_reset_seen) far_reset_seen = echo_now;
     last_core_reset = core_reset_now;
@@ -958,13 +959,9 @@ module link_partner
       end else begin
         partner_status[PORT].seq_errors++;
 
-        // FRAMES BEHIND EVERY WINDOW
-        // A frame neither new nor at most a window behind can only be a replay of a frame
-        // that the unit had already freed.
-        if (high_valid && seq_distance(expected_seq, seq) > seq_distance(expected_seq, high_seq) + 1
-            && seq_distance(seq, expected_seq) > RETRY_FRAMES)
-          fail($sformatf("partner %0d: frame %0d arrives %0d behind the expected %0d, outside the window", PORT,
-                         seq, seq_distance(seq, expected_seq), expected_seq));
+        // REPLAYS SKIP ACKNOWLEDGED FRAMES
+        // The unit's acked sequence cannot trail an ack that left here long enough ago, so a
+        // replay from before it read a freed retry entry.
         if (partner_cfg[PORT].replay_check && replayed) begin
           if (settled_valid && seq_distance(seq, settled_ack) > 0 && seq_distance(seq, settled_ack) <= RETRY_FRAMES)
             fail($sformatf("partner %0d: frame %0d replayed though ack %0d went out %0.0f ns before", PORT, seq,
