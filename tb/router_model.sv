@@ -304,7 +304,8 @@ module router_model
     end
 
     // FLITS FROM THE UNIT
-    if (flit_in) take_flit(flit_value);
+    // Like credits, flits count only once the first reset has been released.
+    if (flit_in && released_once) take_flit(flit_value);
 
     // BUFFER DRAIN
     if (!router_cfg[PORT].drain_stall)
