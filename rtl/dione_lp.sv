@@ -112,16 +112,23 @@ module dione_lp
 );
 
   localparam int RESET_STAGES = 2;
+  localparam int TOP_RESET_COPIES = NUM_PORTS + 2;
+  localparam int COPY_CROSSBAR = NUM_PORTS;
+  localparam int COPY_REGS = NUM_PORTS + 1;
 
   // RESETS
   logic                                         core_rst_sync_n;
   logic                                         ring_rst_sync_n;
   logic                                         handshake_rst_n;
-  logic [NUM_PORTS:0][RESET_STAGES-1:0]         core_reset_pipe;
+  logic [NUM_PORTS-1:0][RESET_STAGES-1:0]       core_reset_pipe;
+  logic [RESET_STAGES-2:0]                      top_reset_pipe;
+  logic [TOP_RESET_COPIES-1:0]                  top_reset_copy;
   logic [NUM_PORTS:0][RESET_STAGES-1:0]         ring_reset_pipe;
   logic [NUM_PORTS-1:0]                         port_core_rst_n;
   logic [NUM_PORTS-1:0]                         port_ring_rst_n;
-  logic                                         top_rst_n;
+  logic [NUM_PORTS-1:0]                         queue_rst_n;      // VC queue and router side of each port
+  logic                                         crossbar_rst_n;
+  logic                                         regs_rst_n;       // top registers and ring head
   logic                                         top_ring_rst_n;
 
   // ROUTER PINS AS ARRAYS
@@ -201,11 +208,18 @@ module dione_lp
 
   // RESET PIPELINES
   // Every partition and the top's own logic get a pipeline of the same depth, so all of
-  // them leave reset in the same cycle.
+  // them leave reset in the same cycle. The top's last stage is copied for each group of
+  // logic that is placed together, because one flop cannot reach the whole strip in a cycle.
   always_ff @(posedge core_clk) begin
-    for (int d = 0; d <= NUM_PORTS; d++) begin
+    for (int d = 0; d < NUM_PORTS; d++) begin
       core_reset_pipe[d] <= {core_reset_pipe[d][RESET_STAGES-2:0], core_rst_sync_n};
     end
+
+    top_reset_pipe[0] <= core_rst_sync_n;
+    for (int s = 1; s < RESET_STAGES - 1; s++) begin
+      top_reset_pipe[s] <= top_reset_pipe[s-1];
+    end
+    top_reset_copy <= {TOP_RESET_COPIES{top_reset_pipe[RESET_STAGES-2]}};
   end
 
   always_ff @(posedge ring_clk) begin
@@ -221,7 +235,9 @@ module dione_lp
     end
   end
 
-  assign top_rst_n = core_reset_pipe[NUM_PORTS][RESET_STAGES-1];
+  assign queue_rst_n = top_reset_copy[NUM_PORTS-1:0];
+  assign crossbar_rst_n = top_reset_copy[COPY_CROSSBAR];
+  assign regs_rst_n = top_reset_copy[COPY_REGS];
   assign top_ring_rst_n = ring_reset_pipe[NUM_PORTS][RESET_STAGES-1];
 
   // ROUTER PIN MAP
@@ -264,7 +280,7 @@ module dione_lp
 
     // READY AND LINK UP
     always_ff @(posedge core_clk) begin
-      if (!top_rst_n) begin
+      if (!queue_rst_n[r]) begin
         rtr_ready_out[r] <= 1'b0;
         link_up[r] <= 1'b0;
       end else begin
@@ -275,7 +291,7 @@ module dione_lp
 
     // CREDITS FROM THE ROUTER
     always_ff @(posedge core_clk) begin
-      if (!top_rst_n) begin
+      if (!queue_rst_n[r]) begin
         out_credit_valid[r] <= 1'b0;
         out_credit_vc[r] <= '0;
       end else begin
@@ -286,7 +302,7 @@ module dione_lp
 
     // FLITS TO THE PARTITION, TWO STAGES
     always_ff @(posedge core_clk) begin
-      if (!top_rst_n) begin
+      if (!queue_rst_n[r]) begin
         in_valid_first <= 1'b0;
         in_ready_first <= 1'b0;
         txf_valid[r] <= 1'b0;
@@ -325,7 +341,7 @@ module dione_lp
 
     // CREDITS TO THE ROUTER, TWO STAGES
     always_ff @(posedge core_clk) begin
-      if (!top_rst_n) begin
+      if (!queue_rst_n[r]) begin
         credit_valid_first <= 1'b0;
         credit_vc_first <= '0;
         rtr_in_credit_valid[r] <= 1'b0;
@@ -343,7 +359,7 @@ module dione_lp
   for (genvar n = 0; n < NUM_PORTS; n++) begin : g_queue
     lp_vc_queue u_vc_queue (
       .clk            (core_clk),
-      .rst_n          (top_rst_n),
+      .rst_n          (queue_rst_n[n]),
       .test_mode      (test_mode),
       .rxf_valid      (rxf_valid[n]),
       .rxf_flit       (rxf_flit[n]),
@@ -369,7 +385,7 @@ module dione_lp
   // CROSSBAR
   lp_crossbar u_crossbar (
     .clk          (core_clk),
-    .rst_n        (top_rst_n),
+    .rst_n        (crossbar_rst_n),
     .test_mode    (test_mode),
     .vc_ready     (vc_ready),
     .vc_route     (vc_route),
@@ -399,7 +415,7 @@ module dione_lp
     .ring_out_valid  (ring_out_valid),
     .ring_out_data   (ring_out_data),
     .core_clk        (core_clk),
-    .core_rst_n      (top_rst_n),
+    .core_rst_n      (regs_rst_n),
     .access_valid    (access_valid),
     .access_write    (access_write),
     .access_addr     (access_addr),
@@ -409,7 +425,7 @@ module dione_lp
 
   lp_top_regs u_top_regs (
     .clk           (core_clk),
-    .rst_n         (top_rst_n),
+    .rst_n         (regs_rst_n),
     .access_valid  (access_valid),
     .access_write  (access_write),
     .access_addr   (access_addr),
