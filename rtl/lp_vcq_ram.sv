@@ -38,6 +38,14 @@ module lp_vcq_ram
   localparam int MACROS = 3;
   localparam int STORED_W = MACRO_W * MACROS;
 
+  logic                    write_valid;
+  logic [INDEX_W-1:0]      write_index;
+  logic [FLIT_W-1:0]       write_flit;
+  logic                    write_gclk;
+  logic                    inject_arm;
+  logic                    inject_double;
+  logic [7:0]              inject_bit_a;
+  logic [7:0]              inject_bit_b;
   logic [1:0][CHECK_W-1:0] write_check;
   logic [CODED_W-1:0]      write_coded;
   logic [CODED_W-1:0]      inject_mask;
@@ -54,20 +62,52 @@ module lp_vcq_ram
   logic [FLIT_W-1:0]       fixed_flit;
   logic                    out_gclk;
 
+  // WRITE REGISTER
+  // The injection settings cross the die from the top's registers, so they are
+  // registered here. The write is registered with them, so it still takes the
+  // settings of its own cycle and inj_done keeps its timing.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      inject_arm <= 1'b0;
+    end else begin
+      write_valid <= wr_valid;
+      inject_arm <= inj_arm;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    inject_double <= inj_double;
+    inject_bit_a <= inj_bit_a;
+    inject_bit_b <= inj_bit_b;
+  end
+
+  lp_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (wr_valid),
+    .test_enable (test_mode),
+    .gclk        (write_gclk)
+  );
+
+  always_ff @(posedge write_gclk) begin
+    write_index <= wr_index;
+    write_flit <= wr_flit;
+  end
+
   // ENCODE
   for (genvar h = 0; h < 2; h++) begin : g_encode
     lp_secded_enc u_enc (
-      .data  (wr_flit[h*HALF_W +: HALF_W]),
+      .data  (write_flit[h*HALF_W +: HALF_W]),
       .check (write_check[h])
     );
   end
 
-  assign write_coded = {write_check[1], write_check[0], wr_flit};
+  assign write_coded = {write_check[1], write_check[0], write_flit};
 
   // ERROR INJECTION
   always_comb begin
     for (int i = 0; i < CODED_W; i++) begin
-      inject_mask[i] = inj_arm && ((inj_bit_a == 8'(i)) || (inj_double && (inj_bit_b == 8'(i))));
+      inject_mask[i] = inject_arm && ((inject_bit_a == 8'(i)) || (inject_double && (inject_bit_b == 8'(i))));
     end
   end
 
@@ -80,10 +120,10 @@ module lp_vcq_ram
       .rclk      (clk),
       .wclk      (clk),
       .rdata_out (read_word[m*MACRO_W +: MACRO_W]),
-      .wen_in    (wr_valid),
+      .wen_in    (write_valid),
       .ren_in    (rd_valid),
       .raddr_in  (rd_index),
-      .waddr_in  (wr_index),
+      .waddr_in  (write_index),
       .wdata_in  (write_word[m*MACRO_W +: MACRO_W]),
       .wmask_in  ({MACRO_W{1'b1}})
     );
@@ -155,6 +195,6 @@ module lp_vcq_ram
 
   // CHECKS
   a_no_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    wr_valid && rd_valid |-> wr_index != rd_index);
+    write_valid && rd_valid |-> write_index != rd_index);
 
 endmodule
