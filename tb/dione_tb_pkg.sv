@@ -518,14 +518,10 @@ package dione_tb_pkg;
     int echo_blocks;               // blocks sent with reset_seen set
     int echoes_received;           // blocks that echoed our epoch while our flag was set
     int control_ups;               // link ups on a good control word
-    int block_drops;               // link downs on a block from the unit
-    int frames_ignored;            // good frames taken for nothing while the flag was set
     int idle_closes;               // replayed frames closed as idle frames
-    int far_resets;
     int next_seq;
     int acked;
     int expected_seq;
-    bit core_reset_flag;
     int closing [6];
     int queue_peak [NUM_VC];
     int queue_now [NUM_VC];

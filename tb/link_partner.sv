@@ -520,7 +520,6 @@ module link_partner
     partner_status[PORT].next_seq = next_seq;
     partner_status[PORT].acked = acked;
     partner_status[PORT].expected_seq = expected_seq;
-    partner_status[PORT].core_reset_flag = core_reset_flag;
     partner_status[PORT].inside_packet = 0;
     for (int vc = 0; vc < NUM_VC; vc++) partner_status[PORT].inside_packet |= packet_open[vc];
     for (int vc = 0; vc < NUM_VC; vc++)
@@ -780,10 +779,7 @@ module link_partner
     // DOWN ON A BLOCK THAT NEEDS TRAINING
     // Other blocks are the unit's last ones before it went up and only realign the receiver.
     // One block with core_reset set is enough to go down, though not to act on the reset.
-    if (tx_up && (!far_rx_aligned || core_reset_now)) begin
-      partner_status[PORT].block_drops++;
-      link_down();
-    end
+    if (tx_up && (!far_rx_aligned || core_reset_now)) link_down();
 
     // FAR END CORE RESET
     // The actions repeat on every block of the event and change nothing after the first,
@@ -792,7 +788,6 @@ module link_partner
       if (!far_reset_event || far_epoch != far_event_epoch) begin
         far_reset_event = 1;
         far_event_epoch = far_epoch;
-        partner_status[PORT].far_resets++;
         partner_status[PORT].frames_lost += seq_distance(acked, next_seq);
         stream_blocked[SEND_STREAM] = 0;
         stream_window[SEND_STREAM] = 0;
@@ -908,10 +903,7 @@ module link_partner
 
     // NOTHING TAKEN WHILE OUR FLAG IS SET
     // Every frame that arrives now was sent before the unit saw our reset.
-    if (core_reset_flag) begin
-      partner_status[PORT].frames_ignored++;
-      return;
-    end
+    if (core_reset_flag) return;
     if (!tx_up && aligned) control_seen = 1;
 
     // ACK, NACK AND CREDIT
