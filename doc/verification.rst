@@ -24,17 +24,31 @@ twelve runs inside their time budget.
 The models are the following.
 
 - A link partner on each port is a full far end of the link protocol. It
-  trains with the core_reset flag, rx_aligned, reset_seen, expected sequence
-  and accepted and freed counts, and checks the block CRC. It sends frames with
-  CRC, sequence, ack and nack, keeps a retry window of 64 frames, replays on a
-  nack or its own replay timer, and sends under the shared-pool credit rule
-  against the unit's queue. Its receiver keeps a queue of 128 entries with 4
-  reserved per VC, frees entries after a set delay, and appends poisoned tails
-  under the pool rule after the unit's core reset. It can itself be core reset,
-  go silent, freeze its acks, corrupt a chosen word of a frame, treat a good
-  frame as bad, send one faulty training block, and send its transmitter
-  alone back to training while its receiver stays aligned, as a far end does
-  after its own tx reset.
+  trains with the core_reset flag, its epoch and the echo epoch, rx_aligned,
+  reset_seen, expected sequence and accepted and freed counts, and checks the
+  block CRC. It sends frames with CRC, sequence, ack and nack, keeps a retry
+  window of 64 frames, replays on a nack or its own replay timer, skips the
+  frames acknowledged while a replay runs, and sends under the shared-pool
+  credit rule against the unit's queue. Its receiver keeps a queue of 128
+  entries with 4 reserved per VC, frees entries after a set delay, and appends
+  poisoned tails under the pool rule after the unit's core reset.
+- The partner keeps the rules that the protocol models decided. Its epoch
+  toggles at each of its own core resets and at no other, and it clears its
+  flag only when two blocks in a row echo that epoch. While the flag is set it
+  takes nothing from frames and asks for no nack. It repeats the partner-reset
+  actions on every block that keeps the unit's agreed flag set, which returns
+  it to training and forgets earlier blocks, and until its own echo arrives it
+  counts no block for link up. Once up it drops to training only on a block
+  with rx_aligned clear or core_reset set. Other training words only realign
+  its receiver. In training it goes up on blocks as before, or at the end of a
+  block on a good control word, with that word's ack as the announced
+  sequence.
+- The partner can itself be core reset, go silent, freeze its acks, move a
+  frozen ack on by a set number of frames, send a nack with the first ack after
+  a freeze, corrupt a chosen word of a frame, treat a good frame as bad, send
+  one faulty training block, and send its transmitter alone back to training
+  while its receiver stays aligned, as a far end does after its own tx
+  reset.
 - A channel in each direction adds a latency in words and a skew of 0 to 3
   words per lane towards the unit, and can corrupt or drop words.
 - A router model on each router port sends packets of 1 to N flits under the
@@ -72,6 +86,21 @@ Checks
   the partner drops without a check.
 - The unit's credit rule never overfills the partner's queue, and its accepted
   counts in training agree with what it was sent.
+- The accepted and freed counts of every block from the unit fit the pool: at
+  most 120 entries beyond the 4 reserved per VC, and 128 in all. A poisoned
+  tail admitted against another VC's reserved entry shows here.
+- The unit's epoch changes with each of its core resets and with no other
+  reset, once its blocks from before the reset have left the channel. Its echo
+  epoch is zero without reset_seen. Once a partner's blocks have carried a new
+  epoch for 300 ns, every unit block with reset_seen echoes that epoch, and
+  300 ns after the partner cleared its flag the unit sets reset_seen no more.
+- The unit clears its own flag no sooner than the partner's first echo of its
+  epoch can have gone to the unit and a block come back (both channels, two
+  blocks and no time inside the unit), and sends no frame after a block with
+  its flag set.
+- No frame is replayed whose ack the partner sent 100 ns or more before the
+  frame arrives. The check is off in lane_errors, training, reset_core and
+  reset_phy, where damaged words and resets can hold acks back for longer.
 - No flit reaches a router without a credit, a router never holds more credits
   than ``TXQ_DEPTH``, and at rest every link and router credit has come home.
 - At the transmit pins, the four lane valid bits are equal, data moves only
@@ -110,7 +139,7 @@ Runs
      - All four partners send packets of 3 to 6 flits to router output 2 on one VC, which must take at least 65 flits per 100 cycles. Then, in two rounds, each partner streams one VC to a router output of its own, and every output must take 56.
      - R3
    * - nack_pos
-     - Corrupted words from the unit make the partners nack until the frames closed by a replay show slot valid 0001, 0011, 0111 and 1111, while the partners send 3% gap words. Then frames with one valid slot are replayed by the timer and compared, and a timeout of 100 cycles against 2,900 cycles of frozen acks restarts replays inside replayed frames. These replays must start 100 core cycles apart, within half a cycle on average from the second to the last. Partner 0 must get these frames whole, and CRC_ERRORS, ECC_CORRECTED and ECC_DETECTED read 0 on every port.
+     - Corrupted words from the unit make the partners nack until the frames closed by a replay show slot valid 0001, 0011, 0111 and 1111, while the partners send 3% gap words. Then frames with one valid slot are replayed by the timer and compared, and a timeout of 100 cycles against 2,900 cycles of frozen acks restarts replays inside replayed frames. These replays must start 100 core cycles apart, within half a cycle on average from the second to the last. Then partner 0 lets 48 frames of acks through during four timer replays of a full window, moves a frozen ack on by one frame 64 times at 58 to 64 cycles under a timeout of 64, and sends a nack 60 to 75 cycles into 16 short freezes of its acks. At least one replayed frame must be closed as an idle frame. Partner 0 must get these frames whole, and CRC_ERRORS, ECC_CORRECTED and ECC_DETECTED read 0 on every port.
      - R2, S2
    * - idle_crc
      - Routers stream to the links while the partners send only idle frames, three of them corrupted at different words. The unit must keep sending at more than 50 flits per 100 cycles, and CRC_ERRORS reads 3.
@@ -119,23 +148,179 @@ Runs
      - Corrupted and dropped words in both directions, acks frozen under REPLAY_TIMEOUT 200, and a silent partner under REPLAY_TIMEOUT 6, which must act as 64. Checks CRC_ERRORS, REPLAYS and TIMER_REPLAYS. Last, acks are frozen on every port for 700 cycles, and each port must fill its window to exactly 64 frames.
      - R6, T9
    * - training
-     - Lane skews of 0 to 3 words and idle gaps from power-on, partner core resets with new skews, and a live skew change that forces alignment loss. During that retraining one block flips core_reset under a good check and one carries a bad check. Then every partner sends its transmitter back to training four times, each time with a first block that flips core_reset. FRAMES_LOST stays 0 on every port.
+     - Lane skews of 0 to 3 words and idle gaps from power-on, partner core resets with new skews, and a live skew change that forces alignment loss. During that retraining one block flips core_reset under a good check and one carries a bad check. Then every partner sends its transmitter back to training four times, each time with a first block that flips core_reset, on which the unit may drop to training but must not answer a reset. FRAMES_LOST stays 0 on every port.
      - R8, T2
    * - ecc
      - Single and double errors injected over the ring into the retry buffer (with a replay forced) and the VC queue of every port, including double errors at stored bits 129 and 130, and single errors at bits 118 and 155 of port 0's retry buffer. Checks the counters, the arm bit clearing and the poison bit.
      - T4
    * - credits
-     - A stalled far queue on every port, filled by one VC to 4 + 120 entries and by a second VC to its 4 reserved ones, with the VCs in the other order on alternate ports. A stalled router output. Router ready lowered and raised, with nothing owed, with the transmit queue full, and with packets open towards the router.
+     - A stalled far queue on every port, filled by one VC to 4 + 120 entries and by a second VC to its 4 reserved ones, with the VCs in the other order on alternate ports. A stalled router output. Router ready lowered and raised, with nothing owed, with the transmit queue full, and with packets open towards the router. Last, port 1's queue drains while 16 frames from the unit in a row are damaged, and every credit must still come home.
      - S3, S5, T3, T5
    * - reset_core
-     - The unit's core reset in mid-traffic with a ring access waiting across it, the credit edge probe and a partner answering with an early reset_seen. A ring read as a second reset ends. A partner reset in mid-packet, the unit and all partners reset together, and a partner reset against a full queue.
+     - The unit's core reset in mid-traffic with a ring access waiting across it, the credit edge probe and a partner answering with an early reset_seen. A ring read as a second reset ends. Port 3 has channels 40 words long. The unit is reset again at partner 3's first echo, and partner 3 again at the unit's first echo. The unit is reset again as partner 3 goes up, then while partner 3's window holds sequence 0, and partner 0 while the unit's window towards it does. A partner reset in mid-packet and again after traffic. An rx reset of port 2 with a tx reset of partner 2, then partner 2's core reset before link up. The unit and all partners reset together, and a partner reset with VC 1 holding every shared entry and VC 0 traffic waiting.
      - R7, R8, S1, S3, S4, T1, T2, T7
    * - reset_phy
-     - Each rx and tx reset alone in mid-traffic, a tx reset held for 600 ns under REPLAY_TIMEOUT 64 with no timer replay, and a tx reset followed by traffic on one VC only. No flit may be lost or doubled, and CRC_ERRORS reads 0.
+     - Each rx and tx reset alone in mid-traffic. After an rx reset the partner must retrain, after a tx reset it must stay in data mode while the unit goes up on its control words. Each partner's transmitter then drops to training alone, and the partner must go up on a control word with the unit staying in data mode. An rx reset of port 3 with its queue full behind stalled routers, across which the partner's outstanding counts must not change. A tx reset held for 600 ns under REPLAY_TIMEOUT 64 with no timer replay, and a tx reset followed by traffic on one VC only. No flit may be lost or doubled, and CRC_ERRORS reads 0.
      - R8, T6, T8
    * - reset_ring
      - A ring reset during a write, a request during the reset, the request pair at edges 4 and 5 after it, and a hop beyond the last stop.
      - ring reset rule
+
+Cases from the protocol models
+==============================
+
+"Dione-LP design specification", section Protocol models, lists sixteen test
+cases taken from the models. Each is built in the run that the list names.
+Beside the checks in the table, every case is judged by the stream compare,
+the wait for every link to come up and the credits that must come home. None
+fails on the RTL of commit a676972, so none is listed as a miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 11 59
+
+   * - case
+     - run
+     - how it is built, and the check that judges it
+   * - core reset of one end while the partner's blocks of the previous handshake are in flight
+     - reset_core
+     - The unit is reset again as partner 3 sends its first echo, and partner 3 again at the unit's first echo, over channels 40 words long. The unit's flag may not clear sooner than an echo of its epoch can arrive, and its echo must carry the partner's new epoch.
+   * - frames sent before a core reset arrive after it and change no ack, credit or data
+     - reset_core
+     - The unit is reset as partner 3 goes up on the unit's blocks from before the reset. Partner 3's frames from sequence 0 reach the unit after the blocks on which it aligns again. No flit of them may reach a router, and partner 3 must count frames lost across the reset, which shows that frames were sent into it.
+   * - two core resets of one end separated by a link-up with traffic
+     - reset_core
+     - Two unit resets 500 cycles apart, and two resets of partner 1 after traffic, so that each epoch returns to its first value. The unit's epoch must change with each reset, and its echo must carry the partner's epoch.
+   * - rx reset of one end, tx reset of the other, then a core reset before link up
+     - reset_core
+     - An rx reset of port 2 with partner 2's transmitter sent back to training, and partner 2's core reset 20 cycles after the rx reset ends. The link must come up with the stream compare and the echo checks met.
+   * - sending end reset while a cut packet on VC 1 fills the shared entry and VC 0 has traffic waiting
+     - reset_core
+     - VC 1 fills its 4 reserved and all 120 shared entries of port 2's queue behind stalled routers with a packet open, and partner 2 is reset with VC 0 traffic to follow. Every unit block must keep its queue within the pool, and the packet must end in a poisoned tail.
+   * - partner takes a tx reset alone and goes up on the first good control word
+     - reset_phy
+     - Each partner's transmitter goes back to training alone. The partner must go up on a control word, and the unit must send no training word.
+   * - rx reset with a full VC queue, no count changes (R8)
+     - reset_phy
+     - Port 3's queue fills behind stalled routers and takes an rx reset. The partner's outstanding count per VC must be the same after the link comes up, and every entry must come back once the routers drain.
+   * - sequence wrapped so that 0 lies inside the partner's window at a core reset (R8)
+     - reset_core
+     - The unit is reset with partner 3's window across sequence 0, and partner 0 with its expected sequence at 1 to 3. The announced sequence must lie in the window at link up, and the accepted counts must agree.
+   * - ack arriving during a timer replay that covers the acknowledged frames
+     - nack_pos
+     - Four timer replays of a full window, during each of which the ack moves on by 48 frames. No frame may be replayed 100 ns after its ack left the partner.
+   * - timer expiry in the cycle of an ack that frees the oldest frame
+     - nack_pos
+     - With the window full and a timeout of 64, a frozen ack moves on by one frame 64 times, 58 to 64 cycles apart. Replayed frames are compared with their first transmission, and the replay check holds.
+   * - second replay request while replay words fill the FIFO beyond 8
+     - nack_pos
+     - 16 freezes of the acks for 60 to 75 cycles under a timeout of 64, each ended by a nack, so that the nack follows the timer's request by up to a few cycles. Frames must arrive whole over the clean channel.
+   * - nack at each of the five word positions, and replay of a frame with one valid slot (R2)
+     - nack_pos
+     - The frames closed by a replay must show slot valid 0001, 0011, 0111 and 1111, and a replayed frame with one valid slot is compared.
+   * - second replay request inside a replayed frame, which goes out as an idle frame
+     - nack_pos
+     - Replays restarted inside replayed frames. At least one replayed frame must come closed as an idle frame, slot valid zero over slots already sent.
+   * - CRC error on an idle frame with traffic in one direction only (R6)
+     - idle_crc
+     - The unit must keep sending at more than 50 flits per 100 cycles, and CRC_ERRORS reads 3.
+   * - lost word, so frames fail their CRC until the link retrains
+     - lane_errors
+     - A word towards port 1 is dropped. The unit must retrain, and CRC_ERRORS reads 16 or more.
+   * - credit field lost with a corrupted frame while no freed count changes afterwards
+     - credits
+     - Port 1's queue drains while 16 frames from the unit in a row are damaged, after which no count changes. Every credit must still come home.
+
+Rule checks seen to fail
+------------------------
+
+Each new check was seen to fail on a design that breaks the rule it judges. A
+scratch copy of the RTL of commit a676972, outside the repository, took one
+change at a time, and the run that holds the case was repeated in the
+simulator with the testbench of commit 541fed4, seed 1 and up to 40 errors.
+The table gives the first failure. Every run passed on the unchanged copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - change in the RTL
+     - run
+     - first failure
+   * - epoch left at 0 by a core reset
+     - reset_core
+     - unit's block carries epoch 0 after 1 core reset (first unit reset)
+   * - flag cleared on any reset_seen, whatever its echo epoch
+     - reset_core
+     - unit cleared its core_reset flag of epoch 1 before an echo of it could arrive (stale echoes, case 1)
+   * - echo epoch taken from the unit's own epoch
+     - reset_core
+     - unit echoes epoch 1, though every block since 3169.6 ns carried 0 (partner 3 reset again, case 1)
+   * - echo epoch sent without reset_seen
+     - reset_core
+     - training block has bits set outside its fields
+   * - reset_seen always set
+     - reset_core
+     - unit sets reset_seen with no core reset of the partner to answer
+   * - link up allowed with the unit's own flag set
+     - reset_core
+     - frame from the unit after a block with its core_reset flag set (case 2)
+   * - data taken from frames while the flag is set
+     - reset_core
+     - unexpected flit at router 2 from partner 3 (case 2)
+   * - poisoned tail admitted against any free entry
+     - reset_core
+     - unit announces 125 flits queued, 121 of them shared (case 5)
+   * - partner's reset never drops the transmit window
+     - reset_core
+     - partner 0 gets a flit without a head, then unexpected flits (wrapped window, case 8)
+   * - link taken down by any good block
+     - reset_phy
+     - port 0 went back to training on its partner's aligned blocks (case 6)
+   * - no link up on a control word
+     - reset_phy
+     - links not up after the unit's tx reset of port 0, and no partner goes up on a control word (case 6)
+   * - accepted and freed counts cleared by an rx reset
+     - reset_phy
+     - partner 0 sees freed count 0 beyond 92 flits sent (first rx reset, before case 7)
+   * - replay does not move on to acked at a frame boundary
+     - nack_pos
+     - frame 123 replayed though ack 27 went out 100 ns before (case 9)
+   * - replayed control word with sequence bit 6 inverted
+     - nack_pos
+     - frame 91 replayed though ack 27 went out 100 ns before
+   * - open frame never closed for a replay
+     - nack_pos
+     - only 1 timer replay against frozen acks, and later no replayed frame closed as an idle frame (cases 12 and 13)
+   * - acks taken only from data frames
+     - idle_crc
+     - frame 0 replayed though ack 64 went out 100 ns before (case 14)
+   * - no loss of alignment after 16 bad frames
+     - lane_errors
+     - traffic did not drain, and port 1 did not retrain (case 15)
+   * - credit field moves on only with data frames
+     - credits
+     - credits not all returned, first after the stalled router output and again in case 16
+
+Three changes left every testbench check passing.
+
+- The timer's start taken as the registered ``acked`` even in the cycle of an
+  ack (case 10). The builder takes no new frame while a request is pending, so
+  the freed frame's retry entry still holds its own flits, and the replay of
+  one frame that the partner already holds cannot be told apart at the pins
+  from one that the ack missed by a cycle.
+- The first word of a request waiting for the FIFO's normal fill like later
+  words (case 11). The FIFO still drains the words ahead of it, so the pins
+  show no gap. The RTL's own assertions on the six-cycle replay path fail in
+  ``lp_tx_replay`` and ``lp_tx_link``.
+- Later replay words kept only to the FIFO depth instead of its normal fill.
+  The promised count still keeps the FIFO from overflowing, and a second
+  request then starts a few words later, which the round trip of a nack does
+  not show.
+
+The cases with no check of their own, case 4 among them, rest on the stream
+compare, the link-up wait and the echo and epoch checks, which failed above
+on the changes that they answer.
 
 Throughput figure
 =================
@@ -150,11 +335,12 @@ window edge can split a frame, so a rate may read up to about 0.2 above 58.8.
 Results
 =======
 
-These runs are on the RTL of commit 001a469 with ``NUM_VC`` at 2 and the
-testbench of commit a5fd426. ``bench_flit_rate_pct`` is 58.8, and single_vc
-reaches 58.8. The times are for one run each in Verilator (``--binary
---timing``, seed 1) under the sign-off harness, which took 19.6 s for all
-twelve.
+These runs are on the RTL of commit a676972, the first with every rule of
+the protocol models, with ``NUM_VC`` at 2 and the testbench of commit 541fed4.
+``bench_flit_rate_pct`` is 58.8, and single_vc reaches 58.8. The times are for
+one run each in Verilator (``--binary --timing``, seed 1) under the sign-off
+harness, which took 26.8 s for all twelve by its own count, against 19.6 s
+before the model cases. nack_pos takes the largest share.
 
 .. list-table::
    :header-rows: 1
@@ -165,61 +351,67 @@ twelve.
      - the simulator
      - result
    * - workload
-     - 1.1 s
+     - 1.4 s
      - pass
      - 58.8 sent and 58.8 accepted on every port, no flit after one of its own VC
    * - single_vc
-     - 1.4 s
+     - 0.8 s
      - pass
      - 58.8
    * - hotspot
-     - 1.5 s
+     - 1.2 s
      - pass
      - router 2 takes 72.7 flits per 100 cycles on one VC
    * - nack_pos
-     - 2.6 s
+     - 7.7 s
      - pass
-     - closing frames 0001, 0011, 0111, 1111 seen 1, 2, 7 and 6 times, 27 replays restarted, timer replays 94.277 ns apart
+     - closing frames 0001, 0011, 0111, 1111 seen 2, 2, 5 and 7 times, 28 replays restarted, timer replays 93.982 ns apart, 416 frames compared while the ack moved in steps, 4 replayed frames closed as idle frames
    * - idle_crc
-     - 0.8 s
+     - 1.0 s
      - pass
      -
    * - lane_errors
-     - 1.6 s
+     - 1.9 s
      - pass
      - every window filled to 64
    * - training
-     - 1.5 s
+     - 2.1 s
      - pass
      -
    * - ecc
-     - 2.8 s
+     - 3.2 s
      - pass
      -
    * - credits
-     - 2.3 s
+     - 1.9 s
      - pass
-     -
+     - 8 flits still held by partner 1 when the 16 damaged frames end, all home after
    * - reset_core
-     - 1.8 s
+     - 3.5 s
      - pass
-     -
+     - unit reset with partner 3's window at 108 to 1
    * - reset_phy
-     - 1.6 s
+     - 2.4 s
      - pass
-     -
+     - port 3 queue held 128 flits across its rx reset
    * - reset_ring
-     - 0.5 s
+     - 0.8 s
      - pass
      -
 
-Every run was also repeated with seeds 2 to 6, with the same results. The
-twelve ran so on the testbench of commit e519d6b, and workload, nack_pos and
+In the simulator, which runs four-state, all twelve runs of commit 541fed4
+end with ``BENCH PASS`` with seeds 1 to 4, and the simulator exits with status
+0. The testbench of commit a2fc389, which only drops counters that no run
+reads, passes the twelve under the harness in 24.4 s with the same figure.
+
+Before the model cases, every run was also repeated with seeds 2 to 6, with
+the same results. The twelve ran so on the testbench of commit e519d6b, and workload, nack_pos and
 ecc, which commit a5fd426 changed, ran so on that commit. In the simulator,
 which runs four-state, all twelve runs of commit a5fd426 end with ``BENCH
 PASS`` and the simulator exits with status 0.
 
-With ``NUM_VC`` at 4, in a copy of the RTL package outside the repository,
+On the RTL of commit 001a469 with ``NUM_VC`` at 4, in a copy of the RTL
+package outside the repository,
 all twelve runs pass, and the workload and single_vc both reach 58.8. With
 ``NUM_VC`` at 6 eleven runs fail as the ports come up, because the unit
 returns a ninth credit for VC 0 on ``rtrR_in_credit`` against its eight queue
@@ -333,6 +525,13 @@ the harness catches 29 of 30 and 17 of 20, in 589 s. With the testbench of
 commit a5fd426 it still catches 29 of 30 and 17 of 20, with the same four
 survivors, in 800 s. The draw was the same for every result, and the numbers
 below are those of the harness's list.
+
+After the protocol models' rules went into the RTL, the harness draws from the
+RTL of commit a676972. With the testbench of commit 541fed4 it catches 29 of 30
+and 17 of 20 (96.7% and 85%) in 847 s. The four survivors, 13, 91, 93 and 96,
+are the mutants 13, 91, 94 and 97 of the earlier draw below, at the same lines
+and for the same reasons. The table and the reasons that follow use the
+earlier numbers.
 
 .. list-table::
    :header-rows: 1
@@ -616,6 +815,17 @@ list keeps a row for the partition's mutants that no longer fails.
      - 27 of 30
      - 14 of 20
      - 9
+   * - 541fed4
+     - 28 of 30
+     - 15 of 20
+     - 7
+
+The last row is on the RTL of commit a676972, from which the check draws anew,
+in 574 s (93.3% and 75%). One more mutant, 22, was proved equivalent. The
+survivors 8, 15, 90, 91, 95, 106 and 108 are the earlier 8, 15, 90, 91, 95,
+107 and 109, for the reasons given above. The earlier survivors 30 and 101 have
+no match in the new draw, and the replay burst count of 101 left the RTL with
+the new replay rule.
 
 Open items
 ==========
@@ -624,10 +834,25 @@ Open items
   port comes up, and the crossbar's assertion ``a_packet_starts`` fails in
   hotspot. The bench runs only at the package's own ``NUM_VC``, so this shows
   only in a copy with 6.
-- Mutants 13 and 94 survive, as given in section Mutants. The time from an rx
-  reset to link up is not checked.
-- Nine mutants survive the partition's check, as given in section Mutants in
-  the partition. Its control bar passes with no margin.
+- Mutants 13 and 94 (13 and 93 in the new draw) survive, as given in section
+  Mutants. The time from an rx reset to link up is not checked.
+- Case 10 of the protocol models is built, but in this RTL a timer start in
+  the cycle of an ack changes nothing at the pins, and no run shows that the
+  timer ever expired in the very cycle of an ack. The moving ack makes it
+  likely, not certain.
+- Case 11 is judged at the pins only by whole frames and the replay compare.
+  A first replayed word that waits for the FIFO's normal fill is caught only
+  by the RTL's own assertions on the six-cycle path.
+- The replay check allows 100 ns from an ack leaving the partner, so a replay
+  that misses an ack by less passes. It is off in lane_errors, training,
+  reset_core and reset_phy. The echo checks wait 300 ns in the same way.
+- Seven mutants survive the partition's check on the RTL of commit a676972,
+  as given in section Mutants in the partition. Its control bar passes with a
+  margin of one.
+- A third core reset of one end while echoes of the first are still in flight
+  would be ended by them, since the epoch has one bit, as "Dione-LP design
+  specification", section Protocol models, notes. The bench does not build
+  that case.
 - The one-VC streams in hotspot cover 8 of the 32 combinations of router
   output, VC and port, so a bubble after a grant on another combination would
   pass.
