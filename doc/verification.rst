@@ -402,7 +402,8 @@ before the model cases. nack_pos takes the largest share.
 In the simulator, which runs four-state, all twelve runs of commit 541fed4
 end with ``BENCH PASS`` with seeds 1 to 4, and the simulator exits with status
 0. The testbench of commit a2fc389, which only drops counters that no run
-reads, passes the twelve under the harness in 24.4 s with the same figure.
+reads, passes the twelve under the harness in 24.4 s with the same figure, on
+the RTL of commit df4a434.
 
 Before the model cases, every run was also repeated with seeds 2 to 6, with
 the same results. The twelve ran so on the testbench of commit e519d6b, and workload, nack_pos and
