@@ -78,13 +78,7 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 foreach port {0 1 2 3} {
     set lane_inputs [get_ports "p${port}_rx_data* p${port}_rx_valid*"]
     set_input_delay -clock p${port}_rx_clk -max 550 $lane_inputs
-    if {[info exists ::scan_mode_free] && $::scan_mode_free} {
-        # The layout takes shift's 0 ps minimum here, so that one hold repair
-        # covers both modes.
-        set_input_delay -clock p${port}_rx_clk -min 0 $lane_inputs
-    } else {
-        set_input_delay -clock p${port}_rx_clk -min 300 $lane_inputs
-    }
+    set_input_delay -clock p${port}_rx_clk -min 300 $lane_inputs
 }
 
 # PHY TRANSMIT
