@@ -319,6 +319,8 @@ module dione_lp_tb;
       partner_cfg[p].replay_check = 1;
       partner_cfg[p].ack_step = 0;
       partner_cfg[p].nack_now = 0;
+      partner_cfg[p].reset_in_place = 0;
+      partner_cfg[p].reset_pause = 0;
       corrupt_request[p].count = 0;
       reject_request[p] = 0;
       for (int d = 0; d < 2; d++) begin

@@ -526,6 +526,70 @@
     ring.write(0, TOP_REG_VCQ_DETECTED + port, '0);
   endtask
 
+  // INJECTIONS INTO A VC QUEUE UNDER A STREAM
+  // Frames come in back to back, so the first queue write after the arming write often falls
+  // in the very next cycle, and only that write may be corrupted. The ring crossing hides
+  // which core cycle that is, so each injection must give exactly one event, and a poisoned
+  // flit must belong to a frame that reached the pins within the span of its ring write.
+  localparam real RECEIVE_PATH_NS = 40.0;   // bound on a frame's way from the pins to the queue
+
+  task automatic inject_queue_stream(int port, int count);
+    logic [31:0] arm;
+    realtime issued [$];
+    realtime answered [$];
+    int singles;
+    int doubles;
+    int poisoned;
+
+    poisoned = poison_seen[UP + port];
+    poison_pin_time[UP + port].delete();
+    partner_cfg[port].length_min = 4;
+    partner_cfg[port].length_max = 8;
+    partner_cfg[port].budget = -1;
+    partner_cfg[port].traffic = 1;
+    wait_core(200);
+
+    singles = 0;
+    doubles = 0;
+    for (int i = 0; i < count; i++) begin
+      bit double;
+      int bit_a;
+      int bit_b;
+      double = i % 2;
+      bit_a = double ? (i % 4 == 1 ? 144 : 152) + i % 8 : (i * 37) % 160;
+      bit_b = double ? (i % 4 == 1 ? 144 : 152) + (i + 3) % 8 : 0;
+      arm = {8'd0, bit_b[7:0], bit_a[7:0], 4'd0, port[1:0], double, 1'b1};
+      if (double) begin
+        poison_allowed[UP + port]++;
+        issued.push_back($realtime);
+      end
+      ring.write(0, TOP_REG_ECC_INJECT, arm);
+      if (double) answered.push_back($realtime);
+      if (double) doubles++;
+      else singles++;
+      wait_core(30);
+    end
+
+    partner_cfg[port].traffic = 0;
+    settle($sformatf("after VC queue injections under a stream on port %0d", port));
+    expect_top(TOP_REG_ECC_INJECT, arm & ~32'h1, "ECC_INJECT");
+    expect_top(TOP_REG_VCQ_CORRECTED + port, singles, "VCQ_CORRECTED");
+    expect_top(TOP_REG_VCQ_DETECTED + port, doubles, "VCQ_DETECTED");
+    if (poison_seen[UP + port] - poisoned != doubles)
+      fail($sformatf("port %0d: %0d double errors in the VC queue under a stream gave %0d poisoned flits", port,
+                     doubles, poison_seen[UP + port] - poisoned));
+    foreach (poison_pin_time[UP + port][i])
+      if (i < issued.size() && (poison_pin_time[UP + port][i] < issued[i] - RECEIVE_PATH_NS
+                                || poison_pin_time[UP + port][i] > answered[i]))
+        fail($sformatf("port %0d: poisoned flit reached the pins at %0.1f ns, outside the ring write at %0.1f to %0.1f ns",
+                       port, poison_pin_time[UP + port][i], issued[i], answered[i]));
+    note($sformatf("port %0d: %0d single and %0d double injections into the VC queue under a stream", port,
+                   singles, doubles));
+    ring.write(0, TOP_REG_VCQ_CORRECTED + port, '0);
+    ring.write(0, TOP_REG_VCQ_DETECTED + port, '0);
+    poison_allowed[UP + port] = 0;
+  endtask
+
   task automatic run_ecc();
     inject_retry(0, 0, 37, 0);
     inject_retry(0, 1, 145, 150);
@@ -549,6 +613,9 @@
     inject_retry(2, 0, 150, 0);
     inject_queue(0, 0, 80, 0);
     inject_queue(3, 0, 150, 0);
+
+    // Injections armed while port 1's queue takes a stream
+    inject_queue_stream(1, 16);
   endtask
 
   // CREDIT EXHAUSTION AND ROUTER READY
@@ -689,6 +756,7 @@
     int echoes;
     int ups;
     int lost;
+    int in_place;
     write_port(1, REG_CONTROL, 700);
     for (int p = 0; p < PORTS; p++) begin
       partner_cfg[p].length_min = 2;
@@ -868,6 +936,31 @@
                    + partner_status[2].poisoned_tails_made + partner_status[3].poisoned_tails_made,
                    router_status[0].poisoned_tails + router_status[1].poisoned_tails
                    + router_status[2].poisoned_tails + router_status[3].poisoned_tails));
+
+    // PARTNER RESET WHILE THE UNIT WAITS IN TRAINING
+    // Port 0 is held in its tx reset, so the unit trains and cannot go up, and partner 0 sends
+    // its transmitter back to training. Once the unit holds aligned blocks from it, partner 0
+    // is core reset in place, with its receiver still aligned, and sends nothing for 200 words
+    // after its first block. The tx reset ends in that silence. The unit's last block then
+    // carries rx_aligned and core_reset set, with no second block to confirm the flag, and the
+    // unit must stay in training until the partner's flag clears.
+    traffic('1, '1);
+    wait_core(200);
+    #0.2;
+    tx_rst_n[0] = 1'b0;
+    partner_cfg[0].retrain = 1;
+    #100;
+    in_place = partner_status[0].resets_in_place;
+    partner_cfg[0].reset_pause = 200;
+    partner_cfg[0].reset_in_place = 1;
+    `WAIT_CORE_UNTIL(partner_status[0].resets_in_place != in_place, "for partner 0's reset in place")
+    #20;
+    @(posedge tx_clk[0]);
+    #0.1;
+    tx_rst_n[0] = 1'b1;
+    wait_links_up("after partner 0's reset during the unit's tx reset");
+    wait_core(300);
+    drain("after partner 0's reset during the unit's tx reset");
   endtask
 
   // RX AND TX RESETS ALONE

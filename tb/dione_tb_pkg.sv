@@ -237,6 +237,7 @@ package dione_tb_pkg;
   int stream_reset_window [STREAMS];
   int poison_allowed [STREAMS];
   int poison_seen [STREAMS];
+  realtime poison_pin_time [STREAMS][$];  // unit pin time of each poisoned flit, in order
   int delivered [STREAMS];
   int discarded [STREAMS];
   int lost [STREAMS];
@@ -298,6 +299,7 @@ package dione_tb_pkg;
     if (flit !== expected[stream][vc][0].flit) begin
       poison_allowed[stream]--;
       poison_seen[stream]++;
+      poison_pin_time[stream].push_back(expected[stream][vc][0].pin_time);
     end
     if (!discard && lost_packet >= 0 && lost_packet == expected[stream][vc][0].packet)
       fail($sformatf("%s: packet %0d resumed after losing flits", where, lost_packet));
@@ -438,6 +440,8 @@ package dione_tb_pkg;
     bit replay_check;      // no replay of a frame whose ack went out long before
     int ack_step;          // frozen ack moves on by this many frames once
     bit nack_now;          // next control word with acks free carries a nack
+    bit reset_in_place;    // core reset at the next block boundary, receiver kept aligned
+    int reset_pause;       // words sent idle after the first block of that reset
   } partner_cfg_t;
 
   typedef struct {
@@ -516,6 +520,7 @@ package dione_tb_pkg;
     int window_peak;
     int retrains;
     int echo_blocks;               // blocks sent with reset_seen set
+    int resets_in_place;
     int echoes_received;           // blocks that echoed our epoch while our flag was set
     int control_ups;               // link ups on a good control word
     int idle_closes;               // replayed frames closed as idle frames

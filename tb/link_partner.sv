@@ -20,6 +20,7 @@ module link_partner
   localparam int TIMER_DEFAULT = 600;
   localparam real ECHO_SETTLE = 300.0;   // ns for a flag or echo change to come round the link
   localparam real ACK_SETTLE = 100.0;    // ns for an ack to stop the replay of the frames it covers
+  localparam real RESET_DRAIN = 60.0;    // ns for the unit to stop its frames once our reset block is in
 
   typedef struct {
     realtime time_sent;
@@ -32,6 +33,8 @@ module link_partner
   bit epoch;                 // toggled by our own core reset and cleared by none
   realtime epoch_start;
   realtime flag_clear_time;
+  realtime reset_block_arrival;  // our first block of a core reset, whole at the unit's pins
+  bit reset_block_sent;
 
   // TRANSMIT STATE
   word_t out_words [$];
@@ -53,6 +56,7 @@ module link_partner
   int last_vc;
   int announced;
   int corrupt_wait;
+  int pause_words;
 
   // PACKETS WAITING TO GO OUT
   flit_t source [1 << VC_W][$];        // power-of-two size steps round a simulator fault with queue arrays
@@ -194,6 +198,9 @@ module link_partner
     ack_frozen = 0;
     announced = 0;
     corrupt_wait = 0;
+    pause_words = 0;
+    reset_block_sent = 0;
+    reset_block_arrival = 1.0e12;
     vc_turn = 0;
     aligned = 0;
     data_mode = 0;
@@ -293,6 +300,10 @@ module link_partner
     payload[TP_RESET_SEEN] = reset_seen_out;
     payload[BLOCK_EPOCH] = epoch;
     payload[BLOCK_ECHO] = reset_seen_out && far_epoch;
+    if (core_reset_flag && !reset_block_sent) begin
+      reset_block_sent = 1;
+      reset_block_arrival = $realtime + 4 * LINK_PERIOD + channel_delay(PORT);
+    end
     if (reset_seen_out) begin
       if (echoes_sent[far_epoch] == 0) first_echo[far_epoch] = $realtime;
       echoes_sent[far_epoch]++;
@@ -504,16 +515,39 @@ module link_partner
       run_frees();
       admit_tails();
       run_timer();
-      if (out_words.size() == 0) build_next();
-      if (random_below(random_state, 100) < partner_cfg[PORT].gap_percent) begin
+
+      // CORE RESET IN PLACE
+      // The receiver runs on its own clock and stays aligned, so the first block of the reset
+      // follows the last one before it at once, with rx_aligned and core_reset both set.
+      if (out_words.size() == 0 && partner_cfg[PORT].reset_in_place) begin
+        bit was_aligned;
+        was_aligned = aligned;
+        partner_cfg[PORT].reset_in_place = 0;
+        core_reset();
+        aligned = was_aligned;
+        epoch_start = $realtime;
+        build_block();
+        pause_words = partner_cfg[PORT].reset_pause;
+        partner_cfg[PORT].reset_pause = 0;
+        partner_status[PORT].resets_in_place++;
+      end
+
+      if (out_words.size() == 0 && pause_words > 0) begin
+        pause_words--;
         send_valid <= '0;
         send_data <= '0;
       end else begin
-        int tag;
-        send_data <= out_words.pop_front();
-        send_valid <= '1;
-        tag = out_tags.pop_front();
-        if (tag != 0) set_pin_time(SEND_STREAM, tag - 1, $realtime + channel_delay(PORT));
+        if (out_words.size() == 0) build_next();
+        if (random_below(random_state, 100) < partner_cfg[PORT].gap_percent) begin
+          send_valid <= '0;
+          send_data <= '0;
+        end else begin
+          int tag;
+          send_data <= out_words.pop_front();
+          send_valid <= '1;
+          tag = out_tags.pop_front();
+          if (tag != 0) set_pin_time(SEND_STREAM, tag - 1, $realtime + channel_delay(PORT));
+        end
       end
     end
     partner_status[PORT].idle = tx_up && !replay_active && acked == next_seq && !in_reset;
@@ -900,6 +934,18 @@ module link_partner
       fail($sformatf("partner %0d: frame from the unit after a block with its core_reset flag set", PORT));
     far_core_reset = 0;
     last_core_reset = 0;
+
+    // NO LINK UP ON BLOCKS FROM BEFORE OUR RESET
+    // Once our first block of a core reset is in, every block we send carries the flag until
+    // the unit has echoed it, so the unit has no block to go up on. It may only finish the
+    // frames that it had formed, which leave its pins within RESET_DRAIN.
+    if (core_reset_flag) begin
+      realtime unit_sent;
+      unit_sent = $realtime - (channel_cfg[FROM_UNIT][PORT].latency + 7) * LINK_PERIOD;
+      if (unit_sent > reset_block_arrival + RESET_DRAIN)
+        fail($sformatf("partner %0d: unit sent a frame at %0.1f ns, though our core_reset block reached it at %0.1f ns",
+                       PORT, unit_sent, reset_block_arrival));
+    end
 
     // NOTHING TAKEN WHILE OUR FLAG IS SET
     // Every frame that arrives now was sent before the unit saw our reset.
