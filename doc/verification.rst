@@ -48,7 +48,9 @@ The models are the following.
   a freeze, corrupt a chosen word of a frame, treat a good frame as bad, send
   one faulty training block, and send its transmitter alone back to training
   while its receiver stays aligned, as a far end does after its own tx
-  reset.
+  reset. It can also take a core reset in place at a block boundary, with
+  its receiver still aligned and no silence before the first block of the
+  reset, and then send nothing for a set number of words.
 - A channel in each direction adds a latency in words and a skew of 0 to 3
   words per lane towards the unit, and can corrupt or drop words.
 - A router model on each router port sends packets of 1 to N flits under the
@@ -94,6 +96,12 @@ Checks
   epoch is zero without reset_seen. Once a partner's blocks have carried a new
   epoch for 300 ns, every unit block with reset_seen echoes that epoch, and
   300 ns after the partner cleared its flag the unit sets reset_seen no more.
+- While a partner's own core_reset flag is set, no frame reaches it that the
+  unit sent more than 60 ns after the partner's first block of that reset had
+  reached the unit. Every block the partner sends until the unit's echo carries
+  the flag, so the unit has no block to go up on, and 60 ns covers the frames
+  that it had already formed. The unit's send time is taken as the arrival
+  less the channel and seven words.
 - The unit clears its own flag no sooner than the partner's first echo of its
   epoch can have gone to the unit and a block come back (both channels, two
   blocks and no time inside the unit), and sends no frame after a block with
@@ -116,6 +124,11 @@ Checks
   request held at ring edge 4 is ignored and one at edge 5 served. The first
   training word goes out at the edges given for each reset.
 - Control outputs are never unknown once the reset has acted.
+- Each injection into a VC queue armed under a stream gives exactly one
+  corrected or detected read, and each double error poisons exactly one flit.
+  That flit's frame must have reached the unit's pins after the ring write that
+  armed it was issued, less 40 ns for the receive path, and before the write's
+  response came back.
 - Register values and counters read over the ring match what the models saw,
   and error counters that a run does not provoke read zero.
 
@@ -151,13 +164,13 @@ Runs
      - Lane skews of 0 to 3 words and idle gaps from power-on, partner core resets with new skews, and a live skew change that forces alignment loss. During that retraining one block flips core_reset under a good check and one carries a bad check. Then every partner sends its transmitter back to training four times, each time with a first block that flips core_reset, on which the unit may drop to training but must not answer a reset. FRAMES_LOST stays 0 on every port.
      - R8, T2
    * - ecc
-     - Single and double errors injected over the ring into the retry buffer (with a replay forced) and the VC queue of every port, including double errors at stored bits 129 and 130, and single errors at bits 118 and 155 of port 0's retry buffer. Checks the counters, the arm bit clearing and the poison bit.
+     - Single and double errors injected over the ring into the retry buffer (with a replay forced) and the VC queue of every port, including double errors at stored bits 129 and 130, and single errors at bits 118 and 155 of port 0's retry buffer. Checks the counters, the arm bit clearing and the poison bit. Last, 8 single and 8 double errors are armed into port 1's VC queue while partner 1 streams packets of 4 to 8 flits, so that the first write after the arming write often falls in the next cycle.
      - T4
    * - credits
      - A stalled far queue on every port, filled by one VC to 4 + 120 entries and by a second VC to its 4 reserved ones, with the VCs in the other order on alternate ports. A stalled router output. Router ready lowered and raised, with nothing owed, with the transmit queue full, and with packets open towards the router. Last, port 1's queue drains while 16 frames from the unit in a row are damaged, and every credit must still come home.
      - S3, S5, T3, T5
    * - reset_core
-     - The unit's core reset in mid-traffic with a ring access waiting across it, the credit edge probe and a partner answering with an early reset_seen. A ring read as a second reset ends. Port 3 has channels 40 words long. The unit is reset again at partner 3's first echo, and partner 3 again at the unit's first echo. The unit is reset again as partner 3 goes up, then while partner 3's window holds sequence 0, and partner 0 while the unit's window towards it does. A partner reset in mid-packet and again after traffic. An rx reset of port 2 with a tx reset of partner 2, then partner 2's core reset before link up. The unit and all partners reset together, and a partner reset with VC 1 holding every shared entry and VC 0 traffic waiting.
+     - The unit's core reset in mid-traffic with a ring access waiting across it, the credit edge probe and a partner answering with an early reset_seen. A ring read as a second reset ends. Port 3 has channels 40 words long. The unit is reset again at partner 3's first echo, and partner 3 again at the unit's first echo. The unit is reset again as partner 3 goes up, then while partner 3's window holds sequence 0, and partner 0 while the unit's window towards it does. A partner reset in mid-packet and again after traffic. An rx reset of port 2 with a tx reset of partner 2, then partner 2's core reset before link up. The unit and all partners reset together, and a partner reset with VC 1 holding every shared entry and VC 0 traffic waiting. Last, partner 0 is reset in place while port 0 is in a tx reset and holds aligned blocks from it, and is silent for 200 words after its first block.
      - R7, R8, S1, S3, S4, T1, T2, T7
    * - reset_phy
      - Each rx and tx reset alone in mid-traffic. After an rx reset the partner must retrain, after a tx reset it must stay in data mode while the unit goes up on its control words. Each partner's transmitter then drops to training alone, and the partner must go up on a control word with the unit staying in data mode. An rx reset of port 3 with its queue full behind stalled routers, across which the partner's outstanding counts must not change. A tx reset held for 600 ns under REPLAY_TIMEOUT 64 with no timer replay, and a tx reset followed by traffic on one VC only. No flit may be lost or doubled, and CRC_ERRORS reads 0.
@@ -322,6 +335,48 @@ The cases with no check of their own, case 4 among them, rest on the stream
 compare, the link-up wait and the echo and epoch checks, which failed above
 on the changes that they answer.
 
+Queue injection and partner reset
+---------------------------------
+
+Two gaps were closed later. No run wrote a VC queue entry in the cycle right
+after the ring write that arms an injection, and no run let the unit hold a
+partner's block with rx_aligned and core_reset set that a second block had not
+yet confirmed. Each new case was seen to fail on a scratch copy of the RTL of
+commit df4a434 with the testbench of commit 6e31168, seed 1. Both runs passed
+on the unchanged copy and, with the testbench of commit a2fc389, on the changed
+ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - change in the RTL
+     - run
+     - first failure
+   * - VC queue macros written from the wrapper's inputs instead of its write register, with the injection settings still registered
+     - ecc
+     - router 3 gets a poisoned flit from partner 1 with no double error outstanding, at 9466 ns in the streamed injections
+   * - a block with its own core_reset set counts for link up before a second block confirms it (``!last_core_reset`` left out of ``block_ready``)
+     - reset_core
+     - partner 0: unit sent a frame at 10767.5 ns, though our core_reset block reached it at 10705.3 ns
+
+The first change takes four lines, because the write register holds the valid,
+index and flit. The settings then lag the write by a cycle. A write in the
+first armed cycle is missed and the next write, if any, is corrupted, and an
+injection whose first write comes later corrupts it and a write in the cycle
+after it too. Under the stream, 10 of the 16 injections met a write in the
+first armed cycle, counted with a display in a scratch copy.
+
+The partner-reset rule has a second form in ``lp_tx_link``, the clear of
+``partner_block_seen`` and ``partner_frame_after_block`` on ``partner_reset``.
+Taking ``partner_reset`` out of that clear still passes every run, and we
+judge the change equivalent in this RTL. ``partner_reset`` rises only with the
+``block_valid`` of a block whose core_reset is set, so ``last_core_reset``
+stays set until the next block or a good control word, and ``block_ready``
+needs it clear. A good control word sets ``partner_frame_after_block`` in
+either form, and a partner in its core reset sends no frames. Its frames from
+before the reset reach the unit ahead of its blocks.
+
 Throughput figure
 =================
 
@@ -335,12 +390,14 @@ window edge can split a frame, so a rate may read up to about 0.2 above 58.8.
 Results
 =======
 
-These runs are on the RTL of commit a676972, the first with every rule of
-the protocol models, with ``NUM_VC`` at 2 and the testbench of commit 541fed4.
-``bench_flit_rate_pct`` is 58.8, and single_vc reaches 58.8. The times are for
-one run each in Verilator (``--binary --timing``, seed 1) under the sign-off
-harness, which took 26.8 s for all twelve by its own count, against 19.6 s
-before the model cases. nack_pos takes the largest share.
+These runs are on the RTL of commit df4a434, with ``NUM_VC`` at 2 and the
+testbench of commit 6e31168, which adds the streamed queue injections and the
+partner reset in place. ``bench_flit_rate_pct`` is 58.8, and single_vc reaches
+58.8. The times are for one run each in Verilator (``--binary --timing``, seed
+1) under the sign-off harness, which took 29.6 s for all twelve by its own
+count, against 24.4 s before these two cases and 19.6 s before the model
+cases. nack_pos takes the largest share. The notes in the last column are
+those of the testbench of commit 541fed4 and did not change.
 
 .. list-table::
    :header-rows: 1
@@ -351,59 +408,60 @@ before the model cases. nack_pos takes the largest share.
      - the simulator
      - result
    * - workload
-     - 1.4 s
+     - 1.0 s
      - pass
      - 58.8 sent and 58.8 accepted on every port, no flit after one of its own VC
    * - single_vc
-     - 0.8 s
+     - 0.9 s
      - pass
      - 58.8
    * - hotspot
-     - 1.2 s
+     - 1.8 s
      - pass
      - router 2 takes 72.7 flits per 100 cycles on one VC
    * - nack_pos
-     - 7.7 s
+     - 7.1 s
      - pass
      - closing frames 0001, 0011, 0111, 1111 seen 2, 2, 5 and 7 times, 28 replays restarted, timer replays 93.982 ns apart, 416 frames compared while the ack moved in steps, 4 replayed frames closed as idle frames
    * - idle_crc
-     - 1.0 s
+     - 0.9 s
      - pass
      -
    * - lane_errors
-     - 1.9 s
+     - 1.7 s
      - pass
      - every window filled to 64
    * - training
-     - 2.1 s
+     - 2.4 s
      - pass
      -
    * - ecc
-     - 3.2 s
+     - 3.7 s
      - pass
-     -
+     - 8 single and 8 double injections into port 1's queue under a stream
    * - credits
-     - 1.9 s
+     - 2.1 s
      - pass
      - 8 flits still held by partner 1 when the 16 damaged frames end, all home after
    * - reset_core
-     - 3.5 s
+     - 4.9 s
      - pass
      - unit reset with partner 3's window at 108 to 1
    * - reset_phy
-     - 2.4 s
+     - 2.6 s
      - pass
      - port 3 queue held 128 flits across its rx reset
    * - reset_ring
-     - 0.8 s
+     - 0.6 s
      - pass
      -
 
-In the simulator, which runs four-state, all twelve runs of commit 541fed4
-end with ``BENCH PASS`` with seeds 1 to 4, and the simulator exits with status
-0. The testbench of commit a2fc389, which only drops counters that no run
-reads, passes the twelve under the harness in 24.4 s with the same figure, on
-the RTL of commit df4a434.
+In the simulator, which runs four-state, all twelve runs of commit 6e31168
+end with ``BENCH PASS`` with seed 1, and ecc and reset_core also with seeds 2
+to 4. All twelve runs of commit 541fed4 end so with seeds 1 to 4, and the
+simulator exits with status 0. The testbench of commit a2fc389, which only
+drops counters that no run reads, passes the twelve under the harness in
+24.4 s with the same figure, on the RTL of commit df4a434.
 
 Before the model cases, every run was also repeated with seeds 2 to 6, with
 the same results. The twelve ran so on the testbench of commit e519d6b, and workload, nack_pos and
@@ -837,13 +895,27 @@ Open items
   only in a copy with 6.
 - Mutants 13 and 94 (13 and 93 in the new draw) survive, as given in section
   Mutants. The time from an rx reset to link up is not checked.
-- Case 10 of the protocol models is built, but in this RTL a timer start in
-  the cycle of an ack changes nothing at the pins, and no run shows that the
-  timer ever expired in the very cycle of an ack. The moving ack makes it
-  likely, not certain.
-- Case 11 is judged at the pins only by whole frames and the replay compare.
-  A first replayed word that waits for the FIFO's normal fill is caught only
-  by the RTL's own assertions on the six-cycle path.
+- Rules 7 and 8 of the protocol models (cases 10 and 11) show nothing at the
+  pins, so no testbench check judges them. The first word of rule 8, issued
+  in stage 1 without a test, is checked only by two of the RTL's own
+  assertions: the one in ``lp_tx_replay`` that a request on an idle pipeline
+  is never held back, and the one in ``lp_tx_link`` that the first replayed
+  word is written into the FIFO six core cycles after the decoded request.
+  Both failed on the change that made the first word wait. The later words of
+  rule 8, kept to the normal fill of 8, and the timer start of rule 7, no
+  lower than the current ``acked``, have no assertion, and the changes that
+  broke them passed every check, also in nack_pos with the testbench of
+  commit 6e31168 on the RTL of commit df4a434. A second request behind a FIFO filled to
+  its depth starts only a few words later at the pins, and the specification
+  gives no bound from a nack at the receive pins to the replayed word at the
+  transmit pins that could tell the two apart. No run shows that the timer
+  ever expired in the very cycle of an ack. The moving ack makes it likely,
+  not certain.
+- The streamed VC queue injections cannot name the write that was corrupted,
+  because the arming write crosses from ``ring_clk``. A poisoned flit is held
+  only to a frame that reached the pins between 40 ns before its ring write
+  and the write's response, and each injection to one event. A wrapper that
+  corrupted exactly the second write after arming, and no other, would pass.
 - The replay check allows 100 ns from an ack leaving the partner, so a replay
   that misses an ack by less passes. It is off in lane_errors, training,
   reset_core and reset_phy. The echo checks wait 300 ns in the same way.
