@@ -101,7 +101,11 @@ Checks
   reached the unit. Every block the partner sends until the unit's echo carries
   the flag, so the unit has no block to go up on, and 60 ns covers the frames
   that it had already formed. The unit's send time is taken as the arrival
-  less the channel and seven words.
+  less the channel and seven words. A partner whose receiver lost alignment
+  in its reset drops frames until a training block, so in the passing runs no
+  frame meets this check. On the change that it answers, the first failing
+  frame left the unit 62 ns after the block arrived, and frames went on for
+  the 200 silent words that follow it.
 - The unit clears its own flag no sooner than the partner's first echo of its
   epoch can have gone to the unit and a block come back (both channels, two
   blocks and no time inside the unit), and sends no frame after a block with
