@@ -68,16 +68,7 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # here is 10 ps wider on each side for the top's wires.
 set lane_inputs [get_ports {rx_data* rx_valid*}]
 set_input_delay -clock rx_clk -max 560 $lane_inputs
-if {[info exists ::scan_mode_free] && $::scan_mode_free} {
-    # The layout takes shift's minimum here, 0 ps from the registers' mean
-    # clock arrival, so that one hold repair covers the capture flops in both
-    # modes. A minimum of 0 ps from the pin would pad every lane bit by the
-    # clock's insertion, and the derates on that padding alone spread the
-    # arrivals at the capture flops past the lane's 40 ps.
-    set_input_delay {*}[at_mean_arrival rx_clk] -min 0 $lane_inputs
-} else {
-    set_input_delay -clock rx_clk -min 290 $lane_inputs
-}
+set_input_delay -clock rx_clk -min 290 $lane_inputs
 
 # PHY TRANSMIT
 # Each lane is timed against its own forwarded clock, 10 ps tighter than the

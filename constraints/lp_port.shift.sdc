@@ -57,10 +57,15 @@ set_output_delay {*}$ring_outside -max 2250 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # PHY PORTS
+# The PHY drives the lane pins 300 ps or more after its lane clock in every
+# mode, and the capture flops take their scan inputs in shift. A minimum of
+# 0 ps from the registers' clock would pad every lane bit, and the derates on
+# the padding alone spread the arrivals at the capture flops past the lane's
+# 40 ps.
 set rx_outside [at_mean_arrival rx_clk]
 set lane_inputs [get_ports {rx_data* rx_valid*}]
 set_input_delay {*}$rx_outside -max 2250 $lane_inputs
-set_input_delay {*}$rx_outside -min 0 $lane_inputs
+set_input_delay -clock rx_clk -min 290 $lane_inputs
 
 set tx_outside [at_mean_arrival tx_clk]
 set lane_outputs [get_ports {tx_data* tx_valid*}]

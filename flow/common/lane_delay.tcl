@@ -28,8 +28,10 @@ proc port_arrival {port clock scene {rise_only 0}} {
 }
 
 # Data-to-clock skew of a lane at its pins: the latest data bit against the
-# late forwarded clock, and the earliest against the early one. The forwarded
-# clock rises half a tx_clk period after the edge that launched the data.
+# early forwarded clock, and the earliest against the late one, as the derates
+# allow. The forwarded clock rises half a tx_clk period after the edge that
+# launched the data. The common clock path's credit is left out, which widens
+# both sides alike and so leaves the choice of delay cell as it is.
 proc lane_skew {lane scene} {
   set half [expr {[get_property [get_clocks tx_clk] period] / 2.0}]
   lassign [port_arrival "tx_fclk\[$lane\]" tx_fclk$lane $scene 1] clock_early clock_late
@@ -44,8 +46,8 @@ proc lane_skew {lane scene} {
     lappend data_early $early
     lappend data_late $late
   }
-  set late_skew [expr {[tcl::mathfunc::max {*}$data_late] - ($clock_late - $half)}]
-  set early_skew [expr {[tcl::mathfunc::min {*}$data_early] - ($clock_early - $half)}]
+  set late_skew [expr {[tcl::mathfunc::max {*}$data_late] - ($clock_early - $half)}]
+  set early_skew [expr {[tcl::mathfunc::min {*}$data_early] - ($clock_late - $half)}]
   return [list $early_skew $late_skew]
 }
 

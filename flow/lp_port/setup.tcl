@@ -44,7 +44,7 @@ set lane_delay_cells {
 }
 
 # Inputs whose shift budget starts earlier than their mission one, by clock.
-set shift_inputs {rx_clk {rx_data* rx_valid*}}
+set shift_inputs {}
 
 # ECO
 set port_buffer BUFx4_ASAP7_75t_R
