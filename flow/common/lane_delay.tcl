@@ -1,19 +1,18 @@
-# Early and late arrival at a port, from report_arrival, after one edge of a
-# clock: both transitions, or only the one that the port carries where it
-# carries that clock itself.
-proc port_arrival {port clock scene {edge "^"} {transition ""}} {
+# Early and late arrival at a port, from report_arrival, after the rising edge
+# of a clock: both transitions, or only the rise where the port carries that
+# clock itself.
+proc port_arrival {port clock scene {rise_only 0}} {
   utl::redirectStringBegin
   report_arrival -scene $scene -digits 2 [get_ports $port]
   set text [utl::redirectStringEnd]
-  set mark [expr {$edge eq "^" ? "\\^" : $edge}]
   set early {}
   set late {}
   foreach line [split $text "\n"] {
-    if {![regexp "^\\($clock $mark\\)(.*)$" $line -> values]} {
+    if {![regexp "^\\($clock \\^\\)(.*)$" $line -> values]} {
       continue
     }
-    foreach {kind pair} [string trim $values] {
-      if {$transition ne "" && $kind ne $transition} {
+    foreach {edge pair} [string trim $values] {
+      if {$rise_only && $edge ne "r"} {
         continue
       }
       if {[regexp {^(-?[\d.]+):(-?[\d.]+)$} $pair -> min max]} {
@@ -30,13 +29,12 @@ proc port_arrival {port clock scene {edge "^"} {transition ""}} {
 
 # Data-to-clock skew of a lane at its pins: the latest data bit against the
 # early forwarded clock, and the earliest against the late one, as the derates
-# allow. The forwarded clock falls on the tx_clk edge that launches the data
-# and rises half a period later, and both of its edges count, since the
-# inverter that drives it is faster falling than rising. The common clock
-# path's credit is left out, which widens both sides alike and so leaves the
-# choice of delay cell as it is.
+# allow. The forwarded clock rises half a tx_clk period after the edge that
+# launched the data. The common clock path's credit is left out, which widens
+# both sides alike and so leaves the choice of delay cell as it is.
 proc lane_skew {lane scene} {
-  set period [get_property [get_clocks tx_clk] period]
+  set half [expr {[get_property [get_clocks tx_clk] period] / 2.0}]
+  lassign [port_arrival "tx_fclk\[$lane\]" tx_fclk$lane $scene 1] clock_early clock_late
   set data_early {}
   set data_late {}
   set ports [list "tx_valid\[$lane\]"]
@@ -48,13 +46,8 @@ proc lane_skew {lane scene} {
     lappend data_early $early
     lappend data_late $late
   }
-  set early_skew 1e9
-  set late_skew -1e9
-  foreach edge {^ v} transition {r f} start [list [expr {$period / 2.0}] $period] {
-    lassign [port_arrival "tx_fclk\[$lane\]" tx_fclk$lane $scene $edge $transition] clock_early clock_late
-    set late_skew [expr {max($late_skew, [tcl::mathfunc::max {*}$data_late] - ($clock_early - $start))}]
-    set early_skew [expr {min($early_skew, [tcl::mathfunc::min {*}$data_early] - ($clock_late - $start))}]
-  }
+  set late_skew [expr {[tcl::mathfunc::max {*}$data_late] - ($clock_early - $half)}]
+  set early_skew [expr {[tcl::mathfunc::min {*}$data_early] - ($clock_late - $half)}]
   return [list $early_skew $late_skew]
 }
 
