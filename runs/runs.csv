@@ -22,3 +22,11 @@ dione_lp-12,,dione_lp,route,,,-0.9,,63,71087,M6 straps off the partitions' north
 dione_lp-13,52afa07,dione_lp,eco,34.1,0.0,4.1,,2,71954,band of rows below the partitions (die 179.66 um) with 1073 port buffers; M6 straps from the partition edge; slew repair on global routes; sign-off slack passes every timing item and electrical fails only 16 tx_fclk port buffers (figures from sign-off)
 dione_lp-14,,dione_lp,route,,,,,115,,dione_lp-13 without slew repair on global routes; ECO had 1213 slew buffers to add and its route ran on at 3 to 18 violations; stopped
 dione_lp-15,90be347,dione_lp,eco,,,5.2,,4,71956,ECO of dione_lp-13 with the 16 tx_fclk outputs buffered; 4 router violations; flow figures; sign-off not finished
+lp_port-9,67994bf,lp_port,eco,96.8,0.0,8.5,0,0,10234,stitcher keeps the 344 synchronizer first stages off chain ends; whole sign-off passes every check but gatesim (router flits before the first reset); figures from sign-off
+dione_lp-16,67994bf,dione_lp,eco,-23.4,-40.0,5.2,,6,72150,on lp_port-9; injection settings and the top's last reset stage cross the die; receive lane spread 150 to 193 ps at SS from hold padding inside the partition; flow figures
+lp_port-10,a4b2b99,lp_port,eco,24.5,0.0,9.4,0,0,10272,RTL with the protocol models' rules; flow figures; its sign-off was stopped for lp_port-11
+dione_lp-17,a2fc389,dione_lp,route,,,,,,,reset copies and registered injection settings on lp_port-10; stopped for dione_lp-18
+lp_port-11,3ecca8c,lp_port,eco,17.9,0.0,9.5,0,0,10197,receive lane minimum from the registers' mean clock arrival; 2203 hold buffers at the clock stage against 2837; receive spread still 39 to 99 ps at SS
+dione_lp-18,3ecca8c,dione_lp,eco,43.7,0.0,5.1,,4,72081,on lp_port-11; first whole sign-off of the top; flow figures
+lp_port-12,988292d,lp_port,eco,22.4,0.0,9.3,0,0,10170,receive lane pins keep the PHY's minimum in shift; 1780 hold buffers; receive spread 19 to 38 ps and transmit skew -40.1 to +63.5 ps at SS; flow figures
+lp_port-13,149a5e4,lp_port,eco,21.5,0.0,8.5,0,0,10172,forwarded clock delay chosen on both edges takes HB3; transmit skew -65.3 to +54.7 ps at SS; flow reverted
