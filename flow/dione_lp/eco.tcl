@@ -27,6 +27,68 @@ global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer
 
+# ROUTER VIOLATIONS
+# The router's own repair leaves a few end-of-line keep-outs on M5 at the pins
+# of the middle queue macros. The nets in each violation and every net with
+# wires within 1 um of it are torn up and routed again, twice at most.
+proc violation_boxes {report} {
+  set boxes {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $file
+  return $boxes
+}
+
+proc nets_near {boxes margin} {
+  set block [ord::get_db_block]
+  set windows {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend windows [list [ord::microns_to_dbu [expr {$x0 - $margin}]] [ord::microns_to_dbu [expr {$y0 - $margin}]] \
+      [ord::microns_to_dbu [expr {$x1 + $margin}]] [ord::microns_to_dbu [expr {$y1 + $margin}]]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set box [$wire getBBox]
+    if {$box eq "NULL"} {
+      continue
+    }
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  set boxes [violation_boxes $reports/eco_drc.rpt]
+  if {[llength $boxes] == 0} {
+    break
+  }
+  set nets [nets_near $boxes 1.0]
+  puts "router violations: round $round tears up [llength $nets] nets around [llength $boxes] markers"
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer
+}
+
 # FILL
 filler_placement {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 global_connect
