@@ -112,10 +112,36 @@ puts [format "clock: %d balance buffers, top registers %.1f ps against partition
   $step $arrival $target]
 set_dont_touch [get_cells $trunk_cells]
 
-# Each macro clock pin joins the nearest leaf that clocks registers.
+# Each macro clock pin joins the nearest leaf that clocks registers, among the
+# leaves that no clock gate feeds: a gated leaf would clock the macro only when
+# some other register's enable is high.
+proc ungated {inst} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|CKBUF|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
+  if {![string match clkbuf_* [$inst getName]] || ![ungated $inst]} {
     continue
   }
   set output [[$inst findITerm Y] getNet]
@@ -126,6 +152,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
+if {[llength $leaves] == 0} {
+  utl::error FLW 60 "clock: no ungated register leaf for the macro clock pins"
+}
+puts "clock: [llength $leaves] ungated register leaves for [llength $macro_clock_pins] macro clock pins"
 foreach iterm $macro_clock_pins {
   lassign [pin_centre [list $iterm]] x y
   set best ""
