@@ -53,6 +53,13 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "reset pins, each through lp_reset_sync into core_clk and ring_clk; the PHY resets go straight to the partitions' own synchronizers"
 
+[[crossing]]
+scheme = "reset"
+from = ["p*_rx_rst_n", "p*_tx_rst_n"]
+to = ["u_port*.rx_rst_n", "u_port*.tx_rst_n"]
+modes = ["func"]
+reason = "PHY reset pins, wired straight to the partitions' pins, each of which enters an lp_reset_sync of its own lane clock inside the partition"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
