@@ -32,7 +32,12 @@ $(MODEL_BUILD)/tx_pipeline.m: model/tx_pipeline.m
 	mkdir -p $(MODEL_BUILD)
 	cp $< $@
 
-$(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.m
+# The verifier generator comes from Debian's packages.
+.PHONY: model-tools
+model-tools:
+	command -v $(RUMUR) > /dev/null || (apt-get update -q && apt-get install -y -q rumur)
+
+$(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.m | model-tools
 	$(RUMUR) --deadlock-detection stuck --threads $(MODEL_THREADS) --output $(MODEL_BUILD)/$*.c $<
 	$(MODEL_CC) -O2 -mcx16 -o $@ $(MODEL_BUILD)/$*.c -lpthread
 
