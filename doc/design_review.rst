@@ -6,13 +6,24 @@ The plan was reviewed before design work against the requirements, by working
 concrete cases through it. The first review found R1 to R12. A second review,
 of the plan with the shared queue pool and the reset changes, found S1 to S5.
 All findings were accepted and the plan changed. Each row names the test or
-run that covers it, and its status. Testbench statuses are at commit 657fce6,
-where all twelve testbench runs pass, in Verilator under the project's
-sign-off (bench check 24 of 24 items, ``bench_flit_rate_pct`` 58.8) and in the
-simulator, with seed 1. "Dione-LP top-level tests" gives what each run does.
-The message and pipeline models are not in the repository at that commit, so
-no row is covered by them yet. Layout statuses (R9 to R12) are on the final
-layouts of both levels, runs ``lp_port-8`` and ``dione_lp-10``.
+run that covers it, and its status.
+
+Testbench statuses are for the testbench of commit 6e31168 on the RTL of
+commit df4a434, with ``NUM_VC`` at 2. All twelve runs pass in Verilator under
+the project's sign-off (29.6 s for the twelve, ``bench_flit_rate_pct`` 58.8)
+and in the simulator with seed 1, where ecc and reset_core also pass with
+seeds 2 to 4. This testbench holds the sixteen cases taken from the protocol
+models. "Dione-LP top-level tests" gives what each run does and where its
+checks are weak.
+
+The message model and the transmit pipeline model ran without error, with the
+sizes and times given in "Dione-LP design specification", section Protocol
+models, Results. Where a row names a model, its status says what the model
+checks of that case and what the models leave out. The eight counterexamples
+that the models found are recorded in that section with the rule decided for
+each and its place in the RTL, and are not repeated here as rows. Layout
+statuses (R9 to R12) are on the final layouts of both levels, runs
+``lp_port-8`` and ``dione_lp-10``.
 
 .. list-table::
    :header-rows: 1
@@ -29,49 +40,49 @@ layouts of both levels, runs ``lp_port-8`` and ``dione_lp-10``.
      - high
      - 16 words, of which normal traffic fills 8 and the rest take the closing frame and the replay.
      - workload at ``NUM_VC`` 2, 4 and 6
-     - Passing at ``NUM_VC`` 2, and at 4 in a copy of the package outside the repository (Verilator only), 58.8 each. Open at 6, where each router is given a ninth credit for VC 0 against its 8 queue entries as the ports come up. The cause is not yet found.
+     - Passing at ``NUM_VC`` 2, where workload reaches 58.8 sent and 58.8 accepted on every port. Other sizes ran on the RTL of commit 001a469, in a copy of the package outside the repository (Verilator only), and were not repeated on later commits. At 4 all twelve runs passed with 58.8 in workload and single_vc. Open at 6, where each router is given a ninth credit for VC 0 against its 8 queue entries as the ports come up, and hotspot stops at 147 ns on the crossbar's assertion ``a_packet_starts``. The cause is not yet found.
    * - R2
      - A nack decoded inside frame 45 put frame 37's first word after two words of frame 45. Every later frame then straddled two and failed its CRC, with the lanes still aligned. A partly filled frame could not be replayed as sent.
      - high
      - The open frame is closed with empty slots during replay stages 1 to 4. A 64 x 4 slot-valid table and a replay CRC register.
      - nack_pos (a nack at each of the five word positions, a frame with one valid slot), pipeline model
-     - Passing in nack_pos, where a nack just before slot 0 cannot be told apart from one at the control word. Pipeline model not yet run.
+     - Passing in nack_pos, where the frames closed by a replay showed slot valid 0001, 0011, 0111 and 1111 (2, 2, 5 and 7 times) and a replayed frame with one valid slot is compared. A nack just before slot 0 cannot be told apart from one at the control word. The pipeline model (``tx_pipeline``, 10,830,591 states, no error) takes a replay request at any word of the frame being built, up to three per run, and checks that the FIFO takes whole frames, that no replayed word lands inside a frame being closed and that a replayed slot reads the retry entry written by its own frame ("Dione-LP design specification", section Protocol models). A copy whose builder starts new frames during a replay fails that check. The model's timer replay in the cycle of an ack decided rule 7, a start no lower than the current acked, which the RTL already held and no testbench check sees. The CRC and the zero word of an empty replayed slot are not modelled.
    * - R3
      - Ports 0 and 1 each held a three-flit packet on VC 1 for output 2. Grants per flit sent A.head, B.head, A.body, B.body on router VC 1.
      - high
      - Allocation per packet, holding the (output, VC) pair from head to tail. Route, head and tail of each entry in flops.
      - hotspot, with the check that packets stay whole on every router VC
-     - Passing.
+     - Passing in hotspot, where router 2 takes 72.7 flits per 100 cycles on one VC against the 65 required.
    * - R4
      - One VC streamed from router port 0 has a credit loop of 9 cycles, so 4 flits per VC in ``lp_tx_queue`` carried 0.44 flits per cycle against 0.588.
      - high
      - 8 flits per VC, at least 6 needed.
      - single_vc
-     - Passing, 58.8.
+     - Passing in single_vc, 58.8.
    * - R5
      - The throughput figure counted words of data frames, so a builder that sent one valid slot per frame read as full rate.
      - medium
      - ``flit_rate_pct`` counts valid slots per 100 core cycles, 58.8 at full rate, goal 58.
      - workload, single_vc
-     - Passing, 58.8 in both.
+     - Passing, 58.8 in both (in workload, sent and accepted on every port).
    * - R6
      - B sent only idle frames. One of them had a CRC error, after which A ignored all later frames from B, so B's acks and credits never reached A.
      - high
      - Every frame with a good CRC yields its ack, nack and credit fields. Only the data of an unexpected frame is dropped.
      - idle_crc, lane_errors, message model
-     - Passing in idle_crc and lane_errors. Message model not yet run.
+     - Passing in idle_crc, where CRC_ERRORS reads 3 and the unit keeps sending above 50 flits per 100 cycles, and in lane_errors. The protocol models added one exception to the fix, which the RTL already kept. An end whose own core-reset flag is set takes nothing from frames ("Dione-LP design specification", section Protocol models, Findings and decisions, rule 2). In the message model (``link_messages``, 4,368,226 states, no error) end 1 sends only idle frames, and the channel can corrupt or lose one of them or a word in it. The model checks that no ack taken from them lies outside the window, that the queue never overflows and that every flit arrives once and in order. It does not check liveness, and an end that stops taking the partner's acks still has its replay timer to run, so the model would not report the failing case itself.
    * - R7
      - core_rst_n held for 100 ns mid-traffic reset only core_clk. The rx side filled its FIFO against a stuck pointer, and the tx side read three stale words.
      - high
      - core_rst_n is also synchronized into each port's rx_clk and tx_clk, where it acts as an rx and tx reset.
      - reset_core with an access in the first cycle after it, sign-off crossing check
-     - Passing in reset_core. The crossing check is planned on the final netlists of both levels.
+     - Passing in reset_core, with a ring access waiting across the reset and the credit edge probe, which checks the first transfer after the reset at its edge. The first lane word taken after a core reset is not checked at the pins. Sign-off's crossing check passed 8 of 9 items on the partition in its release run on commit 7cd3bbc, and its one miss, a scan chain that ended on a synchronizer's first stage, lay outside the reset ("First whole sign-off of the partition", section Results of the partition). The top's crossing check has not run.
    * - R8
      - After one end's core reset the cumulative credit counts of the two ends disagreed, and an announced sequence 0 could fall inside the partner's wrapped window.
      - high
      - Training carries the core_reset flag, the expected sequence and the accepted counts. The partner drops its window, and the reset end takes its counts from the partner.
      - reset_core, reset_phy (rx reset with a full queue), training (wrapped window), message model
-     - Passing in all three runs. Message model not yet run.
+     - Passing in all three runs, which now hold the two R8 cases taken from the protocol models. Port 3's queue held 128 flits across its rx reset with the partner's outstanding counts unchanged, and the unit was reset with partner 3's window at 108 to 1. The message model (``link_messages``, sequence modulo 4, window of 2 frames) takes one rx, tx or core reset per run and checks that every announced sequence lies in the window at link up and that the counts taken in training never overfill the queue, with no error. Its counterexamples of a core reset decided rules 1 to 4. The stale echo and the partner reset were built into the RTL at commits 22f2e53 and 6d5c94e, the other two already held, and the training rule for a link up on a good control word, with that word's ack as the announced sequence, went in at commits d18f386 and 5f6c60c ("Dione-LP design specification", section Protocol models, Rules in the RTL). A third core reset of one end while echoes of the first are still in flight is built neither in the model nor in the testbench, because the epoch has one bit.
    * - R9
      - The top was balanced to the partition clock pins, while a partition adds about 200 ps behind its pin. Skew over both levels was at least 200 ps against the 100 ps cap.
      - high
@@ -101,31 +112,31 @@ layouts of both levels, runs ``lp_port-8`` and ``dione_lp-10``.
      - high
      - The partner's receiver appends a poisoned tail for each open packet. Its transmitter discards the rest of packets it had partly sent.
      - reset_core, message model
-     - Passing in reset_core. Message model not yet run.
+     - Passing in reset_core, where partner resets cut packets in mid-packet and a cut packet on VC 1 ends in a poisoned tail. Both message model runs (``link_messages`` and ``link_messages_pool``, no error) check that packets stay whole at the receiver, so a packet cut by the partner's reset must be closed by its poisoned tail before the next head. The crossbar's held pairs are not modelled, since the models leave out the router interface ("Dione-LP design specification", section Protocol models, What the models leave out).
    * - S2
      - A second replay request arrived while a replayed frame was going out and cut it short, so the receiver lost framing.
      - high
      - A replayed frame already whole in the replay pipeline goes out as first sent. One cut short is closed with slot valid zero, so it counts as idle. The replay then restarts with whole frames.
      - nack_pos, pipeline model
-     - Passing in nack_pos. Pipeline model not yet run.
+     - Passing in nack_pos, where 28 replays restarted inside replayed frames and 4 replayed frames were closed as idle frames. The pipeline model (``tx_pipeline``, no error) lets each of its three requests per run meet a replayed frame at any word, and checks that the FIFO still takes whole frames and that the first replayed word of every request reaches the FIFO in stage 5. It found that a second request behind a replay that had filled the FIFO beyond 8 words missed stage 5, and the rule decided for it went into the RTL at commit 0e2eede ("Dione-LP design specification", section Protocol models, Findings and decisions, rule 8). That rule shows nothing at the pins, and only two of the RTL's own assertions check its first word ("Dione-LP top-level tests", section Open items).
    * - S3
      - After a core reset of the unit alone, the router still held its old credit counts while the unit restarted from zero, and the credits never matched again.
      - high
      - Router ready in both directions. Credits restart from zero on both sides when the port comes up.
      - credits, reset_core
-     - Passing.
+     - Passing in credits and reset_core.
    * - S4
      - After a core reset the reset end knew how many flits the partner had accepted but not how many entries it had freed, so it could not tell its outstanding credits.
      - high
      - Training also carries the freed count of each VC, which the reset end loads as its far-freed count.
      - reset_core, credits
-     - Passing.
+     - Passing in reset_core and credits.
    * - S5
      - A static region gives one VC 32 entries, which cover a credit loop of 51 ns. The design's own link credit loop is about 71 ns before any PHY delay, so one VC alone reached at most 72% of link rate.
      - high
      - One pool of 128 entries with 4 reserved per VC and the rest shared, kept by the sender's credit rule.
      - single_vc, credits
-     - Passing.
+     - Passing in single_vc at 58.8 with queue frees 30 ns late, and in credits, where one VC fills 4 + 120 entries of a stalled far queue.
 
 Review of the changed plan
 ==========================
@@ -134,8 +145,9 @@ The plan as changed after the first two reviews (link-up rule, poisoned tails,
 router ready, shared pool) was reviewed again in the same way, from the
 requirements and the plan alone. It found T1 to T9, and all were accepted. T3
 needs no change to the unit, and the row gives the reason. The fixes stand in
-the specification and the interface, and the RTL at commit 657fce6 follows all
-of them.
+the specification and the interface. The RTL of commit df4a434 follows all of
+them, with T2 and T6 refined by the rules of the protocol models as those rows
+give.
 
 .. list-table::
    :header-rows: 1
@@ -152,53 +164,53 @@ of them.
      - high
      - A tail is appended only when the sender's pool rule, computed from accepted minus freed, would admit a flit of its VC.
      - reset_core with the queue filled as in the case, message model
-     - Passing in reset_core. Message model not yet run.
+     - Passing in reset_core, where VC 1 holds its 4 reserved and all 120 shared entries of port 2's queue with a packet open and partner 2 is reset with VC 0 traffic to follow. Every unit block keeps the queue within the pool, and the packet ends in a poisoned tail. The pool run of the message model (``link_messages_pool``, two VCs with 3 entries and 1 reserved each, one core reset, 6,081,348 states) checks that the queue never overflows, with no error. It found this case with the tail taken against another VC's reserved entry, and the rule decided for it, a tail that waits until the far end's credit rule would grant its VC one more entry, was already held in the RTL ("Dione-LP design specification", section Protocol models, Rules in the RTL). A copy that admits the tail on any free entry reports a queue overflow.
    * - T2
      - Training blocks had no check. A flipped core_reset bit made B drop its window, discard packets whose heads A had already queued, and zero its counts, so B could overfill A's queue by 12. A flipped reset_seen bit let the reset end A clear its flag early, B kept its window at sequences 70 to 77, and A's nack for sequence 0 fell outside it, so the link never carried data again.
      - high
      - Training blocks carry a CRC-32 over P[223:0] in P[255:224], and a failing block is ignored. A change of core_reset or reset_seen is acted on only when two consecutive good blocks agree.
      - training with single blocks that carry a flipped core_reset or reset_seen bit or a bad check, message model
-     - Passing in training. Message model not yet run.
+     - Passing in training, where one block flips core_reset under a good check and one carries a bad check during a retrain, and each partner's transmitter retrains four times with a first block that flips core_reset. Since commit 6d5c94e a single block with core_reset set takes an up link down and never counts for link up, while the partner-reset actions still wait for two blocks that agree. The run therefore lets the unit drop to training on the flipped block and fails it if it answers a reset. It also passes in reset_core. The message model can lose one block per run, which is how a receiver treats a block with a bad check, and reports no error. It acts on every single block, though, with no agreement of two blocks and no flipped bit under a good check, so that part of the row rests on the testbench alone ("Dione-LP design specification", section Protocol models, Rules in the RTL).
    * - T3
      - A head granted one cycle before the router lowered ready_in reached the pins after link_up fell and was dropped, although its entry was freed and its pair stayed held. After the port came back up, body and tail went out without a head.
      - high
      - No change to the unit, because its own state stays consistent. The dropped flits' entries are freed, and the held pair is released by the tail. The router discards flits that arrive while its side is down and a packet body that arrives without its head.
      - credits, with router ready lowered inside packets under full traffic
-     - Passing.
+     - Passing in credits, where router ready is lowered and raised with nothing owed, with the transmit queue full and with packets open towards the router.
    * - T4
      - A double error at stored bits 129 and 130 (both in half 1) of a VC queue entry changed tail and VC of the flit sent to the router, so the router buffered it in another VC without a credit while the unit released the pair. The retry buffer had the same exposure, where a changed VC corrupted the partner's accepted count.
      - medium
      - The VC queue output takes head, tail, VC and route from its side flops and the grant, and poison from the decoder. The retry buffer keeps head, tail and VC of each slot in a 256 x 5 table of flops, from which a replay takes them. The route of a replayed flit still comes from the retry buffer, so a double error there can send a poisoned flit to the wrong router output at the partner.
      - ecc, double errors at bits 129 and 130 in a VC queue entry and in a retry buffer slot
-     - Passing. The route of a replayed flit stays a known limit ("Dione-LP design specification", section Replay).
+     - Passing in ecc, which now also arms 8 single and 8 double errors into port 1's VC queue under a stream. Each injection must give one event and each double error must poison one flit. The streamed case cannot name the write that was corrupted, so a wrapper that corrupted only the second write after arming would pass. The route of a replayed flit stays a known limit ("Dione-LP design specification", section Replay).
    * - T5
      - The interface promised 8 credits per VC at port up, while the specification returned one per free entry. With two packets queued in VC 0, 8 credits would overflow its queue.
      - medium
      - One credit per free entry at port up, in both documents, with no fixed count per VC.
      - credits, port up with flits queued in VC 0
-     - Passing.
+     - Passing in credits.
    * - T6
      - A tx reset flushed the last credit count of VC 0. Round robin over the VCs whose count had changed never named VC 0 again while the others stayed busy, so 16 shared entries stayed charged, and with three idle VCs the active VC was left about 47 entries against the 71 ns loop.
      - medium
      - The credit field goes round all VCs, one per frame, whatever has changed. At every link up far_freed is also taken from the partner's training block.
      - credits and reset_phy, with a tx reset in mid-traffic and one VC idle after it
-     - Passing.
+     - Passing in credits and in reset_phy, with a tx reset followed by traffic on one VC only. Since commit d18f386 only a link up on blocks takes far_freed from the partner's last block. A link up on a good control word keeps the counts, and the credit fields bring them up to date within ``NUM_VC`` frames ("Dione-LP design specification", section Training).
    * - T7
      - Both ends left a core reset together with their flags set. With the state "partner flag seen clear" reset to not seen, neither end answered the other's flag, and both stayed in training.
      - medium
      - The state resets to seen clear, so an end answers the partner's core_reset flag after its own reset.
      - reset_core with the partner reset in the same cycle, message model
-     - Passing in reset_core. Message model not yet run.
+     - Passing in reset_core, where the unit and all partners are reset together. The message model starts every run with both ends leaving a core reset together with their flags set, which is this case, and reports no error. It finds only states with no rule enabled, though, and two ends that go on sending blocks without answering each other still have rules enabled, so the model does not show that this handshake ends ("Dione-LP design specification", section Protocol models, What the models leave out).
    * - T8
      - A tx reset was held for 3 us with frames unacknowledged. The replay timer kept expiring and wrote replayed frames into the flushed FIFO (20 words into 16 entries) and into the training stream.
      - medium
      - The replay timer is held at zero and nacks are ignored while the link is not up.
-     - reset_phy with a tx reset held for 600 ns under REPLAY_TIMEOUT 64, pipeline model
-     - Passing in reset_phy. Pipeline model not yet run.
+     - reset_phy with a tx reset held for 600 ns under REPLAY_TIMEOUT 64
+     - Passing in reset_phy, where the tx reset held for 600 ns gives no timer replay. The pipeline model has no link state or tx reset, and its FIFO is read at least once in any two cycles, so it does not cover this case ("Dione-LP design specification", section Protocol models, Modelling choices).
    * - T9
      - With REPLAY_TIMEOUT at 6 and a silent partner, a replay restarted every 5 or 6 cycles wrote 0.83 words per cycle against the 0.735 drained, and the transmit FIFO passed 16 words within about 80 cycles.
      - low
      - REPLAY_TIMEOUT values 1 to 63 act as 64, which keeps replays far enough apart for the FIFO to drain to its normal level.
      - lane_errors, REPLAY_TIMEOUT at 6 with a silent partner
-     - Passing.
+     - Passing in lane_errors, where the timeout of 6 acts as 64.
 
