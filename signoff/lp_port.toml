@@ -72,6 +72,14 @@ modes = ["func"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 
+# The PHY drives the lane pins 290 ps or more after its lane clock in shift
+# too, where the capture flops take their scan inputs.
+[[timing.port]]
+name = ["rx_data*", "rx_valid*"]
+modes = ["shift"]
+input_ns = [0.29, 2.25]
+against = "pin"
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
