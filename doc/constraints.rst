@@ -42,10 +42,8 @@ mode        ``scan_en``  ``test_mode``  clocks
 The layout flow sets the Tcl variable ``scan_mode_free`` to 1 before it reads
 the ``func`` file. The mode pins are then left free, so that the shift paths
 from one scan flop to the next are timed at the mission clock and get hold
-repair with the rest. The same variable gives the receive lanes the 0 ps
-minimum input delay of ``shift`` in place of the mission mode's 290 ps (300 ps
-at the top), so that the capture flops beside the pins are repaired for both
-modes at once. Sign-off never sets it, and holds both pins in each mode.
+repair with the rest. Sign-off never sets it, and holds both pins in each
+mode.
 
 Port budgets
 ============
@@ -61,6 +59,15 @@ The PHY budgets count from the clock at the pin instead. Receive data is timed
 against the lane clock, and the 33 outputs of each transmit lane against that
 lane's forwarded clock. The forwarded clock rises in the middle of the data
 eye, so the PHY's setup and hold need no multicycle path.
+
+The receive lanes keep the PHY's minimum, 290 ps after the lane clock at the
+partition's pins and 300 ps at the top's, in ``shift`` as well. The PHY holds
+that distance in every mode, and in ``shift`` the capture flops take their
+scan inputs. A shift minimum of 0 ps from the registers' clock made the layout
+pad every lane bit with three or four hold buffers, and the derates on that
+padding spread the arrivals at the capture flops past the lane's 40 ps (runs
+``lp_port-11`` and ``dione_lp-16``). The partition's sign-off configuration
+gives these pins the same budget in ``shift``.
 
 Each scan port is timed against its chain's clock. At the top it takes 45%
 of the period in ``func`` and 2,250 ps in ``shift``. The partition's scan and
