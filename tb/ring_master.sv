@@ -27,7 +27,9 @@ module ring_master
 
   always @(posedge clk) begin
     if (outputs_checked && $isunknown(out_valid)) fail("ring: ring_out_valid unknown");
-    if (out_valid === 1'b1) begin
+    // The unit's ring outputs hold any value until the power-on reset has
+    // passed its pipeline, so packets count from then on.
+    if (out_valid === 1'b1 && outputs_checked) begin
       if (waiting && !answered) begin
         answer = out_data;
         answered = 1;
