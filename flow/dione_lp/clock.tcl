@@ -113,9 +113,9 @@ puts [format "clock: %d balance buffers, top registers %.1f ps against partition
 set_dont_touch [get_cells $trunk_cells]
 
 # Each macro clock pin joins the nearest leaf that clocks registers, among the
-# leaves that no clock gate feeds: a gated leaf would clock the macro only when
-# some other register's enable is high.
-proc ungated {inst} {
+# leaves of core_clk that no clock gate feeds: a gated leaf would clock the
+# macro only when some other register's enable is high.
+proc ungated {inst clock} {
   while {1} {
     set net [[$inst findITerm A] getNet]
     if {$net eq "NULL"} {
@@ -123,7 +123,7 @@ proc ungated {inst} {
     }
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return 1
+        return [expr {[$bterm getName] eq $clock}]
       }
     }
     set driver ""
@@ -141,7 +141,7 @@ proc ungated {inst} {
 
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] || ![ungated $inst]} {
+  if {![string match clkbuf_* [$inst getName]] || ![ungated $inst core_clk]} {
     continue
   }
   set output [[$inst findITerm Y] getNet]
