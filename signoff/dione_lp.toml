@@ -54,11 +54,11 @@ modes = ["func"]
 reason = "reset pins, each through lp_reset_sync into core_clk and ring_clk; the PHY resets go straight to the partitions' own synchronizers"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["p*_rx_rst_n", "p*_tx_rst_n"]
 to = ["u_port*.rx_rst_n", "u_port*.tx_rst_n"]
 modes = ["func"]
-reason = "PHY reset pins, wired straight to the partitions' pins, each of which enters an lp_reset_sync of its own lane clock inside the partition"
+reason = "PHY reset pins, wired straight to the partitions' pins; inside each partition the pin enters an lp_reset_sync of its own lane clock, which the partition's own crossing check judges as a reset crossing"
 
 # SCAN
 [[inserted]]
