@@ -70,13 +70,10 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # PHY PORTS
 foreach port {0 1 2 3} {
-    # The PHY drives the lane pins 300 ps or more after its lane clock in every
-    # mode. The partitions are timed by their views here, so a minimum counted
-    # from their registers' clock can't be placed at the top.
     set rx_outside [at_mean_arrival p${port}_rx_clk]
     set lane_inputs [get_ports "p${port}_rx_data* p${port}_rx_valid*"]
     set_input_delay {*}$rx_outside -max 2250 $lane_inputs
-    set_input_delay -clock p${port}_rx_clk -min 300 $lane_inputs
+    set_input_delay {*}$rx_outside -min 0 $lane_inputs
 
     set tx_outside [at_mean_arrival p${port}_tx_clk]
     set lane_outputs [get_ports "p${port}_tx_data* p${port}_tx_valid*"]

@@ -60,14 +60,17 @@ against the lane clock, and the 33 outputs of each transmit lane against that
 lane's forwarded clock. The forwarded clock rises in the middle of the data
 eye, so the PHY's setup and hold need no multicycle path.
 
-The receive lanes keep the PHY's minimum, 290 ps after the lane clock at the
-partition's pins and 300 ps at the top's, in ``shift`` as well. The PHY holds
-that distance in every mode, and in ``shift`` the capture flops take their
-scan inputs. A shift minimum of 0 ps from the registers' clock made the layout
-pad every lane bit with three or four hold buffers, and the derates on that
-padding spread the arrivals at the capture flops past the lane's 40 ps (runs
-``lp_port-11`` and ``dione_lp-16``). The partition's sign-off configuration
-gives these pins the same budget in ``shift``.
+The partition's receive lanes keep the PHY's minimum, 290 ps after the lane
+clock at the pins, in ``shift`` as well. The PHY holds that distance in every
+mode, and in ``shift`` the capture flops take their scan inputs. A shift
+minimum of 0 ps from the registers' clock made the layout pad every lane bit
+with three or four hold buffers, and the derates on that padding spread the
+arrivals at the capture flops past the lane's 40 ps (runs ``lp_port-11`` and
+``dione_lp-16``). The partition's sign-off configuration gives these pins the
+same budget in ``shift``. The top's shift budget is the specification's, 0 ps
+from the mean clock arrival on every port, so the top keeps it. Against the
+partitions' views that minimum misses hold at the lane pins in ``shift``,
+which stays open (see the pending list).
 
 Each scan port is timed against its chain's clock. At the top it takes 45%
 of the period in ``func`` and 2,250 ps in ``shift``. The partition's scan and
