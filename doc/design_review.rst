@@ -22,8 +22,8 @@ models, Results. Where a row names a model, its status says what the model
 checks of that case and what the models leave out. The eight counterexamples
 that the models found are recorded in that section with the rule decided for
 each and its place in the RTL, and are not repeated here as rows. Layout
-statuses (R9 to R12) are on the final layouts of both levels, runs
-``lp_port-8`` and ``dione_lp-10``.
+statuses (R9 to R12) are on the last layouts of both levels, runs
+``lp_port-12``, ``dione_lp-19`` and ``dione_lp-20``, each figure with its run.
 
 .. list-table::
    :header-rows: 1
@@ -88,25 +88,25 @@ statuses (R9 to R12) are on the final layouts of both levels, runs
      - high
      - The top is balanced to pin arrival plus the partition's latency, with 350 ps to the pins, 250 ps inside and 50 ps of skew in each level.
      - flat skew and insertion script at SS and FF
-     - Partly met. At SS the top's registers come at 505.5 ps against the partitions' registers at 514.0 ps, and insertion over both levels is about 540 ps (run ``dione_lp-10``). The flat skew and insertion script over both levels has not run yet, so the 100 ps skew cap is not measured.
+     - Missed by a small margin. Flat timing over both levels gives core_clk 618.1 ps of insertion and 129.7 ps of skew at SS (374.0 and 79.9 ps at FF), with a queue macro's read clock the latest sink (run ``dione_lp-19``). The top registers come at 510.5 ps against the partitions' registers at 505.3 ps at SS in the clock stage.
    * - R10
      - SDFHx1 clock-to-output (104 ps at SS) against a 24 ps inverter left the data 80 ps behind its forwarded clock, against a limit of 60 ps.
      - high
      - One leaf buffer per lane for its 33 launch flops and the forwarded clock, with a delay in the clock path. Lane skew 10 ps at launch, 20 ps at capture.
      - lane skew script, 16 lanes at SS and FF
-     - Passing on the partition. With the delay cell chosen per lane, data-to-clock skew is -37.5 to +23.2 ps at SS and -12.0 to +8.4 ps at FF (run ``lp_port-8``, the flow's lane report). The script over the 16 lanes at the top has not run on the final layouts.
+     - Passing at the top, missed by 3.5 ps on the partition alone. With one leaf per lane, the lane skew script gives -51.0 to +46.3 ps at SS at the top (run ``dione_lp-19``), and -40.1 to +63.5 ps on the partition alone (run ``lp_port-12``), where the forwarded clock's inverter falls about 27 ps faster than it rises.
    * - R11
      - Above partition 1 the four read buses (580 wires) crossed each queue macro column through about 524 free M6 tracks, 91% before the other wires.
      - high
      - The buses run on M6 over the strip and the northern 40 um of the partitions, under 70% of the free tracks.
      - global route of the top, track budget in the specification
-     - Passing in global route, open in detailed route. The top's global route ends with no overflow with 70% of the M6 tracks over the strip (runs ``dione_lp-8`` to ``dione_lp-10``). After the ECO of ``dione_lp-10`` 259 router violations remain. Of the 200 after its route, 136 are M6 shorts against VSS along the strip and near the PHY pins of port 2.
+     - Passing. The top's global route ends with no overflow with 70% of the M6 tracks over the strip, and detailed route and ECO end with no router violation, once the ECO tears up and routes again the nets at the last end-of-line keep-outs by the middle queue macros (runs ``dione_lp-19`` and ``dione_lp-20``; sign-off's routing check passes on ``dione_lp-19``).
    * - R12
      - About 6,200 flops per partition took 63% of the area budgeted, and the 53% was a blended figure that no run reports.
      - high
      - Area from the register inventory, 53% defined over both levels and computed by the floorplan check, outline set again from the placed areas of both levels (now a die of 532 x 177.5 um with partitions of 118.368 x 126.09 um).
      - placed areas of both levels, floorplan check
-     - Passing. Blended utilization is 52.9% from the placed areas ("Dione-LP design specification", section Area and outline) and 53.9% after route and ECO (run ``dione_lp-10``, floorplan check). The make target of the floorplan check was not run, because it would first rebuild both levels from synthesis. The check's script, run on the ECO DEF of ``dione_lp-10`` and the partition's latest placed DEF, passes every item at 54.3%, since that placement holds 9,923 um2 against the 9,829 um2 of the derivation.
+     - Passing. Blended utilization is 52.9% from the placed areas ("Dione-LP design specification", section Area and outline) and 52.8% on the die of 532 x 179.66 um (run ``dione_lp-13``, floorplan check).
    * - S1
      - One end's core reset cut packets that the partner had half delivered. The partner's crossbar held their (output, VC) pairs for tails that never came, and those router VCs blocked.
      - high
