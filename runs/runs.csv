@@ -30,3 +30,5 @@ lp_port-11,3ecca8c,lp_port,eco,17.9,0.0,9.5,0,0,10197,receive lane minimum from 
 dione_lp-18,3ecca8c,dione_lp,eco,43.7,0.0,5.1,,4,72081,on lp_port-11; first whole sign-off of the top; flow figures
 lp_port-12,988292d,lp_port,eco,22.4,0.0,9.3,0,0,10170,receive lane pins keep the PHY's minimum in shift; 1780 hold buffers; receive spread 19 to 38 ps and transmit skew -40.1 to +63.5 ps at SS; flow figures
 lp_port-13,149a5e4,lp_port,eco,21.5,0.0,8.5,0,0,10172,forwarded clock delay chosen on both edges takes HB3; transmit skew -65.3 to +54.7 ps at SS; flow reverted
+dione_lp-19,97197dd,dione_lp,eco,30.3,0.0,5.1,,0,72118,on lp_port-12; tear-up rounds end the router's violations at 0; macro clock pins on ungated leaves but two queue macros on ring_clk leaves; whole sign-off stopped after 23 checks; flow figures
+dione_lp-20,04effdc,dione_lp,eco,37.4,0.0,5.3,,0,72295,on lp_port-12; macro clock pins on ungated core_clk leaves only; flow figures
