@@ -142,4 +142,64 @@ The own checks on ``dione_lp-19``:
   sink; rx_clk 183.8 and 12.8 ps, tx_clk 102.6 and 9.4 ps. At FF core_clk is
   374.0 and 79.9 ps.
 
-TOP_FINAL
+``dione_lp-20`` (commit 04effdc, ``signoff run signoff/dione_lp.toml
+--record``)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 12 pins over; worst g_queue[0].u_vc_queue.u_ram.write_valid$_DFF_P_/CLK
+            0.3802 ns (at most 0.32)
+    FAIL  slack        36 of 39 items passed
+            fail hold/shift/SS: -0.13665 ns (at least 0), p2_rx_data[85] to u_port2/rx_data[85];
+            528 of 27026 endpoints miss, by 70.12 ns in all
+    PASS  corners      11 of 11 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  bench        24 of 24 items passed
+    PASS  power        12 of 12 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  coverage     3 of 3 items passed
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 6.1767 % (at most 1.5), 43.2 mV at g_queue[1].u_vc_queue.u_ram.g_macro[2].u_macro
+            fail drop/VSS: 7.0211 % (at most 1.5), 49.1 mV at g_queue[1].u_vc_queue.u_ram.g_macro[1].u_macro
+    PASS  routing      6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+
+The checks clocks, sdc, constrained, exceptions, drc, gatesim, mutants,
+levels, goals and record had not finished when this record was written, so
+they are not judged on ``dione_lp-20`` here. The early run of CI passes sdc,
+constrained and exceptions on the top's synthesized netlist (commit 04effdc).
+
+The macro clock fixes hold: equiv, rtl, crossings and power pass, and the
+workload runs clean on the final netlist. Three misses remain.
+
+* slack: hold in shift at the receive lane pins. The top's locked shift
+  budget lets lane data change 0 ps after the mean clock arrival, while the
+  partitions carry no hold padding on their lane bits since ``lp_port-12``.
+  Padding them had cost the receive spread (see its record). The capture flops
+  take their scan inputs in shift, so the missed check is on data inputs that
+  the scan mux does not select. The limit and the spread target conflict, and
+  the miss is listed.
+* electrical: the clock stage hangs the queue macros' clock pins on the
+  nearest ungated leaf, and ``clknet_leaf_59_core_clk`` took four pins of
+  queue 0's first two macros beside its eight flops. Each macro clock pin
+  needs a buffer of its own beside the leaf, driven from the leaf's input.
+* ir: the drop concentrates at the queue macros in the strip, which reach the
+  grid only where the strip's M5 straps cross their M4 supply pins. The top's
+  grid over the strip needs more straps or connections at the macros. The
+  partitions' own drop is 0.54%.
+
+Own checks on ``dione_lp-20``: scan shift through all 36 chains (65,579 flops)
+and the reset check pass. The lane skew script gives the figures of
+``dione_lp-19`` again: transmit -51.0 to +46.4 ps at SS, met; receive spread
+40.4 to 43.8 ps at SS on lanes 1 and 2 of every port, missed, and 25.4 to
+36.9 ps on lanes 0 and 3.
+Flat timing over both levels had not finished on ``dione_lp-20`` when this
+record was written; its figures above are those of ``dione_lp-19``.

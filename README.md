@@ -19,42 +19,69 @@ figure, and below.
 ## Targets and results
 
 Figures name the run that made them (run names are those of `runs/runs.csv`;
-sign-off figures come from the `signoff` command). "Release run" is a clean
-rebuild of both levels from commit 7cd3bbc with the RTL of commit 001a469.
+sign-off figures come from the `signoff` command, the rest from the layout
+flow or the project's own checks). The partition's last layout is `lp_port-12`
+(commit 988292d) and the top's `dione_lp-20` (commit 04effdc), both with the
+RTL of commit df4a434.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core_clk 941 ps, setup at SS with OCV | slack >= 0 | partition +45.1 ps, top +34.1 ps | sign-off on `lp_port-8`, `dione_lp-13` |
-| hold at FF (and SS, TT) | slack >= 0 | partition +8.8 ps, top +4.1 ps | sign-off on `lp_port-8`, `dione_lp-13` |
-| shift mode, 200 MHz | slack >= 0 | met at both levels, every corner | same runs |
-| throughput `bench_flit_rate_pct` | >= 58 | 58.8; single-VC run also 58.8 | harness bench at 24bc7e4 |
-| cells per partition / top (planned) | 24,000 / 16,000 | 39,891 / 32,403 at NUM_VC 2 (limit 1.5 x 48,000 / 32,000) | synthesis at 001a469 |
+| core_clk 941 ps, setup at SS with OCV | slack >= 0 | partition +26.7 ps; top +37.4 ps (flow), sign-off func setup passes | sign-off on `lp_port-12` and `dione_lp-20` |
+| hold at FF (and SS, TT) | slack >= 0 | partition +8.5 ps; top +5.3 ps (flow), sign-off func hold passes | sign-off on `lp_port-12` and `dione_lp-20` |
+| shift mode, 200 MHz | slack >= 0 | partition met at every corner; top hold **missed** by 136.7 ps at SS on 528 receive lane pins against the specification's shift budget (see below) | same runs |
+| throughput `bench_flit_rate_pct` | >= 58 | 58.8; single-VC run also 58.8 | harness bench, commit 14c7da6 |
+| cells per partition / top (planned) | 24,000 / 16,000 | 39,914 / 33,985 at NUM_VC 2 (limit 1.5 x 48,000 / 32,000) | synthesis of RTL df4a434 |
 | blended utilization over the die | 53% | 52.8% on 532 x 179.66 um (aspect 2.96) | floorplan check, `dione_lp-13` |
-| channels between partitions | <= 12 um | 11.952 um | `dione_lp-13` |
-| SLVT share | <= 35% | partition 2.0% | `lp_port-8` |
-| core_clk insertion, skew over both levels | 600 ps, 100 ps | about 540 ps (estimate from views); flat skew not measured | `dione_lp-10` |
-| rx_clk, tx_clk insertion, skew | 350 ps, 80 ps | rx 164 to 175 ps, 10.2 ps skew in the partition | `lp_port-7` |
-| transmit data-to-clock skew per lane | +-60 ps | partition alone -37.5 to +23.2 ps (SS); at the top up to +98.3 ps, **missed** | `lp_port-8`; `dione_lp-13` |
-| receive arrival spread per lane | 40 ps | partition alone 12 to 36 ps; at the top 162 to 204 ps (SS), **missed** | own check on an earlier partition; `dione_lp-13` |
-| static IR drop | 1.0% partition, 1.5% top | partition 0.64% VDD, 0.73% VSS; top not yet reported | release run |
-| router DRC, top | 0 | 2 (router's count); 4 after the forwarded-clock port buffers | `dione_lp-13`, `dione_lp-15` |
-| mutants caught, top / partition | 85% of 30, 70% of 20 | 29/30, 17/20 / 27/30, 14/20 | harness at a5fd426 |
-| coverage, lines and branches | 90% | passes | CI |
-| sign-off | SIGNOFF PASS at both levels | **not reached**: see `signoff/pending` | release run |
+| channels between partitions | <= 12 um | 11.952 um | floorplan |
+| SLVT share | <= 35% | partition 1.6% placed, 1.3% routed | `lp_port-12` |
+| core_clk insertion, skew over both levels | 600 ps, 100 ps | 618.1 ps and 129.7 ps at SS, **missed**; 374.0 and 79.9 ps at FF | flat script, `dione_lp-19` |
+| rx_clk, tx_clk insertion, skew | 350 ps, 80 ps | partition: core 211 ps, skew 15.9 ps at SS (sign-off); rx and tx trees in the flow's report | `lp_port-12` |
+| transmit data-to-clock skew per lane | +-60 ps | partition alone -40.1 to +63.5 ps at SS, **missed by 3.5 ps**; at the top -51.0 to +46.4 ps, met | lane skew script, `lp_port-12`, `dione_lp-20` |
+| receive arrival spread per lane | 40 ps | partition alone 19 to 38 ps, met; at the top 25 to 44 ps at SS, **missed on lanes 1 and 2 by up to 3.8 ps** (FF 9 to 20 ps) | lane skew script, `lp_port-12`, `dione_lp-20` |
+| static IR drop | 1.0% partition, 1.5% top | partition 0.54%; top 6.18% VDD, 7.02% VSS at the queue macros, **missed** | sign-off, `lp_port-12`, `dione_lp-20` |
+| router DRC, top | 0 | 0 after the ECO's tear-up rounds | `dione_lp-19`, `dione_lp-20` |
+| mutants caught, top / partition | 85% of 30, 70% of 20 | 28/30, 16/20 / 28/30, 15/20 | harness, commit 14c7da6 |
+| coverage, lines and branches | 90% | top 98.8% / 98.3%, partition 98.8% / 98.6% | harness, commit 14c7da6 |
+| sign-off | SIGNOFF PASS at both levels | **not reached**: see `signoff/pending` | runs below |
 
-The whole sign-off of the partition ran on the release run: lock, design,
-size, structure, equiv, placement, grid, macros, parasitics, corners, clocks,
-sdc, constrained, exceptions, power, ir (0.64% and 0.73%), routing, rtl, bench,
-coverage, drc, lvs, electrical and slack pass (the last four failed only on
-stale rows of the pending list). Crossings stays open on a scan chain that ends
-on a synchronizer's first stage, and gatesim fails on a crossbar assertion that
-judges state before the reset has acted. The top's whole
-sign-off has not been run. `runs/signoff_release.rst` has the report lines.
+The partition's whole sign-off on `lp_port-12` passes every check: 25 passed
+in the whole run, and gatesim and sdc passed when they ran again on the same
+layout after their causes were mended (commit 14c7da6). The top's whole
+sign-off on `dione_lp-20` passes 18 checks (equiv, rtl, crossings,
+power, lvs, routing, bench, coverage and the rest) and fails electrical (12
+clock pins over the slew limit), slack (hold in shift on the receive lane
+pins) and ir (6.2% and 7.0% at the queue macros against 1.5%). Its checks
+clocks, sdc, constrained, exceptions, drc, gatesim and mutants had not
+finished when this landed. `runs/signoff_both_levels.rst` has the report lines
+of both levels.
 
-RTL freeze: the RTL is frozen at commit 001a469 (NUM_VC = 2). From here an RTL
-change needs a reason from a report, a review or a failing test. The die
-outline that the 53% gives, 532 x 179.66 um, is derived in the specification,
-section Area and outline.
+The top misses hold in shift mode on its receive lane pins. The locked limits
+give every top port in shift a budget of 0 ps from the mean clock arrival,
+while the partitions, timed by their views, take their lane data no earlier
+than about 140 ps after the lane clock, since they carry no hold padding on
+the lane bits. Padding every bit by the clock's insertion had spread the
+receive arrivals to 150 to 193 ps at SS against the lane's 40 ps
+(`dione_lp-16`). We keep the receive spread and list the shift miss. In shift
+the capture flops take their scan inputs, so the check that misses is on a
+data input that the scan mux does not select.
+
+The project's own checks: scan shift through every chain (8 per partition, 36
+at the top with 65,579 flops) and the reset check from an unknown state on RTL,
+synthesized and routed netlists pass (`lp_port-12`, `dione_lp-20`). The lane
+skew script meets transmit skew at the top and misses the receive spread by
+up to 3.8 ps on lanes 1 and 2; flat timing over both levels misses the core_clk
+insertion and skew targets and reads hold misses on scan inputs in func mode
+(`dione_lp-19`). Each miss stands in `signoff/pending` with its figure.
+
+RTL freeze: the RTL was frozen at commit 001a469 (NUM_VC = 2). Two sets of
+changes followed, each with a reason from a report: the protocol models'
+counterexamples (training epoch and echo, partner-reset actions, link up on a
+good control word, replay skipping acknowledged frames and the replay FIFO
+fill; commits 22f2e53 to 0e2eede), and two paths across the top's die in the
+routed top (reset copies and registered injection settings, f5abdba and
+df4a434). The RTL is frozen again at commit df4a434. The die outline that the
+53% gives, 532 x 179.66 um, is derived in the specification, section Area and
+outline.
 
 ## Using the repository
 
@@ -69,7 +96,7 @@ OpenROAD, Yosys, Verilator and KLayout, as installed on the team's machines.
 | `make synth` | synthesis of both levels into `build/<level>/synth/` |
 | `make bench` | the twelve testbench runs under the sign-off harness |
 | `make sim` | the same runs in the simulator |
-| `make model` | the Murphi models of the protocol and the reference model's self-check (outside CI; needs `rumur`) |
+| `make model` | the Murphi models of the protocol and the reference model's self-check (outside CI; installs `rumur` from Debian's packages if it is missing) |
 | `make place-lp_port` and so on | one layout stage of one level, restarting from the stage that changed |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, and the project's own checks |
 
