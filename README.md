@@ -35,7 +35,7 @@ RTL of commit df4a434.
 | channels between partitions | <= 12 um | 11.952 um | floorplan |
 | SLVT share | <= 35% | partition 1.6% placed, 1.3% routed | `lp_port-12` |
 | core_clk insertion, skew over both levels | 600 ps, 100 ps | 618.1 ps and 129.7 ps at SS, **missed**; 374.0 and 79.9 ps at FF | flat script, `dione_lp-19` |
-| rx_clk, tx_clk insertion, skew | 350 ps, 80 ps | partition: core 211 ps, skew 15.9 ps at SS (sign-off); rx and tx trees in the flow's report | `lp_port-12` |
+| rx_clk, tx_clk insertion, skew | 350 ps, 80 ps | rx_clk 183.8 ps and 12.8 ps, tx_clk 102.6 ps and 9.4 ps at SS, met | flat script, `dione_lp-19` |
 | transmit data-to-clock skew per lane | +-60 ps | partition alone -40.1 to +63.5 ps at SS, **missed by 3.5 ps**; at the top -51.0 to +46.4 ps, met | lane skew script, `lp_port-12`, `dione_lp-20` |
 | receive arrival spread per lane | 40 ps | partition alone 19 to 38 ps, met; at the top 25 to 44 ps at SS, **missed on lanes 1 and 2 by up to 3.8 ps** (FF 9 to 20 ps) | lane skew script, `lp_port-12`, `dione_lp-20` |
 | static IR drop | 1.0% partition, 1.5% top | partition 0.54%; top 6.18% VDD, 7.02% VSS at the queue macros, **missed** | sign-off, `lp_port-12`, `dione_lp-20` |
@@ -47,7 +47,7 @@ RTL of commit df4a434.
 The partition's whole sign-off on `lp_port-12` passes every check: 25 passed
 in the whole run, and gatesim and sdc passed when they ran again on the same
 layout after their causes were mended (commit 14c7da6). The top's whole
-sign-off on `dione_lp-20` passes 18 checks (equiv, rtl, crossings,
+sign-off on `dione_lp-20` passes 17 checks (equiv, rtl, crossings,
 power, lvs, routing, bench, coverage and the rest) and fails electrical (12
 clock pins over the slew limit), slack (hold in shift on the receive lane
 pins) and ir (6.2% and 7.0% at the queue macros against 1.5%). Its checks
