@@ -34,8 +34,8 @@ RTL of commit df4a434.
 | blended utilization over the die | 53% | 52.8% on 532 x 179.66 um (aspect 2.96) | floorplan check, `dione_lp-13` |
 | channels between partitions | <= 12 um | 11.952 um | floorplan |
 | SLVT share | <= 35% | partition 1.6% placed, 1.3% routed | `lp_port-12` |
-| core_clk insertion, skew over both levels | 600 ps, 100 ps | 618.1 ps and 129.7 ps at SS, **missed**; 374.0 and 79.9 ps at FF | flat script, `dione_lp-19` |
-| rx_clk, tx_clk insertion, skew | 350 ps, 80 ps | rx_clk 183.8 ps and 12.8 ps, tx_clk 102.6 ps and 9.4 ps at SS, met | flat script, `dione_lp-19` |
+| core_clk insertion, skew over both levels | 600 ps, 100 ps | 700.9 ps and 214.6 ps at SS, **missed**, the latest sink a queue macro on the overloaded leaf (618.1 and 129.7 ps in `dione_lp-19`) | flat script, `dione_lp-20` |
+| rx_clk, tx_clk insertion, skew | 350 ps, 80 ps | rx_clk 183.8 ps and 12.8 ps, tx_clk 102.6 ps and 9.4 ps at SS, met | flat script, `dione_lp-20` |
 | transmit data-to-clock skew per lane | +-60 ps | partition alone -40.1 to +63.5 ps at SS, **missed by 3.5 ps**; at the top -51.0 to +46.4 ps, met | lane skew script, `lp_port-12`, `dione_lp-20` |
 | receive arrival spread per lane | 40 ps | partition alone 19 to 38 ps, met; at the top 25 to 44 ps at SS, **missed on lanes 1 and 2 by up to 3.8 ps** (FF 9 to 20 ps) | lane skew script, `lp_port-12`, `dione_lp-20` |
 | static IR drop | 1.0% partition, 1.5% top | partition 0.54%; top 6.18% VDD, 7.02% VSS at the queue macros, **missed** | sign-off, `lp_port-12`, `dione_lp-20` |
@@ -47,11 +47,11 @@ RTL of commit df4a434.
 The partition's whole sign-off on `lp_port-12` passes every check: 25 passed
 in the whole run, and gatesim and sdc passed when they ran again on the same
 layout after their causes were mended (commit 14c7da6). The top's whole
-sign-off on `dione_lp-20` passes 17 checks (equiv, rtl, crossings,
-power, lvs, routing, bench, coverage and the rest) and fails electrical (12
+sign-off on `dione_lp-20` passes 18 checks (equiv, rtl, crossings,
+power, lvs, routing, bench, coverage and the rest) and gatesim, and fails electrical (12
 clock pins over the slew limit), slack (hold in shift on the receive lane
 pins) and ir (6.2% and 7.0% at the queue macros against 1.5%). Its checks
-clocks, sdc, constrained, exceptions, drc, gatesim and mutants had not
+clocks, sdc, constrained, exceptions, drc and mutants had not
 finished when this landed. `runs/signoff_both_levels.rst` has the report lines
 of both levels.
 
@@ -71,7 +71,7 @@ synthesized and routed netlists pass (`lp_port-12`, `dione_lp-20`). The lane
 skew script meets transmit skew at the top and misses the receive spread by
 up to 3.8 ps on lanes 1 and 2; flat timing over both levels misses the core_clk
 insertion and skew targets and reads hold misses on scan inputs in func mode
-(`dione_lp-19`). Each miss stands in `signoff/pending` with its figure.
+(`dione_lp-20`). Each miss stands in `signoff/pending` with its figure.
 
 RTL freeze: the RTL was frozen at commit 001a469 (NUM_VC = 2). Two sets of
 changes followed, each with a reason from a report: the protocol models'
