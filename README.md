@@ -51,8 +51,9 @@ sign-off on `dione_lp-20` passes 18 checks (equiv, rtl, crossings,
 power, lvs, routing, bench, coverage and the rest) and gatesim, and fails electrical (12
 clock pins over the slew limit), slack (hold in shift on the receive lane
 pins) and ir (6.2% and 7.0% at the queue macros against 1.5%). Its checks
-clocks, sdc, constrained, exceptions, drc and mutants had not
-finished when this landed. `runs/signoff_both_levels.rst` has the report lines
+clocks, sdc, constrained, exceptions and drc had not
+finished when this landed; mutants passes in CI's run of the top
+(`make function-dione_lp`). `runs/signoff_both_levels.rst` has the report lines
 of both levels.
 
 The top misses hold in shift mode on its receive lane pins. The locked limits
