@@ -112,9 +112,12 @@ puts [format "clock: %d balance buffers, top registers %.1f ps against partition
   $step $arrival $target]
 set_dont_touch [get_cells $trunk_cells]
 
-# Each macro clock pin joins the nearest leaf that clocks registers, among the
-# leaves of core_clk that no clock gate feeds: a gated leaf would clock the
-# macro only when some other register's enable is high.
+# MACRO CLOCK BUFFERS
+# Each macro clock pin gets a buffer of its own beside the pin, a sibling of the
+# nearest leaf that clocks registers, among the leaves of core_clk that no
+# clock gate feeds. A gated leaf would clock the macro only when some other
+# register's enable is high. Hung on the leaf itself, four macro pins and their
+# wires broke the slew limit on its registers.
 proc ungated {inst clock} {
   while {1} {
     set net [[$inst findITerm A] getNet]
@@ -147,7 +150,7 @@ foreach inst [$block getInsts] {
   set output [[$inst findITerm Y] getNet]
   foreach iterm [$output getITerms] {
     if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves [list {*}[pin_centre [list [$inst findITerm Y]]] $output]
+      lappend leaves [list {*}[pin_centre [list [$inst findITerm Y]]] $inst]
       break
     }
   }
@@ -156,8 +159,11 @@ if {[llength $leaves] == 0} {
   utl::error FLW 60 "clock: no ungated register leaf for the macro clock pins"
 }
 puts "clock: [llength $leaves] ungated register leaves for [llength $macro_clock_pins] macro clock pins"
+set count 0
 foreach iterm $macro_clock_pins {
-  lassign [pin_centre [list $iterm]] x y
+  set box [$iterm getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   set best ""
   set best_distance 1e9
   foreach leaf $leaves {
@@ -167,7 +173,16 @@ foreach iterm $macro_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
+  set macro_box [[$iterm getInst] getBBox]
+  set west [ord::dbu_to_microns [$macro_box xMin]]
+  set east [ord::dbu_to_microns [$macro_box xMax]]
+  if {$x - $west < $east - $x} {
+    set x [expr {$west - $macro_halo_x - $macro_buffer_gap}]
+  } else {
+    set x [expr {$east + $macro_halo_x + $macro_buffer_gap}]
+  }
+  incr count
+  clock_buffer core_clock_macro$count [[$best getMaster] getName] $x $y [[$best findITerm A] getNet] [list $iterm]
 }
 global_connect
 detailed_placement

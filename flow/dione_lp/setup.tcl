@@ -25,6 +25,7 @@ set partition_channel 11.952
 set track_grid 0.048
 set macro_halo_x 2.160
 set macro_halo_y 1.080
+set macro_buffer_gap 1.0            ;# macro clock buffers, beyond the halo
 set tap_distance 20
 
 # Queue macros above each partition, by offset from its west edge and
