@@ -38,9 +38,19 @@ define_pdn_grid -name partitions -macro -cells {lp_port} -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M5 M6}
 
 # QUEUE MACROS
-# The core's M5 straps run on over the macros and drop onto their M4 supply pins.
+# Each queue macro draws about 10 mA through its M4 pins, which the core's M5
+# straps cross only once or twice. Its own grid drops M5 straps onto every pin
+# every 2.4 um and takes them straight up to M8 through M7 straps above the
+# macro, so that the current does not run along the thin M6 straps.
 define_pdn_grid -name queue_macros -macro -cells {fakeregfile_128x64} -grid_over_boundary
+add_pdn_stripe -grid queue_macros -layer M5 -width $macro_m5_width -spacing $macro_m5_width \
+  -pitch $macro_m5_pitch -offset 0.6
+add_pdn_stripe -grid queue_macros -layer M7 -width $strap_m7_width -spacing $strap_m7_width \
+  -pitch $macro_m7_pitch -offset 0.5
 add_pdn_connect -grid queue_macros -layers {M4 M5}
+add_pdn_connect -grid queue_macros -layers {M5 M6}
+add_pdn_connect -grid queue_macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid queue_macros -layers {M7 M8}
 
 pdngen
 check_supplies

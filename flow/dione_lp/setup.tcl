@@ -52,11 +52,14 @@ set strap_m5_offset 2.160
 set strap_m6_width 0.288
 set strap_m6_pitch 10.800
 set strap_m7_width 0.544
-set strap_m7_pitch 25.600
+set strap_m7_pitch 12.800
 set strap_m8_width 1.600
-set strap_m8_pitch 32.000
+set strap_m8_pitch 8.000
 set strap_m9_width 1.600
-set strap_m9_pitch 32.000
+set strap_m9_pitch 8.000
+set macro_m5_width 0.600
+set macro_m5_pitch 2.400
+set macro_m7_pitch 2.880
 
 # PLACEMENT
 set place_density 0.65
