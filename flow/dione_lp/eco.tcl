@@ -1,4 +1,5 @@
 set reports $build_dir/reports
+set block [ord::get_db_block]
 
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock M4-${max_routing_layer}
 
@@ -11,6 +12,34 @@ global_route -start_incremental
 source flow/common/ports.tcl
 buffer_block_ports $port_buffer
 buffer_logic_inputs $port_buffer
+
+# PARTITION OUTPUTS
+# A few partition outputs also feed logic inside the partition and leave it
+# over a long inner wire, so their views give 270 ps of transition before any
+# load at the top. Each one whose slew comes within the margin of its limit
+# drives a small buffer beside the pin, and that drives the top's wire.
+set slew_limit [expr {$partition_output_slew * (100 - $eco_slew_margin) / 100.0}]
+set count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lp_port"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin slew_max] > $slew_limit} {
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell $partition_output_buffer -net [$net getName] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name partition_output_buffer -net_name partition_output_net
+      incr count
+    }
+  }
+}
+puts "partition outputs: $count buffered"
 
 # REPAIR
 # Slew is repaired once more on the extracted wires, since the long ones between

@@ -88,6 +88,8 @@ set shift_inputs {}
 set port_buffer BUFx4_ASAP7_75t_R
 set eco_slew_margin 10
 set eco_hold_margin 5
+set partition_output_slew 320.0       ;# the views' limit on output pins, ps
+set partition_output_buffer BUFx2_ASAP7_75t_R
 
 # ROUTING
 # At global route the hold repair padded endpoints that met hold as well: 4,612
