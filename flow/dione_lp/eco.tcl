@@ -13,11 +13,25 @@ source flow/common/ports.tcl
 buffer_block_ports $port_buffer
 buffer_logic_inputs $port_buffer
 
+# REPAIR
+# Slew is repaired once more on the extracted wires, since the long ones between
+# the partitions and across the strip came out slower than their global routes.
+repair_design -slew_margin $eco_slew_margin
+repair_timing -setup
+
+# Hold repair pads only the endpoints under the margin, since it otherwise pads
+# those that meet it as well (1,393 buffers for 14 endpoints). The margin covers
+# the flow's extraction, which read hold up to 5.5 ps better than sign-off
+# (a router input in dione_lp-22).
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+
 # PARTITION OUTPUTS
 # A few partition outputs also feed logic inside the partition and leave it
 # over a long inner wire, so their views give 270 ps of transition before any
-# load at the top. Each one whose slew comes within the margin of its limit
-# drives a small buffer beside the pin, and that drives the top's wire.
+# load at the top, and 16 ps more for each fF. Repair puts a large buffer at
+# such a pin. Once repair is done, each one whose slew still comes within the
+# margin of its limit drives a small buffer beside the pin, which drives the
+# rest.
 set slew_limit [expr {$partition_output_slew * (100 - $eco_slew_margin) / 100.0}]
 set count 0
 foreach inst [$block getInsts] {
@@ -41,16 +55,6 @@ foreach inst [$block getInsts] {
 }
 puts "partition outputs: $count buffered"
 
-# REPAIR
-# Slew is repaired once more on the extracted wires, since the long ones between
-# the partitions and across the strip came out slower than their global routes.
-repair_design -slew_margin $eco_slew_margin
-repair_timing -setup
-
-# Hold repair pads only the endpoints under the margin, since it otherwise pads
-# those that meet it as well (1,393 buffers for 14 endpoints). The margin covers
-# the flow's extraction, which read hold 3.3 ps better than sign-off.
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
@@ -59,7 +63,7 @@ detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_routi
 # ROUTER VIOLATIONS
 # The router's own repair leaves a few end-of-line keep-outs on M5 at the pins
 # of the middle queue macros. The nets in each violation and every net with
-# wires within 1 um of it are torn up and routed again, twice at most.
+# wires near it are torn up and routed again, with a wider window each round.
 proc violation_boxes {report} {
   set boxes {}
   set file [open $report]
@@ -104,12 +108,12 @@ proc nets_near {boxes margin} {
   return $nets
 }
 
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= $tear_up_rounds} {incr round} {
   set boxes [violation_boxes $reports/eco_drc.rpt]
   if {[llength $boxes] == 0} {
     break
   }
-  set nets [nets_near $boxes 1.0]
+  set nets [nets_near $boxes [expr {1.0 * $round}]]
   puts "router violations: round $round tears up [llength $nets] nets around [llength $boxes] markers"
   foreach net $nets {
     odb::dbWire_destroy [$net getWire]

@@ -6,7 +6,8 @@ set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
 # Rails in the strip rise to M5 straps as in the partitions, and M6 straps join
-# those and the partitions' M5 pins. M7 to M9 spread the supply from the M9
+# those and the partitions' M5 pins. Each partition draws about 38 mA through
+# the M6 straps over it, which are therefore of the widest M6 and every 7.2 um. M7 to M9 spread the supply from the M9
 # straps, which are the top's supply pins and lie under the bumps.
 define_pdn_grid -name core -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -41,7 +42,7 @@ add_pdn_connect -grid partitions -layers {M5 M6}
 # Each queue macro draws about 10 mA through its M4 pins, which the core's M5
 # straps cross only once or twice. Its own grid drops M5 straps onto every pin
 # every 2.4 um and takes them straight up to M8 through M7 straps above the
-# macro, so that the current does not run along the thin M6 straps.
+# macro, so that the current does not run along the M6 straps.
 define_pdn_grid -name queue_macros -macro -cells {fakeregfile_128x64} -grid_over_boundary
 add_pdn_stripe -grid queue_macros -layer M5 -width $macro_m5_width -spacing $macro_m5_width \
   -pitch $macro_m5_pitch -offset 0.6

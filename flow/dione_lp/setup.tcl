@@ -49,8 +49,8 @@ set strap_m5_width 0.312
 set strap_m5_spacing 0.408
 set strap_m5_pitch 7.200
 set strap_m5_offset 2.160
-set strap_m6_width 0.288
-set strap_m6_pitch 10.800
+set strap_m6_width 0.544
+set strap_m6_pitch 7.200
 set strap_m7_width 0.544
 set strap_m7_pitch 12.800
 set strap_m8_width 1.600
@@ -87,9 +87,10 @@ set shift_inputs {}
 # ECO
 set port_buffer BUFx4_ASAP7_75t_R
 set eco_slew_margin 10
-set eco_hold_margin 5
+set eco_hold_margin 8
 set partition_output_slew 320.0       ;# the views' limit on output pins, ps
 set partition_output_buffer BUFx2_ASAP7_75t_R
+set tear_up_rounds 4
 
 # ROUTING
 # At global route the hold repair padded endpoints that met hold as well: 4,612
