@@ -6,8 +6,7 @@ set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
 # Rails in the strip rise to M5 straps as in the partitions, and M6 straps join
-# those and the partitions' M5 pins. Each partition draws about 38 mA through
-# the M6 straps over it, which are therefore of the widest M6 and every 7.2 um. M7 to M9 spread the supply from the M9
+# those and the partitions' M5 pins. M7 to M9 spread the supply from the M9
 # straps, which are the top's supply pins and lie under the bumps.
 define_pdn_grid -name core -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins

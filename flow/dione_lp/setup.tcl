@@ -49,8 +49,8 @@ set strap_m5_width 0.312
 set strap_m5_spacing 0.408
 set strap_m5_pitch 7.200
 set strap_m5_offset 2.160
-set strap_m6_width 0.544
-set strap_m6_pitch 7.200
+set strap_m6_width 0.288
+set strap_m6_pitch 10.800
 set strap_m7_width 0.544
 set strap_m7_pitch 12.800
 set strap_m8_width 1.600
