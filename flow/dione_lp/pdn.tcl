@@ -33,9 +33,13 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
-# The M6 straps land on the partitions' M5 supply pins.
+# Each partition draws about 38 mA through the M6 straps that cross its M5
+# supply pins. The core's M6 straps over the strip stay thin for the read
+# buses, and the partitions get M6 straps of their own, of the widest M6.
 define_pdn_grid -name partitions -macro -cells {lp_port} -grid_over_boundary
+add_pdn_stripe -grid partitions -layer M6 -width $partition_m6_width -pitch $partition_m6_pitch -offset 1.0
 add_pdn_connect -grid partitions -layers {M5 M6}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # QUEUE MACROS
 # Each queue macro draws about 10 mA through its M4 pins, which the core's M5

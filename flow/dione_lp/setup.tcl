@@ -60,6 +60,8 @@ set strap_m9_pitch 8.000
 set macro_m5_width 0.600
 set macro_m5_pitch 2.400
 set macro_m7_pitch 2.880
+set partition_m6_width 0.544
+set partition_m6_pitch 7.200
 
 # PLACEMENT
 set place_density 0.65
