@@ -1,5 +1,8 @@
 include = "signoff/dione_lp.limits.toml"
 design = "design.json"
+# The constraint audit of the top takes its 2,400 ports one at a time, about
+# two and a half hours in each mode, past the hour that the default allows.
+patience = 10
 
 [files]
 synth = "build/dione_lp/synth/dione_lp.v"
