@@ -63,7 +63,8 @@ detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_routi
 # ROUTER VIOLATIONS
 # The router's own repair leaves a few end-of-line keep-outs on M5 at the pins
 # of the middle queue macros. The nets in each violation and every net with
-# wires near it are torn up and routed again, with a wider window each round.
+# wires within 1 um of it are torn up and routed again, twice at most. Wider
+# windows and more rounds tore up more than they mended (dione_lp-25 to -27).
 proc violation_boxes {report} {
   set boxes {}
   set file [open $report]
@@ -113,7 +114,7 @@ for {set round 1} {$round <= $tear_up_rounds} {incr round} {
   if {[llength $boxes] == 0} {
     break
   }
-  set nets [nets_near $boxes [expr {1.0 * $round}]]
+  set nets [nets_near $boxes 1.0]
   puts "router violations: round $round tears up [llength $nets] nets around [llength $boxes] markers"
   foreach net $nets {
     odb::dbWire_destroy [$net getWire]

@@ -92,7 +92,7 @@ set eco_slew_margin 10
 set eco_hold_margin 8
 set partition_output_slew 320.0       ;# the views' limit on output pins, ps
 set partition_output_buffer BUFx2_ASAP7_75t_R
-set tear_up_rounds 4
+set tear_up_rounds 2
 
 # ROUTING
 # At global route the hold repair padded endpoints that met hold as well: 4,612
