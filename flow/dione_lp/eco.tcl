@@ -16,7 +16,13 @@ buffer_logic_inputs $port_buffer
 # REPAIR
 # Slew is repaired once more on the extracted wires, since the long ones between
 # the partitions and across the strip came out slower than their global routes.
+# The flow holds test_mode at 0, so the nets behind it carry no transition and
+# repair would pass them by, while sign-off checks their slew in both modes.
+# They are repaired with the pin free (an INVx1 on test_mode drove 90 um at
+# 0.380 ns in dione_lp-22).
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $eco_slew_margin
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup
 
 # Hold repair pads only the endpoints under the margin, since it otherwise pads
