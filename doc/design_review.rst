@@ -23,7 +23,7 @@ checks of that case and what the models leave out. The eight counterexamples
 that the models found are recorded in that section with the rule decided for
 each and its place in the RTL, and are not repeated here as rows. Layout
 statuses (R9 to R12) are on the last layouts of both levels, runs
-``lp_port-12``, ``dione_lp-19`` and ``dione_lp-20``, each figure with its run.
+``lp_port-12`` and ``dione_lp-19`` to ``dione_lp-28``, each figure with its run.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +100,7 @@ statuses (R9 to R12) are on the last layouts of both levels, runs
      - high
      - The buses run on M6 over the strip and the northern 40 um of the partitions, under 70% of the free tracks.
      - global route of the top, track budget in the specification
-     - Passing. The top's global route ends with no overflow with 70% of the M6 tracks over the strip, and detailed route and ECO end with no router violation, once the ECO tears up and routes again the nets at the last end-of-line keep-outs by the middle queue macros (runs ``dione_lp-19`` and ``dione_lp-20``; sign-off's routing check passes on ``dione_lp-19``).
+     - Passing, with a weakness. The top's global route ends with no overflow with 70% of the M6 tracks over the strip, and the ECO tears up and routes again the nets at the last end-of-line keep-outs by the second queue macro of each port. That cleared them in ``dione_lp-20``, ``dione_lp-22`` and ``dione_lp-28``, where sign-off's routing check passes, but not in ``dione_lp-21`` and ``dione_lp-23`` (two and four left). M6 straps of 0.544 um every 7.2 um over the strip left 157 (``dione_lp-25``), so the strip keeps its thin M6 straps.
    * - R12
      - About 6,200 flops per partition took 63% of the area budgeted, and the 53% was a blended figure that no run reports.
      - high

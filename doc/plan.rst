@@ -1188,6 +1188,27 @@ of all four partitions down from the bumps on M9 through M6, while each
 partition spreads its current over short M5 straps. The analysis takes 3 mW for
 each 256x128 macro and 1.5 mW for each other macro.
 
+Sign-off puts each queue macro at about 7.4 mW (10.5 mA) and each partition at
+its own sign-off power, 26.6 mW (38 mA), so the grid is sized for those
+currents:
+
+- The queue macros take their current through M4 pins that the core's M5
+  straps cross only once or twice. Each macro has a grid of its own, with M5
+  straps every 2.4 um on every pin and M7 straps above them that rise straight
+  to M8.
+- Each partition takes its current from the top's M6 straps where they cross
+  its M5 pins. Over the partitions the top adds M6 straps of its own, 0.544 um
+  wide (the widest that M6 allows) and 7.2 um apart. Over the strip M6 keeps
+  0.288 um straps every 10.8 um, since the read buses need its tracks there.
+- M7 straps stand every 12.8 um, and M8 and M9, which carry no signals, every
+  8 um.
+
+With the grid of ``dione_lp-20`` (M6 0.288 um every 10.8 um, M7 every
+25.6 um, M8 and M9 every 32 um, no macro grid) the drop was 6.2% on VDD and
+7.0% on VSS at the queue macros. The macro grid brought the macros to 0.5%
+(``dione_lp-22``), and the partitions then read 2.0%, which the partitions'
+own M6 straps address (DROP_28).
+
 Read buses and tracks
 ---------------------
 

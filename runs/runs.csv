@@ -32,3 +32,10 @@ lp_port-12,988292d,lp_port,eco,22.4,0.0,9.3,0,0,10170,receive lane pins keep the
 lp_port-13,149a5e4,lp_port,eco,21.5,0.0,8.5,0,0,10172,forwarded clock delay chosen on both edges takes HB3; transmit skew -65.3 to +54.7 ps at SS; flow reverted
 dione_lp-19,97197dd,dione_lp,eco,30.3,0.0,5.1,,0,72118,on lp_port-12; tear-up rounds end the router's violations at 0; macro clock pins on ungated leaves but two queue macros on ring_clk leaves; whole sign-off stopped after 23 checks; flow figures
 dione_lp-20,04effdc,dione_lp,eco,37.4,0.0,5.3,,0,72295,on lp_port-12; macro clock pins on ungated core_clk leaves only; flow figures
+dione_lp-21,0599c9a,dione_lp,eco,29.2,0.0,4.4,,2,71919,from the placement of dione_lp-20; each queue macro clock pin gets a buffer of its own; sign-off electrical: clock pins pass and u_port*/ring_out_data[18] reads 0.338 ns; flow figures
+dione_lp-22,a1f14fb,dione_lp,eco,17.3,0.0,5.2,,0,71992,macro grid with M5 and M7 straps; M7 every 12.8 um and M8 and M9 every 8 um; whole sign-off: 22 pass; ir 2.03% at the partitions; hold -0.5 ps at FF on rtr1_in_flit[74]; 12 pins over slew on a test_mode net and the ring outputs; audit checks stopped at the hour; flow figures
+dione_lp-23,fd8db6e,dione_lp,eco,17.1,0.0,5.2,,4,71993,ECO on the routes of dione_lp-22 with buffers at the partition outputs ahead of repair; repair put a BUFx8 before them (0.338 ns again); 4 router violations after two tear-up rounds; flow figures
+dione_lp-24,fd8db6e,dione_lp,eco,,,,,,,as dione_lp-23 with a hold margin of 8 ps; stopped in detailed routing
+dione_lp-25,8c9d47b,dione_lp,eco,-14.7,,8.0,,157,71973,M6 straps 0.544 um every 7.2 um over the whole die; 33 router violations over the queue macros after routing and 157 after four tear-up rounds; flow figures
+dione_lp-26,e277f9f,dione_lp,eco,,,,,,,ECO on the routes of dione_lp-22 with the fixes of dione_lp-25's ECO; six violations stayed through four tear-up rounds and the stage ran past its hour
+dione_lp-27,57225bf,dione_lp,eco,,,,,,,partition M6 grid of 0.544 um every 7.2 um; 6 router violations after routing, 6 left after four tear-up rounds; stopped at the hour

@@ -10,10 +10,10 @@ round-robin allocation, the router credit logic and the head of the register
 ring. The design has two levels: the top `dione_lp` and the partition `lp_port`,
 placed four times, with 20 SRAM macros in all.
 
-![dione_lp after its ECO stage](runs/pictures/dione_lp_eco.png)
+![dione_lp after its ECO stage, dione_lp-28](runs/pictures/dione_lp_eco.png)
 
-**Status: not signed off.** No sign-off run has yet given SIGNOFF PASS at
-either level. What is open stands in `signoff/pending`, each row with its
+**Status: not signed off.** The partition gives SIGNOFF PASS; the top does
+not yet. What is open stands in `signoff/pending`, each row with its
 figure, and below.
 
 ## Targets and results
@@ -21,58 +21,74 @@ figure, and below.
 Figures name the run that made them (run names are those of `runs/runs.csv`;
 sign-off figures come from the `signoff` command, the rest from the layout
 flow or the project's own checks). The partition's last layout is `lp_port-12`
-(commit 988292d) and the top's `dione_lp-20` (commit 04effdc), both with the
-RTL of commit df4a434.
+(commit 988292d) and the top's `dione_lp-28` (commit 20d9953, sign-off
+configuration of commit 687adac), both with the RTL of commit df4a434.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core_clk 941 ps, setup at SS with OCV | slack >= 0 | partition +26.7 ps; top +37.4 ps (flow), sign-off func setup passes | sign-off on `lp_port-12` and `dione_lp-20` |
-| hold at FF (and SS, TT) | slack >= 0 | partition +8.5 ps; top +5.3 ps (flow), sign-off func hold passes | sign-off on `lp_port-12` and `dione_lp-20` |
-| shift mode, 200 MHz | slack >= 0 | partition met at every corner; top hold **missed** by 136.7 ps at SS on 528 receive lane pins against the specification's shift budget (see below) | same runs |
-| throughput `bench_flit_rate_pct` | >= 58 | 58.8; single-VC run also 58.8 | harness bench, commit 14c7da6 |
-| cells per partition / top (planned) | 24,000 / 16,000 | 39,914 / 33,985 at NUM_VC 2 (limit 1.5 x 48,000 / 32,000) | synthesis of RTL df4a434 |
+| core_clk 941 ps, setup at SS with OCV | slack >= 0 | partition +26.7 ps; top passes at every corner in both modes | sign-off on `lp_port-12` and `dione_lp-28` |
+| hold at FF (and SS, TT) | slack >= 0 | partition +8.5 ps; top passes in func (it missed by 0.5 ps on a router input in `dione_lp-22`) | sign-off on `lp_port-12` and `dione_lp-28` |
+| shift mode, 200 MHz | slack >= 0 | partition met at every corner; top hold at the receive lane pins **open** (a `tool:` row, below): -136.7 ps at SS by the views, -3.8 ps at FF by flat timing | sign-off and flat script, `dione_lp-28` |
+| throughput `bench_flit_rate_pct` | >= 58 | 58.8; single-VC run also 58.8 | sign-off bench, both levels |
+| cells per partition / top (planned) | 24,000 / 16,000 | 39,914 / 33,969 at NUM_VC 2 (limit 1.5 x 48,000 / 32,000) | sign-off size, RTL df4a434 |
 | blended utilization over the die | 53% | 52.8% on 532 x 179.66 um (aspect 2.96) | floorplan check, `dione_lp-13` |
 | channels between partitions | <= 12 um | 11.952 um | floorplan |
 | SLVT share | <= 35% | partition 1.6% placed, 1.3% routed | `lp_port-12` |
-| core_clk insertion, skew over both levels | 600 ps, 100 ps | 700.9 ps and 214.6 ps at SS, **missed**, the latest sink a queue macro on the overloaded leaf (618.1 and 129.7 ps in `dione_lp-19`) | flat script, `dione_lp-20` |
-| rx_clk, tx_clk insertion, skew | 350 ps, 80 ps | rx_clk 183.8 ps and 12.8 ps, tx_clk 102.6 ps and 9.4 ps at SS, met | flat script, `dione_lp-20` |
-| transmit data-to-clock skew per lane | +-60 ps | partition alone -40.1 to +63.5 ps at SS, **missed by 3.5 ps**; at the top -51.0 to +46.4 ps, met | lane skew script, `lp_port-12`, `dione_lp-20` |
-| receive arrival spread per lane | 40 ps | partition alone 19 to 38 ps, met; at the top 25 to 44 ps at SS, **missed on lanes 1 and 2 by up to 3.8 ps** (FF 9 to 20 ps) | lane skew script, `lp_port-12`, `dione_lp-20` |
-| static IR drop | 1.0% partition, 1.5% top | partition 0.54%; top 6.18% VDD, 7.02% VSS at the queue macros, **missed** | sign-off, `lp_port-12`, `dione_lp-20` |
-| router DRC, top | 0 | 0 after the ECO's tear-up rounds | `dione_lp-19`, `dione_lp-20` |
-| mutants caught, top / partition | 85% of 30, 70% of 20 | 28/30, 16/20 / 28/30, 15/20 | harness, commit 14c7da6 |
+| core_clk insertion, skew over both levels | 600 ps, 100 ps | 546.0 ps and 54.0 ps at SS, 329.1 and 35.3 ps at FF, met | flat script, `dione_lp-28` |
+| rx_clk, tx_clk insertion, skew | 350 ps, 80 ps | rx_clk 183.8 ps and 12.8 ps, tx_clk 102.7 ps and 9.4 ps at SS, met | flat script, `dione_lp-28` |
+| transmit data-to-clock skew per lane | +-60 ps | partition alone -40.1 to +63.5 ps at SS, **missed by 3.5 ps**; at the top -51.0 to +46.3 ps, met | lane skew script, `lp_port-12`, `dione_lp-28` |
+| receive arrival spread per lane | 40 ps | partition alone 19 to 38 ps, met; at the top 25.5 to 43.8 ps at SS, **missed on lanes 1 and 2 by up to 3.8 ps** (FF 9.3 to 20.0 ps) | lane skew script, `lp_port-12`, `dione_lp-28` |
+| static IR drop | 1.0% partition, 1.5% top | partition 0.54%; top 2.03% on VDD at the partitions in `dione_lp-22`, **missed**; `dione_lp-28` pending in its whole run | sign-off, `lp_port-12`, `dione_lp-22`, `dione_lp-28` |
+| clock pin and signal slew | 320 ps at SS | partition met; top **missed** on each partition's `ring_out_data[18]`, 333.1 ps | sign-off electrical, `dione_lp-28` |
+| router DRC, top | 0 | 0 after the ECO's tear-up rounds; sign-off's routing check passes | `dione_lp-22`, `dione_lp-28` |
+| mutants caught, top / partition | 85% of 30, 70% of 20 | 28/30, 16/20 / 28/30, 15/20 | harness, commit 14c7da6; sign-off mutants passes on `dione_lp-22` and `lp_port-12` |
 | coverage, lines and branches | 90% | top 98.8% / 98.3%, partition 98.8% / 98.6% | harness, commit 14c7da6 |
-| sign-off | SIGNOFF PASS at both levels | **not reached**: see `signoff/pending` | runs below |
+| sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS**; top: **not reached**, see `signoff/pending` | runs below |
 
-The partition's whole sign-off on `lp_port-12` passes every check: 25 passed
-in the whole run, and gatesim and sdc passed when they ran again on the same
-layout after their causes were mended (commit 14c7da6). The top's whole
-sign-off on `dione_lp-20` passes 18 checks (equiv, rtl, crossings,
-power, lvs, routing, bench, coverage and the rest) and gatesim, and fails electrical (12
-clock pins over the slew limit), slack (hold in shift on the receive lane
-pins) and ir (6.2% and 7.0% at the queue macros against 1.5%). Its checks
-clocks, sdc, constrained, exceptions and drc had not
-finished when this landed; mutants passes in CI's run of the top
-(`make function-dione_lp`). `runs/signoff_both_levels.rst` has the report lines
-of both levels.
+The partition's whole sign-off on `lp_port-12` gives SIGNOFF PASS (28
+checks passed, run at commit a1f14fb). The top's whole
+sign-off on `dione_lp-22` (commit a1f14fb) passes 26 checks, among them
+equiv, rtl, crossings, power, lvs, routing, drc, gatesim, mutants, levels and
+the four constraint checks (sdc, constrained, exceptions and clocks, which
+needed a second run with a longer time-out). It fails three:
 
-The top misses hold in shift mode on its receive lane pins. The locked limits
-give every top port in shift a budget of 0 ps from the mean clock arrival,
-while the partitions, timed by their views, take their lane data no earlier
-than about 140 ps after the lane clock, since they carry no hold padding on
-the lane bits. Padding every bit by the clock's insertion had spread the
-receive arrivals to 150 to 193 ps at SS against the lane's 40 ps
-(`dione_lp-16`). We keep the receive spread and list the shift miss. In shift
-the capture flops take their scan inputs, so the check that misses is on a
-data input that the scan mux does not select.
+- electrical: 12 pins over the slew limit at SS, an INVx1 behind test_mode
+  that drives 90 um (0.380 ns) and each partition's `ring_out_data[18]`
+  (0.338 ns);
+- ir: 2.03% on VDD at the partitions against 1.5%, now that the top's
+  analysis takes each partition at its own sign-off power (26.6 mW);
+- slack: hold at FF in func misses by 0.5 ps on a router input, and hold in
+  shift at the receive lane pins (below).
 
-The project's own checks: scan shift through every chain (8 per partition, 36
-at the top with 65,579 flops) and the reset check from an unknown state on RTL,
-synthesized and routed netlists pass (`lp_port-12`, `dione_lp-20`). The lane
-skew script meets transmit skew at the top and misses the receive spread by
-up to 3.8 ps on lanes 1 and 2; flat timing over both levels misses the core_clk
-insertion and skew targets and reads hold misses on scan inputs in func mode
-(`dione_lp-20`). Each miss stands in `signoff/pending` with its figure.
+The layout `dione_lp-28` (commit 20d9953) carries the fixes: buffers of
+their own for the queue macros' clock pins, a grid of its own for each queue
+macro and each partition, slew repair with test_mode free and an 8 ps hold
+margin in the ECO. Its whole sign-off run (`--record`) was still going when
+this landed. So far it passes every finished check except two: electrical,
+with each partition's `ring_out_data[18]` at 0.333 ns, whose fix belongs in
+the partition, and the shift hold row below.
+
+`runs/dione_lp_grid_outputs.rst` has the report lines and the causes.
+
+The top's hold miss in shift at its receive lane pins is open as a `tool:`
+row of `signoff/pending`. The specification's port budgets count from the
+mean clock arrival at the registers. At the top the receive registers sit
+inside the partitions, whose timing views carry their clock latency (rx_clk
+128 to 152 ps at SS), but sign-off's `at_mean_arrival` finds no receive
+register at the top and counts the shift budget from the clock at the die
+pin, about 180 ps before the capture registers. The views then read the lane
+data changing before those registers clock (-136.6 ps at SS on 528 pins).
+Flat timing over both levels (`scripts/flat_timing.py`), which sees the
+registers and counts from their mean arrival, stands in for this check.
+
+The project's own checks on `dione_lp-28`: scan shift through all 36 chains
+(65,579 flops) and the reset check pass. Flat timing over both levels meets
+every clock tree target (core_clk 546.0 ps of insertion and 54.0 ps of skew
+at SS) and func setup (+26.8 ps), and misses hold on scan inputs in func mode
+(-18.2 ps at FF, where scan_en is held at 0), on one ring input (-0.9 ps) and
+at port 0's lane pins in shift (-3.8 ps). The lane skew script meets transmit
+skew at the top and misses the receive spread on lanes 1 and 2 by up to
+3.8 ps. Each miss stands in `signoff/pending` with its figure.
 
 RTL freeze: the RTL was frozen at commit 001a469 (NUM_VC = 2). Two sets of
 changes followed, each with a reason from a report: the protocol models'
