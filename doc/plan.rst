@@ -1207,7 +1207,7 @@ With the grid of ``dione_lp-20`` (M6 0.288 um every 10.8 um, M7 every
 25.6 um, M8 and M9 every 32 um, no macro grid) the drop was 6.2% on VDD and
 7.0% on VSS at the queue macros. The macro grid brought the macros to 0.5%
 (``dione_lp-22``), and the partitions then read 2.0%, which the partitions'
-own M6 straps address (``dione_lp-28``).
+own M6 straps bring to 1.15% on VDD and 1.45% on VSS (``dione_lp-28``).
 
 Read buses and tracks
 ---------------------

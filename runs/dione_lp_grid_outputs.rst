@@ -141,3 +141,33 @@ yet (the view and the kit's libraries use the same slew thresholds). Either
 way the pin is near its limit with almost no load at the top, so the fix
 belongs in the partition: a buffer of its own beside the pin that drives only
 the pin.
+
+All fixes together (dione_lp-28)
+--------------------------------
+
+``dione_lp-28`` (commit 20d9953) has the partition grid from the grid stage on
+(the routes of ``dione_lp-27``) and the ECO of commit 20d9953: slew repair
+with test_mode free, 81 buffers in 72 nets, then the partition output
+buffers, the 8 ps hold margin and two tear-up rounds, which ended with no
+router violation. Flow figures: setup +29.2 ps at SS, hold +8.0 ps at FF,
+area 71,928 um2. From its whole sign-off run (``--record``, configuration of
+commit 687adac)::
+
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+            (VDD 1.15%, 8.1 mV; VSS 1.45%, 10.2 mV; both at u_port1)
+    OPEN  slack        36 of 39 items passed
+            (hold in shift at the receive lane pins only, the tool row)
+    OPEN  electrical   11 of 13 items passed
+            fail slew/func/SS: 8 pins over; worst partition_output_buffer21724/A 0.3331 ns (at most 0.32),
+            u_port3/ring_out_data[18] 0.3331 ns (at most 0.32)
+
+and lvs, equiv, rtl, crossings, corners, macros, power, bench and coverage
+pass. The test_mode net is mended, and the partition output pins stay as the
+section above explains.
+
+The own checks on ``dione_lp-28``: flat timing meets every clock target over
+both levels (core_clk 546.0 ps and 54.0 ps at SS, against 700.9 and 214.6 ps
+in ``dione_lp-20``, whose latest sink was a macro on the overloaded leaf),
+scan shift (36 chains, 65,579 flops) and the reset check pass, and lane skew
+is as in ``dione_lp-20``.

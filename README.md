@@ -38,7 +38,7 @@ configuration of commit 687adac), both with the RTL of commit df4a434.
 | rx_clk, tx_clk insertion, skew | 350 ps, 80 ps | rx_clk 183.8 ps and 12.8 ps, tx_clk 102.7 ps and 9.4 ps at SS, met | flat script, `dione_lp-28` |
 | transmit data-to-clock skew per lane | +-60 ps | partition alone -40.1 to +63.5 ps at SS, **missed by 3.5 ps**; at the top -51.0 to +46.3 ps, met | lane skew script, `lp_port-12`, `dione_lp-28` |
 | receive arrival spread per lane | 40 ps | partition alone 19 to 38 ps, met; at the top 25.5 to 43.8 ps at SS, **missed on lanes 1 and 2 by up to 3.8 ps** (FF 9.3 to 20.0 ps) | lane skew script, `lp_port-12`, `dione_lp-28` |
-| static IR drop | 1.0% partition, 1.5% top | partition 0.54%; top 2.03% on VDD at the partitions in `dione_lp-22`, **missed**; `dione_lp-28` pending in its whole run | sign-off, `lp_port-12`, `dione_lp-22`, `dione_lp-28` |
+| static IR drop | 1.0% partition, 1.5% top | partition 0.54%; top 1.15% on VDD and 1.45% on VSS at the partitions, met (2.03% on VDD in `dione_lp-22`) | sign-off, `lp_port-12`, `dione_lp-22`, `dione_lp-28` |
 | clock pin and signal slew | 320 ps at SS | partition met; top **missed** on each partition's `ring_out_data[18]`, 333.1 ps | sign-off electrical, `dione_lp-28` |
 | router DRC, top | 0 | 0 after the ECO's tear-up rounds; sign-off's routing check passes | `dione_lp-22`, `dione_lp-28` |
 | mutants caught, top / partition | 85% of 30, 70% of 20 | 28/30, 16/20 / 28/30, 15/20 | harness, commit 14c7da6; sign-off mutants passes on `dione_lp-22` and `lp_port-12` |
@@ -66,7 +66,9 @@ macro and each partition, slew repair with test_mode free and an 8 ps hold
 margin in the ECO. Its whole sign-off run (`--record`) was still going when
 this landed. So far it passes every finished check except two: electrical,
 with each partition's `ring_out_data[18]` at 0.333 ns, whose fix belongs in
-the partition, and the shift hold row below.
+the partition, and the shift hold row below. It passes ir (1.15% on VDD and
+1.45% on VSS, at the partitions), slack in func at every corner, routing,
+lvs, equiv, rtl, crossings, power, bench and coverage.
 
 `runs/dione_lp_grid_outputs.rst` has the report lines and the causes.
 
