@@ -162,8 +162,9 @@ commit 687adac)::
             fail slew/func/SS: 8 pins over; worst partition_output_buffer21724/A 0.3331 ns (at most 0.32),
             u_port3/ring_out_data[18] 0.3331 ns (at most 0.32)
 
-and lvs, equiv, rtl, crossings, corners, macros, power, bench, coverage and
-gatesim pass. The test_mode net is mended, and the partition output pins stay as the
+and lvs, equiv, rtl, crossings, corners, macros, power, bench, coverage,
+gatesim, clocks, constrained, exceptions and sdc pass (the last four after
+95 minutes, within patience 10). The test_mode net is mended, and the partition output pins stay as the
 section above explains.
 
 The own checks on ``dione_lp-28``: flat timing meets every clock target over

@@ -68,7 +68,8 @@ this landed. So far it passes every finished check except two: electrical,
 with each partition's `ring_out_data[18]` at 0.333 ns, whose fix belongs in
 the partition, and the shift hold row below. It passes ir (1.15% on VDD and
 1.45% on VSS, at the partitions), slack in func at every corner, routing,
-lvs, equiv, rtl, crossings, power, bench, coverage and gatesim.
+lvs, equiv, rtl, crossings, power, bench, coverage, gatesim and the four
+constraint checks (sdc, constrained, exceptions and clocks).
 
 `runs/dione_lp_grid_outputs.rst` has the report lines and the causes.
 
