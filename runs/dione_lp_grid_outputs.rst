@@ -136,11 +136,11 @@ Partition outputs, measured
 With the BUFx2 1.8 um from the pin (``dione_lp-28``), the flow still reads
 ``u_port3/ring_out_data[18]`` at 333.7 ps, with 31.45 fF on the pin. The
 view's table gives 268 ps at its first point, 30.68 fF, the inner load, and
-280 ps at 31.45 fF by its slope. The 54 ps between the two are not explained
-yet (the view and the kit's libraries use the same slew thresholds). Either
-way the pin is near its limit with almost no load at the top, so the fix
-belongs in the partition: a buffer of its own beside the pin that drives only
-the pin.
+280 ps at 31.45 fF by its slope. The timer's delay calculation reports
+both, and takes the slew of its driver waveform for the pi model of the net
+(C2 30.80 fF, C1 0.65 fF), 333.4 ps, which sign-off reads too. The 30.68 fF
+inside the partition is what drives it up, so the fix belongs in the
+partition: a buffer of its own beside the pin that drives only the pin.
 
 All fixes together (dione_lp-28)
 --------------------------------
