@@ -150,8 +150,11 @@ All fixes together (dione_lp-28)
 with test_mode free, 81 buffers in 72 nets, then the partition output
 buffers, the 8 ps hold margin and two tear-up rounds, which ended with no
 router violation. Flow figures: setup +29.2 ps at SS, hold +8.0 ps at FF,
-area 71,928 um2. From its whole sign-off run (``--record``, configuration of
-commit 687adac)::
+area 71,928 um2. Its whole sign-off run (``--record``, configuration of
+commit 687adac) ended ``SIGNOFF FAIL dione_lp (not signed off): 27 passed;
+failed: electrical; open: slack`` after 2 h 47 min, with setup slack +39.5 ps.
+Electrical counts as failed there only because that run's pending list had no
+row for it yet. The lines that matter::
 
     PASS  routing      6 of 6 items passed
     PASS  ir           2 of 2 items passed
@@ -164,7 +167,8 @@ commit 687adac)::
 
 and lvs, equiv, rtl, crossings, corners, macros, power, bench, coverage,
 gatesim, clocks, constrained, exceptions and sdc pass (the last four after
-95 minutes, within patience 10). The test_mode net is mended, and the partition output pins stay as the
+95 minutes, within patience 10), as do mutants, drc (after 2 h 47 min),
+levels and goals. The test_mode net is mended, and the partition output pins stay as the
 section above explains.
 
 The own checks on ``dione_lp-28``: flat timing meets every clock target over

@@ -39,3 +39,4 @@ dione_lp-24,fd8db6e,dione_lp,eco,,,,,,,as dione_lp-23 with a hold margin of 8 ps
 dione_lp-25,8c9d47b,dione_lp,eco,-14.7,,8.0,,157,71973,M6 straps 0.544 um every 7.2 um over the whole die; 33 router violations over the queue macros after routing and 157 after four tear-up rounds; flow figures
 dione_lp-26,e277f9f,dione_lp,eco,,,,,,,ECO on the routes of dione_lp-22 with the fixes of dione_lp-25's ECO; six violations stayed through four tear-up rounds and the stage ran past its hour
 dione_lp-27,57225bf,dione_lp,eco,,,,,,,partition M6 grid of 0.544 um every 7.2 um; 6 router violations after routing, 6 left after four tear-up rounds; stopped at the hour
+dione_lp-28,20d9953,dione_lp,eco,29.2,0.0,8.0,,0,71928,partition M6 grid from dione_lp-27's routes; ECO with slew repair on test_mode nets, partition output buffers after repair, 8 ps hold margin and two tear-up rounds; whole sign-off: 27 pass, electrical on u_port*/ring_out_data[18] at 0.333 ns, shift hold tool row; flow figures

@@ -26,7 +26,7 @@ configuration of commit 687adac), both with the RTL of commit df4a434.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core_clk 941 ps, setup at SS with OCV | slack >= 0 | partition +26.7 ps; top passes at every corner in both modes | sign-off on `lp_port-12` and `dione_lp-28` |
+| core_clk 941 ps, setup at SS with OCV | slack >= 0 | partition +26.7 ps; top +39.5 ps, passes at every corner in both modes | sign-off on `lp_port-12` and `dione_lp-28` |
 | hold at FF (and SS, TT) | slack >= 0 | partition +8.5 ps; top passes in func (it missed by 0.5 ps on a router input in `dione_lp-22`) | sign-off on `lp_port-12` and `dione_lp-28` |
 | shift mode, 200 MHz | slack >= 0 | partition met at every corner; top hold at the receive lane pins **open** (a `tool:` row, below): -136.7 ps at SS by the views, -3.8 ps at FF by flat timing | sign-off and flat script, `dione_lp-28` |
 | throughput `bench_flit_rate_pct` | >= 58 | 58.8; single-VC run also 58.8 | sign-off bench, both levels |
@@ -63,13 +63,13 @@ needed a second run with a longer time-out). It fails three:
 The layout `dione_lp-28` (commit 20d9953) carries the fixes: buffers of
 their own for the queue macros' clock pins, a grid of its own for each queue
 macro and each partition, slew repair with test_mode free and an 8 ps hold
-margin in the ECO. Its whole sign-off run (`--record`) was still going when
-this landed. So far it passes every finished check except two: electrical,
-with each partition's `ring_out_data[18]` at 0.333 ns, whose fix belongs in
-the partition, and the shift hold row below. It passes ir (1.15% on VDD and
-1.45% on VSS, at the partitions), slack in func at every corner, routing,
-lvs, equiv, rtl, crossings, power, bench, coverage, gatesim and the four
-constraint checks (sdc, constrained, exceptions and clocks).
+margin in the ECO. Its whole sign-off run (`--record`, configuration of
+commit 687adac) passes 27 checks, among them ir (1.15% on VDD and 1.45% on
+VSS, at the partitions), drc, lvs, routing, equiv, rtl, crossings, power,
+gatesim, mutants, levels and the four constraint checks, with setup slack
++39.5 ps. Two remain: electrical, with each partition's `ring_out_data[18]`
+at 0.333 ns, whose fix belongs in the partition, and the shift hold row
+below.
 
 `runs/dione_lp_grid_outputs.rst` has the report lines and the causes.
 
