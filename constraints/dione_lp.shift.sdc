@@ -69,11 +69,12 @@ set_output_delay {*}$ring_outside -max 2250 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # PHY PORTS
+# The PHY launches the receive lanes 300 to 550 ps after the lane clock at the
+# pins in every mode, so shift takes the mission window.
 foreach port {0 1 2 3} {
-    set rx_outside [at_mean_arrival p${port}_rx_clk]
     set lane_inputs [get_ports "p${port}_rx_data* p${port}_rx_valid*"]
-    set_input_delay {*}$rx_outside -max 2250 $lane_inputs
-    set_input_delay {*}$rx_outside -min 0 $lane_inputs
+    set_input_delay -clock p${port}_rx_clk -max 550 $lane_inputs
+    set_input_delay -clock p${port}_rx_clk -min 300 $lane_inputs
 
     set tx_outside [at_mean_arrival p${port}_tx_clk]
     set lane_outputs [get_ports "p${port}_tx_data* p${port}_tx_valid*"]

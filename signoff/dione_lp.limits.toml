@@ -16,6 +16,10 @@ macro_mw = { fakeregfile_128x64 = 1.5 }
 figure = "bench_flit_rate_pct"     # flits per port per 100 core cycles, least port and direction; 58.8 at full link rate
 min = 58.0
 
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 532 x 179.66 um, 53% blended utilization
+max = 95600
+
 # Functional mode
 [[timing.clock]]
 name = ["core_clk"]
@@ -48,10 +52,11 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# PHY receive: data and valid change 300 to 550 ps after the lane clock at the pins
+# PHY receive: data and valid change 300 to 550 ps after the lane clock at the pins.
+# The PHY launches them so in every mode; the capture registers sit inside the partitions.
 [[timing.port]]
 name = ["p*_rx_data*", "p*_rx_valid*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.30, 0.55]
 against = "pin"
 
