@@ -53,3 +53,27 @@ proc buffer_block_ports {buffer} {
   }
   puts "ports: $count ports of partitions buffered"
 }
+
+# Every output gets a buffer of its own beside its pin, so that the partition's
+# view starts each pin from one known cell whatever the inner wire. The lane
+# outputs are left out, since their launch cells already stand at the pins.
+proc buffer_block_outputs {buffer skip_pattern} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL" || [regexp $skip_pattern $name]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2 * $dbu)}]
+    lappend buffers [insert_buffer -buffer_cell $buffer -load_pins [get_ports $name] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name output_buffer -net_name output_net]
+  }
+  set_dont_touch $buffers
+  puts "ports: [llength $buffers] outputs buffered at their pins"
+}

@@ -24,6 +24,10 @@ stitch_scan_chains $scan_chain_clocks
 global_placement -incremental -timing_driven -density $place_density
 release_edge_cells
 
+# OUTPUT BUFFERS
+source flow/common/ports.tcl
+buffer_block_outputs $output_buffer {^tx_(data|valid|fclk)\[}
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design

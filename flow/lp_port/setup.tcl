@@ -28,6 +28,7 @@ set strap_offset 2.160
 # PLACEMENT
 set place_density 0.72
 set edge_rows 5
+set output_buffer BUFx4_ASAP7_75t_R
 
 # CLOCK TREES
 # LVT clock buffers take about a fifth off the insertion delay of RVT ones,
