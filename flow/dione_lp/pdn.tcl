@@ -57,4 +57,64 @@ add_pdn_connect -grid queue_macros -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid queue_macros -layers {M7 M8}
 
 pdngen
+
+# PIN EDGES OF THE QUEUE MACROS
+# Each queue macro has its pins in one column on M4, 24 nm from its own rails,
+# and the pins beside a rail can only be reached by a via from the one M5 track
+# over the column. Where a core M6 strap crossed the column those vias had no
+# way up, and the router left end-of-line faults on M5 at the same pins of every
+# port. The M6 straps are cut from 0.5 um outside the column to 0.25 um inside.
+proc clear_supply_wires {layer_name x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} {
+          continue
+        }
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          if {[$via getBottomLayer] eq $layer || [$via getTopLayer] eq $layer} {
+            odb::dbSBox_destroy $box
+          }
+          continue
+        }
+        if {[$box getTechLayer] ne $layer} {
+          continue
+        }
+        set type [$box getWireShapeType]
+        set box_x1 [$box xMin]
+        set box_y1 [$box yMin]
+        set box_x2 [$box xMax]
+        set box_y2 [$box yMax]
+        odb::dbSBox_destroy $box
+        if {$box_x1 < $x1} {
+          odb::dbSBox_create $swire $layer $box_x1 $box_y1 $x1 $box_y2 $type
+        }
+        if {$box_x2 > $x2} {
+          odb::dbSBox_create $swire $layer $x2 $box_y1 $box_x2 $box_y2 $type
+        }
+      }
+    }
+  }
+}
+
+set outside [ord::microns_to_dbu 0.5]
+set inside [ord::microns_to_dbu 0.25]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    clear_supply_wires M6 [expr {[$box xMin] - $outside}] [$box yMin] [expr {[$box xMin] + $inside}] [$box yMax]
+  } else {
+    clear_supply_wires M6 [expr {[$box xMax] - $inside}] [$box yMin] [expr {[$box xMax] + $outside}] [$box yMax]
+  }
+}
+
 check_supplies
