@@ -3,15 +3,31 @@
 # lists. The kit's cell models stand in for the cells that the RTL
 # instantiates. make sim runs all twelve, make sim-NAME one of them.
 SIM_RUNS := workload single_vc hotspot nack_pos idle_crc lane_errors training ecc credits reset_core reset_phy reset_ring
-SIM_DIR := build/tb/sim
 SIM_PERIOD_NS := 0.941
 SIM_SEED ?= 1
 SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-$(SIM_DIR)/files.f: design.json $(wildcard tb/macros/*.sv)
+# OTHER SIZES
+# SIM_NUM_VC runs the bench on a copy of the package with NUM_VC set to
+# another size from 2 to 6. NUM_VC is a localparam of the package, so no
+# parameter override can reach it. Each size builds in a folder of its own.
+SIM_NUM_VC ?=
+SIM_DIR := build/tb/sim$(if $(SIM_NUM_VC),_vc$(SIM_NUM_VC))
+SIM_PACKAGE := $(if $(SIM_NUM_VC),$(SIM_DIR)/lp_pkg.sv,rtl/lp_pkg.sv)
+
+$(SIM_DIR)/lp_pkg.sv: rtl/lp_pkg.sv
+	@case "$(SIM_NUM_VC)" in 2|3|4|5|6) ;; *) echo "SIM_NUM_VC must be 2 to 6, not '$(SIM_NUM_VC)'"; exit 1;; esac
 	mkdir -p $(SIM_DIR)
-	python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"]; print("\n".join(["-I" + p for p in (d["inc"] or []) + (b["inc"] or [])] + d["files"] + b["files"]))' > $@
+	sed -E 's/^(\s*localparam int NUM_VC = )[0-9]+;/\1$(SIM_NUM_VC);/' rtl/lp_pkg.sv > $@.new
+	test `grep -c '^\s*localparam int NUM_VC = $(SIM_NUM_VC);' $@.new` -eq 1 || (echo "NUM_VC was not set in the package copy"; exit 1)
+	mv $@.new $@
+
+$(SIM_DIR)/files.f: design.json $(wildcard tb/macros/*.sv) $(filter-out rtl/lp_pkg.sv,$(SIM_PACKAGE)) $(MAKEFILE_LIST)
+	mkdir -p $(SIM_DIR)
+	python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"]; print("\n".join(["-I" + p for p in (d["inc"] or []) + (b["inc"] or [])] + d["files"] + b["files"]))' \
+		| sed 's|^rtl/lp_pkg.sv$$|$(SIM_PACKAGE)|' > $@
+	grep -qx '$(SIM_PACKAGE)' $@
 	ls tb/macros/*.sv >> $@
 	for cell in $(SIM_CELLS); do echo "-v $$cell" >> $@; done
 
@@ -27,6 +43,30 @@ sim:
 	@passed=0; failed=0; \
 	for run in $(SIM_RUNS); do \
 		if $(MAKE) --no-print-directory sim-$$run; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ALL SIZES
+# make sim-vc runs the twelve runs at each size in SIM_VC_SIZES, one after
+# another, and prints the lines of failure of every run that fails.
+SIM_VC_SIZES ?= 2 4 6
+
+.PHONY: sim-vc
+sim-vc:
+	@passed=0; failed=0; \
+	for size in $(SIM_VC_SIZES); do \
+		for run in $(SIM_RUNS); do \
+			status=0; \
+			result=`$(MAKE) -s --no-print-directory sim-$$run SIM_NUM_VC=$$size 2>&1` || status=1; \
+			echo "NUM_VC $$size $$result"; \
+			if test $$status -eq 0; then \
+				passed=$$((passed + 1)); \
+			else \
+				failed=$$((failed + 1)); \
+				grep -v '^poppy:' build/tb/sim_vc$$size/$$run.log 2> /dev/null | grep -i -m 5 'error\|fail\|assert' | sed 's/^/    /'; \
+			fi; \
+		done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
