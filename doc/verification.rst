@@ -473,14 +473,6 @@ ecc, which commit a5fd426 changed, ran so on that commit. In the simulator,
 which runs four-state, all twelve runs of commit a5fd426 end with ``BENCH
 PASS`` and the simulator exits with status 0.
 
-On the RTL of commit 001a469 with ``NUM_VC`` at 4, in a copy of the RTL
-package outside the repository,
-all twelve runs pass, and the workload and single_vc both reach 58.8. With
-``NUM_VC`` at 6 eleven runs fail as the ports come up, because the unit
-returns a ninth credit for VC 0 on ``rtrR_in_credit`` against its eight queue
-entries. The hotspot run stops earlier, at 147 ns, on the crossbar's own
-assertion ``a_packet_starts``.
-
 Each check was seen to fail on bad input. A broken copy of the testbench,
 outside the repository, planted one fault at a time between the design's pins
 and the models, or in the partner model, and every one of these runs failed.
@@ -576,6 +568,77 @@ and the models, or in the partner model, and every one of these runs failed.
    * - partner 3 left out of the retraining
      - training
      - every partner retrained on its own
+
+Other sizes of NUM_VC
+=====================
+
+``NUM_VC`` is a localparam of the package ``lp_pkg``, so the testbench cannot
+override it. ``make sim-NAME SIM_NUM_VC=N`` runs one run on a copy of the
+package in the build folder with only ``NUM_VC`` changed, and ``make sim-vc``
+runs all twelve at 2, 4 and 6 in the simulator, four-state, with seed 1. It
+takes about 3 minutes and is not part of CI.
+
+On the RTL of commit df4a434 and the testbench of commit 14c7da6 all 36 runs
+pass. The sign-off harness, run in Verilator on a copy of the tree with
+``NUM_VC`` set in the package, passes all twelve at each size as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 17 17 18
+
+   * - ``NUM_VC``
+     - the simulator
+     - Verilator
+     - workload
+     - single_vc
+     - hotspot, router 2
+   * - 2
+     - 12 of 12
+     - 12 of 12
+     - 58.8
+     - 58.8
+     - 72.7
+   * - 4
+     - 12 of 12
+     - 12 of 12
+     - 58.8
+     - 58.8
+     - 72.7
+   * - 6
+     - 12 of 12
+     - 12 of 12
+     - 58.8
+     - 58.8
+     - 72.7
+
+The earlier failure at 6 was in the testbench under Verilator, not in the
+RTL. In that failure eleven runs ended on a ninth credit for VC 0 at
+``rtrR_in_credit`` as the ports came up, and hotspot stopped at 147 ns on the
+crossbar's assertion ``a_packet_starts``. The tree of commit e27332d, whose
+RTL is that of commit 001a469, fails exactly so in the harness at 6, with all
+twelve runs failing::
+
+    125624 ERROR router 0: 9 credits held on VC 0, more than the 8 queue entries
+    [147000] %Error: lp_crossbar.sv:338: Assertion failed in dione_lp_tb.dut.u_crossbar.g_pair_check[0].g_vc[0].a_packet_starts
+
+The same tree passes all twelve once the per-VC queue arrays of the link
+partner, the router model and the expected flits are sized to ``1 << VC_W``
+entries, with the RTL unchanged. The simulator passes all twelve runs of the
+unchanged tree.
+Commit 24bc7e4 made that change to the testbench, to step round Verilator's
+fault with arrays of six queues, and sizes 4 and 6 were not run again before
+the runs above. No RTL change was needed, and none was made.
+
+The router model's credit check was seen to fail at 6 through ``make
+sim-vc``. A copy of ``lp_tx_queue`` that counts one free entry too many per VC
+while the router side is down failed all twelve runs on it (``9 credits held
+on VC 0`` at 81 ns).
+
+Since the RTL is that of commit df4a434, on which the layouts were closed,
+the netlists of both levels stand. The equivalence check proves the netlists
+synthesized from this RTL equal to it, with exit 0 at both levels (``make
+synth-lp_port equivalence-lp_port`` and ``make synth-dione_lp
+equivalence-dione_lp``, the top with the partition as a black box).
 
 Mutants
 =======
@@ -893,10 +956,9 @@ the new replay rule.
 Open items
 ==========
 
-- At ``NUM_VC`` = 6 the unit returns one credit too many for VC 0 when a
-  port comes up, and the crossbar's assertion ``a_packet_starts`` fails in
-  hotspot. The bench runs only at the package's own ``NUM_VC``, so this shows
-  only in a copy with 6.
+- At ``NUM_VC`` 4 and 6 only the twelve runs were repeated, as given in
+  section Other sizes of NUM_VC. Coverage, mutants, the gate-level runs,
+  synthesis and the equivalence check ran at 2 only.
 - Mutants 13 and 94 (13 and 93 in the new draw) survive, as given in section
   Mutants. The time from an rx reset to link up is not checked.
 - Rules 7 and 8 of the protocol models (cases 10 and 11) show nothing at the
