@@ -40,7 +40,7 @@ statuses (R9 to R12) are on the last layouts of both levels, runs
      - high
      - 16 words, of which normal traffic fills 8 and the rest take the closing frame and the replay.
      - workload at ``NUM_VC`` 2, 4 and 6
-     - Passing at ``NUM_VC`` 2, where workload reaches 58.8 sent and 58.8 accepted on every port. Other sizes ran on the RTL of commit 001a469, in a copy of the package outside the repository (Verilator only), and were not repeated on later commits. At 4 all twelve runs passed with 58.8 in workload and single_vc. Open at 6, where each router is given a ninth credit for VC 0 against its 8 queue entries as the ports come up, and hotspot stops at 147 ns on the crossbar's assertion ``a_packet_starts``. The cause is not yet found.
+     - Passing at ``NUM_VC`` 2, 4 and 6 on the RTL of commit df4a434, where workload and single_vc reach 58.8 at each size, in the simulator and in Verilator ("Dione-LP top-level tests", section Other sizes of NUM_VC; ``make sim-vc``, 36 of 36). The earlier failure at 6, a ninth credit for VC 0 and hotspot stopping at 147 ns on ``a_packet_starts``, came from the testbench's queue arrays of six entries under Verilator, which commit 24bc7e4 resized. The RTL needed no change.
    * - R2
      - A nack decoded inside frame 45 put frame 37's first word after two words of frame 45. Every later frame then straddled two and failed its CRC, with the lanes still aligned. A partly filled frame could not be replayed as sent.
      - high
