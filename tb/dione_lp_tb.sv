@@ -318,6 +318,7 @@ module dione_lp_tb;
       partner_cfg[p].retrain = 0;
       partner_cfg[p].replay_check = 1;
       partner_cfg[p].ack_step = 0;
+      partner_cfg[p].ack_stride = 0;
       partner_cfg[p].nack_now = 0;
       partner_cfg[p].reset_in_place = 0;
       partner_cfg[p].reset_pause = 0;

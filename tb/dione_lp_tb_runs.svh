@@ -299,6 +299,19 @@
     note($sformatf("port 0: %0d replayed frames compared while the ack moved in steps",
                    partner_status[0].replay_compares - compares));
 
+    // Ten frames take 68.0 core cycles. With a timeout of 68 and the frozen ack moved on by
+    // one frame at every tenth control word, most acks reach the unit in the very cycle in
+    // which the timer expires, where the expiry must start no replay.
+    write_port(0, REG_CONTROL, 68);
+    traffic(0, 4'b0001);
+    wait_core(100);
+    partner_cfg[0].ack_stride = 10;
+    partner_cfg[0].ack_freeze = 1;
+    wait_core(800);
+    partner_cfg[0].ack_freeze = 0;
+    partner_cfg[0].ack_stride = 0;
+    drain("after acks in the cycle of the timer's expiry");
+
     // NACK RIGHT AFTER A TIMER REPLAY STARTS
     // Acks stop for about the 64-cycle timeout, and the control word that lets them through
     // again carries a nack. The nack then arrives up to a few cycles after the timer's request,

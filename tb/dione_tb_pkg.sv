@@ -439,6 +439,7 @@ package dione_tb_pkg;
     bit retrain;           // transmitter drops to training once, receiver stays aligned
     bit replay_check;      // no replay of a frame whose ack went out long before
     int ack_step;          // frozen ack moves on by this many frames once
+    int ack_stride;        // frozen ack moves on by one frame every this many control words
     bit nack_now;          // next control word with acks free carries a nack
     bit reset_in_place;    // core reset at the next block boundary, receiver kept aligned
     int reset_pause;       // words sent idle after the first block of that reset

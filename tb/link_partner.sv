@@ -53,6 +53,7 @@ module link_partner
   int credit_turn;
   bit ack_frozen;
   int frozen_ack;
+  int stride_words;
   int last_vc;
   int announced;
   int corrupt_wait;
@@ -384,6 +385,11 @@ module link_partner
     if (partner_cfg[PORT].ack_freeze) begin
       if (!ack_frozen) frozen_ack = expected_seq;
       ack_frozen = 1;
+      stride_words++;
+      if (partner_cfg[PORT].ack_stride > 0 && stride_words >= partner_cfg[PORT].ack_stride) begin
+        stride_words = 0;
+        if (frozen_ack != expected_seq) frozen_ack = (frozen_ack + 1) % SEQ_SPACE;
+      end
       if (partner_cfg[PORT].ack_step > 0) begin
         if (seq_distance(frozen_ack, expected_seq) < partner_cfg[PORT].ack_step) frozen_ack = expected_seq;
         else frozen_ack = (frozen_ack + partner_cfg[PORT].ack_step) % SEQ_SPACE;
