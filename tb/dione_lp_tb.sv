@@ -168,12 +168,49 @@ module dione_lp_tb;
     .scan_out              (scan_out)
   );
 
+  // LANE PROBE
+  // A port's lanes can be held quiet, or made to carry one training word, index 0 on every
+  // lane, in place of the channel's words.
+  logic [PORTS-1:0] lanes_quiet = '0;
+  logic [PORTS-1:0] lanes_probe = '0;
+  realtime rx_rise [PORTS];
+  word_t channel_word [PORTS];
+  logic [3:0] channel_lanes [PORTS];
+  bit frame_closed [PORTS];      // the channel's last word closed a frame with a good CRC
+  word_t probe_word;
+
+  initial
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      probe_word[32*lane +: 32] = {TRAIN_MARK, 2'd0, lane[1:0], 16'h0000};
+
   // MODELS
   for (genvar n = 0; n < PORTS; n++) begin : g_port
     logic [WORD_W-1:0] partner_data;
     logic [3:0] partner_valid;
+    logic [WORD_W-1:0] channel_data;
+    logic [3:0] channel_valid;
     logic [WORD_W-1:0] return_data;
     logic [3:0] return_valid;
+
+    assign rx_data[n] = lanes_probe[n] ? probe_word : channel_data;
+    assign rx_valid[n] = lanes_probe[n] ? 4'hF : lanes_quiet[n] ? 4'h0 : channel_valid;
+
+    word_t recent [5];
+
+    always @(posedge rx_clk[n]) begin
+      rx_rise[n] = $realtime;
+      if (channel_valid == 4'hF) begin
+        for (int i = 0; i < 4; i++) recent[i] = recent[i+1];
+        recent[4] = channel_data;
+        frame_closed[n] = !training_word(channel_data)
+                          && frame_crc(recent[0], recent[1], recent[2], recent[3], recent[4]) == recent[4][31:0];
+      end
+    end
+
+    always @(channel_data or channel_valid) begin
+      channel_word[n] = channel_data;
+      channel_lanes[n] = channel_valid;
+    end
 
     link_partner #(.PORT(n)) partner (
       .send_clk      (rx_clk[n]),
@@ -188,8 +225,8 @@ module dione_lp_tb;
       .clk       (rx_clk[n]),
       .in_data   (partner_data),
       .in_valid  (partner_valid),
-      .out_data  (rx_data[n]),
-      .out_valid (rx_valid[n])
+      .out_data  (channel_data),
+      .out_valid (channel_valid)
     );
 
     phy_channel #(.PORT(n), .DIRECTION(FROM_UNIT)) from_unit (

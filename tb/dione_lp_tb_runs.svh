@@ -48,6 +48,49 @@
     return count;
   endfunction
 
+  // FIRST LANE WORD AFTER A RESET
+  // Started as a reset pin of the port's lanes is released. The rx edges count from the
+  // first that follows the given number of core edges (5 after a core reset, none after an rx
+  // reset), and the pins hold the probe word at that rx edge alone.
+  task automatic lane_word_at(int port, int core_edges, int rx_edge);
+    realtime next_rise;
+    repeat (core_edges) @(posedge core_clk);
+    next_rise = rx_rise[port] + LINK_PERIOD;
+    if (rx_rise[port] == $realtime || (next_rise - $realtime < 0.0005 && $realtime - next_rise < 0.0005))
+      fail($sformatf("port %0d: an rx edge meets the core edge that starts the count", port));
+    if (rx_edge > 1) begin
+      repeat (rx_edge - 1) @(posedge rx_clk[port]);
+      #(LINK_PERIOD / 2.0);
+    end
+    lanes_probe[port] = 1'b1;
+    @(posedge rx_clk[port]);
+    #(LINK_PERIOD / 2.0);
+    lanes_probe[port] = 1'b0;
+  endtask
+
+  // One index 0 training word on all four lanes aligns the receiver, so STATUS bit 1 tells
+  // whether the probe word was taken. The lanes stay quiet until it has been read, and then
+  // open on the first word of one of the partner's blocks or frames, so that a receiver
+  // aligned on the probe word sees no frame cut short.
+  task automatic expect_lane_word(int port, bit taken, string why);
+    logic [31:0] value;
+    int waited;
+    wait_core(30);
+    read_port(port, REG_STATUS, value);
+    if (value[1] !== taken)
+      fail($sformatf("port %0d: receiver %0s after a lane word at rx edge %0d of %s", port,
+                     value[1] ? "aligned" : "not aligned", taken ? 2 : 1, why));
+    waited = 0;
+    do begin
+      @(negedge rx_clk[port]);
+      waited++;
+    end while (!(channel_lanes[port] == 4'hF
+                 && (frame_closed[port] || (training_word(channel_word[port]) && channel_word[port][19:18] == 2'd0)))
+               && waited < 2000);
+    if (waited >= 2000) fail($sformatf("port %0d: no block or frame from the partner after %s", port, why));
+    lanes_quiet[port] = 1'b0;
+  endtask
+
   task automatic pulse_core_reset(real hold);
     #0.3;
     core_rst_n = 1'b0;
@@ -783,19 +826,28 @@
 
     // UNIT CORE RESET IN MID-TRAFFIC, A RING ACCESS WAITING ACROSS IT
     // Partner 0 answers with one block that claims reset_seen too early.
+    // The lanes of ports 1 and 2 carry one training word, at rx edge 1 and at rx edge 2 after
+    // core edge 5 (the first that the unit may take), and are quiet otherwise.
     for (int p = 0; p < PORTS; p++) router_cfg[p].credit_check = 1;
     partner_cfg[0].block_fault = 2;
     #0.3;
     core_rst_n = 1'b0;
     unit_core_reset($realtime);
+    lanes_quiet[2:1] = 2'b11;
     ring.issue(RING_READ, 2, REG_CONTROL, '0);
     #100;
     @(posedge ring_clk);
     #1.0;
     core_rst_n = 1'b1;
+    fork
+      lane_word_at(1, 5, 1);
+      lane_word_at(2, 5, 2);
+    join_none
     ring.finish(RING_READ, 2, REG_CONTROL, value);
     if (value !== REPLAY_TIMEOUT_RESET)
       fail($sformatf("CONTROL read across a core reset gave %0d", value));
+    expect_lane_word(1, 0, "the core reset");
+    expect_lane_word(2, 1, "the core reset");
     wait_links_up("after the unit's core reset");
     wait_core(500);
 
@@ -995,12 +1047,23 @@
         #0.2;
         if (side == 0) rx_rst_n[p] = 1'b0;
         else tx_rst_n[p] = 1'b0;
+        if (side == 0) lanes_quiet[p] = 1'b1;
         #40;
         if (side == 0) @(posedge rx_clk[p]);
         else @(posedge tx_clk[p]);
         #0.1;
         if (side == 0) rx_rst_n[p] = 1'b1;
         else tx_rst_n[p] = 1'b1;
+
+        // The lanes carry one training word, at rx edge 2 on ports 0 and 2, the first edge
+        // that may take it, and at rx edge 1 on ports 1 and 3.
+        if (side == 0) begin
+          fork
+            automatic int port = p;
+            lane_word_at(port, 0, 2 - port % 2);
+          join_none
+          expect_lane_word(p, p % 2 == 0, "the rx reset");
+        end
         wait_core(100);
         wait_links_up($sformatf("after the %s reset of port %0d", side == 0 ? "rx" : "tx", p));
         if (side == 0 && partner_status[p].link_ups == ups)
