@@ -573,6 +573,7 @@ module dione_lp_tb;
       "reset_core":  run_reset_core();
       "reset_phy":   run_reset_phy();
       "reset_ring":  run_reset_ring();
+      "reset_third": run_reset_third();
       default:       fail($sformatf("no run named %s", test_name));
     endcase
     check_frames_whole();

@@ -14,7 +14,8 @@
   // SETTINGS BEFORE RESET
   // Damaged words and resets can hold acks back for longer than the replay check allows.
   function automatic void prepare_run(string name);
-    if (name == "lane_errors" || name == "training" || name == "reset_core" || name == "reset_phy")
+    if (name == "lane_errors" || name == "training" || name == "reset_core" || name == "reset_phy"
+        || name == "reset_third")
       for (int p = 0; p < PORTS; p++) partner_cfg[p].replay_check = 0;
     case (name)
       "single_vc": begin
@@ -22,7 +23,7 @@
         channel_cfg[FROM_UNIT][0].latency = 16;
         partner_cfg[0].free_delay = 30.0;
       end
-      "reset_core": begin
+      "reset_core", "reset_third": begin
         channel_cfg[TO_UNIT][3].latency = 40;
         channel_cfg[FROM_UNIT][3].latency = 40;
       end
@@ -1026,6 +1027,25 @@
     wait_links_up("after partner 0's reset during the unit's tx reset");
     wait_core(300);
     drain("after partner 0's reset during the unit's tx reset");
+  endtask
+
+  // A THIRD CORE RESET DURING THE ECHOES OF THE FIRST
+  // The unit is reset, again as partner 3 sends its first echo, and a third time 8 ns after
+  // that. The third takes the epoch of the first, whose echoes are still in partner 3's
+  // channel of 40 words, and the unit must not take them as the answer to the third.
+  task automatic run_reset_third();
+    int echoes;
+    traffic('1, '1);
+    wait_core(300);
+    echoes = partner_status[3].echo_blocks;
+    pulse_core_reset(60.0);
+    `WAIT_CORE_UNTIL(partner_status[3].echo_blocks != echoes, "for the first echo of partner 3")
+    pulse_core_reset(12.0);
+    #8;
+    pulse_core_reset(12.0);
+    wait_links_up("after a third core reset during the echoes of the first");
+    wait_core(300);
+    drain("after a third core reset during the echoes of the first");
   endtask
 
   // RX AND TX RESETS ALONE

@@ -107,6 +107,10 @@ module link_partner
   bit unit_flag_epoch;
   int echoes_sent [2];
   realtime first_echo [2];
+  int flag_reset;            // the unit's last core reset whose flagged block has arrived here
+  int echo_reset;            // the unit's last core reset that we have echoed since
+  realtime answer_time;      // our first echo of that reset
+  int cleared_reset;         // the unit's last core reset whose cleared flag has been judged
 
   // ACKS SENT, TO JUDGE REPLAYS
   ack_record_t ack_history [$];
@@ -309,6 +313,10 @@ module link_partner
       if (echoes_sent[far_epoch] == 0) first_echo[far_epoch] = $realtime;
       echoes_sent[far_epoch]++;
       partner_status[PORT].echo_blocks++;
+      if (flag_reset == unit_core_resets && echo_reset != unit_core_resets) begin
+        echo_reset = unit_core_resets;
+        answer_time = $realtime;
+      end
     end
     payload[TP_EXPECTED_LO +: SEQ_W] = expected_seq[SEQ_W-1:0];
     announced = expected_seq;
@@ -765,6 +773,26 @@ module link_partner
         fail($sformatf("partner %0d: unit cleared its core_reset flag of epoch %0d before an echo of it could arrive",
                        PORT, epoch_now));
       unit_flag = 0;
+    end
+
+    // EACH CORE RESET OF THE UNIT ANSWERED ON ITS OWN
+    // The epoch takes only two values, so an echo of an earlier reset can carry the epoch of
+    // the latest. Counted by the resets themselves, the unit's first block with its flag clear
+    // after a reset must follow a flagged block of that reset here and our echo of it, by the
+    // time that the echo takes round the channels.
+    if ($realtime - unit_reset_time > (channel_cfg[FROM_UNIT][PORT].latency + 8) * LINK_PERIOD) begin
+      if (core_reset_now) begin
+        flag_reset = unit_core_resets;
+      end else if (unit_core_resets != 0 && cleared_reset != unit_core_resets) begin
+        cleared_reset = unit_core_resets;
+        if (flag_reset != unit_core_resets)
+          fail($sformatf("partner %0d: unit cleared its core_reset flag of reset %0d, though no flagged block of that reset arrived here",
+                         PORT, unit_core_resets));
+        else if (echo_reset != unit_core_resets
+                 || $realtime < answer_time + channel_delay(PORT) + (channel_cfg[FROM_UNIT][PORT].latency + 8) * LINK_PERIOD)
+          fail($sformatf("partner %0d: unit cleared its core_reset flag of reset %0d before our echo of that reset could arrive",
+                         PORT, unit_core_resets));
+      end
     end
 
     // UNIT'S QUEUE WITHIN THE POOL

@@ -43,15 +43,24 @@ module port_monitor
   end
 
   // First training word after a reset: 5 core edges (core reset only), 2 tx, 8 core, 4 tx.
+  // A reset that falls again before then starts the count anew.
+  int reset_falls;
+
+  always @(negedge tx_rst_n or negedge core_rst_n) reset_falls++;
+
   task automatic expect_training_start(bit after_core);
+    int falls;
+    falls = reset_falls;
     if (after_core) repeat (5) @(posedge core_clk);
     repeat (2) @(posedge tx_clk);
     repeat (8) @(posedge core_clk);
     repeat (3) @(posedge tx_clk);
     @(negedge tx_clk);
+    if (reset_falls != falls) return;
     if (tx_valid !== '0) fail($sformatf("port %0d: tx_valid high before its first training word was due", PORT));
     @(posedge tx_clk);
     @(negedge tx_clk);
+    if (reset_falls != falls) return;
     if (tx_valid !== '1 || !training_word(tx_data))
       fail($sformatf("port %0d: no training word at the tx edge where it was due", PORT));
   endtask
