@@ -177,6 +177,9 @@ module dione_lp_tb;
   word_t channel_word [PORTS];
   logic [3:0] channel_lanes [PORTS];
   bit frame_closed [PORTS];      // the channel's last word closed a frame with a good CRC
+  int probe_core_edges [PORTS];
+  int probe_rx_edge [PORTS];
+  bit probe_start [PORTS];
   word_t probe_word;
 
   initial
@@ -196,6 +199,26 @@ module dione_lp_tb;
     assign rx_valid[n] = lanes_probe[n] ? 4'hF : lanes_quiet[n] ? 4'h0 : channel_valid;
 
     word_t recent [5];
+
+    // The rx edges count from the first that follows the given number of core edges (5 after a
+    // core reset, none after an rx reset), and the pins hold the probe word at the chosen rx
+    // edge alone.
+    always @(posedge probe_start[n]) begin
+      realtime next_rise;
+      repeat (probe_core_edges[n]) @(posedge core_clk);
+      next_rise = rx_rise[n] + LINK_PERIOD;
+      if (rx_rise[n] == $realtime || (next_rise - $realtime < 0.0005 && $realtime - next_rise < 0.0005))
+        fail($sformatf("port %0d: an rx edge meets the core edge that starts the count", n));
+      if (probe_rx_edge[n] > 1) begin
+        repeat (probe_rx_edge[n] - 1) @(posedge rx_clk[n]);
+        #(LINK_PERIOD / 2.0);
+      end
+      lanes_probe[n] = 1'b1;
+      @(posedge rx_clk[n]);
+      #(LINK_PERIOD / 2.0);
+      lanes_probe[n] = 1'b0;
+      probe_start[n] = 1'b0;
+    end
 
     always @(posedge rx_clk[n]) begin
       rx_rise[n] = $realtime;

@@ -50,24 +50,12 @@
   endfunction
 
   // FIRST LANE WORD AFTER A RESET
-  // Started as a reset pin of the port's lanes is released. The rx edges count from the
-  // first that follows the given number of core edges (5 after a core reset, none after an rx
-  // reset), and the pins hold the probe word at that rx edge alone.
-  task automatic lane_word_at(int port, int core_edges, int rx_edge);
-    realtime next_rise;
-    repeat (core_edges) @(posedge core_clk);
-    next_rise = rx_rise[port] + LINK_PERIOD;
-    if (rx_rise[port] == $realtime || (next_rise - $realtime < 0.0005 && $realtime - next_rise < 0.0005))
-      fail($sformatf("port %0d: an rx edge meets the core edge that starts the count", port));
-    if (rx_edge > 1) begin
-      repeat (rx_edge - 1) @(posedge rx_clk[port]);
-      #(LINK_PERIOD / 2.0);
-    end
-    lanes_probe[port] = 1'b1;
-    @(posedge rx_clk[port]);
-    #(LINK_PERIOD / 2.0);
-    lanes_probe[port] = 1'b0;
-  endtask
+  // Started as a reset pin of the port's lanes is released.
+  function automatic void lane_word_at(int port, int core_edges, int rx_edge);
+    probe_core_edges[port] = core_edges;
+    probe_rx_edge[port] = rx_edge;
+    probe_start[port] = 1'b1;
+  endfunction
 
   // One index 0 training word on all four lanes aligns the receiver, so STATUS bit 1 tells
   // whether the probe word was taken. The lanes stay quiet until it has been read, and then
@@ -840,10 +828,8 @@
     @(posedge ring_clk);
     #1.0;
     core_rst_n = 1'b1;
-    fork
-      lane_word_at(1, 5, 1);
-      lane_word_at(2, 5, 2);
-    join_none
+    lane_word_at(1, 5, 1);
+    lane_word_at(2, 5, 2);
     ring.finish(RING_READ, 2, REG_CONTROL, value);
     if (value !== REPLAY_TIMEOUT_RESET)
       fail($sformatf("CONTROL read across a core reset gave %0d", value));
@@ -1078,10 +1064,7 @@
         // The lanes carry one training word, at rx edge 2 on ports 0 and 2, the first edge
         // that may take it, and at rx edge 1 on ports 1 and 3.
         if (side == 0) begin
-          fork
-            automatic int port = p;
-            lane_word_at(port, 0, 2 - port % 2);
-          join_none
+          lane_word_at(p, 0, 2 - p % 2);
           expect_lane_word(p, p % 2 == 0, "the rx reset");
         end
         wait_core(100);
