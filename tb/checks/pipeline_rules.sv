@@ -30,16 +30,17 @@ module replay_issue_rules
 
   a_start_at_acked: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     start && !abort |-> start_seq == acked && acked != next_seq)
-    else $error("replay request starts at %0d with acked %0d and next_seq %0d", $sampled(start_seq), $sampled(acked),
-           $sampled(next_seq));
+    else $error("%0t %m: replay request starts at %0d with acked %0d and next_seq %0d", $realtime,
+                $sampled(start_seq), $sampled(acked), $sampled(next_seq));
 
   a_first_word_untested: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     start && !abort |-> issue)
-    else $error("first word of a replay request held back with %0d words promised", $sampled(promised));
+    else $error("%0t %m: first word of a replay request held back with %0d words promised", $realtime,
+                $sampled(promised));
 
   a_later_words_normal_fill: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     issue && !start |-> promised < NORMAL_FILL)
-    else $error("replay word issued with %0d words promised", $sampled(promised));
+    else $error("%0t %m: replay word issued with %0d words promised", $realtime, $sampled(promised));
 
 endmodule
 
@@ -69,7 +70,7 @@ module replay_path_rule (
 
   a_six_cycles: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     request ##1 (!request && link_up) [*4] ##1 link_up |-> replay_write && fifo_write)
-    else $error("first word of a replay request not in the transmit FIFO six cycles after it");
+    else $error("%0t %m: first word of a replay request not in the transmit FIFO six cycles after it", $realtime);
 
 endmodule
 
@@ -117,12 +118,13 @@ module queue_read_rule
         oldest = granted[o][DEPTH-1];
         if (settled == DEPTH) begin
           if (out_valid[o] !== (oldest.valid && up_before[o]))
-            $error("router output %0d valid %b, six cycles after a grant of %b", o, out_valid[o], oldest.valid);
+            $error("%0t router output %0d valid %b, six cycles after a grant of %b", $realtime, o, out_valid[o],
+                   oldest.valid);
           else if (out_valid[o] === 1'b1
                    && (out_flit[o][F_VC_LO +: VC_W] != oldest.vc || out_flit[o][F_ROUTE_LO +: 2] != 2'(o)
                        || out_flit[o][F_HEAD] != oldest.head || out_flit[o][F_TAIL] != oldest.tail))
-            $error("router output %0d flit VC %0d route %0d head %b tail %b, granted VC %0d head %b tail %b", o,
-                   out_flit[o][F_VC_LO +: VC_W], out_flit[o][F_ROUTE_LO +: 2], out_flit[o][F_HEAD],
+            $error("%0t router output %0d flit VC %0d route %0d head %b tail %b, granted VC %0d head %b tail %b",
+                   $realtime, o, out_flit[o][F_VC_LO +: VC_W], out_flit[o][F_ROUTE_LO +: 2], out_flit[o][F_HEAD],
                    out_flit[o][F_TAIL], oldest.vc, oldest.head, oldest.tail);
         end
       end
