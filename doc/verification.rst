@@ -110,6 +110,11 @@ Checks
   epoch can have gone to the unit and a block come back (both channels, two
   blocks and no time inside the unit), and sends no frame after a block with
   its flag set.
+- Each core reset of the unit is also judged on its own, counted by the resets
+  that the bench applies rather than by the epoch, whose two values recur.
+  The unit's first block with its flag clear after a reset must follow a
+  flagged block of that reset at the partner and the partner's echo of it,
+  again by the time the echo takes round the channels.
 - No frame is replayed whose ack the partner sent 100 ns or more before the
   frame arrives. The check is off in lane_errors, training, reset_core and
   reset_phy, where damaged words and resets can hold acks back for longer.
@@ -126,7 +131,17 @@ Checks
   rises after edge 5. A router credit held at edge 5 is ignored and one held
   at edge 6 counts. The first ``rtrR_in_credit`` is taken at edge 13. A ring
   request held at ring edge 4 is ignored and one at edge 5 served. The first
-  training word goes out at the edges given for each reset.
+  training word goes out at the edges given for each reset, unless a new reset
+  falls before then, which in the runs happens only in reset_third.
+- The first lane word after a core reset or an rx reset is taken at rx edge 2
+  of the same table, counted after core edge 5 for a core reset, and the word
+  at rx edge 1 is ignored. The bench holds a port's lanes quiet and puts one
+  training word, index 0 on every lane, on them for that one edge. Such a word
+  aligns the receiver by itself, so STATUS bit 1 must read 1 after a word at
+  edge 2 and 0 after a word at edge 1. The lanes then open on the first word
+  of a block or frame of the partner, so that a receiver aligned on the probe
+  word sees no frame cut short. A port whose rx edge falls in the time step of
+  core edge 5 would leave the count undecided and fails the run.
 - Control outputs are never unknown once the reset has acted.
 - Each injection into a VC queue armed under a stream gives exactly one
   corrected or detected read, and each double error poisons exactly one flit.
@@ -135,6 +150,56 @@ Checks
   response came back.
 - Register values and counters read over the ring match what the models saw,
   and error counters that a run does not provoke read zero.
+
+Rules bound into the RTL
+------------------------
+
+The pins cannot show the cycle at which a replay starts or a queue read
+leaves, so ``tb/checks/pipeline_rules.sv`` binds assertions into
+``lp_tx_replay``, ``lp_tx_link`` and ``lp_crossbar``. The file is not in
+the bench's list in ``design.json``, because the sign-off harness forbids a
+bench that reaches inside the design and also runs it on netlists, where
+these names are gone. The simulator compiles it beside the bench, so it acts
+in every run there, while the harness's runs in Verilator go without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - assertion
+     - rule
+   * - ``a_start_at_acked``
+     - A replay request starts in stage 1 at the current ``acked``, and
+       ``acked`` differs from ``next_seq`` (rule 7).
+   * - ``a_first_word_untested``
+     - The first word after a request enters stage 1 in the request's cycle,
+       whatever the FIFO holds (rule 8).
+   * - ``a_later_words_normal_fill``
+     - Every other replayed word enters stage 1 only while fewer than 8 words
+       are promised: the FIFO count, stages 1 to 4 and the rest of the frame
+       that the builder is closing (rule 8).
+   * - ``a_six_cycles``
+     - A decoded nack, timer expiry or link-up request in cycle c has its
+       first word written into the transmit FIFO in cycle c+5, unless a newer
+       request or a retrain comes in between.
+   * - ``queue_read_rule``
+     - A grant allocated for output R in cycle g leaves ``rtrR_out`` in cycle
+       g+6, with the VC, route, head and tail of the (port, VC) that it
+       granted, unless the output went down in between.
+
+The RTL has assertions of its own on parts of this. ``a_six_stages`` checks
+the valid of the read pipeline, not the flit, and two check the first
+replayed word, but only for a request on an idle pipeline. The bound rules
+also cover requests during a replay, where a late first word shows nothing at
+the pins.
+
+No run before had let an ack meet the timer's expiry. Acks come only in
+control words, 6.8 core cycles apart, so the moving ack of nack_pos never
+arrived exactly 64 cycles after the last one. Ten frames take 68.0 core
+cycles, so nack_pos now moves the frozen ack on by one frame at every tenth
+control word under a timeout of 68. At seed 1 this met an expiry 17 times in
+port 0, counted in a scratch copy of the rules, and the rule file prints the
+first meeting in each port.
 
 Runs
 ====
@@ -156,7 +221,7 @@ Runs
      - All four partners send packets of 3 to 6 flits to router output 2 on one VC, which must take at least 65 flits per 100 cycles. Then, in two rounds, each partner streams one VC to a router output of its own, and every output must take 56.
      - R3
    * - nack_pos
-     - Corrupted words from the unit make the partners nack until the frames closed by a replay show slot valid 0001, 0011, 0111 and 1111, while the partners send 3% gap words. Then frames with one valid slot are replayed by the timer and compared, and a timeout of 100 cycles against 2,900 cycles of frozen acks restarts replays inside replayed frames. These replays must start 100 core cycles apart, within half a cycle on average from the second to the last. Then partner 0 lets 48 frames of acks through during four timer replays of a full window, moves a frozen ack on by one frame 64 times at 58 to 64 cycles under a timeout of 64, and sends a nack 60 to 75 cycles into 16 short freezes of its acks. At least one replayed frame must be closed as an idle frame. Partner 0 must get these frames whole, and CRC_ERRORS, ECC_CORRECTED and ECC_DETECTED read 0 on every port.
+     - Corrupted words from the unit make the partners nack until the frames closed by a replay show slot valid 0001, 0011, 0111 and 1111, while the partners send 3% gap words. Then frames with one valid slot are replayed by the timer and compared, and a timeout of 100 cycles against 2,900 cycles of frozen acks restarts replays inside replayed frames. These replays must start 100 core cycles apart, within half a cycle on average from the second to the last. Then partner 0 lets 48 frames of acks through during four timer replays of a full window, moves a frozen ack on by one frame 64 times at 58 to 64 cycles under a timeout of 64, moves it on by one frame at every tenth control word for 800 cycles under a timeout of 68, so that acks meet the timer's expiry, and sends a nack 60 to 75 cycles into 16 short freezes of its acks. At least one replayed frame must be closed as an idle frame. Partner 0 must get these frames whole, and CRC_ERRORS, ECC_CORRECTED and ECC_DETECTED read 0 on every port.
      - R2, S2
    * - idle_crc
      - Routers stream to the links while the partners send only idle frames, three of them corrupted at different words. The unit must keep sending at more than 50 flits per 100 cycles, and CRC_ERRORS reads 3.
@@ -174,14 +239,17 @@ Runs
      - A stalled far queue on every port, filled by one VC to 4 + 120 entries and by a second VC to its 4 reserved ones, with the VCs in the other order on alternate ports. A stalled router output. Router ready lowered and raised, with nothing owed, with the transmit queue full, and with packets open towards the router. Last, port 1's queue drains while 16 frames from the unit in a row are damaged, and every credit must still come home.
      - S3, S5, T3, T5
    * - reset_core
-     - The unit's core reset in mid-traffic with a ring access waiting across it, the credit edge probe and a partner answering with an early reset_seen. A ring read as a second reset ends. Port 3 has channels 40 words long. The unit is reset again at partner 3's first echo, and partner 3 again at the unit's first echo. The unit is reset again as partner 3 goes up, then while partner 3's window holds sequence 0, and partner 0 while the unit's window towards it does. A partner reset in mid-packet and again after traffic. An rx reset of port 2 with a tx reset of partner 2, then partner 2's core reset before link up. The unit and all partners reset together, and a partner reset with VC 1 holding every shared entry and VC 0 traffic waiting. Last, partner 0 is reset in place while port 0 is in a tx reset and holds aligned blocks from it, and is silent for 200 words after its first block.
+     - The unit's core reset in mid-traffic with a ring access waiting across it, the credit edge probe, a partner answering with an early reset_seen, and the lanes of ports 1 and 2 quiet but for one training word at rx edge 1 and at rx edge 2. A ring read as a second reset ends. Port 3 has channels 40 words long. The unit is reset again at partner 3's first echo, and partner 3 again at the unit's first echo. The unit is reset again as partner 3 goes up, then while partner 3's window holds sequence 0, and partner 0 while the unit's window towards it does. A partner reset in mid-packet and again after traffic. An rx reset of port 2 with a tx reset of partner 2, then partner 2's core reset before link up. The unit and all partners reset together, and a partner reset with VC 1 holding every shared entry and VC 0 traffic waiting. Last, partner 0 is reset in place while port 0 is in a tx reset and holds aligned blocks from it, and is silent for 200 words after its first block.
      - R7, R8, S1, S3, S4, T1, T2, T7
    * - reset_phy
-     - Each rx and tx reset alone in mid-traffic. After an rx reset the partner must retrain, after a tx reset it must stay in data mode while the unit goes up on its control words. Each partner's transmitter then drops to training alone, and the partner must go up on a control word with the unit staying in data mode. An rx reset of port 3 with its queue full behind stalled routers, across which the partner's outstanding counts must not change. A tx reset held for 600 ns under REPLAY_TIMEOUT 64 with no timer replay, and a tx reset followed by traffic on one VC only. No flit may be lost or doubled, and CRC_ERRORS reads 0.
+     - Each rx and tx reset alone in mid-traffic. Each rx reset leaves its lanes quiet but for one training word, at rx edge 2 on ports 0 and 2 and at rx edge 1 on ports 1 and 3. After an rx reset the partner must retrain, after a tx reset it must stay in data mode while the unit goes up on its control words. Each partner's transmitter then drops to training alone, and the partner must go up on a control word with the unit staying in data mode. An rx reset of port 3 with its queue full behind stalled routers, across which the partner's outstanding counts must not change. A tx reset held for 600 ns under REPLAY_TIMEOUT 64 with no timer replay, and a tx reset followed by traffic on one VC only. No flit may be lost or doubled, and CRC_ERRORS reads 0.
      - R8, T6, T8
    * - reset_ring
      - A ring reset during a write, a request during the reset, the request pair at edges 4 and 5 after it, and a hop beyond the last stop.
      - ring reset rule
+   * - reset_third
+     - Not one of the twelve, and fails (section Open items). Port 3 has channels 40 words long. The unit is reset, again at partner 3's first echo, and a third time 8 ns after that, while the echoes of the first are still in the channel.
+     - protocol model weakness
 
 Cases from the protocol models
 ==============================
@@ -228,10 +296,10 @@ fails on the RTL of commit a676972, so none is listed as a miss.
      - Four timer replays of a full window, during each of which the ack moves on by 48 frames. No frame may be replayed 100 ns after its ack left the partner.
    * - timer expiry in the cycle of an ack that frees the oldest frame
      - nack_pos
-     - With the window full and a timeout of 64, a frozen ack moves on by one frame 64 times, 58 to 64 cycles apart. Replayed frames are compared with their first transmission, and the replay check holds.
+     - With the window full and a timeout of 64, a frozen ack moves on by one frame 64 times, 58 to 64 cycles apart. Replayed frames are compared with their first transmission, and the replay check holds. Then, under a timeout of 68, the ack moves on at every tenth control word and meets the expiry in its cycle, where the bound rule ``a_start_at_acked`` judges the start.
    * - second replay request while replay words fill the FIFO beyond 8
      - nack_pos
-     - 16 freezes of the acks for 60 to 75 cycles under a timeout of 64, each ended by a nack, so that the nack follows the timer's request by up to a few cycles. Frames must arrive whole over the clean channel.
+     - 16 freezes of the acks for 60 to 75 cycles under a timeout of 64, each ended by a nack, so that the nack follows the timer's request by up to a few cycles. Frames must arrive whole over the clean channel, and the bound rules judge the first word of each request and the fill kept by later words.
    * - nack at each of the five word positions, and replay of a frame with one valid slot (R2)
      - nack_pos
      - The frames closed by a replay must show slot valid 0001, 0011, 0111 and 1111, and a replayed frame with one valid slot is compared.
@@ -335,6 +403,9 @@ Three changes left every testbench check passing.
   request then starts a few words later, which the round trip of a nack does
   not show.
 
+The rules bound into the RTL now catch all three in the simulator, as given
+in section Pipeline rules, first lane word and core reset answers.
+
 The cases with no check of their own, case 4 among them, rest on the stream
 compare, the link-up wait and the echo and epoch checks, which failed above
 on the changes that they answer.
@@ -381,6 +452,48 @@ needs it clear. A good control word sets ``partner_frame_after_block`` in
 either form, and a partner in its core reset sends no frames. Its frames from
 before the reset reach the unit ahead of its blocks.
 
+Pipeline rules, first lane word and core reset answers
+------------------------------------------------------
+
+The bound rules, the first lane word after a core or rx reset and the check of
+each core reset on its own were each seen to fail on a scratch copy of the RTL
+of commit df4a434, outside the repository, with the testbench of commit
+8549c03, seed 1 and up to 40 errors. Every run passed on the unchanged copy.
+The first four changes pass every check of the bench at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - change in the RTL
+     - run
+     - first failure
+   * - later replay words kept to the FIFO depth of 16 instead of the normal fill of 8
+     - nack_pos
+     - ``a_later_words_normal_fill`` in port 0 at 336.4 ns: replay word issued with 10 words promised
+   * - a timer expiry in the cycle of an ack still starts a replay, from the registered ``acked``
+     - nack_pos
+     - ``a_start_at_acked`` in port 0 at 14653.7 ns: replay request starts at 109 with acked 110 and next_seq 125, in the part with an ack at every tenth control word
+   * - the first word of a request waits for the normal fill when the replay pipeline is busy
+     - nack_pos
+     - ``a_first_word_untested`` in port 0 at 2741.6 ns with 8 words promised, and ``a_six_cycles`` four cycles later. The RTL's own replay assertions pass
+   * - one more register stage at the router pins, valid and flit together
+     - workload
+     - ``queue_read_rule`` at 275.2 ns: router output 2 valid 0, six cycles after a grant of 1. The RTL's ``a_six_stages`` fails too
+   * - rx reset synchronizer of one flop
+     - reset_core, reset_phy
+     - port 1: receiver aligned after a lane word at rx edge 1 of the core reset, at 1062.6 ns. In reset_phy ports 1 and 3 fail so after their rx resets
+   * - rx reset synchronizer of three flops
+     - reset_core, reset_phy
+     - port 2: receiver not aligned after a lane word at rx edge 2 of the core reset, at 1152.6 ns. In reset_phy ports 0 and 2 fail so
+   * - flag cleared on any reset_seen, whatever its echo epoch
+     - reset_core
+     - partner 3: unit cleared its core_reset flag of reset 4 before our echo of that reset could arrive, at 2637.9 ns, on the same block as the check by epoch
+
+The new check of each core reset also fails on the unchanged RTL in run
+reset_third, which section Open items lists as a miss. There it fails alone,
+where the check by epoch passes.
+
 Throughput figure
 =================
 
@@ -395,13 +508,16 @@ Results
 =======
 
 These runs are on the RTL of commit df4a434, with ``NUM_VC`` at 2 and the
-testbench of commit 6e31168, which adds the streamed queue injections and the
-partner reset in place. ``bench_flit_rate_pct`` is 58.8, and single_vc reaches
-58.8. The times are for one run each in Verilator (``--binary --timing``, seed
-1) under the sign-off harness, which took 29.6 s for all twelve by its own
-count, against 24.4 s before these two cases and 19.6 s before the model
-cases. nack_pos takes the largest share. The notes in the last column are
-those of the testbench of commit 541fed4 and did not change.
+testbench of commit 8549c03, which adds the bound pipeline rules, the ack in
+the cycle of the timer's expiry, the first lane word after a core or rx reset
+and the check of each core reset on its own. ``bench_flit_rate_pct`` is 58.8,
+and single_vc reaches 58.8. The times are for one run each in Verilator
+(``--binary --timing``, seed 1) under the sign-off harness
+(``--only design,bench``), which took 26.1 s for all twelve by its own count,
+and 31.7 s in a second run of the same testbench. The testbench of commit
+6e31168 took 29.6 s in an earlier run of the harness.
+nack_pos takes the largest share. The simulator
+column is for runs with the bound rules.
 
 .. list-table::
    :header-rows: 1
@@ -412,7 +528,7 @@ those of the testbench of commit 541fed4 and did not change.
      - the simulator
      - result
    * - workload
-     - 1.0 s
+     - 1.6 s
      - pass
      - 58.8 sent and 58.8 accepted on every port, no flit after one of its own VC
    * - single_vc
@@ -420,48 +536,51 @@ those of the testbench of commit 541fed4 and did not change.
      - pass
      - 58.8
    * - hotspot
-     - 1.8 s
+     - 1.7 s
      - pass
      - router 2 takes 72.7 flits per 100 cycles on one VC
    * - nack_pos
-     - 7.1 s
+     - 5.5 s
      - pass
-     - closing frames 0001, 0011, 0111, 1111 seen 2, 2, 5 and 7 times, 28 replays restarted, timer replays 93.982 ns apart, 416 frames compared while the ack moved in steps, 4 replayed frames closed as idle frames
+     - closing frames 0001, 0011, 0111, 1111 seen 2, 2, 5 and 7 times, 28 replays restarted, timer replays 93.982 ns apart, 416 frames compared while the ack moved in steps, 4 replayed frames closed as idle frames, an ack met the timer's expiry
    * - idle_crc
-     - 0.9 s
+     - 0.8 s
      - pass
      -
    * - lane_errors
-     - 1.7 s
+     - 1.9 s
      - pass
      - every window filled to 64
    * - training
-     - 2.4 s
+     - 1.9 s
      - pass
      -
    * - ecc
-     - 3.7 s
+     - 3.1 s
      - pass
      - 8 single and 8 double injections into port 1's queue under a stream
    * - credits
-     - 2.1 s
+     - 2.0 s
      - pass
      - 8 flits still held by partner 1 when the 16 damaged frames end, all home after
    * - reset_core
-     - 4.9 s
+     - 4.3 s
      - pass
-     - unit reset with partner 3's window at 108 to 1
+     - unit reset with partner 3's window at 108 to 1, first lane word ignored at rx edge 1 on port 1 and taken at rx edge 2 on port 2
    * - reset_phy
-     - 2.6 s
+     - 1.9 s
      - pass
-     - port 3 queue held 128 flits across its rx reset
+     - port 3 queue held 128 flits across its rx reset, first lane word taken at rx edge 2 on ports 0 and 2 and ignored at rx edge 1 on ports 1 and 3
    * - reset_ring
-     - 0.6 s
+     - 0.5 s
      - pass
      -
 
-In the simulator, which runs four-state, all twelve runs of commit 6e31168
-end with ``BENCH PASS`` with seed 1, and ecc and reset_core also with seeds 2
+In the simulator, which runs four-state, all twelve runs of commit 8549c03
+end with ``BENCH PASS`` with the bound rules and seed 1, and nack_pos,
+reset_core and reset_phy also with seeds 2 to 4. Run reset_third fails in the
+simulator with seeds 1 to 4, and in Verilator with seed 1. All twelve runs of commit
+6e31168 ended with ``BENCH PASS`` with seed 1, and ecc and reset_core also with seeds 2
 to 4. All twelve runs of commit 541fed4 end so with seeds 1 to 4, and the
 simulator exits with status 0. The testbench of commit a2fc389, which only
 drops counters that no run reads, passes the twelve under the harness in
@@ -472,6 +591,24 @@ the same results. The twelve ran so on the testbench of commit e519d6b, and work
 ecc, which commit a5fd426 changed, ran so on that commit. In the simulator,
 which runs four-state, all twelve runs of commit a5fd426 end with ``BENCH
 PASS`` and the simulator exits with status 0.
+
+On the RTL of commit 001a469 with ``NUM_VC`` at 4, in a copy of the RTL
+package outside the repository,
+all twelve runs pass, and the workload and single_vc both reach 58.8. With
+``NUM_VC`` at 6 eleven runs fail as the ports come up, because the unit
+returns a ninth credit for VC 0 on ``rtrR_in_credit`` against its eight queue
+entries. The hotspot run stops earlier, at 147 ns, on the crossbar's own
+assertion ``a_packet_starts``.
+
+On the RTL of commit df4a434 the simulation make include now builds such a
+package copy for ``SIM_NUM_VC`` (commit ba55aba). With the testbench of commit
+8549c03 and seed 1, all twelve runs pass at ``NUM_VC`` 2, 4 and 6 there
+(``make sim-vc``, 36 runs in 184 s), and again at 4 and 6 with the bound rules
+added to the same file lists. Run reset_third fails at 4 and 6 as at 2. At 6
+the twelve also pass in Verilator, built with the harness's options, and
+workload, hotspot, credits and reset_core pass with seeds 2 and 3. The extra
+credit of commit 001a469 no longer shows in these runs. The sign-off harness
+runs only the package's own ``NUM_VC`` of 2.
 
 Each check was seen to fail on bad input. A broken copy of the testbench,
 outside the repository, planted one fault at a time between the design's pins
@@ -568,77 +705,6 @@ and the models, or in the partner model, and every one of these runs failed.
    * - partner 3 left out of the retraining
      - training
      - every partner retrained on its own
-
-Other sizes of NUM_VC
-=====================
-
-``NUM_VC`` is a localparam of the package ``lp_pkg``, so the testbench cannot
-override it. ``make sim-NAME SIM_NUM_VC=N`` runs one run on a copy of the
-package in the build folder with only ``NUM_VC`` changed, and ``make sim-vc``
-runs all twelve at 2, 4 and 6 in the simulator, four-state, with seed 1. It
-takes about 3 minutes and is not part of CI.
-
-On the RTL of commit df4a434 and the testbench of commit 14c7da6 all 36 runs
-pass. The sign-off harness, run in Verilator on a copy of the tree with
-``NUM_VC`` set in the package, passes all twelve at each size as well.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 18 18 17 17 18
-
-   * - ``NUM_VC``
-     - the simulator
-     - Verilator
-     - workload
-     - single_vc
-     - hotspot, router 2
-   * - 2
-     - 12 of 12
-     - 12 of 12
-     - 58.8
-     - 58.8
-     - 72.7
-   * - 4
-     - 12 of 12
-     - 12 of 12
-     - 58.8
-     - 58.8
-     - 72.7
-   * - 6
-     - 12 of 12
-     - 12 of 12
-     - 58.8
-     - 58.8
-     - 72.7
-
-The earlier failure at 6 was in the testbench under Verilator, not in the
-RTL. In that failure eleven runs ended on a ninth credit for VC 0 at
-``rtrR_in_credit`` as the ports came up, and hotspot stopped at 147 ns on the
-crossbar's assertion ``a_packet_starts``. The tree of commit e27332d, whose
-RTL is that of commit 001a469, fails exactly so in the harness at 6, with all
-twelve runs failing::
-
-    125624 ERROR router 0: 9 credits held on VC 0, more than the 8 queue entries
-    [147000] %Error: lp_crossbar.sv:338: Assertion failed in dione_lp_tb.dut.u_crossbar.g_pair_check[0].g_vc[0].a_packet_starts
-
-The same tree passes all twelve once the per-VC queue arrays of the link
-partner, the router model and the expected flits are sized to ``1 << VC_W``
-entries, with the RTL unchanged. The simulator passes all twelve runs of the
-unchanged tree.
-Commit 24bc7e4 made that change to the testbench, to step round Verilator's
-fault with arrays of six queues, and sizes 4 and 6 were not run again before
-the runs above. No RTL change was needed, and none was made.
-
-The router model's credit check was seen to fail at 6 through ``make
-sim-vc``. A copy of ``lp_tx_queue`` that counts one free entry too many per VC
-while the router side is down failed all twelve runs on it (``9 credits held
-on VC 0`` at 81 ns).
-
-Since the RTL is that of commit df4a434, on which the layouts were closed,
-the netlists of both levels stand. The equivalence check proves the netlists
-synthesized from this RTL equal to it, with exit 0 at both levels (``make
-synth-lp_port equivalence-lp_port`` and ``make synth-dione_lp
-equivalence-dione_lp``, the top with the partition as a black box).
 
 Mutants
 =======
@@ -956,27 +1022,21 @@ the new replay rule.
 Open items
 ==========
 
-- At ``NUM_VC`` 4 and 6 only the twelve runs were repeated, as given in
-  section Other sizes of NUM_VC. Coverage, mutants, the gate-level runs,
-  synthesis and the equivalence check ran at 2 only.
+- On the RTL of commit 001a469 at ``NUM_VC`` = 6 the unit returned one credit
+  too many for VC 0 when a port came up. On the RTL of commit df4a434 no run
+  shows it at 6. The runs at 4 and 6 are made on a package copy in the
+  simulator only, and the sign-off harness runs the bench at 2 alone.
 - Mutants 13 and 94 (13 and 93 in the new draw) survive, as given in section
   Mutants. The time from an rx reset to link up is not checked.
-- Rules 7 and 8 of the protocol models (cases 10 and 11) show nothing at the
-  pins, so no testbench check judges them. The first word of rule 8, issued
-  in stage 1 without a test, is checked only by two of the RTL's own
-  assertions: the one in ``lp_tx_replay`` that a request on an idle pipeline
-  is never held back, and the one in ``lp_tx_link`` that the first replayed
-  word is written into the FIFO six core cycles after the decoded request.
-  Both failed on the change that made the first word wait. The later words of
-  rule 8, kept to the normal fill of 8, and the timer start of rule 7, no
-  lower than the current ``acked``, have no assertion, and the changes that
-  broke them passed every check, also in nack_pos with the testbench of
-  commit 6e31168 on the RTL of commit df4a434. A second request behind a FIFO filled to
-  its depth starts only a few words later at the pins, and the specification
-  gives no bound from a nack at the receive pins to the replayed word at the
-  transmit pins that could tell the two apart. No run shows that the timer
-  ever expired in the very cycle of an ack. The moving ack makes it likely,
-  not certain.
+- Rules 7 and 8 of the protocol models (cases 10 and 11), the six-cycle
+  replay path and the six-cycle queue read show nothing at the pins. They are
+  judged only by the rules bound into the RTL, which act in the simulator's
+  runs. The sign-off harness builds the bench without them, so its runs in
+  Verilator, and the mutant check that repeats them, do not judge these
+  rules, and a mutant that breaks only them survives there. A second request
+  behind a FIFO filled to its depth starts only a few words later at the
+  pins, and the specification gives no bound from a nack at the receive pins
+  to the replayed word at the transmit pins that could tell the two apart.
 - The streamed VC queue injections cannot name the write that was corrupted,
   because the arming write crosses from ``ring_clk``. A poisoned flit is held
   only to a frame that reached the pins between 40 ns before its ring write
@@ -989,9 +1049,22 @@ Open items
   as given in section Mutants in the partition. Its control bar passes with a
   margin of one.
 - A third core reset of one end while echoes of the first are still in flight
-  would be ended by them, since the epoch has one bit, as "Dione-LP design
-  specification", section Protocol models, notes. The bench does not build
-  that case.
+  is ended by them, since the epoch has one bit, as "Dione-LP design
+  specification", section Protocol models, notes. Run reset_third builds the
+  case and fails on the RTL of commit df4a434 with seeds 1 to 4, so it is not
+  one of the twelve. At seed 1 the unit clears its flag on echoes of the
+  first reset before partner 3's echo of the third can have arrived::
+
+      829300 ERROR partner 3: unit cleared its core_reset flag of reset 3 before our echo of that reset could arrive
+
+  Nothing has moved on the link between the first reset and the third, so
+  the counts and sequence that the unit takes from the stale echo still hold,
+  and with more errors allowed the run goes on. The later errors, flits from
+  partner 3 that the scoreboard holds blocked, come from the partner model,
+  which takes the third reset's flagged blocks for the event it is already
+  answering. A reset that came after traffic had moved the partner's counts
+  would take stale ones. The run is started as any other, with
+  ``+test=reset_third``.
 - The one-VC streams in hotspot cover 8 of the 32 combinations of router
   output, VC and port, so a bubble after a grant on another combination would
   pass.
@@ -1008,8 +1081,6 @@ Open items
   a nack for the copies starts a further replay, which repeats while traffic
   flows. This costs throughput but loses nothing, and only the error runs meet
   it.
-- Some first transfers after a reset cannot be seen at the pins: the first
-  lane word taken after an rx reset or a core reset is not checked.
 - A nack that meets the open frame before slot 0 shows at the pins like one at
   the control word, so that position is not told apart.
 - Inputs change at the clock edge with non-blocking assignments, not 300 to
