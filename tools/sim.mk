@@ -1,8 +1,13 @@
 # SIMULATION
 # The testbench's runs in poppy, four-state, from the files that design.json
 # lists. The kit's cell models stand in for the cells that the RTL
-# instantiates. make sim runs all twelve, make sim-NAME one of them.
+# instantiates. The pipeline rules are bound into the RTL here, because the
+# sign-off harness builds the bench without them. make sim runs all twelve,
+# make sim-NAME one of them. The runs in SIM_MISSES fail on the RTL and stand
+# as misses in the verification notes, so make sim leaves them out.
 SIM_RUNS := workload single_vc hotspot nack_pos idle_crc lane_errors training ecc credits reset_core reset_phy reset_ring
+SIM_MISSES := reset_third
+SIM_RULES := tb/checks/pipeline_rules.sv
 SIM_PERIOD_NS := 0.941
 SIM_SEED ?= 1
 SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
@@ -23,17 +28,18 @@ $(SIM_DIR)/lp_pkg.sv: rtl/lp_pkg.sv
 	test `grep -c '^\s*localparam int NUM_VC = $(SIM_NUM_VC);' $@.new` -eq 1 || (echo "NUM_VC was not set in the package copy"; exit 1)
 	mv $@.new $@
 
-$(SIM_DIR)/files.f: design.json $(wildcard tb/macros/*.sv) $(filter-out rtl/lp_pkg.sv,$(SIM_PACKAGE)) $(MAKEFILE_LIST)
+$(SIM_DIR)/files.f: design.json $(wildcard tb/macros/*.sv) $(SIM_RULES) $(filter-out rtl/lp_pkg.sv,$(SIM_PACKAGE)) $(MAKEFILE_LIST)
 	mkdir -p $(SIM_DIR)
 	python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"]; print("\n".join(["-I" + p for p in (d["inc"] or []) + (b["inc"] or [])] + d["files"] + b["files"]))' \
 		| sed 's|^rtl/lp_pkg.sv$$|$(SIM_PACKAGE)|' > $@
 	grep -qx '$(SIM_PACKAGE)' $@
 	ls tb/macros/*.sv >> $@
+	echo $(SIM_RULES) >> $@
 	for cell in $(SIM_CELLS); do echo "-v $$cell" >> $@; done
 
 # A run passes when its last line of its own is BENCH PASS and poppy exits 0.
-.PHONY: sim $(addprefix sim-,$(SIM_RUNS))
-$(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_DIR)/files.f
+.PHONY: sim $(addprefix sim-,$(SIM_RUNS) $(SIM_MISSES))
+$(addprefix sim-,$(SIM_RUNS) $(SIM_MISSES)): sim-%: $(SIM_DIR)/files.f
 	@poppy sim -f $(SIM_DIR)/files.f --top dione_lp_tb --threads 4 --build-threads 4 --cache $(SIM_DIR)/cache \
 		+test=$* +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$*.log 2>&1; \
 	status=$$?; last=`grep -v '^poppy:' $(SIM_DIR)/$*.log | tail -1`; \
