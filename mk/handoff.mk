@@ -1,0 +1,101 @@
+# HAND-OFF
+# What chip integration takes of each level, from the last layout that make
+# builds, into build/handoff/<level>, and the PHY's black-box views into
+# build/handoff/phy. The checks and session logs go to build/handoff_check.
+HANDOFF_LEVELS := lp_port dione_lp
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+
+# Each timing view says which of its figures rest on SRAM views that have a
+# typical corner only.
+HANDOFF_NOTE_lp_port := The retry buffer macros inside (fakeram_256x128, fakeram7_256x32) have typical-only timing views, so the figures of this view that rest on them are estimates.
+HANDOFF_NOTE_dione_lp := The queue macros (fakeregfile_128x64) and the partitions' retry buffer macros (fakeram_256x128, fakeram7_256x32) have typical-only timing views, so the figures of this view that rest on them are estimates.
+
+handoff_files = build/handoff/$(1)/$(1).gds build/handoff/$(1)/$(1).lef build/handoff/$(1)/$(1).v \
+	build/handoff/$(1)/$(1)_lvs.v \
+	$(foreach corner,$(HANDOFF_CORNERS),build/handoff/$(1)/$(1)_$(corner).lib build/handoff/$(1)/$(1)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),build/handoff/$(1)/$(1).$(mode).sdc)
+
+# GDS
+# The top's stream already holds the four partitions.
+$(foreach level,$(HANDOFF_LEVELS),$(eval build/handoff/$(level)/$(level).gds: build/$(level)/out/$(level).gds ; \
+	mkdir -p $$(@D) && cp $$< $$@))
+
+# PARTITION VIEWS
+# The partition hands off the abstract and timing views that the top was built
+# with.
+build/handoff/lp_port/lp_port.lef: build/lp_port/lp_port.lef
+	mkdir -p $(@D) && cp $< $@
+
+build/handoff/lp_port/lp_port_%.lib: build/lp_port/out/lp_port_%.lib
+	mkdir -p $(@D)
+	sed '1a /* $(HANDOFF_NOTE_lp_port) */' $< > $@
+
+# CONSTRAINTS
+# Each mode's constraints as plain SDC, read on the level's netlist and written
+# out flat.
+define handoff_sdc
+build/handoff/$(1)/$(1).$(2).sdc: constraints/$(1).$(2).sdc build/handoff/$(1)/$(1).v scripts/handoff_sdc.tcl \
+		$(if $(filter dione_lp,$(1)),build/lp_port/lp_port.lef)
+	mkdir -p build/handoff_check/logs
+	SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_NETLIST=build/handoff/$(1)/$(1).v SDC_OUT=$$@ \
+		SDC_BLOCK_LEFS="$(if $(filter dione_lp,$(1)),build/lp_port/lp_port.lef)" \
+		timeout 1800 openroad -no_init -threads 4 -exit scripts/handoff_sdc.tcl > build/handoff_check/logs/$(1)_sdc_$(2).log 2>&1 \
+		|| (tail -5 build/handoff_check/logs/$(1)_sdc_$(2).log; rm -f $$@; exit 1)
+	! grep -n 'at_mean_arrival\|mean_clock_arrival\|/opt/signoff\|reference_pin' $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+# PHY VIEWS
+# The black-box views that the lane skew script, the PHY model check and chain
+# integration use. The LEF and Liberty views are written again from the
+# partition's abstract, and must equal the committed ones.
+HANDOFF_PHY := lp_phy.sv lp_phy.lef lp_phy_early.lib lp_phy_late.lib
+
+build/handoff_check/phy_current.txt: build/lp_port/lp_port.lef scripts/phy_views.py $(addprefix views/phy/,$(HANDOFF_PHY))
+	rm -rf build/handoff_check/phy && mkdir -p build/handoff_check/phy
+	python3 scripts/phy_views.py --partition-lef build/lp_port/lp_port.lef --output build/handoff_check/phy
+	for view in lp_phy.lef lp_phy_early.lib lp_phy_late.lib; do \
+		cmp build/handoff_check/phy/$$view views/phy/$$view \
+			|| { echo "views/phy/$$view differs from the partition's abstract; run make phy-views"; exit 1; }; \
+	done
+	echo "views/phy agrees with build/lp_port/lp_port.lef" > $@
+
+build/handoff/phy/%: views/phy/% build/handoff_check/phy_current.txt
+	mkdir -p $(@D) && cp $< $@
+
+# ABSTRACT CHECK
+# Pin sides, the supply pins' layer and the obstructions of each abstract.
+ABSTRACT_RULES_lp_port := --side 'south=^(rx|tx)_' --side 'north=^(rxf|txf|ring)_' --supply-layer M5
+ABSTRACT_RULES_dione_lp := --side 'south=^p[0-3]_(rx|tx)_' --side 'north=^(rtr[0-3]_|ring_)' --supply-layer M9
+
+define handoff_abstract
+build/handoff_check/$(1)_abstract.txt: build/handoff/$(1)/$(1).lef scripts/abstract_check.py
+	mkdir -p build/handoff_check
+	python3 scripts/abstract_check.py build/handoff/$(1)/$(1).lef $(ABSTRACT_RULES_$(1)) > $$@.log; \
+		status=$$$$?; cat $$@.log; test $$$$status = 0 && mv $$@.log $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_abstract,$(level))))
+
+# The top's abstract with one receive pin moved to the north edge must fail.
+.PHONY: abstract-check-case
+abstract-check-case: build/handoff/dione_lp/dione_lp.lef
+	mkdir -p build/handoff_check
+	awk '$$1 == "SIZE" { height = $$4 } $$1 == "PIN" && $$2 == "p0_rx_data[0]" { moving = 1 } \
+		moving && $$1 == "RECT" { $$3 = height - ($$5 - $$3); $$5 = height; moving = 0; $$0 = "        " $$0 } { print }' \
+		$< > build/handoff_check/abstract_case.lef
+	! python3 scripts/abstract_check.py build/handoff_check/abstract_case.lef $(ABSTRACT_RULES_dione_lp) \
+		> build/handoff_check/abstract_case.txt
+	grep 'FAIL pin p0_rx_data\[0\] on north, expected south' build/handoff_check/abstract_case.txt
+
+# TARGETS
+.PHONY: handoff handoff-lp_port handoff-dione_lp handoff-phy handoff-clean
+handoff-lp_port: $(call handoff_files,lp_port) build/handoff_check/lp_port_abstract.txt
+handoff-dione_lp: $(call handoff_files,dione_lp) build/handoff_check/dione_lp_abstract.txt
+handoff-phy: $(addprefix build/handoff/phy/,$(HANDOFF_PHY))
+
+handoff: handoff-lp_port handoff-dione_lp handoff-phy abstract-check-case
+	@ls -l build/handoff/*/
+
+handoff-clean:
+	rm -rf build/handoff build/handoff_check
