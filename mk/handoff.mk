@@ -5,6 +5,9 @@
 HANDOFF_LEVELS := lp_port dione_lp
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
+# Names of the layout runs, for the lane skew tables' headers.
+HANDOFF_RUN_lp_port ?=
+HANDOFF_RUN_dione_lp ?=
 
 # Each timing view says which of its figures rest on SRAM views that have a
 # typical corner only.
@@ -12,7 +15,7 @@ HANDOFF_NOTE_lp_port := The retry buffer macros inside (fakeram_256x128, fakeram
 HANDOFF_NOTE_dione_lp := The queue macros (fakeregfile_128x64) and the partitions' retry buffer macros (fakeram_256x128, fakeram7_256x32) have typical-only timing views, so the figures of this view that rest on them are estimates.
 
 handoff_files = build/handoff/$(1)/$(1).gds build/handoff/$(1)/$(1).lef build/handoff/$(1)/$(1).v \
-	build/handoff/$(1)/$(1)_lvs.v \
+	build/handoff/$(1)/$(1)_lvs.v build/handoff/$(1)/lane_skew.csv \
 	$(foreach corner,$(HANDOFF_CORNERS),build/handoff/$(1)/$(1)_$(corner).lib build/handoff/$(1)/$(1)_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),build/handoff/$(1)/$(1).$(mode).sdc)
 
@@ -45,6 +48,18 @@ build/handoff/$(1)/$(1).$(2).sdc: constraints/$(1).$(2).sdc build/handoff/$(1)/$
 	! grep -n 'at_mean_arrival\|mean_clock_arrival\|/opt/signoff\|reference_pin' $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+# LANE SKEW
+# Every lane of the level at SS and FF, measured by the lane skew script; the
+# table records misses and is written all the same.
+build/handoff/%/lane_skew.csv: build/%/eco.def scripts/lane_table.py scripts/lane_skew.py scripts/lane_skew.tcl \
+		scripts/layout_views.py scripts/layout_views.tcl scripts/sta_session.tcl constraints/%.func.sdc
+	mkdir -p build/handoff_check/logs
+	python3 scripts/lane_table.py --level $* --output $@ --run "$(HANDOFF_RUN_$*)" --log-dir build/handoff_check/lane_$* \
+		> build/handoff_check/logs/$*_lanes.log 2>&1 || (cat build/handoff_check/logs/$*_lanes.log; exit 1)
+	cat build/handoff_check/logs/$*_lanes.log
+
+build/handoff/dione_lp/lane_skew.csv: build/lp_port/eco.def build/lp_port/lp_port.lef
 
 # PHY VIEWS
 # The black-box views that the lane skew script, the PHY model check and chain
