@@ -103,13 +103,49 @@ abstract-check-case: build/handoff/dione_lp/dione_lp.lef
 		> build/handoff_check/abstract_case.txt
 	grep 'FAIL pin p0_rx_data\[0\] on north, expected south' build/handoff_check/abstract_case.txt
 
+# TIMING VIEW CHECK
+# The view's port arcs at zero slew and the constraints' load against the
+# routed level's own port paths at the same corner. The bound leaves room for
+# the view's tables, which were 5.7 ps off at most in dione_lp-28, and for the
+# path reports' four digits, about 1 ps on a path of over 1 ns.
+VIEW_CHECK_BOUND_PS := 8
+VIEW_CHECK_CORNERS := ss ff
+
+define view_check
+build/handoff_check/$(1)_view_$(2).txt: build/handoff_check/$(1)_arcs_$(2).txt build/handoff/$(1)/$(1)_$(2).lib \
+		scripts/view_check.py scripts/liberty_arcs.py
+	python3 scripts/view_check.py --liberty build/handoff/$(1)/$(1)_$(2).lib --session build/handoff_check/$(1)_arcs_$(2).txt \
+		--sdc build/handoff/$(1)/$(1)_view.sdc --bound-ps $(VIEW_CHECK_BOUND_PS) \
+		--report build/handoff_check/$(1)_view_$(2).csv > $$@.log; status=$$$$?; cat $$@.log; test $$$$status = 0 && mv $$@.log $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(VIEW_CHECK_CORNERS),$(eval $(call view_check,$(level),$(corner)))))
+
+# The top's SS view with 20 ps added to the setup of one router input must fail
+# on that arc alone.
+.PHONY: view-check view-check-lp_port view-check-case
+view-check-case: build/handoff_check/dione_lp_arcs_ss.txt build/handoff/dione_lp/dione_lp_ss.lib
+	awk 'index($$0, "pin(\"rtr2_in_flit[7]\")") { pin = 1 } pin && /timing_type : setup_rising/ { arc = 1 } \
+		arc && /values\("/ { match($$0, /-?[0-9.]+/); value = substr($$0, RSTART, RLENGTH); \
+		$$0 = substr($$0, 1, RSTART - 1) sprintf("%.2f", value + 20) substr($$0, RSTART + RLENGTH); pin = 0; arc = 0 } { print }' \
+		build/handoff/dione_lp/dione_lp_ss.lib > build/handoff_check/view_case_ss.lib
+	test `cmp -l build/handoff/dione_lp/dione_lp_ss.lib build/handoff_check/view_case_ss.lib | wc -l` -gt 0
+	! python3 scripts/view_check.py --liberty build/handoff_check/view_case_ss.lib \
+		--session build/handoff_check/dione_lp_arcs_ss.txt --sdc build/handoff/dione_lp/dione_lp_view.sdc \
+		--bound-ps $(VIEW_CHECK_BOUND_PS) > build/handoff_check/view_case_ss.txt
+	grep '^MISS' build/handoff_check/view_case_ss.txt
+	grep -q '^MISS rtr2_in_flit\[7\] core_clk setup_rising late rise: ' build/handoff_check/view_case_ss.txt
+	test `grep -c '^MISS' build/handoff_check/view_case_ss.txt` = 1
+
+view-check: view-check-case $(foreach corner,$(VIEW_CHECK_CORNERS),build/handoff_check/dione_lp_view_$(corner).txt)
+view-check-lp_port: $(foreach corner,$(VIEW_CHECK_CORNERS),build/handoff_check/lp_port_view_$(corner).txt)
+
 # TARGETS
 .PHONY: handoff handoff-lp_port handoff-dione_lp handoff-phy handoff-clean
 handoff-lp_port: $(call handoff_files,lp_port) build/handoff_check/lp_port_abstract.txt
 handoff-dione_lp: $(call handoff_files,dione_lp) build/handoff_check/dione_lp_abstract.txt
 handoff-phy: $(addprefix build/handoff/phy/,$(HANDOFF_PHY))
 
-handoff: handoff-lp_port handoff-dione_lp handoff-phy abstract-check-case
+handoff: handoff-lp_port handoff-dione_lp handoff-phy abstract-check-case view-check
 	@ls -l build/handoff/*/
 
 handoff-clean:
