@@ -113,4 +113,4 @@ signoff: synth eco-lp_port eco-dione_lp gds-lp_port gds-dione_lp
 
 .PHONY: clean
 clean:
-	rm -rf $(addprefix build/,$(LEVELS)) build/signoff build/signoff_bench build/signoff_function build/signoff_early $(CI_DIR)
+	rm -rf $(addprefix build/,$(LEVELS)) build/signoff build/signoff_bench build/signoff_function build/signoff_early $(CI_DIR) build/handoff build/handoff_check

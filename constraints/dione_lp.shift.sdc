@@ -28,14 +28,6 @@ set queue_macros [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -early -cell_delay 0.90 $queue_macros
 set_timing_derate -late -cell_delay 1.10 $queue_macros
 
-# The partition's timing view is typical-only until its corner views are
-# written, so it takes the same 10%. Synthesis and early checks see no view.
-set partition_views [get_lib_cells -quiet */lp_port]
-if {[llength $partition_views]} {
-    set_timing_derate -early -cell_delay 0.90 $partition_views
-    set_timing_derate -late -cell_delay 1.10 $partition_views
-}
-
 # MODE
 # Shift mode: every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]

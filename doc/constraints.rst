@@ -25,9 +25,10 @@ Each file is arranged by clock and then by interface:
   receive, PHY transmit, test and scan
 - asynchronous reset pins, then the clock domain crossings
 
-The top's files apply the 10% derate to the partition's timing view as well,
-but only when a view is loaded. Synthesis and the early checks see the
-partition as a black box. The derate stays while the view is typical-only.
+The partition's timing views are written at SS, TT and FF, each with the
+partition's own derates in its setup and hold arcs, so the top gives them no
+derate of its own. Synthesis and the early checks see the partition as a
+black box.
 
 Modes
 =====
@@ -67,10 +68,9 @@ minimum of 0 ps from the registers' clock made the layout pad every lane bit
 with three or four hold buffers, and the derates on that padding spread the
 arrivals at the capture flops past the lane's 40 ps (runs ``lp_port-11`` and
 ``dione_lp-16``). The partition's sign-off configuration gives these pins the
-same budget in ``shift``. The top's shift budget is the specification's, 0 ps
-from the mean clock arrival on every port, so the top keeps it. Against the
-partitions' views that minimum misses hold at the lane pins in ``shift``,
-which stays open (see the pending list).
+same budget in ``shift``. The top takes the specification's receive window,
+300 to 550 ps after the lane clock at the die pins, in ``shift`` as in
+``func``.
 
 Each scan port is timed against its chain's clock. At the top it takes 45%
 of the period in ``func`` and 2,250 ps in ``shift``. The partition's scan and
