@@ -83,10 +83,16 @@ set_input_delay {*}$core_outside -min 0 $test_inputs
 # Chains never mix clocks: chains 0 to 4 hold core_clk registers, 5 rx_clk,
 # 6 tx_clk and 7 ring_clk.
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk rx_clk tx_clk ring_clk}
+# The top passes scan data from its die pins through buffers only, timed from
+# the mean clock arrival over the whole unit, which comes before our own mean.
+# With a minimum of 0 ps here, flat timing over both levels read scan_in[2]
+# 11.9 ps short of hold at FF (dione_lp-29), so our chains take data from 30 ps
+# before our mean arrival.
+set scan_in_min -30
 foreach chain {0 1 2 3 4 5 6 7} clock $chain_clocks {
     set chain_outside [at_mean_arrival $clock]
     set_input_delay {*}$chain_outside -max 2750 [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$chain_outside -min 0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$chain_outside -min $scan_in_min [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$chain_outside -max 2750 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$chain_outside -min 0 [get_ports "scan_out\[$chain\]"]
 }

@@ -29,6 +29,13 @@ repair_timing -setup
 # those that meet it as well (1,393 buffers for 14 endpoints). The margin covers
 # the flow's extraction, which read hold up to 5.5 ps better than sign-off
 # (a router input in dione_lp-22).
+#
+# Flat timing counts the router and ring inputs from the mean clock arrival
+# over every register of the unit, the partitions' included, which came 14 ps
+# before the top's own at FF (271.2 against 285.4 ps in dione_lp-29). Their
+# hold is repaired from that much earlier.
+set_input_delay {*}[at_mean_arrival core_clk] -min -$unit_mean_lead [get_ports -filter "direction == input" rtr*]
+set_input_delay {*}[at_mean_arrival ring_clk] -min -$unit_mean_lead [get_ports {ring_in_valid ring_in_data*}]
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 
 # PARTITION OUTPUTS

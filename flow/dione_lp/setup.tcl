@@ -90,6 +90,7 @@ set shift_inputs {}
 set port_buffer BUFx4_ASAP7_75t_R
 set eco_slew_margin 10
 set eco_hold_margin 8
+set unit_mean_lead 15               ;# unit-wide mean clock arrival ahead of the top's, ps
 set partition_output_slew 320.0       ;# the views' limit on output pins, ps
 set partition_output_buffer BUFx2_ASAP7_75t_R
 set tear_up_rounds 2
