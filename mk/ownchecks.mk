@@ -60,6 +60,31 @@ flat-timing-case:
 	cat $(OWN_CHECK_DIR)/flat_timing_case/result.txt
 	grep -Eq '^ +rx_clk +ss .* MISS$$' $(OWN_CHECK_DIR)/flat_timing_case/result.txt
 
+# SLVT SHARE OF THE WHOLE UNIT
+# The top's latest layout netlist, with the partition's counted at each of its
+# four instances. Each level's own share and the whole are judged.
+UNIT_NETLIST_dione_lp ?= $(or $(wildcard build/dione_lp/eco.v),build/dione_lp/place.v)
+UNIT_NETLIST_lp_port ?= $(or $(wildcard build/lp_port/eco.v),build/lp_port/place.v)
+
+.PHONY: check-slvt-unit check-slvt-unit-case
+check-slvt-unit: check-slvt-unit-case
+	python3 scripts/cell_count.py --max-slvt-pct 35 $(UNIT_NETLIST_dione_lp) $(UNIT_NETLIST_lp_port)
+
+# A top of two RVT buffers around four copies of the SLVT-heavy case: the top's
+# own cells pass, and the whole must fail.
+check-slvt-unit-case:
+	mkdir -p $(OWN_CHECK_DIR)/slvt_unit_case
+	printf '%s\n' 'module slvt_unit (a, b, y);' '  input a;' '  input b;' '  output y;' '  wire [4:0] n;' \
+		'  BUFx2_ASAP7_75t_R u_in (.A(a), .Y(n[0]));' \
+		'  slvt_heavy u_block0 (.a(n[0]), .b(b), .y(n[1]));' '  slvt_heavy u_block1 (.a(n[1]), .b(b), .y(n[2]));' \
+		'  slvt_heavy u_block2 (.a(n[2]), .b(b), .y(n[3]));' '  slvt_heavy u_block3 (.a(n[3]), .b(b), .y(n[4]));' \
+		'  BUFx2_ASAP7_75t_R u_out (.A(n[4]), .Y(y));' 'endmodule' > $(OWN_CHECK_DIR)/slvt_unit_case/slvt_unit.v
+	! python3 scripts/cell_count.py --max-slvt-pct 35 $(OWN_CHECK_DIR)/slvt_unit_case/slvt_unit.v \
+		tests/cases/slvt_heavy.v > $(OWN_CHECK_DIR)/slvt_unit_case/result.txt
+	grep -q "^PASS .* of slvt_unit's own standard cells" $(OWN_CHECK_DIR)/slvt_unit_case/result.txt
+	grep -q "^FAIL SLVT cells are 57.1% of the standard cells of slvt_unit with its blocks" \
+		$(OWN_CHECK_DIR)/slvt_unit_case/result.txt
+
 # PHY VIEWS
 # The LEF abstract takes its pin positions from the partition's abstract as the
 # layout last wrote it.
@@ -69,4 +94,4 @@ phy-views:
 	python3 scripts/phy_views.py --partition-lef build/lp_port/lp_port.lef --output views/phy
 
 .PHONY: own-layout-checks
-own-layout-checks: lane-skew flat-timing
+own-layout-checks: lane-skew flat-timing check-slvt-unit
