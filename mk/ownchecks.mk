@@ -8,8 +8,8 @@ OWN_STAGE ?=
 own_stage = $(if $(OWN_STAGE),--stage $(OWN_STAGE))
 
 # LANE SKEW
-.PHONY: lane-skew lane-skew-lp_port lane-skew-dione_lp lane-skew-case
-lane-skew: lane-skew-case lane-skew-dione_lp
+.PHONY: lane-skew lane-skew-lp_port lane-skew-dione_lp lane-skew-case lane-skew-top-case
+lane-skew: lane-skew-case lane-skew-top-case lane-skew-lp_port lane-skew-dione_lp
 
 lane-skew-lp_port lane-skew-dione_lp: lane-skew-%:
 	mkdir -p $(OWN_CHECK_DIR)/lane_skew_$*
@@ -35,6 +35,27 @@ lane-skew-case:
 		--log-dir $(OWN_CHECK_DIR)/lane_skew_case > $(OWN_CHECK_DIR)/lane_skew_case/result.txt
 	cat $(OWN_CHECK_DIR)/lane_skew_case/result.txt
 	grep -Eq '^ +- +0 +ss .* MISS$$' $(OWN_CHECK_DIR)/lane_skew_case/result.txt
+
+# The top's netlist with a chain of four buffers between the die pin
+# p0_rx_data[5] and its port buffer: lane 0 of port 0 must miss the top's share
+# of the receive spread, the last column. One corner serves.
+lane-skew-top-case:
+	mkdir -p $(OWN_CHECK_DIR)/lane_skew_top_case
+	python3 scripts/layout_views.py --level dione_lp $(own_stage) > $(OWN_CHECK_DIR)/lane_skew_top_case/views.txt
+	netlist=`sed -n 's/^netlist: //p' $(OWN_CHECK_DIR)/lane_skew_top_case/views.txt`; \
+	test -n "$$netlist" && \
+	sed -e 's/\.\([A-Z]*\)(p0_rx_data\[5\])/.\1(lane_case_delay_4)/' \
+		-e '/^endmodule/i BUFx2_ASAP7_75t_R lane_case_buffer_1 (.A(p0_rx_data[5]), .Y(lane_case_delay_1));' \
+		-e '/^endmodule/i BUFx2_ASAP7_75t_R lane_case_buffer_2 (.A(lane_case_delay_1), .Y(lane_case_delay_2));' \
+		-e '/^endmodule/i BUFx2_ASAP7_75t_R lane_case_buffer_3 (.A(lane_case_delay_2), .Y(lane_case_delay_3));' \
+		-e '/^endmodule/i BUFx2_ASAP7_75t_R lane_case_buffer_4 (.A(lane_case_delay_3), .Y(lane_case_delay_4));' \
+		$$netlist > $(OWN_CHECK_DIR)/lane_skew_top_case/dione_lp.v
+	test `grep -c '(lane_case_delay_4)' $(OWN_CHECK_DIR)/lane_skew_top_case/dione_lp.v` -ge 2
+	! python3 scripts/lane_skew.py --level dione_lp $(own_stage) --corners ss \
+		--netlist $(OWN_CHECK_DIR)/lane_skew_top_case/dione_lp.v --log-dir $(OWN_CHECK_DIR)/lane_skew_top_case \
+		> $(OWN_CHECK_DIR)/lane_skew_top_case/result.txt
+	cat $(OWN_CHECK_DIR)/lane_skew_top_case/result.txt
+	grep -Eq '^ +p0 +0 +ss .* MISS$$' $(OWN_CHECK_DIR)/lane_skew_top_case/result.txt
 
 # CLOCK TREES AND FLAT TIMING
 .PHONY: flat-timing flat-timing-lp_port flat-timing-dione_lp flat-timing-case

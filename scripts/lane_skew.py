@@ -7,9 +7,12 @@ import sys
 import layout_views
 from layout_views import CheckError
 
-TX_SKEW_PS = 60.0
-RX_SPREAD_PS = 40.0
 CORNERS = ("ss", "ff")
+
+# At the die pins, and each level's share of it: the partition's at its own
+# pins and the top's between the partition pins and the die pins
+TX_SKEW_PS = {"whole": 60.0, "lp_port": 48.0, "top": 12.0}
+RX_SPREAD_PS = {"whole": 40.0, "lp_port": 30.0, "top": 10.0}
 
 
 def late(entry):
@@ -65,6 +68,69 @@ def transmit(blocks, waveforms, prefix, tag, lane):
     return skew_min, skew_max, binding
 
 
+def relative(value, edge_time):
+    """An arrival after a clock edge. The timer gives the early arrival of the
+    falling tx_clk edge at pins ahead of a forwarded clock without the edge's
+    time, and the late one with it."""
+    return value - edge_time if value >= edge_time else value
+
+
+def transmit_top(blocks, waveforms, prefix, tag, lane):
+    """Skew that the top adds between the partition's output pins and the die
+    pins: each data bit's delay through the top against the forwarded clock's."""
+    clock = f"{prefix}tx_clk"
+    forwarded = f"{prefix}tx_fclk{lane}"
+    _, rise_time, fall_time = waveforms[forwarded]
+    _, _, clock_fall_time = waveforms[clock]
+
+    delays = []
+    for key, entries in blocks.items():
+        if not key.startswith(f"tx {tag} data "):
+            continue
+        port = key.split(" ", 3)[3]
+        die = entries[(clock, "^")]
+        edge_pin = edge(blocks, f"tx {tag} edge {port}", clock, "^")
+        for transition in die:
+            delays.append((die[transition][0] - edge_pin[transition][0], die[transition][1] - edge_pin[transition][1]))
+    if len(delays) < 66:
+        raise CheckError(f"transmit lane {tag}: {len(delays) // 2} of 33 data paths through the top found")
+    data_early = min(low for low, _ in delays)
+    data_late = max(high for _, high in delays)
+
+    die_fall = edge(blocks, f"tx {tag} fclk", forwarded, "v")["f"]
+    die_rise = edge(blocks, f"tx {tag} fclk", forwarded, "^")["r"]
+    edge_fall = edge(blocks, f"tx {tag} edge {prefix}tx_fclk[{lane}]", clock, "^")["f"]
+    edge_rise = edge(blocks, f"tx {tag} edge {prefix}tx_fclk[{lane}]", clock, "v")["r"]
+    skew_min = skew_max = None
+    for die_pin, start, edge_pin, edge_time in ((die_fall, fall_time, edge_fall, 0.0),
+                                                (die_rise, rise_time, edge_rise, clock_fall_time)):
+        clock_early = die_pin[0] - start - relative(edge_pin[0], edge_time)
+        clock_late = die_pin[1] - start - relative(edge_pin[1], edge_time)
+        low = data_early - clock_late
+        high = data_late - clock_early
+        skew_min = low if skew_min is None else min(skew_min, low)
+        skew_max = high if skew_max is None else max(skew_max, high)
+    return skew_min, skew_max
+
+
+def receive_top(blocks, prefix, tag):
+    """Spread that the top adds between the die pins and the partition's first
+    cells: the latest against the earliest delay of the lane's bits through it."""
+    clock = f"{prefix}rx_clk"
+    delays = []
+    for key, entries in blocks.items():
+        if not key.startswith(f"rx {tag} edge "):
+            continue
+        port = key.split(" ", 4)[3]
+        die = edge(blocks, f"rx {tag} port {port}", clock, "^")
+        inner = entries[(clock, "^")]
+        for transition in inner:
+            delays.append((inner[transition][0] - die[transition][0], inner[transition][1] - die[transition][1]))
+    if len(delays) < 66:
+        raise CheckError(f"receive lane {tag}: {len(delays) // 2} of 33 data paths through the top found")
+    return max(high for _, high in delays) - min(low for low, _ in delays)
+
+
 def receive(blocks, prefix, tag):
     clock = f"{prefix}rx_clk"
     values_late = []
@@ -87,6 +153,7 @@ def receive(blocks, prefix, tag):
 def measure(level, views, corner, log_dir):
     env = layout_views.session(level, views, corner, [f"constraints/{level}.func.sdc"], propagate=True)
     env["LANE_PREFIXES"] = "p0_ p1_ p2_ p3_" if level == "dione_lp" else "{}"
+    env["LANE_BOUNDARY"] = "1" if level == "dione_lp" else "0"
     output = layout_views.run_openroad("scripts/lane_skew.tcl", env, log_dir / f"lane_skew_{corner}.log")
     layout_views.check_units(output)
     if "LANE SKEW DONE" not in output:
@@ -101,7 +168,10 @@ def measure(level, views, corner, log_dir):
             tag = f"{prefix}{lane}"
             skew_min, skew_max, binding = transmit(blocks, waveforms, prefix, tag, lane)
             spread, flops = receive(blocks, prefix, tag)
-            rows.append((prefix.rstrip("_") or "-", lane, corner, skew_min, skew_max, binding, spread, flops))
+            top = None
+            if level == "dione_lp":
+                top = (*transmit_top(blocks, waveforms, prefix, tag, lane), receive_top(blocks, prefix, tag))
+            rows.append((prefix.rstrip("_") or "-", lane, corner, skew_min, skew_max, binding, spread, flops, top))
     return rows
 
 
@@ -113,6 +183,8 @@ def main():
     parser.add_argument("--partition-stage", choices=layout_views.STAGES,
                         help="the partition's stage for the top (default: the latest)")
     parser.add_argument("--netlist", help="time this netlist of the level instead of the stage's own")
+    parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS),
+                        help="time these corners only (default: both)")
     parser.add_argument("--log-dir", default="build/ownchecks/lane_skew")
     args = parser.parse_args()
     log_dir = pathlib.Path(args.log_dir)
@@ -133,24 +205,40 @@ def main():
                   "show the design's skew")
 
         with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-            futures = [pool.submit(measure, args.level, views, corner, log_dir) for corner in CORNERS]
+            futures = [pool.submit(measure, args.level, views, corner, log_dir) for corner in args.corners]
             rows = [row for future in futures for row in future.result()]
     except CheckError as error:
         print(f"FAIL {error}")
         print("LANE SKEW FAIL")
         return 1
 
-    print(f"limits: transmit skew within +-{TX_SKEW_PS:.0f} ps, receive spread at most {RX_SPREAD_PS:.0f} ps, "
-          "5% OCV, common clock path credited")
-    print(f"{'port':>4} {'lane':>4} {'corner':>6} {'tx skew min':>11} {'tx skew max':>11} {'edge':>4} {'tx':>4} "
-          f"{'rx spread':>9} {'flops':>5} {'rx':>4}")
+    if args.level == "dione_lp":
+        print(f"limits at the die pins: transmit skew within +-{TX_SKEW_PS['whole']:.0f} ps, receive spread at most "
+              f"{RX_SPREAD_PS['whole']:.0f} ps; the top's share between the partition pins and the die pins: "
+              f"+-{TX_SKEW_PS['top']:.0f} ps and {RX_SPREAD_PS['top']:.0f} ps; 5% OCV, common clock path credited")
+        transmit_limit, receive_limit = TX_SKEW_PS["whole"], RX_SPREAD_PS["whole"]
+    else:
+        print(f"limits, the partition's share at its pins: transmit skew within +-{TX_SKEW_PS['lp_port']:.0f} ps, "
+              f"receive spread at most {RX_SPREAD_PS['lp_port']:.0f} ps; 5% OCV, common clock path credited")
+        transmit_limit, receive_limit = TX_SKEW_PS["lp_port"], RX_SPREAD_PS["lp_port"]
+    header = (f"{'port':>4} {'lane':>4} {'corner':>6} {'tx skew min':>11} {'tx skew max':>11} {'edge':>4} {'tx':>4} "
+              f"{'rx spread':>9} {'flops':>5} {'rx':>4}")
+    if args.level == "dione_lp":
+        header += f" {'top tx min':>10} {'top tx max':>10} {'top rx':>6} {'top':>4}"
+    print(header)
     misses = 0
-    for port, lane, corner, skew_min, skew_max, binding, spread, flops in sorted(rows):
-        transmit_miss = skew_min < -TX_SKEW_PS or skew_max > TX_SKEW_PS
-        receive_miss = spread > RX_SPREAD_PS
-        misses += transmit_miss or receive_miss
-        print(f"{port:>4} {lane:>4} {corner:>6} {skew_min:11.1f} {skew_max:11.1f} {binding:>4} "
-              f"{'MISS' if transmit_miss else 'ok':>4} {spread:9.1f} {flops:5d} {'MISS' if receive_miss else 'ok':>4}")
+    for port, lane, corner, skew_min, skew_max, binding, spread, flops, top in sorted(rows):
+        transmit_miss = skew_min < -transmit_limit or skew_max > transmit_limit
+        receive_miss = spread > receive_limit
+        line = (f"{port:>4} {lane:>4} {corner:>6} {skew_min:11.1f} {skew_max:11.1f} {binding:>4} "
+                f"{'MISS' if transmit_miss else 'ok':>4} {spread:9.1f} {flops:5d} {'MISS' if receive_miss else 'ok':>4}")
+        top_miss = False
+        if top:
+            top_min, top_max, top_spread = top
+            top_miss = top_min < -TX_SKEW_PS["top"] or top_max > TX_SKEW_PS["top"] or top_spread > RX_SPREAD_PS["top"]
+            line += f" {top_min:10.1f} {top_max:10.1f} {top_spread:6.1f} {'MISS' if top_miss else 'ok':>4}"
+        misses += transmit_miss or receive_miss or top_miss
+        print(line)
     print(f"{len(rows)} lane corners, {misses} missed")
     print("LANE SKEW FAIL" if misses else "LANE SKEW PASS")
     return 1 if misses else 0

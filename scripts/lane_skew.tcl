@@ -135,6 +135,56 @@ proc capture_flops {port} {
   return $flops
 }
 
+# The partition's cell pins on either side of a die pin's path through the
+# top: the output that drives it out, or the inputs that it reaches.
+proc inside {iterm} {
+  return [string match "*/*" [[$iterm getInst] getName]]
+}
+
+proc edge_driver {port} {
+  set net [port_net $port]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [string match *dbBTerm* $driver]} {
+      error "lane skew: $port reaches no partition output"
+    }
+    if {[inside $driver]} {
+      return [pin_name $driver]
+    }
+    if {![regexp {^(BUF|HB|INV)} [master_of $driver]]} {
+      error "lane skew: $port is driven by [master_of $driver] at the top"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc edge_loads {port} {
+  set pins {}
+  set nets [list [port_net $port]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[inside $iterm]} {
+        lappend pins [pin_name $iterm]
+      } elseif {[regexp {^(BUF|HB|INV)} [master_of $iterm]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } else {
+        error "lane skew: $port reaches [master_of $iterm] at the top"
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "lane skew: $port reaches no partition input"
+  }
+  return $pins
+}
+
+set boundary [expr {[info exists ::env(LANE_BOUNDARY)] && $::env(LANE_BOUNDARY)}]
+
 # LANES
 foreach prefix $::env(LANE_PREFIXES) {
   for {set lane 0} {$lane < 4} {incr lane} {
@@ -150,6 +200,9 @@ foreach prefix $::env(LANE_PREFIXES) {
       set flop [launch_flop $port]
       lappend paths [clock_path [$flop findITerm CLK]]
       arrival "tx $tag data $port" "port:$port"
+      if {$boundary} {
+        arrival "tx $tag edge $port" [edge_driver $port]
+      }
     }
     set clock_port "${prefix}tx_fclk\[$lane\]"
     set inverter [[driver_of [port_net $clock_port]] getInst]
@@ -157,12 +210,20 @@ foreach prefix $::env(LANE_PREFIXES) {
     lappend paths $forward
     puts "LANE tx $tag fclk_cells [llength $forward]"
     arrival "tx $tag fclk" "port:$clock_port"
+    if {$boundary} {
+      arrival "tx $tag edge $clock_port" [edge_driver $clock_port]
+    }
     arrival "tx $tag common" [common_point $paths]
 
     # Receive: data and valid at the capture flops, net of their clock
     set paths {}
     foreach port [concat [lmap bit $bits {string cat $prefix "rx_data\[$bit\]"}] [list "${prefix}rx_valid\[$lane\]"]] {
       arrival "rx $tag port $port" "port:$port"
+      if {$boundary} {
+        foreach pin [edge_loads $port] {
+          arrival "rx $tag edge $port $pin" $pin
+        }
+      }
       foreach flop [capture_flops $port] {
         set clock_pin [$flop findITerm CLK]
         lappend paths [clock_path $clock_pin]
