@@ -103,3 +103,59 @@ proc release_edge_cells {} {
     }
   }
 }
+
+# Gives the capture flops of each receive lane a leaf buffer of their own, a
+# sibling of the tree leaf that clocks most of them, and removes the tree
+# buffers that are left without loads. The builder splits a lane over leaves
+# whose paths part near the root, and the derates on those unshared paths then
+# count as arrival spread (lanes 1 and 2 of lp_port-12 parted at the root
+# buffer). Needs the procs of clock_tree.tcl.
+proc capture_lane_leaves {master} {
+  set block [ord::get_db_block]
+  set leaves {}
+  for {set lane 0} {$lane < 4} {incr lane} {
+    set ports [list "rx_valid\[$lane\]"]
+    for {set bit [expr {32 * $lane}]} {$bit < 32 * $lane + 32} {incr bit} {
+      lappend ports "rx_data\[$bit\]"
+    }
+    set sinks {}
+    set drivers [dict create]
+    foreach port $ports {
+      set flop [edge_cell $port]
+      if {$flop eq ""} {
+        utl::error FLW 41 "capture leaves: $port reaches no capture flop"
+      }
+      set clock_pin [$flop findITerm CLK]
+      lappend sinks $clock_pin
+      foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict incr drivers [[$iterm getInst] getName]
+        }
+      }
+    }
+    set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $drivers] 0]
+    set parent [[[$block findInst $leaf] findITerm A] getNet]
+    clock_buffer rx_clock_lane$lane $master {*}[pin_centre $sinks] $parent $sinks
+    lappend leaves rx_clock_lane$lane
+    puts "capture leaves: lane $lane takes [llength $sinks] flops beside $leaf"
+  }
+
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [llength [$output getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+          odb::dbNet_destroy $output
+        }
+        set removed 1
+      }
+    }
+  }
+  set_dont_touch [get_cells $leaves]
+}
