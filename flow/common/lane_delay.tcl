@@ -1,40 +1,37 @@
-# Early and late arrival at a port, from report_arrival, after the rising edge
-# of a clock: both transitions, or only the rise where the port carries that
-# clock itself.
-proc port_arrival {port clock scene {rise_only 0}} {
+# Early and late arrival of a pin or port in one corner, after the given edge
+# of a clock, over the given transitions (r, f or both).
+proc edge_arrival {object clock edge transitions scene} {
   utl::redirectStringBegin
-  report_arrival -scene $scene -digits 2 [get_ports $port]
+  report_arrival -scene $scene -digits 2 $object
   set text [utl::redirectStringEnd]
   set early {}
   set late {}
+  set pattern "^\\($clock [string map {^ \\^} $edge]\\)(.*)$"
   foreach line [split $text "\n"] {
-    if {![regexp "^\\($clock \\^\\)(.*)$" $line -> values]} {
+    if {![regexp $pattern $line -> values]} {
       continue
     }
-    foreach {edge pair} [string trim $values] {
-      if {$rise_only && $edge ne "r"} {
-        continue
-      }
-      if {[regexp {^(-?[\d.]+):(-?[\d.]+)$} $pair -> min max]} {
+    foreach {transition pair} [string trim $values] {
+      if {$transition in $transitions && [regexp {^(-?[\d.]+):(-?[\d.]+)$} $pair -> min max]} {
         lappend early $min
         lappend late $max
       }
     }
   }
   if {[llength $late] == 0} {
-    utl::error FLW 51 "lane delay: no arrival of $clock at $port in $scene"
+    utl::error FLW 51 "lane delay: no arrival of $clock $edge at [get_full_name $object] in $scene"
   }
   return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
 }
 
-# Data-to-clock skew of a lane at its pins: the latest data bit against the
-# early forwarded clock, and the earliest against the late one, as the derates
-# allow. The forwarded clock rises half a tx_clk period after the edge that
-# launched the data. The common clock path's credit is left out, which widens
-# both sides alike and so leaves the choice of delay cell as it is.
+# Data-to-clock skew of a lane at its pins, as the lane check counts it: the
+# latest data bit against the early forwarded clock and the earliest against the
+# late one, on both of the clock's edges, with the derates on the path that
+# data and clock share below the lane's leaf given back. The forwarded clock is
+# tx_clk inverted, so it falls a whole period after the edge that launched the
+# data and rises half a period after it, where the PHY samples.
 proc lane_skew {lane scene} {
-  set half [expr {[get_property [get_clocks tx_clk] period] / 2.0}]
-  lassign [port_arrival "tx_fclk\[$lane\]" tx_fclk$lane $scene 1] clock_early clock_late
+  set period [get_property [get_clocks tx_clk] period]
   set data_early {}
   set data_late {}
   set ports [list "tx_valid\[$lane\]"]
@@ -42,19 +39,31 @@ proc lane_skew {lane scene} {
     lappend ports "tx_data\[$bit\]"
   }
   foreach port $ports {
-    lassign [port_arrival $port tx_clk $scene] early late
+    lassign [edge_arrival [get_ports $port] tx_clk ^ {r f} $scene] early late
     lappend data_early $early
     lappend data_late $late
   }
-  set late_skew [expr {[tcl::mathfunc::max {*}$data_late] - ($clock_early - $half)}]
-  set early_skew [expr {[tcl::mathfunc::min {*}$data_early] - ($clock_late - $half)}]
+  set data_early [tcl::mathfunc::min {*}$data_early]
+  set data_late [tcl::mathfunc::max {*}$data_late]
+
+  lassign [edge_arrival [get_pins tx_clock_lane$lane/Y] tx_clk ^ r $scene] common_early common_late
+  set credit [expr {$common_late - $common_early}]
+
+  set clock [get_ports "tx_fclk\[$lane\]"]
+  lassign [edge_arrival $clock tx_fclk$lane v f $scene] fall_early fall_late
+  lassign [edge_arrival $clock tx_fclk$lane ^ r $scene] rise_early rise_late
+  set early_skew [expr {$data_early - max($fall_late - $period, $rise_late - $period / 2.0) + $credit}]
+  set late_skew [expr {$data_late - min($fall_early - $period, $rise_early - $period / 2.0) - $credit}]
   return [list $early_skew $late_skew]
 }
 
 # Puts a delay cell between u_delay and u_invert of a lane's forwarded clock,
-# or takes the one there, and keeps the one of the given cells that leaves the
-# least skew at either corner.
-proc size_lane_delay {lane cells {extracted 0}} {
+# or takes the one there, and keeps the pair of delay cell and inverter, of the
+# given cells, that leaves the least skew at either corner. Without inverters
+# the lane keeps its own. The HB cells alone step by about 25 ps at SS. Their
+# threshold flavours and the inverter's size, which also sets how far the
+# clock's rise lags its fall at the pin, fill in the steps to 5 ps at most.
+proc size_lane_delay {lane cells {extracted 0} {inverters {}}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set prefix "u_tx_lane.g_lane\\\[$lane\\\].u_clock_fwd"
@@ -63,10 +72,13 @@ proc size_lane_delay {lane cells {extracted 0}} {
   if {$delay eq "NULL" || $invert eq "NULL"} {
     utl::error FLW 52 "lane delay: lane $lane has no forwarded clock cells"
   }
+  if {[llength $inverters] == 0} {
+    set inverters [list [[$invert getMaster] getName]]
+  }
   set name tx_forward_delay$lane
   set cell [$block findInst $name]
   if {$cell ne "NULL"} {
-    unset_dont_touch [get_cells $name]
+    unset_dont_touch [get_cells [list $name "$prefix.u_invert"]]
   } else {
     set cell [odb::dbInst_create $block [$db findMaster [lindex $cells 0]] $name]
     set box [$invert getBBox]
@@ -80,28 +92,34 @@ proc size_lane_delay {lane cells {extracted 0}} {
     [$invert findITerm A] connect $output
   }
 
-  set best ""
+  # A swap keeps each cell where it stands, so the wires are estimated once.
+  if {!$extracted} {
+    estimate_parasitics -placement
+  }
+  set best {}
   set best_skew 1e9
-  foreach master $cells {
-    $cell swapMaster [$db findMaster $master]
-    if {!$extracted} {
-      estimate_parasitics -placement
-    }
-    set worst 0.0
-    foreach scene {ss ff} {
-      foreach skew [lane_skew $lane $scene] {
-        set worst [expr {max($worst, abs($skew))}]
+  foreach inverter $inverters {
+    $invert swapMaster [$db findMaster $inverter]
+    foreach master $cells {
+      $cell swapMaster [$db findMaster $master]
+      set worst 0.0
+      foreach scene {ss ff} {
+        foreach skew [lane_skew $lane $scene] {
+          set worst [expr {max($worst, abs($skew))}]
+        }
+      }
+      if {$worst < $best_skew} {
+        set best [list $master $inverter]
+        set best_skew $worst
       }
     }
-    puts "lane delay: lane $lane with $master, worst skew [format %.1f $worst] ps"
-    if {$worst < $best_skew} {
-      set best $master
-      set best_skew $worst
-    }
   }
-  $cell swapMaster [$db findMaster $best]
+  lassign $best master inverter
+  $cell swapMaster [$db findMaster $master]
+  $invert swapMaster [$db findMaster $inverter]
   set_dont_touch [get_cells [list $name "$prefix.u_delay" "$prefix.u_invert"]]
-  puts "lane delay: lane $lane takes $best, worst skew [format %.1f $best_skew] ps"
+  puts "lane delay: lane $lane takes $master and $inverter of [expr {[llength $cells] * [llength $inverters]}],\
+    worst skew [format %.1f $best_skew] ps"
 }
 
 proc report_lane_skew {file} {
