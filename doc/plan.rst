@@ -1076,6 +1076,53 @@ total                                            60
 
 The lane skew script measures all 16 lanes at SS and FF.
 
+Lane budgets of the two levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane targets hold at the die pins, and each level is judged on its own
+share of them. The partition is judged alone at its own pins. The top is
+judged on what its path adds between the partition pins and the die pins,
+which the lane skew script times for every lane bit and forwarded clock from
+the partition's cell on one side of that path to the die pin on the other.
+
+==================================  ===========  ================  ==============
+lane target                         die pins     partition, at     top, partition
+                                                 its own pins      pins to die
+==================================  ===========  ================  ==============
+transmit data-to-clock skew         +-60 ps      +-48 ps           +-12 ps
+receive arrival spread              40 ps        30 ps             10 ps
+==================================  ===========  ================  ==============
+
+The top's shares come from its path as built in run ``dione_lp-28``. Each lane
+bit and forwarded clock passes one port buffer in the band below its partition,
+with 0.1 to 0.25 fF of wire on either side, and all 16 lanes read alike:
+
+- On transmit the top adds -6.3 to +15.8 ps of skew at SS and -2.5 to
+  +5.2 ps at FF. The late side comes from repair, which shrank the data's port
+  buffers to BUFx2 while the forwarded clocks keep their BUFx4. With a BUFx4
+  on data and clock alike, the buffer's own rising and falling arrivals span
+  48.1 to 57.9 ps at SS, so the top adds at most +-9.8 ps. Of the 15 ps that
+  the table above gives to port buffers and wires, the top takes 12.
+- On receive the top adds 7.7 to 8.1 ps of spread at SS and 2.4 to 2.5 ps at
+  FF, about half of it the buffer's rise against its fall.
+
+The partition's lane pins are constrained as the top drives and loads them. A
+BUFx4 drives each receive pin, and each transmit pin drives 1 fF, which covers
+the top's BUFx4 input (0.51 fF) and its wire. At 10 fF the launch flops'
+INVx1 drivers rise about 20 ps slower than they fall, which no lane sees in
+the top. The partition meets its shares in two ways:
+
+- The 33 capture flops of each receive lane hang on a leaf buffer of their
+  own, so that the lane shares its clock path down to that leaf. Where the
+  tree builder split a lane over branches that part at the root, the derates
+  on the unshared path counted as spread (34.2 and 38.0 ps on lanes 1 and 2 at
+  SS in run ``lp_port-12``).
+- Each lane's forwarded clock takes the pair of delay cell and inverter that
+  centres its window at both corners. The HB cells step by about 25 ps at SS,
+  and their three threshold flavours with INVx1 to INVx4 move the centre in
+  steps of 5 ps at most. The inverter's size also sets how far the clock's
+  rise lags its fall at the pin.
+
 Area and outline
 ----------------
 
@@ -1176,8 +1223,8 @@ The partition holds each ``core_clk`` output for 20 ps after its mean clock
 arrival, and the top must not change a ``core_clk`` input before it. The ring
 ports take 45% of the ring period, as at the top. The PHY budgets are 10 ps
 harder on each side than the top's, which leaves 10 ps for the top's wires
-between the die pins and the partition pins. The top must match those wires,
-data against clock, within 10 ps in each lane.
+between the die pins and the partition pins. Each level's share of the lane
+skew and spread is given in section Lane timing.
 
 IR drop
 -------
