@@ -14,6 +14,20 @@ stitch_scan_chains $scan_chain_clocks
 # band of rows below the partitions.
 source flow/common/ports.tcl
 buffer_block_ports $port_buffer
+# Repair keeps the lane buffers at their size, so that each lane's data and
+# forwarded clock pass alike cells. Repair had shrunk the transmit data's
+# buffers to BUFx2 beside the clocks' BUFx4, which added up to 15.8 ps of
+# transmit skew at SS (dione_lp-28).
+set lane_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[regexp {^p\d_(tx|rx)_(data|valid|fclk)\[} [$bterm getName]]} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      lappend lane_buffers [[$iterm getInst] getName]
+    }
+  }
+}
+set_dont_touch [get_cells $lane_buffers]
+puts "ports: [llength $lane_buffers] lane buffers kept at their size"
 global_placement -incremental -timing_driven -density $place_density
 
 # REPAIR AND LEGALIZATION

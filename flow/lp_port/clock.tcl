@@ -37,6 +37,10 @@ foreach group [sink_groups $other_sinks 34] {
 }
 pin_clock_tree tx_clk tx_clock $clock_root_buffer $lane_leaf_buffer $lane_root_height $groups
 
+# RECEIVE CAPTURE LEAVES
+source flow/common/edge_cells.tcl
+capture_lane_leaves $lane_leaf_buffer
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -47,7 +51,7 @@ estimate_parasitics -placement
 # u_delay whose total comes nearest the launch flops at both corners.
 source flow/common/lane_delay.tcl
 for {set lane 0} {$lane < 4} {incr lane} {
-  size_lane_delay $lane $lane_delay_cells
+  size_lane_delay $lane $lane_delay_cells 0 $lane_inverters
 }
 global_connect
 

@@ -18,7 +18,7 @@ repair_timing -hold
 # FORWARDED CLOCK DELAY ON EXTRACTED WIRES
 source flow/common/lane_delay.tcl
 for {set lane 0} {$lane < 4} {incr lane} {
-  size_lane_delay $lane $lane_delay_cells 1
+  size_lane_delay $lane $lane_delay_cells 1 $lane_inverters
 }
 detailed_placement
 global_route -end_incremental

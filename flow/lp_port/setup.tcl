@@ -38,10 +38,18 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set lane_leaf_buffer BUFx8_ASAP7_75t_L
 set lane_root_height 3.0
 set hold_margin 10
-# Cells tried behind each forwarded clock's u_delay, from fast to slow. The HB
-# cells are barred from repair but serve here as fixed delays.
+# Cells tried behind each forwarded clock's u_delay, and sizes of its inverter.
+# The HB cells are barred from repair but serve here as fixed delays.
 set lane_delay_cells {
-  BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+  BUFx2_ASAP7_75t_R
+  HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R
+  HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R
+  HB3xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R
+  HB4xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R
+}
+set lane_inverters {
+  INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R INVx3_ASAP7_75t_R INVx4_ASAP7_75t_R
+  INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L INVx3_ASAP7_75t_L INVx4_ASAP7_75t_L
 }
 
 # Inputs whose shift budget starts earlier than their mission one, by clock.
