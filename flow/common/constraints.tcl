@@ -4,7 +4,9 @@ set_thread_count 4
 source flow/common/liberty.tcl
 source flow/$level/setup.tcl
 dict for {corner view} $block_views {
-  read_liberty -corner $corner $view
+  if {$corner in $corners} {
+    read_liberty -corner $corner $view
+  }
 }
 source flow/common/lef.tcl
 foreach lef $block_lefs {

@@ -7,7 +7,9 @@ set_thread_count 4
 source flow/common/liberty.tcl
 source flow/$level/setup.tcl
 dict for {corner view} $block_views {
-  read_liberty -corner $corner $view
+  if {$corner in $corners} {
+    read_liberty -corner $corner $view
+  }
 }
 read_db $build_dir/$stage.odb
 

@@ -6,10 +6,18 @@ set stages {floorplan pins pdn place clock route eco}
 set_thread_count 4
 
 # DESIGN
+# The top is timed at TT as well, since its partitions' views asked for more
+# hold at a few pins there than at SS or FF (scan_in[6] 10.4 ps short at TT in
+# dione_lp-30, which the flow had repaired at FF only).
+if {$level eq "dione_lp"} {
+  set corners {ss tt ff}
+}
 source flow/common/liberty.tcl
 source flow/$level/setup.tcl
 dict for {corner view} $block_views {
-  read_liberty -corner $corner $view
+  if {$corner in $corners} {
+    read_liberty -corner $corner $view
+  }
 }
 
 if {$stage eq "floorplan"} {

@@ -146,6 +146,7 @@ report_checks -path_delay max -corner ss -group_path_count 20 > $reports/eco_set
 report_checks -path_delay min -corner ff -group_path_count 20 > $reports/eco_hold_ff.rpt
 report_checks -path_delay max -corner ff -group_path_count 20 > $reports/eco_setup_ff.rpt
 report_checks -path_delay min -corner ss -group_path_count 20 > $reports/eco_hold_ss.rpt
+report_checks -path_delay min -corner tt -group_path_count 20 > $reports/eco_hold_tt.rpt
 report_clock_skew > $reports/eco_clock_skew.rpt
 report_clock_latency > $reports/eco_clock_latency.rpt
 source flow/common/clock_tree.tcl

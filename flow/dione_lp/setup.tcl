@@ -4,7 +4,9 @@ set sdc constraints/dione_lp.func.sdc
 if {[info exists ::env(LAYOUT_NETLIST)]} { set netlist $::env(LAYOUT_NETLIST) }
 if {[info exists ::env(LAYOUT_SDC)]} { set sdc $::env(LAYOUT_SDC) }
 set block_lefs build/lp_port/lp_port.lef
-set block_views {ss build/lp_port/out/lp_port_ss.lib ff build/lp_port/out/lp_port_ff.lib}
+set block_views {
+  ss build/lp_port/out/lp_port_ss.lib tt build/lp_port/out/lp_port_tt.lib ff build/lp_port/out/lp_port_ff.lib
+}
 
 # FLOORPLAN
 # The die holds the placed cells and macros of both levels, 49,900 um2, at 53%,
