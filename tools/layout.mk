@@ -50,7 +50,7 @@ views-lp_port: build/lp_port/lp_port.lef $(addprefix build/lp_port/out/lp_port_,
 
 # TOP
 $(eval $(call layout_stage,dione_lp,floorplan,$(call layout_netlist,dione_lp) $(call layout_sdc,dione_lp) \
-	build/lp_port/lp_port.lef build/lp_port/out/lp_port_ss.lib build/lp_port/out/lp_port_ff.lib))
+	build/lp_port/lp_port.lef build/lp_port/out/lp_port_ss.lib build/lp_port/out/lp_port_tt.lib build/lp_port/out/lp_port_ff.lib))
 $(eval $(call layout_stage,dione_lp,pins,build/dione_lp/floorplan.odb))
 $(eval $(call layout_stage,dione_lp,pdn,build/dione_lp/pins.odb))
 $(eval $(call layout_stage,dione_lp,place,build/dione_lp/pdn.odb))
