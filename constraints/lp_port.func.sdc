@@ -38,11 +38,6 @@ if {![info exists ::scan_mode_free] || !$::scan_mode_free} {
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
-# The transmit lane pins drive only the top's port buffer beside them, a BUFx4
-# input of 0.51 fF with 0.1 to 0.25 fF of wire, and the lane's skew depends on
-# that load: into 10 fF the launch flops' INVx1 drivers rise about 20 ps slower
-# than they fall, which the top never sees.
-set_load 1 [get_ports {tx_data* tx_valid* tx_fclk*}]
 
 source /opt/signoff/sdc.tcl
 

@@ -1106,11 +1106,13 @@ with 0.1 to 0.25 fF of wire on either side, and all 16 lanes read alike:
 - On receive the top adds 7.7 to 8.1 ps of spread at SS and 2.4 to 2.5 ps at
   FF, about half of it the buffer's rise against its fall.
 
-The partition's lane pins are constrained as the top drives and loads them. A
-BUFx4 drives each receive pin, and each transmit pin drives 1 fF, which covers
-the top's BUFx4 input (0.51 fF) and its wire. At 10 fF the launch flops'
-INVx1 drivers rise about 20 ps slower than they fall, which no lane sees in
-the top. The partition meets its shares in two ways:
+The partition's share is judged with its lane pins driven and loaded as the
+top drives and loads them. A BUFx4 drives each receive pin, and each transmit
+pin drives 1 fF, which covers the top's BUFx4 input (0.51 fF) and its wire.
+At 10 fF the launch flops' INVx1 drivers rise about 20 ps slower than they
+fall, which no lane sees in the top. The layout chooses the lane delays at
+that load too, while the mode constraints keep the 10 fF that the partition's
+limits give every port. The partition meets its shares in two ways:
 
 - The 33 capture flops of each receive lane hang on a leaf buffer of their
   own, so that the lane shares its clock path down to that leaf. Where the

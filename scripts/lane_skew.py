@@ -151,7 +151,10 @@ def receive(blocks, prefix, tag):
 
 
 def measure(level, views, corner, log_dir):
-    env = layout_views.session(level, views, corner, [f"constraints/{level}.func.sdc"], propagate=True)
+    constraints = [f"constraints/{level}.func.sdc"]
+    if level == "lp_port":
+        constraints.append("constraints/lp_port.lane_load.sdc")
+    env = layout_views.session(level, views, corner, constraints, propagate=True)
     env["LANE_PREFIXES"] = "p0_ p1_ p2_ p3_" if level == "dione_lp" else "{}"
     env["LANE_BOUNDARY"] = "1" if level == "dione_lp" else "0"
     output = layout_views.run_openroad("scripts/lane_skew.tcl", env, log_dir / f"lane_skew_{corner}.log")

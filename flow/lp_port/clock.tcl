@@ -50,6 +50,7 @@ estimate_parasitics -placement
 # forwarded clock is delayed by as much. Each lane takes the delay cell behind
 # u_delay whose total comes nearest the launch flops at both corners.
 source flow/common/lane_delay.tcl
+read_sdc constraints/lp_port.lane_load.sdc
 for {set lane 0} {$lane < 4} {incr lane} {
   size_lane_delay $lane $lane_delay_cells 0 $lane_inverters
 }

@@ -17,6 +17,7 @@ repair_timing -hold
 
 # FORWARDED CLOCK DELAY ON EXTRACTED WIRES
 source flow/common/lane_delay.tcl
+read_sdc constraints/lp_port.lane_load.sdc
 for {set lane 0} {$lane < 4} {incr lane} {
   size_lane_delay $lane $lane_delay_cells 1 $lane_inverters
 }
