@@ -3,7 +3,7 @@
 # the first stage whose script or input changed. laypnr runs the stage scripts
 # of flow/; openroad draws the pictures, since laypnr draws none.
 LAYOUT_TIMEOUT := 3600
-LAYOUT_COMMON := $(addprefix flow/common/,stage.tcl lef.tcl liberty.tcl rc.tcl dont_use.tcl checks.tcl scan.tcl pins.tcl edge_cells.tcl clock_tree.tcl lane_delay.tcl ports.tcl)
+LAYOUT_COMMON := $(addprefix flow/common/,stage.tcl lef.tcl liberty.tcl rc.tcl dont_use.tcl checks.tcl scan.tcl pins.tcl edge_cells.tcl clock_tree.tcl lane_delay.tcl ports.tcl) constraints/lp_port.lane_load.sdc
 
 # LAYOUT_SYNTH_<level> and LAYOUT_SDC_<level> may name other inputs for a trial.
 layout_netlist = $(or $(LAYOUT_SYNTH_$(1)),build/$(1)/synth/$(1).v)
