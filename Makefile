@@ -38,11 +38,14 @@ $(addprefix early-,$(LEVELS)): early-%:
 
 # OWN CHECKS
 # Each check must fail on its bad case before its pass counts.
-.PHONY: check-cases check-slvt
+.PHONY: check-cases check-slvt check-slvt-lp_port
 check-cases:
 	! python3 scripts/cell_count.py --max-slvt-pct 35 tests/cases/slvt_heavy.v > /dev/null
 
-check-slvt:
+# The partition's placed netlist in CI, and with the top's layout the whole unit.
+check-slvt: check-slvt-lp_port check-slvt-unit
+
+check-slvt-lp_port:
 	python3 scripts/cell_count.py --max-slvt-pct 35 $(LAYOUT_NETLIST_lp_port)
 
 # CONTINUOUS INTEGRATION
@@ -54,13 +57,13 @@ CI_DIR := build/ci
 CI_JOBS := 6
 
 CI_STEPS := tools-present function-lp_port function-dione_lp check-cases synth-lp_port synth-dione_lp \
-	equivalence-dione_lp place-lp_port equivalence-layout-lp_port check-slvt floorplan-check \
+	equivalence-dione_lp place-lp_port equivalence-layout-lp_port check-slvt-lp_port floorplan-check \
 	early-lp_port views-lp_port early-dione_lp
 
 CI_NEEDS_equivalence-dione_lp := synth-dione_lp
 CI_NEEDS_place-lp_port := synth-lp_port
 CI_NEEDS_equivalence-layout-lp_port := place-lp_port
-CI_NEEDS_check-slvt := place-lp_port
+CI_NEEDS_check-slvt-lp_port := place-lp_port
 CI_NEEDS_floorplan-check := place-lp_port
 CI_NEEDS_early-lp_port := place-lp_port
 CI_NEEDS_views-lp_port := place-lp_port
