@@ -30,12 +30,16 @@ repair_timing -setup
 # the flow's extraction, which read hold up to 5.5 ps better than sign-off
 # (a router input in dione_lp-22).
 #
-# Flat timing counts the router and ring inputs from the mean clock arrival
-# over every register of the unit, the partitions' included, which came 14 ps
-# before the top's own at FF (271.2 against 285.4 ps in dione_lp-29). Their
-# hold is repaired from that much earlier.
-set_input_delay {*}[at_mean_arrival core_clk] -min -$unit_mean_lead [get_ports -filter "direction == input" rtr*]
-set_input_delay {*}[at_mean_arrival ring_clk] -min -$unit_mean_lead [get_ports {ring_in_valid ring_in_data*}]
+# Flat timing counts the router, ring and scan inputs of the top's own
+# registers from the mean clock arrival over every register of the unit, the
+# partitions' included, which came 14 ps before the top's own at FF (271.2
+# against 285.4 ps in dione_lp-29). Their hold is repaired from that much
+# earlier.
+set core_early [list {*}[at_mean_arrival core_clk] -min -$unit_mean_lead]
+set ring_early [list {*}[at_mean_arrival ring_clk] -min -$unit_mean_lead]
+set_input_delay {*}$core_early [get_ports -filter "direction == input" rtr*]
+set_input_delay {*}$core_early [get_ports {scan_in[32] scan_in[33] scan_in[34]}]
+set_input_delay {*}$ring_early [get_ports {ring_in_valid ring_in_data* scan_in[35]}]
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 
 # PARTITION OUTPUTS
