@@ -38,8 +38,8 @@ repair_timing -setup
 set core_early [list {*}[at_mean_arrival core_clk] -min -$unit_mean_lead]
 set ring_early [list {*}[at_mean_arrival ring_clk] -min -$unit_mean_lead]
 set_input_delay {*}$core_early [get_ports -filter "direction == input" rtr*]
-set_input_delay {*}$core_early [get_ports {scan_in[32] scan_in[33] scan_in[34]}]
-set_input_delay {*}$ring_early [get_ports {ring_in_valid ring_in_data* scan_in[35]}]
+set_input_delay {*}$core_early [get_ports {scan_in\[32\] scan_in\[33\] scan_in\[34\]}]
+set_input_delay {*}$ring_early [get_ports {ring_in_valid ring_in_data* scan_in\[35\]}]
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 
 # PARTITION OUTPUTS
