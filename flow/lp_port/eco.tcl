@@ -11,18 +11,20 @@ global_route -start_incremental
 source flow/common/ports.tcl
 buffer_logic_inputs $port_buffer
 
-# The receive capture flops keep their data nets as the port buffers leave
-# them. Hold repair padded 102 of these nets in lp_port-16, which meet hold by
-# some 200 ps, and the padding widened the lanes' arrival spread to 44 ps.
-set capture_nets {}
+# The receive lanes keep their pins' nets and their capture flops' data nets as
+# the port buffers leave them. Hold repair padded 102 of these nets in
+# lp_port-16, which meet hold by some 200 ps, and with the capture nets held it
+# padded the pins' nets instead; either widened the lanes' arrival spread to
+# over 40 ps.
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[regexp {^rx_(data|valid)\[} [$bterm getName]]} {
-    foreach iterm [[$bterm getNet] getITerms] {
-      lappend capture_nets [[[[$iterm getInst] findITerm Y] getNet] getName]
+    set net [$bterm getNet]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      [[[$iterm getInst] findITerm Y] getNet] setDoNotTouch 1
     }
   }
 }
-set_dont_touch [get_nets $capture_nets]
 
 # REPAIR
 repair_timing -setup
