@@ -540,17 +540,24 @@ Notes on the views:
 - The kit has one set of extraction rules, so the three SPEF files carry the
   same wire values (sign-off reads 88.15 pF of wire at both SS and FF on
   ``dione_lp-28``).
-- The SDC files count the router, ring and scan budgets from the mean clock
-  arrival through the sign-off helper ``at_mean_arrival``. A chip flow
-  without that helper must replace each call with ``-clock`` and the mean
-  arrivals of the table under Clocks.
-- The top's SDC still derates the partition's timing view by 10%, as it did
-  while that view was typical-only, and derates the queue macros by 10%
-  because their views are typical-only.
+- The hand-off SDC files are plain SDC. The router, ring and scan budgets in
+  them stand against the ideal clock, so a chip flow with propagated clocks
+  must add the block's mean clock arrival of the table under Clocks.
+- The views' delay arcs (clock-to-output and the forwarded clocks) carry no
+  derate, and the chip applies its own 5% OCV to them. The setup and hold
+  arcs already hold the block's derates.
+- The asynchronous reset pins are bound by ``set_max_delay`` in the SDC. Their
+  setup arcs in the view have no routed counterpart, so the chip takes the
+  bound from the SDC (11 arcs at the top, 2 at the partition).
+- The top derates the queue macros by 10% because their views are
+  typical-only. It gives the partition's corner views no derate of its own.
 
 The top's Liberty view is checked against the top's own routed timing at SS
-and FF. That check had not run when these notes were written, so its bound
-and its result are not given here.
+and FF by ``make view-check``: every setup and hold arc against the derated
+port path, and every clock-to-output and forwarded-clock arc against the
+underated one, within 8 ps. On ``dione_lp-28`` the worst difference was
+5.7 ps (the setup of ``rtr1_ready_in`` at SS), and the check's bad case, an arc
+changed by 20 ps, fails on that arc alone.
 
 Estimates
 ---------
