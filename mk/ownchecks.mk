@@ -38,7 +38,7 @@ lane-skew-case:
 
 # The top's netlist with a chain of four buffers between the die pin
 # p0_rx_data[5] and its port buffer: lane 0 of port 0 must miss the top's share
-# of the receive spread, the last column. One corner serves.
+# of the receive spread, the column before the last. One corner serves.
 lane-skew-top-case:
 	mkdir -p $(OWN_CHECK_DIR)/lane_skew_top_case
 	python3 scripts/layout_views.py --level dione_lp $(own_stage) > $(OWN_CHECK_DIR)/lane_skew_top_case/views.txt
@@ -55,7 +55,8 @@ lane-skew-top-case:
 		--netlist $(OWN_CHECK_DIR)/lane_skew_top_case/dione_lp.v --log-dir $(OWN_CHECK_DIR)/lane_skew_top_case \
 		> $(OWN_CHECK_DIR)/lane_skew_top_case/result.txt
 	cat $(OWN_CHECK_DIR)/lane_skew_top_case/result.txt
-	grep -Eq '^ +p0 +0 +ss .* MISS$$' $(OWN_CHECK_DIR)/lane_skew_top_case/result.txt
+	awk '$$1 == "p0" && $$2 == 0 && $$3 == "ss" && $$(NF - 1) > 10 { found = 1 } END { exit !found }' \
+		$(OWN_CHECK_DIR)/lane_skew_top_case/result.txt
 
 # CLOCK TREES AND FLAT TIMING
 .PHONY: flat-timing flat-timing-lp_port flat-timing-dione_lp flat-timing-case
