@@ -76,7 +76,17 @@ Each scan port is timed against its chain's clock. At the top it takes 45%
 of the period in ``func`` and 2,250 ps in ``shift``. The partition's scan and
 test pins pass straight through the top to the die pins, so the partition
 takes 60% and 2,750 ps, which leaves the top 15% and 500 ps for the wires
-between its die edge and the partition pins.
+between its die edge and the partition pins. The partition's scan inputs may
+change 30 ps before its own mean clock arrival. The top counts its scan
+budget from the mean arrival over both levels, which comes early, while the
+partition's registers take the clock late through the top's tree, whose
+derates up to the partition's clock pin the partition cannot see. With 0 ps,
+flat timing read ``scan_in[2]`` 11.9 ps short of hold at FF (``dione_lp-29``).
+
+The partition's transmit lane pins keep the 10 fF of every port in the mode
+files. The lane delay choice and the lane skew script load them with 1 fF
+from ``lp_port.lane_load.sdc``, the top's port buffer beside them and its
+wire, since the lane's skew depends on that load.
 
 Chains 0 to 4 of a partition are on ``core_clk``, 5 on ``rx_clk``, 6 on
 ``tx_clk`` and 7 on ``ring_clk``. At the top chain 8N+k is chain k of partition

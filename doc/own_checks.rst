@@ -19,7 +19,9 @@ check                           make target              limit
 ==============================  =======================  ===========================================
 reset from unknown state        ``reset-check``          no control output unknown once reset acts
 scan shift                      ``scan-shift``           every chain gives back its pattern
-lane skew                       ``lane-skew``            transmit within +-60 ps, receive 40 ps
+lane skew                       ``lane-skew``            transmit within +-60 ps, receive 40 ps, and
+                                                         each level's share
+SLVT share                      ``check-slvt``           35% of the cells, of each level and of the unit
 clock trees                     ``flat-timing``          core_clk 600/100 ps, rx and tx 350/80 ps
 flat timing                     ``flat-timing``          no negative setup or hold slack
 PHY model                       ``phy-model``            lanes loop back, PHY pin timing holds
@@ -113,7 +115,7 @@ each partition copy's parasitics under its instance.
   the same ``tx_clk`` edge, and its rising edge, where the PHY samples, from
   the next falling one; both are compared. The figure is the latest data
   against the earliest clock and the earliest data against the latest clock,
-  and must lie within +-60 ps.
+  and must lie within +-60 ps at the die pins.
 - Receive: for each lane, the arrival at each capture flop's data pin, less
   the pin's input delay and less the capture flop's clock arrival. The spread
   is the latest such value against the earliest, and must be at most 40 ps.
@@ -121,12 +123,36 @@ each partition copy's parasitics under its instance.
   late-against-early difference, as the timer's reconvergence credit does. The
   credit of the rising edge serves both transmit comparisons.
 
+Each level is also judged on its own share, as the specification gives it in
+section Lane timing. The partition alone must hold +-48 ps of transmit skew
+and 30 ps of receive spread at its own pins. At the top the script also times
+every lane bit and forwarded clock at the partition's cell on either side of
+its path through the top: the output that drives it out of the partition, or
+the first inputs that it reaches inside. What the top adds between those cells
+and the die pins, each data bit's delay against the forwarded clock's on both
+of its edges and the latest against the earliest delay of a receive lane's
+bits, must stay within +-12 ps and 10 ps. The wire between those cells and the
+partition pins is counted in the top's share.
+
 Without a clock tree the clock nets are unbuffered and the figures do not
 show the design's skew; the script says so and still judges them.
 
 The bad case puts four buffers between the pin ``rx_data[5]`` of the partition
 and all it drives, in a copy of the netlist: lane 0 must miss its receive
-spread.
+spread. The top's bad case puts four buffers between the die pin
+``p0_rx_data[5]`` and its port buffer, in a copy of the top's netlist, and is
+timed at SS alone: lane 0 of port 0 must miss the top's share.
+
+SLVT share
+==========
+
+``scripts/cell_count.py`` counts a gate netlist's standard cells by threshold
+flavour. Given the top's netlist and the partition's, it counts each level's
+own cells and the whole unit, with the partition's cells once for each of its
+four instances, and judges each against 35%. ``make check-slvt`` counts the
+partition's placed netlist (in CI) and the latest layout netlists of both
+levels. Its bad case is a top of two RVT buffers around four copies of an
+SLVT-heavy block: the top's own cells pass and the whole must fail.
 
 Clock trees and flat timing
 ===========================

@@ -40,3 +40,9 @@ dione_lp-25,8c9d47b,dione_lp,eco,-14.7,,8.0,,157,71973,M6 straps 0.544 um every 
 dione_lp-26,e277f9f,dione_lp,eco,,,,,,,ECO on the routes of dione_lp-22 with the fixes of dione_lp-25's ECO; six violations stayed through four tear-up rounds and the stage ran past its hour
 dione_lp-27,57225bf,dione_lp,eco,,,,,,,partition M6 grid of 0.544 um every 7.2 um; 6 router violations after routing, 6 left after four tear-up rounds; stopped at the hour
 dione_lp-28,20d9953,dione_lp,eco,29.2,0.0,8.0,,0,71928,partition M6 grid from dione_lp-27's routes; ECO with slew repair on test_mode nets, partition output buffers after repair, 8 ps hold margin and two tear-up rounds; whole sign-off: 27 pass, electrical on u_port*/ring_out_data[18] at 0.333 ns, shift hold tool row; flow figures
+lp_port-13,a46d485,lp_port,eco,33.3,0.0,8.0,0,0,10189,every output but the lane outputs gets a BUFx4 of its own at its pin (204); sign-off slack and electrical figures
+dione_lp-29,c143bbd,dione_lp,eco,47.3,0.0,6.8,,0,71925,on lp_port-13; core M6 straps cut at the queue macros' pin columns; 0 router violations after routing and after the ECO's route with no tear-up; sign-off slack and electrical pass; flat func hold -11.9 ps at FF on scan_in[2]
+lp_port-14,a37c40c,lp_port,eco,38.3,0.0,7.8,0,0,10183,scan inputs from 30 ps before the mean clock arrival; transmit skew up to +67.5 ps at SS in the flow; sign-off slack and electrical figures
+dione_lp-30,a37c40c,dione_lp,eco,19.9,0.0,-10.4,,0,72022,on lp_port-14; router and ring input hold from 15 ps before the top's mean arrival; 0 router violations; sign-off hold -10.4 ps at TT on scan_in[6] (the flow timed SS and FF only); flat func hold -4.8 ps at FF on the top's own scan inputs
+lp_port-15,84818b8,lp_port,eco,,,9.1,0,0,10202,capture leaf per receive lane and 104 delay and inverter pairs per forwarded clock; 1 fF on the transmit lane pins in the mode constraints, which the early sign-off's sdc check failed (limits ask 10 fF); flow figures
+lp_port-16,6b5efc1,lp_port,eco,,,8.8,0,0,10184,10 fF in the mode constraints and 1 fF for the lane delay choice; receive spread 40.3 to 43.8 ps at SS on lanes 0 and 2 from hold buffers on the capture nets; lane skew script figures
