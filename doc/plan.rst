@@ -887,7 +887,8 @@ measured by the flat timing script.
 
 The PHY clocks enter with their lanes. Each lane has a leaf buffer of its own,
 which drives the 33 launch flops and the forwarded-clock path, with a delay in
-the clock path sized to the launch flop's clock-to-output. Lane skew is held to
+the clock path sized to the launch flop's clock-to-output. On receive each
+lane's 33 capture flops likewise hang on a leaf of their own. Lane skew is held to
 10 ps at the launch flops and 20 ps at the capture flops, well inside the 80 ps
 allowed for each PHY clock.
 
