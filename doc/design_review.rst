@@ -23,7 +23,7 @@ checks of that case and what the models leave out. The eight counterexamples
 that the models found are recorded in that section with the rule decided for
 each and its place in the RTL, and are not repeated here as rows. Layout
 statuses (R9 to R12) are on the last layouts of both levels, runs
-``lp_port-12`` and ``dione_lp-19`` to ``dione_lp-28``, each figure with its run.
+``lp_port-17`` and ``dione_lp-29`` to ``dione_lp-31``, each figure with its run.
 
 .. list-table::
    :header-rows: 1
@@ -88,25 +88,25 @@ statuses (R9 to R12) are on the last layouts of both levels, runs
      - high
      - The top is balanced to pin arrival plus the partition's latency, with 350 ps to the pins, 250 ps inside and 50 ps of skew in each level.
      - flat skew and insertion script at SS and FF
-     - Missed by a small margin. Flat timing over both levels gives core_clk 618.1 ps of insertion and 129.7 ps of skew at SS (374.0 and 79.9 ps at FF), with a queue macro's read clock the latest sink (run ``dione_lp-19``). The top registers come at 510.5 ps against the partitions' registers at 505.3 ps at SS in the clock stage.
+     - Passing. Flat timing over both levels gives core_clk 555.8 ps of insertion and 60.7 ps of skew at SS, with rx_clk at 184.4 and 18.3 ps and tx_clk at 102.6 and 9.2 ps (run ``dione_lp-31``, flat script). In ``dione_lp-19`` it was 618.1 and 129.7 ps.
    * - R10
      - SDFHx1 clock-to-output (104 ps at SS) against a 24 ps inverter left the data 80 ps behind its forwarded clock, against a limit of 60 ps.
      - high
      - One leaf buffer per lane for its 33 launch flops and the forwarded clock, with a delay in the clock path. Lane skew 10 ps at launch, 20 ps at capture.
      - lane skew script, 16 lanes at SS and FF
-     - Passing at the top, missed by 3.5 ps on the partition alone. With one leaf per lane, the lane skew script gives -51.0 to +46.3 ps at SS at the top (run ``dione_lp-19``), and -40.1 to +63.5 ps on the partition alone (run ``lp_port-12``), where the forwarded clock's inverter falls about 27 ps faster than it rises.
+     - Passing at the die pins on all 16 lanes, transmit -56.4 to +47.2 ps at SS and -25.3 to +18.7 ps at FF (run ``dione_lp-31``, lane skew script). Each level's share is missed by under 2 ps: the partition alone reads -49.9 to +46.4 ps on lane 2 at SS against +-48 ps (``lp_port-17``), and the top adds up to +13.4 ps against +-12 ps. Each forwarded clock takes the best of 13 delay cells and 8 inverter sizes.
    * - R11
      - Above partition 1 the four read buses (580 wires) crossed each queue macro column through about 524 free M6 tracks, 91% before the other wires.
      - high
      - The buses run on M6 over the strip and the northern 40 um of the partitions, under 70% of the free tracks.
      - global route of the top, track budget in the specification
-     - Passing, with a weakness. The top's global route ends with no overflow with 70% of the M6 tracks over the strip, and the ECO tears up and routes again the nets at the last end-of-line keep-outs by the second queue macro of each port. That cleared them in ``dione_lp-20``, ``dione_lp-22`` and ``dione_lp-28``, where sign-off's routing check passes, but not in ``dione_lp-21`` and ``dione_lp-23`` (two and four left). M6 straps of 0.544 um every 7.2 um over the strip left 157 (``dione_lp-25``), so the strip keeps its thin M6 straps.
+     - Passing. The core's M6 straps stop short of each queue macro's pin column, so the pins beside the macro's own rails have a way up from their M5 access via, and the router leaves no violation after routing or after the ECO's route, with no tear-up (runs ``dione_lp-29``, ``dione_lp-30`` and ``dione_lp-31``). Sign-off's routing check passes on ``dione_lp-31``. The buses keep 70% of the M6 tracks over the strip.
    * - R12
      - About 6,200 flops per partition took 63% of the area budgeted, and the 53% was a blended figure that no run reports.
      - high
      - Area from the register inventory, 53% defined over both levels and computed by the floorplan check, outline set again from the placed areas of both levels (now a die of 532 x 177.5 um with partitions of 118.368 x 126.09 um).
      - placed areas of both levels, floorplan check
-     - Passing. Blended utilization is 52.9% from the placed areas ("Dione-LP design specification", section Area and outline) and 52.8% on the die of 532 x 179.66 um (run ``dione_lp-13``, floorplan check).
+     - Passing. Blended utilization is 52.7% on the die of 532 x 179.66 um (run ``dione_lp-31``, floorplan check), and the die area of 95,579 um2 meets the specification's goal of 95,600 um2 (sign-off goals).
    * - S1
      - One end's core reset cut packets that the partner had half delivered. The partner's crossbar held their (output, VC) pairs for tails that never came, and those router VCs blocked.
      - high

@@ -46,3 +46,5 @@ lp_port-14,a37c40c,lp_port,eco,38.3,0.0,7.8,0,0,10183,scan inputs from 30 ps bef
 dione_lp-30,a37c40c,dione_lp,eco,19.9,0.0,-10.4,,0,72022,on lp_port-14; router and ring input hold from 15 ps before the top's mean arrival; 0 router violations; sign-off hold -10.4 ps at TT on scan_in[6] (the flow timed SS and FF only); flat func hold -4.8 ps at FF on the top's own scan inputs
 lp_port-15,84818b8,lp_port,eco,,,9.1,0,0,10202,capture leaf per receive lane and 104 delay and inverter pairs per forwarded clock; 1 fF on the transmit lane pins in the mode constraints, which the early sign-off's sdc check failed (limits ask 10 fF); flow figures
 lp_port-16,6b5efc1,lp_port,eco,,,8.8,0,0,10184,10 fF in the mode constraints and 1 fF for the lane delay choice; receive spread 40.3 to 43.8 ps at SS on lanes 0 and 2 from hold buffers on the capture nets; lane skew script figures
+lp_port-17,03b79de,lp_port,eco,35.8,0.0,8.6,0,0,10184,receive lane pins' and capture nets kept from repair; receive spread 13.6 to 14.6 ps and transmit -49.9 to +46.4 ps at SS; whole sign-off SIGNOFF PASS (27 checks); sign-off figures
+dione_lp-31,03b79de,dione_lp,eco,38.7,0.0,7.0,,0,71930,on lp_port-17; TT timed in the flow; lane port buffers held at BUFx4; the top's scan inputs' hold from 15 ps early; 0 router violations after routing and after the ECO's route with no tear-up; flat timing passes; lane die-pin targets met on all 32 lane corners; sign-off figures

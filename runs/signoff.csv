@@ -14,16 +14,16 @@ dione_lp,synth_cells,33969
 dione_lp,timed_endpoints,56510
 dione_lp,wire_length_um,533016
 lp_port,bench_flit_rate_pct,58.8
-lp_port,cell_area_um2,8357.91
+lp_port,cell_area_um2,8372.73
 lp_port,core_area_um2,14518.2
 lp_port,die_area_um2,14925
 lp_port,excepted_endpoints,1408
 lp_port,exceptions,32
-lp_port,hold_slack_ns,0.008466
+lp_port,hold_slack_ns,0.00856
 lp_port,max_delays_ns,7.221
 lp_port,period_ns,0.941
-lp_port,power_mw,26.6098
-lp_port,setup_slack_ns,0.026749
+lp_port,power_mw,26.8051
+lp_port,setup_slack_ns,0.035821
 lp_port,synth_cells,39914
 lp_port,timed_endpoints,54550
-lp_port,wire_length_um,277248
+lp_port,wire_length_um,277448
