@@ -259,9 +259,9 @@ Clocks
 clock              func        shift    limit, insertion   SS, insertion    FF, insertion    run
                                         and skew           and skew         and skew
 =================  ==========  =======  =================  ===============  ===============  ===============
-``core_clk``       941 ps      5 ns     600 ps, 100 ps     546.0, 54.0 ps   329.1, 35.3 ps   ``dione_lp-28``
-``pN_rx_clk``      1.28 ns     5 ns     350 ps, 80 ps      183.9, 12.8 ps   102.6, 6.3 ps    ``dione_lp-28``
-``pN_tx_clk``      1.28 ns     5 ns     350 ps, 80 ps      102.7, 9.4 ps    60.8, 7.6 ps     ``dione_lp-28``
+``core_clk``       941 ps      5 ns     600 ps, 100 ps     555.8, 60.7 ps   335.2, 39.2 ps   ``dione_lp-31``
+``pN_rx_clk``      1.28 ns     5 ns     350 ps, 80 ps      184.4, 18.3 ps   107.0, 11.9 ps   ``dione_lp-31``
+``pN_tx_clk``      1.28 ns     5 ns     350 ps, 80 ps      102.6, 9.2 ps    60.4, 7.1 ps     ``dione_lp-31``
 ``ring_clk``       5 ns        5 ns     none
 =================  ==========  =======  =================  ===============  ===============  ===============
 
@@ -320,14 +320,13 @@ with 5% OCV:
 =======================================  ========  ========================  ==================  ===============
 figure                                   limit     SS                        FF                  run
 =======================================  ========  ========================  ==================  ===============
-transmit data-to-clock skew, per lane    +-60 ps   -51.0 to +46.3 ps         -22.2 to +18.1 ps   ``dione_lp-28``
-receive arrival spread, per lane         40 ps     25.5 to 43.8 ps, missed   9.3 to 20.0 ps      ``dione_lp-28``
+transmit data-to-clock skew, per lane    +-60 ps   -56.4 to +47.2 ps         -25.3 to +18.7 ps   ``dione_lp-31``
+receive arrival spread, per lane         40 ps     24.2 to 25.2 ps           8.0 to 9.3 ps       ``dione_lp-31``
 =======================================  ========  ========================  ==================  ===============
 
-The receive spread misses on lanes 1 and 2 of every port at SS (40.6 to
-43.8 ps), and lanes 0 and 3 read 25.5 to 36.9 ps. The spread is taken at the
-capture flops inside the partitions, net of clock, and the chip's wires do not
-enter it as long as the window above holds at the pins.
+Every lane of the four instances meets both targets. The receive spread is
+taken at the capture flops inside the partitions, net of clock, and the
+chip's wires do not enter it as long as the window above holds at the pins.
 
 The PHY black-box views model one port's PHY. ``lp_phy.lef`` is one partition
 wide (118.368 um) with a nominal depth of 20 um and its pins on M5 along its
@@ -396,10 +395,8 @@ unit. This follows from the hop rules of the interface and has not been
 simulated with more than one unit.
 
 The ring ports take 45% of the ring period, 2,250 ps, in and out, against the
-mean ``ring_clk`` arrival. ``ring_in_data[9]`` misses hold by 0.9 ps at FF in
-flat timing (``dione_lp-28``), so until that is mended the chip's register
-that drives ``ring_in`` must keep at least 1 ps of hold margin beyond the 0 ps
-minimum at FF.
+mean ``ring_clk`` arrival. Flat timing over both levels meets hold on them
+at FF (``dione_lp-31``).
 
 Resets
 ======
@@ -579,25 +576,14 @@ figures above therefore rest on the kit's cell libraries, not on the macros.
 Open items
 ==========
 
-These stand open at hand-off. All but the sign-off row of the shift hold
-stand in the pending list with their figures.
+These stand open at hand-off, each in the pending list with its figure
+where it is a miss.
 
-- The partitions' ``ring_out_data[18]`` reads 333.1 ps of slew at SS against
-  320 ps, in sign-off's electrical check on ``dione_lp-28``. The pin feeds
-  the next ring stop inside the unit, and the fix belongs in the partition,
-  which needs a buffer of its own at that pin.
-- Hold in ``shift`` at the receive lane pins read -136.7 ps at SS in
-  ``dione_lp-28``'s sign-off, against a shift minimum of 0 ps counted from
-  the lane clock at the unit's pin. The limits now give these pins the PHY
-  window in ``shift`` as in ``func``, and sign-off has not yet run with them.
-  Flat timing over both levels reads -3.8 ps at FF at port 0's lane pins in
-  ``shift`` (``dione_lp-28``).
-- The receive spread misses 40 ps on lanes 1 and 2 of every port, by up to
-  3.8 ps at SS (``dione_lp-28``).
-- Flat timing misses hold in ``func`` on ``ring_in_data[9]`` (-0.9 ps at FF)
-  and on ``scan_in[2]`` to ``[4]`` into partition 0's first chain flops
-  (-3.3 ps at SS, -18.2 ps at FF, ``dione_lp-28``). The scan paths are timed
-  in ``func`` although ``scan_en`` is held at 0 there.
-- The partition alone misses its transmit skew at SS (-40.1 to +63.5 ps,
-  ``lp_port-12``). At the unit's pins every lane meets it, as the table under
-  PHY ports gives.
+- Each level misses its own share of the lane targets by under 2 ps, while
+  the unit's pins meet the targets on every lane. The partition alone reads
+  -49.9 to +46.4 ps of transmit skew on lane 2 at SS against +-48 ps
+  (``lp_port-17``), and the top adds up to 11.8 ps of receive spread and
+  +13.4 ps of transmit skew against 10 ps and +-12 ps (``dione_lp-31``).
+- Flat timing joins the levels' parasitics at the partition pins with no wire
+  on the boundary nets, so its setup figures on the core ports are somewhat
+  optimistic.
