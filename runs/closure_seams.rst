@@ -60,6 +60,7 @@ dione_lp-28 (20d9953)             6                       0, after tear-up
 trial on dione_lp-28's clock      0                       not run
 dione_lp-29 (c143bbd)             0                       0, no tear-up
 dione_lp-30 (a37c40c)             0                       0, no tear-up
+dione_lp-31 (03b79de)             0                       0, no tear-up
 ================================  ======================  =====================
 
 The trial's detailed route took 114 s against 8 minutes before.
@@ -90,7 +91,26 @@ not timed::
 
 The p0_tx_clk chain's pin has no top register to count from, and the
 partition's typical view asks 22.7 ps of hold there. The top's flow now times
-and repairs TT beside SS and FF (commit 5034a93).
+and repairs TT beside SS and FF (commit 5034a93). Flat timing on
+``dione_lp-30`` also missed the top's own scan inputs (chains 32 to 35) by
+4.8 ps at FF, and the ECO now starts their hold 15 ps early as well (commit
+c0054f8).
+
+===========================  ============  ============  ============
+flat timing, hold at FF      dione_lp-28   dione_lp-29   dione_lp-31
+===========================  ============  ============  ============
+func                         -18.2 ps      -11.9 ps      +7.0 ps
+shift                        -3.8 ps       +2.1 ps       +7.8 ps
+===========================  ============  ============  ============
+
+Flat timing on ``dione_lp-31`` passes in both modes at SS and FF, with func
+setup +35.8 ps at SS, and meets every clock-tree target (core_clk 555.8 ps of
+insertion and 60.7 ps of skew at SS). Sign-off's slack check on the same
+layout passes at every corner in both modes, setup +38.7 ps and hold
++7.0 ps. Flat timing joins the two levels' parasitics at the partition pins
+with no wire on the boundary nets (4,037 drivers unannotated), which makes
+its setup figures on the core ports somewhat optimistic and its hold figures
+somewhat pessimistic. That is not mended.
 
 Lane budgets (lp_port-15)
 -------------------------
@@ -119,3 +139,58 @@ port::
 
 The mode constraints keep 10 fF, and the lane delay choice and the lane skew
 script take 1 fF from a constraints file of their own (commit 2ed9f73).
+
+With the capture leaves in, the partition's receive spread rose instead, to
+40.3 to 43.8 ps at SS on lanes 0 and 2 (``lp_port-16``). The ECO's hold
+repair had padded 102 capture data nets, which meet hold by some 200 ps, and
+with those nets held it padded the pins' nets instead. Both nets of each
+receive lane bit are now kept from repair (commits d75291d and 03b79de), and
+the partition's receive spread fell to 13.6 to 14.6 ps at SS.
+
+At the die pins (``dione_lp-31`` with ``lp_port-17``) every lane of the four
+instances meets both targets:
+
+=========================  =======================  =======================
+lane target at die pins    SS                       FF
+=========================  =======================  =======================
+transmit skew, +-60 ps     -56.4 to +47.2 ps        -25.3 to +18.7 ps
+receive spread, 40 ps      24.2 to 25.2 ps          8.0 to 9.3 ps
+=========================  =======================  =======================
+
+Each level still misses its share by a little. Lane 2 of the partition spans
+96.3 ps of transmit window against the 96 ps that +-48 ps allows, so no delay
+choice centres it (-49.9 to +46.4 ps). The top's BUFx4 lane port buffers,
+now kept from repair, add 11.3 to 11.8 ps of receive spread and up to
++13.4 ps of transmit skew at SS, where the shares took 9.8 ps from
+``dione_lp-28``.
+
+Sign-off (lp_port-17, dione_lp-31)
+----------------------------------
+
+The partition's whole run on ``lp_port-17``::
+
+    PASS  slack        39 of 39 items passed, 1120 s
+    PASS  ir           2 of 2 items passed, 2841 s
+    PASS  mutants      2 of 2 items passed, 3763 s
+    figures: bench_flit_rate_pct=58.8 synth_cells=39914 die_area_um2=14925 core_area_um2=14518 cell_area_um2=8372.7
+      wire_length_um=2.7745e+05 power_mw=26.805 period_ns=0.941 setup_slack_ns=0.035821 hold_slack_ns=0.00856
+    SIGNOFF PASS lp_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The top's checks on ``dione_lp-31`` ran in five parts side by side, since the
+constraint audit alone takes about an hour and a half a mode::
+
+    PASS  slack        39 of 39 items passed, 1433 s
+    PASS  electrical   13 of 13 items passed, 1430 s
+    PASS  routing      6 of 6 items passed, 1404 s
+    PASS  lvs          7 of 7 items passed, 1277 s
+    figures: synth_cells=33994 die_area_um2=95579 core_area_um2=93312 cell_area_um2=8575.9
+      wire_length_um=5.5673e+05 period_ns=0.941 setup_slack_ns=0.038669 hold_slack_ns=0.006963
+    PASS  ir           2 of 2 items passed, 1273 s
+            drop/VDD 1.1607 % (at most 1.5), drop/VSS 1.461 % (at most 1.5), at u_port1
+    PASS  mutants      2 of 2 items passed, 1537 s
+    PASS  gatesim      24 of 24 items passed, 811 s
+
+Every check that finished passed. The goals check of each part reported the
+goal that the other part measures as missing, and each goal passes in the
+part that measures it. The constraint audit and drc had not finished when
+this was written, so the top has no single verdict on this layout yet.

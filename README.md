@@ -10,88 +10,89 @@ round-robin allocation, the router credit logic and the head of the register
 ring. The design has two levels: the top `dione_lp` and the partition `lp_port`,
 placed four times, with 20 SRAM macros in all.
 
-![dione_lp after its ECO stage, dione_lp-28](runs/pictures/dione_lp_eco.png)
+![dione_lp after its ECO stage: the placed top cells in grey, the four partitions and the twelve queue macros, dione_lp-31](runs/pictures/dione_lp_eco.png)
 
-**Status: not signed off.** The partition gives SIGNOFF PASS; the top does
-not yet. What is open stands in `signoff/pending`, each row with its
-figure, and below.
+**Status: not signed off.** The partition gives SIGNOFF PASS on its last
+layout. The top's checks were run on its last layout in five parts side by
+side, so no single run gives its verdict yet (below). What is open stands in
+`signoff/pending`, each row with its figure.
 
 ## Targets and results
 
 Figures name the run that made them (run names are those of `runs/runs.csv`;
-sign-off figures come from the `signoff` command, the rest from the layout
-flow or the project's own checks). The partition's last layout is `lp_port-12`
-(commit 988292d) and the top's `dione_lp-28` (commit 20d9953, sign-off
-configuration of commit 687adac), both with the RTL of commit df4a434.
+sign-off figures come from the `signoff` command, the rest from the
+project's own checks). The last layouts are `lp_port-17` and `dione_lp-31`,
+both at commit 03b79de with the RTL of commit df4a434.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core_clk 941 ps, setup at SS with OCV | slack >= 0 | partition +26.7 ps; top +39.5 ps, passes at every corner in both modes | sign-off on `lp_port-12` and `dione_lp-28` |
-| hold at FF (and SS, TT) | slack >= 0 | partition +8.5 ps; top passes in func (it missed by 0.5 ps on a router input in `dione_lp-22`) | sign-off on `lp_port-12` and `dione_lp-28` |
-| shift mode, 200 MHz | slack >= 0 | partition met at every corner; top hold at the receive lane pins **open** (a `tool:` row, below): -136.7 ps at SS by the views, -3.8 ps at FF by flat timing | sign-off and flat script, `dione_lp-28` |
-| throughput `bench_flit_rate_pct` | >= 58 | 58.8; single-VC run also 58.8 | sign-off bench, both levels |
-| cells per partition / top (planned) | 24,000 / 16,000 | 39,914 / 33,969 at NUM_VC 2 (limit 1.5 x 48,000 / 32,000) | sign-off size, RTL df4a434 |
-| blended utilization over the die | 53% | 52.8% on 532 x 179.66 um (aspect 2.96) | floorplan check, `dione_lp-13` |
+| core_clk 941 ps, setup at SS with OCV | slack >= 0 | partition +35.8 ps; top +38.7 ps, every corner in both modes | sign-off, `lp_port-17`, `dione_lp-31` |
+| hold at SS, TT and FF | slack >= 0 | partition +8.6 ps; top +7.0 ps, both modes | sign-off, `lp_port-17`, `dione_lp-31` |
+| shift mode, 200 MHz | slack >= 0 | met at both levels, the top's receive lane pins under the PHY window | sign-off, `lp_port-17`, `dione_lp-31` |
+| flat timing over both levels | slack >= 0 | func setup +35.8 ps at SS, hold +25.8 ps at SS and +7.0 ps at FF; shift hold +29.6 and +7.8 ps | flat script, `dione_lp-31` |
+| throughput `bench_flit_rate_pct` | >= 58 | 58.8; single-VC run also 58.8; all twelve runs pass at NUM_VC 2, 4 and 6 | sign-off bench; `make sim-vc` |
+| cells per partition / top (planned) | 24,000 / 16,000 | 39,914 / 33,994 at NUM_VC 2 (limit 1.5 x 48,000 / 32,000) | sign-off size, `lp_port-17`, `dione_lp-31` |
+| die area | <= 95,600 um2 | 95,579 um2 (532 x 179.66 um) | sign-off goals, `dione_lp-31` |
+| blended utilization over the die | 53% | 52.7% | floorplan check, `dione_lp-31` |
 | channels between partitions | <= 12 um | 11.952 um | floorplan |
-| SLVT share | <= 35% | partition 1.6% placed, 1.3% routed | `lp_port-12` |
-| core_clk insertion, skew over both levels | 600 ps, 100 ps | 546.0 ps and 54.0 ps at SS, 329.1 and 35.3 ps at FF, met | flat script, `dione_lp-28` |
-| rx_clk, tx_clk insertion, skew | 350 ps, 80 ps | rx_clk 183.8 ps and 12.8 ps, tx_clk 102.7 ps and 9.4 ps at SS, met | flat script, `dione_lp-28` |
-| transmit data-to-clock skew per lane | +-60 ps | partition alone -40.1 to +63.5 ps at SS, **missed by 3.5 ps**; at the top -51.0 to +46.3 ps, met | lane skew script, `lp_port-12`, `dione_lp-28` |
-| receive arrival spread per lane | 40 ps | partition alone 19 to 38 ps, met; at the top 25.5 to 43.8 ps at SS, **missed on lanes 1 and 2 by up to 3.8 ps** (FF 9.3 to 20.0 ps) | lane skew script, `lp_port-12`, `dione_lp-28` |
-| static IR drop | 1.0% partition, 1.5% top | partition 0.54%; top 1.15% on VDD and 1.45% on VSS at the partitions, met (2.03% on VDD in `dione_lp-22`) | sign-off, `lp_port-12`, `dione_lp-22`, `dione_lp-28` |
-| clock pin and signal slew | 320 ps at SS | partition met; top **missed** on each partition's `ring_out_data[18]`, 333.1 ps | sign-off electrical, `dione_lp-28` |
-| router DRC, top | 0 | 0 after the ECO's tear-up rounds; sign-off's routing check passes | `dione_lp-22`, `dione_lp-28` |
-| mutants caught, top / partition | 85% of 30, 70% of 20 | 28/30, 16/20 / 28/30, 15/20 | harness, commit 14c7da6; sign-off mutants passes on `dione_lp-22` and `lp_port-12` |
-| coverage, lines and branches | 90% | top 98.8% / 98.3%, partition 98.8% / 98.6% | harness, commit 14c7da6 |
-| sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS**; top: **not reached**, see `signoff/pending` | runs below |
+| SLVT share | <= 35% | top 6.2%, partition 1.4%, whole unit 2.5% | `make check-slvt`, `dione_lp-31` |
+| core_clk insertion, skew over both levels | 600 ps, 100 ps | 555.8 ps and 60.7 ps at SS | flat script, `dione_lp-31` |
+| rx_clk, tx_clk insertion, skew | 350 ps, 80 ps | rx_clk 184.4 ps and 18.3 ps, tx_clk 102.6 ps and 9.2 ps at SS | flat script, `dione_lp-31` |
+| transmit data-to-clock skew at the die pins | +-60 ps | -56.4 to +47.2 ps at SS, -25.3 to +18.7 ps at FF, all 16 lanes | lane skew script, `dione_lp-31` |
+| receive arrival spread | 40 ps | 24.2 to 25.2 ps at SS, 8.0 to 9.3 ps at FF, all 16 lanes | lane skew script, `dione_lp-31` |
+| lane shares: partition at its pins | +-48 ps, 30 ps | transmit -49.9 to +46.4 ps on lane 2 at SS, **missed by 1.9 ps**; receive 13.6 to 14.6 ps | lane skew script, `lp_port-17` |
+| lane shares: top, partition pins to die pins | +-12 ps, 10 ps | transmit -8.6 to +13.4 ps, receive 11.3 to 11.8 ps at SS, **missed by 1.4 and 1.8 ps** | lane skew script, `dione_lp-31` |
+| static IR drop | 1.0% partition, 1.5% top | partition 0.63% on VDD and 0.66% on VSS; top 1.16% on VDD and 1.46% on VSS, at the partitions | sign-off, `lp_port-17`, `dione_lp-31` |
+| clock pin and signal slew | 320 ps at SS | met at both levels; worst partition output 0.214 ns at the top (0.333 ns in `dione_lp-28`) | sign-off electrical, `lp_port-17`, `dione_lp-29`, `dione_lp-31` |
+| router DRC | 0 | 0 after routing and after the ECO's route, with no tear-up, in `dione_lp-29`, `-30` and `-31` | flow |
+| mutants caught, top / partition | 85% of 30, 70% of 20 | top 28/30 and 16/20, partition 28/30 and 15/20 | sign-off mutants, `dione_lp-31`, `lp_port-17` |
+| sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** (27 checks); top: **no single run yet**; every check that finished on `dione_lp-31` passed, and the constraint audit and drc had not finished when this landed | below |
 
-The partition's whole sign-off on `lp_port-12` gives SIGNOFF PASS (28
-checks passed, run at commit a1f14fb). The top's whole
-sign-off on `dione_lp-22` (commit a1f14fb) passes 26 checks, among them
-equiv, rtl, crossings, power, lvs, routing, drc, gatesim, mutants, levels and
-the four constraint checks (sdc, constrained, exceptions and clocks, which
-needed a second run with a longer time-out). It fails three:
+The partition's whole sign-off on `lp_port-17` gives SIGNOFF PASS with 27
+checks passed. The top's checks ran in five parts on `dione_lp-31`, since
+the constraint audit alone takes about an hour and a half:
 
-- electrical: 12 pins over the slew limit at SS, an INVx1 behind test_mode
-  that drives 90 um (0.380 ns) and each partition's `ring_out_data[18]`
-  (0.338 ns);
-- ir: 2.03% on VDD at the partitions against 1.5%, now that the top's
-  analysis takes each partition at its own sign-off power (26.6 mW);
-- slack: hold at FF in func misses by 0.5 ps on a router input, and hold in
-  shift at the receive lane pins (below).
+- power, ir (1.16% on VDD, 1.46% on VSS) and levels pass, with 210.8 mW;
+- lock, design, size, structure, placement, grid, macros, routing, lvs,
+  corners, parasitics, slack, electrical, equiv, rtl and crossings pass, with
+  setup +38.7 ps and hold +7.0 ps over both modes and three corners;
+- bench, coverage and mutants pass (58.8, 98.8% and 98.3%, 28/30 and 16/20),
+  and the two goals pass, the die area in one part and the throughput in the
+  other (each part reports the other's goal as unmeasured);
+- gatesim passes;
+- the constraint audit (sdc, constrained, exceptions, clocks), about an hour
+  and a half a mode, and drc (195 windows) were still running when this
+  landed. On `dione_lp-28`, whose constraints differed only in the receive
+  window in shift and the partition's derate, all five passed.
 
-The layout `dione_lp-28` (commit 20d9953) carries the fixes: buffers of
-their own for the queue macros' clock pins, a grid of its own for each queue
-macro and each partition, slew repair with test_mode free and an 8 ps hold
-margin in the ECO. Its whole sign-off run (`--record`, configuration of
-commit 687adac) passes 27 checks, among them ir (1.15% on VDD and 1.45% on
-VSS, at the partitions), drc, lvs, routing, equiv, rtl, crossings, power,
-gatesim, mutants, levels and the four constraint checks, with setup slack
-+39.5 ps. Two remain: electrical, with each partition's `ring_out_data[18]`
-at 0.333 ns, whose fix belongs in the partition, and the shift hold row
-below.
+The project's own checks on `dione_lp-31`: flat timing over both levels
+passes in both modes at SS and FF and meets every clock-tree target, and the
+lane skew script meets both die-pin targets on all 32 lane corners. Scan
+shift through all 36 chains (65,579 flops), the reset check at both levels
+and the PHY loopback pass, each after its bad case failed.
 
-`runs/dione_lp_grid_outputs.rst` has the report lines and the causes.
+What is still open:
 
-The top's hold miss in shift at its receive lane pins is open as a `tool:`
-row of `signoff/pending`. The specification's port budgets count from the
-mean clock arrival at the registers. At the top the receive registers sit
-inside the partitions, whose timing views carry their clock latency (rx_clk
-128 to 152 ps at SS), but sign-off's `at_mean_arrival` finds no receive
-register at the top and counts the shift budget from the clock at the die
-pin, about 180 ps before the capture registers. The views then read the lane
-data changing before those registers clock (-136.6 ps at SS on 528 pins).
-Flat timing over both levels (`scripts/flat_timing.py`), which sees the
-registers and counts from their mean arrival, stands in for this check.
+- Lane shares. The die-pin targets hold, but each level misses the share that
+  the specification gives it. Lane 2 of the partition spans 96.3 ps of
+  transmit window against the share's 96, so no delay choice centres it, and
+  the top's BUFx4 lane port buffers add 11.3 to 11.8 ps of receive spread
+  and up to +13.4 ps of transmit skew, where the shares took 9.8 ps from the
+  earlier layout.
+- The top has no single whole sign-off run on its last layout, and no
+  `make signoff` has yet run from a clean checkout on this commit.
+- Weakness: the flat timing and lane skew sessions read the partitions'
+  parasitics and the top's separately and join them at the partition pins
+  with no wire on the boundary nets (4,037 drivers unannotated). The top's
+  nets into the partitions are short except the core ports, where up to
+  9.5 fF is missed, so the flat setup figures on those ports are optimistic
+  and the hold figures pessimistic.
+- The third core reset during the first one's echoes fails (`make
+  sim-reset_third`, outside the twelve runs), as listed in
+  `doc/verification.rst`.
 
-The project's own checks on `dione_lp-28`: scan shift through all 36 chains
-(65,579 flops) and the reset check pass. Flat timing over both levels meets
-every clock tree target (core_clk 546.0 ps of insertion and 54.0 ps of skew
-at SS) and func setup (+26.8 ps), and misses hold on scan inputs in func mode
-(-18.2 ps at FF, where scan_en is held at 0), on one ring input (-0.9 ps) and
-at port 0's lane pins in shift (-3.8 ps). The lane skew script meets transmit
-skew at the top and misses the receive spread on lanes 1 and 2 by up to
-3.8 ps. Each miss stands in `signoff/pending` with its figure.
+`runs/closure_seams.rst` has the report lines, causes and fixes of this
+round's runs.
 
 RTL freeze: the RTL was frozen at commit 001a469 (NUM_VC = 2). Two sets of
 changes followed, each with a reason from a report: the protocol models'
@@ -99,9 +100,10 @@ counterexamples (training epoch and echo, partner-reset actions, link up on a
 good control word, replay skipping acknowledged frames and the replay FIFO
 fill; commits 22f2e53 to 0e2eede), and two paths across the top's die in the
 routed top (reset copies and registered injection settings, f5abdba and
-df4a434). The RTL is frozen again at commit df4a434. The die outline that the
-53% gives, 532 x 179.66 um, is derived in the specification, section Area and
-outline.
+df4a434). The RTL is frozen again at commit df4a434. A failure at NUM_VC 6
+came from the testbench's queue arrays, not the RTL, and needed no change.
+The die outline that the 53% gives, 532 x 179.66 um, is derived in the
+specification, section Area and outline.
 
 ## Using the repository
 
@@ -118,7 +120,9 @@ OpenROAD, Yosys, Verilator and KLayout, as installed on the team's machines.
 | `make sim` | the same runs in the simulator |
 | `make model` | the Murphi models of the protocol and the reference model's self-check (outside CI; installs `rumur` from Debian's packages if it is missing) |
 | `make place-lp_port` and so on | one layout stage of one level, restarting from the stage that changed |
+| `make sim-vc` | the twelve runs at NUM_VC 2, 4 and 6 in the simulator (about 3 minutes) |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, and the project's own checks |
+| `make handoff` | the hand-off views of both levels from the last layouts into `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, lane skew tables, PHY views) and the check of the top's timing view; see `doc/integration.rst` |
 
 `build/` holds every result and is never committed.
 
