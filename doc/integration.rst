@@ -552,9 +552,10 @@ Notes on the views:
 The top's Liberty view is checked against the top's own routed timing at SS
 and FF by ``make view-check``: every setup and hold arc against the derated
 port path, and every clock-to-output and forwarded-clock arc against the
-underated one, within 8 ps. On ``dione_lp-28`` the worst difference was
-5.7 ps (the setup of ``rtr1_ready_in`` at SS), and the check's bad case, an arc
-changed by 20 ps, fails on that arc alone.
+underated one, within 8 ps. On ``dione_lp-31`` the worst difference of the
+9,752 arcs at each corner is 4.8 ps at SS and 1.3 ps at FF (the setup of
+``rtr3_ready_in``), and the check's bad case, an arc changed by 20 ps, fails
+on that arc alone.
 
 Estimates
 ---------

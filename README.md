@@ -44,6 +44,7 @@ both at commit 03b79de with the RTL of commit df4a434.
 | lane shares: top, partition pins to die pins | +-12 ps, 10 ps | transmit -8.6 to +13.4 ps, receive 11.3 to 11.8 ps at SS, **missed by 1.4 and 1.8 ps** | lane skew script, `dione_lp-31` |
 | static IR drop | 1.0% partition, 1.5% top | partition 0.63% on VDD and 0.66% on VSS; top 1.16% on VDD and 1.46% on VSS, at the partitions | sign-off, `lp_port-17`, `dione_lp-31` |
 | clock pin and signal slew | 320 ps at SS | met at both levels; worst partition output 0.214 ns at the top (0.333 ns in `dione_lp-28`) | sign-off electrical, `lp_port-17`, `dione_lp-29`, `dione_lp-31` |
+| top's timing view against its routed timing | within 8 ps | 4.8 ps at SS, 1.3 ps at FF, 9,752 arcs each | `make view-check`, `dione_lp-31` |
 | router DRC | 0 | 0 after routing and after the ECO's route, with no tear-up, in `dione_lp-29`, `-30` and `-31` | flow |
 | mutants caught, top / partition | 85% of 30, 70% of 20 | top 28/30 and 16/20, partition 28/30 and 15/20 | sign-off mutants, `dione_lp-31`, `lp_port-17` |
 | sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** (27 checks); top: **no single run yet**; every check that finished on `dione_lp-31` passed, and the constraint audit and drc had not finished when this landed | below |
