@@ -190,7 +190,12 @@ constraint audit alone takes about an hour and a half a mode::
     PASS  mutants      2 of 2 items passed, 1537 s
     PASS  gatesim      24 of 24 items passed, 811 s
 
+    PASS  exceptions   3 of 3 items passed, 5256 s
+    PASS  clocks       16 of 16 items passed, 5256 s
+    PASS  constrained  19 of 19 items passed, 5256 s
+    PASS  sdc          29 of 29 items passed, 5262 s
+
 Every check that finished passed. The goals check of each part reported the
 goal that the other part measures as missing, and each goal passes in the
-part that measures it. The constraint audit and drc had not finished when
-this was written, so the top has no single verdict on this layout yet.
+part that measures it. drc had done 94 of its 195 windows when this was
+written, so the top has no single verdict on this layout yet.

@@ -14,7 +14,8 @@ placed four times, with 20 SRAM macros in all.
 
 **Status: not signed off.** The partition gives SIGNOFF PASS on its last
 layout. The top's checks were run on its last layout in five parts side by
-side, so no single run gives its verdict yet (below). What is open stands in
+side: every check but drc passed there, and drc had not finished when this
+landed, so no single run gives the top's verdict yet (below). What is open stands in
 `signoff/pending`, each row with its figure.
 
 ## Targets and results
@@ -47,7 +48,7 @@ both at commit 03b79de with the RTL of commit df4a434.
 | top's timing view against its routed timing | within 8 ps | 4.8 ps at SS, 1.3 ps at FF, 9,752 arcs each | `make view-check`, `dione_lp-31` |
 | router DRC | 0 | 0 after routing and after the ECO's route, with no tear-up, in `dione_lp-29`, `-30` and `-31` | flow |
 | mutants caught, top / partition | 85% of 30, 70% of 20 | top 28/30 and 16/20, partition 28/30 and 15/20 | sign-off mutants, `dione_lp-31`, `lp_port-17` |
-| sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** (27 checks); top: **no single run yet**; every check that finished on `dione_lp-31` passed, and the constraint audit and drc had not finished when this landed | below |
+| sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** (27 checks); top: **no single run yet**; every check but drc passed on `dione_lp-31`, and drc had not finished when this landed | below |
 
 The partition's whole sign-off on `lp_port-17` gives SIGNOFF PASS with 27
 checks passed. The top's checks ran in five parts on `dione_lp-31`, since
@@ -61,10 +62,11 @@ the constraint audit alone takes about an hour and a half:
   and the two goals pass, the die area in one part and the throughput in the
   other (each part reports the other's goal as unmeasured);
 - gatesim passes;
-- the constraint audit (sdc, constrained, exceptions, clocks), about an hour
-  and a half a mode, and drc (195 windows) were still running when this
-  landed. On `dione_lp-28`, whose constraints differed only in the receive
-  window in shift and the partition's derate, all five passed.
+- sdc, constrained, exceptions and clocks pass (the constraint audit, 88
+  minutes);
+- drc (195 windows) was still running when this landed, half its windows
+  done. On `dione_lp-28`, whose layout differed only away from the queue
+  macros' pin columns and the partitions' outputs and lane cells, it passed.
 
 The project's own checks on `dione_lp-31`: flat timing over both levels
 passes in both modes at SS and FF and meets every clock-tree target, and the
