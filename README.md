@@ -64,9 +64,9 @@ the constraint audit alone takes about an hour and a half:
 - gatesim passes;
 - sdc, constrained, exceptions and clocks pass (the constraint audit, 88
   minutes);
-- drc (195 windows) was still running when this landed, half its windows
-  done. On `dione_lp-28`, whose layout differed only away from the queue
-  macros' pin columns and the partitions' outputs and lane cells, it passed.
+- drc (195 windows) was still running when this landed, about half its
+  windows done, so it has not been judged on `dione_lp-31`. It passed on the
+  earlier layout `dione_lp-28`, which was placed and routed anew since.
 
 The project's own checks on `dione_lp-31`: flat timing over both levels
 passes in both modes at SS and FF and meets every clock-tree target, and the
