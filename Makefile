@@ -103,17 +103,31 @@ ci:
 
 # SIGN-OFF
 # Every level from a clean checkout to its GDS, then the whole sign-off of
-# each, the partition first, and the project's own checks. Every part runs
-# even after another has failed.
+# each, the partition first, and beside them the project's own checks. The top's
+# run counts each partition with the partition's own run, which must have
+# passed on the same GDS before the top's starts: its power includes the
+# partitions' from that run, and its check of the levels needs it. Each
+# sign-off run writes its log to build/signoff_logs, which is shown when it
+# ends. Every part runs even after another has failed, and the own checks go on
+# past a failed check.
+SIGNOFF_TOP_CORES := 8
+
 .PHONY: signoff
 signoff: synth eco-lp_port eco-dione_lp gds-lp_port gds-dione_lp
-	@status=0; \
-	signoff run signoff/lp_port.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/dione_lp.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory own-sim-checks || status=1; \
-	$(MAKE) --no-print-directory own-layout-checks || status=1; \
+	@mkdir -p build/signoff_logs; status=0; \
+	( signoff run signoff/lp_port.toml -j $(SIGNOFF_CORES) > build/signoff_logs/lp_port.log 2>&1; \
+	  echo $$? > build/signoff_logs/lp_port.status; \
+	  signoff run signoff/dione_lp.toml -j $(SIGNOFF_TOP_CORES) > build/signoff_logs/dione_lp.log 2>&1; \
+	  echo $$? > build/signoff_logs/dione_lp.status ) & levels=$$!; \
+	$(MAKE) --no-print-directory -k own-sim-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-layout-checks || status=1; \
+	wait $$levels; \
+	for level in $(LEVELS); do \
+		cat build/signoff_logs/$$level.log; \
+		test "`cat build/signoff_logs/$$level.status`" = 0 || status=1; \
+	done; \
 	exit $$status
 
 .PHONY: clean
 clean:
-	rm -rf $(addprefix build/,$(LEVELS)) build/signoff build/signoff_bench build/signoff_function build/signoff_early $(CI_DIR) build/handoff build/handoff_check
+	rm -rf $(addprefix build/,$(LEVELS)) build/signoff build/signoff_logs build/signoff_bench build/signoff_function build/signoff_early $(CI_DIR) build/handoff build/handoff_check
