@@ -74,7 +74,7 @@ flat-timing-case:
 	python3 scripts/layout_views.py --level lp_port $(own_stage) > $(OWN_CHECK_DIR)/flat_timing_case/views.txt
 	netlist=`sed -n 's/^netlist: //p' $(OWN_CHECK_DIR)/flat_timing_case/views.txt`; \
 	test -n "$$netlist" && \
-	sed -E 's/^( *)BUF[A-Za-z0-9]+_ASAP7_75t_R clkbuf_2_0__f_rx_clk /\1HB1xp67_ASAP7_75t_R clkbuf_2_0__f_rx_clk /' \
+	sed -E 's/^( *)BUF[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ clkbuf_2_0__f_rx_clk /\1HB1xp67_ASAP7_75t_R clkbuf_2_0__f_rx_clk /' \
 		$$netlist > $(OWN_CHECK_DIR)/flat_timing_case/lp_port.v
 	grep -q 'HB1xp67_ASAP7_75t_R clkbuf_2_0__f_rx_clk ' $(OWN_CHECK_DIR)/flat_timing_case/lp_port.v
 	! python3 scripts/flat_timing.py --level lp_port $(own_stage) --netlist $(OWN_CHECK_DIR)/flat_timing_case/lp_port.v \
