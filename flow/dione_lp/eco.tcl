@@ -8,6 +8,85 @@ remove_fillers
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 global_route -start_incremental
 
+# TOP TREE BALANCE ON THE ROUTED WIRES
+# The clock stage brings the mean clock arrival of the top's registers to that
+# of the partitions' registers on placement estimates. Routing can add more to
+# the top's tree than that: in dione_lp-32 the top's registers came 36.8 ps
+# after the partitions' on average at SS, and core_clk's skew over both levels
+# reached 106.3 ps against 100. On the extracted wires, the chain of balance
+# buffers loses its first buffer while the top's registers come late by at
+# least half of that buffer's delay.
+source flow/common/clock_tree.tcl
+proc remove_chain_head {head net} {
+  set output [[$head findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  # The clock stage kept the trunk from repair; the kept state is lifted for the
+  # edit and given back to the loads and the net.
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $output setDoNotTouch 0
+  $head setDoNotTouch 0
+  odb::dbInst_destroy $head
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set inst_kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $inst_kept
+  }
+  odb::dbNet_destroy $output
+  $net setDoNotTouch $kept
+}
+
+set port_net [[$block findBTerm core_clk] getNet]
+set chain {}
+for {set step 1} {[$block findInst core_clock_balance$step] ne "NULL"} {incr step} {
+  lappend chain [$block findInst core_clock_balance$step]
+}
+if {[llength $chain] == 0} {
+  utl::error FLW 61 "eco: no balance buffers on core_clk"
+}
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lp_port"} {
+    lappend partition_pins "[$inst getName]/core_clk"
+  }
+}
+set registers {}
+set count 0
+foreach iterm [lindex [tree_sinks [[[lindex $chain 0] findITerm Y] getNet]] 0] {
+  if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]
+      && [incr count] % $balance_sample == 0} {
+    lappend registers "[[$iterm getInst] getName]/CLK"
+  }
+}
+set target [expr {[mean_arrival $partition_pins core_clk ss] + [view_tree_latency [dict get $block_views ss] core_clk 30]}]
+set arrival [mean_arrival $registers core_clk ss]
+set excess [expr {$arrival - $target}]
+set removed 0
+set delays {}
+while {[llength $chain] > 1} {
+  set head [lindex $chain end]
+  set name [$head getName]
+  set delay [expr {[mean_arrival [list $name/Y] core_clk ss] - [mean_arrival [list $name/A] core_clk ss]}]
+  if {$excess < $delay / 2.0} {
+    break
+  }
+  remove_chain_head $head $port_net
+  set chain [lrange $chain 0 end-1]
+  set excess [expr {$excess - $delay}]
+  lappend delays [format %.1f $delay]
+  incr removed
+}
+puts [format "eco: top registers %.1f ps against partition registers %.1f ps at SS on the routed wires; %d balance buffers removed (%s ps), %d left" \
+  $arrival $target $removed [join $delays " "] [llength $chain]]
+
 # PORT BUFFERS
 source flow/common/ports.tcl
 buffer_block_ports $port_buffer
