@@ -48,3 +48,6 @@ lp_port-15,84818b8,lp_port,eco,,,9.1,0,0,10202,capture leaf per receive lane and
 lp_port-16,6b5efc1,lp_port,eco,,,8.8,0,0,10184,10 fF in the mode constraints and 1 fF for the lane delay choice; receive spread 40.3 to 43.8 ps at SS on lanes 0 and 2 from hold buffers on the capture nets; lane skew script figures
 lp_port-17,03b79de,lp_port,eco,35.8,0.0,8.6,0,0,10184,receive lane pins' and capture nets kept from repair; receive spread 13.6 to 14.6 ps and transmit -49.9 to +46.4 ps at SS; whole sign-off SIGNOFF PASS (27 checks); sign-off figures
 dione_lp-31,03b79de,dione_lp,eco,38.7,0.0,7.0,,0,71930,on lp_port-17; TT timed in the flow; lane port buffers held at BUFx4; the top's scan inputs' hold from 15 ps early; 0 router violations after routing and after the ECO's route with no tear-up; flat timing passes; lane die-pin targets met on all 32 lane corners; sign-off figures
+lp_port-18,294bdf4,lp_port,eco,35.8,0.0,8.6,0,0,10184,release run (clean make signoff); DEF byte for byte that of lp_port-17; whole sign-off SIGNOFF PASS (27 checks); sign-off figures
+dione_lp-32,294bdf4,dione_lp,eco,26.1,0.0,7.0,,0,72005,release run on lp_port-18; the clean build synthesizes the top with the partition as a black box so the layout differs from dione_lp-31; 0 router violations with no tear-up; first top sign-off beside the partition's failed levels and record; SIGNOFF PASS (29 checks) when run after it; flat timing missed core_clk skew (106.3 ps at SS against 100); sign-off figures
+dione_lp-33,25f9e46,dione_lp,eco,26.0,0.0,7.0,,0,72001,ECO stage of dione_lp-32 again with core_clk balanced on the routed wires (one balance buffer of 27.2 ps removed); a clean build of the same layout inputs gives the same DEF; SIGNOFF PASS (29 checks); flat timing passes (core_clk 579.5 and 89.7 ps at SS); lane die-pin targets met and shares missed; sign-off figures

@@ -1,18 +1,18 @@
 name,figure,value
 dione_lp,bench_flit_rate_pct,58.8
-dione_lp,cell_area_um2,8574.1
+dione_lp,cell_area_um2,8647.28
 dione_lp,core_area_um2,93312.1
 dione_lp,die_area_um2,95579.1
 dione_lp,excepted_endpoints,300
 dione_lp,exceptions,20
-dione_lp,hold_slack_ns,-0.136652
+dione_lp,hold_slack_ns,0.007007
 dione_lp,max_delays_ns,7.221
 dione_lp,period_ns,0.941
-dione_lp,power_mw,209.841
-dione_lp,setup_slack_ns,0.03953
+dione_lp,power_mw,210.856
+dione_lp,setup_slack_ns,0.026034
 dione_lp,synth_cells,33969
 dione_lp,timed_endpoints,56510
-dione_lp,wire_length_um,533016
+dione_lp,wire_length_um,531901
 lp_port,bench_flit_rate_pct,58.8
 lp_port,cell_area_um2,8372.73
 lp_port,core_area_um2,14518.2
