@@ -190,5 +190,6 @@ shift  FF     +2171.7   -1.8
 
 .. image:: pictures/dione_lp_eco.png
 
-The top after the ECO (``dione_lp-10``): four partitions along the south edge
-and three queue macros above each.
+The top after the ECO. The picture is redrawn with each release and now
+shows ``dione_lp-33``; ``dione_lp-10`` had the same arrangement, four
+partitions along the south edge and three queue macros above each.
