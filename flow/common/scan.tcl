@@ -356,3 +356,35 @@ proc order_chains_by_leaf {indices} {
   }
   return $moved
 }
+
+# A scan flop whose output also drives a pin leaves for the next flop of its
+# chain through a buffer of its own beside it, so that the chain's wire, which
+# may run far, adds nothing to the pin's launch. Returns the buffers.
+proc isolate_scan_loads {insts master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffers {}
+  foreach inst $insts {
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 63 "scan: [$inst getName] drives nothing"
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend loads "[[$iterm getInst] getName]/SI"
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set origin [$inst getOrigin]
+    lappend buffers [insert_buffer -buffer_cell $master -load_pins [get_pins $loads] \
+      -location [list [expr {double([lindex $origin 0]) / $dbu}] [expr {double([lindex $origin 1]) / $dbu}]] \
+      -buffer_name scan_isolation -net_name scan_isolation_net]
+  }
+  set_dont_touch $buffers
+  puts "scan: [llength $buffers] scan loads taken off the launch of their flops' pins"
+  return $buffers
+}

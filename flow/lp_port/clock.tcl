@@ -41,6 +41,30 @@ pin_clock_tree tx_clk tx_clock $clock_root_buffer $lane_leaf_buffer $lane_root_h
 source flow/common/edge_cells.tcl
 capture_lane_leaves $lane_leaf_buffer
 
+# SCAN CHAINS IN TREE ORDER
+order_chains_by_leaf [dict keys $scan_chain_clocks]
+
+# LAUNCH FLOPS' SCAN LOADS
+# A launch flop's output drives its pin's inverter and the next flop of its
+# chain. Where that flop stood far off, its wire made the bit late: the valid
+# bit of lane 2 left 28 ps after the lane's data at SS, since its chain went on
+# to a flop 10 um away, and the lane's transmit window reached 96.3 ps against
+# the 96 ps of its share (lp_port-18). Each launch flop now reaches its chain
+# through a buffer beside it, ahead of the delay choice.
+set scan_isolation_buffer BUFx2_ASAP7_75t_R
+set launch_flops {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  lappend launch_flops {*}[get_cells "u_tx_lane.g_lane\\\[$lane\\\].launch_*"]
+}
+set launch_insts {}
+foreach cell $launch_flops {
+  lappend launch_insts [sta::sta_to_db_inst $cell]
+}
+if {[llength $launch_insts] != 132} {
+  utl::error FLW 64 "clock: [llength $launch_insts] launch flops found, expected 132"
+}
+isolate_scan_loads $launch_insts $scan_isolation_buffer
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -55,9 +79,6 @@ for {set lane 0} {$lane < 4} {incr lane} {
   size_lane_delay $lane $lane_delay_cells 0 $lane_inverters
 }
 global_connect
-
-# SCAN CHAINS IN TREE ORDER
-order_chains_by_leaf [dict keys $scan_chain_clocks]
 
 # Repair leaves the launch flops as they are, so that the sizing holds.
 for {set lane 0} {$lane < 4} {incr lane} {
