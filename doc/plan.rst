@@ -1107,19 +1107,32 @@ with 0.1 to 0.25 fF of wire on either side, and all 16 lanes read alike:
 - On receive the top adds 7.7 to 8.1 ps of spread at SS and 2.4 to 2.5 ps at
   FF, about half of it the buffer's rise against its fall.
 
+The lane port buffers are LVT BUFx3 cells, kept from repair. Into the PHY's
+10 fF at SS they rise in 38.9 ps and fall in 38.5 ps, against 55.2 and
+59.7 ps for a BUFx4, so the derate and the difference of the edges leave the
+top well inside its share (run ``dione_lp-34``: -5.1 to +8.8 ps of transmit
+skew and 5.4 to 5.6 ps of receive spread at SS). Their input, 0.61 fF, stays
+under the 1 fF that the partition's transmit pins are judged with.
+
 The partition's share is judged with its lane pins driven and loaded as the
-top drives and loads them. A BUFx4 drives each receive pin, and each transmit
-pin drives 1 fF, which covers the top's BUFx4 input (0.51 fF) and its wire.
+top drives and loads them. A BUFx4 drives each receive pin, a slower driver
+than the top's LVT BUFx3, so the partition's receive figure errs on the safe
+side; each transmit pin drives 1 fF, which covers the top's BUFx3 input
+(0.61 fF) and its wire.
 At 10 fF the launch flops' INVx1 drivers rise about 20 ps slower than they
 fall, which no lane sees in the top. The layout chooses the lane delays at
 that load too, while the mode constraints keep the 10 fF that the partition's
-limits give every port. The partition meets its shares in two ways:
+limits give every port. The partition meets its shares in three ways:
 
 - The 33 capture flops of each receive lane hang on a leaf buffer of their
   own, so that the lane shares its clock path down to that leaf. Where the
   tree builder split a lane over branches that part at the root, the derates
   on the unshared path counted as spread (34.2 and 38.0 ps on lanes 1 and 2 at
   SS in run ``lp_port-12``).
+- Each launch flop reaches the next flop of its scan chain through a buffer
+  of its own beside it, so that the chain's wire adds nothing to the pin's
+  launch. Without it a valid bit whose chain ran on to a flop 10 um away
+  left 28 ps after its lane's data at SS (run ``lp_port-18``).
 - Each lane's forwarded clock takes the pair of delay cell and inverter that
   centres its window at both corners. The HB cells step by about 25 ps at SS,
   and their three threshold flavours with INVx1 to INVx4 move the centre in
