@@ -191,5 +191,5 @@ shift  FF     +2171.7   -1.8
 .. image:: pictures/dione_lp_eco.png
 
 The top after the ECO. The picture is redrawn with each release and now
-shows ``dione_lp-33``; ``dione_lp-10`` had the same arrangement, four
+shows ``dione_lp-35``; ``dione_lp-10`` had the same arrangement, four
 partitions along the south edge and three queue macros above each.

@@ -123,5 +123,5 @@ with +45.1 / +23.8 ps (setup / hold) at SS, +190.1 / +17.5 ps at TT and
 .. image:: pictures/lp_port_eco.png
 
 The partition after the ECO. The picture is redrawn with each release and
-now shows ``lp_port-18``; ``lp_port-7`` had the same arrangement, retry macros
+now shows ``lp_port-20``; ``lp_port-7`` had the same arrangement, retry macros
 in the north corners and fill in every row.

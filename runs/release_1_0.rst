@@ -1,6 +1,152 @@
 Release 1.0
 ===========
 
+Release 1.0 is commit 869f6ff. Its release run is ``make signoff`` from a
+clean checkout of that commit, in a build folder that started empty, on this
+machine (15 cores), beside other runs: synthesis, both layouts and both GDS
+streams took 40 minutes, the partition's whole sign-off 72 minutes, and the
+top's, started once the partition's had passed, 92 minutes; the project's own
+checks ran beside them. The make ended with status 0 after 3 hours and
+28 minutes. The layouts are
+``lp_port-20`` and ``dione_lp-35``. ``make synth`` and ``make handoff`` ran
+from a second clean checkout of the same commit, whose layouts came out the
+same to the byte in both DEFs.
+
+The two changes since the first release run (below) close the lane shares:
+each transmit launch flop reaches its scan chain through a buffer of its own
+(commit 38c3145), and the top's lane port buffers are LVT BUFx3 (commit
+869f6ff). The run record "Lane shares of the two levels" gives the cause and
+the figures of ``lp_port-19`` and ``dione_lp-34``, from which they come.
+
+Layouts
+-------
+
+The partition's DEF is that of ``lp_port-19``, byte for byte. The top was
+placed anew from its place stage, since its lane buffers changed there and the
+partition's views changed with the partition. The router left no violation
+after routing or after the ECO's route, with no tear-up, in both levels. The
+top's ECO balanced core_clk on the routed wires::
+
+    eco: top registers 503.9 ps against partition registers 471.9 ps at SS on the routed wires;
+      1 balance buffers removed (27.3 ps), 6 left
+
+Sign-off of the partition
+-------------------------
+
+``lp_port-20`` gives SIGNOFF PASS::
+
+    PASS  slack        39 of 39 items passed, 1334 s
+    PASS  ir           2 of 2 items passed, 3436 s
+    PASS  drc          3 of 3 items passed, 3879 s
+    PASS  mutants      2 of 2 items passed, 4288 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_flit_rate_pct=58.8 synth_cells=39914 die_area_um2=14925 core_area_um2=14518 cell_area_um2=8393.7
+      wire_length_um=2.7643e+05 power_mw=26.854 period_ns=0.941 setup_slack_ns=0.035875 hold_slack_ns=0.008928
+    SIGNOFF PASS lp_port: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+IR drop 0.63% on VDD and 0.66% on VSS, mutants 28 of 30 and 15 of 20,
+coverage 98.8% of lines and 98.6% of branches. The record check compared the
+figures with those of ``lp_port-18`` in ``runs/signoff.csv``, within 2%.
+
+Sign-off of the top
+-------------------
+
+``dione_lp-35``, with the partition's passed run on the same GDS, gives
+SIGNOFF PASS::
+
+    PASS  electrical   13 of 13 items passed, 878 s
+    PASS  slack        39 of 39 items passed, 900 s
+    PASS  ir           2 of 2 items passed, 2656 s
+    PASS  sdc          29 of 29 items passed, 5262 s
+    PASS  drc          3 of 3 items passed, 5450 s
+    PASS  mutants      2 of 2 items passed, 5533 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_flit_rate_pct=58.8 synth_cells=33969 die_area_um2=95579 core_area_um2=93312 cell_area_um2=8691.7
+      wire_length_um=5.3486e+05 power_mw=211.16 period_ns=0.941 setup_slack_ns=0.025767 hold_slack_ns=0.006162
+    SIGNOFF PASS dione_lp: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The worst setup path, +25.8 ps in func at SS, runs from ``scan_in[20]`` to
+partition 2's ``scan_in[4]``; the worst hold, +6.2 ps at FF, is a scan path
+from a register of queue 3's RAM to one of queue 2. IR drop is 1.16% on VDD and 1.46% on VSS at partition
+1, against 1.5%; the unit draws 211.2 mW at TT in the workload, each
+partition counted at the 26.85 mW of its own run. The worst slew is 0.232 ns
+at ``u_port0/ring_out_data[17]``, against 0.32. Mutants 28 of 30 and 16 of
+20, coverage 98.8% of lines and 98.3% of branches. The record check compared
+the figures with those of ``dione_lp-33`` in ``runs/signoff.csv``, within 2%.
+
+The lock is not applicable in a checkout that has no locked files beside it;
+``signoff lock`` in the working checkout compares both locked limit files.
+
+Own checks
+----------
+
+Each check failed its bad case first. The lane skew script meets every
+target on all 32 lane corners, at the die pins and in each level's share::
+
+    port lane corner tx skew min tx skew max edge   tx rx spread flops   rx top tx min top tx max top rx  top
+    32 lane corners, 0 missed
+    LANE SKEW PASS
+
+======================================  ===========  =====================  =====================
+figure                                  limit        SS                     FF
+======================================  ===========  =====================  =====================
+transmit skew at the die pins           +-60 ps      -43.1 to +36.2 ps      -25.1 to +14.3 ps
+receive spread at the capture flops     40 ps        17.5 to 18.6 ps        6.5 to 7.8 ps
+partition's transmit skew, its pins     +-48 ps      -33.0 to +33.2 ps      -21.3 to +12.2 ps
+partition's receive spread              30 ps        13.7 to 14.6 ps        5.1 to 6.4 ps
+top's transmit skew, its share          +-12 ps      -5.1 to +8.0 ps        -2.0 to +3.5 ps
+top's receive spread, its share         10 ps        5.4 to 5.6 ps          1.8 to 1.9 ps
+======================================  ===========  =====================  =====================
+
+The tables are committed as ``runs/lane_skew_lp_port-20.csv`` and
+``runs/lane_skew_dione_lp-35.csv``, written by ``scripts/lane_table.py`` on
+the hand-off build.
+
+Flat timing over both levels passes::
+
+         clock corner  sinks insertion limit   skew limit ocv spread  result
+      core_clk     ss  51298     587.2   600   97.5   100      161.7  ok
+     p0_rx_clk     ss   3105     184.4   350   18.1    80       44.1  ok
+     p0_tx_clk     ss    283     102.5   350    9.4    80       24.3  ok
+      core_clk     ff  51298     359.4   600   65.6   100      102.1  ok
+      mode corner setup wns  setup tns  hold wns   hold tns  result
+      func     ss      35.9        0.0      19.4        0.0  ok
+      func     ff     236.7        0.0       6.2        0.0  ok
+     shift     ss    1851.7        0.0      30.6        0.0  ok
+     shift     ff    2234.9        0.0       8.2        0.0  ok
+    FLAT TIMING PASS
+
+core_clk's skew leaves 2.5 ps of its 100 ps at SS (``dione_lp-33``: 89.7 ps);
+its latest sink is a queue macro's read clock. The scan shift check passes
+through the partition's 8 chains and the top's 36, the reset check at both
+levels and the PHY loopback pass. SLVT cells are 6.1% of the top's own
+standard cells, 2.3% of the partition's and 3.2% of the whole unit's. The
+top's floorplan check, run on the hand-off build, passes with a blended
+utilization of 52.6%.
+
+Hand-off
+--------
+
+``make handoff`` wrote every listed view for both levels and the PHY. The
+abstract check passes after its bad case (a lane pin on the north side)
+failed, and the check of the top's timing view passes on all 9,752 arcs at
+each corner after its bad case failed on the one changed arc::
+
+    setup_rising             2422         +4.80  rtr2_ready_in from core_clk, rise (view -184.36, routed -189.16)
+    9752 arcs compared, 0 outside the bound, 0 without a counterpart
+    VIEW CHECK PASS
+    setup_rising             2422         +1.25  rtr1_ready_in from core_clk, fall (view -158.08, routed -159.33)
+    9752 arcs compared, 0 outside the bound, 0 without a counterpart
+    VIEW CHECK PASS
+
+The first is at SS, the second at FF; the bound is 8 ps.
+
+Continuous integration on a clean clone of commit 794dfa8 (the release's
+files and the specification's lane notes) with an empty ``HOME``: 15 passed,
+0 failed, in 1,508 s on a machine loaded with the runs above.
+
 First release run, on an earlier machine
 ----------------------------------------
 
@@ -16,6 +162,7 @@ with sixteen threads' worth of runs side by side: synthesis, both layouts and
 both GDS streams took 23 minutes, and the whole make 106 minutes. ``make
 handoff`` ran on the same build afterwards. The layouts are ``lp_port-18`` and
 ``dione_lp-32``.
+
 Layouts
 ~~~~~~~
 

@@ -53,3 +53,5 @@ dione_lp-32,294bdf4,dione_lp,eco,26.1,0.0,7.0,,0,72005,release run on lp_port-18
 dione_lp-33,25f9e46,dione_lp,eco,26.0,0.0,7.0,,0,72001,ECO stage of dione_lp-32 again with core_clk balanced on the routed wires (one balance buffer of 27.2 ps removed); a clean build of the same layout inputs gives the same DEF; SIGNOFF PASS (29 checks); flat timing passes (core_clk 579.5 and 89.7 ps at SS); lane die-pin targets met and shares missed; sign-off figures
 lp_port-19,38c3145,lp_port,eco,29.7,0.0,9.3,0,0,10205,each transmit launch flop reaches its scan chain through a buffer beside it (lane 2's valid bit had left 28 ps late); partition transmit skew -33.0 to +33.2 ps at SS against its +-48 ps share; flow figures; runs/lane_shares.rst
 dione_lp-34,869f6ff,dione_lp,eco,44.4,0.0,8.1,,0,72000,on lp_port-18; lane port buffers LVT BUFx3; the top's lane share -5.1 to +8.8 ps transmit and 5.4 to 5.6 ps receive at SS against +-12 and 10 ps; die-pin transmit -59.5 to +49.6 ps at SS; 0 router violations with no tear-up; flow figures; runs/lane_shares.rst
+lp_port-20,869f6ff,lp_port,eco,35.9,0.0,8.9,0,0,10205,release run (clean make signoff); DEF byte for byte that of lp_port-19; lane skew passes at its pins (transmit -33.0 to +33.2 ps at SS); whole sign-off SIGNOFF PASS (27 checks); sign-off figures; release 1.0
+dione_lp-35,869f6ff,dione_lp,eco,25.8,0.0,6.2,,0,72045,release run on lp_port-20; lane port buffers LVT BUFx3; 0 router violations with no tear-up; SIGNOFF PASS (29 checks) after the partition's run; flat timing passes (core_clk 587.2 and 97.5 ps at SS); every lane target and both shares met on all 32 lane corners; a second clean checkout gave the same DEF; sign-off figures; release 1.0
