@@ -23,8 +23,8 @@ checks of that case and what the models leave out. The eight counterexamples
 that the models found are recorded in that section with the rule decided for
 each and its place in the RTL, and are not repeated here as rows. Layout
 statuses (R9 to R12) are on the release layouts of both levels, runs
-``lp_port-18`` and ``dione_lp-33``, and earlier runs where named, each figure
-with its run.
+``lp_port-20`` and ``dione_lp-35`` of commit 869f6ff, and earlier runs where
+named, each figure with its run.
 
 .. list-table::
    :header-rows: 1
@@ -89,25 +89,25 @@ with its run.
      - high
      - The top is balanced to pin arrival plus the partition's latency, with 350 ps to the pins, 250 ps inside and 50 ps of skew in each level.
      - flat skew and insertion script at SS and FF
-     - Passing. Flat timing over both levels gives core_clk 579.5 ps of insertion and 89.7 ps of skew at SS, with rx_clk at 184.4 and 18.3 ps and tx_clk at 102.6 and 9.2 ps (run ``dione_lp-33``, flat script). The clean build before it, ``dione_lp-32``, missed with 596.0 and 106.3 ps, since routing added about 25 ps more to the top's tree than the placement estimate that balanced it; the ECO now balances it again on the routed wires. In ``dione_lp-19`` it was 618.1 and 129.7 ps.
+     - Passing. Flat timing over both levels gives core_clk 587.2 ps of insertion and 97.5 ps of skew at SS, and 359.4 and 65.6 ps at FF, with rx_clk at 184.4 and 18.1 ps and tx_clk at 102.5 and 9.4 ps at SS (run ``dione_lp-35``, flat script); the skew leaves 2.5 ps of margin. ``dione_lp-33`` read 579.5 and 89.7 ps. The clean build ``dione_lp-32`` missed with 596.0 and 106.3 ps, since routing added about 25 ps more to the top's tree than the placement estimate that balanced it; the ECO now balances it again on the routed wires. In ``dione_lp-19`` it was 618.1 and 129.7 ps.
    * - R10
      - SDFHx1 clock-to-output (104 ps at SS) against a 24 ps inverter left the data 80 ps behind its forwarded clock, against a limit of 60 ps.
      - high
      - One leaf buffer per lane for its 33 launch flops and the forwarded clock, with a delay in the clock path. Lane skew 10 ps at launch, 20 ps at capture.
      - lane skew script, 16 lanes at SS and FF
-     - Passing at the die pins on all 16 lanes, transmit -56.4 to +47.3 ps at SS and -25.3 to +18.8 ps at FF (run ``dione_lp-33``, lane skew script). Each level's share is missed by under 2 ps: the partition alone reads -49.9 to +46.4 ps on lane 2 at SS against +-48 ps (``lp_port-18``), and the top adds up to +13.5 ps against +-12 ps. Each forwarded clock takes the best of 13 delay cells and 8 inverter sizes.
+     - Passing on all 16 lanes at SS and FF, at the die pins and in each level's share (run ``dione_lp-35`` on ``lp_port-20``, lane skew script). At the die pins transmit reads -43.1 to +36.2 ps at SS and -25.1 to +14.3 ps at FF, receive spread 17.5 to 18.6 ps and 6.5 to 7.8 ps. The partition alone reads -33.0 to +33.2 ps of transmit skew at SS against its +-48 ps, and the top adds -5.1 to +8.0 ps and 5.4 to 5.6 ps of receive spread against +-12 and 10 ps. Until ``lp_port-18`` and ``dione_lp-33`` each level missed its share by under 2 ps; each launch flop now reaches its scan chain through a buffer of its own, and the top's lane port buffers are LVT BUFx3 (run record "Lane shares of the two levels"). Each forwarded clock takes the best of 13 delay cells and 8 inverter sizes.
    * - R11
      - Above partition 1 the four read buses (580 wires) crossed each queue macro column through about 524 free M6 tracks, 91% before the other wires.
      - high
      - The buses run on M6 over the strip and the northern 40 um of the partitions, under 70% of the free tracks.
      - global route of the top, track budget in the specification
-     - Passing. The core's M6 straps stop short of each queue macro's pin column, so the pins beside the macro's own rails have a way up from their M5 access via, and the router leaves no violation after routing or after the ECO's route, with no tear-up (runs ``dione_lp-29`` to ``dione_lp-33``, of which ``dione_lp-32`` and ``dione_lp-33`` are clean builds). Sign-off's routing check passes on ``dione_lp-33``. The buses keep 70% of the M6 tracks over the strip.
+     - Passing. The core's M6 straps stop short of each queue macro's pin column, so the pins beside the macro's own rails have a way up from their M5 access via, and the router leaves no violation after routing or after the ECO's route, with no tear-up (runs ``dione_lp-29`` to ``dione_lp-35``, of which ``dione_lp-32``, ``dione_lp-33`` and ``dione_lp-35`` are clean builds, ``dione_lp-35`` twice from the same commit). Sign-off's routing check passes on ``dione_lp-35``. The buses keep 70% of the M6 tracks over the strip.
    * - R12
      - About 6,200 flops per partition took 63% of the area budgeted, and the 53% was a blended figure that no run reports.
      - high
      - Area from the register inventory, 53% defined over both levels and computed by the floorplan check, outline set again from the placed areas of both levels (now a die of 532 x 177.5 um with partitions of 118.368 x 126.09 um).
      - placed areas of both levels, floorplan check
-     - Passing. Blended utilization is 52.6% on the die of 532 x 179.66 um (run ``dione_lp-33``, floorplan check), and the die area of 95,579 um2 meets the specification's goal of 95,600 um2 (sign-off goals).
+     - Passing. Blended utilization is 52.6% on the die of 532 x 179.66 um (run ``dione_lp-35``, floorplan check), and the die area of 95,579 um2 meets the specification's goal of 95,600 um2 (sign-off goals).
    * - S1
      - One end's core reset cut packets that the partner had half delivered. The partner's crossbar held their (output, VC) pairs for tails that never came, and those router VCs blocked.
      - high

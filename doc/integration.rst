@@ -12,8 +12,8 @@ register ring. What is seen at the ports and registers is specified in
 testing sixteen units needs.
 
 These notes go with release 1.0. Both levels give SIGNOFF PASS on its
-layouts, the partition on ``lp_port-18`` (27 checks) and the top on
-``dione_lp-33`` (29 checks). The project's own misses are listed under Open
+layouts, the partition on ``lp_port-20`` (27 checks) and the top on
+``dione_lp-35`` (29 checks), both from the release run of commit 869f6ff. The project's own misses are listed under Open
 items. The hand-off views come from these two layouts.
 
 Every figure below names the run that made it, with run names as in
@@ -24,7 +24,7 @@ Outline and placement
 =====================
 
 The unit is a rectangle of 532 x 179.66 um (95,579 um2 in sign-off's die
-area on ``dione_lp-33``), with an aspect of 2.96. Sixteen units take
+area on ``dione_lp-35``), with an aspect of 2.96. Sixteen units take
 1.53 mm2. The outline is derived in "Dione-LP design specification", section
 Area and outline, and stands in the sign-off limits as a goal.
 
@@ -230,16 +230,16 @@ each 256x128 macro and 1.5 mW to every other macro.
 ==============  ======  ======  =====  ===============  ==========================
 level           VDD     VSS     limit  run              worst place
 ==============  ======  ======  =====  ===============  ==========================
-``lp_port``     0.63%   0.66%   1.0%   ``lp_port-18``   a core_clk leaf buffer
-``dione_lp``    1.16%   1.46%   1.5%   ``dione_lp-33``  ``u_port1`` (198.7, 66.6)
+``lp_port``     0.63%   0.66%   1.0%   ``lp_port-20``   a core_clk leaf buffer
+``dione_lp``    1.16%   1.46%   1.5%   ``dione_lp-35``  ``u_port1`` (198.7, 66.6)
 both, added     1.79%   2.12%   2.5%
 ==============  ======  ======  =====  ===============  ==========================
 
-The top's analysis counts each partition at its own sign-off power, 26.8 mW
-(``lp_port-18``). The unit draws 210.9 mW in the workload at TT
-(``dione_lp-33``), about 300 mA; in ``dione_lp-28`` 194.9 mW of its 209.8 mW
+The top's analysis counts each partition at its own sign-off power, 26.9 mW
+(``lp_port-20``). The unit draws 211.2 mW in the workload at TT
+(``dione_lp-35``), about 300 mA; in ``dione_lp-28`` 194.9 mW of its 209.8 mW
 was the four partitions and the twelve queue macros. Sixteen units draw
-3.37 W at that activity. These
+3.38 W at that activity. These
 power figures rest on the macros' typical-only views and are estimates.
 
 Sign-off feeds each net at all of its supply pins, along their whole length,
@@ -260,9 +260,9 @@ Clocks
 clock              func        shift    limit, insertion   SS, insertion    FF, insertion    run
                                         and skew           and skew         and skew
 =================  ==========  =======  =================  ===============  ===============  ===============
-``core_clk``       941 ps      5 ns     600 ps, 100 ps     579.5, 89.7 ps   346.2, 53.1 ps   ``dione_lp-33``
-``pN_rx_clk``      1.28 ns     5 ns     350 ps, 80 ps      184.4, 18.3 ps   107.0, 11.9 ps   ``dione_lp-33``
-``pN_tx_clk``      1.28 ns     5 ns     350 ps, 80 ps      102.6, 9.2 ps    60.4, 7.1 ps     ``dione_lp-33``
+``core_clk``       941 ps      5 ns     600 ps, 100 ps     587.2, 97.5 ps   359.4, 65.6 ps   ``dione_lp-35``
+``pN_rx_clk``      1.28 ns     5 ns     350 ps, 80 ps      184.4, 18.1 ps   108.0, 12.7 ps   ``dione_lp-35``
+``pN_tx_clk``      1.28 ns     5 ns     350 ps, 80 ps      102.5, 9.4 ps    60.2, 7.2 ps     ``dione_lp-35``
 ``ring_clk``       5 ns        5 ns     none
 =================  ==========  =======  =================  ===============  ===============  ===============
 
@@ -279,7 +279,7 @@ there it branches with matched delay to the four partitions' clock pins, at
 the middle of their north edges, and to the top's own tree, which is balanced
 to the partitions' registers, once at placement and once more on the routed
 wires in the ECO. At SS the latest sink is the read clock of a queue macro
-(``g_queue[2]``, macro 2). The chip's spine brings ``core_clk``
+(``g_queue[0]``, macro 0). The chip's spine brings ``core_clk``
 to the pin of every unit, and the arrival at any register of a unit is the
 chip's arrival at that pin plus the unit's own figures above.
 
@@ -291,8 +291,8 @@ plus this mean, within the chip's own skew budget.
 =============  ========  ========  ========  =========================
 clock          SS        TT        FF        run
 =============  ========  ========  ========  =========================
-``core_clk``   484.5 ps  363.0 ps  295.2 ps  sign-off, ``dione_lp-33``
-``ring_clk``   214.0 ps  157.6 ps  126.4 ps  sign-off, ``dione_lp-33``
+``core_clk``   485.5 ps  363.4 ps  295.8 ps  sign-off, ``dione_lp-35``
+``ring_clk``   250.8 ps  188.4 ps  153.3 ps  sign-off, ``dione_lp-35``
 =============  ========  ========  ========  =========================
 
 The PHY clocks need no balancing at the chip, since their budgets count from
@@ -322,8 +322,8 @@ with 5% OCV:
 =======================================  ========  ========================  ==================  ===============
 figure                                   limit     SS                        FF                  run
 =======================================  ========  ========================  ==================  ===============
-transmit data-to-clock skew, per lane    +-60 ps   -56.4 to +47.3 ps         -25.3 to +18.8 ps   ``dione_lp-33``
-receive arrival spread, per lane         40 ps     24.3 to 25.2 ps           8.0 to 9.3 ps       ``dione_lp-33``
+transmit data-to-clock skew, per lane    +-60 ps   -43.1 to +36.2 ps         -25.1 to +14.3 ps   ``dione_lp-35``
+receive arrival spread, per lane         40 ps     17.5 to 18.6 ps           6.5 to 7.8 ps       ``dione_lp-35``
 =======================================  ========  ========================  ==================  ===============
 
 Every lane of the four instances meets both targets. The receive spread is
@@ -398,7 +398,7 @@ simulated with more than one unit.
 
 The ring ports take 45% of the ring period, 2,250 ps, in and out, against the
 mean ``ring_clk`` arrival. Flat timing over both levels meets hold on them
-at FF (``dione_lp-33``).
+at FF (``dione_lp-35``).
 
 Resets
 ======
@@ -433,7 +433,7 @@ logic behind it is in reset. At power-up the chip must hold every reset low
 with every clock running, and may then release them in any order. The reset
 check of "Own checks" starts from an unknown state with all resets asserted
 and releases the ring reset first, then the core reset, then the PHY resets.
-It passes on the routed netlists of ``dione_lp-33`` and ``lp_port-18``, with
+It passes on the routed netlists of ``dione_lp-35`` and ``lp_port-20``, with
 no control output unknown from 160 ns on.
 
 A core reset of one unit retrains all four of its links, and each link
@@ -461,7 +461,7 @@ pair. A chain never mixes clocks, and chains 8N to 8N+7 are partition N's.
 The kit's SDFH scan flops have only an inverted output, so a chain with an
 odd number of inverting stages gives back its input inverted. The lengths and
 inversions below are those that the scan shift check traced and shifted on
-``dione_lp-33`` with the partitions of ``lp_port-18``.
+``dione_lp-35`` with the partitions of ``lp_port-20``.
 
 ===============  ============  ===============  ========  =========  ===================
 chains           owner         clock            flops     inverted   pins
@@ -493,7 +493,7 @@ Hand-off views
 
 ``make handoff`` builds the views of each level into ``build/handoff/LEVEL/``
 (``dione_lp`` and ``lp_port``) from the level's last routed layout, which for
-the figures here is ``dione_lp-33`` on ``lp_port-18``. The chip needs the
+the figures here is ``dione_lp-35`` on ``lp_port-20``. The chip needs the
 views of ``dione_lp``. Those of ``lp_port`` serve flat timing across both
 levels, in which each partition's netlist and parasitics are read under its
 instance.
@@ -554,7 +554,7 @@ Notes on the views:
 The top's Liberty view is checked against the top's own routed timing at SS
 and FF by ``make view-check``: every setup and hold arc against the derated
 port path, and every clock-to-output and forwarded-clock arc against the
-underated one, within 8 ps. On ``dione_lp-33`` the worst difference of the
+underated one, within 8 ps. On ``dione_lp-35`` the worst difference of the
 9,752 arcs at each corner is 4.8 ps at SS and 1.3 ps at FF (the setup of
 ``rtr2_ready_in`` and ``rtr1_ready_in``), and the check's bad case, an arc changed by 20 ps, fails
 on that arc alone.
@@ -568,7 +568,7 @@ estimate:
 
 - the slack of every path that starts or ends at a macro, in sign-off and in
   flat timing,
-- the power of the unit (210.9 mW, ``dione_lp-33``) and of the partition (26.8 mW, ``lp_port-18``), and the IR
+- the power of the unit (211.2 mW, ``dione_lp-35``) and of the partition (26.9 mW, ``lp_port-20``), and the IR
   drop figures, which take the macros' power from their typical views and add
   the allowance per macro.
 
@@ -579,14 +579,17 @@ figures above therefore rest on the kit's cell libraries, not on the macros.
 Open items
 ==========
 
-These stand open at hand-off, each in the pending list with its figure
-where it is a miss.
+These stand open at hand-off. The sign-off pending list is empty; the one
+failing test stands in the testbench's pending list with its figure.
 
-- Each level misses its own share of the lane targets by under 2 ps, while
-  the unit's pins meet the targets on every lane. The partition alone reads
-  -49.9 to +46.4 ps of transmit skew on lane 2 at SS against +-48 ps
-  (``lp_port-18``), and the top adds up to 11.7 ps of receive spread and
-  +13.5 ps of transmit skew against 10 ps and +-12 ps (``dione_lp-33``).
+- A third core reset of one unit while the partner's echoes of its first are
+  still in flight is ended by those echoes, since the epoch has one bit. The
+  test that builds the case fails ("Dione-LP top-level tests", section Open
+  items). Until that is fixed, a chip should not reset a unit's core again before
+  its links have come up from the reset before; that rule has not been
+  simulated.
+- Margins: ``core_clk``'s skew over both levels is 97.5 ps against 100 at SS,
+  and hold at FF is +6.2 ps at the top and in flat timing (``dione_lp-35``).
 - Flat timing joins the levels' parasitics at the partition pins with no wire
   on the boundary nets, so its setup figures on the core ports are somewhat
   optimistic.

@@ -179,9 +179,9 @@ check fails, and the slack is then timed with ideal clocks.
 The bad case swaps one of the four second-level buffers of the partition's
 ``rx_clk`` tree, of whatever threshold flavour, for the kit's weakest delay
 cell in a copy of the netlist: ``rx_clk`` must miss its skew. On the release
-layouts that buffer is an LVT BUFx6f, and the case gives 97.7 ps of
-``rx_clk`` skew at SS against 80 (``lp_port-18``). The results of every own
-check on the release layouts are in ``runs/release_1_0.rst``; the tables
+layouts that buffer is an LVT BUFx6f, and the case gives 97.9 ps of
+``rx_clk`` skew at SS against 80 (``lp_port-20``). The results of every own
+check on the release layouts are in the run record "Release 1.0"; the tables
 below are from earlier runs.
 
 PHY views

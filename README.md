@@ -10,103 +10,109 @@ round-robin allocation, the router credit logic and the head of the register
 ring. The design has two levels: the top `dione_lp` and the partition `lp_port`,
 placed four times, with 20 SRAM macros in all.
 
-![dione_lp after its ECO stage: the placed top cells in grey, the four partitions and the twelve queue macros, dione_lp-31](runs/pictures/dione_lp_eco.png)
+<img src="runs/pictures/dione_lp_eco.png" alt="dione_lp-35, the release layout of the top after its ECO stage: the placed top cells in grey, the four partitions and the twelve queue macros" width="800">
 
-**Status: not signed off.** The partition gives SIGNOFF PASS on its last
-layout. The top's checks were run on its last layout in five parts side by
-side: every check but drc passed there, and drc had not finished when this
-landed, so no single run gives the top's verdict yet (below). What is open stands in
-`signoff/pending`, each row with its figure.
+## Release 1.0
+
+Release 1.0 is commit 869f6ff, with the layouts `lp_port-20` and
+`dione_lp-35`; the commits after it change documents and run records only.
+The release run was `make signoff` from a clean checkout of that commit,
+in a build folder that started empty: both levels give **SIGNOFF PASS** in
+their whole sign-off runs, the partition's first (27 checks) and the top's
+after it (29 checks), and the project's own checks beside them pass.
+`make handoff` ran from a second clean checkout of the same commit, whose
+layouts came out the same as the release run's, byte for byte in both DEFs.
+`runs/release_1_0.rst` has the report lines.
+
+The RTL was frozen at commit df4a434 (NUM_VC = 2).
 
 ## Targets and results
 
-Figures name the run that made them (run names are those of `runs/runs.csv`;
-sign-off figures come from the `signoff` command, the rest from the
-project's own checks). The last layouts are `lp_port-17` and `dione_lp-31`,
-both at commit 03b79de with the RTL of commit df4a434.
+Figures are from the release run, `lp_port-20` and `dione_lp-35` of commit
+869f6ff, unless a row says otherwise. Sign-off figures come from the
+`signoff` command, the rest from the project's own checks, each of which
+fails its bad case first.
 
-| target (specification) | limit | measured | run |
+| target (specification) | limit | measured | source |
 |---|---|---|---|
-| core_clk 941 ps, setup at SS with OCV | slack >= 0 | partition +35.8 ps; top +38.7 ps, every corner in both modes | sign-off, `lp_port-17`, `dione_lp-31` |
-| hold at SS, TT and FF | slack >= 0 | partition +8.6 ps; top +7.0 ps, both modes | sign-off, `lp_port-17`, `dione_lp-31` |
-| shift mode, 200 MHz | slack >= 0 | met at both levels, the top's receive lane pins under the PHY window | sign-off, `lp_port-17`, `dione_lp-31` |
-| flat timing over both levels | slack >= 0 | func setup +35.8 ps at SS, hold +25.8 ps at SS and +7.0 ps at FF; shift hold +29.6 and +7.8 ps | flat script, `dione_lp-31` |
-| throughput `bench_flit_rate_pct` | >= 58 | 58.8; single-VC run also 58.8; all twelve runs pass at NUM_VC 2, 4 and 6 | sign-off bench; `make sim-vc` |
-| cells per partition / top (planned) | 24,000 / 16,000 | 39,914 / 33,994 at NUM_VC 2 (limit 1.5 x 48,000 / 32,000) | sign-off size, `lp_port-17`, `dione_lp-31` |
-| die area | <= 95,600 um2 | 95,579 um2 (532 x 179.66 um) | sign-off goals, `dione_lp-31` |
-| blended utilization over the die | 53% | 52.7% | floorplan check, `dione_lp-31` |
-| channels between partitions | <= 12 um | 11.952 um | floorplan |
-| SLVT share | <= 35% | top 6.2%, partition 1.4%, whole unit 2.5% | `make check-slvt`, `dione_lp-31` |
-| core_clk insertion, skew over both levels | 600 ps, 100 ps | 555.8 ps and 60.7 ps at SS | flat script, `dione_lp-31` |
-| rx_clk, tx_clk insertion, skew | 350 ps, 80 ps | rx_clk 184.4 ps and 18.3 ps, tx_clk 102.6 ps and 9.2 ps at SS | flat script, `dione_lp-31` |
-| transmit data-to-clock skew at the die pins | +-60 ps | -56.4 to +47.2 ps at SS, -25.3 to +18.7 ps at FF, all 16 lanes | lane skew script, `dione_lp-31` |
-| receive arrival spread | 40 ps | 24.2 to 25.2 ps at SS, 8.0 to 9.3 ps at FF, all 16 lanes | lane skew script, `dione_lp-31` |
-| lane shares: partition at its pins | +-48 ps, 30 ps | transmit -49.9 to +46.4 ps on lane 2 at SS, **missed by 1.9 ps**; receive 13.6 to 14.6 ps | lane skew script, `lp_port-17` |
-| lane shares: top, partition pins to die pins | +-12 ps, 10 ps | transmit -8.6 to +13.4 ps, receive 11.3 to 11.8 ps at SS, **missed by 1.4 and 1.8 ps** | lane skew script, `dione_lp-31` |
-| static IR drop | 1.0% partition, 1.5% top | partition 0.63% on VDD and 0.66% on VSS; top 1.16% on VDD and 1.46% on VSS, at the partitions | sign-off, `lp_port-17`, `dione_lp-31` |
-| clock pin and signal slew | 320 ps at SS | met at both levels; worst partition output 0.214 ns at the top (0.333 ns in `dione_lp-28`) | sign-off electrical, `lp_port-17`, `dione_lp-29`, `dione_lp-31` |
-| top's timing view against its routed timing | within 8 ps | 4.8 ps at SS, 1.3 ps at FF, 9,752 arcs each | `make view-check`, `dione_lp-31` |
-| router DRC | 0 | 0 after routing and after the ECO's route, with no tear-up, in `dione_lp-29`, `-30` and `-31` | flow |
-| mutants caught, top / partition | 85% of 30, 70% of 20 | top 28/30 and 16/20, partition 28/30 and 15/20 | sign-off mutants, `dione_lp-31`, `lp_port-17` |
-| sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** (27 checks); top: **no single run yet**; every check but drc passed on `dione_lp-31`, and drc had not finished when this landed | below |
+| core_clk 941 ps, setup at SS with OCV | slack >= 0 | partition +35.9 ps; top +25.8 ps, every corner in both modes | sign-off slack |
+| hold at SS, TT and FF | slack >= 0 | partition +8.9 ps; top +6.2 ps, both modes | sign-off slack |
+| shift mode, 200 MHz | slack >= 0 | met at both levels, the top's receive lane pins under the PHY window | sign-off slack |
+| flat timing over both levels | slack >= 0 | func setup +35.9 ps at SS, hold +19.4 ps at SS and +6.2 ps at FF; shift hold +30.6 and +8.2 ps | flat script |
+| core_clk insertion and skew over both levels | 600 ps, 100 ps | 587.2 and 97.5 ps at SS, 359.4 and 65.6 ps at FF | flat script |
+| rx_clk, tx_clk insertion and skew | 350 ps, 80 ps | rx_clk 184.4 and 18.1 ps, tx_clk 102.5 and 9.4 ps at SS | flat script |
+| transmit data-to-clock skew at the die pins | +-60 ps | -43.1 to +36.2 ps at SS, -25.1 to +14.3 ps at FF, all 16 lanes | lane skew script |
+| receive arrival spread at the capture flops | 40 ps | 17.5 to 18.6 ps at SS, 6.5 to 7.8 ps at FF, all 16 lanes | lane skew script |
+| lane share of the partition, at its pins | +-48 ps, 30 ps | transmit -33.0 to +33.2 ps, receive 13.7 to 14.6 ps at SS | lane skew script |
+| lane share of the top, partition pins to die pins | +-12 ps, 10 ps | transmit -5.1 to +8.0 ps, receive 5.4 to 5.6 ps at SS | lane skew script |
+| throughput `bench_flit_rate_pct` | >= 58 | 58.8; all twelve runs pass at NUM_VC 2, 4 and 6 | sign-off bench; `make sim-vc` (commit 24bc7e4) |
+| die area | <= 95,600 um2 | 95,579 um2 (532 x 179.66 um) | sign-off goals |
+| blended utilization over the die | 53% | 52.6% | floorplan check |
+| cells per partition / top | 1.5 x 48,000 / 32,000 | 39,914 / 33,969 | sign-off size |
+| SLVT share | <= 35% | top 6.1%, partition 2.3%, whole unit 3.2% | `make check-slvt` |
+| static IR drop | 1.0% partition, 1.5% top | partition 0.63% on VDD and 0.66% on VSS; top 1.16% on VDD and 1.46% on VSS, at partition 1 | sign-off ir |
+| power at TT, workload | reported | 211.2 mW for the unit, 26.9 mW per partition | sign-off power |
+| clock pin and signal slew | 320 ps at SS | met at both levels; worst at the top 0.232 ns (`u_port0/ring_out_data[17]`) | sign-off electrical |
+| top's timing view against its routed timing | within 8 ps | 4.8 ps at SS, 1.3 ps at FF, 9,752 arcs each | `make view-check` |
+| router DRC | 0 | 0 after routing and after the ECO's route, no tear-up | flow |
+| mutants caught, top / partition | 85% of 30, 70% of 20 | top 28/30 and 16/20, partition 28/30 and 15/20 | sign-off mutants |
+| scan, reset, PHY model | pass | scan shift through all 36 chains, the reset check at both levels and the PHY loopback pass | own checks |
 
-The partition's whole sign-off on `lp_port-17` gives SIGNOFF PASS with 27
-checks passed. The top's checks ran in five parts on `dione_lp-31`, since
-the constraint audit alone takes about an hour and a half:
+## What is closed and what is open
 
-- power, ir (1.16% on VDD, 1.46% on VSS) and levels pass, with 210.8 mW;
-- lock, design, size, structure, placement, grid, macros, routing, lvs,
-  corners, parasitics, slack, electrical, equiv, rtl and crossings pass, with
-  setup +38.7 ps and hold +7.0 ps over both modes and three corners;
-- bench, coverage and mutants pass (58.8, 98.8% and 98.3%, 28/30 and 16/20),
-  and the two goals pass, the die area in one part and the throughput in the
-  other (each part reports the other's goal as unmeasured);
-- gatesim passes;
-- sdc, constrained, exceptions and clocks pass (the constraint audit, 88
-  minutes);
-- drc (195 windows) was still running when this landed, about half its
-  windows done, so it has not been judged on `dione_lp-31`. It passed on the
-  earlier layout `dione_lp-28`, which was placed and routed anew since.
+Closed: function over NUM_VC 2 to 6, the partition outputs' slew at the top,
+the receive spread, router violations at the queue macros, hold and the clock
+trees over both levels, the SLVT share, the die area, the lane targets at the
+die pins and each level's share of them, and the hand-off views.
 
-The project's own checks on `dione_lp-31`: flat timing over both levels
-passes in both modes at SS and FF and meets every clock-tree target, and the
-lane skew script meets both die-pin targets on all 32 lane corners. Scan
-shift through all 36 chains (65,579 flops), the reset check at both levels
-and the PHY loopback pass, each after its bad case failed.
+The lane shares closed in this release. The partition's lane 2 had spanned
+96.3 ps of transmit window against the 96 ps of its share: its valid bit left
+28 ps after the data, since that bit's launch flop also drove a scan chain
+wire to a flop 10 um away. Each launch flop now reaches its chain through a
+buffer of its own. The top's lane port buffers are LVT BUFx3, whose edges
+match, in place of BUFx4. `runs/lane_shares.rst` has the figures before and
+after.
 
-What is still open:
+Open:
 
-- Lane shares. The die-pin targets hold, but each level misses the share that
-  the specification gives it. Lane 2 of the partition spans 96.3 ps of
-  transmit window against the share's 96, so no delay choice centres it, and
-  the top's BUFx4 lane port buffers add 11.3 to 11.8 ps of receive spread
-  and up to +13.4 ps of transmit skew, where the shares took 9.8 ps from the
-  earlier layout.
-- The top has no single whole sign-off run on its last layout, and no
-  `make signoff` has yet run from a clean checkout on this commit.
-- Weakness: the flat timing and lane skew sessions read the partitions'
-  parasitics and the top's separately and join them at the partition pins
-  with no wire on the boundary nets (4,037 drivers unannotated). The top's
-  nets into the partitions are short except the core ports, where up to
-  9.5 fF is missed, so the flat setup figures on those ports are optimistic
-  and the hold figures pessimistic.
 - The third core reset during the first one's echoes fails (`make
-  sim-reset_third`, outside the twelve runs), as listed in
-  `doc/verification.rst`.
+  sim-reset_third`, outside the twelve runs, listed in `tb/pending`), as
+  "Dione-LP top-level tests", section Open items, gives.
+- Thin margins: core_clk's skew over both levels is 97.5 ps against 100 at
+  SS in flat timing, and hold at FF is +6.2 ps at the top and in flat timing.
+  The top's setup slack, +25.8 ps on the path from `scan_in[20]` to partition
+  2's `scan_in[4]` in func mode at SS, is below the +39.5 ps of the layouts
+  that first closed the top; it has stood near +26 ps since the clean builds
+  synthesize the top with the partition as a black box (`dione_lp-32`:
+  +26.1 ps).
+- Weakness: a clean build synthesizes the top with the partition as a black
+  box, while a synthesis of the top after the partition's layout reads the
+  partition's slow view, so the top's netlist depends on which came first.
+  `make signoff` from a clean checkout always takes the first way.
+- Weakness: flat timing and the lane skew script join the levels' parasitics
+  at the partition pins with no wire on the boundary nets (4,037 drivers
+  unannotated), so their setup figures on the core ports are somewhat
+  optimistic and their hold figures somewhat pessimistic.
+- Weakness: the partition's receive share is judged with a BUFx4 driving its
+  lane pins, slower than the top's LVT BUFx3, so that figure errs on the safe
+  side and differs from what the partition sees in the top.
 
-`runs/closure_seams.rst` has the report lines, causes and fixes of this
-round's runs.
+`runs/` holds the record of every run that decided something, and the run
+table `runs.csv`.
 
-RTL freeze: the RTL was frozen at commit 001a469 (NUM_VC = 2). Two sets of
-changes followed, each with a reason from a report: the protocol models'
-counterexamples (training epoch and echo, partner-reset actions, link up on a
-good control word, replay skipping acknowledged frames and the replay FIFO
-fill; commits 22f2e53 to 0e2eede), and two paths across the top's die in the
-routed top (reset copies and registered injection settings, f5abdba and
-df4a434). The RTL is frozen again at commit df4a434. A failure at NUM_VC 6
-came from the testbench's queue arrays, not the RTL, and needed no change.
-The die outline that the 53% gives, 532 x 179.66 um, is derived in the
-specification, section Area and outline.
+## Hand-off views
+
+`make handoff` writes, from the last layouts, into `build/handoff/<level>/`
+for both levels: GDS (the top's with the partitions merged), LEF abstract,
+Liberty at SS, TT and FF (each written with one corner loaded), the Verilog
+netlist and one with supply pins, SPEF at each corner, SDC for func and shift,
+and the lane skew table; and the PHY's black-box views into
+`build/handoff/phy/`. `make view-check` compares the top's Liberty arcs with
+its routed timing. The release's lane tables are committed as
+`runs/lane_skew_lp_port-20.csv` and `runs/lane_skew_dione_lp-35.csv`, written
+by `scripts/lane_table.py`. "Dione-LP integration notes" (in `doc/`) is the
+integration guide: outline, pins, supply, clocks, PHY timing, resets, router
+protocol, ring, scan chains and the views.
 
 ## Using the repository
 
@@ -121,11 +127,11 @@ OpenROAD, Yosys, Verilator and KLayout, as installed on the team's machines.
 | `make synth` | synthesis of both levels into `build/<level>/synth/` |
 | `make bench` | the twelve testbench runs under the sign-off harness |
 | `make sim` | the same runs in the simulator |
+| `make sim-vc` | the twelve runs at NUM_VC 2, 4 and 6 in the simulator (about 3 minutes) |
 | `make model` | the Murphi models of the protocol and the reference model's self-check (outside CI; installs `rumur` from Debian's packages if it is missing) |
 | `make place-lp_port` and so on | one layout stage of one level, restarting from the stage that changed |
-| `make sim-vc` | the twelve runs at NUM_VC 2, 4 and 6 in the simulator (about 3 minutes) |
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, and the project's own checks |
-| `make handoff` | the hand-off views of both levels from the last layouts into `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, lane skew tables, PHY views) and the check of the top's timing view; see `doc/integration.rst` |
+| `make signoff` | both levels from a clean checkout to GDS, then the partition's whole sign-off and the top's, with the project's own checks beside them (about three hours); the sign-off logs land in `build/signoff_logs` |
+| `make handoff` | the hand-off views of both levels and the check of the top's timing view (about an hour and a quarter) |
 
 `build/` holds every result and is never committed.
 
@@ -137,10 +143,10 @@ OpenROAD, Yosys, Verilator and KLayout, as installed on the team's machines.
 | `tb/` | the top-level testbench and the project's SRAM models (`tb/macros/`) |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | the layout scripts per level: setup, floorplan, pins, pdn, place, clock, route, eco |
-| `tools/` | everything that names the four tools, with their versions and steps |
-| `scripts/` | measurement scripts: floorplan and scan check, lane skew, flat timing, cell counts |
+| `tools/` | everything that names the four tools, with their versions and steps; see `tools/README.rst` |
+| `scripts/` | measurement scripts: floorplan and scan check, lane skew, flat timing, cell counts, hand-off |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
-| `model/` | the Murphi models of the link messages and the transmit pipeline (`make model`, outside CI, needs the `rumur` package) and the Python reference model |
+| `model/` | the Murphi models of the link messages and the transmit pipeline and the Python reference model |
 | `views/phy/` | the PHY's black-box views |
-| `doc/` | specification (`plan.rst`), interface, review table, verification, constraints, own checks |
-| `runs/` | the run table `runs.csv`, a record of each run that decided something, and pictures |
+| `doc/` | specification (`plan.rst`), interface, integration, review table, verification, constraints, own checks |
+| `runs/` | the run table `runs.csv`, the sign-off record `signoff.csv`, a record of each run that decided something, and pictures |
