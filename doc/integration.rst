@@ -579,8 +579,8 @@ figures above therefore rest on the kit's cell libraries, not on the macros.
 Open items
 ==========
 
-These stand open at hand-off. The sign-off pending list is empty; the one
-failing test stands in the testbench's pending list with its figure.
+These stand open at hand-off. The pending list holds one row, the failing
+test below, with its figure; no sign-off check is open.
 
 - A third core reset of one unit while the partner's echoes of its first are
   still in flight is ended by those echoes, since the epoch has one bit. The

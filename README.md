@@ -76,7 +76,7 @@ after.
 Open:
 
 - The third core reset during the first one's echoes fails (`make
-  sim-reset_third`, outside the twelve runs, listed in `tb/pending`), as
+  sim-reset_third`, outside the twelve runs, listed in `signoff/pending`), as
   "Dione-LP top-level tests", section Open items, gives.
 - Thin margins: core_clk's skew over both levels is 97.5 ps against 100 at
   SS in flat timing, and hold at FF is +6.2 ps at the top and in flat timing.
