@@ -79,7 +79,8 @@ Open:
   sim-reset_third`, outside the twelve runs, listed in `signoff/pending`), as
   "Dione-LP top-level tests", section Open items, gives.
 - Thin margins: core_clk's skew over both levels is 97.5 ps against 100 at
-  SS in flat timing, and hold at FF is +6.2 ps at the top and in flat timing.
+  SS in flat timing, and hold at FF is +6.2 ps at the top and in flat timing,
+  below the +8 ps that the first closed layouts kept.
   The top's setup slack, +25.8 ps on the path from `scan_in[20]` to partition
   2's `scan_in[4]` in func mode at SS, is below the +39.5 ps of the layouts
   that first closed the top; it has stood near +26 ps since the clean builds
