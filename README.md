@@ -15,7 +15,8 @@ placed four times, with 20 SRAM macros in all.
 ## Release 1.0
 
 Release 1.0 is commit 869f6ff, with the layouts `lp_port-20` and
-`dione_lp-35`; the commits after it change documents and run records only.
+`dione_lp-35`; the commits after it change documents, run records and the
+pending list only.
 The release run was `make signoff` from a clean checkout of that commit,
 in a build folder that started empty: both levels give **SIGNOFF PASS** in
 their whole sign-off runs, the partition's first (27 checks) and the top's
@@ -83,7 +84,8 @@ Open:
   below the +8 ps that the first closed layouts kept.
   The top's setup slack, +25.8 ps on the path from `scan_in[20]` to partition
   2's `scan_in[4]` in func mode at SS, is below the +39.5 ps of the layouts
-  that first closed the top; it has stood near +26 ps since the clean builds
+  that first closed the top; the top's worst setup has stood near +26 ps
+  since the clean builds
   synthesize the top with the partition as a black box (`dione_lp-32`:
   +26.1 ps).
 - Weakness: a clean build synthesizes the top with the partition as a black
@@ -92,7 +94,7 @@ Open:
   `make signoff` from a clean checkout always takes the first way.
 - Weakness: flat timing and the lane skew script join the levels' parasitics
   at the partition pins with no wire on the boundary nets (4,037 drivers
-  unannotated), so their setup figures on the core ports are somewhat
+  unannotated in `dione_lp-31`), so their setup figures on the core ports are somewhat
   optimistic and their hold figures somewhat pessimistic.
 - Weakness: the partition's receive share is judged with a BUFx4 driving its
   lane pins, slower than the top's LVT BUFx3, so that figure errs on the safe
