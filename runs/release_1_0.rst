@@ -145,7 +145,9 @@ The first is at SS, the second at FF; the bound is 8 ps.
 
 Continuous integration on a clean clone of commit 794dfa8 (the release's
 files and the specification's lane notes) with an empty ``HOME``: 15 passed,
-0 failed, in 1,508 s on a machine loaded with the runs above.
+0 failed, in 1,508 s on a machine loaded with the runs above; and on a clean
+clone of commit 7faae03, after the release's records and the pending list:
+15 passed, 0 failed, in 1,203 s.
 
 First release run, on an earlier machine
 ----------------------------------------
