@@ -13,10 +13,10 @@ SYNTH_LEVELS := lp_port dione_lp
 design_json = $(if $(filter dione_lp,$(1)),design.json,designs/$(1).json)
 design_files = $(if $(wildcard $(call design_json,$(1))),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_json,$(1))))
 
-# The top takes the partition's slow timing view once the layout has written
-# it, and keeps the partition as a black box until then. The view is read as
-# it stands and is no prerequisite, so that synthesis never starts a layout.
-PARTITION_SLOW_VIEW ?= build/lp_port/out/lp_port_ss.lib
+# The top keeps the partition as a black box, as in a clean build, whether or
+# not the partition's layout has written its views, so that its netlist never
+# depends on the order of the build. A trial may still name a slow view here.
+PARTITION_SLOW_VIEW ?=
 synth_views = $(if $(filter dione_lp,$(1)),$(wildcard $(PARTITION_SLOW_VIEW)))
 
 define synth_level
