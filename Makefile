@@ -69,11 +69,8 @@ CI_NEEDS_early-lp_port := place-lp_port
 CI_NEEDS_views-lp_port := place-lp_port
 CI_NEEDS_early-dione_lp := synth-dione_lp views-lp_port
 
-# The equivalence step gets ten minutes of the twenty that CI aims at. The top
-# is synthesized with the partition as a black box, whether or not the
-# partition's views are written by then.
+# The equivalence step gets ten minutes of the twenty that CI aims at.
 ci: export EQUIVALENCE_BUDGET_S = 600
-ci: export PARTITION_SLOW_VIEW =
 
 .SECONDEXPANSION:
 $(CI_DIR)/%.result: $$(addprefix $(CI_DIR)/,$$(addsuffix .result,$$(CI_NEEDS_$$*)))
