@@ -314,8 +314,15 @@ specification", section Link protocol.
   ignored.
 - After any reset the transmitter sends training blocks until the link is up.
   Each block carries a CRC-32, and a block that fails it is ignored.
-- The epoch bit of port N's blocks (payload bit 3) changes when a core reset
-  ends and at no other time. Its value after power-up is not defined.
+- The epoch of port N's blocks (payload bits 3 and 118 to 112) goes up by one
+  when a core reset ends and changes at no other time. Its value after
+  power-up is not defined. Release 1.1 added bits 118 to 112, the echo bits
+  126 to 120 and the wide-epoch bit 5 ("Dione-LP design specification",
+  section Repeated core resets), and a release 1.0 unit and a release 1.1
+  unit can share a link.
+- The round trip of a link outside the unit, from its tx pins through the
+  channel and the partner and back to its rx pins, must be below 600 ns, so
+  that no run of core resets can alias the epoch.
 
 Register ring
 =============

@@ -334,21 +334,32 @@ payload bits           field
 [0]                    core_reset: the sender's core_clk logic was reset and has not yet resynchronized
 [1]                    rx_aligned: the sender's receiver is aligned
 [2]                    reset_seen: the sender has processed the partner's core_reset flag
-[3]                    epoch: toggles as each core reset of the sender ends, cleared by no reset
-[4]                    echo epoch: with reset_seen set, the epoch of the partner's last block with core_reset set, else zero
+[3]                    epoch bit 0
+[4]                    echo epoch bit 0
+[5]                    wide epoch: set in every block of a release 1.1 unit, clear from release 1.0
 [14:8]                 expected sequence of the sender's receiver
 [16+8v +: 7]           accepted[v], v = 0 to 5: flits of VC v that the sender's receiver has delivered to its queue, cumulative, modulo 128
 [64+8v +: 7]           freed[v], v = 0 to 5: entries of VC v freed in the sender's queue, cumulative, modulo 128
+[118:112]              epoch bits 7 to 1
+[126:120]              echo epoch bits 7 to 1
 [255:224]              check: CRC-32 over P[223:0]
 all others             zero
 =====================  =============================================================
+
+The epoch is an eight-bit count of the sender's core resets. It has no reset,
+and it goes up by one, modulo 256, as each core reset of the sender ends. With
+reset_seen set, the echo epoch repeats the whole epoch of the partner's last
+block with core_reset set, and it is zero otherwise. A release 1.0 unit sends a
+one-bit epoch in bit 3, which it toggles, and echoes only bit 0 (section
+Repeated core resets).
 
 The check is the frame CRC (``zlib.crc32``) over ``P[223:0]`` taken as 28
 bytes, least significant byte first, so byte k is ``P[8k+7:8k]``. A block that
 fails the check is ignored as a whole. A change of core_reset or reset_seen is
 acted on only when two consecutive good blocks agree on the new value, so a
 single corrupted block can neither start the answer to a core reset nor clear
-a core_reset flag. reset_seen and the echo epoch are agreed as a pair. A good
+a core_reset flag. reset_seen, the echo epoch and the wide-epoch bit are
+agreed together. A good
 frame from the partner also clears the partner's agreed core_reset. An end
 sends frames only with its flag clear, and one of the two blocks in which it
 announced the cleared flag may have been lost. The rules below use these
@@ -419,7 +430,7 @@ Core reset and cut packets
 
 A core reset empties the queues and the retry state of the reset end, so the
 two ends have to agree again on sequences and credits. The reset end sets its
-core_reset flag and toggles its epoch. The partner answers as follows on
+core_reset flag and advances its epoch. The partner answers as follows on
 every good block that keeps its agreed value of that flag set. After the first
 such block the answer changes nothing, because neither end sends frames while
 the flag is set, and a second reset of the partner is not missed when none of
@@ -454,8 +465,10 @@ together:
   it arrives.
 
 The reset end clears its flag when the partner's agreed reset_seen is set with
-an echo epoch equal to its own epoch. Blocks of an earlier handshake can still
-be in flight after a reset, and their echo carries the earlier epoch. The end
+an echo epoch equal to its own epoch, in all eight bits when the agreed
+wide-epoch bit is set and in bit 0 when it is clear. Blocks of an earlier
+handshake can still be in flight after a reset, and their echo carries the
+earlier epoch. The end
 takes from the last block ``next_seq = acked =`` the expected sequence,
 ``sent[v] = accepted[v]`` and ``far_freed[v] = freed[v]``. Until then its
 receiver checks the CRC of arriving frames but takes no data, ack, nack or
@@ -465,6 +478,47 @@ state that the reset has lost.
 Packets cut at a router port are not closed by the unit. The router ends or
 discards them, as "Dione-LP interface" gives in section Ready and credit
 restart.
+
+Repeated core resets
+--------------------
+
+A core reset may come at any time, also while the handshake of an earlier one
+is still running, and the handshake must end only on an echo of the latest.
+Release 1.0 carried a one-bit epoch, so a third reset of one end had the epoch
+of the first, and echoes of the first that were still in flight ended it. In
+release 1.1 the epoch has eight bits, and a stale echo of reset r of end A can
+end a later reset n of A only when n - r is a multiple of 256.
+
+That takes 256 core resets of A while echoes of r are still in flight, and the
+links do not allow it:
+
+- Both channels are FIFOs. B echoes reset r only while A's blocks of reset r
+  are the last flagged blocks that it has received, and A sends no block of
+  reset r once reset r + 1 has begun. The last echo of r therefore reaches A
+  within one round trip after reset r + 1 begins. The round trip runs from A's
+  link logic through its transmit path, the channel, B's receive path and
+  training, the channel back and A's receive path.
+- A core reset holds a port's link logic for at least two core cycles, the
+  release of the reset synchronizer, and a reset that ends is released for at
+  least one cycle before the next can reach the same logic. Reset ends are
+  therefore at least three core cycles (2.82 ns) apart, and 256 of them take at
+  least 255 x 3 cycles, or 720 ns.
+- "Dione-LP interface", section PHY ports, allows 600 ns of round trip
+  outside the unit, and the unit's own transmit and receive paths, at most 16
+  words of FIFO and the lanes each way, add well under 100 ns. The retry
+  window of 64 frames covers 410 ns at full rate.
+
+Any number of core resets of either end, at any spacing, therefore end only on
+an echo of the latest. On a longer channel the rule still holds for up to 255
+core resets of one end within one round trip. An rx or tx reset changes no
+epoch.
+
+A release 1.0 unit and a release 1.1 unit can share a link. The 1.1 end echoes
+the 1.0 end's one-bit epoch with zeros in bits 7 to 1, which the 1.0 end does
+not read. The 1.0 end echoes bit 0 only and sends the wide-epoch bit clear, so
+the 1.1 end compares bit 0 only. Such a link keeps release 1.0's restriction
+for the core resets of both ends: a third core reset of one end while the
+partner's echoes of its first are in flight is ended by them.
 
 .. include:: protocol_models.rst
 
