@@ -322,7 +322,10 @@ specification", section Link protocol.
   unit can share a link.
 - The round trip of a link outside the unit, from its tx pins through the
   channel and the partner and back to its rx pins, must be below 600 ns, so
-  that no run of core resets can alias the epoch.
+  that no run of core resets can alias the epoch between two release 1.1
+  units. A link with a release 1.0 unit at one end keeps release 1.0's
+  restriction ("Dione-LP design specification", section Repeated core
+  resets).
 
 Register ring
 =============
@@ -618,7 +621,8 @@ core reset the links train again, and the router ports come up once
 
 A reset reaches the logic a few edges after its pin falls, because the
 register pipelines behind the synchronizers have no asynchronous reset. The
-clocks must therefore run while a reset is held.
+clocks must therefore run at their rates while a reset is held, and a reset
+pin must be held low for at least one period of its clock.
 
 - When ``core_rst_n`` falls, the top's core logic is reset from the third
   ``core_clk`` edge after it, so ``rtrR_ready_out`` falls after that edge, and

@@ -483,42 +483,72 @@ Repeated core resets
 --------------------
 
 A core reset may come at any time, also while the handshake of an earlier one
-is still running, and the handshake must end only on an echo of the latest.
-Release 1.0 carried a one-bit epoch, so a third reset of one end had the epoch
-of the first, and echoes of the first that were still in flight ended it. In
-release 1.1 the epoch has eight bits, and a stale echo of reset r of end A can
-end a later reset n of A only when n - r is a multiple of 256.
+is still running. Release 1.0 carried a one-bit epoch, so a third reset of one
+end had the epoch of the first. Echoes of the first that were still in flight
+then ended the third, and when frames had moved since the first answer, the
+reset end took a sequence and counts that the partner no longer held. In
+release 1.1 the epoch has eight bits. The rule that matters is this: the
+sequence and counts that a reset end takes when its flag clears are the
+partner's current answer, unless the partner's own core reset has begun since.
 
-That takes 256 core resets of A while echoes of r are still in flight, and the
-links do not allow it:
+The argument, for end A and its partner B:
 
-- Both channels are FIFOs. B echoes reset r only while A's blocks of reset r
-  are the last flagged blocks that it has received, and A sends no block of
-  reset r once reset r + 1 has begun. The last echo of r therefore reaches A
-  within one round trip after reset r + 1 begins. The round trip runs from A's
-  link logic through its transmit path, the channel, B's receive path and
-  training, the channel back and A's receive path.
-- A core reset holds a port's link logic for at least two core cycles, the
-  release of the reset synchronizer, and a reset that ends is released for at
-  least one cycle before the next can reach the same logic. Reset ends are
-  therefore at least three core cycles (2.82 ns) apart, and 256 of them take at
-  least 255 x 3 cycles, or 720 ns.
+- While A's flag stays set, neither end sends frames, so B's answer does not
+  change. An echo that matches A's epoch, even one of an earlier reset,
+  carries the state that B holds now.
+- B's answer changes only on a frame from A, and A sends frames only after its
+  flag has cleared. B stops echoing at the first good frame, or once it has
+  agreed that A's flag is clear. Every echo that B sent before then is in the
+  channel ahead of its later traffic, so the echoes that carry an older state
+  reach A within one round trip of A's first frame. Lost or corrupted blocks,
+  a retrain and B's agreement of two blocks only lengthen the time during
+  which B echoes a state that has not changed. If B takes a core reset of its
+  own, its flagged blocks follow in the same channel, and the partner-reset
+  actions that A takes on them replace what it took.
+- Such an echo could end a later reset of A only if its epoch came round
+  again, which takes 256 core resets of A after that frame. A core reset holds
+  a port's link logic for at least two core cycles, the release of the reset
+  synchronizer, and a reset that ends is released for at least one cycle
+  before the next reaches the same logic. The first reset therefore ends two
+  cycles after it begins, and 256 of them take at least 2 + 255 x 3 = 767
+  cycles, or 722 ns.
 - "Dione-LP interface", section PHY ports, allows 600 ns of round trip
-  outside the unit, and the unit's own transmit and receive paths, at most 16
-  words of FIFO and the lanes each way, add well under 100 ns. The retry
-  window of 64 frames covers 410 ns at full rate.
+  outside the unit. The unit's own paths add about 40 ns: the transmit FIFO of
+  16 words (20.5 ns), the crossing and lane launch (four tx edges, 5.1 ns), the
+  lane skew that the receiver accepts (three words, 3.8 ns), the rest of a
+  frame or block (5.1 ns) and the receive crossing and parse (about 5 ns).
 
-Any number of core resets of either end, at any spacing, therefore end only on
-an echo of the latest. On a longer channel the rule still holds for up to 255
-core resets of one end within one round trip. An rx or tx reset changes no
-epoch.
+This assumes that ``core_rst_n`` is held low for at least one ``core_clk``
+period, so that it resets both flops of the synchronizer, and that the clocks
+keep their rates, as "Dione-LP interface", section Resets, asks. A shorter
+pulse can give a one-cycle reset, and 256 reset ends would then fit in 480 ns.
+
+The rule also fixes the following, which release 1.0 left to the RTL:
+
+- A core reset clears the end's agreed reset_seen, echo epoch and wide-epoch
+  bit, the block held for the agreement and the values taken from the last
+  good block. The flag therefore clears only on two good blocks that arrived
+  after the end's own reset ended.
+- The agreed echo, that is reset_seen, the echo epoch and the wide-epoch bit,
+  is replaced whenever two consecutive good blocks carry the same values, also
+  when reset_seen stays set and only the echo epoch changes.
+- A block's payload is fixed when its word 0 is formed, although the epoch and
+  echo fields now lie in words 0 and 1.
+- A receiver ignores payload bits that it does not define, and it computes the
+  check over the payload as received. A release 1.0 unit does so for bits 5,
+  118 to 112 and 126 to 120.
 
 A release 1.0 unit and a release 1.1 unit can share a link. The 1.1 end echoes
 the 1.0 end's one-bit epoch with zeros in bits 7 to 1, which the 1.0 end does
 not read. The 1.0 end echoes bit 0 only and sends the wide-epoch bit clear, so
 the 1.1 end compares bit 0 only. Such a link keeps release 1.0's restriction
-for the core resets of both ends: a third core reset of one end while the
-partner's echoes of its first are in flight is ended by them.
+for the core resets of both ends. An end that cleared its flag, went up and
+had frames accepted, and then takes two more core resets within one round
+trip, can clear its flag on the partner's echoes of the earlier reset. It then
+takes a stale expected sequence and stale accepted counts, frames sent from
+there are dropped as behind until the partner's ack passes them, and those
+flits are lost without a count. A chip that mixes the releases must not reset
+a unit's core twice within a round trip of the link coming up.
 
 .. include:: protocol_models.rst
 
