@@ -14,25 +14,34 @@ Message model
 
 Each end has a sender (sequence, window, retry buffer, replay, far-end credits, credit field), a
 receiver (expected sequence, nack state, accepted and freed counts, VC queue with reserved and
-shared entries, open packets, poisoned tails) and the training rules with the core-reset flag and
-its echo. End 0 carries router traffic. End 1 sends only idle frames and blocks, which carry the acks,
-nacks and credits back under the same rules. Each channel is a FIFO of whole frames and blocks.
+shared entries, open packets, poisoned tails) and the training rules with the core-reset flag, its
+epoch and the echo. End 0 carries router traffic. End 1 sends only idle frames and blocks, which
+carry the acks, nacks and credits back under the same rules. Each channel is a FIFO of whole frames
+and blocks.
 
-=================================== ======================= =====================
-size                                ``link_messages``       ``link_messages_pool``
-=================================== ======================= =====================
-VCs, queue entries, reserved each   1, 2, 1                 2, 3, 1
-slots per frame                     2                       1
-sequence modulus, window            4, 2 frames             4, 2 frames
-count modulus                       4                       4
-messages in flight each way         2                       1
-faults and resets per run           1 of any kind           1 core reset
-packets                             1 or 2 flits            1 or 2 flits
-=================================== ======================= =====================
+=================================== ==================== ====================== ==========================
+size                                ``link_messages``    ``link_messages_pool`` ``link_messages_resets``
+=================================== ==================== ====================== ==========================
+VCs, queue entries, reserved each   1, 2, 1              2, 3, 1                1, 2, 1
+slots per frame                     2                    1                      2
+sequence modulus, window            4, 2 frames          4, 2 frames            4, 2 frames
+count modulus                       4                    4                      4
+flit serial modulus                 8                    8                      16
+epoch modulus                       3                    3                      3
+messages in flight each way         2                    1                      2
+faults and resets per run           1 of any kind        1 core reset           3 core resets, at most
+                                                                                2 at one end
+packets                             1 or 2 flits         1 or 2 flits           1 or 2 flits
+=================================== ==================== ====================== ==========================
 
 The channel can corrupt a frame (CRC error), lose a frame or block, or lose a word, after which
 every frame fails its CRC until the receiver retrains. Any end can take an rx reset, a tx reset or
 a core reset. The replay timer may expire at any time while frames are unacknowledged.
+
+The resets run has no channel faults and no rx or tx resets, and its three core resets come at any
+time, also during the handshake of an earlier reset. Both ends leave a core reset at the start of
+every run, so an end with two resets of the budget is reset three times, and the partner's echoes of
+the first can still be in flight at the third.
 
 The model checks:
 
@@ -43,7 +52,36 @@ The model checks:
 * a good control word never carries an ack outside the sender's window, and the expected
   sequence announced at link up lies in the window,
 * where both ends are up, the receiver's expected sequence lies in the sender's window,
+* a reset end clears its flag only on an echo of its latest core reset,
 * a state with no rule enabled is an error (deadlock).
+
+For the echo check every block carries the reset number of its sender (core resets since the start)
+and, with ``reset_seen``, the number of the reset that it echoes. The design sends neither.
+
+Epoch modulus
+~~~~~~~~~~~~~
+
+The model counts the epoch modulo ``EPOCH_MOD``, which is 256 in the RTL. The protocol uses an
+epoch only to copy it into an echo and to compare an agreed echo with the end's own epoch. Let reset
+``n`` of an end meet an echo of its reset ``r``. The epochs are equal exactly when ``n - r`` is a
+multiple of the modulus. If fewer than ``M`` resets of one end can end while echoes of an earlier
+one are in flight, equal epochs therefore mean the same reset, and the protocol behaves as it would
+with an unbounded reset number. The echo check above asserts just that, so it fails exactly when
+the modulus is too small for the reset budget.
+
+The resets run needs ``M = 3``, because with the reset at the start one end has three resets and
+``n - r`` is at most 2. The copies epoch_one_bit and epoch_wrap show that the check fails as soon
+as the modulus is too small: modulo 2 (release 1.0) with the same budget, and modulo 3 with three
+resets of one end besides the first. The result carries to 256 under the bound that section
+Repeated core resets derives. An echo that carries a state the partner no longer holds reaches the
+end within one round trip of the end's first frame after its flag cleared, about 640 ns at most
+with the 600 ns that the interface allows outside the unit. Resets of one end end at least three
+core cycles apart, so the 256th reset after that frame ends 767 cycles (722 ns) after it at the
+earliest, when no such echo is left.
+
+This argument covers the modulus only. That more resets add no other behaviour is reasoned, not
+run: a reset puts the end's own state back to its reset state, so only the partner's state and the
+messages in flight carry over, and the channel depth bounds those.
 
 Transmit pipeline model
 -----------------------
@@ -70,13 +108,16 @@ Results
 =========================== ============ ======== =========
 run                         states       time     result
 =========================== ============ ======== =========
-``link_messages``           4,368,226    105 s    no error
-``link_messages_pool``      6,081,348    213 s    no error
-``tx_pipeline``             10,830,591   101 s    no error
+``link_messages``           4,368,226    95 s     no error
+``link_messages_pool``      6,081,348    201 s    no error
+``link_messages_resets``    4,632,321    111 s    no error
+``tx_pipeline``             10,830,591   103 s    no error
 =========================== ============ ======== =========
 
-Times are for four threads and exclude the C compile, which takes up to four minutes for the
-message model. The pool run is close to the five-minute limit that ``make model`` enforces.
+The figures are from one ``make model`` run after the epoch became a counter. The first two runs
+kept their state counts. Times are for four threads and exclude the C compile, which takes up to
+four minutes for the message model. The pool run is close to the five-minute limit that
+``make model`` enforces.
 
 Checks seen to fail
 -------------------
@@ -84,22 +125,42 @@ Checks seen to fail
 ``make model-faults`` runs each model copy below, with one rule put back as it stood before the
 models or one check weakened, and passes only when the copy reports an error.
 
-============== ============================================================ ==========================================
-copy           change                                                       error reported
-============== ============================================================ ==========================================
-pool_tail      poisoned tail on any free queue entry (pool run)             VC queue overflow
-stale_echo     echo taken without its epoch                                 expected sequence outside the window
-partner_block  partner-reset actions keep earlier blocks                    announced sequence outside the window
-any_training   reset end counts blocks before its echo (two faults)         announced sequence outside the window
-credit_check   far-end credit test one entry optimistic (pool run)          VC queue overflow
-window         frame takes flits with the window full (pool run)            retry buffer index out of range
-replay_start   replay starts at the registered point after an ack freed it  replayed flit differs from the first
-replay_reserve replay words keep only to the FIFO depth                     transmit FIFO overflow
-replay_stop    builder starts new frames during a replay                    replayed word inside a frame being closed
-============== ============================================================ ==========================================
+==================== ============================================================ ==========================================
+copy                 change                                                       error reported
+==================== ============================================================ ==========================================
+pool_tail            poisoned tail on any free queue entry (pool run)             VC queue overflow
+stale_echo           echo taken without its epoch                                 flag cleared by an echo of an earlier reset
+partner_block        partner-reset actions keep earlier blocks                    announced sequence outside the window
+any_training         reset end counts blocks before its echo (two faults)         announced sequence outside the window
+credit_check         far-end credit test one entry optimistic (pool run)          VC queue overflow
+window               frame takes flits with the window full (pool run)            retry buffer index out of range
+epoch_one_bit        epoch modulo 2, as in release 1.0 (resets run)               flag cleared by an echo of an earlier reset
+epoch_one_bit_window epoch modulo 2 and no echo check (resets run)                expected sequence outside the window
+epoch_wrap           three resets of one end besides the first (resets run)       flag cleared by an echo of an earlier reset
+replay_start         replay starts at the registered point after an ack freed it  replayed flit differs from the first
+replay_reserve       replay words keep only to the FIFO depth                     transmit FIFO overflow
+replay_stop          builder starts new frames during a replay                    replayed word inside a frame being closed
+==================== ============================================================ ==========================================
 
 In the one-VC run the two queue entries bind before the window of two frames, so the window limit
 is exercised only in the pool run.
+
+The epoch copies fail as follows, with end 0 as the reset end and reset 0 as the one at the start:
+
+* epoch_one_bit (98 states). End 1 receives end 0's block of reset 0 and answers with an echo of
+  epoch 1. End 0 is reset twice before that block arrives, so its epoch is 1 again, and the echo
+  of reset 0 ends the handshake of reset 2. This is the case of the testbench run reset_third.
+* epoch_wrap (1,016 states). The same with the epoch modulo 3 and three resets of end 0 before the
+  echo arrives.
+* epoch_one_bit_window (84,814 states). End 0's handshake of reset 0 ends on the first of two echo
+  blocks from end 1. End 0 goes up and sends a frame of two flits, which end 1 accepts. End 0 is
+  then reset twice before the second echo block arrives. That block still carries end 1's expected
+  sequence from before the frame, and it ends the handshake of reset 2. End 0 goes up one frame
+  behind end 1, which has seen no block of either reset and stays up. The stale echo thus does
+  harm that the protocol's own checks see, also without the echo check.
+
+Since the echo check was added, stale_echo stops at it, when reset 1 of end 1 ends on end 0's echo
+of its reset 0. Before the check, this copy reported an expected sequence outside the window.
 
 Findings and decisions
 ----------------------
@@ -146,6 +207,20 @@ below are part of the specification.
    replay is issued in stage 1 without a test, and every later replay word keeps to the normal fill
    of 8 words, counting the words in the replay pipe. The reserve of 8 then takes a frame being
    closed and the first words of the next request.
+#. **Repeated core reset** (release 1.1). With the one-bit epoch of rule 1, a third core reset of
+   one end while the partner's echoes of the first are still in flight has the epoch of the first,
+   and those echoes end its handshake (copies epoch_one_bit and epoch_one_bit_window, testbench
+   run reset_third). Decision: the epoch (``EPOCH_W`` = 8) is a counter with no reset that counts
+   up by one, modulo 256, as each core reset of the sender ends. Bit 0 stays in payload bit 3 and
+   bits 7:1 go in bits 118:112. The echo repeats the partner's whole epoch, bit 0 in bit 4 and bits
+   7:1 in bits 126:120, and is zero without ``reset_seen``. Payload bit 5 (wide epoch) is set in
+   every block of a release 1.1 end. ``reset_seen``, the echo epoch and the wide-epoch bit are
+   agreed together on two consecutive good blocks. A reset end clears its flag when the agreed
+   ``reset_seen`` is set and the agreed echo equals its own epoch, in all eight bits when the
+   agreed wide-epoch bit is set and in bit 0 when it is clear. A stale echo can then end a later
+   handshake only after 256 resets of one end within one round trip, which the bound under Epoch
+   modulus rules out. A release 1.0 partner sends zeros in bits 118:112 and no wide-epoch bit, so
+   on such a link both ends compare bit 0 only and keep the restriction of release 1.0.
 
 Two rules of training had to be decided before the model could be written. They come from
 working the cases by hand, not from a counterexample:
@@ -162,7 +237,7 @@ Rules in the RTL
 ----------------
 
 We checked each rule against the RTL after the models were written. Four already held, and the
-others were built in at the commits below.
+others up to rule 8 were built in at the commits below. Rule 9 is not yet in the RTL.
 
 ================ ========================= ===================================================================
 rule             status                    where in the RTL
@@ -183,6 +258,8 @@ rule             status                    where in the RTL
                                            the timer waits out an advancing ack, so stage 1 starts at the
                                            current ``acked``
 8 first word     built in at 0e2eede       ``lp_tx_replay`` ``budget_ok``
+9 wide epoch     open                      the RTL keeps the one-bit epoch of rule 1, and run reset_third
+                                           fails on it
 training, drop   built in at d18f386       ``lp_tx_link`` ``down_event``, without the grace count
 training, up     built in at d18f386       ``lp_tx_link`` ``up_go`` and ``partner_frame_after_block``,
                  and 5f6c60c               ``lp_rx_link`` ``partner_expected``
@@ -213,9 +290,16 @@ Modelling choices
   that case, or a credit lost with a corrupted frame never returns.
 * Router flits are made when the frame builder takes them. A partly sent packet's remaining flit
   is dropped at once when the partner is reset.
-* A core reset is assumed not to come while the handshake of the previous one is still running.
-  With a one-bit epoch, a second reset in that time can take an echo of the first. This is a
-  weakness of the chosen rule.
+* In the first two runs a core reset comes only while the end's flag is clear, as one fault of
+  the budget. The resets run drops that limit for its three resets.
+* Blocks carry reset numbers for the echo check alone. The epoch starts at zero in the model, while
+  the RTL's has no reset. Since the protocol only compares epochs for equality, the start value
+  does not matter.
+* The first resets run reported a flit repeated or out of order. End 1 was reset twice and end 0
+  once before end 1 took any flit, and the loss that the scoreboard allowed grew to eight serials,
+  the whole modulus, so the next flit looked like a repeat. Each reset can add up to four serials
+  to that loss, and traffic runs at most three ahead of it, so the resets run counts serials
+  modulo 16.
 * In the pipeline model, the link side reads at least one word in any two core cycles. The real
   rate is 0.74 words per cycle, and a read side that stops altogether overflows any FIFO.
 * In the pipeline model, acks arrive only when no replay runs or waits.
@@ -223,8 +307,19 @@ Modelling choices
 What the models leave out
 -------------------------
 
-* More than one fault or reset per run in the message model, and more than three replay requests
-  per run in the pipeline model. Larger budgets ran past five minutes.
+* More than one fault or reset per run in the message model, except the three core resets of the
+  resets run, and more than three replay requests per run in the pipeline model. Larger budgets
+  ran past five minutes.
+* Channel faults, rx resets and tx resets during a core-reset handshake, and any of them together
+  with repeated core resets. The resets run has core resets only. Three core resets with one rx or
+  tx reset, or with one fault of any kind, ran past five minutes.
+* More than two core resets of one end besides the first. A single run with four, three of them
+  at one end and the epoch modulo 4, reported no error but came too close to the five-minute limit
+  to be kept, so the bound for 256 rests on the argument under Epoch modulus.
+* A link of a release 1.0 end and a release 1.1 end. Both ends then compare bit 0 only, which is
+  the epoch_one_bit copy, so it was not modelled apart.
+* The agreement of two blocks on the echo. The model takes the echo from one block, which lets
+  more stale echoes through than the design does.
 * Two VCs together with channel faults, rx and tx resets and two slots per frame. The pool run has
   two VCs with a core reset only.
 * Traffic in both directions at once (end 1 sends no flits).
@@ -264,6 +359,9 @@ second replay request inside a replayed frame, which goes out as an idle frame  
 CRC error on an idle frame with traffic in one direction only (R6)                                 idle_crc
 lost word, so frames fail their CRC until the link retrains                                        lane_errors
 credit field lost with a corrupted frame while no freed count changes afterwards                   credits
+two more core resets of one end before the partner's echo of the first, which then ends nothing    reset_third
+handshake ends on the first of two echoes, a frame is taken, two resets come before the second     reset_burst
+256 core resets of one end three cycles apart while the partner still echoes the first             reset_burst
 ================================================================================================== ===========
 
 SECDED code

@@ -12,6 +12,9 @@ const
   BAD_CRC_LIMIT: 2;
   SENDERS: 1;                               -- ends 0 .. SENDERS-1 carry router traffic
   FAULTS: 1;                                -- channel faults and resets in one run
+  CORE_RESETS: 0;                           -- further core resets, also during a handshake
+  CORE_RESETS_EACH: 2;                      -- of those, at most this many at one end
+  EPOCH_MOD: 3;                             -- 256 in the RTL
 
 type
   Side: 0..1;
@@ -22,6 +25,8 @@ type
   Count: 0..COUNT_MOD-1;
   Serial: 0..SERIAL_MOD-1;
   RetryIndex: 0..WINDOW-1;
+  Epoch: 0..EPOCH_MOD-1;
+  ResetNumber: 0..FAULTS + CORE_RESETS;     -- core resets of one end since the start
 
   Flit: record
     vc: Vc;
@@ -42,8 +47,10 @@ type
 
   Block: record
     core_reset: boolean;
-    epoch: boolean;
-    echo_epoch: boolean;
+    epoch: Epoch;
+    echo_epoch: Epoch;
+    reset_number: ResetNumber;              -- checks only
+    echo_reset_number: ResetNumber;         -- checks only
     rx_aligned: boolean;
     reset_seen: boolean;
     expected: Seq;
@@ -80,9 +87,11 @@ type
     far_freed: array[Vc] of Count;
     reported: array[Vc] of Count;
     core_reset_flag: boolean;
-    epoch: boolean;                         -- toggles at every core reset and is not reset by it
+    epoch: Epoch;                           -- counts core resets and is not reset by them
+    reset_number: ResetNumber;              -- checks and reset budget
     partner_flag_seen: boolean;             -- last block had core_reset = 1
-    partner_epoch: boolean;                 -- epoch of that block
+    partner_epoch: Epoch;                   -- epoch of that block
+    partner_reset_number: ResetNumber;      -- checks only
 
     -- receiver
     rx_aligned: boolean;
@@ -107,6 +116,7 @@ type
 
 var
   faults_left: 0..FAULTS;
+  core_resets_left: 0..CORE_RESETS;
   port: array[Side] of Port;
   channel: array[Side] of Channel;          -- channel[e] carries what end e sends
 
@@ -489,14 +499,19 @@ begin
   port[e].partner_flag_seen := b.core_reset;
   if b.core_reset then
     port[e].partner_epoch := b.epoch;
+    port[e].partner_reset_number := b.reset_number;
     handle_partner_reset(e, b);
   else
     undefine port[e].partner_epoch;
+    undefine port[e].partner_reset_number;
   end;
 
   -- Blocks sent before this end's reset can still be in flight and echo an earlier event, so the
-  -- echo counts only with this event's epoch.
+  -- echo counts only with this event's epoch. The reset numbers are not sent by the design. They
+  -- show whether the echo answers this very reset, which fails once EPOCH_MOD resets of one end
+  -- meet the echoes of the first.
   if port[e].core_reset_flag & b.reset_seen & b.echo_epoch = port[e].epoch then
+    assert b.echo_reset_number = port[e].reset_number "core-reset flag cleared by an echo of an earlier reset";
     port[e].core_reset_flag := false;
     port[e].next_seq := b.expected;
     port[e].acked := b.expected;
@@ -538,9 +553,10 @@ begin
   port[e].next_seq := 0;
   port[e].acked := 0;
   port[e].core_reset_flag := true;
-  port[e].epoch := !port[e].epoch;
+  port[e].epoch := (port[e].epoch + 1) % EPOCH_MOD;
   port[e].partner_flag_seen := false;
   undefine port[e].partner_epoch;
+  undefine port[e].partner_reset_number;
 
   port[e].rx_aligned := false;
   port[e].expected := 0;
@@ -672,7 +688,8 @@ begin
     for i: 0..CHANNEL_DEPTH-1 do
       undefine channel[e].entry[i];
     end;
-    port[e].epoch := false;
+    port[e].epoch := 0;
+    port[e].reset_number := 0;
     for v: Vc do
       port[e].source_serial[v] := 0;
       port[e].check_serial[v] := 0;
@@ -688,6 +705,7 @@ begin
     end;
   end;
   faults_left := FAULTS;
+  core_resets_left := CORE_RESETS;
   normalize();
 end;
 
@@ -704,9 +722,15 @@ ruleset e: Side do
     undefine m.frame;
     m.block.core_reset := port[e].core_reset_flag;
     m.block.epoch := port[e].epoch;
+    m.block.reset_number := port[e].reset_number;
     m.block.rx_aligned := port[e].rx_aligned;
     m.block.reset_seen := port[e].partner_flag_seen & !exists v: Vc do port[e].poison_pending[v] end;
-    m.block.echo_epoch := (m.block.reset_seen ? port[e].partner_epoch : false);
+    m.block.echo_epoch := (m.block.reset_seen ? port[e].partner_epoch : 0);
+    if m.block.reset_seen then
+      m.block.echo_reset_number := port[e].partner_reset_number;
+    else
+      undefine m.block.echo_reset_number;
+    end;
     m.block.expected := port[e].expected;
     for v: Vc do
       m.block.accepted[v] := port[e].accepted[v];
@@ -928,12 +952,24 @@ ruleset e: Side do
     normalize();
   end;
 
-  -- A core reset is assumed not to come while the handshake of the previous one is still running.
+  -- A core reset of the fault budget comes only after the handshake of the previous one.
   rule "core reset"
     faults_left > 0 & !port[e].core_reset_flag
   ==>
   begin
     faults_left := faults_left - 1;
+    port[e].reset_number := port[e].reset_number + 1;
+    reset_core(e);
+    normalize();
+  end;
+
+  -- These may also come during the handshake of an earlier reset, while its echoes are in flight.
+  rule "core reset at any time"
+    core_resets_left > 0 & port[e].reset_number < CORE_RESETS_EACH
+  ==>
+  begin
+    core_resets_left := core_resets_left - 1;
+    port[e].reset_number := port[e].reset_number + 1;
     reset_core(e);
     normalize();
   end;

@@ -14,7 +14,14 @@ MODEL_POOL_EDITS := -e 's/^  NUM_VC: 1;/  NUM_VC: 2;/' -e 's/^  SLOTS: 2;/  SLOT
 	-e 's/^  VCQ_DEPTH: 2;/  VCQ_DEPTH: 3;/' -e 's/^  CHANNEL_DEPTH: 2;/  CHANNEL_DEPTH: 1;/' \
 	-e '/rule "\(CRC error\|frame or block lost\|word lost\|rx reset\|tx reset\)"/{n;s/faults_left > 0/false/}'
 
-MODEL_RUNS := link_messages link_messages_pool tx_pipeline
+# The resets run has three core resets at any time, at most two of them at one end, and no other
+# fault. With the reset at the start, that is three resets of one end, so a stale echo of the
+# first can meet the third, which an epoch modulo 3 still tells apart. Serials count modulo 16,
+# because the loss that three resets allow before the receiver takes a flit can span more than 8.
+MODEL_RESETS_EDITS := -e 's/^  FAULTS: 1;/  FAULTS: 0;/' -e 's/^  CORE_RESETS: 0;/  CORE_RESETS: 3;/' \
+	-e 's/^  SERIAL_MOD: 8;/  SERIAL_MOD: 16;/'
+
+MODEL_RUNS := link_messages link_messages_pool link_messages_resets tx_pipeline
 
 .PHONY: model model-faults vectors
 model: $(addprefix $(MODEL_BUILD)/,$(addsuffix .pass,$(MODEL_RUNS))) $(MODEL_BUILD)/lp_ref.pass
@@ -27,6 +34,11 @@ $(MODEL_BUILD)/link_messages_pool.m: model/link_messages.m
 	mkdir -p $(MODEL_BUILD)
 	sed $(MODEL_POOL_EDITS) $< > $@
 	grep -q '^  NUM_VC: 2;' $@
+
+$(MODEL_BUILD)/link_messages_resets.m: model/link_messages.m
+	mkdir -p $(MODEL_BUILD)
+	sed $(MODEL_RESETS_EDITS) $< > $@
+	grep -q '^  CORE_RESETS: 3;' $@
 
 $(MODEL_BUILD)/tx_pipeline.m: model/tx_pipeline.m
 	mkdir -p $(MODEL_BUILD)
@@ -55,13 +67,17 @@ $(MODEL_BUILD)/lp_ref.pass: model/lp_ref.py
 # SEEN TO FAIL
 # Each edit puts back one rule as it stood before the models were run, or weakens one check, and
 # its run must report an error.
-MODEL_FAULTS := pool_tail stale_echo partner_block any_training credit_check window
+MODEL_FAULTS := pool_tail stale_echo partner_block any_training credit_check window \
+	epoch_one_bit epoch_one_bit_window epoch_wrap
 MODEL_FAULT_pool_tail := -e 's/port\[e\].poison_pending\[v\] & queue_ok(e, v)/port[e].poison_pending[v] \& queue_total(e) < VCQ_DEPTH/' $(MODEL_POOL_EDITS)
 MODEL_FAULT_stale_echo := -e 's/b.reset_seen & b.echo_epoch = port\[e\].epoch then/b.reset_seen then/'
 MODEL_FAULT_partner_block := -e '/^procedure handle_partner_reset/,/^end;/s/^  enter_training(e);$$/  port[e].link_up := false;/'
 MODEL_FAULT_any_training := -e 's/!b.core_reset & !port\[e\].link_up & !port\[e\].core_reset_flag then/!b.core_reset \& !port[e].link_up then/' -e 's/^  FAULTS: 1;/  FAULTS: 2;/'
 MODEL_FAULT_credit_check := -e 's/return used < VCQ_RESERVED | shared < VCQ_SHARED;/return used <= VCQ_RESERVED | shared < VCQ_SHARED;/' $(MODEL_POOL_EDITS)
 MODEL_FAULT_window := -e 's/if seq_distance(port\[e\].next_seq, port\[e\].acked) >= WINDOW then/if seq_distance(port[e].next_seq, port[e].acked) > WINDOW then/' $(MODEL_POOL_EDITS)
+MODEL_FAULT_epoch_one_bit := -e 's/^  EPOCH_MOD: 3;/  EPOCH_MOD: 2;/' $(MODEL_RESETS_EDITS)
+MODEL_FAULT_epoch_one_bit_window := -e '/echo of an earlier reset/d' $(MODEL_FAULT_epoch_one_bit)
+MODEL_FAULT_epoch_wrap := -e 's/^  CORE_RESETS_EACH: 2;/  CORE_RESETS_EACH: 3;/' $(MODEL_RESETS_EDITS)
 
 MODEL_PIPE_FAULTS := replay_start replay_reserve replay_stop
 MODEL_FAULT_replay_start := -e 's/^  start := (seq_distance(from, acked) < seq_distance(next_seq, acked) ? from : acked);/  start := from;/'
