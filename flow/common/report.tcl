@@ -1,7 +1,7 @@
 set level $::env(LEVEL)
 set stage $::env(STAGE)
 set mode $::env(MODE)
-set build_dir build/$level
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 set_thread_count 4
 
 source flow/common/liberty.tcl

@@ -1,7 +1,7 @@
 set level $::env(LEVEL)
 set stage $::env(STAGE)
-set build_dir build/$level
-set stages {floorplan pins pdn place clock route eco}
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
+set stages {floorplan pins pdn place clock route eco patch}
 
 set_thread_count 4
 
@@ -29,7 +29,7 @@ if {$stage eq "floorplan"} {
   link_design $level
 } else {
   set previous [lindex $stages [expr {[lsearch -exact $stages $stage] - 1}]]
-  read_db $build_dir/$previous.odb
+  read_db [expr {[info exists ::env(STAGE_INPUT)] ? $::env(STAGE_INPUT) : "$build_dir/$previous.odb"}]
 }
 
 source flow/common/checks.tcl

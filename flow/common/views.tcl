@@ -1,6 +1,6 @@
 set level $::env(LEVEL)
 set corner $::env(CORNER)
-set build_dir build/$level
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 file mkdir $build_dir/out
 
 # One corner per session, since a second corner's libraries would lend the view
