@@ -18,9 +18,14 @@ SIGNOFF_CORES := 4
 bench:
 	signoff run signoff/dione_lp.toml -j $(SIGNOFF_CORES) --only design,bench --out build/signoff_bench/dione_lp
 
-.PHONY: $(addprefix function-,$(LEVELS))
-$(addprefix function-,$(LEVELS)): function-%:
+# Release 1.1's configurations read the patched copy of the sources.
+FUNCTION_CONFIGS := $(LEVELS) $(addsuffix _eco,$(LEVELS))
+
+.PHONY: $(addprefix function-,$(FUNCTION_CONFIGS))
+$(addprefix function-,$(FUNCTION_CONFIGS)): function-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff_function/$*
+
+$(addprefix function-,$(addsuffix _eco,$(LEVELS))): eco-designs
 
 # EARLY SIGN-OFF
 # The partition is judged on its placed DEF once the layout has one. The top is
@@ -56,10 +61,12 @@ check-slvt-lp_port:
 CI_DIR := build/ci
 CI_JOBS := 6
 
-CI_STEPS := tools-present function-lp_port function-dione_lp check-cases synth-lp_port synth-dione_lp \
+CI_STEPS := tools-present eco-designs function-lp_port_eco function-dione_lp_eco check-cases synth-lp_port synth-dione_lp \
 	equivalence-dione_lp place-lp_port equivalence-layout-lp_port check-slvt-lp_port floorplan-check \
 	early-lp_port views-lp_port early-dione_lp
 
+CI_NEEDS_function-lp_port_eco := eco-designs
+CI_NEEDS_function-dione_lp_eco := eco-designs
 CI_NEEDS_equivalence-dione_lp := synth-dione_lp
 CI_NEEDS_place-lp_port := synth-lp_port
 CI_NEEDS_equivalence-layout-lp_port := place-lp_port
@@ -109,22 +116,31 @@ ci:
 # past a failed check.
 SIGNOFF_TOP_CORES := 8
 
-.PHONY: signoff
-signoff: synth eco-lp_port eco-dione_lp gds-lp_port gds-dione_lp
+# partition configuration, top configuration, own checks
+define signoff_release
 	@mkdir -p build/signoff_logs; status=0; \
-	( signoff run signoff/lp_port.toml -j $(SIGNOFF_CORES) > build/signoff_logs/lp_port.log 2>&1; \
-	  echo $$? > build/signoff_logs/lp_port.status; \
-	  signoff run signoff/dione_lp.toml -j $(SIGNOFF_TOP_CORES) > build/signoff_logs/dione_lp.log 2>&1; \
-	  echo $$? > build/signoff_logs/dione_lp.status ) & levels=$$!; \
-	$(MAKE) --no-print-directory -k own-sim-checks || status=1; \
-	$(MAKE) --no-print-directory -k own-layout-checks || status=1; \
+	( signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) > build/signoff_logs/$(1).log 2>&1; \
+	  echo $$? > build/signoff_logs/$(1).status; \
+	  signoff run signoff/$(2).toml -j $(SIGNOFF_TOP_CORES) > build/signoff_logs/$(2).log 2>&1; \
+	  echo $$? > build/signoff_logs/$(2).status ) & levels=$$!; \
+	$(MAKE) --no-print-directory -k $(3) || status=1; \
 	wait $$levels; \
-	for level in $(LEVELS); do \
-		cat build/signoff_logs/$$level.log; \
-		test "`cat build/signoff_logs/$$level.status`" = 0 || status=1; \
+	for name in $(1) $(2); do \
+		cat build/signoff_logs/$$name.log; \
+		test "`cat build/signoff_logs/$$name.status`" = 0 || status=1; \
 	done; \
 	exit $$status
+endef
+
+# Release 1.1: release 1.0 rebuilt, the functional ECO on its partition, and
+# the ECO's configurations, with the own checks on the ECO'd layouts.
+.PHONY: signoff signoff-1.0
+signoff: synth eco-lp_port eco-dione_lp gds-lp_port gds-dione_lp eco-synth eco-designs eco-layout
+	$(call signoff_release,lp_port_eco,dione_lp_eco,eco-own-checks)
+
+signoff-1.0: synth eco-lp_port eco-dione_lp gds-lp_port gds-dione_lp
+	$(call signoff_release,lp_port,dione_lp,own-sim-checks own-layout-checks)
 
 .PHONY: clean
 clean:
-	rm -rf $(addprefix build/,$(LEVELS)) build/signoff build/signoff_logs build/signoff_bench build/signoff_function build/signoff_early $(CI_DIR) build/handoff build/handoff_check
+	rm -rf $(addprefix build/,$(LEVELS)) build/eco build/signoff build/signoff_logs build/signoff_bench build/signoff_function build/signoff_early $(CI_DIR) build/handoff build/handoff_check
