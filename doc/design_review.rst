@@ -83,7 +83,7 @@ named, each figure with its run.
      - high
      - Training carries the core_reset flag, the expected sequence and the accepted counts. The partner drops its window, and the reset end takes its counts from the partner.
      - reset_core, reset_phy (rx reset with a full queue), training (wrapped window), message model
-     - Passing in all three runs, which now hold the two R8 cases taken from the protocol models. Port 3's queue held 128 flits across its rx reset with the partner's outstanding counts unchanged, and the unit was reset with partner 3's window at 108 to 1. The message model (``link_messages``, sequence modulo 4, window of 2 frames) takes one rx, tx or core reset per run and checks that every announced sequence lies in the window at link up and that the counts taken in training never overfill the queue, with no error. Its counterexamples of a core reset decided rules 1 to 4. The stale echo and the partner reset were built into the RTL at commits 22f2e53 and 6d5c94e, the other two already held, and the training rule for a link up on a good control word, with that word's ack as the announced sequence, went in at commits d18f386 and 5f6c60c ("Dione-LP design specification", section Protocol models, Rules in the RTL). A third core reset of one end while echoes of the first are still in flight is built neither in the model nor in the testbench, because the epoch has one bit.
+     - Passing in all three runs, which now hold the two R8 cases taken from the protocol models. Port 3's queue held 128 flits across its rx reset with the partner's outstanding counts unchanged, and the unit was reset with partner 3's window at 108 to 1. The message model (``link_messages``, sequence modulo 4, window of 2 frames) takes one rx, tx or core reset per run and checks that every announced sequence lies in the window at link up and that the counts taken in training never overfill the queue, with no error. Its counterexamples of a core reset decided rules 1 to 4. The stale echo and the partner reset were built into the RTL at commits 22f2e53 and 6d5c94e, the other two already held, and the training rule for a link up on a good control word, with that word's ack as the announced sequence, went in at commits d18f386 and 5f6c60c ("Dione-LP design specification", section Protocol models, Rules in the RTL). A third core reset of one end while echoes of the first are still in flight ended on those echoes in release 1.0, whose epoch had one bit. Release 1.1 widens the epoch, and the case is in the model's resets run and in reset_third (rows V1 to V8).
    * - R9
      - The top was balanced to the partition clock pins, while a partition adds about 200 ps behind its pin. Skew over both levels was at least 200 ps against the 100 ps cap.
      - high
@@ -215,3 +215,78 @@ give.
      - lane_errors, REPLAY_TIMEOUT at 6 with a silent partner
      - Passing in lane_errors, where the timeout of 6 acts as 64.
 
+
+Review of the release 1.1 reset rule
+====================================
+
+Release 1.1 widens the core-reset epoch to eight bits ("Dione-LP design
+specification", section Repeated core resets). Before its RTL was changed, the
+rule was reviewed from the requirements and the specification alone by working
+concrete cases through it: a release 1.0 unit facing a release 1.1 unit, a core
+reset in every state of the handshake, both ends reset together, and rx and tx
+resets during a core handshake. The review found V1 to V8. All were accepted,
+and the specification and the interface were changed before the patch was
+written. The cases that passed are not repeated here.
+
+Statuses are for the patched testbench of release 1.1 on the patched RTL, in
+the simulator with seed 1 at ``NUM_VC`` 2, 4 and 6, and for the message models
+of "Dione-LP design specification", section Protocol models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 23 17 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - V1
+     - The rules did not say that an end's own core reset clears its agreed reset_seen, echo epoch and wide-epoch bit. An end that kept them, with a partner that went up in the block where it agreed on the cleared flag, would clear its flag at once after 256 resets (two with a 1.0 partner) and take a sequence and counts from before the traffic.
+     - high
+     - The specification states the reset values, and the flag clears only on two good blocks that arrived after the end's own reset ended.
+     - reset_burst, the partner up in the block of its agreement, frames moved, then 256 resets
+     - Passing. The RTL already reset these registers with the core reset. A copy that keeps the agreed echo through the reset fails with "unit cleared its core_reset flag of epoch 76 before an echo of it could arrive".
+   * - V2
+     - The bound argued that the last echo of reset r arrives within a round trip of reset r + 1. A burst of resets shorter than the time the unit needs to send a block keeps the partner echoing r for longer, so the argument was wrong and its claim too broad, although no state was lost in that case.
+     - medium
+     - The rule is stated as the state that a reset end takes, and the bound is argued from the first frame after a flag clears: 767 cycles (722 ns) against a round trip of about 640 ns.
+     - reset_burst, 256 resets three cycles apart while the partners still echo the first; the first data frame after every flag clear, in every run
+     - Passing. The check of the first data frame judged 537 frames over all runs and sizes, and fires on a copy that compares bit 0 only.
+   * - V3
+     - On a link with a release 1.0 partner, an end that went up and had frames accepted, then took two more core resets within a round trip, cleared its flag on the partner's earlier echo, took a stale sequence and lost frames without a count.
+     - medium
+     - The restriction is stated in the specification and the interface and kept in the integration notes. A hold-off after each reset was proposed and not built.
+     - reset_mixed_third
+     - Failing, as the specification expects, and listed as a miss: "unit's first data frame after core reset 3 of the unit carries sequence 43, though we expect 53". The run also showed that the partner-to-unit direction is affected, which the review had judged safe.
+   * - V4
+     - The handshake of release 1.1 was not in the protocol models, which still assumed no core reset during an earlier handshake.
+     - medium
+     - A message model run with three core resets at any time, and copies with the one-bit epoch and a too small modulus that must fail.
+     - make model, make model-faults
+     - Passing. ``link_messages_resets`` explores 4,632,321 states with no error, and the copies report a flag cleared by an earlier echo and, without that check, an expected sequence outside the window.
+   * - V5
+     - A reading of the agreement rule updated the agreed echo only when reset_seen changed, so an echo of r + 1 that followed an echo of r with reset_seen still set was never taken and the link stayed down.
+     - low
+     - The agreed echo is replaced whenever two consecutive good blocks carry the same values.
+     - reset_burst, the echo of r arriving after reset r + 1 ended
+     - Passing. A copy that updates the echo only on a change of reset_seen stalls in that case.
+   * - V6
+     - The epoch and echo fields now lie in words 0 and 1 of a block, and the specification did not say when a block's payload is taken.
+     - low
+     - The payload is fixed when word 0 is formed.
+     - reset_burst, the partner's next epoch meeting each word of the unit's block; the echo check in every run
+     - Passing in the simulator, where a probe shows all four words reached. The sign-off harness builds the bench without the probe, so there the words are not judged. A copy that takes word 1 live fails with an echo of an epoch that the partner never sent.
+   * - V7
+     - The receive rule for bits that a unit does not define was not given, so a 1.0 unit's reading of the new bits rested on an assumption.
+     - low
+     - A receiver ignores payload bits that it does not define and computes the check over the payload as received.
+     - reset_mixed, with a partner that acts as a release 1.0 unit
+     - Passing for the 1.1 side. The 1.0 side is the partner model's, not release 1.0's RTL.
+   * - V8
+     - The bound rested on figures that were not written down: the unit's own path time, a minimum width of core_rst_n, and clocks running at their rates.
+     - low
+     - The specification derives the unit's paths (about 40 ns), and the interface asks for a reset held at least one clock period with the clocks running.
+     - reset_burst, 37 pulses of one period and of less than one period; reset_epoch, 260 resets
+     - Passing: the epoch goes up once a pulse, and by 260 modulo 256 over the loop. A copy whose epoch skips a two-cycle reset fails.

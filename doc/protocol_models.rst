@@ -237,7 +237,7 @@ Rules in the RTL
 ----------------
 
 We checked each rule against the RTL after the models were written. Four already held, and the
-others up to rule 8 were built in at the commits below. Rule 9 is not yet in the RTL.
+others up to rule 8 were built in at the commits below. Rule 9 is built into the patched RTL of release 1.1.
 
 ================ ========================= ===================================================================
 rule             status                    where in the RTL
@@ -258,8 +258,9 @@ rule             status                    where in the RTL
                                            the timer waits out an advancing ack, so stage 1 starts at the
                                            current ``acked``
 8 first word     built in at 0e2eede       ``lp_tx_replay`` ``budget_ok``
-9 wide epoch     open                      the RTL keeps the one-bit epoch of rule 1, and run reset_third
-                                           fails on it
+9 wide epoch     release 1.1 patch,        ``lp_tx_link`` ``epoch`` counter, ``echo_match`` and
+                 06624b5                   ``flag_clear``, ``lp_rx_link`` ``block_echo`` and
+                                           ``reset_seen_epoch``, in ``eco/release_1_1.patch``
 training, drop   built in at d18f386       ``lp_tx_link`` ``down_event``, without the grace count
 training, up     built in at d18f386       ``lp_tx_link`` ``up_go`` and ``partner_frame_after_block``,
                  and 5f6c60c               ``lp_rx_link`` ``partner_expected``
