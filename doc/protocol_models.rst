@@ -274,9 +274,10 @@ edge after the cycle in which it arrives, and the frame builder sees the freed e
 then, so the ``acked`` register in stage 1 is the model's current ``acked``. A link up on a control
 word waits for the end of the block being sent, so that every training starts with a whole block.
 
-The epoch flop has no reset, as the rule asks. Its toggle is written as a branch, so that a
-simulation from an unknown start takes a value at the first reset. A four-state netlist
-simulation from an unknown start keeps it unknown, and the check bits of every block with it.
+The epoch flops have no reset, as the rule asks. In release 1.1 the count is written as a
+branch that takes zero when the epoch is not below 255, so that a simulation from an unknown start
+takes zero at the first reset, where release 1.0's toggle took one. A four-state netlist simulation
+from an unknown start keeps the epoch unknown, and the check bits of every block with it.
 
 Modelling choices
 -----------------
