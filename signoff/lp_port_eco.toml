@@ -1,5 +1,9 @@
 include = ["signoff/lp_port.limits.toml", "signoff/lp_port.common.toml"]
 design = "build/eco/designs/lp_port.json"
+# The ECO'd netlist keeps release 1.0's CRC trees while the resynthesised one
+# has its own, and the miters of two CRC registers took about 200,000
+# conflicts to prove, four times the default limit.
+patience = 10
 
 [files]
 synth = "build/eco/src/build/lp_port/synth/lp_port.v"
