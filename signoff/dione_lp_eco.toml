@@ -35,3 +35,16 @@ lef = "build/eco/lp_port/out/lp_port.lef"
 gds = "build/eco/lp_port/out/lp_port.gds"
 lib = { slow = "build/eco/lp_port/out/lp_port_ss.lib", typical = "build/eco/lp_port/out/lp_port_tt.lib", fast = "build/eco/lp_port/out/lp_port_ff.lib" }
 report = "build/signoff/lp_port_eco/report.json"
+
+# RELEASE 1.1 RUNS
+# The runs that release 1.1 adds, beside the twelve of the bench, which has
+# room for no more.
+[[extra_bench]]
+top = "dione_lp_tb"
+files = ["build/eco/src/tb/dione_tb_pkg.sv", "build/eco/src/tb/phy_channel.sv", "build/eco/src/tb/link_partner.sv",
+	"build/eco/src/tb/router_model.sv", "build/eco/src/tb/ring_master.sv", "build/eco/src/tb/port_monitor.sv",
+	"build/eco/src/tb/dione_lp_tb.sv"]
+inc = ["build/eco/src/tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_third", "+test=reset_epoch", "+test=reset_mixed", "+test=reset_burst", "+test=lane_faults",
+	"+test=reset_counts"]
