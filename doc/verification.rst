@@ -248,8 +248,8 @@ Runs
      - A ring reset during a write, a request during the reset, the request pair at edges 4 and 5 after it, and a hop beyond the last stop.
      - ring reset rule
    * - reset_third
-     - Not one of the twelve, and fails (section Open items). Port 3 has channels 40 words long. The unit is reset, again at partner 3's first echo, and a third time 8 ns after that, while the echoes of the first are still in the channel.
-     - protocol model weakness
+     - Release 1.1, in the sign-off's extra bench (section Release 1.1). Port 3 has channels 40 words long. The unit is reset, again at partner 3's first echo, and a third time 8 ns after that, while the echoes of the first are still in the channel. It failed on release 1.0, whose epoch had one bit.
+     - protocol model weakness, V1 to V8
 
 Cases from the protocol models
 ==============================
@@ -1027,7 +1027,8 @@ Open items
   shows it at 6. The runs at 4 and 6 are made on a package copy in the
   simulator only, and the sign-off harness runs the bench at 2 alone.
 - Mutants 13 and 94 (13 and 93 in the new draw) survive, as given in section
-  Mutants. The time from an rx reset to link up is not checked.
+  Mutants. Release 1.1 checks the time from an rx reset to link up (section
+  Link up after an rx reset).
 - Rules 7 and 8 of the protocol models (cases 10 and 11), the six-cycle
   replay path and the six-cycle queue read show nothing at the pins. They are
   judged only by the rules bound into the RTL, which act in the simulator's
@@ -1048,23 +1049,11 @@ Open items
 - Seven mutants survive the partition's check on the RTL of commit a676972,
   as given in section Mutants in the partition. Its control bar passes with a
   margin of one.
-- A third core reset of one end while echoes of the first are still in flight
-  is ended by them, since the epoch has one bit, as "Dione-LP design
-  specification", section Protocol models, notes. Run reset_third builds the
-  case and fails on the RTL of commit df4a434 with seeds 1 to 4, so it is not
-  one of the twelve. At seed 1 the unit clears its flag on echoes of the
-  first reset before partner 3's echo of the third can have arrived::
-
-      829300 ERROR partner 3: unit cleared its core_reset flag of reset 3 before our echo of that reset could arrive
-
-  Nothing has moved on the link between the first reset and the third, so
-  the counts and sequence that the unit takes from the stale echo still hold,
-  and with more errors allowed the run goes on. The later errors, flits from
-  partner 3 that the scoreboard holds blocked, come from the partner model,
-  which takes the third reset's flagged blocks for the event it is already
-  answering. A reset that came after traffic had moved the partner's counts
-  would take stale ones. The run is started as any other, with
-  ``+test=reset_third``.
+- A third core reset of one end while echoes of the first were still in
+  flight was ended by them in release 1.0, whose epoch had one bit. Release
+  1.1 widens the epoch, and reset_third passes (section Release 1.1). On a
+  link with a release 1.0 partner the restriction stays, and the run
+  reset_mixed_third, which builds that case, fails as a listed miss.
 - The one-VC streams in hotspot cover 8 of the 32 combinations of router
   output, VC and port, so a bubble after a grant on another combination would
   pass.
@@ -1086,3 +1075,520 @@ Open items
 - Inputs change at the clock edge with non-blocking assignments, not 300 to
   550 ps after it. The input windows are left to the constraints.
 - Scan and test mode are held low in every run.
+
+Release 1.1
+===========
+
+Release 1.1 changes the testbench with the RTL, in the patch that make applies
+to a copy of the frozen tree (``eco/release_1_1.patch``). The partner model
+follows the rule of "Dione-LP design specification", section Repeated core
+resets: an eight-bit epoch in payload bits 3 and 118 to 112, the echo in bits 4
+and 126 to 120, and the wide-epoch bit 5. Each partner's epoch starts at 252
+plus its port, so that its wrap past 255 comes early. A partner can act as a
+release 1.0 unit (``one_bit_epoch``), with a one-bit epoch, no wide bit and
+zeros in the new fields. The router model releases the credits that it granted
+before a core reset of the unit as soon as ``rtrR_ready_out`` falls, and its
+check of the ready pin copies the reset synchronizer and its two stages, so
+that core resets of the minimum width can be applied.
+
+Checks
+------
+
+- Block fields. The wide bit and bits 118 to 112 and 126 to 120 are the only
+  new fields, and all eight echo bits are zero without reset_seen. Every block
+  of the unit sets the wide bit.
+- Epoch. The unit's epoch must equal its first value plus the number of core
+  resets applied, modulo 256, once older blocks have left the channel.
+- Echo. 300 ns after a partner's core reset, the unit's echo must carry all
+  eight bits of that partner's epoch, or bit 0 with zeros above it towards a
+  1.0 partner. Towards a 1.1 partner every echo must name an epoch that one of
+  the partner's resets took, and never one older than an echo before it.
+- First data frame. After every flag clear, the unit's or the partner's, the
+  first data frame that the unit sends must carry the partner's expected
+  sequence at that time. This check replaces a comparison of epochs, because
+  an echo of an earlier reset is legal while no frame has moved (V2). Over
+  every run and size it judged 537 frames and skipped none.
+- Answered flag. In the cases of reset_third, reset_core, reset_epoch and
+  reset_burst that the table names, the unit may clear its flag only after the
+  partner's echo of its latest reset could have come back.
+
+Runs
+----
+
+The sign-off's bench has room for twelve runs, so the runs of release 1.1 run
+there as an extra bench of the same top, with the twelve unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - run
+     - traffic and checks
+     - review findings
+   * - reset_third
+     - Port 3 has channels 40 words long. The unit is reset, again at partner 3's first echo and a third time 8 ns after that, while the echoes of the first are still in the channel. The answered flag is checked after the link comes up.
+     - V1 to V8
+   * - reset_epoch
+     - Port 3 has channels 40 words long. Five core resets of the unit, the last four 8 to 20 ns apart from partner 3's first echo; five of partner 3 during the unit's echoes; the unit and all partners reset together, twice 40 ns apart; an rx and a tx reset of port 3 during the unit's handshake and during partner 3's; and 260 core resets of the unit with the links left in training, single ones judged at partner 0 and every tenth a burst of three, after which the epoch must have moved by 260 modulo 256. After every case each partner must have judged the unit's cleared flag and its epoch after the latest reset, the links come up and the traffic drains.
+     - V5, V8
+   * - reset_mixed
+     - Partner 3 acts as a release 1.0 unit on 40-word channels. Three single resets of the unit, so that its epoch reaches bits that a 1.0 echo never carries, two of the partner, both ends together, and a reset of the unit in mid-packet, with traffic throughout.
+     - V7
+   * - reset_burst
+     - Every channel is 40 words long. 37 core reset pulses of one period and of less than one, 256 pulses three cycles apart while the partners still echo the first reset, the partners going up in the block in which they agree on the cleared flag with frames moved before 256 more pulses, an echo of reset r that arrives after reset r + 1 ended, two more pulses after frames were accepted on a 1.1 link, and two resets of partner 3 at growing spacing until its next epoch has met every word of the unit's block.
+     - V1, V2, V5, V6, V8
+   * - reset_mixed_third
+     - A listed miss. Partner 3 acts as a release 1.0 unit and sends no flits. The unit's reset is answered, the links go up and partner 3 accepts frames, and two more pulses come while partner 3's echoes of bit 0 are still in the channel.
+     - V3
+
+The word-position probe of reset_burst is bound in the simulator's runs only,
+like the pipeline rules. In the sign-off's harness the run applies its first
+eight spacings and does not judge which words they reached.
+
+Results
+-------
+
+With the patched RTL, every run passes in the simulator with seed 1 at
+``NUM_VC`` 2, 4 and 6 (18 runs at each size: the twelve, reset_third,
+reset_epoch, reset_mixed, reset_burst, lane_faults and reset_counts), and
+reset_third, reset_epoch and reset_mixed also with seeds 2 to 5.
+reset_mixed_third fails at every size with::
+
+    938100 ERROR partner 3: unit's first data frame after core reset 3 of the unit carries sequence 43, though we expect 53
+
+With partner 3's own traffic on, the scoreboard fails first in that run: the
+unit delivers flits that partner 3 sent before it saw the unit's reset. So the
+hazard of a mixed link reaches the partner-to-unit direction too, which the
+review had judged safe.
+
+Each new check was seen to fail on a patched copy of the RTL or of the
+testbench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bad input
+     - first failure
+   * - echo compared in bit 0 only (reset_third)
+     - unit cleared its core_reset flag of epoch 3 before an echo of it could arrive
+   * - wide bit sent clear
+     - unit's training block has the wide-epoch bit clear
+   * - echo high bits sent without reset_seen
+     - training block has bits set outside its fields
+   * - echo high bits taken from the partner's echo field
+     - unit echoes epoch 0 of our core reset 1 after echoing our core reset 2
+   * - echo high bits inverted
+     - unit echoes epoch 254, which none of our core resets took
+   * - echo epoch latched on the first flagged block only
+     - unit echoes epoch 0, though every block since 1929.3 ns carried 4
+   * - epoch wraps at 254
+     - unit's block carries epoch 0 after 255 core resets of the unit, expected 255
+   * - all eight bits compared towards a 1.0 partner (reset_mixed)
+     - partner 3 judged the unit's cleared flag at reset 1 and its epoch at reset 2
+   * - own epoch sent in the echo (reset_mixed)
+     - unit echoes epoch 2 to a release 1.0 partner
+   * - agreed echo kept through a core reset (V1)
+     - unit cleared its core_reset flag of epoch 76 before an echo of it could arrive
+   * - agreed echo updated only on a change of reset_seen (V5)
+     - the case of the late echo stalls, and its links do not come up
+   * - epoch skips a two-cycle reset (V8)
+     - unit's block carries epoch 37 after 74 core resets, expected 74
+   * - echo bits of word 1 taken live (V6)
+     - unit echoes epoch 0 of our core reset 1 after echoing our core reset 5
+
+The queue overflow check of the partner did not fire on any of these: stale
+counts either stopped the port or were balanced by frames that the partner
+dropped. The V1 case catches a flag cleared one block early only because it
+holds the partner's answer back for 100 ns, since the round-trip margins of the
+partner's checks allow about ten words of turnaround inside the unit.
+
+Survivors of the release 1.0 mutant check
+=========================================
+
+The sign-off mutant check on the RTL of commit df4a434 left seven survivors in
+the partition's draw (8, 15, 90, 91, 95, 106 and 108) and six in the top's
+(11, 14, 91, 93, 96 and 104). We applied each of them by hand to a scratch
+copy of the RTL outside the repository, the top's mutants to the one instance
+that the check names, and ran every run in the simulator with seed 1. With the
+testbench of release 1.0 all thirteen passed every bench check, except 104,
+whose first FLITS_TX read in workload fails (see Open items). Mutant 14 fails
+only the RTL's own assertion ``a_no_overflow`` in ``lp_rx_cross``, in every
+run, and no check of the bench.
+
+The new checks and runs answer seven of the thirteen. We judge the other six
+equivalent, mutant 93 within what the specification lets the bench judge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 46
+
+   * - mutant
+     - change
+     - answered by
+   * - partition 8
+     - saturating counters stop at 0xFF7F
+     - counter_saturation, outside the regular runs
+   * - partition 15
+     - entry 0 of lane 3's deskew FIFO clocked on the falling edge
+     - equivalent
+   * - partition 90
+     - a lane lock stays on when the heads are misaligned
+     - skew change during training in lane_faults
+   * - partition 91
+     - the receive lanes load the output word in every cycle
+     - equivalent
+   * - partition 95
+     - lane 1's deskew FIFO never reads as full
+     - one lane beyond its deskew buffer in lane_faults
+   * - partition 106
+     - the transmit queue chooses a flit while its counts settle after a load
+     - reset_counts
+   * - partition 108
+     - the deskew FIFOs write while full
+     - equivalent
+   * - top 11
+     - port 3's VC queue flips bit 30 for a single error whose second bit field names 30
+     - single errors naming a second bit in ecc
+   * - top 14
+     - port 1's receive FIFO read pointer reset to 8
+     - first lane word at the other edge in lane_faults
+   * - top 91
+     - second flop of port 0's ring request synchronizer not reset
+     - equivalent
+   * - top 93
+     - port 0's receive FIFO write pointer reset to 1
+     - equivalent within the link-up bound
+   * - top 96
+     - port 3's ring stop loads its write data in every cycle except the capture cycle
+     - equivalent
+   * - top 104
+     - bit 4 of port 0's FLITS_TX inverted into its adder
+     - flit counters read again in workload, single_vc and hotspot
+
+New checks and runs
+-------------------
+
+- workload reads FLITS_TX and FLITS_RX of every port a second time, with each
+  request one ring cycle later, and single_vc and hotspot read them once at
+  their end. A counter at rest must read the partner's count in a core cycle
+  of either parity.
+- The later single errors of ecc name a second bit, 40 bits on from the
+  first, which must not be flipped. The streamed single errors of port 1 do
+  the same.
+- reset_phy times each rx reset from the end of the reset, or the end of the
+  quiet lanes, to the first frame word in both directions, and holds it to the
+  bound of section Link up after an rx reset.
+- lane_faults and reset_counts are new runs, and counter_saturation is a run
+  that is started by hand, as reset_third is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - run
+     - traffic and checks
+     - review findings
+   * - lane_faults
+     - Every channel is 40 words long. On port p every lane but lane p loses its valid bit for 20 words, beyond the deskew buffer of 12. The receiver must drop alignment without passing a word that mixes lanes, so CRC_ERRORS reads 0, and every partner must retrain. Then two rx resets per port with the first lane word at the edge that reset_phy does not use (rx edge 2 on ports 1 and 3, rx edge 1 on ports 0 and 2), after which CRC_ERRORS still reads 0 and the link must come up within its bound. Last, an rx reset of each port, after which lane p of the channel moves one word later as soon as the unit's blocks show it aligned. At most two unit blocks in a row may then carry rx_aligned clear.
+     - release mutant check
+   * - reset_counts
+     - Each router fills its far queue on the top VC, with the partner's frees stalled. The unit is core reset, and one router flit on that VC is let in so that it reaches the transmit queue in the three cycles from the load of the counts on. The flit must wait for a free, so a partner that takes it reports its queue overrun.
+     - release mutant check
+   * - counter_saturation
+     - Not one of the regular runs. Every link streams both ways for 115,000 core cycles, after which FLITS_TX and FLITS_RX of every port must read 0xFFFF twice, 500 cycles apart, and FLITS_TX 0 after a clear.
+     - release mutant check
+
+Two facts from the RTL decide how these runs are built. A relock in an
+unbroken stream of training words has no anchors, and when the misaligned lane
+holds its duplicated index 0 word the new lock takes the wrong block. The run
+of bad frames that follows drops it again, as ``lp_rx_lane`` intends, so
+lane_faults judges only the first realignment after the skew change and does
+not read CRC_ERRORS after it. And a lane that runs ahead of the others by less
+than its deskew buffer passes words that mix lanes until that run of bad
+frames, so only a lane beyond the buffer is held to CRC_ERRORS 0.
+
+Realignment bound
+~~~~~~~~~~~~~~~~~
+
+After the skew change the misaligned heads unlock the lanes at the next edge.
+Each lane then drops words until it holds an index 0 word, which takes at most
+three words, and one more for the lane that moved. The lock and the aligned
+register follow, so the aligned level is low for at most five words. With the
+synchronizer into ``core_clk`` that is under 8.5 ns, and the unit forms a block
+every four words (5.12 ns) at its transmit FIFO's normal fill, so at most two
+blocks in a row can carry rx_aligned clear. In lane_faults the ports show 0 or
+1 with seeds 1 to 6, and mutant 90 shows 3 or 4 on every port, because its
+lanes stall until a deskew buffer overflows.
+
+reset_counts aim
+~~~~~~~~~~~~~~~~
+
+Nothing at the pins shows the cycle in which the counts load, so the run aims
+by the depth of the receive path. In a scratch copy with displays, over 32
+loads of the counts in reset_core, the load came 12.06 to 12.96 ns after the
+last word of the partner's second echo block at the pins, which is 7 or 8 core
+cycles after the first core edge that follows that word by four words. A router flit let in
+after core edge E is in the transmit queue from cycle E + 6. Ports 0 and 2 aim
+at the seventh cycle and ports 1 and 3 at the eighth, so either delay puts the
+flit into the three cycles that the mutant opens. The displays showed all four
+flits there in the run.
+
+Link up after an rx reset
+-------------------------
+
+The bound is counted from the later of the end of the rx reset and the end of
+the quiet lanes, up to the first frame word at the unit's pins in each
+direction. The rx reset of the runs lasts 40 ns, which covers the partner's
+retrain with channels of 2 words. The aligned level falls with the reset, the
+unit closes its open frame, and its first block with rx_aligned clear leaves
+the pins within about 21 words (27 ns). It reaches the partner 4 words later,
+and the partner drops its words in flight on that block and sends blocks,
+which reach the unit 3 words after that: about 29 words, or 37 ns. The
+partner therefore sends blocks by the time the bound starts, and the bound
+counts only the unit's alignment, two blocks each way and the channels. For a
+shorter reset it must be counted from the start of the reset instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 12 26
+
+   * - step
+     - words
+     - core cycles
+     - source
+   * - first lane word taken at rx edge 2 after the reset
+     - 2
+     -
+     - reset synchronizer
+   * - lanes open inside a block, wait for its next index 0 word
+     - 3
+     -
+     -
+   * - lane skew
+     - 3
+     -
+     - "Dione-LP interface", section PHY ports
+   * - one block skipped after an anchor mismatch
+     - 4
+     -
+     - ``lp_rx_lane``
+   * - capture, input stage and deskew FIFO write
+     - 3
+     -
+     -
+   * - lock and aligned register
+     - 2
+     -
+     -
+   * - aligned level into ``core_clk`` (two flops, input register, phase)
+     -
+     - 4
+     - ``lp_sync``
+   * - rest of the block being formed
+     - 4
+     -
+     - transmitter
+   * - transmit FIFO at its normal fill of 8 words, read stage and launch flop
+     - 10
+     - 2
+     - ``lp_tx_cross``, ``lp_tx_lane``
+   * - first block with rx_aligned set, first to last word
+     - 3
+     -
+     -
+   * - end of that block at the pins
+     - 34
+     - 6
+     - 49.2 ns
+   * - unit: second aligned block, then its first frame word
+     - 5
+     -
+     -
+   * - partner: channel out (latency and register), its sampling phase, the rest of its block, channel back (latency, skew and register)
+     - L_out + L_in + skew + 7
+     -
+     - 11 words with the runs' channels
+
+The bound is 34 words and 6 core cycles plus the larger of the last two rows:
+63.2 ns with channels of 2 words and no skew, as in reset_phy, and 160.5 ns
+with the 40-word channels of lane_faults. A link up on a control word, as on
+ports 0 and 2 where the receiver aligned on the lane word before the lanes
+opened, needs the control word, the receive path and the same transmit path,
+which is shorter.
+
+Measured in reset_phy with seed 1, in ns from the opening of the lanes.
+``NUM_VC`` 2 is the package's own size, and the copy at 2 gives the same
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12
+
+   * - rx reset
+     - NUM_VC 2
+     - 4
+     - 6
+     - bound
+   * - port 0, lane word at rx edge 2 (taken)
+     - 27.0
+     - 27.0
+     - 27.0
+     - 63.2
+   * - port 1, lane word at rx edge 1 (ignored)
+     - 31.4
+     - 31.4
+     - 31.4
+     - 63.2
+   * - port 2, lane word at rx edge 2 (taken)
+     - 27.0
+     - 27.0
+     - 27.0
+     - 63.2
+   * - port 3, lane word at rx edge 1 (ignored)
+     - 31.4
+     - 31.4
+     - 31.4
+     - 63.2
+   * - port 3 with its queue full, no lane word
+     - 33.2
+     - 33.2
+     - 34.5
+     - 63.2
+
+On port 1 the unit's first aligned block ended at its pins 21.9 ns after the
+lanes opened (49.2 in the bound), its frames started at 28.3 and the partner's
+at 31.4. In lane_faults, with channels of 40 words, the link came up 36.5 to
+41.6 ns after the lanes opened where the lane word was taken and 128.6 ns
+where it was not, against 160.5 ns, at all three sizes.
+
+The bound takes every step at its worst, so it stands about 30 ns clear of the
+runs. A mutant that delays link up by a block or two still meets it.
+
+The check was seen to fail on bad input, in a scratch copy of the testbench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - bad input
+     - first failure in reset_phy
+   * - bound tightened to 30 ns
+     - port 1: link up 31.4 ns after the lanes opened after its rx reset, beyond 30.0 ns
+   * - partner 1 silent for 80 ns once its lanes open
+     - port 1: link up 85.1 ns after the lanes opened after its rx reset, beyond 63.2 ns
+
+First failures
+--------------
+
+Each new check failed on the mutant that it answers, in the simulator with
+seed 1 and the scratch copy of the RTL, and passed without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - mutant
+     - run
+     - first failure
+   * - partition 8
+     - counter_saturation
+     - port 0 FLITS_TX reads 65455, expected 65535
+   * - partition 90
+     - lane_faults
+     - port 0: 3 unit blocks in a row with rx_aligned clear after a skew change of one word
+   * - partition 95
+     - lane_faults
+     - port 1 CRC_ERRORS reads 17, expected 0
+   * - partition 106
+     - reset_counts
+     - partner 0: receive queue overrun on VC 1 (shared 121, total 125)
+   * - top 11
+     - ecc
+     - router 0: flit that no partner sent (kind 6 src 3 vc 1 pkt 1 serial 0 h1 t1 p1 route 0)
+   * - top 14
+     - lane_faults
+     - port 1 CRC_ERRORS reads 1, expected 0
+   * - top 104
+     - workload, single_vc
+     - port 0 FLITS_TX reads 1391, expected 1423, and in single_vc 1555 against 1475
+
+Mutant 104 also fails counter_saturation, where port 0's FLITS_TX reads 65528.
+Mutant 14 fails ``a_no_overflow`` in every run, as before.
+
+With seeds 2 and 3 the same checks fail, except that workload no longer sees
+mutant 104, which single_vc still does. We also built the bench in Verilator
+5.046, two-state and without the bound rules, from a scratch copy that holds
+all thirteen mutants behind a run-time switch.
+There the same lines fail with seed 1, except that the RTL assertion stops
+mutant 14 at 77 ns first, and the six mutants judged equivalent pass
+lane_faults, reset_counts, reset_phy, reset_core, reset_ring, workload and
+training. On the unchanged RTL every run passes in that build, lane_faults in
+7.2 s, reset_counts in 1.1 s and counter_saturation in 104 s.
+
+The added reads lengthen workload, single_vc and hotspot by about 0.5 us each,
+to 4.6, 3.1 and 4.5 us of simulated time. lane_faults takes 6.8 us and
+reset_counts 0.9 us. Every run passes in the simulator with seed 1 at the
+package's ``NUM_VC`` and at 2, 4 and 6, and reset_phy, lane_faults,
+reset_counts and workload also with seeds 2 to 4.
+
+Equivalent mutants
+------------------
+
+The arguments for partition 15, 91 and 108 and for top 91 and 96 are those
+given in section Mutants in the partition and section Mutants for the earlier
+draws, whose numbers 15, 91, 109, 91 and 97 they carry there. lane_faults now
+drives a lane FIFO to full and realigns the lanes, and all five still pass
+every run, as the arguments predict.
+
+Top 93 is not equivalent, but we know of no check that the specification
+supports which could see it.
+
+- The write pointer of port 0's receive FIFO restarts at 1 while its Gray copy
+  restarts at 0. After each reset of the rx domain the read side therefore
+  reads entry 0, which the write side skipped, before the first new word, and
+  the two stay in step from then on. The full flag holds one entry less, which
+  the faster read side never reaches.
+- The lanes start writing only on an aligned training word, so the stale word
+  is always followed by a training word. A stale data word starts a frame that
+  the training word drops before its control word, so it meets no CRC check.
+  A stale training word with index 1 to 3 leaves the block assembly at index
+  0. Only a stale index 0 word moves the assembly on, so that the first new
+  block is dropped and the link comes up one block (5.12 ns) later.
+- Entry 0 holds every eighth word since the last reset, from the seventh on.
+  It holds an index 0 word only when the reset came during training and after
+  frames, and the runs show data words or an index 3 word there. After power-up
+  it holds no defined word. The four-state simulator reads it as unknown and
+  passes every run, and a two-state start that happens to hold an index 0
+  word there costs the same one block.
+
+The one difference at the pins is thus a link up at most one block later after
+some rx-domain resets, well within the bound of section Link up after an rx
+reset, and the specification sets no tighter one.
+
+Open items
+----------
+
+- Mutant 104 fails the first FLITS_TX read of workload when we apply it by
+  hand, in the simulator and in Verilator 5.046 built on the RTL, yet the
+  sign-off check reports it as a survivor on its own netlist. We have not
+  looked for the cause. The counter alternates by 16 in every cycle at rest,
+  so a read passes when the accumulated error is zero in its parity, and the
+  new reads give it three more chances in other runs.
+- Mutant 8 is answered only by counter_saturation, which simulates 110 us,
+  more than five times the longest regular run (nack_pos, 20 us). It is not
+  among the runs that the sign-off check repeats for each mutant, so the mutant
+  stays a survivor there.
+- Mutant 11 is answered for the bits that the single errors name in their
+  second field (30, 35, 120 and 158, and those of the streamed errors on port
+  1). The same fault at another bit or port still passes.
+- Mutant 14 is seen only when the stale entries do not form a whole frame, so
+  lane_faults resets each port twice, at different frame phases. An earlier
+  form of the run with one reset per port met a whole idle frame in port 1's
+  entries and passed.
+- reset_counts aims at the load by the depth of the receive path, measured in
+  a scratch copy. A change of that depth by more than a cycle moves the window
+  away, and the run would then pass without testing it.
+- The realignment bound of two blocks holds mutant 90 to a margin of one block.
+- The link-up bound is loose (about 30 ns of margin) and does not see a delay
+  of one or two blocks.
