@@ -55,11 +55,16 @@ eco-synth: $(ECO_SRC)/build/lp_port/synth/lp_port.v
 # release 1.0's routed netlist. The script checks the patched netlist against
 # the new one by simulation before it writes the patch. The three one-bit
 # registers that the patch widens to eight bits keep their cells as bit 0,
-# under the new names.
+# under the new names. Two CRC registers take their next-state cones from the
+# new netlist down to nets of 20 inputs or fewer, since the sign-off's
+# equivalence check left them undecided between release 1.0's CRC trees and
+# the resynthesised ones.
+ECO_COPIED_CONES := u_tx_link.crc_state[6] u_tx_link.u_replay.crc_state[19]
+
 $(ECO_ROOT)/lp_port/patch.tcl: build/lp_port/eco.v $(ECO_SRC)/build/lp_port/synth/lp_port.v scripts/eco_patch.py
 	mkdir -p $(@D)
 	python3 scripts/eco_patch.py --old build/lp_port/eco.v --new $(ECO_SRC)/build/lp_port/synth/lp_port.v \
-		--pair-widened --patch $@ \
+		--pair-widened $(foreach register,$(ECO_COPIED_CONES),--copy-cone '$(register)') --copy-support 20 --patch $@ \
 		> $(@D)/patch_generator.log 2>&1 || (tail -20 $(@D)/patch_generator.log; rm -f $@; exit 1)
 	cat $(@D)/patch_summary.txt
 
@@ -112,7 +117,7 @@ ECO_CHECK_LINKS := lp_port/eco.def:../../../lp_port/patch.def lp_port/eco.odb:..
 	lp_port/out:../../../lp_port/out \
 	dione_lp/eco.def:../../../../dione_lp/eco.def dione_lp/eco.odb:../../../../dione_lp/eco.odb \
 	dione_lp/eco.v:../../../../dione_lp/eco.v dione_lp/place.v:../../../../dione_lp/place.v \
-	dione_lp/synth:../../../../dione_lp/synth
+	dione_lp/synth:../../../../dione_lp/synth dione_lp/out:../../../dione_lp/out
 
 .PHONY: eco-check-tree eco-own-checks
 eco-check-tree: $(ECO_SRC)/.patched
@@ -124,3 +129,20 @@ eco-check-tree: $(ECO_SRC)/.patched
 
 eco-own-checks: eco-check-tree
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -k own-sim-checks own-layout-checks
+
+# HAND-OFF OF RELEASE 1.1
+# The hand-off rules run in the patched copy on the linked layouts, which its
+# make must take as they stand rather than build them again.
+ECO_HANDOFF_HELD := build/lp_port/eco.odb build/lp_port/eco.def build/lp_port/lp_port.lef \
+	$(foreach corner,ss tt ff,build/lp_port/out/lp_port_$(corner).lib) build/lp_port/out/lp_port.gds \
+	build/dione_lp/eco.odb build/dione_lp/eco.def build/dione_lp/out/dione_lp.gds
+ECO_HANDOFF_RUN_lp_port ?=
+ECO_HANDOFF_RUN_dione_lp ?=
+
+# The linked layouts are never make's to delete, also when a run is stopped.
+.PRECIOUS: $(ECO_HANDOFF_HELD)
+
+.PHONY: eco-handoff
+eco-handoff: eco-check-tree
+	$(MAKE) --no-print-directory -C $(ECO_SRC) handoff $(addprefix -o ,$(ECO_HANDOFF_HELD)) \
+		HANDOFF_RUN_lp_port="$(ECO_HANDOFF_RUN_lp_port)" HANDOFF_RUN_dione_lp="$(ECO_HANDOFF_RUN_dione_lp)"

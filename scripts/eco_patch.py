@@ -1226,6 +1226,8 @@ class PatchBuilder:
         self.ties = {}
         self.added_registers = {}
         self.kinds = collections.Counter()
+        self.copy_all = False
+        self.copy_support = 0
 
         self.old_ties = {}
         old_constants = old.tie_constants()
@@ -1306,6 +1308,9 @@ class PatchBuilder:
             return self.ties[value]
         value = self.new_values[net]
         support = self.new_supports[net]
+        if (self.copy_all and not (self.new.master(driver[0]).sequential or self.new.master(driver[0]).box)
+                and bin(support).count("1") > self.copy_support):
+            return None
         if self.rare is not None and self.rare.rare(value):
             match = self.rare.match(net)
             if match is not None:
@@ -1402,7 +1407,8 @@ class PatchBuilder:
                 self.resolved[net] = found
                 stack.pop()
                 continue
-            if self.rare is not None and self.rare.rare(self.new_values[net]) and net not in self.new_constants:
+            if (not self.copy_all and self.rare is not None and self.rare.rare(self.new_values[net])
+                    and net not in self.new_constants):
                 if net not in plans:
                     plans[net] = self.rare.reexpression(net, self.matchable)
                 plan = plans[net]
@@ -1786,6 +1792,11 @@ def main():
                         help="input held in functional mode (default scan_en=0 and test_mode=0)")
     parser.add_argument("--skip-port", action="append", default=None, metavar="PORT",
                         help="output port left out of the comparison (default scan_out)")
+    parser.add_argument("--copy-cone", action="append", metavar="REGISTER",
+                        help="copy the whole next-state cone of this register of NEW (its name without escapes and "
+                             "without the cell suffix), for an equivalence check that can't decide the release's own cone")
+    parser.add_argument("--copy-support", type=int, default=6, metavar="N",
+                        help="in a copied cone, nets that depend on N inputs or fewer are taken from OLD as usual")
     parser.add_argument("--pair-widened", action="store_true",
                         help="take a register only in OLD (NAME$TYPE) as bit 0 of one only in NEW (NAME[0]$TYPE)")
     parser.add_argument("--omit-one", action="store_true",
@@ -1916,6 +1927,29 @@ def main():
                 continue
             builder.connections.append((instance, pin, builder.resolve(pins[pin])))
         cones.append((builder.cell_count - before, (register, "(added)")))
+    # Registers whose whole next-state cone is copied from NEW down to registers, ports and
+    # constants, so that their logic matches the resynthesised netlist gate for gate.
+    for name in args.copy_cone or []:
+        chosen = [key for key in sorted(new_sinks) if key[0] and key[1] == "D"
+                  and key[0].replace("\\", "").split("$")[0] == name]
+        if len(chosen) != 1:
+            raise EcoError(f"--copy-cone {name} names {len(chosen)} registers of NEW")
+        key = chosen[0]
+        saved = builder.resolved, builder.copies
+        builder.resolved, builder.copies, builder.copy_all = {}, {}, True
+        builder.copy_support = args.copy_support
+        before = builder.cell_count
+        source = builder.resolve(new_sinks[key])
+        builder.resolved, builder.copies = saved
+        builder.copy_all = False
+        instance = old_registers.get(key[0], key[0])
+        touched.append(old.netlist.cells[instance][1].get("D"))
+        builder.connections = [item for item in builder.connections if item[:2] != (instance, "D")]
+        builder.connections.append((instance, "D", source))
+        if (instance, "D") not in builder.reconnected:
+            builder.reconnected.append((instance, "D"))
+        cones.append((builder.cell_count - before, (key[0], "D (whole cone)")))
+        log(f"whole cone of {name} copied: {builder.cell_count - before} cells")
     touched = [net for net in touched if net is not None]
     # Random patterns cannot tell these apart from their look-alikes, so each one is for the formal check.
     for net, source, inverted, reason in builder.role_matches:
