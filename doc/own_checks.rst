@@ -12,7 +12,7 @@ cannot find its input, crashes or times out fails.
 
 The Python scripts need only the standard library. The layout scripts drive
 OpenROAD in batch with 4 threads, one session per corner and mode, at most two
-at a time.
+at a time (``FLAT_SESSIONS`` sets that number for flat timing).
 
 ==============================  =======================  ===========================================
 check                           make target              limit
@@ -23,7 +23,8 @@ lane skew                       ``lane-skew``            transmit within +-60 ps
                                                          each level's share
 SLVT share                      ``check-slvt``           35% of the cells, of each level and of the unit
 clock trees                     ``flat-timing``          core_clk 600/100 ps, rx and tx 350/80 ps
-flat timing                     ``flat-timing``          no negative setup or hold slack
+flat timing                     ``flat-timing``          no negative setup or hold slack, no net
+                                                         without extracted wire to its loads
 PHY model                       ``phy-model``            lanes loop back, PHY pin timing holds
 ==============================  =======================  ===========================================
 
@@ -137,6 +138,12 @@ partition pins is counted in the top's share.
 Without a clock tree the clock nets are unbuffered and the figures do not
 show the design's skew; the script says so and still judges them.
 
+The lane skew script links with the hierarchy and reads the two levels' SPEFs
+apart, so the timer takes no wire on a net through a partition pin (2,673
+such nets on the release layouts, each lane bit and forwarded clock among
+them). The top's share of every lane is then measured without the wire on
+either side of the partition pins, which flat timing now includes.
+
 The bad case puts four buffers between the pin ``rx_data[5]`` of the partition
 and all it drives, in a copy of the netlist: lane 0 must miss its receive
 spread. The top's bad case puts four buffers between the die pin
@@ -157,9 +164,11 @@ SLVT-heavy block: the top's own cells pass and the whole must fail.
 Clock trees and flat timing
 ===========================
 
-``scripts/flat_timing.py`` links the top's netlist with the partition's, reads
-each level's parasitics (``read_spef -path u_portN`` for each copy), and runs
-one session for each mode and corner. The top's constraints are read with
+``scripts/flat_timing.py`` times the whole unit in one session for each mode
+and corner. It links the top's netlist with the partition's flat, without the
+hierarchy, and reads one SPEF of the whole unit that it writes from the two
+levels' SPEFs before the sessions start (``dione_lp_flat.spef`` in the log
+folder). The top's constraints are read with
 ``constraints/dione_lp.flat.sdc``, which adds what each partition's own
 constraints state inside it: the crossings between its lane clocks and
 ``core_clk``, and the 10% derate of its retry macros.
@@ -172,17 +181,102 @@ constraints state inside it: the crossings between its lane clocks and
   covers that pessimism with reconvergence credit.
 - Slack: worst and total negative setup and hold slack in ``func`` and
   ``shift`` at SS and FF.
+- Parasitics: every net whose driver has no parasitics, or parasitics that do
+  not reach all of its loads, as ``report_parasitic_annotation`` lists them.
+  Any such net fails the check, which gives the count and the first five
+  nets with their drivers.
 
 Without a tree at every level the clock figures cannot be measured, so the
 check fails, and the slack is then timed with ideal clocks.
 
-The bad case swaps one of the four second-level buffers of the partition's
-``rx_clk`` tree, of whatever threshold flavour, for the kit's weakest delay
-cell in a copy of the netlist: ``rx_clk`` must miss its skew. On the release
-layouts that buffer is an LVT BUFx6f, and the case gives 97.9 ps of
-``rx_clk`` skew at SS against 80 (``lp_port-20``). The results of every own
-check on the release layouts are in the run record "Release 1.0"; the tables
-below are from earlier runs.
+Joined parasitics
+-----------------
+
+Each level is extracted on its own, so a net that crosses a partition pin is
+split between the two SPEFs. The top's SPEF carries the top segment up to
+the partition instance's pin (``u_port0:ring_in_data[45]`` on the top's net
+``net13410``), and the partition's SPEF carries the inside segment from its
+port (``ring_in_data[45]``) on its own net. The script writes:
+
+- the top's nets under their own names, and each partition net once for each
+  instance, renamed under it (``u_port0/...``);
+- each top net that reaches a partition pin as one net, with the inside
+  segment joined to the top segment at an internal node in place of the pin,
+  because the flat netlist has no pin there;
+- coupling capacitance to ground on the net's own node, which is what the
+  timer does with it when ``-keep_capacitive_coupling`` is not given. Paths
+  that stay within one level keep their slack to 0.1 ps, and the Pi models
+  of the nets compared are the same as with the two SPEFs read apart.
+
+The netlist must be linked flat for this. With the hierarchy kept, the timer
+looks a top driver's parasitics up on the top's hierarchical net, which no
+name in a SPEF reaches: the top segment lands on a net that no driver uses,
+and the inside segment read with ``read_spef -path`` lacks the top's pins.
+The lane skew script still links with the hierarchy and reads the levels
+apart (see Lane skew).
+
+A driver with no load has no wire to extract. These are the unused carry
+outputs of the adders and the unused read data of the queue macros, and they
+are counted and not judged.
+
+Bad cases
+---------
+
+- One of the four second-level buffers of the partition's ``rx_clk`` tree, of
+  whatever threshold flavour, is swapped for the kit's weakest delay cell in a
+  copy of the netlist: ``rx_clk`` must miss its skew. On the release layouts
+  that buffer is an LVT BUFx6f, and the case gives 97.9 ps of ``rx_clk`` skew
+  at SS against 80 (``lp_port-20``), with the hierarchy kept or linked flat.
+- A copy of the partition's SPEF without the net behind its pin
+  ``rxf_valid`` is joined to the top's, and the top is timed in ``func`` at SS
+  alone. The script must report four partition pins without an inside
+  segment, and the check must fail on four nets not annotated to every load.
+
+Results on the release layouts
+------------------------------
+
+Flat timing on the release layouts (``lp_port-20`` and ``dione_lp-35``),
+in ps. The figures before the join are those of the run record "Release 1.0".
+Both runs pass.
+
+==========================================  ======  ============  ============
+figure                                      corner  before join   after join
+==========================================  ======  ============  ============
+``func`` setup WNS                          SS      +35.9         +34.9
+``func`` setup WNS                          FF      +236.7        +227.1
+``func`` hold WNS                           SS      +19.4         +19.4
+``func`` hold WNS                           FF      +6.2          +6.2
+``shift`` setup WNS                         SS      +1851.7       +1851.7
+``shift`` setup WNS                         FF      +2234.9       +2234.9
+``shift`` hold WNS                          SS      +30.6         +30.6
+``shift`` hold WNS                          FF      +8.2          +8.2
+``core_clk`` insertion, skew                SS      587.2, 97.5   587.2, 96.6
+``core_clk`` insertion, skew                FF      359.4, 65.6   359.4, 64.8
+``pN_rx_clk`` insertion                     SS      184.4         187.6
+``pN_tx_clk`` insertion                     SS      102.5         103.7
+nets not annotated to every load            SS      2,673         0
+drivers with no load                        SS      2,677         2,677
+==========================================  ======  ============  ============
+
+Before the join, the 1,360 nets driven from inside a partition had no
+parasitics at their driver, and the 1,313 driven from the top found only the
+partition's inside segment, which does not hold their driver. The timer took
+no wire on either. All 2,673 nets of the top that reach a partition pin
+(2,748 pins over the four copies) are joined now.
+
+- The worst ``func`` setup path at SS is now the scan input ``scan_in[20]``
+  into partition 2 through its pin ``scan_in[4]``, at +34.9 ps (+45.5 ps
+  before). The two cells on either side of the pin are 11.4 ps slower with
+  the wire between them. The worst path before, inside the partition, is
+  unchanged at +35.9 ps.
+- The worst hold paths in both modes, and the worst ``shift`` setup paths,
+  lie within one level, so their figures do not move.
+- ``core_clk`` reaches the partitions' sinks later through the pins, so its
+  skew narrows by 0.9 ps at SS, while the latest sink (a queue macro of the
+  top) keeps its arrival. The lane clocks gain 1.1 to 3.2 ps of insertion.
+
+The results of every other own check on the release layouts are in the run
+record "Release 1.0"; the tables below are from earlier runs.
 
 PHY views
 =========

@@ -6,6 +6,7 @@
 OWN_CHECK_DIR := build/ownchecks
 OWN_STAGE ?=
 own_stage = $(if $(OWN_STAGE),--stage $(OWN_STAGE))
+FLAT_SESSIONS ?= 2
 
 # LANE SKEW
 .PHONY: lane-skew lane-skew-lp_port lane-skew-dione_lp lane-skew-case lane-skew-top-case
@@ -59,12 +60,13 @@ lane-skew-top-case:
 		$(OWN_CHECK_DIR)/lane_skew_top_case/result.txt
 
 # CLOCK TREES AND FLAT TIMING
-.PHONY: flat-timing flat-timing-lp_port flat-timing-dione_lp flat-timing-case
-flat-timing: flat-timing-case flat-timing-dione_lp
+.PHONY: flat-timing flat-timing-lp_port flat-timing-dione_lp flat-timing-case flat-timing-top-case
+flat-timing: flat-timing-case flat-timing-top-case flat-timing-dione_lp
 
 flat-timing-lp_port flat-timing-dione_lp: flat-timing-%:
 	mkdir -p $(OWN_CHECK_DIR)/flat_timing_$*
-	python3 scripts/flat_timing.py --level $* $(own_stage) --log-dir $(OWN_CHECK_DIR)/flat_timing_$* \
+	python3 scripts/flat_timing.py --level $* $(own_stage) --sessions $(FLAT_SESSIONS) \
+		--log-dir $(OWN_CHECK_DIR)/flat_timing_$* \
 		> $(OWN_CHECK_DIR)/flat_timing_$*/result.txt; status=$$?; cat $(OWN_CHECK_DIR)/flat_timing_$*/result.txt; exit $$status
 
 # The partition's netlist with one of the four second-level buffers of its
@@ -78,9 +80,28 @@ flat-timing-case:
 		$$netlist > $(OWN_CHECK_DIR)/flat_timing_case/lp_port.v
 	grep -q 'HB1xp67_ASAP7_75t_R clkbuf_2_0__f_rx_clk ' $(OWN_CHECK_DIR)/flat_timing_case/lp_port.v
 	! python3 scripts/flat_timing.py --level lp_port $(own_stage) --netlist $(OWN_CHECK_DIR)/flat_timing_case/lp_port.v \
-		--log-dir $(OWN_CHECK_DIR)/flat_timing_case > $(OWN_CHECK_DIR)/flat_timing_case/result.txt
+		--sessions $(FLAT_SESSIONS) --log-dir $(OWN_CHECK_DIR)/flat_timing_case > $(OWN_CHECK_DIR)/flat_timing_case/result.txt
 	cat $(OWN_CHECK_DIR)/flat_timing_case/result.txt
 	grep -Eq '^ +rx_clk +ss .* MISS$$' $(OWN_CHECK_DIR)/flat_timing_case/result.txt
+
+# A copy of the partition's parasitics without the net behind its pin
+# rxf_valid: the top's four nets from those pins keep only their top segment,
+# which lacks the driver, and the check must fail on them. One session serves.
+flat-timing-top-case:
+	mkdir -p $(OWN_CHECK_DIR)/flat_timing_top_case
+	python3 scripts/layout_views.py --level lp_port > $(OWN_CHECK_DIR)/flat_timing_top_case/views.txt
+	spef=`sed -n 's/^parasitics: //p' $(OWN_CHECK_DIR)/flat_timing_top_case/views.txt`; \
+	test -n "$$spef" && grep -q '^\*P rxf_valid ' $$spef && \
+	awk '/^\*D_NET/ { inside = 1; block = "" } inside { block = block $$0 "\n" } !inside { print } inside && /^\*END/ { if (block !~ /\n\*P rxf_valid /) printf "%s", block; inside = 0 }' \
+		$$spef > $(OWN_CHECK_DIR)/flat_timing_top_case/lp_port.spef
+	! grep -q '^\*P rxf_valid ' $(OWN_CHECK_DIR)/flat_timing_top_case/lp_port.spef
+	! python3 scripts/flat_timing.py --level dione_lp $(own_stage) --modes func --corners ss --sessions 1 \
+		--partition-spef $(OWN_CHECK_DIR)/flat_timing_top_case/lp_port.spef \
+		--log-dir $(OWN_CHECK_DIR)/flat_timing_top_case > $(OWN_CHECK_DIR)/flat_timing_top_case/result.txt
+	cat $(OWN_CHECK_DIR)/flat_timing_top_case/result.txt
+	grep -q '^parasitics: no inside segment behind 4 partition pins: .*u_port0/rxf_valid' \
+		$(OWN_CHECK_DIR)/flat_timing_top_case/result.txt
+	grep -q '^FAIL func ss: 4 nets not annotated to every load' $(OWN_CHECK_DIR)/flat_timing_top_case/result.txt
 
 # SLVT SHARE OF THE WHOLE UNIT
 # The top's latest layout netlist, with the partition's counted at each of its

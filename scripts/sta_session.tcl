@@ -7,11 +7,18 @@ source flow/common/lef.tcl
 source flow/common/liberty.tcl
 
 # NETLISTS
-# The hierarchy is kept, so that each partition copy takes its own parasitics.
+# The hierarchy is kept, so that each partition copy takes its own parasitics,
+# unless STA_LINK asks for a flat link. Linked with its hierarchy, the timer
+# looks a top driver's parasitics up on a hierarchical net that no SPEF name
+# reaches, so a net through a partition pin cannot carry both levels' wire.
 foreach netlist $::env(STA_NETLISTS) {
   read_verilog $netlist
 }
-link_design -hier $::env(STA_TOP)
+if {[info exists ::env(STA_LINK)] && $::env(STA_LINK) eq "flat"} {
+  link_design $::env(STA_TOP)
+} else {
+  link_design -hier $::env(STA_TOP)
+}
 
 # CONSTRAINTS
 if {$::env(STA_TREE)} {
