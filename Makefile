@@ -133,10 +133,12 @@ define signoff_release
 endef
 
 # Release 1.1: release 1.0 rebuilt, the functional ECO on its partition, and
-# the ECO's configurations, with the own checks on the ECO'd layouts.
+# the ECO's configurations, with the own checks on the ECO'd layouts and the
+# simulator's runs of the patched copy, whose bound rules the sign-off's bench
+# lacks.
 .PHONY: signoff signoff-1.0
 signoff: synth eco-lp_port eco-dione_lp gds-lp_port gds-dione_lp eco-synth eco-designs eco-layout
-	$(call signoff_release,lp_port_eco,dione_lp_eco,eco-own-checks)
+	$(call signoff_release,lp_port_eco,dione_lp_eco,eco-own-checks eco-sim)
 
 signoff-1.0: synth eco-lp_port eco-dione_lp gds-lp_port gds-dione_lp
 	$(call signoff_release,lp_port,dione_lp,own-sim-checks own-layout-checks)
