@@ -55,3 +55,8 @@ lp_port-19,38c3145,lp_port,eco,29.7,0.0,9.3,0,0,10205,each transmit launch flop 
 dione_lp-34,869f6ff,dione_lp,eco,44.4,0.0,8.1,,0,72000,on lp_port-18; lane port buffers LVT BUFx3; the top's lane share -5.1 to +8.8 ps transmit and 5.4 to 5.6 ps receive at SS against +-12 and 10 ps; die-pin transmit -59.5 to +49.6 ps at SS; 0 router violations with no tear-up; flow figures; runs/lane_shares.rst
 lp_port-20,869f6ff,lp_port,eco,35.9,0.0,8.9,0,0,10205,release run (clean make signoff); DEF byte for byte that of lp_port-19; lane skew passes at its pins (transmit -33.0 to +33.2 ps at SS); whole sign-off SIGNOFF PASS (27 checks); sign-off figures; release 1.0
 dione_lp-35,869f6ff,dione_lp,eco,25.8,0.0,6.2,,0,72045,release run on lp_port-20; lane port buffers LVT BUFx3; 0 router violations with no tear-up; SIGNOFF PASS (29 checks) after the partition's run; flat timing passes (core_clk 587.2 and 97.5 ps at SS); every lane target and both shares met on all 32 lane corners; a second clean checkout gave the same DEF; sign-off figures; release 1.0
+lp_port-21,uncommitted,lp_port,patch,-76.8,-1722.9,9.3,0,0,10250,functional ECO of release 1.1 on lp_port-20; first patch of 403 cells; the new echo registers' enable rebuilt from the leaves of the CRC compare, seven gates behind the release's CRC-good net; a trial of the sign-off's equivalence check found last_echo[2..9] different (a cone took a release net that agreed on one random pattern); flow figures; runs/eco_lp_port_1_1.rst
+lp_port-22,uncommitted,lp_port,patch,-11.9,,9.3,0,0,,rare nets forced by justified patterns and matched to release nets by role; 341 cells; the release AND3 of the block-done enable took 29 loads at 74 ps; flow figures; runs/eco_lp_port_1_1.rst
+lp_port-23,fb34caa,lp_port,patch,12.8,0.0,8.4,0,0,10236,release gates with four or more new loads copied (9); whole sign-off 27 checks pass and equiv fails: u_tx_link.crc_state[6] and u_tx_link.u_replay.crc_state[19] undecided within the check's 50000 conflicts (yosys-abc iprove proves the residual miter in 8.2 s with 199001); sign-off figures; runs/eco_lp_port_1_1.rst
+lp_port-24,uncommitted,lp_port,patch,-44.2,,9.2,0,0,,the whole next-state cones of those two CRC registers copied from the new netlist (887 cells); the copies loaded the transmit data nets (offer_flit[96] to staged_data[23]); flow figures; not used
+lp_port-25,665a785,lp_port,patch,14.2,0.0,7.9,0,0,10250,the two CRC cones copied down to nets of 20 inputs (114 cells); 455 patch cells + 9 gate copies + 2 repair buffers; 0 release cells moved or resized; LEF equal to release 1.0's; whole sign-off SIGNOFF PASS (28 checks; equiv 6 of 6; mutants 28/30 and 18/20); sign-off figures; release 1.1

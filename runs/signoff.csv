@@ -27,3 +27,17 @@ lp_port,setup_slack_ns,0.035821
 lp_port,synth_cells,39914
 lp_port,timed_endpoints,54550
 lp_port,wire_length_um,277448
+lp_port_eco,bench_flit_rate_pct,58.8
+lp_port_eco,cell_area_um2,8438.22
+lp_port_eco,core_area_um2,14518.2
+lp_port_eco,die_area_um2,14925
+lp_port_eco,excepted_endpoints,1408
+lp_port_eco,exceptions,32
+lp_port_eco,hold_slack_ns,0.007901
+lp_port_eco,max_delays_ns,7.221
+lp_port_eco,period_ns,0.941
+lp_port_eco,power_mw,26.6591
+lp_port_eco,setup_slack_ns,0.014163
+lp_port_eco,synth_cells,40116
+lp_port_eco,timed_endpoints,54726
+lp_port_eco,wire_length_um,280412
