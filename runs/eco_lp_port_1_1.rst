@@ -116,3 +116,12 @@ in the sign-off is +14.2 ps, 21.7 ps below release 1.0's +35.9 ps, and hold
 at FF +7.9 ps, 1.0 ps below its +8.9 ps. A later leaf for those registers
 would take back most of it; it was not tried, because each new register also
 launches the echo compare into the transmitter.
+
+Goals
+-----
+
+The configuration's goals hold the ECO to what its patch needs: 469 cells
+added, 152 removed, 1,476 nets rerouted, and no release cell moved or resized.
+They were added after the whole run of ``lp_port-25``, and a run of the frozen
+check and the goals alone on the same layout passed them (``--only
+frozen,goals``, SIGNOFF PARTIAL, 5 of 5 goals).

@@ -36,3 +36,27 @@ inc = ["build/eco/src/tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=reset_third", "+test=reset_epoch", "+test=reset_mixed", "+test=reset_burst", "+test=lane_faults",
 	"+test=reset_counts"]
+
+# GOALS
+# The ECO adds and reroutes what its patch needs and moves no release cell:
+# the figures of lp_port-25, where the three widened registers count as
+# removed and added under their new names.
+[[goal]]
+figure = "cells_added"
+max = 469
+
+[[goal]]
+figure = "cells_removed"
+max = 152
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1476
