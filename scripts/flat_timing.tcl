@@ -19,7 +19,12 @@ foreach line [split $annotation "\n"] {
     if {$driver eq ""} {
       set driver [get_ports $name]
     }
-    set net [get_nets -of_objects $driver]
+    # An output pin that the ECO left without a net drives nothing.
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net eq ""} {
+      puts "ANNOTATION $section driver $name net none loads 0"
+      continue
+    }
     set loads [llength [get_pins -quiet -of_objects $net -filter "direction != output"]]
     incr loads [llength [get_ports -quiet -of_objects $net -filter "direction != input"]]
     puts "ANNOTATION $section driver $name net [get_full_name $net] loads $loads"
