@@ -17,10 +17,14 @@ foreach line [split $annotation "\n"] {
   } elseif {[regexp {^ (\S+)$} $line -> name]} {
     set driver [get_pins -quiet $name]
     if {$driver eq ""} {
-      set driver [get_ports $name]
+      set driver [get_ports -quiet $name]
     }
-    # An output pin that the ECO left without a net drives nothing.
-    set net [get_nets -quiet -of_objects $driver]
+    # An output pin that the ECO left without a net drives nothing, and the
+    # report names it NULL.
+    set net ""
+    if {$driver ne ""} {
+      set net [get_nets -quiet -of_objects $driver]
+    }
     if {$net eq ""} {
       puts "ANNOTATION $section driver $name net none loads 0"
       continue
