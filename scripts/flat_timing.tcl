@@ -20,12 +20,12 @@ foreach line [split $annotation "\n"] {
       set driver [get_ports -quiet $name]
     }
     # An output pin that the ECO left without a net drives nothing, and the
-    # report names it NULL.
+    # timer gives its net as NULL.
     set net ""
     if {$driver ne ""} {
       set net [get_nets -quiet -of_objects $driver]
     }
-    if {$net eq ""} {
+    if {$net eq "" || $net eq "NULL"} {
       puts "ANNOTATION $section driver $name net none loads 0"
       continue
     }
