@@ -440,6 +440,17 @@ A core reset of one unit retrains all four of its links, and each link
 partner then drops its retry window and counts the frames lost
 (``FRAMES_LOST``). An rx or tx reset loses no flit.
 
+From release 1.1 on, a unit's core may be reset again at any time, also
+while the links are still training after the reset before, as long as the
+link to each partner meets the round trip of "Dione-LP interface", section
+PHY ports, and ``core_rst_n`` is held low for at least one ``core_clk``
+period. One restriction remains: where a link partner is a release 1.0 unit,
+the chip must not reset a unit's core, or that partner's, twice within a
+round trip of the link coming up, because the 1.0 end echoes one bit of the
+epoch ("Dione-LP design specification", section Repeated core resets). The
+run ``reset_mixed_third`` builds that case and fails as the specification
+expects.
+
 Scan
 ====
 
@@ -461,14 +472,19 @@ pair. A chain never mixes clocks, and chains 8N to 8N+7 are partition N's.
 The kit's SDFH scan flops have only an inverted output, so a chain with an
 odd number of inverting stages gives back its input inverted. The lengths and
 inversions below are those that the scan shift check traced and shifted on
-``dione_lp-35`` with the partitions of ``lp_port-20``.
+release 1.1's layouts, ``dione_lp-36`` with the partitions of ``lp_port-25``.
+The ECO stitched its 44 new registers into chains 8N to 8N+2, an even number
+into each, so no chain changed its inversion.
 
 ===============  ============  ===============  ========  =========  ===================
 chains           owner         clock            flops     inverted   pins
 ===============  ============  ===============  ========  =========  ===================
-8N to 8N+4       partition N   ``core_clk``     1,964     no         west for ports 0
+8N               partition N   ``core_clk``     1,968     no         west for ports 0
                                                                      and 1, east for 2
                                                                      and 3
+8N+1             partition N   ``core_clk``     1,994     no         as above
+8N+2             partition N   ``core_clk``     1,974     no         as above
+8N+3, 8N+4       partition N   ``core_clk``     1,964     no         as above
 8N+5             partition N   ``pN_rx_clk``    3,103     yes        as above
 8N+6             partition N   ``pN_tx_clk``    281       yes        as above
 8N+7             partition N   ``ring_clk``     151       yes        as above
@@ -477,7 +493,8 @@ chains           owner         clock            flops     inverted   pins
 35               top           ``ring_clk``     179       yes        in west, out east
 ===============  ============  ===============  ========  =========  ===================
 
-Each partition holds 13,355 scan flops and the top 12,159, 65,579 in all.
+Each partition holds 13,399 scan flops and the top 12,159, 65,755 in all
+(13,355 and 65,579 in release 1.0).
 The longest chain takes 3,994 shift cycles, 19.97 us at 200 MHz. Scan ports
 take 45% of their chain clock's period against its mean arrival, 2,250 ps in
 ``shift``. In ``func``, ``scan_en`` and ``test_mode`` take 424 ps (45% of the
@@ -582,12 +599,9 @@ Open items
 These stand open at hand-off. The pending list holds one row, the failing
 test below, with its figure; no sign-off check is open.
 
-- A third core reset of one unit while the partner's echoes of its first are
-  still in flight is ended by those echoes, since the epoch has one bit. The
-  test that builds the case fails ("Dione-LP top-level tests", section Open
-  items). Until that is fixed, a chip should not reset a unit's core again before
-  its links have come up from the reset before; that rule has not been
-  simulated.
+- On a link with a release 1.0 partner, two more core resets within a round
+  trip of the link coming up can end on the partner's earlier echo (section
+  Resets). The run that builds the case fails as a listed miss.
 - Margins: ``core_clk``'s skew over both levels is 97.5 ps against 100 at SS,
   and hold at FF is +6.2 ps at the top and in flat timing (``dione_lp-35``).
 - Flat timing joins the levels' parasitics at the partition pins with no wire

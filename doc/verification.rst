@@ -1203,6 +1203,19 @@ dropped. The V1 case catches a flag cleared one block early only because it
 holds the partner's answer back for 100 ns, since the round-trip margins of the
 partner's checks allow about ten words of turnaround inside the unit.
 
+Mutants of release 1.1
+----------------------
+
+The sign-off's mutant check draws anew from the patched RTL, whose changed
+logic it takes in. On the partition (``lp_port-25``) the benches caught 28 of
+30 mutants and 18 of 20 in control logic, and the design's own bench alone 28
+and 15. The survivors are 8 and 15 of the whole draw and 91 and 108 of the
+control draw, the same places as release 1.0's survivors of those numbers,
+answered below: 8 by counter_saturation outside the runs, and 15, 91 and 108
+as equivalent. On the top, in continuous integration on commit fc2682c, the
+own bench alone caught 29 of 30 and 17 of 20; the survivors 91, 94 and 97 are
+release 1.0's 91, 93 and 96 under new numbers, which the same section argues.
+
 Survivors of the release 1.0 mutant check
 =========================================
 
