@@ -60,3 +60,4 @@ lp_port-22,uncommitted,lp_port,patch,-11.9,,9.3,0,0,,rare nets forced by justifi
 lp_port-23,fb34caa,lp_port,patch,12.8,0.0,8.4,0,0,10236,release gates with four or more new loads copied (9); whole sign-off 27 checks pass and equiv fails: u_tx_link.crc_state[6] and u_tx_link.u_replay.crc_state[19] undecided within the check's 50000 conflicts (yosys-abc iprove proves the residual miter in 8.2 s with 199001); sign-off figures; runs/eco_lp_port_1_1.rst
 lp_port-24,uncommitted,lp_port,patch,-44.2,,9.2,0,0,,the whole next-state cones of those two CRC registers copied from the new netlist (887 cells); the copies loaded the transmit data nets (offer_flit[96] to staged_data[23]); flow figures; not used
 lp_port-25,665a785,lp_port,patch,14.2,0.0,7.9,0,0,10250,the two CRC cones copied down to nets of 20 inputs (114 cells); 455 patch cells + 9 gate copies + 2 repair buffers; 0 release cells moved or resized; LEF equal to release 1.0's; whole sign-off SIGNOFF PASS (28 checks; equiv 6 of 6; mutants 28/30 and 18/20); sign-off figures; release 1.1
+dione_lp-36,665a785,dione_lp,eco,26.1,0.0,6.2,,0,72045,release 1.1: the DEF of dione_lp-35 re-signed with lp_port-25's views and GDS; frozen against release 1.0's netlist (0 cells added, removed or resized); whole sign-off SIGNOFF PASS (30 checks, levels on lp_port-25's passed run); IR 1.15% on VDD and 1.45% on VSS at u_port1; 209.3 mW; mutants 30/30 and 17/20; sign-off figures; release 1.1

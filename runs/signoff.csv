@@ -13,6 +13,20 @@ dione_lp,setup_slack_ns,0.026034
 dione_lp,synth_cells,33969
 dione_lp,timed_endpoints,56510
 dione_lp,wire_length_um,531901
+dione_lp_eco,bench_flit_rate_pct,58.8
+dione_lp_eco,cell_area_um2,8691.71
+dione_lp_eco,core_area_um2,93312.1
+dione_lp_eco,die_area_um2,95579.1
+dione_lp_eco,excepted_endpoints,300
+dione_lp_eco,exceptions,20
+dione_lp_eco,hold_slack_ns,0.006162
+dione_lp_eco,max_delays_ns,7.221
+dione_lp_eco,period_ns,0.941
+dione_lp_eco,power_mw,209.27
+dione_lp_eco,setup_slack_ns,0.026087
+dione_lp_eco,synth_cells,33969
+dione_lp_eco,timed_endpoints,56510
+dione_lp_eco,wire_length_um,534857
 lp_port,bench_flit_rate_pct,58.8
 lp_port,cell_area_um2,8372.73
 lp_port,core_area_um2,14518.2
