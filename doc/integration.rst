@@ -11,10 +11,14 @@ register ring. What is seen at the ports and registers is specified in
 "Dione-LP interface", and these notes add what placing, feeding, clocking and
 testing sixteen units needs.
 
-These notes go with release 1.0. Both levels give SIGNOFF PASS on its
-layouts, the partition on ``lp_port-20`` (27 checks) and the top on
-``dione_lp-35`` (29 checks), both from the release run of commit 869f6ff. The project's own misses are listed under Open
-items. The hand-off views come from these two layouts.
+These notes go with release 1.1, a functional ECO of release 1.0's
+partition, whose pins, outline, abstract and port timing stay those of
+release 1.0. Both levels give SIGNOFF PASS on its layouts, the partition on
+``lp_port-25`` (28 checks) and the top on ``dione_lp-36`` (30 checks), from
+commit 665a785. Release 1.0's layouts were ``lp_port-20`` and ``dione_lp-35``
+(commit 869f6ff), and figures of theirs that release 1.1 did not change keep
+those names. The project's own misses are listed under Open items. The
+hand-off views come from release 1.1's two layouts (``make eco-handoff``).
 
 Every figure below names the run that made it, with run names as in
 ``runs/runs.csv``. Sign-off figures come from the ``signoff`` command, the
@@ -230,14 +234,14 @@ each 256x128 macro and 1.5 mW to every other macro.
 ==============  ======  ======  =====  ===============  ==========================
 level           VDD     VSS     limit  run              worst place
 ==============  ======  ======  =====  ===============  ==========================
-``lp_port``     0.63%   0.66%   1.0%   ``lp_port-20``   a core_clk leaf buffer
-``dione_lp``    1.16%   1.46%   1.5%   ``dione_lp-35``  ``u_port1`` (198.7, 66.6)
-both, added     1.79%   2.12%   2.5%
+``lp_port``     0.63%   0.66%   1.0%   ``lp_port-25``   a core_clk leaf buffer
+``dione_lp``    1.15%   1.45%   1.5%   ``dione_lp-36``  ``u_port1`` (199.4, 66.6)
+both, added     1.78%   2.11%   2.5%
 ==============  ======  ======  =====  ===============  ==========================
 
-The top's analysis counts each partition at its own sign-off power, 26.9 mW
-(``lp_port-20``). The unit draws 211.2 mW in the workload at TT
-(``dione_lp-35``), about 300 mA; in ``dione_lp-28`` 194.9 mW of its 209.8 mW
+The top's analysis counts each partition at its own sign-off power, 26.7 mW
+(``lp_port-25``). The unit draws 209.3 mW in the workload at TT
+(``dione_lp-36``; 211.2 mW in release 1.0's ``dione_lp-35``), about 300 mA; in ``dione_lp-28`` 194.9 mW of its 209.8 mW
 was the four partitions and the twelve queue macros. Sixteen units draw
 3.38 W at that activity. These
 power figures rest on the macros' typical-only views and are estimates.
@@ -260,18 +264,31 @@ Clocks
 clock              func        shift    limit, insertion   SS, insertion    FF, insertion    run
                                         and skew           and skew         and skew
 =================  ==========  =======  =================  ===============  ===============  ===============
-``core_clk``       941 ps      5 ns     600 ps, 100 ps     587.2, 97.5 ps   359.4, 65.6 ps   ``dione_lp-35``
-``pN_rx_clk``      1.28 ns     5 ns     350 ps, 80 ps      184.4, 18.1 ps   108.0, 12.7 ps   ``dione_lp-35``
-``pN_tx_clk``      1.28 ns     5 ns     350 ps, 80 ps      102.5, 9.4 ps    60.2, 7.2 ps     ``dione_lp-35``
+``core_clk``       941 ps      5 ns     600 ps, 100 ps     587.2, 96.1 ps   359.4, 64.4 ps   ``dione_lp-36``
+``pN_rx_clk``      1.28 ns     5 ns     350 ps, 80 ps      187.6, 18.1 ps   110.8, 12.7 ps   ``dione_lp-36``
+``pN_tx_clk``      1.28 ns     5 ns     350 ps, 80 ps      103.7, 9.4 ps    61.2, 7.2 ps     ``dione_lp-36``
 ``ring_clk``       5 ns        5 ns     none
 =================  ==========  =======  =================  ===============  ===============  ===============
 
 The insertion and skew are measured by the flat timing script over both
 levels, from the unit's clock pin to every register and macro clock pin
-(51,298 sinks of ``core_clk``, 3,105 of each ``pN_rx_clk`` and 283 of each
-``pN_tx_clk``), with extracted parasitics and 5% OCV, in ``func``. Insertion
-is the latest arrival, and skew the spread of the late arrivals. The PHY
-clock figures are the worst of the four ports, which agree within 0.1 ps.
+(51,474 sinks of ``core_clk``, 3,105 of each ``pN_rx_clk`` and 283 of each
+``pN_tx_clk``), with extracted parasitics of both levels joined on every net
+and 5% OCV, in ``func``. Insertion is the latest arrival, and skew the spread
+of the late arrivals. The PHY clock figures are the worst of the four ports,
+which agree within 0.1 ps. Release 1.0's layouts read 96.6 ps of
+``core_clk`` skew at SS in the same script, and 97.5 ps before the boundary
+nets carried wire.
+
+The 100 ps of ``core_clk`` skew are shared by the two levels as follows. The
+soonest sink is a partition register and the latest a queue macro's read
+clock at the top. The partition's own tree spreads its registers over 15.4 ps
+(sign-off of ``lp_port-25``), and the top's tree its own registers over
+38.0 ps (sign-off of ``dione_lp-36``). The rest, about 43 ps, is the offset
+between the partitions' earliest registers and the top's latest macros, which
+the top's ECO balanced on its routed wires in release 1.0 and which release
+1.1 left as it was. Since the partition's own share cannot move without the
+top's, a change of either level's tree must be judged over both levels.
 
 ``core_clk`` enters at the north-east corner and runs west along a trunk in
 the band between the partitions and the queue macros to the die centre. From
@@ -291,8 +308,8 @@ plus this mean, within the chip's own skew budget.
 =============  ========  ========  ========  =========================
 clock          SS        TT        FF        run
 =============  ========  ========  ========  =========================
-``core_clk``   485.5 ps  363.4 ps  295.8 ps  sign-off, ``dione_lp-35``
-``ring_clk``   250.8 ps  188.4 ps  153.3 ps  sign-off, ``dione_lp-35``
+``core_clk``   485.5 ps  363.4 ps  295.8 ps  sign-off, ``dione_lp-36``
+``ring_clk``   250.8 ps  188.4 ps  153.3 ps  sign-off, ``dione_lp-36``
 =============  ========  ========  ========  =========================
 
 The PHY clocks need no balancing at the chip, since their budgets count from
@@ -322,8 +339,8 @@ with 5% OCV:
 =======================================  ========  ========================  ==================  ===============
 figure                                   limit     SS                        FF                  run
 =======================================  ========  ========================  ==================  ===============
-transmit data-to-clock skew, per lane    +-60 ps   -43.1 to +36.2 ps         -25.1 to +14.3 ps   ``dione_lp-35``
-receive arrival spread, per lane         40 ps     17.5 to 18.6 ps           6.5 to 7.8 ps       ``dione_lp-35``
+transmit data-to-clock skew, per lane    +-60 ps   -43.1 to +36.2 ps         -25.1 to +14.3 ps   ``dione_lp-36``
+receive arrival spread, per lane         40 ps     17.5 to 18.6 ps           6.5 to 7.8 ps       ``dione_lp-36``
 =======================================  ========  ========================  ==================  ===============
 
 Every lane of the four instances meets both targets. The receive spread is
@@ -398,7 +415,7 @@ simulated with more than one unit.
 
 The ring ports take 45% of the ring period, 2,250 ps, in and out, against the
 mean ``ring_clk`` arrival. Flat timing over both levels meets hold on them
-at FF (``dione_lp-35``).
+at FF (``dione_lp-36``).
 
 Resets
 ======
@@ -433,7 +450,7 @@ logic behind it is in reset. At power-up the chip must hold every reset low
 with every clock running, and may then release them in any order. The reset
 check of "Own checks" starts from an unknown state with all resets asserted
 and releases the ring reset first, then the core reset, then the PHY resets.
-It passes on the routed netlists of ``dione_lp-35`` and ``lp_port-20``, with
+It passes on the routed netlists of ``dione_lp-36`` and ``lp_port-25``, with
 no control output unknown from 160 ns on.
 
 A core reset of one unit retrains all four of its links, and each link
@@ -508,9 +525,10 @@ patterns come with the unit.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of each level into ``build/handoff/LEVEL/``
-(``dione_lp`` and ``lp_port``) from the level's last routed layout, which for
-the figures here is ``dione_lp-35`` on ``lp_port-20``. The chip needs the
+``make eco-handoff`` builds the views of each level of release 1.1 into
+``build/eco/src/build/handoff/LEVEL/`` (``dione_lp`` and ``lp_port``), for
+the figures here ``dione_lp-36`` on ``lp_port-25``, and ``make handoff``
+those of release 1.0 into ``build/handoff/LEVEL/``. The chip needs the
 views of ``dione_lp``. Those of ``lp_port`` serve flat timing across both
 levels, in which each partition's netlist and parasitics are read under its
 instance.
@@ -571,8 +589,9 @@ Notes on the views:
 The top's Liberty view is checked against the top's own routed timing at SS
 and FF by ``make view-check``: every setup and hold arc against the derated
 port path, and every clock-to-output and forwarded-clock arc against the
-underated one, within 8 ps. On ``dione_lp-35`` the worst difference of the
-9,752 arcs at each corner is 4.8 ps at SS and 1.3 ps at FF (the setup of
+underated one, within 8 ps. On ``dione_lp-36``, as on ``dione_lp-35``, the
+worst difference of the 9,752 arcs at each corner is 4.8 ps at SS and 1.3 ps
+at FF (the setup of
 ``rtr2_ready_in`` and ``rtr1_ready_in``), and the check's bad case, an arc changed by 20 ps, fails
 on that arc alone.
 
@@ -585,7 +604,7 @@ estimate:
 
 - the slack of every path that starts or ends at a macro, in sign-off and in
   flat timing,
-- the power of the unit (211.2 mW, ``dione_lp-35``) and of the partition (26.9 mW, ``lp_port-20``), and the IR
+- the power of the unit (209.3 mW, ``dione_lp-36``) and of the partition (26.7 mW, ``lp_port-25``), and the IR
   drop figures, which take the macros' power from their typical views and add
   the allowance per macro.
 
@@ -597,13 +616,15 @@ Open items
 ==========
 
 These stand open at hand-off. The pending list holds one row, the failing
-test below, with its figure; no sign-off check is open.
+test below, with its figure; no sign-off check is open. A clean ``make
+signoff`` of release 1.1 has not run yet.
 
 - On a link with a release 1.0 partner, two more core resets within a round
   trip of the link coming up can end on the partner's earlier echo (section
   Resets). The run that builds the case fails as a listed miss.
-- Margins: ``core_clk``'s skew over both levels is 97.5 ps against 100 at SS,
-  and hold at FF is +6.2 ps at the top and in flat timing (``dione_lp-35``).
-- Flat timing joins the levels' parasitics at the partition pins with no wire
-  on the boundary nets, so its setup figures on the core ports are somewhat
-  optimistic.
+- Margins: ``core_clk``'s skew over both levels is 96.1 ps against 100 at SS,
+  hold at FF is +6.2 ps at the top and in flat timing (``dione_lp-36``), and
+  the partition's setup at SS is +14.2 ps after the ECO, against +35.9 ps in
+  release 1.0 (``lp_port-25``).
+- The lane skew script reads the levels' parasitics apart, with no wire on
+  the boundary nets, unlike flat timing.

@@ -258,6 +258,13 @@ nets not annotated to every load            SS      2,673         0
 drivers with no load                        SS      2,677         2,677
 ==========================================  ======  ============  ============
 
+On release 1.1's layouts (``lp_port-25`` and ``dione_lp-36``) the check
+passes with every net annotated: ``func`` setup +14.2 ps at SS, on the ECO's
+new registers inside the partition, and +227.1 ps at FF; hold +19.4 ps at SS
+and +6.2 ps at FF; ``shift`` hold +31.3 and +7.9 ps; ``core_clk`` 587.2 and
+96.1 ps at SS, 359.4 and 64.4 ps at FF. The ECO leaves 20 unused cell outputs
+without a net, which count among the 2,697 drivers with no load.
+
 Before the join, the 1,360 nets driven from inside a partition had no
 parasitics at their driver, and the 1,313 driven from the top found only the
 partition's inside segment, which does not hold their driver. The timer took

@@ -74,7 +74,11 @@ under the names of release 1.0's last stage (``make eco-own-checks``):
 - lane skew: every lane target and both shares met on all 32 lane corners,
   with the same figures as release 1.0 to 0.1 ps (``runs/lane_skew_lp_port-25.csv``,
   ``runs/lane_skew_dione_lp-36.csv``);
-- FLAT_LINE
+- flat timing over both levels, every net annotated from both levels' SPEFs:
+  func setup +14.2 ps at SS, hold +19.4 ps at SS and +6.2 ps at FF, shift hold
+  +31.3 and +7.9 ps, core_clk 587.2 ps of insertion and 96.1 ps of skew at SS
+  (359.4 and 64.4 ps at FF); both bad cases fail first;
+- SLVT share: top 6.1%, partition 2.4%, whole unit 3.2%;
 - the simulator's runs of the patched copy (``make eco-sim``): 18 of 18, and
   ``make eco-sim-vc`` 54 of 54.
 

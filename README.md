@@ -12,100 +12,122 @@ placed four times, with 20 SRAM macros in all.
 
 <img src="runs/pictures/dione_lp_eco.png" alt="dione_lp-35, the release layout of the top after its ECO stage: the placed top cells in grey, the four partitions and the twelve queue macros" width="800">
 
+## Release 1.1
+
+Release 1.1 lets a unit's core be reset any number of times, at any spacing,
+also while its links still train after the reset before: the core-reset epoch
+of the training blocks grows from one bit to eight ("Dione-LP design
+specification", section Repeated core resets), so that a handshake ends only
+on an echo of the latest reset. It is a functional ECO on the routed
+databases of release 1.0, which stay the base: the frozen RTL, constraints
+and flow rebuild release 1.0 unchanged (`make signoff-1.0`), the RTL and
+testbench changes are `eco/release_1_1.patch`, which make applies to a copy
+of the tree in `build/eco/src`, and a scripted stage puts the patched
+netlist's changed cones into the partition's routed database. The top keeps
+release 1.0's layout. `runs/eco_lp_port_1_1.rst` and
+`runs/release_1_1.rst` have the records.
+
+<img src="runs/pictures/lp_port_eco_1_1.png" alt="lp_port-25, the ECO'd partition: release 1.0's placed cells in grey and the 466 cells that the ECO added in red" width="500">
+
+Both levels of release 1.1 give **SIGNOFF PASS** in their whole sign-off
+runs on commit 665a785: the ECO'd partition `lp_port-25` first (28 checks,
+the equivalence of its netlist with the resynthesised one proved, its frozen
+table and goals met) and the top `dione_lp-36` after it (30 checks, its
+netlist, placement and wiring those of release 1.0). The project's own checks
+pass on those layouts, the patched copy's 18 simulator runs pass at NUM_VC 2,
+4 and 6, and `make eco-handoff` wrote the views of release 1.1. These runs
+took place in a build that held release 1.0's release-run databases, by the
+make rules of `make signoff`; a clean `make signoff` of release 1.1 has not
+run yet (see What is closed and what is open). Continuous integration on a
+clean clone of commit fc2682c passed 16 of 16 steps in 1,456 s, and rebuilt
+release 1.0's partition byte for byte on the way.
+
 ## Release 1.0
 
 Release 1.0 is commit 869f6ff, with the layouts `lp_port-20` and
-`dione_lp-35`; the commits after it change documents, run records and the
-pending list only.
-The release run was `make signoff` from a clean checkout of that commit,
-in a build folder that started empty: both levels give **SIGNOFF PASS** in
-their whole sign-off runs, the partition's first (27 checks) and the top's
-after it (29 checks), and the project's own checks beside them pass.
-`make handoff` ran from a second clean checkout of the same commit, whose
-layouts came out the same as the release run's, byte for byte in both DEFs.
-`runs/release_1_0.rst` has the report lines.
-
+`dione_lp-35`. Its release run was `make signoff` (now `make signoff-1.0`)
+from a clean checkout of that commit: both levels gave **SIGNOFF PASS**, the
+partition's first (27 checks) and the top's after it (29 checks), and the
+project's own checks passed. `make handoff` from a second clean checkout gave
+the same layouts byte for byte. `runs/release_1_0.rst` has the report lines.
 The RTL was frozen at commit df4a434 (NUM_VC = 2).
 
 ## Targets and results
 
-Figures are from the release run, `lp_port-20` and `dione_lp-35` of commit
-869f6ff, unless a row says otherwise. Sign-off figures come from the
-`signoff` command, the rest from the project's own checks, each of which
+Release 1.1's figures are from its sign-off runs of commit 665a785 in a build
+that held release 1.0's release-run layouts (`lp_port-25`, the ECO'd
+partition, and `dione_lp-36`, the top re-signed with it), and release 1.0's
+from its release run (`lp_port-20`, `dione_lp-35`). Sign-off figures come from
+the `signoff` command, the rest from the project's own checks, each of which
 fails its bad case first.
 
-| target (specification) | limit | measured | source |
-|---|---|---|---|
-| core_clk 941 ps, setup at SS with OCV | slack >= 0 | partition +35.9 ps; top +25.8 ps, every corner in both modes | sign-off slack |
-| hold at SS, TT and FF | slack >= 0 | partition +8.9 ps; top +6.2 ps, both modes | sign-off slack |
-| shift mode, 200 MHz | slack >= 0 | met at both levels, the top's receive lane pins under the PHY window | sign-off slack |
-| flat timing over both levels | slack >= 0 | func setup +35.9 ps at SS, hold +19.4 ps at SS and +6.2 ps at FF; shift hold +30.6 and +8.2 ps | flat script |
-| core_clk insertion and skew over both levels | 600 ps, 100 ps | 587.2 and 97.5 ps at SS, 359.4 and 65.6 ps at FF | flat script |
-| rx_clk, tx_clk insertion and skew | 350 ps, 80 ps | rx_clk 184.4 and 18.1 ps, tx_clk 102.5 and 9.4 ps at SS | flat script |
-| transmit data-to-clock skew at the die pins | +-60 ps | -43.1 to +36.2 ps at SS, -25.1 to +14.3 ps at FF, all 16 lanes | lane skew script |
-| receive arrival spread at the capture flops | 40 ps | 17.5 to 18.6 ps at SS, 6.5 to 7.8 ps at FF, all 16 lanes | lane skew script |
-| lane share of the partition, at its pins | +-48 ps, 30 ps | transmit -33.0 to +33.2 ps, receive 13.7 to 14.6 ps at SS | lane skew script |
-| lane share of the top, partition pins to die pins | +-12 ps, 10 ps | transmit -5.1 to +8.0 ps, receive 5.4 to 5.6 ps at SS | lane skew script |
-| throughput `bench_flit_rate_pct` | >= 58 | 58.8; all twelve runs pass at NUM_VC 2, 4 and 6 | sign-off bench; `make sim-vc` (commit 24bc7e4) |
-| die area | <= 95,600 um2 | 95,579 um2 (532 x 179.66 um) | sign-off goals |
-| blended utilization over the die | 53% | 52.6% | floorplan check |
-| cells per partition / top | 1.5 x 48,000 / 32,000 | 39,914 / 33,969 | sign-off size |
-| SLVT share | <= 35% | top 6.1%, partition 2.3%, whole unit 3.2% | `make check-slvt` |
-| static IR drop | 1.0% partition, 1.5% top | partition 0.63% on VDD and 0.66% on VSS; top 1.16% on VDD and 1.46% on VSS, at partition 1 | sign-off ir |
-| power at TT, workload | reported | 211.2 mW for the unit, 26.9 mW per partition | sign-off power |
-| clock pin and signal slew | 320 ps at SS | met at both levels; worst at the top 0.232 ns (`u_port0/ring_out_data[17]`) | sign-off electrical |
-| top's timing view against its routed timing | within 8 ps | 4.8 ps at SS, 1.3 ps at FF, 9,752 arcs each | `make view-check` |
-| router DRC | 0 | 0 after routing and after the ECO's route, no tear-up | flow |
-| mutants caught, top / partition | 85% of 30, 70% of 20 | top 28/30 and 16/20, partition 28/30 and 15/20 | sign-off mutants |
-| scan, reset, PHY model | pass | scan shift through all 36 chains, the reset check at both levels and the PHY loopback pass | own checks |
+| target (specification) | limit | release 1.1 | release 1.0 | source |
+|---|---|---|---|---|
+| core_clk 941 ps, setup at SS with OCV | slack >= 0 | partition +14.2 ps; top +26.1 ps, every corner in both modes | partition +35.9 ps; top +25.8 ps | sign-off slack |
+| hold at SS, TT and FF | slack >= 0 | partition +7.9 ps; top +6.2 ps | partition +8.9 ps; top +6.2 ps | sign-off slack |
+| shift mode, 200 MHz | slack >= 0 | met at both levels | met at both levels | sign-off slack |
+| flat timing over both levels, every net annotated | slack >= 0 | func setup +14.2 ps at SS, hold +19.4 ps at SS and +6.2 ps at FF; shift hold +31.3 and +7.9 ps; every net annotated | func setup +34.9 ps at SS, hold +19.4 ps at SS and +6.2 ps at FF (joined parasitics) | flat script |
+| core_clk insertion and skew over both levels | 600 ps, 100 ps | 587.2 and 96.1 ps at SS, 359.4 and 64.4 ps at FF | 587.2 and 96.6 ps at SS, 359.4 and 64.8 ps at FF (joined parasitics) | flat script |
+| transmit data-to-clock skew at the die pins | +-60 ps | -43.1 to +36.2 ps at SS, -25.1 to +14.3 ps at FF, all 16 lanes, as in release 1.0 | -43.1 to +36.2 ps at SS, -25.1 to +14.3 ps at FF | lane skew script |
+| receive arrival spread at the capture flops | 40 ps | 17.5 to 18.6 ps at SS, 6.5 to 7.8 ps at FF | 17.5 to 18.6 ps at SS, 6.5 to 7.8 ps at FF | lane skew script |
+| lane share of the partition, at its pins | +-48 ps, 30 ps | transmit -33.0 to +33.2 ps, receive 13.7 to 14.6 ps at SS; the top's share -5.1 to +8.0 ps and 5.4 to 5.6 ps | transmit -33.0 to +33.2 ps, receive 13.7 to 14.6 ps at SS | lane skew script |
+| throughput `bench_flit_rate_pct` | >= 58 | 58.8; all 18 runs of the patched copy pass at NUM_VC 2, 4 and 6 | 58.8 | sign-off bench; `make eco-sim-vc` |
+| cells per partition / top | 1.5 x 48,000 / 32,000 | 40,102 / 33,969 | 39,914 / 33,969 | sign-off size |
+| ECO of the partition | its patch only | 469 cells added, 152 removed, 0 moved or resized, 1,476 nets rerouted | | sign-off frozen and goals |
+| static IR drop | 1.0% partition, 1.5% top | partition 0.66%; top 1.15% on VDD and 1.45% on VSS, at partition 1 | partition 0.66%; top 1.46% on VSS | sign-off ir |
+| power at TT, workload | reported | 209.3 mW for the unit, 26.7 mW per partition | 211.2 mW, 26.9 mW per partition | sign-off power |
+| mutants caught, top / partition | 85% of 30, 70% of 20 | top 30/30 and 17/20, partition 28/30 and 18/20 | top 28/30 and 16/20, partition 28/30 and 15/20 | sign-off mutants |
+| equivalence | proved | partition: every register of the ECO'd netlist equal to the resynthesised one; top: netlist unchanged | proved | sign-off equiv, frozen |
+| scan, reset, PHY model | pass | scan shift through all 8 and 36 chains, the reset check at both levels and the PHY loopback pass | pass | own checks |
 
 ## What is closed and what is open
 
-Closed: function over NUM_VC 2 to 6, the partition outputs' slew at the top,
-the receive spread, router violations at the queue macros, hold and the clock
-trees over both levels, the SLVT share, the die area, the lane targets at the
-die pins and each level's share of them, and the hand-off views.
+Closed in release 1.1:
 
-The lane shares closed in this release. The partition's lane 2 had spanned
-96.3 ps of transmit window against the 96 ps of its share: its valid bit left
-28 ps after the data, since that bit's launch flop also drove a scan chain
-wire to a flop 10 um away. Each launch flop now reaches its chain through a
-buffer of its own. The top's lane port buffers are LVT BUFx3, whose edges
-match, in place of BUFx4. `runs/lane_shares.rst` has the figures before and
-after.
+- Repeated core resets. The rule, its bound and how 1.0 and 1.1 units share a
+  link stand in the specification; the message model's run with three core
+  resets at any time passes and its one-bit copy fails; a review of the rule
+  from the requirements and the specification found V1 to V8, each with its
+  fix and test ("Design review", section Review of the release 1.1 reset
+  rule); reset_third and the new runs pass at NUM_VC 2, 4 and 6.
+- The functional ECO: the patch in `eco/`, the partition's ECO stage on
+  release 1.0's routed database with every release cell locked, its
+  configuration with the frozen table and goals, and SIGNOFF PASS of the
+  ECO'd partition (`lp_port-25`, 28 checks, equivalence proved).
+- The mutant survivors of release 1.0's draw: seven answered by new checks and
+  runs, six argued equivalent in "Dione-LP top-level tests", section Release
+  1.1. The time from an rx reset to link up is checked against a bound.
+- Flat timing joins both levels' parasitics at the partition pins, so every
+  net carries wire from both, and the check fails on an unannotated net.
+- The top's synthesis keeps the partition as a black box in every build, as
+  the clean builds of release 1.0 did.
 
 Open:
 
-- The third core reset during the first one's echoes fails (`make
-  sim-reset_third`, outside the twelve runs, listed in `signoff/pending`), as
-  "Dione-LP top-level tests", section Open items, gives.
-- Thin margins: core_clk's skew over both levels is 97.5 ps against 100 at
-  SS in flat timing, and hold at FF is +6.2 ps at the top and in flat timing,
-  below the +8 ps that the first closed layouts kept.
-  The top's setup slack, +25.8 ps on the path from `scan_in[20]` to partition
-  2's `scan_in[4]` in func mode at SS, is below the +39.5 ps of the layouts
-  that first closed the top; the top's worst setup has stood near +26 ps
-  since the clean builds
-  synthesize the top with the partition as a black box (`dione_lp-32`:
-  +26.1 ps).
-- Weakness: a clean build synthesizes the top with the partition as a black
-  box, while a synthesis of the top after the partition's layout reads the
-  partition's slow view, so the top's netlist depends on which came first.
-  `make signoff` from a clean checkout always takes the first way.
-- Weakness: flat timing and the lane skew script join the levels' parasitics
-  at the partition pins with no wire on the boundary nets (4,037 drivers
-  unannotated in `dione_lp-31`), so their setup figures on the core ports are somewhat
-  optimistic and their hold figures somewhat pessimistic.
+- No clean `make signoff` of release 1.1 has run yet. The figures above come
+  from its sign-off runs in a build that held release 1.0's release-run
+  layouts, whose DEFs every clean build of release 1.0 gives byte for byte,
+  and the ECO from there by the same make rules.
+- Margins lost to the ECO: the partition's setup at SS is +14.2 ps against
+  release 1.0's +35.9, since the new echo registers take their enable from
+  the end of the receive CRC compare and sit on clock leaves 40 ps early;
+  its hold at FF is +7.9 ps against +8.9 (`runs/eco_lp_port_1_1.rst`).
+- A third core reset on a link with a release 1.0 partner still ends on the
+  partner's earlier echo, as the specification keeps; `make
+  eco-sim-reset_mixed_third` fails and stands in `signoff/pending`.
+- The lane skew script still reads the two levels' parasitics apart, with no
+  wire on the boundary nets, unlike flat timing.
 - Weakness: the partition's receive share is judged with a BUFx4 driving its
   lane pins, slower than the top's LVT BUFx3, so that figure errs on the safe
-  side and differs from what the partition sees in the top.
+  side.
 
 `runs/` holds the record of every run that decided something, and the run
 table `runs.csv`.
 
 ## Hand-off views
 
-`make handoff` writes, from the last layouts, into `build/handoff/<level>/`
+`make eco-handoff` writes release 1.1's views, and `make handoff` release
+1.0's. Each writes, from the last layouts, into `build/handoff/<level>/`
 for both levels: GDS (the top's with the partitions merged), LEF abstract,
 Liberty at SS, TT and FF (each written with one corner loaded), the Verilog
 netlist and one with supply pins, SPEF at each corner, SDC for func and shift,
@@ -128,13 +150,18 @@ OpenROAD, Yosys, Verilator and KLayout, as installed on the team's machines.
 | `bash .ci/run` | the test command: CI's checks side by side (about 20 minutes on a quiet machine), ending in `N passed, N failed` |
 | `make ci` | the same steps without the tool check |
 | `make synth` | synthesis of both levels into `build/<level>/synth/` |
-| `make bench` | the twelve testbench runs under the sign-off harness |
+| `make bench` | the twelve testbench runs of release 1.0 under the sign-off harness |
 | `make sim` | the same runs in the simulator |
 | `make sim-vc` | the twelve runs at NUM_VC 2, 4 and 6 in the simulator (about 3 minutes) |
 | `make model` | the Murphi models of the protocol and the reference model's self-check (outside CI; installs `rumur` from Debian's packages if it is missing) |
 | `make place-lp_port` and so on | one layout stage of one level, restarting from the stage that changed |
-| `make signoff` | both levels from a clean checkout to GDS, then the partition's whole sign-off and the top's, with the project's own checks beside them (about three hours); the sign-off logs land in `build/signoff_logs` |
-| `make handoff` | the hand-off views of both levels and the check of the top's timing view (about an hour and a quarter) |
+| `make signoff` | release 1.1: both levels of release 1.0 from a clean checkout to GDS, the partition's functional ECO, then the ECO configurations' whole sign-off, the partition's first and the top's after it, with the project's own checks on the ECO'd layouts beside them; the sign-off logs land in `build/signoff_logs` |
+| `make signoff-1.0` | the same for release 1.0 with its own configurations (about three hours) |
+| `make eco-sim`, `make eco-sim-vc` | the runs of release 1.1 on the patched copy in the simulator, at the package's size and at NUM_VC 2, 4 and 6 |
+| `make eco-sim-reset_mixed_third` | the listed miss: a third core reset on a link with a release 1.0 partner |
+| `make eco-layout` | the ECO'd partition from release 1.0's routed database, its views and GDS, and the top's GDS with it |
+| `make handoff` | the hand-off views of release 1.0's layouts and the check of the top's timing view (about an hour and a quarter) |
+| `make eco-handoff` | the same views of release 1.1, written in `build/eco/src/build/handoff` |
 
 `build/` holds every result and is never committed.
 
@@ -143,11 +170,12 @@ OpenROAD, Yosys, Verilator and KLayout, as installed on the team's machines.
 | path | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `lp_pkg.sv` holds the sizes |
-| `tb/` | the top-level testbench and the project's SRAM models (`tb/macros/`) |
+| `tb/` | the top-level testbench of release 1.0 and the project's SRAM models (`tb/macros/`) |
+| `eco/` | release 1.1's RTL and testbench changes, as a patch on the frozen tree |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
-| `flow/` | the layout scripts per level: setup, floorplan, pins, pdn, place, clock, route, eco |
+| `flow/` | the layout scripts per level: setup, floorplan, pins, pdn, place, clock, route, eco, and the partition's functional ECO stage (`flow/lp_port/patch.tcl`) |
 | `tools/` | everything that names the four tools, with their versions and steps; see `tools/README.rst` |
-| `scripts/` | measurement scripts: floorplan and scan check, lane skew, flat timing, cell counts, hand-off |
+| `scripts/` | measurement scripts: floorplan and scan check, lane skew, flat timing, cell counts, hand-off; the ECO's patch generator (`eco_patch.py`) |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `model/` | the Murphi models of the link messages and the transmit pipeline and the Python reference model |
 | `views/phy/` | the PHY's black-box views |
