@@ -32,10 +32,14 @@ release 1.0's layout. `runs/eco_lp_port_1_1.rst` and
 Both levels of release 1.1 give **SIGNOFF PASS** in their whole sign-off
 runs on commit 665a785: the ECO'd partition `lp_port-25` first (28 checks,
 the equivalence of its netlist with the resynthesised one proved, its frozen
-table and goals met) and the top `dione_lp-36` after it (30 checks, its
-netlist, placement and wiring those of release 1.0). The project's own checks
-pass on those layouts, the patched copy's 18 simulator runs pass at NUM_VC 2,
-4 and 6, and `make eco-handoff` wrote the views of release 1.1. These runs
+table met; its goals, added after, passed in a run of the frozen check and
+the goals alone) and the top `dione_lp-36` after it (30 checks, its netlist,
+placement and wiring those of release 1.0). The project's own checks pass on
+those layouts, flat timing with the script of commit 97bc26e, which reads the
+ECO's unused cell outputs; the patched copy's 18 simulator runs pass at
+NUM_VC 2, 4 and 6; and `make eco-handoff` wrote the views of release 1.1.
+Release 1.1 is therefore the tree of commit 97bc26e and after, whose later
+commits change documents and records only. These runs
 took place in a build that held release 1.0's release-run databases, by the
 make rules of `make signoff`; a clean `make signoff` of release 1.1 has not
 run yet (see What is closed and what is open). Continuous integration on a
