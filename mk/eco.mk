@@ -14,6 +14,8 @@ ECO_TREE_FILES := $(shell find $(ECO_TREE) -type f 2> /dev/null)
 # differs from the last copy are written into build/eco/src, so that its make
 # rebuilds what a change of content needs and nothing more.
 $(ECO_SRC)/.patched: $(ECO_RTL_PATCH) $(ECO_TREE_FILES)
+	command -v rsync > /dev/null || (apt-get update -q && apt-get install -y -q rsync)
+	command -v patch > /dev/null || (apt-get update -q && apt-get install -y -q patch)
 	rm -rf $(ECO_ROOT)/stage
 	mkdir -p $(ECO_ROOT)/stage $(ECO_SRC)
 	cp -a $(ECO_TREE) $(ECO_ROOT)/stage/
