@@ -43,8 +43,8 @@ commits change documents and records only. These runs
 took place in a build that held release 1.0's release-run databases, by the
 make rules of `make signoff`; a clean `make signoff` of release 1.1 has not
 run yet (see What is closed and what is open). Continuous integration on a
-clean clone of commit fc2682c passed 16 of 16 steps in 1,456 s, and rebuilt
-release 1.0's partition byte for byte on the way.
+clean clone of commit 7b560d4 passed 16 of 16 steps in 1,303 s, and one of
+commit fc2682c rebuilt release 1.0's partition byte for byte on the way.
 
 ## Release 1.0
 
