@@ -2,11 +2,14 @@
 # The testbench's runs in poppy, four-state, from the files that design.json
 # lists. The kit's cell models stand in for the cells that the RTL
 # instantiates. The pipeline rules are bound into the RTL here, because the
-# sign-off harness builds the bench without them. make sim runs all twelve,
-# make sim-NAME one of them. The runs in SIM_MISSES fail on the RTL and stand
-# as misses in the verification notes, so make sim leaves them out.
-SIM_RUNS := workload single_vc hotspot nack_pos idle_crc lane_errors training ecc credits reset_core reset_phy reset_ring
-SIM_MISSES := reset_third
+# sign-off harness builds the bench without them. make sim runs all of
+# SIM_RUNS, make sim-NAME one run. The runs in SIM_MISSES fail on the RTL and
+# stand as misses in the verification notes, so make sim leaves them out.
+# Counter saturation takes 110 us of simulated time and is started by name.
+SIM_RUNS := workload single_vc hotspot nack_pos idle_crc lane_errors training ecc credits reset_core reset_phy reset_ring \
+	reset_third reset_epoch reset_mixed reset_burst lane_faults reset_counts
+SIM_MISSES := reset_mixed_third
+SIM_LONG := counter_saturation
 SIM_RULES := tb/checks/pipeline_rules.sv
 SIM_PERIOD_NS := 0.941
 SIM_SEED ?= 1
@@ -38,8 +41,8 @@ $(SIM_DIR)/files.f: design.json $(wildcard tb/macros/*.sv) $(SIM_RULES) $(filter
 	for cell in $(SIM_CELLS); do echo "-v $$cell" >> $@; done
 
 # A run passes when its last line of its own is BENCH PASS and poppy exits 0.
-.PHONY: sim $(addprefix sim-,$(SIM_RUNS) $(SIM_MISSES))
-$(addprefix sim-,$(SIM_RUNS) $(SIM_MISSES)): sim-%: $(SIM_DIR)/files.f
+.PHONY: sim $(addprefix sim-,$(SIM_RUNS) $(SIM_MISSES) $(SIM_LONG))
+$(addprefix sim-,$(SIM_RUNS) $(SIM_MISSES) $(SIM_LONG)): sim-%: $(SIM_DIR)/files.f
 	@poppy sim -f $(SIM_DIR)/files.f --top dione_lp_tb --threads 4 --build-threads 4 --cache $(SIM_DIR)/cache \
 		+test=$* +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$*.log 2>&1; \
 	status=$$?; last=`grep -v '^poppy:' $(SIM_DIR)/$*.log | tail -1`; \
@@ -54,7 +57,7 @@ sim:
 	test $$failed -eq 0
 
 # ALL SIZES
-# make sim-vc runs the twelve runs at each size in SIM_VC_SIZES, one after
+# make sim-vc runs SIM_RUNS at each size in SIM_VC_SIZES, one after
 # another, and prints the lines of failure of every run that fails.
 SIM_VC_SIZES ?= 2 4 6
 
