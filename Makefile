@@ -2,7 +2,8 @@ LEVELS := lp_port dione_lp
 
 .DEFAULT_GOAL := synth
 
-include $(wildcard tools/*.mk)
+# The rules of release 1.1's functional ECO stand outside the build.
+include $(filter-out tools/eco.mk,$(wildcard tools/*.mk))
 include $(wildcard model/model.mk)
 include $(wildcard mk/*.mk)
 
@@ -18,14 +19,9 @@ SIGNOFF_CORES := 4
 bench:
 	signoff run signoff/dione_lp.toml -j $(SIGNOFF_CORES) --only design,bench --out build/signoff_bench/dione_lp
 
-# Release 1.1's configurations read the patched copy of the sources.
-FUNCTION_CONFIGS := $(LEVELS) $(addsuffix _eco,$(LEVELS))
-
-.PHONY: $(addprefix function-,$(FUNCTION_CONFIGS))
-$(addprefix function-,$(FUNCTION_CONFIGS)): function-%:
+.PHONY: $(addprefix function-,$(LEVELS))
+$(addprefix function-,$(LEVELS)): function-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff_function/$*
-
-$(addprefix function-,$(addsuffix _eco,$(LEVELS))): eco-designs
 
 # EARLY SIGN-OFF
 # The partition is judged on its placed DEF once the layout has one. The top is
@@ -61,12 +57,10 @@ check-slvt-lp_port:
 CI_DIR := build/ci
 CI_JOBS := 6
 
-CI_STEPS := tools-present eco-designs function-lp_port_eco function-dione_lp_eco check-cases synth-lp_port synth-dione_lp \
+CI_STEPS := tools-present function-lp_port function-dione_lp check-cases synth-lp_port synth-dione_lp \
 	equivalence-dione_lp place-lp_port equivalence-layout-lp_port check-slvt-lp_port floorplan-check \
 	early-lp_port views-lp_port early-dione_lp
 
-CI_NEEDS_function-lp_port_eco := eco-designs
-CI_NEEDS_function-dione_lp_eco := eco-designs
 CI_NEEDS_equivalence-dione_lp := synth-dione_lp
 CI_NEEDS_place-lp_port := synth-lp_port
 CI_NEEDS_equivalence-layout-lp_port := place-lp_port
@@ -132,17 +126,10 @@ define signoff_release
 	exit $$status
 endef
 
-# Release 1.1: release 1.0 rebuilt, the functional ECO on its partition, and
-# the ECO's configurations, with the own checks on the ECO'd layouts and the
-# simulator's runs of the patched copy, whose bound rules the sign-off's bench
-# lacks.
-.PHONY: signoff signoff-1.0
-signoff: synth eco-lp_port eco-dione_lp gds-lp_port gds-dione_lp eco-synth eco-designs eco-layout
-	$(call signoff_release,lp_port_eco,dione_lp_eco,eco-own-checks eco-sim)
-
-signoff-1.0: synth eco-lp_port eco-dione_lp gds-lp_port gds-dione_lp
-	$(call signoff_release,lp_port,dione_lp,own-sim-checks own-layout-checks)
+.PHONY: signoff
+signoff: synth eco-lp_port eco-dione_lp gds-lp_port gds-dione_lp
+	$(call signoff_release,lp_port,dione_lp,sim own-sim-checks own-layout-checks)
 
 .PHONY: clean
 clean:
-	rm -rf $(addprefix build/,$(LEVELS)) build/eco build/signoff build/signoff_logs build/signoff_bench build/signoff_function build/signoff_early $(CI_DIR) build/handoff build/handoff_check
+	rm -rf $(addprefix build/,$(LEVELS)) build/signoff build/signoff_logs build/signoff_bench build/signoff_function build/signoff_early $(CI_DIR) build/handoff build/handoff_check

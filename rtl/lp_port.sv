@@ -182,14 +182,15 @@ module lp_port
   logic                      block_core_reset;
   logic                      block_rx_aligned;
   logic                      block_reset_seen;
-  logic                      block_echo_epoch;
+  logic [EPOCH_W-1:0]        block_echo_epoch;
+  logic                      block_echo_wide;
   logic                      last_core_reset;
   logic [SEQ_W-1:0]          partner_expected;
   logic [NUM_VC*COUNT_W-1:0] block_accepted;
   logic [NUM_VC*COUNT_W-1:0] block_freed;
   logic                      partner_reset;
   logic                      reset_seen;
-  logic                      reset_seen_epoch;
+  logic [EPOCH_W-1:0]        reset_seen_epoch;
 
   // RECEIVE LINK
   logic               far_credit_valid;
@@ -237,6 +238,7 @@ module lp_port
     .block_rx_aligned   (block_rx_aligned),
     .block_reset_seen   (block_reset_seen),
     .block_echo_epoch   (block_echo_epoch),
+    .block_echo_wide    (block_echo_wide),
     .last_core_reset    (last_core_reset),
     .partner_expected   (partner_expected),
     .block_accepted     (block_accepted),
@@ -370,6 +372,7 @@ module lp_port
     .block_rx_aligned   (block_rx_aligned),
     .block_reset_seen   (block_reset_seen),
     .block_echo_epoch   (block_echo_epoch),
+    .block_echo_wide    (block_echo_wide),
     .last_core_reset    (last_core_reset),
     .partner_expected   (partner_expected),
     .block_accepted     (block_accepted),

@@ -42,14 +42,15 @@ module lp_rx_link
   output logic                      block_core_reset,
   output logic                      block_rx_aligned,
   output logic                      block_reset_seen,
-  output logic                      block_echo_epoch,
+  output logic [EPOCH_W-1:0]        block_echo_epoch,
+  output logic                      block_echo_wide,
   output logic                      last_core_reset,
   output logic [SEQ_W-1:0]          partner_expected,   // of the last block, or the ack of a later frame
   output logic [NUM_VC*COUNT_W-1:0] block_accepted,
   output logic [NUM_VC*COUNT_W-1:0] block_freed,
   output logic                      partner_reset,
   output logic                      reset_seen,
-  output logic                      reset_seen_epoch
+  output logic [EPOCH_W-1:0]        reset_seen_epoch
 );
 
   localparam int SLOTS = 4;
@@ -117,8 +118,8 @@ module lp_rx_link
   logic [63:0]           block_high;
   logic [63:0]           block_third;
   logic                  block_done;
-  logic [1:0]            block_echo;
-  logic [1:0]            last_echo;
+  logic [EPOCH_W+1:0]    block_echo;
+  logic [EPOCH_W+1:0]    last_echo;
   logic                  partner_flag;
 
   // INPUT REGISTER
@@ -445,7 +446,10 @@ module lp_rx_link
     end
   end
 
-  assign block_echo = {block_low[TP_ECHO_EPOCH], block_low[TP_RESET_SEEN]};
+  // The echo as agreed: [0] reset_seen, [EPOCH_W:1] the echo epoch, [EPOCH_W+1] the wide-epoch
+  // bit, which tells whether the partner echoes all eight bits of the epoch or only bit 0.
+  assign block_echo = {block_low[TP_WIDE_EPOCH], block_high[TP_ECHO_EPOCH_HI - 64 +: EPOCH_W-1],
+                       block_low[TP_ECHO_EPOCH], block_low[TP_RESET_SEEN]};
 
   // The partner-reset actions repeat on every block that keeps the agreed core_reset set.
   // They change nothing after the first, and a second reset of the partner is not missed
@@ -459,8 +463,9 @@ module lp_rx_link
       block_core_reset <= 1'b0;
       block_rx_aligned <= 1'b0;
       block_reset_seen <= 1'b0;
-      block_echo_epoch <= 1'b0;
-      reset_seen_epoch <= 1'b0;
+      block_echo_epoch <= '0;
+      block_echo_wide <= 1'b0;
+      reset_seen_epoch <= '0;
       partner_expected <= '0;
       block_accepted <= '0;
       block_freed <= '0;
@@ -475,10 +480,11 @@ module lp_rx_link
         end
         if (block_echo == last_echo) begin
           block_reset_seen <= block_echo[0];
-          block_echo_epoch <= block_echo[1];
+          block_echo_epoch <= block_echo[EPOCH_W:1];
+          block_echo_wide <= block_echo[EPOCH_W+1];
         end
         if (block_low[TP_CORE_RESET]) begin
-          reset_seen_epoch <= block_low[TP_EPOCH];
+          reset_seen_epoch <= {block_high[TP_EPOCH_HI - 64 +: EPOCH_W-1], block_low[TP_EPOCH]};
         end
         block_rx_aligned <= block_low[TP_RX_ALIGNED];
         partner_expected <= block_low[TP_EXPECTED_LO +: SEQ_W];

@@ -52,14 +52,15 @@ module lp_tx_link
   input  logic                      block_core_reset,
   input  logic                      block_rx_aligned,
   input  logic                      block_reset_seen,
-  input  logic                      block_echo_epoch,
+  input  logic [EPOCH_W-1:0]        block_echo_epoch,
+  input  logic                      block_echo_wide,
   input  logic                      last_core_reset,
   input  logic [SEQ_W-1:0]          partner_expected,
   input  logic [NUM_VC*COUNT_W-1:0] block_accepted,
   input  logic [NUM_VC*COUNT_W-1:0] block_freed,
   input  logic                      partner_reset,
   input  logic                      reset_seen,
-  input  logic                      reset_seen_epoch
+  input  logic [EPOCH_W-1:0]        reset_seen_epoch
 );
 
   localparam int SLOTS = 4;
@@ -107,7 +108,8 @@ module lp_tx_link
   logic                  uplink_in_window;
   logic                  flag_clear;
   logic                  released;
-  logic                  epoch;
+  logic [EPOCH_W-1:0]    epoch;
+  logic                  echo_match;
   logic                  drop_pending;
   logic [SEQ_W-1:0]      drop_expected;
   logic                  drop_now;
@@ -257,14 +259,17 @@ module lp_tx_link
     train_low[TP_CORE_RESET] = core_reset_pending;
     train_low[TP_RX_ALIGNED] = receiver_up;
     train_low[TP_RESET_SEEN] = reset_seen;
-    train_low[TP_EPOCH] = epoch;
-    train_low[TP_ECHO_EPOCH] = reset_seen && reset_seen_epoch;
+    train_low[TP_EPOCH] = epoch[0];
+    train_low[TP_ECHO_EPOCH] = reset_seen && reset_seen_epoch[0];
+    train_low[TP_WIDE_EPOCH] = 1'b1;
     train_low[TP_EXPECTED_LO +: SEQ_W] = expected_seq;
     freed_snapshot = '0;
     for (int v = 0; v < NUM_VC; v++) begin
       train_low[TP_ACCEPTED_LO + 8*v +: COUNT_W] = accepted_counts[COUNT_W*v +: COUNT_W];
       freed_snapshot[TP_FREED_LO - 64 + 8*v +: COUNT_W] = freed_counts[COUNT_W*v +: COUNT_W];
     end
+    freed_snapshot[TP_EPOCH_HI - 64 +: EPOCH_W-1] = epoch[EPOCH_W-1:1];
+    freed_snapshot[TP_ECHO_EPOCH_HI - 64 +: EPOCH_W-1] = reset_seen ? reset_seen_epoch[EPOCH_W-1:1] : '0;
   end
 
   // Word 0 is sent from live counts and the rest of the block from a copy taken at word 0,
@@ -327,8 +332,11 @@ module lp_tx_link
   assign ack_advance = ack_in_window && (ack_seq != acked);
   assign uplink_in_window = ((partner_expected - acked) <= window);
   assign uplink_from = uplink_in_window ? partner_expected : acked;
+  // A partner that sets the wide-epoch bit echoes all eight bits of the epoch. One that does
+  // not echoes only bit 0, and the whole epoch is then compared as that one bit.
+  assign echo_match = block_echo_wide ? (block_echo_epoch == epoch) : (block_echo_epoch[0] == epoch[0]);
   assign flag_clear = (link_state == LINK_TRAIN) && core_reset_pending && block_valid && block_reset_seen
-                      && (block_echo_epoch == epoch);
+                      && echo_match;
   assign drop_now = (link_state == LINK_TRAIN) && drop_pending;
 
   always_ff @(posedge clk) begin
@@ -354,9 +362,10 @@ module lp_tx_link
   end
 
   // CORE RESET FLAG
-  // The epoch has no reset and toggles once as each core reset ends, so that an echo sent
-  // for an earlier reset cannot clear the flag. The toggle is written as a branch so that
-  // a simulation from an unknown start takes a value at the first reset.
+  // The epoch has no reset and counts up by one, modulo 256, as each core reset ends, so
+  // that an echo sent for any of the 255 resets before cannot clear the flag. The wrap is
+  // written as a branch so that a simulation from an unknown start takes a value at the
+  // first reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       released <= 1'b0;
@@ -367,10 +376,10 @@ module lp_tx_link
 
   always_ff @(posedge clk) begin
     if (rst_n && !released) begin
-      if (epoch) begin
-        epoch <= 1'b0;
+      if (epoch != '1) begin
+        epoch <= epoch + 1'b1;
       end else begin
-        epoch <= 1'b1;
+        epoch <= '0;
       end
     end
   end

@@ -12,3 +12,15 @@ name = "lp_port"
 lef = "build/lp_port/lp_port.lef"
 gds = "build/lp_port/out/lp_port.gds"
 lib = { slow = "build/lp_port/out/lp_port_ss.lib", typical = "build/lp_port/out/lp_port_tt.lib", fast = "build/lp_port/out/lp_port_ff.lib" }
+
+# MORE RUNS
+# The runs beyond the twelve that the bench has room for.
+[[extra_bench]]
+top = "dione_lp_tb"
+files = ["tb/dione_tb_pkg.sv", "tb/phy_channel.sv", "tb/link_partner.sv",
+	"tb/router_model.sv", "tb/ring_master.sv", "tb/port_monitor.sv",
+	"tb/dione_lp_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_third", "+test=reset_epoch", "+test=reset_mixed", "+test=reset_burst", "+test=lane_faults",
+	"+test=reset_counts"]

@@ -5,3 +5,17 @@ design = "designs/lp_port.json"
 synth = "build/lp_port/synth/lp_port.v"
 def = "build/lp_port/eco.def"
 gds = "build/lp_port/out/lp_port.gds"
+
+# MORE RUNS
+# The runs beyond the twelve that the bench has room for.
+[[extra_bench]]
+top = "dione_lp_tb"
+files = ["rtl/lp_vcq_ram.sv", "rtl/lp_vc_queue.sv", "rtl/lp_crossbar.sv",
+	"rtl/lp_ring_head.sv", "rtl/lp_top_regs.sv", "rtl/dione_lp.sv",
+	"tb/dione_tb_pkg.sv", "tb/phy_channel.sv", "tb/link_partner.sv",
+	"tb/router_model.sv", "tb/ring_master.sv", "tb/port_monitor.sv",
+	"tb/dione_lp_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_third", "+test=reset_epoch", "+test=reset_mixed", "+test=reset_burst", "+test=lane_faults",
+	"+test=reset_counts"]

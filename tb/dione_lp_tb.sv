@@ -7,6 +7,7 @@ module dione_lp_tb;
 
   localparam real RING_PERIOD = 5.0;
   localparam real WATCHDOG_NS = 60000.0;
+  localparam real SATURATION_WATCHDOG_NS = 140000.0;   // counter_saturation streams for 108 us
   localparam int SETTLE_LIMIT = 6000;
 
   // CLOCKS
@@ -173,6 +174,7 @@ module dione_lp_tb;
   // lane, in place of the channel's words.
   logic [PORTS-1:0] lanes_quiet = '0;
   logic [PORTS-1:0] lanes_probe = '0;
+  logic [3:0] lanes_dropped [PORTS] = '{default: '0};   // lanes whose valid is held low
   realtime rx_rise [PORTS];
   word_t channel_word [PORTS];
   logic [3:0] channel_lanes [PORTS];
@@ -196,7 +198,7 @@ module dione_lp_tb;
     logic [3:0] return_valid;
 
     assign rx_data[n] = lanes_probe[n] ? probe_word : channel_data;
-    assign rx_valid[n] = lanes_probe[n] ? 4'hF : lanes_quiet[n] ? 4'h0 : channel_valid;
+    assign rx_valid[n] = lanes_probe[n] ? 4'hF : lanes_quiet[n] ? 4'h0 : channel_valid & ~lanes_dropped[n];
 
     word_t recent [5];
 
@@ -294,6 +296,67 @@ module dione_lp_tb;
     .out_data  (ring_out_data)
   );
 
+  // LINK EVENTS AT THE PINS
+  // Times are kept from the last call of mark_link for the port. A frame word is any valid word
+  // that is not a training word, so the first one after the mark shows that its sender went up.
+  realtime link_mark [PORTS];
+  realtime unit_frame_at [PORTS];        // first frame word at the unit's tx pins
+  realtime partner_frame_at [PORTS];     // first frame word at the unit's rx pins
+  realtime unit_aligned_at [PORTS];      // end of the first unit block with rx_aligned set
+  int unaligned_blocks [PORTS];          // unit blocks in a row with rx_aligned clear
+  int unaligned_peak [PORTS];
+  realtime echo_pair_at [PORTS];         // end of the second partner block in a row echoing the unit's epoch
+  bit unit_epoch [PORTS];                // of the unit's last block with core_reset set
+  int echo_blocks_in [PORTS];
+
+  function automatic void mark_link(int port);
+    link_mark[port] = $realtime;
+    unit_frame_at[port] = 0.0;
+    partner_frame_at[port] = 0.0;
+    unit_aligned_at[port] = 0.0;
+    unaligned_blocks[port] = 0;
+    unaligned_peak[port] = 0;
+    echo_pair_at[port] = 0.0;
+    echo_blocks_in[port] = 0;
+  endfunction
+
+  for (genvar n = 0; n < PORTS; n++) begin : g_link_events
+    bit block_aligned;
+    bit echo_seen;
+
+    // The from_unit channel samples the pins on this edge too.
+    always @(posedge tx_fclk[n][0]) begin
+      if (tx_valid[n] === 4'hF && training_word(tx_data[n])) begin
+        if (tx_data[n][19:18] == 2'd0) block_aligned = tx_data[n][TP_RX_ALIGNED];
+        if (tx_data[n][19:18] == 2'd0 && tx_data[n][TP_CORE_RESET]) unit_epoch[n] = tx_data[n][BLOCK_EPOCH];
+        if (tx_data[n][19:18] == 2'd3) begin
+          if (block_aligned) begin
+            if (unit_aligned_at[n] == 0.0) unit_aligned_at[n] = $realtime;
+            unaligned_blocks[n] = 0;
+          end else begin
+            unaligned_blocks[n]++;
+            if (unaligned_blocks[n] > unaligned_peak[n]) unaligned_peak[n] = unaligned_blocks[n];
+          end
+        end
+      end else if (tx_valid[n] === 4'hF && unit_frame_at[n] == 0.0) begin
+        unit_frame_at[n] = $realtime;
+      end
+    end
+
+    always @(posedge rx_clk[n]) begin
+      if (rx_valid[n] == 4'hF && !training_word(rx_data[n]) && partner_frame_at[n] == 0.0)
+        partner_frame_at[n] = $realtime;
+      if (rx_valid[n] == 4'hF && training_word(rx_data[n])) begin
+        if (rx_data[n][19:18] == 2'd0)
+          echo_seen = rx_data[n][TP_RESET_SEEN] && rx_data[n][BLOCK_ECHO] == unit_epoch[n];
+        if (rx_data[n][19:18] == 2'd3) begin
+          echo_blocks_in[n] = echo_seen ? echo_blocks_in[n] + 1 : 0;
+          if (echo_blocks_in[n] == 2 && echo_pair_at[n] == 0.0) echo_pair_at[n] = $realtime;
+        end
+      end
+    end
+  end
+
   // NOTHING LEAVES THE CORE WHILE IT IS IN RESET
   int core_reset_cycles;
 
@@ -382,6 +445,8 @@ module dione_lp_tb;
       partner_cfg[p].nack_now = 0;
       partner_cfg[p].reset_in_place = 0;
       partner_cfg[p].reset_pause = 0;
+      partner_cfg[p].one_bit_epoch = 0;
+      partner_cfg[p].answer_hold = 0.0;
       corrupt_request[p].count = 0;
       reject_request[p] = 0;
       for (int d = 0; d < 2; d++) begin
@@ -545,6 +610,12 @@ module dione_lp_tb;
                      p, s.nacks_sent, s.replays_started, s.timer_replays, s.frames_lost, s.link_ups, peak));
       note($sformatf("port %0d router: sent %0d, took %0d, discarded %0d", p, router_status[p].sent,
                      router_status[p].received, router_status[p].discarded));
+      note($sformatf("port %0d partner: first data frames after a flag clear %0d judged, %0d skipped; %0d cleared flags answered, %0d on an earlier echo",
+                     p, s.first_frames_judged, s.first_frames_skipped, s.answered_clears, s.unanswered_clears));
+      if (echo_probe_bound)
+        note($sformatf("port %0d unit: echo epoch changed with reset_seen set at block words 0 to 3: %0d %0d %0d %0d", p,
+                       echo_change_words[p][0], echo_change_words[p][1], echo_change_words[p][2],
+                       echo_change_words[p][3]));
     end
   endfunction
 
@@ -596,7 +667,14 @@ module dione_lp_tb;
       "reset_core":  run_reset_core();
       "reset_phy":   run_reset_phy();
       "reset_ring":  run_reset_ring();
+      "lane_faults": run_lane_faults();
+      "reset_counts": run_reset_counts();
+      "counter_saturation": run_counter_saturation();
       "reset_third": run_reset_third();
+      "reset_epoch": run_reset_epoch();
+      "reset_mixed": run_reset_mixed();
+      "reset_burst": run_reset_burst();
+      "reset_mixed_third": run_reset_mixed_third();
       default:       fail($sformatf("no run named %s", test_name));
     endcase
     check_frames_whole();
@@ -611,8 +689,12 @@ module dione_lp_tb;
   end
 
   initial begin
-    #(WATCHDOG_NS);
-    $display("BENCH FAIL watchdog: run %s still going after %0.0f ns", test_name, WATCHDOG_NS);
+    string name;
+    real limit;
+    limit = WATCHDOG_NS;
+    if ($value$plusargs("test=%s", name) && name == "counter_saturation") limit = SATURATION_WATCHDOG_NS;
+    #(limit);
+    $display("BENCH FAIL watchdog: run %s still going after %0.0f ns", test_name, limit);
     $finish;
   end
 

@@ -15,7 +15,7 @@
   // Damaged words and resets can hold acks back for longer than the replay check allows.
   function automatic void prepare_run(string name);
     if (name == "lane_errors" || name == "training" || name == "reset_core" || name == "reset_phy"
-        || name == "reset_third")
+        || name == "reset_third" || name == "lane_faults")
       for (int p = 0; p < PORTS; p++) partner_cfg[p].replay_check = 0;
     case (name)
       "single_vc": begin
@@ -27,6 +27,11 @@
         channel_cfg[TO_UNIT][3].latency = 40;
         channel_cfg[FROM_UNIT][3].latency = 40;
       end
+      "lane_faults":
+        for (int p = 0; p < PORTS; p++) begin
+          channel_cfg[TO_UNIT][p].latency = 40;
+          channel_cfg[FROM_UNIT][p].latency = 40;
+        end
       "training": begin
         int skews [PORTS][NUM_LANES] = '{'{0, 1, 2, 3}, '{3, 2, 1, 0}, '{1, 3, 0, 2}, '{0, 0, 3, 1}};
         for (int p = 0; p < PORTS; p++) begin
@@ -36,6 +41,19 @@
       end
       default: ;
     endcase
+
+    // WIDE EPOCH RUNS
+    if (name == "reset_epoch" || name == "reset_mixed" || name == "reset_burst" || name == "reset_mixed_third") begin
+      for (int p = 0; p < PORTS; p++) partner_cfg[p].replay_check = 0;
+      channel_cfg[TO_UNIT][3].latency = 40;
+      channel_cfg[FROM_UNIT][3].latency = 40;
+    end
+    if (name == "reset_mixed" || name == "reset_mixed_third") partner_cfg[3].one_bit_epoch = 1;
+    if (name == "reset_burst")
+      for (int p = 0; p < 3; p++) begin
+        channel_cfg[TO_UNIT][p].latency = 40;
+        channel_cfg[FROM_UNIT][p].latency = 40;
+      end
   endfunction
 
   // HELPERS
@@ -48,6 +66,8 @@
     for (int vc = 0; vc < NUM_VC; vc++) count += partner_status[port].outstanding[vc];
     return count;
   endfunction
+
+  realtime lanes_open_at [PORTS];          // a port's lanes carry the partner's words again
 
   // FIRST LANE WORD AFTER A RESET
   // Started as a reset pin of the port's lanes is released.
@@ -78,6 +98,41 @@
                && waited < 2000);
     if (waited >= 2000) fail($sformatf("port %0d: no block or frame from the partner after %s", port, why));
     lanes_quiet[port] = 1'b0;
+    lanes_open_at[port] = $realtime;
+  endtask
+
+  // LINK UP AFTER AN RX RESET
+  // Counted from the later of the reset's end and the end of the quiet lanes, up to the first
+  // frame word in both directions. The unit's part is 34 words and 6 core cycles up to the end
+  // of its first block with rx_aligned set, after which the partner's frames need the channel
+  // both ways, its skew and 7 words, or the unit's own frames 5 words.
+  function automatic real rx_link_up_bound(int port);
+    int turn;
+    int skew;
+    skew = 0;
+    foreach (channel_cfg[TO_UNIT][port].skew[lane])
+      if (channel_cfg[TO_UNIT][port].skew[lane] > skew) skew = channel_cfg[TO_UNIT][port].skew[lane];
+    turn = channel_cfg[FROM_UNIT][port].latency + channel_cfg[TO_UNIT][port].latency + skew + 7;
+    if (turn < 5) turn = 5;
+    return (34 + turn) * LINK_PERIOD + 6 * core_period;
+  endfunction
+
+  task automatic expect_rx_link_up(int port, string why);
+    realtime up;
+    realtime start;
+    real limit;
+    wait_links_up(why);
+    `WAIT_CORE_UNTIL(unit_frame_at[port] != 0.0 && partner_frame_at[port] != 0.0,
+                     $sformatf("for frames both ways on port %0d %s", port, why))
+    start = lanes_open_at[port];
+    up = unit_frame_at[port] > partner_frame_at[port] ? unit_frame_at[port] : partner_frame_at[port];
+    limit = rx_link_up_bound(port);
+    note($sformatf("port %0d: link up %0.1f ns after the lanes opened %s, bound %0.1f (unit aligned block %0.1f, unit frames %0.1f, partner frames %0.1f)",
+                   port, up - start, why, limit, unit_aligned_at[port] - start, unit_frame_at[port] - start,
+                   partner_frame_at[port] - start));
+    if (up - start > limit)
+      fail($sformatf("port %0d: link up %0.1f ns after the lanes opened %s, beyond %0.1f ns", port, up - start, why,
+                     limit));
   endtask
 
   task automatic pulse_core_reset(real hold);
@@ -100,6 +155,17 @@
   function automatic void all_routes(int mask);
     for (int p = 0; p < PORTS; p++) partner_cfg[p].route_mask = mask;
   endfunction
+
+  // FLIT COUNTERS AT REST
+  // Each read starts the given number of ring cycles after the last, so that repeated reads
+  // meet the counters in core cycles of either parity.
+  task automatic expect_flit_counts(int shift);
+    for (int p = 0; p < PORTS; p++) begin
+      repeat (shift) @(posedge ring_clk);
+      expect_port(p, REG_FLITS_TX, saturated(partner_status[p].delivered), "FLITS_TX");
+      expect_port(p, REG_FLITS_RX, saturated(partner_status[p].first_sent), "FLITS_RX");
+    end
+  endtask
 
   function automatic int total_closing(int position);
     int count = 0;
@@ -141,6 +207,7 @@
       if (delivered[DOWN + p] == 0 || delivered[UP + p] == 0)
         fail($sformatf("port %0d carried no traffic in one direction", p));
     end
+    expect_flit_counts(1);
     expect_port(2, REG_ID, PORT_ID, "ID");
     expect_port(3, REG_STATUS, 32'h0000_0003, "STATUS");
     expect_port(1, 8'h7F, '0, "unknown address");
@@ -158,6 +225,7 @@
     note($sformatf("single VC stream on port 0: %0.2f flits per 100 core cycles", rate));
     if (rate < 58.0) fail($sformatf("one VC alone reaches %0.2f flits per 100 core cycles, below 58", rate));
     drain("after the single VC stream");
+    expect_flit_counts(0);
   endtask
 
   // ALL PORTS INTO ONE ROUTER OUTPUT AND VC
@@ -206,6 +274,7 @@
       end
       drain("after the single streams");
     end
+    expect_flit_counts(0);
   endtask
 
   // NACK AT EACH WORD OF THE OPEN FRAME, ONE-SLOT AND NESTED REPLAYS
@@ -602,7 +671,7 @@
       int bit_b;
       double = i % 2;
       bit_a = double ? (i % 4 == 1 ? 144 : 152) + i % 8 : (i * 37) % 160;
-      bit_b = double ? (i % 4 == 1 ? 144 : 152) + (i + 3) % 8 : 0;
+      bit_b = double ? (i % 4 == 1 ? 144 : 152) + (i + 3) % 8 : (bit_a + 40) % 160;
       arm = {8'd0, bit_b[7:0], bit_a[7:0], 4'd0, port[1:0], double, 1'b1};
       if (double) begin
         poison_allowed[UP + port]++;
@@ -650,14 +719,15 @@
     inject_queue(2, 1, 129, 130);
 
     // Port 0 also takes single errors in the upper half, one in its data and one in its check byte.
-    inject_retry(0, 0, 118, 0);
-    inject_retry(0, 0, 155, 0);
+    // From here on a single error names a second bit, 40 bits on, which must not be flipped.
+    inject_retry(0, 0, 118, 158);
+    inject_retry(0, 0, 155, 35);
 
     // The ports not yet hit take one single error each, in the other half or a check byte.
-    inject_retry(1, 0, 80, 0);
-    inject_retry(2, 0, 150, 0);
-    inject_queue(0, 0, 80, 0);
-    inject_queue(3, 0, 150, 0);
+    inject_retry(1, 0, 80, 120);
+    inject_retry(2, 0, 150, 30);
+    inject_queue(0, 0, 80, 120);
+    inject_queue(3, 0, 150, 30);
 
     // Injections armed while port 1's queue takes a stream
     inject_queue_stream(1, 16);
@@ -858,6 +928,8 @@
     pulse_core_reset(60.0);
     `WAIT_CORE_UNTIL(partner_status[3].echo_blocks != echoes, "for the first echo of partner 3")
     pulse_core_reset(12.0);
+    wait_resets_judged("after a core reset during the previous handshake");
+    expect_answered("after a core reset during the previous handshake");
     wait_links_up("after a core reset during the previous handshake");
     wait_core(300);
 
@@ -883,6 +955,8 @@
     pulse_core_reset(60.0);
     `WAIT_CORE_UNTIL(partner_status[3].link_ups != ups, "for partner 3 to go up")
     pulse_core_reset(12.0);
+    wait_resets_judged("after a core reset as partner 3 went up");
+    expect_answered("after a core reset as partner 3 went up");
     wait_links_up("after a core reset as partner 3 went up");
     wait_core(300);
     if (partner_status[3].frames_lost == lost) fail("partner 3 sent no frame across the unit's core reset");
@@ -920,7 +994,7 @@
     expect_port_range(1, REG_FRAMES_LOST, 1, 2 * RETRY_FRAMES, "FRAMES_LOST");
 
     // SECOND CORE RESET OF PARTNER 1 AFTER TRAFFIC
-    // Its epoch returns to the value it had before the first.
+    // Bit 0 of its epoch returns to the value it had before the first.
     partner_cfg[1].hold_reset = 1;
     #50;
     partner_cfg[1].hold_reset = 0;
@@ -1031,7 +1105,457 @@
     pulse_core_reset(12.0);
     wait_links_up("after a third core reset during the echoes of the first");
     wait_core(300);
+    expect_resets_judged("after a third core reset during the echoes of the first");
+    expect_answered("after a third core reset during the echoes of the first");
     drain("after a third core reset during the echoes of the first");
+  endtask
+
+  // REPEATED CORE RESETS AND THE EIGHT-BIT EPOCH
+  // Every partner must have judged the unit's cleared flag and its epoch after its latest
+  // core reset, so that a case cannot pass with the checks that matter left unrun.
+  function automatic bit resets_judged();
+    for (int p = 0; p < PORTS; p++)
+      if (partner_status[p].flag_judged_reset != unit_core_resets
+          || partner_status[p].epoch_checked_reset != unit_core_resets) return 0;
+    return 1;
+  endfunction
+
+  function automatic void expect_resets_judged(string why);
+    for (int p = 0; p < PORTS; p++)
+      if (partner_status[p].flag_judged_reset != unit_core_resets
+          || partner_status[p].epoch_checked_reset != unit_core_resets)
+        fail($sformatf("partner %0d judged the unit's cleared flag at reset %0d and its epoch at reset %0d, of %0d resets, %s",
+                       p, partner_status[p].flag_judged_reset, partner_status[p].epoch_checked_reset,
+                       unit_core_resets, why));
+  endfunction
+
+  // Right after a core reset of the unit the partners still show the link up, until the
+  // unit's first block reaches them, so the links are awaited only once each partner has
+  // judged the unit's cleared flag.
+  task automatic wait_resets_judged(string why);
+    for (int waited = 0; waited < SETTLE_LIMIT && !resets_judged(); waited += 10) wait_core(10);
+    expect_resets_judged(why);
+  endtask
+
+  // The first data frame that each partner takes after the unit's latest core reset and
+  // after its own must have been judged, which needs traffic towards every partner.
+  function automatic bit first_frames_judged();
+    for (int p = 0; p < PORTS; p++)
+      if (partner_status[p].frame_judged_reset != unit_core_resets
+          || partner_status[p].frame_judged_own != partner_status[p].own_resets) return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_first_frames(string why);
+    for (int waited = 0; waited < SETTLE_LIMIT && !first_frames_judged(); waited += 10) wait_core(10);
+    for (int p = 0; p < PORTS; p++)
+      if (partner_status[p].frame_judged_reset != unit_core_resets
+          || partner_status[p].frame_judged_own != partner_status[p].own_resets)
+        fail($sformatf("partner %0d judged no first data frame after unit core reset %0d and its own core reset %0d, %s",
+                       p, unit_core_resets, partner_status[p].own_resets, why));
+  endtask
+
+  // Where no echo of an equal epoch can be in flight, the unit's flag may clear only once each
+  // partner's echo of the latest reset has come round.
+  function automatic void expect_answered(string why);
+    for (int p = 0; p < PORTS; p++)
+      if (partner_status[p].answered_reset != unit_core_resets)
+        fail($sformatf("partner %0d: unit cleared its core_reset flag of reset %0d before our echo of that reset could reach it, %s",
+                       p, unit_core_resets, why));
+  endfunction
+
+  task automatic end_case(string why, bit answered = 1);
+    note($sformatf("waiting for the links %s", why));
+    wait_resets_judged(why);
+    if (answered) expect_answered(why);
+    wait_links_up(why);
+    wait_first_frames(why);
+    wait_core(300);
+    drain(why);
+    traffic('1, '1);
+    wait_core(200);
+  endtask
+
+  task automatic pulse_partner_reset(int port, real hold);
+    partner_cfg[port].hold_reset = 1;
+    #(hold);
+    partner_cfg[port].hold_reset = 0;
+  endtask
+
+  // Port 3 has channels 40 words long, so that echoes stay in flight for over 100 ns.
+  task automatic run_reset_epoch();
+    int gaps [4] = '{8, 20, 11, 15};   // ns from the end of one reset to the next
+    int echoes;
+    int resets;
+    int start;
+    realtime last_end;
+    logic [7:0] start_epoch;
+    traffic('1, '1);
+    wait_core(300);
+
+    // FIVE UNIT RESETS, FOUR DURING THE ECHOES OF THE FIRST
+    // With a one-bit epoch the third and fifth would be ended by those echoes. The last four
+    // are 11 ns long and 8 to 20 ns apart. The router model holds back the credits that it
+    // granted before the ready pin fell for 12 cycles, and wants the pin to settle for 8
+    // edges between resets, so no reset or gap is shorter.
+    echoes = partner_status[3].echo_blocks;
+    pulse_core_reset(60.0);
+    `WAIT_CORE_UNTIL(partner_status[3].echo_blocks != echoes, "for the first echo of partner 3")
+    for (int i = 0; i < 4; i++) begin
+      pulse_core_reset(11.0);
+      last_end = $realtime;
+      #(gaps[i]);
+    end
+    wait_resets_judged("after four core resets during the echoes of the first");
+    if (partner_status[3].stale_echo_arrival <= last_end)
+      fail("no echo of an earlier epoch reached the unit after its last core reset");
+    end_case("after four core resets during the echoes of the first");
+
+    // FIVE RESETS OF PARTNER 3, FOUR DURING THE UNIT'S ECHOES OF THE FIRST
+    echoes = partner_status[3].echoes_received;
+    resets = partner_status[3].own_resets;
+    pulse_partner_reset(3, 50.0);
+    `WAIT_CORE_UNTIL(partner_status[3].echoes_received != echoes, "for the unit's first echo to partner 3")
+    for (int i = 0; i < 4; i++) begin
+      pulse_partner_reset(3, 3.0);
+      last_end = $realtime;
+      #(gaps[i]);
+    end
+    wait_links_up("after four resets of partner 3 during the unit's echoes");
+    if (partner_status[3].own_resets != resets + 5)
+      fail($sformatf("partner 3 took %0d core resets, not 5", partner_status[3].own_resets - resets));
+    if (partner_status[3].stale_echo_received <= last_end)
+      fail("no echo of an earlier epoch of partner 3 reached it after its last core reset");
+    end_case("after four resets of partner 3 during the unit's echoes");
+
+    // THE UNIT AND EVERY PARTNER RESET TOGETHER, TWICE WITHIN A ROUND TRIP OF PORT 3
+    for (int round = 0; round < 2; round++) begin
+      #0.3;
+      core_rst_n = 1'b0;
+      unit_core_reset($realtime);
+      for (int p = 0; p < PORTS; p++) partner_cfg[p].hold_reset = 1;
+      #12;
+      core_rst_n = 1'b1;
+      for (int p = 0; p < PORTS; p++) partner_cfg[p].hold_reset = 0;
+      #30;
+    end
+    end_case("after the unit and its partners were reset together twice");
+
+    // RX AND TX RESETS OF PORT 3 DURING A CORE HANDSHAKE
+    // In the unit's handshake they fall as partner 3 sends its first echo, 51 ns before the
+    // echo can reach the unit. In partner 3's they fall 60 ns after its reset, once its first
+    // flagged blocks have reached the unit, and partner 3 must still wait for its echo after
+    // them.
+    for (int side = 0; side < 4; side++) begin
+      string name;
+      name = $sformatf("%s reset of port 3 during the %s handshake", side % 2 == 0 ? "an rx" : "a tx",
+                       side < 2 ? "unit's" : "partner's");
+      if (side < 2) begin
+        echoes = partner_status[3].echo_blocks;
+        pulse_core_reset(30.0);
+        `WAIT_CORE_UNTIL(partner_status[3].echo_blocks != echoes, "for the first echo of partner 3")
+      end else begin
+        pulse_partner_reset(3, 30.0);
+        #60;
+      end
+      #0.2;
+      if (side % 2 == 0) rx_rst_n[3] = 1'b0;
+      else tx_rst_n[3] = 1'b0;
+      #20;
+      if (side % 2 == 0) @(posedge rx_clk[3]);
+      else @(posedge tx_clk[3]);
+      #0.1;
+      if (side % 2 == 0) rx_rst_n[3] = 1'b1;
+      else tx_rst_n[3] = 1'b1;
+      if (side >= 2 && !partner_status[3].own_flag) fail($sformatf("partner 3's handshake ended before %s", name));
+      end_case({"after ", name});
+    end
+
+    // 260 CORE RESETS OF THE UNIT
+    // Most come one at a time, and partner 0 judges a block of each before the next. Every
+    // tenth is the first of three 8 to 20 ns apart, which no block separates, away from the
+    // wrap of the epoch from 255 to 0 so that the wrap is judged on its own.
+    start = unit_core_resets;
+    start_epoch = unit_epoch_seen(0);
+    while (unit_core_resets - start < 260) begin
+      int burst;
+      burst = 1;
+      if ((unit_core_resets - start) % 10 == 5 && unit_core_resets - start <= 257
+          && partner_status[0].unit_epoch < 250)
+        burst = 3;
+      for (int i = 0; i < burst; i++) begin
+        pulse_core_reset(11.0);
+        if (i < burst - 1) #(gaps[i]);
+      end
+      `WAIT_CORE_UNTIL(partner_status[0].epoch_checked_reset == unit_core_resets, "for partner 0 to judge the unit's epoch")
+    end
+    note($sformatf("unit epoch %0d before 260 core resets and %0d after", start_epoch, unit_epoch_seen(0)));
+    if (unit_epoch_seen(0) != start_epoch + 8'd4)
+      fail($sformatf("unit epoch went from %0d to %0d in 260 core resets", start_epoch, unit_epoch_seen(0)));
+    wait_resets_judged("after 260 core resets");
+    expect_answered("after 260 core resets");
+    wait_links_up("after 260 core resets");
+    wait_core(300);
+    drain("after 260 core resets");
+  endtask
+
+  function automatic logic [7:0] unit_epoch_seen(int port);
+    return 8'(partner_status[port].unit_epoch);
+  endfunction
+
+  // A RELEASE 1.0 PARTNER ON PORT 3
+  // Partner 3 sends a one-bit epoch and echo and no wide-epoch bit over channels 40 words
+  // long, so the unit must compare bit 0 of its echo alone. The resets of either end come
+  // one at a time, since that link keeps the release 1.0 restriction.
+  task automatic run_reset_mixed();
+    traffic('1, '1);
+    wait_core(300);
+
+    // UNIT CORE RESETS
+    // After the third the epoch has high bits set, which a release 1.0 echo never carries.
+    for (int i = 0; i < 3; i++) begin
+      pulse_core_reset(40.0);
+      end_case($sformatf("after core reset %0d of the unit", i + 1));
+    end
+    if (unit_epoch_seen(3) < 8'd2)
+      fail($sformatf("unit epoch is %0d, so a compare of all eight bits would still match", unit_epoch_seen(3)));
+
+    // PARTNER 3 CORE RESETS
+    for (int i = 0; i < 2; i++) begin
+      pulse_partner_reset(3, 50.0);
+      end_case($sformatf("after core reset %0d of partner 3", i + 1));
+    end
+
+    // BOTH ENDS TOGETHER, THEN THE UNIT IN MID-PACKET
+    #0.3;
+    core_rst_n = 1'b0;
+    unit_core_reset($realtime);
+    partner_cfg[3].hold_reset = 1;
+    #50;
+    core_rst_n = 1'b1;
+    partner_cfg[3].hold_reset = 0;
+    end_case("after the unit and partner 3 were reset together");
+    for (int p = 0; p < PORTS; p++) begin
+      partner_cfg[p].length_min = 4;
+      partner_cfg[p].length_max = 8;
+      router_cfg[p].length_min = 4;
+      router_cfg[p].length_max = 8;
+    end
+    wait_core(300);
+    pulse_core_reset(20.0);
+    wait_resets_judged("after a core reset of the unit in mid-packet");
+    wait_links_up("after a core reset of the unit in mid-packet");
+    wait_core(300);
+    drain("after a core reset of the unit in mid-packet");
+  endtask
+
+  // CORE RESET PULSES AT THE MINIMUM
+  // Each pulse falls 0.3 ns after a core edge. Held low for one core period, the shortest
+  // that the interface allows, it holds the link logic in reset for three cycles. A narrow
+  // pulse between two edges still clears both flops of the synchronizer and holds it for
+  // two, as the bound of 767 cycles assumes. The next pulse of a burst falls just after the
+  // first edge that samples the released synchronizer, so the link logic is released for
+  // one cycle between them and the resets end four or three cycles apart.
+  task automatic pulse_core_reset_short(bit narrow);
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b0;
+    unit_core_reset($realtime);
+    #(narrow ? 0.4 * core_period : core_period);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_burst(int count, bit narrow);
+    for (int i = 0; i < count; i++) begin
+      pulse_core_reset_short(narrow);
+      if (i < count - 1) repeat (2) @(posedge core_clk);
+    end
+  endtask
+
+  function automatic bit every_word_reached(int words_before [4]);
+    for (int w = 0; w < 4; w++) if (echo_change_words[3][w] == words_before[w]) return 0;
+    return 1;
+  endfunction
+
+  function automatic string pulse_name(bit narrow);
+    return narrow ? "narrow" : "one-period";
+  endfunction
+
+  // BURSTS OF MINIMUM CORE RESETS
+  // Every channel is 40 words long here. A reset in a burst ends long before the unit's first
+  // training word could leave, about 20 ns after it, so no block of a reset inside a burst
+  // reaches a partner.
+  task automatic run_reset_burst();
+    logic [7:0] start_epoch [PORTS];
+    int echoes [PORTS];
+    int aliased [PORTS];
+    int words_before [4];
+    int accepted;
+    realtime last_end;
+    traffic('1, '1);
+    wait_core(300);
+
+    // THE EPOCH COUNTS EVERY PULSE
+    // 37 pulses of each width. A pulse that counted twice or not at all would leave the epoch
+    // off by some amount, which the partners see in the unit's blocks after the burst.
+    for (int narrow = 0; narrow < 2; narrow++) begin
+      string why;
+      why = $sformatf("after 37 %s core resets", pulse_name(narrow));
+      for (int p = 0; p < PORTS; p++) start_epoch[p] = unit_epoch_seen(p);
+      core_reset_burst(37, narrow);
+      end_case(why);
+      for (int p = 0; p < PORTS; p++)
+        if (unit_epoch_seen(p) != start_epoch[p] + 8'd37)
+          fail($sformatf("port %0d: unit epoch went from %0d to %0d %s", p, start_epoch[p], unit_epoch_seen(p), why));
+    end
+
+    // 256 PULSES WHILE THE PARTNERS ECHO THE RESET BEFORE THEM
+    // Reset r is answered by every partner, and the burst starts as the first echo goes out.
+    // The epoch comes back to e(r) and the partners go on echoing e(r) throughout, so the
+    // unit may end the last reset on an echo sent before the burst. No frame has moved since
+    // the partners answered r, so what the unit takes is still their current answer, which
+    // the check of the first data frame judges.
+    for (int narrow = 0; narrow < 2; narrow++) begin
+      string why;
+      why = $sformatf("after 256 %s core resets during the echoes of the reset before", pulse_name(narrow));
+      for (int p = 0; p < PORTS; p++) echoes[p] = partner_status[p].echo_blocks;
+      pulse_core_reset(40.0);
+      for (int p = 0; p < PORTS; p++)
+        `WAIT_CORE_UNTIL(partner_status[p].echo_blocks != echoes[p], "for every partner's first echo")
+      for (int p = 0; p < PORTS; p++) begin
+        start_epoch[p] = unit_epoch_seen(p);
+        aliased[p] = partner_status[p].unanswered_clears;
+      end
+      core_reset_burst(256, narrow);
+      for (int p = 0; p < PORTS; p++)
+        if (partner_status[p].sent_agreed != {1'b1, start_epoch[p], 1'b1})
+          fail($sformatf("partner %0d stopped echoing epoch %0d during the burst", p, start_epoch[p]));
+      end_case(why, 0);
+      for (int p = 0; p < PORTS; p++) begin
+        if (unit_epoch_seen(p) != start_epoch[p])
+          fail($sformatf("port %0d: unit epoch went from %0d to %0d %s", p, start_epoch[p], unit_epoch_seen(p), why));
+        if (partner_status[p].unanswered_clears == aliased[p])
+          fail($sformatf("partner %0d: the unit's flag waited for our echo of the last reset %s, so no echo sent before the burst was taken",
+                         p, why));
+      end
+    end
+
+    // 256 PULSES AFTER THE PARTNERS WENT UP ON THE ECHO
+    // Each partner went up at the end of the block in which it agreed on the unit's cleared
+    // flag, so its last two blocks still echo the unit's epoch with reset_seen set, and after
+    // 256 pulses that epoch is back. Frames have moved since. The unit must drop the echo it
+    // had agreed on with its reset and keep its flag set until each partner has answered the
+    // flagged blocks of the last reset. The partners hold their answer back for 100 ns, as
+    // tails that wait for queue space would, so that a flag cleared on any earlier block of
+    // theirs comes back well before the answer could.
+    wait_core(300);
+    for (int p = 0; p < PORTS; p++) begin
+      start_epoch[p] = unit_epoch_seen(p);
+      if (partner_status[p].sent_agreed != {1'b1, start_epoch[p], 1'b1})
+        fail($sformatf("partner %0d last agreed on echo fields %h before going up, not on an echo of epoch %0d",
+                       p, partner_status[p].sent_agreed, start_epoch[p]));
+    end
+    for (int p = 0; p < PORTS; p++) partner_cfg[p].answer_hold = 100.0;
+    core_reset_burst(256, 1);
+    end_case("after 256 narrow core resets with the partners up", 1);
+    for (int p = 0; p < PORTS; p++) partner_cfg[p].answer_hold = 0.0;
+    for (int p = 0; p < PORTS; p++)
+      if (unit_epoch_seen(p) != start_epoch[p])
+        fail($sformatf("port %0d: unit epoch went from %0d to %0d in 256 core resets", p, start_epoch[p],
+                       unit_epoch_seen(p)));
+
+    // THE ECHO OF RESET r ARRIVES AFTER RESET r+1 HAS ENDED
+    // Reset r+1 is a one-period pulse as the partners send their first echo of r, about 50 ns
+    // before it reaches the unit. The unit agrees on the echo of r, which does not match, and
+    // the echo of r+1 then replaces it while reset_seen stays set. The flag must clear on that.
+    for (int p = 0; p < PORTS; p++) echoes[p] = partner_status[p].echo_blocks;
+    pulse_core_reset(40.0);
+    `WAIT_CORE_UNTIL(partner_status[3].echo_blocks != echoes[3], "for the first echo of partner 3")
+    pulse_core_reset_short(0);
+    last_end = $realtime;
+    wait_resets_judged("after a core reset ended before the echo of the one before");
+    for (int p = 0; p < PORTS; p++)
+      if (partner_status[p].stale_echo_arrival <= last_end)
+        fail($sformatf("partner %0d: no echo of the reset before reached the unit after the last one ended", p));
+    end_case("after a core reset ended before the echo of the one before", 1);
+
+    // TWO MORE RESETS WITHIN A ROUND TRIP OF THE LINK COMING UP
+    // The steps that fail on a link with a release 1.0 end: reset r is answered, the links go
+    // up, partner 3 accepts frames, and then two one-period pulses come while the partners'
+    // echoes of e(r) are still on their way. Bit 0 of the epoch is back, but the other bits are
+    // not, so those echoes must not end the last reset.
+    pulse_core_reset(40.0);
+    `WAIT_CORE_UNTIL(partner_status[3].flag_judged_reset == unit_core_resets, "for partner 3 to see the unit's flag clear")
+    accepted = partner_status[3].expected_seq;
+    `WAIT_CORE_UNTIL(partner_status[3].expected_seq != accepted, "for partner 3 to accept a frame")
+    core_reset_burst(2, 0);
+    end_case("after two more core resets within a round trip of the link coming up", 1);
+
+    // PARTNER 3'S NEXT EPOCH AT EACH WORD OF THE UNIT'S BLOCK
+    // Partner 3 is reset, and again 30 ns or a little more later, while the unit echoes the
+    // first epoch with reset_seen set, until the blocks of the second have reached the unit at
+    // each word of its own block. The gap grows by 0.45 link words a time, because the word
+    // that they meet follows from the phases of three clocks. The first epoch of each pair
+    // is odd, so the second differs from it in bit 0 and in bits 7 to 1, and an echo mixed
+    // from the two names an epoch that partner 3 never sent or one older than the echo before.
+    if (partner_status[3].epoch % 2 != 0) begin
+      pulse_partner_reset(3, 30.0);
+      end_case("after a core reset of partner 3");
+    end
+    // The sign-off harness builds the bench without the probe. There the eight first gaps are
+    // run and the words that they reach are not judged.
+    if (!echo_probe_bound)
+      note("the echo word probe is not bound in this build, so the words at which the echo changed are not judged");
+    for (int w = 0; w < 4; w++) words_before[w] = echo_change_words[3][w];
+    for (int trial = 0; trial < 40 && (echo_probe_bound ? !every_word_reached(words_before) : trial < 8);
+         trial++) begin
+      string why;
+      why = $sformatf("after two core resets of partner 3, %0.2f ns apart", 30.0 + trial * 0.45 * LINK_PERIOD);
+      pulse_partner_reset(3, 30.0);
+      #(30.0 + trial * 0.45 * LINK_PERIOD);
+      pulse_partner_reset(3, 3.0);
+      wait_links_up(why);
+      wait_first_frames(why);
+      wait_core(100);
+    end
+    if (echo_probe_bound) begin
+      note($sformatf("partner 3's next epoch reached the unit's echo at block words 0 to 3: %0d %0d %0d %0d",
+                     echo_change_words[3][0] - words_before[0], echo_change_words[3][1] - words_before[1],
+                     echo_change_words[3][2] - words_before[2], echo_change_words[3][3] - words_before[3]));
+      for (int w = 0; w < 4; w++)
+        if (echo_change_words[3][w] == words_before[w])
+          fail($sformatf("partner 3's next epoch never reached the unit's echo at word %0d of its block", w));
+    end
+    drain("after the core resets of partner 3");
+  endtask
+
+  // A THIRD CORE RESET ON A MIXED LINK
+  // Partner 3 acts as a release 1.0 end. The unit's reset r is answered, the flag clears, both
+  // ends go up and partner 3 accepts frames. The unit then takes two one-period pulses while
+  // partner 3's blocks that echo bit 0 of e(r) are still in the channel. Bit 0 of the epoch
+  // is back at its value after r, and the unit takes those echoes as the answer, with partner
+  // 3's expected sequence and counts from before the frames. The specification keeps this
+  // restriction of release 1.0 on a mixed link, so the run fails at partner 3's check of the
+  // unit's first data frame and stands as a miss. Partner 3 sends no flits, because those
+  // the unit takes after the stale echo would fail the scoreboard first.
+  task automatic run_reset_mixed_third();
+    int accepted;
+    int aliased;
+    traffic(4'b0111, '1);
+    wait_core(300);
+    pulse_core_reset(40.0);
+    `WAIT_CORE_UNTIL(partner_status[3].flag_judged_reset == unit_core_resets, "for partner 3 to see the unit's flag clear")
+    accepted = partner_status[3].expected_seq;
+    `WAIT_CORE_UNTIL(partner_status[3].expected_seq != accepted, "for partner 3 to accept a frame")
+    aliased = partner_status[3].unanswered_clears;
+    core_reset_burst(2, 0);
+    wait_resets_judged("after two more core resets within a round trip on the mixed link");
+    wait_links_up("after two more core resets within a round trip on the mixed link");
+    wait_first_frames("after two more core resets within a round trip on the mixed link");
+    if (partner_status[3].unanswered_clears == aliased)
+      fail("partner 3: the unit's flag waited for our echo of its third reset, so the run missed the stale echo");
+    wait_core(300);
+    drain("after two more core resets within a round trip on the mixed link");
   endtask
 
   // RX AND TX RESETS ALONE
@@ -1060,6 +1584,10 @@
         #0.1;
         if (side == 0) rx_rst_n[p] = 1'b1;
         else tx_rst_n[p] = 1'b1;
+        if (side == 0) begin
+          mark_link(p);
+          lanes_open_at[p] = $realtime;
+        end
 
         // The lanes carry one training word, at rx edge 2 on ports 0 and 2, the first edge
         // that may take it, and at rx edge 1 on ports 1 and 3.
@@ -1068,6 +1596,7 @@
           expect_lane_word(p, p % 2 == 0, "the rx reset");
         end
         wait_core(100);
+        if (side == 0) expect_rx_link_up(p, "after its rx reset");
         wait_links_up($sformatf("after the %s reset of port %0d", side == 0 ? "rx" : "tx", p));
         if (side == 0 && partner_status[p].link_ups == ups)
           fail($sformatf("partner %0d did not retrain after the unit's rx reset", p));
@@ -1121,8 +1650,10 @@
     @(posedge rx_clk[3]);
     #0.1;
     rx_rst_n[3] = 1'b1;
+    mark_link(3);
+    lanes_open_at[3] = $realtime;
     wait_core(100);
-    wait_links_up("after the rx reset of port 3 with its queue full");
+    expect_rx_link_up(3, "after its rx reset with the queue full");
     wait_core(100);
     for (int vc = 0; vc < NUM_VC; vc++)
       if (partner_status[3].outstanding[vc] != held_before[vc])
@@ -1206,4 +1737,193 @@
     wait_core(300);
     drain("after the ring reset");
     write_port(2, REG_CONTROL, REPLAY_TIMEOUT_RESET);
+  endtask
+
+  // LANE FAULTS AND REALIGNMENT
+  // Every channel is 40 words long, so that the partner's training after an rx reset lasts two
+  // channel delays beyond the unit's alignment.
+  localparam int DROPPED_WORDS = 20;
+  localparam int REALIGN_BLOCKS = 2;
+
+  task automatic rx_reset_alone(int port, bit quiet);
+    #0.2;
+    rx_rst_n[port] = 1'b0;
+    if (quiet) lanes_quiet[port] = 1'b1;
+    #40;
+    @(posedge rx_clk[port]);
+    #0.1;
+    rx_rst_n[port] = 1'b1;
+    mark_link(port);
+    lanes_open_at[port] = $realtime;
+  endtask
+
+  task automatic run_lane_faults();
+    int ups [PORTS];
+    traffic('1, '1);
+    wait_core(600);
+
+    // ONE LANE BEYOND THE DESKEW BUFFER
+    // On port p every lane but lane p loses its valid bit for 20 words, so lane p runs ahead of
+    // the others by more than its deskew buffer of 12 words. The receiver must drop alignment
+    // when that buffer overflows, before any word that mixes lanes reaches the link layer, and
+    // the partner must retrain. No frame may then fail its CRC.
+    for (int p = 0; p < PORTS; p++) begin
+      ups[p] = partner_status[p].link_ups;
+      lanes_dropped[p] = 4'hF & ~(4'b1 << p);
+    end
+    #(DROPPED_WORDS * LINK_PERIOD);
+    for (int p = 0; p < PORTS; p++) lanes_dropped[p] = '0;
+    wait_core(100);
+    wait_links_up("after one lane ran beyond its deskew buffer");
+    for (int p = 0; p < PORTS; p++)
+      if (partner_status[p].link_ups == ups[p])
+        fail($sformatf("partner %0d did not retrain after lane %0d ran beyond its deskew buffer", p, p));
+    wait_core(300);
+    for (int p = 0; p < PORTS; p++) expect_port(p, REG_CRC_ERRORS, 0, "CRC_ERRORS");
+
+    // FIRST LANE WORD AT THE OTHER EDGE
+    // reset_phy takes the word at rx edge 2 on ports 0 and 2 and ignores it at edge 1 on ports
+    // 1 and 3. Here the edges are swapped, so that every port's receive FIFO restarts on a word
+    // that it takes while its entries still hold frame words from before the reset. Those must
+    // not reach the link layer. Five stale words in a row fail their CRC there unless they
+    // happen to form a whole frame, so each port is reset twice, at another frame phase.
+    for (int round = 0; round < 2; round++)
+      for (int p = 0; p < PORTS; p++) begin
+        #((2 * round + p) * LINK_PERIOD);
+        rx_reset_alone(p, 1);
+        lane_word_at(p, 0, 1 + p % 2);
+        expect_lane_word(p, p % 2 == 1, "the rx reset");
+        wait_core(100);
+        expect_rx_link_up(p, "after its rx reset, word at the other edge");
+        wait_core(150);
+      end
+    for (int p = 0; p < PORTS; p++) expect_port(p, REG_CRC_ERRORS, 0, "CRC_ERRORS");
+
+    // SKEW CHANGE DURING TRAINING
+    // After an rx reset the receiver aligns on the partner's blocks. Once the unit's blocks show
+    // it aligned, lane p of the channel moves one word later, which leaves the lanes misaligned
+    // under a lock. The receiver must drop that lock and lock again within five words, and the
+    // unit forms a block every four, so at most two of its blocks in a row may show rx_aligned
+    // clear. Only that first episode is judged. In a stream of training words without anchors
+    // the new lock can take the wrong block, and the run of bad frames that follows brings a
+    // second one, so CRC_ERRORS is not judged here.
+    for (int p = 0; p < PORTS; p++) begin
+      int waited;
+      rx_reset_alone(p, 0);
+      `WAIT_CORE_UNTIL(unit_aligned_at[p] != 0.0, $sformatf("for port %0d to align after its rx reset", p))
+      channel_cfg[TO_UNIT][p].skew[p] = 1;
+      unaligned_blocks[p] = 0;
+      unaligned_peak[p] = 0;
+      waited = 0;
+      while (!(unaligned_peak[p] != 0 && unaligned_blocks[p] == 0) && waited < 200) begin
+        wait_core(1);
+        waited++;
+      end
+      note($sformatf("port %0d: %0d unit blocks in a row with rx_aligned clear after the skew change", p,
+                     unaligned_peak[p]));
+      if (unaligned_peak[p] > REALIGN_BLOCKS)
+        fail($sformatf("port %0d: %0d unit blocks in a row with rx_aligned clear after a skew change of one word",
+                       p, unaligned_peak[p]));
+      wait_links_up($sformatf("after a skew change on port %0d during training", p));
+      wait_core(150);
+    end
+    drain("after the lane faults");
+  endtask
+
+  // FIRST FLIT AFTER THE COUNTS LOAD
+  // The unit loads its sent and freed counts from the partner's block once the second echo of
+  // its core reset has come in, and its transmit queue must not choose a flit until its
+  // occupancy registers hold the loaded counts, two cycles later. With every far queue full on
+  // one VC across the reset, a router flit on that VC enters the queue in those cycles.
+  // The load comes 7 or 8 core cycles after the first core edge that follows the echo's last
+  // word at the pins by four words, and a router flit let in after core edge E is in the queue
+  // from cycle E + 6. Ports 0 and 2 aim at the seventh cycle and ports 1 and 3 at the eighth,
+  // so either delay puts the flit into the three cycles from the load on. Nothing at the pins
+  // shows the load, so the aim rests on the depth of the receive path.
+  task automatic release_flit_after_echo(int port, int vc);
+    realtime echo_end;
+    `WAIT_CORE_UNTIL(echo_pair_at[port] != 0.0, $sformatf("for two echoes of the unit's reset on port %0d", port))
+    echo_end = echo_pair_at[port];
+    if ($realtime < echo_end + 4 * LINK_PERIOD) #(echo_end + 4 * LINK_PERIOD - $realtime);
+    @(posedge core_clk);
+    repeat (2 + port % 2) @(posedge core_clk);
+    #0.1;
+    router_cfg[port].vc_mask = 1 << vc;
+    router_cfg[port].length_min = 1;
+    router_cfg[port].length_max = 1;
+    router_cfg[port].budget = 1;
+    router_cfg[port].traffic = 1;
+  endtask
+
+  task automatic run_reset_counts();
+    int vc;
+    vc = NUM_VC - 1;
+
+    // FAR QUEUES FULL ON ONE VC
+    // Each router sends just enough one-flit packets to fill the far queue and its transmit
+    // queue behind it, so that none is left waiting at the router when the reset comes.
+    for (int p = 0; p < PORTS; p++) begin
+      partner_cfg[p].free_stall = 1;
+      router_cfg[p].vc_mask = 1 << vc;
+      router_cfg[p].length_max = 1;
+      router_cfg[p].budget = VCQ_RESERVED + POOL_SHARED + TXQ_DEPTH;
+    end
+    traffic(0, '1);
+    `WAIT_CORE_UNTIL(partner_status[0].queue_now[vc] == VCQ_RESERVED + POOL_SHARED
+                     && partner_status[1].queue_now[vc] == VCQ_RESERVED + POOL_SHARED
+                     && partner_status[2].queue_now[vc] == VCQ_RESERVED + POOL_SHARED
+                     && partner_status[3].queue_now[vc] == VCQ_RESERVED + POOL_SHARED
+                     && router_status[0].idle && router_status[1].idle && router_status[2].idle
+                     && router_status[3].idle,
+                     "for every far queue to fill on one VC")
+    traffic(0, 0);
+    wait_core(50);
+
+    // CORE RESET, THEN ONE FLIT IN THE LOAD WINDOW
+    // The flit must wait for the partner's frees, which stay stalled until every link is up, so
+    // a partner that takes it earlier reports its queue overrun.
+    for (int p = 0; p < PORTS; p++) mark_link(p);
+    pulse_core_reset(60.0);
+    fork
+      release_flit_after_echo(0, vc);
+      release_flit_after_echo(1, vc);
+      release_flit_after_echo(2, vc);
+      release_flit_after_echo(3, vc);
+    join
+    wait_links_up("after a core reset with every far queue full");
+    wait_core(300);
+    for (int p = 0; p < PORTS; p++)
+      if (partner_status[p].queue_now[vc] != VCQ_RESERVED + POOL_SHARED)
+        fail($sformatf("partner %0d holds %0d flits of VC %0d with its frees stalled", p,
+                       partner_status[p].queue_now[vc], vc));
+    for (int p = 0; p < PORTS; p++) partner_cfg[p].free_stall = 0;
+    drain("after the flits held back by full far queues");
+    for (int p = 0; p < PORTS; p++) begin
+      router_cfg[p].vc_mask = (1 << NUM_VC) - 1;
+      router_cfg[p].length_max = 4;
+      router_cfg[p].budget = -1;
+    end
+  endtask
+
+  // COUNTERS AT SATURATION
+  // Not one of the regular runs. At 58.8 flits per 100 core cycles a link needs 111,456 cycles,
+  // or 105 us, to count 65,535 flits, so every link streams both ways for 115,000 cycles. Each
+  // flit counter must then read 0xFFFF and keep it, and count again from zero once cleared.
+  localparam int SATURATION_CYCLES = 115000;
+
+  task automatic run_counter_saturation();
+    traffic('1, '1);
+    wait_core(SATURATION_CYCLES);
+    drain("after the long stream");
+    for (int p = 0; p < PORTS; p++)
+      if (partner_status[p].delivered <= 16'hFFFF || partner_status[p].first_sent <= 16'hFFFF)
+        fail($sformatf("port %0d carried only %0d and %0d flits, too few to saturate its counters", p,
+                       partner_status[p].delivered, partner_status[p].first_sent));
+    expect_flit_counts(0);
+    wait_core(500);
+    expect_flit_counts(1);
+    for (int p = 0; p < PORTS; p++) begin
+      clear_port_counter(p, REG_FLITS_TX);
+      expect_port(p, REG_FLITS_TX, 0, "FLITS_TX after a clear");
+    end
   endtask

@@ -14,6 +14,9 @@ package dione_tb_pkg;
   // TRAINING BLOCK BITS BEYOND THE RTL PACKAGE
   localparam int BLOCK_EPOCH = 3;
   localparam int BLOCK_ECHO = 4;
+  localparam int BLOCK_WIDE_EPOCH = 5;
+  localparam int BLOCK_EPOCH_HIGH = 112;   // epoch bits 7:1
+  localparam int BLOCK_ECHO_HIGH = 120;    // echo epoch bits 7:1
 
   typedef logic [FLIT_W-1:0] flit_t;
   typedef logic [WORD_W-1:0] word_t;
@@ -443,6 +446,8 @@ package dione_tb_pkg;
     bit nack_now;          // next control word with acks free carries a nack
     bit reset_in_place;    // core reset at the next block boundary, receiver kept aligned
     int reset_pause;       // words sent idle after the first block of that reset
+    bit one_bit_epoch;     // act as a release 1.0 end: one-bit epoch and echo, wide-epoch bit clear
+    real answer_hold;      // ns that our answer to a core reset of the unit waits, as tails waiting for queue space would
   } partner_cfg_t;
 
   typedef struct {
@@ -532,6 +537,22 @@ package dione_tb_pkg;
     int queue_peak [NUM_VC];
     int queue_now [NUM_VC];
     int outstanding [NUM_VC];
+    bit own_flag;                  // our core_reset flag is set
+    int own_resets;
+    int unit_epoch;                // epoch of the unit's last good block
+    int epoch_checked_reset;       // unit core resets counted at the last block whose epoch was judged
+    int flag_judged_reset;         // unit core resets counted when its cleared flag was last judged
+    realtime stale_echo_arrival;   // the last echo of an earlier unit epoch reaches the unit pins
+    realtime stale_echo_received;  // the last unit block echoing an earlier epoch of ours came in
+    int epoch;                     // our own epoch
+    logic [9:0] sent_agreed;       // {wide, echo epoch, reset_seen} that our last two blocks agree on
+    int answered_reset;            // unit core resets counted at a cleared flag that followed our echo of the latest
+    int answered_clears;           // cleared flags judged after our echo of the latest reset could arrive
+    int unanswered_clears;         // cleared flags judged before it could
+    int first_frames_judged;       // first data frames after a flag clear whose sequence was judged
+    int first_frames_skipped;      // the same, not judged because a frame had been damaged
+    int frame_judged_reset;        // unit core resets counted at the last first data frame judged
+    int frame_judged_own;          // our own core resets counted then
   } partner_status_t;
 
   typedef struct {
@@ -550,6 +571,13 @@ package dione_tb_pkg;
 
   // Outputs are judged only once the reset has acted.
   bit outputs_checked;
+
+  // ECHO CHANGES AT THE WORDS OF THE UNIT'S BLOCK
+  // Counted by a probe bound into the design, which only the simulation build adds: the word of
+  // its block that the unit forms next when a new epoch of the partner reaches its echo while
+  // reset_seen stays set.
+  bit echo_probe_bound;
+  int echo_change_words [PORTS][4];
 
   // THROUGHPUT WINDOW
   bit measuring;

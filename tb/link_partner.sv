@@ -30,7 +30,7 @@ module link_partner
   longint unsigned random_state;
   bit in_reset;
   bit core_reset_flag;
-  bit epoch;                 // toggled by our own core reset and cleared by none
+  logic [7:0] epoch;         // counted up by our own core reset and cleared by none
   realtime epoch_start;
   realtime flag_clear_time;
   realtime reset_block_arrival;  // our first block of a core reset, whole at the unit's pins
@@ -90,27 +90,42 @@ module link_partner
   bit far_rx_aligned;
   bit far_core_reset;
   bit far_reset_seen;
+  logic [9:0] last_echo;     // {wide, echo epoch, reset_seen} of the last block
+  logic [9:0] agreed_echo;   // the same, once two blocks in a row agree
   bit last_core_reset;
-  bit last_reset_seen;
   bit far_reset_event;
   bit reset_seen_out;
   bit tails_pending [NUM_VC];
   int far_expected;
-  bit far_epoch;             // epoch of the last core_reset block, which the echo carries
-  bit far_event_epoch;
+  logic [7:0] far_epoch;     // epoch of the last core_reset block, which the echo carries
+  logic [7:0] far_event_epoch;
+  realtime far_event_start;
   bit control_seen;          // good control word while in training
 
   // THE UNIT'S OWN RESET HANDSHAKE, AS SEEN HERE
   bit unit_epoch_known;
-  bit unit_epoch_base;
+  logic [7:0] unit_epoch_base;
   bit unit_flag;
-  bit unit_flag_epoch;
-  int echoes_sent [2];
-  realtime first_echo [2];
+  realtime echo_sent_time [$];     // our echo blocks that can still reach the unit after its last reset
+  logic [7:0] echo_sent_key [$];
   int flag_reset;            // the unit's last core reset whose flagged block has arrived here
   int echo_reset;            // the unit's last core reset that we have echoed since
   realtime answer_time;      // our first echo of that reset
   int cleared_reset;         // the unit's last core reset whose cleared flag has been judged
+
+  // OUR EPOCHS AS ECHOED BY THE UNIT
+  int epoch_reset [256];     // our last core reset that took each epoch, or -1
+  int echoed_reset;          // our latest core reset that the unit has echoed
+
+  // ECHO FIELDS AS THE UNIT AGREES ON THEM
+  logic [9:0] sent_echo;     // {wide, echo epoch, reset_seen} of our last block
+
+  // FIRST DATA FRAME AFTER A FLAG CLEARS
+  bit frame_armed;
+  int frame_armed_reset;     // unit core resets counted when the check was armed
+  int frame_armed_errors;    // bad frames counted then
+  int frame_armed_own;       // our own core resets counted then
+  string frame_armed_cause;
 
   // ACKS SENT, TO JUDGE REPLAYS
   ack_record_t ack_history [$];
@@ -129,6 +144,10 @@ module link_partner
 
   initial begin
     random_state = random_start(PORT + 1);
+    epoch = 8'(252 + PORT);
+    partner_status[PORT].epoch = epoch;
+    for (int e = 0; e < 256; e++) epoch_reset[e] = -1;
+    echoed_reset = -1;
     send_data = '0;
     send_valid = '0;
     reset_all();
@@ -220,7 +239,8 @@ module link_partner
     far_core_reset = 0;
     far_reset_seen = 0;
     last_core_reset = 0;
-    last_reset_seen = 0;
+    last_echo = '0;
+    agreed_echo = '0;
     far_reset_event = 0;
     reset_seen_out = 0;
     far_expected = 0;
@@ -259,7 +279,10 @@ module link_partner
     mark_lossable(RECEIVE_STREAM);
     reset_all();
     core_reset_flag = 1;
-    epoch = !epoch;
+    epoch = epoch + 8'd1;
+    partner_status[PORT].epoch = epoch;
+    partner_status[PORT].own_resets++;
+    epoch_reset[epoch] = partner_status[PORT].own_resets;
     partner_status[PORT].up = 0;
   endfunction
 
@@ -295,6 +318,57 @@ module link_partner
     if (acked != next_seq) start_replay(acked);
   endfunction
 
+  // EPOCH FIELDS
+  // A release 1.0 end sends bit 0 of its epoch and of its echo, and zeros in the high bits
+  // and in the wide-epoch bit.
+  function automatic logic [7:0] epoch_sent();
+    return partner_cfg[PORT].one_bit_epoch ? {7'd0, epoch[0]} : epoch;
+  endfunction
+
+  function automatic logic [7:0] block_epoch(logic [255:0] payload);
+    return {payload[BLOCK_EPOCH_HIGH +: 7], payload[BLOCK_EPOCH]};
+  endfunction
+
+  function automatic logic [7:0] block_echo(logic [255:0] payload);
+    return {payload[BLOCK_ECHO_HIGH +: 7], payload[BLOCK_ECHO]};
+  endfunction
+
+  function automatic logic [7:0] unit_epoch_now();
+    return unit_epoch_base + 8'(unit_core_resets);
+  endfunction
+
+  // A release 1.0 end compares bit 0 alone, so every unit epoch with the same bit 0 is one
+  // echo to it.
+  function automatic logic [7:0] echo_key(logic [7:0] unit_epoch);
+    return partner_cfg[PORT].one_bit_epoch ? {7'd0, unit_epoch[0]} : unit_epoch;
+  endfunction
+
+  function automatic void forget_early_echoes();
+    while (echo_sent_time.size() != 0 && echo_sent_time[0] + channel_delay(PORT) < unit_reset_time) begin
+      void'(echo_sent_time.pop_front());
+      void'(echo_sent_key.pop_front());
+    end
+  endfunction
+
+  // An echo of the unit's epoch that reached it after its last reset began, sent long enough
+  // ago for the block that shows the flag cleared to have come back since.
+  function automatic bit echo_came_round(logic [7:0] unit_epoch);
+    forget_early_echoes();
+    foreach (echo_sent_time[i])
+      if (echo_sent_key[i] == echo_key(unit_epoch)
+          && echo_sent_time[i] + channel_delay(PORT) + (channel_cfg[FROM_UNIT][PORT].latency + 8) * LINK_PERIOD <= $realtime)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void arm_first_frame(string cause);
+    frame_armed = 1;
+    frame_armed_reset = unit_core_resets;
+    frame_armed_errors = partner_status[PORT].crc_errors;
+    frame_armed_own = partner_status[PORT].own_resets;
+    frame_armed_cause = cause;
+  endfunction
+
   // TRAINING BLOCK
   function automatic void build_block();
     logic [255:0] payload;
@@ -303,20 +377,31 @@ module link_partner
     clean_blocks = aligned && !core_reset_flag ? clean_blocks + 1 : 0;
     payload[TP_RX_ALIGNED] = aligned;
     payload[TP_RESET_SEEN] = reset_seen_out;
-    payload[BLOCK_EPOCH] = epoch;
-    payload[BLOCK_ECHO] = reset_seen_out && far_epoch;
+    payload[BLOCK_EPOCH] = epoch[0];
+    payload[BLOCK_ECHO] = reset_seen_out && far_epoch[0];
+    if (!partner_cfg[PORT].one_bit_epoch) begin
+      payload[BLOCK_WIDE_EPOCH] = 1'b1;
+      payload[BLOCK_EPOCH_HIGH +: 7] = epoch[7:1];
+      if (reset_seen_out) payload[BLOCK_ECHO_HIGH +: 7] = far_epoch[7:1];
+    end
     if (core_reset_flag && !reset_block_sent) begin
       reset_block_sent = 1;
       reset_block_arrival = $realtime + 4 * LINK_PERIOD + channel_delay(PORT);
     end
     if (reset_seen_out) begin
-      if (echoes_sent[far_epoch] == 0) first_echo[far_epoch] = $realtime;
-      echoes_sent[far_epoch]++;
+      forget_early_echoes();
+      echo_sent_time.push_back($realtime);
+      echo_sent_key.push_back(echo_key(far_epoch));
       partner_status[PORT].echo_blocks++;
-      if (flag_reset == unit_core_resets && echo_reset != unit_core_resets) begin
+      if (flag_reset == unit_core_resets && echo_reset != unit_core_resets && far_epoch == unit_epoch_now()) begin
         echo_reset = unit_core_resets;
         answer_time = $realtime;
       end
+
+      // An echo of an earlier unit epoch that arrives after the unit's latest reset is the
+      // hazard that the wide epoch removes.
+      if (unit_epoch_known && far_epoch != unit_epoch_now())
+        partner_status[PORT].stale_echo_arrival = $realtime + 4 * LINK_PERIOD + channel_delay(PORT);
     end
     payload[TP_EXPECTED_LO +: SEQ_W] = expected_seq[SEQ_W-1:0];
     announced = expected_seq;
@@ -329,6 +414,14 @@ module link_partner
       2: payload[TP_RESET_SEEN] = ~payload[TP_RESET_SEEN];
       default: ;
     endcase
+    // A block with a bad check is ignored at the unit, so it leaves the pair of good blocks
+    // that the unit compares as it was.
+    if (partner_cfg[PORT].block_fault != 3) begin
+      logic [9:0] fields;
+      fields = {payload[BLOCK_WIDE_EPOCH], block_echo(payload), payload[TP_RESET_SEEN]};
+      if (fields == sent_echo) partner_status[PORT].sent_agreed = fields;
+      sent_echo = fields;
+    end
     payload[255:224] = block_crc(payload);
     if (partner_cfg[PORT].block_fault == 3) payload[TP_EXPECTED_LO] = ~payload[TP_EXPECTED_LO];
     if (partner_cfg[PORT].block_fault != 0) partner_status[PORT].corrupted_frames++;
@@ -568,6 +661,7 @@ module link_partner
     partner_status[PORT].next_seq = next_seq;
     partner_status[PORT].acked = acked;
     partner_status[PORT].expected_seq = expected_seq;
+    partner_status[PORT].own_flag = core_reset_flag;
     partner_status[PORT].inside_packet = 0;
     for (int vc = 0; vc < NUM_VC; vc++) partner_status[PORT].inside_packet |= packet_open[vc];
     for (int vc = 0; vc < NUM_VC; vc++)
@@ -687,7 +781,7 @@ module link_partner
         end
         waiting |= tails_pending[vc];
       end
-    reset_seen_out = far_reset_event && !waiting;
+    reset_seen_out = far_reset_event && !waiting && $realtime >= far_event_start + partner_cfg[PORT].answer_hold;
   endfunction
 
   function automatic void close_cut_packets();
@@ -701,10 +795,16 @@ module link_partner
   endfunction
 
   // TRAINING BLOCK RECEIVED
+  function automatic bit echo_matches(logic [9:0] fields);
+    return fields[9] ? fields[8:1] == epoch : fields[1] == epoch[0];
+  endfunction
+
   function automatic void take_block();
     bit core_reset_now;
     bit echo_now;
-    bit epoch_now;
+    logic [7:0] epoch_now;
+    logic [7:0] echo_epoch;
+    logic [9:0] echo_fields;
     int far_accepted [NUM_VC];
     int far_freed_count [NUM_VC];
     logic [255:0] defined;
@@ -719,17 +819,23 @@ module link_partner
     defined[TP_RESET_SEEN] = 1'b1;
     defined[BLOCK_EPOCH] = 1'b1;
     defined[BLOCK_ECHO] = 1'b1;
+    defined[BLOCK_WIDE_EPOCH] = 1'b1;
+    defined[BLOCK_EPOCH_HIGH +: 7] = '1;
+    defined[BLOCK_ECHO_HIGH +: 7] = '1;
     defined[TP_EXPECTED_LO +: SEQ_W] = '1;
     for (int vc = 0; vc < NUM_VC; vc++) begin
       defined[TP_ACCEPTED_LO + 8*vc +: COUNT_W] = '1;
       defined[TP_FREED_LO + 8*vc +: COUNT_W] = '1;
     end
     defined[255:224] = '1;
-    if ((block & ~defined) != '0 || (block[BLOCK_ECHO] && !block[TP_RESET_SEEN]))
+    if ((block & ~defined) != '0 || (block_echo(block) != '0 && !block[TP_RESET_SEEN]))
       fail($sformatf("partner %0d: training block has bits set outside its fields: %h", PORT, block));
+    if (!block[BLOCK_WIDE_EPOCH])
+      fail($sformatf("partner %0d: unit's training block has the wide-epoch bit clear: %h", PORT, block));
 
     core_reset_now = block[TP_CORE_RESET];
-    epoch_now = block[BLOCK_EPOCH];
+    epoch_now = block_epoch(block);
+    echo_epoch = block_echo(block);
     control_seen = 0;
     far_rx_aligned = block[TP_RX_ALIGNED];
     far_expected = int'(block[TP_EXPECTED_LO +: SEQ_W]);
@@ -739,59 +845,73 @@ module link_partner
     end
 
     // UNIT'S EPOCH
-    // It must change with every core reset of the unit and with nothing else. Blocks that
-    // left the unit before a reset may still be in the channel.
+    // It must count up by one, modulo 256, with every core reset of the unit and change with
+    // nothing else. Blocks that left the unit before a reset may still be in the channel.
     if (!unit_epoch_known) begin
       unit_epoch_known = 1;
-      unit_epoch_base = epoch_now ^ unit_core_resets[0];
-    end else if ($realtime - unit_reset_time > (channel_cfg[FROM_UNIT][PORT].latency + 8) * LINK_PERIOD
-                 && epoch_now != (unit_epoch_base ^ unit_core_resets[0])) begin
-      fail($sformatf("partner %0d: unit's block carries epoch %0d after %0d core resets of the unit", PORT,
-                     epoch_now, unit_core_resets));
+      unit_epoch_base = epoch_now - 8'(unit_core_resets);
+    end else if ($realtime - unit_reset_time > (channel_cfg[FROM_UNIT][PORT].latency + 8) * LINK_PERIOD) begin
+      if (epoch_now != unit_epoch_now())
+        fail($sformatf("partner %0d: unit's block carries epoch %0d after %0d core resets of the unit, expected %0d",
+                       PORT, epoch_now, unit_core_resets, unit_epoch_now()));
+      partner_status[PORT].epoch_checked_reset = unit_core_resets;
     end
+    partner_status[PORT].unit_epoch = epoch_now;
 
     // UNIT'S ECHO
+    // A release 1.0 partner sends no high epoch bits, so the unit can only echo zeros in them.
+    // Towards a release 1.1 partner, the echo must carry the whole epoch of one of our core
+    // resets, and never one older than an echo before it, since the channels keep order.
     if (block[TP_RESET_SEEN] && core_reset_flag && $realtime - epoch_start > ECHO_SETTLE
-        && block[BLOCK_ECHO] != epoch)
+        && echo_epoch != epoch_sent())
       fail($sformatf("partner %0d: unit echoes epoch %0d, though every block since %0.1f ns carried %0d", PORT,
-                     block[BLOCK_ECHO], epoch_start, epoch));
+                     echo_epoch, epoch_start, epoch_sent()));
+    if (block[TP_RESET_SEEN] && partner_cfg[PORT].one_bit_epoch && echo_epoch[7:1] != '0)
+      fail($sformatf("partner %0d: unit echoes epoch %0d to a release 1.0 partner", PORT, echo_epoch));
+    if (block[TP_RESET_SEEN] && !partner_cfg[PORT].one_bit_epoch) begin
+      if (epoch_reset[echo_epoch] < 0)
+        fail($sformatf("partner %0d: unit echoes epoch %0d, which none of our core resets took", PORT, echo_epoch));
+      else if (epoch_reset[echo_epoch] < echoed_reset)
+        fail($sformatf("partner %0d: unit echoes epoch %0d of our core reset %0d after echoing our core reset %0d",
+                       PORT, echo_epoch, epoch_reset[echo_epoch], echoed_reset));
+      else
+        echoed_reset = epoch_reset[echo_epoch];
+    end
     if (block[TP_RESET_SEEN] && !core_reset_flag && $realtime - flag_clear_time > ECHO_SETTLE)
       fail($sformatf("partner %0d: unit sets reset_seen with no core reset of the partner to answer", PORT));
 
     // UNIT'S OWN FLAG
-    // The unit may clear its flag only on two echoes of its own epoch, so the block that shows
-    // it cleared cannot come back sooner than the first of them takes round the channels.
-    if (core_reset_now) begin
-      if (!unit_flag || epoch_now != unit_flag_epoch) echoes_sent[epoch_now] = 0;
-      unit_flag = 1;
-      unit_flag_epoch = epoch_now;
-    end else begin
-      if (unit_flag && epoch_now == unit_flag_epoch
-          && (echoes_sent[epoch_now] == 0
-              || $realtime < first_echo[epoch_now] + channel_delay(PORT)
-                             + (channel_cfg[FROM_UNIT][PORT].latency + 8) * LINK_PERIOD))
-        fail($sformatf("partner %0d: unit cleared its core_reset flag of epoch %0d before an echo of it could arrive",
-                       PORT, epoch_now));
-      unit_flag = 0;
-    end
+    unit_flag = core_reset_now;
 
-    // EACH CORE RESET OF THE UNIT ANSWERED ON ITS OWN
-    // The epoch takes only two values, so an echo of an earlier reset can carry the epoch of
-    // the latest. Counted by the resets themselves, the unit's first block with its flag clear
-    // after a reset must follow a flagged block of that reset here and our echo of it, by the
-    // time that the echo takes round the channels.
+    // EACH CORE RESET OF THE UNIT ANSWERED
+    // Counted by the resets that the bench applies, the unit's first block with its flag clear
+    // after a reset is recorded as answered when it follows a flagged block of that reset here
+    // and our echo of it, by the time that the echo takes round the channels. An earlier clear
+    // is legal where an echo of an equal epoch was still in flight, 256 resets back or bit 0
+    // alone towards a release 1.0 end, because our answer cannot have changed while the unit
+    // sent no frame. What the unit took is judged at its first data frame instead.
     if ($realtime - unit_reset_time > (channel_cfg[FROM_UNIT][PORT].latency + 8) * LINK_PERIOD) begin
+      if (unit_core_resets != 0 && unit_core_resets != frame_armed_reset)
+        arm_first_frame($sformatf("core reset %0d of the unit", unit_core_resets));
       if (core_reset_now) begin
         flag_reset = unit_core_resets;
       end else if (unit_core_resets != 0 && cleared_reset != unit_core_resets) begin
         cleared_reset = unit_core_resets;
-        if (flag_reset != unit_core_resets)
-          fail($sformatf("partner %0d: unit cleared its core_reset flag of reset %0d, though no flagged block of that reset arrived here",
-                         PORT, unit_core_resets));
-        else if (echo_reset != unit_core_resets
-                 || $realtime < answer_time + channel_delay(PORT) + (channel_cfg[FROM_UNIT][PORT].latency + 8) * LINK_PERIOD)
-          fail($sformatf("partner %0d: unit cleared its core_reset flag of reset %0d before our echo of that reset could arrive",
-                         PORT, unit_core_resets));
+        partner_status[PORT].flag_judged_reset = cleared_reset;
+
+        // The unit may clear its flag only on two echoes of its own epoch that arrived after
+        // its reset, so the block that shows it cleared cannot come back sooner than the
+        // first of them takes round the channels.
+        if (!echo_came_round(epoch_now))
+          fail($sformatf("partner %0d: unit cleared its core_reset flag of epoch %0d before an echo of it could arrive",
+                         PORT, epoch_now));
+        if (flag_reset == unit_core_resets && echo_reset == unit_core_resets
+            && $realtime >= answer_time + channel_delay(PORT) + (channel_cfg[FROM_UNIT][PORT].latency + 8) * LINK_PERIOD) begin
+          partner_status[PORT].answered_reset = cleared_reset;
+          partner_status[PORT].answered_clears++;
+        end else begin
+          partner_status[PORT].unanswered_clears++;
+        end
       end
     end
 
@@ -812,14 +932,29 @@ module link_partner
     end
 
     // A CHANGE OF EITHER FLAG NEEDS TWO GOOD BLOCKS
-    // Only an echo of our own epoch counts, because blocks of an earlier handshake can still be
-    // on their way.
-    echo_now = block[TP_RESET_SEEN] && block[BLOCK_ECHO] == epoch;
+    // reset_seen, the echo epoch and the wide-epoch bit are agreed together. Only an echo of
+    // our own epoch counts, all eight bits of it where the unit sets the wide-epoch bit,
+    // because blocks of an earlier handshake can still be on their way. A release 1.0 end
+    // reads bit 0 alone.
+    echo_fields = {block[BLOCK_WIDE_EPOCH], echo_epoch, block[TP_RESET_SEEN]};
+    if (partner_cfg[PORT].one_bit_epoch) echo_fields = {8'd0, block[BLOCK_ECHO], block[TP_RESET_SEEN]};
+    echo_now = block[TP_RESET_SEEN] && echo_matches(echo_fields);
     if (echo_now && core_reset_flag) partner_status[PORT].echoes_received++;
-    if (core_reset_now == last_core_reset) far_core_reset = core_reset_now;
-    if (echo_now == last_reset_seen) far_reset_seen = echo_now;
+    if (block[TP_RESET_SEEN] && !echo_now && core_reset_flag) partner_status[PORT].stale_echo_received = $realtime;
+    if (core_reset_now == last_core_reset) begin
+      // A burst of unit resets that ends on an echo sent before it leaves no flagged block of
+      // the last reset here, so our frames count again from the agreed clear as well.
+      if (far_core_reset && !core_reset_now
+          && $realtime - unit_reset_time > (channel_cfg[FROM_UNIT][PORT].latency + 8) * LINK_PERIOD) begin
+        stream_blocked[SEND_STREAM] = 0;
+        stream_window[SEND_STREAM] = 0;
+      end
+      far_core_reset = core_reset_now;
+    end
+    if (echo_fields == last_echo) agreed_echo = echo_fields;
+    far_reset_seen = agreed_echo[0] && echo_matches(agreed_echo);
     last_core_reset = core_reset_now;
-    last_reset_seen = echo_now;
+    last_echo = echo_fields;
     if (core_reset_now) far_epoch = epoch_now;
 
     // ACCEPTED COUNTS AGREE WITH THE FLITS SENT
@@ -855,6 +990,7 @@ module link_partner
     if (far_core_reset) begin
       if (!far_reset_event || far_epoch != far_event_epoch) begin
         far_reset_event = 1;
+        far_event_start = $realtime;
         far_event_epoch = far_epoch;
         partner_status[PORT].frames_lost += seq_distance(acked, next_seq);
         stream_blocked[SEND_STREAM] = 0;
@@ -889,6 +1025,7 @@ module link_partner
       end
       sender_resync(SEND_STREAM, far_expected);
       stream_window[RECEIVE_STREAM] = 0;
+      arm_first_frame("our own core reset");
     end
 
     // Until the echo arrives no block counts for link up. The echo itself does.
@@ -985,6 +1122,26 @@ module link_partner
     // Every frame that arrives now was sent before the unit saw our reset.
     if (core_reset_flag) return;
     if (!tx_up && aligned) control_seen = 1;
+
+    // FIRST DATA FRAME AFTER A FLAG CLEARS
+    // The unit took its sequence and counts from our blocks when its flag cleared, or when it
+    // answered ours, and sends its first data frame from that sequence. It must be the one we
+    // expect now. A stale echo taken as the answer would give a sequence behind it, and the
+    // counts taken with it would let the unit overfill our queue. A damaged frame in between
+    // can leave a later one first, so the check is then skipped.
+    if (frame_armed && mask != '0) begin
+      frame_armed = 0;
+      if (partner_status[PORT].crc_errors != frame_armed_errors) begin
+        partner_status[PORT].first_frames_skipped++;
+      end else begin
+        partner_status[PORT].first_frames_judged++;
+        partner_status[PORT].frame_judged_reset = frame_armed_reset;
+        partner_status[PORT].frame_judged_own = frame_armed_own;
+        if (seq != expected_seq)
+          fail($sformatf("partner %0d: unit's first data frame after %s carries sequence %0d, though we expect %0d",
+                         PORT, frame_armed_cause, seq, expected_seq));
+      end
+    end
 
     // ACK, NACK AND CREDIT
     take_ack(int'(control[CW_ACK_LO +: SEQ_W]), control[CW_NACK]);

@@ -22,7 +22,6 @@ module router_model
 );
 
   localparam int GRACE = 12;              // cycles a flit or credit may still arrive after the link fell
-  localparam int READY_FALL_EDGE = 3;     // core edges from core_rst_n low to ready_out low
   localparam int READY_RISE_EDGE = 5;     // core edges from core_rst_n high to ready_out high
   localparam int FIRST_CREDIT_EDGE = 13;  // first edge that samples a credit from the unit
 
@@ -34,10 +33,17 @@ module router_model
   int up_cycles;
   int down_cycles;
   int release_edges;
-  int fall_edges;
-  bit ready_before_fall;
   bit released_once;
   bit first_credit_seen;
+  bit reset_reached;         // the router side of the unit was in reset since the pin last fell
+
+  // RESET PATH OF THE UNIT
+  // The synchronizer and the two register stages behind it, as the interface describes
+  // them: ready_out falls after the third edge after core_rst_n falls and rises after edge 5
+  // of the release. The copy gives the edges for a pulse of any width and spacing.
+  logic [1:0] sync_stage = 2'b00;
+  logic [3:0] sync_history = 4'b0000;   // synchronizer output before each of the last four edges
+  bit pin_fell;
   bit probe_armed;
   bit probe_hold;
   int probe_held;
@@ -80,6 +86,11 @@ module router_model
       discard_source[vc] = -1;
       discard_packet[vc] = -1;
     end
+  end
+
+  always @(negedge core_rst_n) begin
+    sync_stage = 2'b00;
+    pin_fell = 1;
   end
 
   // TRAFFIC SOURCE
@@ -228,27 +239,32 @@ module router_model
       fail($sformatf("router %0d: unknown value on a control output of the unit", PORT));
 
     // EDGES AFTER THE CORE RESET PIN MOVES
-    if (core_rst_n === 1'b1) begin
-      release_edges++;
-      fall_edges = 0;
-      released_once = 1;
-    end else begin
-      if (fall_edges == 0) ready_before_fall = last_unit_ready;
-      fall_edges++;
+    // A pulse that falls and rises between two edges still clears the synchronizer, so the
+    // count of release edges starts again at every fall, not only at a low sample.
+    if (pin_fell) begin
       release_edges = 0;
       first_credit_seen = 0;
+      reset_reached = 0;
+      pin_fell = 0;
     end
-    if (released_once && fall_edges == READY_FALL_EDGE && unit_up != ready_before_fall)
-      fail($sformatf("router %0d: ready_out changed before core edge %0d after the reset fell", PORT,
-                     READY_FALL_EDGE));
-    if (released_once && fall_edges == READY_FALL_EDGE + 1 && unit_up)
-      fail($sformatf("router %0d: ready_out still high at core edge %0d after the reset fell", PORT,
-                     READY_FALL_EDGE + 1));
-    if (release_edges >= 1 && release_edges <= READY_RISE_EDGE && unit_up)
-      fail($sformatf("router %0d: ready_out high at core edge %0d after the reset rose", PORT, release_edges));
-    if (release_edges == READY_RISE_EDGE + 1 && ready_pin && !unit_up)
-      fail($sformatf("router %0d: ready_out still low at core edge %0d after the reset rose", PORT, release_edges));
-    if (credit_in && !first_credit_seen && release_edges != 0) begin
+    if (core_rst_n === 1'b1) begin
+      release_edges++;
+      released_once = 1;
+    end else begin
+      release_edges = 0;
+    end
+    sync_history = {sync_history[2:0], sync_stage[1]};
+    if (core_rst_n === 1'b1) sync_stage = {sync_stage[0], 1'b1};
+    if (!sync_history[3]) reset_reached = 1;
+
+    // READY, CREDITS AND FLITS AGAINST THE RESET PATH
+    if (released_once && unit_up != sync_history[3])
+      fail($sformatf("router %0d: ready_out %s at core edge %0d after the reset rose, where the reset path gives %s",
+                     PORT, unit_up ? "high" : "low", release_edges, sync_history[3] ? "high" : "low"));
+    if (released_once && !sync_history[3] && (credit_in || flit_in))
+      fail($sformatf("router %0d: %s from the unit while its router side is in reset", PORT,
+                     credit_in ? "credit" : "flit"));
+    if (credit_in && reset_reached && !first_credit_seen && release_edges != 0) begin
       first_credit_seen = 1;
       if (release_edges != FIRST_CREDIT_EDGE)
         fail($sformatf("router %0d: first credit after the core reset at edge %0d, not %0d", PORT,
@@ -275,8 +291,13 @@ module router_model
     end
 
     // UNIT CORE RESET
+    // Ready_out falls only when the reset reaches the unit's router side, which also clears
+    // every flit it had on the way out, so the credits granted to it are free again at once.
+    // Holding them for the grace period would starve a port that comes back sooner.
     if (last_unit_ready && !unit_up) begin
       for (int vc = 0; vc < NUM_VC; vc++) begin
+        late[vc] = 0;
+        granted[vc] = 0;
         if (packet_open[vc]) source[vc].delete();
         packet_open[vc] = 0;
         if (open_source[vc] >= 0) cut_packet(UP + open_source[vc], vc, open_packet[vc],

@@ -151,6 +151,53 @@ module queue_read_rule
 
 endmodule
 
+// ECHO CHANGE POSITION
+// Records the word of its training block that the port forms next when the partner's epoch
+// in its echo changes while reset_seen stays set. The words after word 0 come from the copy
+// taken with it, and the runs must reach every word to show that.
+module echo_word_probe
+  import lp_pkg::*;
+  import dione_tb_pkg::*;
+(
+  input logic               clk,
+  input logic               rst_n,
+  input logic               reset_seen,
+  input logic [EPOCH_W-1:0] reset_seen_epoch,
+  input logic [1:0]         train_index
+);
+
+  int port;
+  logic               last_seen;
+  logic [EPOCH_W-1:0] last_epoch;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    port = -1;
+    for (int i = 0; i + 6 < path.len(); i++)
+      if (path.substr(i, i + 5) == "u_port") port = path[i + 6] - "0";
+    if (port < 0 || port >= PORTS) $error("%m: no port number in the instance path");
+    echo_probe_bound = 1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && last_seen === 1'b1 && reset_seen === 1'b1 && reset_seen_epoch !== last_epoch
+        && port >= 0 && port < PORTS)
+      echo_change_words[port][train_index]++;
+    last_seen = rst_n === 1'b1 ? reset_seen : 1'b0;
+    last_epoch = reset_seen_epoch;
+  end
+
+endmodule
+
+bind lp_tx_link echo_word_probe u_echo_probe (
+  .clk              (clk),
+  .rst_n            (rst_n),
+  .reset_seen       (reset_seen),
+  .reset_seen_epoch (reset_seen_epoch),
+  .train_index      (train_index)
+);
+
 bind lp_tx_replay replay_issue_rules u_issue_rules (
   .clk               (clk),
   .rst_n             (rst_n),
