@@ -4,6 +4,8 @@
 set retry_macros [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 set_timing_derate -early -cell_delay 0.90 $retry_macros
 set_timing_derate -late -cell_delay 1.10 $retry_macros
+set_timing_derate -late -cell_check 1.10 $retry_macros
+set_timing_derate -early -cell_check 1.10 $retry_macros
 
 # CLOCK DOMAIN CROSSINGS
 # Inside each partition every path between its lane clocks and core_clk passes

@@ -23,10 +23,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The VC queue macros have a typical view only, so their arcs take 10% either way.
+# The VC queue macros have a typical view only, so their arcs take 10% either way and
+# their setup and hold checks 10% more.
 set queue_macros [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -early -cell_delay 0.90 $queue_macros
 set_timing_derate -late -cell_delay 1.10 $queue_macros
+set_timing_derate -late -cell_check 1.10 $queue_macros
+set_timing_derate -early -cell_check 1.10 $queue_macros
 
 # MODE
 # Shift mode: every scan flop takes its scan input.

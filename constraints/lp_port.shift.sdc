@@ -19,10 +19,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The retry buffer macros have a typical view only, so their arcs take 10% either way.
+# The retry buffer macros have a typical view only, so their arcs take 10% either way and
+# their setup and hold checks 10% more.
 set retry_macros [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 set_timing_derate -early -cell_delay 0.90 $retry_macros
 set_timing_derate -late -cell_delay 1.10 $retry_macros
+set_timing_derate -late -cell_check 1.10 $retry_macros
+set_timing_derate -early -cell_check 1.10 $retry_macros
 
 # MODE
 # Shift mode: every scan flop takes its scan input.
