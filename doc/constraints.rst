@@ -120,12 +120,6 @@ exception below is written in the files with its reason above it.
      - as above
      - the clocks are unrelated, so a hold relation between them means
        nothing, and the synchronizers take any arrival
-   * - ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``
-       from ``core_clk`` to ``pN_rx_clk`` and ``pN_tx_clk``
-     - top
-     - the top's reset pipeline drives each partition's ``core_rst_n``,
-       which the partition's view times against its lane clocks because the
-       pin also feeds the rx and tx reset synchronizers
    * - ``set_max_delay -ignore_clock_latency`` from each reset pin
      - every asynchronous reset pin
      - the pin reaches only ``lp_reset_sync``. The bound of one period of the

@@ -264,6 +264,9 @@ Flits and credits
   the port comes up, so the number of credits is not fixed per VC.
 - Flits from router port R go out on link R. Their VC field picks the
   ``lp_tx_queue`` VC, and their route field passes through unchanged.
+- Every flit of a packet must carry the route of its head. The unit routes
+  each queued flit by its own route field, so a body with another route would
+  break its packet.
 
 Ready and credit restart
 ------------------------
@@ -288,7 +291,9 @@ is taken if both were high in the cycle before it.
 Packets cut at a router port are not closed by the unit.
 
 - When ``rtrR_ready_out`` falls, the router must end every packet that the
-  unit had left open on that port.
+  unit had left open on that port, and abandon the rest of any packet that it
+  was sending on ``rtrR_in``. The unit's core reset empties ``lp_tx_queue``, so
+  a rest sent after the port is up would reach the link without its head.
 - The router may lower ``rtrR_ready_in`` while a packet towards it is open.
   Flits that the unit has already granted for output R are then dropped at the
   pins, and the rest of the cut packet (body and tail, without its head) goes
@@ -303,7 +308,7 @@ PHY ports
 
 Each link is four lanes of 32 bits on ``pN_rx_data`` and ``pN_tx_data``, with
 one valid bit per lane. The transmitter drives all four valid bits alike, and
-the receiver accepts lanes up to three words apart. A word with valid low is
+the receiver accepts lanes that arrive up to three ``rx_clk`` cycles apart. A word with valid low is
 skipped. Training, frames and the control word are given in "Dione-LP design
 specification", section Link protocol.
 
@@ -351,7 +356,8 @@ registers), then through ports 0, 1, 2 and 3 (hops 1 to 4) and back through
   in [31:0] the read data of a read or zero for a write.
 - A request with a hop other than 0 is passed on with its hop reduced by one.
   One with hop above 4 comes out at ``ring_out`` still a request.
-- Responses and idle slots pass unchanged. The return pass through
+- Responses and idle slots pass unchanged, and ``ring_out_data`` is not
+  defined while ``ring_out_valid`` is low. The return pass through
   ``lp_ring_head`` changes nothing.
 - The ring master keeps one request outstanding at a time and waits for its
   response.
@@ -394,7 +400,7 @@ Port N's registers are at hop N+1.
      - CONTROL
      - RW
      - 0x0000_0400
-     - [15:0] ``REPLAY_TIMEOUT`` in core cycles, 0 turns the replay timer off, 1 to 63 act as 64
+     - [15:0] ``REPLAY_TIMEOUT`` in core cycles, 0 turns the replay timer off and holds it at zero, 1 to 63 act as 64
    * - 0x02
      - STATUS
      - RO
@@ -419,12 +425,12 @@ Port N's registers are at hop N+1.
      - CRC_ERRORS
      - RC
      - 0
-     - frames received with a bad CRC, idle frames included
+     - frames received with a bad CRC, idle frames included, also while the own core_reset flag is set
    * - 0x07
      - SEQ_ERRORS
      - RC
      - 0
-     - data frames with a good CRC dropped for their sequence, replayed copies behind the expected sequence included
+     - data frames with a good CRC dropped for their sequence, replayed copies behind the expected sequence included, none while the own core_reset flag is set
    * - 0x08
      - REPLAYS
      - RC
@@ -444,7 +450,7 @@ Port N's registers are at hop N+1.
      - FLITS_TX
      - RC
      - 0
-     - flits sent for the first time
+     - flits taken into a frame for the first time, counted when taken
    * - 0x0C
      - FLITS_RX
      - RC
@@ -633,6 +639,10 @@ pin must be held low for at least one period of its clock.
   edge before it, and all later ones, are dropped.
 - When ``pN_tx_rst_n`` falls, ``pN_tx_valid`` is low from the second
   ``pN_tx_clk`` edge after it.
+
+A core reset ends, and counts in the epoch, once ``core_rst_n`` has been high
+at three ``core_clk`` edges, or four in silicon, where the synchronizer's first
+stage can resolve a cycle late. A shorter release does not end it.
 
 The table gives the first transfer after each reset. Edges are rising edges,
 counted from the first one at which the reset synchronizer samples the pin

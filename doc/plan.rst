@@ -82,8 +82,9 @@ Flits
 
 A flit is 144 bits. Bits [127:0] are the payload and bits [143:128] the
 sideband ``sb[15:0]``. The router output in ``route`` is the output at the
-receiving unit, so it passes through this unit unchanged. A one-flit packet has
-head and tail both set.
+receiving unit, so it passes through this unit unchanged. Every flit of a
+packet carries the route of its head. A one-flit packet has head and tail both
+set.
 
 ===========  ===============  ==============================================
 sideband     flit bits        field
@@ -338,8 +339,8 @@ payload bits           field
 [4]                    echo epoch bit 0
 [5]                    wide epoch: set in every block of a release 1.1 unit, clear from release 1.0
 [14:8]                 expected sequence of the sender's receiver
-[16+8v +: 7]           accepted[v], v = 0 to 5: flits of VC v that the sender's receiver has delivered to its queue, cumulative, modulo 128
-[64+8v +: 7]           freed[v], v = 0 to 5: entries of VC v freed in the sender's queue, cumulative, modulo 128
+[16+8v +: 7]           accepted[v], v = 0 to 5: flits of VC v that the sender's receiver has delivered to its queue, cumulative, modulo 128, zero for v at or above ``NUM_VC``
+[64+8v +: 7]           freed[v], v = 0 to 5: entries of VC v freed in the sender's queue, cumulative, modulo 128, zero for v at or above ``NUM_VC``
 [118:112]              epoch bits 7 to 1
 [126:120]              echo epoch bits 7 to 1
 [255:224]              check: CRC-32 over P[223:0]
@@ -355,7 +356,8 @@ Repeated core resets).
 
 The check is the frame CRC (``zlib.crc32``) over ``P[223:0]`` taken as 28
 bytes, least significant byte first, so byte k is ``P[8k+7:8k]``. A block that
-fails the check is ignored as a whole. A change of core_reset or reset_seen is
+fails the check is ignored as a whole, so the good blocks on either side of
+it count as consecutive. A change of core_reset or reset_seen is
 acted on only when two consecutive good blocks agree on the new value, so a
 single corrupted block can neither start the answer to a core reset nor clear
 a core_reset flag. reset_seen, the echo epoch and the wide-epoch bit are
