@@ -322,12 +322,14 @@ lane bits  field
 =========  ==========================================
 [31:20]    marker 12'hA5C
 [19:18]    index of the word in its block, 0 to 3
-[17:16]    lane number L
+[17:16]    lane number L in an even block, ~L in an odd block
 [15:0]     16 bits of the block payload
 =========  ==========================================
 
 A block is four training words with index 0, 1, 2 and 3. Word i on lane l
-carries payload bits ``P[64i+16l +: 16]`` of the 256-bit block payload.
+carries payload bits ``P[64i+16l +: 16]`` of the 256-bit block payload. The
+blocks of a training alternate between even and odd, starting with an even
+one, so that the receiver can tell two blocks with the same payload apart.
 
 =====================  =============================================================
 payload bits           field
@@ -337,7 +339,7 @@ payload bits           field
 [2]                    reset_seen: the sender has processed the partner's core_reset flag
 [3]                    epoch bit 0
 [4]                    echo epoch bit 0
-[5]                    wide epoch: set in every block of a release 1.1 unit, clear from release 1.0
+[5]                    wide epoch: set in every block of a release 1.1 or later unit, clear from release 1.0
 [14:8]                 expected sequence of the sender's receiver
 [16+8v +: 7]           accepted[v], v = 0 to 5: flits of VC v that the sender's receiver has delivered to its queue, cumulative, modulo 128, zero for v at or above ``NUM_VC``
 [64+8v +: 7]           freed[v], v = 0 to 5: entries of VC v freed in the sender's queue, cumulative, modulo 128, zero for v at or above ``NUM_VC``
@@ -367,9 +369,25 @@ sends frames only with its flag clear, and one of the two blocks in which it
 announced the cleared flag may have been lost. The rules below use these
 agreed values, and take the other fields from the last good block.
 
-``lp_rx_lane`` aligns the lanes on training words, when all four lanes carry
-the marker with the same index, and aligns again when they arrive with unequal
-indices.
+``lp_rx_lane`` aligns the lanes after reset and after a realign request, which
+the link side makes after 16 bad frames in a row, in training as in data mode,
+and the lanes make when a deskew buffer overflows. It searches as follows:
+
+- Each lane drops words until it holds a training word of index 0.
+- When all four lanes hold one and their blocks are all even or all odd, the
+  four words are taken as one word. Otherwise the lanes that hold the earlier
+  block, which have more words queued behind it, drop their word and search
+  on. Lanes arrive at most three words apart, so the held words then belong
+  to one block.
+- The receiver is aligned once that word and the next four are training words
+  on all four lanes, with indices 0, 1, 2, 3 and 0, each word with one index
+  and one parity on all lanes. Any other word starts the search again. Any
+  five words in a row of a frame stream hold a control word, whose bits
+  [127:125] are zero, so data can't align the receiver.
+
+The words that the search drops or checks do not reach the link side, and
+rx_aligned is set only once the receiver is aligned. An aligned receiver
+passes every word on and does not realign on the lanes' content.
 
 An end goes up, and starts data frames, at a block boundary of its training,
 normally at the end of the block that it is sending, when all of the
@@ -384,14 +402,19 @@ following hold:
 - the partner's agreed core_reset is clear.
 
 An end whose receiver is aligned and whose own flag is clear also goes up at
-the end of the block that it is sending when a good control word has arrived
-since the partner's last block. It takes that word's ack as the partner's
+the end of the block that it is sending, from its second block in this
+training on, when a good control word has arrived since the partner's last
+block. It takes that word's ack as the partner's
 announced expected sequence. The partner is then in data mode and sends no
 blocks, so an end that took only a tx reset would otherwise wait for ever.
-Every training still starts with a whole block.
+Every training sends at least two whole blocks, so that a partner in data
+mode finds a training word in the place of a control word whatever word of a
+frame the training cut.
 
 After training, the first valid word that is not a training word is slot 0
-of the first frame.
+of the first frame. That frame has no valid slot, so its slot 0 is zero, and
+new flits and replays go out from the second frame on. No flit therefore
+follows a training block directly.
 
 These conditions go beyond a plain exchange of rx_aligned, because each
 missing one can leave an end in training for ever:
@@ -418,8 +441,11 @@ announced sequence lies in the window. One outside the window leaves
 holding queue entries. A link up on a control word keeps both counts, and the
 credit fields bring ``far_freed`` up to date within ``NUM_VC`` frames.
 
-In data mode, a word whose four lanes all carry the marker is a training
-word. The receiver then drops its partial frame and parses the block. The
+In data mode the receiver looks for training only in the place of a control
+word. A word there whose four lanes all carry the marker with one index is a
+training word, and the receiver drops the frame's data words and parses
+blocks from that word on. A data slot is data whatever it holds, since a
+flit's payload is free. The
 transmitter returns to training only on a good block with rx_aligned clear or
 core_reset set. Any other block is one of the partner's last blocks before it
 went up, and if both ends dropped back on such blocks, two ends going up at
@@ -552,6 +578,18 @@ there are dropped as behind until the partner's ack passes them, and those
 flits are lost without a count. A chip that mixes the releases must not reset
 a unit's core twice within a round trip of the link coming up.
 
+Release 1.2 changed training and framing as follows: odd blocks, at least two
+blocks in every training, an idle first frame, training taken in data mode
+only in the place of a control word, and the search that the receiver makes
+before it is aligned. A release 1.0 or 1.1 unit sends even blocks only, can
+go up after one block and can send flits in its first frame, and its receiver
+takes any word that looks like a training word for one. It trains and carries
+frames with a release 1.2 unit, but such a link keeps the older releases'
+hazards in both directions. A flit that looks like a training word stops the
+link, and a receiver released inside the older unit's training stream with
+skewed lanes can align them a block apart, which costs 16 bad frames and a
+new search.
+
 .. include:: protocol_models.rst
 
 Throughput
@@ -596,8 +634,9 @@ lp_rx_lane
 
 Lane data and valid go straight into capture flops at the pins, with no logic
 ahead of them. Each lane then passes a deskew buffer that absorbs up to three
-words of skew against the other lanes. The unit aligns the lanes on training words and marks
-a word as training when all four lanes carry the marker with one index. It writes the aligned word and its
+words of skew against the other lanes. The unit aligns the lanes by the search
+of section Training and marks a word as training when all four lanes carry the
+marker with one index. It writes the aligned word and its
 training flag into ``lp_rx_cross`` and drives an aligned level, which reaches
 ``core_clk`` through ``lp_sync``.
 
