@@ -145,6 +145,7 @@ module dione_lp
 
   // ROUTER SIDE REGISTERS
   logic [NUM_PORTS-1:0]                         link_up;
+  logic [NUM_PORTS-1:0]                         link_up_next;     // both ready pins high
   logic [NUM_PORTS-1:0]                         out_credit_valid;
   logic [NUM_PORTS-1:0][VC_W-1:0]               out_credit_vc;
 
@@ -279,13 +280,15 @@ module dione_lp
     logic [VC_W-1:0]   credit_vc_first;
 
     // READY AND LINK UP
+    assign link_up_next[r] = rtr_ready_in[r] && rtr_ready_out[r];
+
     always_ff @(posedge core_clk) begin
       if (!queue_rst_n[r]) begin
         rtr_ready_out[r] <= 1'b0;
         link_up[r] <= 1'b0;
       end else begin
         rtr_ready_out[r] <= 1'b1;
-        link_up[r] <= rtr_ready_in[r] && rtr_ready_out[r];
+        link_up[r] <= link_up_next[r];
       end
     end
 
@@ -395,6 +398,7 @@ module dione_lp
     .rd_valid     (rd_valid),
     .rd_flit      (rd_flit),
     .link_up      (link_up),
+    .link_up_next (link_up_next),
     .credit_valid (out_credit_valid),
     .credit_vc    (out_credit_vc),
     .out_valid    (rtr_out_valid),

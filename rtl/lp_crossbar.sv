@@ -19,6 +19,7 @@ module lp_crossbar
 
   // ROUTER OUTPUTS
   input  logic [NUM_PORTS-1:0]                  link_up,
+  input  logic [NUM_PORTS-1:0]                  link_up_next,   // both ready pins, not registered
   input  logic [NUM_PORTS-1:0]                  credit_valid,   // registered at the pins
   input  logic [NUM_PORTS-1:0][VC_W-1:0]        credit_vc,
   output logic [NUM_PORTS-1:0]                  out_valid,
@@ -111,6 +112,8 @@ module lp_crossbar
   endfunction
 
   // REQUESTS
+  // avail comes from the cycle before, so link_up holds off the grant in the first cycle
+  // of a drop.
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int v = 0; v < NUM_VC; v++) begin
@@ -119,7 +122,7 @@ module lp_crossbar
         for (int o = 0; o < NUM_PORTS; o++) begin
           route_onehot[p][v][o] = vc_route[p][v] == PORT_W'(o);
           if (route_onehot[p][v][o]) begin
-            avail_here = avail[o][v][p];
+            avail_here = avail[o][v][p] && link_up[o];
           end
         end
         eligible[p][v] = vc_ready[p][v] && avail_here;
@@ -260,6 +263,8 @@ module lp_crossbar
   end
 
   // GRANT PIPELINE, STAGES 0 TO 3
+  // Every stage drops its flit while link_up is low, so a flit granted before a drop
+  // never reaches the router, however soon the output comes up again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
@@ -269,7 +274,7 @@ module lp_crossbar
         stage_valid[o][0] <= |output_grant[o];
         stage_port[o][0] <= grant_port[o];
         for (int s = 1; s < READ_STAGES; s++) begin
-          stage_valid[o][s] <= stage_valid[o][s-1];
+          stage_valid[o][s] <= stage_valid[o][s-1] && link_up[o];
           stage_port[o][s] <= stage_port[o][s-1];
         end
       end
@@ -277,8 +282,8 @@ module lp_crossbar
   end
 
   // STAGE 4 OUTPUT MUX AND STAGE 5 PIN REGISTER
-  // Flits still in flight when link_up falls are dropped at the pins, because the
-  // router side is already down.
+  // The pin register also takes the ready pins themselves, so no flit goes out in the
+  // first cycle of link_up low.
   for (genvar o = 0; o < NUM_PORTS; o++) begin : g_output
     logic              mux_gclk;
     logic              pin_gclk;
@@ -290,8 +295,8 @@ module lp_crossbar
         mux_valid[o] <= 1'b0;
         out_valid[o] <= 1'b0;
       end else begin
-        mux_valid[o] <= stage_valid[o][READ_STAGES-1];
-        out_valid[o] <= mux_valid[o] && link_up[o];
+        mux_valid[o] <= stage_valid[o][READ_STAGES-1] && link_up[o];
+        out_valid[o] <= mux_valid[o] && link_up[o] && link_up_next[o];
       end
     end
 
@@ -323,10 +328,15 @@ module lp_crossbar
     a_read_aligned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       stage_valid[o][READ_STAGES-1] |-> rd_valid[stage_port[o][READ_STAGES-1]]);
 
-    // A grant registered in stage 0 leaves the pins exactly five cycles later.
+    // A grant registered in stage 0 leaves the pins five cycles later if link_up stays high.
     a_six_stages: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       (&{$past(rst_n, 1), $past(rst_n, 2), $past(rst_n, 3), $past(rst_n, 4), $past(rst_n, 5)})
-      |-> out_valid[o] == ($past(stage_valid[o][0], 5) && $past(link_up[o])));
+      |-> out_valid[o] == ($past(stage_valid[o][0], 5)
+                           && (&{$past(link_up[o], 5), $past(link_up[o], 4), $past(link_up[o], 3),
+                                 $past(link_up[o], 2), $past(link_up[o], 1), link_up[o]})));
+
+    a_no_grant_down: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      |output_grant[o] |-> link_up[o]);
   end
 
   for (genvar o = 0; o < NUM_PORTS; o++) begin : g_pair_check

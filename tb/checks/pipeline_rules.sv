@@ -76,7 +76,8 @@ endmodule
 
 // SIX CYCLES FROM GRANT TO ROUTER PINS
 // A grant allocated in cycle g for output o leaves the router pins in cycle g+6 with the VC,
-// route, head and tail of the (port, VC) it granted, unless the output went down in between.
+// route, head and tail of the (port, VC) it granted if link_up of the output is high in every
+// cycle from g to g+6. Otherwise the flit never reaches the pins.
 module queue_read_rule
   import lp_pkg::*;
 (
@@ -101,7 +102,6 @@ module queue_read_rule
   } grant_t;
 
   grant_t granted [NUM_PORTS][DEPTH];
-  logic [NUM_PORTS-1:0] up_before;
   int settled;
 
   always @(posedge clk) begin
@@ -117,7 +117,7 @@ module queue_read_rule
         grant_t oldest;
         oldest = granted[o][DEPTH-1];
         if (settled == DEPTH) begin
-          if (out_valid[o] !== (oldest.valid && up_before[o]))
+          if (out_valid[o] !== (oldest.valid && link_up[o] === 1'b1))
             $error("%0t router output %0d valid %b, six cycles after a grant of %b", $realtime, o, out_valid[o],
                    oldest.valid);
           else if (out_valid[o] === 1'b1
@@ -129,7 +129,7 @@ module queue_read_rule
         end
       end
 
-      // Record this cycle's grants.
+      // Record this cycle's grants. A grant in flight is lost in any cycle of link_up low.
       for (int o = 0; o < NUM_PORTS; o++) begin
         grant_t now;
         now = '0;
@@ -144,8 +144,8 @@ module queue_read_rule
               end
         for (int s = DEPTH - 1; s > 0; s--) granted[o][s] = granted[o][s-1];
         granted[o][0] = now;
+        for (int s = 0; s < DEPTH; s++) granted[o][s].valid = granted[o][s].valid && link_up[o] === 1'b1;
       end
-      up_before = link_up;
     end
   end
 
