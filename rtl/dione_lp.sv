@@ -278,6 +278,7 @@ module dione_lp
     logic              in_second_gclk;
     logic              credit_valid_first;
     logic [VC_W-1:0]   credit_vc_first;
+    logic [2:0]        up_before;          // link_up of the last three cycles
 
     // READY AND LINK UP
     assign link_up_next[r] = rtr_ready_in[r] && rtr_ready_out[r];
@@ -343,16 +344,22 @@ module dione_lp
     assign txf_flit[r] = in_flit_second;
 
     // CREDITS TO THE ROUTER, TWO STAGES
+    // The partition sees a drop on txf_ready three cycles after link_up falls and then
+    // counts every free entry again, so a credit that it formed in between must never
+    // reach the router. The first stage passes a credit only after four cycles of link_up,
+    // and the pin register only if link_up stays high in the cycle the credit goes out.
     always_ff @(posedge core_clk) begin
       if (!queue_rst_n[r]) begin
+        up_before <= '0;
         credit_valid_first <= 1'b0;
         credit_vc_first <= '0;
         rtr_in_credit_valid[r] <= 1'b0;
         rtr_in_credit_vc[r] <= '0;
       end else begin
-        credit_valid_first <= txf_credit_valid[r] && link_up[r];
+        up_before <= {up_before[1:0], link_up[r]};
+        credit_valid_first <= txf_credit_valid[r] && link_up[r] && (&up_before);
         credit_vc_first <= txf_credit_vc[r];
-        rtr_in_credit_valid[r] <= credit_valid_first && link_up[r];
+        rtr_in_credit_valid[r] <= credit_valid_first && link_up[r] && link_up_next[r];
         rtr_in_credit_vc[r] <= credit_vc_first;
       end
     end
