@@ -317,18 +317,16 @@ module lp_tx_queue
       discard <= '0;
     end else begin
       for (int vc = 0; vc < NUM_VC; vc++) begin
+        if (drop_window && open_packet[vc]) begin
+          discard[vc] <= !(offer_full && offer_vc == VC_W'(vc) && offer_flit[F_TAIL]);
+        end else if (discard_pop[vc] && head_flit[vc][F_TAIL]) begin
+          discard[vc] <= 1'b0;
+        end
+
         if (drop_window) begin
           open_packet[vc] <= 1'b0;
-          if (open_packet[vc]) begin
-            discard[vc] <= !(offer_full && offer_vc == VC_W'(vc) && offer_flit[F_TAIL]);
-          end
-        end else begin
-          if (take && offer_vc == VC_W'(vc)) begin
-            open_packet[vc] <= !offer_flit[F_TAIL];
-          end
-          if (discard_pop[vc] && head_flit[vc][F_TAIL]) begin
-            discard[vc] <= 1'b0;
-          end
+        end else if (take && offer_vc == VC_W'(vc)) begin
+          open_packet[vc] <= !offer_flit[F_TAIL];
         end
       end
     end
