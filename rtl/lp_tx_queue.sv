@@ -106,8 +106,8 @@ module lp_tx_queue
   logic [COUNT_W-1:0]               credit_count_q;
   logic [NUM_VC-1:0][COUNT_W-1:0]   sent_count;
   logic [NUM_VC-1:0][COUNT_W-1:0]   freed_count;
+  logic                             counts_loaded;
   logic                             offer_full;
-  logic                             offer_ok;
   logic [VC_W-1:0]                  offer_vc;
   logic [FLIT_W-1:0]                offer_flit;
   logic                             take;
@@ -153,6 +153,17 @@ module lp_tx_queue
           end
         end
       end
+    end
+  end
+
+  // The counts of a reset end are zero until the partner's are loaded. A flit
+  // chosen on them could find no room after the load and hold the offer
+  // register against every other VC, so nothing is offered before the load.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counts_loaded <= 1'b0;
+    end else if (load_counts) begin
+      counts_loaded <= 1'b1;
     end
   end
 
@@ -205,21 +216,16 @@ module lp_tx_queue
   // CREDIT CHECK
   logic [NUM_VC-1:0]   pending;
   logic [NUM_VC-1:0]   room_reserved;
-  logic [NUM_VC-1:0]   room_held;
   logic [1:0]          recent_takes;
   logic                room_shared;
-  logic                room_shared_held;
 
   always_comb begin
     recent_takes = 2'(|last_take) + 2'(earlier_take);
     room_shared = shared_q + SHARED_W'(recent_takes) + SHARED_W'(offer_full) < SHARED_W'(VCQ_SHARED);
-    room_shared_held = shared_q + SHARED_W'(recent_takes) < SHARED_W'(VCQ_SHARED);
     for (int vc = 0; vc < NUM_VC; vc++) begin
       pending[vc] = offer_full && offer_vc == VC_W'(vc);
       room_reserved[vc] = COUNT_W'(outstanding_q[vc] + COUNT_W'(last_take[vc]) + COUNT_W'(pending[vc]))
                           < COUNT_W'(VCQ_RESERVED);
-      room_held[vc] = COUNT_W'(outstanding_q[vc] + COUNT_W'(last_take[vc])) < COUNT_W'(VCQ_RESERVED)
-                      || room_shared_held;
     end
   end
 
@@ -259,7 +265,8 @@ module lp_tx_queue
     end
   end
 
-  assign refill = (!offer_full || take) && settle == '0 && !load_counts && !load_freed && !drop_window && |eligible;
+  assign refill = (!offer_full || take) && counts_loaded && settle == '0 && !load_counts && !load_freed && !drop_window
+                  && |eligible;
 
   // OFFER REGISTER
   logic offer_gclk;
@@ -278,26 +285,20 @@ module lp_tx_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offer_full <= 1'b0;
-      offer_ok <= 1'b0;
       offer_vc <= '0;
       last_grant <= VC_W'(NUM_VC - 1);
     end else if (refill) begin
       offer_full <= 1'b1;
-      offer_ok <= 1'b1;
       offer_vc <= grant_vc;
       last_grant <= grant_vc;
     end else if (drop_window && |(open_packet & pending)) begin
       offer_full <= 1'b0;
     end else if (take) begin
       offer_full <= 1'b0;
-    end else if (load_counts) begin
-      offer_ok <= 1'b0;
-    end else if (offer_full && !offer_ok && settle == '0) begin
-      offer_ok <= |(room_held & pending);
     end
   end
 
-  assign flit_valid = offer_full && offer_ok;
+  assign flit_valid = offer_full;
   assign flit = offer_flit;
 
   // PARTLY SENT PACKETS
@@ -381,5 +382,6 @@ module lp_tx_queue
   a_vc_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) txf_valid |-> int'(arrival_vc) < NUM_VC);
   a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(|(write_vc & full)));
   a_take_apart_from_loads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) flit_take |-> !(load_counts || drop_window));
+  a_load_counts_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load_counts |-> !counts_loaded && !offer_full);
 
 endmodule
