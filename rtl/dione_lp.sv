@@ -145,6 +145,7 @@ module dione_lp
 
   // ROUTER SIDE REGISTERS
   logic [NUM_PORTS-1:0]                         link_up;
+  logic [NUM_PORTS-1:0]                         link_up_next;     // both ready pins high
   logic [NUM_PORTS-1:0]                         out_credit_valid;
   logic [NUM_PORTS-1:0][VC_W-1:0]               out_credit_vc;
 
@@ -277,15 +278,18 @@ module dione_lp
     logic              in_second_gclk;
     logic              credit_valid_first;
     logic [VC_W-1:0]   credit_vc_first;
+    logic [2:0]        up_before;          // link_up of the last three cycles
 
     // READY AND LINK UP
+    assign link_up_next[r] = rtr_ready_in[r] && rtr_ready_out[r];
+
     always_ff @(posedge core_clk) begin
       if (!queue_rst_n[r]) begin
         rtr_ready_out[r] <= 1'b0;
         link_up[r] <= 1'b0;
       end else begin
         rtr_ready_out[r] <= 1'b1;
-        link_up[r] <= rtr_ready_in[r] && rtr_ready_out[r];
+        link_up[r] <= link_up_next[r];
       end
     end
 
@@ -340,16 +344,22 @@ module dione_lp
     assign txf_flit[r] = in_flit_second;
 
     // CREDITS TO THE ROUTER, TWO STAGES
+    // The partition sees a drop on txf_ready three cycles after link_up falls and then
+    // counts every free entry again, so a credit that it formed in between must never
+    // reach the router. The first stage passes a credit only after four cycles of link_up,
+    // and the pin register only if link_up stays high in the cycle the credit goes out.
     always_ff @(posedge core_clk) begin
       if (!queue_rst_n[r]) begin
+        up_before <= '0;
         credit_valid_first <= 1'b0;
         credit_vc_first <= '0;
         rtr_in_credit_valid[r] <= 1'b0;
         rtr_in_credit_vc[r] <= '0;
       end else begin
-        credit_valid_first <= txf_credit_valid[r] && link_up[r];
+        up_before <= {up_before[1:0], link_up[r]};
+        credit_valid_first <= txf_credit_valid[r] && link_up[r] && (&up_before);
         credit_vc_first <= txf_credit_vc[r];
-        rtr_in_credit_valid[r] <= credit_valid_first && link_up[r];
+        rtr_in_credit_valid[r] <= credit_valid_first && link_up[r] && link_up_next[r];
         rtr_in_credit_vc[r] <= credit_vc_first;
       end
     end
@@ -395,6 +405,7 @@ module dione_lp
     .rd_valid     (rd_valid),
     .rd_flit      (rd_flit),
     .link_up      (link_up),
+    .link_up_next (link_up_next),
     .credit_valid (out_credit_valid),
     .credit_vc    (out_credit_vc),
     .out_valid    (rtr_out_valid),
