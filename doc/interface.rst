@@ -276,17 +276,24 @@ Port R is up while ``link_up_R``, the registered AND of ``rtrR_ready_in`` and
 rises once the unit's core logic has left reset. While port R is down:
 
 - the unit's credit counters for router output R are zero and it sends nothing
-  to output R,
+  to output R, so ``rtrR_out_valid`` is low in every cycle with ``link_up_R``
+  low; the last flit before a drop can be at the pins in the first cycle with
+  ``rtrR_ready_in`` low,
 - credits on ``rtrR_out_credit`` are ignored,
 - flits on ``rtrR_in`` are dropped,
-- no credit goes out on ``rtrR_in_credit``.
+- no credit goes out on ``rtrR_in_credit``, with the same timing.
+
+``rtrR_ready_in`` may be low for any number of cycles, one included.
 
 When the port comes up, the router returns one credit for each free entry of
 its input buffer, and the unit one for each free entry of partition R's
 ``lp_tx_queue``. A credit on ``rtrR_out_credit`` counts if both ready signals
 were high in the cycle in which it arrives, so the router may start returning
 credits in the first cycle in which it sees both high. A flit on ``rtrR_in``
-is taken if both were high in the cycle before it.
+is taken if both were high in the cycle before it. After the port comes up
+the unit sends a flit only against a credit that arrived in the new up
+period, and its first credit on ``rtrR_in_credit`` goes out 6 cycles after
+``link_up_R`` rises.
 
 Packets cut at a router port are not closed by the unit.
 
@@ -295,7 +302,8 @@ Packets cut at a router port are not closed by the unit.
   was sending on ``rtrR_in``. The unit's core reset empties ``lp_tx_queue``, so
   a rest sent after the port is up would reach the link without its head.
 - The router may lower ``rtrR_ready_in`` while a packet towards it is open.
-  Flits that the unit has already granted for output R are then dropped at the
+  Every flit that the unit granted for output R before ``link_up_R`` fell is
+  dropped, also when the port is up again before it would have reached the
   pins, and the rest of the cut packet (body and tail, without its head) goes
   out once the port is up again. The router must discard the flits that arrive
   while its side is down, and a packet body that arrives without its head
@@ -553,7 +561,9 @@ within these rules. The testbench checks that packets never interleave on a
 router VC, that no flit goes out without a credit, that each (port, VC) keeps
 its order, and that no request waits indefinitely while it stays eligible.
 
-A grant in cycle t reaches ``rtrR_out`` in cycle t+5.
+A grant in cycle t reaches ``rtrR_out`` in cycle t+5 if ``link_up_R`` stays high
+until then, and is dropped otherwise. No grant is made for output R while
+``link_up_R`` is low.
 
 Router credits
 --------------
@@ -563,7 +573,8 @@ counts as well, so the counter changes by the sum of both. The unit does not
 grant against a credit that it has not yet counted. The same holds for
 ``lp_tx_queue``: a flit that arrives and a flit that leaves in one cycle on one
 VC leave the free count unchanged, and the credit for the leaving flit goes
-out in a later cycle.
+out in a later cycle. A credit that arrives on ``rtrR_out_credit`` in cycle t
+allows a flit on ``rtrR_out`` from cycle t+8 on.
 
 Link credits
 ------------

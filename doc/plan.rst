@@ -498,8 +498,8 @@ wide-epoch bit is set and in bit 0 when it is clear. Blocks of an earlier
 handshake can still be in flight after a reset, and their echo carries the
 earlier epoch. The end
 takes from the last block ``next_seq = acked =`` the expected sequence,
-``sent[v] = accepted[v]`` and ``far_freed[v] = freed[v]``. Until then its
-receiver checks the CRC of arriving frames but takes no data, ack, nack or
+``sent[v] = accepted[v]`` and ``far_freed[v] = freed[v]``, and its
+``lp_tx_queue`` offers no flit before that. Until then its receiver checks the CRC of arriving frames but takes no data, ack, nack or
 credit from them and asks for no nack, because they were sent against the
 state that the reset has lost.
 
@@ -775,9 +775,13 @@ The rules seen at the pins are in "Dione-LP interface", section Ready and
 credit restart.
 
 The router may lower ``rtrR_ready_in`` while a packet to it is open, and the
-unit then changes nothing in its own state. Flits for output R that are in the
-read pipeline when ``link_up_R`` falls are dropped at the pins, although their
-queue entries have already been freed. No grant is made while the port is
+unit then changes nothing in its own state. Flits for output R in the read
+pipeline are dropped at every stage in a cycle with ``link_up_R`` low, and at
+the pin register also when the ready pins are low, although their queue
+entries have already been freed. ``lp_tx_queue`` sees a drop on ``txf_ready``
+three cycles after ``link_up_R`` falls and then counts every free entry again,
+so the top passes a partition credit only if ``link_up_R`` was high in its
+own cycle and the three before it. No grant is made while the port is
 down, so a pair held by a cut packet stays held. Once the port is up again the
 rest of that packet goes out without its head, and its tail releases the pair.
 The router discards the flits that arrive while its side is down and a packet
