@@ -1195,9 +1195,8 @@
 
     // FIVE UNIT RESETS, FOUR DURING THE ECHOES OF THE FIRST
     // With a one-bit epoch the third and fifth would be ended by those echoes. The last four
-    // are 11 ns long and 8 to 20 ns apart. The router model holds back the credits that it
-    // granted before the ready pin fell for 12 cycles, and wants the pin to settle for 8
-    // edges between resets, so no reset or gap is shorter.
+    // are 11 ns long and 8 to 20 ns apart. The router model wants the ready pin to settle for
+    // 8 edges between resets, so no gap is shorter.
     echoes = partner_status[3].echo_blocks;
     pulse_core_reset(60.0);
     `WAIT_CORE_UNTIL(partner_status[3].echo_blocks != echoes, "for the first echo of partner 3")

@@ -21,7 +21,6 @@ module router_model
   input  logic              unit_ready
 );
 
-  localparam int GRACE = 12;              // cycles a flit or credit may still arrive after the link fell
   localparam int READY_RISE_EDGE = 5;     // core edges from core_rst_n high to ready_out high
   localparam int FIRST_CREDIT_EDGE = 13;  // first edge that samples a credit from the unit
 
@@ -30,8 +29,11 @@ module router_model
   // LINK
   bit ready_pin;
   bit last_unit_ready;
+  bit link_was_up;           // the unit's link_up in the cycle whose outputs are sampled now
   int up_cycles;
   int down_cycles;
+  int drop_request;          // cycles of the next timed ready drop, taken between own packets
+  int drop_left;
   int release_edges;
   bit released_once;
   bit first_credit_seen;
@@ -60,8 +62,7 @@ module router_model
 
   // RECEIVING FROM THE UNIT
   int occupancy [NUM_VC];
-  int granted [NUM_VC];
-  int late [NUM_VC];
+  int granted [NUM_VC];      // credits given in the current up period and not yet used
   int pending [NUM_VC];
   longint cycle;
   longint release_cycle [1 << VC_W][$];
@@ -94,12 +95,9 @@ module router_model
   end
 
   // TRAFFIC SOURCE
-  function automatic void refill(int vc);
-    int length;
+  // A run can also queue packets of its own, which go out whatever the traffic setting.
+  function automatic int add_packet(int vc, int length);
     int route;
-    if (!router_cfg[PORT].traffic || !router_cfg[PORT].vc_mask[vc] || router_cfg[PORT].budget == 0) return;
-    if (router_cfg[PORT].budget > 0) router_cfg[PORT].budget--;
-    length = random_range(random_state, router_cfg[PORT].length_min, router_cfg[PORT].length_max);
     route = pick_bit(random_state, router_cfg[PORT].route_mask);
     packet_count++;
     for (int i = 0; i < length; i++) begin
@@ -107,6 +105,17 @@ module router_model
                                      i == 0, i == length - 1));
       serial[vc]++;
     end
+    return packet_count;
+  endfunction
+
+  function automatic void refill(int vc);
+    if (!router_cfg[PORT].traffic || !router_cfg[PORT].vc_mask[vc] || router_cfg[PORT].budget == 0) return;
+    if (router_cfg[PORT].budget > 0) router_cfg[PORT].budget--;
+    void'(add_packet(vc, random_range(random_state, router_cfg[PORT].length_min, router_cfg[PORT].length_max)));
+  endfunction
+
+  function automatic int waiting_flits(int vc);
+    return source[vc].size();
   endfunction
 
   function automatic bit sending_packet();
@@ -114,12 +123,14 @@ module router_model
     return 0;
   endfunction
 
-  function automatic bit pick_send(output flit_t flit);
+  // On the way to a ready drop only the open packets go on.
+  function automatic bit pick_send(output flit_t flit, input bit open_only);
     flit = '0;
     if (random_below(random_state, 100) >= router_cfg[PORT].send_percent) return 0;
     for (int i = 1; i <= NUM_VC; i++) begin
       int vc;
       vc = (vc_turn + i) % NUM_VC;
+      if (open_only && !packet_open[vc]) continue;
       if (source[vc].size() == 0 && router_cfg[PORT].ready) refill(vc);
       if (source[vc].size() != 0 && credit[vc] > 0) begin
         flit = source[vc].pop_front();
@@ -151,11 +162,11 @@ module router_model
     end
 
     // CREDIT
-    if (late[vc] > 0) late[vc]--;
-    else if (granted[vc] > 0) granted[vc]--;
-    else fail($sformatf("%s: flit on VC %0d without a credit (%s)", where, vc, flit_text(flit)));
-    if (up_cycles == 0 && down_cycles > GRACE)
-      fail($sformatf("%s: flit while the router link is down", where));
+    // Credits restart from zero with every up period, and flits granted before the port fell
+    // are dropped at the unit's pins, so each flit needs a credit of the current period.
+    if (granted[vc] > 0) granted[vc]--;
+    else fail($sformatf("%s: flit on VC %0d without a credit of this up period, in its cycle %0d (%s)", where, vc,
+                        up_cycles, flit_text(flit)));
     occupancy[vc]++;
     release_cycle[vc].push_back(cycle + router_cfg[PORT].drain_delay);
     router_status[PORT].received++;
@@ -216,6 +227,24 @@ module router_model
     arrive(UP + source_port, flit, where);
   endfunction
 
+  // READY DROPS
+  // The unit drops at its pins every flit that it had granted for this port, so the flits
+  // still owed to the router may all be lost, and a packet left open continues without its
+  // head once the port is up again.
+  function automatic void lower_ready();
+    ready_pin = 0;
+    router_status[PORT].ready_drops++;
+    mark_route_lossable(PORT);
+    for (int vc = 0; vc < NUM_VC; vc++) begin
+      headless_ok[vc] = 1;
+      if (open_source[vc] >= 0) begin
+        discard_source[vc] = open_source[vc];
+        discard_packet[vc] = open_packet[vc];
+      end
+      open_source[vc] = -1;
+    end
+  endfunction
+
   // CYCLE
   always @(posedge clk) begin
     bit unit_up;
@@ -271,7 +300,33 @@ module router_model
                        release_edges, FIRST_CREDIT_EDGE));
     end
 
+    // NOTHING WHILE THE PORT IS DOWN
+    // The outputs sampled here were driven in the cycle after the last edge, in which the
+    // unit's link_up held both ready pins as that edge sampled them.
+    if (released_once && !link_was_up && (credit_in || flit_in))
+      fail($sformatf("router %0d: %s from the unit in a cycle in which link_up was low, cycle %0d of the drop", PORT,
+                     flit_in ? "flit" : "credit", down_cycles));
+
+    // CREDITS FROM THE UNIT
+    // Credits count only once the first reset has been released, because the
+    // unit's outputs hold any value until that reset has acted.
+    if (credit_in && released_once && link_was_up) begin
+      if (credit_vc_in >= NUM_VC) begin
+        fail($sformatf("router %0d: credit for VC %0d", PORT, credit_vc_in));
+      end else begin
+        credit[credit_vc_in]++;
+        if (credit[credit_vc_in] > TXQ_DEPTH)
+          fail($sformatf("router %0d: %0d credits held on VC %0d in one up period, more than the %0d queue entries",
+                         PORT, credit[credit_vc_in], credit_vc_in, TXQ_DEPTH));
+      end
+    end
+
+    // FLITS FROM THE UNIT
+    // Like credits, flits count only once the first reset has been released.
+    if (flit_in && released_once) take_flit(flit_value);
+
     // LINK STATE
+    // Credits restart from zero on both sides in the first cycle that sees both pins high.
     active = unit_up && ready_pin;
     if (active) begin
       up_cycles++;
@@ -279,24 +334,20 @@ module router_model
     end else begin
       if (down_cycles == 0)
         for (int vc = 0; vc < NUM_VC; vc++) begin
-          late[vc] += granted[vc];
           granted[vc] = 0;
           credit[vc] = 0;
           pending[vc] = 0;
         end
       down_cycles++;
       up_cycles = 0;
-      if (down_cycles == GRACE)
-        for (int vc = 0; vc < NUM_VC; vc++) late[vc] = 0;
     end
+    link_was_up = active;
 
     // UNIT CORE RESET
     // Ready_out falls only when the reset reaches the unit's router side, which also clears
-    // every flit it had on the way out, so the credits granted to it are free again at once.
-    // Holding them for the grace period would starve a port that comes back sooner.
+    // every flit it had on the way out.
     if (last_unit_ready && !unit_up) begin
       for (int vc = 0; vc < NUM_VC; vc++) begin
-        late[vc] = 0;
         granted[vc] = 0;
         if (packet_open[vc]) source[vc].delete();
         packet_open[vc] = 0;
@@ -307,26 +358,6 @@ module router_model
     end
     if (!last_unit_ready && unit_up) stream_window[DOWN + PORT] = 0;
     last_unit_ready = unit_up;
-
-    // CREDITS FROM THE UNIT
-    // Credits count only once the first reset has been released, because the
-    // unit's outputs hold any value until that reset has acted.
-    if (credit_in && released_once) begin
-      if (credit_vc_in >= NUM_VC) begin
-        fail($sformatf("router %0d: credit for VC %0d", PORT, credit_vc_in));
-      end else if (active) begin
-        credit[credit_vc_in]++;
-        if (credit[credit_vc_in] > TXQ_DEPTH)
-          fail($sformatf("router %0d: %0d credits held on VC %0d, more than the %0d queue entries", PORT,
-                         credit[credit_vc_in], credit_vc_in, TXQ_DEPTH));
-      end else if (down_cycles > GRACE) begin
-        fail($sformatf("router %0d: credit while the router link is down", PORT));
-      end
-    end
-
-    // FLITS FROM THE UNIT
-    // Like credits, flits count only once the first reset has been released.
-    if (flit_in && released_once) take_flit(flit_value);
 
     // BUFFER DRAIN
     if (!router_cfg[PORT].drain_stall)
@@ -343,7 +374,7 @@ module router_model
     // The credit probe puts one VC 0 credit at the edge before the first that counts and one at
     // that edge, and holds back the rest of VC 0 until its one flit arrives.
     if (active && up_cycles == 1)
-      for (int vc = 0; vc < NUM_VC; vc++) pending[vc] = ROUTER_BUFFER - occupancy[vc] - late[vc] - granted[vc];
+      for (int vc = 0; vc < NUM_VC; vc++) pending[vc] = ROUTER_BUFFER - occupancy[vc] - granted[vc];
     if (active && up_cycles == 1 && probe_hold) begin
       probe_held = pending[0];
       pending[0] = 0;
@@ -377,33 +408,33 @@ module router_model
     end
 
     // FLITS TO THE UNIT
-    // Ready falls only between the packets that the router sends.
+    // Ready falls only between the packets that the router sends. A timed drop starts no new
+    // packet until it has fallen, and raises the pin again after exactly its cycles.
     next_send_valid = 0;
     next_send_flit = '0;
     if (router_cfg[PORT].probe && !unit_up) begin
       probe_serial++;
       next_send_valid = 1;
       next_send_flit = make_flit(FROM_PROBE, PORT, probe_serial % NUM_VC, 0, 0, probe_serial, 1, 1);
-    end else if (active && (router_cfg[PORT].ready || sending_packet())) begin
-      next_send_valid = pick_send(next_send_flit);
+    end else if (active) begin
+      next_send_valid = pick_send(next_send_flit, !router_cfg[PORT].ready || drop_request != 0);
     end
-    if (router_cfg[PORT].ready) begin
+    if (drop_left > 0) begin
+      drop_left--;
+      if (drop_left == 0) ready_pin = 1;
+    end else if (drop_request > 0) begin
+      if (ready_pin && !next_send_valid && !sending_packet()) begin
+        lower_ready();
+        drop_left = drop_request;
+        drop_request = 0;
+      end
+    end else if (router_cfg[PORT].ready) begin
       ready_pin = 1;
     end else if (ready_pin && !next_send_valid && !sending_packet()) begin
-      ready_pin = 0;
-      router_status[PORT].ready_drops++;
-      mark_route_lossable(PORT);
-      for (int vc = 0; vc < NUM_VC; vc++) begin
-        headless_ok[vc] = 1;
-        if (open_source[vc] >= 0) begin
-          discard_source[vc] = open_source[vc];
-          discard_packet[vc] = open_packet[vc];
-        end
-        open_source[vc] = -1;
-      end
+      lower_ready();
     end
 
-    router_status[PORT].idle = 1;
+    router_status[PORT].idle = drop_request == 0 && drop_left == 0;
     for (int vc = 0; vc < NUM_VC; vc++) router_status[PORT].credits[vc] = credit[vc];
     for (int vc = 0; vc < NUM_VC; vc++)
       if (source[vc].size() != 0 || packet_open[vc] || open_source[vc] >= 0) router_status[PORT].idle = 0;
