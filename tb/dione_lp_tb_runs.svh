@@ -1926,3 +1926,64 @@
       expect_port(p, REG_FLITS_TX, 0, "FLITS_TX after a clear");
     end
   endtask
+
+  // ROUTER MODEL CONTROLS
+  // The router models sit in a generate loop, so the port picks the instance here.
+  function automatic void request_ready_drop(int port, int cycles);
+    case (port)
+      0: g_port[0].router.drop_request = cycles;
+      1: g_port[1].router.drop_request = cycles;
+      2: g_port[2].router.drop_request = cycles;
+      default: g_port[3].router.drop_request = cycles;
+    endcase
+  endfunction
+
+  function automatic int router_packet(int port, int vc, int length);
+    case (port)
+      0: return g_port[0].router.add_packet(vc, length);
+      1: return g_port[1].router.add_packet(vc, length);
+      2: return g_port[2].router.add_packet(vc, length);
+      default: return g_port[3].router.add_packet(vc, length);
+    endcase
+  endfunction
+
+  function automatic int router_waiting(int port, int vc);
+    case (port)
+      0: return g_port[0].router.waiting_flits(vc);
+      1: return g_port[1].router.waiting_flits(vc);
+      2: return g_port[2].router.waiting_flits(vc);
+      default: return g_port[3].router.waiting_flits(vc);
+    endcase
+  endfunction
+
+  // SHORT ROUTER READY DROPS
+  // Every partner streams to every router output, so each output's read pipeline holds flits
+  // whenever its router lowers ready. Router R drops ready for 1 to 10 cycles at a phase that
+  // moves from trial to trial, first with the routers silent and then with them sending too,
+  // so that credits flow back as well. The router model fails any flit or credit in a cycle
+  // with link_up low and any flit without a credit of the current up period.
+  task automatic run_router_drop();
+    int busy;
+    int trials;
+    busy = 0;
+    trials = 0;
+    for (int round = 0; round < 2; round++) begin
+      traffic('1, round == 0 ? 0 : '1);
+      wait_core(300);
+      for (int cycles = 1; cycles <= 10; cycles++)
+        for (int port = 0; port < PORTS; port++) begin
+          int received;
+          wait_core(30 + 3 * cycles + port);
+          received = router_status[port].received;
+          wait_core(12);
+          if (router_status[port].received != received) busy++;
+          request_ready_drop(port, cycles);
+          `WAIT_CORE_UNTIL(rtr_ready_in[port] === 1'b0, $sformatf("for router %0d to lower ready", port))
+          `WAIT_CORE_UNTIL(rtr_ready_in[port] === 1'b1, $sformatf("for router %0d to raise ready", port))
+          trials++;
+        end
+      drain($sformatf("after the short router ready drops, round %0d", round));
+    end
+    note($sformatf("%0d timed ready drops, %0d of them with flits arriving just before", trials, busy));
+    if (busy * 4 < trials * 3) fail($sformatf("only %0d of %0d ready drops met a stream of flits", busy, trials));
+  endtask
