@@ -1987,3 +1987,54 @@
     note($sformatf("%0d timed ready drops, %0d of them with flits arriving just before", trials, busy));
     if (busy * 4 < trials * 3) fail($sformatf("only %0d of %0d ready drops met a stream of flits", busy, trials));
   endtask
+
+  // CREDIT RESTART AFTER SHORT READY DROPS
+  // Every router streams packets on all its VCs into the unit, and link R carries them to a
+  // partner that frees as usual. Between its packets the router drops ready for 1 to 7 cycles.
+  // After every other drop it sends nothing until the transmit queue has drained, so each VC
+  // must come to rest at exactly 8 credits, and the router model fails a ninth at once. After
+  // the others it goes on streaming and spends what it was given, and a flit that this loses
+  // in the queue fails at the partner.
+  localparam int RESTART_WAIT = 600;
+
+  task automatic restart_trials(int port);
+    for (int cycles = 1; cycles <= 7; cycles++)
+      for (int trial = 0; trial < 4; trial++) begin
+        wait_core(40 + 5 * trial + 2 * port);
+        request_ready_drop(port, cycles);
+        `WAIT_CORE_UNTIL(rtr_ready_in[port] === 1'b0, $sformatf("for router %0d to lower ready", port))
+        `WAIT_CORE_UNTIL(rtr_ready_in[port] === 1'b1, $sformatf("for router %0d to raise ready", port))
+        if (trial % 2 == 0) begin
+          bit home;
+          #0.1;
+          router_cfg[port].send_percent = 0;
+          home = 0;
+          for (int waited = 0; waited < RESTART_WAIT && !home; waited++) begin
+            wait_core(1);
+            home = 1;
+            for (int vc = 0; vc < NUM_VC; vc++) if (router_status[port].credits[vc] != TXQ_DEPTH) home = 0;
+          end
+          if (!home)
+            for (int vc = 0; vc < NUM_VC; vc++)
+              if (router_status[port].credits[vc] != TXQ_DEPTH)
+                fail($sformatf("router %0d: VC %0d holds %0d credits once the transmit queue drained after a drop of %0d cycles",
+                               port, vc, router_status[port].credits[vc], cycles));
+          router_cfg[port].send_percent = 100;
+        end
+      end
+  endtask
+
+  task automatic run_credit_restart();
+    traffic(0, '1);
+    wait_core(300);
+    fork
+      restart_trials(0);
+      restart_trials(1);
+      restart_trials(2);
+      restart_trials(3);
+    join
+    drain("after the credit restarts");
+    for (int p = 0; p < PORTS; p++)
+      if (router_status[p].ready_drops != 28)
+        fail($sformatf("router %0d dropped ready %0d times, not 28", p, router_status[p].ready_drops));
+  endtask
