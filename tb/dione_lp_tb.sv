@@ -677,6 +677,7 @@ module dione_lp_tb;
       "reset_mixed_third": run_reset_mixed_third();
       "router_drop": run_router_drop();
       "credit_restart": run_credit_restart();
+      "cut_packet_reset": run_cut_packet_reset();
       default:       fail($sformatf("no run named %s", test_name));
     endcase
     check_frames_whole();

@@ -2038,3 +2038,92 @@
       if (router_status[p].ready_drops != 28)
         fail($sformatf("router %0d dropped ready %0d times, not 28", p, router_status[p].ready_drops));
   endtask
+
+  // THE PACKETS BEHIND A CUT PACKET
+  // Partner p stops freeing its queue, and router p sends one long packet on VC v. The unit
+  // fills the far queue's reserved and shared entries and its own transmit queue with it, and
+  // the last 1 to 3 flits stay at the router, with a 3-flit and a 2-flit packet behind them.
+  // Every partner then takes a core reset, and each router holds its flits back for 18 to 49
+  // ns after the reset began, one delay per port and round, so that the rest of the long
+  // packet reaches the unit at every phase of its answer to the reset. The unit must discard
+  // that rest, tail included, and deliver both packets behind it. They were sent inside the
+  // partner's reset window, where the scoreboard takes every flit as lossable, and a late one
+  // can come after that window has closed. Once the router has sent them, the rest of the long
+  // packet is made lossable and the two packets required.
+  localparam int CUT_ROUNDS = 8;
+
+  function automatic int mark_packet(int stream, int vc, int packet, bit lossable);
+    int count = 0;
+    foreach (expected[stream][vc][i])
+      if (expected[stream][vc][i].packet == packet) begin
+        expected[stream][vc][i].lossable = lossable;
+        count++;
+      end
+    return count;
+  endfunction
+
+  task automatic run_cut_packet_reset();
+    int vc [PORTS];
+    int rest [PORTS];
+    int delay [PORTS];
+    int cut [PORTS];
+    int behind [PORTS][2];
+    int delivered_before [PORTS];
+    realtime start;
+    for (int round = 0; round < CUT_ROUNDS; round++) begin
+      string why;
+      why = $sformatf("in round %0d of cut packets", round);
+
+      // LONG PACKET AGAINST A STALLED FAR QUEUE
+      for (int p = 0; p < PORTS; p++) begin
+        vc[p] = (round + p) % NUM_VC;
+        rest[p] = 1 + (round + p) % 3;
+        delay[p] = 18 + round * PORTS + p;
+        partner_cfg[p].free_stall = 1;
+        cut[p] = router_packet(p, vc[p], VCQ_RESERVED + POOL_SHARED + TXQ_DEPTH + rest[p]);
+      end
+      `WAIT_CORE_UNTIL(partner_status[0].queue_now[vc[0]] == VCQ_RESERVED + POOL_SHARED
+                       && partner_status[1].queue_now[vc[1]] == VCQ_RESERVED + POOL_SHARED
+                       && partner_status[2].queue_now[vc[2]] == VCQ_RESERVED + POOL_SHARED
+                       && partner_status[3].queue_now[vc[3]] == VCQ_RESERVED + POOL_SHARED,
+                       {"for every far queue to fill ", why})
+      wait_core(100);
+      for (int p = 0; p < PORTS; p++) begin
+        if (router_waiting(p, vc[p]) != rest[p])
+          fail($sformatf("router %0d keeps %0d flits of its long packet, not %0d, %s", p, router_waiting(p, vc[p]),
+                         rest[p], why));
+        router_cfg[p].send_percent = 0;
+        behind[p][0] = router_packet(p, vc[p], 3);
+        behind[p][1] = router_packet(p, vc[p], 2);
+        delivered_before[p] = partner_status[p].delivered;
+      end
+
+      // PARTNER RESETS, ROUTERS RELEASE LATER
+      start = $realtime;
+      for (int p = 0; p < PORTS; p++) partner_cfg[p].hold_reset = 1;
+      #3;
+      for (int p = 0; p < PORTS; p++) partner_cfg[p].hold_reset = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        #(start + delay[p] - $realtime);
+        router_cfg[p].send_percent = 100;
+      end
+      `WAIT_CORE_UNTIL(router_status[0].idle && router_status[1].idle && router_status[2].idle && router_status[3].idle,
+                       {"for the routers to send the rest ", why})
+      for (int p = 0; p < PORTS; p++) begin
+        void'(mark_packet(DOWN + p, vc[p], cut[p], 1));
+        for (int i = 0; i < 2; i++)
+          if (mark_packet(DOWN + p, vc[p], behind[p][i], 0) != 3 - i)
+            fail($sformatf("partner %0d took flits of packet %0d before they could be made required, %s", p,
+                           behind[p][i], why));
+      end
+
+      // BOTH PACKETS ARRIVE
+      wait_links_up({"after the partners' resets ", why});
+      for (int p = 0; p < PORTS; p++) partner_cfg[p].free_stall = 0;
+      settle({"after the partners' resets ", why});
+      for (int p = 0; p < PORTS; p++)
+        if (partner_status[p].delivered - delivered_before[p] != 5)
+          fail($sformatf("partner %0d got %0d flits after its reset, not the 5 of the two packets behind the cut one, %s",
+                         p, partner_status[p].delivered - delivered_before[p], why));
+    end
+  endtask
