@@ -678,6 +678,7 @@ module dione_lp_tb;
       "router_drop": run_router_drop();
       "credit_restart": run_credit_restart();
       "cut_packet_reset": run_cut_packet_reset();
+      "vc_reserve_reset": run_vc_reserve_reset();
       default:       fail($sformatf("no run named %s", test_name));
     endcase
     check_frames_whole();

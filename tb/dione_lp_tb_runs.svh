@@ -2127,3 +2127,76 @@
                          p, partner_status[p].delivered - delivered_before[p], why));
     end
   endtask
+
+  // ONE FULL VC AFTER THE UNIT'S CORE RESET
+  // Each partner stops freeing its queue while its router sends one-flit packets on VC a,
+  // until the far queue holds the reserved and shared entries of a and the transmit queue is
+  // full behind them. The unit's core reset pin is then held low for 2 to 11 cycles, and each
+  // router queues 20 one-flit packets on a and 20 on another VC b while the partners still
+  // free nothing. VC b keeps its reserved entries at the far end, so that many of its flits
+  // must go out while a waits.
+  localparam int RESERVE_WAIT = 2000;   // core cycles from link up, far beyond the unit's own latency
+
+  task automatic run_vc_reserve_reset();
+    int a [PORTS];
+    int b [PORTS];
+    for (int cycles = 2; cycles <= 11; cycles++) begin
+      string why;
+      bit moved;
+      why = $sformatf("after a core reset of %0d cycles with VC a full at the far end", cycles);
+
+      // FAR QUEUES FULL ON VC a
+      for (int p = 0; p < PORTS; p++) begin
+        a[p] = (p + cycles) % NUM_VC;
+        b[p] = (a[p] + 1 + (p + cycles / 2) % (NUM_VC - 1)) % NUM_VC;
+        partner_cfg[p].free_stall = 1;
+        router_cfg[p].vc_mask = 1 << a[p];
+        router_cfg[p].length_min = 1;
+        router_cfg[p].length_max = 1;
+        router_cfg[p].budget = VCQ_RESERVED + POOL_SHARED + TXQ_DEPTH;
+      end
+      traffic(0, '1);
+      `WAIT_CORE_UNTIL(partner_status[0].queue_now[a[0]] == VCQ_RESERVED + POOL_SHARED
+                       && partner_status[1].queue_now[a[1]] == VCQ_RESERVED + POOL_SHARED
+                       && partner_status[2].queue_now[a[2]] == VCQ_RESERVED + POOL_SHARED
+                       && partner_status[3].queue_now[a[3]] == VCQ_RESERVED + POOL_SHARED
+                       && router_status[0].idle && router_status[1].idle && router_status[2].idle
+                       && router_status[3].idle,
+                       "for every far queue to fill on VC a")
+      traffic(0, 0);
+      wait_core(50);
+
+      // CORE RESET, THEN BOTH VCS
+      @(posedge core_clk);
+      pulse_core_reset(cycles * core_period);
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < 20; i++) begin
+          void'(router_packet(p, a[p], 1));
+          void'(router_packet(p, b[p], 1));
+        end
+      wait_links_up(why);
+      moved = 0;
+      for (int waited = 0; waited < RESERVE_WAIT && !moved; waited++) begin
+        wait_core(1);
+        moved = 1;
+        for (int p = 0; p < PORTS; p++) if (partner_status[p].queue_now[b[p]] != VCQ_RESERVED) moved = 0;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (partner_status[p].queue_now[b[p]] != VCQ_RESERVED)
+          fail($sformatf("partner %0d holds %0d flits of VC %0d, not its %0d reserved, %0d cycles after the links came up %s",
+                         p, partner_status[p].queue_now[b[p]], b[p], VCQ_RESERVED, RESERVE_WAIT, why));
+        if (partner_status[p].queue_now[a[p]] != VCQ_RESERVED + POOL_SHARED)
+          fail($sformatf("partner %0d holds %0d flits of VC %0d with its frees stalled, %s", p,
+                         partner_status[p].queue_now[a[p]], a[p], why));
+      end
+
+      // FREES AGAIN
+      for (int p = 0; p < PORTS; p++) begin
+        partner_cfg[p].free_stall = 0;
+        router_cfg[p].vc_mask = (1 << NUM_VC) - 1;
+        router_cfg[p].length_max = 4;
+        router_cfg[p].budget = -1;
+      end
+      settle(why);
+    end
+  endtask
