@@ -1195,9 +1195,8 @@
 
     // FIVE UNIT RESETS, FOUR DURING THE ECHOES OF THE FIRST
     // With a one-bit epoch the third and fifth would be ended by those echoes. The last four
-    // are 11 ns long and 8 to 20 ns apart. The router model holds back the credits that it
-    // granted before the ready pin fell for 12 cycles, and wants the pin to settle for 8
-    // edges between resets, so no reset or gap is shorter.
+    // are 11 ns long and 8 to 20 ns apart. The router model wants the ready pin to settle for
+    // 8 edges between resets, so no gap is shorter.
     echoes = partner_status[3].echo_blocks;
     pulse_core_reset(60.0);
     `WAIT_CORE_UNTIL(partner_status[3].echo_blocks != echoes, "for the first echo of partner 3")
@@ -1925,5 +1924,279 @@
     for (int p = 0; p < PORTS; p++) begin
       clear_port_counter(p, REG_FLITS_TX);
       expect_port(p, REG_FLITS_TX, 0, "FLITS_TX after a clear");
+    end
+  endtask
+
+  // ROUTER MODEL CONTROLS
+  // The router models sit in a generate loop, so the port picks the instance here.
+  function automatic void request_ready_drop(int port, int cycles);
+    case (port)
+      0: g_port[0].router.drop_request = cycles;
+      1: g_port[1].router.drop_request = cycles;
+      2: g_port[2].router.drop_request = cycles;
+      default: g_port[3].router.drop_request = cycles;
+    endcase
+  endfunction
+
+  function automatic int router_packet(int port, int vc, int length);
+    case (port)
+      0: return g_port[0].router.add_packet(vc, length);
+      1: return g_port[1].router.add_packet(vc, length);
+      2: return g_port[2].router.add_packet(vc, length);
+      default: return g_port[3].router.add_packet(vc, length);
+    endcase
+  endfunction
+
+  function automatic int router_waiting(int port, int vc);
+    case (port)
+      0: return g_port[0].router.waiting_flits(vc);
+      1: return g_port[1].router.waiting_flits(vc);
+      2: return g_port[2].router.waiting_flits(vc);
+      default: return g_port[3].router.waiting_flits(vc);
+    endcase
+  endfunction
+
+  // SHORT ROUTER READY DROPS
+  // Every partner streams to every router output, so each output's read pipeline holds flits
+  // whenever its router lowers ready. Router R drops ready for 1 to 10 cycles at a phase that
+  // moves from trial to trial, first with the routers silent and then with them sending too,
+  // so that credits flow back as well. The router model fails any flit or credit in a cycle
+  // with link_up low and any flit without a credit of the current up period.
+  task automatic run_router_drop();
+    int busy;
+    int trials;
+    busy = 0;
+    trials = 0;
+    for (int round = 0; round < 2; round++) begin
+      traffic('1, round == 0 ? 0 : '1);
+      wait_core(300);
+      for (int cycles = 1; cycles <= 10; cycles++)
+        for (int port = 0; port < PORTS; port++) begin
+          int received;
+          wait_core(30 + 3 * cycles + port);
+          received = router_status[port].received;
+          wait_core(12);
+          if (router_status[port].received != received) busy++;
+          request_ready_drop(port, cycles);
+          `WAIT_CORE_UNTIL(rtr_ready_in[port] === 1'b0, $sformatf("for router %0d to lower ready", port))
+          `WAIT_CORE_UNTIL(rtr_ready_in[port] === 1'b1, $sformatf("for router %0d to raise ready", port))
+          trials++;
+        end
+      drain($sformatf("after the short router ready drops, round %0d", round));
+    end
+    note($sformatf("%0d timed ready drops, %0d of them with flits arriving just before", trials, busy));
+    if (busy * 4 < trials * 3) fail($sformatf("only %0d of %0d ready drops met a stream of flits", busy, trials));
+  endtask
+
+  // CREDIT RESTART AFTER SHORT READY DROPS
+  // Every router streams packets on all its VCs into the unit, and link R carries them to a
+  // partner that frees as usual. Between its packets the router drops ready for 1 to 7 cycles.
+  // After every other drop it sends nothing until the transmit queue has drained, so each VC
+  // must come to rest at exactly 8 credits, and the router model fails a ninth at once. After
+  // the others it goes on streaming and spends what it was given, and a flit that this loses
+  // in the queue fails at the partner.
+  localparam int RESTART_WAIT = 600;
+
+  task automatic restart_trials(int port);
+    for (int cycles = 1; cycles <= 7; cycles++)
+      for (int trial = 0; trial < 4; trial++) begin
+        wait_core(40 + 5 * trial + 2 * port);
+        request_ready_drop(port, cycles);
+        `WAIT_CORE_UNTIL(rtr_ready_in[port] === 1'b0, $sformatf("for router %0d to lower ready", port))
+        `WAIT_CORE_UNTIL(rtr_ready_in[port] === 1'b1, $sformatf("for router %0d to raise ready", port))
+        if (trial % 2 == 0) begin
+          bit home;
+          #0.1;
+          router_cfg[port].send_percent = 0;
+          home = 0;
+          for (int waited = 0; waited < RESTART_WAIT && !home; waited++) begin
+            wait_core(1);
+            home = 1;
+            for (int vc = 0; vc < NUM_VC; vc++) if (router_status[port].credits[vc] != TXQ_DEPTH) home = 0;
+          end
+          if (!home)
+            for (int vc = 0; vc < NUM_VC; vc++)
+              if (router_status[port].credits[vc] != TXQ_DEPTH)
+                fail($sformatf("router %0d: VC %0d holds %0d credits once the transmit queue drained after a drop of %0d cycles",
+                               port, vc, router_status[port].credits[vc], cycles));
+          router_cfg[port].send_percent = 100;
+        end
+      end
+  endtask
+
+  task automatic run_credit_restart();
+    traffic(0, '1);
+    wait_core(300);
+    fork
+      restart_trials(0);
+      restart_trials(1);
+      restart_trials(2);
+      restart_trials(3);
+    join
+    drain("after the credit restarts");
+    for (int p = 0; p < PORTS; p++)
+      if (router_status[p].ready_drops != 28)
+        fail($sformatf("router %0d dropped ready %0d times, not 28", p, router_status[p].ready_drops));
+  endtask
+
+  // THE PACKETS BEHIND A CUT PACKET
+  // Partner p stops freeing its queue, and router p sends one long packet on VC v. The unit
+  // fills the far queue's reserved and shared entries and its own transmit queue with it, and
+  // the last 1 to 3 flits stay at the router, with a 3-flit and a 2-flit packet behind them.
+  // Every partner then takes a core reset, and each router holds its flits back for 18 to 49
+  // ns after the reset began, one delay per port and round, so that the rest of the long
+  // packet reaches the unit at every phase of its answer to the reset. The unit must discard
+  // that rest, tail included, and deliver both packets behind it. They were sent inside the
+  // partner's reset window, where the scoreboard takes every flit as lossable, and a late one
+  // can come after that window has closed. Once the router has sent them, the rest of the long
+  // packet is made lossable and the two packets required.
+  localparam int CUT_ROUNDS = 8;
+
+  function automatic int mark_packet(int stream, int vc, int packet, bit lossable);
+    int count = 0;
+    foreach (expected[stream][vc][i])
+      if (expected[stream][vc][i].packet == packet) begin
+        expected[stream][vc][i].lossable = lossable;
+        count++;
+      end
+    return count;
+  endfunction
+
+  task automatic run_cut_packet_reset();
+    int vc [PORTS];
+    int rest [PORTS];
+    int delay [PORTS];
+    int cut [PORTS];
+    int behind [PORTS][2];
+    int delivered_before [PORTS];
+    realtime start;
+    for (int round = 0; round < CUT_ROUNDS; round++) begin
+      string why;
+      why = $sformatf("in round %0d of cut packets", round);
+
+      // LONG PACKET AGAINST A STALLED FAR QUEUE
+      for (int p = 0; p < PORTS; p++) begin
+        vc[p] = (round + p) % NUM_VC;
+        rest[p] = 1 + (round + p) % 3;
+        delay[p] = 18 + round * PORTS + p;
+        partner_cfg[p].free_stall = 1;
+        cut[p] = router_packet(p, vc[p], VCQ_RESERVED + POOL_SHARED + TXQ_DEPTH + rest[p]);
+      end
+      `WAIT_CORE_UNTIL(partner_status[0].queue_now[vc[0]] == VCQ_RESERVED + POOL_SHARED
+                       && partner_status[1].queue_now[vc[1]] == VCQ_RESERVED + POOL_SHARED
+                       && partner_status[2].queue_now[vc[2]] == VCQ_RESERVED + POOL_SHARED
+                       && partner_status[3].queue_now[vc[3]] == VCQ_RESERVED + POOL_SHARED,
+                       {"for every far queue to fill ", why})
+      wait_core(100);
+      for (int p = 0; p < PORTS; p++) begin
+        if (router_waiting(p, vc[p]) != rest[p])
+          fail($sformatf("router %0d keeps %0d flits of its long packet, not %0d, %s", p, router_waiting(p, vc[p]),
+                         rest[p], why));
+        router_cfg[p].send_percent = 0;
+        behind[p][0] = router_packet(p, vc[p], 3);
+        behind[p][1] = router_packet(p, vc[p], 2);
+        delivered_before[p] = partner_status[p].delivered;
+      end
+
+      // PARTNER RESETS, ROUTERS RELEASE LATER
+      start = $realtime;
+      for (int p = 0; p < PORTS; p++) partner_cfg[p].hold_reset = 1;
+      #3;
+      for (int p = 0; p < PORTS; p++) partner_cfg[p].hold_reset = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        #(start + delay[p] - $realtime);
+        router_cfg[p].send_percent = 100;
+      end
+      `WAIT_CORE_UNTIL(router_status[0].idle && router_status[1].idle && router_status[2].idle && router_status[3].idle,
+                       {"for the routers to send the rest ", why})
+      for (int p = 0; p < PORTS; p++) begin
+        void'(mark_packet(DOWN + p, vc[p], cut[p], 1));
+        for (int i = 0; i < 2; i++)
+          if (mark_packet(DOWN + p, vc[p], behind[p][i], 0) != 3 - i)
+            fail($sformatf("partner %0d took flits of packet %0d before they could be made required, %s", p,
+                           behind[p][i], why));
+      end
+
+      // BOTH PACKETS ARRIVE
+      wait_links_up({"after the partners' resets ", why});
+      for (int p = 0; p < PORTS; p++) partner_cfg[p].free_stall = 0;
+      settle({"after the partners' resets ", why});
+      for (int p = 0; p < PORTS; p++)
+        if (partner_status[p].delivered - delivered_before[p] != 5)
+          fail($sformatf("partner %0d got %0d flits after its reset, not the 5 of the two packets behind the cut one, %s",
+                         p, partner_status[p].delivered - delivered_before[p], why));
+    end
+  endtask
+
+  // ONE FULL VC AFTER THE UNIT'S CORE RESET
+  // Each partner stops freeing its queue while its router sends one-flit packets on VC a,
+  // until the far queue holds the reserved and shared entries of a and the transmit queue is
+  // full behind them. The unit's core reset pin is then held low for 2 to 11 cycles, and each
+  // router queues 20 one-flit packets on a and 20 on another VC b while the partners still
+  // free nothing. VC b keeps its reserved entries at the far end, so that many of its flits
+  // must go out while a waits.
+  localparam int RESERVE_WAIT = 2000;   // core cycles from link up, far beyond the unit's own latency
+
+  task automatic run_vc_reserve_reset();
+    int a [PORTS];
+    int b [PORTS];
+    for (int cycles = 2; cycles <= 11; cycles++) begin
+      string why;
+      bit moved;
+      why = $sformatf("after a core reset of %0d cycles with VC a full at the far end", cycles);
+
+      // FAR QUEUES FULL ON VC a
+      for (int p = 0; p < PORTS; p++) begin
+        a[p] = (p + cycles) % NUM_VC;
+        b[p] = (a[p] + 1 + (p + cycles / 2) % (NUM_VC - 1)) % NUM_VC;
+        partner_cfg[p].free_stall = 1;
+        router_cfg[p].vc_mask = 1 << a[p];
+        router_cfg[p].length_min = 1;
+        router_cfg[p].length_max = 1;
+        router_cfg[p].budget = VCQ_RESERVED + POOL_SHARED + TXQ_DEPTH;
+      end
+      traffic(0, '1);
+      `WAIT_CORE_UNTIL(partner_status[0].queue_now[a[0]] == VCQ_RESERVED + POOL_SHARED
+                       && partner_status[1].queue_now[a[1]] == VCQ_RESERVED + POOL_SHARED
+                       && partner_status[2].queue_now[a[2]] == VCQ_RESERVED + POOL_SHARED
+                       && partner_status[3].queue_now[a[3]] == VCQ_RESERVED + POOL_SHARED
+                       && router_status[0].idle && router_status[1].idle && router_status[2].idle
+                       && router_status[3].idle,
+                       "for every far queue to fill on VC a")
+      traffic(0, 0);
+      wait_core(50);
+
+      // CORE RESET, THEN BOTH VCS
+      @(posedge core_clk);
+      pulse_core_reset(cycles * core_period);
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < 20; i++) begin
+          void'(router_packet(p, a[p], 1));
+          void'(router_packet(p, b[p], 1));
+        end
+      wait_links_up(why);
+      moved = 0;
+      for (int waited = 0; waited < RESERVE_WAIT && !moved; waited++) begin
+        wait_core(1);
+        moved = 1;
+        for (int p = 0; p < PORTS; p++) if (partner_status[p].queue_now[b[p]] != VCQ_RESERVED) moved = 0;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (partner_status[p].queue_now[b[p]] != VCQ_RESERVED)
+          fail($sformatf("partner %0d holds %0d flits of VC %0d, not its %0d reserved, %0d cycles after the links came up %s",
+                         p, partner_status[p].queue_now[b[p]], b[p], VCQ_RESERVED, RESERVE_WAIT, why));
+        if (partner_status[p].queue_now[a[p]] != VCQ_RESERVED + POOL_SHARED)
+          fail($sformatf("partner %0d holds %0d flits of VC %0d with its frees stalled, %s", p,
+                         partner_status[p].queue_now[a[p]], a[p], why));
+      end
+
+      // FREES AGAIN
+      for (int p = 0; p < PORTS; p++) begin
+        partner_cfg[p].free_stall = 0;
+        router_cfg[p].vc_mask = (1 << NUM_VC) - 1;
+        router_cfg[p].length_max = 4;
+        router_cfg[p].budget = -1;
+      end
+      settle(why);
     end
   endtask
