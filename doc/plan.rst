@@ -315,7 +315,10 @@ Training
 --------
 
 After any reset, and on alignment loss, the transmitter sends training blocks
-back to back. A training word carries 32 bits on each lane L.
+back to back. After a tx reset the first word that enters the transmit FIFO is
+the training word of index 0. A frame that was open is still closed with its
+sequence and goes out again in the replay after link up. A training word
+carries 32 bits on each lane L.
 
 =========  ==========================================
 lane bits  field
@@ -374,16 +377,17 @@ the link side makes after 16 bad frames in a row, in training as in data mode,
 and the lanes make when a deskew buffer overflows. It searches as follows:
 
 - Each lane drops words until it holds a training word of index 0.
-- When all four lanes hold one and their blocks are all even or all odd, the
-  four words are taken as one word. Otherwise the lanes that hold the earlier
-  block, which have more words queued behind it, drop their word and search
-  on. Lanes arrive at most three words apart, so the held words then belong
-  to one block.
+- When all four lanes hold one, a lane drops its word if it has at least as
+  many words queued as a lane whose word has the other parity, or at least
+  four more than a lane whose word has the same parity. The four words are
+  taken as one word only when no lane drops its word. Lanes arrive at most
+  three ``rx_clk`` cycles apart, so the held words then belong to one block.
 - The receiver is aligned once that word and the next four are training words
   on all four lanes, with indices 0, 1, 2, 3 and 0, each word with one index
-  and one parity on all lanes. Any other word starts the search again. Any
-  five words in a row of a frame stream hold a control word, whose bits
-  [127:125] are zero, so data can't align the receiver.
+  and one parity on all lanes. A word that fails this is dropped on all four
+  lanes, and the search goes on with the next word. Any five words in a row of
+  a frame stream hold a control word, whose bits [127:125] are zero, so data
+  can't align the receiver.
 
 The words that the search drops or checks do not reach the link side, and
 rx_aligned is set only once the receiver is aligned. An aligned receiver
@@ -432,7 +436,11 @@ missing one can leave an end in training for ever:
   partner's real expected sequence.
 
 On link up the transmitter sets ``acked`` to the partner's announced expected
-sequence and, unless that equals ``next_seq``, replays from it. After an rx or
+sequence and, unless that equals ``next_seq``, replays from it. The replay is
+requested in the cycle in which slot 0 of the idle first frame enters the
+transmit FIFO, and its first word follows that frame's control word. A nack or
+timer expiry before then starts no replay of its own, but its ack still moves
+``acked``. After an rx or
 tx reset or a loss of alignment no sequence or sent count changes, and the
 announced sequence lies in the window. One outside the window leaves
 ``acked`` as it is. At every link up on blocks the transmitter also takes
@@ -445,7 +453,10 @@ In data mode the receiver looks for training only in the place of a control
 word. A word there whose four lanes all carry the marker with one index is a
 training word, and the receiver drops the frame's data words and parses
 blocks from that word on. A data slot is data whatever it holds, since a
-flit's payload is free. The
+flit's payload is free. A training that follows k words of a frame (0 to 4,
+with 0 after a whole frame) is therefore found at its word 5 - k, counting
+from 1, and a partner's block with core_reset set or rx_aligned clear can take
+effect up to four words later than its first word. The
 transmitter returns to training only on a good block with rx_aligned clear or
 core_reset set. Any other block is one of the partner's last blocks before it
 went up, and if both ends dropped back on such blocks, two ends going up at
@@ -588,7 +599,10 @@ frames with a release 1.2 unit, but such a link keeps the older releases'
 hazards in both directions. A flit that looks like a training word stops the
 link, and a receiver released inside the older unit's training stream with
 skewed lanes can align them a block apart, which costs 16 bad frames and a
-new search.
+new search. An older partner that goes up on a control word after one block,
+following a whole frame, makes the release 1.2 receiver take that block as
+data slots, so its frames fail the CRC until 16 bad frames force a new search
+and a retrain.
 
 .. include:: protocol_models.rst
 
@@ -636,7 +650,9 @@ Lane data and valid go straight into capture flops at the pins, with no logic
 ahead of them. Each lane then passes a deskew buffer that absorbs up to three
 words of skew against the other lanes. The unit aligns the lanes by the search
 of section Training and marks a word as training when all four lanes carry the
-marker with one index. It writes the aligned word and its
+marker with one index. Each deskew buffer holds 12 words. The aligned level
+rises at the fourth ``rx_clk`` edge after the edge that captures the fifth
+checked word on the last lane, together with the first word passed on. It writes the aligned word and its
 training flag into ``lp_rx_cross`` and drives an aligned level, which reaches
 ``core_clk`` through ``lp_sync``.
 
