@@ -15,10 +15,10 @@ module lp_rx_lane
 );
 
   // Twelve entries hold a three-word skew plus the block that a lane skips
-  // after an anchor mismatch while the other lanes wait for it.
+  // when it holds an earlier block than the other lanes.
   localparam int DEPTH = 12;
   localparam int PTR_W = 4;
-  localparam int QUIET_CYCLES = 4;
+  localparam int CHECK_LAST = 4;   // words checked after the first, up to the next index 0
 
   // CAPTURE FLOPS
   logic [WORD_W-1:0]    capture_data;
@@ -29,53 +29,11 @@ module lp_rx_lane
     capture_valid <= rx_valid;
   end
 
-  // STREAM START DETECTION
-  // A lane word is an anchor when it opens a training stream: index 0 after a
-  // non-training word, or the first word after reset when every lane was quiet
-  // for four cycles. Anchors tell apart blocks that the index alone cannot,
-  // because a skew of up to three words is close to the four-word block.
-  logic [2:0]           quiet_count;
-  logic                 stream_seen;
-  logic                 fresh_start;
-  logic [NUM_LANES-1:0] lane_seen;
-  logic [NUM_LANES-1:0] last_plain;
-  logic [NUM_LANES-1:0] capture_marker;
-  logic [NUM_LANES-1:0] capture_start;
-
-  assign fresh_start = quiet_count == 3'(QUIET_CYCLES);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      quiet_count <= '0;
-      stream_seen <= 1'b0;
-    end else begin
-      if (|capture_valid) begin
-        stream_seen <= 1'b1;
-      end
-      if (!stream_seen && !(|capture_valid) && !fresh_start) begin
-        quiet_count <= quiet_count + 3'd1;
-      end
-    end
-  end
-
-  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_classify
-    assign capture_marker[lane] = capture_data[LANE_W*lane+20 +: 12] == TRAIN_MARK;
-    assign capture_start[lane] = capture_marker[lane] && capture_data[LANE_W*lane+18 +: 2] == 2'd0;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        lane_seen[lane] <= 1'b0;
-        last_plain[lane] <= 1'b0;
-      end else if (capture_valid[lane]) begin
-        lane_seen[lane] <= 1'b1;
-        last_plain[lane] <= !capture_marker[lane];
-      end
-    end
-  end
-
   // LANE INPUT STAGE
+  // The marker is compared here and stored beside the word, so the head of a
+  // deskew FIFO needs no wide compare behind its read mux.
   logic [NUM_LANES-1:0] in_valid;
-  logic [NUM_LANES-1:0] in_anchor;
+  logic [NUM_LANES-1:0] in_marker;
   logic [WORD_W-1:0]    in_data;
 
   always_ff @(posedge clk) begin
@@ -89,7 +47,7 @@ module lp_rx_lane
   always_ff @(posedge clk) begin
     in_data <= capture_data;
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      in_anchor[lane] <= capture_start[lane] && (last_plain[lane] || (!lane_seen[lane] && fresh_start));
+      in_marker[lane] <= capture_data[LANE_W*lane+20 +: 12] == TRAIN_MARK;
     end
   end
 
@@ -101,7 +59,7 @@ module lp_rx_lane
   logic [NUM_LANES-1:0]            lane_write;
   logic [NUM_LANES-1:0]            pop;
   logic                            overflow;
-  logic [NUM_LANES-1:0][LANE_W:0]  head;   // {anchor, lane word}
+  logic [NUM_LANES-1:0][LANE_W:0]  head;   // {marker, lane word}
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_fifo
     logic [DEPTH-1:0][LANE_W:0] entry;
@@ -121,7 +79,7 @@ module lp_rx_lane
       );
 
       always_ff @(posedge gated_clk) begin
-        stored <= {in_anchor[lane], in_data[LANE_W*lane +: LANE_W]};
+        stored <= {in_marker[lane], in_data[LANE_W*lane +: LANE_W]};
       end
 
       assign entry[slot] = stored;
@@ -140,9 +98,8 @@ module lp_rx_lane
   assign overflow = |(in_valid & lane_full);
 
   // REALIGN REQUEST
-  // The link side toggles this after a run of bad frames. A lock that took the
-  // wrong block in a continuous training stream is dropped, and the next search
-  // starts in data mode, where the partner's next training opens with anchors.
+  // The link side toggles this after a run of bad frames. Like an overflow,
+  // it empties the FIFOs and starts a new search.
   logic realign_last;
   logic flush;
 
@@ -157,21 +114,23 @@ module lp_rx_lane
   assign flush = overflow || realign_toggle != realign_last;
 
   // HEAD CLASSIFICATION
+  // A lane word belongs to an odd block when its lane field is not the
+  // lane's own number. The partner sends the complement there.
   logic [NUM_LANES-1:0]      ready;
   logic [NUM_LANES-1:0]      head_marker;
   logic [NUM_LANES-1:0]      head_start;
-  logic [NUM_LANES-1:0]      head_anchor;
+  logic [NUM_LANES-1:0]      head_odd;
   logic [NUM_LANES-1:0][1:0] head_index;
   logic                      all_ready;
   logic                      all_marker;
   logic                      same_index;
-  logic                      same_anchor;
+  logic                      same_parity;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_head
     assign ready[lane] = fill[lane] != '0;
-    assign head_marker[lane] = head[lane][20 +: 12] == TRAIN_MARK;
+    assign head_marker[lane] = head[lane][LANE_W];
     assign head_index[lane] = head[lane][18 +: 2];
-    assign head_anchor[lane] = head[lane][LANE_W];
+    assign head_odd[lane] = head[lane][16 +: 2] != 2'(lane);
     assign head_start[lane] = ready[lane] && head_marker[lane] && head_index[lane] == 2'd0;
   end
 
@@ -186,48 +145,75 @@ module lp_rx_lane
 
   assign all_ready = &ready;
   assign all_marker = &head_marker;
-  assign same_anchor = &head_anchor || !(|head_anchor);
+  assign same_parity = &head_odd || !(|head_odd);
+
+  // EARLIER WORDS
+  // Of two lanes that hold index 0 words of different blocks, the one with more
+  // words queued holds the earlier block, because a block is four words and the
+  // lanes arrive at most three apart. A lane drops its word when it has at least
+  // as many words queued as a lane of the other parity, or four more than a lane
+  // of its own parity. Equal counts and a lead of four within one parity come
+  // only from a data word that looks like an index 0 word on some lanes.
+  logic [NUM_LANES-1:0] drop;
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_order
+    logic [NUM_LANES-1:0] earlier;
+
+    for (genvar other = 0; other < NUM_LANES; other++) begin : g_other
+      assign earlier[other] = (head_odd[other] != head_odd[lane]) ? (fill[lane] >= fill[other])
+                                                                  : (fill[lane] >= fill[other] + (PTR_W+1)'(4));
+    end
+
+    assign drop[lane] = |earlier;
+  end
 
   // ALIGNMENT CONTROL
-  // A lane that must skip a block holds an anchor while the others hold a
-  // later block, so it drops one more index 0 word before it locks.
+  // In the search each lane drops words until it holds an index 0 training
+  // word. Four of them that no lane drops are taken as one word, and the lanes
+  // are aligned once the next four words carry indices 1, 2, 3 and 0 with one
+  // parity on every lane. A word that fails the check is dropped and the search
+  // goes on behind it. Words of the search and the check never reach the link
+  // side.
   logic                 locked;
-  logic [NUM_LANES-1:0] skip;
-  logic [NUM_LANES-1:0] hold;
+  logic                 checking;
+  logic [2:0]           check_count;   // words of the check taken so far
   logic                 all_hold;
-  logic                 misaligned;
+  logic                 check_ok;
   logic                 emit;
 
-  assign hold = head_start & ~skip;
-  assign all_hold = &hold;
-  assign misaligned = all_ready && all_marker && (!same_index || (head_index[0] == 2'd0 && !same_anchor));
-  assign emit = locked && all_ready && !misaligned;
+  assign all_hold = &head_start;
+  assign check_ok = all_marker && same_index && same_parity && head_index[0] == check_count[1:0];
+  assign emit = locked && all_ready;
 
   always_comb begin
     if (locked) begin
       pop = emit ? '1 : '0;
+    end else if (checking) begin
+      pop = all_ready ? '1 : '0;
+    end else if (all_hold) begin
+      pop = (drop != '0) ? drop : '1;
     end else begin
-      pop = ready & ~hold;
+      pop = ready & ~head_start;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       locked <= 1'b0;
-      skip <= '0;
-    end else if (locked) begin
-      if (misaligned) begin
-        locked <= 1'b0;
-        skip <= same_index ? head_anchor : '0;
-      end
-    end else if (all_hold) begin
-      if (same_anchor) begin
+      checking <= 1'b0;
+      check_count <= '0;
+    end else if (checking) begin
+      if (all_ready && !check_ok) begin
+        checking <= 1'b0;
+      end else if (all_ready && check_count == 3'(CHECK_LAST)) begin
+        checking <= 1'b0;
         locked <= 1'b1;
-      end else begin
-        skip <= head_anchor;
+      end else if (all_ready) begin
+        check_count <= check_count + 3'd1;
       end
-    end else begin
-      skip <= skip & ~(pop & head_start);
+    end else if (!locked && all_hold && (drop == '0)) begin
+      checking <= 1'b1;
+      check_count <= 3'd1;
     end
   end
 
@@ -251,15 +237,17 @@ module lp_rx_lane
   end
 
   // WORD OUTPUT
+  // Once locked, every word passes on whatever the lanes carry. It is marked
+  // as training when all four lanes carry the marker with one index.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
       word_train <= 1'b0;
       aligned <= 1'b0;
     end else begin
-      word_valid <= emit;
-      word_train <= emit && all_marker && same_index;
-      aligned <= locked && !misaligned && !flush;
+      word_valid <= emit && !flush;
+      word_train <= emit && !flush && all_marker && same_index;
+      aligned <= locked && !flush;
     end
   end
 

@@ -91,6 +91,7 @@ module lp_tx_link
   logic                  train_fire_next;
   logic                  block_ok;
   logic [1:0]            blocks_ok;       // whole blocks in a row that announced us ready
+  logic                  block_odd;
   logic [63:0]           train_low;
   logic [127:0]          train_block;
   logic                  train_step_first;
@@ -284,29 +285,36 @@ module lp_tx_link
       default: train_payload = {~crc_state, 32'd0};
     endcase
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      train_word[LANE_W*lane +: LANE_W] = {TRAIN_MARK, train_index, lane[1:0], train_payload[16*lane +: 16]};
+      train_word[LANE_W*lane +: LANE_W] = {TRAIN_MARK, train_index, block_odd ? ~lane[1:0] : lane[1:0],
+                                           train_payload[16*lane +: 16]};
     end
   end
 
   assign train_fire_next = (link_state_next == LINK_TRAIN) && tx_up_q && room_next;
 
+  // Blocks alternate even and odd, and every training starts with an even one. The lanes of
+  // an odd block carry the complement of their number, so a receiver can tell two blocks
+  // apart that arrive on skewed lanes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       train_fire <= 1'b0;
       train_index <= '0;
       block_ok <= 1'b0;
       blocks_ok <= '0;
+      block_odd <= 1'b0;
     end else begin
       train_fire <= train_fire_next;
       if (enter_train || !tx_up_q) begin
         train_index <= '0;
         blocks_ok <= '0;
+        block_odd <= 1'b0;
       end else if (train_fire) begin
         train_index <= train_index + 2'd1;
         if (train_index == 2'd0) begin
           block_ok <= !core_reset_pending && receiver_up;
         end
         if (train_index == 2'd3) begin
+          block_odd <= !block_odd;
           if (!block_ok) begin
             blocks_ok <= '0;
           end else if (blocks_ok != 2'd2) begin
