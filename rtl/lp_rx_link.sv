@@ -62,6 +62,10 @@ module lp_rx_link
   logic [WORD_W-1:0]     in_data;
 
   logic [2:0]            position;
+  logic [2:0]            position_next;
+  logic                  data_mode;
+  logic                  data_mode_next;
+  logic                  train_place;
   logic                  write_buffer;
   logic [WORD_W-1:0]     frame_buffer [2][SLOTS];
   logic [31:0]           crc_state;
@@ -131,13 +135,18 @@ module lp_rx_link
     end
   end
 
+  // In data mode a marked word is a training word only in the place of a control word, so
+  // that no flit can pass for one. The place is known a word ahead, from the position and
+  // mode that the word in front leaves.
+  assign train_place = !data_mode_next || (position_next == 3'd4);
+
   always_ff @(posedge clk) begin
     if (!rst_n || rx_flush) begin
       in_valid <= 1'b0;
       in_train <= 1'b0;
     end else begin
       in_valid <= word_valid && up_q;
-      in_train <= word_valid && word_train && up_q;
+      in_train <= word_valid && word_train && up_q && train_place;
     end
   end
 
@@ -168,17 +177,33 @@ module lp_rx_link
     .next_state (crc_next)
   );
 
+  // The first word after training that is not a training word is slot 0 of a frame and
+  // starts data mode.
+  always_comb begin
+    position_next = position;
+    data_mode_next = data_mode;
+    if (rx_flush || !up_q || in_train) begin
+      position_next = 3'd0;
+      data_mode_next = 1'b0;
+    end else if (control_word_in) begin
+      position_next = 3'd0;
+    end else if (data_word) begin
+      position_next = position + 3'd1;
+      data_mode_next = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       position <= 3'd0;
+      data_mode <= 1'b0;
       write_buffer <= 1'b0;
-    end else if (rx_flush || !up_q || in_train) begin
-      position <= 3'd0;
-    end else if (control_word_in) begin
-      position <= 3'd0;
-      write_buffer <= !write_buffer;
-    end else if (data_word) begin
-      position <= position + 3'd1;
+    end else begin
+      position <= position_next;
+      data_mode <= data_mode_next;
+      if (control_word_in && !rx_flush && up_q) begin
+        write_buffer <= !write_buffer;
+      end
     end
   end
 

@@ -82,6 +82,8 @@ module lp_tx_link
   logic                  block_end;
   logic                  block_gap;
   logic                  enter_train;
+  logic                  idle_pending;    // the first frame after training has not started
+  logic                  idle_start;
 
   logic                  partner_block_seen;
   logic                  partner_frame_after_block;
@@ -91,6 +93,7 @@ module lp_tx_link
   logic                  train_fire_next;
   logic                  block_ok;
   logic [1:0]            blocks_ok;       // whole blocks in a row that announced us ready
+  logic                  block_sent;      // a whole block of this training has gone out
   logic                  block_odd;
   logic [63:0]           train_low;
   logic [127:0]          train_block;
@@ -195,12 +198,13 @@ module lp_tx_link
   // The link goes up on a block boundary. On blocks it waits for two whole blocks in a row
   // that announced our receiver aligned and our core_reset flag clear. The partner acts on
   // a flag only when two blocks agree, so one such block would leave it waiting. On a
-  // control word it goes up at the end of a block it sends, so that every training starts
-  // with a whole block.
+  // control word it goes up at the end of its second block at the earliest. A partner in
+  // data mode takes a training word only in the place of a control word, so the whole first
+  // block can fall into the data slots of a frame there.
   assign block_end = train_fire && (train_index == 2'd3);
   assign block_gap = !train_fire && (train_index == 2'd0);
   assign up_go = (link_state == LINK_TRAIN) && up_ready
-                 && ((partner_frame_after_block && block_end)
+                 && ((partner_frame_after_block && block_end && block_sent)
                      || (block_ready && block_end && block_ok && (blocks_ok != 2'd0))
                      || (block_ready && block_gap && (blocks_ok == 2'd2)));
 
@@ -236,6 +240,22 @@ module lp_tx_link
   end
 
   assign link_up = (link_state == LINK_UP);
+
+  // FIRST FRAME AFTER TRAINING
+  // The first frame after link up goes out idle, and new flits and the replay from the
+  // partner's expected sequence follow it. The word after the last block is then always a
+  // zero slot 0, which the partner cannot take for training.
+  assign idle_start = idle_pending && fire && (position == 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_pending <= 1'b0;
+    end else if (up_go) begin
+      idle_pending <= 1'b1;
+    end else if (idle_start || (link_state != LINK_UP)) begin
+      idle_pending <= 1'b0;
+    end
+  end
 
   // PARTNER STATE
   // The partner's expected sequence is taken only from a block sent after this end left
@@ -301,12 +321,14 @@ module lp_tx_link
       train_index <= '0;
       block_ok <= 1'b0;
       blocks_ok <= '0;
+      block_sent <= 1'b0;
       block_odd <= 1'b0;
     end else begin
       train_fire <= train_fire_next;
       if (enter_train || !tx_up_q) begin
         train_index <= '0;
         blocks_ok <= '0;
+        block_sent <= 1'b0;
         block_odd <= 1'b0;
       end else if (train_fire) begin
         train_index <= train_index + 2'd1;
@@ -314,6 +336,7 @@ module lp_tx_link
           block_ok <= !core_reset_pending && receiver_up;
         end
         if (train_index == 2'd3) begin
+          block_sent <= 1'b1;
           block_odd <= !block_odd;
           if (!block_ok) begin
             blocks_ok <= '0;
@@ -467,11 +490,14 @@ module lp_tx_link
   end
 
   // REPLAY REQUEST
+  // The replay at link up is asked for as slot 0 of the idle first frame goes out, from
+  // acked, which link up has set to the partner's expected sequence. Until then a nack or
+  // timer expiry only moves acked, and that replay covers it.
   assign nack_replay = (link_state == LINK_UP) && ack_in_window && ack_nack && (ack_seq != next_seq);
   assign timer_fire = timer_expired && !ack_advance;
-  assign uplink_replay = up_go && (uplink_from != next_seq);
-  assign request = ((nack_replay || timer_fire) && !down_event) || uplink_replay;
-  assign request_seq = uplink_replay ? uplink_from : (ack_in_window ? ack_seq : acked);
+  assign request_seq = ack_in_window ? ack_seq : acked;
+  assign uplink_replay = idle_start && !down_event && (request_seq != next_seq);
+  assign request = ((nack_replay || timer_fire) && !down_event && !idle_pending) || uplink_replay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -533,7 +559,7 @@ module lp_tx_link
       position <= position + 3'd1;
       if (position == 3'd0) begin
         slot_mask <= {3'd0, take};
-        frame_allow <= window_ok;
+        frame_allow <= window_ok && !idle_pending;
       end else begin
         slot_mask[position[1:0]] <= take;
       end
@@ -557,7 +583,7 @@ module lp_tx_link
   // window and FIFO checks are therefore taken from this cycle's values plus what this
   // cycle adds, which can only be pessimistic.
   assign position_next = fire ? ((position == 3'd4) ? 3'd0 : position + 3'd1) : position;
-  assign frame_allow_next = (fire && (position == 3'd0)) ? window_ok : frame_allow;
+  assign frame_allow_next = (fire && (position == 3'd0)) ? (window_ok && !idle_pending) : frame_allow;
   assign may_take_next = (link_state_next == LINK_UP) && !up_go && !request && !request_q && !replay_active;
   assign closing_next = (position_next != 3'd0) && !may_take_next;
   assign new_frame_next = may_take_next;
@@ -565,7 +591,7 @@ module lp_tx_link
   assign window_ok_next = (control_fire && (slot_mask != '0)) ? (window < 7'(WINDOW - 1)) : (window < 7'(WINDOW));
   assign fire_next = (position_next != 3'd0) ? (closing_next || room_next) : (new_frame_next && room_next);
   assign take_enable_next = fire_next && (position_next != 3'd4) && may_take_next
-                            && ((position_next == 3'd0) ? window_ok_next : frame_allow_next);
+                            && ((position_next == 3'd0) ? (window_ok_next && !idle_pending) : frame_allow_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
