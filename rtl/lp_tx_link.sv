@@ -471,9 +471,10 @@ module lp_tx_link
 
   // REPLAY TIMER
   // Limits of 1 to 63 act as 64, so that timer replays come far enough apart for the
-  // transmit FIFO to drain back to its normal level in between.
+  // transmit FIFO to drain back to its normal level in between. A limit lowered below the
+  // running count expires the timer at once.
   assign timer_running = (link_state == LINK_UP) && (acked != next_seq) && (replay_timeout != 16'd0);
-  assign timer_expired = timer_running && (timer_count == timeout_last);
+  assign timer_expired = timer_running && (timer_count >= timeout_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
