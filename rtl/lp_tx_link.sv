@@ -84,6 +84,8 @@ module lp_tx_link
   logic                  enter_train;
   logic                  idle_pending;    // the first frame after training has not started
   logic                  idle_start;
+  logic                  tx_restart;
+  logic                  restart_word;
 
   logic                  partner_block_seen;
   logic                  partner_frame_after_block;
@@ -689,7 +691,20 @@ module lp_tx_link
     end
   end
 
-  assign fifo_wr_valid = tx_up && (replay_out_valid || fire || train_fire);
+  // From a tx reset up to the first training word of index 0 nothing else is written. The
+  // builder still closes the open frame and a replay can still issue after the reset, and
+  // after a short one their words would enter the emptied FIFO ahead of the training.
+  assign restart_word = train_fire && (train_index == 2'd0) && tx_up_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !tx_up) begin
+      tx_restart <= 1'b1;
+    end else if (restart_word) begin
+      tx_restart <= 1'b0;
+    end
+  end
+
+  assign fifo_wr_valid = tx_up && (tx_restart ? restart_word : (replay_out_valid || fire || train_fire));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
