@@ -163,31 +163,83 @@ def unpack_training(payload):
     )
 
 
-def training_words(payload):
+def lane_field(lane, odd):
+    """Bits [17:16] of a training word on a lane: its number in an even block, the complement in an odd one."""
+    return 3 - lane if odd else lane
+
+
+def training_words(payload, odd=False):
     words = []
     for index in range(4):
         word = 0
         for lane in range(4):
             chunk = payload >> (64 * index + 16 * lane) & 0xFFFF
-            word |= (TRAIN_MARK << 20 | index << 18 | lane << 16 | chunk) << (32 * lane)
+            word |= (TRAIN_MARK << 20 | index << 18 | lane_field(lane, odd) << 16 | chunk) << (32 * lane)
         words.append(word)
     return words
 
 
+def training_stream(payloads):
+    """Return the words of one training: blocks alternate even and odd, the first one even."""
+    words = []
+    for number, payload in enumerate(payloads):
+        words += training_words(payload, odd=number % 2 == 1)
+    return words
+
+
 def is_training_word(word):
-    return all((word >> (32 * lane + 20)) & 0xFFF == TRAIN_MARK for lane in range(4))
+    """All four lanes carry the marker with one index."""
+    lanes = [word >> (32 * lane) & 0xFFFFFFFF for lane in range(4)]
+    marked = all(lane_word >> 20 == TRAIN_MARK for lane_word in lanes)
+    return marked and len({lane_word >> 18 & 3 for lane_word in lanes}) == 1
 
 
 def training_payload(words):
-    """Return the block payload of four training words, or None if they do not form a block."""
+    """Return the block payload of four training words, or None if they do not form a block. The lane
+    fields of a block are all even or all odd."""
     payload = 0
+    parities = set()
     for index, word in enumerate(words):
         for lane in range(4):
             lane_word = word >> (32 * lane) & 0xFFFFFFFF
-            if lane_word >> 20 != TRAIN_MARK or lane_word >> 18 & 3 != index or lane_word >> 16 & 3 != lane:
+            if lane_word >> 20 != TRAIN_MARK or lane_word >> 18 & 3 != index:
                 return None
+            field = lane_word >> 16 & 3
+            if field not in (lane_field(lane, False), lane_field(lane, True)):
+                return None
+            parities.add(field != lane)
             payload |= (lane_word & 0xFFFF) << (64 * index + 16 * lane)
-    return payload
+    return payload if len(parities) == 1 else None
+
+
+def parse_link_words(words):
+    """Split the words that reach the link side into ("block", payload) and ("frame", five words) in
+    arrival order. The stream starts in training. There every training word counts, and the first word
+    that is not one is slot 0 of a frame. In data mode a training word counts only in the place of the
+    control word, where it drops the frame. A block counts only when it arrived whole from index 0."""
+    events = []
+    data_mode = False
+    frame = []
+    block = []
+    for word in words:
+        if is_training_word(word) and (not data_mode or len(frame) == 4):
+            data_mode = False
+            frame = []
+            index = word >> 18 & 3
+            block = block + [word] if index == len(block) else ([word] if index == 0 else [])
+            if len(block) == 4:
+                payload = training_payload(block)
+                if payload is not None:
+                    events.append(("block", payload))
+                block = []
+            continue
+        data_mode = True
+        block = []
+        frame.append(word)
+        if len(frame) == 5:
+            events.append(("frame", frame))
+            frame = []
+    return events
 
 
 # SECDED
@@ -425,11 +477,57 @@ def run_link(seed, flits=400, error_rate=0.05, drop_rate=0.02, timeout=40):
     return faults
 
 
+def check_training(seed):
+    """Send a training, frames whose flits look like training words and a second training, each of two
+    blocks and followed by an idle frame, and return the faults found in what the link side takes."""
+    import random
+    rng = random.Random(seed)
+    faults = []
+    payloads = [rng.getrandbits(224) for _ in range(4)]
+    for odd in (False, True):
+        if training_payload(training_words(payloads[0], odd)) != payloads[0]:
+            faults.append("block of parity %d does not decode" % odd)
+    stream = training_stream(payloads[:2])
+    fields = [[word >> (32 * lane + 16) & 3 for lane in range(4)] for word in stream]
+    if fields[0] != [0, 1, 2, 3] or any(a == b for a, b in zip(fields[0], fields[4])):
+        faults.append("a training does not start with an even block followed by an odd one")
+    frames = training_stream(payloads[:2]) + build_frame([None] * SLOTS)
+    sent_flits = []
+    for _ in range(rng.randrange(1, 4)):
+        slots = []
+        for slot in range(SLOTS):
+            index = rng.randrange(4)
+            odd = rng.randrange(2)
+            payload = 0
+            for lane in range(4):
+                lane_word = TRAIN_MARK << 20 | index << 18 | lane_field(lane, odd) << 16 | rng.getrandbits(16)
+                payload |= lane_word << (32 * lane)
+            flit = make_flit(payload, 1, 1, rng.randrange(NUM_VC), 0)
+            slots.append(flit)
+            sent_flits.append(flit)
+        frames += build_frame(slots)
+    events = parse_link_words(frames + training_stream(payloads[2:]) + build_frame([None] * SLOTS))
+    taken_flits = []
+    for kind, value in events:
+        if kind == "frame":
+            good, _, flits = check_frame(value)
+            if not good:
+                faults.append("frame taken with a bad CRC")
+            taken_flits += flits
+    if taken_flits != sent_flits:
+        faults.append("flits that look like training words were not taken as data")
+    if [value for kind, value in events if kind == "block"] != payloads[:2] + payloads[3:]:
+        faults.append("blocks other than both of the first training and the second of the next were parsed")
+    if [kind for kind, _ in events][-1:] != ["frame"]:
+        faults.append("the idle frame after the training was not taken")
+    return faults
+
+
 if __name__ == "__main__":
     import sys
     failed = 0
     for seed in range(20):
-        faults = run_link(seed)
+        faults = run_link(seed) + check_training(seed)
         if faults:
             failed += 1
             print("seed %d: %s" % (seed, "; ".join(faults)))
