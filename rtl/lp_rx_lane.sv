@@ -231,7 +231,11 @@ module lp_rx_lane
         if (pop[lane]) begin
           read_ptr[lane] <= read_ptr[lane] == PTR_W'(DEPTH - 1) ? '0 : read_ptr[lane] + PTR_W'(1);
         end
-        fill[lane] <= fill[lane] + (PTR_W+1)'(lane_write[lane]) - (PTR_W+1)'(pop[lane]);
+        if (lane_write[lane] && !pop[lane]) begin
+          fill[lane] <= fill[lane] + (PTR_W+1)'(1);
+        end else if (pop[lane] && !lane_write[lane]) begin
+          fill[lane] <= fill[lane] - (PTR_W+1)'(1);
+        end
       end
     end
   end
