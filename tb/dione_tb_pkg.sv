@@ -221,6 +221,39 @@ package dione_tb_pkg;
     return 1;
   endfunction
 
+  // Index of a word's lanes, or -1 where they differ.
+  function automatic int training_index(word_t word);
+    for (int lane = 1; lane < NUM_LANES; lane++)
+      if (word[32*lane + 18 +: 2] != word[19:18]) return -1;
+    return int'(word[19:18]);
+  endfunction
+
+  // Block parity from bits [17:16]: 0 where every lane carries its own number, 1 where every
+  // lane carries the complement, -1 for a mix.
+  function automatic int training_parity(word_t word);
+    bit even;
+    bit odd;
+    even = 1;
+    odd = 1;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      if (word[32*lane + 16 +: 2] != 2'(lane)) even = 0;
+      if (word[32*lane + 16 +: 2] != 2'(3 - lane)) odd = 0;
+    end
+    return even ? 0 : odd ? 1 : -1;
+  endfunction
+
+  // The marker with one index on all four lanes, which the link side takes as training.
+  function automatic bit marked_word(word_t word);
+    return training_word(word) && training_index(word) >= 0;
+  endfunction
+
+  function automatic word_t make_training_word(int index, bit odd, logic [63:0] payload);
+    word_t word;
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      word[32*lane +: 32] = {TRAIN_MARK, 2'(index), odd ? 2'(3 - lane) : 2'(lane), payload[16*lane +: 16]};
+    return word;
+  endfunction
+
   // SCOREBOARD
   typedef struct {
     flit_t flit;
@@ -446,7 +479,11 @@ package dione_tb_pkg;
     bit nack_now;          // next control word with acks free carries a nack
     bit reset_in_place;    // core reset at the next block boundary, receiver kept aligned
     int reset_pause;       // words sent idle after the first block of that reset
-    bit one_bit_epoch;     // act as a release 1.0 end: one-bit epoch and echo, wide-epoch bit clear
+    bit one_bit_epoch;     // act as a release 1.0 end: one-bit epoch and echo, wide-epoch bit clear, even blocks
+                           // only, up on a control word after one block, flits in the first frame, and any
+                           // marked word taken as training
+    bit marked_retrain;    // next control word carries 12'hA5C and index 0 in lane 0, and training follows
+    bit marked_odd;        // that lane also carries 3 in bits [17:16]
     real answer_hold;      // ns that our answer to a core reset of the unit waits, as tails waiting for queue space would
   } partner_cfg_t;
 
@@ -504,6 +541,12 @@ package dione_tb_pkg;
     int training_words;
     int bad_blocks;
     int training_in_data;
+    int odd_blocks;                // unit blocks with the complement of the lane number in bits [17:16]
+    int trainings_judged;          // unit trainings seen whole up to its first frame word
+    int first_frames_idle;         // first frames after a unit training found idle
+    int nacks_received;            // unit control words with the nack flag set
+    realtime training_sent_at;     // first word of our latest training, at our send edge
+    realtime marked_built_at;      // send edge of slot 0 of the frame with the marked control word
     int crc_errors;
     int crc_failures;      // CRC errors not asked for by reject_request
     int seq_errors;

@@ -33,8 +33,12 @@ module link_partner
   logic [7:0] epoch;         // counted up by our own core reset and cleared by none
   realtime epoch_start;
   realtime flag_clear_time;
-  realtime reset_block_arrival;  // our first block of a core reset, whole at the unit's pins
+  realtime reset_block_arrival;  // our first block of a core reset that the unit can parse, whole at its pins
   bit reset_block_sent;
+  bit sent_data;             // the unit's link side takes our words as frame words
+  int sent_position;         // the frame position at which it takes our next word
+  int sent_step;             // index that continues the block it parses
+  bit sent_flagged;          // that block carries core_reset
 
   // TRANSMIT STATE
   word_t out_words [$];
@@ -58,6 +62,10 @@ module link_partner
   int announced;
   int corrupt_wait;
   int pause_words;
+  int blocks_sent;           // whole blocks of this training
+  bit first_frame;           // the next frame is the first after our training
+  bit training_fresh;        // no word of this training has gone out yet
+  bit retrain_after;         // the marked control word is queued, and training follows it
 
   // PACKETS WAITING TO GO OUT
   flit_t source [1 << VC_W][$];        // power-of-two size steps round a simulator fault with queue arrays
@@ -101,6 +109,15 @@ module link_partner
   logic [7:0] far_event_epoch;
   realtime far_event_start;
   bit control_seen;          // good control word while in training
+  int block_parity;          // of word 0 of the block being parsed
+
+  // THE UNIT'S TRAINING AS IT ARRIVES
+  int run_words;             // training words in a row
+  int run_blocks;            // whole blocks among them
+  int run_step;              // index that continues the block
+  bit run_whole;             // the run opened with index 0 of an even block
+  bit run_broken;            // we were in reset since the last word that was not training
+  bit first_frame_due;       // the next frame is the unit's first after its training
 
   // THE UNIT'S OWN RESET HANDSHAKE, AS SEEN HERE
   bit unit_epoch_known;
@@ -223,6 +240,12 @@ module link_partner
     announced = 0;
     corrupt_wait = 0;
     pause_words = 0;
+    blocks_sent = 0;
+    first_frame = 0;
+    training_fresh = 1;
+    retrain_after = 0;
+    first_frame_due = 0;
+    end_training_run();
     reset_block_sent = 0;
     reset_block_arrival = 1.0e12;
     vc_turn = 0;
@@ -289,6 +312,9 @@ module link_partner
   // LINK STATE
   function automatic void link_down();
     tx_up = 0;
+    blocks_sent = 0;
+    first_frame = 0;
+    training_fresh = 1;
     clean_blocks = 0;
     far_block_valid = 0;
     control_seen = 0;
@@ -307,6 +333,7 @@ module link_partner
 
   function automatic void go_up();
     tx_up = 1;
+    first_frame = !partner_cfg[PORT].one_bit_epoch;
     partner_status[PORT].link_ups++;
     if (seq_distance(acked, far_expected) > seq_distance(acked, next_seq)) begin
       fail($sformatf("partner %0d: announced expected %0d outside window %0d..%0d", PORT,
@@ -369,6 +396,35 @@ module link_partner
     frame_armed_cause = cause;
   endfunction
 
+  // OUR WORDS AS THE UNIT'S LINK SIDE TAKES THEM
+  // After a frame word the unit takes a training word only in the place of a control word, so
+  // the first block of a training that opens after a whole frame reaches it as frame words.
+  function automatic void follow_sent(word_t word);
+    if (marked_word(word) && (!sent_data || sent_position == 4)) begin
+      sent_data = 0;
+      sent_position = 0;
+      if (training_index(word) == 0) begin
+        sent_step = 1;
+        sent_flagged = word[TP_CORE_RESET];
+      end else if (training_index(word) == sent_step && sent_step != 0) begin
+        sent_step++;
+      end else begin
+        sent_step = 0;
+      end
+      if (sent_step == 4) begin
+        sent_step = 0;
+        if (sent_flagged && core_reset_flag && !reset_block_sent) begin
+          reset_block_sent = 1;
+          reset_block_arrival = $realtime + LINK_PERIOD + channel_delay(PORT);
+        end
+      end
+    end else begin
+      sent_position = sent_data ? (sent_position + 1) % 5 : 1;
+      sent_data = 1;
+      sent_step = 0;
+    end
+  endfunction
+
   // TRAINING BLOCK
   function automatic void build_block();
     logic [255:0] payload;
@@ -383,10 +439,6 @@ module link_partner
       payload[BLOCK_WIDE_EPOCH] = 1'b1;
       payload[BLOCK_EPOCH_HIGH +: 7] = epoch[7:1];
       if (reset_seen_out) payload[BLOCK_ECHO_HIGH +: 7] = far_epoch[7:1];
-    end
-    if (core_reset_flag && !reset_block_sent) begin
-      reset_block_sent = 1;
-      reset_block_arrival = $realtime + 4 * LINK_PERIOD + channel_delay(PORT);
     end
     if (reset_seen_out) begin
       forget_early_echoes();
@@ -426,13 +478,16 @@ module link_partner
     if (partner_cfg[PORT].block_fault == 3) payload[TP_EXPECTED_LO] = ~payload[TP_EXPECTED_LO];
     if (partner_cfg[PORT].block_fault != 0) partner_status[PORT].corrupted_frames++;
     partner_cfg[PORT].block_fault = 0;
+
+    // BLOCK PARITY
+    // Blocks alternate even and odd from an even first block. A release 1.0 end sends even
+    // blocks only.
     for (int index = 0; index < 4; index++) begin
-      word_t word;
-      for (int lane = 0; lane < NUM_LANES; lane++)
-        word[32*lane +: 32] = {TRAIN_MARK, index[1:0], lane[1:0], payload[64*index + 16*lane +: 16]};
-      out_words.push_back(word);
+      out_words.push_back(make_training_word(index, !partner_cfg[PORT].one_bit_epoch && blocks_sent % 2 == 1,
+                                             payload[64*index +: 64]));
       out_tags.push_back(0);
     end
+    blocks_sent++;
   endfunction
 
   // DATA FRAME
@@ -451,7 +506,11 @@ module link_partner
     for (int slot = 0; slot < 4; slot++) flits[slot] = '0;
 
     // SLOTS
-    if (replay_active) begin
+    // The first frame after our training goes out idle, and a replay at link up starts with
+    // the next one.
+    if (first_frame) begin
+      first_frame = 0;
+    end else if (replay_active) begin
       seq = replay_pointer;
       mask = retry_mask[seq];
       for (int slot = 0; slot < 4; slot++) flits[slot] = retry_flits[seq][slot];
@@ -542,6 +601,16 @@ module link_partner
       partner_status[PORT].corrupted_frames++;
     end
 
+    // MARKED CONTROL WORD
+    // Lane 0 of the control word takes the marker and index 0 over its CRC, and training starts
+    // with the next word.
+    if (partner_cfg[PORT].marked_retrain) begin
+      words[4][31:16] = {TRAIN_MARK, 2'd0, partner_cfg[PORT].marked_odd ? 2'd3 : 2'd0};
+      partner_cfg[PORT].marked_retrain = 0;
+      partner_status[PORT].marked_built_at = $realtime;
+      retrain_after = 1;
+    end
+
     for (int index = 0; index < 5; index++) begin
       out_words.push_back(words[index]);
       out_tags.push_back(index == 4 && mask != '0 && !replayed ? seq + 1 : 0);
@@ -555,10 +624,14 @@ module link_partner
   // cleared flag, and the partner would wait for ever.
   //
   // An end in training whose receiver is aligned also goes up on a good control word, with its
-  // ack as the announced sequence, because a partner in data mode sends no blocks.
+  // ack as the announced sequence, because a partner in data mode sends no blocks. It waits
+  // for two whole blocks, so that a partner whose frame we cut meets a training word where it
+  // expects the control word, whichever word the cut came after. A release 1.0 end goes up
+  // after one.
   function automatic void build_next();
     if (!tx_up) begin
-      if (control_seen && aligned && !core_reset_flag) begin
+      if (control_seen && aligned && !core_reset_flag
+          && blocks_sent >= (partner_cfg[PORT].one_bit_epoch ? 1 : 2)) begin
         partner_status[PORT].control_ups++;
         far_expected = acked;
         go_up();
@@ -644,13 +717,25 @@ module link_partner
         send_valid <= '0;
         send_data <= '0;
       end else begin
+        if (out_words.size() == 0 && retrain_after) begin
+          retrain_after = 0;
+          partner_status[PORT].retrains++;
+          link_down();
+        end
         if (out_words.size() == 0) build_next();
         if (random_below(random_state, 100) < partner_cfg[PORT].gap_percent) begin
           send_valid <= '0;
           send_data <= '0;
         end else begin
           int tag;
-          send_data <= out_words.pop_front();
+          word_t word;
+          word = out_words.pop_front();
+          if (training_fresh && training_word(word)) begin
+            training_fresh = 0;
+            partner_status[PORT].training_sent_at = $realtime;
+          end
+          follow_sent(word);
+          send_data <= word;
           send_valid <= '1;
           tag = out_tags.pop_front();
           if (tag != 0) set_pin_time(SEND_STREAM, tag - 1, $realtime + channel_delay(PORT));
@@ -1066,6 +1151,17 @@ module link_partner
     good = frame_crc(frame[0], frame[1], frame[2], frame[3], control) == control[CW_CRC_LO +: 32];
     partner_status[PORT].frames_received++;
     if (!good) partner_status[PORT].crc_failures++;
+
+    // FIRST FRAME AFTER THE UNIT'S TRAINING
+    // It must be an idle frame with zero slots, so that no flit directly follows a block.
+    if (first_frame_due && good) begin
+      partner_status[PORT].first_frames_idle++;
+      if (mask != '0 || frame[0] != '0 || frame[1] != '0 || frame[2] != '0 || frame[3] != '0)
+        fail($sformatf("partner %0d: unit's first frame after training carries slot valid %b, sequence %0d",
+                       PORT, mask, seq));
+    end
+    first_frame_due = 0;
+    if (good && control[CW_NACK]) partner_status[PORT].nacks_received++;
     if (good && mask != '0 && seq == expected_seq && reject_request[PORT] > 0) begin
       reject_request[PORT]--;
       partner_status[PORT].rejected_frames++;
@@ -1219,31 +1315,75 @@ module link_partner
     last_mask = mask;
   endfunction
 
+  // THE UNIT'S TRAINING
+  // Counted on the words as they arrive, because a receiver in data mode takes the training
+  // words in the rest of a cut frame as data. A run is judged only where we saw it open.
+  function automatic void count_training(word_t word);
+    int index;
+    index = training_index(word);
+    if (run_words == 0) run_whole = !run_broken && index == 0 && training_parity(word) == 0;
+    run_words++;
+    if (index == 0) run_step = 1;
+    else if (index == run_step && run_step != 0) run_step++;
+    else run_step = 0;
+    if (run_step == 4) begin
+      run_blocks++;
+      run_step = 0;
+    end
+  endfunction
+
+  function automatic void end_training_run();
+    run_words = 0;
+    run_blocks = 0;
+    run_step = 0;
+    run_whole = 0;
+    run_broken = 0;
+  endfunction
+
+  function automatic void judge_training();
+    if (run_words == 0 || !run_whole || run_broken) return;
+    partner_status[PORT].trainings_judged++;
+    if (run_blocks < 2)
+      fail($sformatf("partner %0d: unit went up after %0d whole training blocks (%0d training words), fewer than two",
+                     PORT, run_blocks, run_words));
+  endfunction
+
   // RECEIVE SIDE
+  // In data mode a word is training only in the place of the control word, where a control
+  // word never carries the marker. A release 1.0 end takes a marked word as training anywhere.
   function automatic void take_word(word_t word);
     bit marked;
     int index;
+    int parity;
 
     marked = training_word(word);
+    if (marked) count_training(word);
+    if (marked && data_mode && frame_words != 4 && !partner_cfg[PORT].one_bit_epoch) marked = 0;
+
     if (marked) begin
-      index = int'(word[19:18]);
+      index = training_index(word);
+      parity = training_parity(word);
       partner_status[PORT].training_words++;
-      for (int lane = 0; lane < NUM_LANES; lane++)
-        if (int'(word[32*lane + 18 +: 2]) != index || int'(word[32*lane + 16 +: 2]) != lane)
-          fail($sformatf("partner %0d: training word lanes out of step: %h", PORT, word));
+      if (index < 0 || parity < 0)
+        fail($sformatf("partner %0d: training word lanes out of step: %h", PORT, word));
       if (data_mode) begin
         partner_status[PORT].training_in_data++;
         partner_status[PORT].up = 0;
         data_mode = 0;
         frame_words = 0;
+        first_frame_due = 0;
       end
-      if (index == 0) block_index = 0;
+      if (index == 0) begin
+        block_index = 0;
+        block_parity = parity;
+      end
       if (index == block_index) begin
         for (int lane = 0; lane < NUM_LANES; lane++) block[64*index + 16*lane +: 16] = word[32*lane +: 16];
         block_index++;
         if (block_index == 4) begin
           block_index = 0;
           aligned = 1;
+          if (block_parity == 1) partner_status[PORT].odd_blocks++;
           take_block();
         end
       end else begin
@@ -1252,12 +1392,17 @@ module link_partner
       return;
     end
 
+    // FIRST WORD THAT IS NOT TRAINING
+    // It is slot 0 of the unit's first frame, so the training that it ends is judged here.
     block_index = 0;
-    if (!aligned) return;
-    if (!data_mode) begin
+    if (aligned && !data_mode) begin
+      judge_training();
       data_mode = 1;
       frame_words = 0;
+      first_frame_due = 1;
     end
+    if (!training_word(word)) end_training_run();
+    if (!aligned) return;
     frame[frame_words] = word;
     frame_words++;
     if (frame_words == 5) begin
@@ -1268,6 +1413,7 @@ module link_partner
   endfunction
 
   always @(posedge receive_clk) begin
+    if (in_reset) run_broken = 1;
     if (!in_reset && receive_valid != '0) take_word(receive_data);
   end
 
