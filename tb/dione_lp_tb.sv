@@ -170,8 +170,8 @@ module dione_lp_tb;
   );
 
   // LANE PROBE
-  // A port's lanes can be held quiet, or made to carry one training word, index 0 on every
-  // lane, in place of the channel's words.
+  // A port's lanes can be held quiet, or made to carry five training words in place of the
+  // channel's words: an even block and the index 0 word of the odd block after it.
   logic [PORTS-1:0] lanes_quiet = '0;
   logic [PORTS-1:0] lanes_probe = '0;
   logic [3:0] lanes_dropped [PORTS] = '{default: '0};   // lanes whose valid is held low
@@ -182,11 +182,22 @@ module dione_lp_tb;
   int probe_core_edges [PORTS];
   int probe_rx_edge [PORTS];
   bit probe_start [PORTS];
-  word_t probe_word;
+  int probe_step [PORTS];
+  word_t probe_words [5];
 
   initial
-    for (int lane = 0; lane < NUM_LANES; lane++)
-      probe_word[32*lane +: 32] = {TRAIN_MARK, 2'd0, lane[1:0], 16'h0000};
+    for (int step = 0; step < 5; step++) probe_words[step] = make_training_word(step % 4, step == 4, '0);
+
+  // UNIT TO UNIT
+  // A port's lanes can take the transmit words of port n^1 through the port's own channel, in
+  // place of its partner's words. A router model can be made blind to the flits of its output,
+  // which a run then takes itself and answers with spare credits between the model's own.
+  logic [PORTS-1:0] link_loop = '0;
+  logic [PORTS-1:0] router_blind = '0;
+  logic [PORTS-1:0] model_credit_valid;
+  logic [VC_W-1:0] model_credit_vc [PORTS];
+  logic [PORTS-1:0] spare_credit_valid = '0;
+  logic [VC_W-1:0] spare_credit_vc [PORTS] = '{default: '0};
 
   // MODELS
   for (genvar n = 0; n < PORTS; n++) begin : g_port
@@ -197,14 +208,14 @@ module dione_lp_tb;
     logic [WORD_W-1:0] return_data;
     logic [3:0] return_valid;
 
-    assign rx_data[n] = lanes_probe[n] ? probe_word : channel_data;
+    assign rx_data[n] = lanes_probe[n] ? probe_words[probe_step[n]] : channel_data;
     assign rx_valid[n] = lanes_probe[n] ? 4'hF : lanes_quiet[n] ? 4'h0 : channel_valid & ~lanes_dropped[n];
 
     word_t recent [5];
 
     // The rx edges count from the first that follows the given number of core edges (5 after a
-    // core reset, none after an rx reset), and the pins hold the probe word at the chosen rx
-    // edge alone.
+    // core reset, none after an rx reset), and the pins hold the probe words from the chosen rx
+    // edge on.
     always @(posedge probe_start[n]) begin
       realtime next_rise;
       repeat (probe_core_edges[n]) @(posedge core_clk);
@@ -215,9 +226,12 @@ module dione_lp_tb;
         repeat (probe_rx_edge[n] - 1) @(posedge rx_clk[n]);
         #(LINK_PERIOD / 2.0);
       end
-      lanes_probe[n] = 1'b1;
-      @(posedge rx_clk[n]);
-      #(LINK_PERIOD / 2.0);
+      for (int step = 0; step < 5; step++) begin
+        probe_step[n] = step;
+        lanes_probe[n] = 1'b1;
+        @(posedge rx_clk[n]);
+        #(LINK_PERIOD / 2.0);
+      end
       lanes_probe[n] = 1'b0;
       probe_start[n] = 1'b0;
     end
@@ -248,8 +262,8 @@ module dione_lp_tb;
 
     phy_channel #(.PORT(n), .DIRECTION(TO_UNIT)) to_unit (
       .clk       (rx_clk[n]),
-      .in_data   (partner_data),
-      .in_valid  (partner_valid),
+      .in_data   (link_loop[n] ? tx_data[n ^ 1] : partner_data),
+      .in_valid  (link_loop[n] ? tx_valid[n ^ 1] : partner_valid),
       .out_data  (channel_data),
       .out_valid (channel_valid)
     );
@@ -272,6 +286,9 @@ module dione_lp_tb;
       .tx_fclk    (tx_fclk[n])
     );
 
+    assign rtr_out_credit_valid[n] = model_credit_valid[n] | spare_credit_valid[n];
+    assign rtr_out_credit_vc[n] = model_credit_valid[n] ? model_credit_vc[n] : spare_credit_vc[n];
+
     router_model #(.PORT(n)) router (
       .clk                  (core_clk),
       .core_rst_n           (core_rst_n),
@@ -279,10 +296,10 @@ module dione_lp_tb;
       .send_flit            (rtr_in_flit[n]),
       .send_credit_valid    (rtr_in_credit_valid[n]),
       .send_credit_vc       (rtr_in_credit_vc[n]),
-      .receive_valid        (rtr_out_valid[n]),
+      .receive_valid        (rtr_out_valid[n] & ~router_blind[n]),
       .receive_flit         (rtr_out_flit[n]),
-      .receive_credit_valid (rtr_out_credit_valid[n]),
-      .receive_credit_vc    (rtr_out_credit_vc[n]),
+      .receive_credit_valid (model_credit_valid[n]),
+      .receive_credit_vc    (model_credit_vc[n]),
       .ready                (rtr_ready_in[n]),
       .unit_ready           (rtr_ready_out[n])
     );
@@ -305,6 +322,7 @@ module dione_lp_tb;
   realtime unit_aligned_at [PORTS];      // end of the first unit block with rx_aligned set
   int unaligned_blocks [PORTS];          // unit blocks in a row with rx_aligned clear
   int unaligned_peak [PORTS];
+  int aligned_lost [PORTS];              // unit blocks with rx_aligned clear after one with it set
   realtime echo_pair_at [PORTS];         // end of the second partner block in a row echoing the unit's epoch
   bit unit_epoch [PORTS];                // of the unit's last block with core_reset set
   int echo_blocks_in [PORTS];
@@ -316,6 +334,7 @@ module dione_lp_tb;
     unit_aligned_at[port] = 0.0;
     unaligned_blocks[port] = 0;
     unaligned_peak[port] = 0;
+    aligned_lost[port] = 0;
     echo_pair_at[port] = 0.0;
     echo_blocks_in[port] = 0;
   endfunction
@@ -335,6 +354,7 @@ module dione_lp_tb;
             unaligned_blocks[n] = 0;
           end else begin
             unaligned_blocks[n]++;
+            if (unit_aligned_at[n] != 0.0) aligned_lost[n]++;
             if (unaligned_blocks[n] > unaligned_peak[n]) unaligned_peak[n] = unaligned_blocks[n];
           end
         end
@@ -447,6 +467,8 @@ module dione_lp_tb;
       partner_cfg[p].reset_pause = 0;
       partner_cfg[p].one_bit_epoch = 0;
       partner_cfg[p].answer_hold = 0.0;
+      partner_cfg[p].marked_retrain = 0;
+      partner_cfg[p].marked_odd = 0;
       corrupt_request[p].count = 0;
       reject_request[p] = 0;
       for (int d = 0; d < 2; d++) begin
@@ -604,8 +626,8 @@ module dione_lp_tb;
       s = partner_status[p];
       peak = 0;
       for (int vc = 0; vc < NUM_VC; vc++) if (s.queue_peak[vc] > peak) peak = s.queue_peak[vc];
-      note($sformatf("port %0d partner: %0d frames, %0d training words, %0d bad blocks, %0d CRC and %0d sequence errors",
-                     p, s.frames_received, s.training_words, s.bad_blocks, s.crc_errors, s.seq_errors));
+      note($sformatf("port %0d partner: %0d frames, %0d training words, %0d odd blocks, %0d bad blocks, %0d CRC and %0d sequence errors",
+                     p, s.frames_received, s.training_words, s.odd_blocks, s.bad_blocks, s.crc_errors, s.seq_errors));
       note($sformatf("port %0d partner: %0d nacks, %0d replays (%0d by timer), %0d frames lost, up %0d times, queue peak %0d",
                      p, s.nacks_sent, s.replays_started, s.timer_replays, s.frames_lost, s.link_ups, peak));
       note($sformatf("port %0d router: sent %0d, took %0d, discarded %0d", p, router_status[p].sent,

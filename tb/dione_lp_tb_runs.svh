@@ -77,10 +77,10 @@
     probe_start[port] = 1'b1;
   endfunction
 
-  // One index 0 training word on all four lanes aligns the receiver, so STATUS bit 1 tells
-  // whether the probe word was taken. The lanes stay quiet until it has been read, and then
-  // open on the first word of one of the partner's blocks or frames, so that a receiver
-  // aligned on the probe word sees no frame cut short.
+  // The receiver aligns on a word of index 0 and the four training words after it, so the
+  // probe aligns it only when its first word is taken, and STATUS bit 1 tells which. The lanes
+  // stay quiet until it has been read, and then open on the first word of one of the partner's
+  // blocks or frames, so that a receiver aligned on the probe sees no frame cut short.
   task automatic expect_lane_word(int port, bit taken, string why);
     logic [31:0] value;
     int waited;
@@ -885,8 +885,8 @@
 
     // UNIT CORE RESET IN MID-TRAFFIC, A RING ACCESS WAITING ACROSS IT
     // Partner 0 answers with one block that claims reset_seen too early.
-    // The lanes of ports 1 and 2 carry one training word, at rx edge 1 and at rx edge 2 after
-    // core edge 5 (the first that the unit may take), and are quiet otherwise.
+    // The lanes of ports 1 and 2 carry the probe from rx edge 1 and from rx edge 2 after core
+    // edge 5 (the first that the unit may take), and are quiet otherwise.
     for (int p = 0; p < PORTS; p++) router_cfg[p].credit_check = 1;
     partner_cfg[0].block_fault = 2;
     #0.3;
@@ -1589,8 +1589,8 @@
           lanes_open_at[p] = $realtime;
         end
 
-        // The lanes carry one training word, at rx edge 2 on ports 0 and 2, the first edge
-        // that may take it, and at rx edge 1 on ports 1 and 3.
+        // The lanes carry the probe from rx edge 2 on ports 0 and 2, the first edge that may
+        // take a word, and from rx edge 1 on ports 1 and 3.
         if (side == 0) begin
           lane_word_at(p, 0, 2 - p % 2);
           expect_lane_word(p, p % 2 == 0, "the rx reset");
@@ -1743,7 +1743,7 @@
   // Every channel is 40 words long, so that the partner's training after an rx reset lasts two
   // channel delays beyond the unit's alignment.
   localparam int DROPPED_WORDS = 20;
-  localparam int REALIGN_BLOCKS = 2;
+  localparam int REALIGN_CYCLES = 400;
 
   task automatic rx_reset_alone(int port, bit quiet);
     #0.2;
@@ -1782,11 +1782,12 @@
     for (int p = 0; p < PORTS; p++) expect_port(p, REG_CRC_ERRORS, 0, "CRC_ERRORS");
 
     // FIRST LANE WORD AT THE OTHER EDGE
-    // reset_phy takes the word at rx edge 2 on ports 0 and 2 and ignores it at edge 1 on ports
-    // 1 and 3. Here the edges are swapped, so that every port's receive FIFO restarts on a word
-    // that it takes while its entries still hold frame words from before the reset. Those must
-    // not reach the link layer. Five stale words in a row fail their CRC there unless they
-    // happen to form a whole frame, so each port is reset twice, at another frame phase.
+    // reset_phy starts the probe at rx edge 2 on ports 0 and 2, where its first word is taken,
+    // and at edge 1 on ports 1 and 3, where it is not. Here the edges are swapped, so that every
+    // port's receive FIFO restarts on a word that it takes while its entries still hold frame
+    // words from before the reset. Those must not reach the link layer. Five stale words in a
+    // row fail their CRC there unless they happen to form a whole frame, so each port is reset
+    // twice, at another frame phase.
     for (int round = 0; round < 2; round++)
       for (int p = 0; p < PORTS; p++) begin
         #((2 * round + p) * LINK_PERIOD);
@@ -1801,12 +1802,10 @@
 
     // SKEW CHANGE DURING TRAINING
     // After an rx reset the receiver aligns on the partner's blocks. Once the unit's blocks show
-    // it aligned, lane p of the channel moves one word later, which leaves the lanes misaligned
-    // under a lock. The receiver must drop that lock and lock again within five words, and the
-    // unit forms a block every four, so at most two of its blocks in a row may show rx_aligned
-    // clear. Only that first episode is judged. In a stream of training words without anchors
-    // the new lock can take the wrong block, and the run of bad frames that follows brings a
-    // second one, so CRC_ERRORS is not judged here.
+    // it aligned, lane p of the channel moves one word later, which leaves the lanes misaligned.
+    // An aligned receiver keeps its lanes until the link side asks it to realign, so the mixed
+    // words count as bad frames, and after 16 of them, about 100 words, the receiver must search
+    // again and show rx_aligned clear in the unit's blocks. The link must then come back up.
     for (int p = 0; p < PORTS; p++) begin
       int waited;
       rx_reset_alone(p, 0);
@@ -1815,15 +1814,14 @@
       unaligned_blocks[p] = 0;
       unaligned_peak[p] = 0;
       waited = 0;
-      while (!(unaligned_peak[p] != 0 && unaligned_blocks[p] == 0) && waited < 200) begin
+      while (unaligned_peak[p] == 0 && waited < REALIGN_CYCLES) begin
         wait_core(1);
         waited++;
       end
-      note($sformatf("port %0d: %0d unit blocks in a row with rx_aligned clear after the skew change", p,
-                     unaligned_peak[p]));
-      if (unaligned_peak[p] > REALIGN_BLOCKS)
-        fail($sformatf("port %0d: %0d unit blocks in a row with rx_aligned clear after a skew change of one word",
-                       p, unaligned_peak[p]));
+      if (unaligned_peak[p] == 0)
+        fail($sformatf("port %0d: no unit block with rx_aligned clear within %0d core cycles of a skew change of one word",
+                       p, REALIGN_CYCLES));
+      note($sformatf("port %0d: unit searched again %0d core cycles after the skew change", p, waited));
       wait_links_up($sformatf("after a skew change on port %0d during training", p));
       wait_core(150);
     end
@@ -1927,3 +1925,4 @@
       expect_port(p, REG_FLITS_TX, 0, "FLITS_TX after a clear");
     end
   endtask
+
