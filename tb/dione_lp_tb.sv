@@ -697,6 +697,10 @@ module dione_lp_tb;
       "reset_mixed": run_reset_mixed();
       "reset_burst": run_reset_burst();
       "reset_mixed_third": run_reset_mixed_third();
+      "lane_align":  run_lane_align();
+      "training_lookalike": run_training_lookalike();
+      "replay_timeout": run_replay_timeout();
+      "tx_reset_short": run_tx_reset_short();
       default:       fail($sformatf("no run named %s", test_name));
     endcase
     check_frames_whole();

@@ -1926,3 +1926,550 @@
     end
   endtask
 
+  // LANES RELEASED INSIDE A TRAINING STREAM
+  // The channels to the unit are 8 words long, so that a partner's first training word is
+  // known 12 ns before it reaches the pins, and the lanes of ports 0 to 3 are skewed by 0 3 0 3,
+  // 3 0 2 1, 1 0 0 0 and 2 0 3 1 words. The partners stream, the routers send nothing.
+  localparam int ALIGN_LATENCY = 8;
+  localparam int ALIGN_SETTLE = 250;     // core cycles after link up for bad frames to show
+  localparam real ALIGN_MARK = 30.0;     // ns after a release when the unit's blocks show its new state
+
+  int align_nacks [PORTS];
+  int align_trials;
+
+  // The edge at which the unit's pins take the partner's first training word, on its earliest lane.
+  function automatic realtime training_arrival(int port);
+    int skew;
+    skew = NUM_LANES;
+    foreach (channel_cfg[TO_UNIT][port].skew[lane])
+      if (channel_cfg[TO_UNIT][port].skew[lane] < skew) skew = channel_cfg[TO_UNIT][port].skew[lane];
+    return partner_status[port].training_sent_at + (channel_cfg[TO_UNIT][port].latency + skew + 2) * LINK_PERIOD;
+  endfunction
+
+  task automatic wait_until(realtime when, string why);
+    if (when < $realtime) fail($sformatf("%s is due at %0.3f ns, before now", why, when));
+    else #(when - $realtime);
+  endtask
+
+  // A reset pin that moves on a clock edge races the flops that sample it, so a release time
+  // that falls within 0.1 ns of an rx edge of the port moves 0.2 ns later.
+  function automatic realtime clear_of_rx_edge(int port, realtime when);
+    real phase;
+    phase = (when - rx_rise[port]) - LINK_PERIOD * $floor((when - rx_rise[port]) / LINK_PERIOD);
+    return phase < 0.1 || phase > LINK_PERIOD - 0.1 ? when + 0.2 : when;
+  endfunction
+
+  function automatic void start_align_trial();
+    for (int p = 0; p < PORTS; p++) align_nacks[p] = partner_status[p].nacks_received;
+    align_trials++;
+  endfunction
+
+  function automatic void expect_trainings_judged(string why);
+    for (int p = 0; p < PORTS; p++) begin
+      note($sformatf("partner %0d judged %0d trainings of the unit and %0d first frames after them %s", p,
+                     partner_status[p].trainings_judged, partner_status[p].first_frames_idle, why));
+      if (partner_status[p].trainings_judged == 0 || partner_status[p].first_frames_idle == 0)
+        fail($sformatf("partner %0d judged no training of the unit or no first frame after one %s", p, why));
+    end
+  endfunction
+
+  // A receiver that locked its lanes a block apart lets the link come up and then fails every
+  // frame. The unit nacks the first of them, and after 16 its blocks show rx_aligned clear.
+  task automatic end_align_trial(string why);
+    int training [PORTS];
+    wait_links_up(why);
+    for (int p = 0; p < PORTS; p++) training[p] = partner_status[p].training_in_data;
+    wait_core(ALIGN_SETTLE);
+    for (int p = 0; p < PORTS; p++) begin
+      if (partner_status[p].nacks_received != align_nacks[p])
+        fail($sformatf("port %0d nacked %0d frames of its partner %s", p,
+                       partner_status[p].nacks_received - align_nacks[p], why));
+      if (aligned_lost[p] != 0)
+        fail($sformatf("port %0d announced rx_aligned and then searched again %s", p, why));
+      if (partner_status[p].training_in_data != training[p])
+        fail($sformatf("port %0d trained again after its link came up %s", p, why));
+    end
+  endtask
+
+  task automatic expect_no_crc_errors(string why);
+    for (int p = 0; p < PORTS; p++) begin
+      logic [31:0] value;
+      read_port(p, REG_CRC_ERRORS, value);
+      if (value !== 0) fail($sformatf("port %0d CRC_ERRORS reads %0d %s", p, value, why));
+    end
+  endtask
+
+  // A second reset of the core, or an rx reset of each port, two core cycles long and released
+  // at the given offset from the first training word that a partner sends after the unit's
+  // first core reset. The core reset is timed on partner 0's training, each rx reset on its
+  // own partner's.
+  task automatic release_rx_at(int port, realtime sent, real offset);
+    realtime release_at;
+    `WAIT_CORE_UNTIL(partner_status[port].training_sent_at != sent,
+                     $sformatf("for partner %0d to start training", port))
+    release_at = clear_of_rx_edge(port, training_arrival(port) + offset);
+    wait_until(release_at - 2 * core_period, $sformatf("the rx reset of port %0d", port));
+    rx_rst_n[port] = 1'b0;
+    #(2 * core_period);
+    rx_rst_n[port] = 1'b1;
+    #(ALIGN_MARK);
+    mark_link(port);
+  endtask
+
+  task automatic align_trial_reset(bit rx_side, real offset);
+    realtime sent [PORTS];
+    string why;
+    why = $sformatf("after %s released %0.1f ns from the first training word", rx_side ? "rx resets" : "a second core reset",
+                    offset);
+    start_align_trial();
+    for (int p = 0; p < PORTS; p++) sent[p] = partner_status[p].training_sent_at;
+    pulse_core_reset(20.0);
+    if (rx_side) begin
+      fork
+        release_rx_at(0, sent[0], offset);
+        release_rx_at(1, sent[1], offset);
+        release_rx_at(2, sent[2], offset);
+        release_rx_at(3, sent[3], offset);
+      join
+    end else begin
+      realtime release_at;
+      `WAIT_CORE_UNTIL(partner_status[0].training_sent_at != sent[0], "for partner 0 to start training")
+      release_at = training_arrival(0) + offset;
+      wait_until(release_at - 3 * core_period, "the second core reset");
+      @(posedge core_clk);
+      #0.3;
+      core_rst_n = 1'b0;
+      unit_core_reset($realtime);
+      #(2 * core_period);
+      core_rst_n = 1'b1;
+      #(ALIGN_MARK);
+      for (int p = 0; p < PORTS; p++) mark_link(p);
+    end
+    end_align_trial(why);
+  endtask
+
+  // Power-up: the partners train from before the core reset ends, and the PHY resets follow
+  // it by the given delay.
+  task automatic align_trial_power(real delay, bit first);
+    string why;
+    why = $sformatf("after PHY resets released %0.0f ns after the core reset", delay);
+    start_align_trial();
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b0;
+    unit_core_reset($realtime);
+    rx_rst_n = '0;
+    tx_rst_n = '0;
+    for (int p = 0; p < PORTS; p++) partner_cfg[p].hold_reset = 1;
+    #20;
+
+    // The channels change while both ends are held in reset.
+    if (first) begin
+      int skews [PORTS][NUM_LANES] = '{'{0, 3, 0, 3}, '{3, 0, 2, 1}, '{1, 0, 0, 0}, '{2, 0, 3, 1}};
+      for (int p = 0; p < PORTS; p++) begin
+        channel_cfg[TO_UNIT][p].latency = ALIGN_LATENCY;
+        for (int lane = 0; lane < NUM_LANES; lane++) channel_cfg[TO_UNIT][p].skew[lane] = skews[p][lane];
+      end
+    end
+    for (int p = 0; p < PORTS; p++) partner_cfg[p].hold_reset = 0;
+    #30;
+    core_rst_n = 1'b1;
+    #(delay);
+    @(posedge rx_clk[0]);
+    #0.3;
+    rx_rst_n = '1;
+    tx_rst_n = '1;
+    #(ALIGN_MARK);
+    for (int p = 0; p < PORTS; p++) mark_link(p);
+    end_align_trial(why);
+  endtask
+
+  // Case B: the rx reset ends while the partner's marked control word is on its way, so that
+  // the receiver takes the given number of words before it, and the partner trains from the
+  // next word. A released receiver takes its first word at rx edge 2.
+  task automatic align_trial_marked(int port, int lead, bit odd);
+    realtime built;
+    realtime arrival;
+    realtime release_at;
+    partner_cfg[port].marked_odd = odd;
+    built = partner_status[port].marked_built_at;
+    partner_cfg[port].marked_retrain = 1;
+    `WAIT_CORE_UNTIL(partner_status[port].marked_built_at != built,
+                     $sformatf("for partner %0d to send its marked control word", port))
+    arrival = partner_status[port].marked_built_at + (4 + channel_cfg[TO_UNIT][port].latency + 2) * LINK_PERIOD;
+    release_at = arrival - (lead + 2) * LINK_PERIOD + 0.1;
+    wait_until(release_at - 2 * core_period, $sformatf("the rx reset of port %0d", port));
+    rx_rst_n[port] = 1'b0;
+    #(2 * core_period);
+    rx_rst_n[port] = 1'b1;
+    #(ALIGN_MARK);
+    mark_link(port);
+  endtask
+
+  task automatic run_lane_align();
+    traffic(4'b1111, 0);
+
+    // CASE A AT POWER-UP
+    for (int trial = 0; trial < 10; trial++)
+      align_trial_power(50.0 + 20.0 * trial, trial == 0);
+    expect_no_crc_errors("after the power-up trials");
+
+    // CASE A, A SECOND CORE RESET OR RX RESETS
+    for (int side = 0; side < 2; side++) begin
+      for (int p = 0; p < PORTS; p++) clear_port_counter(p, REG_CRC_ERRORS);
+      for (int trial = 0; trial < 11; trial++) align_trial_reset(side, -5.0 + 5.0 * trial);
+      expect_no_crc_errors(side ? "after the rx reset trials" : "after the core reset trials");
+    end
+
+    // CASE B, NO SKEW
+    // The skew is taken out while every receiver is in its rx reset. Each round puts one rx
+    // reset on every port, 0 to 9 words ahead of the marked word.
+    rx_rst_n = '0;
+    for (int p = 0; p < PORTS; p++)
+      for (int lane = 0; lane < NUM_LANES; lane++) channel_cfg[TO_UNIT][p].skew[lane] = 0;
+    #20;
+    rx_rst_n = '1;
+    wait_links_up("after the skew was taken out");
+    wait_core(200);
+    for (int p = 0; p < PORTS; p++) clear_port_counter(p, REG_CRC_ERRORS);
+    for (int round = 0; round < 16; round++) begin
+      start_align_trial();
+      fork
+        align_trial_marked(0, round % 10, round % 2);
+        align_trial_marked(1, (round + 3) % 10, round % 2);
+        align_trial_marked(2, (round + 6) % 10, (round + 1) % 2);
+        align_trial_marked(3, (round + 9) % 10, (round + 1) % 2);
+      join
+      end_align_trial($sformatf("after rx resets ahead of a marked control word, round %0d", round));
+    end
+    expect_no_crc_errors("after the marked control words");
+    note($sformatf("%0d lane alignment trials", align_trials));
+    expect_trainings_judged("in the lane alignment trials");
+    drain("after the lane alignment trials");
+  endtask
+
+  // FLITS THAT LOOK LIKE TRAINING WORDS, UNIT TO UNIT
+  // Ports 0 and 1 are joined: each one's lanes take the other's transmit words, and their
+  // partners are held in reset. Router 0 sends three-flit packets to output 2 and router 1 to
+  // output 3, each with a middle flit whose payload carries the marker and one index in every
+  // lane, and the lane number, its complement or zero in bits [17:16]. Routers 2 and 3 are
+  // blind, and the run takes their flits in order and returns their credits. Packets go one at
+  // a time, spaced so that the marked flits meet every slot of the frame, and neither port may
+  // send a training block once the two are up.
+  localparam int LOOK_PATTERNS = 10;
+  localparam int LOOK_TRIALS = 40;
+  localparam int LOOK_DELIVERY = 400;    // core cycles for a packet to reach its output
+
+  flit_t look_expected [PORTS][$];
+  bit look_slots [PORTS][4];            // slots of port p's frames that carried a marked flit
+  realtime look_up_at [PORTS];
+  bit look_watch;
+  int look_delivered [PORTS];
+
+  function automatic logic [PAYLOAD_W-1:0] look_payload(int pattern, int serial);
+    logic [PAYLOAD_W-1:0] payload;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      logic [1:0] number;
+      number = pattern < 4 ? 2'(lane) : pattern < 8 ? 2'(3 - lane) : 2'd0;
+      payload[32*lane +: 32] = {TRAIN_MARK, 2'(pattern % 4), number, 16'(serial * 4 + lane)};
+    end
+    if (pattern == 8) payload = {4{32'hA5C0_0000}};
+    return payload;
+  endfunction
+
+  function automatic void router_push(int port, flit_t flit);
+    case (port)
+      0: g_port[0].router.source[flit_vc(flit)].push_back(flit);
+      1: g_port[1].router.source[flit_vc(flit)].push_back(flit);
+      2: g_port[2].router.source[flit_vc(flit)].push_back(flit);
+      default: g_port[3].router.source[flit_vc(flit)].push_back(flit);
+    endcase
+  endfunction
+
+  // BLIND OUTPUT
+  // A spare credit counts at an edge where the model drove none, and each flit taken is
+  // answered with one.
+  task automatic serve_blind_output(int port);
+    int owed [1 << VC_W];
+    for (int vc = 0; vc < (1 << VC_W); vc++) owed[vc] = 0;
+    while (look_watch) begin
+      bit any;
+      @(posedge core_clk);
+      if (spare_credit_valid[port] === 1'b1 && model_credit_valid[port] !== 1'b1) owed[spare_credit_vc[port]]--;
+      if (rtr_out_valid[port] === 1'b1) begin
+        flit_t flit;
+        flit = rtr_out_flit[port];
+        owed[flit_vc(flit)]++;
+        if (look_expected[port].size() == 0) begin
+          fail($sformatf("output %0d: flit %h with none outstanding", port, flit));
+        end else begin
+          if (flit !== look_expected[port][0])
+            fail($sformatf("output %0d: flit %h, expected %h", port, flit, look_expected[port][0]));
+          void'(look_expected[port].pop_front());
+          look_delivered[port]++;
+        end
+      end
+      any = 0;
+      for (int vc = 0; vc < NUM_VC; vc++)
+        if (owed[vc] > 0 && !any) begin
+          any = 1;
+          spare_credit_vc[port] <= VC_W'(vc);
+        end
+      spare_credit_valid[port] <= any;
+    end
+    spare_credit_valid[port] <= 1'b0;
+  endtask
+
+  // TRANSMIT PINS OF A JOINED PORT
+  // Frame positions count from the first word after training. A training block, or a marked
+  // word in the place of a control word, shows that the port trained again.
+  task automatic watch_joined_port(int port);
+    bit framing;
+    int position;
+    int step;
+    framing = 0;
+    position = 0;
+    step = 0;
+    while (look_watch) begin
+      word_t word;
+      @(negedge tx_clk[port]);
+      if (tx_valid[port] !== 4'hF) continue;
+      word = tx_data[port];
+      if (!framing) begin
+        if (training_word(word)) continue;
+        framing = 1;
+        look_up_at[port] = $realtime;
+      end
+      if (marked_word(word)) begin
+        if (training_index(word) == 0) step = 1;
+        else if (training_index(word) == step && step != 0) step++;
+        else step = 0;
+        if (position == 4 || step == 4)
+          fail($sformatf("port %0d trained again %0.1f ns after its link with port %0d came up (word %h at frame position %0d)",
+                         port, $realtime - look_up_at[port], port ^ 1, word, position));
+        else
+          look_slots[port][position] = 1;
+      end else begin
+        step = 0;
+      end
+      position = (position + 1) % 5;
+    end
+  endtask
+
+  // One direction of the joined link, from a router to an output.
+  task automatic send_lookalikes(int from, int to);
+    int trial;
+    bit covered;
+    covered = 0;
+    for (trial = 0; trial < LOOK_TRIALS && (trial < 2 * LOOK_PATTERNS || !covered); trial++) begin
+      int vc;
+      int pattern;
+      flit_t flits [3];
+      vc = trial % NUM_VC;
+      pattern = trial % LOOK_PATTERNS;
+      for (int i = 0; i < 3; i++)
+        flits[i] = make_flit(FROM_ROUTER, from, vc, to, 1000 + trial, 3 * trial + i, i == 0, i == 2);
+      flits[1][PAYLOAD_W-1:0] = look_payload(pattern, trial);
+      for (int i = 0; i < 3; i++) begin
+        look_expected[to].push_back(flits[i]);
+        router_push(from, flits[i]);
+      end
+      for (int waited = 0; waited < LOOK_DELIVERY && look_expected[to].size() != 0; waited++) wait_core(1);
+      if (look_expected[to].size() != 0) begin
+        fail($sformatf("output %0d: packet %0d of router %0d, pattern %0d, not delivered in %0d core cycles", to, trial,
+                       from, pattern, LOOK_DELIVERY));
+        return;
+      end
+      wait_core(1 + (5 * trial + 3 * from) % 11);
+      covered = look_slots[from][0] && look_slots[from][1] && look_slots[from][2] && look_slots[from][3];
+    end
+    note($sformatf("router %0d to output %0d: %0d packets, marked flits in slots %0b%0b%0b%0b", from, to, trial,
+                   look_slots[from][3], look_slots[from][2], look_slots[from][1], look_slots[from][0]));
+    if (!covered) fail($sformatf("marked flits from router %0d never met every slot of port %0d's frames", from, from));
+  endtask
+
+  task automatic run_training_lookalike();
+    look_watch = 1;
+    #0.3;
+    core_rst_n = 1'b0;
+    unit_core_reset($realtime);
+    partner_cfg[0].hold_reset = 1;
+    partner_cfg[1].hold_reset = 1;
+    link_loop[1:0] = 2'b11;
+    router_blind[3:2] = 2'b11;
+    stream_blocked[DOWN + 0] = 1;
+    stream_blocked[DOWN + 1] = 1;
+    #40;
+    fork
+      serve_blind_output(2);
+      serve_blind_output(3);
+      watch_joined_port(0);
+      watch_joined_port(1);
+    join_none
+    core_rst_n = 1'b1;
+    `WAIT_CORE_UNTIL(look_up_at[0] != 0.0 && look_up_at[1] != 0.0, "for the joined ports 0 and 1 to come up")
+    wait_core(100);
+    fork
+      send_lookalikes(0, 2);
+      send_lookalikes(1, 3);
+    join
+    wait_core(200);
+    for (int p = 0; p < 2; p++) begin
+      logic [31:0] value;
+      read_port(p, REG_CRC_ERRORS, value);
+      if (value !== 0) fail($sformatf("port %0d CRC_ERRORS reads %0d on the joined link", p, value));
+    end
+    note($sformatf("outputs 2 and 3 took %0d and %0d flits", look_delivered[2], look_delivered[3]));
+    look_watch = 0;
+    wait fork;
+  endtask
+
+  // A LOWERED REPLAY TIMEOUT
+  // Router 0 streams on link 0 while partner 0 freezes its acks, so the window fills and the
+  // replay timer runs from the last ack that moved. CONTROL holds 0xFFFF until the timer has
+  // counted about 3,400 cycles, and then takes a limit of 300 to 1,000. The timer is past the
+  // new limit, so a replay from the frozen ack must reach partner 0 within REPLAY_REACH of the
+  // write's response, and the next one a limit later. The last trial writes 1,000 after 200
+  // cycles, where the timer must count on to the new limit.
+  localparam real REPLAY_REACH = 60.0;   // ns from the response to the replayed frame's control word
+  localparam real REPLAY_SPREAD = 10.0;  // ns that two replays may stray from the limit
+
+  task automatic replay_trial(int limit, int cycles);
+    realtime frozen;
+    realtime issued;
+    realtime answered;
+    realtime first;
+    int replays;
+    string why;
+    why = $sformatf("after CONTROL = %0d was written %0d cycles after the acks stopped", limit, cycles);
+    write_port(0, REG_CONTROL, 16'hFFFF);
+    traffic(0, 4'b0001);
+    wait_core(200);
+    replays = partner_status[0].frozen_replays;
+    partner_cfg[0].ack_freeze = 1;
+    frozen = $realtime;
+    wait_core(cycles);
+    if (partner_status[0].frozen_replays != replays) fail($sformatf("port 0 replayed before CONTROL was written %s", why));
+    issued = $realtime;
+    write_port(0, REG_CONTROL, limit);
+    answered = $realtime;
+
+    // FIRST REPLAY
+    if (cycles >= limit) begin
+      while (partner_status[0].frozen_replays == replays && $realtime < answered + REPLAY_REACH) wait_core(1);
+      if (partner_status[0].frozen_replays == replays)
+        fail($sformatf("port 0: no replay within %0.0f ns %s", REPLAY_REACH, why));
+    end else begin
+      while (partner_status[0].frozen_replays == replays
+             && $realtime < frozen + limit * core_period + 2 * REPLAY_REACH)
+        wait_core(1);
+      if (partner_status[0].frozen_replays == replays)
+        fail($sformatf("port 0: no replay within %0.0f ns of the new limit %s", 2 * REPLAY_REACH, why));
+      if ($realtime < frozen + limit * core_period - REPLAY_SPREAD)
+        fail($sformatf("port 0 replayed %0.1f ns after the acks stopped %s, before the new limit", $realtime - frozen, why));
+    end
+    first = partner_status[0].last_frozen_replay;
+    note($sformatf("port 0 replayed %0.1f ns after the write was issued and %0.1f ns after its response, %s",
+                   first - issued, first - answered, why));
+
+    // THE NEXT REPLAY A LIMIT LATER
+    replays = partner_status[0].frozen_replays;
+    while (partner_status[0].frozen_replays == replays && $realtime < first + limit * core_period + REPLAY_REACH)
+      wait_core(1);
+    if (partner_status[0].frozen_replays == replays) begin
+      fail($sformatf("port 0: no second replay %s", why));
+    end else begin
+      real spacing;
+      spacing = partner_status[0].last_frozen_replay - first;
+      if (spacing < limit * core_period - REPLAY_SPREAD || spacing > limit * core_period + REPLAY_SPREAD)
+        fail($sformatf("port 0: replays %0.1f ns apart %s, not %0d core cycles", spacing, why, limit));
+    end
+    partner_cfg[0].ack_freeze = 0;
+    traffic(0, 0);
+    wait_core(300);
+  endtask
+
+  task automatic run_replay_timeout();
+    int limits [5] = '{300, 1000, 500, 750, 1000};
+    int cycles [5] = '{3400, 3300, 3500, 3450, 200};
+    for (int trial = 0; trial < 5; trial++) replay_trial(limits[trial], cycles[trial]);
+    write_port(0, REG_CONTROL, REPLAY_TIMEOUT_RESET);
+    drain("after the replay timeouts");
+    expect_port_range(0, REG_TIMER_REPLAYS, 10, 16'hFFFF, "TIMER_REPLAYS");
+  endtask
+
+  // SHORT TX RESETS
+  // Each port's tx reset is held 1.30 to 1.80 ns, from 0 to 1.3 ns after a tx_clk edge, 84
+  // times in a pass. From the second tx edge of the reset on, the first valid word on the lanes
+  // must be the training word of index 0 of an even block. In the first pass the routers send
+  // nothing and the partners pause from 20 ns before each reset to 30 ns after it, so that the
+  // pass judges what the reset alone decides: no flit waits and no control word of the partner
+  // meets the unit's restart. In the second pass the routers and partners stream.
+  localparam int SHORT_RESETS = 84;
+
+  task automatic first_word_after_reset(int port, string why);
+    repeat (2) @(posedge tx_clk[port]);
+    for (int edges = 0; edges < 200; edges++) begin
+      @(negedge tx_clk[port]);
+      if (tx_valid[port] === 4'hF) begin
+        word_t word;
+        word = tx_data[port];
+        if (!marked_word(word) || training_index(word) != 0 || training_parity(word) != 0)
+          fail($sformatf("port %0d: first word %0d tx edges after %s is %h, not the training word of index 0",
+                         port, edges + 2, why, word));
+        return;
+      end
+    end
+    fail($sformatf("port %0d: no word in 200 tx edges after %s", port, why));
+  endtask
+
+  task automatic short_tx_resets(int port, bit quiet);
+    for (int trial = 0; trial < SHORT_RESETS; trial++) begin
+      real hold;
+      real offset;
+      string why;
+      hold = 1.30 + 0.10 * (trial % 6);
+      offset = 0.10 * ((trial / 6 + 5 * port) % 14);
+      why = $sformatf("a tx reset of %0.2f ns from %0.2f ns after a tx edge", hold, offset);
+      `WAIT_CORE_UNTIL(partner_status[port].up, $sformatf("for port %0d to come up before %s", port, why))
+      wait_core(10 + (7 * trial + 13 * port) % 23);
+      if (quiet) begin
+        partner_cfg[port].silent = 1;
+        #20;
+      end
+      @(posedge tx_clk[port]);
+      #(offset);
+      fork
+        begin
+          tx_rst_n[port] = 1'b0;
+          #(hold);
+          tx_rst_n[port] = 1'b1;
+          if (quiet) begin
+            #30;
+            partner_cfg[port].silent = 0;
+          end
+        end
+        begin
+          first_word_after_reset(port, why);
+          mark_link(port);
+        end
+      join
+      `WAIT_CORE_UNTIL(unit_frame_at[port] != 0.0, $sformatf("for port %0d to send frames %s", port, why))
+    end
+  endtask
+
+  task automatic run_tx_reset_short();
+    for (int pass = 0; pass < 2; pass++) begin
+      traffic(pass ? 4'b1111 : 4'b0000, pass ? 4'b1111 : 4'b0000);
+      fork
+        short_tx_resets(0, !pass);
+        short_tx_resets(1, !pass);
+        short_tx_resets(2, !pass);
+        short_tx_resets(3, !pass);
+      join
+      wait_links_up($sformatf("after the short tx resets of pass %0d", pass + 1));
+      drain($sformatf("after the short tx resets of pass %0d", pass + 1));
+    end
+    for (int p = 0; p < PORTS; p++) expect_port(p, REG_CRC_ERRORS, 0, "CRC_ERRORS");
+    expect_trainings_judged("in the short tx resets");
+  endtask
