@@ -23,4 +23,5 @@ files = ["tb/dione_tb_pkg.sv", "tb/phy_channel.sv", "tb/link_partner.sv",
 inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=reset_third", "+test=reset_epoch", "+test=reset_mixed", "+test=reset_burst", "+test=lane_faults",
-	"+test=reset_counts", "+test=router_drop", "+test=credit_restart", "+test=cut_packet_reset", "+test=vc_reserve_reset"]
+	"+test=reset_counts", "+test=router_drop", "+test=credit_restart", "+test=cut_packet_reset", "+test=vc_reserve_reset",
+	"+test=lane_align", "+test=training_lookalike", "+test=replay_timeout", "+test=tx_reset_short"]
