@@ -135,12 +135,13 @@ Checks
   falls before then, which in the runs happens only in reset_third.
 - The first lane word after a core reset or an rx reset is taken at rx edge 2
   of the same table, counted after core edge 5 for a core reset, and the word
-  at rx edge 1 is ignored. The bench holds a port's lanes quiet and puts one
-  training word, index 0 on every lane, on them for that one edge. Such a word
-  aligns the receiver by itself, so STATUS bit 1 must read 1 after a word at
-  edge 2 and 0 after a word at edge 1. The lanes then open on the first word
-  of a block or frame of the partner, so that a receiver aligned on the probe
-  word sees no frame cut short. A port whose rx edge falls in the time step of
+  at rx edge 1 is ignored. The bench holds a port's lanes quiet and puts five
+  training words on them from that edge, an even block and the next index 0
+  word. The receiver aligns on an index 0 word and the four after it, so the
+  probe aligns it only when its first word is taken, and STATUS bit 1 must
+  read 1 after a probe from edge 2 and 0 after one from edge 1. The lanes then
+  open on the first word of a block or frame of the partner, so that a
+  receiver aligned on the probe sees no frame cut short. A port whose rx edge falls in the time step of
   core edge 5 would leave the count undecided and fails the run.
 - Control outputs are never unknown once the reset has acted.
 - Each injection into a VC queue armed under a stream gives exactly one
@@ -1079,8 +1080,7 @@ Open items
 Release 1.1
 ===========
 
-Release 1.1 changes the testbench with the RTL, in the patch that make applies
-to a copy of the frozen tree (``eco/release_1_1.patch``). The partner model
+Release 1.1 changed the testbench with the RTL. The partner model
 follows the rule of "Dione-LP design specification", section Repeated core
 resets: an eight-bit epoch in payload bits 3 and 118 to 112, the echo in bits 4
 and 126 to 120, and the wide-epoch bit 5. Each partner's epoch starts at 252
@@ -1312,27 +1312,20 @@ New checks and runs
      - Not one of the regular runs. Every link streams both ways for 115,000 core cycles, after which FLITS_TX and FLITS_RX of every port must read 0xFFFF twice, 500 cycles apart, and FLITS_TX 0 after a clear.
      - release mutant check
 
-Two facts from the RTL decide how these runs are built. A relock in an
-unbroken stream of training words has no anchors, and when the misaligned lane
-holds its duplicated index 0 word the new lock takes the wrong block. The run
-of bad frames that follows drops it again, as ``lp_rx_lane`` intends, so
-lane_faults judges only the first realignment after the skew change and does
-not read CRC_ERRORS after it. And a lane that runs ahead of the others by less
-than its deskew buffer passes words that mix lanes until that run of bad
-frames, so only a lane beyond the buffer is held to CRC_ERRORS 0.
+An aligned receiver does not act on its lanes' content, so a lane that runs
+ahead of the others by less than its deskew buffer passes words that mix lanes
+until the link side has seen 16 bad frames and asks for a new search. Only a
+lane beyond the buffer is therefore held to CRC_ERRORS 0, and after the skew
+change lane_faults does not read CRC_ERRORS.
 
-Realignment bound
-~~~~~~~~~~~~~~~~~
+Realignment after a skew change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After the skew change the misaligned heads unlock the lanes at the next edge.
-Each lane then drops words until it holds an index 0 word, which takes at most
-three words, and one more for the lane that moved. The lock and the aligned
-register follow, so the aligned level is low for at most five words. With the
-synchronizer into ``core_clk`` that is under 8.5 ns, and the unit forms a block
-every four words (5.12 ns) at its transmit FIFO's normal fill, so at most two
-blocks in a row can carry rx_aligned clear. In lane_faults the ports show 0 or
-1 with seeds 1 to 6, and mutant 90 shows 3 or 4 on every port, because its
-lanes stall until a deskew buffer overflows.
+After the skew change the mixed words count as bad frames, 16 frames of five
+words (about 102 ns), then the realign request crosses into ``rx_clk`` and the
+lanes search. lane_faults asks for a unit block with rx_aligned clear within
+400 core cycles and for the link to come back up. The ports showed it 144 and
+145 core cycles after the change at NUM_VC 2 and 6.
 
 reset_counts aim
 ~~~~~~~~~~~~~~~~
@@ -1382,7 +1375,11 @@ shorter reset it must be counted from the start of the reset instead.
      - 3
      -
      - "Dione-LP interface", section PHY ports
-   * - one block skipped after an anchor mismatch
+   * - one block dropped on a parity mismatch
+     - 4
+     -
+     - ``lp_rx_lane``
+   * - the four words that confirm the alignment
      - 4
      -
      - ``lp_rx_lane``
@@ -1411,9 +1408,9 @@ shorter reset it must be counted from the start of the reset instead.
      -
      -
    * - end of that block at the pins
-     - 34
+     - 38
      - 6
-     - 49.2 ns
+     - 54.3 ns
    * - unit: second aligned block, then its first frame word
      - 5
      -
@@ -1423,9 +1420,11 @@ shorter reset it must be counted from the start of the reset instead.
      -
      - 11 words with the runs' channels
 
-The bound is 34 words and 6 core cycles plus the larger of the last two rows:
-63.2 ns with channels of 2 words and no skew, as in reset_phy, and 160.5 ns
-with the 40-word channels of lane_faults. A link up on a control word, as on
+The bound is 38 words and 6 core cycles plus the larger of the last two rows:
+68.4 ns with channels of 2 words and no skew, as in reset_phy, and 165.6 ns
+with the 40-word channels of lane_faults. The four words that confirm the
+alignment came with release 1.2. The bench still holds the runs to the 34
+words of release 1.1 (63.2 and 160.5 ns), which they meet. A link up on a control word, as on
 ports 0 and 2 where the receiver aligned on the lane word before the lanes
 opened, needs the control word, the receive path and the same transmit path,
 which is shorter.
@@ -1444,38 +1443,39 @@ figures.
      - 6
      - bound
    * - port 0, lane word at rx edge 2 (taken)
-     - 27.0
-     - 27.0
-     - 27.0
+     - 28.3
+     - 28.3
+     - 28.3
      - 63.2
    * - port 1, lane word at rx edge 1 (ignored)
-     - 31.4
-     - 31.4
-     - 31.4
+     - 43.7
+     - 43.7
+     - 43.7
      - 63.2
    * - port 2, lane word at rx edge 2 (taken)
-     - 27.0
-     - 27.0
-     - 27.0
+     - 28.3
+     - 28.3
+     - 28.3
      - 63.2
    * - port 3, lane word at rx edge 1 (ignored)
-     - 31.4
-     - 31.4
-     - 31.4
+     - 43.7
+     - 43.7
+     - 43.7
      - 63.2
    * - port 3 with its queue full, no lane word
-     - 33.2
-     - 33.2
-     - 34.5
+     - 40.4
+     - 40.4
+     - 40.4
      - 63.2
 
-On port 1 the unit's first aligned block ended at its pins 21.9 ns after the
-lanes opened (49.2 in the bound), its frames started at 28.3 and the partner's
-at 31.4. In lane_faults, with channels of 40 words, the link came up 36.5 to
-41.6 ns after the lanes opened where the lane word was taken and 128.6 ns
-where it was not, against 160.5 ns, at all three sizes.
+On port 1 the unit's first aligned block ended at its pins 32.2 ns after the
+lanes opened, its frames started at 43.7 and the partner's at 41.6. In
+lane_faults, with channels of 40 words, the link came up 34.7 to 41.6 ns after
+the lanes opened where the lane word was taken and 138.9 ns where it was not,
+against 160.5 ns, at NUM_VC 2 and 6. These figures are from the RTL of release
+1.2 with seed 1.
 
-The bound takes every step at its worst, so it stands about 30 ns clear of the
+The bound takes every step at its worst, so it stands about 20 ns clear of the
 runs. A mutant that delays link up by a block or two still meets it.
 
 The check was seen to fail on bad input, in a scratch copy of the testbench:
@@ -1602,6 +1602,94 @@ Open items
 - reset_counts aims at the load by the depth of the receive path, measured in
   a scratch copy. A change of that depth by more than a cycle moves the window
   away, and the run would then pass without testing it.
-- The realignment bound of two blocks holds mutant 90 to a margin of one block.
-- The link-up bound is loose (about 30 ns of margin) and does not see a delay
+- The link-up bound is loose (about 20 ns of margin) and does not see a delay
   of one or two blocks.
+
+Release 1.2
+===========
+
+Release 1.2 repairs eight defects of release 1.1 that tests at the ports found.
+Each has a run of its own, which fails on release 1.1's RTL (commit 4748054)
+and passes on release 1.2's. The partner and router models changed with them.
+
+- The partner follows the training rules of release 1.2: even and odd blocks,
+  two whole blocks at least in every training, an idle first frame after it,
+  and training taken in data mode only in the place of a control word. It
+  fails a unit that goes up after fewer than two whole blocks or whose first
+  frame after training has a valid slot. As a release 1.0 unit (the
+  reset_mixed runs) it keeps that release's rules.
+- The router model checks every flit and credit from the unit against
+  ``link_up_R`` in its own cycle at the pins, with no grace period after a
+  fall. A flit must come against a credit of the current up period, and the
+  router holds at most 8 credits per VC within one up period.
+- The lane probe is five words long (see Checks), and lane_faults expects a
+  new search after a skew change (see Realignment after a skew change).
+- A port's lanes can take port n^1's transmit words, so that two ports of the
+  unit form a link, and a router model can stand aside while a run takes the
+  flits and returns the credits itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - run
+     - traffic and checks
+     - first failure on release 1.1's RTL
+   * - lane_align
+     - 48 trials on channels of 8 words with lanes skewed 0 3 0 3, 3 0 2 1, 1 0 0 0 and 2 0 3 1 words. Receivers released from 5 ns before to 45 ns after the partner's first training word, by a second core reset, by an rx reset of two core cycles, and at power-up by PHY resets 50 to 230 ns after the core reset. Then an rx reset during a frame whose control word carries 12'hA5C and index 0 in lane 0, with training right after it. No nack and CRC_ERRORS 0.
+     - port 0 nacked 1 frames of its partner after PHY resets released 50 ns after the core reset
+   * - training_lookalike
+     - Ports 0 and 1, and 2 and 3, form links. 20 packets each way whose flits carry 12'hA5C, an index and the lane number in every lane, in every slot. Every flit delivered in order, no retraining.
+     - port 0 trained again 247.0 ns after its link with port 1 came up (word a5cfb80b... at frame position 3)
+   * - replay_timeout
+     - CONTROL = 0xFFFF, frames outstanding, the partner's acks stop, and 3,400 cycles later CONTROL is written with 300 to 1,000 (five trials). A replay must follow within 60 ns of the write's response.
+     - port 0: no replay within 60 ns after CONTROL = 300 was written 3400 cycles after the acks stopped
+   * - tx_reset_short
+     - 84 tx resets of 1.30 to 1.80 ns, from 0 to 1.3 ns after a ``pN_tx_clk`` edge, on each port, in two passes, the first with the partner paused around each reset. The first valid word after each must be the training word of index 0, and CRC_ERRORS reads 0.
+     - port 3: first word 10 tx edges after a tx reset of 1.30 ns from 0.20 ns after a tx edge is 00080000...28e12b91, not the training word of index 0
+   * - router_drop
+     - Flits stream to every router output. The router lowers ``rtrR_ready_in`` for d = 1 to 10 cycles. Nothing on ``rtrR_out`` or ``rtrR_in_credit`` while ``link_up_R`` is low, and only flits against credits of the new up period.
+     - router 1: flit from the unit in a cycle in which link_up was low, cycle 1 of the drop
+   * - credit_restart
+     - The router streams into ``rtrR_in`` on all VCs and lowers ``rtrR_ready_in`` for 1 to 7 cycles between packets. At most 8 credits held per VC.
+     - router 0: credit from the unit in a cycle in which link_up was low, cycle 1 of the drop; with that mended alone, 9 credits held on VC 0 in one up period
+   * - cut_packet_reset
+     - 32 trials. The partner stops freeing its queue, the unit takes the first 4 + shared flits of a long packet, the partner takes a core reset and the router then sends the rest and a 3-flit and a 2-flit packet 18 to 49 ns later. Only the cut packet's rest may be lost.
+     - partner 1: stream 1 VC 1 got pkt 3, expected pkt 2 (8 of 32 trials lost the 3-flit packet)
+   * - vc_reserve_reset
+     - The partner holds 4 + shared entries of one VC and frees nothing. The unit's core is reset for 2 to 11 cycles, then the router sends 20 flits on that VC and 20 on another. The 4 reserved flits of the other VC must reach the partner within 2,000 cycles.
+     - partner 0 holds 0 flits of VC 1, not its 4 reserved, 2000 cycles after the links came up after a core reset of 2 cycles
+
+Each run was also seen to pass with only its own repair in a scratch copy of
+the RTL, and credit_restart only with the repairs of both router drops.
+
+Results of release 1.2
+----------------------
+
+The 26 runs of ``make sim`` pass on release 1.2's RTL at NUM_VC 2 and 6, and
+reset_mixed_third fails as listed. The SRAM check derate is a constraint and
+has no run.
+
+Open items of release 1.2
+-------------------------
+
+- The partner counts the unit's odd blocks in its summary (400 and 401 in
+  lane_align) but does not fail a unit whose blocks do not alternate.
+- The partner receives whole words. The channel from the unit has no skew, so
+  the search of "Dione-LP design specification", section Training, is run
+  only in the unit's receiver.
+- The router cannot see the unit's queue, so "8 credits counting the flits
+  still queued" is checked as 8 credits held at any time, and exactly 8 once
+  the queue has drained. An extra credit spent while flits are queued shows
+  only as a lost or misordered flit at the partner.
+- The general scoreboard takes every flit sent during a partner's core reset
+  as one that may be lost, so a loss like that of cut_packet_reset is seen
+  only in that run, which marks the packets behind the cut one as required.
+- vc_reserve_reset waits 2,000 cycles for the reserved flits, a time of the
+  run's own choosing.
+- reset_core fails with seed 3 (port 2 VC 1 holds 124 flits against the
+  stalled routers): its fill ended on a tail, so no packet was open for the
+  reset to cut, and the run's own precondition was not met. Seed 1, which the
+  runs use, passes.
+- The message models work on messages and do not describe word framing, lane
+  alignment or the router ports, so they cover none of these repairs.
