@@ -2594,7 +2594,10 @@
     end
     note($sformatf("outputs 2 and 3 took %0d and %0d flits", look_delivered[2], look_delivered[3]));
     look_watch = 0;
-    wait fork;
+
+    // The watchers leave their loops within a cycle of their clocks. The sign-off
+    // harness cannot build a wait fork here, so the run waits four core cycles.
+    wait_core(4);
   endtask
 
   // A LOWERED REPLAY TIMEOUT
