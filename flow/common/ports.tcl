@@ -77,3 +77,22 @@ proc buffer_block_outputs {buffer skip_pattern} {
   set_dont_touch $buffers
   puts "ports: [llength $buffers] outputs buffered at their pins"
 }
+
+# Marks the receive lanes' pin nets, and the nets that the pins' buffers drive,
+# as not to be touched by repair, or clears the mark. Hold repair would pad
+# some bits of a lane and not others, which widens the lane's arrival spread.
+proc hold_receive_lanes {touch} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![regexp {^rx_(data|valid)\[} [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    $net setDoNotTouch $touch
+    foreach iterm [$net getITerms] {
+      set output [[$iterm getInst] findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        [$output getNet] setDoNotTouch $touch
+      }
+    }
+  }
+}

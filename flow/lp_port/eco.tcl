@@ -16,15 +16,7 @@ buffer_logic_inputs $port_buffer
 # lp_port-16, which meet hold by some 200 ps, and with the capture nets held it
 # padded the pins' nets instead; either widened the lanes' arrival spread to
 # over 40 ps.
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[regexp {^rx_(data|valid)\[} [$bterm getName]]} {
-    set net [$bterm getNet]
-    $net setDoNotTouch 1
-    foreach iterm [$net getITerms] {
-      [[[$iterm getInst] findITerm Y] getNet] setDoNotTouch 1
-    }
-  }
-}
+hold_receive_lanes 1
 
 # REPAIR
 repair_timing -setup

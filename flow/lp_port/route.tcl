@@ -5,8 +5,16 @@ set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock M4-$
 # GLOBAL ROUTE
 global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
+
+# The receive lanes meet hold by some 180 ps on the routed layout, yet hold
+# repair on global-route wires padded 14 bits of lanes 0 and 1 with a second
+# buffer in lp_port-27, which took their arrival spread to 48 ps. The ECO stage
+# buffers the pins and keeps the lanes alike.
+source flow/common/ports.tcl
+hold_receive_lanes 1
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
+hold_receive_lanes 0
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
