@@ -69,16 +69,19 @@ flat-timing-lp_port flat-timing-dione_lp: flat-timing-%:
 		--log-dir $(OWN_CHECK_DIR)/flat_timing_$* \
 		> $(OWN_CHECK_DIR)/flat_timing_$*/result.txt; status=$$?; cat $(OWN_CHECK_DIR)/flat_timing_$*/result.txt; exit $$status
 
-# The partition's netlist with one of the four second-level buffers of its
-# rx_clk tree swapped for the weakest delay cell: rx_clk must miss its skew.
+# The partition's netlist with the first buffer of the deepest inner level of
+# its rx_clk tree swapped for the weakest delay cell: rx_clk must miss its skew.
+# The tree builder names that buffer clkbuf_LEVEL_0__f_rx_clk.
 flat-timing-case:
 	mkdir -p $(OWN_CHECK_DIR)/flat_timing_case
 	python3 scripts/layout_views.py --level lp_port $(own_stage) > $(OWN_CHECK_DIR)/flat_timing_case/views.txt
 	netlist=`sed -n 's/^netlist: //p' $(OWN_CHECK_DIR)/flat_timing_case/views.txt`; \
 	test -n "$$netlist" && \
-	sed -E 's/^( *)BUF[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ clkbuf_2_0__f_rx_clk /\1HB1xp67_ASAP7_75t_R clkbuf_2_0__f_rx_clk /' \
-		$$netlist > $(OWN_CHECK_DIR)/flat_timing_case/lp_port.v
-	grep -q 'HB1xp67_ASAP7_75t_R clkbuf_2_0__f_rx_clk ' $(OWN_CHECK_DIR)/flat_timing_case/lp_port.v
+	buffer=`grep -Eo 'clkbuf_[0-9]+_0__f_rx_clk' $$netlist | sort -t _ -k 2 -n | tail -1` && \
+	test -n "$$buffer" && \
+	sed -E "s/^( *)BUF[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ $$buffer /\1HB1xp67_ASAP7_75t_R $$buffer /" \
+		$$netlist > $(OWN_CHECK_DIR)/flat_timing_case/lp_port.v && \
+	grep -q "HB1xp67_ASAP7_75t_R $$buffer " $(OWN_CHECK_DIR)/flat_timing_case/lp_port.v
 	! python3 scripts/flat_timing.py --level lp_port $(own_stage) --netlist $(OWN_CHECK_DIR)/flat_timing_case/lp_port.v \
 		--sessions $(FLAT_SESSIONS) --log-dir $(OWN_CHECK_DIR)/flat_timing_case > $(OWN_CHECK_DIR)/flat_timing_case/result.txt
 	cat $(OWN_CHECK_DIR)/flat_timing_case/result.txt
