@@ -2241,8 +2241,12 @@
     for (int p = 0; p < PORTS; p++) begin
       note($sformatf("partner %0d judged %0d trainings of the unit and %0d first frames after them %s", p,
                      partner_status[p].trainings_judged, partner_status[p].first_frames_idle, why));
+      note($sformatf("partner %0d judged the first word of %0d trainings and the parity of %0d blocks against the block before %s",
+                     p, partner_status[p].training_starts_judged, partner_status[p].block_pairs_judged, why));
       if (partner_status[p].trainings_judged == 0 || partner_status[p].first_frames_idle == 0)
         fail($sformatf("partner %0d judged no training of the unit or no first frame after one %s", p, why));
+      if (partner_status[p].training_starts_judged == 0 || partner_status[p].block_pairs_judged == 0)
+        fail($sformatf("partner %0d judged no first word of a training or no block parity %s", p, why));
     end
   endfunction
 

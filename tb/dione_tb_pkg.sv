@@ -543,6 +543,8 @@ package dione_tb_pkg;
     int training_in_data;
     int odd_blocks;                // unit blocks with the complement of the lane number in bits [17:16]
     int trainings_judged;          // unit trainings seen whole up to its first frame word
+    int training_starts_judged;    // unit trainings whose first word followed a frame word here
+    int block_pairs_judged;        // unit blocks compared with the whole block just before them
     int first_frames_idle;         // first frames after a unit training found idle
     int nacks_received;            // unit control words with the nack flag set
     realtime training_sent_at;     // first word of our latest training, at our send edge

@@ -118,6 +118,9 @@ module link_partner
   bit run_whole;             // the run opened with index 0 of an even block
   bit run_broken;            // we were in reset since the last word that was not training
   bit first_frame_due;       // the next frame is the unit's first after its training
+  bit after_frame;           // the last word was a frame word, with no reset of ours since
+  int arriving_parity;       // of the block being counted, -1 where its words or lanes differ
+  int chain_parity;          // of the last whole block, -1 once a gap or other word followed it
 
   // THE UNIT'S OWN RESET HANDSHAKE, AS SEEN HERE
   bit unit_epoch_known;
@@ -246,6 +249,7 @@ module link_partner
     retrain_after = 0;
     first_frame_due = 0;
     end_training_run();
+    after_frame = 0;
     reset_block_sent = 0;
     reset_block_arrival = 1.0e12;
     vc_turn = 0;
@@ -1320,16 +1324,54 @@ module link_partner
   // words in the rest of a cut frame as data. A run is judged only where we saw it open.
   function automatic void count_training(word_t word);
     int index;
+    int parity;
     index = training_index(word);
-    if (run_words == 0) run_whole = !run_broken && index == 0 && training_parity(word) == 0;
+    parity = training_parity(word);
+    if (run_words == 0) run_whole = !run_broken && index == 0 && parity == 0;
+
+    // FIRST WORD OF A TRAINING
+    // Only a run that follows a frame word is known to open where the unit's training opens.
+    if (run_words == 0 && after_frame) begin
+      partner_status[PORT].training_starts_judged++;
+      if (index != 0 || parity != 0)
+        fail($sformatf("partner %0d: unit's training opens with a word of index %0d and parity %0d, not index 0 of an even block: %h",
+                       PORT, index, parity, word));
+    end
+    after_frame = 0;
+
     run_words++;
-    if (index == 0) run_step = 1;
-    else if (index == run_step && run_step != 0) run_step++;
-    else run_step = 0;
+    if (index == 0) begin
+      if (run_step != 0) chain_parity = -1;
+      run_step = 1;
+      arriving_parity = parity;
+    end else if (index == run_step && run_step != 0) begin
+      run_step++;
+      if (parity != arriving_parity) arriving_parity = -1;
+    end else begin
+      run_step = 0;
+      chain_parity = -1;
+    end
     if (run_step == 4) begin
       run_blocks++;
       run_step = 0;
+      judge_parity();
     end
+  endfunction
+
+  // BLOCKS ALTERNATE
+  // Two whole blocks are compared only when nothing came between them. A reset of the unit
+  // restarts its training with an even block, but always after a word with valid low, so a
+  // gap breaks the chain as a cut block or a frame word does.
+  function automatic void judge_parity();
+    if (arriving_parity < 0) begin
+      fail($sformatf("partner %0d: unit's training block mixes even and odd lane fields", PORT));
+    end else if (chain_parity >= 0) begin
+      partner_status[PORT].block_pairs_judged++;
+      if (arriving_parity == chain_parity)
+        fail($sformatf("partner %0d: unit sent two %0s blocks in a row in one training", PORT,
+                       arriving_parity == 0 ? "even" : "odd"));
+    end
+    chain_parity = arriving_parity;
   endfunction
 
   function automatic void end_training_run();
@@ -1338,6 +1380,7 @@ module link_partner
     run_step = 0;
     run_whole = 0;
     run_broken = 0;
+    chain_parity = -1;
   endfunction
 
   function automatic void judge_training();
@@ -1401,7 +1444,10 @@ module link_partner
       frame_words = 0;
       first_frame_due = 1;
     end
-    if (!training_word(word)) end_training_run();
+    if (!training_word(word)) begin
+      end_training_run();
+      after_frame = 1;
+    end
     if (!aligned) return;
     frame[frame_words] = word;
     frame_words++;
@@ -1413,7 +1459,11 @@ module link_partner
   endfunction
 
   always @(posedge receive_clk) begin
-    if (in_reset) run_broken = 1;
+    if (in_reset) begin
+      run_broken = 1;
+      after_frame = 0;
+    end
+    if (in_reset || receive_valid == '0) chain_parity = -1;
     if (!in_reset && receive_valid != '0) take_word(receive_data);
   end
 
