@@ -2361,6 +2361,50 @@
     end_align_trial(why);
   endtask
 
+  // CASE A OVER EVERY SKEW
+  // Each port takes the eight skew patterns in turn, and each pattern is released at four words
+  // in a row. Together the patterns put every pair of lanes one to three words apart in either
+  // order, so that every lane is the early and the late lane of a pair that holds index 0 words
+  // of two blocks when the search compares their queues. The rx reset holds the lanes while the
+  // skew changes, and the release is timed on the training that the partner starts once the
+  // unit's blocks show its receiver unaligned.
+  localparam int SKEW_PATTERNS = 8;
+  localparam int SKEW_PHASES = 4;
+
+  int skew_pattern [SKEW_PATTERNS][NUM_LANES] = '{'{0, 3, 1, 2}, '{3, 0, 2, 1}, '{3, 1, 0, 3}, '{1, 3, 3, 0},
+                                                   '{0, 0, 3, 1}, '{0, 0, 1, 3}, '{3, 2, 1, 0}, '{2, 3, 0, 1}};
+
+  task automatic release_rx_skewed(int port, int pattern, real offset);
+    realtime sent;
+    realtime release_at;
+    sent = partner_status[port].training_sent_at;
+    rx_rst_n[port] = 1'b0;
+    for (int lane = 0; lane < NUM_LANES; lane++) channel_cfg[TO_UNIT][port].skew[lane] = skew_pattern[pattern][lane];
+    `WAIT_CORE_UNTIL(partner_status[port].training_sent_at != sent,
+                     $sformatf("for partner %0d to start training", port))
+    release_at = clear_of_rx_edge(port, training_arrival(port) + offset);
+    wait_until(release_at, $sformatf("the end of the rx reset of port %0d", port));
+    rx_rst_n[port] = 1'b1;
+    #(ALIGN_MARK);
+    mark_link(port);
+  endtask
+
+  task automatic align_trial_skew(int round, int phase);
+    real offset;
+
+    // Half a word clear of the rx edges, and a block later in odd rounds, so that blocks of
+    // either parity come first.
+    offset = (4 * (round % 2) + phase + 0.5) * LINK_PERIOD;
+    start_align_trial();
+    fork
+      release_rx_skewed(0, round % SKEW_PATTERNS, offset);
+      release_rx_skewed(1, (round + 2) % SKEW_PATTERNS, offset);
+      release_rx_skewed(2, (round + 4) % SKEW_PATTERNS, offset);
+      release_rx_skewed(3, (round + 6) % SKEW_PATTERNS, offset);
+    join
+    end_align_trial($sformatf("after rx resets with skew round %0d released %0.2f ns into the training", round, offset));
+  endtask
+
   // Case B: the rx reset ends while the partner's marked control word is on its way, so that
   // the receiver takes the given number of words before it, and the partner trains from the
   // next word. A released receiver takes its first word at rx edge 2.
@@ -2397,6 +2441,12 @@
       for (int trial = 0; trial < 11; trial++) align_trial_reset(side, -5.0 + 5.0 * trial);
       expect_no_crc_errors(side ? "after the rx reset trials" : "after the core reset trials");
     end
+
+    // CASE A, RX RESETS OVER EVERY SKEW
+    for (int p = 0; p < PORTS; p++) clear_port_counter(p, REG_CRC_ERRORS);
+    for (int round = 0; round < SKEW_PATTERNS; round++)
+      for (int phase = 0; phase < SKEW_PHASES; phase++) align_trial_skew(round, phase);
+    expect_no_crc_errors("after the skew rounds");
 
     // CASE B, NO SKEW
     // The skew is taken out while every receiver is in its rx reset. Each round puts one rx
