@@ -651,8 +651,9 @@ ahead of them. Each lane then passes a deskew buffer that absorbs up to three
 words of skew against the other lanes. The unit aligns the lanes by the search
 of section Training and marks a word as training when all four lanes carry the
 marker with one index. Each deskew buffer holds 12 words. The aligned level
-rises at the fourth ``rx_clk`` edge after the edge that captures the fifth
-checked word on the last lane, together with the first word passed on. It writes the aligned word and its
+rises together with the first word passed on, at the fourth ``rx_clk`` edge
+after the edge that captures the fifth checked word on the last lane, or up to
+three edges later when a lane dropped a block in the search. It writes the aligned word and its
 training flag into ``lp_rx_cross`` and drives an aligned level, which reaches
 ``core_clk`` through ``lp_sync``.
 

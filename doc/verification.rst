@@ -1670,11 +1670,45 @@ The 26 runs of ``make sim`` pass on release 1.2's RTL at NUM_VC 2 and 6, and
 reset_mixed_third fails as listed. The SRAM check derate is a constraint and
 has no run.
 
+In the release run (``lp_port-27``, testbench of commit 9bf8470) the
+partition's check caught 28 of 30 mutants and 18 of 20 in control logic, with
+coverage of 99.2% of lines and 99.4% of branches. The survivors are 8 (the
+counter saturation constant, answered by counter_saturation outside the runs),
+15 (a lane FIFO entry's clock gate on the inverted clock), 90 (``word_data``
+of the receive lanes loaded when no word is emitted) and 108 (a full lane
+FIFO still written, in the cycle in which its overflow flushes every lane).
+15 and 90 are release 1.1's 15 and 91, which section Release 1.1 argues, and
+108 changes nothing that leaves the lanes, since the overflow empties them in
+the same cycle. The top's check on the same testbench, run by ``make
+function-dione_lp``, caught 27 of 30 and 18 of 20, with 99.0% of lines and
+98.8% of branches by the design's own bench. Its survivors are 1 (one bit of
+a lane's fill inverted in the search's comparison of port 2's lanes), 12 (every
+block after the first sent as odd), and 91 and 97, release 1.1's ring
+mutants under the same numbers.
+
+Two later testbench commits answer 1 and 12, and the sign-off harness has not
+run on them yet. In commit c1aa1df the partner checks that the unit's blocks
+alternate between whole blocks that follow each other with nothing between
+them, and that a training that follows a frame word opens with an even block.
+Scratch copies with the parity stuck odd, stuck even and reset to odd fail
+training, lane_align and reset_mixed with "unit sent two odd blocks in a row
+in one training" and its kin. Commit 9ed84b6 adds 32 trials to lane_align: each
+port's rx is released at four words into the partner's training under eight
+skew patterns that put every pair of lanes one to three words apart either
+way. With bit 1 of lane 0's fill inverted against lane 1, 2 or 3 of port 2
+the run fails on links that never come up. Over 108 single-bit and whole-count
+inversions in port 2's comparisons, 84 fail and 24 pass, and 63 of 81 lane 0
+variants on the other ports fail. The 24 that pass make the search align one
+block later, 4 words more of receive latency, which no rule at the pins
+bounds.
+
 Open items of release 1.2
 -------------------------
 
-- The partner counts the unit's odd blocks in its summary (400 and 401 in
-  lane_align) but does not fail a unit whose blocks do not alternate.
+- The partner judges the alternation of blocks only between whole blocks with
+  no gap between them, and the even start only of a training that follows a
+  frame word, so the first training after power-up or after the partner's own
+  reset is not judged for its start.
 - The partner receives whole words. The channel from the unit has no skew, so
   the search of "Dione-LP design specification", section Training, is run
   only in the unit's receiver.

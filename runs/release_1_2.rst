@@ -1,0 +1,83 @@
+Release 1.2
+===========
+
+Release 1.2 repairs eight defects of release 1.1 that tests at the top-level
+ports found, and adds the SRAM macros' check derate to the constraints. The
+changes touch both levels, so both were laid out anew from the RTL, with the
+flow of release 1.0, rather than patched: the partition ``lp_port-27`` and the
+top ``dione_lp-38``. Release 1.1's functional ECO, its patch and its sign-off
+configurations stay in the tree outside the build and run at commit fc317e2.
+
+Defects and repairs
+-------------------
+
+Each defect has a run that fails on release 1.1's RTL (commit 4748054, the
+tree with release 1.1's patch applied) and passes on release 1.2's. "Dione-LP
+top-level tests", section Release 1.2, gives the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - defect
+     - cause
+     - repair
+   * - lanes aligned a block apart when a receiver is released inside a training stream (lane_align; about half of 48 trials, CRC_ERRORS 17)
+     - ``lp_rx_lane`` locked on index 0 words whose anchors agreed. An unbroken training stream has no anchors, and a control word with the marker in lane 0 made a false one, so skewed lanes could pair words of different blocks, and the partner's unchanged blocks passed their check.
+     - Blocks alternate even and odd in the lane field. The search drops the earlier block's index 0 word by the deskew fill, and five words (0, 1, 2, 3, 0) confirm the alignment before rx_aligned rises. The anchors are gone.
+   * - a flit that looks like a training word stops its link (training_lookalike; 65 frames and 918 blocks in 20 us)
+     - In data mode any word with the marker on all lanes was training, and a locked receiver realigned on lanes with unequal indices.
+     - Data mode takes training only in a control word's place, whose bits [127:125] are zero. Every training sends two blocks at least, the first frame after it is idle, and an aligned receiver does not act on the lanes' content.
+   * - a flit and a credit in the first cycle of a router drop, and flits granted before a short drop sent after it (router_drop)
+     - The crossbar dropped flits only in the pin register, with a registered ``link_up`` one cycle late, and stages 0 to 4 kept their flits over a drop shorter than the pipeline.
+     - Every grant stage drops its flit while ``link_up`` is low, the pin registers also take the ready pins' AND, and no grant is made for an output that is down.
+   * - 9 or 10 credits for an 8-entry VC after a drop of 1 to 7 cycles (credit_restart)
+     - ``lp_tx_queue`` hears of a drop three cycles after ``link_up`` falls and then reports its free entries again, while credits formed in between crossed the top after the port came back up.
+     - The top passes a partition credit only if ``link_up`` was high in its own cycle and the three before it.
+   * - the packet behind a cut packet lost after a partner core reset (cut_packet_reset; 8 of 32 trials)
+     - ``lp_tx_queue`` cleared ``discard`` on the tail's pop only in cycles without ``drop_window``.
+     - The tail's pop clears it in every cycle.
+   * - a lowered REPLAY_TIMEOUT does not expire a running timer (replay_timeout; about 59 us late)
+     - The timer expired on equality with the limit.
+     - It expires once its count has reached the limit.
+   * - a short tx reset lets words of the cut frame out before the first training word (tx_reset_short; 2 of 84 resets)
+     - ``lp_tx_link`` went on closing the open frame after the reset, and with a short reset those words entered the emptied FIFO ahead of the training word.
+     - From the tx reset until the training word of index 0, no other word enters the transmit FIFO. The open frame goes out again in the replay after link up.
+   * - one VC held full at the far end blocks every VC after the unit's core reset (vc_reserve_reset; 3 of 4 runs at NUM_VC 2, all at 6)
+     - ``refill`` put a flit into the offer register before the partner's counts were loaded, and the held offer then kept every other VC out.
+     - ``lp_tx_queue`` offers nothing after its reset until the counts are loaded.
+   * - the SRAM derate left the macros' setup and hold checks at typical values
+     - ``set_timing_derate -cell_delay`` scales delay arcs only.
+     - ``-cell_check`` late 1.10 and early 1.10 on every macro, in every mode and level and in flat timing.
+
+Release run
+-----------
+
+The release run was ``make signoff`` in a clean clone of commit 5f7e97f with
+an empty build folder. While the top was being placed, before any step that
+reads the testbench, the clone was moved forward to commit 9bf8470, which
+changes only the testbench (a ``wait fork`` that the sign-off harness cannot
+build), the pending list and a document. The layouts are therefore those of
+9bf8470 and of every later commit up to 480b9b5, which changes the partition's
+route stage.
+
+Partition ``lp_port-27``::
+
+    PASS  equiv        6 of 6 items passed, 902 s
+    PASS  slack        39 of 39 items passed, 1211 s
+    PASS  power        6 of 6 items passed, 2996 s
+    PASS  bench        18 of 18 items passed, 3456 s
+    PASS  ir           2 of 2 items passed, 3550 s
+    PASS  gatesim      24 of 24 items passed, 4367 s
+    PASS  drc          3 of 3 items passed, 4711 s
+    PASS  mutants      2 of 2 items passed, 5488 s
+    FAIL  record       15 of 16 items passed, 0 s
+            fail wire_length_um: 2.8671e+05, recorded as 2.7745e+05 (within 5.55e+03)
+    SIGNOFF FAIL lp_port (not signed off): 26 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+Every check of the design passed. The record check compares the run's
+figures with ``runs/signoff.csv``, whose ``lp_port`` rows still hold release
+1.0's layout (``lp_port-20``), and the new layout has 3.3% more wire. Setup
++44.9 ps at SS and hold +10.6 ps at FF (release 1.1: +14.2 and +7.9), IR drop
+0.50%, 26.5 mW, 40,079 cells, mutants 28 of 30 and 18 of 20 (survivors 8, 15,
+90 and 108), coverage 99.2% of lines and 99.4% of branches.
