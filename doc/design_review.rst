@@ -290,3 +290,19 @@ of "Dione-LP design specification", section Protocol models.
      - The specification derives the unit's paths (about 40 ns), and the interface asks for a reset held at least one clock period with the clocks running.
      - reset_burst, 37 pulses of one period and of less than one period; reset_epoch, 260 resets
      - Passing: the epoch goes up once a pulse, and by 260 modulo 256 over the loop. A copy whose epoch skips a two-cycle reset fails.
+
+Review of the release 1.2 training rules
+========================================
+
+Release 1.2 changes training and framing ("Dione-LP design specification",
+section Training): even and odd blocks, two blocks at least in every training,
+an idle first frame, training taken in data mode only in a control word's
+place, and the search that aligns the lanes. These change the link protocol,
+so they need the same review from the requirements and the specification
+alone. That review was started when the rules were written and had not
+reported when release 1.2 was recorded, so it stays open. Until it has run,
+the rules rest on the runs of "Dione-LP top-level tests", section Release 1.2,
+and on the lane-level checks made while the receiver was written (case A and
+B over 960 releases, 1,500 streams with index 0 look-alikes, no wrong
+alignment), which are not part of the repository. The message models do not
+describe word framing or lane alignment.

@@ -11,14 +11,17 @@ register ring. What is seen at the ports and registers is specified in
 "Dione-LP interface", and these notes add what placing, feeding, clocking and
 testing sixteen units needs.
 
-These notes go with release 1.1, a functional ECO of release 1.0's
-partition, whose pins, outline, abstract and port timing stay those of
-release 1.0. Both levels give SIGNOFF PASS on its layouts, the partition on
-``lp_port-25`` (28 checks) and the top on ``dione_lp-36`` (30 checks), from
-commit 665a785. Release 1.0's layouts were ``lp_port-20`` and ``dione_lp-35``
-(commit 869f6ff), and figures of theirs that release 1.1 did not change keep
-those names. The project's own misses are listed under Open items. The
-hand-off views come from release 1.1's two layouts (``make eco-handoff``).
+These notes go with release 1.2, which repairs eight defects of release 1.1
+and changes training and framing ("Dione-LP design specification", section
+Training). Both levels were laid out anew: the partition ``lp_port-27`` and
+the top ``dione_lp-38``, from commit 9bf8470. Their release run passed every
+check of the design at both levels, but release 1.2 is not signed off: the
+sign-off record still holds release 1.0's figures, and lanes 0 and 1 of every
+port miss the receive spread (section Open items). Figures of the layouts of
+releases 1.1 (``lp_port-25``, ``dione_lp-36``) and 1.0 (``lp_port-20``,
+``dione_lp-35``) keep those names where release 1.2's have not been
+measured, and the hand-off views have not been written from release 1.2's
+layouts yet.
 
 Every figure below names the run that made it, with run names as in
 ``runs/runs.csv``. Sign-off figures come from the ``signoff`` command, the
@@ -457,6 +460,13 @@ A core reset of one unit retrains all four of its links, and each link
 partner then drops its retry window and counts the frames lost
 (``FRAMES_LOST``). An rx or tx reset loses no flit.
 
+A unit of release 1.2 and one of release 1.0 or 1.1 can share a link, but
+that link keeps the older releases' hazards: a flit whose payload looks like a
+training word can stop it, and lanes released inside the older unit's
+training stream can be aligned a block apart, which costs 16 bad frames and a
+new search ("Dione-LP design specification", section Repeated core resets,
+last paragraph).
+
 From release 1.1 on, a unit's core may be reset again at any time, also
 while the links are still training after the reset before, as long as the
 link to each partner meets the round trip of "Dione-LP interface", section
@@ -615,16 +625,17 @@ figures above therefore rest on the kit's cell libraries, not on the macros.
 Open items
 ==========
 
-These stand open at hand-off. The pending list holds one row, the failing
-test below, with its figure; no sign-off check is open. A clean ``make
-signoff`` of release 1.1 has not run yet.
+These stand open. The pending list holds each with its figure.
 
+- Receive spread: lanes 0 and 1 of every port spread 52.6 to 53.3 ps at SS
+  against 40 ps (``dione_lp-38`` on ``lp_port-27``), because hold repair at
+  the partition's route stage put a second buffer on 14 of their bits. Commit
+  480b9b5 keeps those nets out of that repair, and its partition
+  ``lp_port-28`` spreads 13.9 to 15.1 ps at SS. Lanes 2 and 3 spread 14.0 ps.
+- The sign-off record (``runs/signoff.csv``) holds release 1.0's figures, so
+  the record check of both levels fails on release 1.2's layouts.
 - On a link with a release 1.0 partner, two more core resets within a round
   trip of the link coming up can end on the partner's earlier echo (section
   Resets). The run that builds the case fails as a listed miss.
-- Margins: ``core_clk``'s skew over both levels is 96.1 ps against 100 at SS,
-  hold at FF is +6.2 ps at the top and in flat timing (``dione_lp-36``), and
-  the partition's setup at SS is +14.2 ps after the ECO, against +35.9 ps in
-  release 1.0 (``lp_port-25``).
 - The lane skew script reads the levels' parasitics apart, with no wire on
   the boundary nets, unlike flat timing.

@@ -422,8 +422,7 @@ bad case reports a 640 ps setup against the 700 ps asked.
 Not run yet
 ===========
 
-- Clock insertion and skew over both levels, lane skew with the top's own
-  tree and flat timing with propagated clocks: the top has no clock tree yet.
-  The flat check fails for that reason until it has one.
-- The reset check and scan shift on the top's routed netlist: the top's
-  layout has written its placed netlist only.
+- The hand-off views, their lane tables and the check of the top's timing view
+  on release 1.2's layouts (``lp_port-27``, ``dione_lp-38``).
+- Every own check on the layout of commit 480b9b5 but the partition's lane
+  skew (``lp_port-28``): that commit's whole layout has not been built.

@@ -81,3 +81,76 @@ figures with ``runs/signoff.csv``, whose ``lp_port`` rows still hold release
 +44.9 ps at SS and hold +10.6 ps at FF (release 1.1: +14.2 and +7.9), IR drop
 0.50%, 26.5 mW, 40,079 cells, mutants 28 of 30 and 18 of 20 (survivors 8, 15,
 90 and 108), coverage 99.2% of lines and 99.4% of branches.
+
+Top ``dione_lp-38``, as far as it had reported when this record was
+written::
+
+    PASS  equiv        6 of 6 items passed, 938 s
+    PASS  crossings    6 of 6 items passed, 967 s
+    PASS  lvs          7 of 7 items passed, 1492 s
+    PASS  bench        24 of 24 items passed, 1739 s
+    PASS  coverage     3 of 3 items passed, 2413 s
+    PASS  routing      6 of 6 items passed, 3045 s
+    PASS  power        12 of 12 items passed, 3063 s
+    PASS  ir           2 of 2 items passed, 3577 s
+    PASS  gatesim      24 of 24 items passed, 3749 s
+
+IR drop 1.15% on VDD and 1.44% on VSS. Its timing, DRC, mutant, level and
+record checks had not reported. The layout flow's own figures were setup
++16.9 ps at SS and hold +8.2 ps at FF (release 1.1's fresh layout of the same
+flow, ``dione_lp-37``: +37.2 and +8.1). The top now takes ``rtrR_ready_in``
+straight into the flit and credit pin registers, one AND gate from the pin.
+
+Own checks
+----------
+
+On the release layouts the reset check (both levels, and its bad case),
+scan shift through all 8 and 36 chains, the PHY loopback and the bad cases of
+lane skew and flat timing behave as required. The flat timing bad case of the
+partition could not be built at first, since it slowed an rx_clk buffer by a
+name that release 1.2's tree does not have; commit 8bd71d6 finds the buffer by
+the tree builder's naming, and the case, run again in the release build with
+that rule, fails as it must (rx_clk skew 109.2 ps at SS against 80).
+
+Lane skew fails on lanes 0 and 1 of every port::
+
+    port lane corner tx skew min tx skew max edge   tx rx spread flops   rx
+      p0    0     ss       -38.4        34.5 rise   ok      52.7    33 MISS
+      p0    1     ss       -37.5        34.5 rise   ok      53.3    33 MISS
+      p0    2     ss       -37.6        35.3 rise   ok      14.0    33   ok
+      p0    3     ss       -43.0        37.1 rise   ok      14.0    33   ok
+    32 lane corners, 8 missed
+
+The partition alone gives 48.2 and 48.6 ps on lanes 0 and 1 against its 30
+ps share. Each lane bit had a BUFx2 from the route stage's hold repair, and 14
+bits of lanes 0 and 1 a second buffer, which adds about 33 ps to their
+arrival at SS (``rx_data[6]``: 620.98 ps against 587.3 ps for
+``rx_data[11]``). On the routed layout these paths meet hold by 183 to 199 ps
+at FF, so the repair acted on the global-route estimate alone. The ECO stage
+already kept these nets out of repair; commit 480b9b5 does the same at the
+route stage, and the ECO stage then gives every pin its port buffer.
+
+=============================  ===================  ===================
+receive spread, partition      ``lp_port-27``       ``lp_port-28``
+=============================  ===================  ===================
+lanes 0 and 1, SS              48.2, 48.6 ps        13.9, 14.1 ps
+lanes 2 and 3, SS              10.1, 9.9 ps         15.1, 14.2 ps
+all lanes, FF                  4.3 to 21.9 ps       5.5 to 6.4 ps
+setup, hold (layout flow)      +36.4, +10.8 ps      +37.0, +11.1 ps
+=============================  ===================  ===================
+
+``lp_port-28`` was laid out in a working build from the same synthesized
+netlist, and its views were written; its sign-off, the top on its views and
+the other own checks have not run.
+
+What did not run or did not finish
+----------------------------------
+
+- The top's timing, DRC and mutant checks, flat timing over both levels and
+  the SLVT count of the unit, which were still running when the release was
+  recorded.
+- The hand-off views of these layouts.
+- Any sign-off of commit 480b9b5's layouts.
+
+Continuous integration on a clean clone of commit 9bf8470, on a loaded
+machine, passed 15 of 15 steps in 3,298 s.

@@ -61,3 +61,7 @@ lp_port-23,fb34caa,lp_port,patch,12.8,0.0,8.4,0,0,10236,release gates with four 
 lp_port-24,uncommitted,lp_port,patch,-44.2,,9.2,0,0,,the whole next-state cones of those two CRC registers copied from the new netlist (887 cells); the copies loaded the transmit data nets (offer_flit[96] to staged_data[23]); flow figures; not used
 lp_port-25,665a785,lp_port,patch,14.2,0.0,7.9,0,0,10250,the two CRC cones copied down to nets of 20 inputs (114 cells); 455 patch cells + 9 gate copies + 2 repair buffers; 0 release cells moved or resized; LEF equal to release 1.0's; whole sign-off SIGNOFF PASS (28 checks; equiv 6 of 6; mutants 28/30 and 18/20); sign-off figures; release 1.1
 dione_lp-36,665a785,dione_lp,eco,26.1,0.0,6.2,,0,72045,release 1.1: the DEF of dione_lp-35 re-signed with lp_port-25's views and GDS; frozen against release 1.0's netlist (0 cells added, removed or resized); whole sign-off SIGNOFF PASS (30 checks, levels on lp_port-25's passed run); IR 1.15% on VDD and 1.45% on VSS at u_port1; 209.3 mW; mutants 30/30 and 17/20; sign-off figures; release 1.1
+lp_port-26,f9cd628,lp_port,eco,32.2,0.0,9.7,0,0,10242,release 1.1's RTL (the tree with its patch) laid out anew with the SRAM check derate; flow figures; the base before release 1.2's repairs; not signed off
+dione_lp-37,f9cd628,dione_lp,eco,37.2,0.0,8.1,0,0,72009,the top of release 1.1's RTL laid out anew on lp_port-26's views with the SRAM check derate; flow figures; not signed off
+lp_port-27,9bf8470,lp_port,eco,44.9,0.0,10.6,0,0,10206,release 1.2 release run (clean make signoff); sign-off figures; every design check passed and record failed (wire length 3.3% over release 1.0's recorded figure); IR 0.50%; 26.5 mW; mutants 28/30 and 18/20; receive spread of lanes 0 and 1 48.2 and 48.6 ps at SS against the partition's 30 ps (14 lane bits with a second hold buffer from the route stage)
+lp_port-28,480b9b5,lp_port,eco,37.0,0.0,11.1,0,0,10208,route stage holds the receive lane nets out of hold repair; flow figures; receive spread 13.9 to 15.1 ps at SS and 5.5 to 6.4 ps at FF on all lanes; views written; not signed off
