@@ -419,6 +419,18 @@ the mission constraints only.
 The PHY model loop passes with 2,292 words on all four lanes in 3 us, and its
 bad case reports a 640 ps setup against the 700 ps asked.
 
+Results on release 1.2's layouts
+--------------------------------
+
+On ``lp_port-27`` and ``dione_lp-38`` flat timing passes with every net
+annotated: func setup +24.3 ps and hold +26.5 ps at SS, hold +6.6 ps at FF,
+shift hold +33.6 and +6.6 ps, ``core_clk`` 550.0 ps of insertion and 59.5 ps
+of skew at SS (332.3 and 37.7 ps at FF). The reset check, scan shift through
+8 and 36 chains, the PHY loopback and the SLVT count (3.0%) pass. Lane skew
+fails on lanes 0 and 1 of every port, 52.6 to 53.3 ps at SS against 40 ps;
+the partition of commit 480b9b5 (``lp_port-28``) gives 13.9 to 15.1 ps at SS
+for its share, against 30 ps.
+
 Not run yet
 ===========
 

@@ -112,6 +112,13 @@ name that release 1.2's tree does not have; commit 8bd71d6 finds the buffer by
 the tree builder's naming, and the case, run again in the release build with
 that rule, fails as it must (rx_clk skew 109.2 ps at SS against 80).
 
+Flat timing over both levels passes with every net annotated: func setup
++24.3 ps and hold +26.5 ps at SS, hold +6.6 ps at FF, shift hold +33.6 and
++6.6 ps; ``core_clk`` 550.0 ps of insertion and 59.5 ps of skew at SS (release
+1.1: 587.2 and 96.1 ps), 332.3 and 37.7 ps at FF; ``pN_rx_clk`` 188.7 and
+16.2 ps, ``pN_tx_clk`` 103.9 and 9.8 ps at SS. SLVT cells are 3.0% of the
+unit's cells.
+
 Lane skew fails on lanes 0 and 1 of every port::
 
     port lane corner tx skew min tx skew max edge   tx rx spread flops   rx
@@ -146,9 +153,8 @@ the other own checks have not run.
 What did not run or did not finish
 ----------------------------------
 
-- The top's timing, DRC and mutant checks, flat timing over both levels and
-  the SLVT count of the unit, which were still running when the release was
-  recorded.
+- The top's timing, DRC and mutant checks, which were still running when the
+  release was recorded.
 - The hand-off views of these layouts.
 - Any sign-off of commit 480b9b5's layouts.
 
