@@ -70,7 +70,7 @@ checks, each of which fails its bad case first.
 | shift mode, 200 MHz | slack >= 0 | partition setup +1766.6 ps, hold +10.6 ps | met at both levels | sign-off slack |
 | flat timing over both levels, every net annotated | slack >= 0 | func setup +24.3 ps at SS, hold +26.5 ps at SS and +6.6 ps at FF; shift hold +33.6 and +6.6 ps | func setup +14.2 ps at SS, hold +19.4 and +6.2 ps | flat script |
 | core_clk insertion and skew over both levels | 600 ps, 100 ps | 550.0 and 59.5 ps at SS, 332.3 and 37.7 ps at FF | 587.2 and 96.1 ps at SS, 359.4 and 64.4 ps at FF | flat script |
-| SLVT share of the unit's cells | 35% | 3.0% | 6.1% | cell count script |
+| SLVT share of the unit's cells | 35% | 3.0% | 3.2% | cell count script |
 | transmit data-to-clock skew at the die pins | +-60 ps | -43.0 to +37.2 ps at SS, -24.4 to +14.1 ps at FF, all 16 lanes | -43.1 to +36.2 ps at SS, -25.1 to +14.3 ps at FF | lane skew script |
 | receive arrival spread at the capture flops | 40 ps | **missed**: lanes 0 and 1 of every port 52.6 to 53.3 ps at SS; lanes 2 and 3 14.0 to 14.1 ps at SS; 5.6 to 23.4 ps at FF | 17.5 to 18.6 ps at SS, 6.5 to 7.8 ps at FF | lane skew script |
 | lane share of the partition, at its pins | +-48 ps, 30 ps | transmit -33.0 to +35.0 ps; receive 48.2 and 48.6 ps on lanes 0 and 1 (**missed**), 9.9 to 10.1 ps on lanes 2 and 3, at SS; `lp_port-28` (commit 480b9b5): 13.9 to 15.1 ps on all lanes | transmit -33.0 to +33.2 ps, receive 13.7 to 14.6 ps at SS | lane skew script |
