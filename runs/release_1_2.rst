@@ -82,8 +82,7 @@ figures with ``runs/signoff.csv``, whose ``lp_port`` rows still hold release
 0.50%, 26.5 mW, 40,079 cells, mutants 28 of 30 and 18 of 20 (survivors 8, 15,
 90 and 108), coverage 99.2% of lines and 99.4% of branches.
 
-Top ``dione_lp-38``, as far as it had reported when this record was
-written::
+Top ``dione_lp-38``::
 
     PASS  equiv        6 of 6 items passed, 938 s
     PASS  crossings    6 of 6 items passed, 967 s
@@ -95,8 +94,17 @@ written::
     PASS  ir           2 of 2 items passed, 3577 s
     PASS  gatesim      24 of 24 items passed, 3749 s
 
-IR drop 1.15% on VDD and 1.44% on VSS. Its timing, DRC, mutant, level and
-record checks had not reported. The layout flow's own figures were setup
+    PASS  sdc          29 of 29 items passed, 6026 s
+    PASS  drc          3 of 3 items passed, 6294 s
+    PASS  mutants      2 of 2 items passed, 6602 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail lp_port: build/signoff/lp_port/report.json says FAIL
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL dione_lp (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Setup +24.3 ps at SS, hold +6.6 ps at FF, IR drop 1.15% on VDD and 1.44% on
+VSS, 208.3 mW, 33,961 cells, mutants 27 of 30 and 18 of 20. The levels check
+fails only because the partition's run failed its record check. The layout flow's own figures were setup
 +16.9 ps at SS and hold +8.2 ps at FF (release 1.1's fresh layout of the same
 flow, ``dione_lp-37``: +37.2 and +8.1). The top now takes ``rtrR_ready_in``
 straight into the flit and credit pin registers, one AND gate from the pin.
@@ -153,8 +161,6 @@ the other own checks have not run.
 What did not run or did not finish
 ----------------------------------
 
-- The top's timing, DRC and mutant checks, which were still running when the
-  release was recorded.
 - The hand-off views of these layouts.
 - Any sign-off of commit 480b9b5's layouts.
 

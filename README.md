@@ -32,10 +32,7 @@ commit fc317e2 (`make signoff` there, and `make signoff-1.0` for release 1.0).
 **Release 1.2 is not signed off.** In its release run (`make signoff` from a
 clean clone, layouts of commit 9bf8470: partition `lp_port-27`, top
 `dione_lp-38`) the partition passed every check but the record check, whose
-committed figures are still release 1.0's. The top's run was still going
-when this was recorded: it had passed equivalence, crossings, LVS, bench (24
-of 24), coverage, routing, power, IR drop and gate simulation, and its timing,
-DRC and mutant checks had not reported. The project's lane skew check failed:
+committed figures are still release 1.0's, and the top passed every check but levels, which fails because the partition's run failed (28 passed; setup +24.3 ps, hold +6.6 ps). The project's lane skew check failed:
 lanes 0 and 1 of every port spread 52.6 to 53.3 ps at SS against 40 ps.
 Commit 480b9b5 mends the cause in the partition's route stage (`lp_port-28`:
 13.9 to 15.1 ps), and its whole layout and sign-off have not run. The misses
@@ -65,8 +62,8 @@ checks, each of which fails its bad case first.
 
 | target (specification) | limit | release 1.2 | release 1.1 | source |
 |---|---|---|---|---|
-| core_clk 941 ps, setup at SS with OCV | slack >= 0 | partition +44.9 ps; top not reported yet (layout flow +16.9 ps) | partition +14.2 ps; top +26.1 ps | sign-off slack |
-| hold at SS, TT and FF | slack >= 0 | partition +10.6 ps at FF; top not reported yet (layout flow +8.2 ps) | partition +7.9 ps; top +6.2 ps | sign-off slack |
+| core_clk 941 ps, setup at SS with OCV | slack >= 0 | partition +44.9 ps; top +24.3 ps | partition +14.2 ps; top +26.1 ps | sign-off slack |
+| hold at SS, TT and FF | slack >= 0 | partition +10.6 ps at FF; top +6.6 ps | partition +7.9 ps; top +6.2 ps | sign-off slack |
 | shift mode, 200 MHz | slack >= 0 | partition setup +1766.6 ps, hold +10.6 ps | met at both levels | sign-off slack |
 | flat timing over both levels, every net annotated | slack >= 0 | func setup +24.3 ps at SS, hold +26.5 ps at SS and +6.6 ps at FF; shift hold +33.6 and +6.6 ps | func setup +14.2 ps at SS, hold +19.4 and +6.2 ps | flat script |
 | core_clk insertion and skew over both levels | 600 ps, 100 ps | 550.0 and 59.5 ps at SS, 332.3 and 37.7 ps at FF | 587.2 and 96.1 ps at SS, 359.4 and 64.4 ps at FF | flat script |
@@ -77,8 +74,8 @@ checks, each of which fails its bad case first.
 | throughput `bench_flit_rate_pct` | >= 58 | 58.8; all 26 runs pass at NUM_VC 2 and 6 in the simulator | 58.8 | sign-off bench; `make sim` |
 | cells per partition / top (synthesis) | 1.5 x 48,000 / 32,000 | 40,079 / 33,977 | 40,102 / 33,969 | sign-off size; synthesis |
 | static IR drop | 1.0% partition, 1.5% top | partition 0.50%; top 1.15% on VDD and 1.44% on VSS | partition 0.66%; top 1.15% and 1.45% | sign-off ir |
-| power at TT, workload | reported | 26.5 mW per partition | 26.7 mW per partition, 209.3 mW for the unit | sign-off power |
-| mutants caught, top / partition | 85% of 30, 70% of 20 | partition 28/30 and 18/20; top 27/30 and 18/20 (`make function-dione_lp` at commit 9bf8470) | top 30/30 and 17/20, partition 28/30 and 18/20 | sign-off mutants |
+| power at TT, workload | reported | 208.3 mW for the unit, 26.5 mW per partition | 26.7 mW per partition, 209.3 mW for the unit | sign-off power |
+| mutants caught, top / partition | 85% of 30, 70% of 20 | partition 28/30 and 18/20; top 27/30 and 18/20 | top 30/30 and 17/20, partition 28/30 and 18/20 | sign-off mutants |
 | equivalence | proved | partition and top proved (equiv 6 of 6 each) | proved | sign-off equiv |
 | scan, reset, PHY model | pass | scan shift through all 8 and 36 chains, the reset check at both levels and the PHY loopback pass | pass | own checks |
 
@@ -104,9 +101,9 @@ Open:
   nets out of the route stage's hold repair, and its partition `lp_port-28`
   meets the partition's share, but the whole layout and sign-off of that
   commit have not run.
-- The record check fails at both levels: `runs/signoff.csv` holds release
-  1.0's figures, and the first sign-off run with `--record` on the final
-  layouts will replace them.
+- The partition's record check fails (`runs/signoff.csv` holds release 1.0's
+  figures), and the top's levels check fails with it; a sign-off run with
+  `--record` on the final layouts will replace them.
 - The review of release 1.2's training rules from the requirements and the
   specification has not reported ("Design review").
 - The hand-off views have not been written from release 1.2's layouts.
