@@ -297,12 +297,63 @@ Review of the release 1.2 training rules
 Release 1.2 changes training and framing ("Dione-LP design specification",
 section Training): even and odd blocks, two blocks at least in every training,
 an idle first frame, training taken in data mode only in a control word's
-place, and the search that aligns the lanes. These change the link protocol,
-so they need the same review from the requirements and the specification
-alone. That review was started when the rules were written and had not
-reported when release 1.2 was recorded, so it stays open. Until it has run,
-the rules rest on the runs of "Dione-LP top-level tests", section Release 1.2,
-and on the lane-level checks made while the receiver was written (case A and
-B over 960 releases, 1,500 streams with index 0 look-alikes, no wrong
-alignment), which are not part of the repository. The message models do not
-describe word framing or lane alignment.
+place, and the search that aligns the lanes. The rules were reviewed from the
+requirements and the specification alone, with a script of the search as the
+specification states it over every skew of 0 to 3 words, every release cycle
+and training cut by one or two partner tx resets. The review reported after
+release 1.2's release run, so none of its findings is fixed or tested yet. In
+none of them is a flit delivered wrongly: the frame CRC drops the bad frames
+and a realign recovers the link. The RTL was not checked against these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - id
+     - failing case
+     - severity
+     - fix proposed
+     - status
+   * - W1
+     - The specification does not size the deskew buffer for the search or say how fast a searching lane drops words. With four entries and one word dropped per cycle, a lane one word late that must drop a block overflows its buffer, and in an unbroken training the realign meets the same phase again, so the lanes never align.
+     - high, as the text can be built
+     - State the buffer depth and that a lane not holding drops every queued word before its next index 0 word at once, and that an overflow restarts the search.
+     - open; the RTL has 12 entries per lane
+   * - W2
+     - Two partner tx resets in a row restart training with an even block each time. A late lane holds word 0 of the first block while the others hold word 0 of the second, both even, and the confirmation passes four words off. The link goes up and 16 bad frames follow.
+     - medium
+     - Word 4 of the confirmation must have the other parity than word 0.
+     - open
+   * - W3
+     - With two such restarts the lanes can hold three different blocks, and the queue lengths of the two parities tie, so the rule gives no answer; one choice aligns two lanes five words behind.
+     - medium
+     - On a mismatch, drop the held word on each lane whose queue is longest.
+     - open
+   * - W4
+     - A search that runs while the partner is in data mode can be passed by free data on lanes 0 to 2, since only lane 3 of a control word is fixed (lanes 1 and 2 carry sidebands). A frame whose slots and sidebands carry the marker can align lane 1 five words behind.
+     - medium
+     - Set rx_aligned only after a good block has been built from the aligned lanes.
+     - open
+   * - W5
+     - "In data mode" can be read as the link state. An end in training after its own tx reset, whose partner stays up, would then take a flit that looks like a training word for one and be misframed.
+     - medium
+     - Base the rule on the receiver's framing state, whatever the link state.
+     - open
+   * - W6
+     - A release 1.0 or 1.1 partner that takes a tx reset right after a control word, sends one block and goes up leaves the release 1.2 receiver misframed until 16 bad frames and a retrain.
+     - medium
+     - Document it among the mixed-link hazards, or accept training at any word from a partner that sent no odd block.
+     - open; the specification names the case after a whole frame
+   * - W7
+     - One corrupted marker in word 1, 2 or 3 of the partner's last block makes that word slot 0, and every later frame is misframed until 16 bad frames and a retrain.
+     - medium
+     - In training, take a non-training word as slot 0 only at a block boundary.
+     - open
+
+The review also names text that two builds could read differently: whether
+the lane field is checked for index 0 words and what a field that is neither L
+nor ~L means, whether a failed confirmation word is dropped or judged as a new
+index 0, whether the even and odd count restarts when a training restarts,
+whether bad blocks count towards the 16 bad frames in training, and that the
+specification gives no bound for alignment time (the review's script gives at
+most 10 ``rx_clk`` cycles with W1's fix).

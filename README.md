@@ -104,8 +104,11 @@ Open:
 - The partition's record check fails (`runs/signoff.csv` holds release 1.0's
   figures), and the top's levels check fails with it; a sign-off run with
   `--record` on the final layouts will replace them.
-- The review of release 1.2's training rules from the requirements and the
-  specification has not reported ("Design review").
+- The review of release 1.2's training rules reported W1 to W7 after the
+  release run ("Design review", section Review of the release 1.2 training
+  rules): none is fixed or tested yet, and none delivers a flit wrongly, but
+  W2 to W7 can cost a retrain and W1 can keep lanes from aligning where the
+  deskew buffer is built shallow.
 - The hand-off views have not been written from release 1.2's layouts.
 - A third core reset on a link with a release 1.0 partner still ends on the
   partner's earlier echo, as the specification keeps; `make
