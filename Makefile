@@ -110,12 +110,16 @@ ci:
 # past a failed check.
 SIGNOFF_TOP_CORES := 8
 
+# A release run of a new layout takes SIGNOFF_RECORD=--record, which writes its
+# figures to runs/signoff.csv for the record check of later runs.
+SIGNOFF_RECORD ?=
+
 # partition configuration, top configuration, own checks
 define signoff_release
 	@mkdir -p build/signoff_logs; status=0; \
-	( signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) > build/signoff_logs/$(1).log 2>&1; \
+	( signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) > build/signoff_logs/$(1).log 2>&1; \
 	  echo $$? > build/signoff_logs/$(1).status; \
-	  signoff run signoff/$(2).toml -j $(SIGNOFF_TOP_CORES) > build/signoff_logs/$(2).log 2>&1; \
+	  signoff run signoff/$(2).toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_RECORD) > build/signoff_logs/$(2).log 2>&1; \
 	  echo $$? > build/signoff_logs/$(2).status ) & levels=$$!; \
 	$(MAKE) --no-print-directory -k $(3) || status=1; \
 	wait $$levels; \
