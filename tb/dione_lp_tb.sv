@@ -469,6 +469,8 @@ module dione_lp_tb;
       partner_cfg[p].answer_hold = 0.0;
       partner_cfg[p].marked_retrain = 0;
       partner_cfg[p].marked_odd = 0;
+      partner_cfg[p].last_block_word = -1;
+      partner_cfg[p].last_block_lane = 0;
       corrupt_request[p].count = 0;
       reject_request[p] = 0;
       for (int d = 0; d < 2; d++) begin
@@ -705,6 +707,8 @@ module dione_lp_tb;
       "training_lookalike": run_training_lookalike();
       "replay_timeout": run_replay_timeout();
       "tx_reset_short": run_tx_reset_short();
+      "last_block_marker": run_last_block_marker();
+      "tx_reset_lookalike": run_tx_reset_lookalike();
       default:       fail($sformatf("no run named %s", test_name));
     endcase
     check_frames_whole();

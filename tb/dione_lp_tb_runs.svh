@@ -2803,3 +2803,167 @@
     for (int p = 0; p < PORTS; p++) expect_port(p, REG_CRC_ERRORS, 0, "CRC_ERRORS");
     expect_trainings_judged("in the short tx resets");
   endtask
+
+  // DAMAGED MARKER IN THE PARTNER'S LAST BLOCK
+  // Each partner retrains with its receiver aligned, so the unit stays up, and sends one more
+  // block once it could go up, with one marker bit flipped on one lane of word 1, 2 or 3. The
+  // unit must lose that block alone and frame from the partner's idle first frame, so no frame
+  // after it fails its CRC and the unit never trains.
+  localparam int DAMAGED_TRIALS = 6;
+
+  task automatic damage_last_blocks(int port);
+    for (int trial = 0; trial < DAMAGED_TRIALS; trial++) begin
+      int done;
+      string why;
+      done = partner_status[port].damaged_last_blocks;
+      partner_cfg[port].last_block_word = 1 + (trial + port) % 3;
+      partner_cfg[port].last_block_lane = (trial + 2 * port) % NUM_LANES;
+      why = $sformatf("for partner %0d to go up behind a damaged marker in word %0d of lane %0d", port,
+                      partner_cfg[port].last_block_word, partner_cfg[port].last_block_lane);
+      partner_cfg[port].retrain = 1;
+      `WAIT_CORE_UNTIL(partner_status[port].damaged_last_blocks != done, why)
+      wait_core(300 + 17 * trial);
+    end
+  endtask
+
+  task automatic run_last_block_marker();
+    logic [31:0] crc_before [PORTS];
+    int training_before [PORTS];
+    traffic('1, '1);
+    wait_core(300);
+    for (int p = 0; p < PORTS; p++) begin
+      read_port(p, REG_CRC_ERRORS, crc_before[p]);
+      training_before[p] = partner_status[p].training_words;
+    end
+    fork
+      damage_last_blocks(0);
+      damage_last_blocks(1);
+      damage_last_blocks(2);
+      damage_last_blocks(3);
+    join
+    drain("after the damaged last blocks");
+    for (int p = 0; p < PORTS; p++) begin
+      expect_port(p, REG_CRC_ERRORS, crc_before[p], "CRC_ERRORS");
+      if (partner_status[p].training_words != training_before[p])
+        fail($sformatf("port %0d trained again (%0d training words) after its partner's damaged last blocks", p,
+                       partner_status[p].training_words - training_before[p]));
+      if (partner_status[p].damaged_last_blocks != DAMAGED_TRIALS)
+        fail($sformatf("partner %0d went up behind %0d damaged blocks, not %0d", p,
+                       partner_status[p].damaged_last_blocks, DAMAGED_TRIALS));
+    end
+  endtask
+
+  // TX RESET UNDER FLITS THAT LOOK LIKE TRAINING
+  // Ports 0 and 1 take a tx reset while their partners stay up and stream one-flit packets to
+  // the blind outputs 2 and 3, each with the marker and one index on every lane of its payload.
+  // The receiver is still framing while its transmitter trains, so every such flit is data and
+  // must arrive unchanged, with no CRC error. The marked words that reach the rx pins between
+  // the first training word and the first frame word at the tx pins are counted, so that a trial
+  // in which none met the training fails.
+  localparam int RESET_LOOK_TRIALS = 8;
+  localparam int RESET_LOOK_FLITS = 48;
+
+  bit unit_training [PORTS];
+  int reset_look_words [PORTS];
+
+  function automatic void partner_push(int port, flit_t flit);
+    case (port)
+      0: g_port[0].partner.source[flit_vc(flit)].push_back(flit);
+      1: g_port[1].partner.source[flit_vc(flit)].push_back(flit);
+      2: g_port[2].partner.source[flit_vc(flit)].push_back(flit);
+      default: g_port[3].partner.source[flit_vc(flit)].push_back(flit);
+    endcase
+  endfunction
+
+  task automatic follow_unit_training(int port);
+    unit_training[port] = 0;
+    while (look_watch) begin
+      @(negedge tx_clk[port]);
+      if (tx_valid[port] === 4'hF) unit_training[port] = training_word(tx_data[port]);
+    end
+  endtask
+
+  task automatic count_reset_lookalikes(int port);
+    while (look_watch) begin
+      @(negedge rx_clk[port]);
+      if (rx_valid[port] === 4'hF && marked_word(rx_data[port]) && unit_training[port]) reset_look_words[port]++;
+    end
+  endtask
+
+  task automatic reset_under_lookalikes(int from, int to);
+    for (int trial = 0; trial < RESET_LOOK_TRIALS; trial++) begin
+      int taken;
+      int met;
+      real offset;
+      string why;
+      offset = 0.16 * ((3 * trial + from) % 8);
+      why = $sformatf("the tx reset of port %0d in trial %0d", from, trial);
+      `WAIT_CORE_UNTIL(partner_status[from].up && look_expected[to].size() == 0,
+                       $sformatf("for port %0d to come up before %s", from, why))
+      taken = partner_status[from].first_sent;
+      met = reset_look_words[from];
+      for (int i = 0; i < RESET_LOOK_FLITS; i++) begin
+        flit_t flit;
+        flit = make_flit(FROM_PARTNER, from, 0, to, 3000 + RESET_LOOK_FLITS * trial + i, i, 1, 1);
+        flit[PAYLOAD_W-1:0] = look_payload(i % LOOK_PATTERNS, RESET_LOOK_FLITS * trial + i);
+        look_expected[to].push_back(flit);
+        partner_push(from, flit);
+      end
+
+      // Tx reset after a few frames
+      `WAIT_CORE_UNTIL(partner_status[from].first_sent >= taken + 8 + trial % 4,
+                       $sformatf("for partner %0d to send flits before %s", from, why))
+      @(posedge tx_clk[from]);
+      #(offset);
+      mark_link(from);
+      tx_rst_n[from] = 1'b0;
+      #3.0;
+      tx_rst_n[from] = 1'b1;
+      `WAIT_CORE_UNTIL(unit_frame_at[from] != 0.0, $sformatf("for port %0d to send frames after %s", from, why))
+      for (int waited = 0; waited < LOOK_DELIVERY && look_expected[to].size() != 0; waited++) wait_core(1);
+      if (look_expected[to].size() != 0)
+        fail($sformatf("output %0d: %0d flits of partner %0d not delivered after %s", to, look_expected[to].size(),
+                       from, why));
+      if (reset_look_words[from] == met)
+        fail($sformatf("port %0d: no marked flit word reached its rx pins while it trained after %s", from, why));
+      note($sformatf("port %0d: %0d marked flit words reached the rx pins while it trained after %s", from,
+                     reset_look_words[from] - met, why));
+    end
+  endtask
+
+  task automatic run_tx_reset_lookalike();
+    logic [31:0] crc_before [2];
+    int ups [2];
+    look_watch = 1;
+    router_blind[3:2] = 2'b11;
+    stream_blocked[UP + 0] = 1;
+    stream_blocked[UP + 1] = 1;
+    for (int p = 0; p < 2; p++) begin
+      read_port(p, REG_CRC_ERRORS, crc_before[p]);
+      ups[p] = partner_status[p].link_ups;
+    end
+    fork
+      serve_blind_output(2);
+      serve_blind_output(3);
+      follow_unit_training(0);
+      follow_unit_training(1);
+      count_reset_lookalikes(0);
+      count_reset_lookalikes(1);
+    join_none
+    fork
+      reset_under_lookalikes(0, 2);
+      reset_under_lookalikes(1, 3);
+    join
+    wait_core(200);
+    for (int p = 0; p < 2; p++) begin
+      expect_port(p, REG_CRC_ERRORS, crc_before[p], "CRC_ERRORS");
+      if (partner_status[p].link_ups != ups[p])
+        fail($sformatf("partner %0d went down during the tx resets of its port", p));
+    end
+    note($sformatf("outputs 2 and 3 took %0d and %0d flits", look_delivered[2], look_delivered[3]));
+    look_watch = 0;
+
+    // The watchers leave their loops within a cycle of their clocks. The sign-off
+    // harness cannot build a wait fork here, so the run waits four core cycles.
+    wait_core(4);
+  endtask

@@ -485,6 +485,8 @@ package dione_tb_pkg;
     bit marked_retrain;    // next control word carries 12'hA5C and index 0 in lane 0, and training follows
     bit marked_odd;        // that lane also carries 3 in bits [17:16]
     real answer_hold;      // ns that our answer to a core reset of the unit waits, as tails waiting for queue space would
+    int last_block_word;   // 0 to 3, or -1 for none: one more block goes out before we go up, with a marker bit of this word flipped
+    int last_block_lane;   // on this lane
   } partner_cfg_t;
 
   typedef struct {
@@ -558,6 +560,7 @@ package dione_tb_pkg;
     int timer_replays;
     int frames_lost;
     int corrupted_frames;
+    int damaged_last_blocks;       // link ups right after a block with a damaged marker
     int rejected_frames;
     int first_sent;
     int delivered;

@@ -66,6 +66,7 @@ module link_partner
   bit first_frame;           // the next frame is the first after our training
   bit training_fresh;        // no word of this training has gone out yet
   bit retrain_after;         // the marked control word is queued, and training follows it
+  bit damaged_sent;          // our last block has a damaged marker, and we go up behind it
 
   // PACKETS WAITING TO GO OUT
   flit_t source [1 << VC_W][$];        // power-of-two size steps round a simulator fault with queue arrays
@@ -247,6 +248,7 @@ module link_partner
     first_frame = 0;
     training_fresh = 1;
     retrain_after = 0;
+    damaged_sent = 0;
     first_frame_due = 0;
     end_training_run();
     after_frame = 0;
@@ -319,6 +321,7 @@ module link_partner
     blocks_sent = 0;
     first_frame = 0;
     training_fresh = 1;
+    damaged_sent = 0;
     clean_blocks = 0;
     far_block_valid = 0;
     control_seen = 0;
@@ -632,15 +635,37 @@ module link_partner
   // for two whole blocks, so that a partner whose frame we cut meets a training word where it
   // expects the control word, whichever word the cut came after. A release 1.0 end goes up
   // after one.
+  //
+  // With last_block_word set, one more block goes out once we could go up, with one marker bit
+  // of that word flipped on one lane, as a bit error on the wire would leave it.
   function automatic void build_next();
     if (!tx_up) begin
-      if (control_seen && aligned && !core_reset_flag
-          && blocks_sent >= (partner_cfg[PORT].one_bit_epoch ? 1 : 2)) begin
+      bit on_control;
+      bit on_blocks;
+      on_control = control_seen && aligned && !core_reset_flag
+                   && blocks_sent >= (partner_cfg[PORT].one_bit_epoch ? 1 : 2);
+      on_blocks = aligned && far_block_valid && far_rx_aligned && !far_core_reset && !last_core_reset
+                  && !core_reset_flag && clean_blocks >= 2;
+      if ((on_control || on_blocks) && partner_cfg[PORT].last_block_word >= 0 && !damaged_sent) begin
+        int word;
+        int lane;
+        build_block();
+        word = out_words.size() - 4 + partner_cfg[PORT].last_block_word;
+        lane = partner_cfg[PORT].last_block_lane;
+        out_words[word][32*lane + 20 + random_below(random_state, 12)] ^= 1'b1;
+        damaged_sent = 1;
+        return;
+      end
+      if (damaged_sent && (on_control || on_blocks)) begin
+        partner_cfg[PORT].last_block_word = -1;
+        partner_status[PORT].damaged_last_blocks++;
+      end
+      damaged_sent = 0;
+      if (on_control) begin
         partner_status[PORT].control_ups++;
         far_expected = acked;
         go_up();
-      end else if (aligned && far_block_valid && far_rx_aligned && !far_core_reset && !last_core_reset
-                   && !core_reset_flag && clean_blocks >= 2) begin
+      end else if (on_blocks) begin
         go_up();
       end else begin
         build_block();
