@@ -76,6 +76,8 @@ module lp_rx_link
   logic                  block_last;
   logic                  data_word;
   logic                  control_word_in;
+  logic                  skip_word;
+  logic [1:0]            block_place;   // index that the partner's next word takes in its block
 
   logic                  control_valid;
   logic                  control_crc_ok;
@@ -158,7 +160,11 @@ module lp_rx_link
   assign rx_aligned_status = up_q;
 
   // FRAME ASSEMBLY
-  assign data_word = in_valid && !in_train && (position != 3'd4);
+  // In training a word that is not a training word starts the first frame only where the
+  // partner's next block would begin. Inside a block it is taken for a training word with a
+  // damaged marker and dropped, so that a bit error in the last block cannot shift every frame.
+  assign skip_word = in_valid && !in_train && !data_mode && (block_place != 2'd0);
+  assign data_word = in_valid && !in_train && !skip_word && (position != 3'd4);
   assign control_word_in = in_valid && !in_train && (position == 3'd4);
 
   // The frame CRC also checks training blocks, since no frame is assembled while they
@@ -177,8 +183,8 @@ module lp_rx_link
     .next_state (crc_next)
   );
 
-  // The first word after training that is not a training word is slot 0 of a frame and
-  // starts data mode.
+  // The first word after training that is taken as data is slot 0 of a frame and starts
+  // data mode.
   always_comb begin
     position_next = position;
     data_mode_next = data_mode;
@@ -204,6 +210,16 @@ module lp_rx_link
       if (control_word_in && !rx_flush && up_q) begin
         write_buffer <= !write_buffer;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || rx_flush || !up_q) begin
+      block_place <= 2'd0;
+    end else if (in_train) begin
+      block_place <= train_index + 2'd1;
+    end else if (in_valid) begin
+      block_place <= block_place + 2'd1;
     end
   end
 
