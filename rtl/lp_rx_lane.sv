@@ -18,7 +18,7 @@ module lp_rx_lane
   // when it holds an earlier block than the other lanes.
   localparam int DEPTH = 12;
   localparam int PTR_W = 4;
-  localparam int CHECK_LAST = 4;   // words checked after the first, up to the next index 0
+  localparam int CHECK_LAST = 12;  // words checked after the first, three blocks on
 
   // CAPTURE FLOPS
   logic [WORD_W-1:0]    capture_data;
@@ -170,19 +170,26 @@ module lp_rx_lane
   // ALIGNMENT CONTROL
   // In the search each lane drops words until it holds an index 0 training
   // word. Four of them that no lane drops are taken as one word, and the lanes
-  // are aligned once the next four words carry indices 1, 2, 3 and 0 with one
-  // parity on every lane. A word that fails the check is dropped and the search
-  // goes on behind it. Words of the search and the check never reach the link
-  // side.
+  // are aligned once the next twelve words continue three blocks from it on
+  // every lane, each word with one index and one parity across the lanes. A
+  // word that fails the check is dropped and the search goes on behind it.
+  // Words of the search and the check never reach the link side.
+  //
+  // The parity must alternate by block, because a lane can hold a block that a
+  // partner restart cut right after its end. The check is this long because
+  // lanes 0 to 2 of a frame are free, and a lane up to six words behind can
+  // otherwise pass it on data words ahead of the training.
   logic                 locked;
   logic                 checking;
-  logic [2:0]           check_count;   // words of the check taken so far
+  logic [3:0]           check_count;   // words of the check taken so far
+  logic                 check_odd;     // parity of the first word
   logic                 all_hold;
   logic                 check_ok;
   logic                 emit;
 
   assign all_hold = &head_start;
-  assign check_ok = all_marker && same_index && same_parity && head_index[0] == check_count[1:0];
+  assign check_ok = all_marker && same_index && same_parity && head_index[0] == check_count[1:0]
+                    && head_odd[0] == (check_odd ^ check_count[2]);
   assign emit = locked && all_ready;
 
   always_comb begin
@@ -202,18 +209,20 @@ module lp_rx_lane
       locked <= 1'b0;
       checking <= 1'b0;
       check_count <= '0;
+      check_odd <= 1'b0;
     end else if (checking) begin
       if (all_ready && !check_ok) begin
         checking <= 1'b0;
-      end else if (all_ready && check_count == 3'(CHECK_LAST)) begin
+      end else if (all_ready && check_count == 4'(CHECK_LAST)) begin
         checking <= 1'b0;
         locked <= 1'b1;
       end else if (all_ready) begin
-        check_count <= check_count + 3'd1;
+        check_count <= check_count + 4'd1;
       end
     end else if (!locked && all_hold && (drop == '0)) begin
       checking <= 1'b1;
-      check_count <= 3'd1;
+      check_count <= 4'd1;
+      check_odd <= head_odd[0];
     end
   end
 

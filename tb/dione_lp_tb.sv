@@ -170,8 +170,8 @@ module dione_lp_tb;
   );
 
   // LANE PROBE
-  // A port's lanes can be held quiet, or made to carry five training words in place of the
-  // channel's words: an even block and the index 0 word of the odd block after it.
+  // A port's lanes can be held quiet, or made to carry thirteen training words in place of the
+  // channel's words: three blocks from an even one and the index 0 word of the block after them.
   logic [PORTS-1:0] lanes_quiet = '0;
   logic [PORTS-1:0] lanes_probe = '0;
   logic [3:0] lanes_dropped [PORTS] = '{default: '0};   // lanes whose valid is held low
@@ -183,10 +183,12 @@ module dione_lp_tb;
   int probe_rx_edge [PORTS];
   bit probe_start [PORTS];
   int probe_step [PORTS];
-  word_t probe_words [5];
+  localparam int PROBE_WORDS = 13;
+  word_t probe_words [PROBE_WORDS];
 
   initial
-    for (int step = 0; step < 5; step++) probe_words[step] = make_training_word(step % 4, step == 4, '0);
+    for (int step = 0; step < PROBE_WORDS; step++)
+      probe_words[step] = make_training_word(step % 4, (step / 4) % 2 == 1, '0);
 
   // UNIT TO UNIT
   // A port's lanes can take the transmit words of port n^1 through the port's own channel, in
@@ -226,7 +228,7 @@ module dione_lp_tb;
         repeat (probe_rx_edge[n] - 1) @(posedge rx_clk[n]);
         #(LINK_PERIOD / 2.0);
       end
-      for (int step = 0; step < 5; step++) begin
+      for (int step = 0; step < PROBE_WORDS; step++) begin
         probe_step[n] = step;
         lanes_probe[n] = 1'b1;
         @(posedge rx_clk[n]);
