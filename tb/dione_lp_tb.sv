@@ -707,6 +707,8 @@ module dione_lp_tb;
       "training_lookalike": run_training_lookalike();
       "replay_timeout": run_replay_timeout();
       "tx_reset_short": run_tx_reset_short();
+      "lane_restart": run_lane_restart();
+      "lane_lookalike": run_lane_lookalike();
       default:       fail($sformatf("no run named %s", test_name));
     endcase
     check_frames_whole();

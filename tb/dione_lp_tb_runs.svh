@@ -77,7 +77,7 @@
     probe_start[port] = 1'b1;
   endfunction
 
-  // The receiver aligns on a word of index 0 and the four training words after it, so the
+  // The receiver aligns on a word of index 0 and the twelve training words after it, so the
   // probe aligns it only when its first word is taken, and STATUS bit 1 tells which. The lanes
   // stay quiet until it has been read, and then open on the first word of one of the partner's
   // blocks or frames, so that a receiver aligned on the probe sees no frame cut short.
@@ -2802,4 +2802,105 @@
     end
     for (int p = 0; p < PORTS; p++) expect_port(p, REG_CRC_ERRORS, 0, "CRC_ERRORS");
     expect_trainings_judged("in the short tx resets");
+  endtask
+
+  // TRAINING RESTARTED TWICE DURING THE SEARCH
+  // Each port has one lane three words late. The partner's training is cut right after its
+  // first block twice in a row, so the late lane can hold index 0 of the first training while
+  // the others hold index 0 of the second, both even and one block apart. The rx reset ends
+  // from two words before to five words after the first training word on the early lanes.
+  localparam int RESTART_PHASES = 8;
+
+  int restart_skew [PORTS][NUM_LANES] = '{'{0, 0, 0, 3}, '{3, 0, 0, 0}, '{0, 3, 0, 0}, '{0, 0, 3, 0}};
+
+  task automatic release_rx_restarted(int port, real offset);
+    realtime sent;
+    realtime release_at;
+    sent = partner_status[port].training_sent_at;
+    rx_rst_n[port] = 1'b0;
+    partner_cfg[port].block_restarts = 2;
+    `WAIT_CORE_UNTIL(partner_status[port].training_sent_at != sent,
+                     $sformatf("for partner %0d to start training", port))
+    release_at = clear_of_rx_edge(port, training_arrival(port) + offset);
+    wait_until(release_at, $sformatf("the end of the rx reset of port %0d", port));
+    rx_rst_n[port] = 1'b1;
+    #(ALIGN_MARK);
+    mark_link(port);
+  endtask
+
+  task automatic run_lane_restart();
+    traffic(4'b1111, 0);
+    rx_rst_n = '0;
+    for (int p = 0; p < PORTS; p++)
+      for (int lane = 0; lane < NUM_LANES; lane++) channel_cfg[TO_UNIT][p].skew[lane] = restart_skew[p][lane];
+    #20;
+    rx_rst_n = '1;
+    wait_links_up("after the lanes were skewed");
+    wait_core(200);
+    for (int p = 0; p < PORTS; p++) clear_port_counter(p, REG_CRC_ERRORS);
+    for (int phase = 0; phase < RESTART_PHASES; phase++) begin
+      real offset;
+      offset = (phase - 2 + 0.5) * LINK_PERIOD;
+      start_align_trial();
+      fork
+        release_rx_restarted(0, offset);
+        release_rx_restarted(1, offset);
+        release_rx_restarted(2, offset);
+        release_rx_restarted(3, offset);
+      join
+      end_align_trial($sformatf("after a training restarted twice, rx reset released %0.2f ns into it", offset));
+    end
+    expect_no_crc_errors("after the restarted trainings");
+    note($sformatf("%0d restarted training trials", align_trials));
+    drain("after the restarted trainings");
+  endtask
+
+  // SEARCH OVER A LOOKALIKE FRAME
+  // The channels to the unit are 8 words long, and lane 1 is three words late on ports 0 and 1 and two on ports 2 and 3. The partner sends a
+  // frame whose lane 1 carries an even block in its slots and index 0 of an odd block in its
+  // control word, and trains from the next word. The rx reset ends 4 to 9 words ahead of that
+  // control word, so that lane 1 can hold the frame's slot 0 while the other lanes hold the
+  // training's first word, five words later.
+  task automatic align_trial_lookalike(int port, int lead);
+    realtime built;
+    realtime arrival;
+    realtime release_at;
+    built = partner_status[port].marked_built_at;
+    partner_cfg[port].lookalike_retrain = 1;
+    `WAIT_CORE_UNTIL(partner_status[port].marked_built_at != built,
+                     $sformatf("for partner %0d to send its lookalike frame", port))
+    arrival = partner_status[port].marked_built_at + (4 + channel_cfg[TO_UNIT][port].latency + 2) * LINK_PERIOD;
+    release_at = arrival - (lead + 2) * LINK_PERIOD + 0.1;
+    wait_until(release_at - 2 * core_period, $sformatf("the rx reset of port %0d", port));
+    rx_rst_n[port] = 1'b0;
+    #(2 * core_period);
+    rx_rst_n[port] = 1'b1;
+    #(ALIGN_MARK);
+    mark_link(port);
+  endtask
+
+  task automatic run_lane_lookalike();
+    traffic(4'b1111, 0);
+    rx_rst_n = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      channel_cfg[TO_UNIT][p].latency = ALIGN_LATENCY;
+      for (int lane = 0; lane < NUM_LANES; lane++) channel_cfg[TO_UNIT][p].skew[lane] = lane == 1 ? 3 - p / 2 : 0;
+    end
+    #20;
+    rx_rst_n = '1;
+    wait_links_up("after lane 1 was delayed");
+    wait_core(200);
+    for (int p = 0; p < PORTS; p++) clear_port_counter(p, REG_CRC_ERRORS);
+    for (int round = 0; round < 12; round++) begin
+      start_align_trial();
+      fork
+        align_trial_lookalike(0, 4 + round % 6);
+        align_trial_lookalike(1, 4 + (round + 3) % 6);
+        align_trial_lookalike(2, 4 + round % 6);
+        align_trial_lookalike(3, 4 + (round + 3) % 6);
+      join
+      end_align_trial($sformatf("after rx resets ahead of a lookalike frame, round %0d", round));
+    end
+    note($sformatf("%0d lookalike frame trials", align_trials));
+    drain("after the lookalike frames");
   endtask

@@ -484,6 +484,9 @@ package dione_tb_pkg;
                            // marked word taken as training
     bit marked_retrain;    // next control word carries 12'hA5C and index 0 in lane 0, and training follows
     bit marked_odd;        // that lane also carries 3 in bits [17:16]
+    int block_restarts;    // trainings still to restart right after their first whole block
+    bit lookalike_retrain; // next frame carries a fake block on lane 1 up to index 0 in its control word, and
+                           // training follows
     real answer_hold;      // ns that our answer to a core reset of the unit waits, as tails waiting for queue space would
   } partner_cfg_t;
 

@@ -492,6 +492,12 @@ module link_partner
       out_tags.push_back(0);
     end
     blocks_sent++;
+
+    // A tx reset right after the block starts the training again with an even block.
+    if (partner_cfg[PORT].block_restarts > 0) begin
+      partner_cfg[PORT].block_restarts--;
+      blocks_sent = 0;
+    end
   endfunction
 
   // DATA FRAME
@@ -611,6 +617,17 @@ module link_partner
     if (partner_cfg[PORT].marked_retrain) begin
       words[4][31:16] = {TRAIN_MARK, 2'd0, partner_cfg[PORT].marked_odd ? 2'd3 : 2'd0};
       partner_cfg[PORT].marked_retrain = 0;
+      partner_status[PORT].marked_built_at = $realtime;
+      retrain_after = 1;
+    end
+
+    // LOOKALIKE FRAME
+    // Lane 1 of the slots takes an even block and lane 1 of the control word, a sideband, index 0
+    // of an odd one. The frame is lost to its CRC and replayed.
+    if (partner_cfg[PORT].lookalike_retrain) begin
+      for (int index = 0; index < 4; index++) words[index][63:32] = {TRAIN_MARK, 2'(index), 2'd1, 16'(index)};
+      words[4][63:32] = {TRAIN_MARK, 2'd0, 2'd2, 16'd0};
+      partner_cfg[PORT].lookalike_retrain = 0;
       partner_status[PORT].marked_built_at = $realtime;
       retrain_after = 1;
     end
