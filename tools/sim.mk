@@ -8,7 +8,7 @@
 # Counter saturation takes 110 us of simulated time and is started by name.
 SIM_RUNS := workload single_vc hotspot nack_pos idle_crc lane_errors training ecc credits reset_core reset_phy reset_ring \
 	reset_third reset_epoch reset_mixed reset_burst lane_faults reset_counts router_drop credit_restart cut_packet_reset \
-	vc_reserve_reset lane_align training_lookalike replay_timeout tx_reset_short
+	vc_reserve_reset lane_align training_lookalike replay_timeout tx_reset_short lane_restart lane_lookalike
 SIM_MISSES := reset_mixed_third
 SIM_LONG := counter_saturation
 SIM_RULES := tb/checks/pipeline_rules.sv
