@@ -175,21 +175,34 @@ module lp_rx_lane
   // word that fails the check is dropped and the search goes on behind it.
   // Words of the search and the check never reach the link side.
   //
-  // The parity must alternate by block, because a lane can hold a block that a
-  // partner restart cut right after its end. The check is this long because
-  // lanes 0 to 2 of a frame are free, and a lane up to six words behind can
-  // otherwise pass it on data words ahead of the training.
+  // The blocks of the check alternate between the parity of word 0 and that
+  // of word 4, which must not both be odd. Two even blocks in a row pass,
+  // because a release 1.0 partner sends even blocks only.
+  //
+  // The check is this long because lanes 0 to 2 of a frame are free, so a lane
+  // up to six words behind could pass a shorter one on data ahead of the
+  // training. The parity catches a lane that holds a block which a partner
+  // restart cut right after its end.
   logic                 locked;
   logic                 checking;
   logic [3:0]           check_count;   // words of the check taken so far
-  logic                 check_odd;     // parity of the first word
+  logic [1:0]           check_odd;     // parity of words 0 and 4
+  logic                 parity_ok;
   logic                 all_hold;
   logic                 check_ok;
   logic                 emit;
 
   assign all_hold = &head_start;
-  assign check_ok = all_marker && same_index && same_parity && head_index[0] == check_count[1:0]
-                    && head_odd[0] == (check_odd ^ check_count[2]);
+
+  always_comb begin
+    if (check_count == 4'd4) begin
+      parity_ok = !(check_odd[0] && head_odd[0]);
+    end else begin
+      parity_ok = head_odd[0] == check_odd[check_count[2]];
+    end
+  end
+
+  assign check_ok = all_marker && same_index && same_parity && parity_ok && head_index[0] == check_count[1:0];
   assign emit = locked && all_ready;
 
   always_comb begin
@@ -209,7 +222,7 @@ module lp_rx_lane
       locked <= 1'b0;
       checking <= 1'b0;
       check_count <= '0;
-      check_odd <= 1'b0;
+      check_odd <= '0;
     end else if (checking) begin
       if (all_ready && !check_ok) begin
         checking <= 1'b0;
@@ -218,11 +231,14 @@ module lp_rx_lane
         locked <= 1'b1;
       end else if (all_ready) begin
         check_count <= check_count + 4'd1;
+        if (check_count == 4'd4) begin
+          check_odd[1] <= head_odd[0];
+        end
       end
     end else if (!locked && all_hold && (drop == '0)) begin
       checking <= 1'b1;
       check_count <= 4'd1;
-      check_odd <= head_odd[0];
+      check_odd <= {1'b0, head_odd[0]};
     end
   end
 

@@ -82,7 +82,6 @@ def run_search(lanes, skew, release, rule):
     count = 0
     overflows = 0
     held_at = None
-    check_start = None
     length = len(lanes[0])
     for cycle in range(RUN_CYCLES):
         # Lane words at the FIFO inputs
@@ -118,7 +117,7 @@ def run_search(lanes, skew, release, rule):
         elif checking:
             if all_ready:
                 pop = [True] * LANES
-                ok = rule.check(count, marker, index, odd, check_start)
+                ok = rule.check(count, marker, index, odd)
                 if not ok:
                     checking = False
                 elif count == rule.last:
@@ -133,7 +132,7 @@ def run_search(lanes, skew, release, rule):
                 pop = [True] * LANES
                 checking = True
                 count = 1
-                check_start = odd[0]
+                rule.take(odd)
                 held_at = [head[lane][1] for lane in range(LANES)]
         else:
             pop = [ready[lane] and not start[lane] for lane in range(LANES)]
@@ -175,20 +174,30 @@ class ReleaseRule:
             drop.append(earlier)
         return drop
 
-    def check(self, count, marker, index, odd, start_odd):
+    def take(self, odd):
+        pass
+
+    def check(self, count, marker, index, odd):
         return (all(marker) and len(set(index)) == 1 and len(set(odd)) == 1
                 and index[0] == count % 4)
 
 
 class PresentRule(ReleaseRule):
-    """The held word and the next twelve, with the parity alternating by block."""
+    """The held word and the next twelve. Blocks of the check alternate between
+    the parity of word 0 and that of word 4, and those two are not both odd."""
 
     last = 12
 
-    def check(self, count, marker, index, odd, start_odd):
-        if not ReleaseRule.check(self, count, marker, index, odd, start_odd):
+    def check(self, count, marker, index, odd):
+        if not ReleaseRule.check(self, count, marker, index, odd):
             return False
-        return odd[0] == start_odd ^ ((count // 4) % 2)
+        if count == 4:
+            self.block_odd = [self.block_odd[0], odd[0]]
+            return not (self.block_odd[0] and odd[0])
+        return odd[0] == self.block_odd[(count // 4) % 2]
+
+    def take(self, odd):
+        self.block_odd = [odd[0], None]
 
 
 RULES = {"release": ReleaseRule, "present": PresentRule}
