@@ -382,12 +382,23 @@ and the lanes make when a deskew buffer overflows. It searches as follows:
   four more than a lane whose word has the same parity. The four words are
   taken as one word only when no lane drops its word. Lanes arrive at most
   three ``rx_clk`` cycles apart, so the held words then belong to one block.
-- The receiver is aligned once that word and the next four are training words
-  on all four lanes, with indices 0, 1, 2, 3 and 0, each word with one index
-  and one parity on all lanes. A word that fails this is dropped on all four
-  lanes, and the search goes on with the next word. Any five words in a row of
-  a frame stream hold a control word, whose bits [127:125] are zero, so data
-  can't align the receiver.
+- The receiver is aligned once that word and the next twelve are training
+  words on all four lanes, with indices 0, 1, 2 and 3 in turn and ending on 0,
+  each word with one index and one parity on all lanes. Words 1 to 3 and 8 to
+  11 must have the parity of word 0, words 5 to 7 and 12 that of word 4, and
+  words 0 and 4 must not both be odd. A word that fails this is dropped on all
+  four lanes, and the search goes on with the next word.
+
+Each lane's deskew buffer holds 12 words, and a lane that is not holding drops
+one word per ``rx_clk`` cycle. An overflow empties the buffers and starts the
+search again. Lane 3 of a control word never carries the marker, and two held
+words lie at most six words apart in the partner's stream, so the check
+reaches the training on every lane and data can't align lanes that are out of
+step. Two even blocks in a row are allowed because a partner restart, or a
+release 1.0 or 1.1 partner, sends them. After a partner restart the held words
+can be ordered wrongly and a buffer can overflow, and the search then starts
+again. The lanes are aligned within 38 ``rx_clk`` cycles of the first index 0
+word of the partner's last training reaching the latest lane.
 
 The words that the search drops or checks do not reach the link side, and
 rx_aligned is set only once the receiver is aligned. An aligned receiver
@@ -416,7 +427,14 @@ mode finds a training word in the place of a control word whatever word of a
 frame the training cut.
 
 After training, the first valid word that is not a training word is slot 0
-of the first frame. That frame has no valid slot, so its slot 0 is zero, and
+of the first frame when it arrives at a block boundary, where the partner's
+next block would begin. The receiver counts the place in the block from the
+index of each training word and on over every other word, and it stands at a
+boundary when it aligns. A word that is not a training word inside a block is
+taken for a training word with a damaged marker and dropped, and its block is
+lost with it. A damaged index 0 word of the partner's last block still
+arrives at a boundary and is taken as slot 0, so the frames after it fail
+their CRC until 16 bad frames start a new search. The first frame has no valid slot, so its slot 0 is zero, and
 new flits and replays go out from the second frame on. No flit therefore
 follows a training block directly.
 
@@ -449,8 +467,11 @@ announced sequence lies in the window. One outside the window leaves
 holding queue entries. A link up on a control word keeps both counts, and the
 credit fields bring ``far_freed`` up to date within ``NUM_VC`` frames.
 
-In data mode the receiver looks for training only in the place of a control
-word. A word there whose four lanes all carry the marker with one index is a
+Data mode is the receiver's own framing state. It starts with slot 0 of the
+first frame and ends when a training word is found in the place of a control
+word, when the lanes realign, and at an rx or core reset. A tx reset of the
+same end does not end it. In data mode the receiver looks for training only in
+the place of a control word. A word there whose four lanes all carry the marker with one index is a
 training word, and the receiver drops the frame's data words and parses
 blocks from that word on. A data slot is data whatever it holds, since a
 flit's payload is free. A training that follows k words of a frame (0 to 4,
@@ -599,10 +620,11 @@ frames with a release 1.2 unit, but such a link keeps the older releases'
 hazards in both directions. A flit that looks like a training word stops the
 link, and a receiver released inside the older unit's training stream with
 skewed lanes can align them a block apart, which costs 16 bad frames and a
-new search. An older partner that goes up on a control word after one block,
-following a whole frame, makes the release 1.2 receiver take that block as
-data slots, so its frames fail the CRC until 16 bad frames force a new search
-and a retrain.
+new search. An older partner whose tx reset comes right after a control word,
+and which then sends one block and goes up on a control word, makes the
+release 1.2 receiver take that block as data slots, so its frames fail the CRC
+until 16 bad frames force a new search and a retrain. We accept this hazard
+for mixed links rather than take training at any word from such a partner.
 
 .. include:: protocol_models.rst
 
