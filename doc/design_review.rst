@@ -300,10 +300,13 @@ an idle first frame, training taken in data mode only in a control word's
 place, and the search that aligns the lanes. The rules were reviewed from the
 requirements and the specification alone, with a script of the search as the
 specification states it over every skew of 0 to 3 words, every release cycle
-and training cut by one or two partner tx resets. The review reported after
-release 1.2's release run, so none of its findings is fixed or tested yet. In
-none of them is a flit delivered wrongly: the frame CRC drops the bad frames
-and a realign recovers the link. The RTL was not checked against these cases.
+and training cut by one or two partner tx resets. In none of the findings is
+a flit delivered wrongly: the frame CRC drops the bad frames and a realign
+recovers the link. The review itself did not check the RTL. The status column
+gives what was done after it: a cycle model of the RTL's search
+(``scripts/lane_search.py``) over the same cases and over frames with
+marker-like data ahead of a retrain, the RTL changes, and a run at the unit's
+ports for each change that failed on the RTL before it.
 
 .. list-table::
    :header-rows: 1
@@ -318,37 +321,37 @@ and a realign recovers the link. The RTL was not checked against these cases.
      - The specification does not size the deskew buffer for the search or say how fast a searching lane drops words. With four entries and one word dropped per cycle, a lane one word late that must drop a block overflows its buffer, and in an unbroken training the realign meets the same phase again, so the lanes never align.
      - high, as the text can be built
      - State the buffer depth and that a lane not holding drops every queued word before its next index 0 word at once, and that an overflow restarts the search.
-     - open; the RTL has 12 entries per lane
+     - closed in the specification. The RTL has 12 entries per lane and drops one word a cycle. The model finds no case that fails to align, but after a partner restart a lane can overflow (3,748 of 1,267,456 training cases, none in an unbroken training), and the new search then aligns. The specification now states the depth, the drop rate, the restart on overflow and a bound of 38 ``rx_clk`` cycles. The proposed drop of all words at once is not built.
    * - W2
      - Two partner tx resets in a row restart training with an even block each time. A late lane holds word 0 of the first block while the others hold word 0 of the second, both even, and the confirmation passes four words off. The link goes up and 16 bad frames follow.
      - medium
      - Word 4 of the confirmation must have the other parity than word 0.
-     - open
+     - fixed. The check now covers thirteen words (three blocks and the next index 0 word), with the parity rule of the specification. The proposed rule would lock out a release 1.0 partner, which sends even blocks only (reset_mixed failed with it). Run lane_restart failed on the release 1.2 RTL (a nack after a training restarted twice) and passes.
    * - W3
      - With two such restarts the lanes can hold three different blocks, and the queue lengths of the two parities tie, so the rule gives no answer; one choice aligns two lanes five words behind.
      - medium
      - On a mismatch, drop the held word on each lane whose queue is longest.
-     - open
+     - no wrong lock on the release 1.2 RTL, which drops both lanes of a tie; the model found an alias of this kind only with W2's proposed parity rule, and the thirteen-word check closes it (no wrong lock in the model). The proposed drop rule left 1,920 unbroken trainings unaligned in the model and is not adopted.
    * - W4
      - A search that runs while the partner is in data mode can be passed by free data on lanes 0 to 2, since only lane 3 of a control word is fixed (lanes 1 and 2 carry sidebands). A frame whose slots and sidebands carry the marker can align lane 1 five words behind.
      - medium
      - Set rx_aligned only after a good block has been built from the aligned lanes.
-     - open
+     - fixed in the lane search instead: the thirteen-word check reaches the training on every lane, so free data can no longer pass it (no wrong lock in 500,000 sampled frame cases, against 301 of 100,000 before). Run lane_lookalike failed on the release 1.2 RTL (a nack after rx resets ahead of a lookalike frame) and passes.
    * - W5
      - "In data mode" can be read as the link state. An end in training after its own tx reset, whose partner stays up, would then take a flit that looks like a training word for one and be misframed.
      - medium
      - Base the rule on the receiver's framing state, whatever the link state.
-     - open
+     - no failure: the RTL already keys the rule to the receiver's own framing state, which a tx reset of the same end does not end. The specification now says so. Run tx_reset_lookalike passes on the release 1.2 RTL and fails on a copy with the rule keyed to the transmitter's link state.
    * - W6
      - A release 1.0 or 1.1 partner that takes a tx reset right after a control word, sends one block and goes up leaves the release 1.2 receiver misframed until 16 bad frames and a retrain.
      - medium
      - Document it among the mixed-link hazards, or accept training at any word from a partner that sent no odd block.
-     - open; the specification names the case after a whole frame
+     - documented: the specification lists the case among the hazards of a mixed link, which we accept.
    * - W7
      - One corrupted marker in word 1, 2 or 3 of the partner's last block makes that word slot 0, and every later frame is misframed until 16 bad frames and a retrain.
      - medium
      - In training, take a non-training word as slot 0 only at a block boundary.
-     - open
+     - fixed as proposed. Run last_block_marker failed on the release 1.2 RTL (CRC_ERRORS 102) and passes. A damaged index 0 word still arrives at a block boundary and is taken as slot 0, so that case still costs 16 bad frames and a retrain; the specification states it, and no run builds it.
 
 The review also names text that two builds could read differently: whether
 the lane field is checked for index 0 words and what a field that is neither L
@@ -356,4 +359,10 @@ nor ~L means, whether a failed confirmation word is dropped or judged as a new
 index 0, whether the even and odd count restarts when a training restarts,
 whether bad blocks count towards the 16 bad frames in training, and that the
 specification gives no bound for alignment time (the review's script gives at
-most 10 ``rx_clk`` cycles with W1's fix).
+most 10 ``rx_clk`` cycles with W1's fix). The specification now gives the
+alignment bound and says that a word that fails the check is dropped and the
+search goes on; the other points stand.
+
+The lane search changes are in commits 79bd24f and dab730f and the slot 0 rule
+in 249610d, each with its run. Neither change has been laid out or signed off
+in these notes' commit.

@@ -2966,6 +2966,8 @@
     // The watchers leave their loops within a cycle of their clocks. The sign-off
     // harness cannot build a wait fork here, so the run waits four core cycles.
     wait_core(4);
+  endtask
+
   // TRAINING RESTARTED TWICE DURING THE SEARCH
   // Each port has one lane three words late. The partner's training is cut right after its
   // first block twice in a row, so the late lane can hold index 0 of the first training while
