@@ -135,10 +135,10 @@ Checks
   falls before then, which in the runs happens only in reset_third.
 - The first lane word after a core reset or an rx reset is taken at rx edge 2
   of the same table, counted after core edge 5 for a core reset, and the word
-  at rx edge 1 is ignored. The bench holds a port's lanes quiet and puts five
-  training words on them from that edge, an even block and the next index 0
-  word. The receiver aligns on an index 0 word and the four after it, so the
-  probe aligns it only when its first word is taken, and STATUS bit 1 must
+  at rx edge 1 is ignored. The bench holds a port's lanes quiet and puts
+  thirteen training words on them from that edge, three blocks and the next
+  index 0 word. The receiver aligns on an index 0 word and the twelve after it,
+  so the probe aligns it only when its first word is taken, and STATUS bit 1 must
   read 1 after a probe from edge 2 and 0 after one from edge 1. The lanes then
   open on the first word of a block or frame of the partner, so that a
   receiver aligned on the probe sees no frame cut short. A port whose rx edge falls in the time step of
@@ -1622,7 +1622,7 @@ and passes on release 1.2's. The partner and router models changed with them.
   ``link_up_R`` in its own cycle at the pins, with no grace period after a
   fall. A flit must come against a credit of the current up period, and the
   router holds at most 8 credits per VC within one up period.
-- The lane probe is five words long (see Checks), and lane_faults expects a
+- The lane probe is thirteen words long (see Checks), and lane_faults expects a
   new search after a skew change (see Realignment after a skew change).
 - A port's lanes can take port n^1's transmit words, so that two ports of the
   unit form a link, and a router model can stand aside while a run takes the
@@ -1666,7 +1666,7 @@ the RTL, and credit_restart only with the repairs of both router drops.
 Results of release 1.2
 ----------------------
 
-The 26 runs of ``make sim`` pass on release 1.2's RTL at NUM_VC 2 and 6, and
+The 26 runs of ``make sim`` passed on release 1.2's first RTL at NUM_VC 2 and 6, and
 reset_mixed_third fails as listed. The SRAM check derate is a constraint and
 has no run.
 
@@ -1702,8 +1702,58 @@ variants on the other ports fail. The 24 that pass make the search align one
 block later, 4 words more of receive latency, which no rule at the pins
 bounds.
 
+Runs of the training review
+---------------------------
+
+The review of the training rules ("Dione-LP design review", section Review of
+the release 1.2 training rules) led to two RTL changes and four runs. The lane
+search now checks thirteen words with a parity rule, and the receive link takes
+slot 0 only at a block boundary. Each run was seen to fail on release 1.2's
+first RTL (commit 46a3841) or on a scratch copy, as the table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - run
+     - traffic and checks
+     - first failure
+   * - lane_restart
+     - Each port has one lane three words late. The partner's training is cut right after its first block twice in a row, and the port's rx reset ends from two words before to five words after the first training word on the early lanes. No nack and CRC_ERRORS 0.
+     - on commit 46a3841: port 0 nacked 1 frames of its partner after a training restarted twice, rx reset released -0.64 ns into it
+   * - lane_lookalike
+     - Lane 1 two or three words late. The partner sends a frame with an even block on lane 1 in its slots and an odd index 0 word in a control word's sideband, then retrains, while the port searches after an rx reset. No nack.
+     - on commit 46a3841: port 0 nacked 1 frames of its partner after rx resets ahead of a lookalike frame, round 0
+   * - last_block_marker
+     - Every partner retrains and goes up behind a block whose word 1, 2 or 3 has one marker bit flipped on one lane, 6 trials a port over all 12 word and lane pairs, with traffic both ways. CRC_ERRORS must not change and the unit must not train.
+     - on commit 46a3841: port 0 CRC_ERRORS reads 102, expected 0
+   * - tx_reset_lookalike
+     - Ports 0 and 1 take 8 tx resets each while their partners stay up and stream 48 one-flit packets whose payload carries the marker and one index in every lane. Every flit delivered unchanged, CRC_ERRORS unchanged, no partner goes down.
+     - passes on commit 46a3841; a scratch copy that keys the rule to the transmitter's link state fails with 48 flits of partner 1 not delivered after the tx reset of port 1 in trial 0
+
+The search itself is checked by a cycle model of the RTL's rule,
+``scripts/lane_search.py``, over every skew of 0 to 3 words per lane, the
+receiver released from three words before a training to 24 words into it,
+training cut by one or two partner restarts (the first after 1 to 16 words,
+the second after 1 to 12), and 500,000 sampled cases of frames with free,
+marker-like words ahead of a retrain. It finds no wrong lock with the present
+rule, against 1,144 training cases and 301 of 100,000 frame cases with release
+1.2's first rule, and a bound of 38 ``rx_clk`` cycles. The model has no valid
+gaps, realign requests or link side, treats lane 0 of a control word as free
+and stops each case after 160 cycles.
+
+All 30 runs of ``make sim`` pass on commit 650e174 at NUM_VC 2 and 6.
+
 Open items of release 1.2
 -------------------------
+
+- A damaged index 0 word in the partner's last block is taken as slot 0 and
+  costs 16 bad frames and a retrain, as the specification states. No run
+  builds it.
+- last_block_marker has the partners go up on the unit's control words only,
+  not on blocks behind a damaged block.
+- A release 1.0 partner's double restart, which gives the search no parity to
+  tell its blocks apart, is neither modeled nor run.
 
 - The partner judges the alternation of blocks only between whole blocks with
   no gap between them, and the even start only of a training that follows a
