@@ -1529,25 +1529,33 @@
   endtask
 
   // A THIRD CORE RESET ON A MIXED LINK
-  // Partner 3 acts as a release 1.0 end. The unit's reset r is answered, the flag clears, both
-  // ends go up and partner 3 accepts frames. The unit then takes two one-period pulses while
-  // partner 3's blocks that echo bit 0 of e(r) are still in the channel. Bit 0 of the epoch
-  // is back at its value after r, and the unit takes those echoes as the answer, with partner
-  // 3's expected sequence and counts from before the frames. The specification keeps this
-  // restriction of release 1.0 on a mixed link, so the run fails at partner 3's check of the
-  // unit's first data frame and stands as a miss. Partner 3 sends no flits, because those
-  // the unit takes after the stale echo would fail the scoreboard first.
+  // Partner 3 acts as a release 1.0 end. The unit's reset r is answered, its flag clears, it
+  // goes up and its first data frame to partner 3 leaves the pins. Partner 3 goes up on the
+  // unit's last blocks and accepts that frame, and until then it echoes bit 0 of e(r) with its
+  // expected sequence from before the frame. The unit takes two one-period pulses while those
+  // echoes are still in the channel. Bit 0 of the epoch is back at its value after r, and the
+  // unit takes them as the answer, with partner 3's expected sequence and counts from before
+  // the frame. The specification keeps this restriction of release 1.0 on a mixed link, so the
+  // run fails at partner 3's check of the unit's first data frame and stands as a miss. Partner
+  // 3 sends no flits, because those the unit takes after the stale echo would fail the
+  // scoreboard first.
   task automatic run_reset_mixed_third();
     int accepted;
     int aliased;
     traffic(4'b0111, '1);
     wait_core(300);
     pulse_core_reset(40.0);
-    `WAIT_CORE_UNTIL(partner_status[3].flag_judged_reset == unit_core_resets, "for partner 3 to see the unit's flag clear")
+
+    // The pulses follow the unit's frame at its pins, not partner 3's acceptance of it, because
+    // after the third reset the receiver searches the lanes again and then needs two echoes,
+    // which do not fit in the echoes still in the channel once the frame has arrived. Partner 3
+    // then meets the unit's cleared flag of r only after the pulses and does not judge it.
+    wait_unit_data_frame(3, "after the unit's first core reset on the mixed link");
     accepted = partner_status[3].expected_seq;
-    `WAIT_CORE_UNTIL(partner_status[3].expected_seq != accepted, "for partner 3 to accept a frame")
     aliased = partner_status[3].unanswered_clears;
     core_reset_burst(2, 0);
+    `WAIT_CORE_UNTIL(partner_status[3].expected_seq != accepted, "for partner 3 to accept the unit's frame from before the pulses")
+
     wait_resets_judged("after two more core resets within a round trip on the mixed link");
     wait_links_up("after two more core resets within a round trip on the mixed link");
     wait_first_frames("after two more core resets within a round trip on the mixed link");
@@ -1555,6 +1563,28 @@
       fail("partner 3: the unit's flag waited for our echo of its third reset, so the run missed the stale echo");
     wait_core(300);
     drain("after two more core resets within a round trip on the mixed link");
+  endtask
+
+  // NEXT DATA FRAME AT THE UNIT'S PINS
+  // Sampled on the edge at which the channel takes the pins. A word closes a frame when it and
+  // the four before it are frame words and it carries their CRC.
+  task automatic wait_unit_data_frame(int port, string why);
+    word_t recent [5];
+    int words;
+    int waited;
+    bit found;
+    words = 0;
+    found = 0;
+    for (waited = 0; waited < 2000 && !found; waited++) begin
+      @(posedge tx_fclk[port][0]);
+      if (tx_valid[port] !== 4'hF) continue;
+      for (int i = 0; i < 4; i++) recent[i] = recent[i+1];
+      recent[4] = tx_data[port];
+      words = training_word(tx_data[port]) ? 0 : words + 1;
+      found = words >= 5 && recent[4][CW_SLOTS_LO +: 4] != '0
+              && frame_crc(recent[0], recent[1], recent[2], recent[3], recent[4]) == recent[4][CW_CRC_LO +: 32];
+    end
+    if (!found) fail($sformatf("port %0d: no data frame at the unit's pins %s", port, why));
   endtask
 
   // RX AND TX RESETS ALONE
