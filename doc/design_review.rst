@@ -259,7 +259,7 @@ of "Dione-LP design specification", section Protocol models.
      - medium
      - The restriction is stated in the specification and the interface and kept in the integration notes. A hold-off after each reset was proposed and not built.
      - reset_mixed_third
-     - Failing, as the specification expects, and listed as a miss: "unit's first data frame after core reset 3 of the unit carries sequence 43, though we expect 53". The run also showed that the partner-to-unit direction is affected, which the review had judged safe.
+     - Failing, as the specification expects, and listed as a miss: "unit's first data frame after core reset 3 of the unit carries sequence 43, though we expect 44". The run also showed that the partner-to-unit direction is affected, which the review had judged safe.
    * - V4
      - The handshake of release 1.1 was not in the protocol models, which still assumed no core reset during an earlier handshake.
      - medium

@@ -1138,7 +1138,7 @@ there as an extra bench of the same top, with the twelve unchanged.
      - Every channel is 40 words long. 37 core reset pulses of one period and of less than one, 256 pulses three cycles apart while the partners still echo the first reset, the partners going up in the block in which they agree on the cleared flag with frames moved before 256 more pulses, an echo of reset r that arrives after reset r + 1 ended, two more pulses after frames were accepted on a 1.1 link, and two resets of partner 3 at growing spacing until its next epoch has met every word of the unit's block.
      - V1, V2, V5, V6, V8
    * - reset_mixed_third
-     - A listed miss. Partner 3 acts as a release 1.0 unit and sends no flits. The unit's reset is answered, the links go up and partner 3 accepts frames, and two more pulses come while partner 3's echoes of bit 0 are still in the channel.
+     - A listed miss. Partner 3 acts as a release 1.0 unit and sends no flits. The unit's reset is answered, and two more pulses come as soon as the unit's first data frame after it leaves port 3, while partner 3's echoes of bit 0 are still in the channel. Partner 3 goes up and accepts that frame after the pulses, so it does not judge the unit's first cleared flag in this run.
      - V3
 
 The word-position probe of reset_burst is bound in the simulator's runs only,
@@ -1152,9 +1152,9 @@ With the patched RTL, every run passes in the simulator with seed 1 at
 ``NUM_VC`` 2, 4 and 6 (18 runs at each size: the twelve, reset_third,
 reset_epoch, reset_mixed, reset_burst, lane_faults and reset_counts), and
 reset_third, reset_epoch and reset_mixed also with seeds 2 to 5.
-reset_mixed_third fails at every size with::
+reset_mixed_third fails at NUM_VC 2 to 6, and with seeds 2 to 5 at NUM_VC 2 and 6, with::
 
-    938100 ERROR partner 3: unit's first data frame after core reset 3 of the unit carries sequence 43, though we expect 53
+    922740 ERROR partner 3: unit's first data frame after core reset 3 of the unit carries sequence 43, though we expect 44
 
 With partner 3's own traffic on, the scoreboard fails first in that run: the
 unit delivers flits that partner 3 sent before it saw the unit's reset. So the
