@@ -66,3 +66,4 @@ dione_lp-37,f9cd628,dione_lp,eco,37.2,0.0,8.1,0,0,72009,the top of release 1.1's
 lp_port-27,9bf8470,lp_port,eco,44.9,0.0,10.6,0,0,10206,release 1.2 release run (clean make signoff); sign-off figures; every design check passed and record failed (wire length 3.3% over release 1.0's recorded figure); IR 0.50%; 26.5 mW; mutants 28/30 and 18/20; receive spread of lanes 0 and 1 48.2 and 48.6 ps at SS against the partition's 30 ps (14 lane bits with a second hold buffer from the route stage)
 lp_port-28,480b9b5,lp_port,eco,37.0,0.0,11.1,0,0,10208,route stage holds the receive lane nets out of hold repair; flow figures; receive spread 13.9 to 15.1 ps at SS and 5.5 to 6.4 ps at FF on all lanes; views written; not signed off
 dione_lp-38,9bf8470,dione_lp,eco,24.3,0.0,6.6,0,0,71882,release 1.2 release run (clean make signoff) on lp_port-27; sign-off figures; 28 checks passed and levels failed only for the partition's record; IR 1.15% on VDD and 1.44% on VSS; 208.3 mW; mutants 27/30 and 18/20; flat timing core_clk 550.0 ps and 59.5 ps at SS
+dione_lp-39,46a3841,dione_lp,eco,-0.6,-0.6,8.2,0,0,71893,the top on lp_port-28 (commit 480b9b5 route stage) in the working build; flow figures (worst setup -0.64 ps is scan_in[18] into port 2 timed at core_clk by the flow constraints, next +30.6 ps); make lane-skew PASS: receive spread 17.7 to 18.8 ps at SS and 6.8 to 7.6 ps at FF on every lane at the die pins; not signed off
