@@ -24,7 +24,7 @@ top-level tests", section Release 1.2, gives the runs.
      - repair
    * - lanes aligned a block apart when a receiver is released inside a training stream (lane_align; about half of 48 trials, CRC_ERRORS 17)
      - ``lp_rx_lane`` locked on index 0 words whose anchors agreed. An unbroken training stream has no anchors, and a control word with the marker in lane 0 made a false one, so skewed lanes could pair words of different blocks, and the partner's unchanged blocks passed their check.
-     - Blocks alternate even and odd in the lane field. The search drops the earlier block's index 0 word by the deskew fill, and five words (0, 1, 2, 3, 0) confirm the alignment before rx_aligned rises. The anchors are gone.
+     - Blocks alternate even and odd in the lane field. The search drops the earlier block's index 0 word by the deskew fill, and thirteen words (three blocks and the next index 0 word, with the parity rule of the specification) confirm the alignment before rx_aligned rises. The anchors are gone. The first release run had a five-word check, which the training review below replaced.
    * - a flit that looks like a training word stops its link (training_lookalike; 65 frames and 918 blocks in 20 us)
      - In data mode any word with the marker on all lanes was training, and a locked receiver realigned on lanes with unequal indices.
      - Data mode takes training only in a control word's place, whose bits [127:125] are zero. Every training sends two blocks at least, the first frame after it is idle, and an aligned receiver does not act on the lanes' content.
@@ -50,10 +50,10 @@ top-level tests", section Release 1.2, gives the runs.
      - ``set_timing_derate -cell_delay`` scales delay arcs only.
      - ``-cell_check`` late 1.10 and early 1.10 on every macro, in every mode and level and in flat timing.
 
-Release run
------------
+First release run
+-----------------
 
-The release run was ``make signoff`` in a clean clone of commit 5f7e97f with
+The first release run was ``make signoff`` in a clean clone of commit 5f7e97f with
 an empty build folder. While the top was being placed, before any step that
 reads the testbench, the clone was moved forward to commit 9bf8470, which
 changes only the testbench (a ``wait fork`` that the sign-off harness cannot
@@ -166,3 +166,43 @@ What did not run or did not finish
 
 Continuous integration on a clean clone of commit 9bf8470, on a loaded
 machine, passed 15 of 15 steps in 3,298 s.
+
+Changes after the first release run
+-----------------------------------
+
+A review of the release 1.2 training rules ("Dione-LP design review", section
+Review of the release 1.2 training rules) found cases in which the lane search
+passed its five-word check with lanes that held different words, and one in
+which a damaged marker shifted every frame. Three of them fail on the RTL of
+the first release run, each with a run of its own:
+
+- Two partner restarts right after a first block left a late lane on index 0
+  of the first training and the others on that of the second, both even, and
+  the check passed four words off (lane_restart). Free data on lanes 0 to 2 of
+  a frame could also pass it, with lane 1 five words behind (lane_lookalike).
+  The check now covers thirteen words, three blocks and the next index 0 word,
+  and the block parity must follow the rule of the specification, which allows
+  two even blocks for a restart or an older partner (commits 79bd24f and
+  dab730f).
+- A corrupted marker in word 1, 2 or 3 of the partner's last block made that
+  word slot 0 (last_block_marker, CRC_ERRORS 102). In training, the receive
+  link now takes slot 0 only at a block boundary (commit 249610d).
+
+A cycle model of the search (``scripts/lane_search.py``) finds no wrong lock
+with the new check over the review's cases, against 1,144 training cases with
+the old one, and an alignment bound of 38 ``rx_clk`` cycles.
+
+=============================  ====================  =====================
+lane search                    first release run     present
+=============================  ====================  =====================
+words checked                  5                     13
+lane_restart, lane_lookalike   nack, fail            pass
+last_block_marker              CRC_ERRORS 102        pass
+model wrong locks, training    1,144 of 1,267,456    0
+model bound                    30 ``rx_clk``         38 ``rx_clk``
+=============================  ====================  =====================
+
+``make sim`` passes all 30 runs at NUM_VC 2 and 6 on commit 650e174. The
+partition's route stage of commit 480b9b5 was laid out with the top in the
+working build (``dione_lp-39``), and the lane skew check passed there: the
+receive spread is 17.7 to 18.8 ps at SS on every lane.
