@@ -1468,15 +1468,18 @@ figures.
      - 40.4
      - 63.2
 
-On port 1 the unit's first aligned block ended at its pins 32.2 ns after the
-lanes opened, its frames started at 43.7 and the partner's at 41.6. In
-lane_faults, with channels of 40 words, the link came up 34.7 to 41.6 ns after
-the lanes opened where the lane word was taken and 138.9 ns where it was not,
-against 160.5 ns, at NUM_VC 2 and 6. These figures are from the RTL of release
-1.2 with seed 1.
+On port 1 the unit's first aligned block ended at its pins 42.4 ns after the
+lanes opened, its frames started at 53.9 and the partner's at 51.8. In
+lane_faults, with channels of 40 words, the link came up 34.7 to 57.0 ns after
+the lanes opened where the lane word was taken and 149.1 ns where it was not,
+against 160.5 ns, at NUM_VC 2 and 6. These figures are from the RTL of commit
+650e174 with seed 1. The thirteen-word lane check added about 10 ns to each
+(43.7 and 138.9 ns with the five-word check).
 
-The bound takes every step at its worst, so it stands about 20 ns clear of the
-runs. A mutant that delays link up by a block or two still meets it.
+The bound was derived for the five-word check, taking every step at its
+worst. It has not been derived again for the thirteen-word check, and the runs
+now stand 9.3 ns (reset_phy) and 11.4 ns (lane_faults) inside it. A mutant
+that delays link up by a block still meets it.
 
 The check was seen to fail on bad input, in a scratch copy of the testbench:
 
@@ -1602,8 +1605,9 @@ Open items
 - reset_counts aims at the load by the depth of the receive path, measured in
   a scratch copy. A change of that depth by more than a cycle moves the window
   away, and the run would then pass without testing it.
-- The link-up bound is loose (about 20 ns of margin) and does not see a delay
-  of one or two blocks.
+- The link-up bound was derived for the five-word lane check and not again
+  for the thirteen-word one. The runs meet it by 9.3 ns, and it does not see
+  a delay of one block.
 
 Release 1.2
 ===========
