@@ -69,15 +69,16 @@ flat-timing-lp_port flat-timing-dione_lp: flat-timing-%:
 		--log-dir $(OWN_CHECK_DIR)/flat_timing_$* \
 		> $(OWN_CHECK_DIR)/flat_timing_$*/result.txt; status=$$?; cat $(OWN_CHECK_DIR)/flat_timing_$*/result.txt; exit $$status
 
-# The partition's netlist with the first buffer of the deepest inner level of
-# its rx_clk tree swapped for the weakest delay cell: rx_clk must miss its skew.
-# The tree builder names that buffer clkbuf_LEVEL_0__f_rx_clk.
+# The partition's netlist with the first buffer of the shallowest inner level
+# of its rx_clk tree swapped for the weakest delay cell: rx_clk must miss its
+# skew. The tree builder names that buffer clkbuf_LEVEL_0__f_rx_clk. A buffer
+# of the deepest level can hold too few sinks to break the limit.
 flat-timing-case:
 	mkdir -p $(OWN_CHECK_DIR)/flat_timing_case
 	python3 scripts/layout_views.py --level lp_port $(own_stage) > $(OWN_CHECK_DIR)/flat_timing_case/views.txt
 	netlist=`sed -n 's/^netlist: //p' $(OWN_CHECK_DIR)/flat_timing_case/views.txt`; \
 	test -n "$$netlist" && \
-	buffer=`grep -Eo 'clkbuf_[0-9]+_0__f_rx_clk' $$netlist | sort -t _ -k 2 -n | tail -1` && \
+	buffer=`grep -Eo 'clkbuf_[0-9]+_0__f_rx_clk' $$netlist | sort -t _ -k 2 -n | head -1` && \
 	test -n "$$buffer" && \
 	sed -E "s/^( *)BUF[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ $$buffer /\1HB1xp67_ASAP7_75t_R $$buffer /" \
 		$$netlist > $(OWN_CHECK_DIR)/flat_timing_case/lp_port.v && \
