@@ -13,15 +13,12 @@ testing sixteen units needs.
 
 These notes go with release 1.2, which repairs eight defects of release 1.1
 and changes training and framing ("Dione-LP design specification", section
-Training). Both levels were laid out anew: the partition ``lp_port-27`` and
-the top ``dione_lp-38``, from commit 9bf8470. Their release run passed every
-check of the design at both levels, but release 1.2 is not signed off: the
-sign-off record still holds release 1.0's figures, and lanes 0 and 1 of every
-port miss the receive spread (section Open items). Figures of the layouts of
-releases 1.1 (``lp_port-25``, ``dione_lp-36``) and 1.0 (``lp_port-20``,
-``dione_lp-35``) keep those names where release 1.2's have not been
-measured, and the hand-off views have not been written from release 1.2's
-layouts yet.
+Training). Both levels were laid out anew from commit 650e174, the partition
+``lp_port-29`` and the top ``dione_lp-40``, and both gave SIGNOFF PASS in
+their release run, with the project's own checks passing. The hand-off views
+come from these layouts. Figures of the layouts of releases 1.1
+(``lp_port-25``, ``dione_lp-36``) and 1.0 (``lp_port-20``, ``dione_lp-35``)
+keep those names where release 1.2's have not been measured.
 
 Every figure below names the run that made it, with run names as in
 ``runs/runs.csv``. Sign-off figures come from the ``signoff`` command, the
@@ -237,14 +234,14 @@ each 256x128 macro and 1.5 mW to every other macro.
 ==============  ======  ======  =====  ===============  ==========================
 level           VDD     VSS     limit  run              worst place
 ==============  ======  ======  =====  ===============  ==========================
-``lp_port``     0.63%   0.66%   1.0%   ``lp_port-25``   a core_clk leaf buffer
-``dione_lp``    1.15%   1.45%   1.5%   ``dione_lp-36``  ``u_port1`` (199.4, 66.6)
-both, added     1.78%   2.11%   2.5%
+``lp_port``     0.65%   0.74%   1.0%   ``lp_port-29``   a core_clk leaf buffer
+``dione_lp``    1.16%   1.46%   1.5%   ``dione_lp-40``  ``u_port1`` (199.4, 66.6)
+both, added     1.81%   2.20%   2.5%
 ==============  ======  ======  =====  ===============  ==========================
 
 The top's analysis counts each partition at its own sign-off power, 26.7 mW
-(``lp_port-25``). The unit draws 209.3 mW in the workload at TT
-(``dione_lp-36``; 211.2 mW in release 1.0's ``dione_lp-35``), about 300 mA; in ``dione_lp-28`` 194.9 mW of its 209.8 mW
+(``lp_port-29``). The unit draws 209.4 mW in the workload at TT
+(``dione_lp-40``; 209.3 mW in release 1.1's ``dione_lp-36``), about 300 mA; in ``dione_lp-28`` 194.9 mW of its 209.8 mW
 was the four partitions and the twelve queue macros. Sixteen units draw
 3.38 W at that activity. These
 power figures rest on the macros' typical-only views and are estimates.
@@ -267,9 +264,9 @@ Clocks
 clock              func        shift    limit, insertion   SS, insertion    FF, insertion    run
                                         and skew           and skew         and skew
 =================  ==========  =======  =================  ===============  ===============  ===============
-``core_clk``       941 ps      5 ns     600 ps, 100 ps     587.2, 96.1 ps   359.4, 64.4 ps   ``dione_lp-36``
-``pN_rx_clk``      1.28 ns     5 ns     350 ps, 80 ps      187.6, 18.1 ps   110.8, 12.7 ps   ``dione_lp-36``
-``pN_tx_clk``      1.28 ns     5 ns     350 ps, 80 ps      103.7, 9.4 ps    61.2, 7.2 ps     ``dione_lp-36``
+``core_clk``       941 ps      5 ns     600 ps, 100 ps     568.4, 67.0 ps   342.7, 41.3 ps   ``dione_lp-40``
+``pN_rx_clk``      1.28 ns     5 ns     350 ps, 80 ps      200.8, 14.3 ps   119.1, 13.9 ps   ``dione_lp-40``
+``pN_tx_clk``      1.28 ns     5 ns     350 ps, 80 ps      106.8, 11.4 ps   63.5, 9.4 ps     ``dione_lp-40``
 ``ring_clk``       5 ns        5 ns     none
 =================  ==========  =======  =================  ===============  ===============  ===============
 
@@ -342,8 +339,8 @@ with 5% OCV:
 =======================================  ========  ========================  ==================  ===============
 figure                                   limit     SS                        FF                  run
 =======================================  ========  ========================  ==================  ===============
-transmit data-to-clock skew, per lane    +-60 ps   -43.1 to +36.2 ps         -25.1 to +14.3 ps   ``dione_lp-36``
-receive arrival spread, per lane         40 ps     17.5 to 18.6 ps           6.5 to 7.8 ps       ``dione_lp-36``
+transmit data-to-clock skew, per lane    +-60 ps   -43.7 to +35.7 ps         -25.8 to +8.7 ps    ``dione_lp-40``
+receive arrival spread, per lane         40 ps     17.7 to 18.9 ps           6.6 to 7.8 ps       ``dione_lp-40``
 =======================================  ========  ========================  ==================  ===============
 
 Every lane of the four instances meets both targets. The receive spread is
@@ -535,10 +532,10 @@ patterns come with the unit.
 Hand-off views
 ==============
 
-``make eco-handoff`` builds the views of each level of release 1.1 into
-``build/eco/src/build/handoff/LEVEL/`` (``dione_lp`` and ``lp_port``), for
-the figures here ``dione_lp-36`` on ``lp_port-25``, and ``make handoff``
-those of release 1.0 into ``build/handoff/LEVEL/``. The chip needs the
+``make handoff`` builds the views of each level into
+``build/handoff/LEVEL/`` (``dione_lp`` and ``lp_port``), for release 1.2
+from ``dione_lp-40`` with the partition ``lp_port-29``. Release
+1.1's views come from ``make eco-handoff`` at commit fc317e2. The chip needs the
 views of ``dione_lp``. Those of ``lp_port`` serve flat timing across both
 levels, in which each partition's netlist and parasitics are read under its
 instance.
@@ -599,11 +596,10 @@ Notes on the views:
 The top's Liberty view is checked against the top's own routed timing at SS
 and FF by ``make view-check``: every setup and hold arc against the derated
 port path, and every clock-to-output and forwarded-clock arc against the
-underated one, within 8 ps. On ``dione_lp-36``, as on ``dione_lp-35``, the
-worst difference of the 9,752 arcs at each corner is 4.8 ps at SS and 1.3 ps
-at FF (the setup of
-``rtr2_ready_in`` and ``rtr1_ready_in``), and the check's bad case, an arc changed by 20 ps, fails
-on that arc alone.
+underated one, within 8 ps. On ``dione_lp-40`` the worst difference of the
+9,752 arcs at each corner is 1.5 ps at SS (the clock-to-output of
+``scan_out[11]``) and 0.8 ps at FF, and the check's bad case, an arc changed
+by 20 ps, fails on that arc alone (``rtr2_in_flit[7]``).
 
 Estimates
 ---------
@@ -614,7 +610,7 @@ estimate:
 
 - the slack of every path that starts or ends at a macro, in sign-off and in
   flat timing,
-- the power of the unit (209.3 mW, ``dione_lp-36``) and of the partition (26.7 mW, ``lp_port-25``), and the IR
+- the power of the unit (209.4 mW, ``dione_lp-40``) and of the partition (26.7 mW, ``lp_port-29``), and the IR
   drop figures, which take the macros' power from their typical views and add
   the allowance per macro.
 
@@ -625,15 +621,11 @@ figures above therefore rest on the kit's cell libraries, not on the macros.
 Open items
 ==========
 
-These stand open. The pending list holds each with its figure.
+These stand open. The pending list holds the miss with its figure.
 
-- Receive spread: lanes 0 and 1 of every port spread 52.6 to 53.3 ps at SS
-  against 40 ps (``dione_lp-38`` on ``lp_port-27``), because hold repair at
-  the partition's route stage put a second buffer on 14 of their bits. Commit
-  480b9b5 keeps those nets out of that repair, and its partition
-  ``lp_port-28`` spreads 13.9 to 15.1 ps at SS. Lanes 2 and 3 spread 14.0 ps.
-- The sign-off record (``runs/signoff.csv``) holds release 1.0's figures, so
-  the record check of both levels fails on release 1.2's layouts.
+- A damaged index 0 word in the partner's last training block is taken as
+  slot 0 of the first frame, and the link recovers only after 16 bad frames
+  and a retrain ("Dione-LP design specification", section Training).
 - On a link with a release 1.0 partner, two more core resets within a round
   trip of the link coming up can end on the partner's earlier echo (section
   Resets). The run that builds the case fails as a listed miss.

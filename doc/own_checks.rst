@@ -422,19 +422,27 @@ bad case reports a 640 ps setup against the 700 ps asked.
 Results on release 1.2's layouts
 --------------------------------
 
-On ``lp_port-27`` and ``dione_lp-38`` flat timing passes with every net
-annotated: func setup +24.3 ps and hold +26.5 ps at SS, hold +6.6 ps at FF,
-shift hold +33.6 and +6.6 ps, ``core_clk`` 550.0 ps of insertion and 59.5 ps
-of skew at SS (332.3 and 37.7 ps at FF). The reset check, scan shift through
-8 and 36 chains, the PHY loopback and the SLVT count (3.0%) pass. Lane skew
-fails on lanes 0 and 1 of every port, 52.6 to 53.3 ps at SS against 40 ps;
-the partition of commit 480b9b5 (``lp_port-28``) gives 13.9 to 15.1 ps at SS
-for its share, against 30 ps.
+On ``lp_port-29`` and ``dione_lp-40`` (commit 650e174) flat timing passes
+with every net annotated: func setup +9.6 ps and hold +30.7 ps at SS, hold
++6.1 ps at FF, shift hold +35.6 and +7.7 ps, ``core_clk`` 568.4 ps of
+insertion and 67.0 ps of skew at SS (342.7 and 41.3 ps at FF), ``pN_rx_clk``
+200.8 and 14.3 ps, ``pN_tx_clk`` 106.8 and 11.4 ps at SS. Lane skew passes on
+every lane: transmit -43.7 to +35.7 ps at SS and -25.8 to +8.7 ps at FF,
+receive spread 17.7 to 18.9 ps at SS and 6.6 to 7.8 ps at FF (the partition's
+share 13.9 to 15.2 ps at SS). The reset check, scan shift through 8 and 36
+chains, the PHY loopback and the SLVT count (3.0%) pass, and each bad case
+fails as required.
+
+The partition's flat timing bad case passed on ``lp_port-29`` at first: the
+buffer that it slowed, of the deepest inner level of the rx_clk tree, gave
+30.0 ps of skew against 80. The case now slows the first buffer of the
+shallowest inner level, and on the same layout it fails with 119.7 ps at SS.
+That case was run again alone; the other flat timing runs are those of the
+release run.
 
 Not run yet
 ===========
 
-- The hand-off views, their lane tables and the check of the top's timing view
-  on release 1.2's layouts (``lp_port-27``, ``dione_lp-38``).
-- Every own check on the layout of commit 480b9b5 but the partition's lane
-  skew (``lp_port-28``): that commit's whole layout has not been built.
+Nothing on release 1.2's layouts (``lp_port-29``, ``dione_lp-40``): every
+own check, the hand-off views, their lane tables and the check of the top's
+timing view have run on them.

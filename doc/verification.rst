@@ -1748,6 +1748,18 @@ and stops each case after 160 cycles.
 
 All 30 runs of ``make sim`` pass on commit 650e174 at NUM_VC 2 and 6.
 
+In the second release run (``lp_port-29`` and ``dione_lp-40``, testbench of
+commit b747670) the partition's check caught 28 of 30 mutants and 18 of 20 in
+control logic, with the survivors 8, 15, 90 and 108 of the first run, and
+coverage of 99.2% of lines and 99.4% of branches. The top's caught 29 of 30
+and 18 of 20, with 99.2% of lines and 99.0% of branches. Its survivors are 91
+and 97, the ring mutants of before, and 14, which resets the rx crossing's
+read pointer of port 1 to 8 in place of 0. That read pointer then runs eight
+entries ahead of the write pointer, so the crossing gives eight stale entries
+after each reset of its read side and delays every later word by eight
+entries. No rule at the pins bounds the receive latency, and no run yet
+answers this survivor.
+
 Open items of release 1.2
 -------------------------
 
@@ -1758,6 +1770,8 @@ Open items of release 1.2
   not on blocks behind a damaged block.
 - A release 1.0 partner's double restart, which gives the search no parity to
   tell its blocks apart, is neither modeled nor run.
+- The top's mutant survivor 14 (the rx crossing's read pointer reset to 8) has
+  no run that fails on it.
 
 - The partner judges the alternation of blocks only between whole blocks with
   no gap between them, and the even start only of a training that follows a

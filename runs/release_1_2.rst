@@ -4,8 +4,9 @@ Release 1.2
 Release 1.2 repairs eight defects of release 1.1 that tests at the top-level
 ports found, and adds the SRAM macros' check derate to the constraints. The
 changes touch both levels, so both were laid out anew from the RTL, with the
-flow of release 1.0, rather than patched: the partition ``lp_port-27`` and the
-top ``dione_lp-38``. Release 1.1's functional ECO, its patch and its sign-off
+flow of release 1.0, rather than patched: first ``lp_port-27`` and
+``dione_lp-38``, and after the training review the released ``lp_port-29``
+and ``dione_lp-40``. Release 1.1's functional ECO, its patch and its sign-off
 configurations stay in the tree outside the build and run at commit fc317e2.
 
 Defects and repairs
@@ -158,11 +159,11 @@ setup, hold (layout flow)      +36.4, +10.8 ps      +37.0, +11.1 ps
 netlist, and its views were written; its sign-off, the top on its views and
 the other own checks have not run.
 
-What did not run or did not finish
-----------------------------------
+What the first release run left
+--------------------------------
 
-- The hand-off views of these layouts.
-- Any sign-off of commit 480b9b5's layouts.
+The hand-off views of its layouts and any sign-off of commit 480b9b5's
+partition, which the second release run below took over.
 
 Continuous integration on a clean clone of commit 9bf8470, on a loaded
 machine, passed 15 of 15 steps in 3,298 s.
@@ -206,3 +207,85 @@ model bound                    30 ``rx_clk``         38 ``rx_clk``
 partition's route stage of commit 480b9b5 was laid out with the top in the
 working build (``dione_lp-39``), and the lane skew check passed there: the
 receive spread is 17.7 to 18.8 ps at SS on every lane.
+
+Second release run
+------------------
+
+The second release run was ``make signoff SIGNOFF_RECORD=--record`` in a
+clean clone of commit 650e174 with an empty build folder. While the top was
+being laid out, before any sign-off step, the clone was moved forward to
+commit b747670, which changes only the testbench's listed miss
+(reset_mixed_third), the pending list and documents. The layouts are those of
+650e174: the partition ``lp_port-29`` and the top ``dione_lp-40``. With
+``--record`` each run wrote its figures to ``runs/signoff.csv`` instead of
+comparing them, so the record check stood N/A in this run and binds from the
+next. The clone lies outside the project's checkout, so the lock check also
+stood N/A; ``signoff lock`` in the checkout passes.
+
+Partition ``lp_port-29``::
+
+    PASS  equiv        6 of 6 items passed, 276 s
+    PASS  slack        39 of 39 items passed, 1834 s
+    PASS  ir           2 of 2 items passed, 2341 s
+    PASS  bench        18 of 18 items passed, 2914 s
+    PASS  drc          3 of 3 items passed, 3536 s
+    PASS  mutants      2 of 2 items passed, 4024 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lp_port: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+Top ``dione_lp-40``::
+
+    PASS  equiv        6 of 6 items passed, 645 s
+    PASS  lvs          7 of 7 items passed, 1116 s
+    PASS  slack        39 of 39 items passed, 1332 s
+    PASS  bench        24 of 24 items passed, 1431 s
+    PASS  sdc          29 of 29 items passed, 4779 s
+    PASS  drc          3 of 3 items passed, 4786 s
+    PASS  mutants      2 of 2 items passed, 5067 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS dione_lp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+=============================  ====================  ====================
+figure                         first release run     second release run
+=============================  ====================  ====================
+partition setup, hold          +44.9, +10.6 ps       +24.1, +8.1 ps
+top setup, hold                +24.3, +6.6 ps        +9.6, +6.1 ps
+partition IR, VDD and VSS      0.50%                 0.65%, 0.74%
+top IR, VDD and VSS            1.15%, 1.44%          1.16%, 1.46%
+unit power, TT workload        208.3 mW              209.4 mW
+mutants, partition             28/30, 18/20          28/30, 18/20
+mutants, top                   27/30, 18/20          29/30, 18/20
+receive spread, die pins, SS   52.6 to 53.3 ps       17.7 to 18.9 ps
+verdict                        FAIL, FAIL            PASS, PASS
+=============================  ====================  ====================
+
+The partition's worst setup path is the retry buffer's read into
+``read_flit[135]`` (+24.1 ps), the top's the queue's ECC decode into
+``out_flit[135]`` (+9.6 ps); both start at a macro and rest on its
+typical-only view. Setup is lower than in the first run on both levels, from
+placement alone on the top, since the top's RTL did not change. Hold is
++6.1 ps at FF on the top, between a queue's scan path and its macro input.
+The partition's survivors are 8, 15, 90 and 108 as before, and the top's 14
+(a constant in the rx crossing's read pointer reset), 91 and 97.
+
+The own checks passed on these layouts: flat timing over both levels with
+every net annotated (func setup +9.6 ps and hold +30.7 ps at SS, hold +6.1 ps
+at FF; ``core_clk`` 568.4 ps of insertion and 67.0 ps of skew at SS), lane
+skew on every lane, the reset check, scan shift through 8 and 36 chains, the
+PHY loopback and SLVT at 3.0%, and ``make sim`` passed 30 of 30. One bad case
+did not fail: the partition's flat timing case slowed a buffer of the deepest
+inner level of the rx_clk tree, which on this layout gave 30.0 ps of skew
+against 80, so ``make signoff`` ended with an error. Commit f6252ad slows the
+first buffer of the shallowest inner level instead, and run alone in the
+release build the case fails with 119.7 ps at SS::
+
+    rx_clk     ss   3096     288.7   350  119.7    80      149.0  MISS
+    FLAT TIMING FAIL
+
+``make handoff`` ran in the release build after the layouts: the top's view
+check compares 9,752 arcs at SS and FF, worst 1.5 ps at SS and 0.8 ps at FF,
+and its bad case fails on the changed arc. The lane tables are
+``runs/lane_skew_lp_port-29.csv`` and ``runs/lane_skew_dione_lp-40.csv``.
+
+Continuous integration on a clean clone of commit 0879284, on a loaded
+machine, passed 15 of 15 steps in 2,151 s.
