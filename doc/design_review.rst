@@ -364,5 +364,5 @@ alignment bound and says that a word that fails the check is dropped and the
 search goes on; the other points stand.
 
 The lane search changes are in commits 79bd24f and dab730f and the slot 0 rule
-in 249610d, each with its run. Neither change has been laid out or signed off
-in these notes' commit.
+in 249610d, each with its run. Both were laid out and signed off in release
+1.2's second release run (``lp_port-29``, ``dione_lp-40``).

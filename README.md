@@ -115,6 +115,9 @@ Open:
 - The link-up bound of reset_phy and lane_faults was derived for the
   five-word lane check and not again for the thirteen-word one; the runs meet
   it by 9.3 ns.
+- The top's mutant survivor 14 (the rx crossing's read pointer reset to 8,
+  which delays every received word by eight entries) has no run that fails on
+  it, since no rule at the pins bounds the receive latency.
 - The lane skew script still reads the two levels' parasitics apart, with no
   wire on the boundary nets, unlike flat timing.
 - Weaknesses of the testbench that "Dione-LP top-level tests", section Release
