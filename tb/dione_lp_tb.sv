@@ -692,6 +692,7 @@ module dione_lp_tb;
       "credits":     run_credits();
       "reset_core":  run_reset_core();
       "reset_phy":   run_reset_phy();
+      "rx_reset_frames": run_rx_reset_frames();
       "reset_ring":  run_reset_ring();
       "lane_faults": run_lane_faults();
       "reset_counts": run_reset_counts();

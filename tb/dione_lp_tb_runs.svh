@@ -15,7 +15,7 @@
   // Damaged words and resets can hold acks back for longer than the replay check allows.
   function automatic void prepare_run(string name);
     if (name == "lane_errors" || name == "training" || name == "reset_core" || name == "reset_phy"
-        || name == "reset_third" || name == "lane_faults")
+        || name == "reset_third" || name == "lane_faults" || name == "rx_reset_frames")
       for (int p = 0; p < PORTS; p++) partner_cfg[p].replay_check = 0;
     case (name)
       "single_vc": begin
@@ -1726,6 +1726,32 @@
     // behind the expected sequence are legal here, because a partner replays from the sequence
     // in the unit's last block, which can trail the frames that were still arriving.
     for (int p = 0; p < PORTS; p++) expect_port(p, REG_CRC_ERRORS, 0, "CRC_ERRORS");
+  endtask
+
+  // RX RESET WITH FRAMES BEHIND THE PROBE
+  // Each port takes the probe at rx edge 2 after an rx reset in mid-traffic. The partner goes up
+  // on the unit's aligned blocks while the lanes are quiet, and they open on one of its frames,
+  // so the first words that the receive FIFO passes on after the reset are frame words. A word
+  // read twice or left from before the reset shifts the framing of every later frame. No port
+  // may count a bad CRC.
+  task automatic run_rx_reset_frames();
+    traffic('1, '1);
+    wait_core(300);
+    for (int p = 0; p < PORTS; p++) clear_port_counter(p, REG_CRC_ERRORS);
+
+    for (int p = 0; p < PORTS; p++) begin
+      rx_reset_alone(p, 1);
+      lane_word_at(p, 0, 2);
+      expect_lane_word(p, 1, "the rx reset with frames behind the probe");
+      wait_core(100);
+      expect_rx_link_up(p, "after its rx reset with frames behind the probe");
+      if (partner_frame_at[p] - lanes_open_at[p] > LINK_PERIOD)
+        fail($sformatf("port %0d: the lanes opened on the partner's training, not on a frame", p));
+      wait_core(150);
+      expect_port(p, REG_CRC_ERRORS, 0, "CRC_ERRORS");
+    end
+
+    drain("after the rx resets with frames behind the probe");
   endtask
 
   // RING RESET IN MID-ACCESS
