@@ -1746,7 +1746,8 @@ rule, against 1,144 training cases and 301 of 100,000 frame cases with release
 gaps, realign requests or link side, treats lane 0 of a control word as free
 and stops each case after 160 cycles.
 
-All 30 runs of ``make sim`` pass on commit 650e174 at NUM_VC 2 and 6.
+All 30 runs of ``make sim`` pass on commit 650e174 at NUM_VC 2 and 6, and
+with rx_reset_frames all 31 pass on commit 4432099 at NUM_VC 2.
 
 In the second release run (``lp_port-29`` and ``dione_lp-40``, testbench of
 commit b747670) the partition's check caught 28 of 30 mutants and 18 of 20 in
@@ -1755,10 +1756,21 @@ coverage of 99.2% of lines and 99.4% of branches. The top's caught 29 of 30
 and 18 of 20, with 99.2% of lines and 99.0% of branches. Its survivors are 91
 and 97, the ring mutants of before, and 14, which resets the rx crossing's
 read pointer of port 1 to 8 in place of 0. That read pointer then runs eight
-entries ahead of the write pointer, so the crossing gives eight stale entries
-after each reset of its read side and delays every later word by eight
-entries. No rule at the pins bounds the receive latency, and no run yet
-answers this survivor.
+entries ahead of the write pointer, so the crossing gives stale entries after
+each reset of its read side and delays every later word by eight entries. The
+existing runs missed it because only ports 0 and 2 take the lane probe at rx
+edge 2 in reset_phy, and on ports 1 and 3 the stale words fall into training.
+Run rx_reset_frames, added after the release run, gives each port an rx reset
+in mid-traffic, takes the probe at rx edge 2, lets the partner go up on the
+unit's blocks and opens the lanes on one of the partner's frames. It requires
+CRC_ERRORS 0 and every flit delivered. With the mutant in port 1 alone, in a
+scratch copy of the RTL in the simulator, it fails with "port 1 CRC_ERRORS
+reads 17, expected 0", and it passes on the RTL at NUM_VC 2 and 6. The
+failure was not seen in the sign-off's harness, and as an extra run it does
+not count for the mutant check at a release. The eight entries of receive
+latency that the mutant adds are not bounded at the pins. In the simulator the
+RTL's FIFO assertion also fires on this mutant, which the harness does not
+build.
 
 Open items of release 1.2
 -------------------------
@@ -1770,8 +1782,9 @@ Open items of release 1.2
   not on blocks behind a damaged block.
 - A release 1.0 partner's double restart, which gives the search no parity to
   tell its blocks apart, is neither modeled nor run.
-- The top's mutant survivor 14 (the rx crossing's read pointer reset to 8) has
-  no run that fails on it.
+- The top's mutant survivor 14 (the rx crossing's read pointer reset to 8)
+  fails rx_reset_frames only in the simulator so far, and that extra run does
+  not count at a release. No rule at the pins bounds the receive latency.
 
 - The partner judges the alternation of blocks only between whole blocks with
   no gap between them, and the even start only of a training that follows a
