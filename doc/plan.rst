@@ -107,8 +107,8 @@ Link protocol
 
 The PHY moves four 32-bit lanes per link clock, so a link word is 128 bits and
 the link carries 781.25 M words/s. The transmitter drives all four lane valid
-bits alike. Lanes can arrive up to three whole words apart, which the receiver
-removes. Words with valid low are skipped by both ends.
+bits alike. Lanes can arrive up to three ``rx_clk`` cycles apart, which the
+receiver removes. Words with valid low are skipped by both ends.
 
 Frames
 ------
@@ -674,10 +674,10 @@ words of skew against the other lanes. The unit aligns the lanes by the search
 of section Training and marks a word as training when all four lanes carry the
 marker with one index. Each deskew buffer holds 12 words. The aligned level
 rises together with the first word passed on, at the fourth ``rx_clk`` edge
-after the edge that captures the fifth checked word on the last lane, or up to
-three edges later when a lane dropped a block in the search. It writes the aligned word and its
-training flag into ``lp_rx_cross`` and drives an aligned level, which reaches
-``core_clk`` through ``lp_sync``.
+after the edge that captures the thirteenth checked word on the last lane, or
+up to three edges later when a lane dropped a block in the search. It writes
+the aligned word and its training flag into ``lp_rx_cross`` and drives an
+aligned level, which reaches ``core_clk`` through ``lp_sync``.
 
 lp_rx_cross
 -----------
