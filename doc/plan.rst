@@ -574,9 +574,10 @@ The argument, for end A and its partner B:
   cycles, or 722 ns.
 - "Dione-LP interface", section PHY ports, allows 600 ns of round trip
   outside the unit. The unit's own paths add about 40 ns: the transmit FIFO of
-  16 words (20.5 ns), the crossing and lane launch (four tx edges, 5.1 ns), the
-  lane skew that the receiver accepts (three words, 3.8 ns), the rest of a
-  frame or block (5.1 ns) and the receive crossing and parse (about 5 ns).
+  16 words (20.5 ns), the crossing and lane launch (four tx edges, 5.1 ns),
+  the lane skew that the receiver accepts (three ``rx_clk`` cycles, 3.8 ns),
+  the rest of a frame or block (5.1 ns) and the receive crossing and parse
+  (about 5 ns).
 
 This assumes that ``core_rst_n`` is held low for at least one ``core_clk``
 period, so that it resets both flops of the synchronizer, and that the clocks
@@ -1050,8 +1051,9 @@ stage. The latest sink of the top is a queue macro clock pin at 584.7 ps at
 SS, in the clock latency report of the ECO of ``dione_lp-10``, so the macros rather
 than the partitions set the insertion. ``rx_clk`` reaches its registers 164 to 175 ps after the partition pin
 at SS (run ``lp_port-7``), inside the 250 ps planned for receive hold in
-section Lane timing. The skew and insertion over both levels have not yet been
-measured by the flat timing script.
+section Lane timing. Over both levels the flat timing script measures 568.4 ps
+of ``core_clk`` insertion and 67.0 ps of skew at SS on ``lp_port-29`` and
+``dione_lp-40``.
 
 The PHY clocks enter with their lanes. Each lane has a leaf buffer of its own,
 which drives the 33 launch flops and the forwarded-clock path, with a delay in
