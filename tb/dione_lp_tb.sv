@@ -711,6 +711,7 @@ module dione_lp_tb;
       "replay_timeout": run_replay_timeout();
       "tx_reset_short": run_tx_reset_short();
       "last_block_marker": run_last_block_marker();
+      "last_block_index0": run_last_block_index0();
       "tx_reset_lookalike": run_tx_reset_lookalike();
       "lane_restart": run_lane_restart();
       "lane_lookalike": run_lane_lookalike();

@@ -15,7 +15,8 @@
   // Damaged words and resets can hold acks back for longer than the replay check allows.
   function automatic void prepare_run(string name);
     if (name == "lane_errors" || name == "training" || name == "reset_core" || name == "reset_phy"
-        || name == "reset_third" || name == "lane_faults" || name == "rx_reset_frames")
+        || name == "reset_third" || name == "lane_faults" || name == "rx_reset_frames"
+        || name == "last_block_index0")
       for (int p = 0; p < PORTS; p++) partner_cfg[p].replay_check = 0;
     case (name)
       "single_vc": begin
@@ -103,9 +104,10 @@
 
   // LINK UP AFTER AN RX RESET
   // Counted from the later of the reset's end and the end of the quiet lanes, up to the first
-  // frame word in both directions. The unit's part is 34 words and 6 core cycles up to the end
-  // of its first block with rx_aligned set, after which the partner's frames need the channel
-  // both ways, its skew and 7 words, or the unit's own frames 5 words.
+  // frame word in both directions. The unit's part is 46 words and 6 core cycles up to the end
+  // of its first block with rx_aligned set, with the thirteen-word lane check, after which the
+  // partner's frames need the channel both ways, its skew and 7 words, or the unit's own frames
+  // 5 words, as "Dione-LP top-level tests", section Link up after an rx reset, derives it.
   function automatic real rx_link_up_bound(int port);
     int turn;
     int skew;
@@ -114,7 +116,7 @@
       if (channel_cfg[TO_UNIT][port].skew[lane] > skew) skew = channel_cfg[TO_UNIT][port].skew[lane];
     turn = channel_cfg[FROM_UNIT][port].latency + channel_cfg[TO_UNIT][port].latency + skew + 7;
     if (turn < 5) turn = 5;
-    return (34 + turn) * LINK_PERIOD + 6 * core_period;
+    return (46 + turn) * LINK_PERIOD + 6 * core_period;
   endfunction
 
   task automatic expect_rx_link_up(int port, string why);
@@ -2906,6 +2908,74 @@
       if (partner_status[p].damaged_last_blocks != DAMAGED_TRIALS)
         fail($sformatf("partner %0d went up behind %0d damaged blocks, not %0d", p,
                        partner_status[p].damaged_last_blocks, DAMAGED_TRIALS));
+    end
+  endtask
+
+  // DAMAGED INDEX 0 WORD IN THE PARTNER'S LAST BLOCK
+  // As in last_block_marker, each partner retrains with its receiver aligned and sends one more
+  // block once it could go up, but with one marker bit flipped on one lane of word 0. That word
+  // still arrives at a block boundary, so the unit takes it as slot 0, and the frames after it
+  // fail their CRC until 16 bad frames start a new search ("Dione-LP design specification",
+  // section Training). The next frame has by then left the lanes for the frame check, and
+  // fails too; the search cuts the one after it. Each trial must add 17 to CRC_ERRORS, which
+  // counts frames that reach their control word, the unit must train again, the
+  // link must come back, and every flit must arrive once, in order.
+  localparam int INDEX0_TRIALS = 2;
+  localparam int INDEX0_BAD_FRAMES = 17;
+
+  int index0_trainings [PORTS];
+
+  task automatic damage_index0(int port, int trial);
+    int done;
+    int words;
+    int ups;
+    string why;
+    done = partner_status[port].damaged_last_blocks;
+    partner_cfg[port].last_block_word = 0;
+    partner_cfg[port].last_block_lane = (trial + 2 * port) % NUM_LANES;
+    why = $sformatf("partner %0d, damaged marker in word 0 of lane %0d in trial %0d", port,
+                    partner_cfg[port].last_block_lane, trial);
+    partner_cfg[port].retrain = 1;
+    `WAIT_CORE_UNTIL(partner_status[port].damaged_last_blocks != done, $sformatf("to go up: %s", why))
+    words = partner_status[port].training_words;
+    ups = partner_status[port].link_ups;
+    `WAIT_CORE_UNTIL(partner_status[port].training_words != words, $sformatf("for the unit to train: %s", why))
+    index0_trainings[port]++;
+    `WAIT_CORE_UNTIL(partner_status[port].up && partner_status[port].link_ups != ups,
+                     $sformatf("for the link to come back: %s", why))
+  endtask
+
+  task automatic run_last_block_index0();
+    logic [31:0] crc_before [PORTS];
+    logic [31:0] crc_after;
+    traffic('1, '1);
+    wait_core(300);
+    for (int p = 0; p < PORTS; p++) read_port(p, REG_CRC_ERRORS, crc_before[p]);
+    for (int trial = 0; trial < INDEX0_TRIALS; trial++) begin
+      fork
+        damage_index0(0, trial);
+        damage_index0(1, trial);
+        damage_index0(2, trial);
+        damage_index0(3, trial);
+      join
+      wait_core(300 + 17 * trial);
+      for (int p = 0; p < PORTS; p++) begin
+        read_port(p, REG_CRC_ERRORS, crc_after);
+        note($sformatf("port %0d: CRC_ERRORS %0d after trial %0d", p, crc_after - crc_before[p], trial));
+      end
+    end
+    drain("after the damaged index 0 words");
+    for (int p = 0; p < PORTS; p++) begin
+      read_port(p, REG_CRC_ERRORS, crc_after);
+      if (crc_after - crc_before[p] != INDEX0_TRIALS * INDEX0_BAD_FRAMES)
+        fail($sformatf("port %0d: CRC_ERRORS rose by %0d over %0d damaged index 0 words, not %0d", p,
+                       crc_after - crc_before[p], INDEX0_TRIALS, INDEX0_TRIALS * INDEX0_BAD_FRAMES));
+      if (index0_trainings[p] != INDEX0_TRIALS)
+        fail($sformatf("port %0d trained %0d times behind %0d damaged index 0 words", p, index0_trainings[p],
+                       INDEX0_TRIALS));
+      if (partner_status[p].damaged_last_blocks != INDEX0_TRIALS)
+        fail($sformatf("partner %0d went up behind %0d damaged blocks, not %0d", p,
+                       partner_status[p].damaged_last_blocks, INDEX0_TRIALS));
     end
   endtask
 
