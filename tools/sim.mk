@@ -9,7 +9,7 @@
 SIM_RUNS := workload single_vc hotspot nack_pos idle_crc lane_errors training ecc credits reset_core reset_phy reset_ring \
 	reset_third reset_epoch reset_mixed reset_burst lane_faults reset_counts router_drop credit_restart cut_packet_reset \
 	vc_reserve_reset lane_align training_lookalike replay_timeout tx_reset_short last_block_marker tx_reset_lookalike \
-	lane_restart lane_lookalike rx_reset_frames
+	lane_restart lane_lookalike rx_reset_frames last_block_index0
 SIM_MISSES := reset_mixed_third
 SIM_LONG := counter_saturation
 SIM_RULES := tb/checks/pipeline_rules.sv
