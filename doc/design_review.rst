@@ -351,7 +351,7 @@ ports for each change that failed on the RTL before it.
      - One corrupted marker in word 1, 2 or 3 of the partner's last block makes that word slot 0, and every later frame is misframed until 16 bad frames and a retrain.
      - medium
      - In training, take a non-training word as slot 0 only at a block boundary.
-     - fixed as proposed. Run last_block_marker failed on the release 1.2 RTL (CRC_ERRORS 102) and passes. A damaged index 0 word still arrives at a block boundary and is taken as slot 0, so that case still costs 16 bad frames and a retrain; the specification states it, and no run builds it.
+     - fixed as proposed. Run last_block_marker failed on the release 1.2 RTL (CRC_ERRORS 102) and passes. A damaged index 0 word still arrives at a block boundary and is taken as slot 0, so that case still costs 16 bad frames and a retrain, as the specification states; run last_block_index0 builds it and sees 17 frames fail CRC each time (the 16 and the frame already past the lanes), a retrain and no flit lost.
 
 The review also names text that two builds could read differently: whether
 the lane field is checked for index 0 words and what a field that is neither L

@@ -626,6 +626,8 @@ These stand open. The pending list holds the miss with its figure.
 - A damaged index 0 word in the partner's last training block is taken as
   slot 0 of the first frame, and the link recovers only after 16 bad frames
   and a retrain ("Dione-LP design specification", section Training).
+  CRC_ERRORS counts 17 for each such word in the simulator, the 16 and the
+  frame that has already passed the lanes.
 - On a link with a release 1.0 partner, two more core resets within a round
   trip of the link coming up can end on the partner's earlier echo (section
   Resets). The run that builds the case fails as a listed miss.

@@ -1379,8 +1379,8 @@ shorter reset it must be counted from the start of the reset instead.
      - 4
      -
      - ``lp_rx_lane``
-   * - the four words that confirm the alignment
-     - 4
+   * - the twelve words that confirm the alignment
+     - 12
      -
      - ``lp_rx_lane``
    * - capture, input stage and deskew FIFO write
@@ -1408,9 +1408,9 @@ shorter reset it must be counted from the start of the reset instead.
      -
      -
    * - end of that block at the pins
-     - 38
+     - 46
      - 6
-     - 54.3 ns
+     - 64.5 ns
    * - unit: second aligned block, then its first frame word
      - 5
      -
@@ -1420,18 +1420,21 @@ shorter reset it must be counted from the start of the reset instead.
      -
      - 11 words with the runs' channels
 
-The bound is 38 words and 6 core cycles plus the larger of the last two rows:
-68.4 ns with channels of 2 words and no skew, as in reset_phy, and 165.6 ns
-with the 40-word channels of lane_faults. The four words that confirm the
-alignment came with release 1.2. The bench still holds the runs to the 34
-words of release 1.1 (63.2 and 160.5 ns), which they meet. A link up on a control word, as on
+The bound is 46 words and 6 core cycles plus the larger of the last two rows:
+78.6 ns with channels of 2 words and no skew, as in reset_phy, and 175.9 ns
+with the 40-word channels of lane_faults. From the first index 0 word on the
+latest lane to the aligned level the table counts 21 words (a dropped block,
+the check and the receive stages), inside the 38 ``rx_clk`` cycles that
+"Dione-LP design specification", section Training, gives the search. The
+rows assume that no data word ahead of the partner's training looks like an
+index 0 word on the lanes, which would cost the search more words; the
+runs' flits are random. A link up on a control word, as on
 ports 0 and 2 where the receiver aligned on the lane word before the lanes
 opened, needs the control word, the receive path and the same transmit path,
 which is shorter.
 
-Measured in reset_phy with seed 1, in ns from the opening of the lanes.
-``NUM_VC`` 2 is the package's own size, and the copy at 2 gives the same
-figures.
+Measured in reset_phy with seed 1, in ns from the opening of the lanes, on
+the testbench of commit 672e1ec. ``NUM_VC`` 2 is the package's own size.
 
 .. list-table::
    :header-rows: 1
@@ -1443,43 +1446,39 @@ figures.
      - 6
      - bound
    * - port 0, lane word at rx edge 2 (taken)
-     - 28.3
-     - 28.3
-     - 28.3
-     - 63.2
+     - 30.9
+     - 30.9
+     - 30.9
+     - 78.6
    * - port 1, lane word at rx edge 1 (ignored)
-     - 43.7
-     - 43.7
-     - 43.7
-     - 63.2
+     - 53.9
+     - 53.9
+     - 53.9
+     - 78.6
    * - port 2, lane word at rx edge 2 (taken)
-     - 28.3
-     - 28.3
-     - 28.3
-     - 63.2
+     - 29.6
+     - 29.6
+     - 29.6
+     - 78.6
    * - port 3, lane word at rx edge 1 (ignored)
-     - 43.7
-     - 43.7
-     - 43.7
-     - 63.2
+     - 53.9
+     - 53.9
+     - 53.9
+     - 78.6
    * - port 3 with its queue full, no lane word
-     - 40.4
-     - 40.4
-     - 40.4
-     - 63.2
+     - 50.6
+     - 50.6
+     - 54.5
+     - 78.6
 
 On port 1 the unit's first aligned block ended at its pins 42.4 ns after the
 lanes opened, its frames started at 53.9 and the partner's at 51.8. In
 lane_faults, with channels of 40 words, the link came up 34.7 to 57.0 ns after
 the lanes opened where the lane word was taken and 149.1 ns where it was not,
-against 160.5 ns, at NUM_VC 2 and 6. These figures are from the RTL of commit
-650e174 with seed 1. The thirteen-word lane check added about 10 ns to each
-(43.7 and 138.9 ns with the five-word check).
-
-The bound was derived for the five-word check, taking every step at its
-worst. It has not been derived again for the thirteen-word check, and the runs
-now stand 9.3 ns (reset_phy) and 11.4 ns (lane_faults) inside it. A mutant
-that delays link up by a block still meets it.
+against 175.9 ns, at NUM_VC 2 and 6. The RTL is that of commit 650e174. The
+runs stand 24.7 ns (reset_phy) and 26.8 ns (lane_faults) inside the bound,
+which takes every step at its worst, so a mutant that delays link up by a
+block (4 words, 5.1 ns) still meets it.
 
 The check was seen to fail on bad input, in a scratch copy of the testbench:
 
@@ -1489,10 +1488,10 @@ The check was seen to fail on bad input, in a scratch copy of the testbench:
 
    * - bad input
      - first failure in reset_phy
-   * - bound tightened to 30 ns
-     - port 1: link up 31.4 ns after the lanes opened after its rx reset, beyond 30.0 ns
+   * - bound tightened to 50 ns
+     - port 1: link up 53.9 ns after the lanes opened after its rx reset, beyond 50.0 ns
    * - partner 1 silent for 80 ns once its lanes open
-     - port 1: link up 85.1 ns after the lanes opened after its rx reset, beyond 63.2 ns
+     - port 1: link up 136.3 ns after the lanes opened after its rx reset, beyond 78.6 ns
 
 First failures
 --------------
@@ -1731,6 +1730,9 @@ first RTL (commit 46a3841) or on a scratch copy, as the table gives.
    * - last_block_marker
      - Every partner retrains and goes up behind a block whose word 1, 2 or 3 has one marker bit flipped on one lane, 6 trials a port over all 12 word and lane pairs, with traffic both ways. CRC_ERRORS must not change and the unit must not train.
      - on commit 46a3841: port 0 CRC_ERRORS reads 102, expected 0
+   * - last_block_index0
+     - Every partner retrains and goes up behind a block whose index 0 word has one marker bit flipped on one lane, 2 trials a port over all four lanes, with traffic both ways. The unit takes that word as slot 0, so its frames fail; each trial must add 17 to CRC_ERRORS (the 16 bad frames that start the new search, and the frame that has left the lanes by then), the unit must train again and the link come back, and every flit must arrive once, in order.
+     - with the realign limit at 15 bad frames in a scratch copy of ``lp_rx_link``: port 0: CRC_ERRORS rose by 32 over 2 damaged index 0 words, not 34
    * - tx_reset_lookalike
      - Ports 0 and 1 take 8 tx resets each while their partners stay up and stream 48 one-flit packets whose payload carries the marker and one index in every lane. Every flit delivered unchanged, CRC_ERRORS unchanged, no partner goes down.
      - passes on commit 46a3841; a scratch copy that keys the rule to the transmitter's link state fails with 48 flits of partner 1 not delivered after the tx reset of port 1 in trial 0
@@ -1747,7 +1749,8 @@ gaps, realign requests or link side, treats lane 0 of a control word as free
 and stops each case after 160 cycles.
 
 All 30 runs of ``make sim`` pass on commit 650e174 at NUM_VC 2 and 6, and
-with rx_reset_frames all 31 pass on commit 4432099 at NUM_VC 2.
+with rx_reset_frames all 31 pass on commit 4432099 at NUM_VC 2. With
+last_block_index0 all 32 pass on commit 0475b61 at NUM_VC 2 and 6.
 
 In the second release run (``lp_port-29`` and ``dione_lp-40``, testbench of
 commit b747670) the partition's check caught 28 of 30 mutants and 18 of 20 in
@@ -1775,11 +1778,12 @@ build.
 Open items of release 1.2
 -------------------------
 
-- A damaged index 0 word in the partner's last block is taken as slot 0 and
-  costs 16 bad frames and a retrain, as the specification states. No run
-  builds it.
-- last_block_marker has the partners go up on the unit's control words only,
-  not on blocks behind a damaged block.
+- last_block_marker and last_block_index0 have the partners go up on the
+  unit's control words only, not on blocks behind a damaged block.
+- last_block_index0 expects 17 bad frames for each damaged index 0 word. The
+  specification gives the 16 that start the new search; the seventeenth is
+  the frame that has left the lanes by then, a figure of the receive path
+  that no document states.
 - A release 1.0 partner's double restart, which gives the search no parity to
   tell its blocks apart, is neither modeled nor run.
 - The top's mutant survivor 14 (the rx crossing's read pointer reset to 8)

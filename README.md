@@ -92,8 +92,13 @@ Closed in release 1.2:
 - The eight defects, each with a run that fails on release 1.1's RTL and
   passes on release 1.2's ("Dione-LP top-level tests", section Release 1.2),
   and the review findings on the new training rules, with four more runs:
-  30 runs in the simulator at NUM_VC 2 and 6, and rx_reset_frames for the
-  top's survivor 14 after the release run.
+  30 runs in the simulator at NUM_VC 2 and 6. After the release run,
+  rx_reset_frames for the top's survivor 14 and last_block_index0 for a
+  damaged index 0 word in the partner's last training block, which costs 17
+  bad frames and a retrain and loses no flit: all 32 runs pass at NUM_VC 2
+  and 6 on commit 0475b61.
+- The rx link-up bound of reset_phy and lane_faults, derived again for the
+  thirteen-word lane check (78.6 ns in reset_phy, met by 24.7 ns).
 - The training rules that data can't imitate and the lane search, in the
   specification with what a link with a release 1.0 or 1.1 unit keeps.
 - The SRAM check derate in every mode and level and in flat timing.
@@ -111,11 +116,6 @@ Open:
 - A third core reset on a link with a release 1.0 partner still ends on the
   partner's earlier echo, as the specification keeps; `make
   sim-reset_mixed_third` fails and stands in `signoff/pending`.
-- A damaged index 0 word in the partner's last training block still costs 16
-  bad frames and a retrain, as the specification states; no run builds it.
-- The link-up bound of reset_phy and lane_faults was derived for the
-  five-word lane check and not again for the thirteen-word one; the runs meet
-  it by 9.3 ns.
 - The top's mutant survivor 14 (the rx crossing's read pointer reset to 8)
   fails the run rx_reset_frames, added after the release run, in the
   simulator; the sign-off has not run on it, and as an extra run it does not
@@ -159,7 +159,7 @@ OpenROAD, Yosys, Verilator and KLayout, as installed on the team's machines.
 | `make ci` | the same steps without the tool check |
 | `make synth` | synthesis of both levels into `build/<level>/synth/` |
 | `make bench` | the twelve bench runs of the design description under the sign-off harness |
-| `make sim` | all 31 runs in the simulator, with the pipeline rules bound in |
+| `make sim` | all 32 runs in the simulator, with the pipeline rules bound in |
 | `make sim-vc` | the same runs at NUM_VC 2, 4 and 6 |
 | `make sim-reset_mixed_third` | the listed miss: a third core reset on a link with a release 1.0 partner |
 | `make sim-counter_saturation` | the long run that saturates the flit counters (110 us) |
