@@ -1780,6 +1780,13 @@ Open items of release 1.2
 
 - last_block_marker and last_block_index0 have the partners go up on the
   unit's control words only, not on blocks behind a damaged block.
+- last_block_index0 passes in the simulator at NUM_VC 2 and 6, but fails in
+  the sign-off harness's own build of the bench (Verilator 5.046, two-state),
+  in the top's coverage and mutant checks on commit 006ba99: "timed out
+  waiting for the unit to train: partner 1, damaged marker in word 0 of lane
+  2 in trial 0", at 6,320 ns. The cause is not found; it may be a race in the
+  bench or a difference between the two builds. The run is therefore not
+  among the sign-off's extra runs, and no mutant is judged by it.
 - last_block_index0 expects 17 bad frames for each damaged index 0 word. The
   specification gives the 16 that start the new search; the seventeenth is
   the frame that has left the lanes by then, a figure of the receive path
@@ -1787,8 +1794,11 @@ Open items of release 1.2
 - A release 1.0 partner's double restart, which gives the search no parity to
   tell its blocks apart, is neither modeled nor run.
 - The top's mutant survivor 14 (the rx crossing's read pointer reset to 8)
-  fails rx_reset_frames only in the simulator so far, and that extra run does
-  not count at a release. No rule at the pins bounds the receive latency.
+  is caught by rx_reset_frames in the sign-off's harness too, in the mutant
+  check of the rebuilt top ``dione_lp-41`` (commit 2a671d2, extra runs
+  counted: 30 of 30 and 18 of 20). That extra run does not count at a
+  release, where the design's own bench alone catches 28 of 30. No rule at
+  the pins bounds the receive latency.
 
 - The partner judges the alternation of blocks only between whole blocks with
   no gap between them, and the even start only of a training that follows a

@@ -117,10 +117,19 @@ Open:
   partner's earlier echo, as the specification keeps; `make
   sim-reset_mixed_third` fails and stands in `signoff/pending`.
 - The top's mutant survivor 14 (the rx crossing's read pointer reset to 8)
-  fails the run rx_reset_frames, added after the release run, in the
-  simulator; the sign-off has not run on it, and as an extra run it does not
-  count at a release. The eight entries of receive latency that the mutant
-  adds are not bounded at the pins.
+  is caught by the run rx_reset_frames, added after the release run, in the
+  simulator and in the sign-off's mutant check of the rebuilt layouts
+  (`runs/signoff_rebuild_1_2.rst`); as an extra run it does not count at a
+  release. The eight entries of receive latency that the mutant adds are not
+  bounded at the pins.
+- last_block_index0 passes in the simulator but fails in the sign-off
+  harness's own build of the bench (partner 1's first trial: the unit does
+  not train in time), for a cause not yet found, so it is not among the
+  sign-off's extra runs.
+- The rebuilt layouts (`lp_port-30`, `dione_lp-41`, commit 2a671d2) gave
+  release 1.2's figures; the partition gave SIGNOFF PASS with signoff 1.6d,
+  and the top's runs did not end in SIGNOFF PASS (the order of the runs, then
+  last_block_index0), as the run record gives.
 - The lane skew script still reads the two levels' parasitics apart, with no
   wire on the boundary nets, unlike flat timing.
 - Weaknesses of the testbench that "Dione-LP top-level tests", section Release
