@@ -70,4 +70,4 @@ dione_lp-39,46a3841,dione_lp,eco,-0.6,-0.6,8.2,0,0,71893,the top on lp_port-28 (
 lp_port-29,650e174,lp_port,eco,24.1,0.0,8.1,0,0,10189,release 1.2 release run (clean make signoff with --record); sign-off figures; SIGNOFF PASS (26 checks); IR 0.65% on VDD and 0.74% on VSS; 26.7 mW; mutants 28/30 and 18/20; coverage 99.2% of lines and 99.4% of branches; receive spread 13.9 to 15.2 ps at SS (partition share)
 dione_lp-40,650e174,dione_lp,eco,9.6,0.0,6.1,0,0,71905,release 1.2 release run (clean make signoff with --record) on lp_port-29; sign-off figures; SIGNOFF PASS (28 checks); IR 1.16% on VDD and 1.46% on VSS; 209.4 mW; mutants 29/30 and 18/20; flat timing PASS (core_clk 568.4 ps and 67.0 ps at SS); lane skew PASS (receive spread 17.7 to 18.9 ps at SS); view check worst 1.5 ps at SS
 lp_port-30,2a671d2,lp_port,eco,24.1,0.0,8.1,0,0,10189,release 1.2 rebuilt from a clean clone (flow inputs of 650e174); sign-off figures with signoff 1.6d; SIGNOFF PASS (27 checks); same figures as lp_port-29; mutants 28/30 and 18/20 with the extra runs (survivors 8 15 90 108); not recorded
-dione_lp-41,2a671d2,dione_lp,eco,9.6,0.0,6.1,0,0,71905,release 1.2 rebuilt on lp_port-30; sign-off figures with signoff 1.6d; first run SIGNOFF FAIL on levels and record only (started before the partition's run ended); mutants 30/30 and 18/20 with the extra runs (survivor 14 caught by rx_reset_frames); second run on commit 006ba99 could not run coverage and mutants (last_block_index0 fails in the harness's bench build)
+dione_lp-41,2a671d2,dione_lp,eco,9.6,0.0,6.1,0,0,71905,release 1.2 rebuilt on lp_port-30; sign-off figures with signoff 1.6d; first run SIGNOFF FAIL on levels and record only (started before the partition's run ended); mutants 30/30 and 18/20 with the extra runs (survivor 14 caught by rx_reset_frames); second run on commit 006ba99 passed levels and record (209.37 mW) and could not run coverage and mutants (last_block_index0 fails in the harness's bench build)

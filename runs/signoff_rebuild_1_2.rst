@@ -80,8 +80,19 @@ passed except two that could not run::
     ERROR mutants      0 of 1 items passed, 2581 s
     PASS  gatesim      24 of 24 items passed, 2582 s
 
-last_block_index0 passes in the simulator at NUM_VC 2 and 6 but fails in the
-harness's own build of the bench, so commit 70f16c1 takes it out of the
-extra runs again. The cause is not found ("Dione-LP top-level tests", section
-Open items of release 1.2). No top run of this rebuild has ended in SIGNOFF
-PASS; release 1.2's own release run stands as its sign-off.
+The run ended::
+
+    PASS  drc          3 of 3 items passed, 4360 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL dione_lp (not signed off): 27 passed; failed: coverage, mutants; ...
+
+With the partition's run in place, levels and record passed, and the unit's
+power was again 209.37 mW. last_block_index0 passes in the simulator at
+NUM_VC 2 and 6 but fails in the harness's own build of the bench, so commit
+70f16c1 takes it out of the extra runs again. The cause is not found
+("Dione-LP top-level tests", section Open items of release 1.2). No top run
+of this rebuild has ended in SIGNOFF PASS: every check passed in one of the
+two runs, but not all in one. Release 1.2's own release run stands as its
+sign-off.
