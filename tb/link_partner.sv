@@ -669,7 +669,9 @@ module link_partner
         build_block();
         word = out_words.size() - 4 + partner_cfg[PORT].last_block_word;
         lane = partner_cfg[PORT].last_block_lane;
-        out_words[word][32*lane + 20 + random_below(random_state, 12)] ^= 1'b1;
+        // A whole-word XOR with a mask: the harness's two-state build of the bench left a
+        // bit-select write into the queue element unchanged, so no marker was damaged there.
+        out_words[word] = out_words[word] ^ (word_t'(1) << (32*lane + 20 + random_below(random_state, 12)));
         damaged_sent = 1;
         return;
       end
