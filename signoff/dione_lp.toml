@@ -26,4 +26,4 @@ plusargs = ["+test=reset_third", "+test=reset_epoch", "+test=reset_mixed", "+tes
 	"+test=reset_counts", "+test=router_drop", "+test=credit_restart", "+test=cut_packet_reset", "+test=vc_reserve_reset",
 	"+test=lane_align", "+test=training_lookalike", "+test=replay_timeout", "+test=tx_reset_short",
 	"+test=last_block_marker", "+test=tx_reset_lookalike", "+test=lane_restart", "+test=lane_lookalike",
-	"+test=rx_reset_frames"]
+	"+test=rx_reset_frames", "+test=last_block_index0"]
