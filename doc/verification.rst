@@ -1750,7 +1750,8 @@ and stops each case after 160 cycles.
 
 All 30 runs of ``make sim`` pass on commit 650e174 at NUM_VC 2 and 6, and
 with rx_reset_frames all 31 pass on commit 4432099 at NUM_VC 2. With
-last_block_index0 all 32 pass on commit 0475b61 at NUM_VC 2 and 6.
+last_block_index0 all 32 pass on commit 0475b61 at NUM_VC 2 and 6, and
+again on commit c18a0fe.
 
 In the second release run (``lp_port-29`` and ``dione_lp-40``, testbench of
 commit b747670) the partition's check caught 28 of 30 mutants and 18 of 20 in
@@ -1780,13 +1781,16 @@ Open items of release 1.2
 
 - last_block_marker and last_block_index0 have the partners go up on the
   unit's control words only, not on blocks behind a damaged block.
-- last_block_index0 passes in the simulator at NUM_VC 2 and 6, but fails in
-  the sign-off harness's own build of the bench (Verilator 5.046, two-state),
-  in the top's coverage and mutant checks on commit 006ba99: "timed out
-  waiting for the unit to train: partner 1, damaged marker in word 0 of lane
-  2 in trial 0", at 6,320 ns. The cause is not found; it may be a race in the
-  bench or a difference between the two builds. The run is therefore not
-  among the sign-off's extra runs, and no mutant is judged by it.
+- Up to commit ba0c8d5 the partner damaged a marker by a bit-select write
+  into its queue of words, which the sign-off harness's two-state build of
+  the bench (Verilator 5.046) left undone. In the sign-off's runs
+  last_block_marker therefore damaged nothing and passed without its case,
+  also in release 1.2's release run, and last_block_index0 timed out waiting
+  for the unit to train (top, commit 006ba99). A whole-word XOR now damages
+  the word in both builds: last_block_index0 and last_block_marker pass in a
+  build of the bench made with the harness's command (top, seed 1), with the
+  17 bad frames a trial, and in the simulator. No sign-off run has yet
+  counted either for the mutant check with the damage in place.
 - last_block_index0 expects 17 bad frames for each damaged index 0 word. The
   specification gives the 16 that start the new search; the seventeenth is
   the frame that has left the lanes by then, a figure of the receive path

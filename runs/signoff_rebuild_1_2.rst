@@ -89,10 +89,15 @@ The run ended::
     SIGNOFF FAIL dione_lp (not signed off): 27 passed; failed: coverage, mutants; ...
 
 With the partition's run in place, levels and record passed, and the unit's
-power was again 209.37 mW. last_block_index0 passes in the simulator at
-NUM_VC 2 and 6 but fails in the harness's own build of the bench, so commit
-70f16c1 takes it out of the extra runs again. The cause is not found
-("Dione-LP top-level tests", section Open items of release 1.2). No top run
+power was again 209.37 mW. last_block_index0 passed in the simulator at
+NUM_VC 2 and 6 but failed in the harness's own build of the bench, so commit
+70f16c1 took it out of the extra runs. The cause was the partner's marker
+damage, a bit-select write into its queue of words that the two-state build
+left undone, so the damaged word went out whole there; in the same build
+last_block_marker had damaged nothing. Commit ba0c8d5 damages the word by a
+whole-word XOR, and both runs then passed in a build made with the harness's
+command; commit c18a0fe puts last_block_index0 back among the extra runs.
+No sign-off run has ended on that commit. No top run
 of this rebuild has ended in SIGNOFF PASS: every check passed in one of the
 two runs, but not all in one. Release 1.2's own release run stands as its
 sign-off.

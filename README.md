@@ -122,14 +122,15 @@ Open:
   (`runs/signoff_rebuild_1_2.rst`); as an extra run it does not count at a
   release. The eight entries of receive latency that the mutant adds are not
   bounded at the pins.
-- last_block_index0 passes in the simulator but fails in the sign-off
-  harness's own build of the bench (partner 1's first trial: the unit does
-  not train in time), for a cause not yet found, so it is not among the
-  sign-off's extra runs.
+- The partner's marker damage was a bit-select write that the sign-off
+  harness's two-state build of the bench left undone, so in the sign-off's
+  runs last_block_marker damaged nothing, also at release 1.2's release run.
+  Commit ba0c8d5 damages the word whole; both damage runs now pass in a build
+  made with the harness's command, but no sign-off run has yet counted them.
 - The rebuilt layouts (`lp_port-30`, `dione_lp-41`, commit 2a671d2) gave
   release 1.2's figures; the partition gave SIGNOFF PASS with signoff 1.6d,
-  and the top's runs did not end in SIGNOFF PASS (the order of the runs, then
-  last_block_index0), as the run record gives.
+  and the top's two runs did not end in SIGNOFF PASS (the order of the runs,
+  then last_block_index0 before the fix above), as the run record gives.
 - The lane skew script still reads the two levels' parasitics apart, with no
   wire on the boundary nets, unlike flat timing.
 - Weaknesses of the testbench that "Dione-LP top-level tests", section Release
