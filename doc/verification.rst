@@ -1789,8 +1789,11 @@ Open items of release 1.2
   for the unit to train (top, commit 006ba99). A whole-word XOR now damages
   the word in both builds: last_block_index0 and last_block_marker pass in a
   build of the bench made with the harness's command (top, seed 1), with the
-  17 bad frames a trial, and in the simulator. No sign-off run has yet
-  counted either for the mutant check with the damage in place.
+  17 bad frames a trial, and in the simulator. The sign-off's bench,
+  coverage and mutant checks alone (``make function-lp_port`` and
+  ``function-dione_lp`` in CI, commit c18a0fe) then passed with both among
+  the extra runs, with the survivors 8, 15, 90 and 108 of the partition and
+  91 and 97 of the top; no whole sign-off run has ended on that commit.
 - last_block_index0 expects 17 bad frames for each damaged index 0 word. The
   specification gives the 16 that start the new search; the seventeenth is
   the frame that has left the lanes by then, a figure of the receive path

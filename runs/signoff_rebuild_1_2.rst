@@ -97,7 +97,9 @@ left undone, so the damaged word went out whole there; in the same build
 last_block_marker had damaged nothing. Commit ba0c8d5 damages the word by a
 whole-word XOR, and both runs then passed in a build made with the harness's
 command; commit c18a0fe puts last_block_index0 back among the extra runs.
-No sign-off run has ended on that commit. No top run
+On that commit CI's function checks (the sign-off's bench, coverage and
+mutant checks alone) passed at both levels with the same survivors; no whole
+sign-off run has ended on it. No top run
 of this rebuild has ended in SIGNOFF PASS: every check passed in one of the
 two runs, but not all in one. Release 1.2's own release run stands as its
 sign-off.

@@ -125,8 +125,9 @@ Open:
 - The partner's marker damage was a bit-select write that the sign-off
   harness's two-state build of the bench left undone, so in the sign-off's
   runs last_block_marker damaged nothing, also at release 1.2's release run.
-  Commit ba0c8d5 damages the word whole; both damage runs now pass in a build
-  made with the harness's command, but no sign-off run has yet counted them.
+  Commit ba0c8d5 damages the word whole; both damage runs now pass in the
+  sign-off's bench, coverage and mutant checks (CI on commit c18a0fe, same
+  survivors), but no whole sign-off run has ended on that commit.
 - The rebuilt layouts (`lp_port-30`, `dione_lp-41`, commit 2a671d2) gave
   release 1.2's figures; the partition gave SIGNOFF PASS with signoff 1.6d,
   and the top's two runs did not end in SIGNOFF PASS (the order of the runs,
